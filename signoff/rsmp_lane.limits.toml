@@ -1,0 +1,29 @@
+# rsmp_lane: one ADC lane partition, placed four times in rsmp_top
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 31000                  # twice the planned 15,500
+
+[limits]
+ir_drop_pct = 1.0              # 2% per rail, shared equally with rsmp_top
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "lane_clk"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
