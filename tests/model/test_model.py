@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model: python3 tests/model/test_model.py (or pytest)."""
+
+import json
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import cases  # noqa: E402
+import expect  # noqa: E402
+import rsmp_model as model  # noqa: E402
+import stimulus  # noqa: E402
+
+WORKLOAD = os.path.join(ROOT, "tests", "cases", "workload")
+
+# Set RSMP_MODEL_WRONG=1 to replace one expected value with a wrong one, so
+# that the run must fail.
+WRONG = os.environ.get("RSMP_MODEL_WRONG") == "1"
+
+
+def compare_lines(expected, actual):
+    """First differing line number, or None when both lists are equal."""
+    for number, (left, right) in enumerate(zip(expected, actual)):
+        if left != right:
+            return number
+    if len(expected) != len(actual):
+        return min(len(expected), len(actual))
+    return None
+
+
+# pilot
+
+def test_lfsr_sequence():
+    chips = model.pilot_chips(20)
+    assert chips[:15] == [1] * 15
+    assert chips[15] == 0
+    assert model.lfsr_step(0x7FFF) == 0x7FFE
+    state = model.lfsr_step(0x7FFF)
+    period = 1
+    while state != 0x7FFF:
+        state = model.lfsr_step(state)
+        period += 1
+    assert period == 32767
+
+
+# farrow
+
+def test_farrow_hand_vector():
+    expected = -64 if WRONG else -65
+    assert model.farrow(100, 200, -300, 50, 1 << 23) == expected
+
+
+def test_farrow_end_points():
+    generator = random.Random(5)
+    for _ in range(2000):
+        a, b, c1, d = (generator.randint(-2048, 2047) for _ in range(4))
+        assert model.farrow(a, b, c1, d, 0) == b
+        assert model.farrow(a, b, c1, d, model.ONE) == c1
+
+
+def test_farrow_against_float():
+    generator = random.Random(7)
+    for _ in range(5000):
+        a, b, c1, d = (generator.randint(-1024, 1023) for _ in range(4))
+        mu = generator.randint(model.MU_MIN, model.MU_MAX)
+        t = (mu >> 10) / 16384.0
+        exact = 0.5 * (2 * b + (c1 - a) * t + (2 * a - 5 * b + 4 * c1 - d) * t * t
+                       + (d - a + 3 * (b - c1)) * t ** 3)
+        value = model.farrow(a, b, c1, d, mu)
+        if -2048 <= exact <= 2047:
+            assert abs(value - exact) <= 1.5, (a, b, c1, d, mu, value, exact)
+
+
+def test_farrow_saturates():
+    assert model.farrow(-2048, 2047, 2047, -2048, model.ONE // 2) == 2047
+    assert model.farrow(2047, -2048, -2048, 2047, model.ONE // 2) == -2048
+
+
+def test_loop_arithmetic():
+    assert model.clamp_mu(model.MU_MAX + 5) == model.MU_MAX
+    assert model.clamp_mu(-(1 << 30)) == -(1 << 22)
+    assert model.clamp24(1 << 30) == (1 << 23) - 1
+    assert (-3 << 8) >> 4 == -48
+
+
+def test_lane_word():
+    word = model.pack_lane_word(1, -1, 2047)
+    assert word == 0x1FFF7FF
+    assert model.unpack_lane_word(word) == (1, -1, 2047)
+
+
+# workload
+
+def test_workload_accounting():
+    simulation, result = model.simulate(WORKLOAD)
+    assert simulation.status["count"] == 0
+    assert len(result["stretches"]) == 1
+    stretch = result["stretches"][0]
+    cycles = stretch["last_cycle"] - stretch["first_cycle"] + 1
+    assert cycles - stretch["lines"] - result["slips_in_stretches"] == 0
+    assert cycles >= 20000
+    assert result["slips_in_stretches"] >= 2
+    assert simulation.slips[1][0] >= 1 and simulation.slips[1][1] == 0
+    assert simulation.slips[2][1] >= 1 and simulation.slips[2][0] == 0
+    assert result["lines"][0][1] >> 96 == 1
+    epochs = [cycle for cycle, value in result["lines"] if value >> 96]
+    assert all(later - earlier == 1000 for earlier, later in zip(epochs, epochs[1:]))
+
+
+def case_dir(name):
+    return os.path.join(ROOT, "tests", "cases", name)
+
+
+def test_slip_plan():
+    simulation, result = model.simulate(case_dir("rollover"))
+    requests = [cycle for cycle, lane, _ in simulation.request_cycles if lane == 2]
+    grants = [cycle for cycle, lane, _ in simulation.slip_cycles if lane == 2]
+    assert simulation.delayed_grants == [requests[0] + 2]
+    assert simulation.sync[requests[0] + 2] == model.SYNC_ROLLOVER
+    assert grants[0] == requests[0] + 3
+    read = [cycle for cycle, _ in result["lines"]]
+    apply = requests[0] + 6
+    assert apply not in read and apply - 1 in read and apply + 1 in read
+    epoch = [cycle for cycle, value in result["lines"] if value >> 96]
+    assert apply - 1 in epoch
+    workload, _ = model.simulate(WORKLOAD)
+    for (request, _, _), (grant, _, _) in zip(workload.request_cycles, workload.slip_cycles):
+        assert grant == request + 2
+
+
+def test_round_robin():
+    simulation, _ = model.simulate(case_dir("contention"))
+    order = [lane for _, lane, _ in simulation.slip_cycles]
+    assert order[:4] == [0, 1, 2, 3]
+    cycles = [cycle for cycle, _, _ in simulation.slip_cycles[:4]]
+    assert cycles == list(range(cycles[0], cycles[0] + 4))
+    assert order[4:6] == [0, 1]
+    assert order[6:10] == [2, 3, 0, 1]
+
+
+def test_count_flag():
+    simulation, result = model.simulate(case_dir("marker"))
+    assert simulation.status["count"] == 0b0100
+    assert simulation.count_sync[2] % 1000 == 22
+    assert result["stretches"][-1]["last_cycle"] == simulation.count_sync[2] + 2
+
+
+def test_resync_status():
+    simulation, _ = model.simulate(case_dir("resync"))
+    assert simulation.status_word() == 0x7000
+    assert simulation.status["count"] == 0
+
+
+def test_case_files_current():
+    folder = tempfile.mkdtemp(prefix="rsmp_model_")
+    try:
+        for name in sorted(os.listdir(os.path.join(ROOT, "tests", "cases"))):
+            source = case_dir(name)
+            if not os.path.isfile(os.path.join(source, "case.json")):
+                continue
+            work = os.path.join(folder, name)
+            os.makedirs(work)
+            shutil.copy(os.path.join(source, "case.json"), work)
+            stimulus.generate(work)
+            expect.generate(work)
+            for item in ("params.hex", "lane0.hex", "lane1.hex", "lane2.hex", "lane3.hex",
+                         "expect.hex", "summary.hex"):
+                fresh = model.read_hex_lines(os.path.join(work, item))
+                stored = model.read_hex_lines(os.path.join(source, item))
+                assert compare_lines(stored, fresh) is None, f"{name}/{item}"
+    finally:
+        shutil.rmtree(folder)
+
+
+def test_warning_near_marker_limit():
+    folder = tempfile.mkdtemp(prefix="rsmp_model_")
+    try:
+        case = cases.base_case("near", "marker close to the fill limit", 1500)
+        cases.place_markers(case, cases.first_rollover() + cases.EPOCH_LENGTH, [444, 250, 250, 250])
+        with open(os.path.join(folder, "case.json"), "w") as handle:
+            json.dump(case, handle)
+        stimulus.generate(folder)
+        simulation, _, _ = expect.generate(folder)
+        assert any("lane 0 parked marker fill" in warning for warning in simulation.warnings)
+        assert not any("lane 1" in warning for warning in simulation.warnings)
+    finally:
+        shutil.rmtree(folder)
+
+
+def test_comparison_sees_a_wrong_vector():
+    stored = model.read_hex_lines(os.path.join(WORKLOAD, "expect.hex"))
+    corrupted = list(stored)
+    corrupted[1234] ^= 1 << 40
+    assert compare_lines(stored, corrupted) == 1234
+    assert compare_lines(stored, stored[:-1]) == len(stored) - 1
+
+
+def main():
+    failures = 0
+    tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
+    for name, test in tests:
+        try:
+            test()
+            print(f"pass {name}")
+        except AssertionError as error:
+            failures += 1
+            print(f"FAIL {name} {error}")
+    print(f"{len(tests) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
