@@ -190,7 +190,7 @@ The 10-bit write pointer ``w`` counts written samples. Bit 0 selects the bank
 (even samples in bank 0, odd in bank 1) and bits 8:1 the word. The pointer
 crosses to ``core_clk`` in Gray code. When a marked sample is written, the
 pointer of that sample is held in a register and a marker toggle changes.
-Markers are at least 64 samples apart.
+Markers are at least 64 samples apart. The tag counter is 0 after reset.
 
 Read side
 ~~~~~~~~~
@@ -305,8 +305,11 @@ plan.
        (retard) in place of 1, and its ``mu`` by -1 or +1. Every lane marks
        its sample of this index as dropped.
 
-The granted lane lowers ``slip_req`` once it sees ``slip_ack``, and the top
-holds ``slip_ack`` until it sees ``slip_req`` low. A lane also lowers its
+A lane takes ``slip_go`` as its own grant only in the cycle in which its
+``slip_ack`` input register rises. In the other cycles of a held acknowledge,
+``slip_go`` belongs to another lane's slip and only drops the sample. The
+granted lane lowers ``slip_req`` once it sees ``slip_ack``, and the top holds
+``slip_ack`` until it sees ``slip_req`` low. A lane also lowers its
 request when it leaves TRACK. The arbiter sets no grant register in a cycle in
 which the epoch generator's sync register is set, so a dropped sample is never
 the epoch sample. Such a grant waits one cycle and the move comes in cycle 6.
@@ -343,8 +346,10 @@ after an overflow or underflow. On entry the read side waits 4 cycles so that
 its synchronizers hold current values, then records the marker toggle. Only a
 later change of the toggle counts as a new marker, so a marker written before
 idle or before the resync is never used. The new marker's pointer ``M`` becomes
-the parked base. If the fill ``ws - M`` exceeds 448 before the epoch comes, the
-marker is dropped and the lane waits for the next one.
+the parked base. A newer marker replaces a parked one. If the fill ``ws - M``
+exceeds 448 before the epoch comes, the marker is dropped and the lane waits
+for the next one. An overflow, an underflow or a resync pulse marks the sample
+of its index as dropped and starts ACQUIRE at that index.
 
 The epoch index is the read index at which the lane's ``epoch_sync`` input
 register holds a rollover pulse (bit 0 set, bit 1 clear). In ACQUIRE with a
@@ -357,10 +362,13 @@ lag with the largest ``A``, the lowest on a tie. At the update index ``e + 32``
 the base moves by ``move = c - p`` in addition to its normal step, ``mu`` and
 ``freq`` are zero, the next dump starts, and the lane enters TRACK. The move
 stays on ``delay_move`` until the next acquisition. In TRACK dumps follow each
-other without a gap.
+other without a gap, and the sample of the update index is the first of the
+next dump. Sums are kept at full width before the clamps.
 
 A lane therefore needs the marker written between 448 and 4 cycles before the
-rollover at which it is placed, and an epoch of at least 512 cycles. The
+rollover at which it is placed, and an epoch of at least 512 cycles. The ADCs
+run from the same reference as the core clock, so their markers stay within a
+few samples of the pilot's epoch, and the search move stays within the lags. The
 EPOCH_LOAD register moves the rollover relative to the strobe so that this
 window can be met for any ADC latency.
 
@@ -375,7 +383,8 @@ Partition outputs
 Every sample leaves on ``sample_*`` a fixed number of cycles after its index,
 with ``sample_valid`` low for a dropped sample, outside SEARCH and TRACK, and
 while the window is closed. ``sample_epoch`` marks the epoch index's sample.
-``sample_tag`` is the tag of the base sample. ``delay_frac`` is ``mu >>> 10``.
+``sample_tag`` is the tag of the base sample. ``delay_frac`` is ``mu >>> 10`` of read index ``n`` and reaches the port in
+cycle ``n + 1``.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -429,22 +438,27 @@ Epoch generator
 ~~~~~~~~~~~~~~~
 
 The epoch counter counts core cycles from 0 to ``L - 1`` with
-``L = EPOCH_LEN + 1``. Its sync register is set in the cycle the counter reads
+``L = EPOCH_LEN + 1``. It reads 0 in the first cycle after the core reset, and
+a write of EPOCH_LEN below 511 stores 511. Its sync register is set in the cycle the counter reads
 0 and sends a rollover pulse (``epoch_sync = 01``) to every partition through
 a register beside it. This pulse plays the part of SYNCLR in The SNO Trigger
 System, section 8.3. A time stamp counter holds the epoch number in bits 31:12
-and the epoch counter in bits 11:0.
+and the epoch counter in bits 11:0. The epoch number starts at 0 and steps
+whenever the counter comes to 0. A time stamp is the value of TIME one cycle
+after the register that detects the event.
 
 ``epoch_strobe`` is registered at the south edge. Unarmed, a strobe is
 expected in the cycle in which the counter reads ``EPOCH_LOAD - 1`` (modulo
 ``L``). A strobe at any other count sets STATUS.STROBE_MISMATCH and its time
 stamp. With CTRL.RESYNC_ARM set, the next strobe loads the counter with
 EPOCH_LOAD, sends a resync pulse (``epoch_sync = 11``), sets STATUS.SYNC_GEN
-and its time stamp, and, when the counter would not have rolled over at that
-cycle, STATUS.SYNC_NOROLL and its time stamp, as the status flags of The SNO
+and its time stamp, and, when the strobe is not at the expected count ``EPOCH_LOAD - 1``,
+STATUS.SYNC_NOROLL and its time stamp, as the status flags of The SNO
 Trigger System, appendix B, record. RESYNC_ARM clears itself, in the manner of
 the ASYNC mode of The SNO Trigger System, section 8.3. A resync pulse is not
-checked and sends every lane back to ACQUIRE.
+checked and sends every lane back to ACQUIRE. It replaces a rollover pulse due
+in the same cycle. A status flag that is set and cleared in the same cycle
+stays set, and a CTRL write wins over the self-clear of RESYNC_ARM.
 
 Count check
 ~~~~~~~~~~~
@@ -456,8 +470,9 @@ the next epoch sample is that value, modulo 128, sampled when the sync register
 is set. When a lane's epoch sample arrives while the lane is in TRACK, its tag
 is compared. A mismatch sets STATUS.COUNT_FLAG for the lane and its time stamp;
 hardware never clears it. A lane counts as tracking from the first epoch sample
-after its search whose tag matches, until a mismatch, until it leaves TRACK, or
-until the window closes.
+after its search whose tag matches, that sample included, until a mismatch,
+until it leaves TRACK, or until the window closes. After a mismatch it counts
+again only after a new acquisition and search.
 
 Output aligner
 ~~~~~~~~~~~~~~
@@ -474,8 +489,12 @@ Skew monitor
 
 For each tracking lane the monitor forms its delay ``D = net * 2**14 +
 delay_frac``, with the net moves as a signed count. SKEW_NOW is the largest
-difference between two tracking lanes, SKEW_MAX its peak since cleared, and
-STATUS.SKEW sets when SKEW_NOW exceeds SKEW_LIMIT.
+difference between two tracking lanes (0 with fewer than two), saturating at
+0x3FFFF, SKEW_MAX its peak since cleared, and STATUS.SKEW sets when SKEW_NOW
+exceeds SKEW_LIMIT, whose reset value is 0x3FFFF. The signed net of a lane is
+its net moves minus ``L`` when twice the net exceeds ``L - 1``. Slips granted
+in the last three cycles are taken off the net, so a slip in flight does not
+show as a jump of one sample.
 
 AHB-Lite register slave
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,7 +504,12 @@ and any access while the core half is in reset or when it enters reset during
 the access, ends with a two-cycle ERROR response. An access crosses into
 ``core_clk`` as a held request with a toggle and completes when the core's
 acknowledge returns, with ``hreadyout`` low meanwhile. Addresses not in the
-map read 0 and ignore writes. ``irq`` is high while CTRL.IRQ_EN is set and any
+map read 0 and ignore writes. While ``hresetn`` is low ``hreadyout`` is high
+and ``hresp`` is OKAY. The slave leaves reset two ``hclk`` edges after
+``hresetn`` rises and holds ``hreadyout`` low until then, so a transfer whose
+address phase falls in those cycles waits and is then served. After the core
+reset ends, accesses end with ERROR until the core-ready bit has crossed, about
+four ``hclk`` cycles. ``irq`` is high while CTRL.IRQ_EN is set and any
 STATUS flag is set.
 
 .. list-table::
