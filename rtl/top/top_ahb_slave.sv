@@ -1,0 +1,148 @@
+module top_ahb_slave (
+  input  logic        hclk,
+  input  logic        reset_n,
+  input  logic        crossing_reset_n,
+
+  // ahb-lite
+  input  logic        hsel,
+  // only nonsequential or sequential matters, and transfers are word aligned
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [11:0] haddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic        irq,
+
+  // crossing to the core half
+  output logic        request_toggle,
+  output logic [9:0]  request_address,
+  output logic        request_write,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge_toggle,
+  input  logic [31:0] read_data,
+  input  logic        core_ready,
+  input  logic        irq_level
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LAUNCH,
+    WAIT,
+    ERROR
+  } state_t;
+
+  state_t state_q;
+  logic   accept;
+  logic   size_ok;
+  logic   ready_sync;
+  logic   acknowledge_sync;
+  logic   acknowledge_seen_q;
+  logic   acknowledged;
+  logic   toggle;
+
+  // core ready reads 1 while this side is in reset, because a request cannot leave then
+  rsmp_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ready_sync (
+    .clk   (hclk),
+    .rst_n (reset_n),
+    .d     (core_ready),
+    .q     (ready_sync)
+  );
+
+  rsmp_sync u_acknowledge_sync (
+    .clk   (hclk),
+    .rst_n (crossing_reset_n),
+    .d     (acknowledge_toggle),
+    .q     (acknowledge_sync)
+  );
+
+  rsmp_sync u_irq_sync (
+    .clk   (hclk),
+    .rst_n (reset_n),
+    .d     (irq_level),
+    .q     (irq)
+  );
+
+  assign accept = hsel && htrans[1] && hready;
+  assign size_ok = hsize == 3'b010;
+  assign acknowledged = acknowledge_sync != acknowledge_seen_q;
+  assign toggle = (state_q == IDLE && accept && size_ok && ready_sync && !hwrite) || (state_q == LAUNCH && ready_sync);
+
+  // transfer state, with registered bus outputs. hreadyout stays low until the reset
+  // synchronizer has released this side, so a transfer started right after hresetn waits.
+  always_ff @(posedge hclk or negedge reset_n) begin
+    if (!reset_n) begin
+      state_q <= IDLE;
+      hreadyout <= 1'b0;
+      hresp <= 1'b0;
+      hrdata <= '0;
+      request_address <= '0;
+      request_write <= 1'b0;
+      request_wdata <= '0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
+          if (accept) begin
+            request_address <= haddr[11:2];
+            request_write <= hwrite;
+            hreadyout <= 1'b0;
+            if (!size_ok || !ready_sync) begin
+              state_q <= ERROR;
+              hresp <= 1'b1;
+            end else if (hwrite) begin
+              state_q <= LAUNCH;
+            end else begin
+              state_q <= WAIT;
+            end
+          end
+        end
+        LAUNCH: begin
+          request_wdata <= hwdata;
+          if (!ready_sync) begin
+            state_q <= ERROR;
+            hresp <= 1'b1;
+          end else begin
+            state_q <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (!ready_sync) begin
+            state_q <= ERROR;
+            hresp <= 1'b1;
+          end else if (acknowledged) begin
+            state_q <= IDLE;
+            hreadyout <= 1'b1;
+            hrdata <= read_data;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+          hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // request toggle and acknowledge edge, cleared by either reset
+  always_ff @(posedge hclk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      request_toggle <= 1'b0;
+      acknowledge_seen_q <= 1'b0;
+    end else begin
+      if (toggle) begin
+        request_toggle <= !request_toggle;
+      end
+      acknowledge_seen_q <= acknowledge_sync;
+    end
+  end
+
+endmodule

@@ -1,0 +1,48 @@
+module top_reset_control (
+  input  logic core_clk,
+  input  logic hclk,
+  input  logic core_rst_n,
+  input  logic hresetn,
+  input  logic test_mode,
+  output logic core_reset_n,
+  output logic core_crossing_reset_n,
+  output logic ahb_reset_n,
+  output logic ahb_crossing_reset_n
+);
+
+  logic either_reset_n;
+
+  // either reset clears both halves of the crossing
+  assign either_reset_n = core_rst_n & hresetn;
+
+  // core domain
+  rsmp_reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_n)
+  );
+
+  rsmp_reset_sync u_core_crossing_reset (
+    .clk       (core_clk),
+    .rst_n_in  (either_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_crossing_reset_n)
+  );
+
+  // ahb domain
+  rsmp_reset_sync u_ahb_reset (
+    .clk       (hclk),
+    .rst_n_in  (hresetn),
+    .test_mode (test_mode),
+    .rst_n_out (ahb_reset_n)
+  );
+
+  rsmp_reset_sync u_ahb_crossing_reset (
+    .clk       (hclk),
+    .rst_n_in  (either_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (ahb_crossing_reset_n)
+  );
+
+endmodule
