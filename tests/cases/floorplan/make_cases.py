@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+"""Write small placed DEFs of rsmp_lane's floorplan, one good and one for each planned fault."""
+
+import copy
+import sys
+from pathlib import Path
+
+DBU = 1000
+SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+SRAM_HEIGHT = 136.97
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
+FLOP_WIDTH = 20.16
+CHAINS = 4
+
+
+def um(value):
+    return int(round(value * DBU))
+
+
+def connect(design, net, inst, pin):
+    design["nets"].setdefault(net, []).append((inst, pin))
+
+
+def base_design():
+    design = {
+        "width": 1010.88,
+        "height": 412.02,
+        "core_x": 5.28,
+        "core_y": 3.78,
+        "components": {},
+        "pins": {},
+        "nets": {},
+    }
+    core_top = design["height"] - 3.78
+    design["components"]["u_bank0.u_macro"] = [SRAM, 10.08, core_top - SRAM_HEIGHT, "N", 5.0]
+    design["components"]["u_bank1.u_macro"] = [SRAM, 10.08, 3.78, "FS", 5.0]
+
+    west = ["lane_clk", "lane_rst_n", "lane_valid", "lane_i[0]", "lane_i[1]"]
+    east = ["core_clk", "core_rst_n", "scan_en", "test_mode", "rx_window"]
+    east += [f"scan_in[{chain}]" for chain in range(CHAINS)] + [f"scan_out[{chain}]" for chain in range(CHAINS)]
+    for position, name in enumerate(west):
+        design["pins"][name] = ["west", 150.0 + 10 * position, "INPUT"]
+    for position, name in enumerate(east):
+        direction = "OUTPUT" if name.startswith("scan_out") else "INPUT"
+        design["pins"][name] = ["east", 100.0 + 10 * position, direction]
+
+    for name in design["pins"]:
+        connect(design, name, "PIN", name)
+
+    # clocks: lane flops behind a gate, the synchronizer on the free-running branch
+    design["components"]["u_lane_gate.u_gate"] = ["sg13g2_slgcp_1", 760.0, 200.0, "N", None]
+    connect(design, "lane_clk", "u_lane_gate.u_gate", "CLK")
+    connect(design, "scan_en", "u_lane_gate.u_gate", "SCE")
+    connect(design, "lane_gclk", "u_lane_gate.u_gate", "GCLK")
+
+    lane_flops = [f"in_data[{bit}]" for bit in range(4)] + ["u_window_lane.stage1_q", "u_window_lane.stage2_q"]
+    core_flops = [f"acc[{bit}]" for bit in range(34)]
+    flops = [(name, "lane") for name in lane_flops] + [(name, "core") for name in core_flops]
+    chains = [flops[index * 10:(index + 1) * 10] for index in range(CHAINS)]
+    design["chains"] = chains
+
+    design["clocks"] = {}
+    for position, (name, domain) in enumerate(flops):
+        x = 100.0 + FLOP_WIDTH * 1.5 * (position % 8)
+        y = 3.78 + ROW_HEIGHT * (40 + 4 * (position // 8))
+        design["components"][name] = ["sg13g2_sdfrbpq_1", x, y, "N", None]
+        if domain == "lane":
+            clock = "lane_clk" if "stage" in name else "lane_gclk"
+        else:
+            clock = "core_clk"
+        design["clocks"][name] = clock
+        connect(design, clock, name, "CLK")
+        connect(design, "scan_en", name, "SCE")
+        connect(design, f"{name}_d", name, "D")
+        connect(design, "core_rst_n", name, "RESET_B")
+
+    design["lockups"] = {}
+    stitch(design)
+    return design
+
+
+def stitch(design):
+    for net in [net for net in design["nets"] if net.startswith("scan_link")]:
+        del design["nets"][net]
+    for name in [name for name in design["components"] if name.startswith("scan_cell")]:
+        del design["components"][name]
+    for pins in design["nets"].values():
+        pins[:] = [pin for pin in pins if pin[1] not in ("SCD", "Q") and not pin[0].startswith("scan_cell")]
+
+    counter = 0
+    for chain, flops in enumerate(design["chains"]):
+        source = f"scan_in[{chain}]"
+        previous = None
+        for name, domain in flops:
+            if previous and previous[1] != domain and design["lockups"].get(chain, True):
+                latch = f"scan_cell_{counter}"
+                tie = f"scan_cell_{counter + 1}"
+                counter += 2
+                x, y = design["components"][name][1:3]
+                design["components"][latch] = ["sg13g2_dllrq_1", x, y + ROW_HEIGHT, "N", None]
+                design["components"][tie] = ["sg13g2_tiehi", x + 10, y + ROW_HEIGHT, "N", None]
+                connect(design, source, latch, "D")
+                connect(design, design["clocks"][previous[0]], latch, "GATE_N")
+                connect(design, f"scan_link_tie_{latch}", tie, "L_HI")
+                connect(design, f"scan_link_tie_{latch}", latch, "RESET_B")
+                source = f"scan_link_{latch}"
+                connect(design, source, latch, "Q")
+            connect(design, source, name, "SCD")
+            source = f"scan_link_q_{name}"
+            connect(design, source, name, "Q")
+            previous = (name, domain)
+        buffer = f"scan_cell_{counter}"
+        counter += 1
+        x, y = design["components"][previous[0]][1:3]
+        design["components"][buffer] = ["sg13g2_buf_2", x + 25, y, "N", None]
+        connect(design, source, buffer, "A")
+        connect(design, f"scan_out[{chain}]", buffer, "X")
+
+
+def write_def(design, path, note):
+    lines = [
+        f"# generated by tests/cases/floorplan/make_cases.py: {note}",
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        "DESIGN rsmp_lane ;",
+        f"UNITS DISTANCE MICRONS {DBU} ;",
+        f"DIEAREA ( 0 0 ) ( {um(design['width'])} {um(design['height'])} ) ;",
+    ]
+    sites = int((design["width"] - 2 * design["core_x"]) / SITE_WIDTH)
+    rows = int((design["height"] - 2 * design["core_y"]) / ROW_HEIGHT)
+    for row in range(rows):
+        orient = "FS" if row % 2 == 0 else "N"
+        lines.append(f"ROW ROW_{row} CoreSite {um(design['core_x'])} {um(design['core_y'] + row * ROW_HEIGHT)} "
+                     f"{orient} DO {sites} BY 1 STEP {um(SITE_WIDTH)} 0 ;")
+
+    lines.append(f"COMPONENTS {len(design['components'])} ;")
+    for name, (master, x, y, orient, halo) in design["components"].items():
+        status = "FIXED" if master == SRAM else "PLACED"
+        text = f"    - {name} {master} + {status} ( {um(x)} {um(y)} ) {orient}"
+        if halo:
+            text += f" + HALO {um(halo)} {um(halo)} {um(halo)} {um(halo)}"
+        lines.append(text + " ;")
+    lines.append("END COMPONENTS")
+
+    lines.append(f"PINS {len(design['pins'])} ;")
+    for name, (side, offset, direction) in design["pins"].items():
+        if side == "west":
+            x, y, rect = 0, um(offset), "( 0 -150 ) ( 600 150 )"
+        elif side == "east":
+            x, y, rect = um(design["width"]), um(offset), "( -600 -150 ) ( 0 150 )"
+        else:
+            x, y, rect = um(offset), 0, "( -150 0 ) ( 150 600 )"
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL"
+                     f" + PORT + LAYER Metal3 {rect} + PLACED ( {x} {y} ) N ;")
+    lines.append("END PINS")
+
+    lines.append(f"NETS {len(design['nets'])} ;")
+    for net, pins in design["nets"].items():
+        connections = " ".join(f"( {inst} {pin} )" for inst, pin in pins)
+        lines.append(f"    - {net} {connections} + USE SIGNAL ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_report(design, path, note):
+    lines = [f"# generated by tests/cases/floorplan/make_cases.py: {note}", "scan chains of rsmp_lane", "",
+             "chain  scan_in        scan_out        length  lockups  domains"]
+    for chain, flops in enumerate(design["chains"]):
+        domains = [f"{domain}_clk" for index, (_, domain) in enumerate(flops) if index == 0 or flops[index - 1][1] != domain]
+        lines.append(f"{chain:<6d} scan_in[{chain}]     scan_out[{chain}]     {len(flops):7d} {len(domains) - 1:8d}  "
+                     + " > ".join(domains))
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).parent
+    folder.mkdir(parents=True, exist_ok=True)
+    good = base_design()
+    cases = {"good": ("every check passes", good)}
+
+    crowded = copy.deepcopy(good)
+    crowded["width"] = 900.0
+    cases["bad_utilization"] = ("a core too narrow for the 52% plan", crowded)
+
+    intruder = copy.deepcopy(good)
+    intruder["components"]["u_bank0.u_macro"][4] = None
+    intruder["components"]["acc[0]"][1:3] = [715.0, 300.0]
+    cases["bad_keepout"] = ("the upper SRAM without a keep-out and a flop against it", intruder)
+
+    wrong_side = copy.deepcopy(good)
+    wrong_side["pins"]["lane_valid"][0] = "east"
+    wrong_side["pins"]["scan_en"][0:2] = ["south", 900.0]
+    cases["bad_pin_side"] = ("lane_valid on the east edge and scan_en on the south edge", wrong_side)
+
+    unmirrored = copy.deepcopy(good)
+    unmirrored["components"]["u_bank1.u_macro"][3] = "S"
+    cases["bad_orientation"] = ("the lower SRAM turned, not mirrored, so its bits lie reversed", unmirrored)
+
+    unbalanced = copy.deepcopy(good)
+    unbalanced["chains"][3] = unbalanced["chains"][3] + unbalanced["chains"][2][:4]
+    unbalanced["chains"][2] = unbalanced["chains"][2][4:]
+    stitch(unbalanced)
+    cases["bad_balance"] = ("chains of 6 to 14 flops", unbalanced)
+
+    no_lockup = copy.deepcopy(good)
+    no_lockup["lockups"] = {0: False}
+    stitch(no_lockup)
+    cases["bad_lockup"] = ("chain 0 goes from the lane clock to the core clock without a lockup latch", no_lockup)
+
+    sync_end = copy.deepcopy(good)
+    first_stage = sync_end["chains"][0].pop(4)
+    sync_end["chains"][0].append(first_stage)
+    stitch(sync_end)
+    cases["bad_sync_end"] = ("chain 0 ends on a synchronizer's first stage", sync_end)
+
+    for name, (note, design) in cases.items():
+        write_def(design, folder / f"{name}.def", note)
+    write_report(good, folder / "scan_chains.rpt", "the chain report of good.def")
+    (folder / "good_settings.tcl").write_text(
+        "# generated by tests/cases/floorplan/make_cases.py: the partition's routing layers\n"
+        "set signal_layers(lane) Metal2-Metal5\nset clock_layers(lane) Metal2-Metal5\n")
+    (folder / "bad_settings.tcl").write_text(
+        "# generated by tests/cases/floorplan/make_cases.py: a partition routed up to TopMetal1\n"
+        "set signal_layers(lane) Metal2-TopMetal1\nset clock_layers(lane) Metal2-Metal5\n")
+
+
+if __name__ == "__main__":
+    main()
