@@ -1,0 +1,203 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_CORES := 8
+PYTHON ?= python3
+BUILD := build
+KIT := $(BUILD)/kit
+LANE := $(BUILD)/rsmp_lane
+TOP := $(BUILD)/rsmp_top
+OUTLINE := $(BUILD)/outline
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+include tools/tools.mk
+-include $(KIT)/kit.mk
+
+export KIT_DIR := $(KIT)
+export FLOW_DIR := flow
+export NUM_CORES
+export OUTLINE_FILE := $(OUTLINE)/outline.tcl
+
+# packages ahead of the modules that import them
+rtl_files = $(filter %_pkg.sv,$(sort $(wildcard $(1)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+COMMON_RTL := $(call rtl_files,rtl/common)
+LANE_RTL := $(COMMON_RTL) $(call rtl_files,rtl/lane)
+TOP_RTL := $(LANE_RTL) $(call rtl_files,rtl/top)
+KIT_FILES := $(KIT)/kit.tcl $(KIT)/rc.tcl $(KIT)/tracks.tcl
+KIT_SOURCES := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) \
+  $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW) $(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP) \
+  $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
+
+.PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
+  synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
+  synth-top floorplan-top place-top cts-top route-top finish-top \
+  equivalence-lane outline
+
+all: place-lane place-top images
+
+# $(call stamp,FILES): the content of the files and the tools' versions,
+# rewritten only when it changes. Each stage depends on its stamp, so it runs
+# again when an input's content changes, whatever the input's date.
+define stamp
+@mkdir -p $(dir $@)
+@{ echo "$(TOOL_VERSIONS)"; sha256sum $(sort $(1)); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# kit set-up, generated afresh and kept where its content is unchanged
+kit: $(KIT)/kit.mk
+$(KIT)/kit.mk: FORCE
+	@rm -rf $(KIT).new && mkdir -p $(KIT).new $(KIT)
+	@$(PYTHON) flow/kit.py $(KIT).new
+	@KIT_DIR=$(KIT).new $(call place_and_route,flow/kit_rc.tcl,$(KIT).new/kit_rc.log)
+	@for file in $(KIT).new/*; do cmp -s $$file $(KIT)/$$(basename $$file) || cp $$file $(KIT)/; done
+	@rm -rf $(KIT).new
+$(KIT_FILES): $(KIT)/kit.mk
+
+# synthesis
+synth: synth-lane synth-top
+synth-lane: $(LANE)/results/1_synth.v
+synth-top: $(TOP)/results/1_synth.v
+
+$(LANE)/synth.inputs: $(LANE_RTL) constraints/rsmp_lane.func.sdc tools/synth.tcl $(KIT_FILES) $(KIT_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(LANE)/results/1_synth.v: export DESIGN_NAME := rsmp_lane
+$(LANE)/results/1_synth.v: export VERILOG_FILES := $(LANE_RTL)
+$(LANE)/results/1_synth.v: export SYNTH_BLACKBOXES :=
+$(LANE)/results/1_synth.v: export SDC_FILE := constraints/rsmp_lane.func.sdc
+$(LANE)/results/1_synth.v: export RESULTS_DIR := $(LANE)/results
+$(LANE)/results/1_synth.v: export REPORTS_DIR := $(LANE)/reports
+$(LANE)/results/1_synth.v: $(LANE)/synth.inputs
+	@mkdir -p $(LANE)/results $(LANE)/reports $(LANE)/logs
+	$(call synthesize,$(LANE)/logs/1_synth.log)
+
+$(TOP)/synth.inputs: $(TOP_RTL) constraints/rsmp_top.func.sdc tools/synth.tcl $(KIT_FILES) $(KIT_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(TOP)/results/1_synth.v: export DESIGN_NAME := rsmp_top
+$(TOP)/results/1_synth.v: export VERILOG_FILES := $(TOP_RTL)
+$(TOP)/results/1_synth.v: export SYNTH_BLACKBOXES := rsmp_lane
+$(TOP)/results/1_synth.v: export SDC_FILE := constraints/rsmp_top.func.sdc
+$(TOP)/results/1_synth.v: export RESULTS_DIR := $(TOP)/results
+$(TOP)/results/1_synth.v: export REPORTS_DIR := $(TOP)/reports
+$(TOP)/results/1_synth.v: $(TOP)/synth.inputs
+	@mkdir -p $(TOP)/results $(TOP)/reports $(TOP)/logs
+	$(call synthesize,$(TOP)/logs/1_synth.log)
+
+# outlines of both levels, from both synthesized netlists
+outline: $(OUTLINE)/outline.tcl
+$(OUTLINE)/outline.inputs: flow/outline.py $(LANE)/results/1_synth.v $(TOP)/results/1_synth.v $(KIT_CELL_LEF) $(KIT_SRAM_LEF) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(OUTLINE)/outline.tcl: $(OUTLINE)/outline.inputs
+	$(PYTHON) flow/outline.py $(KIT_CELL_LEF) $(KIT_SRAM_LEF) $(LANE)/results/1_synth.v \
+	  $(TOP)/results/1_synth.v $@ $(OUTLINE)/outline.txt
+	@cat $(OUTLINE)/outline.txt
+
+# layout stages of each level
+LANE_ENV := DESIGN_NAME=rsmp_lane LEVEL=lane RESULTS_DIR=$(LANE)/results REPORTS_DIR=$(LANE)/reports \
+  SDC_FILE=constraints/rsmp_lane.func.sdc OUTLINE=$(OUTLINE_FILE) BLOCKS= BLOCK_VIEWS=
+TOP_ENV := DESIGN_NAME=rsmp_top LEVEL=top RESULTS_DIR=$(TOP)/results REPORTS_DIR=$(TOP)/reports \
+  SDC_FILE=constraints/rsmp_top.func.sdc OUTLINE=$(OUTLINE_FILE) BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views
+LANE_VIEWS := $(LANE)/views/rsmp_lane.lef $(foreach corner,slow typ fast,$(LANE)/views/rsmp_lane_$(corner).lib)
+
+floorplan: floorplan-lane floorplan-top
+place: place-lane place-top
+views: views-lane
+floorplan-lane: $(LANE)/results/2_floorplan.odb
+place-lane: $(LANE)/results/3_place.odb $(LANE)/reports/3_place.shift.tns.txt
+views-lane: $(LANE_VIEWS)
+floorplan-top: $(TOP)/results/2_floorplan.odb
+place-top: $(TOP)/results/3_place.odb $(TOP)/reports/3_place.shift.tns.txt
+
+$(LANE)/floorplan.inputs: $(LANE)/results/1_synth.v $(OUTLINE_FILE) constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) \
+   flow/floorplan.tcl flow/lane_floorplan.tcl flow/lane_grid.tcl flow/scan_replace.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(LANE)/results/2_floorplan.odb: $(LANE)/floorplan.inputs
+	$(LANE_ENV) $(call place_and_route,flow/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
+
+$(LANE)/place.inputs: $(LANE)/results/2_floorplan.odb constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) \
+   flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(LANE)/results/3_place.odb: $(LANE)/place.inputs
+	$(LANE_ENV) $(call place_and_route,flow/place.tcl,$(LANE)/logs/3_place.log)
+	@cat $(LANE)/reports/3_place.tns.txt
+
+# the placed design in scan shift
+$(LANE)/shift.inputs: $(LANE)/results/3_place.odb constraints/rsmp_lane.shift.sdc $(LAYOUT_COMMON) flow/mode.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(LANE)/reports/3_place.shift.tns.txt: $(LANE)/shift.inputs
+	$(LANE_ENV) MODE=shift MODE_SDC=constraints/rsmp_lane.shift.sdc MODE_STAGE=3_place \
+	  $(call place_and_route,flow/mode.tcl,$(LANE)/logs/3_place.shift.log)
+	@cat $@
+
+# the partition's abstract and timing views for the top, one corner a session
+$(LANE)/views.inputs: $(LANE)/results/3_place.odb constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) flow/views.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(LANE_VIEWS) &: $(LANE)/views.inputs
+	@mkdir -p $(LANE)/views
+	$(foreach corner,slow typ fast,$(LANE_ENV) CORNERS=$(corner) VIEWS_DIR=$(LANE)/views VIEW_STAGE=3_place \
+	  $(call place_and_route,flow/views.tcl,$(LANE)/logs/views_$(corner).log) && ) true
+
+$(TOP)/floorplan.inputs: $(TOP)/results/1_synth.v $(OUTLINE_FILE) constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
+   flow/floorplan.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_replace.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(TOP)/results/2_floorplan.odb: $(TOP)/floorplan.inputs
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) $(call place_and_route,flow/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+
+$(TOP)/place.inputs: $(TOP)/results/2_floorplan.odb constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
+   flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(TOP)/results/3_place.odb: $(TOP)/place.inputs
+	$(TOP_ENV) $(call place_and_route,flow/place.tcl,$(TOP)/logs/3_place.log)
+	@cat $(TOP)/reports/3_place.tns.txt
+
+$(TOP)/shift.inputs: $(TOP)/results/3_place.odb constraints/rsmp_top.shift.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) flow/mode.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(TOP)/reports/3_place.shift.tns.txt: $(TOP)/shift.inputs
+	$(TOP_ENV) MODE=shift MODE_SDC=constraints/rsmp_top.shift.sdc MODE_STAGE=3_place \
+	  $(call place_and_route,flow/mode.tcl,$(TOP)/logs/3_place.shift.log)
+	@cat $@
+
+# stages still to be written
+cts-lane cts-top route-lane route-top finish-lane finish-top:
+	@echo "$@: this stage is not written yet"; exit 1
+
+# CI: the partition through global placement, then its proof against the RTL
+ci-flow: place-lane equivalence-lane
+
+# every check of a landing
+ci:
+	scripts/ci.sh
+
+# the placed design and the flow's settings against the floorplan and scan plan;
+# scan flops, port buffers and repair take the 52% of synthesis up to about 58
+# (partition) and 67% (top column)
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(KIT_TECH_LEF) --lef $(KIT_CELL_LEF) --lef $(KIT_SRAM_LEF) \
+  --settings flow/settings.tcl --settings $(OUTLINE_FILE) --keepout $(shell sed -n "s/^set macro_halo //p" flow/settings.tcl) --min-utilization 50 --max-utilization 70
+check-floorplan-lane: $(LANE)/results/3_place.odb
+	$(FLOORPLAN_CHECK) $(LANE)/results/3_place.def --scan-report $(LANE)/reports/scan_chains.rpt
+check-floorplan-top: $(TOP)/results/3_place.odb
+	$(FLOORPLAN_CHECK) --lef $(LANE)/views/rsmp_lane.lef $(TOP)/results/3_place.def \
+	  --scan-report $(TOP)/reports/scan_chains.rpt --partition-report $(LANE)/reports/scan_chains.rpt
+
+equivalence-lane: $(LANE)/results/3_place.odb
+	$(call equivalence,rsmp_lane,$(LANE)/results/3_place.v,core_clk lane_clk,core_rst_n lane_rst_n,$(LANE_RTL),$(LANE)/results/1_stages)
+
+# layout pictures for the documents
+images: doc/images/rsmp_lane.png doc/images/rsmp_top.png
+doc/images/rsmp_lane.png: $(LANE)/results/3_place.odb flow/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen BLOCKS= PICTURE_DEF=$(LANE)/results/3_place.def PICTURE_FILE=$@ \
+	  PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(LANE)/logs/picture.log 2>&1 || { tail -20 $(LANE)/logs/picture.log; exit 1; }
+doc/images/rsmp_top.png: $(TOP)/results/3_place.odb flow/picture.tcl $(LANE_VIEWS)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views PICTURE_DEF=$(TOP)/results/3_place.def \
+	  PICTURE_FILE=$@ PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+clean:
+	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE)

@@ -1,0 +1,14 @@
+source [file dirname [info script]]/common.tcl
+set mode $::env(MODE)
+set stage $::env(MODE_STAGE)
+
+load_stage $stage
+read_constraints $::env(MODE_SDC)
+check_constrained $stage.$mode
+
+estimate_parasitics -placement
+report_checks -path_delay min_max -group_path_count 5 -digits 3 > $reports/$stage.$mode.paths.txt
+report_tns -digits 3 > $reports/$stage.$mode.tns.txt
+report_wns -digits 3 >> $reports/$stage.$mode.tns.txt
+report_worst_slack -max -digits 3 >> $reports/$stage.$mode.tns.txt
+report_worst_slack -min -digits 3 >> $reports/$stage.$mode.tns.txt

@@ -1,0 +1,49 @@
+#!/bin/bash
+# the landing checks, one line each; every step runs, and any failure fails the whole
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/        /'
+  fi
+}
+
+# a signoff verdict of FAIL or ERROR exits non-zero; PARTIAL and OPEN pass here
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@"
+}
+
+step model-selftest python3 tests/model/test_model.py
+step floorplan-check-faults make -C tests/cases/floorplan check
+signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,mutants --out "$out/function-top"
+signoff_step function-lane signoff/rsmp_lane.toml --only lock,design,bench --out "$out/function-lane"
+step flow-lane make ci-flow
+step floorplan-lane make check-floorplan-lane
+step equivalence-lane make equivalence-lane
+signoff_step early-lane signoff/rsmp_lane.toml --early build/rsmp_lane/results/3_place.def --out "$out/early-lane"
+step synth-top make synth-top
+signoff_step early-top signoff/rsmp_top.toml --early build/rsmp_top/results/1_synth.v --out "$out/early-top"
+
+echo
+[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
