@@ -1,0 +1,143 @@
+{
+ "top": "rsmp_top",
+ "files": [
+  "rtl/lane/lane_pkg.sv",
+  "rtl/lane/lane_control.sv",
+  "rtl/lane/lane_correlator.sv",
+  "rtl/lane/lane_farrow.sv",
+  "rtl/lane/lane_horner_step.sv",
+  "rtl/lane/lane_loop.sv",
+  "rtl/lane/lane_pilot.sv",
+  "rtl/lane/lane_read_pointer.sv",
+  "rtl/lane/lane_registers.sv",
+  "rtl/lane/lane_slip.sv",
+  "rtl/lane/lane_window.sv",
+  "rtl/lane/lane_write.sv",
+  "rtl/lane/rsmp_lane.sv",
+  "rtl/common/rsmp_clock_gate.sv",
+  "rtl/common/rsmp_reset_sync.sv",
+  "rtl/common/rsmp_sram_2p.sv",
+  "rtl/common/rsmp_sync.sv",
+  "rtl/top/rsmp_top.sv",
+  "rtl/top/top_ahb_slave.sv",
+  "rtl/top/top_aligner.sv",
+  "rtl/top/top_aligner_slice.sv",
+  "rtl/top/top_count_check.sv",
+  "rtl/top/top_epoch_generator.sv",
+  "rtl/top/top_lane_boundary.sv",
+  "rtl/top/top_register_access.sv",
+  "rtl/top/top_register_file.sv",
+  "rtl/top/top_reset_control.sv",
+  "rtl/top/top_skew_monitor.sv",
+  "rtl/top/top_slip_arbiter.sv",
+  "rtl/top/top_window.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 7.5,
+   "target_ns": 7.5
+  },
+  {
+   "port": "lane0_clk",
+   "period_ns": 7.5,
+   "target_ns": 7.5
+  },
+  {
+   "port": "lane1_clk",
+   "period_ns": 7.5,
+   "target_ns": 7.5
+  },
+  {
+   "port": "lane2_clk",
+   "period_ns": 7.5,
+   "target_ns": 7.5
+  },
+  {
+   "port": "lane3_clk",
+   "period_ns": 7.5,
+   "target_ns": 7.5
+  },
+  {
+   "port": "hclk",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane0_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane1_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane2_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane3_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "rsmp_tb",
+  "files": [
+   "tb/rsmp_tb_pkg.sv",
+   "tb/rsmp_ahb_master.sv",
+   "tb/rsmp_clock.sv",
+   "tb/rsmp_lane_source.sv",
+   "tb/rsmp_out_monitor.sv",
+   "tb/rsmp_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/rsmp_model.py",
+ "macros": [
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "rsmp_lane"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/rsmp_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "throughput_deficit",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "The SNO Trigger System"
+  ]
+ }
+}
