@@ -61,6 +61,10 @@ free-running branch. Every clock gate is the kit's test-enabled latch gate
 behind the wrapper ``rsmp_clock_gate``, held open when ``test_mode`` or
 ``scan_en`` is 1.
 
+The ``rx_window`` pin reaches the partitions' ``rx_window`` ports three
+``core_clk`` edges after it changes (two synchronizer stages in the top and
+the register beside each partition).
+
 Resets
 ------
 
@@ -79,7 +83,9 @@ reset straight through, so scan controls every reset.
      - 16 ``core_clk`` cycles
      - The top's core domain, every partition's read side and register block,
        both halves of the AHB crossing. Configuration registers return to their
-       reset values. The lane write sides keep running.
+       reset values. The lane write sides are not reset, but each partition's
+       window copy reads closed, so its lane clock gate closes and the write
+       side writes nothing until the window opens again.
    * - ``laneK_rst_n``
      - 8 ``laneK_clk`` cycles
      - Lane K's write side (write pointer, tag counter, marker toggle). Through
@@ -101,6 +107,53 @@ core half is in reset, or when it enters reset during an access, an AHB access
 ends with a two-cycle ERROR response. While lane K's read side is in reset its
 ``delay_state`` reads RESET, the arbiter grants it nothing and ``out_valid``
 stays low.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Every register that a reset clears has an asynchronous reset, so assertion
+acts at once in every domain that the reset reaches, also through a reset
+synchronizer. The minimum length is set by what must see the reset through a
+level synchronizer or finish a handshake before the release. Such a path is
+counted in edges of its clock, with one period added for the phase of an
+asynchronous clock and one for a first synchronizer stage that goes
+metastable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - longest path it must clear
+     - need
+     - minimum
+   * - ``core_rst_n``
+     - Core-ready falls at once and must pass the two-stage ready synchronizer
+       on ``hclk`` and the slave's state register, so that an access in
+       progress ends with ERROR. (2 + 1 + 1 + 1) x 20 ns = 100 ns. The
+       partition's window copy must also pass the two-stage window
+       synchronizer on ``lane_clk`` and the gate latch, (2 + 1 + 1 + 1) x
+       7.5 ns = 37.5 ns.
+     - 100 ns, 13.3 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles (120 ns)
+   * - ``laneK_rst_n``
+     - The top is not reset. After lane K's ``slip_req`` falls, a held
+       ``slip_ack`` reaches the lane's input register low 4 ``core_clk``
+       edges later (cycles 1 to 4 of the slip plan), and the read side stays
+       in reset for 2 ``core_clk`` edges after the release. (4 + 1 + 1 - 2)
+       x 7.5 ns = 30 ns. The top sees RESET on ``delay_state`` after 2 edges,
+       which this covers.
+     - 30 ns, 4 ``laneK_clk`` cycles
+     - 8 ``laneK_clk`` cycles (60 ns)
+   * - ``hresetn``
+     - The reset reaches the core half of the crossing only through a reset
+       synchronizer, which asserts at once. The path is the two stages of the
+       ``hclk`` reset synchronizer itself, (2 + 1 + 1) x 20 ns = 80 ns.
+     - 80 ns, 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles (80 ns)
+
+The core reset rounds 13.3 cycles up to 16, and the lane reset doubles its
+need. Core-ready stays low for three more ``core_clk`` cycles after the
+release, which the table does not count.
 
 Clock-domain crossings
 ----------------------
@@ -164,6 +217,25 @@ Partition ``rsmp_lane``
 
 Parameter ``NUM_LAGS`` (4 to 12, even) sets the correlator size. The centre lag
 is ``c = NUM_LAGS / 2``.
+
+The design uses ``NUM_LAGS = 4``, so ``c = 2``. The value was chosen as the
+one whose partition comes nearest the planned 15,500 cells in the first
+synthesis runs of the flow (``make synth-lane``, before scan insertion):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_LAGS``
+     - cells of one partition
+   * - 4
+     - 15,377
+   * - 6
+     - 16,518
+   * - 8
+     - 17,670
+
+With four lags the search move ``c - p`` lies between -1 and +2, so a lane's
+data may be at most one sample early or two samples late against its marker.
 
 Write side
 ~~~~~~~~~~
@@ -237,9 +309,10 @@ Pilot and correlator
 ~~~~~~~~~~~~~~~~~~~~
 
 The pilot is the chip sequence ``P(k)``, bit 14 of the 15-bit register
-``s(k)``, with ``s(0) = 0x7FFF`` and ``s(k+1) = {s(k)[13:0], s(k)[14] ^ s(k)[13]}``.
-A chip of 0 stands for +1 and a chip of 1 for -1. The pilot is sent with the
-SYSREF epoch, so it restarts at every epoch, where each ADC marks one sample.
+``s(k)``, with ``s(0) = 0x7FFF`` and
+``s(k+1) = {s(k)[13:0], s(k)[14] ^ s(k)[13]}``. A chip of 0 stands for +1 and
+a chip of 1 for -1. The pilot is sent with the SYSREF epoch, so it restarts at
+every epoch, where each ADC marks one sample.
 
 The lane has a reference generator and a delay line of ``NUM_LAGS`` chips. At
 the epoch index (below) the generator is loaded with ``s(NUM_LAGS - 1 - c)``
@@ -248,7 +321,9 @@ and in every later read cycle it steps once, so the newest tap holds
 index ``n``. The delay line shifts in every read cycle and is not cleared at
 the epoch, so near an epoch the older taps hold the previous epoch's chips.
 After reset the generator holds ``s(NUM_LAGS - 1 - c)`` and the delay line is
-all zero chips.
+all zero chips. The generator steps at every read index except an epoch index,
+the first index after reset included. Tap ``l`` therefore carries the current
+epoch's chip only from ``NUM_LAGS - 1 - l`` indices after the epoch index.
 
 For every lag ``l`` the correlator accumulates ``CI[l] += yI(n) * chip`` and
 ``CQ[l] += yQ(n) * chip`` over one dump of 256 accumulated samples. A dropped
@@ -273,7 +348,10 @@ TRACK, at every index:
 
 ``s`` is +1 at the apply index of an advance slip of this lane, -1 at the apply
 index of a retard slip and 0 otherwise. The terms with ``err`` are zero outside
-an update index. ``clamp24`` clamps to the signed 24-bit range.
+an update index. ``clamp24`` clamps to the signed 24-bit range. The lines are
+evaluated in order from the values of the previous index, so at an update
+index the new ``freq`` already enters that index's ``mu``. Each update comes
+exactly 32 indices after the end of its dump.
 
 Slip handshake
 ~~~~~~~~~~~~~~
@@ -306,13 +384,17 @@ plan.
        its sample of this index as dropped.
 
 A lane takes ``slip_go`` as its own grant only in the cycle in which its
-``slip_ack`` input register rises. In the other cycles of a held acknowledge,
-``slip_go`` belongs to another lane's slip and only drops the sample. The
-granted lane lowers ``slip_req`` once it sees ``slip_ack``, and the top holds
-``slip_ack`` until it sees ``slip_req`` low. A lane also lowers its
-request when it leaves TRACK. The arbiter sets no grant register in a cycle in
-which the epoch generator's sync register is set, so a dropped sample is never
-the epoch sample. Such a grant waits one cycle and the move comes in cycle 6.
+``slip_ack`` input register rises while its own ``slip_req`` is high. In the
+other cycles of a held acknowledge, ``slip_go`` belongs to another lane's slip
+and only drops the sample. A grant that reaches a lane outside TRACK drops the
+sample and moves neither the base nor ``mu``. The granted lane lowers
+``slip_req`` once it sees ``slip_ack``, and the top holds ``slip_ack`` until it
+sees ``slip_req`` low. A lane also lowers its request when it leaves TRACK.
+
+A grant held by the arbiter's grant register in cycle ``g`` is applied at index
+``g + 3``. The arbiter delays by one cycle a grant whose apply index would be
+an epoch index (Epoch generator, below), so a dropped sample is never the
+epoch sample. Such a move comes in cycle 6.
 The arbiter grants nothing while the receive window is closed, and never to a
 lane whose ``delay_state`` is not TRACK. Requests of several lanes are granted
 one per cycle in round-robin order, starting from lane 0 after reset and from
@@ -348,22 +430,28 @@ later change of the toggle counts as a new marker, so a marker written before
 idle or before the resync is never used. The new marker's pointer ``M`` becomes
 the parked base. A newer marker replaces a parked one. If the fill ``ws - M``
 exceeds 448 before the epoch comes, the marker is dropped and the lane waits
-for the next one. An overflow, an underflow or a resync pulse marks the sample
-of its index as dropped and starts ACQUIRE at that index.
+for the next one. A resync pulse marks the sample of its index as dropped and
+starts ACQUIRE at that index. A fill out of range at index ``n`` is acted on at
+index ``n + 2``: the samples of ``n`` and ``n + 1`` are invalid, the overflow
+or underflow is counted, and ACQUIRE starts at ``n + 2``.
 
 The epoch index is the read index at which the lane's ``epoch_sync`` input
 register holds a rollover pulse (bit 0 set, bit 1 clear). In ACQUIRE with a
 parked base, that index gets ``m = M``, ``mu = 0``, ``freq = 0``, and SEARCH
 starts. The marked sample therefore leaves with the epoch flag. If the fill is
-below 4 at that index, the lane stays in ACQUIRE and waits for a new marker.
+below 4 at that index, the lane stays in ACQUIRE and waits for a new marker. An
+epoch index in the index right after the one that parks the marker counts as a
+fill below 4.
 
 SEARCH accumulates one dump from the epoch index. The peak lag ``p`` is the
 lag with the largest ``A``, the lowest on a tie. At the update index ``e + 32``
 the base moves by ``move = c - p`` in addition to its normal step, ``mu`` and
 ``freq`` are zero, the next dump starts, and the lane enters TRACK. The move
-stays on ``delay_move`` until the next acquisition. In TRACK dumps follow each
-other without a gap, and the sample of the update index is the first of the
-next dump. Sums are kept at full width before the clamps.
+stays on ``delay_move`` until ACQUIRE is entered again, which clears it. In
+ACQUIRE ``mu`` and ``freq`` hold their last values until the epoch index sets
+them to zero. In TRACK dumps follow each other without a gap, and the sample
+of the update index is the first of the next dump. Sums are kept at full width
+before the clamps.
 
 A lane therefore needs the marker written between 448 and 4 cycles before the
 rollover at which it is placed, and an epoch of at least 512 cycles. The ADCs
@@ -374,24 +462,30 @@ window can be met for any ADC latency.
 
 The read side states are on the gated clock. ``delay_state`` is driven by a
 free-running register that reads IDLE while the partition's copy of
-``rx_window`` is low and RESET while the synchronized lane reset is active.
+``rx_window`` is low and RESET while the core reset or the synchronized lane
+reset is active. RESET wins when both apply.
 On the first gated edge after the window opens the read side enters ACQUIRE.
 
 Partition outputs
 ~~~~~~~~~~~~~~~~~
 
-Every sample leaves on ``sample_*`` a fixed number of cycles after its index,
-with ``sample_valid`` low for a dropped sample, outside SEARCH and TRACK, and
-while the window is closed. ``sample_epoch`` marks the epoch index's sample.
-``sample_tag`` is the tag of the base sample. ``delay_frac`` is ``mu >>> 10`` of read index ``n`` and reaches the port in
-cycle ``n + 1``.
+The sample of read index ``n`` leaves on ``sample_*`` 13 ``core_clk`` cycles
+later, with ``sample_valid`` low for a dropped sample, outside SEARCH and TRACK,
+and while the window is closed. ``sample_epoch`` is set on the sample of every
+epoch index, in every state and also with ``sample_valid`` low. ``sample_tag``
+is the tag of the base sample. ``delay_frac`` is ``mu >>> 10`` of read index
+``n`` and reaches the port in cycle ``n + 1``. The read side's pipeline stops
+with its gated clock, so samples in flight when the window closes leave after
+it opens again, each with the valid flag it had.
 
 Register block
 ~~~~~~~~~~~~~~
 
 Each partition has a register block on the free-running ``core_clk``, reached
-over ``reg_*``. A request is one cycle of ``reg_valid``; read data is valid on
-``reg_rdata`` two cycles later.
+over ``reg_*``. A request is one cycle of ``reg_valid``, and read data is valid
+on ``reg_rdata`` two cycles later. ``reg_rdata`` changes only on a read. The
+overflow and underflow counts wrap at 16 bits, and an event in the cycle of a
+clearing write leaves the count at 1.
 
 .. list-table::
    :header-rows: 1
@@ -439,50 +533,62 @@ Epoch generator
 
 The epoch counter counts core cycles from 0 to ``L - 1`` with
 ``L = EPOCH_LEN + 1``. It reads 0 in the first cycle after the core reset, and
-a write of EPOCH_LEN below 511 stores 511. Its sync register is set in the cycle the counter reads
-0 and sends a rollover pulse (``epoch_sync = 01``) to every partition through
-a register beside it. This pulse plays the part of SYNCLR in The SNO Trigger
-System, section 8.3. A time stamp counter holds the epoch number in bits 31:12
-and the epoch counter in bits 11:0. The epoch number starts at 0 and steps
-whenever the counter comes to 0. A time stamp is the value of TIME one cycle
-after the register that detects the event.
+a write of EPOCH_LEN below 511 stores 511. When the counter reads 0 in cycle ``s``, the
+sync register holds a rollover pulse (``epoch_sync = 01``) in cycle ``s + 1``,
+the register beside each partition in ``s + 2``, and the lanes' input registers
+in ``s + 3``, which is the lanes' epoch index. This pulse plays the part of
+SYNCLR in The SNO Trigger System, section 8.3. A time stamp counter holds the
+epoch number in bits 31:12 and the epoch counter in bits 11:0. The epoch number
+starts at 0 and steps whenever the counter comes to 0. A time stamp is the
+value of TIME one cycle after the register that detects the event.
 
-``epoch_strobe`` is registered at the south edge. Unarmed, a strobe is
-expected in the cycle in which the counter reads ``EPOCH_LOAD - 1`` (modulo
-``L``). A strobe at any other count sets STATUS.STROBE_MISMATCH and its time
-stamp. With CTRL.RESYNC_ARM set, the next strobe loads the counter with
-EPOCH_LOAD, sends a resync pulse (``epoch_sync = 11``), sets STATUS.SYNC_GEN
-and its time stamp, and, when the strobe is not at the expected count ``EPOCH_LOAD - 1``,
-STATUS.SYNC_NOROLL and its time stamp, as the status flags of The SNO
-Trigger System, appendix B, record. RESYNC_ARM clears itself, in the manner of
-the ASYNC mode of The SNO Trigger System, section 8.3. A resync pulse is not
+``epoch_strobe`` is registered at the south edge. Unarmed, a strobe is expected
+in the cycle in which the counter reads ``EPOCH_LOAD - 1`` (modulo ``L``). A
+strobe at any other count sets STATUS.STROBE_MISMATCH and its time stamp. With
+CTRL.RESYNC_ARM set, the next strobe loads the counter with EPOCH_LOAD, sends a
+resync pulse (``epoch_sync = 11``), sets STATUS.SYNC_GEN and its time stamp,
+and, when the strobe is not at the expected count ``EPOCH_LOAD - 1``,
+STATUS.SYNC_NOROLL and its time stamp, as the status flags of The SNO Trigger
+System, appendix B, record. RESYNC_ARM clears itself, in the manner of the
+ASYNC mode of The SNO Trigger System, section 8.3. The sync register holds the
+resync pulse in the cycle after the counter reads EPOCH_LOAD, and the pulse
+takes the same path to the lanes as a rollover pulse. A resync pulse is not
 checked and sends every lane back to ACQUIRE. It replaces a rollover pulse due
-in the same cycle. A status flag that is set and cleared in the same cycle
-stays set, and a CTRL write wins over the self-clear of RESYNC_ARM.
+in the same cycle, so an EPOCH_LOAD of 0 gives no extra rollover pulse. An
+EPOCH_LOAD of ``L`` or more is loaded as written and the counter rolls over in
+the next cycle. Every unarmed strobe then mismatches, because the count
+``EPOCH_LOAD - 1`` is never reached. A status flag that is set and cleared in
+the same cycle stays set, and a CTRL write wins over the self-clear of
+RESYNC_ARM.
 
 Count check
 ~~~~~~~~~~~
 
-For each lane the top keeps the net base moves since acquisition, modulo
-``L``: the search move (taken when ``delay_state`` turns TRACK) plus one for
-each advance and minus one for each retard slip granted. The expected tag of
-the next epoch sample is that value, modulo 128, sampled when the sync register
-is set. When a lane's epoch sample arrives while the lane is in TRACK, its tag
-is compared. A mismatch sets STATUS.COUNT_FLAG for the lane and its time stamp;
-hardware never clears it. A lane counts as tracking from the first epoch sample
-after its search whose tag matches, that sample included, until a mismatch,
-until it leaves TRACK, or until the window closes. After a mismatch it counts
-again only after a new acquisition and search.
+For each lane the top keeps the net base moves since acquisition, modulo ``L``:
+the search move (taken when ``delay_state`` turns TRACK) plus one for each
+advance and minus one for each retard slip granted. The expected tag of the
+next epoch sample is that value, modulo 128, sampled when the sync register is
+set. When a lane's epoch sample arrives while the lane is in TRACK, its tag is
+compared. A mismatch sets STATUS.COUNT_FLAG for the lane and its time stamp,
+and hardware never clears the flag. A lane counts as tracking from the first
+epoch sample after its search whose tag matches, that sample included, until a
+mismatch, until it leaves TRACK, or until the window closes. Every stretch of
+``out_valid`` therefore starts with an epoch vector. After a mismatch it counts
+again only after a new acquisition and search. COUNT_TIME K takes the time
+stamp of a mismatch only while COUNT_FLAG K is clear or being cleared, so it
+keeps the first mismatch since the flag was cleared.
 
 Output aligner
 ~~~~~~~~~~~~~~
 
 The aligner registers the four lanes' samples in four slices at the east edge.
 Lane K drives ``out_data[24K+11:24K]`` with I and ``out_data[24K+23:24K+12]``
-with Q. ``out_valid`` comes from a free-running register and is high for a
-vector exactly when all four lanes count as tracking and all four samples are
-valid. ``out_epoch`` marks the vector of the epoch samples. ``out_valid`` falls
-before the gate closes and stays low through idle and acquisition.
+with Q. A sample on the partition's ``sample_*`` ports reaches ``out_*`` two
+``core_clk`` cycles later. ``out_valid`` comes from a free-running register and
+is high for a vector exactly when all four lanes count as tracking and all four
+samples are valid. ``out_epoch`` is high when ``out_valid`` is high and all
+four samples carry ``sample_epoch``. ``out_valid`` falls before the gate closes
+and stays low through idle and acquisition.
 
 Skew monitor
 ~~~~~~~~~~~~
@@ -503,14 +609,15 @@ The slave takes 32-bit transfers (``hsize = 2``) on ``hclk``. Any other size,
 and any access while the core half is in reset or when it enters reset during
 the access, ends with a two-cycle ERROR response. An access crosses into
 ``core_clk`` as a held request with a toggle and completes when the core's
-acknowledge returns, with ``hreadyout`` low meanwhile. Addresses not in the
-map read 0 and ignore writes. While ``hresetn`` is low ``hreadyout`` is high
-and ``hresp`` is OKAY. The slave leaves reset two ``hclk`` edges after
-``hresetn`` rises and holds ``hreadyout`` low until then, so a transfer whose
-address phase falls in those cycles waits and is then served. After the core
-reset ends, accesses end with ERROR until the core-ready bit has crossed, about
-four ``hclk`` cycles. ``irq`` is high while CTRL.IRQ_EN is set and any
-STATUS flag is set.
+acknowledge returns, with ``hreadyout`` low meanwhile. A read has five wait
+states (``hreadyout`` rises five ``hclk`` cycles after the address phase) and a
+write six. Addresses not in the map read 0 and ignore writes. While ``hresetn``
+is low ``hreadyout`` is high and ``hresp`` is OKAY. The slave leaves reset two
+``hclk`` edges after ``hresetn`` rises and holds ``hreadyout`` low until then,
+so a transfer whose address phase falls in those cycles waits and is then
+served. After the core reset ends, accesses end with ERROR until the core-ready
+bit has crossed, three to four ``hclk`` cycles. ``irq`` is high while
+CTRL.IRQ_EN is set and any STATUS flag is set.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +646,7 @@ STATUS flag is set.
      - STATUS
      - W1C
      - 3:0 COUNT_FLAG, 7:4 OVERFLOW, 11:8 UNDERFLOW, 12 SYNC_GEN,
-       13 SYNC_NOROLL, 14 STROBE_MISMATCH, 15 SKEW; 19:16 lanes tracking (RO)
+       13 SYNC_NOROLL, 14 STROBE_MISMATCH, 15 SKEW, and 19:16 lanes tracking (RO)
    * - 0x014
      - SKEW_LIMIT
      - RW
@@ -575,19 +682,227 @@ STATUS flag is set.
    * - 0x050 + 4K
      - SLIPS K
      - RO
-     - 15:0 advance slips, 31:16 retard slips granted to lane K
+     - 15:0 advance slips, 31:16 retard slips granted to lane K, each
+       wrapping at 16 bits and cleared only by the core reset
    * - 0x100 + 0x40K
      - lane K registers
      - as the lane
      - word ``(haddr - 0x100 - 0x40K) / 4`` of lane K's register block
 
-Scan
+Timing budgets
+--------------
+
+Both levels close setup at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation and 225 ps of setup uncertainty. Hold is closed at the slow and the
+fast corner with 50 ps of uncertainty, and hold repair runs with both corners
+loaded. The budgets of the top's ports and of the data path are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - lane inputs (``laneK_valid``, ``laneK_i``, ``laneK_q``, ``laneK_marker``)
+     - 3.0 ns input delay after ``laneK_clk``, first register in the partition
+   * - ``epoch_strobe``
+     - 4.1 ns input delay after ``core_clk``, registered at the south edge
+   * - AHB inputs and outputs, ``irq``
+     - 10 ns input and output delay on ``hclk``
+   * - ``out_valid``, ``out_data``, ``out_epoch``
+     - 3.4 ns output delay after ``core_clk``, driven from registers at the
+       east edge
+   * - resets and ``rx_window``
+     - at most 7.5 ns to their synchronizers, no hold check
+   * - SRAM read
+     - 5.3 ns access at the slow corner, captured in a register within 50 um of
+       the pins with no logic before it
+   * - SRAM input hold
+     - 0.85 ns at the slow corner and 0.34 ns at the fast one, so the slow
+       corner binds, and each SRAM input carries about 0.7 ns of
+       early-derated delay
+   * - any pipeline stage
+     - at most 5.8 ns of logic
+   * - top to partition
+     - every path registered at both ends
+
+A stage's logic budget follows from the scan flop of the slow corner, with a
+derated clock-to-output of 0.44 ns and a setup time of 0.34 ns. Of the 7.5 ns
+period, 7.5 - 0.44 - 0.34 - 0.225 = 6.495 ns remain for logic that is late
+derated by 5%, which is 6.495 / 1.05 = 6.19 ns. The placement closes each stage
+with a margin of 5% of the period (0.375 ns), so a stage holds at most
+(6.495 - 0.375) / 1.05 = 5.83 ns, rounded down to 5.8 ns. The SRAM capture
+register has 7.5 - 5.3 x 1.05 - 0.34 - 0.225 = 1.37 ns left for wire and
+clock skew at the macro, so the bank mux follows in the next stage. Every
+register that would drive more than eight loads (the sample into the lags,
+each pilot chip, ``mu``) is duplicated, because the kit's fanout limit is 8.
+
+The partition is timed on its own with the port budgets below
+(``constraints/rsmp_lane.func.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - reason
+   * - ``lane_valid``, ``lane_i``, ``lane_q``, ``lane_marker``
+     - 3.2 ns input delay after ``lane_clk``, minimum 0
+     - the top's 3.0 ns port budget and about 0.2 ns of the top's wire and
+       buffering to the west edge
+   * - east-edge inputs and outputs
+     - 3.5 ns input and output delay on ``core_clk``, minimum 0
+     - the top's register (about 0.5 ns clock-to-output), buffering and the
+       20 um channel, which leaves 4.0 ns inside the partition with the
+       uncertainty
+   * - ``lane_rst_n``, ``scan_in``, ``scan_out``
+     - at most 7.5 ns, no hold check in mode ``func``
+     - asynchronous, or idle in mode ``func``
+   * - write pointer, marker toggle and ``rx_window`` into their first
+       synchronizer stages, held marker pointer into ``core_clk``
+     - at most 7.5 ns, no hold check
+     - one period bounds the skew between the Gray bits, and held data is
+       stable when it is taken
+
+In mode ``shift`` every port of both levels has 10 ns input and output delay
+against the 40 ns tester clock.
+
+Floorplan
+---------
+
+Data flows west to east. The four partitions are stacked north to south on
+the west side of the top, lane 0 at the north, all in orientation R0, with
+20.16 um channels between them that stay free of cells. The top's own cells
+occupy a column on the east side, full height, and a 15.36 um strip west of the
+partitions holds the buffers of the lane ports. Each partition takes its lane
+at its west edge and meets the top at its east edge, so no signal crosses a
+partition.
+
+Inside a partition the two SRAMs are stacked at the west end of the core with
+their pin edges facing each other across a channel. The lower bank is
+mirrored (MX), so bit k of both banks lies at the same x and the bank mux is
+local. Rows stop 2 um short of the banks. The write side and the read capture
+registers sit in the channel, and the Farrow, correlator and loop fill the rest
+towards the east edge. The lane pins enter the west edge within the channel's
+height, and all other pins, ``core_clk`` among them, leave at the east edge.
+
+In the top, lane K's ports face partition K's lane pins on the west edge, and
+lane K's 24 bits of ``out_data`` leave the east edge at the height of
+partition K. ``out_valid`` and ``out_epoch`` leave at the east edge. The clocks,
+resets, AHB, ``epoch_strobe``, ``rx_window`` and scan ports leave at the south
+edge under the column, the channel and the east ends of the partitions,
+because the column alone is too narrow for them at two tracks a pin. The
+placer puts the aligner slices, the arbiter, the epoch generator and the
+register slave by their connections, and no region is set for them.
+
+The sizes are derived by ``flow/outline.py`` from the synthesized netlists of
+both levels (``make outline``). Both levels start at 52% utilization, counting
+standard cells and SRAMs over the partition's core and over the top's column.
+The partition's core height is two SRAM heights (136.97 um each) and the
+channel between them, and its width follows from the area. The partition die
+adds 5.28 um at the west and east and 3.78 um at the north and south. The top's
+height is four partition dies, three channels, a 15.12 um strip at the north
+and south and an 11.34 um margin, and its width is a 10.08 um margin on both
+sides, the west strip, a partition die, a channel and the column. The column
+width follows from the top's area over the column's height. The SRAM channel
+is the one free size, and the script sets it so that the die comes nearest
+1.5:1 with the partition's height on the 3.78 um row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - derived at ``NUM_LAGS = 4``
+   * - partition cells and SRAMs
+     - 243,068 um2 and 192,533 um2
+   * - partition core
+     - 2,238.72 by 374.22 um, 52.0%
+   * - SRAM channel
+     - 100.28 um
+   * - partition die
+     - 2,249.28 by 381.78 um
+   * - top cells
+     - 132,068 um2 (6,645 cells)
+   * - top column
+     - 156.96 um, 52.0%
+   * - top die
+     - 2,461.92 by 1,640.52 um, 1.501:1
+
+The figures come from ``flow/outline.py`` on the partition synthesized with
+``NUM_LAGS = 4`` (15,377 cells) and the top synthesized with the partition as
+a black box (6,649 cells). They are smaller than the first estimate (partition
+core 2,263 by 388 um, top column 200 um), which assumed 17 um2 a cell and
+10,000 cells in the top. The die area becomes a locked goal at RTL freeze. The
+floorplan check in CI holds the placed design to the utilization, the 2 um
+keep-out around the banks, the pin sides, the bank orientation, the scan chains
+and the routing layers.
+
+Power and clock plan
+--------------------
+
+The block has one supply (VDD, VSS), and the SRAM array supply joins VDD.
+Partitions route signals on Metal2 to Metal5. Their grid is Metal1 rails under
+the cell rows and TopMetal1 stripes (3.28 um wide, 59.04 um pitch) that are the
+partition's supply pins. Over each SRAM, Metal5 stripes (1.8 um wide, 21.6 um
+pitch) cross the SRAM's Metal4 supply pins and connect up to TopMetal1. The top
+routes signals on Metal2 to TopMetal1. Its grid has the same Metal1 rails and
+TopMetal1 stripes over its own cells, and TopMetal2 stripes (4.0 um wide, 8 um
+apart, 48 um pitch) across the whole die that are its supply pins and drop onto
+every partition's TopMetal1 stripes. The TopMetal2 stripes stay at most 5 um
+wide, so the kit's spacing of 5 um between wide TopMetal2 lines that run side
+by side for over 50 um does not arise between them. Static IR drop is at most
+2% per rail in all, split as 1% to each level, because the drops of the two
+levels add.
+
+Idle power is at most 15% of the full-load standard-cell power. While the
+receive window is closed, each partition gates ``core_clk`` and ``lane_clk``
+at its clock inputs with one clock gate each, so the read side, the write side
+and both SRAM ports stop. The partition's register block, its ``rx_window``
+copy and synchronizer and its east-edge status registers stay on the
+free-running branch. The top gates its output aligner and skew monitor with
+one gate, enabled one cycle after its window copy, so that the gate closes one
+cycle after ``out_valid`` falls. The same gate clocks the sample and
+``delay_frac`` registers beside the partitions. The epoch generator, count
+check, arbiter, register slave and the other registers beside the partitions
+keep running.
+
+Each partition's clock tree is built inside the partition from its clock
+inputs. The partition's timing views give the top the latency from each clock
+pin to the partition's registers, and the top's tree is balanced to that
+latency, so that the registers on both sides of the boundary see the same
+clock edge. Hold across the boundary is then checked on the flat design. The
+trees meet the clock slew limit at the slow corner. The clock tree stage is
+not written yet, so the partition's views carry no latency so far.
+
+Test
 ----
 
-Scan is inserted after synthesis. Each partition has four chains
-(``scan_in[3:0]``, ``scan_out[3:0]``) and the top four of its own. Top chains
-0 to 15 are the partitions' chains passed straight to the ports, and chains 16
-to 19 are the top's. Chains are balanced within 10%, change clock domain only
-through a lockup latch and never end on a synchronizer's first stage. In mode
-``shift`` both ``scan_en`` and ``test_mode`` are 1 and every clock runs at
-25 MHz. The RTL declares the scan ports and ties ``scan_out`` low.
+Scan is inserted after synthesis at both levels. After the floorplan every
+flop is replaced by its scan twin, synchronizer and reset synchronizer stages
+included, with its scan enable on ``scan_en``. Latches, clock gates, SRAMs and
+partitions are left as they are. The SRAMs have no test by scan, and their
+BIST ports are tied inactive in the wrapper.
+
+After the first global placement the flops are stitched by location into four
+chains per level. The flops of one clock domain follow those of the next,
+ordered in strips along the long side of the level and snaking within each
+domain, and the sequence is cut into four chains of equal length. A
+synchronizer's first stage is always followed by its own second stage, so a
+chain never ends on a first stage. Where a chain changes clock domain, a
+lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) is
+placed between the two flops. Lockup latches count as no chain length. Chains
+are balanced when the longest is at most 10% longer than the shortest, within
+each level's own chains. ``scan_en`` is buffered as a tree of at most eight
+loads a buffer.
+
+Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). In the
+top, partition K's chains are chains 4K to 4K + 3 on ``scan_in[4K+3:4K]`` and
+``scan_out[4K+3:4K]``, passed straight to the ports, and chains 16 to 19 are
+the top's own. The RTL declares the scan ports and ties ``scan_out`` low, and
+the stitch connects them.
+
+In mode ``shift`` both ``scan_en`` and ``test_mode`` are 1 and every clock
+runs at 25 MHz, in phase from the tester. In test mode every clock gate is
+open, and every reset synchronizer and the core reset's release register
+beside each partition pass the port reset straight through, so scan controls
+every reset. In mode ``func`` both ``scan_en`` and ``test_mode`` are 0. Only
+``shift`` is timed as a test mode.

@@ -1,0 +1,220 @@
+Design review
+=============
+
+Aracari-RSMP aligns four ADC lanes in four hardened ``rsmp_lane`` partitions
+under ``rsmp_top``. Before design work its plan went to reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it step by step and reported only faults they could
+show, each with its failing case (DR-1 to DR-11). A second review of the
+same kind found six more cases (R2-1 to R2-6). Every case held for the plan,
+and the specification now states the fix of each. The cases use an epoch of
+L = 1000 cycles.
+
+Bench runs are named by their plusarg. A run marked as a listed miss fails at
+present and stands in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - DR-1
+     - An advance slip makes a lane read 1,001 samples in one epoch, so its
+       marked sample shows tag 1 at every later rollover and a working lane is
+       flagged. A retard slip fails the same way with tag 103.
+     - serious
+     - The top keeps each lane's net moves since acquisition (search move and
+       granted slips, modulo L) and expects that value as the tag of the epoch
+       sample.
+     - ``+test=workload`` (slips in both directions over about 20 epochs, no
+       count flag). ``+test=marker`` (a late marker sets COUNT_FLAG 2 with its
+       time stamp and ``irq``).
+   * - DR-2
+     - ``mu`` wraps at a dump end but the read address moves several cycles
+       later, so the samples in between are interpolated one whole sample off
+       and leave as valid vectors.
+     - serious
+     - ``mu`` travels with its read index, may run a quarter sample past
+       [0, 1) while a slip is pending, and gives the whole sample to the base
+       at the apply index.
+     - Sample-exact comparison with the reference model through slips in
+       both directions in ``+test=workload``, ``+test=rollover`` and
+       ``+test=window``.
+   * - DR-3
+     - A lane holds ``slip_req`` and the arbiter grants it again in each
+       cycle, five slips for one wrap. Masking a served lane until its request
+       falls loses the grant if the lane's clock stops.
+     - serious
+     - Four-phase handshake with a one-cycle ``slip_go`` to every lane and
+       ``slip_ack`` held until ``slip_req`` falls. A lane takes a grant only
+       when ``slip_ack`` rises while its request is high. No grant while the
+       window is closed or to a lane outside TRACK.
+     - ``+test=contention`` (four requests in one cycle, round robin, window
+       closing with two pending) is a listed miss: lane 2 is granted in the
+       cycle after ``rx_window`` falls. SLIPS is compared with the model in
+       every run with slips.
+   * - DR-4
+     - The window closes mid-epoch. The frozen lanes show marker 0 while the
+       count check runs on, so every lane is flagged in every transmit slot,
+       and ``out_valid`` can stay high on a frozen vector.
+     - serious
+     - The count check and skew monitor take a lane only while it tracks with
+       the window open. ``out_valid`` comes from a free-running register,
+       falls before the gate closes and stays low through idle and
+       acquisition.
+     - ``+test=window`` (four closures in an epoch and in a slip, no count
+       flag). ``+test=workload`` (2,000 idle cycles). Every run checks that
+       ``out_valid`` is low 8 cycles after ``rx_window`` falls.
+   * - DR-5
+     - About once in L slips the dropped vector is the rollover vector, so
+       ``out_epoch`` rides on a vector with ``out_valid`` low, and an advance
+       slip loses the lane's marked sample.
+     - serious
+     - The arbiter delays such a grant by one cycle and the move comes in
+       cycle 6, within the six cycles allowed.
+     - ``+test=rollover`` (a grant meets the epoch and waits one cycle, the
+       monitor fails on a dropped rollover vector). The cycle 6 move follows
+       from the sample-exact comparison. No separate assertion of the latency
+       exists yet.
+   * - DR-6
+     - After ``hresetn`` alone the ``hclk`` half's toggle restarts while the
+       core half keeps its value, so the next write is acknowledged and lost.
+       After ``core_rst_n`` alone the core half replays the last write. An
+       access during the core reset stalls the fabric.
+     - serious
+     - Either reset clears both halves of the crossing. A core-ready bit on
+       ``hclk`` ends an access with a two-cycle ERROR while the core half is
+       in reset or enters reset during the access.
+     - ``+test=ahb``, ``+test=resets`` and ``+test=crossing`` (each reset
+       alone in every cycle of a write, an access in the first cycle after
+       each reset) are listed misses: a write in the first ``hclk`` cycle
+       after ``hresetn`` rises ends OKAY and is lost, and ``hreadyout`` is
+       low during ``hresetn``.
+   * - DR-7
+     - The strobe moves by one cycle with the one-time resync armed. The
+       rollover moves but no lane re-acquires, so all lanes are flagged at
+       every epoch. The plan also likened an every-strobe mode to the
+       reference's RESYNC, which acts on rollover.
+     - serious
+     - A resync pulse has its own qualifier on ``epoch_sync``, is not checked
+       and sends every lane to ACQUIRE. SYNC_GEN and SYNC_NOROLL are set with
+       time stamps. There is no every-strobe mode.
+     - ``+test=resync`` (EPOCH_LOAD 300, an armed strobe, a late strobe, the
+       phase moved by one with a resync) is a listed miss.
+   * - DR-8
+     - With the scan flop's 0.44 ns clock-to-output, 0.34 ns setup and 225 ps
+       uncertainty at the slow corner, a stage holds at most 6.19 ns of logic,
+       5.83 ns with the 5% margin. The plan's 6.5 ns Farrow stage fails.
+     - serious
+     - Every stage holds at most 5.8 ns of logic. Each Horner step is a
+       partial-product stage and a final-add stage.
+     - Placement of both levels (``make place-lane``, ``make place-top``)
+       repairs setup at the slow corner to the 5% margin, with scan flops,
+       clock gates, OCV and uncertainty but ideal clocks. Timing after the
+       clock tree and at sign-off is not run yet.
+   * - DR-9
+     - SRAM input hold is 0.85 ns at the slow corner and 0.34 ns at the fast
+       one. A plain register into ``B_ADDR`` misses hold by 0.66 ns at slow,
+       on about 52 pins per SRAM.
+     - serious
+     - The slow corner binds. Each SRAM input carries about 0.7 ns of
+       early-derated delay, and hold is repaired with both corners loaded.
+     - Nothing yet. Hold on every SRAM pin at both corners comes with the
+       clock tree stage and sign-off, which are not written.
+   * - DR-10
+     - The plan's outlines filled the partition to 50% and the top column to
+       45%, and at 52% their shapes gave 1.44:1.
+     - minor
+     - ``flow/outline.py`` derives both outlines from the synthesized areas at
+       52% and 1.5:1.
+     - ``make outline`` (1.501:1 at ``NUM_LAGS = 4``). The floorplan check in
+       CI holds utilization, keep-outs, pin sides, bank orientation, chains
+       and routing layers, and fails on each of its planted faults.
+   * - DR-11
+     - Each lag's pilot chip drives 26 loads (24 adder inputs and two
+       carry-ins) against the kit's fanout limit of 8.
+     - minor
+     - Every register that would drive more than eight loads is duplicated.
+       Each pilot tap has four copies.
+     - Electrical check of the partition at sign-off, not run yet.
+   * - R2-1
+     - Each lane tracks around the peak lag it found. Lanes whose peaks differ
+       by one lag settle a whole sample apart with ``out_valid`` high and no
+       flag. Drift that slips corrected returns after every transmit slot, and
+       a peak at an end lag has no neighbour for early-minus-late.
+     - serious
+     - One centre lag ``c = NUM_LAGS / 2`` for every lane. After the search the
+       base moves by ``c - p``, the lane tracks around ``c``, and the move
+       counts in the net moves of the count check.
+     - ``+test=offsets`` (lane 1 one sample late, peak ``c - 1``, move +1,
+       vectors aligned). ``+test=window`` (moves of +2 and -1 after
+       re-acquisition).
+   * - R2-2
+     - A lane enters TRACK with ``mu = 0`` while its delay is -0.1 and slips
+       back before its first qualifying rollover. Its marker then always
+       leaves one cycle off the epoch, so a rule that waits for that keeps
+       ``out_valid`` low all window.
+     - serious
+     - A lane counts as tracking from the first epoch sample after its search
+       whose tag matches its net moves since acquisition, slips included.
+     - ``+test=offsets`` (lane 2 slips back before its first qualifying
+       rollover and is counted with tag 103).
+   * - R2-3
+     - With the rollover tied to the strobe, a marker written 40 cycles after
+       the strobe could only be aligned at the next rollover, about 4,050
+       samples later, in a 512-sample FIFO. The plan stated no window for the
+       marker.
+     - serious
+     - EPOCH_LOAD sets the count loaded at an armed strobe and expected at
+       every strobe. A marker must be written 448 to 4 cycles before the
+       rollover at which it is placed, and an epoch is at least 512 cycles.
+     - ``+test=resync`` (EPOCH_LOAD 300) is a listed miss. In ``+test=fifo``
+       two lanes see markers beyond a fill of 448 after an overflow and an
+       underflow, and the outcome is compared with the model.
+   * - R2-4
+     - The window closes 100 cycles before a rollover with the next marker
+       written but unread. On reopening, acquisition takes that old marker and
+       the lane tracks misaligned data with ``out_valid`` high.
+     - serious
+     - On entering ACQUIRE the read side waits 4 cycles, records the marker
+       toggle and accepts only a later change, so a marker written before idle
+       or a resync is never used.
+     - ``+test=window`` (its third closure is this case).
+   * - R2-5
+     - A lane reset alone restarts the write pointer while the read side
+       tracks on, so the lane outputs stale words and then stays 92 samples
+       late with ``out_valid`` high. The crossing table had no path from the
+       lane reset to ``core_clk``.
+     - serious
+     - The lane reset enters ``core_clk`` through a reset synchronizer that
+       holds the read side in RESET, so the arbiter grants it nothing and
+       ``out_valid`` falls. The lane re-acquires after the release.
+     - ``+test=resets`` (``lane2_rst_n`` alone in mid-traffic), whose lane
+       reset checks pass while the run is a listed miss for DR-6.
+       ``+test=crossing`` (a lane reset in every cycle of a write).
+   * - R2-6
+     - Acquisition sets the read pointer and a slip moves it by two, so a Gray
+       read pointer crossing into ``lane_clk`` can be taken with one of six
+       changed bits and read as full. Simulation and a structural crossing
+       check both pass it.
+     - serious
+     - There is no read-pointer crossing. The write side always writes, and
+       overflow is detected on ``core_clk`` from the synchronized write
+       pointer, which steps by one. It jumps only in a lane reset, which also
+       holds the read side and its synchronizer in reset.
+     - ``+test=fifo`` (overflow from a 7% fast clock, underflow from a
+       stopped clock). The 7.5 ns bound on the Gray bits is a constraint,
+       checked by the crossing check at sign-off, which is not run yet.
+
+The first review found sound the uncontended slip path within six cycles, the
+bank split for an advance slip, the SRAM capture stage, the throughput
+accounting, the Gray-coded pointers, the equal-depth core reset release, the
+AHB read latency under wait states, the free-running window synchronizers and
+register blocks, scan entry with the gates held open, the pin counts on every
+edge, the grid directions, the TopMetal2 spacing, the IR split, the port
+budgets and the chain lengths. It judged idle power close to the 15% limit,
+with no failure shown before the workload's activity is known.
