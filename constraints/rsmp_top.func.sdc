@@ -44,7 +44,7 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports out_*]
 
 # AHB-Lite, south
 set ahb_edge [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hsel htrans[*] hwrite hsize[*] haddr[*] hwdata[*] hready}]
+set ahb_inputs [get_ports {hresetn hsel htrans[*] hwrite hsize[*] haddr[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp irq}]
 set_input_delay {*}$ahb_edge -max 10.0 $ahb_inputs
 set_input_delay {*}$ahb_edge -min 0.0 $ahb_inputs
@@ -64,11 +64,10 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # asynchronous inputs, each timed from the clock that takes it
 set_input_delay {*}$core_edge 0.0 [get_ports {core_rst_n rx_window}]
-set_input_delay {*}$ahb_edge 0.0 [get_ports hresetn]
 foreach lane {0 1 2 3} {
   set_input_delay {*}[at_mean_arrival lane${lane}_clk] 0.0 [get_ports lane${lane}_rst_n]
 }
-set asynchronous [get_ports {core_rst_n hresetn rx_window lane*_rst_n}]
+set asynchronous [get_ports {core_rst_n rx_window lane*_rst_n}]
 # Resets are asserted at any time and released through reset synchronizers,
 # and rx_window enters a two-stage synchronizer, so only a bound on their
 # delay applies.
@@ -107,3 +106,9 @@ set response_held [get_cells {*u_register_access.read_data*}]
 set_max_delay 7.5 -ignore_clock_latency -from $response_held -to [get_clocks hclk]
 # held data is stable whenever hclk takes it
 set_false_path -hold -from $response_held -to [get_clocks hclk]
+
+# hresetn is released on an hclk edge and timed as an AHB input. It reaches
+# core_clk only through the crossing's reset synchronizer, which takes it at
+# any phase, so that path keeps only a bound.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]

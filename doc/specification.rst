@@ -94,7 +94,9 @@ reset straight through, so scan controls every reset.
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - The AHB interface and both halves of the AHB crossing. The register file
-       keeps its contents.
+       keeps its contents. ``hresetn`` is an ``hclk`` input of the bus, released
+       on an ``hclk`` edge, so the slave's bus logic takes it directly. Only the
+       crossing's halves take it through reset synchronizers.
 
 The core reset is synchronized once in the top and released to all four
 partitions through one register beside each partition, so every lane leaves
@@ -612,11 +614,14 @@ the access, ends with a two-cycle ERROR response. An access crosses into
 acknowledge returns, with ``hreadyout`` low meanwhile. A read has five wait
 states (``hreadyout`` rises five ``hclk`` cycles after the address phase) and a
 write six. Addresses not in the map read 0 and ignore writes. While ``hresetn``
-is low ``hreadyout`` is high and ``hresp`` is OKAY. The slave leaves reset two
-``hclk`` edges after ``hresetn`` rises and holds ``hreadyout`` low until then,
-so a transfer whose address phase falls in those cycles waits and is then
-served. After the core reset ends, accesses end with ERROR until the core-ready
-bit has crossed, three to four ``hclk`` cycles. ``irq`` is high while
+is low ``hreadyout`` is high and ``hresp`` is OKAY. AHB-Lite releases
+``hresetn`` on an ``hclk`` edge, and the slave's bus logic takes it without a
+synchronizer, so it answers a transfer in the first cycle after the reset. The
+crossing is reset by either reset through synchronizers, and the slave sees the
+core half as ready only once its core-ready bit has crossed back. Until then,
+about three ``hclk`` cycles after ``hresetn`` rises and three to four after
+``core_rst_n`` rises, every access ends with a two-cycle ERROR response, so no
+access is taken while the logic behind it is in reset. ``irq`` is high while
 CTRL.IRQ_EN is set and any STATUS flag is set.
 
 .. list-table::

@@ -46,10 +46,9 @@ module top_ahb_slave (
   logic   acknowledged;
   logic   toggle;
 
-  // core ready reads 1 while this side is in reset, because a request cannot leave then
-  rsmp_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_ready_sync (
+  // not ready until the core half says so across the crossing, so an access
+  // right after either reset ends with an error instead of being lost
+  rsmp_sync u_ready_sync (
     .clk   (hclk),
     .rst_n (reset_n),
     .d     (core_ready),
@@ -75,12 +74,11 @@ module top_ahb_slave (
   assign acknowledged = acknowledge_sync != acknowledge_seen_q;
   assign toggle = (state_q == IDLE && accept && size_ok && ready_sync && !hwrite) || (state_q == LAUNCH && ready_sync);
 
-  // transfer state, with registered bus outputs. hreadyout stays low until the reset
-  // synchronizer has released this side, so a transfer started right after hresetn waits.
+  // transfer state, with registered bus outputs
   always_ff @(posedge hclk or negedge reset_n) begin
     if (!reset_n) begin
       state_q <= IDLE;
-      hreadyout <= 1'b0;
+      hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       request_address <= '0;

@@ -30,13 +30,10 @@ module top_reset_control (
     .rst_n_out (core_crossing_reset_n)
   );
 
-  // ahb domain
-  rsmp_reset_sync u_ahb_reset (
-    .clk       (hclk),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (ahb_reset_n)
-  );
+  // ahb domain: the fabric releases hresetn on an hclk edge, as AHB-Lite
+  // requires, so the bus logic takes it without a synchronizer and a transfer
+  // in the first cycle after it is answered
+  assign ahb_reset_n = hresetn;
 
   rsmp_reset_sync u_ahb_crossing_reset (
     .clk       (hclk),
