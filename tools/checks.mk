@@ -1,0 +1,19 @@
+# Simulator command lines of the project's own checks (checks.mk). Poppy
+# simulates in four states, with the kit's cell and SRAM models and no
+# specify blocks.
+
+SIM_EXE ?= poppy
+SIM_THREADS ?= 4
+
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# $(call simulate,FILES,TOP,LOG,ARGS): compile and run at once from the
+# repository's root. The exit status is kept, but the judgement is left to
+# the check that reads the log, so a failed run still leaves its log.
+define simulate
+$(SIM_EXE) sim $(1) $(KIT_VERILOG) --top $(2) --timescale 1ns/1ps -nospecify \
+  --threads $(SIM_THREADS) $(4) > $(3) 2>&1; echo "simulator exit $$?" >> $(3)
+endef
