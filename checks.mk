@@ -1,0 +1,180 @@
+# The project's own checks beside sign-off. Each takes the placed design by
+# default; give the routed or final files on the command line, for example
+# make check-scan-shift-top TOP_NETLIST=build/rsmp_top/results/6_final.v
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CASES := tests/cases
+
+LANE_NETLIST ?= $(LANE)/results/3_place.v
+TOP_NETLIST ?= $(TOP)/results/3_place.v
+LANE_DEF ?= $(LANE)/results/3_place.def
+TOP_DEF ?= $(TOP)/results/3_place.def
+LANE_SCAN_REPORT ?= $(LANE)/reports/scan_chains.rpt
+TOP_SCAN_REPORT ?= $(TOP)/reports/scan_chains.rpt
+
+BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rsmp_top.json'))['bench']['files']))")
+TOP_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rsmp_top.json'))['files']))")
+
+.PHONY: checks check-faults check-scan-shift-lane check-scan-shift-top check-scan-shift-faults \
+  check-xcheck check-xcheck-netlist check-xcheck-faults check-slip-latency check-slip-latency-faults \
+  check-idle-power check-idle-power-faults check-tm2-spacing check-tm2-spacing-faults \
+  check-clock-tree-lane check-clock-tree-top check-clock-tree-faults
+
+checks: check-scan-shift-lane check-scan-shift-top check-xcheck check-xcheck-netlist check-slip-latency \
+  check-idle-power check-tm2-spacing check-clock-tree-lane check-clock-tree-top
+check-faults: check-scan-shift-faults check-xcheck-faults check-slip-latency-faults check-idle-power-faults \
+  check-tm2-spacing-faults check-clock-tree-faults
+
+# $(call expect_failure,NAME,COMMAND): the check must fail on its bad input
+define expect_failure
+@if $(2) > $(CHECKS)/faults/$(1).log 2>&1; then \
+  cat $(CHECKS)/faults/$(1).log; echo "$(1): the check passed, expected a failure"; exit 1; fi; \
+grep "^FAIL" $(CHECKS)/faults/$(1).log; echo "$(1): failed as expected"
+endef
+
+# scan shift through every chain
+SCAN := $(CHECKS)/scan_shift
+
+# $(call scan_shift,NAME,NETLISTS,TOP,REPORT ARGS)
+define scan_shift
+@mkdir -p $(SCAN)
+$(PYTHON) scripts/scan_shift.py bench --netlist $(firstword $(2)) --top $(3) $(4) --out $(SCAN)/$(1)_tb.sv
+$(call simulate,$(SCAN)/$(1)_tb.sv $(2),scan_shift_tb,$(SCAN)/$(1).log,)
+$(PYTHON) scripts/scan_shift.py judge --log $(SCAN)/$(1).log --bench-file $(SCAN)/$(1)_tb.sv
+endef
+
+check-scan-shift-lane:
+	$(call scan_shift,lane,$(LANE_NETLIST),rsmp_lane,--report $(LANE_SCAN_REPORT))
+
+check-scan-shift-top:
+	$(call scan_shift,top,$(TOP_NETLIST) $(LANE_NETLIST),rsmp_top,--report $(TOP_SCAN_REPORT) --partition-report $(LANE_SCAN_REPORT))
+
+check-scan-shift-faults:
+	@mkdir -p $(CHECKS)/faults $(SCAN)/cases
+	$(PYTHON) $(CASES)/scan_shift/make_cases.py $(SCAN)/cases
+	$(call scan_shift,good,$(SCAN)/cases/good.v,chain_demo,--report $(SCAN)/cases/scan_chains.rpt)
+	$(call expect_failure,scan_shift,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift-bad)
+
+.PHONY: check-scan-shift-bad
+check-scan-shift-bad:
+	$(call scan_shift,bad,$(SCAN)/cases/bad.v,chain_demo,--report $(SCAN)/cases/scan_chains.rpt)
+
+# no control output unknown after reset, four-state, on the RTL and on the netlists
+XCHECK := $(CHECKS)/xcheck
+
+# $(call xcheck,NAME,DESIGN FILES)
+define xcheck
+@mkdir -p $(XCHECK)
+$(call simulate,scripts/xcheck_probe.sv $(BENCH_FILES) $(2),rsmp_xcheck_probe,$(XCHECK)/$(1).log,+test=xcheck +dump=$(XCHECK)/$(1).vcd)
+$(PYTHON) scripts/xcheck.py $(XCHECK)/$(1).vcd
+endef
+
+check-xcheck:
+	$(call xcheck,rtl,$(TOP_RTL_FILES))
+
+check-xcheck-netlist:
+	$(call xcheck,netlist,$(TOP_NETLIST) $(LANE_NETLIST))
+
+check-xcheck-faults:
+	@mkdir -p $(CHECKS)/faults $(XCHECK)
+	$(PYTHON) $(CASES)/xcheck/make_bad.py $(XCHECK)/bad.vcd
+	$(call expect_failure,xcheck,$(PYTHON) scripts/xcheck.py $(XCHECK)/bad.vcd)
+
+# slip grant latency in RTL simulation, on the cases with slips
+SLIP := $(CHECKS)/slip_latency
+SLIP_CASES ?= workload rollover contention
+
+check-slip-latency:
+	@mkdir -p $(SLIP)
+	$(foreach case,$(SLIP_CASES),$(call simulate,scripts/slip_latency_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_slip_latency_probe,$(SLIP)/$(case).log,+test=$(case)) && ) true
+	$(PYTHON) scripts/slip_latency.py $(foreach case,$(SLIP_CASES),$(SLIP)/$(case).log)
+
+check-slip-latency-faults:
+	@mkdir -p $(CHECKS)/faults $(SLIP)
+	$(PYTHON) $(CASES)/slip_latency/make_bad.py $(SLIP)/bad.log
+	$(call expect_failure,slip_latency,$(PYTHON) scripts/slip_latency.py $(SLIP)/bad.log)
+
+# idle power against full load, from the workload's activity on the placed netlists
+POWER := $(CHECKS)/idle_power
+POWER_SPAN_NS ?= 7500
+POWER_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
+POWER_LIBS = $(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP)
+POWER_SCOPE := rsmp_power_probe/u_bench/dut
+
+# $(call idle_power,NAME,WORKLOAD LOG): dump both windows on the netlists and report each level
+define idle_power
+@mkdir -p $(POWER)
+$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(TOP_NETLIST) $(LANE_NETLIST),rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $$($(PYTHON) scripts/idle_power.py window $(2) $(window) --span-ns $(POWER_SPAN_NS))) && ) true
+POWER_LEVEL=lane POWER_DEF=$(LANE_DEF) POWER_SDC=constraints/rsmp_lane.func.sdc POWER_LEFS="$(POWER_LEFS)" \
+  POWER_LIBS="$(POWER_LIBS)" POWER_RC=$(KIT)/rc.tcl POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" \
+  POWER_SCOPES="$(foreach lane,0 1 2 3,$(POWER_SCOPE)/u_lane$(lane))" POWER_OUT=$(POWER)/$(1)_lane.txt \
+  openroad -exit -no_init -threads 4 scripts/idle_power.tcl > $(POWER)/$(1)_lane.log 2>&1 || { tail -5 $(POWER)/$(1)_lane.log; exit 1; }
+POWER_LEVEL=top POWER_DEF=$(TOP_DEF) POWER_SDC=constraints/rsmp_top.func.sdc POWER_LEFS="$(POWER_LEFS) $(LANE)/views/rsmp_lane.lef" \
+  POWER_LIBS="$(POWER_LIBS) $(LANE)/views/rsmp_lane_typ.lib" POWER_RC=$(KIT)/rc.tcl \
+  POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" POWER_SCOPES=$(POWER_SCOPE) POWER_OUT=$(POWER)/$(1)_top.txt \
+  openroad -exit -no_init -threads 4 scripts/idle_power.tcl > $(POWER)/$(1)_top.log 2>&1 || { tail -5 $(POWER)/$(1)_top.log; exit 1; }
+$(PYTHON) scripts/idle_power.py judge $(POWER)/$(1)_lane.txt $(POWER)/$(1)_top.txt
+endef
+
+$(POWER)/workload.log: $(BENCH_FILES) $(TOP_RTL_FILES)
+	@mkdir -p $(POWER)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@.new,+test=workload)
+	@mv $@.new $@
+
+check-idle-power: $(POWER)/workload.log
+	$(call idle_power,placed,$(POWER)/workload.log)
+
+check-idle-power-faults: $(POWER)/workload.log
+	@mkdir -p $(CHECKS)/faults
+	$(PYTHON) $(CASES)/idle_power/make_bad.py $(POWER)/workload.log $(POWER)/bad_workload.log
+	$(call expect_failure,idle_power,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-idle-power-bad)
+
+.PHONY: check-idle-power-bad
+check-idle-power-bad:
+	$(call idle_power,bad,$(POWER)/bad_workload.log)
+
+# spacing of wide TopMetal2 lines; give the routed DEF or the GDS with TM2_FLAGS=--require-wiring
+TM2 := $(CHECKS)/tm2_spacing
+TM2_LAYOUT ?= $(TOP_DEF)
+TM2_FLAGS ?=
+
+check-tm2-spacing:
+	$(PYTHON) scripts/tm2_spacing.py $(TM2_LAYOUT) --lef $(KIT_TECH_LEF) $(TM2_FLAGS)
+
+check-tm2-spacing-faults:
+	@mkdir -p $(CHECKS)/faults $(TM2)
+	$(PYTHON) $(CASES)/tm2_spacing/make_cases.py $(TM2)
+	$(PYTHON) scripts/tm2_spacing.py $(TM2)/good.def --lef $(KIT_TECH_LEF) --require-wiring
+	$(call expect_failure,tm2_spacing,$(PYTHON) scripts/tm2_spacing.py $(TM2)/bad.def --lef $(KIT_TECH_LEF) --require-wiring)
+
+# insertion delay and skew at the port registers, after the clock tree
+CLOCK := $(CHECKS)/clock_tree
+LANE_CTS_DEF ?= $(LANE)/results/4_cts.def
+TOP_CTS_DEF ?= $(TOP)/results/4_cts.def
+CLOCK_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
+CLOCK_LIBS = $(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP)
+
+# $(call clock_tree,DESIGN,SDC,LEFS,LIBS,LOG,MORE)
+define clock_tree
+@mkdir -p $(CLOCK)
+CLOCK_DESIGN=$(1) CLOCK_SDC=$(2) CLOCK_LEFS="$(3)" CLOCK_LIBS="$(4)" CLOCK_RC=$(KIT)/rc.tcl $(6) \
+  openroad -exit -no_init scripts/clock_tree_report.tcl > $(5) 2>&1; status=$$?; grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(5); exit $$status
+endef
+
+check-clock-tree-lane:
+	$(call clock_tree,$(LANE_CTS_DEF),constraints/rsmp_lane.func.sdc,$(CLOCK_LEFS),$(CLOCK_LIBS),$(CLOCK)/lane.log,)
+
+check-clock-tree-top:
+	$(call clock_tree,$(TOP_CTS_DEF),constraints/rsmp_top.func.sdc,$(CLOCK_LEFS) $(LANE)/views/rsmp_lane.lef,$(CLOCK_LIBS) $(LANE)/views/rsmp_lane_typ.lib,$(CLOCK)/top.log,)
+
+check-clock-tree-faults:
+	@mkdir -p $(CHECKS)/faults $(CLOCK)/cases
+	$(PYTHON) $(CASES)/clock_tree/make_cases.py $(CLOCK)/cases
+	$(call clock_tree,$(CLOCK)/cases/good.v,$(CLOCK)/cases/tree_demo.sdc,$(CLOCK_LEFS),$(CLOCK_LIBS),$(CLOCK)/good.log,CLOCK_TOP=tree_demo)
+	$(call expect_failure,clock_tree,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-bad)
+
+.PHONY: check-clock-tree-bad
+check-clock-tree-bad:
+	$(call clock_tree,$(CLOCK)/cases/bad.v,$(CLOCK)/cases/tree_demo.sdc,$(CLOCK_LEFS),$(CLOCK_LIBS),$(CLOCK)/bad.log,CLOCK_TOP=tree_demo)
