@@ -109,6 +109,7 @@ set_false_path -hold -from $response_held -to [get_clocks hclk]
 
 # hresetn is released on an hclk edge and timed as an AHB input. It reaches
 # core_clk only through the crossing's reset synchronizer, which takes it at
-# any phase, so that path keeps only a bound.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+# any phase, so that path keeps only a bound: one core period beyond the
+# port's 10 ns input delay, which the bound counts.
+set_max_delay 17.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
