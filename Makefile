@@ -36,7 +36,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
   synth-top floorplan-top place-top cts-top route-top finish-top \
-  equivalence-lane outline
+  handoff handoff-lane handoff-top equivalence-lane outline
 
 all: place-lane place-top images
 
@@ -134,12 +134,13 @@ $(LANE)/reports/3_place.shift.tns.txt: $(LANE)/shift.inputs
 	  $(call place_and_route,flow/mode.tcl,$(LANE)/logs/3_place.shift.log)
 	@cat $@
 
-# the partition's abstract and timing views for the top, one corner a session
-$(LANE)/views.inputs: $(LANE)/results/3_place.odb constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) flow/views.tcl FORCE
+# the routed partition's abstract and timing views for the top, one corner a
+# session, so that each view has its own corner's delays
+$(LANE)/views.inputs: $(LANE)/results/6_final.odb constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) flow/views.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(LANE_VIEWS) &: $(LANE)/views.inputs
 	@mkdir -p $(LANE)/views
-	$(foreach corner,slow typ fast,$(LANE_ENV) CORNERS=$(corner) VIEWS_DIR=$(LANE)/views VIEW_STAGE=3_place \
+	$(foreach corner,slow typ fast,$(LANE_ENV) CORNERS=$(corner) VIEWS_DIR=$(LANE)/views VIEW_STAGE=6_final \
 	  $(call place_and_route,flow/views.tcl,$(LANE)/logs/views_$(corner).log) && ) true
 
 $(TOP)/floorplan.inputs: $(TOP)/results/1_synth.v $(OUTLINE_FILE) constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
@@ -163,9 +164,70 @@ $(TOP)/reports/3_place.shift.tns.txt: $(TOP)/shift.inputs
 	  $(call place_and_route,flow/mode.tcl,$(TOP)/logs/3_place.shift.log)
 	@cat $@
 
-# stages still to be written
-cts-lane cts-top route-lane route-top finish-lane finish-top:
-	@echo "$@: this stage is not written yet"; exit 1
+# clock tree, routing, final database and GDS of a level:
+# $(call late_stages,DIR,ENV,MODE_SDC_STEM,GDS_FILES,EXTRA_INPUTS)
+define late_stages
+$(1)/cts.inputs: $(1)/results/3_place.odb $(3).func.sdc $(3).shift.sdc $$(LAYOUT_COMMON) flow/cts.tcl flow/shift_hold.tcl $(5) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+$(1)/results/4_cts.odb: $(1)/cts.inputs
+	$(2) $$(call place_and_route,flow/cts.tcl,$(1)/logs/4_1_cts.log)
+	@cat $(1)/reports/4_1_cts.tns.txt
+	$(2) SHIFT_SDC_FILE=$(3).shift.sdc $$(call place_and_route,flow/shift_hold.tcl,$(1)/logs/4_cts.log)
+	@cat $(1)/reports/4_cts.shift.tns.txt
+
+$(1)/route.inputs: $(1)/results/4_cts.odb $(3).func.sdc $$(LAYOUT_COMMON) flow/route.tcl flow/top_antennas.tcl $(5) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+$(1)/results/5_3_fill.odb: $(1)/route.inputs
+	$(2) $$(call place_and_route,flow/route.tcl,$(1)/logs/5_route.log)
+	@cat $(1)/reports/5_1_grt.tns.txt
+
+$(1)/finish.inputs: $(1)/results/5_3_fill.odb $(3).func.sdc $$(LAYOUT_COMMON) flow/finish.tcl $(5) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+$(1)/results/6_final.odb: $(1)/finish.inputs
+	$(2) $$(call place_and_route,flow/finish.tcl,$(1)/logs/6_final.log)
+	@cat $(1)/reports/6_final.tns.txt
+
+$(1)/reports/6_final.%.tns.txt: $(1)/results/6_final.odb $(3).%.sdc
+	$(2) MODE=$$* MODE_SDC=$(3).$$*.sdc MODE_STAGE=6_final \
+	  $$(call place_and_route,flow/mode.tcl,$(1)/logs/6_final.$$*.log)
+	@cat $$@
+
+$(1)/results/6_final.gds: $(1)/results/6_final.odb flow/gds.py $(4)
+	$$(PYTHON_EXE) flow/gds.py $(1)/results/6_final.def $$(KIT_LAYER_MAP) $$@ \
+	  $$(foreach lef,$$(KIT_TECH_LEF) $$(KIT_CELL_LEF) $$(KIT_SRAM_LEF) $(6),--lef $$(lef)) \
+	  $$(foreach gds,$$(KIT_CELL_GDS) $$(KIT_SRAM_GDS) $(4),--gds $$(gds))
+endef
+
+PYTHON_EXE ?= $(PYTHON)
+$(eval $(call late_stages,$(LANE),$(LANE_ENV),constraints/rsmp_lane,,))
+$(eval $(call late_stages,$(TOP),$(TOP_ENV),constraints/rsmp_top,$(LANE)/results/6_final.gds,$(LANE_VIEWS),$(LANE)/views/rsmp_lane.lef))
+
+cts-lane: $(LANE)/results/4_cts.odb
+route-lane: $(LANE)/results/5_3_fill.odb
+finish-lane: $(LANE)/results/6_final.odb $(LANE)/results/6_final.gds $(LANE)/reports/6_final.func.tns.txt $(LANE)/reports/6_final.shift.tns.txt
+cts-top: $(TOP)/results/4_cts.odb
+route-top: $(TOP)/results/5_3_fill.odb
+finish-top: $(TOP)/results/6_final.odb $(TOP)/results/6_final.gds $(TOP)/reports/6_final.func.tns.txt $(TOP)/reports/6_final.shift.tns.txt
+
+# hand-off views of both levels
+LANE_HANDOFF := $(LANE)/handoff
+TOP_HANDOFF := $(TOP)/handoff
+handoff: handoff-lane handoff-top
+handoff-lane: finish-lane $(LANE_VIEWS)
+	@rm -rf $(LANE_HANDOFF) && mkdir -p $(LANE_HANDOFF)
+	cp $(LANE)/results/6_final.gds $(LANE_HANDOFF)/rsmp_lane.gds
+	cp $(LANE)/results/6_final.v $(LANE_HANDOFF)/rsmp_lane.v
+	cp $(LANE_VIEWS) $(LANE_HANDOFF)/
+	$(foreach corner,slow typ fast,cp $(LANE)/results/6_final.$(corner).spef $(LANE_HANDOFF)/rsmp_lane_$(corner).spef &&) true
+	$(foreach mode,func shift,cp $(LANE)/results/6_final.$(mode).sdc $(LANE_HANDOFF)/rsmp_lane.$(mode).sdc &&) true
+	@ls $(LANE_HANDOFF)
+handoff-top: finish-top
+	@rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
+	cp $(TOP)/results/6_final.gds $(TOP_HANDOFF)/rsmp_top.gds
+	cp $(TOP)/results/6_final.v $(TOP_HANDOFF)/rsmp_top.v
+	$(foreach corner,slow typ fast,cp $(TOP)/results/6_final.$(corner).spef $(TOP_HANDOFF)/rsmp_top_$(corner).spef &&) true
+	$(foreach mode,func shift,cp $(TOP)/results/6_final.$(mode).sdc $(TOP_HANDOFF)/rsmp_top.$(mode).sdc &&) true
+	@ls $(TOP_HANDOFF)
 
 # CI: the partition through global placement, then its proof against the RTL
 ci-flow: place-lane equivalence-lane
@@ -201,3 +263,4 @@ doc/images/rsmp_top.png: $(TOP)/results/3_place.odb flow/picture.tcl $(LANE_VIEW
 
 clean:
 	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE)
+include checks.mk

@@ -91,6 +91,25 @@ proc check_constrained {stage} {
   set channel [open $report]
   set text [string trim [read $channel]]
   close $channel
+
+  # Once port delays name a reference pin, the timer also lists input ports
+  # that drive nothing (unused register bits) as unconstrained endpoints.
+  set block [ord::get_db_block]
+  set kept {}
+  set dropped 0
+  foreach line [split $text \n] {
+    set term [$block findBTerm [string trim $line]]
+    if {[string match "  *" $line] && $term ne "NULL" && [$term getIoType] eq "INPUT"
+        && ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  set text [string trim [join [lmap line $kept {
+    if {[regexp {^Warning: There are (\d+) unconstrained endpoints} $line -> count] && $count == $dropped} continue
+    set line
+  }] \n]]
   if {$text ne ""} {
     error "$stage: check_setup found gaps in the constraints, see $report"
   }
@@ -170,4 +189,167 @@ proc check_supplies {stage} {
     }
   }
   puts "$stage: every supply pin is on its grid"
+}
+
+# Scan enable and test mode are left free in the layout's repairs, so that
+# hold is repaired on the shift paths too; the sign-off modes hold them by
+# case analysis.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Loads of the kit's cells and of the partitions are counted as sinks; a
+# buffer or inverter of the tree is not.
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  set name [$master getName]
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
+    return 0
+  }
+  return 1
+}
+
+# The tree builder may leave a clock net of ten sinks or fewer without a
+# buffer, driven straight from its port or clock gate; each such net gets one.
+proc buffer_bare_clock_nets {buffer_cell} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set term [$block findBTerm [get_full_name $source]]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        lappend roots [$term getNet]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+      if {[$output getNet] ne "NULL"} {
+        lappend roots [$output getNet]
+      }
+    }
+  }
+  set buffered 0
+  foreach net $roots {
+    set loads {}
+    set bare 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {![is_clock_sink $iterm]} {
+        set bare 0
+      }
+    }
+    if {$bare && [llength $loads] > 0 && [llength $loads] <= 10} {
+      set name [$net getName]
+
+      # midway between the driver and the middle of the sinks
+      set points {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend points [list $x $y]
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+      } else {
+        set found [[lindex [$net getBTerms] 0] getFirstPinLocation]
+        lassign $found found x y
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set x [expr {($x + $sum_x / [llength $points]) / 2}]
+      set y [expr {($y + $sum_y / [llength $points]) / 2}]
+      insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_leaf_buffer -net_name clock_leaf
+      puts "clock net $name: [llength $loads] sinks, buffered"
+      incr buffered
+    }
+  }
+  return $buffered
+}
+
+# setup and hold over the loaded corners, the worst ends of each, and the
+# electrical limits
+proc report_stage_timing {stage} {
+  global reports corners
+  set path $reports/$stage.tns.txt
+  report_tns -max -digits 3 > $path
+  report_wns -max -digits 3 >> $path
+  report_worst_slack -max -digits 3 >> $path
+  report_tns -min -digits 3 >> $path
+  report_wns -min -digits 3 >> $path
+  report_worst_slack -min -digits 3 >> $path
+  foreach corner $corners {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 3 -format end -digits 3 \
+      > $reports/$stage.ends_$corner.txt
+  }
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/$stage.setup.txt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/$stage.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
+  report_clock_latency -digits 3 > $reports/$stage.clock_latency.txt
+  report_design_area > $reports/$stage.area.txt
+}
+
+# extracted parasitics where the stage has them, else estimates from the
+# placement; clocks are propagated from the tree on
+proc stage_parasitics {stage} {
+  global results corners
+  if {$stage ni {2_floorplan 3_place}} {
+    set_propagated_clock [all_clocks]
+  }
+  if {[file exists $results/$stage.[lindex $corners 0].spef]} {
+    foreach corner $corners {
+      read_spef -corner $corner $results/$stage.$corner.spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# earliest and latest latency of a clock at its register and macro pins
+proc clock_latency_range {clock} {
+  with_output_to_variable text [list report_clock_latency -clocks $clock -digits 4]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> early late]} {
+      return [list $early $late]
+    }
+  }
+  error "no latency of $clock in: $text"
+}
+
+# buffers at the root of a clock until its latest latency comes within a
+# tenth of a nanosecond of another clock's
+proc delay_clock_root {clock leader buffer_cell} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  set target [lindex [clock_latency_range $leader] 1]
+  set added 0
+  while {[lindex [clock_latency_range $clock] 1] < $target - 0.1} {
+    if {$added >= 40} {
+      error "delay_clock_root: $clock still early after $added buffers"
+    }
+    set net [$port getNet]
+    set load [lindex [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}] 0]
+    lassign [$load getAvgXY] found x y
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay
+    incr added
+    estimate_parasitics -placement
+  }
+  puts "clock $clock: $added buffers at its root, latency [clock_latency_range $clock], $leader [clock_latency_range $leader]"
 }

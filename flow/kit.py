@@ -225,6 +225,11 @@ def main():
         f"KIT_SRAM_MODEL := {sram_model}",
         f"KIT_CELL_MODEL := {cell_model}",
     ]
+    mk += [
+        f"KIT_CELL_GDS := {cell_gds}",
+        f"KIT_SRAM_GDS := {sram_gds}",
+        f"KIT_LAYER_MAP := {need(PLATFORM / 'sg13g2.map')}",
+    ]
     for corner in CELL_CORNERS:
         mk.append(f"KIT_CELL_LIB_{corner.upper()} := {cell_libs[corner]}")
         mk.append(f"KIT_SRAM_LIB_{corner.upper()} := {sram_libs[corner]}")

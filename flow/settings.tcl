@@ -13,3 +13,31 @@ set clock_layers(top) Metal2-TopMetal1
 # target density of global placement
 set place_density(lane) 0.62
 set place_density(top) 0.62
+
+# clock tree: the kit's fanout limit of 8 binds the leaves too
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# At the top a scan lockup latch on core_clk feeds an hclk register. The
+# core_clk tree carries the partitions' latency of about 1.3 ns, so hclk's
+# tree is delayed at its root to end with core_clk's; every other path
+# between the two is bounded without clock latency.
+set clock_followers(lane) {}
+set clock_followers(top) {hclk core_clk}
+
+# hold slack each repair closes to; the slow-corner SRAM input hold of
+# 0.85 ns binds, and sign-off's own extraction reads a little worse
+set hold_margin 0.1
+
+# routing; the top's column is tall and narrow, and its vertical
+# Metal2 overflowed at the kit's adjustment of 0.65
+set route_threads 8
+set layer_adjustment(lane) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment(top) {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_margin 30
+
+# spread of the kit's extraction rules about their nominal values, applied
+# to the nominal extraction for the slow and fast corners
+set rc_spread(slow) 1.12
+set rc_spread(typ) 1.0
+set rc_spread(fast) 0.88

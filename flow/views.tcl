@@ -11,8 +11,11 @@ load_stage $::env(VIEW_STAGE)
 
 # without port drivers, which the top's own cells replace
 set ::block_views 1
+if {$::env(VIEW_STAGE) ni {2_floorplan 3_place}} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC_FILE)
-estimate_parasitics -placement
+stage_parasitics $::env(VIEW_STAGE)
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -1,0 +1,54 @@
+source [file dirname [info script]]/common.tcl
+source $::env(FLOW_DIR)/settings.tcl
+set level $::env(LEVEL)
+
+load_stage 3_place
+read_constraints $::env(SDC_FILE)
+set_dont_use $kit(dont_use)
+set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+set period [get_property [get_clocks core_clk] period]
+
+# A partition's lane clock is one pin, whose own tree is inside it. The tree
+# builder would put that net's buffer anywhere in the top's column, so the
+# net is left out here and buffered beside the partition below.
+set lane_clock_nets [get_nets -quiet {lane?_clk}]
+if {[llength $lane_clock_nets]} {
+  set_cts_config -skip_nets $lane_clock_nets
+}
+
+# trees from the clock ports through the clock gates; at the top the
+# partitions' clock pins count with the latency of their timing views
+clock_tree_synthesis -buf_list $kit(cts_buffers) -root_buf $kit(cts_root_buffer) \
+  -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew
+buffer_bare_clock_nets [lindex $kit(cts_buffers) 1]
+foreach {follower leader} $clock_followers($level) {
+  estimate_parasitics -placement
+  delay_clock_root $follower $leader [lindex $kit(cts_buffers) 1]
+}
+report_cts -out_file $reports/4_cts.tree.txt
+
+# Port delays count from the mean arrival at the registers once the tree
+# stands, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+free_test_controls
+detailed_placement
+
+# setup, then hold at both corners with the delay cells freed
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin [expr {$setup_margin(place) * $period}]
+unset_dont_use $kit(hold_cells)
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $kit(hold_cells)
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies 4_cts
+
+estimate_parasitics -placement
+report_stage_timing 4_1_cts
+report_clock_skew -digits 3 > $reports/4_1_cts.skew.txt
+save_stage 4_1_cts

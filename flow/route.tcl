@@ -1,0 +1,58 @@
+source [file dirname [info script]]/common.tcl
+source $::env(FLOW_DIR)/settings.tcl
+set level $::env(LEVEL)
+
+load_stage 4_cts
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+free_test_controls
+set_dont_use $kit(dont_use)
+set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+set period [get_property [get_clocks core_clk] period]
+foreach {layer adjustment} $layer_adjustment($level) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The partition's abstract has no antenna values, so every net that crosses
+# its edge gets a diode at the top before routing.
+if {$level eq "top"} {
+  source $::env(FLOW_DIR)/top_antennas.tcl
+}
+
+# global routes
+global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt.before_repair
+
+# repair on the global routes, setup first
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+unset_dont_use $kit(hold_cells)
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $kit(hold_cells)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion_after.rpt
+
+# antennas on the global routes
+repair_antennas $kit(antenna_cell) -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/5_1_grt.antenna.txt
+
+global_connect
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+save_stage 5_1_grt
+
+# detailed routes
+set_thread_count $route_threads
+detailed_route -output_drc $reports/5_2_route.drc.rpt -verbose 1
+check_antennas -report_file $reports/5_2_route.antenna.txt
+save_stage 5_2_route
+
+# fill, plain filler cells only, since decap cells break Metal1 spacing
+filler_placement $kit(fill_cells)
+global_connect
+check_placement -verbose
+check_supplies 5_3_fill
+save_stage 5_3_fill

@@ -1,0 +1,106 @@
+Layout runs
+===========
+
+Each row is one run of the flow from the same netlists, in the order they
+were made. Setup and hold are the worst slack over the slow and fast corners
+in mode ``func``, with the scan enable and test mode free as the flow repairs
+them, after the last stage reached. Overflow is that of the last global route,
+in tracks. DRC is the router's own count after detailed routing. Area is the
+standard-cell area over the core, partitions and SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS / TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - lane-cts-1
+     - rsmp_lane
+     - clock tree
+     - 0 / 0 (worst +1.04)
+     - +0.100
+     - n/a
+     - n/a
+     - 59.8%
+     - :doc:`lane_clock_tree`
+   * - lane-cts-2
+     - rsmp_lane
+     - clock tree
+     - 0 / 0 (worst +1.04)
+     - +0.100
+     - n/a
+     - n/a
+     - 59.8%
+     - :doc:`lane_clock_tree`
+   * - lane-final-1
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.90)
+     - +0.072 (shift -0.124)
+     - 2
+     - 0
+     - 59%
+     - :doc:`lane_shift_hold`
+   * - lane-final-2
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.84)
+     - +0.071 (shift +0.071)
+     - 4
+     - 0
+     - 59%
+     - :doc:`lane_shift_hold`
+   * - top-cts-1
+     - rsmp_top
+     - clock tree
+     - -1.146 / -1.146
+     - +0.108
+     - n/a
+     - n/a
+     - 92%
+     - :doc:`top_clock_trees`
+   * - top-cts-2
+     - rsmp_top
+     - clock tree
+     - -1.411 / -1.411
+     - +0.100
+     - n/a
+     - n/a
+     - 92%
+     - :doc:`top_clock_trees`
+   * - top-cts-3
+     - rsmp_top
+     - clock tree
+     - 0 / 0 (worst +0.23)
+     - +0.101
+     - n/a
+     - n/a
+     - 92%
+     - :doc:`top_clock_trees`
+   * - top-route-1
+     - rsmp_top
+     - detailed route
+     - 0 / 0 (worst +0.08)
+     - +0.111
+     - 515
+     - 0
+     - 92%
+     - :doc:`top_routing`
+   * - top-route-2
+     - rsmp_top
+     - final, extracted
+     - -5.009 / -10.018
+     - +0.105 (shift -0.000)
+     - 6
+     - 0
+     - 92%
+     - :doc:`top_routing`
+
+The top's utilization counts the four partitions as cells over the whole core.
+Its own cells fill 66.1% of the column (``make check-floorplan-top``).
