@@ -113,7 +113,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +verilator+rand+reset+2 +verilator+seed+11",
+   "+test=marker +verilator+rand+reset+2 +verilator+seed+12",
+   "+test=contention +verilator+rand+reset+2 +verilator+seed+13",
+   "+test=window +verilator+rand+reset+2 +verilator+seed+14",
+   "+test=rollover +verilator+rand+reset+2 +verilator+seed+15",
+   "+test=resync +verilator+rand+reset+2 +verilator+seed+16",
+   "+test=fifo +verilator+rand+reset+2 +verilator+seed+17",
+   "+test=offsets +verilator+rand+reset+2 +verilator+seed+18",
+   "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
+   "+test=ahb +verilator+rand+reset+2 +verilator+seed+19",
+   "+test=crossing +verilator+rand+reset+2 +verilator+seed+2",
+   "+test=xcheck +verilator+rand+reset+2 +verilator+seed+3"
   ],
   "timescale": "1ns/1ps"
  },

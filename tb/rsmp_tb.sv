@@ -1,0 +1,1430 @@
+module rsmp_tb;
+  import rsmp_tb_pkg::*;
+
+  localparam int PARAM_DEPTH = 4096;
+  localparam int SUMMARY_DEPTH = 256;
+
+  localparam int EVENT_RESET = 1;
+  localparam int EVENT_WINDOW = 2;
+  localparam int EVENT_STROBE = 3;
+  localparam int EVENT_AHB_WRITE = 4;
+  localparam int EVENT_LANE_VALID = 5;
+  localparam int EVENT_LANE_CLOCK = 6;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_AHB = 1;
+  localparam int RESET_LANE0 = 2;
+
+  // out_valid must be low this many core cycles after the window pin falls or a reset is asserted
+  localparam int FALL_CYCLES = 8;
+
+  localparam int WATCHDOG_CYCLES = 4000;
+
+  localparam int CORE_RESET_MIN = 16;
+  localparam int LANE_RESET_MIN = 8;
+  localparam int AHB_RESET_MIN = 4;
+
+  // clocks, resets and stimulus
+  logic       core_clk;
+  logic       hclk;
+  logic [3:0] lane_clk;
+  logic       core_clock_on;
+  logic       hclk_on;
+  logic [3:0] lane_clock_on;
+  int         core_period_ps;
+  int         core_first_ps;
+  int         hclk_period_ps;
+  int         hclk_first_ps;
+  int         lane_period_ps [4];
+  int         lane_first_ps [4];
+
+  logic       core_rst_n;
+  logic       hresetn;
+  logic [3:0] lane_rst_n;
+  logic       rx_window;
+  logic       epoch_strobe;
+  logic [3:0] lane_started;
+  logic [3:0] lane_enabled;
+  logic [3:0] lane_sending;
+
+  logic        lane_valid [4];
+  logic [11:0] lane_i [4];
+  logic [11:0] lane_q [4];
+  logic        lane_marker [4];
+
+  // dut ports
+  logic        out_valid;
+  logic [95:0] out_data;
+  logic        out_epoch;
+  logic        hsel;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [11:0] haddr;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+  logic [19:0] scan_out;
+
+  // case and run
+  logic [31:0] params [PARAM_DEPTH];
+  logic [31:0] summary [SUMMARY_DEPTH];
+  string       test;
+  string       case_name;
+  string       folder;
+  logic        has_expect;
+  int          run_cycles;
+  int          epoch_length;
+  longint      core_cycle;
+  logic        window_arm;
+  logic        window_close;
+  logic        run_over;
+  logic        core_released;
+  logic        ahb_released;
+  logic        ahb_lock;
+  logic        own_resets;
+  logic        irq_enabled;
+  int          irq_quiet;
+  int          window_low_cycles;
+  int          core_reset_cycles;
+  int          lane_reset_cycles [4];
+
+  initial begin
+    core_clock_on = 1'b0;
+    hclk_on = 1'b0;
+    lane_clock_on = '0;
+    core_period_ps = 7500;
+    core_first_ps = 0;
+    hclk_period_ps = 20000;
+    hclk_first_ps = 0;
+    for (int k = 0; k < 4; k++) begin
+      lane_period_ps[k] = 7500;
+      lane_first_ps[k] = 0;
+      lane_reset_cycles[k] = 0;
+    end
+    // resets start high and fall with the case's first events, so that a random start state sees an edge
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    lane_rst_n = '1;
+    rx_window = 1'b0;
+    epoch_strobe = 1'b0;
+    lane_started = '0;
+    lane_enabled = '1;
+    has_expect = 1'b0;
+    run_cycles = 0;
+    epoch_length = 1000;
+    core_cycle = -1;
+    window_arm = 1'b0;
+    window_close = 1'b0;
+    ahb_lock = 1'b0;
+    own_resets = 1'b0;
+    core_released = 1'b0;
+    ahb_released = 1'b0;
+    irq_enabled = 1'b0;
+    irq_quiet = 0;
+    window_low_cycles = 0;
+    core_reset_cycles = 0;
+  end
+
+  assign lane_sending = lane_started & lane_enabled;
+
+  rsmp_clock u_core_clock (
+    .enable        (core_clock_on),
+    .period_ps     (core_period_ps),
+    .first_edge_ps (core_first_ps),
+    .clk           (core_clk)
+  );
+
+  rsmp_clock u_hclk_clock (
+    .enable        (hclk_on),
+    .period_ps     (hclk_period_ps),
+    .first_edge_ps (hclk_first_ps),
+    .clk           (hclk)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    rsmp_clock u_clock (
+      .enable        (lane_clock_on[k]),
+      .period_ps     (lane_period_ps[k]),
+      .first_edge_ps (lane_first_ps[k]),
+      .clk           (lane_clk[k])
+    );
+
+    rsmp_lane_source u_source (
+      .lane_clk    (lane_clk[k]),
+      .sending     (lane_sending[k]),
+      .lane_valid  (lane_valid[k]),
+      .lane_i      (lane_i[k]),
+      .lane_q      (lane_q[k]),
+      .lane_marker (lane_marker[k])
+    );
+  end
+
+  rsmp_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .haddr     (haddr),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  rsmp_out_monitor u_monitor (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .out_valid    (out_valid),
+    .out_data     (out_data),
+    .out_epoch    (out_epoch),
+    .epoch_length (epoch_length),
+    .window_arm   (window_arm),
+    .window_close (window_close),
+    .run_over     (run_over)
+  );
+
+  rsmp_top dut (
+    .lane0_clk    (lane_clk[0]),
+    .lane1_clk    (lane_clk[1]),
+    .lane2_clk    (lane_clk[2]),
+    .lane3_clk    (lane_clk[3]),
+    .lane0_rst_n  (lane_rst_n[0]),
+    .lane1_rst_n  (lane_rst_n[1]),
+    .lane2_rst_n  (lane_rst_n[2]),
+    .lane3_rst_n  (lane_rst_n[3]),
+    .lane0_valid  (lane_valid[0]),
+    .lane1_valid  (lane_valid[1]),
+    .lane2_valid  (lane_valid[2]),
+    .lane3_valid  (lane_valid[3]),
+    .lane0_i      (lane_i[0]),
+    .lane1_i      (lane_i[1]),
+    .lane2_i      (lane_i[2]),
+    .lane3_i      (lane_i[3]),
+    .lane0_q      (lane_q[0]),
+    .lane1_q      (lane_q[1]),
+    .lane2_q      (lane_q[2]),
+    .lane3_q      (lane_q[3]),
+    .lane0_marker (lane_marker[0]),
+    .lane1_marker (lane_marker[1]),
+    .lane2_marker (lane_marker[2]),
+    .lane3_marker (lane_marker[3]),
+    .out_valid    (out_valid),
+    .out_data     (out_data),
+    .out_epoch    (out_epoch),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .epoch_strobe (epoch_strobe),
+    .rx_window    (rx_window),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .haddr        (haddr),
+    .hwdata       (hwdata),
+    .hready       (hreadyout),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .irq          (irq),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (20'h0),
+    .scan_out     (scan_out)
+  );
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  assign run_over = core_cycle >= longint'(run_cycles);
+
+  // time and cycles
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  task automatic wait_until_ps(input longint time_ps);
+    longint now;
+    now = now_ps();
+    if (time_ps > now)
+      #((time_ps - now) * 1ps);
+  endtask
+
+  task automatic wait_core_edge(input longint edge_index);
+    while (core_cycle < edge_index)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_hclk_cycles(input int cycles);
+    repeat (cycles)
+      @(posedge hclk);
+  endtask
+
+  // the core half answers some cycles after both resets are released
+  task automatic wait_ready();
+    wait (core_released && ahb_released && core_rst_n === 1'b1 && hresetn === 1'b1);
+    wait_hclk_cycles(8);
+  endtask
+
+  // register access, one transfer at a time
+
+  task automatic ahb_take();
+    while (ahb_lock)
+      @(posedge hclk);
+    ahb_lock = 1'b1;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_take();
+    u_ahb.read(address, data);
+    ahb_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_take();
+    u_ahb.write(address, data);
+    if (address == ADDR_CTRL)
+      irq_enabled = data[1];
+    ahb_lock = 1'b0;
+  endtask
+
+  task automatic reg_access(input logic write, input logic [11:0] address, input logic [2:0] size,
+                            input logic [31:0] wdata, output logic [31:0] rdata, output ahb_result_t result,
+                            input logic at_once = 1'b0);
+    ahb_take();
+    u_ahb.access(write, address, size, wdata, rdata, result, at_once);
+    if (write && result == OKAY && address == ADDR_CTRL && size == 3'd2)
+      irq_enabled = wdata[1];
+    ahb_lock = 1'b0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      report_error($sformatf("%s: 0x%03h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic read_slips(output int total, output int advance [4], output int retard [4]);
+    logic [31:0] data;
+    total = 0;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(ADDR_SLIPS + 12'(4 * k), data);
+      advance[k] = int'(data[15:0]);
+      retard[k] = int'(data[31:16]);
+      total += advance[k] + retard[k];
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+    $display("[%0t] STATUS %h", $realtime, status);
+  endtask
+
+  // case files
+
+  function automatic int param(input int index);
+    return int'(params[index]);
+  endfunction
+
+  function automatic int summary_word(input int index);
+    return int'(summary[index]);
+  endfunction
+
+  task automatic load_case(input string name);
+    real period_ns;
+    string path;
+
+    folder = {"tests/cases/", name};
+    for (int i = 0; i < PARAM_DEPTH; i++)
+      params[i] = '0;
+    $readmemh({folder, "/params.hex"}, params);
+    if (param(0) != 1 || param(1) < 32 || param(1) != 32 + 4 * param(9))
+      report_error($sformatf("%s/params.hex is not a version 1 parameter file", folder));
+
+    run_cycles = param(2);
+    core_period_ps = param(4);
+    core_first_ps = param(5);
+    hclk_period_ps = param(6);
+    hclk_first_ps = param(7);
+    rx_window = params[8][0];
+    for (int k = 0; k < 4; k++) begin
+      lane_period_ps[k] = param(16 + 4 * k);
+      lane_first_ps[k] = param(17 + 4 * k);
+    end
+
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns * 1000.0 > core_period_ps * 1.01 || period_ns * 1000.0 < core_period_ps * 0.99)
+        report_error($sformatf("core period %0.3f ns differs from the case's %0d ps", period_ns, core_period_ps));
+      core_period_ps = int'(period_ns * 1000.0);
+    end
+
+    path = {folder, "/lane0.hex"};
+    g_lane[0].u_source.load(path, param(19));
+    path = {folder, "/lane1.hex"};
+    g_lane[1].u_source.load(path, param(23));
+    path = {folder, "/lane2.hex"};
+    g_lane[2].u_source.load(path, param(27));
+    path = {folder, "/lane3.hex"};
+    g_lane[3].u_source.load(path, param(31));
+
+    for (int i = 0; i < SUMMARY_DEPTH; i++)
+      summary[i] = '0;
+    $readmemh({folder, "/summary.hex"}, summary);
+    has_expect = summary_word(0) == 1;
+    if (has_expect)
+      u_monitor.load(folder);
+    else
+      report_error($sformatf("%s/summary.hex is not a version 1 summary", folder));
+
+    $display("case %s: %0d core cycles, core %0d ps, lanes %0d %0d %0d %0d ps, %0d events, model %s",
+             name, run_cycles, core_period_ps, lane_period_ps[0], lane_period_ps[1], lane_period_ps[2],
+             lane_period_ps[3], param(9), has_expect ? "yes" : "no");
+  endtask
+
+  // events of the case
+
+  task automatic set_reset(input int which, input logic level);
+    case (which)
+      RESET_CORE: core_rst_n = level;
+      RESET_AHB: hresetn = level;
+      default: lane_rst_n[which - RESET_LANE0] = level;
+    endcase
+  endtask
+
+  task automatic strobe_pulse();
+    epoch_strobe = 1'b1;
+    #(core_period_ps * 1ps);
+    epoch_strobe = 1'b0;
+  endtask
+
+  task automatic event_write(input logic [11:0] address, input logic [31:0] data);
+    reg_write(address, data);
+    if (address == ADDR_EPOCH_LEN)
+      epoch_length = int'(data[11:0]) + 1;
+  endtask
+
+  task automatic play_events(input longint until_ps);
+    int base;
+    longint time_ps;
+    int kind;
+    int first;
+    int second;
+
+    base = param(10);
+    for (int e = 0; e < param(9); e++) begin
+      time_ps = longint'(params[base + 4 * e]);
+      kind = param(base + 4 * e + 1);
+      first = param(base + 4 * e + 2);
+      second = param(base + 4 * e + 3);
+      if (time_ps > until_ps)
+        return;
+      wait_until_ps(time_ps);
+      case (kind)
+        EVENT_RESET:
+          if (!own_resets)
+            set_reset(first, second[0]);
+        EVENT_WINDOW: rx_window = first[0];
+        EVENT_STROBE:
+          fork
+            strobe_pulse();
+          join_none
+        EVENT_AHB_WRITE:
+          fork
+            event_write(first[11:0], second);
+          join_none
+        EVENT_LANE_VALID: lane_enabled[first] = second[0];
+        EVENT_LANE_CLOCK: lane_clock_on[first] = second[0];
+        default: report_error($sformatf("unknown event kind %0d", kind));
+      endcase
+    end
+  endtask
+
+  task automatic start_lanes();
+    for (int k = 0; k < 4; k++)
+      fork
+        automatic int lane = k;
+        begin
+          wait_until_ps(longint'(params[18 + 4 * lane]));
+          lane_started[lane] = 1'b1;
+        end
+      join_none
+  endtask
+
+  task automatic start_case(input longint until_ps);
+    core_clock_on = 1'b1;
+    hclk_on = 1'b1;
+    lane_clock_on = '1;
+    start_lanes();
+    fork
+      play_events(until_ps);
+    join_none
+  endtask
+
+  function automatic longint core_edge_ps(input longint edge_index);
+    return longint'(core_first_ps) + edge_index * longint'(core_period_ps);
+  endfunction
+
+  // time of the n-th window event of the case with the given level, or -1
+  function automatic longint window_event_ps(input int level, input int n);
+    int base;
+    int seen;
+    base = param(10);
+    seen = 0;
+    for (int e = 0; e < param(9); e++)
+      if (param(base + 4 * e + 1) == EVENT_WINDOW && param(base + 4 * e + 2) == level) begin
+        if (seen == n)
+          return longint'(params[base + 4 * e]);
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // checks in every run
+
+  always @(posedge core_clk) begin
+    window_low_cycles = rx_window ? 0 : window_low_cycles + 1;
+    core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+    for (int k = 0; k < 4; k++)
+      lane_reset_cycles[k] = lane_rst_n[k] ? 0 : lane_reset_cycles[k] + 1;
+    if (out_valid === 1'b1) begin
+      if (window_low_cycles > FALL_CYCLES)
+        report_error($sformatf("out_valid high %0d cycles after rx_window fell", window_low_cycles));
+      if (core_reset_cycles > 1)
+        report_error("out_valid high in the core reset");
+      for (int k = 0; k < 4; k++)
+        if (lane_reset_cycles[k] > FALL_CYCLES)
+          report_error($sformatf("out_valid high %0d cycles into the reset of lane %0d", lane_reset_cycles[k], k));
+    end
+  end
+
+  // the aligner's clock gate is closed well before this many cycles of a low window
+  localparam int GATED_CYCLES = 16;
+
+  logic [95:0] out_data_last;
+  logic        out_epoch_last;
+
+  always @(posedge core_clk) begin
+    if (window_low_cycles > GATED_CYCLES && core_rst_n === 1'b1
+        && (out_data !== out_data_last || out_epoch !== out_epoch_last))
+      report_error($sformatf("out_data changed %0d cycles after rx_window fell", window_low_cycles));
+    out_data_last = out_data;
+    out_epoch_last = out_epoch;
+  end
+
+  always @(posedge hclk) begin
+    irq_quiet = irq_enabled ? 0 : irq_quiet + 1;
+    if (hresetn === 1'b1 && irq_quiet > 10 && irq !== 1'b0)
+      report_error("irq high or unknown with CTRL.IRQ_EN clear");
+  end
+
+  always @(negedge core_rst_n)
+    irq_enabled = 1'b0;
+
+  // edges at time 0 come from the initial values
+  always @(posedge core_rst_n)
+    if ($realtime > 0)
+      core_released = 1'b1;
+
+  always @(posedge hresetn)
+    if ($realtime > 0)
+      ahb_released = 1'b1;
+
+  // tests
+
+  function automatic string default_case(input string name);
+    case (name)
+      "marker", "contention", "window", "rollover", "resync", "fifo", "offsets", "resets": return name;
+      default: return "workload";
+    endcase
+  endfunction
+
+  // slips and FIFO counts are read 250 cycles before the end, because the lanes run out of samples soon after it
+  task automatic check_model_counts(input string what, input logic with_slips);
+    int total;
+    int advance [4];
+    int retard [4];
+    int base;
+    logic [31:0] data;
+
+    if (!has_expect)
+      return;
+    if (with_slips) begin
+      read_slips(total, advance, retard);
+      for (int k = 0; k < 4; k++)
+        if (advance[k] != summary_word(2 + k) || retard[k] != summary_word(6 + k))
+          report_error($sformatf("%s: lane %0d slips %0d advance %0d retard, the model gives %0d and %0d", what, k,
+                                 advance[k], retard[k], summary_word(2 + k), summary_word(6 + k)));
+    end
+    base = 16 + 4 * summary_word(1);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_OVERFLOWS), data);
+      if (int'(data[15:0]) != summary_word(base + 2 * k))
+        report_error($sformatf("%s: lane %0d OVERFLOWS %0d, the model gives %0d", what, k, data[15:0],
+                               summary_word(base + 2 * k)));
+      reg_read(lane_address(k, LANE_UNDERFLOWS), data);
+      if (int'(data[15:0]) != summary_word(base + 2 * k + 1))
+        report_error($sformatf("%s: lane %0d UNDERFLOWS %0d, the model gives %0d", what, k, data[15:0],
+                               summary_word(base + 2 * k + 1)));
+    end
+  endtask
+
+  // STATUS flags but SKEW, which the model leaves out
+  task automatic check_model_status(input string what);
+    logic [31:0] status;
+    if (!has_expect)
+      return;
+    read_status(status);
+    if (status[14:0] !== summary[10][14:0])
+      report_error($sformatf("%s: STATUS flags %h, the model gives %h", what, status[14:0], summary[10][14:0]));
+  endtask
+
+  task automatic check_model_summary(input string what);
+    check_model_status(what);
+    check_model_counts(what, 1'b1);
+  endtask
+
+  task automatic check_lane_states(input int state, input string what);
+    logic [31:0] data;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_STATE), data);
+      if (int'(data[1:0]) != state)
+        report_error($sformatf("%s: lane %0d state %0d, expected %0d", what, k, data[1:0], state));
+      if (state == STATE_TRACK && (data[25:16] < 4 || data[25:16] > 500))
+        report_error($sformatf("%s: lane %0d fill %0d out of 4 to 500", what, k, data[25:16]));
+    end
+  endtask
+
+  // skew against the delays read from the lanes, with a tolerance for mu moving during the reads
+  localparam int SKEW_TOLERANCE = 1024;
+
+  task automatic check_skew();
+    logic [31:0] data;
+    logic [31:0] now;
+    logic [31:0] peak;
+    logic [31:0] status;
+    int total_before;
+    int total_after;
+    int advance [4];
+    int retard [4];
+    int move [4];
+    int delay [4];
+    int expected;
+
+    read_slips(total_before, advance, retard);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_STATE), data);
+      move[k] = int'($signed(data[13:8]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_MU), data);
+      delay[k] = (move[k] + advance[k] - retard[k]) * (1 << 14) + int'($signed(data[15:0]));
+    end
+    reg_read(ADDR_SKEW_NOW, now);
+    reg_read(ADDR_SKEW_MAX, peak);
+    read_slips(total_after, advance, retard);
+    expected = 0;
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++)
+        expected = delay[i] - delay[j] > expected ? delay[i] - delay[j] : expected;
+    $display("SKEW_NOW %0d, SKEW_MAX %0d, from the lanes' registers %0d", now[17:0], peak[17:0], expected);
+    if (total_after == total_before && (int'(now[17:0]) > expected + SKEW_TOLERANCE
+                                        || int'(now[17:0]) < expected - SKEW_TOLERANCE))
+      report_error($sformatf("SKEW_NOW %0d, the lanes' delays give %0d", now[17:0], expected));
+    if (peak[17:0] < now[17:0])
+      report_error($sformatf("SKEW_MAX %0d below SKEW_NOW %0d", peak[17:0], now[17:0]));
+
+    reg_write(ADDR_SKEW_LIMIT, {14'h0, now[17:0] >> 2});
+    expect_register(ADDR_SKEW_LIMIT, 32'h3ffff, {14'h0, now[17:0] >> 2}, "SKEW_LIMIT");
+    wait_core_cycles(20);
+    read_status(status);
+    if (!status[STATUS_SKEW])
+      report_error("STATUS.SKEW clear with SKEW_LIMIT below SKEW_NOW");
+    reg_write(ADDR_SKEW_LIMIT, 32'h0003_ffff);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_SKEW);
+    reg_write(ADDR_SKEW_MAX, 32'h0);
+    reg_read(ADDR_SKEW_MAX, peak);
+    reg_read(ADDR_SKEW_NOW, now);
+    if (int'(peak[17:0]) > int'(now[17:0]) + SKEW_TOLERANCE || int'(peak[17:0]) < int'(now[17:0]) - SKEW_TOLERANCE)
+      report_error($sformatf("SKEW_MAX %0d just after a write, SKEW_NOW %0d", peak[17:0], now[17:0]));
+    expect_status_flags(16'h0, "after SKEW_LIMIT restored and STATUS.SKEW cleared");
+  endtask
+
+  // lanes 0 and 3 run at the core rate, so their fill holds within one sample
+  task automatic check_fill();
+    logic [31:0] data;
+    int lowest [4];
+    int highest [4];
+
+    for (int k = 0; k < 4; k++) begin
+      lowest[k] = 1024;
+      highest[k] = -1;
+    end
+    repeat (6)
+      for (int k = 0; k < 4; k += 3) begin
+        reg_read(lane_address(k, LANE_STATE), data);
+        lowest[k] = int'(data[25:16]) < lowest[k] ? int'(data[25:16]) : lowest[k];
+        highest[k] = int'(data[25:16]) > highest[k] ? int'(data[25:16]) : highest[k];
+      end
+    for (int k = 0; k < 4; k += 3)
+      if (highest[k] - lowest[k] > 1)
+        report_error($sformatf("lane %0d fill from %0d to %0d at the core rate", k, lowest[k], highest[k]));
+  endtask
+
+  // lane 1 runs fast and lane 2 slow by about 133 ppm, which is about 2,200 in freq
+  task automatic check_loops();
+    logic [31:0] data;
+    int freq [4];
+
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_FREQ), data);
+      freq[k] = int'($signed(data[23:0]));
+      reg_read(lane_address(k, LANE_MU), data);
+      $display("lane %0d freq %0d, mu %0d", k, freq[k], $signed(data[15:0]));
+      if ($signed(data[15:0]) < -16'sd4096 || $signed(data[15:0]) > 16'sd20479)
+        report_error($sformatf("lane %0d MU %0d outside -0.25 to 1.25", k, $signed(data[15:0])));
+      reg_read(lane_address(k, LANE_PEAK), data);
+      if (data[3:0] != 4'd4)
+        report_error($sformatf("lane %0d peak lag %0d, expected the centre lag", k, data[3:0]));
+    end
+    if (freq[1] < 700 || freq[1] > 7000 || freq[2] > -700 || freq[2] < -7000)
+      report_error($sformatf("freq %0d and %0d for lanes 133 ppm fast and slow", freq[1], freq[2]));
+    if (freq[0] > 700 || freq[0] < -700 || freq[3] > 700 || freq[3] < -700)
+      report_error($sformatf("freq %0d and %0d for lanes at the core rate", freq[0], freq[3]));
+  endtask
+
+  // the read sides are gated in idle, so their loop registers hold
+  task automatic check_idle_hold();
+    logic [31:0] first [4];
+    logic [31:0] data;
+
+    for (int k = 0; k < 4; k++)
+      reg_read(lane_address(k, LANE_MU), first[k]);
+    wait_core_cycles(300);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_MU), data);
+      if (data !== first[k])
+        report_error($sformatf("lane %0d MU moved from %h to %h in idle", k, first[k], data));
+    end
+  endtask
+
+  task automatic test_workload();
+    longint fall_ps;
+    longint rise_ps;
+    longint idle_start_ps;
+    int slips_start;
+    int slips_end;
+    int advance [4];
+    int retard [4];
+    int slips;
+    logic [31:0] status;
+
+    fall_ps = window_event_ps(0, 0);
+    rise_ps = window_event_ps(1, 0);
+    if (fall_ps < 0 || rise_ps < fall_ps)
+      report_error("the workload case has no idle stretch");
+    idle_start_ps = fall_ps + 100 * longint'(core_period_ps);
+
+    start_case(core_edge_ps(run_cycles));
+    wait_ready();
+    reg_write(ADDR_SKEW_LIMIT, 32'h0003_ffff);
+    window_arm = 1'b1;
+    fork
+      begin
+        wait_until_ps(fall_ps);
+        window_close = 1'b1;
+      end
+    join_none
+
+    // window opens on the first vector
+    wait (u_monitor.window_open === 1'b1);
+    read_slips(slips_start, advance, retard);
+    read_status(status);
+    if (status[19:16] !== 4'hf || status[15:0] !== 16'h0)
+      report_error($sformatf("STATUS %h at the first vector, expected all lanes tracking and no flag", status));
+    check_lane_states(STATE_TRACK, "first vector");
+    wait_core_cycles(5000);
+    check_skew();
+    check_fill();
+    wait_core_cycles(5000);
+    check_loops();
+
+    wait_until_ps(fall_ps);
+    wait_core_cycles(64);
+    read_slips(slips_end, advance, retard);
+    check_lane_states(STATE_IDLE, "idle");
+    read_status(status);
+    if (status[19:16] !== 4'h0 || status[15:0] !== 16'h0)
+      report_error($sformatf("STATUS %h in idle, expected no lane tracking and no flag", status));
+    check_model_summary("idle");
+    check_idle_hold();
+    for (int k = 0; k < 4; k++)
+      $display("lane %0d slips: %0d advance, %0d retard", k, advance[k], retard[k]);
+    if (advance.sum() == 0 || retard.sum() == 0)
+      report_error("the workload did not slip in both directions");
+
+    wait_core_edge(run_cycles);
+
+    slips = slips_end - slips_start;
+    $display("window %0d cycles, %0d vectors, %0d slips granted, %0d cycles of out_valid low",
+             u_monitor.window_cycles, u_monitor.window_vectors, slips, u_monitor.window_gap_cycles);
+    $display("FIGURE window_cycles %0d", u_monitor.window_cycles);
+    $display("FIGURE vectors %0d", u_monitor.window_vectors);
+    $display("FIGURE slips %0d", slips);
+    $display("FIGURE busy_start_ns %0d", longint'(u_monitor.window_start_time / 1ns));
+    $display("FIGURE busy_end_ns %0d", longint'(u_monitor.window_end_time / 1ns));
+    $display("FIGURE idle_start_ns %0d", idle_start_ps / 1000);
+    $display("FIGURE idle_end_ns %0d", rise_ps / 1000);
+    if (u_monitor.window_cycles - u_monitor.window_vectors - slips > 0)
+      report_error("fewer vectors than one per core cycle less one per slip");
+    if (u_monitor.window_gap_cycles != slips)
+      report_error("out_valid low cycles in the window differ from the slips granted");
+    if (u_monitor.window_cycles < 20000 || slips < 2)
+      report_error("window shorter than 20,000 cycles or with fewer than two slips");
+  endtask
+
+  task automatic lane_edge(input int lane);
+    case (lane)
+      0: @(posedge lane_clk[0]);
+      1: @(posedge lane_clk[1]);
+      2: @(posedge lane_clk[2]);
+      default: @(posedge lane_clk[3]);
+    endcase
+  endtask
+
+  // reset pulses assert at once and release 1 ns after the given number of rising edges
+  task automatic pulse_core_reset(input int cycles);
+    core_rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge core_clk);
+    #1ns;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ahb_reset(input int cycles);
+    hresetn = 1'b0;
+    repeat (cycles)
+      @(posedge hclk);
+    #1ns;
+    hresetn = 1'b1;
+  endtask
+
+  task automatic pulse_lane_reset(input int lane, input int cycles);
+    lane_rst_n[lane] = 1'b0;
+    repeat (cycles)
+      lane_edge(lane);
+    #1ns;
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // every reset at its minimum length, from the start of the run
+  task automatic release_minimum();
+    own_resets = 1'b1;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    lane_rst_n = '0;
+    fork
+      begin
+        repeat (CORE_RESET_MIN)
+          @(posedge core_clk);
+        #1ns;
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (AHB_RESET_MIN)
+          @(posedge hclk);
+        #1ns;
+        hresetn = 1'b1;
+      end
+      for (int k = 0; k < 4; k++)
+        fork
+          automatic int lane = k;
+          begin
+            repeat (LANE_RESET_MIN)
+              lane_edge(lane);
+            #1ns;
+            lane_rst_n[lane] = 1'b1;
+          end
+        join_none
+    join
+    wait (lane_rst_n === 4'hf);
+  endtask
+
+  task automatic wait_vectors(input int limit_cycles, input string what);
+    longint start;
+    start = core_cycle;
+    while (out_valid !== 1'b1 && core_cycle < start + limit_cycles)
+      @(posedge core_clk);
+    if (out_valid !== 1'b1)
+      report_error($sformatf("%s: no vector within %0d cycles", what, limit_cycles));
+    else
+      $display("[%0t] %s: vectors after %0d cycles", $realtime, what, core_cycle - start);
+  endtask
+
+  task automatic expect_status_flags(input logic [15:0] flags, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[15:0] !== flags)
+      report_error($sformatf("%s: STATUS flags %h, expected %h", what, status[15:0], flags));
+  endtask
+
+  // an access in the first cycle after a reset ends either completes with its effect or with ERROR
+  task automatic first_write(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
+                             input logic [31:0] previous, input logic [31:0] previous_other, input string what);
+    logic [31:0] unused;
+    logic [31:0] value;
+    ahb_result_t result;
+    reg_access(1'b1, address, 3'd2, data, unused, result, 1'b1);
+    wait_hclk_cycles(20);
+    reg_read(address, value);
+    $display("[%0t] %s: first write %s, register %h", $realtime, what, result.name(), value);
+    if (result == OKAY && (value & mask) !== (data & mask))
+      report_error($sformatf("%s: write in the first cycle ended OKAY but was lost (%h)", what, value));
+    else if (result == ERROR && (value & mask) !== (previous & mask) && (value & mask) !== (previous_other & mask))
+      report_error($sformatf("%s: write in the first cycle ended ERROR but changed the register (%h)", what, value));
+    else if (result != OKAY && result != ERROR)
+      report_error($sformatf("%s: write in the first cycle ended %s", what, result.name()));
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] unused;
+    ahb_result_t result;
+    logic [11:0] unmapped [8];
+
+    u_ahb.strict_reset = 1'b1;
+
+    u_monitor.stop_compare();
+    run_cycles = 7000;
+    start_case(core_edge_ps(run_cycles));
+    wait_ready();
+
+    // identity and reset values
+    expect_register(ADDR_ID, '1, ID_VALUE, "ID");
+    expect_register(ADDR_CTRL, 32'h3, 32'h0, "CTRL after reset");
+    expect_register(ADDR_EPOCH_LEN, 32'hfff, 32'd999, "EPOCH_LEN after reset");
+    expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'd0, "EPOCH_LOAD after reset");
+    expect_register(ADDR_STATUS, 32'hffff, 32'h0, "STATUS after reset");
+    for (int k = 0; k < 4; k++)
+      expect_register(lane_address(k, LANE_LOOP), 32'h1f0f, 32'h0e04, "LOOP after reset");
+
+    // unmapped words read 0 and ignore writes
+    unmapped = '{12'h024, 12'h02c, 12'h04c, 12'h060, 12'h0fc, 12'h11c, 12'h1fc, 12'hffc};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hffff_ffff);
+      expect_register(unmapped[i], '1, 32'h0, "unmapped word");
+    end
+    reg_write(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, '1, ID_VALUE, "ID after a write");
+
+    // field widths
+    reg_write(ADDR_SKEW_LIMIT, 32'hffff_ffff);
+    expect_register(ADDR_SKEW_LIMIT, '1, 32'h0003_ffff, "SKEW_LIMIT width");
+    reg_write(ADDR_EPOCH_LOAD, 32'hffff_ffff);
+    expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'hfff, "EPOCH_LOAD width");
+    reg_write(ADDR_EPOCH_LOAD, 32'h0);
+
+    // sizes other than 32 bits end with ERROR and change nothing
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      reg_access(1'b1, ADDR_EPOCH_LOAD, 3'(size), 32'h0000_0555, unused, result);
+      if (result != ERROR)
+        report_error($sformatf("write of hsize %0d ended %s", size, result.name()));
+      reg_access(1'b0, ADDR_ID, 3'(size), 32'h0, unused, result);
+      if (result != ERROR)
+        report_error($sformatf("read of hsize %0d ended %s", size, result.name()));
+    end
+    expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'h0, "EPOCH_LOAD after writes of other sizes");
+
+    // a read in the data phase of a write to the same word returns the new value
+    ahb_take();
+    u_ahb.write_read(ADDR_EPOCH_LOAD, 32'h0000_0123, data, result);
+    ahb_lock = 1'b0;
+    if (result != OKAY || data[11:0] !== 12'h123)
+      report_error($sformatf("write then read of EPOCH_LOAD: %s, %h", result.name(), data));
+    ahb_take();
+    u_ahb.write_read(lane_address(2, LANE_LOOP), 32'h0000_0d03, data, result);
+    ahb_lock = 1'b0;
+    if (result != OKAY || data[12:0] !== 13'h0d03)
+      report_error($sformatf("write then read of lane 2 LOOP: %s, %h", result.name(), data));
+    reg_write(lane_address(2, LANE_LOOP), 32'h0000_0e04);
+
+    // interrupt enable with no flag set
+    reg_write(ADDR_CTRL, 32'h2);
+    expect_register(ADDR_CTRL, 32'h3, 32'h2, "CTRL.IRQ_EN");
+    wait_hclk_cycles(10);
+    if (irq !== 1'b0)
+      report_error("irq high with no STATUS flag");
+
+    // accesses while the core is in reset end with ERROR
+    reg_write(ADDR_EPOCH_LOAD, 32'h0000_0077);
+    core_rst_n = 1'b0;
+    wait_hclk_cycles(6);
+    reg_access(1'b0, ADDR_ID, 3'd2, 32'h0, unused, result);
+    if (result != ERROR)
+      report_error($sformatf("read of ID in the core reset ended %s", result.name()));
+    reg_access(1'b1, ADDR_EPOCH_LOAD, 3'd2, 32'h0000_0033, unused, result);
+    if (result != ERROR)
+      report_error($sformatf("write of EPOCH_LOAD in the core reset ended %s", result.name()));
+    reg_access(1'b0, lane_address(1, LANE_STATE), 3'd2, 32'h0, unused, result);
+    if (result != ERROR)
+      report_error($sformatf("read of a lane register in the core reset ended %s", result.name()));
+    @(posedge core_clk);
+    #1ns;
+    core_rst_n = 1'b1;
+    first_write(ADDR_EPOCH_LOAD, 32'h0000_0044, 32'hfff, 32'h0, 32'h0, "core reset");
+    expect_register(ADDR_CTRL, 32'h3, 32'h0, "CTRL after the core reset");
+    expect_register(ADDR_EPOCH_LEN, 32'hfff, 32'd999, "EPOCH_LEN after the core reset");
+    reg_write(ADDR_EPOCH_LOAD, 32'h0);
+
+    // core reset in the middle of a write, which must end with ERROR and leave the reset value
+    ahb_take();
+    fork
+      u_ahb.access(1'b1, ADDR_EPOCH_LOAD, 3'd2, 32'h0000_0066, unused, result);
+      begin
+        wait_hclk_cycles(2);
+        #2ns;
+        pulse_core_reset(CORE_RESET_MIN);
+      end
+    join
+    ahb_lock = 1'b0;
+    if (result != ERROR)
+      report_error($sformatf("write with the core reset in its data phase ended %s", result.name()));
+    wait_hclk_cycles(10);
+    expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'h0, "EPOCH_LOAD after a core reset in a write");
+    reg_write(ADDR_EPOCH_LOAD, 32'h0000_0011);
+    expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'h11, "EPOCH_LOAD written after a core reset in a write");
+
+    // hresetn in the middle of a write: the next write must not be lost, and none replayed
+    reg_write(ADDR_SKEW_LIMIT, 32'h0000_1000);
+    ahb_take();
+    fork
+      u_ahb.access(1'b1, ADDR_SKEW_LIMIT, 3'd2, 32'h0000_2000, unused, result);
+      begin
+        wait_hclk_cycles(2);
+        #2ns;
+        pulse_ahb_reset(AHB_RESET_MIN);
+      end
+    join
+    ahb_lock = 1'b0;
+    first_write(ADDR_SKEW_LIMIT, 32'h0000_3000, 32'h3ffff, 32'h1000, 32'h2000, "hresetn");
+    reg_write(ADDR_SKEW_LIMIT, 32'h0000_4000);
+    expect_register(ADDR_SKEW_LIMIT, 32'h3ffff, 32'h4000, "SKEW_LIMIT after hresetn in a write");
+    expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'h11, "EPOCH_LOAD kept through hresetn");
+
+    // lane reset in the middle of a lane register write, which the lane reset does not touch
+    ahb_take();
+    fork
+      u_ahb.access(1'b1, lane_address(3, LANE_LOOP), 3'd2, 32'h0000_0c05, unused, result);
+      begin
+        wait_hclk_cycles(2);
+        pulse_lane_reset(3, LANE_RESET_MIN);
+      end
+    join
+    ahb_lock = 1'b0;
+    if (result != OKAY)
+      report_error($sformatf("lane register write in a lane reset ended %s", result.name()));
+    expect_register(lane_address(3, LANE_LOOP), 32'h1f0f, 32'h0c05, "LOOP written in a lane reset");
+    pulse_lane_reset(1, LANE_RESET_MIN);
+    first_write(lane_address(1, LANE_LOOP), 32'h0000_0b06, 32'h1f0f, 32'h0e04, 32'h0e04, "lane 1 reset");
+    reg_write(lane_address(1, LANE_LOOP), 32'h0000_0e04);
+    reg_write(lane_address(3, LANE_LOOP), 32'h0000_0e04);
+
+    // a core reset released where the case releases it, 2000 cycles later, keeps the markers' lead
+    wait_core_edge(2003);
+    #1ns;
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_vectors(3000, "tracking after the core reset");
+    lane_alone(0);
+    wait_vectors(3000, "lane 0 re-acquisition");
+    lane_alone(3);
+  endtask
+
+  // a lane reset alone takes out_valid down until that lane acquires again
+  task automatic lane_alone(input int lane);
+    logic [31:0] status;
+    logic [3:0] others;
+
+    lane_edge(lane);
+    #1ns;
+    pulse_lane_reset(lane, 40);
+    others = 4'hf;
+    others[lane] = 1'b0;
+    read_status(status);
+    if (status[19:16] !== others)
+      report_error($sformatf("tracking lanes %b after the reset of lane %0d", status[19:16], lane));
+    repeat (500) begin
+      @(posedge core_clk);
+      if (out_valid !== 1'b0)
+        report_error($sformatf("out_valid high after the reset of lane %0d", lane));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] status;
+    ahb_result_t result;
+
+    start_case(core_edge_ps(run_cycles));
+
+    // the core is still in reset when hresetn is released
+    @(posedge hresetn);
+    reg_access(1'b0, ADDR_ID, 3'd2, 32'h0, data, result, 1'b1);
+    if (core_rst_n === 1'b0 && result != ERROR)
+      report_error($sformatf("read in the first cycle after hresetn, with the core in reset, ended %s",
+                             result.name()));
+    wait_ready();
+    reg_write(ADDR_EPOCH_LOAD, 32'h0000_00ab);
+    reg_write(ADDR_SKEW_LIMIT, 32'h0003_ffff);
+    wait_vectors(4000, "power-up");
+
+    // lane 2 alone, the others go on
+    wait (lane_rst_n[2] === 1'b0);
+    wait (lane_rst_n[2] === 1'b1);
+    reg_access(1'b0, lane_address(2, LANE_STATE), 3'd2, 32'h0, data, result, 1'b1);
+    if (result != OKAY || data[1:0] > STATE_ACQUIRE)
+      report_error($sformatf("lane 2 STATE in the first cycle after its reset: %s, state %0d", result.name(),
+                             data[1:0]));
+    read_status(status);
+    if (status[19:16] !== 4'b1011)
+      report_error($sformatf("tracking lanes %b after the lane 2 reset, expected 1011", status[19:16]));
+    for (int k = 0; k < 4; k++)
+      if (k != 2)
+        expect_register(lane_address(k, LANE_STATE), 32'h3, STATE_TRACK, "other lanes through a lane reset");
+    wait_vectors(3500, "lane 2 re-acquisition");
+    wait_core_cycles(200);
+    expect_register(ADDR_STATUS, 32'hf_7fff, 32'hf_0000, "tracking after the lane 2 reset");
+
+    // hresetn alone leaves the data path and the register file alone
+    pulse_ahb_reset(AHB_RESET_MIN);
+    first_write(ADDR_SKEW_LIMIT, 32'h0003_fff0, 32'h3ffff, 32'h0003_ffff, 32'h0003_ffff, "hresetn");
+    expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'h0ab, "EPOCH_LOAD kept through hresetn");
+    expect_register(ADDR_STATUS, 32'hf_7fff, 32'hf_0000, "tracking through hresetn");
+
+    // core alone
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    first_write(ADDR_EPOCH_LOAD, 32'h0000_00cd, 32'hfff, 32'h0, 32'h0, "core reset");
+    expect_register(ADDR_CTRL, 32'h3, 32'h0, "CTRL after the core reset");
+    expect_register(ADDR_EPOCH_LEN, 32'hfff, 32'd999, "EPOCH_LEN after the core reset");
+    for (int k = 0; k < 4; k++)
+      expect_register(lane_address(k, LANE_LOOP), 32'h1f0f, 32'h0e04, "LOOP after the core reset");
+    expect_status_flags(16'h0, "after the core reset");
+
+    // slip counts restart with the core reset, the model counts the whole run
+    wait_core_edge(run_cycles - 250);
+    check_model_counts("resets", 1'b0);
+    wait_core_edge(run_cycles);
+    check_model_status("resets");
+  endtask
+
+  // a write, and a reset of the given kind asserted in cycle offset of it (cycle 0 is the address phase)
+  localparam int KIND_AHB = 0;
+  localparam int KIND_CORE = 1;
+  localparam int KIND_LANE = 2;
+  localparam int KIND_ALL = 3;
+
+  task automatic crossing_case(input int kind, input int offset, input int lane);
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] unused;
+    ahb_result_t result;
+    string what;
+
+    what = $sformatf("%s reset in cycle %0d of a write", kind == KIND_AHB ? "AHB" : kind == KIND_CORE ? "core" :
+                     kind == KIND_LANE ? $sformatf("lane %0d", lane) : "every", offset);
+    case (kind)
+      KIND_AHB: begin
+        address = ADDR_SKEW_LIMIT;
+        mask = 32'h3ffff;
+      end
+      KIND_LANE: begin
+        address = lane_address(lane, LANE_LOOP);
+        mask = 32'h1f0f;
+      end
+      default: begin
+        address = ADDR_EPOCH_LOAD;
+        mask = 32'hfff;
+      end
+    endcase
+    reg_read(address, previous);
+    value = (previous + 32'h0000_0101) & mask;
+
+    ahb_take();
+    fork
+      u_ahb.access(1'b1, address, 3'd2, value, unused, result);
+      begin
+        repeat (offset)
+          @(posedge hclk);
+        #3ns;
+        case (kind)
+          KIND_AHB: pulse_ahb_reset(AHB_RESET_MIN);
+          KIND_CORE: pulse_core_reset(CORE_RESET_MIN);
+          KIND_LANE: pulse_lane_reset(lane, LANE_RESET_MIN);
+          default:
+            fork
+              pulse_ahb_reset(AHB_RESET_MIN);
+              pulse_core_reset(CORE_RESET_MIN);
+              pulse_lane_reset(0, LANE_RESET_MIN);
+              pulse_lane_reset(1, LANE_RESET_MIN);
+              pulse_lane_reset(2, LANE_RESET_MIN);
+              pulse_lane_reset(3, LANE_RESET_MIN);
+            join
+        endcase
+      end
+    join
+    ahb_lock = 1'b0;
+    $display("[%0t] %s: the write ended %s", $realtime, what, result.name());
+
+    if (result == TIMEOUT || (kind == KIND_LANE && result != OKAY) || (kind == KIND_CORE && result == ABORTED))
+      report_error($sformatf("%s: the write ended %s", what, result.name()));
+    first_write(address, value ^ 32'h0000_0005, mask, kind == KIND_AHB || kind == KIND_LANE ? value : 32'h0,
+                kind == KIND_AHB ? previous : kind == KIND_LANE ? value : 32'h0, what);
+    wait_hclk_cycles(4);
+    reg_read(address, data);
+    if (kind != KIND_LANE && kind != KIND_AHB && (data & mask) !== 32'h0 && (data & mask) !== (value ^ 32'h5))
+      report_error($sformatf("%s: register reads %h after the reset", what, data));
+    reg_write(address, value ^ 32'h0000_000a);
+    expect_register(address, mask, value ^ 32'h0000_000a, {what, ", next write"});
+  endtask
+
+  task automatic test_crossing();
+    int transfer_cycles;
+
+    u_ahb.strict_reset = 1'b1;
+
+    u_monitor.stop_compare();
+    run_cycles = 9000;
+    start_case(core_edge_ps(run_cycles));
+    release_minimum();
+    wait_hclk_cycles(8);
+    reg_write(ADDR_SKEW_LIMIT, 32'h0000_0000);
+    transfer_cycles = u_ahb.wait_cycles + 2;
+    $display("a write takes %0d hclk cycles", transfer_cycles);
+    for (int kind = KIND_AHB; kind <= KIND_ALL; kind++)
+      for (int offset = 0; offset <= transfer_cycles; offset++)
+        crossing_case(kind, offset, offset % 4);
+    wait_core_cycles(10);
+    run_cycles = int'(core_cycle) + 10;
+    wait_core_edge(run_cycles);
+  endtask
+
+  // a case of the model, compared vector by vector, with STATUS and SLIPS at its end
+  task automatic test_case_run(input string name);
+    if (!has_expect)
+      report_error($sformatf("case %s has no model output", name));
+    start_case(core_edge_ps(run_cycles));
+    wait_core_edge(run_cycles - 250);
+    check_model_counts(name, 1'b1);
+    wait_core_edge(run_cycles);
+    check_model_status(name);
+  endtask
+
+  // time stamps of the strobe mismatch and of the resync without rollover that the case makes
+  task automatic test_resync();
+    logic [31:0] strobe_time;
+    logic [31:0] sync_time;
+    logic [31:0] noroll_time;
+
+    test_case_run("resync");
+    reg_read(ADDR_STROBE_TIME, strobe_time);
+    reg_read(ADDR_SYNC_TIME, sync_time);
+    reg_read(ADDR_NOROLL_TIME, noroll_time);
+    $display("STROBE_TIME %h, SYNC_TIME %h, NOROLL_TIME %h", strobe_time, sync_time, noroll_time);
+
+    // the late strobe and the resync both come at count EPOCH_LOAD, one epoch apart
+    if (strobe_time[11:0] != 12'd300)
+      report_error($sformatf("STROBE_TIME count %0d, the strobe came at count 300", strobe_time[11:0]));
+    if (sync_time[11:0] != 12'd300 || sync_time[31:12] != strobe_time[31:12] + 1)
+      report_error($sformatf("SYNC_TIME %h, expected count 300 one epoch after STROBE_TIME", sync_time));
+    if (noroll_time !== sync_time)
+      report_error("NOROLL_TIME differs from SYNC_TIME of the same resync");
+
+    expect_register(ADDR_CTRL, 32'h1, 32'h0, "CTRL.RESYNC_ARM after its strobe");
+    reg_write(ADDR_STATUS, 32'h0000_7000);
+    expect_status_flags(16'h0, "after clearing the sync flags");
+  endtask
+
+  // FIFO flags and counts clear as written
+  task automatic test_fifo();
+    logic [31:0] status;
+
+    test_case_run("fifo");
+    read_status(status);
+    reg_write(ADDR_STATUS, {16'h0, status[15:0]});
+    expect_status_flags(16'h0, "after clearing the FIFO flags");
+    for (int k = 0; k < 4; k++) begin
+      reg_write(lane_address(k, LANE_OVERFLOWS), 32'h0);
+      reg_write(lane_address(k, LANE_UNDERFLOWS), 32'h0);
+      expect_register(lane_address(k, LANE_OVERFLOWS), 32'hffff, 32'h0, "OVERFLOWS after a write");
+      expect_register(lane_address(k, LANE_UNDERFLOWS), 32'hffff, 32'h0, "UNDERFLOWS after a write");
+    end
+  endtask
+
+  // lane 1's data is one sample late against its marker, so its peak is at lag c - 1 and its move +1
+  task automatic test_offsets();
+    logic [31:0] data;
+
+    test_case_run("offsets");
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_PEAK), data);
+      if (data[3:0] != (k == 1 ? 4'd3 : 4'd4))
+        report_error($sformatf("lane %0d peak lag %0d", k, data[3:0]));
+      reg_read(lane_address(k, LANE_STATE), data);
+      if (data[13:8] != (k == 1 ? 6'd1 : 6'd0))
+        report_error($sformatf("lane %0d move %0d", k, $signed(data[13:8])));
+    end
+  endtask
+
+  // an injected marker error sets the lane's count flag with its time stamp, and irq
+  task automatic test_marker();
+    logic [31:0] status;
+    logic [31:0] stamp;
+    logic [31:0] now;
+    logic [3:0] flagged;
+
+    if (!has_expect)
+      report_error("case marker has no model output");
+    flagged = summary[10][3:0];
+    if (flagged == 4'h0)
+      report_error("the marker case sets no count flag in the model");
+    start_case(core_edge_ps(run_cycles));
+    wait_ready();
+    reg_write(ADDR_CTRL, 32'h2);
+
+    // poll for the flag
+    status = '0;
+    while (status[3:0] == 4'h0 && core_cycle < run_cycles - 600) begin
+      wait_core_cycles(150);
+      read_status(status);
+    end
+    reg_read(ADDR_TIME, now);
+    if (status[3:0] !== flagged)
+      report_error($sformatf("COUNT_FLAG %b, the model gives %b", status[3:0], flagged));
+    wait_hclk_cycles(4);
+    if (irq !== 1'b1)
+      report_error("irq low with a count flag and CTRL.IRQ_EN set");
+    for (int k = 0; k < 4; k++) begin
+      reg_read(ADDR_COUNT_TIME + 12'(4 * k), stamp);
+      if (!flagged[k] && stamp !== 32'h0)
+        report_error($sformatf("COUNT_TIME %0d reads %h with no count flag", k, stamp));
+      if (flagged[k]) begin
+        $display("lane %0d COUNT_TIME %h, TIME %h", k, stamp, now);
+        if (stamp[31:12] != now[31:12] && stamp[31:12] + 1 != now[31:12])
+          report_error($sformatf("COUNT_TIME %0d epoch %0d, flag seen in epoch %0d", k, stamp[31:12], now[31:12]));
+        if (stamp[11:0] > 12'd200)
+          report_error($sformatf("COUNT_TIME %0d count %0d, not near a rollover", k, stamp[11:0]));
+        if (int'(stamp[31:12]) != summary_word(15))
+          report_error($sformatf("COUNT_TIME %0d epoch %0d, the model gives %0d", k, stamp[31:12], summary_word(15)));
+      end
+    end
+
+    // the flag stays until software clears it
+    wait_core_edge(run_cycles - 250);
+    check_model_counts("marker", 1'b1);
+    wait_core_edge(run_cycles);
+    check_model_status("marker");
+    reg_write(ADDR_STATUS, {28'h0, flagged});
+    expect_status_flags(16'h0, "after clearing the count flag");
+    wait_hclk_cycles(6);
+    if (irq !== 1'b0)
+      report_error("irq high after the count flag was cleared");
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  // a short run from reset that the four-state simulator repeats: no control output unknown after reset
+  task automatic test_xcheck();
+    logic [31:0] data;
+
+    u_monitor.stop_compare();
+    run_cycles = 600;
+    start_case(core_edge_ps(run_cycles));
+    wait_ready();
+    if ($isunknown({out_valid, out_epoch, hreadyout, hresp, irq}))
+      report_error("a control output is unknown after reset");
+    expect_register(ADDR_ID, '1, ID_VALUE, "ID");
+    expect_register(ADDR_STATUS, 32'hf_ffff, 32'h0, "STATUS after reset");
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_STATE), data);
+      if ($isunknown(data[1:0]) || data[1:0] == STATE_TRACK)
+        report_error($sformatf("lane %0d state %b after reset", k, data[1:0]));
+    end
+    wait_core_edge(run_cycles);
+    if ($isunknown({out_valid, out_epoch, hreadyout, hresp, irq}))
+      report_error("an output is unknown at the end of the run");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "marker": test_marker();
+      "contention", "window", "rollover": test_case_run(name);
+      "resync": test_resync();
+      "fifo": test_fifo();
+      "offsets": test_offsets();
+      "ahb": test_ahb();
+      "resets": test_resets();
+      "crossing": test_crossing();
+      "xcheck": test_xcheck();
+      default: report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    // the lane clocks need 1 ps steps
+    begin
+      realtime start;
+      start = $realtime;
+      #1ps;
+      if ($realtime - start != 1ps)
+        report_error("the bench needs a time precision of 1 ps");
+    end
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case_name = default_case(test);
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s on case %s", test, case_name);
+    load_case(case_name);
+
+    // the watchdog follows run_cycles, which a test may shorten
+    fork
+      begin
+        wait_until_ps(core_edge_ps(1000));
+        while (core_cycle < longint'(run_cycles) + WATCHDOG_CYCLES)
+          @(posedge core_clk);
+        $display("BENCH FAIL: watchdog at cycle %0d, test %s not finished", core_cycle, test);
+        $finish;
+      end
+    join_none
+
+    run_test(test);
+
+    u_monitor.finish();
+    $display("vectors %0d, mismatches %0d, gaps %0d in %0d cycles, stretches %0d", u_monitor.vectors,
+             u_monitor.mismatches, u_monitor.gaps, u_monitor.cycle, u_monitor.stretches_seen);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  end
+
+endmodule

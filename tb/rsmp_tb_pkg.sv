@@ -1,0 +1,63 @@
+package rsmp_tb_pkg;
+
+  typedef enum int {OKAY, ERROR, TIMEOUT, ABORTED} ahb_result_t;
+
+  // register map
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_EPOCH_LEN   = 12'h008;
+  localparam logic [11:0] ADDR_EPOCH_LOAD  = 12'h00c;
+  localparam logic [11:0] ADDR_STATUS      = 12'h010;
+  localparam logic [11:0] ADDR_SKEW_LIMIT  = 12'h014;
+  localparam logic [11:0] ADDR_SKEW_NOW    = 12'h018;
+  localparam logic [11:0] ADDR_SKEW_MAX    = 12'h01c;
+  localparam logic [11:0] ADDR_TIME        = 12'h020;
+  localparam logic [11:0] ADDR_COUNT_TIME  = 12'h030;
+  localparam logic [11:0] ADDR_SYNC_TIME   = 12'h040;
+  localparam logic [11:0] ADDR_NOROLL_TIME = 12'h044;
+  localparam logic [11:0] ADDR_STROBE_TIME = 12'h048;
+  localparam logic [11:0] ADDR_SLIPS       = 12'h050;
+  localparam logic [11:0] ADDR_LANE        = 12'h100;
+
+  localparam int LANE_LOOP       = 0;
+  localparam int LANE_STATE      = 1;
+  localparam int LANE_MU         = 2;
+  localparam int LANE_OVERFLOWS  = 3;
+  localparam int LANE_UNDERFLOWS = 4;
+  localparam int LANE_PEAK       = 5;
+  localparam int LANE_FREQ       = 6;
+
+  localparam logic [31:0] ID_VALUE = 32'h5253_4d50;
+
+  // STATUS fields
+  localparam int STATUS_OVERFLOW        = 4;
+  localparam int STATUS_UNDERFLOW       = 8;
+  localparam int STATUS_SYNC_GEN        = 12;
+  localparam int STATUS_SYNC_NOROLL     = 13;
+  localparam int STATUS_STROBE_MISMATCH = 14;
+  localparam int STATUS_SKEW            = 15;
+  localparam int STATUS_TRACKING        = 16;
+
+  localparam int STATE_RESET   = 0;
+  localparam int STATE_ACQUIRE = 1;
+  localparam int STATE_TRACK   = 2;
+  localparam int STATE_IDLE    = 3;
+
+  localparam int ERROR_LIMIT = 100;
+
+  int error_count = 0;
+
+  function automatic logic [11:0] lane_address(input int lane, input int word);
+    return ADDR_LANE + 12'(lane * 'h40) + 12'(word * 4);
+  endfunction
+
+  function automatic void report_error(input string message);
+    error_count++;
+    $display("[%0t] ERROR %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+endpackage
