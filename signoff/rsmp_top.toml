@@ -35,3 +35,69 @@ name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_cell_*"]
+reason = "scan lockup latches where a chain passes from one clock to another"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "transfers are words, so the byte address bits are unused, and the slave tells only idle or busy from a transfer"
+
+# pins and the receive window
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_window"]
+to = ["u_window.u_window_sync.stage1_q"]
+reason = "the receive window pin, asynchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.*"]
+modes = ["func"]
+reason = "hresetn is an AHB input released on an hclk edge and timed with the AHB input delay, so the bus logic takes it directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is released through its reset synchronizer in the clock that takes it; hresetn reaches core_clk only through the crossing's"
+
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n"]
+to = ["u_lane*.lane_rst_n"]
+reason = "the lane resets pass straight to the partitions, which release them through their own synchronizers (judged in the partition's run)"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan inputs are held in the functional mode"
+
+# AHB crossing between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_toggle", "u_register_access.acknowledge_toggle", "u_register_access.core_ready", "u_register_file.irq_level"]
+reason = "request and acknowledge toggles, the core-ready level and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_write", "u_ahb_slave.request_address", "u_ahb_slave.request_wdata"]
+to = ["u_register_access.write_q", "u_register_access.access_address", "u_register_access.access_wdata"]
+reason = "held from before the request toggle until the acknowledge, taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_access.read_data"]
+to = ["u_ahb_slave.hrdata"]
+reason = "held from before the acknowledge toggle until the next request, taken when the synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ahb_slave.request_wdata"]
+to = ["scan_out"]
+reason = "the end of a scan chain, read only in the shift mode"
