@@ -396,9 +396,13 @@ sees ``slip_req`` low. A lane also lowers its request when it leaves TRACK.
 A grant held by the arbiter's grant register in cycle ``g`` is applied at index
 ``g + 3``. The arbiter delays by one cycle a grant whose apply index would be
 an epoch index (Epoch generator, below), so a dropped sample is never the
-epoch sample. Such a move comes in cycle 6.
-The arbiter grants nothing while the receive window is closed, and never to a
-lane whose ``delay_state`` is not TRACK. Requests of several lanes are granted
+epoch sample. Such a move comes in cycle 6. A request that waits behind ``N``
+grants to other lanes moves in cycle ``6 + N`` at the latest.
+The arbiter grants nothing while the receive window is closed, as it sees the
+window after the top's two-stage synchronizer, and never to a lane whose
+``delay_state`` is not TRACK. A grant given in the last cycles before the
+window closes at the partitions can reach a lane that has stopped; that lane
+re-acquires after the window opens, so the slip has no effect there. Requests of several lanes are granted
 one per cycle in round-robin order, starting from lane 0 after reset and from
 the lane after the last one granted.
 
@@ -589,8 +593,10 @@ with Q. A sample on the partition's ``sample_*`` ports reaches ``out_*`` two
 ``core_clk`` cycles later. ``out_valid`` comes from a free-running register and
 is high for a vector exactly when all four lanes count as tracking and all four
 samples are valid. ``out_epoch`` is high when ``out_valid`` is high and all
-four samples carry ``sample_epoch``. ``out_valid`` falls before the gate closes
-and stays low through idle and acquisition.
+four samples carry ``sample_epoch``. ``out_valid`` falls before the gate closes,
+at most 8 ``core_clk`` cycles after ``rx_window`` falls or a lane reset is
+asserted, and stays low through idle and acquisition. While the window is
+closed the gated slices hold ``out_data``.
 
 Skew monitor
 ~~~~~~~~~~~~
@@ -875,8 +881,10 @@ inputs. The partition's timing views give the top the latency from each clock
 pin to the partition's registers, and the top's tree is balanced to that
 latency, so that the registers on both sides of the boundary see the same
 clock edge. Hold across the boundary is then checked on the flat design. The
-trees meet the clock slew limit at the slow corner. The clock tree stage is
-not written yet, so the partition's views carry no latency so far.
+trees meet the clock slew limit at the slow corner. The partition's views are
+written from its routed and extracted layout, one corner at a time, and the
+top's ``hclk`` tree is delayed to end with its ``core_clk`` tree, so that the
+scan lockup latch between them meets hold.
 
 Test
 ----
