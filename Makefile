@@ -36,9 +36,18 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
   synth-top floorplan-top place-top cts-top route-top finish-top \
-  handoff handoff-lane handoff-top equivalence-lane outline
+  handoff handoff-lane handoff-top equivalence-lane outline signoff
 
-all: place-lane place-top images
+all: handoff images
+
+# the whole sign-off of both levels, partition first, then the project's own
+# checks; a level that fails does not stop the next, and the verdicts are in
+# build/signoff/<level>/report.json
+signoff: handoff
+	-signoff run signoff/rsmp_lane.toml
+	-signoff run signoff/rsmp_top.toml
+	$(MAKE) checks LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(TOP)/results/6_final.v \
+	  LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
 
 # $(call stamp,FILES): the content of the files and the tools' versions,
 # rewritten only when it changes. Each stage depends on its stamp, so it runs

@@ -1,5 +1,5 @@
 module rsmp_lane #(
-  parameter int NUM_LAGS = 8
+  parameter int NUM_LAGS = 4
 ) (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
