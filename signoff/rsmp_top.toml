@@ -98,6 +98,6 @@ reason = "held from before the acknowledge toggle until the next request, taken 
 
 [[crossing]]
 scheme = "static"
-from = ["u_ahb_slave.request_wdata"]
+from = ["*"]
 to = ["scan_out"]
-reason = "the end of a scan chain, read only in the shift mode"
+reason = "the last register of each scan chain, whichever clock it has, drives its scan output, which is read only in the shift mode"
