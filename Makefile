@@ -261,13 +261,13 @@ equivalence-lane: $(LANE)/results/3_place.odb
 
 # layout pictures for the documents
 images: doc/images/rsmp_lane.png doc/images/rsmp_top.png
-doc/images/rsmp_lane.png: $(LANE)/results/3_place.odb flow/picture.tcl
+doc/images/rsmp_lane.png: $(LANE)/results/6_final.odb flow/picture.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen BLOCKS= PICTURE_DEF=$(LANE)/results/3_place.def PICTURE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen BLOCKS= PICTURE_DEF=$(LANE)/results/6_final.def PICTURE_FILE=$@ \
 	  PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(LANE)/logs/picture.log 2>&1 || { tail -20 $(LANE)/logs/picture.log; exit 1; }
-doc/images/rsmp_top.png: $(TOP)/results/3_place.odb flow/picture.tcl $(LANE_VIEWS)
+doc/images/rsmp_top.png: $(TOP)/results/6_final.odb flow/picture.tcl $(LANE_VIEWS)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views PICTURE_DEF=$(TOP)/results/3_place.def \
+	QT_QPA_PLATFORM=offscreen BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views PICTURE_DEF=$(TOP)/results/6_final.def \
 	  PICTURE_FILE=$@ PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
 clean:
