@@ -22,8 +22,9 @@ EPOCH_LENGTH = 1000
 MARKER_LEAD = 250
 
 # The contention case has four same-cycle requests with cycle 0 at 2368 and
-# 3507 (found with the model). The window closes one cycle after the second,
-# so two of them are still pending.
+# 3507 (found with the model). The window closes one cycle after the second.
+# The arbiter sees the close two edges later, so it grants three of them and
+# lane 3's request is still pending.
 CONTENTION_CLOSE = 3508
 
 # With lane 2 at a delay of 0.15 sample its first retard request has cycle 0
@@ -107,7 +108,7 @@ def base_case(name, description, run_cycles):
         "generator": "model/cases.py",
         "expect": True,
         "run_cycles": run_cycles,
-        "num_lags": 8,
+        "num_lags": 4,
         "clocks": {
             "core_clk": {"period_ps": CORE_PERIOD, "first_edge_ps": CORE_FIRST_EDGE},
             "hclk": {"period_ps": 20000, "first_edge_ps": 2000},

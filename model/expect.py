@@ -36,6 +36,8 @@ def summary_words(simulation, result):
         words += [stretch["first_line"], stretch["lines"], stretch["tail"], stretch["first_cycle"]]
     for side in simulation.lanes:
         words += [side.overflows, side.underflows]
+    for side in simulation.lanes:
+        words.append(side.peak[1] << 8 | side.peak[0] if side.peak else 0)
     return words
 
 

@@ -39,6 +39,14 @@ SYNC_RESYNC = 3
 SYNC_TO_EPOCH = 3
 GRANT_TO_APPLY = 3
 
+# The arbiter and the count check see the rx_window pin through the top's
+# two synchronizer stages. The read side sees it two cycles later, through
+# the register beside the partition and the partition's own register, whose
+# output enables the gated clock for the following edge. The lane clock gate
+# takes the partition's register one cycle before the read side does.
+WINDOW_TOP_DELAY = 2
+WINDOW_PART_DELAY = 2
+
 # A written sample enters the synchronized write pointer this many core cycles
 # after the first core edge that follows its write edge, and so does the
 # marker toggle.
@@ -48,8 +56,9 @@ WRITE_SYNC_LAG = 2
 # this many core cycles after the first core edge that follows t.
 REGISTER_WRITE_LAG = 8
 
-# The last lines of an output stretch that the window closes may be missing
-# from the design's output, because out_valid falls before the gate closes.
+# The last lines of an output stretch that a window close, a fill limit, a
+# resync or a reset ends may be missing from the design's output, because
+# out_valid falls for the samples still in the pipeline.
 WINDOW_TAIL_LINES = 32
 
 DECISION_MARGIN = 8
@@ -376,8 +385,8 @@ class Simulation:
         horizon = self.cycles + 16
         window = case["rx_window"]
         pin_window = [level_at(self.edge(t), window["initial"], window["changes"]) for t in range(horizon)]
-        self.window_top = [0] + pin_window[:-1]
-        self.window_part = [0] + self.window_top[:-1]
+        self.window_top = [0] * WINDOW_TOP_DELAY + pin_window[:-WINDOW_TOP_DELAY]
+        self.window_part = [0] * WINDOW_PART_DELAY + self.window_top[:-WINDOW_PART_DELAY]
         core_pin = [reset_level_at(self.edge(t), case["resets"]["core_rst_n"]) for t in range(horizon)]
         self.top_reset = [not all(core_pin[max(0, t - 2):t + 1]) or t < 2 for t in range(horizon)]
         self.part_reset = [True] + self.top_reset[:-1]
@@ -389,7 +398,7 @@ class Simulation:
         self.timelines = []
         for lane in range(4):
             self.timelines.append(WriteTimeline(case, lane, lane_lines[lane],
-                                                lambda cycle: self.window_part[min(max(cycle, 0), horizon - 1)],
+                                                lambda cycle: self.window_part[min(max(cycle + 1, 0), horizon - 1)],
                                                 self.core_cycle_of))
 
         self.strobe = [False] * horizon
@@ -421,6 +430,7 @@ class Simulation:
         self.slip_cycles = []
         self.request_cycles = []
         self.fill_fault_cycles = set()
+        self.resync_cycles = set()
         self.delayed_grants = []
         self.status = {"count": 0, "overflow": 0, "underflow": 0, "sync_gen": 0,
                        "sync_noroll": 0, "strobe_mismatch": 0}
@@ -574,6 +584,7 @@ class Simulation:
         side.delay_line = taps[1:]
 
         if epoch_in == SYNC_RESYNC:
+            self.resync_cycles.add(t)
             self.events.append((t, f"lane {number} resync, back to acquisition"))
             side.enter_acquire(t)
 
@@ -822,10 +833,12 @@ class Simulation:
                 current["lines"] = len(lines) - current["first_line"]
                 current["last_cycle"] = t
             elif current is not None:
-                # the cycle at which a window close, a fill limit or a reset
-                # ends a stretch depends on synchronizer timing the model fixes
+                # the cycle at which a window close, a fill limit, a resync or a
+                # reset ends a stretch depends on pipeline and synchronizer
+                # timing the model fixes
                 reset = self.top_reset[t] or any(self.state[number][t] == STATE_RESET for number in range(4))
-                if not self.window_top[t] or t in self.fill_fault_cycles or reset:
+                ended = t in self.fill_fault_cycles or t in self.resync_cycles
+                if not self.window_top[t] or ended or reset:
                     current["tail"] = min(WINDOW_TAIL_LINES, current["lines"])
                 current = None
         inside = 0

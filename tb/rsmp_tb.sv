@@ -344,6 +344,10 @@ module rsmp_tb;
     return int'(summary[index]);
   endfunction
 
+  function automatic int centre_lag();
+    return param(3) / 2;
+  endfunction
+
   task automatic load_case(input string name);
     real period_ns;
     string path;
@@ -697,8 +701,8 @@ module rsmp_tb;
       if ($signed(data[15:0]) < -16'sd4096 || $signed(data[15:0]) > 16'sd20479)
         report_error($sformatf("lane %0d MU %0d outside -0.25 to 1.25", k, $signed(data[15:0])));
       reg_read(lane_address(k, LANE_PEAK), data);
-      if (data[3:0] != 4'd4)
-        report_error($sformatf("lane %0d peak lag %0d, expected the centre lag", k, data[3:0]));
+      if (int'(data[3:0]) != centre_lag())
+        report_error($sformatf("lane %0d peak lag %0d, expected the centre lag %0d", k, data[3:0], centre_lag()));
     end
     if (freq[1] < 700 || freq[1] > 7000 || freq[2] > -700 || freq[2] < -7000)
       report_error($sformatf("freq %0d and %0d for lanes 133 ppm fast and slow", freq[1], freq[2]));
@@ -937,6 +941,20 @@ module rsmp_tb;
     expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'hfff, "EPOCH_LOAD width");
     reg_write(ADDR_EPOCH_LOAD, 32'h0);
 
+    // EPOCH_LEN below 511 stores 511
+    reg_write(ADDR_EPOCH_LEN, 32'h0000_0100);
+    expect_register(ADDR_EPOCH_LEN, '1, 32'd511, "EPOCH_LEN below the minimum");
+    wait_core_cycles(520);
+    repeat (8) begin
+      reg_read(ADDR_TIME, data);
+      if (data[11:0] > 12'd511)
+        report_error($sformatf("TIME count %0d with EPOCH_LEN 511", data[11:0]));
+      wait_core_cycles(67);
+    end
+    reg_write(ADDR_EPOCH_LEN, 32'hffff_f9ab);
+    expect_register(ADDR_EPOCH_LEN, '1, 32'h9ab, "EPOCH_LEN width");
+    reg_write(ADDR_EPOCH_LEN, 32'd999);
+
     // sizes other than 32 bits end with ERROR and change nothing
     for (int size = 0; size < 8; size++) begin
       if (size == 2)
@@ -1110,8 +1128,12 @@ module rsmp_tb;
     expect_register(ADDR_STATUS, 32'hf_7fff, 32'hf_0000, "tracking after the lane 2 reset");
 
     // hresetn alone leaves the data path and the register file alone
+    // the crossing is reset too, so the core-ready bit must cross back before an access is taken
     pulse_ahb_reset(AHB_RESET_MIN);
-    first_write(ADDR_SKEW_LIMIT, 32'h0003_fff0, 32'h3ffff, 32'h0003_ffff, 32'h0003_ffff, "hresetn");
+    reg_access(1'b1, ADDR_SKEW_LIMIT, 3'd2, 32'h0003_fff0, data, result, 1'b1);
+    if (result != ERROR)
+      report_error($sformatf("write in the first cycle after hresetn alone ended %s", result.name()));
+    expect_register(ADDR_SKEW_LIMIT, 32'h3ffff, 32'h3ffff, "SKEW_LIMIT after a write refused after hresetn");
     expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'h0ab, "EPOCH_LOAD kept through hresetn");
     expect_register(ADDR_STATUS, 32'hf_7fff, 32'hf_0000, "tracking through hresetn");
 
@@ -1249,9 +1271,10 @@ module rsmp_tb;
     reg_read(ADDR_NOROLL_TIME, noroll_time);
     $display("STROBE_TIME %h, SYNC_TIME %h, NOROLL_TIME %h", strobe_time, sync_time, noroll_time);
 
-    // the late strobe and the resync both come at count EPOCH_LOAD, one epoch apart
-    if (strobe_time[11:0] != 12'd300)
-      report_error($sformatf("STROBE_TIME count %0d, the strobe came at count 300", strobe_time[11:0]));
+    // the late strobe is registered at count 300 and stamped one cycle later, while the resync
+    // loads EPOCH_LOAD (300) and is stamped with the loaded count, one epoch later
+    if (strobe_time[11:0] != 12'd301)
+      report_error($sformatf("STROBE_TIME count %0d, the strobe was registered at count 300", strobe_time[11:0]));
     if (sync_time[11:0] != 12'd300 || sync_time[31:12] != strobe_time[31:12] + 1)
       report_error($sformatf("SYNC_TIME %h, expected count 300 one epoch after STROBE_TIME", sync_time));
     if (noroll_time !== sync_time)
@@ -1285,8 +1308,8 @@ module rsmp_tb;
     test_case_run("offsets");
     for (int k = 0; k < 4; k++) begin
       reg_read(lane_address(k, LANE_PEAK), data);
-      if (data[3:0] != (k == 1 ? 4'd3 : 4'd4))
-        report_error($sformatf("lane %0d peak lag %0d", k, data[3:0]));
+      if (int'(data[3:0]) != (k == 1 ? centre_lag() - 1 : centre_lag()))
+        report_error($sformatf("lane %0d peak lag %0d, centre lag %0d", k, data[3:0], centre_lag()));
       reg_read(lane_address(k, LANE_STATE), data);
       if (data[13:8] != (k == 1 ? 6'd1 : 6'd0))
         report_error($sformatf("lane %0d move %0d", k, $signed(data[13:8])));
@@ -1356,6 +1379,12 @@ module rsmp_tb;
     u_monitor.stop_compare();
     run_cycles = 600;
     start_case(core_edge_ps(run_cycles));
+
+    // the east-edge registers read 0 in the core reset
+    wait (core_rst_n === 1'b0);
+    wait_core_cycles(8);
+    if (out_valid !== 1'b0 || out_epoch !== 1'b0 || out_data !== '0)
+      report_error($sformatf("outputs %b %b %h in the core reset", out_valid, out_epoch, out_data));
     wait_ready();
     if ($isunknown({out_valid, out_epoch, hreadyout, hresp, irq}))
       report_error("a control output is unknown after reset");

@@ -143,6 +143,22 @@ def test_round_robin():
     assert order[6:10] == [2, 3, 0, 1]
 
 
+def test_window_seen_through_synchronizers():
+    simulation, _ = model.simulate(case_dir("contention"))
+    close = cases.CONTENTION_CLOSE
+    grants = [cycle for cycle, _, _ in simulation.slip_cycles if close - 4 <= cycle <= close + 8]
+    assert grants[-1] == close + 3
+    assert simulation.window_top[close + 2] and not simulation.window_top[close + 3]
+    assert simulation.window_part[close + 4] and not simulation.window_part[close + 5]
+
+
+def test_resync_tail():
+    simulation, result = model.simulate(case_dir("resync"))
+    first = result["stretches"][0]
+    assert first["last_cycle"] + 1 in simulation.resync_cycles
+    assert first["tail"] == model.WINDOW_TAIL_LINES
+
+
 def test_count_flag():
     simulation, result = model.simulate(case_dir("marker"))
     assert simulation.status["count"] == 0b0100
