@@ -546,7 +546,10 @@ in ``s + 3``, which is the lanes' epoch index. This pulse plays the part of
 SYNCLR in The SNO Trigger System, section 8.3. A time stamp counter holds the
 epoch number in bits 31:12 and the epoch counter in bits 11:0. The epoch number
 starts at 0 and steps whenever the counter comes to 0. A time stamp is the
-value of TIME one cycle after the register that detects the event.
+value of TIME one cycle after the register that detects the event. A strobe is
+detected by the south-edge strobe register, so a strobe registered while the
+counter reads 300 is stamped with count 301, and a resync is stamped with the
+loaded EPOCH_LOAD.
 
 ``epoch_strobe`` is registered at the south edge. Unarmed, a strobe is expected
 in the cycle in which the counter reads ``EPOCH_LOAD - 1`` (modulo ``L``). A
@@ -559,7 +562,8 @@ System, appendix B, record. RESYNC_ARM clears itself, in the manner of the
 ASYNC mode of The SNO Trigger System, section 8.3. The sync register holds the
 resync pulse in the cycle after the counter reads EPOCH_LOAD, and the pulse
 takes the same path to the lanes as a rollover pulse. A resync pulse is not
-checked and sends every lane back to ACQUIRE. It replaces a rollover pulse due
+checked and sends every lane back to ACQUIRE. Vectors still in the lanes'
+pipelines when they leave TRACK are not valid, as at a window close. It replaces a rollover pulse due
 in the same cycle, so an EPOCH_LOAD of 0 gives no extra rollover pulse. An
 EPOCH_LOAD of ``L`` or more is loaded as written and the counter rolls over in
 the next cycle. Every unarmed strobe then mismatches, because the count
@@ -596,7 +600,8 @@ samples are valid. ``out_epoch`` is high when ``out_valid`` is high and all
 four samples carry ``sample_epoch``. ``out_valid`` falls before the gate closes,
 at most 8 ``core_clk`` cycles after ``rx_window`` falls or a lane reset is
 asserted, and stays low through idle and acquisition. While the window is
-closed the gated slices hold ``out_data``.
+closed the gated slices hold ``out_data``. During the core reset
+``out_valid``, ``out_epoch`` and ``out_data`` read 0.
 
 Skew monitor
 ~~~~~~~~~~~~
