@@ -273,3 +273,4 @@ doc/images/rsmp_top.png: $(TOP)/results/6_final.odb flow/picture.tcl $(LANE_VIEW
 clean:
 	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE)
 include checks.mk
+include correlation.mk

@@ -1,0 +1,117 @@
+# Flat timing of the top across its partitions, and the partition's estimates
+# and stage slacks against its extraction. Each takes the final build by default.
+
+CORRELATION := $(BUILD)/correlation
+CORRELATION_CASES := tests/cases
+
+.PHONY: check-correlation check-flat-timing check-rc-correlation check-slack-correlation \
+  check-correlation-faults check-flat-timing-faults check-rc-correlation-faults check-slack-correlation-faults
+
+check-correlation: check-flat-timing check-rc-correlation check-slack-correlation
+check-correlation-faults: check-flat-timing-faults check-rc-correlation-faults check-slack-correlation-faults
+
+# $(call correlation_fault,NAME,COMMAND): the check must fail on its bad input
+define correlation_fault
+@mkdir -p $(CORRELATION)/faults
+@if $(2) > $(CORRELATION)/faults/$(1).log 2>&1; then \
+  cat $(CORRELATION)/faults/$(1).log; echo "$(1): the check passed, expected a failure"; exit 1; fi; \
+grep "^FAIL" $(CORRELATION)/faults/$(1).log; echo "$(1): failed as expected"
+endef
+
+# flat timing, one session a mode and corner
+FLAT := $(CORRELATION)/flat
+FLAT_TOP_NETLIST ?= $(TOP)/results/6_final.v
+FLAT_LANE_NETLIST ?= $(LANE)/results/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/results/6_final.{corner}.spef
+FLAT_LANE_SPEF ?= $(LANE)/results/6_final.{corner}.spef
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_LIBS = $(foreach lib,$(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW),--lib slow=$(lib)) \
+  $(foreach lib,$(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST),--lib fast=$(lib))
+
+# $(call flat_timing,OUT,TOP SPEF,LANE SPEF,MODES,CORNERS)
+define flat_timing
+$(PYTHON) scripts/flat_timing.py --instances u_lane0 u_lane1 u_lane2 u_lane3 \
+  --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_LANE_NETLIST) \
+  --top-spef $(2) --partition-spef $(3) \
+  --sdc 'constraints/rsmp_top.{mode}.sdc' --partition-sdc 'constraints/rsmp_lane.{mode}.sdc' \
+  $(FLAT_LIBS) --modes $(4) --corners $(5) --out $(1) --jobs 4
+endef
+
+check-flat-timing:
+	$(call flat_timing,$(FLAT),'$(FLAT_TOP_SPEF)','$(FLAT_LANE_SPEF)',$(FLAT_MODES),$(FLAT_CORNERS))
+
+# the worst functional path at the slow corner is stretched in the top's
+# parasitics, and a partition's parasitics go missing
+FLAT_FAULTS := $(CORRELATION)/flat_faults
+$(FLAT_FAULTS)/base/func_slow.setup.paths.txt: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(TOP)/results/6_final.slow.spef \
+   $(LANE)/results/6_final.slow.spef constraints/rsmp_top.func.sdc constraints/rsmp_lane.func.sdc scripts/flat_timing.tcl
+	-$(call flat_timing,$(FLAT_FAULTS)/base,$(TOP)/results/6_final.slow.spef,$(LANE)/results/6_final.slow.spef,func,slow)
+	test -s $@
+
+check-flat-timing-faults: $(FLAT_FAULTS)/base/func_slow.setup.paths.txt
+	$(PYTHON) $(CORRELATION_CASES)/flat_timing/make_cases.py $< $(TOP)/results/6_final.slow.spef $(FLAT_FAULTS)/stretched.slow.spef
+	$(call correlation_fault,flat_timing_stretched,$(call flat_timing,$(FLAT_FAULTS)/stretched,$(FLAT_FAULTS)/stretched.slow.spef,$(LANE)/results/6_final.slow.spef,func,slow))
+	@rm -f $(FLAT_FAULTS)/absent.slow.spef
+	$(call correlation_fault,flat_timing_missing,$(call flat_timing,$(FLAT_FAULTS)/missing,$(TOP)/results/6_final.slow.spef,$(FLAT_FAULTS)/absent.slow.spef,func,slow))
+
+# the partition's estimated wire capacitance against extraction, at the slow corner
+RC := $(CORRELATION)/rc
+RC_ESTIMATE ?= global_routing
+RC_DEF ?= $(LANE)/results/6_final.def
+RC_SPEF ?= $(LANE)/results/6_final.slow.spef
+RC_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow DESIGN_NAME=rsmp_lane LEVEL=lane RESULTS_DIR=$(RC) REPORTS_DIR=$(RC) \
+  BLOCKS= BLOCK_VIEWS= CORNERS=slow NUM_CORES=4 SDC_FILE=constraints/rsmp_lane.func.sdc
+
+$(RC)/estimate.$(RC_ESTIMATE).spef: $(RC_DEF) constraints/rsmp_lane.func.sdc scripts/rc_correlation.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(RC)
+	$(RC_ENV) RC_DEF=$(RC_DEF) RC_ESTIMATE=$(RC_ESTIMATE) RC_SPEF=$@ \
+	  openroad -exit -no_init -threads 4 scripts/rc_correlation.tcl > $(RC)/estimate.$(RC_ESTIMATE).log 2>&1 \
+	  || { tail -20 $(RC)/estimate.$(RC_ESTIMATE).log; exit 1; }
+
+check-rc-correlation: $(RC)/estimate.$(RC_ESTIMATE).spef
+	$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --estimate $< --extracted $(RC_SPEF)
+
+# extraction against copies of itself, 5% high (within) and 15% high (beyond)
+check-rc-correlation-faults:
+	@mkdir -p $(RC)/cases
+	$(PYTHON) $(CORRELATION_CASES)/rc_correlation/make_cases.py $(RC_SPEF) $(RC)/cases/near.spef --capacitance 1.05
+	$(PYTHON) $(CORRELATION_CASES)/rc_correlation/make_cases.py $(RC_SPEF) $(RC)/cases/scaled.spef --capacitance 1.15
+	$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --estimate $(RC)/cases/near.spef --extracted $(RC_SPEF)
+	$(call correlation_fault,rc_correlation,$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --estimate $(RC)/cases/scaled.spef --extracted $(RC_SPEF))
+
+# the partition's setup slack at placement, after the clock tree and routed,
+# at the slow corner in the functional mode
+SLACK := $(CORRELATION)/slack
+SLACK_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow DESIGN_NAME=rsmp_lane RESULTS_DIR=$(SLACK) REPORTS_DIR=$(SLACK) \
+  BLOCKS= BLOCK_VIEWS= CORNERS=slow NUM_CORES=4 SDC_FILE=constraints/rsmp_lane.func.sdc
+SLACK_INPUTS = constraints/rsmp_lane.func.sdc scripts/slack_correlation.tcl $(LAYOUT_COMMON)
+
+# $(call stage_slack,STAGE,DEF,SPEF,TABLE)
+define stage_slack
+@mkdir -p $(SLACK)
+$(SLACK_ENV) SLACK_STAGE=$(1) SLACK_DEF=$(2) SLACK_SPEF=$(3) SLACK_OUT=$(4) \
+  openroad -exit -no_init -threads 4 scripts/slack_correlation.tcl > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
+@tail -1 $(4:.txt=.log)
+endef
+
+$(SLACK)/place.txt: $(LANE)/results/3_place.def $(SLACK_INPUTS)
+	$(call stage_slack,place,$<,,$@)
+$(SLACK)/cts.txt: $(LANE)/results/4_cts.def $(SLACK_INPUTS)
+	$(call stage_slack,cts,$<,,$@)
+$(SLACK)/route.txt: $(LANE)/results/6_final.def $(LANE)/results/6_final.slow.spef $(SLACK_INPUTS)
+	$(call stage_slack,route,$<,$(LANE)/results/6_final.slow.spef,$@)
+
+check-slack-correlation: $(SLACK)/place.txt $(SLACK)/cts.txt $(SLACK)/route.txt
+	$(PYTHON) scripts/slack_correlation.py --routed $(SLACK)/route.txt --stage place=$(SLACK)/place.txt \
+	  --stage cts=$(SLACK)/cts.txt --settings flow/settings.tcl
+
+# the routed table against itself, then a routing whose parasitics are three
+# times the extraction against the clock tree stage
+check-slack-correlation-faults: $(SLACK)/cts.txt $(SLACK)/route.txt
+	@mkdir -p $(SLACK)/cases
+	$(PYTHON) scripts/slack_correlation.py --routed $(SLACK)/route.txt --stage same=$(SLACK)/route.txt --settings flow/settings.tcl
+	$(PYTHON) $(CORRELATION_CASES)/slack_correlation/make_cases.py $(LANE)/results/6_final.slow.spef $(SLACK)/cases/heavy.spef
+	$(call stage_slack,route,$(LANE)/results/6_final.def,$(SLACK)/cases/heavy.spef,$(SLACK)/cases/heavy.txt)
+	$(call correlation_fault,slack_correlation,$(PYTHON) scripts/slack_correlation.py --routed $(SLACK)/cases/heavy.txt \
+	  --stage cts=$(SLACK)/cts.txt --settings flow/settings.tcl)
