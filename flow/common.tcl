@@ -353,3 +353,81 @@ proc delay_clock_root {clock leader buffer_cell} {
   }
   puts "clock $clock: $added buffers at its root, latency [clock_latency_range $clock], $leader [clock_latency_range $leader]"
 }
+
+# arrival of a clock's rising edge at a pin, midway between early and late
+proc pin_clock_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin: $text"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# buffers ahead of a partition's clock pin until its clock reaches the pin
+# within half a buffer of the leader clock at the leader pin of the same
+# partition
+proc balance_partition_clock {instance pin clock leader_pin leader corner buffer_cell} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $instance] findITerm $pin]
+  set target [pin_clock_arrival $instance/$leader_pin $leader $corner]
+  set arrival [pin_clock_arrival $instance/$pin $clock $corner]
+  set start $arrival
+  set step 0.0
+  set added 0
+  while {$target - $arrival > max($step / 2, 0.02)} {
+    if {$added >= 40} {
+      error "balance_partition_clock: $clock still early at $instance/$pin after $added buffers"
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set driver $iterm
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance
+    incr added
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [pin_clock_arrival $instance/$pin $clock $corner]
+    set step [expr {$arrival - $previous}]
+  }
+  puts [format "clock %s at %s/%s: %d buffers, %.3f to %.3f ns, %s at %s %.3f ns (%s)" \
+    $clock $instance $pin $added $start $arrival $leader $leader_pin $target $corner]
+}
+
+# buffers of the trees that drive the registers' reset pins, found from the
+# pins back through plain buffers
+proc reset_buffers {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set term [$inst findITerm RESET_B]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      dict set nets [[$term getNet] getName] [$term getNet]
+    }
+  }
+  set found {}
+  while {[dict size $nets]} {
+    set upstream {}
+    dict for {name net} $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set inst_name [$inst getName]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $found $inst_name]} {
+        continue
+      }
+      dict set found $inst_name 1
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        dict set upstream [[$input getNet] getName] [$input getNet]
+      }
+    }
+    set nets $upstream
+  }
+  return [dict keys $found]
+}

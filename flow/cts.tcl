@@ -26,6 +26,19 @@ foreach {follower leader} $clock_followers($level) {
   estimate_parasitics -placement
   delay_clock_root $follower $leader [lindex $kit(cts_buffers) 1]
 }
+
+# In scan shift the lane clocks and core_clk come from the tester in phase,
+# and the partition closed its own shift paths with both clock pins in
+# phase. Each lane clock is therefore delayed to reach its partition with
+# core_clk, measured at the slow corner.
+if {$level eq "top"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach lane {0 1 2 3} {
+    balance_partition_clock u_lane$lane lane_clk lane${lane}_clk core_clk core_clk slow \
+      [lindex $kit(cts_buffers) 1]
+  }
+}
 report_cts -out_file $reports/4_cts.tree.txt
 
 # Port delays count from the mean arrival at the registers once the tree
@@ -38,7 +51,8 @@ detailed_placement
 # setup, then hold at both corners with the delay cells freed
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin [expr {$setup_margin(place) * $period}]
+# no sizing down for area, which the routed slack would lose
+repair_timing -setup -setup_margin [expr {$setup_margin(cts) * $period}] -skip_size_down
 unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(hold_cells)

@@ -40,6 +40,14 @@ LAYER_ADJUSTMENT = {
 }
 
 
+# Neighbours of the measured wire in the extraction pattern, in tracks. A
+# wire on every third track of its own and the adjacent layers gives the
+# per-length capacitance of the routed partition; a wire on every second
+# track read about 25% above its extraction.
+RC_NEIGHBOUR_TRACKS = 3
+RC_CROSSING_TRACKS = 3
+
+
 def need(path):
     if not path.is_file():
         sys.exit(f"kit: missing {path}")
@@ -240,11 +248,11 @@ def main():
 
 
 def write_rc_pattern(out, layers, tracks, rcx_rules, spread_rules):
-    """A DEF with one measured wire for each routing layer in a half-full neighbourhood.
+    """A DEF with one measured wire for each routing layer among neighbours.
 
-    Each wire has neighbours two tracks away on both sides and crossing wires on
-    every second track of the layers below and above, the density that routing
-    leaves on average. Each layer has a tile of its own, far from the others.
+    Each wire has neighbours every RC_NEIGHBOUR_TRACKS tracks on both sides and
+    crossing wires every RC_CROSSING_TRACKS tracks on the layers below and
+    above. Each layer has a tile of its own, far from the others.
     flow/kit_rc.tcl extracts the DEF with the kit's rules.
     """
     order = SIGNAL_LAYERS + UPPER_LAYERS
@@ -271,10 +279,10 @@ def write_rc_pattern(out, layers, tracks, rcx_rules, spread_rules):
         for side in (-2, -1, 0, 1, 2):
             name = f"{layer}_wire" if side == 0 else f"{layer}_near{side + 2}"
             if vertical:
-                x = centre_x + side * 2 * pitch
+                x = centre_x + side * RC_NEIGHBOUR_TRACKS * pitch
                 wire(name, layer, x, centre_y - length / 2, x, centre_y + length / 2)
             else:
-                y = centre_y + side * 2 * pitch
+                y = centre_y + side * RC_NEIGHBOUR_TRACKS * pitch
                 wire(name, layer, centre_x - length / 2, y, centre_x + length / 2, y)
         if vertical:
             pins.append((f"{layer}_wire", layer, centre_x, centre_y - length / 2))
@@ -282,8 +290,9 @@ def write_rc_pattern(out, layers, tracks, rcx_rules, spread_rules):
             pins.append((f"{layer}_wire", layer, centre_x - length / 2, centre_y))
         for neighbour in order[max(index - 1, 0):index] + order[index + 1:index + 2]:
             cross_vertical, cross_pitch = pitch_of(neighbour)
-            for k in range(int(length / (2 * cross_pitch))):
-                position = k * 2 * cross_pitch - length / 2
+            step = RC_CROSSING_TRACKS * cross_pitch
+            for k in range(int(length / step)):
+                position = k * step - length / 2
                 name = f"{layer}_{neighbour}_{k}"
                 if cross_vertical:
                     x = centre_x + position

@@ -25,9 +25,18 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_grt.before_repair
 
 # repair on the global routes, setup first
+# The electrical repair would size the reset trees' buffers down, which cost
+# the recovery checks up to 0.35 ns after the clock tree stage, so they keep
+# the sizes that placement and the tree stage gave them.
 global_route -start_incremental
+set reset_tree [get_cells [reset_buffers]]
+set_dont_touch $reset_tree
 repair_design
-repair_timing -setup -setup_margin 0
+unset_dont_touch $reset_tree
+# Setup repair here sizes every cell for slack and area, and its sizing down
+# gave away up to 1 ns that placement and the tree stage had promised, so it
+# sizes no cell down.
+repair_timing -setup -setup_margin 0 -skip_size_down
 unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(hold_cells)

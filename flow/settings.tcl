@@ -1,5 +1,8 @@
 # setup slack each stage closes to, as a share of the core clock period
 set setup_margin(place) 0.05
+# The tree stage keeps the same share. Its routed slack fell by at most
+# 0.165 ns (lane-final-4), well inside 0.375 ns.
+set setup_margin(cts) 0.05
 
 # keep-out around the SRAMs and the partitions, free of rows
 set macro_halo 5.0

@@ -101,6 +101,47 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`top_routing`
+   * - lane-final-3
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +1.01)
+     - +0.078 (shift +0.078)
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`stage_slack`
+   * - top-final-1
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.10)
+     - +0.101 (shift +0.059)
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`lane_clock_balance`
+   * - lane-final-4
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.83)
+     - +0.079 (shift +0.079)
+     - 0
+     - 0
+     - 59%
+     - :doc:`stage_slack`, :doc:`wire_capacitance`
+   * - top-final-2
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.10)
+     - +0.093 (shift +0.062)
+     - 8
+     - 0
+     - 92%
+     - :doc:`lane_clock_balance`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
+
+lane-final-3 and top-final-1 were the first builds with the wire pattern of
+:doc:`wire_capacitance`, the lane clock balance and the kept reset buffers.
+lane-final-4 and top-final-2 also size no cell down in setup repair after
+the tree. Overflow, DRC and area of the first pair were not kept.
