@@ -174,16 +174,19 @@ def rollover_cycle(number):
 def window():
     case = base_case(
         "window",
-        "rx_window closed and reopened four times: between a slip request and its apply index, "
+        "rx_window closed and reopened five times: between a slip request and its apply index, "
         "in mid-epoch, 100 cycles before a rollover with the next marker written but not read, "
-        "and just after a rollover. Every lane acquires again after each.",
-        13300)
+        "just after a rollover, and for 100 cycles between a marker and its rollover, so that "
+        "the marker written before the window closed is not used. Every lane acquires again "
+        "after each.",
+        15300)
     case["lanes"][2]["analog"]["delay"] = 0.15
     closures = [
         (WINDOW_SLIP_REQUEST + 2, rollover_cycle(3) + 500),
         (rollover_cycle(5) + 400, rollover_cycle(5) + 600),
         (rollover_cycle(7) + 900, rollover_cycle(8) + 300),
         (rollover_cycle(11) + 5, rollover_cycle(11) + 500),
+        (rollover_cycle(13) - 200, rollover_cycle(13) - 100),
     ]
     changes = []
     for close, reopen in closures:
@@ -226,13 +229,14 @@ def fifo():
     case = base_case(
         "fifo",
         "Lane 1 delivers samples 7% fast while its pilot looks nominal, so its fill rises past "
-        "500. Lane 3 acquires with a small fill and its clock stops for 60 lane cycles, so "
-        "its fill falls below 4.",
+        "500. Lane 3 acquires with a small fill and its clock stops for 800 lane cycles "
+        "during its search, so its fill falls below 4 in SEARCH. Its markers then lead the "
+        "rollovers by about 250 cycles and it acquires again one epoch later.",
         6000)
     case["clocks"]["lane_clk"][1] = {"period_ps": 7000, "first_edge_ps": 3100}
     case["lanes"][1]["analog"]["ppm"] = 0.0
     place_markers(case, first_rollover() + EPOCH_LENGTH, [MARKER_LEAD, MARKER_LEAD, MARKER_LEAD, 40])
-    case["lanes"][3]["clock_stops_ps"] = [[mid_cycle(3000), mid_cycle(3000) + 60 * 7500]]
+    case["lanes"][3]["clock_stops_ps"] = [[mid_cycle(1040), mid_cycle(1040) + 800 * 7500]]
     return case
 
 

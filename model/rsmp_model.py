@@ -334,16 +334,17 @@ class ReadSide:
         self.delay_line = [0] * (self.num_lags - 1)
         self.request = 0
         self.request_dir = 0
+        self.mu = 0
+        self.freq = 0
         self._clear_loop()
 
+    # mu and freq hold through acquisition until the epoch index clears them
     def _clear_loop(self):
         self.entry = None
         self.dropped_cycle = None
         self.reference = None
         self.parked = None
         self.base = 0
-        self.mu = 0
-        self.freq = 0
         self.dump = None
         self.update = None
 

@@ -86,6 +86,7 @@ module rsmp_tb;
   logic        ahb_lock;
   logic        own_resets;
   logic        irq_enabled;
+  logic        start_test_mode;
   int          irq_quiet;
   int          window_low_cycles;
   int          core_reset_cycles;
@@ -126,6 +127,20 @@ module rsmp_tb;
     irq_quiet = 0;
     window_low_cycles = 0;
     core_reset_cycles = 0;
+  end
+
+  // test_mode passes every port reset straight to the reset nets for the first nanosecond, before any
+  // clock edge. The nets then fall with the ports, because a random start state can leave a reset
+  // synchronizer or release register low without a falling edge, and the gated read side would see no
+  // reset at all. Registers without a reset keep their random start values.
+  initial begin
+    start_test_mode = 1'b1;
+    #1ns;
+    if (core_rst_n !== 1'b0 || hresetn !== 1'b0 || lane_rst_n !== 4'h0)
+      report_error("the resets are not all asserted when test_mode falls");
+    if (core_cycle >= 0)
+      report_error("a core clock edge came before test_mode fell");
+    start_test_mode = 1'b0;
   end
 
   assign lane_sending = lane_started & lane_enabled;
@@ -234,7 +249,7 @@ module rsmp_tb;
     .hresp        (hresp),
     .irq          (irq),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (start_test_mode),
     .scan_in      (20'h0),
     .scan_out     (scan_out)
   );
@@ -583,6 +598,22 @@ module rsmp_tb;
       if (int'(data[15:0]) != summary_word(base + 2 * k + 1))
         report_error($sformatf("%s: lane %0d UNDERFLOWS %0d, the model gives %0d", what, k, data[15:0],
                                summary_word(base + 2 * k + 1)));
+    end
+    check_model_peaks(what);
+  endtask
+
+  // PEAK of the last search, lag and magnitude
+  task automatic check_model_peaks(input string what);
+    logic [31:0] data;
+    int base;
+
+    base = 24 + 4 * summary_word(1);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_PEAK), data);
+      $display("%s: lane %0d PEAK lag %0d A %0d", what, k, data[3:0], data[31:8]);
+      if ((data & 32'hffff_ff0f) !== summary[base + k])
+        report_error($sformatf("%s: lane %0d PEAK lag %0d A %0d, the model gives lag %0d A %0d", what, k,
+                               data[3:0], data[31:8], summary[base + k][3:0], summary[base + k][31:8]));
     end
   endtask
 
@@ -1223,6 +1254,11 @@ module rsmp_tb;
     reg_read(address, data);
     if (kind != KIND_LANE && kind != KIND_AHB && (data & mask) !== 32'h0 && (data & mask) !== (value ^ 32'h5))
       report_error($sformatf("%s: register reads %h after the reset", what, data));
+
+    // the request toggle leaves at the third edge, so hresetn 3 ns later clears the core half before it
+    // can take the request, which needs at least three core edges
+    if (kind == KIND_AHB && offset <= 3 && (data & mask) === (value & mask))
+      report_error($sformatf("%s: the write cut by hresetn before the core took it was performed", what));
     reg_write(address, value ^ 32'h0000_000a);
     expect_register(address, mask, value ^ 32'h0000_000a, {what, ", next write"});
   endtask
@@ -1259,6 +1295,44 @@ module rsmp_tb;
     check_model_status(name);
   endtask
 
+  // MU and FREQ hold in idle and in the acquisition after it, up to the next epoch index
+  task automatic test_window();
+    logic [31:0] held [4][2];
+    logic [31:0] data;
+    longint fall_ps;
+    longint rise_ps;
+
+    if (!has_expect)
+      report_error("case window has no model output");
+    fall_ps = window_event_ps(0, 2);
+    rise_ps = window_event_ps(1, 2);
+    if (fall_ps < 0 || rise_ps < fall_ps + 200 * core_period_ps)
+      report_error("the window case has no third closure of at least 200 cycles");
+    start_case(core_edge_ps(run_cycles));
+
+    wait_until_ps(fall_ps + 40 * core_period_ps);
+    check_lane_states(STATE_IDLE, "window closed");
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_MU), held[k][0]);
+      reg_read(lane_address(k, LANE_FREQ), held[k][1]);
+    end
+    wait_until_ps(rise_ps + 40 * core_period_ps);
+    check_lane_states(STATE_ACQUIRE, "window reopened");
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_MU), data);
+      if (data !== held[k][0])
+        report_error($sformatf("lane %0d MU %h in acquisition, %h in idle before it", k, data, held[k][0]));
+      reg_read(lane_address(k, LANE_FREQ), data);
+      if (data !== held[k][1])
+        report_error($sformatf("lane %0d FREQ %h in acquisition, %h in idle before it", k, data, held[k][1]));
+    end
+
+    wait_core_edge(run_cycles - 250);
+    check_model_counts("window", 1'b1);
+    wait_core_edge(run_cycles);
+    check_model_status("window");
+  endtask
+
   // time stamps of the strobe mismatch and of the resync without rollover that the case makes
   task automatic test_resync();
     logic [31:0] strobe_time;
@@ -1290,6 +1364,10 @@ module rsmp_tb;
     logic [31:0] status;
 
     test_case_run("fifo");
+
+    // the lanes run out of samples after the case, so the window is closed before the counts are cleared
+    rx_window = 1'b0;
+    wait_core_cycles(20);
     read_status(status);
     reg_write(ADDR_STATUS, {16'h0, status[15:0]});
     expect_status_flags(16'h0, "after clearing the FIFO flags");
@@ -1404,7 +1482,8 @@ module rsmp_tb;
     case (name)
       "workload": test_workload();
       "marker": test_marker();
-      "contention", "window", "rollover": test_case_run(name);
+      "contention", "rollover": test_case_run(name);
+      "window": test_window();
       "resync": test_resync();
       "fifo": test_fifo();
       "offsets": test_offsets();
