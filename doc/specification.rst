@@ -632,7 +632,9 @@ crossing is reset by either reset through synchronizers, and the slave sees the
 core half as ready only once its core-ready bit has crossed back. Until then,
 about three ``hclk`` cycles after ``hresetn`` rises and three to four after
 ``core_rst_n`` rises, every access ends with a two-cycle ERROR response, so no
-access is taken while the logic behind it is in reset. ``irq`` is high while
+access is taken while the logic behind it is in reset. A write whose request
+the core half has not yet taken when ``hresetn`` is asserted is discarded.
+``irq`` is high while
 CTRL.IRQ_EN is set and any STATUS flag is set.
 
 .. list-table::
