@@ -36,9 +36,15 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
   synth-top floorplan-top place-top cts-top route-top finish-top \
-  handoff handoff-lane handoff-top equivalence-lane outline signoff
+  handoff handoff-lane handoff-top equivalence-lane outline signoff excerpts
 
 all: handoff images
+
+# short excerpts of the last sign-off reports, committed with the results
+excerpts:
+	@mkdir -p signoff/excerpts
+	for level in rsmp_lane rsmp_top; do \
+	  $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json signoff/excerpts/$$level.txt; done
 
 # the whole sign-off of both levels, partition first, then the project's own
 # checks; a level that fails does not stop the next, and the verdicts are in
