@@ -52,8 +52,8 @@ excerpts:
 signoff: handoff
 	-signoff run signoff/rsmp_lane.toml
 	-signoff run signoff/rsmp_top.toml
-	$(MAKE) checks LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(TOP)/results/6_final.v \
-	  LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
+	$(MAKE) -k checks check-correlation excerpts LANE_NETLIST=$(LANE)/results/6_final.v \
+	  TOP_NETLIST=$(TOP)/results/6_final.v LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
 
 # $(call stamp,FILES): the content of the files and the tools' versions,
 # rewritten only when it changes. Each stage depends on its stamp, so it runs
