@@ -10,8 +10,12 @@ same kind found six more cases (R2-1 to R2-6). Every case held for the plan,
 and the specification now states the fix of each. The cases use an epoch of
 L = 1000 cycles.
 
-Bench runs are named by their plusarg. A run marked as a listed miss fails at
-present and stands in ``tb/pending``.
+Bench runs are named by their plusarg. Unless a row says otherwise, a result
+comes from the sign-off runs of both levels on the design as of commit
+4371a9c, recorded by commit f182152. In those runs all twelve bench runs pass
+on the RTL, and again on the synthesized and the final netlists from four
+start states each. The own checks named in a row were run on the same final
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +34,9 @@ present and stands in ``tb/pending``.
      - The top keeps each lane's net moves since acquisition (search move and
        granted slips, modulo L) and expects that value as the tag of the epoch
        sample.
-     - ``+test=workload`` (slips in both directions over about 20 epochs, no
-       count flag). ``+test=marker`` (a late marker sets COUNT_FLAG 2 with its
-       time stamp and ``irq``).
+     - ``+test=workload`` passes (6 slips in both directions over about 20
+       epochs, no count flag). ``+test=marker`` passes (a late marker sets
+       COUNT_FLAG 2 with its time stamp and ``irq``).
    * - DR-2
      - ``mu`` wraps at a dump end but the read address moves several cycles
        later, so the samples in between are interpolated one whole sample off
@@ -42,7 +46,7 @@ present and stands in ``tb/pending``.
        [0, 1) while a slip is pending, and gives the whole sample to the base
        at the apply index.
      - Sample-exact comparison with the reference model through slips in
-       both directions in ``+test=workload``, ``+test=rollover`` and
+       both directions passes in ``+test=workload``, ``+test=rollover`` and
        ``+test=window``.
    * - DR-3
      - A lane holds ``slip_req`` and the arbiter grants it again in each
@@ -53,10 +57,10 @@ present and stands in ``tb/pending``.
        ``slip_ack`` held until ``slip_req`` falls. A lane takes a grant only
        when ``slip_ack`` rises while its request is high. No grant while the
        window is closed or to a lane outside TRACK.
-     - ``+test=contention`` (four requests in one cycle, round robin, window
-       closing with two pending) is a listed miss: lane 2 is granted in the
-       cycle after ``rx_window`` falls. SLIPS is compared with the model in
-       every run with slips.
+     - ``+test=contention`` passes (four requests in one cycle, round robin,
+       window closing with two pending). SLIPS is compared with the model in
+       every run with slips. ``make check-slip-latency`` saw 10 slips in that
+       run, 7 of them behind other grants, and 2 requests withdrawn.
    * - DR-4
      - The window closes mid-epoch. The frozen lanes show marker 0 while the
        count check runs on, so every lane is flagged in every transmit slot,
@@ -66,9 +70,10 @@ present and stands in ``tb/pending``.
        the window open. ``out_valid`` comes from a free-running register,
        falls before the gate closes and stays low through idle and
        acquisition.
-     - ``+test=window`` (four closures in an epoch and in a slip, no count
-       flag). ``+test=workload`` (2,000 idle cycles). Every run checks that
-       ``out_valid`` is low 8 cycles after ``rx_window`` falls.
+     - ``+test=window`` passes (four closures in an epoch and in a slip, no
+       count flag), and so does ``+test=workload`` (2,000 idle cycles). Every
+       run checks that ``out_valid`` is low 8 cycles after ``rx_window``
+       falls.
    * - DR-5
      - About once in L slips the dropped vector is the rollover vector, so
        ``out_epoch`` rides on a vector with ``out_valid`` low, and an advance
@@ -76,10 +81,12 @@ present and stands in ``tb/pending``.
      - serious
      - The arbiter delays such a grant by one cycle and the move comes in
        cycle 6, within the six cycles allowed.
-     - ``+test=rollover`` (a grant meets the epoch and waits one cycle, the
-       monitor fails on a dropped rollover vector). The cycle 6 move follows
-       from the sample-exact comparison. No separate assertion of the latency
-       exists yet.
+     - ``+test=rollover`` passes (a grant meets the epoch and waits one
+       cycle, the monitor fails on a dropped rollover vector). ``make
+       check-slip-latency`` measures that slip at 6 cycles, and no slip of the
+       17 in the workload, rollover and contention runs at more than 6 cycles
+       beyond the grants ahead of it. The latency is measured in RTL
+       simulation only.
    * - DR-6
      - After ``hresetn`` alone the ``hclk`` half's toggle restarts while the
        core half keeps its value, so the next write is acknowledged and lost.
@@ -89,11 +96,11 @@ present and stands in ``tb/pending``.
      - Either reset clears both halves of the crossing. A core-ready bit on
        ``hclk`` ends an access with a two-cycle ERROR while the core half is
        in reset or enters reset during the access.
-     - ``+test=ahb``, ``+test=resets`` and ``+test=crossing`` (each reset
-       alone in every cycle of a write, an access in the first cycle after
-       each reset) are listed misses: a write in the first ``hclk`` cycle
-       after ``hresetn`` rises ends OKAY and is lost, and ``hreadyout`` is
-       low during ``hresetn``.
+     - ``+test=ahb``, ``+test=resets`` and ``+test=crossing`` pass (each
+       reset alone in every cycle of a write, an access in the first cycle
+       after each reset). Sign-off's crossing check of the top passes, but it
+       judges structure only, and the reset order of the two halves rests on
+       these runs.
    * - DR-7
      - The strobe moves by one cycle with the one-time resync armed. The
        rollover moves but no lane re-acquires, so all lanes are flagged at
@@ -103,8 +110,8 @@ present and stands in ``tb/pending``.
      - A resync pulse has its own qualifier on ``epoch_sync``, is not checked
        and sends every lane to ACQUIRE. SYNC_GEN and SYNC_NOROLL are set with
        time stamps. There is no every-strobe mode.
-     - ``+test=resync`` (EPOCH_LOAD 300, an armed strobe, a late strobe, the
-       phase moved by one with a resync) is a listed miss.
+     - ``+test=resync`` passes (EPOCH_LOAD 300, an armed strobe, a late
+       strobe, the phase moved by one with a resync).
    * - DR-8
      - With the scan flop's 0.44 ns clock-to-output, 0.34 ns setup and 225 ps
        uncertainty at the slow corner, a stage holds at most 6.19 ns of logic,
@@ -112,10 +119,11 @@ present and stands in ``tb/pending``.
      - serious
      - Every stage holds at most 5.8 ns of logic. Each Horner step is a
        partial-product stage and a final-add stage.
-     - Placement of both levels (``make place-lane``, ``make place-top``)
-       repairs setup at the slow corner to the 5% margin, with scan flops,
-       clock gates, OCV and uncertainty but ideal clocks. Timing after the
-       clock tree and at sign-off is not run yet.
+     - Sign-off timing on the extracted layouts at the slow corner with 5%
+       OCV and 225 ps uncertainty passes with +0.889 ns (partition) and
+       +0.175 ns (top) of setup slack. ``make check-flat-timing`` gives
+       +0.102 ns on the flat design. The 5.8 ns logic budget of each stage is
+       not measured on its own, only through this slack.
    * - DR-9
      - SRAM input hold is 0.85 ns at the slow corner and 0.34 ns at the fast
        one. A plain register into ``B_ADDR`` misses hold by 0.66 ns at slow,
@@ -123,24 +131,29 @@ present and stands in ``tb/pending``.
      - serious
      - The slow corner binds. Each SRAM input carries about 0.7 ns of
        early-derated delay, and hold is repaired with both corners loaded.
-     - Nothing yet. Hold on every SRAM pin at both corners comes with the
-       clock tree stage and sign-off, which are not written.
+     - Sign-off hold of the partition passes at every corner. The worst
+       SRAM pin is ``A_DIN[4]`` with +0.257 ns at the slow corner and
+       ``B_ADDR[0]`` with +0.077 ns at the fast one.
    * - DR-10
      - The plan's outlines filled the partition to 50% and the top column to
        45%, and at 52% their shapes gave 1.44:1.
      - minor
      - ``flow/outline.py`` derives both outlines from the synthesized areas at
        52% and 1.5:1.
-     - ``make outline`` (1.501:1 at ``NUM_LAGS = 4``). The floorplan check in
-       CI holds utilization, keep-outs, pin sides, bank orientation, chains
-       and routing layers, and fails on each of its planted faults.
+     - ``make outline`` gives 1.501:1 at ``NUM_LAGS = 4``, and the final die
+       is 2,461.92 by 1,640.52 um. The floorplan check holds utilization,
+       keep-outs, pin sides, bank orientation, chains and routing layers, and
+       fails on each of its planted faults. The final partition fills 58.9%
+       of its core, and the top's cells fill 66.1% of the column after
+       placement.
    * - DR-11
      - Each lag's pilot chip drives 26 loads (24 adder inputs and two
        carry-ins) against the kit's fanout limit of 8.
      - minor
      - Every register that would drive more than eight loads is duplicated.
        Each pilot tap has four copies.
-     - Electrical check of the partition at sign-off, not run yet.
+     - Sign-off's electrical check passes at both levels and every corner.
+       The largest fanout is 8, at the limit.
    * - R2-1
      - Each lane tracks around the peak lag it found. Lanes whose peaks differ
        by one lag settle a whole sample apart with ``out_valid`` high and no
@@ -150,9 +163,9 @@ present and stands in ``tb/pending``.
      - One centre lag ``c = NUM_LAGS / 2`` for every lane. After the search the
        base moves by ``c - p``, the lane tracks around ``c``, and the move
        counts in the net moves of the count check.
-     - ``+test=offsets`` (lane 1 one sample late, peak ``c - 1``, move +1,
-       vectors aligned). ``+test=window`` (moves of +2 and -1 after
-       re-acquisition).
+     - ``+test=offsets`` passes (lane 1 one sample late, peak ``c - 1``,
+       move +1, vectors aligned), and so does ``+test=window`` (moves of +2
+       and -1 after re-acquisition). PEAK is compared with the model.
    * - R2-2
      - A lane enters TRACK with ``mu = 0`` while its delay is -0.1 and slips
        back before its first qualifying rollover. Its marker then always
@@ -161,8 +174,8 @@ present and stands in ``tb/pending``.
      - serious
      - A lane counts as tracking from the first epoch sample after its search
        whose tag matches its net moves since acquisition, slips included.
-     - ``+test=offsets`` (lane 2 slips back before its first qualifying
-       rollover and is counted with tag 103).
+     - ``+test=offsets`` passes (lane 2 slips back before its first
+       qualifying rollover and is counted with tag 103).
    * - R2-3
      - With the rollover tied to the strobe, a marker written 40 cycles after
        the strobe could only be aligned at the next rollover, about 4,050
@@ -172,9 +185,9 @@ present and stands in ``tb/pending``.
      - EPOCH_LOAD sets the count loaded at an armed strobe and expected at
        every strobe. A marker must be written 448 to 4 cycles before the
        rollover at which it is placed, and an epoch is at least 512 cycles.
-     - ``+test=resync`` (EPOCH_LOAD 300) is a listed miss. In ``+test=fifo``
-       two lanes see markers beyond a fill of 448 after an overflow and an
-       underflow, and the outcome is compared with the model.
+     - ``+test=resync`` passes (EPOCH_LOAD 300). In ``+test=fifo``, which
+       passes, two lanes see markers beyond a fill of 448 after an overflow
+       and an underflow, and the outcome is compared with the model.
    * - R2-4
      - The window closes 100 cycles before a rollover with the next marker
        written but unread. On reopening, acquisition takes that old marker and
@@ -183,7 +196,7 @@ present and stands in ``tb/pending``.
      - On entering ACQUIRE the read side waits 4 cycles, records the marker
        toggle and accepts only a later change, so a marker written before idle
        or a resync is never used.
-     - ``+test=window`` (its third closure is this case).
+     - ``+test=window`` passes (its third closure is this case).
    * - R2-5
      - A lane reset alone restarts the write pointer while the read side
        tracks on, so the lane outputs stale words and then stays 92 samples
@@ -193,9 +206,10 @@ present and stands in ``tb/pending``.
      - The lane reset enters ``core_clk`` through a reset synchronizer that
        holds the read side in RESET, so the arbiter grants it nothing and
        ``out_valid`` falls. The lane re-acquires after the release.
-     - ``+test=resets`` (``lane2_rst_n`` alone in mid-traffic), whose lane
-       reset checks pass while the run is a listed miss for DR-6.
-       ``+test=crossing`` (a lane reset in every cycle of a write).
+     - ``+test=resets`` passes (``lane2_rst_n`` alone in mid-traffic), and so
+       does ``+test=crossing`` (a lane reset in every cycle of a write).
+       Sign-off's crossing check of the partition finds the lane reset's 4
+       crossings behind its reset synchronizer.
    * - R2-6
      - Acquisition sets the read pointer and a slip moves it by two, so a Gray
        read pointer crossing into ``lane_clk`` can be taken with one of six
@@ -206,9 +220,12 @@ present and stands in ``tb/pending``.
        overflow is detected on ``core_clk`` from the synchronized write
        pointer, which steps by one. It jumps only in a lane reset, which also
        holds the read side and its synchronizer in reset.
-     - ``+test=fifo`` (overflow from a 7% fast clock, underflow from a
-       stopped clock). The 7.5 ns bound on the Gray bits is a constraint,
-       checked by the crossing check at sign-off, which is not run yet.
+     - ``+test=fifo`` passes (overflow from a 7% fast clock, underflow from
+       a stopped clock). Sign-off's crossing check finds the Gray pointer's
+       11 synchronized bits, and its constraint check finds every path
+       between the clocks timed or bounded. The Gray coding itself is
+       checked only by simulation, as the crossing check judges structure
+       alone.
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput
@@ -217,4 +234,5 @@ AHB read latency under wait states, the free-running window synchronizers and
 register blocks, scan entry with the gates held open, the pin counts on every
 edge, the grid directions, the TopMetal2 spacing, the IR split, the port
 budgets and the chain lengths. It judged idle power close to the 15% limit,
-with no failure shown before the workload's activity is known.
+with no failure shown before the workload's activity is known. ``make
+check-idle-power`` on the final netlists now puts it at 10.7% of full load.

@@ -66,11 +66,13 @@ synchronizer on its own clock.
      - The AHB interface and the register crossing restart. The register file
        keeps its contents.
 
-After ``hresetn`` rises the slave holds ``hreadyout`` low for two ``hclk``
-edges, and a transfer started then waits and is served. After ``core_rst_n``
-rises, accesses end with a two-cycle ERROR response for three to four ``hclk``
-cycles, until the core side's ready bit has crossed. Software can read ID
-until it answers OKAY.
+While ``hresetn`` is low ``hreadyout`` is high and ``hresp`` is OKAY. The
+slave answers a transfer in the first ``hclk`` cycle after ``hresetn`` rises,
+but until the core side's ready bit has crossed back, about three ``hclk``
+cycles after ``hresetn`` rises and three to four after ``core_rst_n`` rises,
+every access ends with a two-cycle ERROR response. Software can read ID until
+it answers OKAY. A write that the core side has not yet taken when
+``hresetn`` is asserted is discarded.
 
 Receive window and idle
 -----------------------
@@ -87,7 +89,9 @@ opening, places it on the next rollover, searches for one dump and counts as
 tracking from the epoch vector of the following rollover. ``out_valid``
 therefore returns between about one and three epochs after the window opens,
 always with an epoch vector. Standard-cell power with the window closed is
-planned at most 15% of full load.
+10.7% of full load (13.5 against 126.3 mW, ``make check-idle-power`` on the
+final netlists at the typical corner with wires estimated from placement),
+against a limit of 15%.
 
 Epoch markers and EPOCH_LOAD
 ----------------------------
@@ -147,70 +151,154 @@ The scan ports are ``scan_en``, ``test_mode``, ``scan_in[19:0]`` and
 the tester clock. With ``test_mode`` high every clock gate is open and every
 reset synchronizer passes its pin straight through. Chains 0 to 15 are the
 partitions' chains (lane K on chains 4K to 4K + 3) and chains 16 to 19 the
-top's. The placement log of each level gives the chain lengths and the lockup
-latches. No file of the chain order and no scan description for a pattern
-generator are written yet.
+top's. Each partition chain holds 574 flops and each of the top's own chains
+446, with one lockup latch in chain 0 of every partition and one in chain 19.
+The chain order of each level is in ``build/LEVEL/reports/scan_chains.rpt``,
+which the hand-off does not copy. No scan description for a pattern
+generator is written.
 
 Hand-off views
 --------------
 
-``make`` builds into ``build/``, which is outside version control.
+``make handoff`` builds both levels to their final layouts and copies the
+views into ``build/rsmp_lane/handoff/`` and ``build/rsmp_top/handoff/``.
+``build/`` is outside version control and is rebuilt from the committed
+files. The views below are those of the sign-off runs of commit 4371a9c.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - make target
-     - where
+   * - file
+     - content
+   * - ``rsmp_top.gds``
+     - the top's layout with the four partitions, the SRAMs and the cells
+       merged in
+   * - ``rsmp_top.v``
+     - the top's final netlist, with ``rsmp_lane`` as four instances
+   * - ``rsmp_top_slow.spef``, ``rsmp_top_typ.spef``, ``rsmp_top_fast.spef``
+     - the top's own nets, extracted at each corner
+   * - ``rsmp_top.func.sdc``, ``rsmp_top.shift.sdc``
+     - the top's constraints of each mode, resolved by the flow, with
+       propagated clocks
+   * - ``rsmp_lane.gds``, ``rsmp_lane.v``
+     - the partition's layout and final netlist
+   * - ``rsmp_lane.lef``
+     - the partition's abstract, used by the top
+   * - ``rsmp_lane_slow.lib``, ``rsmp_lane_typ.lib``, ``rsmp_lane_fast.lib``
+     - the partition's timing views, written from its routed and extracted
+       layout, one corner each
+   * - ``rsmp_lane_slow.spef``, ``rsmp_lane_typ.spef``, ``rsmp_lane_fast.spef``
+     - the partition's nets, extracted at each corner
+   * - ``rsmp_lane.func.sdc``, ``rsmp_lane.shift.sdc``
+     - the partition's constraints of each mode, resolved by the flow
+
+The constraint files in ``constraints/`` source a procedure of the sign-off
+command for the clock edge, so outside the project the resolved files of the
+hand-off are the ones to use. The corners are slow (1.08 V, 125 C), typical
+(1.2 V, 25 C) and fast (1.32 V, -40 C). The extraction is nominal, scaled by
+1.12 for the slow and 0.88 for the fast corner. The top has no abstract and
+no timing view of its own, so the block is timed with the netlists and
+parasitics of both levels together, as ``make check-flat-timing`` does.
+
+Clock latencies
+---------------
+
+The partition's timing views give these latencies from each clock pin to the
+partition's registers, for a rising edge at zero input slew. At an input
+slew of 0.1 ns each is about 0.06 ns longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - slow, min to max (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk``
+     - 1.30 to 1.40
+     - 0.83 to 0.90
+     - 0.56 to 0.60
+   * - ``lane_clk``
+     - 0.91 to 1.02
+     - 0.59 to 0.64
+     - 0.39 to 0.44
+
+The top balances its ``core_clk`` tree to these latencies and delays each
+``laneK_clk`` to reach its partition with ``core_clk``, so the registers of
+both levels are clocked at about the same time. The mean latency from the
+top's clock ports to its registers, from the sign-off run of the top, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk``
+     - 1.93
+     - 1.21
+     - 0.80
+   * - ``hclk``
+     - 1.92
+     - 1.19
+     - 0.81
+
+The port budgets of the top count from the mean arrival of their clock.
+
+Results at the block's edge
+---------------------------
+
+From the sign-off runs of commit 4371a9c, on the extracted final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rsmp_lane``
+     - ``rsmp_top``
+   * - die
+     - 2,249.28 by 381.78 um
+     - 2,461.92 by 1,640.52 um
+   * - worst setup slack, mode ``func``, slow corner
+     - +0.889 ns
+     - +0.175 ns
+   * - worst hold slack, both modes, fast corner
+     - +0.062 ns
+     - +0.106 ns
+   * - power, workload, typical corner
+     - 34.4 mW
+     - 152.2 mW, the partitions included
+   * - static IR drop, worst rail
+     - 0.053% (0.64 mV)
+     - 0.080% (0.97 mV)
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+
+Timed flat across both levels (``make check-flat-timing``), the block has
++0.102 ns of setup and +0.079 ns of hold slack.
+
+Open items
+----------
+
+The design is not signed off. Both sign-off runs end OPEN, and
+``signoff/pending`` lists each open row with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
      - state
-   * - synthesized netlist
-     - ``synth-lane``, ``synth-top``
-     - ``build/rsmp_lane/results/1_synth.v``,
-       ``build/rsmp_top/results/1_synth.v``
-     - built, without scan
-   * - placed netlist and DEF with scan chains
-     - ``place-lane``, ``place-top``
-     - ``build/LEVEL/results/3_place.v`` and ``3_place.def``
-     - built
-   * - SDC of each mode
-     - none
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-     - source files
-   * - resolved SDC of mode ``func``
-     - ``floorplan-LEVEL``, ``place-LEVEL``
-     - ``build/LEVEL/results/2_floorplan.sdc`` and ``3_place.sdc``
-     - built
-   * - partition LEF
-     - ``views-lane``
-     - ``build/rsmp_lane/views/rsmp_lane.lef``
-     - built from the placed partition
-   * - partition Liberty, slow, typical and fast
-     - ``views-lane``
-     - ``build/rsmp_lane/views/rsmp_lane_CORNER.lib``
-     - built from the placed partition with estimated wires
-   * - outline of both levels
-     - ``outline``
-     - ``build/outline/outline.txt``
-     - built
-   * - routed netlist, SPEF, GDS, top LEF and Liberty
-     - none
-     - none
-     - not built
+   * - ``rsmp_lane:mutants:all``
+     - 24 of 30 mutants caught against a bar of 85%. The six survivors change
+       registers that no port shows.
+   * - ``rsmp_top:levels``
+     - The top's run is OPEN only because the partition's run is.
+   * - ``rc_correlation``
+     - 26.5% to 46.7% of the partition's nets over 100 um have an estimated
+       capacitance within 10% of extraction, where 95% is required.
 
-The mode SDC files source a procedure of the sign-off command for the clock
-edge, so outside the project the resolved SDC that the flow writes is the one
-to use. The flow writes none for mode ``shift`` yet.
-
-Not yet available
------------------
-
-Clock tree synthesis, routing, the final views and sign-off are not done yet,
-and their make targets stop with an error. There is therefore no GDS, no SPEF,
-no routed netlist and no LEF or Liberty of the top. The partition's views come
-from the placed partition without a clock tree, so they carry no clock latency
-and estimated wire delays only. Timing figures of the block rest on placement
-with ideal clocks. The RTL does not yet meet two points of the register slave
-around ``hresetn``: ``hreadyout`` is low while ``hresetn`` is low, where the
-specification has it high, and a write in the first ``hclk`` cycle after
-``hresetn`` rises ends OKAY without being performed. The verification plan
-lists these and the other open misses.
+Metal fill beyond the fill cells, a DRC density check, a pad or bump map for
+the supply feed, a scan description for a pattern generator and a test of the
+SRAMs are not provided.

@@ -721,7 +721,8 @@ loaded. The budgets of the top's ports and of the data path are:
    * - path
      - budget
    * - lane inputs (``laneK_valid``, ``laneK_i``, ``laneK_q``, ``laneK_marker``)
-     - 3.0 ns input delay after ``laneK_clk``, first register in the partition
+     - 3.0 ns input delay after ``laneK_clk``, minimum 0, first register in
+       the partition, hold repaired at the top
    * - ``epoch_strobe``
      - 4.1 ns input delay after ``core_clk``, registered at the south edge
    * - AHB inputs and outputs, ``irq``
@@ -746,13 +747,40 @@ loaded. The budgets of the top's ports and of the data path are:
 A stage's logic budget follows from the scan flop of the slow corner, with a
 derated clock-to-output of 0.44 ns and a setup time of 0.34 ns. Of the 7.5 ns
 period, 7.5 - 0.44 - 0.34 - 0.225 = 6.495 ns remain for logic that is late
-derated by 5%, which is 6.495 / 1.05 = 6.19 ns. The placement closes each stage
-with a margin of 5% of the period (0.375 ns), so a stage holds at most
-(6.495 - 0.375) / 1.05 = 5.83 ns, rounded down to 5.8 ns. The SRAM capture
-register has 7.5 - 5.3 x 1.05 - 0.34 - 0.225 = 1.37 ns left for wire and
-clock skew at the macro, so the bank mux follows in the next stage. Every
-register that would drive more than eight loads (the sample into the lags,
-each pilot chip, ``mu``) is duplicated, because the kit's fanout limit is 8.
+derated by 5%, which is 6.495 / 1.05 = 6.19 ns. Placement and the clock tree
+stage each close setup with a margin of 5% of the period (0.375 ns), so a
+stage holds at most (6.495 - 0.375) / 1.05 = 5.83 ns, rounded down to 5.8 ns.
+The SRAM capture register has 7.5 - 5.3 x 1.05 - 0.34 - 0.225 = 1.37 ns left
+for wire and clock skew at the macro, so the bank mux follows in the next
+stage. Every register that would drive more than eight loads (the sample into
+the lags, each pilot chip, ``mu``) is duplicated, because the kit's fanout
+limit is 8.
+
+The layout keeps what each stage promised to the next:
+
+* Setup is repaired to the 5% margin at placement and after the clock tree,
+  and to zero slack on the global routes. Hold is repaired to 0.1 ns with the
+  slow and the fast corner loaded.
+* After placement, setup repair sizes no cell down. Sizing down for area on
+  paths that met cost up to 1.07 ns of routed slack.
+* The buffers of the reset trees keep their sizes through the electrical
+  repair on the global routes, because smaller reset buffers cost the
+  recovery checks up to 0.35 ns after the clock tree stage.
+* Wires before routing are estimated with one capacitance per length for
+  each layer. The values come from the kit's extraction of a pattern in
+  which the measured wire has a neighbour on every third track of its own
+  layer and crossing wires on every third track of the layers above and
+  below (0.128, 0.127, 0.127 and 0.120 fF/um on Metal2 to Metal5 at
+  nominal). A denser pattern, with a wire on every second track, read 24% to
+  34% above the routed extraction at the median.
+
+The routed partition's 1,000 worst endpoints lose at most 0.262 ns from their
+placement slack and 0.165 ns from their slack after the clock tree, inside
+the 0.375 ns margin (``make check-slack-correlation`` on the final build).
+Single routed nets spread from 0.11 to 0.22 fF/um with their neighbours,
+which no value per layer follows. Only 27% to 47% of the nets over 100 um
+lie within 10% of their estimate (``make check-rc-correlation``), so the
+capacitance correlation target is not met.
 
 The partition is timed on its own with the port budgets below
 (``constraints/rsmp_lane.func.sdc``).
@@ -766,7 +794,9 @@ The partition is timed on its own with the port budgets below
    * - ``lane_valid``, ``lane_i``, ``lane_q``, ``lane_marker``
      - 3.2 ns input delay after ``lane_clk``, minimum 0
      - the top's 3.0 ns port budget and about 0.2 ns of the top's wire and
-       buffering to the west edge
+       buffering to the west edge. The top delays the lane clock by about
+       0.5 ns (Power and clock plan), so setup has that much more in the
+       top, and the hold that the partition's view states is repaired there.
    * - east-edge inputs and outputs
      - 3.5 ns input and output delay on ``core_clk``, minimum 0
      - the top's register (about 0.5 ns clock-to-output), buffering and the
@@ -798,7 +828,7 @@ partition.
 Inside a partition the two SRAMs are stacked at the west end of the core with
 their pin edges facing each other across a channel. The lower bank is
 mirrored (MX), so bit k of both banks lies at the same x and the bank mux is
-local. Rows stop 2 um short of the banks. The write side and the read capture
+local. Rows stop 5 um short of the banks. The write side and the read capture
 registers sit in the channel, and the Farrow, correlator and loop fill the rest
 towards the east edge. The lane pins enter the west edge within the channel's
 height, and all other pins, ``core_clk`` among them, leave at the east edge.
@@ -839,20 +869,43 @@ is the one free size, and the script sets it so that the die comes nearest
    * - partition die
      - 2,249.28 by 381.78 um
    * - top cells
-     - 132,068 um2 (6,645 cells)
+     - 132,130 um2 (6,648 cells)
    * - top column
      - 156.96 um, 52.0%
    * - top die
      - 2,461.92 by 1,640.52 um, 1.501:1
 
-The figures come from ``flow/outline.py`` on the partition synthesized with
-``NUM_LAGS = 4`` (15,377 cells) and the top synthesized with the partition as
-a black box (6,649 cells). They are smaller than the first estimate (partition
+The figures come from ``flow/outline.py`` (``make outline``) on the netlists of
+the frozen RTL, the partition synthesized with ``NUM_LAGS = 4`` (15,369 cells
+as the script counts them) and the top synthesized with the partition as a
+black box (6,648 cells). They are smaller than the first estimate (partition
 core 2,263 by 388 um, top column 200 um), which assumed 17 um2 a cell and
-10,000 cells in the top. The die area becomes a locked goal at RTL freeze. The
-floorplan check in CI holds the placed design to the utilization, the 2 um
-keep-out around the banks, the pin sides, the bank orientation, the scan chains
-and the routing layers.
+10,000 cells in the top. No goal of the sign-off configuration holds the die
+area.
+
+Scan flops, port buffers, clock trees and repair raise the utilization after
+synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed cells, fill excluded
+     - utilization
+   * - ``rsmp_lane``
+     - 17,965
+     - 58.9% of the core, SRAMs included
+   * - ``rsmp_top``
+     - 9,524
+     - 66.1% of the column after placement, 91.6% of the final core with
+       the partitions counted as cells
+
+The partition's figures come from the sign-off run of commit 4371a9c, the
+column's from ``make check-floorplan-top``. The floorplan check
+(``make check-floorplan-lane``, which CI runs, and ``make
+check-floorplan-top``) holds the placed design to 50% to 70% utilization, the
+keep-out around the banks, the pin sides, the bank orientation, the scan
+chains and the routing layers.
 
 Power and clock plan
 --------------------
@@ -884,14 +937,32 @@ check, arbiter, register slave and the other registers beside the partitions
 keep running.
 
 Each partition's clock tree is built inside the partition from its clock
-inputs. The partition's timing views give the top the latency from each clock
-pin to the partition's registers, and the top's tree is balanced to that
-latency, so that the registers on both sides of the boundary see the same
-clock edge. Hold across the boundary is then checked on the flat design. The
-trees meet the clock slew limit at the slow corner. The partition's views are
-written from its routed and extracted layout, one corner at a time, and the
-top's ``hclk`` tree is delayed to end with its ``core_clk`` tree, so that the
-scan lockup latch between them meets hold.
+inputs. The partition's timing views are written from its routed and
+extracted layout, one corner at a time, and give the top the latency from
+each clock pin to the partition's registers. The top's ``core_clk`` tree is
+balanced to that latency, so that the registers on both sides of the
+boundary see the same clock edge, and hold across the boundary is checked on
+the flat design. The trees are held to the clock slew limit of 150 ps, which
+sign-off measures at the typical corner.
+
+Each ``laneK_clk`` net has only the partition's ``lane_clk`` pin as its load.
+It is left out of the top's tree builder, which placed its buffer in the
+column 2.3 mm away, and is buffered midway between port and pin instead. In
+mode ``shift`` every clock comes from the tester in phase, and the partition
+closes its own lane-to-core paths with both of its clock pins in phase. The
+top therefore delays each lane clock after its midway buffer with
+``sg13g2_buf_4`` cells until it reaches the partition's ``lane_clk`` pin
+within half a buffer of ``core_clk`` at the same partition's ``core_clk``
+pin, measured at the slow corner with placement estimates. This takes three
+buffers a lane and about 0.5 ns. The lane data ports then meet a later clock
+at the partition, and their hold is repaired at the top.
+
+At the top a scan chain passes from ``core_clk`` to ``hclk`` through a lockup
+latch, and the scan flop's scan-data setup check is timed in mode ``func``
+too. The top's ``hclk`` tree is therefore delayed at its root until its
+latest latency is within 0.1 ns of ``core_clk``'s, so that the path meets
+timing. Every other path between the two clocks is bounded without
+clock latency.
 
 Test
 ----
@@ -913,6 +984,28 @@ placed between the two flops. Lockup latches count as no chain length. Chains
 are balanced when the longest is at most 10% longer than the shortest, within
 each level's own chains. ``scan_en`` is buffered as a tree of at most eight
 loads a buffer.
+
+The final layouts have these chains, from the scan report of each level's
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chains
+     - lockup latches
+     - ``scan_en`` tree
+   * - ``rsmp_lane``
+     - 2,296 (68 on ``lane_clk``)
+     - 4 of 574 flops
+     - 1, chain 0 from ``lane_clk`` to ``core_clk``
+     - 329 buffers in 3 levels
+   * - ``rsmp_top``
+     - 1,784 (89 on ``hclk``)
+     - 4 of 446 flops
+     - 1, chain 19 from ``core_clk`` to ``hclk``
+     - 256 buffers in 3 levels
 
 Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). In the
 top, partition K's chains are chains 4K to 4K + 3 on ``scan_in[4K+3:4K]`` and

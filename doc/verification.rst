@@ -34,8 +34,8 @@ are listed in the test cases' README.
 the Farrow arithmetic against hand values and floating point, the loop
 arithmetic, the slip plan, round robin, the count flag, the resync status, the
 workload's throughput accounting, and that the case files are current with
-their generators. It passes 15 of 15 tests, and with ``RSMP_MODEL_WRONG=1``, which
-plants one wrong expected value, it fails 1 of 15 as it must.
+their generators. It passes 17 of 17 tests, and with ``RSMP_MODEL_WRONG=1``,
+which plants one wrong expected value, it fails 1 of 17 as it must.
 
 Testbench
 ---------
@@ -118,12 +118,15 @@ testbench fails on:
      - A 600-cycle run from reset in four states. No control output unknown
        after reset, ID, STATUS and every lane out of TRACK.
 
-Results
--------
 
-Every run was made once in the four-state simulator on the RTL of the
-repository with ``NUM_LAGS = 8``, the RTL's default when it was run, and with
-the SRAM model's timing checks off, because the RTL has no delays.
+Bench results
+-------------
+
+The sign-off runs of both levels on the design as of commit 4371a9c, recorded
+by commit f182152, ran all twelve runs on the RTL in a two-state simulator,
+each from a random start state with its own seed. The partition is tested
+through the top, as its four instances in the testbench. Every run passes at
+both levels.
 
 .. list-table::
    :header-rows: 1
@@ -131,75 +134,292 @@ the SRAM model's timing checks off, because the RTL has no delays.
    * - run
      - result
    * - ``workload``
-     - passes, 20,861 cycles in the window, 20,855 vectors, 6 slips
-   * - ``marker``, ``window``, ``rollover``, ``fifo``, ``offsets``, ``xcheck``
-     - pass
-   * - ``contention``
-     - fails, lane 2 is granted a third slip in the cycle after ``rx_window``
-       falls, where the model grants two
-   * - ``resync``
-     - fails, no vector leaves in the run and the time stamps differ
+     - passes, 20,861 cycles in the window, 20,855 vectors, 6 slips,
+       throughput deficit 0
+   * - ``marker``, ``contention``, ``window``, ``rollover``, ``resync``,
+       ``fifo``, ``offsets``
+     - pass, vectors, slips and status as the model gives them
    * - ``ahb``, ``resets``, ``crossing``
-     - fail, ``hreadyout`` is low during ``hresetn`` and a write in the first
-       ``hclk`` cycle after ``hresetn`` rises ends OKAY and is lost
+     - pass
+   * - ``xcheck``
+     - passes
 
-The failing runs stand in ``tb/pending`` as listed misses. The sign-off
-command's bench check runs only ``+test=workload`` so far, and its mutation
-check on the top caught 18 of 30 mutants (60%, the bar is 85%) and 11 of 20
-control mutants (55%, the bar is 70%). The bench configuration lists no other
-run yet. Coverage, the gate-level runs and the equivalence of the top are not
-run yet. The equivalence of the
-placed partition with its RTL is a CI step.
+The same runs pass as gate-level simulations of the synthesized and the final
+netlists of both levels, each from four start states (three random seeds and
+all ones). The gate-level runs have no cell or wire delays.
 
-The cases and the testbench's checks of the peak lag assume ``NUM_LAGS = 8``.
-With ``NUM_LAGS = 4`` the cases must be generated again with ``num_lags`` 4,
-and the centre lag that the testbench expects becomes 2.
+Coverage
+--------
 
-Own scripts
------------
+Line and branch coverage of the twelve RTL runs, from the same sign-off runs
+(the bar is 90%):
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - what it measures
-     - state
-   * - floorplan and scan check (``scripts/check_floorplan.py``)
-     - utilization, keep-outs, pin sides, bank orientation, chains and
-       routing layers of a placed DEF and the flow's settings
-     - in CI, fails on each of its eight planted faults
-       (``tests/cases/floorplan``)
-   * - four-state run
-     - no control output unknown after reset (``+test=xcheck``)
-     - exists and passes, not yet seen to fail on a bad design
-   * - scan shift simulation
-     - a pattern shifted through every chain of both levels in mode
-       ``shift``
-     - not in the repository yet
-   * - flat timing
-     - setup and hold across the partition boundary on the flat design at
-       both corners
-     - not written, needs the clock tree
-   * - clock slew
-     - slew at every pin of the clock tree at each corner and mode
-     - not written, needs the clock tree
-   * - TopMetal2 spacing
-     - 5 um between TopMetal2 lines where one is wider than 5 um and they run
-       side by side for over 50 um, power included
-     - not written, needs the final layout
-   * - idle power ratio
-     - standard-cell power over the workload's idle stretch against its busy
-       stretch, at most 15%
-     - not written
-   * - slip latency
-     - a grant reaching all four read ports within six cycles of the request
-       leaving its partition
-     - not written, the sample-exact comparison holds the model's cycle
-       plan in the meantime
-   * - wire and slack correlation
-     - estimated against extracted capacitance on nets over 100 um, and
-       routed against placed and clock tree slack at the 1,000 worst endpoints
-     - not written, needs routing
+   * - level
+     - lines
+     - branches
+   * - ``rsmp_lane``
+     - 99.4% (615 of 619)
+     - 99.1% (219 of 221)
+   * - ``rsmp_top``
+     - 99.1% (1,015 of 1,024)
+     - 99.0% (380 of 384)
 
-No clock tree, routing or sign-off run exists yet, so nothing after placement
-has been checked.
+No run reaches these branches:
+
+* the clamps of ``freq`` in the timing loop, as no case drives the frequency
+  to its limit
+* an AHB write whose launch finds the core half not ready
+* SKEW_NOW saturating at 0x3FFFF
+
+Mutants
+-------
+
+For each level the sign-off command draws 30 mutants from the whole design
+and 20 more from its control logic, and runs the bench on each. Mutants
+proved equivalent to the design are replaced and not counted. The bars are
+85% of the first draw and 70% of the control draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - proved equivalent
+   * - ``rsmp_lane``
+     - 24 of 30 (80%), bar missed
+     - 17 of 20 (85%)
+     - 3 and 3
+   * - ``rsmp_top``
+     - 26 of 30 (86.7%)
+     - 14 of 20 (70%)
+     - 1 and 1
+
+The six surviving mutants of the partition change registers that no port
+shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run sees it
+   * - ``u_control.wait_q`` never reset
+     - Every exit from reset passes through the window opening, which loads
+       the settle count, so the reset value is never used.
+   * - bit 10 of ``u_pilot.generator_q`` inverted in the hold path
+     - The hold path runs only while the pipeline fills after a read-side
+       reset, for an even number of cycles, so the inverted bit returns
+       before the first step.
+   * - ``!window_open_q`` stuck at 0 in ``state_code``
+     - The IDLE code comes one cycle late at a window close. Only the
+       partition's ``delay_state`` shows it, and the top sees the close
+       earlier through its own synchronizer.
+   * - ``u_window_sync.stage1_q`` never reset
+     - The lane-clock window synchronizer is flushed while the lane reset
+       and the closed window still hold the write side.
+   * - ``u_pointer.flags_a_q`` never reset
+     - No compared result changed, the first search's PEAK included.
+   * - ``u_correlator.scan_lag_q`` never reset
+     - It is loaded at every capture before it is read.
+
+The partition's three surviving control mutants change the prefetch logic of
+``u_control`` and were not analysed, as that bar is met. The top's survivors
+were not analysed either. They are ``u_lane0.u_farrow.flags_h2_q`` never
+reset, the first stage of lane 3's lane reset synchronizer stuck at 1, the
+test enable of the aligner's clock gate and of lane 2's core clock gate
+inverted, and six control mutants in the register access, the read side's
+control and the window's side samples.
+
+Equivalence
+-----------
+
+In the same sign-off runs the final netlist of each level was proved equal
+to its synthesized netlist on every output, register, clock, reset and macro
+input, with ``scan_en`` and ``test_mode`` at 0 and ``scan_out`` left out.
+Against the RTL the top, with its partitions as boxes compared at their pins,
+was proved in full. In the partition 2,274 of 2,298 register next states were
+proved. The other 24, among them bits of ``u_farrow.g_part[0].addend1_q``,
+rest on 64 random runs of 20,000 cycles, which found no difference.
+``make equivalence-lane`` proves the placed partition equal to its RTL in CI.
+It takes the placed netlist, not the final one.
+
+Own checks
+----------
+
+The project's own checks measure what the sign-off command does not. Each was
+run with ``make checks`` on the final netlists and DEFs of both levels, and
+the flat timing and both correlation checks with ``make check-correlation``,
+on the layouts of the sign-off runs above. Each was seen to fail on a bad input with ``make check-faults``
+or ``make check-correlation-faults``, run on an earlier build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 10 32
+
+   * - check
+     - what it measured on the final layout
+     - result
+     - bad input it failed on
+   * - scan shift (``check-scan-shift-lane``, ``check-scan-shift-top``)
+     - In mode ``shift`` a pattern shifted through every chain twice its
+       length, 4 chains of 574 flops in the partition and 20 chains at the
+       top (16 of 574, 4 of 446), with no mismatch and no unknown bit.
+     - pass
+     - a chain that skips one flop (37 of 68 bits wrong)
+   * - four-state run (``check-xcheck``, ``check-xcheck-netlist``)
+     - ``+test=xcheck`` in the four-state simulator on the RTL and on the
+       final netlists. No control output is unknown from the core reset's
+       release at 150 ns to 4,512.5 ns.
+     - pass
+     - a dump in which ``irq`` turns unknown after reset
+   * - slip latency (``check-slip-latency``)
+     - The 17 slips of ``+test=workload``, ``+test=rollover`` and
+       ``+test=contention`` on the RTL. None moved more than 6 cycles after
+       its request beyond the grants ahead of it, and the worst uncontended
+       slip took 6 cycles.
+     - pass
+     - a log with one uncontended slip applied after 7 cycles
+   * - idle power (``check-idle-power``)
+     - Standard-cell power of the workload's busy and idle stretches on the
+       final netlists, at the typical corner with wires estimated from
+       placement. Busy 126.3 mW, idle 13.5 mW, 10.7% against at most 15%.
+       The SRAMs are not counted.
+     - pass
+     - the idle stretch moved onto the busy one (100%)
+   * - TopMetal2 spacing (``check-tm2-spacing``)
+     - The top's final DEF has 68 TopMetal2 shapes, none wider than 5 um, so
+       the 5 um spacing rule does not arise.
+     - pass
+     - a 6 um line 4 um from another over more than 50 um
+   * - clock tree (``check-clock-tree-lane``, ``check-clock-tree-top``)
+     - Insertion delay and skew at the port registers after the clock tree
+       stage, in the table below. It fails only where a register hangs on a
+       clock net without a tree.
+     - pass
+     - 16 flops on the clock port with no tree
+   * - flat timing (``check-flat-timing``)
+     - Both levels' final netlists and extraction timed flat, in the table
+       below.
+     - pass
+     - the top's parasitics stretched on the worst path (-0.442 ns), and a
+       partition's parasitics missing
+   * - wire capacitance (``check-rc-correlation``)
+     - The partition's global-route estimate against the slow-corner
+       extraction on the 1,499 nets over 100 um, in the table below. 95% of
+       each layer's nets must lie within 10%.
+     - fail
+     - the extraction read 15% high (0% within)
+   * - slack correlation (``check-slack-correlation``)
+     - The routed partition's 1,000 worst endpoints lose at most 0.262 ns
+       (setup) and 0.215 ns (recovery) from placement, and 0.165 ns and
+       0.077 ns from the clock tree stage, against a margin of 0.375 ns.
+     - pass
+     - the routed parasitics three times the extraction (1,000 endpoints
+       beyond)
+   * - floorplan and scan (``check-floorplan-lane``, ``check-floorplan-top``)
+     - Utilization, keep-outs, pin sides, bank orientation, chains and
+       routing layers of the final build's placement: 57.5% in the
+       partition's core and 66.1% in the top's column, within 50% to 70%.
+       CI runs it on the partition.
+     - pass
+     - each of eight planted faults (``tests/cases/floorplan``)
+
+Clock tree report, typical corner, wires estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - insertion delay (ns)
+     - port registers (ns)
+     - port register skew (ns)
+   * - ``rsmp_lane`` ``core_clk``
+     - 0.627 to 0.960
+     - 0.920 to 0.956
+     - 0.036
+   * - ``rsmp_lane`` ``lane_clk``
+     - 0.627 to 0.909
+     - 0.668 to 0.677
+     - 0.009
+   * - ``rsmp_top`` ``core_clk``
+     - 0.314 to 1.273
+     - 0.314 to 1.273
+     - 0.959
+   * - ``rsmp_top`` ``hclk``
+     - 1.243 to 1.246
+     - 1.243 to 1.246
+     - 0.004
+
+The report's search for port registers at the top takes in registers away
+from the ports, so its 0.959 ns is no port skew. Sign-off's clock check, which
+judges the registers at the top's ports, gives 0.056 ns for ``core_clk`` at
+the slow corner in mode ``shift`` and 0.052 ns in mode ``func``.
+
+Flat timing, worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup
+     - hold
+   * - ``func``, slow
+     - +0.102
+     - +0.263
+   * - ``func``, fast
+     - +0.661
+     - +0.079
+   * - ``shift``, slow
+     - +17.875
+     - +0.263
+   * - ``shift``, fast
+     - +19.113
+     - +0.079
+
+Wire capacitance of the partition's nets over 100 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - nets
+     - within 10%
+     - median error
+   * - Metal2
+     - 75
+     - 46.7%
+     - +9.4%
+   * - Metal3
+     - 509
+     - 42.2%
+     - +3.5%
+   * - Metal4
+     - 292
+     - 43.2%
+     - +7.4%
+   * - Metal5
+     - 623
+     - 26.5%
+     - +8.1%
+
+This miss stands in ``signoff/pending`` as ``rc_correlation``.
+
+Open and not run
+----------------
+
+* The partition's mutant score (24 of 30) misses its bar, so the sign-off of
+  both levels is OPEN. The top's run is OPEN only because the partition's is.
+* The wire capacitance correlation fails, as above.
+* Gate-level simulation has no timing, and power comes from activity without
+  cell delays, so glitch power is left out.
+* The idle power check uses placement wire estimates, not the extraction.
+* The sign-off DRC did not check density, and the IR drop analysis feeds the
+  grid at its pin shapes with ideal supplies.
+* The partition was not timed alone again with the top's pin arrivals after
+  the lane clocks were balanced. The flat timing covers those paths.
+* The slack correlation is run on the partition only.
+* The slip latency is measured in RTL simulation only.
+* No test of the SRAMs and no pattern generation for scan exist.
