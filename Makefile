@@ -118,6 +118,7 @@ LANE_ENV := DESIGN_NAME=rsmp_lane LEVEL=lane RESULTS_DIR=$(LANE)/results REPORTS
 TOP_ENV := DESIGN_NAME=rsmp_top LEVEL=top RESULTS_DIR=$(TOP)/results REPORTS_DIR=$(TOP)/reports \
   SDC_FILE=constraints/rsmp_top.func.sdc OUTLINE=$(OUTLINE_FILE) BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views
 LANE_VIEWS := $(LANE)/views/rsmp_lane.lef $(foreach corner,slow typ fast,$(LANE)/views/rsmp_lane_$(corner).lib)
+TOP_VIEWS := $(TOP)/views/rsmp_top.lef $(foreach corner,slow typ fast,$(TOP)/views/rsmp_top_$(corner).lib)
 
 floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
@@ -157,6 +158,14 @@ $(LANE_VIEWS) &: $(LANE)/views.inputs
 	@mkdir -p $(LANE)/views
 	$(foreach corner,slow typ fast,$(LANE_ENV) CORNERS=$(corner) VIEWS_DIR=$(LANE)/views VIEW_STAGE=6_final \
 	  $(call place_and_route,flow/views.tcl,$(LANE)/logs/views_$(corner).log) && ) true
+
+# the top's own views for chip integration, made the same way
+$(TOP)/views.inputs: $(TOP)/results/6_final.odb constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) flow/views.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(TOP_VIEWS) &: $(TOP)/views.inputs
+	@mkdir -p $(TOP)/views
+	$(foreach corner,slow typ fast,$(TOP_ENV) CORNERS=$(corner) VIEWS_DIR=$(TOP)/views VIEW_STAGE=6_final \
+	  $(call place_and_route,flow/views.tcl,$(TOP)/logs/views_$(corner).log) && ) true
 
 $(TOP)/floorplan.inputs: $(TOP)/results/1_synth.v $(OUTLINE_FILE) constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
    flow/floorplan.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_replace.tcl FORCE
@@ -236,8 +245,9 @@ handoff-lane: finish-lane $(LANE_VIEWS)
 	$(foreach corner,slow typ fast,cp $(LANE)/results/6_final.$(corner).spef $(LANE_HANDOFF)/rsmp_lane_$(corner).spef &&) true
 	$(foreach mode,func shift,cp $(LANE)/results/6_final.$(mode).sdc $(LANE_HANDOFF)/rsmp_lane.$(mode).sdc &&) true
 	@ls $(LANE_HANDOFF)
-handoff-top: finish-top
+handoff-top: finish-top $(TOP_VIEWS)
 	@rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_VIEWS) $(TOP_HANDOFF)/
 	cp $(TOP)/results/6_final.gds $(TOP_HANDOFF)/rsmp_top.gds
 	cp $(TOP)/results/6_final.v $(TOP_HANDOFF)/rsmp_top.v
 	$(foreach corner,slow typ fast,cp $(TOP)/results/6_final.$(corner).spef $(TOP_HANDOFF)/rsmp_top_$(corner).spef &&) true
