@@ -177,6 +177,11 @@ files. The views below are those of the sign-off runs of commit 4371a9c.
      - the top's final netlist, with ``rsmp_lane`` as four instances
    * - ``rsmp_top_slow.spef``, ``rsmp_top_typ.spef``, ``rsmp_top_fast.spef``
      - the top's own nets, extracted at each corner
+   * - ``rsmp_top.lef``
+     - the top's abstract for chip integration
+   * - ``rsmp_top_slow.lib``, ``rsmp_top_typ.lib``, ``rsmp_top_fast.lib``
+     - the top's timing views, written from its routed and extracted layout
+       with the partitions' views, one corner each
    * - ``rsmp_top.func.sdc``, ``rsmp_top.shift.sdc``
      - the top's constraints of each mode, resolved by the flow, with
        propagated clocks
@@ -196,9 +201,10 @@ The constraint files in ``constraints/`` source a procedure of the sign-off
 command for the clock edge, so outside the project the resolved files of the
 hand-off are the ones to use. The corners are slow (1.08 V, 125 C), typical
 (1.2 V, 25 C) and fast (1.32 V, -40 C). The extraction is nominal, scaled by
-1.12 for the slow and 0.88 for the fast corner. The top has no abstract and
-no timing view of its own, so the block is timed with the netlists and
-parasitics of both levels together, as ``make check-flat-timing`` does.
+1.12 for the slow and 0.88 for the fast corner. The top's timing views count
+paths inside the partitions only through the partitions' own views, so the
+block's own paths are best checked with the netlists and parasitics of both
+levels together, as ``make check-flat-timing`` does.
 
 Clock latencies
 ---------------

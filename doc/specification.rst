@@ -1019,3 +1019,10 @@ open, and every reset synchronizer and the core reset's release register
 beside each partition pass the port reset straight through, so scan controls
 every reset. In mode ``func`` both ``scan_en`` and ``test_mode`` are 0. Only
 ``shift`` is timed as a test mode.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0b808c3, which set ``NUM_LAGS = 4``. Every later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+given in its commit message.
