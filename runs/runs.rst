@@ -20,6 +20,24 @@ standard-cell area over the core, partitions and SRAMs included.
      - DRC
      - area
      - record
+   * - lane-place-1
+     - rsmp_lane
+     - placement, NUM_LAGS = 8
+     - 0 / 0 (worst +1.11)
+     - n/a
+     - n/a
+     - n/a
+     - 58%
+     - :doc:`first_placement`
+   * - top-place-1
+     - rsmp_top
+     - placement, NUM_LAGS = 8
+     - 0 / 0 (worst +0.34)
+     - n/a
+     - n/a
+     - n/a
+     - 67% of the column
+     - :doc:`first_placement`
    * - lane-cts-1
      - rsmp_lane
      - clock tree
