@@ -1,8 +1,8 @@
 Layout runs
 ===========
 
-Each row is one run of the flow from the same netlists, in the order they
-were made. Setup and hold are the worst slack over the slow and fast corners
+Each row is one run of the flow, in the order they were made. The first two
+rows are of the RTL with eight lags, and every later row of the RTL with four. Setup and hold are the worst slack over the slow and fast corners
 in mode ``func``, with the scan enable and test mode free as the flow repairs
 them, after the last stage reached. Overflow is that of the last global route,
 in tracks. DRC is the router's own count after detailed routing. Area is the
