@@ -1098,29 +1098,49 @@ module rsmp_tb;
     #1ns;
     pulse_core_reset(CORE_RESET_MIN);
     wait_vectors(3000, "tracking after the core reset");
-    lane_alone(0);
+    lane_alone(0, LANE0_FILL_AFTER_RESET);
     wait_vectors(3000, "lane 0 re-acquisition");
     lane_alone(3);
   endtask
 
+  // FILL of lane 0 in a read started 400 ns after the release of its reset in the ahb test
+  localparam longint FILL_READ_PS = 400_000;
+  localparam int LANE0_FILL_AFTER_RESET = 52;
+
   // a lane reset alone takes out_valid down until that lane acquires again
-  task automatic lane_alone(input int lane);
+  task automatic lane_alone(input int lane, input int fill_expected = -1);
     logic [31:0] status;
+    logic [31:0] data;
     logic [3:0] others;
+    longint released_ps;
 
     lane_edge(lane);
     #1ns;
     pulse_lane_reset(lane, 40);
+    released_ps = now_ps();
     others = 4'hf;
     others[lane] = 1'b0;
     read_status(status);
     if (status[19:16] !== others)
       report_error($sformatf("tracking lanes %b after the reset of lane %0d", status[19:16], lane));
-    repeat (500) begin
-      @(posedge core_clk);
-      if (out_valid !== 1'b0)
-        report_error($sformatf("out_valid high after the reset of lane %0d", lane));
-    end
+    fork
+      // Until the first marker parks, FILL counts the samples written since the reset. The read's sample
+      // cycle is fixed in this bench, so the count is exact, and one more sample means that the write
+      // side's clock gate opened before the window copy had passed its synchronizer again.
+      if (fill_expected >= 0) begin
+        wait_until_ps(released_ps + FILL_READ_PS);
+        reg_read(lane_address(lane, LANE_STATE), data);
+        if (int'(data[1:0]) != STATE_ACQUIRE || int'(data[25:16]) != fill_expected)
+          report_error($sformatf("lane %0d state %0d fill %0d %0d ns after its reset, expected state %0d fill %0d",
+                                 lane, data[1:0], data[25:16], FILL_READ_PS / 1000, STATE_ACQUIRE,
+                                 fill_expected));
+      end
+      repeat (500) begin
+        @(posedge core_clk);
+        if (out_valid !== 1'b0)
+          report_error($sformatf("out_valid high after the reset of lane %0d", lane));
+      end
+    join
   endtask
 
   task automatic test_resets();
@@ -1295,6 +1315,8 @@ module rsmp_tb;
     check_model_status(name);
   endtask
 
+  localparam longint FIRST_CLOSE_READ_PS = 31_000;
+
   // MU and FREQ hold in idle and in the acquisition after it, up to the next epoch index
   task automatic test_window();
     logic [31:0] held [4][2];
@@ -1309,6 +1331,13 @@ module rsmp_tb;
     if (fall_ps < 0 || rise_ps < fall_ps + 200 * core_period_ps)
       report_error("the window case has no third closure of at least 200 cycles");
     start_case(core_edge_ps(run_cycles));
+
+    // STATE reads IDLE from the first cycle after the partition's window copy falls. A read started
+    // 31 ns before the pin falls at the first closure is sampled in exactly that cycle.
+    wait_until_ps(window_event_ps(0, 0) - FIRST_CLOSE_READ_PS);
+    if (ahb_lock)
+      report_error("the bus is busy at the first closure");
+    expect_register(lane_address(0, LANE_STATE), 32'h3, STATE_IDLE, "lane 0 in the first cycle of the closed window");
 
     wait_until_ps(fall_ps + 40 * core_period_ps);
     check_lane_states(STATE_IDLE, "window closed");
