@@ -469,8 +469,11 @@ window can be met for any ADC latency.
 The read side states are on the gated clock. ``delay_state`` is driven by a
 free-running register that reads IDLE while the partition's copy of
 ``rx_window`` is low and RESET while the core reset or the synchronized lane
-reset is active. RESET wins when both apply.
-On the first gated edge after the window opens the read side enters ACQUIRE.
+reset is active. RESET wins when both apply. It reads IDLE from the first
+``core_clk`` cycle after the partition's copy of ``rx_window`` falls. On the
+first gated edge after the window opens the read side enters ACQUIRE. In
+ACQUIRE, until a marker is parked, the fill counts the samples written since
+the lane reset or since the base was last set.
 
 Partition outputs
 ~~~~~~~~~~~~~~~~~
