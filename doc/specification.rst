@@ -472,8 +472,8 @@ free-running register that reads IDLE while the partition's copy of
 reset is active. RESET wins when both apply. It reads IDLE from the first
 ``core_clk`` cycle after the partition's copy of ``rx_window`` falls. On the
 first gated edge after the window opens the read side enters ACQUIRE. In
-ACQUIRE, until a marker is parked, the fill counts the samples written since
-the lane reset or since the base was last set.
+ACQUIRE after a lane reset, until a marker is parked, the fill counts the
+samples written since the reset.
 
 Partition outputs
 ~~~~~~~~~~~~~~~~~
