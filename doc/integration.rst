@@ -288,19 +288,16 @@ Timed flat across both levels (``make check-flat-timing``), the block has
 Open items
 ----------
 
-The design is not signed off. Both sign-off runs end OPEN, and
-``signoff/pending`` lists each open row with its reason:
+Both levels give SIGNOFF PASS in the sign-off runs on the design as of
+commit a387c13 (recorded in commit 258c23b). The design is still not signed
+off, because one of the project's own checks misses its target, and
+``signoff/pending`` lists it:
 
 .. list-table::
    :header-rows: 1
 
    * - row
      - state
-   * - ``rsmp_lane:mutants:all``
-     - 24 of 30 mutants caught against a bar of 85%. The six survivors change
-       registers that no port shows.
-   * - ``rsmp_top:levels``
-     - The top's run is OPEN only because the partition's run is.
    * - ``rc_correlation``
      - 26.5% to 46.7% of the partition's nets over 100 um have an estimated
        capacitance within 10% of extraction, where 95% is required.

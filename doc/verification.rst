@@ -190,7 +190,7 @@ proved equivalent to the design are replaced and not counted. The bars are
      - control
      - proved equivalent
    * - ``rsmp_lane``
-     - 24 of 30 (80%), bar missed
+     - 26 of 30 (86.7%)
      - 17 of 20 (85%)
      - 3 and 3
    * - ``rsmp_top``
@@ -198,8 +198,15 @@ proved equivalent to the design are replaced and not counted. The bars are
      - 14 of 20 (70%)
      - 1 and 1
 
-The six surviving mutants of the partition change registers that no port
-shows:
+The mutant figures of the partition are from its sign-off run on the design
+as of commit a387c13 (recorded in commit 258c23b), after two timed register
+reads were added to the bench. A read of lane 0's STATE in the first cycle
+after the partition's window copy falls (``+test=window``) catches the IDLE
+code one cycle late, and a read of its fill 400 ns after its lane reset ends
+(``+test=ahb``) catches the never-reset lane-clock window synchronizer. Both
+reads depend on the fixed clock phases of their runs and fail, rather than
+pass, if those phases change. The four surviving mutants of the partition
+change registers that no port shows:
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +220,6 @@ shows:
      - The hold path runs only while the pipeline fills after a read-side
        reset, for an even number of cycles, so the inverted bit returns
        before the first step.
-   * - ``!window_open_q`` stuck at 0 in ``state_code``
-     - The IDLE code comes one cycle late at a window close. Only the
-       partition's ``delay_state`` shows it, and the top sees the close
-       earlier through its own synchronizer.
-   * - ``u_window_sync.stage1_q`` never reset
-     - The lane-clock window synchronizer is flushed while the lane reset
-       and the closed window still hold the write side.
    * - ``u_pointer.flags_a_q`` never reset
      - No compared result changed, the first search's PEAK included.
    * - ``u_correlator.scan_lag_q`` never reset
@@ -410,8 +410,8 @@ This miss stands in ``signoff/pending`` as ``rc_correlation``.
 Open and not run
 ----------------
 
-* The partition's mutant score (24 of 30) misses its bar, so the sign-off of
-  both levels is OPEN. The top's run is OPEN only because the partition's is.
+* Both levels give SIGNOFF PASS, but the design is not signed off while the
+  capacitance correlation fails.
 * The wire capacitance correlation fails, as above.
 * Gate-level simulation has no timing, and power comes from activity without
   cell delays, so glitch power is left out.

@@ -12,14 +12,16 @@ per core cycle.
 
 ![Final layout of rsmp_top: four partitions stacked on the west side, the top's own column on the east](doc/images/rsmp_top.png)
 
-The design is **not signed off**. The open items are listed below and, one row
-each, in `signoff/pending`.
+The sign-off command gives **SIGNOFF PASS** at both levels, but the design is
+**not signed off**: one of the project's own checks, the capacitance
+correlation of the routed partition, misses its target. It stands in
+`signoff/pending` and under Status below.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels recorded in commit
-f182152 (design files as of commit 4371a9c, `make signoff`) and from the
-project's own checks run on the same final layouts (`make checks`, `make
+Figures come from the whole sign-off runs of both levels on the design as of
+commit a387c13, recorded in commit 258c23b, and from the project's own checks
+run on the same final layouts (`make checks`, `make
 check-correlation`). Excerpts are in `signoff/excerpts/`.
 
 | target | required | measured | source |
@@ -42,7 +44,8 @@ check-correlation`). Excerpts are in `signoff/excerpts/`.
 | capacitance correlation | 95% of nets over 100 um within 10% on each layer | 26.5% to 46.7% per layer, median +3.5% to +9.4%: **missed** | `make check-rc-correlation` |
 | slack correlation | 1,000 worst endpoints lose no more than the stage margin (0.375 ns) | worst loss 0.262 ns from placement, 0.165 ns from the clock tree | `make check-slack-correlation` |
 | coverage | 90% of lines and branches | 99.4% / 99.1% (partition), 99.1% / 99.0% (top) | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30 and 17 of 20 (partition): **missed**; 26 of 30 and 14 of 20 (top) | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 (partition), 26 of 30 and 14 of 20 (top) | sign-off `mutants` |
+| sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `rsmp_lane` and `rsmp_top` | `signoff run`, `signoff/excerpts/` |
 
 ## Status
 
@@ -57,19 +60,13 @@ Closed:
 * both levels synthesized, scanned, placed, clock-tree built, routed and
   streamed to GDS by the project's flow, with the hand-off views (`make
   handoff`);
-* every layout, timing, deck, bench, coverage and power check of the sign-off
-  command at both levels;
+* the whole sign-off command at both levels, SIGNOFF PASS;
 * the project's own checks: scan shift through every chain, four-state run,
   flat timing, slip latency, idle power, TopMetal2 spacing, clock tree report
   and slack correlation.
 
 Open (`signoff/pending`):
 
-* `rsmp_lane:mutants:all`: 24 of 30 mutants caught against 26. The six
-  survivors change registers that no port shows (never-reset pipeline and
-  correlator registers, the pilot generator's hold path, the IDLE code one
-  cycle early).
-* `rsmp_top:levels`: the top's run is OPEN because the partition's is.
 * `rc_correlation`: the per-layer capacitance estimate is unbiased to within
   +3.5% to +9.4% but single nets spread from 0.11 to 0.22 fF/um with their
   neighbours, so 95% within 10% is not reached.
