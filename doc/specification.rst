@@ -883,8 +883,11 @@ the frozen RTL, the partition synthesized with ``NUM_LAGS = 4`` (15,369 cells
 as the script counts them) and the top synthesized with the partition as a
 black box (6,648 cells). They are smaller than the first estimate (partition
 core 2,263 by 388 um, top column 200 um), which assumed 17 um2 a cell and
-10,000 cells in the top. No goal of the sign-off configuration holds the die
-area.
+10,000 cells in the top. The planned size of the top's own logic is
+therefore corrected to about 6,700 cells. Every unit of the plan is built at
+its full width, and the top holds registers and control rather than
+datapath, so the first estimate was high. No logic was added to reach the
+estimate. No goal of the sign-off configuration holds the die area.
 
 Scan flops, port buffers, clock trees and repair raise the utilization after
 synthesis:
