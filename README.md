@@ -34,7 +34,7 @@ check-correlation`). Excerpts are in `signoff/excerpts/`.
 | idle power | at most 15% of full load | 10.7% (13.5 of 126.3 mW, placed-netlist estimate, typical corner) | `make check-idle-power` |
 | static IR drop | 1% per rail at each level | 0.053% (partition), 0.080% (top), fed over every top-layer pin shape | sign-off `ir` |
 | partition size | about 15,500 cells, NUM_LAGS 4 to 12 | 15,375 synthesized cells at NUM_LAGS = 4 | sign-off `size` |
-| top size | about 10,000 cells of its own | 6,648 synthesized cells | sign-off `size` |
+| top size | about 10,000 cells of its own | 6,648 synthesized cells; the specification corrects the planned size with its reason | sign-off `size` |
 | all placed cells | about 72,000 | 81,384 (4 x 17,965 + 9,524), buffers and ties included | sign-off `placement` |
 | outline | rectangle 1.5:1, 52% starting utilization | die 2,461.92 x 1,640.52 um (1.50:1), outlines derived at 52% of the synthesized area | `flow/outline.py` |
 | channels between partitions | at most 40 um | 20.16 um | `flow/top_floorplan.tcl` |
