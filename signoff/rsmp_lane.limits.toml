@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# outline at RTL freeze: die 2,249.28 x 381.78 um,
+# core 2,238.72 x 374.22 um at 52% of the synthesized cells and both SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 858800

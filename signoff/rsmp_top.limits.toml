@@ -98,3 +98,9 @@ min = 20000
 [[goal]]
 figure = "bench_slips"
 min = 2
+
+# outline at RTL freeze: die 2,461.92 x 1,640.52 um (1.50:1),
+# four partition dies, three 20.16 um channels and the top's column at 52% of its synthesized cells
+[[goal]]
+figure = "die_area_um2"
+max = 4039000
