@@ -1,6 +1,6 @@
-# Simulator command lines of the project's own checks (checks.mk). Poppy
-# simulates in four states, with the kit's cell and SRAM models and no
-# specify blocks.
+# Command lines of the project's own checks (checks.mk). Poppy simulates in
+# four states, with the kit's cell and SRAM models and no specify blocks, and
+# laypnr runs the timing sessions.
 
 SIM_EXE ?= poppy
 SIM_THREADS ?= 4
@@ -16,4 +16,12 @@ KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_
 define simulate
 $(SIM_EXE) sim $(1) $(KIT_VERILOG) --top $(2) --timescale 1ns/1ps -nospecify \
   --threads $(SIM_THREADS) $(4) > $(3) 2>&1; echo "simulator exit $$?" >> $(3)
+endef
+
+# $(call timing_session,SCRIPT,LOG,THREADS): one timing session of the
+# router for a check. The log is kept, the router's own banner and read
+# notes are left out of the output, and the session's exit status is kept.
+define timing_session
+$(PNR_EXE) -exit -no_init -threads $(3) $(1) > $(2) 2>&1; status=$$?; \
+  grep -v "^generated-by:\|^read .* generated-by:\|^\[INFO ORD-0030\]\|^\[WARNING LPN-0068\]" $(2); exit $$status
 endef
