@@ -149,32 +149,82 @@ check-tm2-spacing-faults:
 	$(PYTHON) scripts/tm2_spacing.py $(TM2)/good.def --lef $(KIT_TECH_LEF) --require-wiring
 	$(call expect_failure,tm2_spacing,$(PYTHON) scripts/tm2_spacing.py $(TM2)/bad.def --lef $(KIT_TECH_LEF) --require-wiring)
 
-# insertion delay and skew at the port registers, after the clock tree
+# clock insertion delay and port register skew of the final layouts against
+# the specification's bounds, one router session a level, mode and corner
 CLOCK := $(CHECKS)/clock_tree
-LANE_CTS_DEF ?= $(LANE)/results/4_cts.def
-TOP_CTS_DEF ?= $(TOP)/results/4_cts.def
-CLOCK_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
-CLOCK_LIBS = $(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP)
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow fast
+CLOCK_THREADS ?= 4
+CLOCK_LANE_NETLIST ?= $(LANE)/results/6_final.v
+CLOCK_TOP_NETLIST ?= $(TOP)/results/6_final.v
+CLOCK_LANE_SPEF ?= $(LANE)/results/6_final.{corner}.spef
+CLOCK_TOP_SPEF ?= $(TOP)/results/6_final.{corner}.spef
 
-# $(call clock_tree,DESIGN,SDC,LEFS,LIBS,LOG,MORE)
+# bounds from the specification, section Clock tree bounds
+CLOCK_MAX_PORT_SKEW_NS := 0.10
+CLOCK_MAX_BALANCE_NS := 0.10
+LANE_CLOCKS := core_clk lane_clk
+TOP_CLOCKS := core_clk lane0_clk lane1_clk lane2_clk lane3_clk hclk
+clock_bounds = $(foreach clock,$(1),$(clock) $(CLOCK_MAX_PORT_SKEW_NS))
+clock_libs = $(if $(filter slow,$(1)),$(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW),$(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST))
+
+# $(call clock_tree,LABEL,LOG,CORNER,SDC,DESIGN,NETLISTS,SPEF,CLOCKS,PARTITION SETTINGS)
 define clock_tree
-@mkdir -p $(CLOCK)
-CLOCK_DESIGN=$(1) CLOCK_SDC=$(2) CLOCK_LEFS="$(3)" CLOCK_LIBS="$(4)" CLOCK_RC=$(KIT)/rc.tcl $(6) \
-  openroad -exit -no_init scripts/clock_tree_report.tcl > $(5) 2>&1; status=$$?; grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(5); exit $$status
+@mkdir -p $(dir $(2))
+CLOCK_LABEL="$(1)" CLOCK_DESIGN=$(5) CLOCK_NETLISTS="$(6)" CLOCK_LIBS="$(call clock_libs,$(3))" \
+  CLOCK_SPEF=$(7) CLOCK_SDC=$(4) CLOCK_CLOCKS="$(8)" CLOCK_PORT_SKEW="$(call clock_bounds,$(8))" $(9) \
+  $(call timing_session,scripts/clock_tree_report.tcl,$(2),$(CLOCK_THREADS))
+@grep -q "^PASS clock tree $(1)$$" $(2) || { echo "FAIL clock tree $(1): no verdict in $(2)"; exit 1; }
 endef
 
-check-clock-tree-lane:
-	$(call clock_tree,$(LANE_CTS_DEF),constraints/rsmp_lane.func.sdc,$(CLOCK_LEFS),$(CLOCK_LIBS),$(CLOCK)/lane.log,)
+clock_session_lane = $(call clock_tree,lane $(1) $(2),$(CLOCK)/lane_$(1)_$(2).log,$(2),constraints/rsmp_lane.$(1).sdc,rsmp_lane,\
+  $(CLOCK_LANE_NETLIST),$(subst {corner},$(2),$(CLOCK_LANE_SPEF)),$(LANE_CLOCKS),)
+clock_session_top = $(call clock_tree,top $(1) $(2),$(CLOCK)/top_$(1)_$(2).log,$(2),constraints/rsmp_top.$(1).sdc,rsmp_top,\
+  $(CLOCK_LANE_NETLIST) $(CLOCK_TOP_NETLIST),$(subst {corner},$(2),$(CLOCK_TOP_SPEF)),$(TOP_CLOCKS),\
+  CLOCK_PARTITIONS="u_lane0 u_lane1 u_lane2 u_lane3" CLOCK_PARTITION_SPEF=$(subst {corner},$(2),$(CLOCK_LANE_SPEF)) \
+  CLOCK_BALANCE="core_clk $(CLOCK_MAX_BALANCE_NS)")
 
-check-clock-tree-top:
-	$(call clock_tree,$(TOP_CTS_DEF),constraints/rsmp_top.func.sdc,$(CLOCK_LEFS) $(LANE)/views/rsmp_lane.lef,$(CLOCK_LIBS) $(LANE)/views/rsmp_lane_typ.lib,$(CLOCK)/top.log,)
+# every session runs, and the target fails if any did
+check-clock-tree-lane check-clock-tree-top: check-clock-tree-%:
+	@failed=0; $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-session LEVEL_NAME=$* \
+	    SESSION_MODE=$(mode) SESSION_CORNER=$(corner) || failed=1;)) exit $$failed
+
+.PHONY: clock-tree-session
+clock-tree-session:
+	$(call clock_session_$(LEVEL_NAME),$(SESSION_MODE),$(SESSION_CORNER))
+
+# small netlists: two that pass, then one for each way the check must fail
+CLOCK_CASES := $(CLOCK)/cases
+clock_case = $(call clock_tree,case $(1),$(CLOCK)/case_$(1).log,slow,$(CLOCK_CASES)/$(2),$(3),$(4),$(CLOCK_CASES)/$(5),clk,$(6))
+clock_case_block = CLOCK_PARTITIONS="u_block0 u_block1" CLOCK_PARTITION_SPEF=$(CLOCK_CASES)/$(1) CLOCK_BALANCE="clk $(CLOCK_MAX_BALANCE_NS)"
+CLOCK_FAULTS := skew late uncut renamed unbudgeted missing
 
 check-clock-tree-faults:
-	@mkdir -p $(CHECKS)/faults $(CLOCK)/cases
-	$(PYTHON) $(CASES)/clock_tree/make_cases.py $(CLOCK)/cases
-	$(call clock_tree,$(CLOCK)/cases/good.v,$(CLOCK)/cases/tree_demo.sdc,$(CLOCK_LEFS),$(CLOCK_LIBS),$(CLOCK)/good.log,CLOCK_TOP=tree_demo)
-	$(call expect_failure,clock_tree,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-bad)
+	@mkdir -p $(CHECKS)/faults $(CLOCK_CASES)
+	$(PYTHON) $(CASES)/clock_tree/make_cases.py $(CLOCK_CASES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-case-block_good clock-tree-case-top_good
+	$(call expect_failure,clock_tree_skew,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-case-skew)
+	$(call expect_failure,clock_tree_late,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-case-late)
+	$(call expect_failure,clock_tree_uncut,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-case-uncut)
+	$(call expect_failure,clock_tree_renamed,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-case-renamed)
+	$(call expect_failure,clock_tree_unbudgeted,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-case-unbudgeted)
+	$(call expect_failure,clock_tree_missing,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-case-missing)
 
-.PHONY: check-clock-tree-bad
-check-clock-tree-bad:
-	$(call clock_tree,$(CLOCK)/cases/bad.v,$(CLOCK)/cases/tree_demo.sdc,$(CLOCK_LEFS),$(CLOCK_LIBS),$(CLOCK)/bad.log,CLOCK_TOP=tree_demo)
+.PHONY: clock-tree-case-block_good clock-tree-case-top_good $(addprefix clock-tree-case-,$(CLOCK_FAULTS))
+clock-tree-case-block_good:
+	$(call clock_case,block_good,tree.sdc,tree_block,$(CLOCK_CASES)/block_good.v,block_good.spef,)
+clock-tree-case-top_good:
+	$(call clock_case,top_good,tree.sdc,tree_top,$(CLOCK_CASES)/block_good.v $(CLOCK_CASES)/top_good.v,top_good.spef,$(call clock_case_block,block_good.spef))
+clock-tree-case-skew:
+	$(call clock_case,skew,tree.sdc,tree_block,$(CLOCK_CASES)/block_skew.v,block_skew.spef,)
+clock-tree-case-late:
+	$(call clock_case,late,tree.sdc,tree_top,$(CLOCK_CASES)/block_good.v $(CLOCK_CASES)/top_late.v,top_late.spef,$(call clock_case_block,block_good.spef))
+clock-tree-case-uncut:
+	$(call clock_case,uncut,tree.sdc,tree_block,$(CLOCK_CASES)/block_good.v,block_uncut.spef,)
+clock-tree-case-renamed:
+	$(call clock_case,renamed,renamed.sdc,tree_block,$(CLOCK_CASES)/block_good.v,block_good.spef,)
+clock-tree-case-unbudgeted:
+	$(call clock_case,unbudgeted,unbudgeted.sdc,tree_block,$(CLOCK_CASES)/block_good.v,block_good.spef,)
+clock-tree-case-missing:
+	$(call clock_case,missing,tree.sdc,tree_block,$(CLOCK_CASES)/block_good.v,absent.spef,)
