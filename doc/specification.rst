@@ -970,6 +970,84 @@ latest latency is within 0.1 ns of ``core_clk``'s, so that the path meets
 timing. Every other path between the two clocks is bounded without
 clock latency.
 
+Clock tree bounds
+-----------------
+
+Port budgets count from the mean clock arrival at a level's registers. A
+register that launches or captures a port is therefore timed as if its clock
+came at that mean, and a register that its clock reaches a time d before or
+after the mean moves its port check by d. The partition's budgets also take
+the top's registers across the boundary as clocked at the partition's own
+mean. Gating each lane near its clock root makes both hard to keep, so the
+final layouts are held to the two bounds below.
+
+A port register is a register that the hold or removal check of a port
+reaches, from an input or towards an output. Ports without a clocked hold
+check have no port registers: the asynchronous inputs, the scan ports in mode
+``func`` and the ports held by case analysis. In mode ``shift`` every port is
+timed against the tester's ``core_clk`` edge, and the resets, passed straight
+through in test mode, reach every register of their clock. Port registers are
+compared only with others of the same clock, because paths between clocks
+are timed with the clocks in phase in mode ``shift``, at each level and flat.
+Crossings between asynchronous clocks are bounded without clock latency and
+have no hold check, so they set no bound on insertion delay.
+
+A departure from the mean costs setup on one side of a port and hold on the
+other, so the smaller margin binds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - budget at a port
+     - margin left for the clock
+   * - setup
+     - 3.5 ns on each side of the partition's east edge, 3.0 to 10 ns at the
+       top's ports, 10 ns of the 40 ns tester period in mode ``shift``
+     - 0.375 ns, the margin to which every stage closes setup
+   * - hold
+     - 0 ns outside, as for a register placed at the pin
+     - 0.1 ns, the margin to which hold is repaired beyond the 50 ps of
+       hold uncertainty
+
+Hold binds at 0.1 ns. The latest and earliest port register of one clock may
+therefore lie at most 0.1 ns apart, so that none departs from the mean by
+more. Between the levels, an offset between the partition's mean and the
+mean of the top's own registers moves every boundary check by the offset,
+and the same 0.1 ns margin bounds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - applies to
+     - bound
+   * - port register skew, the latest less the earliest clock arrival at the
+       port registers of one clock
+     - each clock of each level (``core_clk`` and ``lane_clk`` of the
+       partition, ``core_clk``, ``laneK_clk`` and ``hclk`` of the top), both
+       modes
+     - 0.10 ns
+   * - insertion offset, the mean ``core_clk`` arrival at a partition's
+       registers (the top's tree to the partition's pin and the partition's
+       own tree) less the mean at the top's own ``core_clk`` registers
+     - each of the four partitions, both modes
+     - -0.10 to +0.10 ns
+
+Each bound holds at the slow and at the fast corner. The two are kept apart,
+and one boundary path can see the offset and the departures at both of its
+ends together. That sum is left to the flat timing of the hierarchy.
+
+The figures are the late arrival of the clock's rising edge at each register
+clock pin, SRAM clock pins included, with the 5% late derate, from the final
+netlist and extraction of the corner. The top is timed flat with the
+partitions' netlists and extraction, because the partitions' timing views give
+one latency per clock pin and no arrival at single registers.
+
+No constraint of the project sets a transition limit (``set_max_transition``),
+so no slew is read at the pins of the clock trees. The clock slew limit of
+150 ps at the typical corner is the sign-off command's.
+
 Test
 ----
 
