@@ -260,3 +260,222 @@ Partition ports (``rsmp_lane``)
      - scan
 
 Every east-edge signal is registered on both sides of the partition boundary.
+
+Requests that meet
+------------------
+
+Where two requests can reach one register, one handshake or one lane in the
+same cycle, the outcome is as given below. Edges are ``core_clk`` edges
+unless another clock is named, counted from the change that starts the case.
+A synchronizer whose first stage misses a change adds one edge of its own
+clock. The last column names the testbench runs (``+test=NAME`` of
+``designs/rsmp_top.json``) that exercise the case, or says that none does.
+
+Register access and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core half of the crossing sees the request toggle through two
+synchronizer stages and takes the request on the third edge after the toggle
+changes. On the fourth edge it writes the register file, or loads a lane
+write into the register beside the partition, from where the write completes
+unless the core reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - requests
+     - outcome
+     - bench run
+   * - ``hresetn`` asserted during an access
+     - The slave returns to idle at once with ``hreadyout`` high and
+       ``hresp`` OKAY, and the transfer gets no response. Both halves of the
+       crossing are cleared. A write is performed only if the fourth edge
+       after its request toggle came before ``hresetn`` fell. A write cut
+       earlier is discarded and is not replayed after the release. A read
+       changes nothing.
+     - ``ahb``, ``crossing``
+   * - ``core_rst_n`` asserted during an access
+     - Core-ready falls at once and both halves of the crossing are cleared,
+       so the acknowledge of the access is lost. Unless the acknowledge had
+       already ended the access, the slave ends it with a two-cycle ERROR
+       response when core-ready has passed its two ``hclk`` synchronizer
+       stages. The register file and every lane's register block return to
+       their reset values, so a write is lost even where it was performed.
+       The minimum length of ``core_rst_n`` is what makes the slave see
+       core-ready fall.
+     - ``ahb``, ``crossing``
+   * - ``laneK_rst_n`` asserted during an access to lane K's registers
+     - Lane K's register block is reset by the core reset only. The access
+       ends OKAY and a LOOP write is performed. OVERFLOWS and UNDERFLOWS keep
+       their counts. While the read side is in reset, STATE reads RESET with
+       move and fill 0, and MU, PEAK and FREQ read 0.
+     - ``ahb``, ``crossing`` for the write; none for reads during the reset
+   * - every reset asserted during an access
+     - The slave returns to idle as for ``hresetn``, and every register
+       returns to its reset value as for ``core_rst_n``.
+     - ``crossing``
+   * - an access in the first ``hclk`` cycle after a reset is released
+     - After ``hresetn`` or ``core_rst_n`` the slave takes the address phase,
+       but core-ready has not yet crossed back, so the access ends with
+       ERROR and has no effect. This lasts about three ``hclk`` cycles after
+       ``hresetn`` rises and three to four after ``core_rst_n`` rises. After
+       ``laneK_rst_n`` the access ends OKAY.
+     - ``ahb``, ``resets``, ``crossing``
+   * - a read in the data phase of a write to the same word
+     - ``hreadyout`` stays low until the write's acknowledge returns, so the
+       read is taken after the write and returns the written value, also for
+       a lane register.
+     - ``ahb``
+
+Slips
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - requests
+     - outcome
+     - bench run
+   * - two or more lanes request a slip in one cycle
+     - One lane is granted per cycle, in round-robin order from the lane
+       after the last one granted (lane 0 after the core reset). A lane that
+       still holds its ``slip_ack`` is not granted again. Each lane keeps its
+       own direction. Every grant drives ``slip_go`` to all four lanes, so
+       each grant drops one sample in every lane and ``out_valid`` is low for
+       one vector per grant. The lane granted after ``N`` others moves in
+       cycle ``5 + N`` of its slip plan, or ``6 + N`` when a grant is held
+       for an epoch index.
+     - ``contention``, ``workload``
+   * - a grant whose apply index would be an epoch index
+     - The arbiter sets no grant in the cycle in which the epoch counter
+       reads 0, so the grant waits one cycle and the epoch sample is never
+       dropped. The hold applies to every lane.
+     - ``rollover``
+   * - a slip request and a window closure
+     - The arbiter stops granting once its synchronized window is low, so
+       the last grant can be set on the second edge after ``rx_window``
+       falls. Each lane lowers ``slip_req`` on the fifth edge, after its own
+       window copy has fallen, and the top then drops any ``slip_ack`` it
+       holds. The read sides stop after the fourth edge, so a slip granted on
+       the first or second edge is not applied. Every lane acquires again
+       after the window opens, so no slip carries across the closure, and a
+       request that was not granted is dropped. SLIPS K counts every grant,
+       applied or not.
+     - ``window``, ``contention``
+   * - a slip in flight and a resync pulse
+     - Setting CTRL.RESYNC_ARM has no effect on slips. The resync pulse
+       reaches every lane at the same index as a rollover pulse would, and
+       the arbiter holds no grant for it. Every lane enters ACQUIRE at that
+       index, so a slip whose apply index is that index or later moves
+       neither the base nor ``mu``, and one applied earlier is undone by the
+       new acquisition. A lane lowers ``slip_req`` at the resync index, and
+       a request not yet granted can still receive one grant, which only
+       drops a sample. SLIPS K counts these grants. No status flag is set
+       beyond the resync's own.
+     - none
+
+Markers, resync and the receive window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - requests
+     - outcome
+     - bench run
+   * - a marker written before the window closes and not yet placed on an
+       epoch index
+     - The marker is not used, also when it was parked. After the window
+       opens, the read side records the marker toggle four cycles after it
+       restarts and waits for the next change.
+     - ``window``
+   * - a marker at a lane's input while the window is closed
+     - The write side's clock stops three ``laneK_clk`` edges after the
+       partition's window copy falls, so the marked sample is not written
+       and the lane waits for the next marker.
+     - none
+   * - a marker on the last sample captured before the write side's clock
+       stops
+     - The sample is held in the west input registers through the closure
+       and written at the first ``laneK_clk`` edge after the opening, 15 to
+       22.5 ns after the partition's window copy rises (30 ns if the lane's
+       window synchronizer takes one more edge). The read side records the
+       toggle as its first synchronizer stage sampled it 22.5 ns after that
+       rise, so depending on the phase of the two clocks this marker is
+       taken as new and the lane parks on a sample from before the closure.
+       The specification uses no marker from before the closure.
+     - none
+   * - the first marker written after the window opens
+     - Its toggle changes after the read side has recorded the toggle, so
+       the marker is used.
+     - ``window``
+   * - an epoch index while the window is closed
+     - The read sides are stopped and miss the pulse, and the count check
+       compares no tag while the top's window copy is low. The epoch counter
+       runs on, and every lane acquires again after the opening.
+     - ``window``
+   * - an armed strobe registered while the epoch counter reads ``L - 1``
+     - The counter is loaded with EPOCH_LOAD in place of 0, no rollover
+       pulse is sent, and the sync register holds the resync pulse in the
+       cycle after the counter reads EPOCH_LOAD.
+     - none
+
+Register writes against hardware updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read returns the value a register holds in the cycle in which the core
+half, or the lane's register block, samples it, which is before any update
+on the edge that ends that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - requests
+     - outcome
+     - bench run
+   * - a STATUS write of 1 to a flag that the hardware sets in the same
+       cycle
+     - The flag stays set, and ``irq`` stays high with CTRL.IRQ_EN set. For
+       SKEW the hardware sets the flag in every cycle in which SKEW_NOW
+       exceeds SKEW_LIMIT, so a clear has no effect until that ends.
+     - none
+   * - a clear of COUNT_FLAG K in the cycle of a new mismatch of lane K
+     - COUNT_FLAG K stays set and COUNT_TIME K takes the new mismatch's time
+       stamp. A mismatch while the flag is set and not being cleared leaves
+       COUNT_TIME K unchanged.
+     - none
+   * - a clear of SYNC_GEN, SYNC_NOROLL or STROBE_MISMATCH in the cycle of
+       their event
+     - The flag stays set. SYNC_TIME, NOROLL_TIME and STROBE_TIME take the
+       stamp of every event, whether the flag is set or not.
+     - none
+   * - a CTRL write in the cycle in which a resync clears RESYNC_ARM
+     - The written value of RESYNC_ARM is kept, so a write of 1 arms the
+       next strobe.
+     - none
+   * - a CTRL write in the cycle in which the strobe register is set
+     - The strobe is judged with RESYNC_ARM as it was before the write. The
+       written value applies from the next strobe.
+     - none
+   * - a SKEW_MAX write in the cycle of a new peak
+     - The write wins and SKEW_MAX reads 0 for one cycle. From the next
+       cycle it follows SKEW_NOW again, so a peak that lasted only that cycle
+       is lost.
+     - ``workload`` for the peak taken again after a write; none for the
+       same cycle
+   * - an OVERFLOWS or UNDERFLOWS write in the cycle of an event
+     - The count restarts at 1.
+     - none
+   * - a grant of lane K in the cycle in which SLIPS K is read
+     - SLIPS K is read-only and counts the grant on the edge after the read
+       samples it, so the read misses that grant.
+     - none
+   * - an EPOCH_LEN write while the epoch counter runs
+     - The counter uses the new length from the second cycle after the
+       write. If it then reads the new ``L - 2`` or more, it wraps to 0 two
+       cycles later.
+     - ``ahb``
