@@ -6,76 +6,52 @@ them to the beamformer as one aligned 96-bit vector per core cycle, less one
 cycle for each coordinated slip. The hardened top ``rsmp_top`` holds four
 placements of the lane partition ``rsmp_lane`` and is integrated as one block
 with an AHB-Lite register slave. Its ports are listed in the Aracari-RSMP
-interface and its behaviour is given in the Aracari-RSMP specification. These
-notes collect what the chip team must provide and what it can expect.
+interface and its behaviour is given in the Aracari-RSMP specification.
 
-Clocks
-------
+Operation
+---------
 
-.. list-table::
-   :header-rows: 1
+Output
+~~~~~~
 
-   * - clock
-     - frequency
-     - source and relation
-   * - ``core_clk``
-     - 133 MHz
-     - clock manager, half the 266 MSPS sample rate
-   * - ``lane0_clk`` to ``lane3_clk``
-     - 133 MHz
-     - each ADC deserializer, asynchronous to ``core_clk`` and to each other
-   * - ``hclk``
-     - 50 MHz
-     - AHB fabric, asynchronous
-   * - every clock in mode ``shift``
-     - 25 MHz
-     - tester, all clocks in phase
+``out_data`` carries lane K's I in bits ``24K+11:24K`` and Q in bits
+``24K+23:24K+12``, registered at the east edge. A sample leaves ``out_*`` 15
+``core_clk`` cycles after the lane reads it from its FIFO. ``out_valid`` is
+low for one cycle at every slip and through idle, reset and acquisition.
+``out_epoch`` marks the vector of the epoch samples, which always has
+``out_valid`` high. Every stretch of ``out_valid`` starts with an epoch
+vector.
 
 The ADCs must run from the same reference as ``core_clk``. A rate offset
 between a lane and the core is followed by the lane's timing loop and paid
 with one slip for each whole sample of drift, and every slip costs one output
 vector. A lane 133 ppm off the core rate slips about once in 7,500 cycles.
-Every crossing between these clocks is inside the block and constrained there,
-so the chip's constraints treat all of them as asynchronous.
 
-Resets
-------
+Epoch markers and EPOCH_LOAD
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All resets are active low and asynchronous at the pins. No order is required
-between them, and each may be asserted alone at any time. The clocks should
-run through the release, because every reset is released through a two-stage
-synchronizer on its own clock.
+Each ADC marks one sample per SYSREF epoch, and the pilot restarts with it. A
+lane places its marked sample on the epoch vector only if the marker is
+written into the lane between 448 and 4 cycles before that rollover. EPOCH_LEN
+holds ``L - 1`` with ``L`` at least 512 cycles (reset 999).
 
-.. list-table::
-   :header-rows: 1
+The epoch counter is aligned to the strobe by setting CTRL.RESYNC_ARM, after
+which the next ``epoch_strobe`` loads the counter with EPOCH_LOAD and sends
+every lane back to acquisition. The rollover then follows the strobe by about
+``L - EPOCH_LOAD`` cycles. If lane K's marker is written ``dK`` cycles after
+the strobe (ADC, deserializer and SYSREF latency), every lane must satisfy
+``4 <= L - EPOCH_LOAD - dK <= 448``. The latencies of the four ADCs may
+therefore differ by at most 444 cycles, and
+``EPOCH_LOAD = L - (dmin + dmax) / 2 - 226`` (modulo ``L``) leaves the most
+margin. Later strobes are expected at count ``EPOCH_LOAD - 1``, and one at
+any other count sets STATUS.STROBE_MISMATCH.
 
-   * - reset
-     - minimum length
-     - effect when asserted alone
-   * - ``core_rst_n``
-     - 16 ``core_clk`` cycles
-     - The core side, every lane's read side and the register file return to
-       their reset values. ``out_valid`` falls, and the lanes acquire again
-       after the release.
-   * - ``laneK_rst_n``
-     - 8 ``laneK_clk`` cycles
-     - Lane K restarts, ``out_valid`` falls, and lane K acquires again while
-       the other lanes keep tracking.
-   * - ``hresetn``
-     - 4 ``hclk`` cycles
-     - The AHB interface and the register crossing restart. The register file
-       keeps its contents.
-
-While ``hresetn`` is low ``hreadyout`` is high and ``hresp`` is OKAY. The
-slave answers a transfer in the first ``hclk`` cycle after ``hresetn`` rises,
-but until the core side's ready bit has crossed back, about three ``hclk``
-cycles after ``hresetn`` rises and three to four after ``core_rst_n`` rises,
-every access ends with a two-cycle ERROR response. Software can read ID until
-it answers OKAY. A write that the core side has not yet taken when
-``hresetn`` is asserted is discarded.
+After the marker is placed, the lane's search may move its data by -1 to +2
+samples (``NUM_LAGS = 4``), so each ADC's data may be at most one sample
+early or two samples late against its own marker.
 
 Receive window and idle
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rx_window`` is an asynchronous input that is low during the terminal's
 transmit slots. It reaches the partitions three ``core_clk`` edges after the
@@ -88,72 +64,510 @@ When the window opens again, every lane waits for a marker written after the
 opening, places it on the next rollover, searches for one dump and counts as
 tracking from the epoch vector of the following rollover. ``out_valid``
 therefore returns between about one and three epochs after the window opens,
-always with an epoch vector. Standard-cell power with the window closed is
-10.7% of full load (13.5 against 126.3 mW, ``make check-idle-power`` on the
-final netlists at the typical corner with wires estimated from placement),
-against a limit of 15%.
+always with an epoch vector. A marker on the last sample that a lane takes
+before its clock stops can be taken as new after the opening (Aracari-RSMP
+interface, Requests that meet).
 
-Epoch markers and EPOCH_LOAD
-----------------------------
-
-Each ADC marks one sample per SYSREF epoch, and the pilot restarts with it. A
-lane places its marked sample on the epoch vector only if the marker is
-written into the lane between 448 and 4 cycles before that rollover. EPOCH_LEN
-holds ``L - 1`` with ``L`` at least 512 cycles (reset 999).
-
-The epoch counter is aligned to the strobe by arming CTRL.RESYNC_ARM, after
-which the next ``epoch_strobe`` loads the counter with EPOCH_LOAD and sends
-every lane back to acquisition. The rollover then follows the strobe by about
-``L - EPOCH_LOAD`` cycles. If lane K's marker is written ``dK`` cycles after
-the strobe (ADC, deserializer and SYSREF latency), every lane must satisfy
-``4 <= L - EPOCH_LOAD - dK <= 448``. The latencies of the four ADCs may
-therefore differ by at most 444 cycles, and
-``EPOCH_LOAD = L - (dmin + dmax) / 2 - 226`` (modulo ``L``) leaves the most
-margin. Later strobes are expected at count ``EPOCH_LOAD - 1``, and one at any
-other count sets STATUS.STROBE_MISMATCH.
-
-After the marker is placed, the lane's search may move its data by -1 to +2
-samples (``NUM_LAGS = 4``), so each ADC's data may be at most one sample
-early or two samples late against its own marker.
-
-Output
-------
-
-``out_data`` carries lane K's I in bits ``24K+11:24K`` and Q in bits
-``24K+23:24K+12``, registered at the east edge with a 3.4 ns output budget.
-A sample leaves ``out_*`` 15 ``core_clk`` cycles after the lane reads it from
-its FIFO. ``out_valid`` is low for one cycle at every slip and through idle,
-reset and acquisition. ``out_epoch`` marks the vector of the epoch samples,
-which always has ``out_valid`` high.
+Standard-cell power with the window closed is 10.7% of full load (13.5
+against 126.3 mW), against a limit of 15%. The figures come from ``make
+check-idle-power`` on the placed netlists of runs lane-final-4 and
+top-final-2 at the typical corner, with wires estimated from placement.
 
 Register access
----------------
+~~~~~~~~~~~~~~~
 
-The slave takes 32-bit single transfers on ``hclk`` with 10 ns input and output
-budgets. A read has five wait states and a write six, because every access
-crosses into ``core_clk`` and back. An access ends with a two-cycle ERROR
-response in these cases:
+The slave takes 32-bit single transfers on ``hclk``. A read has five wait
+states and a write six, because every access crosses into ``core_clk`` and
+back, so ``core_clk`` must run while the bus accesses the block. An access
+ends with a two-cycle ERROR response in these cases:
 
 * ``hsize`` is not 2 (32 bits)
 * the core side is in reset, or enters reset during the access
-* the core side's ready bit has not yet crossed after ``core_rst_n`` rose
+* the core side's ready bit has not yet crossed back after ``core_rst_n`` or
+  ``hresetn`` rose
 
 Addresses outside the map read 0 and ignore writes. ``irq`` is a level on
-``hclk``, high while CTRL.IRQ_EN is set and any STATUS flag is set.
+``hclk``, high while CTRL.IRQ_EN is set and any STATUS flag is set. The core
+reset returns CTRL, EPOCH_LEN, EPOCH_LOAD, SKEW_LIMIT and every lane's LOOP to
+their reset values, so software writes them again, and arms a resync, after
+every core reset.
+
+Pin map
+-------
+
+Every signal pin is a 0.2 by 0.72 um rectangle, on Metal2 at the south edge
+and on Metal3 at the west and east edges. Positions are measured from the
+die's south-west corner, along x at the south edge and along y at the west
+and east edges. Lane K's ports face partition K's lane pins, and lane K's 24
+bits of ``out_data`` leave the east edge at the height of partition K. The
+groups at the south edge are interleaved, and the place of each pin is in the
+routed DEF and the hand-off LEF.
+
+The tables below are written by ``scripts/pin_map.py`` from the routed DEFs
+of runs top-final-2 and lane-final-4 (``build/rsmp_top/results/6_final.def``
+and ``build/rsmp_lane/results/6_final.def``) with ``python3
+scripts/pin_map.py --update doc/integration.rst``, which replaces them in
+place.
+
+.. pin map begin, written by scripts/pin_map.py
+
+``rsmp_top``, die 2,461.92 by 1,640.52 um, signal pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - edge
+     - layer
+     - pins
+     - position along the edge (um)
+   * - lane 0 (``lane0_*``)
+     - input
+     - west
+     - Metal3
+     - 28
+     - 1,435.98 to 1,462.86
+   * - lane 1 (``lane1_*``)
+     - input
+     - west
+     - Metal3
+     - 28
+     - 1,033.62 to 1,060.50
+   * - lane 2 (``lane2_*``)
+     - input
+     - west
+     - Metal3
+     - 28
+     - 632.10 to 658.98
+   * - lane 3 (``lane3_*``)
+     - input
+     - west
+     - Metal3
+     - 28
+     - 229.74 to 256.62
+   * - ``out_data[23:0]``
+     - output
+     - east
+     - Metal3
+     - 24
+     - 1,400.70 to 1,475.46
+   * - ``out_data[47:24]``
+     - output
+     - east
+     - Metal3
+     - 24
+     - 902.58 to 1,083.18
+   * - ``out_data[71:48]``
+     - output
+     - east
+     - Metal3
+     - 24
+     - 488.46 to 676.62
+   * - ``out_data[95:72]``
+     - output
+     - east
+     - Metal3
+     - 24
+     - 121.38 to 270.06
+   * - ``out_valid``, ``out_epoch``
+     - output
+     - east
+     - Metal3
+     - 2
+     - 831.18 to 832.86
+   * - ``core_clk``, ``core_rst_n``, ``epoch_strobe``, ``rx_window``
+     - input
+     - south
+     - Metal2
+     - 4
+     - 2,292.00 to 2,330.40
+   * - ``hclk``, ``hresetn``
+     - input
+     - south
+     - Metal2
+     - 2
+     - 2,328.48 to 2,331.36
+   * - AHB inputs
+     - input
+     - south
+     - Metal2
+     - 52
+     - 2,075.04 to 2,430.24
+   * - AHB outputs and ``irq``
+     - output
+     - south
+     - Metal2
+     - 35
+     - 2,334.24 to 2,386.08
+   * - ``scan_en``, ``test_mode``
+     - input
+     - south
+     - Metal2
+     - 2
+     - 2,289.12 to 2,295.84
+   * - ``scan_in[19:0]``
+     - input
+     - south
+     - Metal2
+     - 20
+     - 2,265.12 to 2,440.80
+   * - ``scan_out[19:0]``
+     - output
+     - south
+     - Metal2
+     - 20
+     - 2,252.64 to 2,290.08
+
+``rsmp_top`` supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - stripes run
+     - stripes
+     - width (um)
+     - pitch (um)
+   * - ``VDD``
+     - TopMetal2
+     - west to east
+     - 34
+     - 4.00
+     - 48.00
+   * - ``VSS``
+     - TopMetal2
+     - west to east
+     - 34
+     - 4.00
+     - 48.00
+
+``rsmp_lane``, die 2,249.28 by 381.78 um, signal pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - edge
+     - layer
+     - pins
+     - position along the edge (um)
+   * - ``lane_clk``, ``lane_rst_n``
+     - input
+     - west
+     - Metal3
+     - 2
+     - 228.90 to 230.58
+   * - lane sample (``lane_valid``, ``lane_i``, ``lane_q``, ``lane_marker``)
+     - input
+     - west
+     - Metal3
+     - 26
+     - 203.70 to 229.74
+   * - ``core_clk``
+     - input
+     - east
+     - Metal3
+     - 1
+     - 223.86
+   * - ``core_rst_n``, ``rx_window``, ``epoch_sync``
+     - input
+     - east
+     - Metal3
+     - 4
+     - 224.70 to 286.86
+   * - ``slip_go``, ``slip_ack``, ``slip_req``, ``slip_dir``
+     - input, output
+     - east
+     - Metal3
+     - 4
+     - 291.06 to 303.66
+   * - ``sample_*``
+     - output
+     - east
+     - Metal3
+     - 33
+     - 76.86 to 322.98
+   * - ``delay_*``
+     - output
+     - east
+     - Metal3
+     - 26
+     - 234.78 to 304.50
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - input
+     - east
+     - Metal3
+     - 38
+     - 10.50 to 367.50
+   * - ``reg_rdata``
+     - output
+     - east
+     - Metal3
+     - 32
+     - 181.86 to 278.46
+   * - scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - input, output
+     - east
+     - Metal3
+     - 10
+     - 139.86 to 370.86
+
+``rsmp_lane`` supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - stripes run
+     - stripes
+     - width (um)
+     - pitch (um)
+   * - ``VDD``
+     - TopMetal1
+     - north to south
+     - 38
+     - 3.28
+     - 59.04
+   * - ``VSS``
+     - TopMetal1
+     - north to south
+     - 38
+     - 3.28
+     - 59.04
+
+.. pin map end
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - relation and requirement
+   * - ``core_clk``
+     - 133 MHz (7.5 ns)
+     - clock manager
+     - half the 266 MSPS sample rate. Must run while the bus accesses the
+       block and through every reset.
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 133 MHz (7.5 ns)
+     - each ADC deserializer
+     - asynchronous to ``core_clk`` and to each other, from the same
+       reference as ``core_clk``. A lane clock may stop, and its lane then
+       underflows and acquires again.
+   * - ``hclk``
+     - 50 MHz (20 ns)
+     - AHB fabric
+     - asynchronous to every other clock
+   * - every clock in mode ``shift``
+     - 25 MHz (40 ns)
+     - tester
+     - all clocks in phase
+
+Every crossing between these clocks is inside the block and constrained
+there, so the chip's constraints treat all of them as asynchronous. The
+insertion delays of the clock ports are given under Clock latencies below.
+
+Resets
+------
+
+All resets are active low. No order is required between them, and each may
+be asserted alone at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - release
+     - effect when asserted alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - asynchronous
+     - The core side, every lane's read side and register block, and the
+       register file return to their reset values. ``out_valid`` falls, and
+       the lanes acquire again after the release.
+   * - ``laneK_rst_n``
+     - 8 ``laneK_clk`` cycles
+     - asynchronous
+     - Lane K restarts, ``out_valid`` falls, and lane K acquires again while
+       the other lanes keep tracking.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - on an ``hclk`` edge
+     - The AHB interface and the register crossing restart. The register
+       file keeps its contents.
+
+Every reset is asserted asynchronously. ``core_rst_n`` and ``laneK_rst_n``
+may also be released at any phase, because each is released through a
+two-stage reset synchronizer on every clock that it reaches. The block bounds
+their delay from the pin to the first synchronizer stage to 7.5 ns and checks
+no hold on them. ``hresetn`` must be released on an ``hclk`` edge, as
+AHB-Lite requires, because the slave's bus logic takes it without a
+synchronizer. It is timed as an AHB input.
+
+The minimum lengths, derived in the specification (Resets, Reset lengths),
+hold only while the clocks run. ``core_rst_n`` needs ``core_clk``, ``hclk``
+and the lane clocks, ``laneK_rst_n`` needs ``laneK_clk`` and ``core_clk``,
+and ``hresetn`` needs ``hclk``, and ``core_clk`` for the release of the
+crossing.
+
+While ``hresetn`` is low ``hreadyout`` is high and ``hresp`` is OKAY. The
+slave answers a transfer in the first ``hclk`` cycle after ``hresetn`` rises,
+but until the core side's ready bit has crossed back, about three ``hclk``
+cycles after ``hresetn`` rises and three to four after ``core_rst_n`` rises,
+every access ends with a two-cycle ERROR response. Software can read ID until
+it answers OKAY. A write that the core side has not yet taken when
+``hresetn`` is asserted is discarded. In test mode every reset synchronizer
+passes its pin straight through, so scan controls every reset.
+
+Port timing budgets
+-------------------
+
+The budgets are the input and output delays of the top's constraints of mode
+``func`` and the port limits of its sign-off configuration. The budget is the
+part of the period used outside the block, counted from the clock's mean
+arrival at the top's registers. The rest, less the 225 ps setup uncertainty,
+is used inside. Every input is timed as driven by ``sg13g2_buf_4`` and every
+output with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside, max / min (ns)
+     - share of the period outside
+     - left inside (ns)
+   * - ``laneK_valid``, ``laneK_i``, ``laneK_q``, ``laneK_marker``
+     - ``laneK_clk``
+     - 3.0 / 0
+     - 40%
+     - 4.5
+   * - ``epoch_strobe``
+     - ``core_clk``
+     - 4.1 / 0
+     - 55%
+     - 3.4
+   * - ``out_valid``, ``out_data``, ``out_epoch``
+     - ``core_clk``
+     - 3.4 / 0
+     - 45%
+     - 4.1
+   * - AHB inputs and ``hresetn``
+     - ``hclk``
+     - 10.0 / 0
+     - 50%
+     - 10.0
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - ``hclk``
+     - 10.0 / 0
+     - 50%
+     - 10.0
+   * - every port in mode ``shift``
+     - tester clock
+     - 10.0 / 0
+     - 25%
+     - 30.0
+
+``core_rst_n``, ``laneK_rst_n`` and ``rx_window`` are asynchronous and have no
+budget. ``scan_en`` and ``test_mode`` are held at 0 in mode ``func``, and the
+scan ports are idle there, bounded to 7.5 ns inside the block. The lane
+inputs' hold is repaired at the top, so a minimum of 0 ns after the lane
+clock is enough.
+
+Power supply and IR drop
+------------------------
+
+The block has one supply, VDD and VSS, and the SRAM array supply joins VDD.
+The top's supply pins are its TopMetal2 stripes, 34 for each net, 4 um wide
+at a 48 um pitch, which run west to east across the whole die (Pin map). The
+partitions' supply pins are TopMetal1 stripes, which the top's TopMetal2
+stripes cross and drop onto.
+
+Static IR drop is at most 2% per rail, split as 1% to each level because the
+drops of the two levels add. The sign-off analysis feeds each net over every
+shape of the level's supply pins on its top layer, so each figure assumes
+that the supply reaches every stripe along its whole length. No bump or pad
+map exists, and the drop of the chip's grid, bumps and package is not
+included. From the sign-off runs of both levels on the design as of commit
+a387c13 (recorded in commit 258c23b), at the workload's power at the typical
+corner (1.2 V):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - fed over
+     - limit
+     - power
+     - worst static drop
+   * - ``rsmp_lane``
+     - every TopMetal1 supply stripe
+     - 1%
+     - 34.4 mW
+     - 0.053% (0.64 mV)
+   * - ``rsmp_top``, partitions included
+     - every TopMetal2 supply stripe
+     - 1%
+     - 152.2 mW
+     - 0.080% (0.97 mV)
+
+A chip that feeds the TopMetal2 stripes at a few points only must analyse
+the block's drop again with those points.
+
+Metal fill
+----------
+
+The layouts hold filler cells and no metal fill. The kit's density rules are
+judged over windows that cross the block's edges and take in the chip's own
+wiring over and around the block, so fill is placed by the chip's fill run
+over the whole die, where it can also be checked. Neither level was checked
+against the density rules. The block's parasitics and timing were extracted
+without fill, so the chip's extraction with fill is the one to time the
+block with.
 
 Scan
 ----
 
-The scan ports are ``scan_en``, ``test_mode``, ``scan_in[19:0]`` and
-``scan_out[19:0]`` at the south edge. In functional use ``scan_en`` and
-``test_mode`` are tied to 0. In mode ``shift`` both are 1, every clock runs at
-25 MHz in phase, and every port has a 10 ns input and output budget against
-the tester clock. With ``test_mode`` high every clock gate is open and every
-reset synchronizer passes its pin straight through. Chains 0 to 15 are the
-partitions' chains (lane K on chains 4K to 4K + 3) and chains 16 to 19 the
-top's. Each partition chain holds 574 flops and each of the top's own chains
-446, with one lockup latch in chain 0 of every partition and one in chain 19.
-The chain order of each level is in ``build/LEVEL/reports/scan_chains.rpt``,
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]`` at
+the south edge. In functional use ``scan_en`` and ``test_mode`` are tied to
+0. To shift, both are 1 and every clock runs at 25 MHz in phase from the
+tester. With ``test_mode`` high every clock gate is open and every reset
+synchronizer passes its pin straight through. Where a chain passes from one
+clock to another, a lockup latch (``sg13g2_dllrq_1``, open while the
+launching clock is low) sits between the two flops. From the scan reports of
+the placements of runs lane-final-4 and top-final-2
+(``build/LEVEL/reports/scan_chains.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops each
+     - lockup latches
+   * - 4K to 4K + 3, partition K (K = 0 to 3)
+     - ``scan_in[4K+3:4K]``, ``scan_out[4K+3:4K]``, passed straight to the
+       partition
+     - 574
+     - one in chain 4K, from ``lane_clk`` to ``core_clk``
+   * - 16 to 19, the top's own
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 446
+     - one in chain 19, from ``core_clk`` to ``hclk``
+
+The block holds 10,968 scan flops, 4 x 2,296 in the partitions (68 each on
+``lane_clk``) and 1,784 in the top (89 on ``hclk``). A full load takes 574
+shift cycles, 22.96 us at 25 MHz. The SRAMs have no test by scan, and their
+BIST ports are tied inactive. The chain order is in the scan reports,
 which the hand-off does not copy. No scan description for a pattern
 generator is written.
 
@@ -250,12 +664,16 @@ top's clock ports to its registers, from the sign-off run of the top, is:
      - 1.19
      - 0.81
 
-The port budgets of the top count from the mean arrival of their clock.
+The port budgets of the top count from the mean arrival of their clock, so
+the chip's registers that face the block must be clocked at about this
+latency after the block's clock port for the budgets to hold.
 
 Results at the block's edge
 ---------------------------
 
-From the sign-off runs of commit 4371a9c, on the extracted final layouts:
+From the sign-off runs of both levels on the design as of commit a387c13
+(recorded in commit 258c23b), on the extracted layouts of runs lane-final-4
+and top-final-2:
 
 .. list-table::
    :header-rows: 1
@@ -282,26 +700,50 @@ From the sign-off runs of commit 4371a9c, on the extracted final layouts:
      - 0, clean
      - 0, clean
 
-Timed flat across both levels (``make check-flat-timing``), the block has
-+0.102 ns of setup and +0.079 ns of hold slack.
+Timed flat across both levels (``make check-flat-timing`` on the same
+layouts), the block has +0.102 ns of setup and +0.079 ns of hold slack.
+
+Correlation with the layout
+---------------------------
+
+Two of the project's own checks compare the partition's estimates before
+routing with its routed and extracted layout. Both figures are from run
+lane-final-4 and may change with the next layout run. Sign-off timing uses
+the extracted parasitics, so neither figure changes the block's timing at
+its edge. The top has no such check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - required
+     - result of run lane-final-4
+   * - capacitance (``make check-rc-correlation``), nets over 100 um, slow
+       corner
+     - 95% of the nets of each layer within 10% of extraction
+     - missed: 46.7% of 75 nets on Metal2, 42.2% of 509 on Metal3, 43.2% of
+       292 on Metal4 and 26.5% of 623 on Metal5, median error +9.4%, +3.5%,
+       +7.4% and +8.1%
+   * - slack (``make check-slack-correlation``), 1,000 worst endpoints, slow
+       corner, mode ``func``
+     - no endpoint loses more than the stage margin of 0.375 ns
+     - met: worst loss 0.262 ns from placement and 0.165 ns from the clock
+       tree stage, no endpoint beyond the margin
+
+The capacitance estimate gives every net of a layer one value per length,
+while single routed nets range from 0.11 to 0.22 fF/um with their
+neighbours, so no value per layer can meet the 95% bar. The run records Wire
+capacitance estimate and Partition slack from placement to routing give the
+cause and the history of each figure.
 
 Open items
 ----------
 
 Both levels give SIGNOFF PASS in the sign-off runs on the design as of
 commit a387c13 (recorded in commit 258c23b). The design is still not signed
-off, because one of the project's own checks misses its target, and
-``signoff/pending`` lists it:
+off, because the capacitance correlation above misses its target, and
+``signoff/pending`` lists it as ``rc_correlation``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - row
-     - state
-   * - ``rc_correlation``
-     - 26.5% to 46.7% of the partition's nets over 100 um have an estimated
-       capacitance within 10% of extraction, where 95% is required.
-
-Metal fill beyond the fill cells, a DRC density check, a pad or bump map for
-the supply feed, a scan description for a pattern generator and a test of the
-SRAMs are not provided.
+Metal fill beyond the fill cells, a check against the density rules, a pad
+or bump map for the supply feed, a scan description for a pattern generator
+and a test of the SRAMs are not provided.
