@@ -289,11 +289,11 @@ unless the core reset is asserted.
      - bench run
    * - ``hresetn`` asserted during an access
      - The slave returns to idle at once with ``hreadyout`` high and
-       ``hresp`` OKAY, and the transfer gets no response. Both halves of the
-       crossing are cleared. A write is performed only if the fourth edge
-       after its request toggle came before ``hresetn`` fell. A write cut
-       earlier is discarded and is not replayed after the release. A read
-       changes nothing.
+       ``hresp`` OKAY, and the transfer ends without a response. Both halves
+       of the crossing are cleared. A write is performed only if the fourth
+       edge after its request toggle came before ``hresetn`` fell. A write
+       cut earlier is discarded and is not replayed after the release. A
+       read changes nothing.
      - ``ahb``, ``crossing``
    * - ``core_rst_n`` asserted during an access
      - Core-ready falls at once and both halves of the crossing are cleared,
@@ -366,14 +366,14 @@ Slips
      - ``window``, ``contention``
    * - a slip in flight and a resync pulse
      - Setting CTRL.RESYNC_ARM has no effect on slips. The resync pulse
-       reaches every lane at the same index as a rollover pulse would, and
-       the arbiter holds no grant for it. Every lane enters ACQUIRE at that
-       index, so a slip whose apply index is that index or later moves
-       neither the base nor ``mu``, and one applied earlier is undone by the
-       new acquisition. A lane lowers ``slip_req`` at the resync index, and
-       a request not yet granted can still receive one grant, which only
-       drops a sample. SLIPS K counts these grants. No status flag is set
-       beyond the resync's own.
+       reaches the lanes three cycles after the sync register, as a rollover
+       pulse does, but the arbiter holds no grant for it. Every lane enters
+       ACQUIRE at that index, so a slip whose apply index is that index or
+       later moves neither the base nor ``mu``, and one applied earlier is
+       undone by the new acquisition. A lane lowers ``slip_req`` at the
+       resync index, and a request not yet granted can still receive one
+       grant, which only drops a sample. SLIPS K counts these grants. No
+       status flag is set beyond the resync's own.
      - none
 
 Markers, resync and the receive window
