@@ -17,3 +17,10 @@ define simulate
 $(SIM_EXE) sim $(1) $(KIT_VERILOG) --top $(2) --timescale 1ns/1ps -nospecify \
   --threads $(SIM_THREADS) $(4) > $(3) 2>&1; echo "simulator exit $$?" >> $(3)
 endef
+
+# $(call simulate_random,FILES,TOP,LOG,ARGS,SEED,MODULE): as simulate, with every
+# instance of MODULE in two states from random start values drawn from SEED,
+# and the bench's own random numbers seeded from SEED too
+define simulate_random
+$(call simulate,$(1),$(2),$(3),--two-state=random:$(5) --two-state-module $(6) --seed $(5) $(4))
+endef
