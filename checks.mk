@@ -178,3 +178,30 @@ check-clock-tree-faults:
 .PHONY: check-clock-tree-bad
 check-clock-tree-bad:
 	$(call clock_tree,$(CLOCK)/cases/bad.v,$(CLOCK)/cases/tree_demo.sdc,$(CLOCK_LEFS),$(CLOCK_LIBS),$(CLOCK)/bad.log,CLOCK_TOP=tree_demo)
+
+# resets in every transfer between clocks, from random start states on the RTL
+RESETS := $(CHECKS)/reset_crossings
+RESET_SEEDS ?= 1 2 3 4
+RESET_BENCH = $(filter-out tb/rsmp_tb.sv,$(BENCH_FILES)) tb/rsmp_reset_tb.sv
+
+.PHONY: check-reset-crossings check-reset-crossings-faults
+checks: check-reset-crossings
+check-faults: check-reset-crossings-faults
+
+$(RESETS)/seed%.log: FORCE
+	@mkdir -p $(RESETS)
+	$(call simulate_random,$(RESET_BENCH) $(TOP_RTL_FILES),rsmp_reset_tb,$@,+seed=$*,$*,rsmp_top)
+
+check-reset-crossings: $(foreach seed,$(RESET_SEEDS),$(RESETS)/seed$(seed).log)
+	$(PYTHON) scripts/reset_crossings.py $^
+
+# the same cases on a copy of the RTL whose AHB acknowledge survives the core reset
+$(RESETS)/bad/files.f: FORCE
+	$(PYTHON) $(CASES)/reset_crossings/make_bad.py $(RESETS)/bad
+
+$(RESETS)/bad_seed%.log: $(RESETS)/bad/files.f
+	$(call simulate_random,$(RESET_BENCH) -f $<,rsmp_reset_tb,$@,+seed=$*,$*,rsmp_top)
+
+check-reset-crossings-faults: $(RESETS)/bad_seed1.log $(RESETS)/bad_seed2.log
+	@mkdir -p $(CHECKS)/faults
+	$(call expect_failure,reset_crossings,$(PYTHON) scripts/reset_crossings.py $^)
