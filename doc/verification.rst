@@ -423,3 +423,52 @@ Open and not run
 * The slack correlation is run on the partition only.
 * The slip latency is measured in RTL simulation only.
 * No test of the SRAMs and no pattern generation for scan exist.
+
+Resets in transfers between clocks
+----------------------------------
+
+``make check-reset-crossings`` runs ``tb/rsmp_reset_tb.sv`` on the RTL from
+four random start states (seeds 1 to 4) and judges the logs with
+``scripts/reset_crossings.py``. Each run asserts every reset at its minimum
+length, alone and all together, in every cycle of an AHB read, of each
+lane's marker and write pointer crossing and of the window copy into
+``lane_clk``, and checks the outcome that Aracari-RSMP interface, section
+Resets in transfers between clocks, gives for that cycle. A run holds 325
+cases in about 190,000 core cycles. Its first reset brings the design out of
+the simulator's two-state random start values, and each seed also draws the
+phases of ``hclk`` and the lane clocks.
+
+With the bench of commit b16b3e3 on the frozen RTL all 1,300 cases of the
+four seeds passed, in 50 s on two cores (``make -j2 check-reset-crossings
+SIM_THREADS=1``). An undisturbed read took 7 ``hclk`` cycles in every run.
+``make
+check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL whose
+AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read cut
+by the core reset in cycle 0, 4 or 5 ended OKAY instead of ERROR, and the
+check failed as it must.
+
+No case fails, so there is no miss to list. The check has these limits:
+
+* The window copy's reset by the lane reset is not seen. With the lane
+  reset taken off the ``lane_clk`` synchronizer of ``rx_window`` in a copy of
+  the RTL, all 325 cases of seed 1 still pass, because the write side only
+  resumes two lane cycles earlier and only FILL shows it. The ``ahb`` run of
+  the main testbench, run in the simulator on that copy, fails on it (lane 0
+  FILL 54 instead of 52).
+* Every clock runs at its nominal period and the lane clocks at the core
+  rate, so the phases drawn by a seed stay fixed for the run and repeat every
+  60 ns. The read cases all start on the same edge of that pattern.
+* The random start state precedes the first reset only. Later cases start
+  from the states that the earlier ones leave.
+* Core resets released at other points of the epoch (read and window cases)
+  can leave the rollovers where the lanes take no marker. Before the next
+  group the bench therefore releases one more core reset 20 cycles after a
+  marker of lane 0.
+* Writes are left to the main testbench's ``crossing`` run and are not
+  repeated here.
+* The lanes play the samples of the ``workload`` case's lanes 0 and 3, wound
+  back by 20,000 samples whenever they near the end, which the pilot and the
+  markers allow because they repeat every 1,000 samples at the core rate.
+* Only the RTL is run, not the netlists, and the sign-off command's bench
+  does not carry these cases, because it already has twelve runs, its
+  maximum.
