@@ -226,11 +226,19 @@ module rsmp_reset_tb;
 
   int window_low_cycles = 0;
   longint lane_reset_cycle [4] = '{-1, -1, -1, -1};
+  int lane_edges [4] = '{0, 0, 0, 0};
+  int lane_release_edge [4] = '{0, 0, 0, 0};
 
   for (genvar k = 0; k < 4; k++) begin : g_lane_reset
     always @(negedge lane_rst_n[k])
       if (started)
         lane_reset_cycle[k] = core_cycle;
+
+    always @(posedge lane_rst_n[k])
+      lane_release_edge[k] = lane_edges[k];
+
+    always @(posedge lane_clk[k])
+      lane_edges[k]++;
   end
 
   always @(posedge core_clk) begin
@@ -422,15 +430,19 @@ module rsmp_reset_tb;
     wait_hclk_cycles(8);
   endtask
 
-  // access in the first cycle after a reset ends
+  // Access in the first cycle after a reset ends. After a lane reset FILL counts the samples written since
+  // the reset, which are none in a closed window and never more than the lane edges since the release.
   task automatic first_access(input int kind, input int lane, input int state, input string what);
     logic [31:0] data;
     ahb_result_t result;
+    int fill_limit;
     if (kind == KIND_LANE) begin
       reg_access(1'b0, lane_address(lane, LANE_STATE), 32'h0, data, result, 1'b1);
-      if (result != OKAY || int'(data[1:0]) != state)
-        report_error($sformatf("%s: first access ended %s with STATE %s, expected OKAY with %s", what,
-                               result.name(), state_name(int'(data[1:0])), state_name(state)));
+      fill_limit = state == STATE_IDLE ? 0 : lane_edges[lane] - lane_release_edge[lane];
+      if (result != OKAY || int'(data[1:0]) != state || int'(data[25:16]) > fill_limit)
+        report_error($sformatf("%s: first access ended %s with STATE %s fill %0d, expected OKAY with %s fill 0 to %0d",
+                               what, result.name(), state_name(int'(data[1:0])), data[25:16], state_name(state),
+                               fill_limit));
     end else begin
       reg_access(1'b0, ADDR_ID, 32'h0, data, result, 1'b1);
       if (result != ERROR)
