@@ -292,7 +292,9 @@ n falls after the clock edge that begins that cycle.
 
 The first access is a read whose address phase is on the first ``hclk`` edge
 after the last of the asserted resets is released. After a lane reset alone it
-reads lane K's STATE, after the others ID.
+reads lane K's STATE, after the others ID. Until a marker is parked after a
+lane reset, FILL counts the samples written since the reset, so it cannot
+exceed the ``laneK_clk`` edges since the release.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +353,9 @@ reads lane K's STATE, after the others ID.
    * - marker and write pointer of lane K
      - ``laneK_rst_n``
      - 0 to 7
-     - The marker is never used. First access OKAY with lane K in ACQUIRE.
-       STATUS shows lane K not tracking and no flag, the other lanes stay in
+     - The marker is never used. First access OKAY with lane K in ACQUIRE
+       and a FILL no larger than the lane edges since the release. STATUS
+       shows lane K not tracking and no flag, the other lanes stay in
        TRACK, and lane K is still in ACQUIRE 700 cycles after the marker.
        Lane K acquires on its next marker.
    * - marker and write pointer of lane K
@@ -368,7 +371,8 @@ reads lane K's STATE, after the others ID.
    * - window copy, closing
      - ``laneK_rst_n``
      - 0 to 9
-     - First access OKAY with lane K in IDLE. Every lane in IDLE and STATUS 0.
+     - First access OKAY with lane K in IDLE and FILL 0. Every lane in IDLE
+       and STATUS 0.
    * - window copy, opening
      - ``hresetn``, ``core_rst_n``, all
      - 0 to 9
@@ -376,8 +380,8 @@ reads lane K's STATE, after the others ID.
    * - window copy, opening
      - ``laneK_rst_n``
      - 0 to 9
-     - First access OKAY with lane K in ACQUIRE. Every lane in ACQUIRE and
-       STATUS 0.
+     - First access OKAY with lane K in ACQUIRE and a FILL no larger than the
+       lane edges since the release. Every lane in ACQUIRE and STATUS 0.
 
 In every case ``out_valid``, ``out_epoch`` and ``out_data`` read 0 during the
 core reset, ``out_valid`` is low from the ninth ``core_clk`` cycle after a

@@ -438,14 +438,16 @@ cases in about 190,000 core cycles. Its first reset brings the design out of
 the simulator's two-state random start values, and each seed also draws the
 phases of ``hclk`` and the lane clocks.
 
-With the bench of commit b16b3e3 on the frozen RTL all 1,300 cases of the
-four seeds passed, in 50 s on two cores (``make -j2 check-reset-crossings
+With the bench of commit b0a5c6a on the frozen RTL all 1,300 cases of the
+four seeds passed, in 52 s on two cores (``make -j2 check-reset-crossings
 SIM_THREADS=1``). An undisturbed read took 7 ``hclk`` cycles in every run.
 ``make
 check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL whose
 AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read cut
 by the core reset in cycle 0, 4 or 5 ended OKAY instead of ERROR, and the
-check failed as it must.
+check failed as it must. A copy whose lane reset leaves the write pointer
+alone fails the check too, through FILL in the first access after a lane
+reset (seed 1, 60 errors).
 
 No case fails, so there is no miss to list. The check has these limits:
 
@@ -458,6 +460,10 @@ No case fails, so there is no miss to list. The check has these limits:
 * Every clock runs at its nominal period and the lane clocks at the core
   rate, so the phases drawn by a seed stay fixed for the run and repeat every
   60 ns. The read cases all start on the same edge of that pattern.
+* A marker toggle that the lane reset leaves alone is not seen. The read side
+  records the toggle as it stands four cycles after its own release, so no
+  port shows the difference, and a copy of the RTL with that reset removed
+  passes seed 1.
 * The random start state precedes the first reset only. Later cases start
   from the states that the earlier ones leave.
 * Core resets released at other points of the epoch (read and window cases)
