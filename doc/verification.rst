@@ -441,6 +441,8 @@ phases of ``hclk`` and the lane clocks.
 With the bench of commit b0a5c6a on the frozen RTL all 1,300 cases of the
 four seeds passed, in 52 s on two cores (``make -j2 check-reset-crossings
 SIM_THREADS=1``). An undisturbed read took 7 ``hclk`` cycles in every run.
+Seeds 5 to 8 (``RESET_SEEDS="5 6 7 8"``) passed as well, and so did seed 1
+run once in four states without the random start.
 ``make
 check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL whose
 AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read cut
