@@ -25,3 +25,10 @@ define timing_session
 $(PNR_EXE) -exit -no_init -threads $(3) $(1) > $(2) 2>&1; status=$$?; \
   grep -v "^generated-by:\|^read .* generated-by:\|^\[INFO ORD-0030\]\|^\[WARNING LPN-0068\]" $(2); exit $$status
 endef
+
+# $(call simulate_random,FILES,TOP,LOG,ARGS,SEED,MODULE): as simulate, with every
+# instance of MODULE in two states from random start values drawn from SEED,
+# and the bench's own random numbers seeded from SEED too
+define simulate_random
+$(call simulate,$(1),$(2),$(3),--two-state=random:$(5) --two-state-module $(6) --seed $(5) $(4))
+endef
