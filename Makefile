@@ -35,7 +35,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
-  synth-top floorplan-top place-top cts-top route-top finish-top \
+  synth-top floorplan-top place-top cts-top route-top finish-top eco-lane eco-top eco-trial-lane eco-faults \
   handoff handoff-lane handoff-top equivalence-lane outline signoff excerpts
 
 all: handoff images
@@ -205,10 +205,10 @@ $(1)/results/5_3_fill.odb: $(1)/route.inputs
 	$(2) $$(call place_and_route,flow/route.tcl,$(1)/logs/5_route.log)
 	@cat $(1)/reports/5_1_grt.tns.txt
 
-$(1)/finish.inputs: $(1)/results/5_3_fill.odb $(3).func.sdc $$(LAYOUT_COMMON) flow/finish.tcl $(5) FORCE
+$(1)/finish.inputs: $(1)/results/$$(FINISH_FROM).odb $(3).func.sdc $$(LAYOUT_COMMON) flow/finish.tcl flow/extract.tcl $(5) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $(1)/results/6_final.odb: $(1)/finish.inputs
-	$(2) $$(call place_and_route,flow/finish.tcl,$(1)/logs/6_final.log)
+	$(2) FINISH_FROM=$$(FINISH_FROM) $$(call place_and_route,flow/finish.tcl,$(1)/logs/6_final.log)
 	@cat $(1)/reports/6_final.tns.txt
 
 $(1)/reports/6_final.%.tns.txt: $(1)/results/6_final.odb $(3).%.sdc
@@ -222,15 +222,54 @@ $(1)/results/6_final.gds: $(1)/results/6_final.odb flow/gds.py $(4)
 	  $$(foreach gds,$$(KIT_CELL_GDS) $$(KIT_SRAM_GDS) $(4),--gds $$(gds))
 endef
 
+# ECO on a routed database: time both modes at the slow and fast corners on
+# extracted parasitics, repair what fails and reroute the touched nets.
+# $(call eco_stage,DIR,ENV,MODE_SDC_STEM,FROM,STAGE,EXTRA_INPUTS)
+# A stage that finds nothing to repair must leave the layout as it was.
+define eco_stage
+$(1)/$(5).inputs: $(1)/results/$(4).odb $(3).func.sdc $(3).shift.sdc $$(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl $(6) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+$(1)/results/$(5).odb: $(1)/$(5).inputs
+	$(2) ECO_FROM=$(4) ECO_STAGE=$(5) ECO_SDC_STEM=$(3) $$(call place_and_route,flow/eco.tcl,$(1)/logs/$(5).log)
+	@cat $(1)/reports/$(5).txt
+	@if grep -q "^result: nothing to repair" $(1)/reports/$(5).txt; then \
+	  $$(PYTHON) scripts/same_layout.py $(1)/results/$(4).def $(1)/results/$(5).def; fi
+endef
+
+# the stage that the final database is written from, the last ECO's
+FINISH_FROM := 5_4_eco
+
 PYTHON_EXE ?= $(PYTHON)
 $(eval $(call late_stages,$(LANE),$(LANE_ENV),constraints/rsmp_lane,,))
 $(eval $(call late_stages,$(TOP),$(TOP_ENV),constraints/rsmp_top,$(LANE)/results/6_final.gds,$(LANE_VIEWS),$(LANE)/views/rsmp_lane.lef))
+$(eval $(call eco_stage,$(LANE),$(LANE_ENV),constraints/rsmp_lane,5_3_fill,5_4_eco,))
+$(eval $(call eco_stage,$(TOP),$(TOP_ENV),constraints/rsmp_top,5_3_fill,5_4_eco,$(LANE_VIEWS)))
+
+# the ECO on the routed partition under tightened constraints, so that its
+# repair and reroute run, and the unchanged-layout check on a moved cell
+ECO_TRIAL := $(BUILD)/eco_trial/rsmp_lane
+eco-trial-lane: $(LANE)/results/5_3_fill.odb
+	@rm -rf $(ECO_TRIAL) && mkdir -p $(ECO_TRIAL)/results $(ECO_TRIAL)/reports $(ECO_TRIAL)/logs
+	cp $(LANE)/results/5_3_fill.odb $(ECO_TRIAL)/results/
+	$(LANE_ENV) RESULTS_DIR=$(ECO_TRIAL)/results REPORTS_DIR=$(ECO_TRIAL)/reports ECO_FROM=5_3_fill ECO_STAGE=5_4_eco \
+	  ECO_SDC_STEM=tests/cases/eco/rsmp_lane $(call place_and_route,flow/eco.tcl,$(ECO_TRIAL)/logs/5_4_eco.log)
+	@cat $(ECO_TRIAL)/reports/5_4_eco.txt
+	grep -q "^result: repaired" $(ECO_TRIAL)/reports/5_4_eco.txt
+
+eco-faults: $(LANE)/results/5_4_eco.odb
+	@mkdir -p $(BUILD)/eco_faults
+	$(PYTHON) tests/cases/eco/make_bad.py $(LANE)/results/5_4_eco.def $(BUILD)/eco_faults/moved.def
+	@if $(PYTHON) scripts/same_layout.py $(LANE)/results/5_4_eco.def $(BUILD)/eco_faults/moved.def > $(BUILD)/eco_faults/moved.log; then \
+	  cat $(BUILD)/eco_faults/moved.log; echo "eco-faults: the check passed, expected a failure"; exit 1; fi; \
+	grep "^FAIL" $(BUILD)/eco_faults/moved.log; echo "eco-faults: failed as expected"
 
 cts-lane: $(LANE)/results/4_cts.odb
 route-lane: $(LANE)/results/5_3_fill.odb
+eco-lane: $(LANE)/results/5_4_eco.odb
 finish-lane: $(LANE)/results/6_final.odb $(LANE)/results/6_final.gds $(LANE)/reports/6_final.func.tns.txt $(LANE)/reports/6_final.shift.tns.txt
 cts-top: $(TOP)/results/4_cts.odb
 route-top: $(TOP)/results/5_3_fill.odb
+eco-top: $(TOP)/results/5_4_eco.odb
 finish-top: $(TOP)/results/6_final.odb $(TOP)/results/6_final.gds $(TOP)/reports/6_final.func.tns.txt $(TOP)/reports/6_final.shift.tns.txt
 
 # hand-off views of both levels
