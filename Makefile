@@ -35,7 +35,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
-  synth-top floorplan-top place-top cts-top route-top finish-top eco-lane eco-top eco-trial-lane eco-faults \
+  synth-top floorplan-top place-top cts-top route-top finish-top eco-lane eco-top eco-trial-lane eco-faults handoff-faults \
   handoff handoff-lane handoff-top equivalence-lane outline signoff excerpts
 
 all: handoff images
@@ -272,26 +272,57 @@ route-top: $(TOP)/results/5_3_fill.odb
 eco-top: $(TOP)/results/5_4_eco.odb
 finish-top: $(TOP)/results/6_final.odb $(TOP)/results/6_final.gds $(TOP)/reports/6_final.func.tns.txt $(TOP)/reports/6_final.shift.tns.txt
 
-# hand-off views of both levels
+# hand-off views of both levels, each checked against its netlists, and the
+# partition's views against the top that reads them
 LANE_HANDOFF := $(LANE)/handoff
 TOP_HANDOFF := $(TOP)/handoff
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py
+view_libs = $(foreach corner,slow typ fast,--lib $(corner)=$(1)_$(corner).lib)
+
+# $(call handoff,DIR,DESIGN,HANDOFF)
+define handoff
+@rm -rf $(3) && mkdir -p $(3)
+cp $(1)/results/6_final.gds $(3)/$(2).gds
+cp $(1)/results/6_final.logical.v $(3)/$(2).v
+cp $(1)/results/6_final.physical.v $(3)/$(2).physical.v
+cp $(1)/views/$(2).lef $(foreach corner,slow typ fast,$(1)/views/$(2)_$(corner).lib) $(3)/
+$(foreach corner,slow typ fast,cp $(1)/results/6_final.$(corner).spef $(3)/$(2)_$(corner).spef &&) true
+$(foreach mode,func shift,cp $(1)/results/6_final.$(mode).sdc $(3)/$(2).$(mode).sdc &&) true
+@ls $(3)
+$(HANDOFF_CHECK) pins --design $(2) --netlist $(3)/$(2).v --physical-netlist $(3)/$(2).physical.v \
+  --lef $(3)/$(2).lef $(call view_libs,$(3)/$(2))
+endef
+
 handoff: handoff-lane handoff-top
 handoff-lane: finish-lane $(LANE_VIEWS)
-	@rm -rf $(LANE_HANDOFF) && mkdir -p $(LANE_HANDOFF)
-	cp $(LANE)/results/6_final.gds $(LANE_HANDOFF)/rsmp_lane.gds
-	cp $(LANE)/results/6_final.v $(LANE_HANDOFF)/rsmp_lane.v
-	cp $(LANE_VIEWS) $(LANE_HANDOFF)/
-	$(foreach corner,slow typ fast,cp $(LANE)/results/6_final.$(corner).spef $(LANE_HANDOFF)/rsmp_lane_$(corner).spef &&) true
-	$(foreach mode,func shift,cp $(LANE)/results/6_final.$(mode).sdc $(LANE_HANDOFF)/rsmp_lane.$(mode).sdc &&) true
-	@ls $(LANE_HANDOFF)
+	$(call handoff,$(LANE),rsmp_lane,$(LANE_HANDOFF))
 handoff-top: finish-top $(TOP_VIEWS)
-	@rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_VIEWS) $(TOP_HANDOFF)/
-	cp $(TOP)/results/6_final.gds $(TOP_HANDOFF)/rsmp_top.gds
-	cp $(TOP)/results/6_final.v $(TOP_HANDOFF)/rsmp_top.v
-	$(foreach corner,slow typ fast,cp $(TOP)/results/6_final.$(corner).spef $(TOP_HANDOFF)/rsmp_top_$(corner).spef &&) true
-	$(foreach mode,func shift,cp $(TOP)/results/6_final.$(mode).sdc $(TOP_HANDOFF)/rsmp_top.$(mode).sdc &&) true
-	@ls $(TOP_HANDOFF)
+	$(call handoff,$(TOP),rsmp_top,$(TOP_HANDOFF))
+	$(HANDOFF_CHECK) use --design rsmp_lane --lef $(LANE)/views/rsmp_lane.lef $(call view_libs,$(LANE)/views/rsmp_lane) \
+	  --parent-netlist $(TOP)/results/6_final.logical.v --log $(TOP)/logs/2_floorplan.log --log-corners slow,fast
+
+# the checks on partition views with a dropped pin, a turned pin and a short
+# bus, and on the log of the top's floorplan stage run with them
+HANDOFF_FAULTS := $(BUILD)/handoff_faults
+handoff-faults: handoff
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/results $(HANDOFF_FAULTS)/reports
+	$(PYTHON) tests/cases/handoff/make_bad.py $(LANE)/views $(HANDOFF_FAULTS)/views
+	cp $(TOP)/results/1_synth.v $(HANDOFF_FAULTS)/results/
+	-$(TOP_ENV) RESULTS_DIR=$(HANDOFF_FAULTS)/results REPORTS_DIR=$(HANDOFF_FAULTS)/reports BLOCK_VIEWS=$(HANDOFF_FAULTS)/views \
+	  $(call place_and_route,flow/floorplan.tcl,$(HANDOFF_FAULTS)/2_floorplan.log)
+	$(call handoff_fault,lef,pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
+	  --lef $(HANDOFF_FAULTS)/views/rsmp_lane.lef $(call view_libs,$(LANE_HANDOFF)/rsmp_lane))
+	$(call handoff_fault,liberty,pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
+	  --lef $(LANE_HANDOFF)/rsmp_lane.lef $(call view_libs,$(HANDOFF_FAULTS)/views/rsmp_lane))
+	$(call handoff_fault,log,use --design rsmp_lane --lef $(LANE)/views/rsmp_lane.lef $(call view_libs,$(LANE)/views/rsmp_lane) \
+	  --parent-netlist $(TOP)/results/6_final.logical.v --log $(HANDOFF_FAULTS)/2_floorplan.log)
+
+# $(call handoff_fault,NAME,ARGUMENTS): the check must fail
+define handoff_fault
+@if $(HANDOFF_CHECK) $(2) > $(HANDOFF_FAULTS)/$(1).log 2>&1; then \
+  cat $(HANDOFF_FAULTS)/$(1).log; echo "handoff-faults $(1): the check passed, expected a failure"; exit 1; fi; \
+grep "^FAIL" $(HANDOFF_FAULTS)/$(1).log | head -8; echo "handoff-faults $(1): failed as expected"
+endef
 
 # CI: the partition through global placement, then its proof against the RTL
 ci-flow: place-lane equivalence-lane
