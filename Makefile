@@ -36,6 +36,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
   synth-top floorplan-top place-top cts-top route-top finish-top eco-lane eco-top eco-trial-lane eco-faults handoff-faults \
+  check-handoff check-handoff-lane check-handoff-top check-handoff-partition signoff-verdict-faults \
   handoff handoff-lane handoff-top equivalence-lane outline signoff excerpts
 
 all: handoff images
@@ -46,14 +47,50 @@ excerpts:
 	for level in rsmp_lane rsmp_top; do \
 	  $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json signoff/excerpts/$$level.txt; done
 
-# the whole sign-off of both levels, partition first, then the project's own
-# checks; a level that fails does not stop the next, and the verdicts are in
-# build/signoff/<level>/report.json
-signoff: handoff
-	-signoff run signoff/rsmp_lane.toml
-	-signoff run signoff/rsmp_top.toml
-	$(MAKE) -k checks check-correlation excerpts LANE_NETLIST=$(LANE)/results/6_final.v \
-	  TOP_NETLIST=$(TOP)/results/6_final.v LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
+# The whole sign-off of both levels, partition first, then every own check on
+# the final build. Each runs whatever the others gave, and the verdict is
+# judged at the end: each level must give SIGNOFF PASS, or SIGNOFF OPEN with
+# only items of signoff/pending, and each own check must pass or be listed
+# there under its target's name without check- (check-rc-correlation as
+# rc_correlation).
+SIGNOFF_LEVELS := rsmp_lane rsmp_top
+OWN_GROUPS := checks check-correlation check-handoff
+OWN_STATUS := $(BUILD)/signoff/own_checks.status
+FINAL_FILES := LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(TOP)/results/6_final.v \
+  LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
+signoff: handoff-lane handoff-top
+	@mkdir -p $(BUILD)/signoff && rm -f $(OWN_STATUS)
+	$(foreach level,$(SIGNOFF_LEVELS),rm -f $(BUILD)/signoff/$(level)/report.json; signoff run signoff/$(level).toml;) true
+	@for group in $(OWN_GROUPS); do \
+	  targets=$$($(MAKE) -pq --no-print-directory $$group 2>/dev/null | sed -n "s/^$$group: *//p"); \
+	  [ -n "$$targets" ] || targets=$$group; \
+	  for target in $$targets; do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target $(FINAL_FILES); echo "$$target $$?" >> $(OWN_STATUS); \
+	  done; \
+	done
+	-$(MAKE) --no-print-directory excerpts
+	$(call signoff_verdict,signoff/pending,$(foreach level,$(SIGNOFF_LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json),$(OWN_STATUS))
+
+# $(call signoff_verdict,PENDING,NAME=REPORT ...,OWN_STATUS)
+signoff_verdict = $(PYTHON) scripts/signoff_verdict.py --pending $(1) $(foreach report,$(2),--report $(report)) --own $(3)
+
+# the verdict on small reports: listed items pass, and an unlisted open item,
+# a failing or partial level, a missing report, a failing own check and a
+# listed own check that passes each fail it
+VERDICT_CASES := $(BUILD)/signoff_verdict
+signoff-verdict-faults:
+	$(PYTHON) tests/cases/signoff_verdict/make_cases.py $(VERDICT_CASES)
+	$(call signoff_verdict,$(VERDICT_CASES)/pending,rsmp_lane=$(VERDICT_CASES)/lane_pass.json rsmp_top=$(VERDICT_CASES)/top_open_listed.json,$(VERDICT_CASES)/own_good.status)
+	$(foreach case,top_open_unlisted:own_good top_fail:own_good top_partial:own_good missing:own_good \
+	  top_open_listed:own_failing top_open_listed:own_listed_passing,$(call verdict_fault,$(firstword $(subst :, ,$(case))),$(lastword $(subst :, ,$(case)))))
+
+# $(call verdict_fault,TOP_REPORT,OWN_STATUS): the verdict must fail
+define verdict_fault
+@if $(call signoff_verdict,$(VERDICT_CASES)/pending,rsmp_lane=$(VERDICT_CASES)/lane_pass.json rsmp_top=$(VERDICT_CASES)/$(1).json,$(VERDICT_CASES)/$(2).status) \
+  > $(VERDICT_CASES)/$(1).$(2).log; then cat $(VERDICT_CASES)/$(1).$(2).log; echo "signoff-verdict-faults $(1) $(2): passed, expected a failure"; exit 1; fi; \
+grep "^FAIL" $(VERDICT_CASES)/$(1).$(2).log; echo "signoff-verdict-faults $(1) $(2): failed as expected"
+
+endef
 
 # $(call stamp,FILES): the content of the files and the tools' versions,
 # rewritten only when it changes. Each stage depends on its stamp, so it runs
@@ -289,22 +326,30 @@ cp $(1)/views/$(2).lef $(foreach corner,slow typ fast,$(1)/views/$(2)_$(corner).
 $(foreach corner,slow typ fast,cp $(1)/results/6_final.$(corner).spef $(3)/$(2)_$(corner).spef &&) true
 $(foreach mode,func shift,cp $(1)/results/6_final.$(mode).sdc $(3)/$(2).$(mode).sdc &&) true
 @ls $(3)
-$(HANDOFF_CHECK) pins --design $(2) --netlist $(3)/$(2).v --physical-netlist $(3)/$(2).physical.v \
-  --lef $(3)/$(2).lef $(call view_libs,$(3)/$(2))
 endef
 
-handoff: handoff-lane handoff-top
+handoff: check-handoff
 handoff-lane: finish-lane $(LANE_VIEWS)
 	$(call handoff,$(LANE),rsmp_lane,$(LANE_HANDOFF))
 handoff-top: finish-top $(TOP_VIEWS)
 	$(call handoff,$(TOP),rsmp_top,$(TOP_HANDOFF))
+
+check-handoff: check-handoff-lane check-handoff-top check-handoff-partition
+check-handoff-lane: handoff-lane
+	$(HANDOFF_CHECK) pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
+	  --physical-netlist $(LANE_HANDOFF)/rsmp_lane.physical.v --lef $(LANE_HANDOFF)/rsmp_lane.lef $(call view_libs,$(LANE_HANDOFF)/rsmp_lane)
+check-handoff-top: handoff-top
+	$(HANDOFF_CHECK) pins --design rsmp_top --netlist $(TOP_HANDOFF)/rsmp_top.v \
+	  --physical-netlist $(TOP_HANDOFF)/rsmp_top.physical.v --lef $(TOP_HANDOFF)/rsmp_top.lef $(call view_libs,$(TOP_HANDOFF)/rsmp_top)
+# the partition's views as the top's flow reads them
+check-handoff-partition: handoff-lane handoff-top
 	$(HANDOFF_CHECK) use --design rsmp_lane --lef $(LANE)/views/rsmp_lane.lef $(call view_libs,$(LANE)/views/rsmp_lane) \
 	  --parent-netlist $(TOP)/results/6_final.logical.v --log $(TOP)/logs/2_floorplan.log --log-corners slow,fast
 
 # the checks on partition views with a dropped pin, a turned pin and a short
 # bus, and on the log of the top's floorplan stage run with them
 HANDOFF_FAULTS := $(BUILD)/handoff_faults
-handoff-faults: handoff
+handoff-faults: handoff-lane handoff-top
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/results $(HANDOFF_FAULTS)/reports
 	$(PYTHON) tests/cases/handoff/make_bad.py $(LANE)/views $(HANDOFF_FAULTS)/views
 	cp $(TOP)/results/1_synth.v $(HANDOFF_FAULTS)/results/
