@@ -161,41 +161,65 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels to their final layouts and copies the
-views into ``build/rsmp_lane/handoff/`` and ``build/rsmp_top/handoff/``.
-``build/`` is outside version control and is rebuilt from the committed
-files. The views below are those of the sign-off runs of commit 4371a9c.
+views of each into ``build/rsmp_lane/handoff/`` and
+``build/rsmp_top/handoff/``, which are outside version control and rebuilt
+from the committed files. Every view is written from the final database
+``6_final``, which the final stage takes from the ECO stage after routing.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
+   * - file in ``handoff/``
      - content
-   * - ``rsmp_top.gds``
-     - the top's layout with the four partitions, the SRAMs and the cells
-       merged in
-   * - ``rsmp_top.v``
-     - the top's final netlist, with ``rsmp_lane`` as four instances
-   * - ``rsmp_top_slow.spef``, ``rsmp_top_typ.spef``, ``rsmp_top_fast.spef``
-     - the top's own nets, extracted at each corner
-   * - ``rsmp_top.lef``
-     - the top's abstract for chip integration
-   * - ``rsmp_top_slow.lib``, ``rsmp_top_typ.lib``, ``rsmp_top_fast.lib``
-     - the top's timing views, written from its routed and extracted layout
-       with the partitions' views, one corner each
-   * - ``rsmp_top.func.sdc``, ``rsmp_top.shift.sdc``
-     - the top's constraints of each mode, resolved by the flow, with
-       propagated clocks
-   * - ``rsmp_lane.gds``, ``rsmp_lane.v``
-     - the partition's layout and final netlist
-   * - ``rsmp_lane.lef``
-     - the partition's abstract, used by the top
-   * - ``rsmp_lane_slow.lib``, ``rsmp_lane_typ.lib``, ``rsmp_lane_fast.lib``
-     - the partition's timing views, written from its routed and extracted
-       layout, one corner each
-   * - ``rsmp_lane_slow.spef``, ``rsmp_lane_typ.spef``, ``rsmp_lane_fast.spef``
-     - the partition's nets, extracted at each corner
-   * - ``rsmp_lane.func.sdc``, ``rsmp_lane.shift.sdc``
-     - the partition's constraints of each mode, resolved by the flow
+     - written by
+   * - ``LEVEL.gds``
+     - the layout, with the cells, the SRAMs and at the top the four
+       partitions merged in
+     - ``make finish-LEVEL`` (``flow/gds.py``), from ``6_final.def``
+   * - ``LEVEL.v``
+     - the netlist without power pins and without the physical-only cells
+       (fill cells and antenna diodes; the kit needs no tap cells and the flow
+       places no decap cells), for simulation and timing
+     - ``make finish-LEVEL`` (``flow/finish.tcl``, ``write_verilog
+       -remove_cells``)
+   * - ``LEVEL.physical.v``
+     - the netlist with every placed cell and the ``VDD`` and ``VSS``
+       connections, for LVS
+     - ``make finish-LEVEL`` (``flow/finish.tcl``, ``write_verilog
+       -include_pwr_gnd``)
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the level's own nets, extracted at each corner
+     - ``make finish-LEVEL`` (``flow/extract.tcl``)
+   * - ``LEVEL.lef``
+     - the abstract, with pins, obstructions and antenna values
+     - ``make views-lane``, for the top ``make handoff-top``
+       (``flow/views.tcl``, ``write_abstract_lef``)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the timing views, written from the routed and extracted layout, one
+       corner a session (the top's with the partitions' views)
+     - as the LEF (``flow/views.tcl``, ``write_timing_model``)
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, resolved by the flow, with propagated
+       clocks
+     - ``make finish-LEVEL`` (``flow/mode.tcl``, ``write_sdc``)
+
+``LEVEL`` is ``rsmp_lane`` or ``rsmp_top``. The final netlist in
+``build/LEVEL/results/6_final.v``, which the project's own checks read, keeps
+the fill cells and antenna diodes without supply pins and is not handed off.
+
+``make handoff`` then checks the views. At each level the LEF and the three
+Liberty views must give the netlist's pins with the same names, directions and
+bus ranges, the physical netlist must add exactly the LEF's supply pins, and
+the Liberty views must name the same supplies (``make check-handoff-lane``,
+``make check-handoff-top``). For the partition it also checks the views as the
+top reads them (``make check-handoff-partition``). Every pin that the four
+instances in the top's netlist connect must exist in the LEF and in each
+Liberty view with the connected width, no input may be left open, and the log
+of the top's floorplan stage must show the LEF and the slow and fast views read
+with no warning or error that names ``rsmp_lane`` or one of its instances.
+``make handoff-faults`` shows these checks failing on partition views with a
+dropped pin, an output turned into an input and a bus one bit short, and on the
+log of the top's floorplan stage run with those views.
 
 The constraint files in ``constraints/`` source a procedure of the sign-off
 command for the clock edge, so outside the project the resolved files of the
