@@ -155,6 +155,33 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`lane_clock_balance`
+   * - lane-eco-1
+     - rsmp_lane
+     - ECO, nothing to repair; final, extracted
+     - 0 / 0 (worst +0.83)
+     - +0.079 (shift +0.079)
+     - no reroute
+     - 0
+     - 59%
+     - :doc:`eco`
+   * - top-eco-1
+     - rsmp_top
+     - ECO, nothing to repair; final, extracted
+     - 0 / 0 (worst +0.10)
+     - +0.093 (shift +0.062)
+     - no reroute
+     - 0
+     - 92%
+     - :doc:`eco`
+   * - lane-eco-trial-1
+     - rsmp_lane
+     - ECO under tightened constraints, one round
+     - 0 / 0 (worst +0.061)
+     - +0.029 (shift +0.079)
+     - not reported
+     - 0
+     - not kept
+     - :doc:`eco`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -163,3 +190,8 @@ lane-final-3 and top-final-1 were the first builds with the wire pattern of
 :doc:`wire_capacitance`, the lane clock balance and the kept reset buffers.
 lane-final-4 and top-final-2 also size no cell down in setup repair after
 the tree. Overflow, DRC and area of the first pair were not kept.
+
+lane-eco-1 and top-eco-1 are the builds of lane-final-4 and top-final-2
+taken through the ECO stage, which found nothing to repair and left both
+layouts as they were. lane-eco-trial-1 was timed against the tightened
+constraints of ``tests/cases/eco/``, not the specification's.
