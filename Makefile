@@ -347,7 +347,7 @@ check-handoff-partition: handoff-lane handoff-top
 	  --parent-netlist $(TOP)/results/6_final.logical.v --log $(TOP)/logs/2_floorplan.log --log-corners slow,fast
 
 # the checks on partition views with a dropped pin, a turned pin and a short
-# bus, and on the log of the top's floorplan stage run with them
+# bus, and the log check alone on the top's floorplan stage run with them
 HANDOFF_FAULTS := $(BUILD)/handoff_faults
 handoff-faults: handoff-lane handoff-top
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/results $(HANDOFF_FAULTS)/reports
@@ -359,8 +359,8 @@ handoff-faults: handoff-lane handoff-top
 	  --lef $(HANDOFF_FAULTS)/views/rsmp_lane.lef $(call view_libs,$(LANE_HANDOFF)/rsmp_lane))
 	$(call handoff_fault,liberty,pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
 	  --lef $(LANE_HANDOFF)/rsmp_lane.lef $(call view_libs,$(HANDOFF_FAULTS)/views/rsmp_lane))
-	$(call handoff_fault,log,use --design rsmp_lane --lef $(LANE)/views/rsmp_lane.lef $(call view_libs,$(LANE)/views/rsmp_lane) \
-	  --parent-netlist $(TOP)/results/6_final.logical.v --log $(HANDOFF_FAULTS)/2_floorplan.log)
+	$(call handoff_fault,log,use --design rsmp_lane --lef $(HANDOFF_FAULTS)/views/rsmp_lane.lef \
+	  $(call view_libs,$(HANDOFF_FAULTS)/views/rsmp_lane) --log $(HANDOFF_FAULTS)/2_floorplan.log --log-corners slow,fast)
 
 # $(call handoff_fault,NAME,ARGUMENTS): the check must fail
 define handoff_fault

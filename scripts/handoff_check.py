@@ -2,7 +2,7 @@
 """Check a level's hand-off views against its netlists, and against their use one level up.
 
   handoff_check.py pins --design D --netlist V --physical-netlist V --lef L --lib CORNER=LIB ...
-  handoff_check.py use --design D --lef L --lib CORNER=LIB ... --parent-netlist V --log LOG ... [--log-corners C,C]
+  handoff_check.py use --design D --lef L --lib CORNER=LIB ... [--parent-netlist V] [--log LOG ...] [--log-corners C,C]
 """
 
 import argparse
@@ -271,9 +271,13 @@ def check_use(args):
     libs = {corner: liberty_pins(path, args.design)[0] for corner, path in parse_libs(args.lib).items()}
 
     # every instance in the parent's netlist, pin by pin
-    instances = instances_of(read_text(args.parent_netlist), args.design, args.parent_netlist)
-    if not instances:
-        faults.append(f"{args.parent_netlist}: no instance of {args.design}")
+    instances = {}
+    if args.parent_netlist:
+        instances = instances_of(read_text(args.parent_netlist), args.design, args.parent_netlist)
+        if not instances:
+            faults.append(f"{args.parent_netlist}: no instance of {args.design}")
+    elif not args.log:
+        raise Fault("use wants --parent-netlist, --log or both")
     for instance, connections in sorted(instances.items()):
         for pin, (expression, wires) in sorted(connections.items()):
             width = expression_width(expression, wires)
@@ -306,8 +310,13 @@ def check_use(args):
                any(re.search(rf"(?<![\w.]){re.escape(name)}(?![\w])", line) for name in names):
                 faults.append(f"{log} line {number}: {line.strip()}")
 
-    return report(faults, f"{args.design}: {len(instances)} instances in {os.path.basename(args.parent_netlist)} "
-                          f"match the LEF and {len(libs)} Liberty views, and {len(args.log)} logs read them cleanly")
+    checked = []
+    if args.parent_netlist:
+        checked.append(f"{len(instances)} instances in {os.path.basename(args.parent_netlist)} "
+                       f"match the LEF and {len(libs)} Liberty views")
+    if args.log:
+        checked.append(f"{len(args.log)} logs read them cleanly")
+    return report(faults, f"{args.design}: {', and '.join(checked)}")
 
 
 def report(faults, success):
@@ -332,7 +341,7 @@ def main():
     use.add_argument("--design", required=True)
     use.add_argument("--lef", required=True)
     use.add_argument("--lib", action="append", required=True)
-    use.add_argument("--parent-netlist", required=True)
+    use.add_argument("--parent-netlist")
     use.add_argument("--log", action="append", default=[])
     use.add_argument("--log-corners", help="corners whose Liberty views the logs must show read, comma-separated")
     args = parser.parse_args()
