@@ -402,6 +402,6 @@ doc/images/rsmp_top.png: $(TOP)/results/6_final.odb flow/picture.tcl $(LANE_VIEW
 	  PICTURE_FILE=$@ PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
 clean:
-	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE)
+	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE) $(ECO_TRIAL) $(BUILD)/eco_faults $(HANDOFF_FAULTS) $(VERDICT_CASES)
 include checks.mk
 include correlation.mk
