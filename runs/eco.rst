@@ -99,7 +99,10 @@ and wire counts:
 The top's figures count its own cells and wires, the four partitions as
 instances. The final timing reports of both levels (``6_final.tns.txt`` and
 the mode reports) read as before, and the views of the partition came out
-unchanged, so the top was not built again from its floorplan.
+unchanged, so the top was not built again from its floorplan. A build of
+both levels from an empty build folder (``make handoff BUILD=...``) gave the
+same ECO result and final DEFs equal line for line, header aside, to those of
+the cached build.
 
 Trial under tightened constraints
 ---------------------------------
