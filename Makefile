@@ -35,7 +35,8 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
-  synth-top floorplan-top place-top cts-top route-top finish-top \
+  synth-top floorplan-top place-top cts-top route-top finish-top eco-lane eco-top eco-trial-lane eco-faults handoff-faults \
+  check-handoff check-handoff-lane check-handoff-top check-handoff-partition signoff-verdict-faults \
   handoff handoff-lane handoff-top equivalence-lane outline signoff excerpts
 
 all: handoff images
@@ -46,14 +47,50 @@ excerpts:
 	for level in rsmp_lane rsmp_top; do \
 	  $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json signoff/excerpts/$$level.txt; done
 
-# the whole sign-off of both levels, partition first, then the project's own
-# checks; a level that fails does not stop the next, and the verdicts are in
-# build/signoff/<level>/report.json
-signoff: handoff
-	-signoff run signoff/rsmp_lane.toml
-	-signoff run signoff/rsmp_top.toml
-	$(MAKE) -k checks check-correlation excerpts LANE_NETLIST=$(LANE)/results/6_final.v \
-	  TOP_NETLIST=$(TOP)/results/6_final.v LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
+# The whole sign-off of both levels, partition first, then every own check on
+# the final build. Each runs whatever the others gave, and the verdict is
+# judged at the end: each level must give SIGNOFF PASS, or SIGNOFF OPEN with
+# only items of signoff/pending, and each own check must pass or be listed
+# there under its target's name without check- (check-rc-correlation as
+# rc_correlation).
+SIGNOFF_LEVELS := rsmp_lane rsmp_top
+OWN_GROUPS := checks check-correlation check-handoff
+OWN_STATUS := $(BUILD)/signoff/own_checks.status
+FINAL_FILES := LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(TOP)/results/6_final.v \
+  LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
+signoff: handoff-lane handoff-top
+	@mkdir -p $(BUILD)/signoff && rm -f $(OWN_STATUS)
+	$(foreach level,$(SIGNOFF_LEVELS),rm -f $(BUILD)/signoff/$(level)/report.json; signoff run signoff/$(level).toml;) true
+	@for group in $(OWN_GROUPS); do \
+	  targets=$$($(MAKE) -pq --no-print-directory $$group 2>/dev/null | sed -n "s/^$$group: *//p"); \
+	  [ -n "$$targets" ] || targets=$$group; \
+	  for target in $$targets; do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target $(FINAL_FILES); echo "$$target $$?" >> $(OWN_STATUS); \
+	  done; \
+	done
+	-$(MAKE) --no-print-directory excerpts
+	$(call signoff_verdict,signoff/pending,$(foreach level,$(SIGNOFF_LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json),$(OWN_STATUS))
+
+# $(call signoff_verdict,PENDING,NAME=REPORT ...,OWN_STATUS)
+signoff_verdict = $(PYTHON) scripts/signoff_verdict.py --pending $(1) $(foreach report,$(2),--report $(report)) --own $(3)
+
+# the verdict on small reports: listed items pass, and an unlisted open item,
+# a failing or partial level, a missing report, a failing own check and a
+# listed own check that passes each fail it
+VERDICT_CASES := $(BUILD)/signoff_verdict
+signoff-verdict-faults:
+	$(PYTHON) tests/cases/signoff_verdict/make_cases.py $(VERDICT_CASES)
+	$(call signoff_verdict,$(VERDICT_CASES)/pending,rsmp_lane=$(VERDICT_CASES)/lane_pass.json rsmp_top=$(VERDICT_CASES)/top_open_listed.json,$(VERDICT_CASES)/own_good.status)
+	$(foreach case,top_open_unlisted:own_good top_fail:own_good top_partial:own_good missing:own_good \
+	  top_open_listed:own_failing top_open_listed:own_listed_passing,$(call verdict_fault,$(firstword $(subst :, ,$(case))),$(lastword $(subst :, ,$(case)))))
+
+# $(call verdict_fault,TOP_REPORT,OWN_STATUS): the verdict must fail
+define verdict_fault
+@if $(call signoff_verdict,$(VERDICT_CASES)/pending,rsmp_lane=$(VERDICT_CASES)/lane_pass.json rsmp_top=$(VERDICT_CASES)/$(1).json,$(VERDICT_CASES)/$(2).status) \
+  > $(VERDICT_CASES)/$(1).$(2).log; then cat $(VERDICT_CASES)/$(1).$(2).log; echo "signoff-verdict-faults $(1) $(2): passed, expected a failure"; exit 1; fi; \
+grep "^FAIL" $(VERDICT_CASES)/$(1).$(2).log; echo "signoff-verdict-faults $(1) $(2): failed as expected"
+
+endef
 
 # $(call stamp,FILES): the content of the files and the tools' versions,
 # rewritten only when it changes. Each stage depends on its stamp, so it runs
@@ -205,10 +242,10 @@ $(1)/results/5_3_fill.odb: $(1)/route.inputs
 	$(2) $$(call place_and_route,flow/route.tcl,$(1)/logs/5_route.log)
 	@cat $(1)/reports/5_1_grt.tns.txt
 
-$(1)/finish.inputs: $(1)/results/5_3_fill.odb $(3).func.sdc $$(LAYOUT_COMMON) flow/finish.tcl $(5) FORCE
+$(1)/finish.inputs: $(1)/results/$$(FINISH_FROM).odb $(3).func.sdc $$(LAYOUT_COMMON) flow/finish.tcl flow/extract.tcl $(5) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $(1)/results/6_final.odb: $(1)/finish.inputs
-	$(2) $$(call place_and_route,flow/finish.tcl,$(1)/logs/6_final.log)
+	$(2) FINISH_FROM=$$(FINISH_FROM) $$(call place_and_route,flow/finish.tcl,$(1)/logs/6_final.log)
 	@cat $(1)/reports/6_final.tns.txt
 
 $(1)/reports/6_final.%.tns.txt: $(1)/results/6_final.odb $(3).%.sdc
@@ -222,37 +259,115 @@ $(1)/results/6_final.gds: $(1)/results/6_final.odb flow/gds.py $(4)
 	  $$(foreach gds,$$(KIT_CELL_GDS) $$(KIT_SRAM_GDS) $(4),--gds $$(gds))
 endef
 
+# ECO on a routed database: time both modes at the slow and fast corners on
+# extracted parasitics, repair what fails and reroute the touched nets.
+# $(call eco_stage,DIR,ENV,MODE_SDC_STEM,FROM,STAGE,EXTRA_INPUTS)
+# A stage that finds nothing to repair must leave the layout as it was.
+define eco_stage
+$(1)/$(5).inputs: $(1)/results/$(4).odb $(3).func.sdc $(3).shift.sdc $$(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl $(6) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+$(1)/results/$(5).odb: $(1)/$(5).inputs
+	$(2) ECO_FROM=$(4) ECO_STAGE=$(5) ECO_SDC_STEM=$(3) $$(call place_and_route,flow/eco.tcl,$(1)/logs/$(5).log)
+	@cat $(1)/reports/$(5).txt
+	@if grep -q "^result: nothing to repair" $(1)/reports/$(5).txt; then \
+	  $$(PYTHON) scripts/same_layout.py $(1)/results/$(4).def $(1)/results/$(5).def; fi
+endef
+
+# the stage that the final database is written from, the last ECO's
+FINISH_FROM := 5_4_eco
+
 PYTHON_EXE ?= $(PYTHON)
 $(eval $(call late_stages,$(LANE),$(LANE_ENV),constraints/rsmp_lane,,))
 $(eval $(call late_stages,$(TOP),$(TOP_ENV),constraints/rsmp_top,$(LANE)/results/6_final.gds,$(LANE_VIEWS),$(LANE)/views/rsmp_lane.lef))
+$(eval $(call eco_stage,$(LANE),$(LANE_ENV),constraints/rsmp_lane,5_3_fill,5_4_eco,))
+$(eval $(call eco_stage,$(TOP),$(TOP_ENV),constraints/rsmp_top,5_3_fill,5_4_eco,$(LANE_VIEWS)))
+
+# the ECO on the routed partition under tightened constraints, so that its
+# repair and reroute run, and the unchanged-layout check on a moved cell
+ECO_TRIAL := $(BUILD)/eco_trial/rsmp_lane
+eco-trial-lane: $(LANE)/results/5_3_fill.odb
+	@rm -rf $(ECO_TRIAL) && mkdir -p $(ECO_TRIAL)/results $(ECO_TRIAL)/reports $(ECO_TRIAL)/logs
+	cp $(LANE)/results/5_3_fill.odb $(ECO_TRIAL)/results/
+	$(LANE_ENV) RESULTS_DIR=$(ECO_TRIAL)/results REPORTS_DIR=$(ECO_TRIAL)/reports ECO_FROM=5_3_fill ECO_STAGE=5_4_eco \
+	  ECO_SDC_STEM=tests/cases/eco/rsmp_lane $(call place_and_route,flow/eco.tcl,$(ECO_TRIAL)/logs/5_4_eco.log)
+	@cat $(ECO_TRIAL)/reports/5_4_eco.txt
+	grep -q "^result: repaired" $(ECO_TRIAL)/reports/5_4_eco.txt
+
+eco-faults: $(LANE)/results/5_4_eco.odb
+	@mkdir -p $(BUILD)/eco_faults
+	$(PYTHON) tests/cases/eco/make_bad.py $(LANE)/results/5_4_eco.def $(BUILD)/eco_faults/moved.def
+	@if $(PYTHON) scripts/same_layout.py $(LANE)/results/5_4_eco.def $(BUILD)/eco_faults/moved.def > $(BUILD)/eco_faults/moved.log; then \
+	  cat $(BUILD)/eco_faults/moved.log; echo "eco-faults: the check passed, expected a failure"; exit 1; fi; \
+	grep "^FAIL" $(BUILD)/eco_faults/moved.log; echo "eco-faults: failed as expected"
 
 cts-lane: $(LANE)/results/4_cts.odb
 route-lane: $(LANE)/results/5_3_fill.odb
+eco-lane: $(LANE)/results/5_4_eco.odb
 finish-lane: $(LANE)/results/6_final.odb $(LANE)/results/6_final.gds $(LANE)/reports/6_final.func.tns.txt $(LANE)/reports/6_final.shift.tns.txt
 cts-top: $(TOP)/results/4_cts.odb
 route-top: $(TOP)/results/5_3_fill.odb
+eco-top: $(TOP)/results/5_4_eco.odb
 finish-top: $(TOP)/results/6_final.odb $(TOP)/results/6_final.gds $(TOP)/reports/6_final.func.tns.txt $(TOP)/reports/6_final.shift.tns.txt
 
-# hand-off views of both levels
+# hand-off views of both levels, each checked against its netlists, and the
+# partition's views against the top that reads them
 LANE_HANDOFF := $(LANE)/handoff
 TOP_HANDOFF := $(TOP)/handoff
-handoff: handoff-lane handoff-top
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py
+view_libs = $(foreach corner,slow typ fast,--lib $(corner)=$(1)_$(corner).lib)
+
+# $(call handoff,DIR,DESIGN,HANDOFF)
+define handoff
+@rm -rf $(3) && mkdir -p $(3)
+cp $(1)/results/6_final.gds $(3)/$(2).gds
+cp $(1)/results/6_final.logical.v $(3)/$(2).v
+cp $(1)/results/6_final.physical.v $(3)/$(2).physical.v
+cp $(1)/views/$(2).lef $(foreach corner,slow typ fast,$(1)/views/$(2)_$(corner).lib) $(3)/
+$(foreach corner,slow typ fast,cp $(1)/results/6_final.$(corner).spef $(3)/$(2)_$(corner).spef &&) true
+$(foreach mode,func shift,cp $(1)/results/6_final.$(mode).sdc $(3)/$(2).$(mode).sdc &&) true
+@ls $(3)
+endef
+
+handoff: check-handoff
 handoff-lane: finish-lane $(LANE_VIEWS)
-	@rm -rf $(LANE_HANDOFF) && mkdir -p $(LANE_HANDOFF)
-	cp $(LANE)/results/6_final.gds $(LANE_HANDOFF)/rsmp_lane.gds
-	cp $(LANE)/results/6_final.v $(LANE_HANDOFF)/rsmp_lane.v
-	cp $(LANE_VIEWS) $(LANE_HANDOFF)/
-	$(foreach corner,slow typ fast,cp $(LANE)/results/6_final.$(corner).spef $(LANE_HANDOFF)/rsmp_lane_$(corner).spef &&) true
-	$(foreach mode,func shift,cp $(LANE)/results/6_final.$(mode).sdc $(LANE_HANDOFF)/rsmp_lane.$(mode).sdc &&) true
-	@ls $(LANE_HANDOFF)
+	$(call handoff,$(LANE),rsmp_lane,$(LANE_HANDOFF))
 handoff-top: finish-top $(TOP_VIEWS)
-	@rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_VIEWS) $(TOP_HANDOFF)/
-	cp $(TOP)/results/6_final.gds $(TOP_HANDOFF)/rsmp_top.gds
-	cp $(TOP)/results/6_final.v $(TOP_HANDOFF)/rsmp_top.v
-	$(foreach corner,slow typ fast,cp $(TOP)/results/6_final.$(corner).spef $(TOP_HANDOFF)/rsmp_top_$(corner).spef &&) true
-	$(foreach mode,func shift,cp $(TOP)/results/6_final.$(mode).sdc $(TOP_HANDOFF)/rsmp_top.$(mode).sdc &&) true
-	@ls $(TOP_HANDOFF)
+	$(call handoff,$(TOP),rsmp_top,$(TOP_HANDOFF))
+
+check-handoff: check-handoff-lane check-handoff-top check-handoff-partition
+check-handoff-lane: handoff-lane
+	$(HANDOFF_CHECK) pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
+	  --physical-netlist $(LANE_HANDOFF)/rsmp_lane.physical.v --lef $(LANE_HANDOFF)/rsmp_lane.lef $(call view_libs,$(LANE_HANDOFF)/rsmp_lane)
+check-handoff-top: handoff-top
+	$(HANDOFF_CHECK) pins --design rsmp_top --netlist $(TOP_HANDOFF)/rsmp_top.v \
+	  --physical-netlist $(TOP_HANDOFF)/rsmp_top.physical.v --lef $(TOP_HANDOFF)/rsmp_top.lef $(call view_libs,$(TOP_HANDOFF)/rsmp_top)
+# the partition's views as the top's flow reads them
+check-handoff-partition: handoff-lane handoff-top
+	$(HANDOFF_CHECK) use --design rsmp_lane --lef $(LANE)/views/rsmp_lane.lef $(call view_libs,$(LANE)/views/rsmp_lane) \
+	  --parent-netlist $(TOP)/results/6_final.logical.v --log $(TOP)/logs/2_floorplan.log --log-corners slow,fast
+
+# the checks on partition views with a dropped pin, a turned pin and a short
+# bus, and the log check alone on the top's floorplan stage run with them
+HANDOFF_FAULTS := $(BUILD)/handoff_faults
+handoff-faults: handoff-lane handoff-top
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/results $(HANDOFF_FAULTS)/reports
+	$(PYTHON) tests/cases/handoff/make_bad.py $(LANE)/views $(HANDOFF_FAULTS)/views
+	cp $(TOP)/results/1_synth.v $(HANDOFF_FAULTS)/results/
+	-$(TOP_ENV) RESULTS_DIR=$(HANDOFF_FAULTS)/results REPORTS_DIR=$(HANDOFF_FAULTS)/reports BLOCK_VIEWS=$(HANDOFF_FAULTS)/views \
+	  $(call place_and_route,flow/floorplan.tcl,$(HANDOFF_FAULTS)/2_floorplan.log)
+	$(call handoff_fault,lef,pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
+	  --lef $(HANDOFF_FAULTS)/views/rsmp_lane.lef $(call view_libs,$(LANE_HANDOFF)/rsmp_lane))
+	$(call handoff_fault,liberty,pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
+	  --lef $(LANE_HANDOFF)/rsmp_lane.lef $(call view_libs,$(HANDOFF_FAULTS)/views/rsmp_lane))
+	$(call handoff_fault,log,use --design rsmp_lane --lef $(HANDOFF_FAULTS)/views/rsmp_lane.lef \
+	  $(call view_libs,$(HANDOFF_FAULTS)/views/rsmp_lane) --log $(HANDOFF_FAULTS)/2_floorplan.log --log-corners slow,fast)
+
+# $(call handoff_fault,NAME,ARGUMENTS): the check must fail
+define handoff_fault
+@if $(HANDOFF_CHECK) $(2) > $(HANDOFF_FAULTS)/$(1).log 2>&1; then \
+  cat $(HANDOFF_FAULTS)/$(1).log; echo "handoff-faults $(1): the check passed, expected a failure"; exit 1; fi; \
+grep "^FAIL" $(HANDOFF_FAULTS)/$(1).log | head -8; echo "handoff-faults $(1): failed as expected"
+endef
 
 # CI: the partition through global placement, then its proof against the RTL
 ci-flow: place-lane equivalence-lane
@@ -287,6 +402,6 @@ doc/images/rsmp_top.png: $(TOP)/results/6_final.odb flow/picture.tcl $(LANE_VIEW
 	  PICTURE_FILE=$@ PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
 clean:
-	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE)
+	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE) $(ECO_TRIAL) $(BUILD)/eco_faults $(HANDOFF_FAULTS) $(VERDICT_CASES)
 include checks.mk
 include correlation.mk
