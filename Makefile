@@ -52,7 +52,8 @@ excerpts:
 # judged at the end: each level must give SIGNOFF PASS, or SIGNOFF OPEN with
 # only items of signoff/pending, and each own check must pass or be listed
 # there under its target's name without check- (check-rc-correlation as
-# rc_correlation).
+# rc_correlation). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := rsmp_lane rsmp_top
 OWN_GROUPS := checks check-correlation check-handoff
 OWN_STATUS := $(BUILD)/signoff/own_checks.status
@@ -60,7 +61,7 @@ FINAL_FILES := LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(TOP)/results
   LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
 signoff: handoff-lane handoff-top
 	@mkdir -p $(BUILD)/signoff && rm -f $(OWN_STATUS)
-	$(foreach level,$(SIGNOFF_LEVELS),rm -f $(BUILD)/signoff/$(level)/report.json; signoff run signoff/$(level).toml;) true
+	$(foreach level,$(SIGNOFF_LEVELS),rm -f $(BUILD)/signoff/$(level)/report.json; signoff run signoff/$(level).toml $(SIGNOFF_FLAGS);) true
 	@for group in $(OWN_GROUPS); do \
 	  targets=$$($(MAKE) -pq --no-print-directory $$group 2>/dev/null | sed -n "s/^$$group: *//p"); \
 	  [ -n "$$targets" ] || targets=$$group; \
