@@ -1,6 +1,8 @@
 # Flat timing of the top across its partitions, and the partition's estimates
 # and stage slacks against its extraction. Each takes the final build by default.
 
+include tools/correlation.mk
+
 CORRELATION := $(BUILD)/correlation
 CORRELATION_CASES := tests/cases
 
@@ -35,7 +37,7 @@ $(PYTHON) scripts/flat_timing.py --instances u_lane0 u_lane1 u_lane2 u_lane3 \
   --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_LANE_NETLIST) \
   --top-spef $(2) --partition-spef $(3) \
   --sdc 'constraints/rsmp_top.{mode}.sdc' --partition-sdc 'constraints/rsmp_lane.{mode}.sdc' \
-  $(FLAT_LIBS) --modes $(4) --corners $(5) --out $(1) --jobs 4
+  $(FLAT_LIBS) --modes $(4) --corners $(5) --out $(1) --timer $(FLAT_TIMER) --jobs $(CORRELATION_THREADS)
 endef
 
 check-flat-timing:
@@ -55,22 +57,25 @@ check-flat-timing-faults: $(FLAT_FAULTS)/base/func_slow.setup.paths.txt
 	@rm -f $(FLAT_FAULTS)/absent.slow.spef
 	$(call correlation_fault,flat_timing_missing,$(call flat_timing,$(FLAT_FAULTS)/missing,$(TOP)/results/6_final.slow.spef,$(FLAT_FAULTS)/absent.slow.spef,func,slow))
 
-# the partition's estimated wire capacitance against extraction, at the slow corner
+# the partition's estimated wire capacitance against extraction, at the slow
+# corner, in a session with the flow's corners
 RC := $(CORRELATION)/rc
 RC_ESTIMATE ?= global_routing
 RC_DEF ?= $(LANE)/results/6_final.def
 RC_SPEF ?= $(LANE)/results/6_final.slow.spef
 RC_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow DESIGN_NAME=rsmp_lane LEVEL=lane RESULTS_DIR=$(RC) REPORTS_DIR=$(RC) \
-  BLOCKS= BLOCK_VIEWS= CORNERS=slow NUM_CORES=4 SDC_FILE=constraints/rsmp_lane.func.sdc
+  BLOCKS= BLOCK_VIEWS= CORNERS= NUM_CORES=$(CORRELATION_THREADS) SDC_FILE=constraints/rsmp_lane.func.sdc
 
 $(RC)/estimate.$(RC_ESTIMATE).spef: $(RC_DEF) constraints/rsmp_lane.func.sdc scripts/rc_correlation.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(RC)
-	$(RC_ENV) RC_DEF=$(RC_DEF) RC_ESTIMATE=$(RC_ESTIMATE) RC_SPEF=$@ \
-	  openroad -exit -no_init -threads 4 scripts/rc_correlation.tcl > $(RC)/estimate.$(RC_ESTIMATE).log 2>&1 \
+	$(RC_ENV) RC_DEF=$(RC_DEF) RC_ESTIMATE=$(RC_ESTIMATE) RC_SPEF=$@ RC_LENGTHS=$(RC)/lengths.$(RC_ESTIMATE).txt \
+	  $(call correlation_session,scripts/rc_correlation.tcl,$(RC)/estimate.$(RC_ESTIMATE).log) \
 	  || { tail -20 $(RC)/estimate.$(RC_ESTIMATE).log; exit 1; }
 
+# the per-net table gives each net's routed and global-route lengths by layer
 check-rc-correlation: $(RC)/estimate.$(RC_ESTIMATE).spef
-	$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --estimate $< --extracted $(RC_SPEF)
+	$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --estimate $< --extracted $(RC_SPEF) --table $(RC)/nets.txt \
+	  $(if $(filter global_routing,$(RC_ESTIMATE)),--global-lengths $(RC)/lengths.$(RC_ESTIMATE).txt)
 
 # extraction against copies of itself, 5% high (within) and 15% high (beyond)
 check-rc-correlation-faults:
@@ -84,14 +89,14 @@ check-rc-correlation-faults:
 # at the slow corner in the functional mode
 SLACK := $(CORRELATION)/slack
 SLACK_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow DESIGN_NAME=rsmp_lane RESULTS_DIR=$(SLACK) REPORTS_DIR=$(SLACK) \
-  BLOCKS= BLOCK_VIEWS= CORNERS=slow NUM_CORES=4 SDC_FILE=constraints/rsmp_lane.func.sdc
+  BLOCKS= BLOCK_VIEWS= CORNERS=slow NUM_CORES=$(CORRELATION_THREADS) SDC_FILE=constraints/rsmp_lane.func.sdc
 SLACK_INPUTS = constraints/rsmp_lane.func.sdc scripts/slack_correlation.tcl $(LAYOUT_COMMON)
 
 # $(call stage_slack,STAGE,DEF,SPEF,TABLE)
 define stage_slack
 @mkdir -p $(SLACK)
 $(SLACK_ENV) SLACK_STAGE=$(1) SLACK_DEF=$(2) SLACK_SPEF=$(3) SLACK_OUT=$(4) \
-  openroad -exit -no_init -threads 4 scripts/slack_correlation.tcl > $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
+  $(call correlation_session,scripts/slack_correlation.tcl,$(4:.txt=.log)) || { tail -20 $(4:.txt=.log); exit 1; }
 @tail -1 $(4:.txt=.log)
 endef
 

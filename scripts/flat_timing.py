@@ -70,7 +70,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--out", required=True)
-    parser.add_argument("--timer", default="sta")
+    parser.add_argument("--timer", required=True, help="the timer's command, run as TIMER -no_init -exit SCRIPT")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
     args = parser.parse_args()

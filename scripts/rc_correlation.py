@@ -83,6 +83,47 @@ def wire(tokens, index, layers, scale):
     return index
 
 
+def read_global_lengths(path):
+    """{net: {layer: length in um}} of the router's global routes, from its
+    wire length report with one column a layer"""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not lines or not lines[0].split()[:2] == ["tool", "net"]:
+        fail(f"{path}: no header line")
+    layers = [name[:-3] for name in lines[0].split()[5:]]
+    lengths = {}
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 5 + len(layers):
+            fail(f"{path}: unparsed line: {line}")
+        lengths[plain(fields[1])] = dict(zip(layers, map(float, fields[5:])))
+    return lengths
+
+
+def read_coupling(path):
+    """{net: coupling capacitance in pF}, the four-field lines of each *CAP section"""
+    unit = 1.0
+    coupling = {}
+    net = None
+    section = False
+    for line in open(path):
+        if line.startswith("*C_UNIT"):
+            fields = line.split()
+            unit = float(fields[1]) * {"PF": 1.0, "FF": 1e-3, "NF": 1e3}[fields[2].upper()]
+        elif line.startswith("*D_NET"):
+            net = line.split()[1]
+            coupling[net] = 0.0
+        elif line.startswith("*CAP"):
+            section = True
+        elif line.startswith("*"):
+            section = False
+        elif section and len(line.split()) == 4:
+            coupling[net] += float(line.split()[3]) * unit
+    return coupling
+
+
 def read_totals(path):
     """{net: total capacitance in pF} from the D_NET lines"""
     try:
@@ -122,6 +163,31 @@ def read_totals(path):
     return totals
 
 
+def write_table(args, groups, lengths, global_lengths, estimate, extracted):
+    """net by net: routed and global-route length on each layer, both
+    capacitances and the extraction's coupling share"""
+    names = {}
+    for line in open(args.extracted):
+        fields = line.split()
+        if len(fields) == 2 and fields[0][1:].isdigit():
+            names[fields[0]] = plain(fields[1])
+        elif line.startswith("*D_NET"):
+            break
+    coupling = {names.get(key, plain(key)): value for key, value in read_coupling(args.extracted).items()}
+    layers = sorted({layer for layer_lengths in lengths.values() for layer in layer_lengths})
+    with open(args.table, "w") as table:
+        header = ["net", "layer", "error", "estimate_fF", "extracted_fF", "coupling_share"]
+        header += [f"routed_{layer}" for layer in layers] + [f"global_{layer}" for layer in layers]
+        table.write(" ".join(header) + "\n")
+        for layer in sorted(groups):
+            for error, net, _ in sorted(groups[layer], key=lambda item: item[1]):
+                row = [net, layer, f"{error:+.4f}", f"{estimate[net] * 1e3:.3f}", f"{extracted[net] * 1e3:.3f}",
+                       f"{coupling.get(net, 0.0) / extracted[net]:.3f}"]
+                row += [f"{lengths[net].get(name, 0.0):.1f}" for name in layers]
+                row += [f"{global_lengths[net].get(name, 0.0):.1f}" if net in global_lengths else "-" for name in layers]
+                table.write(" ".join(row) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="layout", required=True, help="the routed DEF")
@@ -131,11 +197,14 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.10)
     parser.add_argument("--share", type=float, default=0.95)
     parser.add_argument("--worst", type=int, default=5, help="nets listed for each failing layer")
+    parser.add_argument("--global-lengths", help="the router's wire length report of the global routes")
+    parser.add_argument("--table", help="writes one line for each compared net")
     args = parser.parse_args()
 
     lengths = read_lengths(args.layout)
     estimate = read_totals(args.estimate)
     extracted = read_totals(args.extracted)
+    global_lengths = read_global_lengths(args.global_lengths) if args.global_lengths else {}
 
     groups = {}
     missing = []
@@ -149,6 +218,9 @@ def main():
         layer = max(layers, key=layers.get)
         error = estimate[net] / extracted[net] - 1
         groups.setdefault(layer, []).append((error, net, total))
+
+    if args.table:
+        write_table(args, groups, lengths, global_lengths, estimate, extracted)
 
     nets = sum(len(group) for group in groups.values())
     print(f"{nets} nets over {args.min_length:g} um, {len(missing)} without both capacitances")

@@ -23,9 +23,18 @@ if {$estimate eq "global_routing"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route
-  estimate_parasitics -global_routing -spef_file $::env(RC_SPEF)
+
+  # The session has the layout stages' corners, because the router estimates
+  # a session of one corner in another way. It writes one file a corner, and
+  # the check reads the slow one.
+  set stem [file rootname $::env(RC_SPEF)]
+  estimate_parasitics -global_routing -spef_file $stem.spef
+  file rename -force ${stem}_slow.spef $::env(RC_SPEF)
+  report_wire_length -net [get_nets *] -global_route -verbose -file $::env(RC_LENGTHS)
 } elseif {$estimate eq "placement"} {
-  estimate_parasitics -placement -spef_file $::env(RC_SPEF)
+  set stem [file rootname $::env(RC_SPEF)]
+  estimate_parasitics -placement -spef_file $stem.spef
+  file rename -force ${stem}_slow.spef $::env(RC_SPEF)
 } else {
   error "unknown estimate $estimate"
 }
