@@ -44,6 +44,12 @@ foreach rules {nominal min nom max} {
     }
     set res($rules,$layer) [expr {[dict get $totals ${layer}_wire res] / 1000.0 / $rc_length}]
     set cap($rules,$layer) [expr {[dict get $totals ${layer}_wire cap] / $rc_length}]
+    foreach pattern [lrange $rc_patterns 1 end] {
+      if {![dict exists $totals ${layer}_${pattern}_wire]} {
+        error "kit_rc: no extracted net for $layer, pattern $pattern, with $rules rules"
+      }
+      set cap($rules,$layer,$pattern) [expr {[dict get $totals ${layer}_${pattern}_wire cap] / $rc_length}]
+    }
 
     # the rules give the top metals no resistance: take the sheet value at least width
     if {$res($rules,$layer) == 0} {
@@ -69,13 +75,22 @@ foreach {corner spread} {slow max typ nom fast min} {
       $corner $layer [expr {$res(nominal,$layer) * $res_scale}] [expr {$cap(nominal,$layer) * $cap_scale}]]
   }
 }
+
+# a lone wire and one among wires on every track against the reference
+# pattern, at the nominal rules
+puts $output "# capacitance of a lone and of a crowded wire over that of the reference pattern"
+foreach layer $rc_layers {
+  puts $output [format "set kit_crowding(%s) {%.4f %.4f}" $layer \
+    [expr {$cap(nominal,$layer,lone) / $cap(nominal,$layer)}] [expr {$cap(nominal,$layer,crowded) / $cap(nominal,$layer)}]]
+}
 close $output
 
 set table [open $::env(KIT_DIR)/rc.txt w]
-puts $table [format "%-10s %12s %12s %8s %8s" layer ohm/um fF/um "C max" "C min"]
+puts $table [format "%-10s %12s %12s %8s %8s %10s %10s" layer ohm/um fF/um "C max" "C min" "lone fF/um" "crowded"]
 foreach layer $rc_layers {
-  puts $table [format "%-10s %12.4f %12.4f %8.3f %8.3f" $layer \
+  puts $table [format "%-10s %12.4f %12.4f %8.3f %8.3f %10.4f %10.4f" $layer \
     [expr {$res(nominal,$layer) * 1000}] [expr {$cap(nominal,$layer) * 1000}] \
-    [expr {$cap(max,$layer) / $cap(nom,$layer)}] [expr {$cap(min,$layer) / $cap(nom,$layer)}]]
+    [expr {$cap(max,$layer) / $cap(nom,$layer)}] [expr {$cap(min,$layer) / $cap(nom,$layer)}] \
+    [expr {$cap(nominal,$layer,lone) * 1000}] [expr {$cap(nominal,$layer,crowded) * 1000}]]
 }
 close $table

@@ -155,6 +155,24 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`lane_clock_balance`
+   * - lane-final-5
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.83)
+     - +0.079 (shift +0.079)
+     - as lane-final-4
+     - as lane-final-4
+     - 59%
+     - :doc:`wire_crowding`
+   * - top-final-3
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.10)
+     - +0.093 (shift +0.062)
+     - as top-final-2
+     - as top-final-2
+     - 92%
+     - :doc:`wire_crowding`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -163,3 +181,7 @@ lane-final-3 and top-final-1 were the first builds with the wire pattern of
 :doc:`wire_capacitance`, the lane clock balance and the kept reset buffers.
 lane-final-4 and top-final-2 also size no cell down in setup repair after
 the tree. Overflow, DRC and area of the first pair were not kept.
+
+lane-final-5 and top-final-3 add the kit's crowding factors to the estimate,
+which the router does not apply with two corners, so both layouts came out
+as those of lane-final-4 and top-final-2.
