@@ -32,7 +32,7 @@ proc load_libraries {} {
 # estimates take the kit's extracted values for every corner; signal wires
 # mostly run on Metal2 and Metal3, clock trunks higher
 proc set_wire_values {} {
-  global kit_rc kit_crowding corners
+  global kit_rc corners
   foreach corner $corners {
     foreach key [array names kit_rc $corner,*] {
       lassign $kit_rc($key) resistance capacitance
@@ -42,11 +42,14 @@ proc set_wire_values {} {
     set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
     set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
   }
+}
 
-  # The global-route estimate scales each wire between a lone wire and one
-  # among neighbours on every track, by the use of the tracks around it. Both
-  # factors come from the kit's patterns, relative to the layer's value.
-  array set ::wire_crowding [array get kit_crowding]
+# The global-route estimate then foretells the slow corner's extraction from
+# the kit's rules, scaled by flow/kit_rc.tcl, with the wires around each
+# route. It gives every corner that one value, so it serves setup alone, and
+# set_wire_values gives each corner its own values again.
+proc forecast_slow_extraction {} {
+  set ::estimate_rules $::env(KIT_DIR)/rc_slow.rules
   uplevel #0 [list source $::env(ESTIMATE_HOOK)]
 }
 

@@ -43,13 +43,9 @@ LAYER_ADJUSTMENT = {
 # Neighbours of the measured wire in the extraction pattern, in tracks. A
 # wire on every third track of its own and the adjacent layers gives the
 # per-length capacitance of the routed partition; a wire on every second
-# track read about 25% above its extraction. A lone wire and one among
-# wires on every track bound the spread about that value.
-RC_PATTERNS = {
-    "wire": (3, 3),
-    "lone": (None, None),
-    "crowded": (1, 1),
-}
+# track read about 25% above its extraction.
+RC_NEIGHBOUR_TRACKS = 3
+RC_CROSSING_TRACKS = 3
 
 
 def need(path):
@@ -252,13 +248,12 @@ def main():
 
 
 def write_rc_pattern(out, layers, tracks, rcx_rules, spread_rules):
-    """A DEF with one measured wire for each routing layer and pattern.
+    """A DEF with one measured wire for each routing layer among neighbours.
 
-    In each pattern of RC_PATTERNS the measured wire has neighbours every so
-    many tracks on both sides and crossing wires every so many tracks on the
-    layers below and above, or none. Each layer and pattern has a tile of its
-    own, far from the others. flow/kit_rc.tcl extracts the DEF with the kit's
-    rules.
+    Each wire has neighbours every RC_NEIGHBOUR_TRACKS tracks on both sides and
+    crossing wires every RC_CROSSING_TRACKS tracks on the layers below and
+    above. Each layer has a tile of its own, far from the others.
+    flow/kit_rc.tcl extracts the DEF with the kit's rules.
     """
     order = SIGNAL_LAYERS + UPPER_LAYERS
     length = 400.0
@@ -277,40 +272,34 @@ def write_rc_pattern(out, layers, tracks, rcx_rules, spread_rules):
         vertical = layers[layer]["DIRECTION"] == "VERTICAL"
         return vertical, tracks[layer][1] if vertical else tracks[layer][3]
 
-    for row, (pattern, (neighbour_tracks, crossing_tracks)) in enumerate(RC_PATTERNS.items()):
-        prefix = "" if pattern == "wire" else f"{pattern}_"
-        for index, layer in enumerate(order):
-            vertical, pitch = pitch_of(layer)
-            centre_x = tile * index + tile / 2
-            centre_y = tile * row + tile / 2
-            sides = (0,) if neighbour_tracks is None else (-2, -1, 0, 1, 2)
-            for side in sides:
-                name = f"{layer}_{prefix}wire" if side == 0 else f"{layer}_{prefix}near{side + 2}"
-                offset = 0 if side == 0 else side * neighbour_tracks * pitch
-                if vertical:
-                    x = centre_x + offset
-                    wire(name, layer, x, centre_y - length / 2, x, centre_y + length / 2)
-                else:
-                    y = centre_y + offset
-                    wire(name, layer, centre_x - length / 2, y, centre_x + length / 2, y)
+    for index, layer in enumerate(order):
+        vertical, pitch = pitch_of(layer)
+        centre_x = tile * index + tile / 2
+        centre_y = tile / 2
+        for side in (-2, -1, 0, 1, 2):
+            name = f"{layer}_wire" if side == 0 else f"{layer}_near{side + 2}"
             if vertical:
-                pins.append((f"{layer}_{prefix}wire", layer, centre_x, centre_y - length / 2))
+                x = centre_x + side * RC_NEIGHBOUR_TRACKS * pitch
+                wire(name, layer, x, centre_y - length / 2, x, centre_y + length / 2)
             else:
-                pins.append((f"{layer}_{prefix}wire", layer, centre_x - length / 2, centre_y))
-            if crossing_tracks is None:
-                continue
-            for neighbour in order[max(index - 1, 0):index] + order[index + 1:index + 2]:
-                cross_vertical, cross_pitch = pitch_of(neighbour)
-                step = crossing_tracks * cross_pitch
-                for k in range(int(length / step)):
-                    position = k * step - length / 2
-                    name = f"{layer}_{prefix}{neighbour}_{k}"
-                    if cross_vertical:
-                        x = centre_x + position
-                        wire(name, neighbour, x, centre_y - 10, x, centre_y + 10)
-                    else:
-                        y = centre_y + position
-                        wire(name, neighbour, centre_x - 10, y, centre_x + 10, y)
+                y = centre_y + side * RC_NEIGHBOUR_TRACKS * pitch
+                wire(name, layer, centre_x - length / 2, y, centre_x + length / 2, y)
+        if vertical:
+            pins.append((f"{layer}_wire", layer, centre_x, centre_y - length / 2))
+        else:
+            pins.append((f"{layer}_wire", layer, centre_x - length / 2, centre_y))
+        for neighbour in order[max(index - 1, 0):index] + order[index + 1:index + 2]:
+            cross_vertical, cross_pitch = pitch_of(neighbour)
+            step = RC_CROSSING_TRACKS * cross_pitch
+            for k in range(int(length / step)):
+                position = k * step - length / 2
+                name = f"{layer}_{neighbour}_{k}"
+                if cross_vertical:
+                    x = centre_x + position
+                    wire(name, neighbour, x, centre_y - 10, x, centre_y + 10)
+                else:
+                    y = centre_y + position
+                    wire(name, neighbour, centre_x - 10, y, centre_x + 10, y)
 
     text = [
         "VERSION 5.8 ;",
@@ -318,7 +307,7 @@ def write_rc_pattern(out, layers, tracks, rcx_rules, spread_rules):
         'BUSBITCHARS "[]" ;',
         "DESIGN rc_pattern ;",
         f"UNITS DISTANCE MICRONS {dbu} ;",
-        f"DIEAREA ( 0 0 ) {point(tile * len(order), tile * len(RC_PATTERNS))} ;",
+        f"DIEAREA ( 0 0 ) {point(tile * len(order), tile)} ;",
         f"PINS {len(pins)} ;",
     ]
     for name, layer, x, y in pins:
@@ -332,7 +321,6 @@ def write_rc_pattern(out, layers, tracks, rcx_rules, spread_rules):
     lines = [
         "# generated by flow/kit.py",
         f"set rc_layers {{{' '.join(order)}}}",
-        f"set rc_patterns {{{' '.join(RC_PATTERNS)}}}",
         f"set rc_length {length}",
         f"set rc_rules(nominal) {rcx_rules}",
     ]

@@ -44,12 +44,6 @@ foreach rules {nominal min nom max} {
     }
     set res($rules,$layer) [expr {[dict get $totals ${layer}_wire res] / 1000.0 / $rc_length}]
     set cap($rules,$layer) [expr {[dict get $totals ${layer}_wire cap] / $rc_length}]
-    foreach pattern [lrange $rc_patterns 1 end] {
-      if {![dict exists $totals ${layer}_${pattern}_wire]} {
-        error "kit_rc: no extracted net for $layer, pattern $pattern, with $rules rules"
-      }
-      set cap($rules,$layer,$pattern) [expr {[dict get $totals ${layer}_${pattern}_wire cap] / $rc_length}]
-    }
 
     # the rules give the top metals no resistance: take the sheet value at least width
     if {$res($rules,$layer) == 0} {
@@ -75,22 +69,48 @@ foreach {corner spread} {slow max typ nom fast min} {
       $corner $layer [expr {$res(nominal,$layer) * $res_scale}] [expr {$cap(nominal,$layer) * $cap_scale}]]
   }
 }
-
-# a lone wire and one among wires on every track against the reference
-# pattern, at the nominal rules
-puts $output "# capacitance of a lone and of a crowded wire over that of the reference pattern"
-foreach layer $rc_layers {
-  puts $output [format "set kit_crowding(%s) {%.4f %.4f}" $layer \
-    [expr {$cap(nominal,$layer,lone) / $cap(nominal,$layer)}] [expr {$cap(nominal,$layer,crowded) / $cap(nominal,$layer)}]]
-}
 close $output
 
+# The global-route estimate of the route stage foretells the slow corner's
+# extraction from the kit's rules. The rules are scaled as flow/finish.tcl
+# scales the nominal extraction: capacitance and resistance by the slow
+# spread. A resistance table (RESOVER) holds distances where the others hold
+# capacitance, so only its resistance is scaled.
+source $::env(FLOW_DIR)/settings.tcl
+set input [open $rc_rules(nominal)]
+set output [open $::env(KIT_DIR)/rc_slow.rules w]
+set section ""
+set scaled 0
+while {[gets $input line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "Metal"} {
+    set section [lindex $fields 2]
+  } elseif {[lindex $fields 0] eq "DIST"} {
+    set in_table 1
+  } elseif {[lrange $fields 0 1] eq {END DIST}} {
+    unset -nocomplain in_table
+  } elseif {[info exists in_table] && [llength $fields] == 4 && [string is double -strict [lindex $fields 3]]} {
+    lassign $fields distance coupling fringe resistance
+    if {$section ne "RESOVER"} {
+      set coupling [format %.6g [expr {$coupling * $rc_spread(slow)}]]
+      set fringe [format %.6g [expr {$fringe * $rc_spread(slow)}]]
+    }
+    set line "$distance $coupling $fringe [format %.6g [expr {$resistance * $rc_spread(slow)}]]"
+    incr scaled
+  }
+  puts $output $line
+}
+close $input
+close $output
+if {$scaled == 0} {
+  error "kit_rc: no table rows in $rc_rules(nominal)"
+}
+
 set table [open $::env(KIT_DIR)/rc.txt w]
-puts $table [format "%-10s %12s %12s %8s %8s %10s %10s" layer ohm/um fF/um "C max" "C min" "lone fF/um" "crowded"]
+puts $table [format "%-10s %12s %12s %8s %8s" layer ohm/um fF/um "C max" "C min"]
 foreach layer $rc_layers {
-  puts $table [format "%-10s %12.4f %12.4f %8.3f %8.3f %10.4f %10.4f" $layer \
+  puts $table [format "%-10s %12.4f %12.4f %8.3f %8.3f" $layer \
     [expr {$res(nominal,$layer) * 1000}] [expr {$cap(nominal,$layer) * 1000}] \
-    [expr {$cap(max,$layer) / $cap(nom,$layer)}] [expr {$cap(min,$layer) / $cap(nom,$layer)}] \
-    [expr {$cap(nominal,$layer,lone) * 1000}] [expr {$cap(nominal,$layer,crowded) * 1000}]]
+    [expr {$cap(max,$layer) / $cap(nom,$layer)}] [expr {$cap(min,$layer) / $cap(nom,$layer)}]]
 }
 close $table

@@ -174,6 +174,43 @@ standard-cell area over the core, partitions and SRAMs included.
      - 92%
      - :doc:`wire_crowding`
 
+   * - lane-final-6
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.50)
+     - +0.079 (shift +0.079)
+     - 0
+     - 0
+     - 59%
+     - :doc:`wire_forecast`
+   * - top-final-4
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.09)
+     - +0.093 (shift +0.052)
+     - not kept
+     - 0
+     - 92%
+     - :doc:`wire_forecast`
+   * - lane-final-7
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +1.23)
+     - +0.078 (shift +0.078)
+     - not kept
+     - not kept
+     - 59%
+     - :doc:`wire_forecast`
+   * - top-final-5
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.12)
+     - +0.094 (shift +0.066)
+     - not kept
+     - not kept
+     - 92%
+     - :doc:`wire_forecast`
+
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
 
@@ -185,3 +222,8 @@ the tree. Overflow, DRC and area of the first pair were not kept.
 lane-final-5 and top-final-3 add the kit's crowding factors to the estimate,
 which the router does not apply with two corners, so both layouts came out
 as those of lane-final-4 and top-final-2.
+
+lane-final-6 and top-final-4 estimate for the route stage's setup repair by
+a forecast of the extraction, and lane-final-7 and top-final-5 repair setup
+there to a margin of 1.3 ns. Neither kept the slack correlation, and the
+flow went back to the estimate of lane-final-4.
