@@ -27,11 +27,11 @@ rtl_files = $(filter %_pkg.sv,$(sort $(wildcard $(1)/*.sv))) $(filter-out %_pkg.
 COMMON_RTL := $(call rtl_files,rtl/common)
 LANE_RTL := $(COMMON_RTL) $(call rtl_files,rtl/lane)
 TOP_RTL := $(LANE_RTL) $(call rtl_files,rtl/top)
-KIT_FILES := $(KIT)/kit.tcl $(KIT)/rc.tcl $(KIT)/rc_slow.rules $(KIT)/tracks.tcl
+KIT_FILES := $(KIT)/kit.tcl $(KIT)/rc.tcl $(KIT)/tracks.tcl
 KIT_SOURCES := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) \
   $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW) $(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP) \
   $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST)
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(ESTIMATE_HOOK) $(KIT_FILES) $(KIT_SOURCES)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \

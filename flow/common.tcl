@@ -44,15 +44,6 @@ proc set_wire_values {} {
   }
 }
 
-# The global-route estimate then foretells the slow corner's extraction from
-# the kit's rules, scaled by flow/kit_rc.tcl, with the wires around each
-# route. It gives every corner that one value, so it serves setup alone, and
-# set_wire_values gives each corner its own values again.
-proc forecast_slow_extraction {} {
-  set ::estimate_rules $::env(KIT_DIR)/rc_slow.rules
-  uplevel #0 [list source $::env(ESTIMATE_HOOK)]
-}
-
 # An empty query in the constraints stops the flow. The timer itself only
 # warns and drops the constraint.
 proc read_constraints {path} {

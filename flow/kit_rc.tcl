@@ -71,41 +71,6 @@ foreach {corner spread} {slow max typ nom fast min} {
 }
 close $output
 
-# The global-route estimate of the route stage foretells the slow corner's
-# extraction from the kit's rules. The rules are scaled as flow/finish.tcl
-# scales the nominal extraction: capacitance and resistance by the slow
-# spread. A resistance table (RESOVER) holds distances where the others hold
-# capacitance, so only its resistance is scaled.
-source $::env(FLOW_DIR)/settings.tcl
-set input [open $rc_rules(nominal)]
-set output [open $::env(KIT_DIR)/rc_slow.rules w]
-set section ""
-set scaled 0
-while {[gets $input line] >= 0} {
-  set fields [regexp -all -inline {\S+} $line]
-  if {[lindex $fields 0] eq "Metal"} {
-    set section [lindex $fields 2]
-  } elseif {[lindex $fields 0] eq "DIST"} {
-    set in_table 1
-  } elseif {[lrange $fields 0 1] eq {END DIST}} {
-    unset -nocomplain in_table
-  } elseif {[info exists in_table] && [llength $fields] == 4 && [string is double -strict [lindex $fields 3]]} {
-    lassign $fields distance coupling fringe resistance
-    if {$section ne "RESOVER"} {
-      set coupling [format %.6g [expr {$coupling * $rc_spread(slow)}]]
-      set fringe [format %.6g [expr {$fringe * $rc_spread(slow)}]]
-    }
-    set line "$distance $coupling $fringe [format %.6g [expr {$resistance * $rc_spread(slow)}]]"
-    incr scaled
-  }
-  puts $output $line
-}
-close $input
-close $output
-if {$scaled == 0} {
-  error "kit_rc: no table rows in $rc_rules(nominal)"
-}
-
 set table [open $::env(KIT_DIR)/rc.txt w]
 puts $table [format "%-10s %12s %12s %8s %8s" layer ohm/um fF/um "C max" "C min"]
 foreach layer $rc_layers {

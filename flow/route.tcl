@@ -21,7 +21,6 @@ if {$level eq "top"} {
 
 # global routes
 global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
-forecast_slow_extraction
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt.before_repair
 
@@ -38,10 +37,6 @@ unset_dont_touch $reset_tree
 # gave away up to 1 ns that placement and the tree stage had promised, so it
 # sizes no cell down.
 repair_timing -setup -setup_margin 0 -skip_size_down
-
-# hold at the fast corner, on each corner's own values
-set_wire_values
-estimate_parasitics -global_routing
 unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(hold_cells)

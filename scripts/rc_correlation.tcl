@@ -10,7 +10,7 @@ read_sdc $::env(SDC_FILE)
 set_wire_values
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
-# the flow's own estimate for setup repair, on the routed design's placement
+# the flow's own estimate, on the routed design's placement
 if {$estimate eq "global_routing"} {
   # the global router skips a net that has wires, so this session drops them
   foreach net [[ord::get_db_block] getNets] {
@@ -23,7 +23,6 @@ if {$estimate eq "global_routing"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route
-  forecast_slow_extraction
 
   # The session has the layout stages' corners, because the router estimates
   # a session of one corner in another way. It writes one file a corner, and
