@@ -6,9 +6,6 @@ PNR_EXE ?= laypnr
 EQUIV_EXE ?= eqcheck
 EQUIV_BUDGET_S ?= 1500
 
-# settings of laypnr's own estimate, which flow/common.tcl sources
-export ESTIMATE_HOOK := tools/estimate.tcl
-
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1); $(shell $(PNR_EXE) -version 2>&1 | head -1); $(shell $(EQUIV_EXE) --version 2>&1 | head -1)
 
 # $(call synthesize,LOG): synthesis by tools/synth.tcl, from the variables of the calling rule
