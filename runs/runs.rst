@@ -211,6 +211,25 @@ standard-cell area over the core, partitions and SRAMs included.
      - 92%
      - :doc:`wire_forecast`
 
+   * - lane-final-8
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.83)
+     - +0.079 (shift +0.079)
+     - as lane-final-4
+     - as lane-final-4
+     - 59%
+     - :doc:`wire_forecast`
+   * - top-final-6
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.10)
+     - +0.093 (shift +0.062)
+     - as top-final-2
+     - as top-final-2
+     - 92%
+     - :doc:`wire_forecast`
+
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
 
@@ -223,7 +242,8 @@ lane-final-5 and top-final-3 add the kit's crowding factors to the estimate,
 which the router does not apply with two corners, so both layouts came out
 as those of lane-final-4 and top-final-2.
 
-lane-final-6 and top-final-4 estimate for the route stage's setup repair by
-a forecast of the extraction, and lane-final-7 and top-final-5 repair setup
-there to a margin of 1.3 ns. Neither kept the slack correlation, and the
-flow went back to the estimate of lane-final-4.
+lane-final-6 and top-final-4 estimate for the route stage's setup repair by a
+forecast of the extraction, and lane-final-7 and top-final-5 repair setup
+there to a margin of 1.3 ns. Neither kept the slack correlation, and the flow
+went back to the estimate of lane-final-4. lane-final-8 and top-final-6 are
+that flow, and their DEF files are those of lane-final-4 and top-final-2.
