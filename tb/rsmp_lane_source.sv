@@ -3,6 +3,7 @@ module rsmp_lane_source
 (
   input  logic        lane_clk,
   input  logic        sending,
+  input  logic        dropping,
   output logic        lane_valid,
   output logic [11:0] lane_i,
   output logic [11:0] lane_q,
@@ -35,11 +36,12 @@ module rsmp_lane_source
       report_error($sformatf("%s holds %0d lines, the case says %0d", path, sample_count, lines));
   endtask
 
-  assign lane_valid = sending && index < sample_count;
+  // a dropped sample is not offered, but the stream goes on in time
+  assign lane_valid = sending && !dropping && index < sample_count;
   assign {lane_marker, lane_i, lane_q} = lane_valid ? samples[index][24:0] : INVALID_WORD;
 
   always @(posedge lane_clk)
-    if (lane_valid)
+    if (sending && index < sample_count)
       index <= index + 1;
 
 endmodule

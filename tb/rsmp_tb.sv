@@ -46,6 +46,7 @@ module rsmp_tb;
   logic [3:0] lane_started;
   logic [3:0] lane_enabled;
   logic [3:0] lane_sending;
+  logic [3:0] lane_dropping;
 
   logic        lane_valid [4];
   logic [11:0] lane_i [4];
@@ -113,6 +114,7 @@ module rsmp_tb;
     epoch_strobe = 1'b0;
     lane_started = '0;
     lane_enabled = '1;
+    lane_dropping = '0;
     has_expect = 1'b0;
     run_cycles = 0;
     epoch_length = 1000;
@@ -170,6 +172,7 @@ module rsmp_tb;
     rsmp_lane_source u_source (
       .lane_clk    (lane_clk[k]),
       .sending     (lane_sending[k]),
+      .dropping    (lane_dropping[k]),
       .lane_valid  (lane_valid[k]),
       .lane_i      (lane_i[k]),
       .lane_q      (lane_q[k]),
@@ -366,6 +369,7 @@ module rsmp_tb;
   task automatic load_case(input string name);
     real period_ns;
     string path;
+    int shift_ps;
 
     folder = {"tests/cases/", name};
     for (int i = 0; i < PARAM_DEPTH; i++)
@@ -384,6 +388,15 @@ module rsmp_tb;
       lane_period_ps[k] = param(16 + 4 * k);
       lane_first_ps[k] = param(17 + 4 * k);
     end
+
+    // other clock phases, as delays of the first edges
+    if ($value$plusargs("core_phase_ps=%d", shift_ps))
+      core_first_ps += shift_ps;
+    if ($value$plusargs("hclk_phase_ps=%d", shift_ps))
+      hclk_first_ps += shift_ps;
+    for (int k = 0; k < 4; k++)
+      if ($value$plusargs($sformatf("lane%0d_phase_ps=%%d", k), shift_ps))
+        lane_first_ps[k] += shift_ps;
 
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns * 1000.0 > core_period_ps * 1.01 || period_ns * 1000.0 < core_period_ps * 0.99)
@@ -412,6 +425,8 @@ module rsmp_tb;
     $display("case %s: %0d core cycles, core %0d ps, lanes %0d %0d %0d %0d ps, %0d events, model %s",
              name, run_cycles, core_period_ps, lane_period_ps[0], lane_period_ps[1], lane_period_ps[2],
              lane_period_ps[3], param(9), has_expect ? "yes" : "no");
+    $display("first edges: core %0d ps, hclk %0d ps, lanes %0d %0d %0d %0d ps", core_first_ps, hclk_first_ps,
+             lane_first_ps[0], lane_first_ps[1], lane_first_ps[2], lane_first_ps[3]);
   endtask
 
   // events of the case
@@ -530,8 +545,9 @@ module rsmp_tb;
     end
   end
 
-  // the aligner's clock gate is closed well before this many cycles of a low window
-  localparam int GATED_CYCLES = 16;
+  // The aligner's gate enable follows rx_window through the top's synchronizer and its own register, so the
+  // gated slices take their last sample in the fourth cycle of a low window.
+  localparam int GATED_CYCLES = 4;
 
   logic [95:0] out_data_last;
   logic        out_epoch_last;
@@ -542,6 +558,41 @@ module rsmp_tb;
       report_error($sformatf("out_data changed %0d cycles after rx_window fell", window_low_cycles));
     out_data_last = out_data;
     out_epoch_last = out_epoch;
+  end
+
+  // Samples in flight when the window closes leave after it opens again, so after a closure that cut a
+  // stretch each lane's slice of out_data moves through them. A read side clocked through the closure
+  // would have flushed them.
+  localparam int FLIGHT_CYCLES = 24;
+  localparam int FLIGHT_CHANGES = 8;
+
+  logic        cut_stretch = 1'b0;
+  int          reopen_cycles;
+  int          slice_changes [4];
+  logic [95:0] flight_last;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1 || lane_rst_n !== 4'hf) begin
+      cut_stretch = 1'b0;
+    end else if (!rx_window) begin
+      if (window_low_cycles == 1 && out_valid === 1'b1)
+        cut_stretch = 1'b1;
+      reopen_cycles = 0;
+      slice_changes = '{default: 0};
+    end else if (cut_stretch) begin
+      reopen_cycles++;
+      for (int k = 0; k < 4; k++)
+        if (out_data[24 * k +: 24] !== flight_last[24 * k +: 24])
+          slice_changes[k]++;
+      if (reopen_cycles == FLIGHT_CYCLES) begin
+        for (int k = 0; k < 4; k++)
+          if (slice_changes[k] < FLIGHT_CHANGES)
+            report_error($sformatf("lane %0d slice of out_data changed %0d times in %0d cycles after the window opened",
+                                   k, slice_changes[k], FLIGHT_CYCLES));
+        cut_stretch = 1'b0;
+      end
+    end
+    flight_last = out_data;
   end
 
   always @(posedge hclk) begin
@@ -943,7 +994,7 @@ module rsmp_tb;
     u_ahb.strict_reset = 1'b1;
 
     u_monitor.stop_compare();
-    run_cycles = 7000;
+    run_cycles = 14000;
     start_case(core_edge_ps(run_cycles));
     wait_ready();
 
@@ -1098,42 +1149,50 @@ module rsmp_tb;
     #1ns;
     pulse_core_reset(CORE_RESET_MIN);
     wait_vectors(3000, "tracking after the core reset");
-    lane_alone(0, LANE0_FILL_AFTER_RESET);
-    wait_vectors(3000, "lane 0 re-acquisition");
-    lane_alone(3);
+    for (int k = 0; k < 4; k++) begin
+      lane_alone(k);
+      wait_vectors(3000, $sformatf("lane %0d re-acquisition", k));
+    end
   endtask
 
-  // FILL of lane 0 in a read started 400 ns after the release of its reset in the ahb test
-  localparam longint FILL_READ_PS = 400_000;
-  localparam int LANE0_FILL_AFTER_RESET = 52;
+  // Samples offered in the first four lane cycles after a lane reset come before the write side's window
+  // copy has passed its synchronizer again, so none of them is written. Later samples are dropped until
+  // FILL has been read, which then counts exactly the samples written since the reset.
+  localparam int WRITE_CLOSED_CYCLES = 4;
+  localparam int FILL_SETTLE_CYCLES = 16;
+
+  task automatic check_write_start(input int lane);
+    logic [31:0] data;
+
+    repeat (WRITE_CLOSED_CYCLES)
+      lane_edge(lane);
+    #1ns;
+    lane_dropping[lane] = 1'b1;
+    repeat (FILL_SETTLE_CYCLES)
+      lane_edge(lane);
+    reg_read(lane_address(lane, LANE_STATE), data);
+    lane_dropping[lane] = 1'b0;
+    if (int'(data[1:0]) != STATE_ACQUIRE || data[25:16] != 10'd0)
+      report_error($sformatf("lane %0d state %0d fill %0d after its reset, expected state %0d fill 0", lane,
+                             data[1:0], data[25:16], STATE_ACQUIRE));
+  endtask
 
   // a lane reset alone takes out_valid down until that lane acquires again
-  task automatic lane_alone(input int lane, input int fill_expected = -1);
+  task automatic lane_alone(input int lane);
     logic [31:0] status;
-    logic [31:0] data;
     logic [3:0] others;
-    longint released_ps;
 
     lane_edge(lane);
     #1ns;
     pulse_lane_reset(lane, 40);
-    released_ps = now_ps();
     others = 4'hf;
     others[lane] = 1'b0;
-    read_status(status);
-    if (status[19:16] !== others)
-      report_error($sformatf("tracking lanes %b after the reset of lane %0d", status[19:16], lane));
     fork
-      // Until the first marker parks, FILL counts the samples written since the reset. The read's sample
-      // cycle is fixed in this bench, so the count is exact, and one more sample means that the write
-      // side's clock gate opened before the window copy had passed its synchronizer again.
-      if (fill_expected >= 0) begin
-        wait_until_ps(released_ps + FILL_READ_PS);
-        reg_read(lane_address(lane, LANE_STATE), data);
-        if (int'(data[1:0]) != STATE_ACQUIRE || int'(data[25:16]) != fill_expected)
-          report_error($sformatf("lane %0d state %0d fill %0d %0d ns after its reset, expected state %0d fill %0d",
-                                 lane, data[1:0], data[25:16], FILL_READ_PS / 1000, STATE_ACQUIRE,
-                                 fill_expected));
+      check_write_start(lane);
+      begin
+        read_status(status);
+        if (status[19:16] !== others)
+          report_error($sformatf("tracking lanes %b after the reset of lane %0d", status[19:16], lane));
       end
       repeat (500) begin
         @(posedge core_clk);
@@ -1315,7 +1374,50 @@ module rsmp_tb;
     check_model_status(name);
   endtask
 
-  localparam longint FIRST_CLOSE_READ_PS = 31_000;
+  // The partition's window copy falls as many core edges after rx_window as a read request takes through
+  // its synchronizer, so a read of STATE shows the first IDLE cycle when its request toggle (the hclk edge
+  // that ends the address phase) and the fall of rx_window are first taken by the same core edge. The fall
+  // is placed from the read's own edge, late_cycles core cycles later, so any clock phases serve.
+  localparam longint EDGE_CLEARANCE_PS = 200;
+
+  longint core_edge_last_ps = -1;
+
+  always @(posedge core_clk)
+    core_edge_last_ps = now_ps();
+
+  task automatic read_at_closure(input int late_cycles, output logic [31:0] data);
+    longint toggle_ps;
+    longint offset_ps;
+    logic [31:0] unused;
+    ahb_result_t result;
+    int tries;
+
+    rx_window = 1'b1;
+    wait_core_cycles(20);
+    ahb_take();
+    tries = 0;
+    do begin
+      @(posedge hclk);
+      toggle_ps = now_ps() + longint'(hclk_period_ps);
+      offset_ps = (toggle_ps - core_edge_last_ps) % longint'(core_period_ps);
+      tries++;
+    end while ((offset_ps < EDGE_CLEARANCE_PS || offset_ps > core_period_ps - EDGE_CLEARANCE_PS) && tries < 3);
+    if (offset_ps < EDGE_CLEARANCE_PS || offset_ps > core_period_ps - EDGE_CLEARANCE_PS)
+      report_error("no hclk edge clear of the core edges for the read at the closure");
+    fork
+      begin
+        wait_until_ps(toggle_ps + late_cycles * longint'(core_period_ps));
+        rx_window = 1'b0;
+      end
+    join_none
+    #1ns;
+    u_ahb.access(1'b0, lane_address(0, LANE_STATE), 3'd2, 32'h0, data, result, 1'b1);
+    ahb_lock = 1'b0;
+    if (result != OKAY)
+      report_error($sformatf("read of lane 0 STATE at a closure ended %s", result.name()));
+    $display("[%0t] lane 0 STATE %h with rx_window falling %0d cycles after the request", $realtime, data,
+             late_cycles);
+  endtask
 
   // MU and FREQ hold in idle and in the acquisition after it, up to the next epoch index
   task automatic test_window();
@@ -1331,13 +1433,6 @@ module rsmp_tb;
     if (fall_ps < 0 || rise_ps < fall_ps + 200 * core_period_ps)
       report_error("the window case has no third closure of at least 200 cycles");
     start_case(core_edge_ps(run_cycles));
-
-    // STATE reads IDLE from the first cycle after the partition's window copy falls. A read started
-    // 31 ns before the pin falls at the first closure is sampled in exactly that cycle.
-    wait_until_ps(window_event_ps(0, 0) - FIRST_CLOSE_READ_PS);
-    if (ahb_lock)
-      report_error("the bus is busy at the first closure");
-    expect_register(lane_address(0, LANE_STATE), 32'h3, STATE_IDLE, "lane 0 in the first cycle of the closed window");
 
     wait_until_ps(fall_ps + 40 * core_period_ps);
     check_lane_states(STATE_IDLE, "window closed");
@@ -1360,6 +1455,15 @@ module rsmp_tb;
     check_model_counts("window", 1'b1);
     wait_core_edge(run_cycles);
     check_model_status("window");
+
+    // two closures of the bench's own after the case, with the read one cycle before and in the first
+    // cycle of IDLE
+    read_at_closure(1, data);
+    if (data[1:0] == 2'(STATE_IDLE))
+      report_error("lane 0 STATE reads IDLE in the last cycle before its window copy falls");
+    read_at_closure(0, data);
+    if (data[1:0] != 2'(STATE_IDLE))
+      report_error($sformatf("lane 0 STATE reads %0d in the first cycle after its window copy falls", data[1:0]));
   endtask
 
   // time stamps of the strobe mismatch and of the resync without rollover that the case makes
