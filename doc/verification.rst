@@ -53,6 +53,14 @@ testbench fails on:
   vectors not ``L`` cycles apart, or a rollover vector dropped inside a stretch
 * a vector that differs from the model's, or a stretch that ends earlier than
   the model allows
+* ``out_data`` changing after the fourth cycle of a low window, because the
+  aligner's gate enable follows ``rx_window`` through the top's synchronizer
+  and its own register
+* a lane's slice of ``out_data`` changing fewer than 8 times in the 24 cycles
+  after the window opens again, following a closure that cut a stretch. The
+  read side's pipeline stops with its gated clock, so the samples in flight at
+  the closure leave after it, and a read side clocked through the closure
+  would have flushed them.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +90,9 @@ testbench fails on:
      - ``rx_window`` closed between a request and its apply index, in
        mid-epoch, 100 cycles before a rollover with the next marker unread,
        and just after a rollover. Vectors, slips and STATUS against the model.
+       After the case, two closures of the bench's own with lane 0's STATE
+       read in the last cycle before and in the first cycle after the
+       partition's window copy falls.
    * - ``rollover``
      - A grant that meets the epoch waits one cycle. Vectors and SLIPS against
        the model.
@@ -102,7 +113,9 @@ testbench fails on:
        bits, a read in the data phase of a write to the same word, ``irq``,
        ERROR during the core reset and for a core reset in a write, ``hresetn``
        in a write with the next write neither lost nor replayed, and a write
-       in the first cycle after each reset.
+       in the first cycle after each reset. Each lane reset alone in turn,
+       with the other lanes tracking through it, no sample written from the
+       first four lane cycles after it, and re-acquisition.
    * - ``resets``
      - ``lane2_rst_n``, ``hresetn`` and ``core_rst_n`` alone in mid-traffic.
        Lane 2's state in the first cycle after its reset, the other lanes
@@ -122,11 +135,11 @@ testbench fails on:
 Bench results
 -------------
 
-The sign-off runs of both levels on the design as of commit 4371a9c, recorded
-by commit f182152, ran all twelve runs on the RTL in a two-state simulator,
-each from a random start state with its own seed. The partition is tested
-through the top, as its four instances in the testbench. Every run passes at
-both levels.
+``signoff run signoff/rsmp_top.toml --only bench`` and the same for
+``rsmp_lane``, on the bench as of commit b4f8b7d, ran all twelve runs on the
+RTL in a two-state simulator, each from a random start state with its own
+seed. The partition is tested through the top, as its four instances in the
+testbench. Every run passes at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +157,76 @@ both levels.
    * - ``xcheck``
      - passes
 
-The same runs pass as gate-level simulations of the synthesized and the final
-netlists of both levels, each from four start states (three random seeds and
-all ones). The gate-level runs have no cell or wire delays.
+The gate-level simulations of the synthesized and the final netlists of both
+levels, each from four start states (three random seeds and all ones), passed
+with the bench as of commit 4371a9c in the sign-off runs recorded by commit
+f182152. They were not repeated with the checks added in commit b4f8b7d. The
+gate-level runs have no cell or wire delays.
+
+Clock phases and seeds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plusargs ``core_phase_ps``, ``hclk_phase_ps`` and ``laneK_phase_ps`` delay
+the first edge of a clock by the given time. The runs below were made on the
+RTL with the bench as of commit b4f8b7d, in the same two-state simulator and
+from a random start state, with ``+verilator+rand+reset+2`` and the seed
+given. Every one passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - run
+     - seed
+     - first edges delayed by (ps)
+   * - ``window``
+     - 14
+     - lanes 0 to 3: 3000, 1500, 5000, 700
+   * - ``window``
+     - 41
+     - hclk 7000
+   * - ``window``
+     - 42
+     - hclk 13000, lane 0 6000
+   * - ``window``
+     - 43
+     - core 1000, hclk 3500
+   * - ``window``
+     - 44
+     - core 2500, lane 0 4000, lane 2 2000
+   * - ``ahb``
+     - 19
+     - lane 0 3000, lane 3 5500
+   * - ``ahb``
+     - 51
+     - hclk 7000
+   * - ``ahb``
+     - 52
+     - hclk 13000, lanes 0, 1 and 3: 6000, 2500, 2000
+   * - ``ahb``
+     - 53
+     - core 1000, hclk 3500
+   * - ``ahb``
+     - 54
+     - core 2500, lane 2 4000
+   * - ``workload``
+     - 61
+     - lane 0 3000, lane 2 5000
+   * - ``workload``
+     - 62
+     - core 1000, hclk 13000
+
+With the mutant ``!window_open_q`` stuck at 0 in ``state_code`` the ``window``
+runs of seeds 41, 42 and 43 fail at the read in the first IDLE cycle, and with
+the lane-clock window synchronizer's first stage never reset the ``ahb`` runs
+of seeds 19, 51 and 54 fail at the FILL reads of lanes 0 and 3. These were run
+on the partition's mutated netlist from its sign-off mutant run.
+
+The bench as of commit 87c84a0, with its reads at fixed times, was run the
+same way for comparison. Its ``ahb`` run of seed 19 with lane 0 delayed by
+3000 ps failed on the real RTL (FILL 55 where 52 was expected), and its
+``window`` run of seed 41 with hclk delayed by 7000 ps passed with the IDLE
+mutant in, because its read no longer fell in the first IDLE cycle.
 
 Coverage
 --------
@@ -198,40 +278,127 @@ proved equivalent to the design are replaced and not counted. The bars are
      - 14 of 20 (70%)
      - 1 and 1
 
-The mutant figures of the partition are from its sign-off run on the design
-as of commit a387c13 (recorded in commit 258c23b), after two timed register
-reads were added to the bench. A read of lane 0's STATE in the first cycle
-after the partition's window copy falls (``+test=window``) catches the IDLE
-code one cycle late, and a read of its fill 400 ns after its lane reset ends
-(``+test=ahb``) catches the never-reset lane-clock window synchronizer. Both
-reads depend on the fixed clock phases of their runs and fail, rather than
-pass, if those phases change. The four surviving mutants of the partition
-change registers that no port shows:
+The figures are from ``signoff run signoff/rsmp_lane.toml --only mutants``
+and ``signoff run signoff/rsmp_top.toml --only mutants`` on the bench as of
+commit b4f8b7d. Before that commit the same command gave 26 of 30 and 17 of
+20 for the partition and 26 of 30 and 14 of 20 for the top, with the
+survivors below.
+
+Two checks of the bench catch mutants only in one exact cycle, and both are
+placed from events rather than from fixed times.
+
+* Lane 0's STATE must read IDLE from the first cycle after the partition's
+  window copy falls. The copy falls as many core edges after ``rx_window`` as
+  a read request takes through its own synchronizer, so the read sees exactly
+  that cycle when its request toggle and the fall of ``rx_window`` are first
+  taken by the same core edge. After the ``window`` case the bench starts the
+  read on an hclk edge at least 200 ps from every core edge and drops
+  ``rx_window`` at that edge, or one core cycle later for the read before it.
+  This catches the IDLE code one cycle late (``!window_open_q`` stuck at 0 in
+  ``state_code``).
+* After a lane reset, samples are offered in the first four lane cycles only
+  and then dropped, while the stream goes on in time, until lane K's FILL has
+  been read. FILL must read 0 in ACQUIRE. The write side's window copy is back
+  from the fifth lane edge, so one written sample means that the lane clock
+  gate opened early. This is counted in lane cycles from the reset's release
+  and holds for any phase. It catches the lane-clock window synchronizer's
+  first stage never reset and the first stage of a lane reset synchronizer
+  stuck at 1, for each of the four lanes.
+
+Survivors before commit b4f8b7d and what became of each:
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 30 14 48
 
-   * - mutant
-     - why no run sees it
-   * - ``u_control.wait_q`` never reset
+   * - level
+     - mutant
+     - outcome
+     - test or reason
+   * - partition
+     - ``u_control.wait_q`` never reset
+     - survives
      - Every exit from reset passes through the window opening, which loads
        the settle count, so the reset value is never used.
-   * - bit 10 of ``u_pilot.generator_q`` inverted in the hold path
+   * - partition
+     - bit 10 of ``u_pilot.generator_q`` inverted in the hold path
+     - survives
      - The hold path runs only while the pipeline fills after a read-side
        reset, for an even number of cycles, so the inverted bit returns
        before the first step.
-   * - ``u_pointer.flags_a_q`` never reset
+   * - partition
+     - ``u_pointer.flags_a_q`` never reset
+     - survives
      - No compared result changed, the first search's PEAK included.
-   * - ``u_correlator.scan_lag_q`` never reset
+   * - partition
+     - ``u_correlator.scan_lag_q`` never reset
+     - survives
      - It is loaded at every capture before it is read.
-
-The partition's three surviving control mutants change the prefetch logic of
-``u_control`` and were not analysed, as that bar is met. The top's survivors
-were not analysed either. They are ``u_lane0.u_farrow.flags_h2_q`` never
-reset, the first stage of lane 3's lane reset synchronizer stuck at 1, the
-test enable of the aligner's clock gate and of lane 2's core clock gate
-inverted, and six control mutants in the register access, the read side's
-control and the window's side samples.
+   * - partition, top
+     - ``u_control.prefetch_side`` inverted or stuck at 0 in one of the two
+       prefetch indices, ``u_control.prefetch`` stuck at 1 in the search's
+       countdown (partition 94, 97, 108), lane 2's ``found_move[0]`` stuck at
+       1 in the second prefetch (top 102), lane 3's ``u_window.prefetch_q``
+       inverted (top 99) and a bit of lane 0's side sample stuck (top 103)
+     - survive
+     - Each changes only the two side samples that fill slots 0 and 1 of
+       the window at the search's jump, so only the first two interpolated
+       samples after the jump differ. The lane counts as tracking, and
+       ``out_valid`` can rise, only at the next epoch vector, hundreds of
+       cycles later. The two samples reach ``out_data`` only with
+       ``out_valid`` low, where the specification defines no value and the
+       model predicts none, and they left MU, FREQ and PEAK unchanged in every
+       run.
+   * - top
+     - lane 0's ``u_farrow.flags_h2_q`` never reset
+     - survives
+     - The first gated edge after a reset passes its start value to the next
+       stage for one index while the lane is in ACQUIRE. Its valid flag
+       cannot raise ``out_valid`` there, and its epoch, first and last flags
+       are overwritten by the next epoch and the search's own dump before any
+       result is kept.
+   * - top
+     - lane 3's ``u_lane_reset_sync.stage1_q`` stuck at 1
+     - caught
+     - ``+test=ahb``, lane 3's reset alone: one sample of the fourth lane
+       cycle is written (FILL 1).
+   * - top
+     - the aligner gate's test enable inverted
+     - caught
+     - ``+test=window`` and ``+test=workload``: ``out_data`` changes in the
+       fifth to seventh cycles of a low window.
+   * - top
+     - lane 2's core clock gate's test enable inverted
+     - caught
+     - ``+test=window`` and ``+test=workload``: lane 2's slice of
+       ``out_data`` changes twice in the 24 cycles after the window opens,
+       because the read side flushed its samples in flight while the window
+       was closed.
+   * - top
+     - ``u_register_access.start`` stuck at 1 as the load condition of
+       ``access_wdata``
+     - survives
+     - The AHB half holds ``request_wdata`` from its launch until the next
+       launch, which follows the acknowledge. ``access_wdata`` is used only in
+       the cycle after ``start``, by the register file and by the boundary
+       register towards the partitions, and then holds the value taken at
+       ``start`` in both designs.
+   * - top
+     - lane 0's ``u_control.start`` stuck at 1 in ``dumping_q || start``
+     - survives
+     - The read side accumulates through the search's 32-index countdown, so
+       the correlator restarts a dump with its first flag. The jump restarts
+       the count before that dump reaches its last sample, so nothing is
+       captured, and the jump uses the lag captured at the search dump's end.
+   * - top
+     - bit 0 of the constant in ``state_next == READ_SEARCH`` inverted, in
+       lane 0's ``checked``
+     - survives
+     - The index check then runs in ACQUIRE and TRACK instead of SEARCH and
+       TRACK. A valid flag in ACQUIRE cannot raise ``out_valid``, and a fill
+       failure during SEARCH would be acted on only when TRACK is entered. No
+       run starves or floods a lane during its search, so this stays open as
+       a weakness of the bench.
 
 Equivalence
 -----------
