@@ -274,7 +274,7 @@ proved equivalent to the design are replaced and not counted. The bars are
      - 17 of 20 (85%)
      - 3 and 3
    * - ``rsmp_top``
-     - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%)
      - 14 of 20 (70%)
      - 1 and 1
 
@@ -282,7 +282,8 @@ The figures are from ``signoff run signoff/rsmp_lane.toml --only mutants``
 and ``signoff run signoff/rsmp_top.toml --only mutants`` on the bench as of
 commit b4f8b7d. Before that commit the same command gave 26 of 30 and 17 of
 20 for the partition and 26 of 30 and 14 of 20 for the top, with the
-survivors below.
+survivors below. The partition's figures and survivors are unchanged, and
+the top's three survivors of the first draw are now caught.
 
 Two checks of the bench catch mutants only in one exact cycle, and both are
 placed from events rather than from fixed times.
