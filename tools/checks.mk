@@ -1,6 +1,6 @@
-# Simulator command lines of the project's own checks (checks.mk). Poppy
-# simulates in four states, with the kit's cell and SRAM models and no
-# specify blocks.
+# Simulator and router command lines of the project's own checks (checks.mk).
+# Poppy simulates in four states, with the kit's cell and SRAM models and no
+# specify blocks. laypnr runs the power analysis.
 
 SIM_EXE ?= poppy
 SIM_THREADS ?= 4
@@ -16,4 +16,12 @@ KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_
 define simulate
 $(SIM_EXE) sim $(1) $(KIT_VERILOG) --top $(2) --timescale 1ns/1ps -nospecify \
   --threads $(SIM_THREADS) $(4) > $(3) 2>&1; echo "simulator exit $$?" >> $(3)
+endef
+
+POWER_THREADS ?= 4
+
+# $(call power_analysis,SCRIPT,LOG): one power analysis in the router, with
+# its inputs in the environment
+define power_analysis
+$(PNR_EXE) -exit -threads $(POWER_THREADS) $(1) > $(2) 2>&1 || { grep "^FAIL\|ERROR" $(2) || tail -5 $(2); exit 1; }
 endef
