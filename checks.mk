@@ -96,27 +96,45 @@ check-slip-latency-faults:
 	$(PYTHON) $(CASES)/slip_latency/make_bad.py $(SLIP)/bad.log
 	$(call expect_failure,slip_latency,$(PYTHON) scripts/slip_latency.py $(SLIP)/bad.log)
 
-# idle power against full load, from the workload's activity on the placed netlists
+# idle power against full load, from the workload's activity on the final layout
 POWER := $(CHECKS)/idle_power
 POWER_SPAN_NS ?= 7500
+POWER_CORNERS := slow typ fast
+POWER_JUDGED_CORNER := slow
+POWER_LANE_FINAL ?= $(LANE)/results/6_final
+POWER_TOP_FINAL ?= $(TOP)/results/6_final
+POWER_LANE_PLACED ?= $(LANE)/results/3_place
+POWER_TOP_PLACED ?= $(TOP)/results/3_place
 POWER_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
-POWER_LIBS = $(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP)
 POWER_SCOPE := rsmp_power_probe/u_bench/dut
+POWER_LANE_SCOPES := $(foreach lane,0 1 2 3,$(POWER_SCOPE)/u_lane$(lane))
 
-# $(call idle_power,NAME,WORKLOAD LOG): dump both windows on the netlists and report each level
+# $(call power_libs,PARTITION VIEW STEM): cell and SRAM Liberty of each corner
+power_libs = POWER_LIBS_slow="$(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW) $(1:%=%_slow.lib)" \
+  POWER_LIBS_typ="$(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP) $(1:%=%_typ.lib)" \
+  POWER_LIBS_fast="$(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST) $(1:%=%_fast.lib)"
+
+# $(call idle_power,NAME,WORKLOAD LOG,LANE STEM,TOP STEM,CORNERS,PARASITICS):
+# dump both windows on the netlists STEM.v and report each level from
+# STEM.def with the parasitics of STEM.CORNER.spef, or estimated from placement
 define idle_power
 @mkdir -p $(POWER)
-$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(TOP_NETLIST) $(LANE_NETLIST),rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $$($(PYTHON) scripts/idle_power.py window $(2) $(window) --span-ns $(POWER_SPAN_NS))) && ) true
-POWER_LEVEL=lane POWER_DEF=$(LANE_DEF) POWER_SDC=constraints/rsmp_lane.func.sdc POWER_LEFS="$(POWER_LEFS)" \
-  POWER_LIBS="$(POWER_LIBS)" POWER_RC=$(KIT)/rc.tcl POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" \
-  POWER_SCOPES="$(foreach lane,0 1 2 3,$(POWER_SCOPE)/u_lane$(lane))" POWER_OUT=$(POWER)/$(1)_lane.txt \
-  openroad -exit -no_init -threads 4 scripts/idle_power.tcl > $(POWER)/$(1)_lane.log 2>&1 || { tail -5 $(POWER)/$(1)_lane.log; exit 1; }
-POWER_LEVEL=top POWER_DEF=$(TOP_DEF) POWER_SDC=constraints/rsmp_top.func.sdc POWER_LEFS="$(POWER_LEFS) $(LANE)/views/rsmp_lane.lef" \
-  POWER_LIBS="$(POWER_LIBS) $(LANE)/views/rsmp_lane_typ.lib" POWER_RC=$(KIT)/rc.tcl \
-  POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" POWER_SCOPES=$(POWER_SCOPE) POWER_OUT=$(POWER)/$(1)_top.txt \
-  openroad -exit -no_init -threads 4 scripts/idle_power.tcl > $(POWER)/$(1)_top.log 2>&1 || { tail -5 $(POWER)/$(1)_top.log; exit 1; }
-$(PYTHON) scripts/idle_power.py judge $(POWER)/$(1)_lane.txt $(POWER)/$(1)_top.txt
+$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(4).v $(3).v,rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $$($(PYTHON) scripts/idle_power.py window $(2) $(window) --span-ns $(POWER_SPAN_NS))) && ) true
+POWER_LEVEL=lane POWER_DEF=$(3).def POWER_SDC=constraints/rsmp_lane.func.sdc POWER_LEFS="$(POWER_LEFS)" \
+  POWER_CORNERS="$(5)" $(call power_libs,) $(call power_parasitics,$(3),$(5),$(6)) POWER_OUTPUT_LOAD=0 \
+  POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" POWER_SCOPES="$(POWER_LANE_SCOPES)" \
+  POWER_OUT=$(POWER)/$(1)_lane.txt $(call power_analysis,scripts/idle_power.tcl,$(POWER)/$(1)_lane.log)
+POWER_LEVEL=top POWER_DEF=$(4).def POWER_SDC=constraints/rsmp_top.func.sdc POWER_LEFS="$(POWER_LEFS) $(LANE)/views/rsmp_lane.lef" \
+  POWER_CORNERS="$(5)" $(call power_libs,$(LANE)/views/rsmp_lane) $(call power_parasitics,$(4),$(5),$(6)) \
+  POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" POWER_SCOPES=$(POWER_SCOPE) \
+  POWER_OUT=$(POWER)/$(1)_top.txt $(call power_analysis,scripts/idle_power.tcl,$(POWER)/$(1)_top.log)
+$(PYTHON) scripts/idle_power.py judge $(POWER)/$(1)_lane.txt $(POWER)/$(1)_top.txt \
+  $(foreach window,busy idle,--dump $(window) $(POWER)/$(1)_$(window).vcd $(POWER)/$(1)_$(window).log) \
+  --corners $(5) --corner $(firstword $(filter $(POWER_JUDGED_CORNER),$(5)) $(5)) --parasitics $(6)
 endef
+
+# $(call power_parasitics,STEM,CORNERS,extracted or estimated)
+power_parasitics = $(if $(filter extracted,$(3)),$(foreach corner,$(2),POWER_SPEF_$(corner)=$(1).$(corner).spef),POWER_RC=$(KIT)/rc.tcl)
 
 $(POWER)/workload.log: $(BENCH_FILES) $(TOP_RTL_FILES)
 	@mkdir -p $(POWER)
@@ -124,16 +142,34 @@ $(POWER)/workload.log: $(BENCH_FILES) $(TOP_RTL_FILES)
 	@mv $@.new $@
 
 check-idle-power: $(POWER)/workload.log
-	$(call idle_power,placed,$(POWER)/workload.log)
+	$(call idle_power,final,$(POWER)/workload.log,$(POWER_LANE_FINAL),$(POWER_TOP_FINAL),$(POWER_CORNERS),extracted)
+
+# the earlier estimate, on the placed netlists with wires from placement, typical corner only
+check-idle-power-estimate: $(POWER)/workload.log
+	$(call idle_power,placed,$(POWER)/workload.log,$(POWER_LANE_PLACED),$(POWER_TOP_PLACED),typ,estimated)
 
 check-idle-power-faults: $(POWER)/workload.log
-	@mkdir -p $(CHECKS)/faults
+	@mkdir -p $(CHECKS)/faults $(POWER)/cases
+	$(PYTHON) $(CASES)/idle_power/make_cases.py $(POWER)/cases
+	$(PYTHON) scripts/idle_power.py judge $(POWER)/cases/good/lane.txt $(POWER)/cases/good/top.txt \
+	  $(foreach window,busy idle,--dump $(window) $(POWER)/cases/good/$(window).vcd $(POWER)/cases/good/$(window).log)
+	$(foreach case,$(POWER_BAD_CASES),$(call power_case,$(case)))
 	$(PYTHON) $(CASES)/idle_power/make_bad.py $(POWER)/workload.log $(POWER)/bad_workload.log
 	$(call expect_failure,idle_power,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-idle-power-bad)
 
-.PHONY: check-idle-power-bad
+# $(call power_case,NAME): the judge must fail on one of the made-up cases
+define power_case
+$(call expect_failure,idle_power_$(1),$(PYTHON) scripts/idle_power.py judge $(POWER)/cases/$(1)/lane.txt \
+  $(POWER)/cases/$(1)/top.txt $(foreach window,busy idle,--dump $(window) $(POWER)/cases/$(1)/$(window).vcd $(POWER)/cases/$(1)/$(window).log))
+
+endef
+
+POWER_BAD_CASES := over_limit empty_dump missing_dump missing_section unparsed_listing unparsed_report \
+  missing_corner partition_power unextracted_net
+
+.PHONY: check-idle-power-bad check-idle-power-estimate
 check-idle-power-bad:
-	$(call idle_power,bad,$(POWER)/bad_workload.log)
+	$(call idle_power,bad,$(POWER)/bad_workload.log,$(POWER_LANE_FINAL),$(POWER_TOP_FINAL),$(POWER_CORNERS),extracted)
 
 # spacing of wide TopMetal2 lines; give the routed DEF or the GDS with TM2_FLAGS=--require-wiring
 TM2 := $(CHECKS)/tm2_spacing

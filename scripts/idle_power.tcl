@@ -1,55 +1,123 @@
-# Standard-cell power of one level over the windows of the workload, from
-# the placed layout with wires estimated from placement (no extraction).
-# Environment: POWER_LEVEL (lane or top), POWER_DEF, POWER_SDC, POWER_LEFS,
-# POWER_LIBS, POWER_RC (the kit's rc.tcl), POWER_VCDS (window=file ...),
-# POWER_SCOPES (scopes in the dump), POWER_OUT
+# Standard-cell power of one level over the busy and idle windows of the
+# workload. Settings come from the environment (see checks.mk): POWER_LEVEL,
+# POWER_DEF, POWER_SDC, POWER_LEFS, POWER_CORNERS, POWER_LIBS_<corner>,
+# POWER_SPEF_<corner> or POWER_RC, POWER_VCDS, POWER_SCOPES, POWER_OUT and,
+# for a partition, POWER_OUTPUT_LOAD.
 
-foreach name {POWER_LEVEL POWER_DEF POWER_SDC POWER_LEFS POWER_LIBS POWER_RC POWER_VCDS POWER_SCOPES POWER_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL idle power: $name is not set"
-    exit 1
-  }
-}
-foreach file [concat $::env(POWER_DEF) $::env(POWER_SDC) $::env(POWER_LEFS) $::env(POWER_LIBS) $::env(POWER_RC)] {
-  if {![file exists $file]} {
-    puts "FAIL idle power: $file is missing"
-    exit 1
-  }
+proc fail {message} {
+  puts "FAIL idle power: $message"
+  exit 1
 }
 
-# design
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_files {files} {
+  foreach file $files {
+    if {![file exists $file]} {
+      fail "$file is missing"
+    }
+  }
+}
+
+set level [setting POWER_LEVEL]
+set corners [setting POWER_CORNERS]
+set listing [setting POWER_OUT]
+set stem [file rootname $listing]
+set extracted [expr {![info exists ::env(POWER_RC)] || $::env(POWER_RC) eq ""}]
+
+# libraries by corner
+define_corners {*}$corners
+foreach corner $corners {
+  set libs [setting POWER_LIBS_$corner]
+  need_files $libs
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# layout
+need_files [concat [setting POWER_LEFS] [setting POWER_DEF] [setting POWER_SDC]]
 foreach lef $::env(POWER_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
-}
 read_def $::env(POWER_DEF)
+set ::clock_tree_built $extracted
 read_sdc $::env(POWER_SDC)
 
-# wires from placement, typical corner
-source $::env(POWER_RC)
-foreach key [array names kit_rc typ,*] {
-  lassign $kit_rc($key) resistance capacitance
-  set_layer_rc -layer [lindex [split $key ,] 1] -resistance $resistance -capacitance $capacitance
+# The top counts the wires behind the partition's outputs from its own
+# extraction, so the partition's estimated output load is replaced (by 0).
+if {[info exists ::env(POWER_OUTPUT_LOAD)] && $::env(POWER_OUTPUT_LOAD) ne ""} {
+  set_load $::env(POWER_OUTPUT_LOAD) [all_outputs]
 }
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
-estimate_parasitics -placement
 
-# one report for each window and scope
-set out [open $::env(POWER_OUT) w]
-foreach entry $::env(POWER_VCDS) {
-  lassign [split $entry =] window vcd
-  if {![file exists $vcd]} {
-    puts "FAIL idle power: $vcd is missing"
-    exit 1
+set out [open $listing w]
+
+# parasitics
+if {$extracted} {
+  foreach corner $corners {
+    set spef [setting POWER_SPEF_$corner]
+    need_files $spef
+    read_spef -corner $corner $spef
+    set report $stem.parasitics.$corner.txt
+    report_parasitic_annotation -report_unannotated > $report
+    puts $out "PARASITICS $level $corner $report"
   }
-  foreach scope $::env(POWER_SCOPES) {
+} else {
+  need_files $::env(POWER_RC)
+  source $::env(POWER_RC)
+  foreach key [array names kit_rc typ,*] {
+    lassign $kit_rc($key) resistance capacitance
+    set_layer_rc -layer [lindex [split $key ,] 1] -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+  estimate_parasitics -placement
+  puts $out "ESTIMATE $level placement"
+}
+
+# macros, reported one by one and not counted as standard cells
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+    puts $out "MACRO $level [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+
+# Activities are cleared before each scope is read, so that a pin the dump
+# does not name shows as unannotated and not with the previous scope's value.
+foreach entry [setting POWER_VCDS] {
+  lassign [split $entry =] window vcd
+  need_files $vcd
+  foreach scope [setting POWER_SCOPES] {
+    set name $window.[lindex [split $scope /] end]
+    unset_power_activity -pins [get_pins -hierarchical *]
+    unset_power_activity -input_ports [all_inputs]
+    sta::redirect_string_begin
     read_vcd -scope $scope $vcd
-    set report [file rootname $::env(POWER_OUT)].$window.[string map {/ .} $scope].txt
-    report_power -digits 6 > $report
-    puts $out "POWER $::env(POWER_LEVEL) $window $scope $report"
+    set message [sta::redirect_string_end]
+    set report $stem.activity.$name.txt
+    set file [open $report w]
+    puts -nonewline $file $message
+    close $file
+    report_activity_annotation >> $report
+    puts $out "ACTIVITY $level $window $scope $report"
+
+    foreach corner $corners {
+      set report $stem.power.$name.$corner.json
+      report_power -corner $corner -digits 6 -format json > $report
+      puts $out "POWER $level $window $scope $corner $report"
+      if {[llength $macros] > 0} {
+        set report $stem.macros.$name.$corner.json
+        report_power -corner $corner -digits 6 -format json -instances [get_cells $macros] > $report
+        puts $out "MACROS $level $window $scope $corner $report"
+      }
+    }
   }
 }
 close $out
