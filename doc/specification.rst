@@ -930,17 +930,20 @@ by side for over 50 um does not arise between them. Static IR drop is at most
 2% per rail in all, split as 1% to each level, because the drops of the two
 levels add.
 
-Idle power is at most 15% of the full-load standard-cell power. While the
-receive window is closed, each partition gates ``core_clk`` and ``lane_clk``
-at its clock inputs with one clock gate each, so the read side, the write side
-and both SRAM ports stop. The partition's register block, its ``rx_window``
-copy and synchronizer and its east-edge status registers stay on the
-free-running branch. The top gates its output aligner and skew monitor with
-one gate, enabled one cycle after its window copy, so that the gate closes one
-cycle after ``out_valid`` falls. The same gate clocks the sample and
-``delay_frac`` registers beside the partitions. The epoch generator, count
-check, arbiter, register slave and the other registers beside the partitions
-keep running.
+Idle power is at most 15% of the full-load standard-cell power, judged at the
+slow corner on the final routed layout with its clock trees and extracted
+parasitics. The typical and fast corners are reported as information. The
+SRAMs are macros and are not counted, and the top counts the switching of its
+own nets that the partitions' outputs drive. While the receive window is
+closed, each partition gates ``core_clk`` and ``lane_clk`` at its clock inputs
+with one clock gate each, so the read side, the write side and both SRAM ports
+stop. The partition's register block, its ``rx_window`` copy and synchronizer
+and its east-edge status registers stay on the free-running branch. The top
+gates its output aligner and skew monitor with one gate, enabled one cycle
+after its window copy, so that the gate closes one cycle after ``out_valid``
+falls. The same gate clocks the sample and ``delay_frac`` registers beside the
+partitions. The epoch generator, count check, arbiter, register slave and the
+other registers beside the partitions keep running.
 
 Each partition's clock tree is built inside the partition from its clock
 inputs. The partition's timing views are written from its routed and

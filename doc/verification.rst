@@ -283,12 +283,17 @@ or ``make check-correlation-faults``, run on an earlier build.
      - pass
      - a log with one uncontended slip applied after 7 cycles
    * - idle power (``check-idle-power``)
-     - Standard-cell power of the workload's busy and idle stretches on the
-       final netlists, at the typical corner with wires estimated from
-       placement. Busy 126.3 mW, idle 13.5 mW, 10.7% against at most 15%.
-       The SRAMs are not counted.
+     - Standard-cell power of 7,500 ns of the workload's busy and idle
+       stretches, simulated on the final netlists and analysed with each
+       level's extracted parasitics. Slow corner, judged: busy 87.34 mW,
+       idle 8.30 mW, 9.50% against at most 15%. Typical 9.64%, fast 9.63%.
+       The SRAMs are not counted. Run on the final layouts built from commit
+       87c84a0, in the run record Idle power on the final layout.
      - pass
-     - the idle stretch moved onto the busy one (100%)
+     - the idle stretch moved onto the busy one (100%), and made-up reports
+       with idle at 20%, a dump without activity or missing, a missing
+       section or corner, an unparsed line, partition power in the top and a
+       cell net without parasitics
    * - TopMetal2 spacing (``check-tm2-spacing``)
      - The top's final DEF has 68 TopMetal2 shapes, none wider than 5 um, so
        the 5 um spacing rule does not arise.
@@ -415,7 +420,8 @@ Open and not run
 * The wire capacitance correlation fails, as above.
 * Gate-level simulation has no timing, and power comes from activity without
   cell delays, so glitch power is left out.
-* The idle power check uses placement wire estimates, not the extraction.
+* The idle power covers 1,000 cycles of each stretch of one workload, in
+  mode ``func`` only.
 * The sign-off DRC did not check density, and the IR drop analysis feeds the
   grid at its pin shapes with ideal supplies.
 * The partition was not timed alone again with the top's pin arrivals after
