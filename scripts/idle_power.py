@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
 """Idle power ratio: standard-cell power with the receive window closed
-against full load, from the workload's activity on the gate-level netlists.
-
-window: print the simulator's dump arguments for one window, a span of at
-most --span-ns in the middle of the window that the workload run printed.
-judge: check both dumps, read the reports that scripts/idle_power.tcl wrote
-for every level, corner and window, and fail when idle exceeds 15% of busy
-at the judged corner.
-"""
+against full load, judged at one corner from the reports of both levels."""
 
 import argparse
 import json
@@ -82,20 +75,18 @@ def check_dump(name, vcd, log):
         times = []
         changes = 0
         tail = b""
-        while True:
+        while body or tail:
             lines = (tail + body).split(b"\n")
-            tail = lines.pop()
+            body = file.read(1 << 24)
+            tail = lines.pop() if body else b""
             for line in lines:
                 if line.startswith(b"#"):
-                    if not times or len(times) == 1:
+                    if len(times) < 2:
                         times.append(int(line[1:]))
                     else:
                         times[1] = int(line[1:])
                 elif len(times) > 1 and line and not line.startswith(b"$"):
                     changes += 1
-            body = file.read(1 << 24)
-            if not body:
-                break
     if len(times) < 2 or changes == 0:
         fail(f"the {name} dump {vcd} holds no activity after its first time step")
     dumped_ns = (times[1] - times[0]) * step_ns

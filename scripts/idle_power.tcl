@@ -1,8 +1,5 @@
-# Standard-cell power of one level over the busy and idle windows of the
-# workload. Settings come from the environment (see checks.mk): POWER_LEVEL,
-# POWER_DEF, POWER_SDC, POWER_LEFS, POWER_CORNERS, POWER_LIBS_<corner>,
-# POWER_SPEF_<corner> or POWER_RC, POWER_VCDS, POWER_SCOPES, POWER_OUT and,
-# for a partition, POWER_OUTPUT_LOAD.
+# Power of one level over the busy and idle windows of the workload, with
+# its settings in the environment (see checks.mk)
 
 proc fail {message} {
   puts "FAIL idle power: $message"
