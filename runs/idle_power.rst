@@ -186,8 +186,8 @@ Checked and not checked
 
 ``make check-idle-power-faults`` makes nine report sets that the judge must
 reject and one that it must pass, then moves the idle window onto the busy
-one and runs the whole check on the final layout. It took 7 min 34 s on three
-cores:
+one and runs the whole check on the final layout. It took 7 min 34 s and
+9 min 14 s in two runs on three cores:
 
 .. code-block:: text
 
