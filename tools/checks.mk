@@ -1,6 +1,6 @@
-# Command lines of the project's own checks (checks.mk). Poppy simulates in
-# four states, with the kit's cell and SRAM models and no specify blocks, and
-# laypnr runs the timing sessions.
+# Simulator and router command lines of the project's own checks (checks.mk).
+# Poppy simulates in four states, with the kit's cell and SRAM models and no
+# specify blocks. laypnr runs the timing sessions and the power analysis.
 
 SIM_EXE ?= poppy
 SIM_THREADS ?= 4
@@ -31,4 +31,12 @@ endef
 # and the bench's own random numbers seeded from SEED too
 define simulate_random
 $(call simulate,$(1),$(2),$(3),--two-state=random:$(5) --two-state-module $(6) --seed $(5) $(4))
+endef
+
+POWER_THREADS ?= 4
+
+# $(call power_analysis,SCRIPT,LOG): one power analysis in the router, with
+# its inputs in the environment
+define power_analysis
+$(PNR_EXE) -exit -threads $(POWER_THREADS) $(1) > $(2) 2>&1 || { grep "^FAIL\|ERROR" $(2) || tail -5 $(2); exit 1; }
 endef
