@@ -1,6 +1,7 @@
-# The project's own checks beside sign-off. Each takes the placed design by
-# default; give the routed or final files on the command line, for example
-# make check-scan-shift-top TOP_NETLIST=build/rsmp_top/results/6_final.v
+# The project's own checks beside sign-off. The simulation checks take the
+# placed design by default; give the final files on the command line, for
+# example make check-scan-shift-top TOP_NETLIST=build/rsmp_top/results/6_final.v
+# Idle power and the clock tree check read the final layouts.
 
 include tools/checks.mk
 

@@ -235,4 +235,5 @@ register blocks, scan entry with the gates held open, the pin counts on every
 edge, the grid directions, the TopMetal2 spacing, the IR split, the port
 budgets and the chain lengths. It judged idle power close to the 15% limit,
 with no failure shown before the workload's activity is known. ``make
-check-idle-power`` on the final netlists now puts it at 10.7% of full load.
+check-idle-power`` on the final routed layouts now puts it at 9.50% of full
+load at the slow corner (run record Idle power on the final layout).

@@ -68,10 +68,11 @@ always with an epoch vector. A marker on the last sample that a lane takes
 before its clock stops can be taken as new after the opening (Aracari-RSMP
 interface, Requests that meet).
 
-Standard-cell power with the window closed is 10.7% of full load (13.5
-against 126.3 mW), against a limit of 15%. The figures come from ``make
-check-idle-power`` on the placed netlists of runs lane-final-4 and
-top-final-2 at the typical corner, with wires estimated from placement.
+Standard-cell power with the window closed is 9.50% of full load (8.30
+against 87.34 mW), against a limit of 15%. The figures come from ``make
+check-idle-power`` on the routed layouts of runs lane-final-4 and
+top-final-2 at the slow corner, with extracted parasitics and the gate-level
+workload's activity. The SRAMs (32.0 mW busy) are not counted.
 
 Register access
 ~~~~~~~~~~~~~~~

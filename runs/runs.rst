@@ -279,3 +279,8 @@ forecast of the extraction, and lane-final-7 and top-final-5 repair setup
 there to a margin of 1.3 ns. Neither kept the slack correlation, and the flow
 went back to the estimate of lane-final-4. lane-final-8 and top-final-6 are
 that flow, and their DEF files are those of lane-final-4 and top-final-2.
+
+The own checks on lane-final-4 and top-final-2 have records of their own:
+:doc:`clock_tree_check` (the clock tree bounds, one miss in mode ``shift``)
+and :doc:`idle_power` (idle power on the routed layout, 9.50% at the slow
+corner).
