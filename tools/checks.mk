@@ -18,6 +18,12 @@ $(SIM_EXE) sim $(1) $(KIT_VERILOG) --top $(2) --timescale 1ns/1ps -nospecify \
   --threads $(SIM_THREADS) $(4) > $(3) 2>&1; echo "simulator exit $$?" >> $(3)
 endef
 
+# $(call simulate_seeded,FILES,TOP,LOG,SEED,ARGS): as simulate, with the seed
+# of the bench's $urandom given to the simulator
+define simulate_seeded
+$(call simulate,$(1),$(2),$(3),--seed $(4) $(5))
+endef
+
 # $(call timing_session,SCRIPT,LOG,THREADS): one timing session of the
 # router for a check. The log is kept, the router's own banner and read
 # notes are left out of the output, and the session's exit status is kept.
