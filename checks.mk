@@ -228,3 +228,77 @@ clock-tree-case-unbudgeted:
 	$(call clock_case,unbudgeted,unbudgeted.sdc,tree_block,$(CLOCK_CASES)/block_good.v,block_good.spef,)
 clock-tree-case-missing:
 	$(call clock_case,missing,tree.sdc,tree_block,$(CLOCK_CASES)/block_good.v,absent.spef,)
+
+# synchronizer latency uncertainty: the bench with tb/rsmp_sync_jitter.sv in
+# place of the design's synchronizer, at several seeds and lane clock phases
+JITTER := $(CHECKS)/sync_jitter
+JITTER_SEEDS ?= 1 2 3 4
+JITTER_SHIFTS ?= 0 2046 4092 6138
+JITTER_HELD_SHIFTS ?= 0 682 1364 2046 2728 3410 4092 4774 5456 6138 6820
+JITTER_CASES ?= window workload fifo resets
+JITTER_JOBS ?= 3
+JITTER_DELAY ?= 1
+
+# The rx_window pin synchronizer keeps its nominal latency, because the window
+# run reads STATE in exactly the first cycle of the closed window. So does the
+# core-ready synchronizer, because the resets run reads a register three hclk
+# cycles after a write refused after hresetn.
+JITTER_FIXED ?= dut.u_window.u_window_sync,u_ahb_slave.u_ready_sync
+
+JITTER_RTL_FILES = $(filter-out rtl/common/rsmp_sync.sv,$(TOP_RTL_FILES))
+JITTER_SIM_FILES = $(BENCH_FILES) tb/rsmp_sync_jitter.sv $(JITTER_RTL_FILES)
+
+# runs are CASE_SHIFT_sSEED; the held-marker cases go through the plain model comparison
+JITTER_RUNS := $(foreach case,$(JITTER_CASES),$(foreach shift,$(JITTER_SHIFTS),$(foreach seed,$(JITTER_SEEDS),$(case)_$(shift)_s$(seed)))) \
+  $(foreach shift,$(JITTER_HELD_SHIFTS),$(foreach seed,$(JITTER_SEEDS),heldmarker_$(shift)_s$(seed)))
+jitter_case = $(subst _s$(lastword $(subst _s, ,$(1))),,$(1))
+jitter_seed = $(lastword $(subst _s, ,$(1)))
+jitter_test = $(if $(filter heldmarker,$(firstword $(subst _, ,$(1)))),contention,$(firstword $(subst _, ,$(1))))
+
+.PHONY: check-sync-jitter check-sync-jitter-faults jitter-cases jitter-runs
+
+check-sync-jitter:
+	@rm -rf $(JITTER)/runs
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) jitter-cases
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(JITTER_JOBS) jitter-runs SIM_THREADS=1
+	$(PYTHON) scripts/sync_jitter.py judge $(if $(filter 0,$(JITTER_DELAY)),--no-jitter) $(JITTER_RUNS:%=$(JITTER)/runs/%.log)
+
+jitter-cases:
+	@mkdir -p $(JITTER)/cases
+	$(if $(JITTER_CASES),$(PYTHON) scripts/sync_jitter.py cases --case $(JITTER_CASES) --shift-ps $(JITTER_SHIFTS) --out $(JITTER)/cases)
+	$(if $(JITTER_HELD_SHIFTS),$(PYTHON) $(CASES)/sync_jitter/make_cases.py --shift-ps $(JITTER_HELD_SHIFTS) --out $(JITTER)/cases)
+
+jitter-runs: $(JITTER_RUNS:%=$(JITTER)/runs/%.log)
+
+# the bench prefixes the case with tests/cases/
+$(JITTER)/runs/%.log:
+	@mkdir -p $(JITTER)/runs
+	$(call simulate_seeded,$(JITTER_SIM_FILES),rsmp_tb,$@,$(call jitter_seed,$*),+test=$(call jitter_test,$*) \
+	  +case=../../$(JITTER)/cases/$(call jitter_case,$*) +sync_fixed=$(JITTER_FIXED) +sync_jitter=$(JITTER_DELAY))
+
+# the delay turned off passes, then four bad inputs: the same log judged as a
+# run with delays, a wrong expected vector, the design's own synchronizer in
+# place of the model, and ACQUIRE recording the toggle at once
+JITTER_FAULTS := $(JITTER)/faults
+JITTER_FAULT_CASE := heldmarker_2046
+JITTER_FAULT_ARGS = +test=contention +sync_fixed=$(JITTER_FIXED)
+
+check-sync-jitter-faults:
+	@mkdir -p $(CHECKS)/faults $(JITTER_FAULTS)
+	$(PYTHON) $(CASES)/sync_jitter/make_cases.py --shift-ps 2046 --out $(JITTER_FAULTS)
+	$(PYTHON) $(CASES)/sync_jitter/make_bad.py --good $(JITTER_FAULTS)/$(JITTER_FAULT_CASE) \
+	  --bad $(JITTER_FAULTS)/bad_expect --control $(JITTER_FAULTS)/lane_control.sv
+	$(call simulate_seeded,$(JITTER_SIM_FILES),rsmp_tb,$(JITTER_FAULTS)/no_delay.log,1,\
+	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE) +sync_jitter=0)
+	$(PYTHON) scripts/sync_jitter.py judge --no-jitter $(JITTER_FAULTS)/no_delay.log
+	$(call expect_failure,sync_jitter_no_delay,$(PYTHON) scripts/sync_jitter.py judge $(JITTER_FAULTS)/no_delay.log)
+	$(call simulate_seeded,$(JITTER_SIM_FILES),rsmp_tb,$(JITTER_FAULTS)/bad_expect.log,1,\
+	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/bad_expect +sync_jitter=0)
+	$(call expect_failure,sync_jitter_expect,$(PYTHON) scripts/sync_jitter.py judge --no-jitter $(JITTER_FAULTS)/bad_expect.log)
+	$(call simulate_seeded,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(JITTER_FAULTS)/design_sync.log,1,\
+	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE))
+	$(call expect_failure,sync_jitter_design_sync,$(PYTHON) scripts/sync_jitter.py judge $(JITTER_FAULTS)/design_sync.log)
+	$(call simulate_seeded,$(BENCH_FILES) tb/rsmp_sync_jitter.sv $(filter-out rtl/lane/lane_control.sv,$(JITTER_RTL_FILES)) \
+	  $(JITTER_FAULTS)/lane_control.sv,rsmp_tb,$(JITTER_FAULTS)/short_wait.log,1,\
+	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE) +sync_jitter=0)
+	$(call expect_failure,sync_jitter_short_wait,$(PYTHON) scripts/sync_jitter.py judge --no-jitter $(JITTER_FAULTS)/short_wait.log)
