@@ -407,6 +407,94 @@ Wire capacitance of the partition's nets over 100 um:
 
 This miss stands in ``signoff/pending`` as ``rc_correlation``.
 
+Synchronizer latency uncertainty
+--------------------------------
+
+A two-flop synchronizer takes a change up one destination cycle early or late
+depending on where it falls against the edge, while the RTL simulation always
+gives the same latency. ``make check-sync-jitter`` runs the testbench in the
+four-state simulator with ``tb/rsmp_sync_jitter.sv`` in place of
+``rsmp_sync``. The model takes each input change at the next destination edge
+or one edge later, chosen at random from the simulator's seed. Bits that change
+at the same edge move together, so the Gray-coded write pointer never shows a
+code out of order. The check uses the bench's pass and fail lines, and fails a
+run whose log has no exit status, no model summary, or no delayed change.
+
+Two synchronizers keep their nominal latency, because the bench times a read
+by them. Runs of the same model with every synchronizer delayed failed as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - read that depends on its latency
+     - failures with the delay on
+   * - ``rx_window`` pin (``u_window.u_window_sync``)
+     - ``+test=window`` reads STATE in exactly the first cycle of the closed
+       window
+     - seeds 6 and 8 of 1 to 8, at all 11 lane clock phases
+   * - core ready (``u_ahb_slave.u_ready_sync``)
+     - ``+test=resets`` reads SKEW_LIMIT right after a write refused after
+       ``hresetn``
+     - seeds 2 and 3 of 1 to 3 at shift 0, and seed 3 at 2,046 ps
+
+The pin synchronizer moves the window of every lane alike, and the
+specification gives the core-ready delay as about three ``hclk`` cycles, so
+these are weaknesses of the two timed reads, not of the design.
+
+The runs move every lane clock later by a shift, and the model's expectation
+is made again for each shifted case. The held-marker case is the window case
+with each of its five closures timed so that a lane's last sample before its
+write clock stops is a marker (``tests/cases/sync_jitter/make_cases.py``).
+These runs were made with ``make check-sync-jitter`` on commit 00b873a, with
+``JITTER_SEEDS`` set for seeds 5 to 12 and ``JITTER_DELAY=0`` for the delay
+off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cases
+     - shifts (ps)
+     - seeds
+     - result
+   * - ``window``, ``workload``, ``fifo``, ``resets``
+     - 0, 2,046, 4,092, 6,138
+     - 1 to 4
+     - 64 of 64 pass
+   * - held marker, delay on
+     - 0 to 6,820 in steps of 682 (11)
+     - 1 to 12
+     - 0 of 132 pass: **listed miss**
+   * - held marker, delay off
+     - the same 11
+     - 1 to 4
+     - 44 of 44 pass
+
+``+test=resync`` is not in the list. It fails in the four-state simulator at
+zero delay with the design's own synchronizer (no lane acquires, STROBE_TIME
+count 1), and it passes in the two-state simulator of the sign-off runs.
+``check-sync-jitter-faults`` passes the held-marker case with the delay off,
+and fails the same log judged as a run with delays, a wrong expected vector,
+the design's synchronizer in place of the model, and ``lane_control`` with a
+wait of one cycle on entry to ACQUIRE. The check is not part of ``make
+checks`` while its miss stands.
+
+The miss is the marker held through a window closure. The last sample a lane
+takes before its gated write clock stops stays in the write side's input
+registers and is written at the first gated lane edge after the window opens.
+When it carries a marker, its toggle can reach the read side after ACQUIRE has
+recorded the toggle, so the lane parks on a marker from before the closure.
+In held-marker shift 0, seed 1, lane 3's window copy rises at core cycle 2,967,
+the held marker is written in cycle 2,970, the record takes the toggle in cycle
+2,971 and the synchronized toggle changes in cycle 2,973, when the lane parks
+on pointer 692. From the window copy's rising edge in cycle ``c``, the toggle
+can reach the synchronizer's output as late as cycle ``c + 7``: the window
+synchronizer's two lane edges, the first within one lane cycle, and a possible
+third, the gated edge after them that writes the held sample, then the marker
+synchronizer's two core edges and a possible third. The wait of 4 cycles on
+entry to ACQUIRE covers cycle ``c + 4`` only.
+
 Open and not run
 ----------------
 
