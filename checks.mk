@@ -272,8 +272,8 @@ RESET_SEEDS ?= 1 2 3 4
 RESET_BENCH = $(filter-out tb/rsmp_tb.sv,$(BENCH_FILES)) tb/rsmp_reset_tb.sv
 
 .PHONY: check-reset-crossings check-reset-crossings-faults
-checks: check-reset-crossings
-check-faults: check-reset-crossings-faults
+checks: check-reset-crossings check-sync-jitter
+check-faults: check-reset-crossings-faults check-sync-jitter-faults
 
 $(RESETS)/seed%.log: FORCE
 	@mkdir -p $(RESETS)
@@ -303,11 +303,12 @@ JITTER_CASES ?= window workload fifo resets
 JITTER_JOBS ?= 3
 JITTER_DELAY ?= 1
 
-# The rx_window pin synchronizer keeps its nominal latency, because the window
-# run reads STATE in exactly the first cycle of the closed window. So does the
+# The rx_window pin synchronizer and the register request synchronizer keep
+# their nominal latency, because the window run reads STATE in exactly the
+# first cycle of the closed window and the cycle before. So does the
 # core-ready synchronizer, because the resets run reads a register three hclk
 # cycles after a write refused after hresetn.
-JITTER_FIXED ?= dut.u_window.u_window_sync,u_ahb_slave.u_ready_sync
+JITTER_FIXED ?= dut.u_window.u_window_sync,u_register_access.u_request_sync,u_ahb_slave.u_ready_sync
 
 JITTER_RTL_FILES = $(filter-out rtl/common/rsmp_sync.sv,$(TOP_RTL_FILES))
 JITTER_SIM_FILES = $(BENCH_FILES) tb/rsmp_sync_jitter.sv $(JITTER_RTL_FILES)

@@ -7,7 +7,9 @@ part in it and were given only the requirements and the plan. They worked
 concrete cases through it step by step and reported only faults they could
 show, each with its failing case (DR-1 to DR-11). A second review of the
 same kind found six more cases (R2-1 to R2-6). Every case held for the plan,
-and the specification now states the fix of each. The cases use an epoch of
+and the specification now states the fix of each. A bench with synchronizer
+latency uncertainty, written after RTL freeze, found one more (R3-1), fixed
+in the RTL with the specification. The cases use an epoch of
 L = 1000 cycles.
 
 Bench runs are named by their plusarg. Unless a row says otherwise, a result
@@ -226,6 +228,21 @@ layouts.
        between the clocks timed or bounded. The Gray coding itself is
        checked only by simulation, as the crossing check judges structure
        alone.
+   * - R3-1
+     - A marker on the last sample a lane takes before the window closes is
+       held in the input registers and written at the first gated lane edge
+       after the opening. With the read side recording the marker toggle 4
+       cycles after its restart, the toggle of that write can still be in
+       the marker synchronizer, so the lane parks on a marker from before
+       the closure. Found after RTL freeze by the bench with synchronizer
+       latency uncertainty (0 of 132 held-marker runs passed), and by a probe
+       with 0.4 ns of clock-to-output delay added.
+     - serious
+     - The read side waits 7 cycles before it records the toggle: the write
+       comes 4 cycles after the window copy rises at worst, and the toggle
+       crosses in 3 more.
+     - ``make check-sync-jitter`` (held-marker cases at 11 lane clock
+       phases and several seeds). ``+test=window`` passes.
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

@@ -65,8 +65,7 @@ opening, places it on the next rollover, searches for one dump and counts as
 tracking from the epoch vector of the following rollover. ``out_valid``
 therefore returns between about one and three epochs after the window opens,
 always with an epoch vector. A marker on the last sample that a lane takes
-before its clock stops can be taken as new after the opening (Aracari-RSMP
-interface, Requests that meet).
+before its clock stops is not used after the opening.
 
 Standard-cell power with the window closed is 9.50% of full load (8.30
 against 87.34 mW), against a limit of 15%. The figures come from ``make

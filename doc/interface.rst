@@ -389,7 +389,7 @@ Markers, resync and the receive window
    * - a marker written before the window closes and not yet placed on an
        epoch index
      - The marker is not used, also when it was parked. After the window
-       opens, the read side records the marker toggle four cycles after it
+       opens, the read side records the marker toggle seven cycles after it
        restarts and waits for the next change.
      - ``window``
    * - a marker at a lane's input while the window is closed
@@ -403,11 +403,10 @@ Markers, resync and the receive window
        and written at the first ``laneK_clk`` edge after the opening, 15 to
        22.5 ns after the partition's window copy rises (30 ns if the lane's
        window synchronizer takes one more edge). The read side records the
-       toggle as its first synchronizer stage sampled it 22.5 ns after that
-       rise, so depending on the phase of the two clocks this marker is
-       taken as new and the lane parks on a sample from before the closure.
-       The specification uses no marker from before the closure.
-     - none
+       toggle seven cycles after its restart, when the toggle of that write
+       has crossed at every phase and synchronizer latency, so the marker is
+       not used and the lane waits for the next one.
+     - ``make check-sync-jitter`` (held-marker cases)
    * - the first marker written after the window opens
      - Its toggle changes after the read side has recorded the toggle, so
        the marker is used.

@@ -430,10 +430,16 @@ Lane states
      - receive window closed, both clocks gated
 
 ACQUIRE is entered after either reset, on leaving IDLE, on a resync pulse, and
-after an overflow or underflow. On entry the read side waits 4 cycles so that
+after an overflow or underflow. On entry the read side waits 7 cycles so that
 its synchronizers hold current values, then records the marker toggle. Only a
 later change of the toggle counts as a new marker, so a marker written before
-idle or before the resync is never used. The new marker's pointer ``M`` becomes
+idle or before the resync is never used. The wait covers the longest case,
+a marker on the last sample taken before the window closed. That sample is
+held in the input registers and written at the first gated lane edge after
+the opening, 4 cycles after the partition's window copy rises at worst (the
+window synchronizer into ``lane_clk`` one edge late). Its toggle then needs 3
+more cycles through the marker synchronizer at worst, so the toggle recorded
+7 cycles after the restart already holds that marker. The new marker's pointer ``M`` becomes
 the parked base. A newer marker replaces a parked one. If the fill ``ws - M``
 exceeds 448 before the epoch comes, the marker is dropped and the lane waits
 for the next one. A resync pulse marks the sample of its index as dropped and

@@ -593,8 +593,8 @@ at the same edge move together, so the Gray-coded write pointer never shows a
 code out of order. The check uses the bench's pass and fail lines, and fails a
 run whose log has no exit status, no model summary, or no delayed change.
 
-Two synchronizers keep their nominal latency, because the bench times a read
-by them. Runs of the same model with every synchronizer delayed failed as
+Three synchronizers keep their nominal latency, because the bench times a
+read by them. Runs of the same model with every synchronizer delayed failed as
 follows:
 
 .. list-table::
@@ -607,14 +607,19 @@ follows:
      - ``+test=window`` reads STATE in exactly the first cycle of the closed
        window
      - seeds 6 and 8 of 1 to 8, at all 11 lane clock phases
+   * - register request (``u_register_access.u_request_sync``)
+     - ``+test=window`` reads STATE in exactly the first cycle of the closed
+       window and in the cycle before, timed by the request's crossing
+     - seeds 2 to 4 of 1 to 4, at all four shifts
    * - core ready (``u_ahb_slave.u_ready_sync``)
      - ``+test=resets`` reads SKEW_LIMIT right after a write refused after
        ``hresetn``
      - seeds 2 and 3 of 1 to 3 at shift 0, and seed 3 at 2,046 ps
 
-The pin synchronizer moves the window of every lane alike, and the
+The pin synchronizer moves the window of every lane alike, the request
+synchronizer moves only the cycle in which a read samples, and the
 specification gives the core-ready delay as about three ``hclk`` cycles, so
-these are weaknesses of the two timed reads, not of the design.
+these are weaknesses of the timed reads, not of the design.
 
 The runs move every lane clock later by a shift, and the model's expectation
 is made again for each shifted case. The held-marker case is the window case
@@ -644,14 +649,21 @@ off:
      - 1 to 4
      - 44 of 44 pass
 
+With the fix of the miss below (a wait of 7 cycles on entry to ACQUIRE) and
+the request synchronizer also at its nominal latency, ``make
+check-sync-jitter`` passed 108 of 108 runs: the four cases at the four shifts
+and the held-marker case at its 11 shifts, seeds 1 to 4 each, in 2 min 11 s on
+three cores. ``check-sync-jitter-faults`` failed as it must on each of its
+four bad inputs.
+
 ``+test=resync`` is not in the list. It fails in the four-state simulator at
 zero delay with the design's own synchronizer (no lane acquires, STROBE_TIME
 count 1), and it passes in the two-state simulator of the sign-off runs.
 ``check-sync-jitter-faults`` passes the held-marker case with the delay off,
 and fails the same log judged as a run with delays, a wrong expected vector,
 the design's synchronizer in place of the model, and ``lane_control`` with a
-wait of one cycle on entry to ACQUIRE. The check is not part of ``make
-checks`` while its miss stands.
+wait of one cycle on entry to ACQUIRE. The check is part of ``make checks``
+and CI.
 
 The miss is the marker held through a window closure. The last sample a lane
 takes before its gated write clock stops stays in the write side's input
@@ -666,7 +678,8 @@ can reach the synchronizer's output as late as cycle ``c + 7``: the window
 synchronizer's two lane edges, the first within one lane cycle, and a possible
 third, the gated edge after them that writes the held sample, then the marker
 synchronizer's two core edges and a possible third. The wait of 4 cycles on
-entry to ACQUIRE covers cycle ``c + 4`` only.
+entry to ACQUIRE covered cycle ``c + 4`` only. The RTL now waits 7 cycles
+(Design review, R3-1), and the held-marker runs pass.
 
 Open and not run
 ----------------

@@ -36,6 +36,7 @@ step model-selftest python3 tests/model/test_model.py
 step floorplan-check-faults make -C tests/cases/floorplan check
 step verdict-faults make signoff-verdict-faults
 step reset-crossings make check-reset-crossings
+step sync-jitter make check-sync-jitter
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
 signoff_step function-lane signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 step flow-lane make ci-flow

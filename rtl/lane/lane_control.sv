@@ -95,9 +95,12 @@ module lane_control #(
     search_done = 1'b0;
     start = 1'b0;
 
+    // Seven cycles cover the window copy into lane_clk, the write of a held
+    // sample at the first gated lane edge and the marker synchronizer, each
+    // one cycle late at worst, so an old marker is recorded, not parked on.
     if (restart) begin
       state_next = READ_ACQUIRE;
-      wait_next = 3'd4;
+      wait_next = 3'd7;
       parked_next = 1'b0;
       ready_next = 1'b0;
       dumping_next = 1'b0;
@@ -210,7 +213,7 @@ module lane_control #(
     if (!rst_n) begin
       epoch_sync_q <= '0;
       state_q <= READ_ACQUIRE;
-      wait_q <= 3'd4;
+      wait_q <= 3'd7;
       parked_q <= 1'b0;
       ready_q <= 1'b0;
       dumping_q <= 1'b0;

@@ -8,7 +8,7 @@ import os
 import shutil
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
-FIRST_WAIT = "wait_next = 3'd4;"
+FIRST_WAIT = "wait_next = 3'd7;"
 
 
 def break_expectation(good, bad):
