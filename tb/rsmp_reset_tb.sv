@@ -130,6 +130,7 @@ module rsmp_reset_tb;
     rsmp_lane_source u_source (
       .lane_clk    (lane_clk[k]),
       .sending     (lane_sending[k]),
+      .dropping    (1'b0),
       .lane_valid  (lane_valid[k]),
       .lane_i      (lane_i[k]),
       .lane_q      (lane_q[k]),
