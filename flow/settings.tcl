@@ -19,7 +19,10 @@ set place_density(top) 0.62
 
 # clock tree: the kit's fanout limit of 8 binds the leaves too
 set cts_cluster_size 8
-set cts_max_skew 0.15
+# The specification's port register skew of 0.10 ns covers the tree and what
+# routing adds to it, which the tree builder puts at 40 to 65 ps, so the tree
+# itself is held to half the bound.
+set cts_max_skew 0.05
 
 # At the top a scan lockup latch on core_clk feeds an hclk register. The
 # core_clk tree carries the partitions' latency of about 1.3 ns, so hclk's
