@@ -364,37 +364,113 @@ proc pin_clock_arrival {pin clock corner} {
 }
 
 # buffers ahead of a partition's clock pin until its clock reaches the pin
-# within half a buffer of the leader clock at the leader pin of the same
-# partition
-proc balance_partition_clock {instance pin clock leader_pin leader corner buffer_cell} {
+# within half a buffer of the target time, estimated by the given parasitics.
+# Each buffer stands beside the pin and drives that pin alone, since a tree
+# net can feed several partitions.
+proc delay_partition_clock {instance pin clock corner target buffer_cell parasitics} {
   set block [ord::get_db_block]
   set iterm [[$block findInst $instance] findITerm $pin]
-  set target [pin_clock_arrival $instance/$leader_pin $leader $corner]
+  lassign [$iterm getAvgXY] found x y
   set arrival [pin_clock_arrival $instance/$pin $clock $corner]
   set start $arrival
   set step 0.0
   set added 0
   while {$target - $arrival > max($step / 2, 0.02)} {
     if {$added >= 40} {
-      error "balance_partition_clock: $clock still early at $instance/$pin after $added buffers"
+      error "delay_partition_clock: $clock still early at $instance/$pin after $added buffers"
     }
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set driver $iterm
-    }
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+    insert_buffer -load_pins [get_pins $instance/$pin] -buffer_cell $buffer_cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${clock}_balance -net_name ${clock}_balance
     incr added
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     set previous $arrival
     set arrival [pin_clock_arrival $instance/$pin $clock $corner]
     set step [expr {$arrival - $previous}]
   }
+  return [list $added $start $arrival]
+}
+
+# buffers ahead of a partition's clock pin until its clock reaches the pin
+# within half a buffer of the leader clock at the leader pin of the same
+# partition
+proc balance_partition_clock {instance pin clock leader_pin leader corner buffer_cell} {
+  set target [pin_clock_arrival $instance/$leader_pin $leader $corner]
+  lassign [delay_partition_clock $instance $pin $clock $corner $target $buffer_cell -placement] added start arrival
   puts [format "clock %s at %s/%s: %d buffers, %.3f to %.3f ns, %s at %s %.3f ns (%s)" \
     $clock $instance $pin $added $start $arrival $leader $leader_pin $target $corner]
+}
+
+# value of a one-dimensional table of a timing view at one index, linear
+# between the points and beyond the ends
+proc table_value {indices values index} {
+  set last [expr {[llength $indices] - 1}]
+  set i 0
+  while {$i < $last - 1 && $index > [lindex $indices [expr {$i + 1}]]} {
+    incr i
+  }
+  lassign [lrange $indices $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($index - $x0) / ($x1 - $x0)}]
+}
+
+# earliest and latest clock tree delay inside a partition behind one clock
+# pin, rising, from the partition's timing view of the corner at the given
+# input slew
+proc partition_clock_tree_delay {instance pin corner slew} {
+  set master [[[ord::get_db_block] findInst $instance] getMaster]
+  set path $::env(BLOCK_VIEWS)/[$master getName]_$corner.lib
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+
+  set templates [dict create]
+  foreach {match name indices} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+    dict set templates $name [split $indices ,]
+  }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "partition_clock_tree_delay: no pin $pin in $path"
+  }
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end end
+  }
+  set body [string range $text $start $end]
+  set delays [dict create]
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
+    if {![regexp $pattern $body -> template values]} {
+      error "partition_clock_tree_delay: no $type rise table at $pin in $path"
+    }
+    dict set delays $type [table_value [dict get $templates $template] [split $values ,] $slew]
+  }
+  return [list [dict get $delays min_clock_tree_path] [dict get $delays max_clock_tree_path]]
+}
+
+# Each partition's core_clk pin is delayed until the middle of its registers'
+# range, the pin's arrival plus the tree delays of its timing view, meets the
+# middle of the level's own registers at the corner. Arrivals are midway
+# between early and late, as the views' delays are without derates.
+proc center_partition_clocks {instances pin clock corner buffer_cell parasitics} {
+  set own {}
+  foreach register [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $register]] in $instances} {
+      continue
+    }
+    lappend own [pin_clock_arrival [get_full_name $register] $clock $corner]
+  }
+  set own [lsort -real $own]
+  set own_middle [expr {([lindex $own 0] + [lindex $own end]) / 2}]
+  foreach instance $instances {
+    set slew [get_property [get_pins $instance/$pin] slew_max_rise]
+    lassign [partition_clock_tree_delay $instance $pin $corner $slew] early late
+    set inside [expr {($early + $late) / 2}]
+    set target [expr {$own_middle - $inside}]
+    lassign [delay_partition_clock $instance $pin $clock $corner $target $buffer_cell $parasitics] added start arrival
+    puts [format "clock %s at %s/%s: %d buffers, %.3f to %.3f ns, registers %.3f to %.3f ns inside, own registers %.3f to %.3f ns (%s)" \
+      $clock $instance $pin $added $start $arrival $early $late [lindex $own 0] [lindex $own end] $corner]
+  }
 }
 
 # buffers of the trees that drive the registers' reset pins, found from the

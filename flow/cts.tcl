@@ -22,6 +22,23 @@ clock_tree_synthesis -buf_list $kit(cts_buffers) -root_buf $kit(cts_root_buffer)
   -sink_clustering_size $cts_cluster_size \
   -max_skew $cts_max_skew
 buffer_bare_clock_nets [lindex $kit(cts_buffers) 1]
+
+# The partitions' registers are centred on the top's own at the slow corner.
+# Their tree delays come from the extracted timing views, while placement
+# estimates put the top's own registers about 7% early against extraction,
+# so the arrivals are taken on trial global routes.
+if {$level eq "top"} {
+  set_propagated_clock [all_clocks]
+  foreach {layer adjustment} $layer_adjustment($level) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  center_partition_clocks {u_lane0 u_lane1 u_lane2 u_lane3} core_clk core_clk slow \
+    [lindex $kit(cts_buffers) 1] -global_routing
+  global_route -end_incremental
+}
 foreach {follower leader} $clock_followers($level) {
   estimate_parasitics -placement
   delay_clock_root $follower $leader [lindex $kit(cts_buffers) 1]
