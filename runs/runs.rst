@@ -256,6 +256,24 @@ standard-cell area over the core, partitions and SRAMs included.
      - as top-final-2
      - 92%
      - :doc:`wire_forecast`
+   * - lane-final-9
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.83)
+     - +0.101 (shift +0.098)
+     - 3
+     - 0
+     - 59%
+     - :doc:`clock_balance`
+   * - top-final-7
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.13)
+     - +0.089 (shift +0.062)
+     - 11
+     - 0
+     - 92%
+     - :doc:`clock_balance`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -279,3 +297,8 @@ forecast of the extraction, and lane-final-7 and top-final-5 repair setup
 there to a margin of 1.3 ns. Neither kept the slack correlation, and the flow
 went back to the estimate of lane-final-4. lane-final-8 and top-final-6 are
 that flow, and their DEF files are those of lane-final-4 and top-final-2.
+
+lane-final-9 and top-final-7 hold the clock trees to a skew of 0.05 ns, and
+the top centres the partitions' ``core_clk`` registers on its own after the
+tree. The top's clock tree check still misses in mode ``shift`` at the slow
+corner (0.123 ns).

@@ -1,0 +1,341 @@
+Clock tree balance
+==================
+
+The clock tree check of :doc:`clock_tree_check` failed on lane-final-8 and
+top-final-6 in one session of eight: the top's ``core_clk`` port register
+skew in mode ``shift`` at the slow corner was 0.203 ns against 0.10 ns, and
+the same session run again on them gave the same figures. In
+that mode every ``core_clk`` register of both levels is a port register, so
+the bound covers the partitions' registers and the top's own together. Two
+causes were found in the trees.
+
+The partition's ``core_clk`` tree was built with a skew limit of 0.15 ns,
+which the tree builder takes as room for skew on purpose. It spread 1.456 to
+1.536 ns after the tree stage and 1.444 to 1.546 ns at extraction (slow
+corner), so the partition alone used its whole share of the bound.
+
+The top's tree was balanced to the partitions' pins on placement estimates,
+with the partitions' own tree delays taken from their extracted timing views.
+The estimates put the top's own registers 0.13 ns early at the slow corner
+(6.7%) and the partitions' pins 0.03 ns early, so the partitions' registers
+ended 0.087 ns before the top's own after routing. At the fast corner the
+same error is 0.05 ns, and the offset was only -0.011 ns. The capacitance of
+the top's 271 ``core_clk`` tree nets is 4.94 pF in the placement estimate,
+5.70 pF in the global-route estimate and 5.75 pF extracted (slow corner).
+Within the top's own registers the gated aligner branch ended latest (2.085
+to 2.184 ns against 2.076 to 2.141 ns for the free branch).
+
+Arrivals at the slow corner in ns, late with the 5% derate, timed in a session
+of each saved stage with the constraints of mode ``func``. The partitions'
+pins are timed with their views, and the final stage with extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - tree stage, placement estimate
+     - global route, its estimate
+     - final, extracted
+   * - partition ``core_clk`` registers
+     - lane-final-8
+     - 1.456 to 1.536
+     - not kept
+     - 1.444 to 1.546
+   * -
+     - lane-final-9
+     - 1.286 to 1.332
+     - 1.283 to 1.359
+     - 1.286 to 1.365
+   * - top's own ``core_clk`` registers, mean
+     - top-final-6
+     - 1.946 to 2.044, 1.983
+     - 2.128 to 2.258, 2.176
+     - 2.076 to 2.184, 2.116
+   * -
+     - top-final-7
+     - 1.819 to 1.874, 1.838
+     - 1.987 to 2.064, 2.020
+     - 1.942 to 2.038, 1.978
+   * - partitions' ``core_clk`` pins
+     - top-final-6
+     - 0.509 to 0.522
+     - 0.575 to 0.576
+     - 0.546 to 0.548
+   * -
+     - top-final-7
+     - 0.650 to 0.667
+     - 0.721 to 0.725
+     - 0.714 to 0.718
+
+Changes
+-------
+
+The tree builder's skew limit is now 0.05 ns at both levels, half of the
+specification's bound, with the other half left to what routing adds, which
+the builder itself puts at 40 ps (partition) and 65 ps (top). At this limit it
+builds its most balanced tree. Its own estimate of the partition's tree skew
+was 76 ps at 0.15 ns, 58 ps at 0.10 ns and 43 ps at both 0.05 and 0.03 ns.
+The partition's latency fell by 0.2 ns with it.
+
+After the tree the top's clock tree stage centres each partition's registers
+on its own. The middle of a partition's registers is the arrival at its
+``core_clk`` pin plus the middle of the earliest and latest tree delays of its
+timing view at the pin's slew. ``sg13g2_buf_4`` cells beside the pin, each
+driving that pin alone, delay it until this middle meets the middle of the
+top's own registers at the slow corner, within half a buffer. Arrivals are
+taken on trial global routes, whose estimate came nearer the extraction of the
+top's tree than the placement estimate (table above). Each partition took one
+buffer (``4_1_cts.log``):
+
+.. code-block:: text
+
+   clock core_clk at u_lane0/core_clk: 1 buffers, 0.558 to 0.696 ns, registers 1.218 to 1.293 ns inside, own registers 1.946 to 2.006 ns (slow)
+   clock core_clk at u_lane2/core_clk: 1 buffers, 0.559 to 0.716 ns, registers 1.218 to 1.293 ns inside, own registers 1.946 to 2.006 ns (slow)
+
+These arrivals are midway between early and late, as the views' delays carry
+no derate. The lane clock balance of :doc:`lane_clock_balance` now uses the
+same loop and places its buffers beside the partition's ``lane_clk`` pin
+instead of after the midway buffer. Each lane clock took four buffers and
+reaches its pin within 0.054 ns of ``core_clk`` (slow, placement estimate).
+
+Results
+-------
+
+lane-final-9 and top-final-7 are both levels built with these changes by
+``make all``. ``make check-clock-tree-lane check-clock-tree-top
+CLOCK_THREADS=2`` on them gave seven sessions of eight within the bounds
+again, with the top in mode ``shift`` at the slow corner still over:
+
+.. code-block:: text
+
+   core_clk port registers 1.942 to 2.065 ns, mean 2.005 ns, skew 0.123 ns, bound 0.100 ns, 10607 registers
+   core_clk own registers 1.942 to 2.038 ns, mean 1.978 ns, 1696 registers
+   u_lane2 core_clk registers 1.987 to 2.065 ns, mean 2.013 ns, +0.035 ns from the level's own, bound 0.100 ns, 2230 registers
+   FAIL clock tree top shift slow: port register skew on core_clk 0.123 ns, over 0.100 ns
+
+Port register skew in ns, bound 0.10, before (lane-final-8 and top-final-6,
+from :doc:`clock_tree_check`) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - ``rsmp_lane`` ``core_clk``
+     - 0.083, 0.079
+     - 0.049, 0.045
+     - 0.083, 0.079
+     - 0.049, 0.045
+   * - ``rsmp_lane`` ``lane_clk``
+     - 0.016, 0.011
+     - 0.008, 0.006
+     - 0.036, 0.024
+     - 0.014, 0.017
+   * - ``rsmp_top`` ``core_clk``
+     - 0.097, 0.048
+     - 0.045, 0.031
+     - **0.203, 0.123**
+     - 0.069, 0.094
+   * - ``rsmp_top`` ``lane0_clk`` to ``lane3_clk``
+     - 0.016, 0.011
+     - 0.008, 0.006
+     - 0.036, 0.024
+     - 0.014, 0.017
+   * - ``rsmp_top`` ``hclk``
+     - 0.007, 0.006
+     - 0.003, 0.004
+     - 0.007, 0.006
+     - 0.003, 0.004
+
+Insertion offset of the partitions' ``core_clk`` registers from the top's own,
+in ns, bound -0.10 to +0.10, the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slow
+     - fast
+   * - top-final-6
+     - -0.089 to -0.086
+     - -0.012 to -0.010
+   * - top-final-7
+     - +0.029 to +0.035
+     - +0.040 to +0.042
+
+Insertion delay at the registers in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - slow, before
+     - slow, after
+     - fast, before
+     - fast, after
+   * - ``rsmp_lane`` ``core_clk``
+     - 1.444 to 1.546
+     - 1.286 to 1.365
+     - 0.610 to 0.659
+     - 0.543 to 0.588
+   * - ``rsmp_top`` ``core_clk``, the top's own registers
+     - 2.076 to 2.184
+     - 1.942 to 2.038
+     - 0.839 to 0.891
+     - 0.779 to 0.817
+   * - ``rsmp_top`` ``core_clk``, in the partitions
+     - 1.961 to 2.066
+     - 1.981 to 2.065
+     - 0.822 to 0.873
+     - 0.825 to 0.873
+
+Both layouts stay closed. Worst slack in ns from the final stage
+(``6_final.tns.txt``, both corners) and the mode reports
+(``6_final.func.tns.txt``, ``6_final.shift.tns.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-final-8
+     - lane-final-9
+     - top-final-6
+     - top-final-7
+   * - setup, mode ``func``
+     - +0.829
+     - +0.827
+     - +0.102
+     - +0.129
+   * - hold, mode ``func``
+     - +0.079
+     - +0.101
+     - +0.093
+     - +0.089
+   * - hold, mode ``shift``
+     - +0.079
+     - +0.098
+     - +0.062
+     - +0.062
+
+``make check-flat-timing`` passed all four sessions. The figures before are
+those of top-final-2, whose layout top-final-6 repeats
+(:doc:`lane_clock_balance`), and were not run again here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before, setup / hold
+     - after, setup / hold
+   * - func slow
+     - +0.102 / +0.263
+     - +0.129 / +0.206
+   * - func fast
+     - +0.661 / +0.079
+     - +0.672 / +0.040
+   * - shift slow, hold
+     - +0.263
+     - +0.162
+   * - shift fast, hold
+     - +0.079
+     - +0.036
+
+Flat hold at the fast corner lost about 0.04 ns. Its worst paths end at the
+top's outputs (``irq``, ``out_data``), whose delays count from the mean
+``core_clk`` arrival, and that mean now takes in the later partitions.
+Across the boundary the worst hold is +0.181 ns. ``make
+check-slack-correlation`` passed: the partition's 1,000 worst endpoints lose
+at most 0.224 ns (setup) and 0.204 ns (recovery) from placement and 0.157 ns
+and 0.092 ns from the tree stage, against 0.375 ns.
+
+Cells without fillers, and the buffers of the clock trees, from the final DEF
+files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-final-8
+     - lane-final-9
+     - top-final-6
+     - top-final-7
+   * - cells
+     - 17,967
+     - 17,945
+     - 9,528
+     - 9,399
+   * - clock buffers
+     - 372
+     - 370
+     - 315
+     - 332
+   * - of which ``sg13g2_buf_16``, ``_8``, ``_4``
+     - 13, 42, 317
+     - 17, 83, 270
+     - 14, 30, 271
+     - 30, 130, 172
+   * - of which ``hclk`` root, lane clock and partition pin buffers
+     - n/a
+     - n/a
+     - 12, 12, 0
+     - 11, 16, 4
+
+Trials not kept
+---------------
+
+Each trial below was built from placement to the final layout with the
+partition of lane-final-9 and checked by the clock tree check.
+
+* The top at the new skew limit without the centring: the partitions ended
+  -0.111 to -0.116 ns from the top's own at the slow corner, over the offset
+  bound, and the port register skew in mode ``shift`` was 0.201 ns.
+* The same with tree cells at most 200 um apart: the top's registers came 0.9
+  ns later (2.82 to 2.91 ns), the offset was -0.11 to -0.13 ns and the skew
+  0.207 ns.
+* The top's clock nets on Metal2 to Metal5 alone. TopMetal1 has a thirtieth
+  of the thin layers' resistance and half as much again of their capacitance
+  per length, and the router takes it for some clock nets and not others
+  (below). On the thin layers the top's own registers spread only 0.064 to
+  0.079 ns. Its partitions were centred in two ways: with a buffer of the
+  best size at each pin, and with the tree buffers that feed only partition
+  pins resized too, on the mean of the placement and global-route estimates.
+  Neither came closer to the middle than 0.03 to 0.04 ns in the estimate,
+  because a buffer adds at least 0.08 ns, and the partitions ended -0.029 to
+  +0.066 ns off. The port register skew was 0.143 and 0.158 ns.
+
+Open
+----
+
+The top still misses in mode ``shift`` at the slow corner, by 0.023 ns. Its
+own registers spread 0.096 ns, almost the whole bound, and the partitions'
+registers, each about 0.08 ns wide, ended 0.03 ns later than the estimate
+they were centred on. Neither estimate follows single branches of the top's
+tree. The two halves of its free branch, behind ``clkbuf_5_0_0_core_clk`` and
+``clkbuf_5_1_0_core_clk``, ended 0.058 ns apart, and the later half is the
+one whose nets the router took up to TopMetal1 (368 of 712 um of
+``clknet_6_1_0_core_clk``), while the earlier half stayed on Metal3 to
+Metal5. Mean arrival of each half at the slow corner in ns, top-final-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - tree stage, placement estimate
+     - global route, its estimate
+     - final, extracted
+   * - ``clkbuf_5_0_0_core_clk``, 488 registers
+     - 1.837
+     - 2.037
+     - 1.955
+   * - ``clkbuf_5_1_0_core_clk``, 598 registers
+     - 1.841
+     - 2.022
+     - 2.013
+
+A balance on the extracted parasitics after routing, of the partitions' pins
+and of the top's branches, was not tried. The whole sign-off command was not
+run on these layouts, and the typical corner was not checked.
