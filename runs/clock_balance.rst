@@ -305,7 +305,12 @@ partition of lane-final-9 and checked by the clock tree check.
   pins resized too, on the mean of the placement and global-route estimates.
   Neither came closer to the middle than 0.03 to 0.04 ns in the estimate,
   because a buffer adds at least 0.08 ns, and the partitions ended -0.029 to
-  +0.066 ns off. The port register skew was 0.143 and 0.158 ns.
+  +0.066 ns off. The port register skew was 0.143 and 0.158 ns. A third
+  way, which also resized the single-load buffers ahead of the top's own
+  registers to bring them to the partitions, was stopped after the tree
+  stage: those buffers share a driver with the partitions' branch, resizing
+  them moved the partitions by 0.03 ns too, and the partitions were left
+  0.054 to 0.062 ns early in the estimate.
 
 Open
 ----
