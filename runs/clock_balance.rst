@@ -4,10 +4,10 @@ Clock tree balance
 The clock tree check of :doc:`clock_tree_check` failed on lane-final-8 and
 top-final-6 in one session of eight: the top's ``core_clk`` port register
 skew in mode ``shift`` at the slow corner was 0.203 ns against 0.10 ns, and
-the same session run again on them gave the same figures. In
-that mode every ``core_clk`` register of both levels is a port register, so
-the bound covers the partitions' registers and the top's own together. Two
-causes were found in the trees.
+the same session run again on them gave the same figures. In that mode every
+``core_clk`` register of both levels is a port register, so the bound covers
+the partitions' registers and the top's own together. Two causes were found
+in the trees.
 
 The partition's ``core_clk`` tree was built with a skew limit of 0.15 ns,
 which the tree builder takes as room for skew on purpose. It spread 1.456 to
