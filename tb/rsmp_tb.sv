@@ -476,9 +476,12 @@ module rsmp_tb;
           fork
             strobe_pulse();
           join_none
+        // copy the event's fields, because the loop reads the next event before the write starts
         EVENT_AHB_WRITE:
           fork
-            event_write(first[11:0], second);
+            automatic logic [11:0] address = first[11:0];
+            automatic logic [31:0] data = second;
+            event_write(address, data);
           join_none
         EVENT_LANE_VALID: lane_enabled[first] = second[0];
         EVENT_LANE_CLOCK: lane_clock_on[first] = second[0];
