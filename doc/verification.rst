@@ -656,9 +656,28 @@ and the held-marker case at its 11 shifts, seeds 1 to 4 each, in 2 min 11 s on
 three cores. ``check-sync-jitter-faults`` failed as it must on each of its
 four bad inputs.
 
-``+test=resync`` is not in the list. It fails in the four-state simulator at
-zero delay with the design's own synchronizer (no lane acquires, STROBE_TIME
-count 1), and it passes in the two-state simulator of the sign-off runs.
+``+test=resync`` is not in the list. Up to commit 1ace559 it failed in the
+four-state simulator at zero delay with the design's own synchronizer (no lane
+acquires, STROBE_TIME count 1) and passed in the two-state simulator of the
+sign-off runs. The fault was in the testbench. Its event loop forks each
+register write of the case and reads the next event before the forked process
+starts. The four-state simulator starts that process when the loop blocks, as
+IEEE 1800, section Parallel blocks, requires, so it wrote CTRL = 1 at the time
+of the EPOCH_LOAD write and address 0 for the three writes after it. EPOCH_LOAD
+stayed 0, the resync in core cycle 200 loaded 0 instead of 300, and every epoch
+came about 550 cycles after the lanes' markers, which had turned old by then
+(lane 0 parks in cycle 650 and drops the marker in cycle 1,099, before the
+epoch in cycle 1,204). The two-state simulator copies the loop's variables when
+the fork is executed, which hid the fault. The testbench now copies the address
+and data in the fork (commit ee9dfef). The run then passes in both simulators
+with the same stamps (STROBE_TIME 0x0000212d, SYNC_TIME and NOROLL_TIME
+0x0000312c), and so do the other eleven runs in the four-state simulator. An
+epoch generator that loads 0 in a resync, or that inverts ``on_time`` in
+``noroll_event``, fails the fixed run in both simulators, as it failed the old
+run in the two-state one. With the delay model, ``make check-sync-jitter
+JITTER_CASES=resync JITTER_HELD_SHIFTS=`` passed 16 of 16 runs at the four
+shifts and seeds 1 to 4.
+
 ``check-sync-jitter-faults`` passes the held-marker case with the delay off,
 and fails the same log judged as a run with delays, a wrong expected vector,
 the design's synchronizer in place of the model, and ``lane_control`` with a
