@@ -994,7 +994,7 @@ module rsmp_tb;
     u_ahb.strict_reset = 1'b1;
 
     u_monitor.stop_compare();
-    run_cycles = 14000;
+    run_cycles = 18000;
     start_case(core_edge_ps(run_cycles));
     wait_ready();
 
@@ -1153,6 +1153,64 @@ module rsmp_tb;
       lane_alone(k);
       wait_vectors(3000, $sformatf("lane %0d re-acquisition", k));
     end
+
+    search_underflow(0);
+    wait_vectors(3000, "lane 0 re-acquisition after an underflow in its search");
+  endtask
+
+  // Lane 0 is reset between two markers, so it parks the next one and searches from the rollover after it.
+  // Its samples are dropped from SEARCH_STARVE_START cycles after that marker, which freezes the fill at no
+  // more than that and then drains it in the search, wherever the rollover falls within the 448 cycles a
+  // marker may lead it. The underflow must be counted in SEARCH. A check held back until TRACK would see the
+  // fill wrapped past 500 there and count an overflow instead.
+  localparam int SEARCH_STARVE_START = 60;
+  localparam int SEARCH_STARVE_CYCLES = 460;
+  localparam int SEARCH_CHECK_CYCLES = 800;
+
+  task automatic search_underflow(input int lane);
+    logic [31:0] overflows;
+    logic [31:0] underflows;
+    logic [31:0] data;
+    logic [31:0] status;
+    longint marker_cycle;
+
+    while (!(lane_valid[lane] === 1'b1 && lane_marker[lane] === 1'b1))
+      lane_edge(lane);
+    repeat (20)
+      lane_edge(lane);
+    #1ns;
+    pulse_lane_reset(lane, 40);
+    reg_read(lane_address(lane, LANE_OVERFLOWS), overflows);
+    reg_read(lane_address(lane, LANE_UNDERFLOWS), underflows);
+    reg_write(ADDR_STATUS, 32'h0000_0ff0);
+
+    do
+      lane_edge(lane);
+    while (!(lane_valid[lane] === 1'b1 && lane_marker[lane] === 1'b1));
+    marker_cycle = core_cycle;
+    repeat (SEARCH_STARVE_START)
+      lane_edge(lane);
+    #1ns;
+    lane_dropping[lane] = 1'b1;
+    repeat (SEARCH_STARVE_CYCLES)
+      lane_edge(lane);
+    #1ns;
+    lane_dropping[lane] = 1'b0;
+
+    wait_core_edge(marker_cycle + SEARCH_CHECK_CYCLES);
+    reg_read(lane_address(lane, LANE_UNDERFLOWS), data);
+    if (data[15:0] !== underflows[15:0] + 16'd1)
+      report_error($sformatf("lane %0d UNDERFLOWS %0d after starving in its search, expected %0d", lane, data[15:0],
+                             underflows[15:0] + 16'd1));
+    reg_read(lane_address(lane, LANE_OVERFLOWS), data);
+    if (data[15:0] !== overflows[15:0])
+      report_error($sformatf("lane %0d OVERFLOWS %0d after starving in its search, expected %0d", lane, data[15:0],
+                             overflows[15:0]));
+    read_status(status);
+    if (status[STATUS_UNDERFLOW + lane] !== 1'b1 || status[STATUS_OVERFLOW + lane] !== 1'b0)
+      report_error($sformatf("STATUS %h after lane %0d starved in its search, expected its underflow flag alone",
+                             status, lane));
+    reg_write(ADDR_STATUS, 32'h0000_0ff0);
   endtask
 
   // Samples offered in the first four lane cycles after a lane reset come before the write side's window
