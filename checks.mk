@@ -255,3 +255,29 @@ $(RESETS)/bad_seed%.log: $(RESETS)/bad/files.f
 check-reset-crossings-faults: $(RESETS)/bad_seed1.log $(RESETS)/bad_seed2.log
 	@mkdir -p $(CHECKS)/faults
 	$(call expect_failure,reset_crossings,$(PYTHON) scripts/reset_crossings.py $^)
+
+# requests that meet on one register, handshake or lane, each placed on its cycle, on the RTL
+MEET := $(CHECKS)/requests_meet
+MEET_BENCH = $(filter-out tb/rsmp_tb.sv,$(BENCH_FILES)) tb/rsmp_meet_tb.sv
+
+.PHONY: check-requests-meet check-requests-meet-faults
+checks: check-requests-meet
+check-faults: check-requests-meet-faults
+
+$(MEET)/rtl.log: FORCE
+	@mkdir -p $(MEET)
+	$(call simulate,$(MEET_BENCH) $(TOP_RTL_FILES),rsmp_meet_tb,$@,)
+
+check-requests-meet: $(MEET)/rtl.log
+	$(PYTHON) scripts/requests_meet.py $<
+
+# the same cases on a copy of the RTL whose STATUS clear wins over a set in the same cycle
+$(MEET)/bad/files.f: FORCE
+	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad
+
+$(MEET)/bad.log: $(MEET)/bad/files.f
+	$(call simulate,$(MEET_BENCH) -f $<,rsmp_meet_tb,$@,)
+
+check-requests-meet-faults: $(MEET)/bad.log
+	@mkdir -p $(CHECKS)/faults
+	$(call expect_failure,requests_meet,$(PYTHON) scripts/requests_meet.py $<)

@@ -1,0 +1,796 @@
+module rsmp_meet_tb;
+  import rsmp_tb_pkg::*;
+
+  localparam int CORE_RESET_MIN = 16;
+  localparam int LANE_RESET_MIN = 8;
+  localparam int AHB_RESET_MIN = 4;
+
+  localparam int CORE_PERIOD_PS = 7500;
+  localparam int CORE_FIRST_PS = 5000;
+  localparam int HCLK_PERIOD_PS = 20000;
+  localparam int HCLK_FIRST_PS = 2000;
+  localparam int LANE_PERIOD_PS = 7500;
+
+  // the core half takes a request on the third core edge after its toggle changes and acts on the fourth
+  localparam int ACCESS_EDGES = 4;
+
+  // a marker must lead its rollover by 4 to 448 cycles, and a lane is in TRACK this long after the marker it took
+  localparam int MARKER_CHECK_CYCLES = 700;
+  localparam int TRACK_LIMIT = 4000;
+
+  // the pilot and the markers repeat every 1000 samples at the core rate
+  localparam int REWIND_SAMPLES = 20000;
+
+  localparam longint WATCHDOG_CYCLES = 120_000;
+
+  // clocks and stimulus
+  logic       core_clk;
+  logic       hclk;
+  logic [3:0] lane_clk;
+  logic       clocks_on;
+  int         lane_first_ps [4];
+
+  logic       core_rst_n;
+  logic       hresetn;
+  logic [3:0] lane_rst_n;
+  logic       rx_window;
+  logic       epoch_strobe;
+  logic       start_test_mode;
+  logic [3:0] lane_sending;
+  logic [3:0] lane_dropping;
+
+  logic        lane_valid [4];
+  logic [11:0] lane_i [4];
+  logic [11:0] lane_q [4];
+  logic        lane_marker [4];
+
+  // dut ports
+  logic        out_valid;
+  logic [95:0] out_data;
+  logic        out_epoch;
+  logic        hsel;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [11:0] haddr;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+  logic [19:0] scan_out;
+
+  // run
+  logic [31:0] params [128];
+  longint      core_cycle;
+  int          cases;
+  int          epoch_length;
+  logic        run_over;
+
+  initial begin
+    clocks_on = 1'b0;
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    lane_rst_n = '1;
+    rx_window = 1'b1;
+    epoch_strobe = 1'b0;
+    start_test_mode = 1'b1;
+    lane_sending = '0;
+    lane_dropping = '0;
+    core_cycle = -1;
+    cases = 0;
+    epoch_length = 1000;
+    run_over = 1'b0;
+    lane_first_ps = '{1300, 3100, 4900, 6400};
+  end
+
+  rsmp_clock u_core_clock (
+    .enable        (clocks_on),
+    .period_ps     (CORE_PERIOD_PS),
+    .first_edge_ps (CORE_FIRST_PS),
+    .clk           (core_clk)
+  );
+
+  // hclk can be held low for a while, so that an access meets a chosen core edge
+  longint hclk_rise_ps = -1;
+  longint hclk_hold_ps = 0;
+
+  initial begin
+    longint next_ps;
+    hclk = 1'b0;
+    wait (clocks_on === 1'b1);
+    wait_until_ps(HCLK_FIRST_PS);
+    forever begin
+      hclk = 1'b1;
+      hclk_rise_ps = now_ps();
+      #(HCLK_PERIOD_PS / 2 * 1ps);
+      hclk = 1'b0;
+      next_ps = hclk_rise_ps + HCLK_PERIOD_PS;
+      if (hclk_hold_ps > next_ps)
+        next_ps = hclk_hold_ps;
+      wait_until_ps(next_ps);
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    rsmp_clock u_clock (
+      .enable        (clocks_on),
+      .period_ps     (LANE_PERIOD_PS),
+      .first_edge_ps (lane_first_ps[k]),
+      .clk           (lane_clk[k])
+    );
+
+    rsmp_lane_source u_source (
+      .lane_clk    (lane_clk[k]),
+      .sending     (lane_sending[k]),
+      .dropping    (lane_dropping[k]),
+      .lane_valid  (lane_valid[k]),
+      .lane_i      (lane_i[k]),
+      .lane_q      (lane_q[k]),
+      .lane_marker (lane_marker[k])
+    );
+
+    // wind the source back by whole pilot periods, so that the case's samples last the whole run
+    always @(negedge lane_clk[k])
+      if (u_source.sample_count > REWIND_SAMPLES + 2000 && u_source.index >= u_source.sample_count - 1000)
+        u_source.index = u_source.index - REWIND_SAMPLES;
+  end
+
+  rsmp_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .haddr     (haddr),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  rsmp_out_monitor u_monitor (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .out_valid    (out_valid),
+    .out_data     (out_data),
+    .out_epoch    (out_epoch),
+    .epoch_length (epoch_length),
+    .window_arm   (1'b0),
+    .window_close (1'b0),
+    .run_over     (run_over)
+  );
+
+  rsmp_top dut (
+    .lane0_clk    (lane_clk[0]),
+    .lane1_clk    (lane_clk[1]),
+    .lane2_clk    (lane_clk[2]),
+    .lane3_clk    (lane_clk[3]),
+    .lane0_rst_n  (lane_rst_n[0]),
+    .lane1_rst_n  (lane_rst_n[1]),
+    .lane2_rst_n  (lane_rst_n[2]),
+    .lane3_rst_n  (lane_rst_n[3]),
+    .lane0_valid  (lane_valid[0]),
+    .lane1_valid  (lane_valid[1]),
+    .lane2_valid  (lane_valid[2]),
+    .lane3_valid  (lane_valid[3]),
+    .lane0_i      (lane_i[0]),
+    .lane1_i      (lane_i[1]),
+    .lane2_i      (lane_i[2]),
+    .lane3_i      (lane_i[3]),
+    .lane0_q      (lane_q[0]),
+    .lane1_q      (lane_q[1]),
+    .lane2_q      (lane_q[2]),
+    .lane3_q      (lane_q[3]),
+    .lane0_marker (lane_marker[0]),
+    .lane1_marker (lane_marker[1]),
+    .lane2_marker (lane_marker[2]),
+    .lane3_marker (lane_marker[3]),
+    .out_valid    (out_valid),
+    .out_data     (out_data),
+    .out_epoch    (out_epoch),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .epoch_strobe (epoch_strobe),
+    .rx_window    (rx_window),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .haddr        (haddr),
+    .hwdata       (hwdata),
+    .hready       (hreadyout),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .irq          (irq),
+    .scan_en      (1'b0),
+    .test_mode    (start_test_mode),
+    .scan_in      (20'h0),
+    .scan_out     (scan_out)
+  );
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  // time and cycles
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  task automatic wait_until_ps(input longint time_ps);
+    longint now;
+    now = now_ps();
+    if (time_ps > now)
+      #((time_ps - now) * 1ps);
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_core_edge(input longint edge_index);
+    while (core_cycle < edge_index)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_hclk_cycles(input int cycles);
+    repeat (cycles)
+      @(posedge hclk);
+  endtask
+
+  task automatic lane_edge(input int lane);
+    case (lane)
+      0: @(posedge lane_clk[0]);
+      1: @(posedge lane_clk[1]);
+      2: @(posedge lane_clk[2]);
+      default: @(posedge lane_clk[3]);
+    endcase
+  endtask
+
+  // edge n is the one after which core_cycle reads n, and cycle n follows it
+  function automatic longint core_edge_ps(input longint edge_index);
+    return longint'(CORE_FIRST_PS) + edge_index * longint'(CORE_PERIOD_PS);
+  endfunction
+
+  // register access
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    u_ahb.read(address, data);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    u_ahb.write(address, data);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      report_error($sformatf("%s: 0x%03h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  // An access that acts on core edge target: a write changes the register on that edge, and a read returns
+  // the value of the cycle before it. The request toggle changes on the hclk edge that ends the address
+  // phase of a read and one edge later for a write, and is placed in the middle of the core cycle that
+  // ends three edges before the target, by holding hclk low before the address phase.
+  task automatic access_on_edge(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                input longint target, output logic [31:0] rdata);
+    longint toggle_ps;
+    longint address_ps;
+    longint phase_ps;
+    ahb_result_t result;
+
+    toggle_ps = core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2;
+    address_ps = write ? toggle_ps - HCLK_PERIOD_PS : toggle_ps;
+    @(posedge hclk);
+    #1ns;
+    if (address_ps < hclk_rise_ps + HCLK_PERIOD_PS)
+      report_error($sformatf("access to 0x%03h on core edge %0d placed too late", address, target));
+    hclk_hold_ps = address_ps;
+    fork
+      begin
+        @(posedge hclk);
+        phase_ps = now_ps();
+      end
+    join_none
+    u_ahb.access(write, address, 3'd2, wdata, rdata, result, 1'b1);
+    if (phase_ps != address_ps)
+      report_error($sformatf("address phase at %0d ps, placed at %0d ps", phase_ps, address_ps));
+    if (result != OKAY)
+      report_error($sformatf("access to 0x%03h on core edge %0d ended %s", address, target, result.name()));
+  endtask
+
+  task automatic write_on_edge(input logic [11:0] address, input logic [31:0] data, input longint target);
+    logic [31:0] unused;
+    access_on_edge(1'b1, address, data, target, unused);
+  endtask
+
+  task automatic read_on_edge(input logic [11:0] address, input longint target, output logic [31:0] data);
+    access_on_edge(1'b0, address, 32'h0, target, data);
+  endtask
+
+  // strobe registered on the given edge, so that the strobe register holds it in the cycle after
+  task automatic strobe_on_edge(input longint edge_index);
+    if (now_ps() > core_edge_ps(edge_index - 1))
+      report_error($sformatf("strobe on core edge %0d placed too late", edge_index));
+    fork
+      begin
+        wait_until_ps(core_edge_ps(edge_index - 1) + 1000);
+        epoch_strobe = 1'b1;
+        wait_until_ps(core_edge_ps(edge_index) + 1000);
+        epoch_strobe = 1'b0;
+      end
+    join_none
+  endtask
+
+  // epoch counter against core cycles, from a read of TIME
+  longint map_cycle;
+  longint map_epoch;
+  longint map_count;
+
+  task automatic map_counter();
+    logic [31:0] data;
+    longint target;
+    target = core_cycle + 30;
+    read_on_edge(ADDR_TIME, target, data);
+    map_cycle = target - 1;
+    map_epoch = longint'(data[31:12]);
+    map_count = longint'(data[11:0]);
+  endtask
+
+  function automatic longint count_of(input longint cycle);
+    longint offset;
+    offset = map_count + cycle - map_cycle;
+    return ((offset % epoch_length) + epoch_length) % epoch_length;
+  endfunction
+
+  function automatic longint epoch_of(input longint cycle);
+    longint offset;
+    offset = map_count + cycle - map_cycle;
+    return map_epoch + (offset >= 0 ? offset / epoch_length : -((-offset + epoch_length - 1) / epoch_length));
+  endfunction
+
+  function automatic logic [31:0] stamp_of(input longint cycle);
+    return {20'(epoch_of(cycle)), 12'(count_of(cycle))};
+  endfunction
+
+  // the first cycle at or after the given one in which the counter reads count
+  function automatic longint cycle_with_count(input longint count, input longint after);
+    return after + ((count - count_of(after)) % epoch_length + epoch_length) % epoch_length;
+  endfunction
+
+  // cases
+
+  int case_errors;
+  string case_name;
+
+  function automatic void case_begin(input string name);
+    case_name = name;
+    case_errors = error_count;
+    $display("[%0t] case %s", $realtime, name);
+  endfunction
+
+  function automatic void case_end();
+    cases++;
+    $display("[%0t] CASE %s %s", $realtime, case_name, error_count == case_errors ? "pass" : "fail");
+  endfunction
+
+  task automatic expect_status(input logic [15:0] mask, input logic [15:0] flags, input string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if ((status[15:0] & mask) !== (flags & mask))
+      report_error($sformatf("%s: STATUS flags %h, expected %h under mask %h", what, status[15:0], flags, mask));
+  endtask
+
+  task automatic clear_status(input logic [15:0] flags);
+    reg_write(ADDR_STATUS, {16'h0, flags});
+    expect_status(flags, 16'h0, "flags cleared");
+  endtask
+
+  // irq must stay high from the edge given until watching falls
+  logic irq_watching = 1'b0;
+  int   irq_low_edges = 0;
+
+  always @(posedge hclk)
+    if (irq_watching && irq !== 1'b1)
+      irq_low_edges++;
+
+  task automatic wait_tracking(input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    longint start;
+
+    start = core_cycle;
+    do begin
+      wait_core_cycles(100);
+      reg_read(ADDR_STATUS, status);
+    end while (status[19:16] !== 4'hf && core_cycle < start + TRACK_LIMIT);
+    if (status[19:16] !== 4'hf)
+      report_error($sformatf("%s: STATUS %h after %0d cycles, expected every lane tracking", what, status,
+                             core_cycle - start));
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_STATE), data);
+      if (int'(data[1:0]) != STATE_TRACK || data[25:16] < 4 || data[25:16] > 500)
+        report_error($sformatf("%s: lane %0d STATE %0d fill %0d", what, k, data[1:0], data[25:16]));
+    end
+    $display("[%0t] %s: tracking after %0d cycles", $realtime, what, core_cycle - start);
+  endtask
+
+  task automatic wait_marker(input int lane, output longint capture_cycle);
+    do
+      lane_edge(lane);
+    while (!(lane_valid[lane] === 1'b1 && lane_marker[lane] === 1'b1));
+    capture_cycle = core_cycle;
+  endtask
+
+  task automatic start_run();
+    #0.5ns;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    lane_rst_n = '0;
+    #0.5ns;
+    start_test_mode = 1'b0;
+    clocks_on = 1'b1;
+    for (int k = 0; k < 4; k++)
+      fork
+        automatic int lane = k;
+        begin
+          #(longint'(params[18 + 4 * lane]) * 1ps);
+          lane_sending[lane] = 1'b1;
+        end
+      join_none
+    fork
+      begin
+        repeat (CORE_RESET_MIN)
+          @(posedge core_clk);
+        #1ns;
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (AHB_RESET_MIN)
+          @(posedge hclk);
+        #1ns;
+        hresetn = 1'b1;
+      end
+      begin
+        repeat (LANE_RESET_MIN)
+          @(posedge core_clk);
+        #1ns;
+        lane_rst_n = '1;
+      end
+    join
+    wait_hclk_cycles(8);
+    expect_register(ADDR_ID, '1, ID_VALUE, "ID");
+    wait_tracking("start");
+  endtask
+
+  // Lane 2 starves until it underflows, then its reset is held while every lane register is read. The
+  // register block keeps the counts and takes the LOOP write, and the read side reads RESET.
+  task automatic case_lane_reset_reads();
+    logic [31:0] kept [7];
+    logic [31:0] data;
+    int lane;
+
+    case_begin("lane_reset_reads");
+    lane = 2;
+    repeat (8)
+      lane_edge(lane);
+    #1ns;
+    lane_dropping[lane] = 1'b1;
+    repeat (600)
+      lane_edge(lane);
+    #1ns;
+    lane_dropping[lane] = 1'b0;
+    for (int word = 0; word < 7; word++)
+      reg_read(lane_address(lane, word), kept[word]);
+    $display("before the reset: STATE %h MU %h OVERFLOWS %h UNDERFLOWS %h PEAK %h FREQ %h", kept[LANE_STATE],
+             kept[LANE_MU], kept[LANE_OVERFLOWS], kept[LANE_UNDERFLOWS], kept[LANE_PEAK], kept[LANE_FREQ]);
+    if (kept[LANE_UNDERFLOWS][15:0] == 16'h0 || kept[LANE_PEAK] == 32'h0)
+      report_error("lane 2 has no underflow count or no peak to keep through its reset");
+
+    lane_rst_n[lane] = 1'b0;
+    wait_core_cycles(10);
+    reg_read(lane_address(lane, LANE_STATE), data);
+    if (data[1:0] != 2'(STATE_RESET) || data[13:8] != 6'h0 || data[25:16] != 10'h0)
+      report_error($sformatf("STATE %h in the lane reset, expected RESET with move and fill 0", data));
+    expect_register(lane_address(lane, LANE_MU), '1, 32'h0, "MU in the lane reset");
+    expect_register(lane_address(lane, LANE_PEAK), '1, 32'h0, "PEAK in the lane reset");
+    expect_register(lane_address(lane, LANE_FREQ), '1, 32'h0, "FREQ in the lane reset");
+    expect_register(lane_address(lane, LANE_OVERFLOWS), '1, kept[LANE_OVERFLOWS], "OVERFLOWS in the lane reset");
+    expect_register(lane_address(lane, LANE_UNDERFLOWS), '1, kept[LANE_UNDERFLOWS],
+                    "UNDERFLOWS in the lane reset");
+    reg_write(lane_address(lane, LANE_LOOP), 32'h0000_0c05);
+    expect_register(lane_address(lane, LANE_LOOP), 32'h1f0f, 32'h0c05, "LOOP written in the lane reset");
+    #1ns;
+    lane_rst_n[lane] = 1'b1;
+    reg_write(lane_address(lane, LANE_LOOP), 32'h0000_0e04);
+    clear_status(16'h0ff0);
+    wait_tracking("after the lane reset");
+    case_end();
+  endtask
+
+  // SKEW is set in every cycle with SKEW_NOW above SKEW_LIMIT, so a clear has no effect until that ends
+  task automatic case_skew_clear();
+    logic [31:0] now;
+
+    case_begin("skew_clear");
+    reg_read(ADDR_SKEW_NOW, now);
+    $display("SKEW_NOW %0d", now[17:0]);
+    if (now[17:0] == 18'h0)
+      report_error("SKEW_NOW is 0, so no limit lies below it");
+    reg_write(ADDR_SKEW_LIMIT, 32'h0);
+    wait_core_cycles(10);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_SKEW);
+    expect_status(16'h8000, 16'h8000, "SKEW cleared with SKEW_NOW above the limit");
+    reg_write(ADDR_SKEW_LIMIT, 32'h0003_ffff);
+    wait_core_cycles(10);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_SKEW);
+    expect_status(16'h8000, 16'h0000, "SKEW cleared with the limit restored");
+    case_end();
+  endtask
+
+  // A marker that reaches the lanes while the window is closed is not written, so the lanes take the next one
+  localparam int CLOSE_LEAD = 100;
+  localparam int OPEN_DELAY = 20;
+
+  task automatic case_marker_closed();
+    longint marker_cycle;
+    longint rollover_cycle;
+    longint next_marker;
+
+    case_begin("marker_closed");
+    wait_marker(0, marker_cycle);
+    map_counter();
+    wait_core_edge(marker_cycle + epoch_length - CLOSE_LEAD);
+    #1ns;
+    rx_window = 1'b0;
+    wait_marker(0, next_marker);
+    if (next_marker != marker_cycle + epoch_length)
+      report_error($sformatf("markers %0d cycles apart", next_marker - marker_cycle));
+    wait_core_cycles(OPEN_DELAY);
+    #1ns;
+    rx_window = 1'b1;
+
+    // the rollover that this marker would serve must come after the lanes have restarted
+    rollover_cycle = cycle_with_count(0, next_marker);
+    $display("marker at cycle %0d, rollover %0d cycles later, window open again after %0d", next_marker,
+             rollover_cycle - next_marker, OPEN_DELAY);
+    if (rollover_cycle - next_marker < OPEN_DELAY + 20)
+      report_error("the marker leads its rollover too little to tell whether it was used");
+
+    wait_core_edge(next_marker + MARKER_CHECK_CYCLES);
+    for (int k = 0; k < 4; k++)
+      expect_register(lane_address(k, LANE_STATE), 32'h3, STATE_ACQUIRE, $sformatf("lane %0d after the marker", k));
+    wait_core_edge(next_marker + epoch_length + MARKER_CHECK_CYCLES);
+    for (int k = 0; k < 4; k++)
+      expect_register(lane_address(k, LANE_STATE), 32'h3, STATE_TRACK, $sformatf("lane %0d after the next marker", k));
+    case_end();
+  endtask
+
+  // EPOCH_LEN one short moves the epoch index one sample each epoch against the markers, so every lane's tag
+  // mismatches in every epoch, in the cycle whose count COUNT_TIME holds
+  task automatic case_count_clear();
+    logic [31:0] stamp [4];
+    logic [31:0] data;
+    longint event_cycle;
+    longint count;
+
+    case_begin("count_clear");
+    reg_write(ADDR_EPOCH_LEN, 32'd998);
+    epoch_length = 999;
+    wait_core_cycles(2500);
+    expect_status(16'h000f, 16'h000f, "COUNT_FLAG with the epoch one short");
+    for (int k = 0; k < 4; k++)
+      reg_read(ADDR_COUNT_TIME + 12'(4 * k), stamp[k]);
+    $display("COUNT_TIME %h %h %h %h", stamp[0], stamp[1], stamp[2], stamp[3]);
+    for (int k = 1; k < 4; k++)
+      if (stamp[k][11:0] != stamp[0][11:0])
+        report_error($sformatf("lane %0d mismatches at count %0d, lane 0 at %0d", k, stamp[k][11:0], stamp[0][11:0]));
+    count = longint'(stamp[0][11:0]);
+
+    // a mismatch with the flag set and no clear keeps COUNT_TIME
+    map_counter();
+    event_cycle = cycle_with_count(count, core_cycle + 40);
+    wait_core_edge(event_cycle + 20);
+    for (int k = 0; k < 4; k++)
+      expect_register(ADDR_COUNT_TIME + 12'(4 * k), '1, stamp[k], $sformatf("COUNT_TIME %0d with the flag set", k));
+
+    // the clear in the cycle of the next mismatch
+    event_cycle = cycle_with_count(count, core_cycle + 40);
+    write_on_edge(ADDR_STATUS, 32'h0000_000f, event_cycle + 1);
+    expect_status(16'h000f, 16'h000f, "COUNT_FLAG cleared in the cycle of a mismatch");
+    for (int k = 0; k < 4; k++)
+      expect_register(ADDR_COUNT_TIME + 12'(4 * k), '1, stamp_of(event_cycle),
+                      $sformatf("COUNT_TIME %0d after a clear in the cycle of a mismatch", k));
+
+    // one cycle later the clear wins and the mismatch before it leaves COUNT_TIME alone
+    event_cycle = cycle_with_count(count, core_cycle + 40);
+    write_on_edge(ADDR_STATUS, 32'h0000_000f, event_cycle + 2);
+    expect_status(16'h000f, 16'h0000, "COUNT_FLAG cleared one cycle after a mismatch");
+    for (int k = 0; k < 4; k++)
+      expect_register(ADDR_COUNT_TIME + 12'(4 * k), '1, stamp_of(event_cycle - epoch_length),
+                      $sformatf("COUNT_TIME %0d after a clear one cycle after a mismatch", k));
+    reg_write(ADDR_EPOCH_LEN, 32'd999);
+    epoch_length = 1000;
+
+    // the tags stay off, so the window stays closed from here on and the count check compares nothing
+    rx_window = 1'b0;
+    wait_core_cycles(20);
+    reg_write(ADDR_STATUS, 32'h0000_ffff);
+    expect_status(16'hffff, 16'h0, "every flag cleared with the window closed");
+    case_end();
+  endtask
+
+  // three events of a flag: the first sets it, the second meets a clear, the third comes a cycle before one
+  task automatic flag_events(input string name, input logic [31:0] ctrl, input logic [15:0] flags,
+                             input logic [11:0] stamp_address, input logic [11:0] load [3]);
+    logic [31:0] data;
+    longint strobe_edge;
+    logic [31:0] expected;
+
+    case_begin(name);
+    reg_write(ADDR_CTRL, 32'h2);
+    clear_status(16'h7000);
+    for (int n = 0; n < 3; n++) begin
+      reg_write(ADDR_EPOCH_LOAD, {20'h0, load[n]});
+      reg_write(ADDR_CTRL, ctrl);
+      map_counter();
+      strobe_edge = core_cycle + 40;
+      if (count_of(strobe_edge) == longint'(load[n]) - 1)
+        strobe_edge++;
+
+      // the strobe register holds the strobe in cycle strobe_edge, and the flag is set on the second edge after
+      expected = ctrl[0] ? {20'(epoch_of(strobe_edge)), load[n]} : stamp_of(strobe_edge + 1);
+      strobe_on_edge(strobe_edge);
+      if (n == 0) begin
+        wait_core_edge(strobe_edge + 10);
+        wait_hclk_cycles(4);
+        if (irq !== 1'b1)
+          report_error($sformatf("%s: irq low with the flag set and IRQ_EN", name));
+      end else begin
+        irq_low_edges = 0;
+        irq_watching = 1'b1;
+        write_on_edge(ADDR_STATUS, {16'h0, flags}, strobe_edge + 1 + n);
+      end
+      expect_status(flags, n < 2 ? flags : 16'h0, $sformatf("%s, event %0d", name, n));
+      irq_watching = 1'b0;
+      if (n == 1 && irq_low_edges != 0)
+        report_error($sformatf("%s: irq low for %0d hclk edges with the flag set again", name, irq_low_edges));
+      reg_read(stamp_address, data);
+      if (data !== expected)
+        report_error($sformatf("%s: event %0d stamped %h, expected %h", name, n, data, expected));
+      if (ctrl[0] && stamp_address == ADDR_SYNC_TIME)
+        expect_register(ADDR_NOROLL_TIME, '1, expected, $sformatf("%s: NOROLL_TIME of event %0d", name, n));
+    end
+    wait_hclk_cycles(6);
+    if (irq !== 1'b0)
+      report_error($sformatf("%s: irq high with every flag clear", name));
+    reg_write(ADDR_CTRL, 32'h0);
+    case_end();
+  endtask
+
+  // a CTRL write in the cycle in which the strobe register holds a strobe, or one cycle before it
+  task automatic ctrl_meets_strobe(input string name, input logic arm_before, input logic [31:0] written,
+                                   input int edge_offset, input logic resync_expected, input logic arm_after);
+    logic [31:0] data;
+    longint strobe_edge;
+
+    case_begin(name);
+    reg_write(ADDR_EPOCH_LOAD, 32'd300);
+    reg_write(ADDR_CTRL, {30'h0, 1'b0, arm_before});
+    clear_status(16'h7000);
+    map_counter();
+    strobe_edge = core_cycle + 40;
+    if (count_of(strobe_edge) == 299)
+      strobe_edge++;
+    strobe_on_edge(strobe_edge);
+    write_on_edge(ADDR_CTRL, written, strobe_edge + 1 + edge_offset);
+    expect_status(16'h7000, resync_expected ? 16'h3000 : 16'h4000, {name, ", the strobe"});
+    expect_register(ADDR_CTRL, 32'h3, {30'h0, 1'b0, arm_after}, {name, ", RESYNC_ARM"});
+
+    // the next strobe follows RESYNC_ARM as it stands
+    clear_status(16'h7000);
+    map_counter();
+    strobe_edge = core_cycle + 40;
+    if (count_of(strobe_edge) == 299)
+      strobe_edge++;
+    strobe_on_edge(strobe_edge);
+    wait_core_edge(strobe_edge + 10);
+    expect_status(16'h7000, arm_after ? 16'h3000 : 16'h4000, {name, ", the next strobe"});
+    expect_register(ADDR_CTRL, 32'h1, 32'h0, {name, ", RESYNC_ARM after the next strobe"});
+    reg_write(ADDR_CTRL, 32'h0);
+    clear_status(16'h7000);
+    case_end();
+  endtask
+
+  // an armed strobe registered while the counter reads L - 1 loads EPOCH_LOAD in place of 0
+  task automatic case_last_count(input string name, input logic [11:0] load);
+    logic [31:0] data;
+    longint strobe_edge;
+    longint read_edge;
+    longint epoch;
+
+    case_begin(name);
+    reg_write(ADDR_EPOCH_LOAD, {20'h0, load});
+    reg_write(ADDR_CTRL, 32'h1);
+    clear_status(16'h7000);
+    map_counter();
+    strobe_edge = cycle_with_count(epoch_length - 1, core_cycle + 40);
+    epoch = epoch_of(strobe_edge) + (load == 12'd0 ? 1 : 0);
+    strobe_on_edge(strobe_edge);
+    read_edge = strobe_edge + 40;
+    read_on_edge(ADDR_TIME, read_edge, data);
+    if (data !== {20'(epoch), 12'(longint'(load) + read_edge - 1 - (strobe_edge + 1))})
+      report_error($sformatf("%s: TIME %h on edge %0d after the strobe on %0d, expected epoch %0d count %0d", name,
+                             data, read_edge, strobe_edge, epoch, longint'(load) + read_edge - 2 - strobe_edge));
+    expect_register(ADDR_SYNC_TIME, '1, {20'(epoch), load}, {name, ", SYNC_TIME"});
+    expect_status(16'h7000, load == 12'd0 ? 16'h1000 : 16'h3000, {name, ", flags"});
+    if (load != 12'd0)
+      expect_register(ADDR_NOROLL_TIME, '1, {20'(epoch), load}, {name, ", NOROLL_TIME"});
+    reg_write(ADDR_CTRL, 32'h0);
+    clear_status(16'h7000);
+    case_end();
+  endtask
+
+  initial begin
+    logic [11:0] loads [3];
+
+    begin
+      realtime start;
+      start = $realtime;
+      #1ps;
+      if ($realtime - start != 1ps)
+        report_error("the bench needs a time precision of 1 ps");
+    end
+
+    // the workload's lanes 0 and 3 run at the core rate, so their samples repeat every epoch
+    $readmemh("tests/cases/workload/params.hex", params);
+    g_lane[0].u_source.load("tests/cases/workload/lane0.hex", int'(params[19]));
+    g_lane[1].u_source.load("tests/cases/workload/lane0.hex", int'(params[19]));
+    g_lane[2].u_source.load("tests/cases/workload/lane3.hex", int'(params[31]));
+    g_lane[3].u_source.load("tests/cases/workload/lane3.hex", int'(params[31]));
+    u_monitor.stop_compare();
+
+    fork
+      begin
+        wait (core_cycle >= WATCHDOG_CYCLES);
+        $display("BENCH FAIL: watchdog at cycle %0d", core_cycle);
+        $finish;
+      end
+    join_none
+
+    start_run();
+    case_lane_reset_reads();
+    case_skew_clear();
+    case_marker_closed();
+    case_count_clear();
+
+    // flags of the epoch generator; the resyncs take the lanes out of TRACK from here on
+    loads = '{12'd300, 12'd300, 12'd300};
+    flag_events("strobe_mismatch_clear", 32'h2, 16'h4000, ADDR_STROBE_TIME, loads);
+    loads = '{12'd300, 12'd200, 12'd100};
+    flag_events("sync_clear", 32'h3, 16'h3000, ADDR_SYNC_TIME, loads);
+    ctrl_meets_strobe("ctrl_keeps_arm", 1'b1, 32'h1, 0, 1'b1, 1'b1);
+    ctrl_meets_strobe("ctrl_disarms", 1'b1, 32'h0, 0, 1'b1, 1'b0);
+    ctrl_meets_strobe("ctrl_arms", 1'b0, 32'h1, 0, 1'b0, 1'b1);
+    ctrl_meets_strobe("ctrl_arms_early", 1'b0, 32'h1, -1, 1'b1, 1'b0);
+    case_last_count("last_count_load", 12'd300);
+    case_last_count("last_count_zero", 12'd0);
+
+    run_over = 1'b1;
+    $display("CASES %0d in %0d core cycles", cases, core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
