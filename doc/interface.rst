@@ -269,7 +269,8 @@ same cycle, the outcome is as given below. Edges are ``core_clk`` edges
 unless another clock is named, counted from the change that starts the case.
 A synchronizer whose first stage misses a change adds one edge of its own
 clock. The last column names the testbench runs (``+test=NAME`` of
-``designs/rsmp_top.json``) that exercise the case, or says that none does.
+``designs/rsmp_top.json``) and the cases of ``make check-requests-meet``
+(``meet: NAME``) that exercise the case, or says that none does.
 
 Register access and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +311,8 @@ unless the core reset is asserted.
        ends OKAY and a LOOP write is performed. OVERFLOWS and UNDERFLOWS keep
        their counts. While the read side is in reset, STATE reads RESET with
        move and fill 0, and MU, PEAK and FREQ read 0.
-     - ``ahb``, ``crossing`` for the write; none for reads during the reset
+     - ``ahb``, ``crossing`` for the write; ``meet: lane_reset_reads`` for
+       the reads and counts during the reset
    * - every reset asserted during an access
      - The slave returns to idle as for ``hresetn``, and every register
        returns to its reset value as for ``core_rst_n``.
@@ -396,7 +398,7 @@ Markers, resync and the receive window
      - The write side's clock stops three ``laneK_clk`` edges after the
        partition's window copy falls, so the marked sample is not written
        and the lane waits for the next marker.
-     - none
+     - ``meet: marker_closed``
    * - a marker on the last sample captured before the write side's clock
        stops
      - The sample is held in the west input registers through the closure
@@ -421,7 +423,7 @@ Markers, resync and the receive window
      - The counter is loaded with EPOCH_LOAD in place of 0, no rollover
        pulse is sent, and the sync register holds the resync pulse in the
        cycle after the counter reads EPOCH_LOAD.
-     - none
+     - ``meet: last_count_load``, ``meet: last_count_zero``
 
 Register writes against hardware updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,25 +444,26 @@ on the edge that ends that cycle.
      - The flag stays set, and ``irq`` stays high with CTRL.IRQ_EN set. For
        SKEW the hardware sets the flag in every cycle in which SKEW_NOW
        exceeds SKEW_LIMIT, so a clear has no effect until that ends.
-     - none
+     - ``meet: strobe_mismatch_clear``, ``meet: sync_clear``, and ``meet:
+       skew_clear`` for SKEW
    * - a clear of COUNT_FLAG K in the cycle of a new mismatch of lane K
      - COUNT_FLAG K stays set and COUNT_TIME K takes the new mismatch's time
        stamp. A mismatch while the flag is set and not being cleared leaves
        COUNT_TIME K unchanged.
-     - none
+     - ``meet: count_clear``
    * - a clear of SYNC_GEN, SYNC_NOROLL or STROBE_MISMATCH in the cycle of
        their event
      - The flag stays set. SYNC_TIME, NOROLL_TIME and STROBE_TIME take the
        stamp of every event, whether the flag is set or not.
-     - none
+     - ``meet: strobe_mismatch_clear``, ``meet: sync_clear``
    * - a CTRL write in the cycle in which a resync clears RESYNC_ARM
      - The written value of RESYNC_ARM is kept, so a write of 1 arms the
        next strobe.
-     - none
+     - ``meet: ctrl_keeps_arm``
    * - a CTRL write in the cycle in which the strobe register is set
      - The strobe is judged with RESYNC_ARM as it was before the write. The
        written value applies from the next strobe.
-     - none
+     - ``meet: ctrl_arms``, ``meet: ctrl_disarms``
    * - a SKEW_MAX write in the cycle of a new peak
      - The write wins and SKEW_MAX reads 0 for one cycle. From the next
        cycle it follows SKEW_NOW again, so a peak that lasted only that cycle
