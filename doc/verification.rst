@@ -393,13 +393,19 @@ Survivors before commit b4f8b7d and what became of each:
        captured, and the jump uses the lag captured at the search dump's end.
    * - top
      - bit 0 of the constant in ``state_next == READ_SEARCH`` inverted, in
-       lane 0's ``checked``
-     - survives
-     - The index check then runs in ACQUIRE and TRACK instead of SEARCH and
-       TRACK. A valid flag in ACQUIRE cannot raise ``out_valid``, and a fill
-       failure during SEARCH would be acted on only when TRACK is entered. No
-       run starves or floods a lane during its search, so this stays open as
-       a weakness of the bench.
+       lane 0's ``checked`` (96)
+     - caught
+     - ``+test=ahb``, since commit 7fb671c. The index check then runs in
+       ACQUIRE and TRACK instead of SEARCH and TRACK, so a fill failure in
+       SEARCH is acted on only when TRACK is entered. At the end of the run
+       lane 0 is reset between two markers and its samples are dropped from
+       60 to 520 lane cycles after the next marker. The fill drains in the
+       search, and UNDERFLOWS must count 1 and OVERFLOWS 0 by 800 cycles
+       after the marker. With the mutant the fill has wrapped past 500 by
+       TRACK, and lane 0 reads UNDERFLOWS 0 and OVERFLOWS 1. With this run
+       the mutant commands above give 29 of 30 and 15 of 20 for the top and
+       26 of 30 and 17 of 20 for the partition, and ``--only bench`` passes
+       at both levels.
 
 Equivalence
 -----------
@@ -648,3 +654,123 @@ No case fails, so there is no miss to list. The check has these limits:
 * Only the RTL is run, not the netlists, and the sign-off command's bench
   does not carry these cases, because it already has twelve runs, its
   maximum.
+
+Requests that meet
+------------------
+
+``make check-requests-meet`` runs ``tb/rsmp_meet_tb.sv`` on the RTL in the
+four-state simulator and judges its log with ``scripts/requests_meet.py``. The
+bench places two requests in the cycles that Aracari-RSMP interface, section
+Requests that meet, names for each case and checks the outcome given there at
+the ports and registers. Its lanes play the ``workload`` case's lanes 0 and 3
+at the core rate, as the reset-crossing bench does.
+
+An access is placed from the crossing's pipeline as the interface gives it.
+The core half takes a request on the third core edge after its toggle changes
+and acts on the fourth, and a read returns the value of the cycle before that
+edge. The toggle changes on the ``hclk`` edge that ends the address phase of a
+read, and one edge later for a write. The bench holds ``hclk`` low before the
+address phase, so that the toggle falls in the middle of the core cycle that
+ends three edges before the chosen one, and checks that the address phase
+fell on its planned edge. Strobes are driven on ``epoch_strobe`` for one core
+cycle. The epoch counter is mapped to core cycles by a read of TIME placed in
+the same way, and mapped again after every resync.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - case
+     - requests and outcome checked
+   * - ``lane_reset_reads``
+     - Lane 2 starves until it underflows, then its reset is held while its
+       registers are read. STATE reads RESET with move and fill 0, MU, PEAK
+       and FREQ read 0, OVERFLOWS and UNDERFLOWS keep their counts
+       (UNDERFLOWS 1), and a LOOP write is performed.
+   * - ``skew_clear``
+     - SKEW_LIMIT 0 with SKEW_NOW at 2,822. A clear of SKEW leaves it set,
+       and with the limit restored a clear takes.
+   * - ``marker_closed``
+     - ``rx_window`` falls 100 cycles before lane 0's marker and rises 20
+       cycles after it, 230 cycles before the rollover that the marker leads.
+       Every lane is in ACQUIRE 700 cycles after the marker and in TRACK 700
+       cycles after the next one.
+   * - ``count_clear``
+     - EPOCH_LEN 998, so every lane's tag mismatches in every epoch at the
+       same count. A mismatch with COUNT_FLAG set keeps COUNT_TIME. A clear
+       in the cycle of a mismatch leaves the four flags set and COUNT_TIME
+       takes that mismatch's stamp. A clear one cycle after a mismatch clears
+       them and leaves the stamp of the mismatch one epoch before.
+   * - ``strobe_mismatch_clear``
+     - Three unarmed strobes. The first sets STROBE_MISMATCH and ``irq``. The
+       second sets the flag in the cycle of a clear, and the flag stays set
+       with ``irq`` high at every ``hclk`` edge. The third sets it one cycle
+       before a clear, which takes. STROBE_TIME holds each strobe's stamp.
+   * - ``sync_clear``
+     - The same with three armed strobes, with EPOCH_LOAD 300, 200 and 100,
+       for SYNC_GEN and SYNC_NOROLL with SYNC_TIME and NOROLL_TIME.
+   * - ``ctrl_keeps_arm``
+     - A CTRL write of 1 in the cycle in which a resync clears RESYNC_ARM.
+       RESYNC_ARM reads 1 and the next strobe resyncs.
+   * - ``ctrl_disarms``
+     - RESYNC_ARM set and a CTRL write of 0 in the cycle in which the strobe
+       register holds a strobe. The strobe resyncs, RESYNC_ARM reads 0 and
+       the next strobe mismatches.
+   * - ``ctrl_arms``
+     - RESYNC_ARM clear and a write of 1 in that cycle. The strobe
+       mismatches, RESYNC_ARM reads 1 and the next strobe resyncs.
+   * - ``ctrl_arms_early``
+     - As ``ctrl_arms`` with the write one cycle earlier. The strobe resyncs
+       and RESYNC_ARM has cleared itself.
+   * - ``last_count_load``
+     - EPOCH_LOAD 300 and an armed strobe registered while the counter reads
+       999. A read of TIME 40 cycles later shows the same epoch and count
+       338, SYNC_TIME and NOROLL_TIME hold that epoch and count 300, and
+       SYNC_GEN and SYNC_NOROLL are set.
+   * - ``last_count_zero``
+     - The same with EPOCH_LOAD 0. The epoch number steps once, SYNC_TIME
+       holds count 0 and SYNC_NOROLL stays clear.
+
+With the bench of commit 2dc21fd on the frozen RTL all 12 cases pass in 18,604
+core cycles, in about 3 s on one core (``make check-requests-meet
+SIM_THREADS=1``). The outcomes themselves confirm the placement, because
+neighbouring cycles give different results: ``ctrl_arms`` and
+``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
+third clears of ``strobe_mismatch_clear``, ``sync_clear`` and ``count_clear``.
+``make check-requests-meet-faults`` runs the bench on a copy of the RTL whose
+STATUS clear wins over a set in the same cycle. There ``count_clear``,
+``strobe_mismatch_clear`` and ``sync_clear`` fail with 9 errors, and the check
+fails as it must.
+
+No case fails, so there is no miss to list. These rows of the table have no
+test, because their event is not seen at the ports or in a register in time
+to place the other request on it:
+
+* A slip in flight and a resync pulse. A grant shows only when ``out_valid``
+  falls for the dropped vector, about 18 cycles later, which is too late to
+  place a strobe in its slip plan.
+* An OVERFLOWS or UNDERFLOWS write in the cycle of an event, and a read of
+  SLIPS K in a grant cycle. The cycle of a fill failure or of a grant is in
+  no register.
+* A SKEW_MAX write in the cycle of a new peak. SKEW_NOW changes in cycles
+  that no register shows, and a read cannot follow a write by one cycle, so
+  the one cycle of 0 cannot be read.
+* A marker on the last sample captured before the write side's clock stops.
+  Whether it is taken depends on the phase of the lane clock against the
+  read side's synchronizer, which this zero-delay bench does not vary. It is
+  left to a bench of its own.
+
+The check has these limits:
+
+* Only the RTL is run, with one set of clock phases (``hclk`` from 2 ns,
+  lanes from 1.3, 3.1, 4.9 and 6.4 ns). ``hclk`` is held low before each
+  placed access, which the bus allows but no other bench does.
+* ``marker_closed`` cannot tell whether the marked sample was written. A
+  toggle that changes during the closure is recorded as it stands after the
+  opening, so the lanes would wait for the next marker either way.
+* ``skew_clear`` does not place its clear, because SKEW is set in every cycle
+  above the limit.
+* ``lane_reset_reads`` reads with the lane reset held for many cycles, not in
+  the cycles of its synchronizer.
+* The sign-off command's bench does not carry these cases, because it
+  already has twelve runs, its maximum.
