@@ -271,7 +271,7 @@ $(MEET)/rtl.log: FORCE
 check-requests-meet: $(MEET)/rtl.log
 	$(PYTHON) scripts/requests_meet.py $<
 
-# the same cases on a copy of the RTL whose STATUS clear wins over a set in the same cycle
+# the same cases on a copy of the RTL whose STATUS and UNDERFLOWS clears win over an update in the same cycle
 $(MEET)/bad/files.f: FORCE
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad
 

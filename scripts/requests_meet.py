@@ -13,6 +13,7 @@ CASES = [
     "lane_reset_reads",
     "skew_clear",
     "marker_closed",
+    "underflow_clear",
     "count_clear",
     "strobe_mismatch_clear",
     "sync_clear",

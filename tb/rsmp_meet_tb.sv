@@ -574,6 +574,120 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
+  // An UNDERFLOWS write against an underflow. No register shows the cycle of the underflow, so it is found
+  // by reads placed in repeated trials. In each trial lane 1 starves from STARVE_START lane cycles after a
+  // marker, and it has the same fill at that marker in every trial, because the markers and the pilot repeat
+  // every epoch at the core rate. The first read that returns the new count samples the cycle after the
+  // underflow, so a write placed one edge earlier meets it.
+  localparam int STARVE_LANE = 1;
+  localparam int STARVE_START = 100;
+  localparam int STARVE_CYCLES = 600;
+  localparam int FILL_READ_EDGE = 60;
+  localparam int READ_STEP = 40;
+
+  int trial_fill = -1;
+
+  task automatic wait_lane_track(input int lane);
+    logic [31:0] data;
+    longint start;
+    start = core_cycle;
+    do begin
+      wait_core_cycles(100);
+      reg_read(lane_address(lane, LANE_STATE), data);
+    end while (int'(data[1:0]) != STATE_TRACK && core_cycle < start + TRACK_LIMIT);
+    if (int'(data[1:0]) != STATE_TRACK)
+      report_error($sformatf("lane %0d not in TRACK %0d cycles after its underflow", lane, core_cycle - start));
+  endtask
+
+  // the accesses on the given edges after the marker, writes clearing UNDERFLOWS, and the count read after
+  task automatic starve_trial(input logic write, input longint offsets [$], output logic [15:0] seen [$],
+                              output logic [15:0] after);
+    longint marker;
+    logic [31:0] data;
+
+    wait_lane_track(STARVE_LANE);
+    wait_marker(STARVE_LANE, marker);
+    read_on_edge(lane_address(STARVE_LANE, LANE_STATE), marker + FILL_READ_EDGE, data);
+    if (trial_fill < 0)
+      trial_fill = int'(data[25:16]);
+    else if (int'(data[25:16]) != trial_fill || data[1:0] != 2'(STATE_TRACK))
+      report_error($sformatf("lane %0d STATE %h in a trial, the first trial had fill %0d in TRACK", STARVE_LANE,
+                             data, trial_fill));
+    fork
+      begin
+        repeat (STARVE_START)
+          lane_edge(STARVE_LANE);
+        #1ns;
+        lane_dropping[STARVE_LANE] = 1'b1;
+        repeat (STARVE_CYCLES)
+          lane_edge(STARVE_LANE);
+        #1ns;
+        lane_dropping[STARVE_LANE] = 1'b0;
+      end
+    join_none
+    seen = {};
+    foreach (offsets[i]) begin
+      access_on_edge(write, lane_address(STARVE_LANE, LANE_UNDERFLOWS), 32'h0, marker + offsets[i], data);
+      seen.push_back(data[15:0]);
+    end
+    wait_core_edge(marker + STARVE_START + STARVE_CYCLES + 20);
+    reg_read(lane_address(STARVE_LANE, LANE_UNDERFLOWS), data);
+    after = data[15:0];
+  endtask
+
+  task automatic case_underflow_clear();
+    longint offsets [$];
+    logic [15:0] seen [$];
+    logic [15:0] first;
+    logic [15:0] after;
+    longint low;
+    longint high;
+    longint middle;
+
+    case_begin("underflow_clear");
+
+    // reads every READ_STEP cycles through the starving, the first of them before it begins
+    for (longint offset = FILL_READ_EDGE + 40; offset < STARVE_START + STARVE_CYCLES - 20; offset += READ_STEP)
+      offsets.push_back(offset);
+    starve_trial(1'b0, offsets, seen, after);
+    low = -1;
+    high = -1;
+    foreach (seen[i])
+      if (high < 0 && seen[i] != seen[0])
+        high = offsets[i];
+      else if (high < 0)
+        low = offsets[i];
+    if (high < 0 || seen[0] != after - 16'd1)
+      report_error($sformatf("no single underflow seen, counts %0d to %0d", seen[0], after));
+
+    // halve the span until the first read with the new count is one edge after the last without it
+    while (high >= 0 && high - low > 1) begin
+      middle = (low + high) / 2;
+      offsets = '{middle};
+      starve_trial(1'b0, offsets, seen, after);
+      if (seen[0] == after)
+        high = middle;
+      else
+        low = middle;
+    end
+    $display("lane %0d fill %0d: the first read with the new count is on edge %0d after the marker", STARVE_LANE,
+             trial_fill, high);
+
+    // a clear that meets the underflow leaves 1, a clear one edge later leaves 0
+    offsets = '{high - 1};
+    starve_trial(1'b1, offsets, seen, after);
+    if (after != 16'd1)
+      report_error($sformatf("UNDERFLOWS %0d after a clear in the cycle of an underflow, expected 1", after));
+    offsets = '{high};
+    starve_trial(1'b1, offsets, seen, after);
+    if (after != 16'd0)
+      report_error($sformatf("UNDERFLOWS %0d after a clear one cycle after an underflow, expected 0", after));
+
+    wait_tracking("after the underflows");
+    clear_status(16'h0ff0);
+    case_end();
+  endtask
+
   // EPOCH_LEN one short moves the epoch index one sample each epoch against the markers, so every lane's tag
   // mismatches in every epoch, in the cycle whose count COUNT_TIME holds
   task automatic case_count_clear();
@@ -770,6 +884,7 @@ module rsmp_meet_tb;
     case_lane_reset_reads();
     case_skew_clear();
     case_marker_closed();
+    case_underflow_clear();
     case_count_clear();
 
     // flags of the epoch generator; the resyncs take the lanes out of TRACK from here on
