@@ -14,6 +14,8 @@ CASES = [
     "skew_clear",
     "marker_closed",
     "underflow_clear",
+    "slips_read",
+    "slip_resync",
     "count_clear",
     "strobe_mismatch_clear",
     "sync_clear",

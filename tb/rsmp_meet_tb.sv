@@ -688,6 +688,133 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
+  // A slip at a known cycle. Lane 1 is reset after a marker and acquires on the next one, so it starts each
+  // trial in the same state, and one of its samples is not offered DROP_START lane cycles after the marker it
+  // tracks through. Its loop then requests a slip on the same cycle in every trial. The grant shows as the one
+  // vector with out_valid low, 18 cycles after the grant register holds it (apply index 3 cycles later, 13 to
+  // sample_* and 2 to out_*).
+  localparam int SLIP_LANE = 1;
+  localparam int DROP_START = 100;
+  localparam int SLIP_WATCH_CYCLES = 1500;
+  localparam int GRANT_TO_OUT = 18;
+
+  longint slip_low;
+  longint slip_offset = -1;
+
+  task automatic watch_slip(input longint marker);
+    slip_low = -1;
+    while (core_cycle < marker + SLIP_WATCH_CYCLES && slip_low < 0) begin
+      @(negedge core_clk);
+      if (out_valid !== 1'b1)
+        slip_low = core_cycle - marker;
+    end
+  endtask
+
+  // the lane starts tracking again, and the marker after that starts the trial
+  task automatic slip_trial_start(output longint marker, output logic [31:0] slips);
+    longint unused;
+    wait_marker(SLIP_LANE, unused);
+    repeat (20)
+      lane_edge(SLIP_LANE);
+    #1ns;
+    lane_rst_n[SLIP_LANE] = 1'b0;
+    repeat (40)
+      lane_edge(SLIP_LANE);
+    #1ns;
+    lane_rst_n[SLIP_LANE] = 1'b1;
+    wait_tracking("lane 1 before a slip trial");
+    clear_status(16'h0fff);
+    reg_read(ADDR_SLIPS + 12'(4 * SLIP_LANE), slips);
+    wait_marker(SLIP_LANE, marker);
+    fork
+      begin
+        repeat (DROP_START)
+          lane_edge(SLIP_LANE);
+        #1ns;
+        lane_dropping[SLIP_LANE] = 1'b1;
+        lane_edge(SLIP_LANE);
+        #1ns;
+        lane_dropping[SLIP_LANE] = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic case_slips_read();
+    longint marker;
+    longint grant;
+    logic [31:0] slips;
+    logic [31:0] data;
+    logic [31:0] after;
+    longint first_low;
+
+    case_begin("slips_read");
+    slip_trial_start(marker, slips);
+    watch_slip(marker);
+    first_low = slip_low;
+    slip_offset = slip_low;
+    wait_core_cycles(20);
+    reg_read(ADDR_SLIPS + 12'(4 * SLIP_LANE), after);
+    $display("lane %0d: SLIPS %h to %h, out_valid low %0d cycles after the marker", SLIP_LANE, slips, after,
+             first_low);
+    if (first_low < 0 || after == slips)
+      report_error("no slip after the dropped sample");
+
+    // a read in the grant cycle misses the grant, a read one cycle later sees it
+    for (int late = 0; late < 2; late++) begin
+      slip_trial_start(marker, slips);
+      grant = marker + first_low - GRANT_TO_OUT;
+      fork
+        watch_slip(marker);
+      join_none
+      read_on_edge(ADDR_SLIPS + 12'(4 * SLIP_LANE), grant + 1 + late, data);
+      wait (slip_low >= 0 || core_cycle >= marker + SLIP_WATCH_CYCLES);
+      if (slip_low != first_low)
+        report_error($sformatf("out_valid low %0d cycles after the marker, %0d in the first trial", slip_low,
+                               first_low));
+      if (late == 0 && data !== slips)
+        report_error($sformatf("SLIPS %h read in the grant cycle, expected %h from before the grant", data, slips));
+      if (late == 1 && data[15:0] + data[31:16] != slips[15:0] + slips[31:16] + 16'd1)
+        report_error($sformatf("SLIPS %h read one cycle after the grant, expected one more than %h", data, slips));
+    end
+    case_end();
+  endtask
+
+  // a resync pulse that reaches the lanes at the slip's apply index, with EPOCH_LOAD on time
+  task automatic case_slip_resync();
+    longint marker;
+    longint grant;
+    longint strobe_edge;
+    logic [31:0] slips;
+    logic [31:0] data;
+    logic [31:0] after;
+
+    case_begin("slip_resync");
+    if (slip_offset < 0)
+      report_error("no slip found to meet");
+    slip_trial_start(marker, slips);
+    map_counter();
+    grant = marker + slip_offset - GRANT_TO_OUT;
+
+    // the strobe register holds it in cycle grant - 1, the sync register two cycles later and the lanes in
+    // grant + 3
+    strobe_edge = grant - 1;
+    reg_write(ADDR_EPOCH_LOAD, {20'h0, 12'((count_of(strobe_edge) + 1) % epoch_length)});
+    reg_write(ADDR_CTRL, 32'h1);
+    strobe_on_edge(strobe_edge);
+    wait_core_edge(strobe_edge + 30);
+    reg_read(ADDR_SLIPS + 12'(4 * SLIP_LANE), after);
+    if (after[15:0] + after[31:16] != slips[15:0] + slips[31:16] + 16'd1)
+      report_error($sformatf("SLIPS %h after a grant met by a resync, %h before", after, slips));
+    for (int k = 0; k < 4; k++)
+      expect_register(lane_address(k, LANE_STATE), 32'h3, STATE_ACQUIRE, $sformatf("lane %0d after the resync", k));
+    expect_status(16'hffff, 16'h1000, "flags after a resync at the apply index");
+    wait_tracking("after a resync at the apply index");
+    expect_status(16'hffff, 16'h1000, "flags once the lanes track again");
+    clear_status(16'h1000);
+    reg_write(ADDR_EPOCH_LOAD, 32'h0);
+    case_end();
+  endtask
+
   // EPOCH_LEN one short moves the epoch index one sample each epoch against the markers, so every lane's tag
   // mismatches in every epoch, in the cycle whose count COUNT_TIME holds
   task automatic case_count_clear();
@@ -885,6 +1012,8 @@ module rsmp_meet_tb;
     case_skew_clear();
     case_marker_closed();
     case_underflow_clear();
+    case_slips_read();
+    case_slip_resync();
     case_count_clear();
 
     // flags of the epoch generator; the resyncs take the lanes out of TRACK from here on
