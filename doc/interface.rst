@@ -376,7 +376,8 @@ Slips
        resync index, and a request not yet granted can still receive one
        grant, which only drops a sample. SLIPS K counts these grants. No
        status flag is set beyond the resync's own.
-     - none
+     - ``meet: slip_resync`` for a resync at the apply index of a granted
+       slip
 
 Markers, resync and the receive window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,11 +473,11 @@ on the edge that ends that cycle.
        same cycle
    * - an OVERFLOWS or UNDERFLOWS write in the cycle of an event
      - The count restarts at 1.
-     - none
+     - ``meet: underflow_clear`` for UNDERFLOWS; none for OVERFLOWS
    * - a grant of lane K in the cycle in which SLIPS K is read
      - SLIPS K is read-only and counts the grant on the edge after the read
        samples it, so the read misses that grant.
-     - none
+     - ``meet: slips_read``
    * - an EPOCH_LEN write while the epoch counter runs
      - The counter uses the new length from the second cycle after the
        write. If it then reads the new ``L - 2`` or more, it wraps to 0 two

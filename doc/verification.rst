@@ -695,6 +695,25 @@ the same way, and mapped again after every resync.
        cycles after it, 230 cycles before the rollover that the marker leads.
        Every lane is in ACQUIRE 700 cycles after the marker and in TRACK 700
        cycles after the next one.
+   * - ``underflow_clear``
+     - Lane 1 starves from 100 lane cycles after a marker in repeated
+       trials, with the same fill (251) 60 cycles after the marker in each. Reads of
+       UNDERFLOWS placed over the trials find the first edge that returns
+       the new count. A clear placed one edge earlier, in the cycle of the
+       underflow, leaves the count at 1, and a clear on that edge leaves 0.
+   * - ``slips_read``
+     - Lane 1 is reset and acquires again before each trial, and one of its
+       samples is left out 100 lane cycles after a marker. Its loop then asks
+       for a retard slip whose vector has ``out_valid`` low 896 cycles after
+       that marker in every trial, so the grant register holds the grant 18
+       cycles before (apply index 3 cycles later, 13 cycles to ``sample_*``
+       and 2 to ``out_*``). A SLIPS read in the grant cycle returns the count
+       from before the grant, and a read one cycle later counts it.
+   * - ``slip_resync``
+     - The same slip, met by an armed strobe on time (EPOCH_LOAD set to the
+       count that follows it), whose resync pulse reaches the lanes at the
+       slip's apply index. SLIPS counts the grant, every lane is in ACQUIRE,
+       and SYNC_GEN is the only flag, also once the lanes track again.
    * - ``count_clear``
      - EPOCH_LEN 998, so every lane's tag mismatches in every epoch at the
        same count. A mismatch with COUNT_FLAG set keeps COUNT_TIME. A clear
@@ -731,34 +750,35 @@ the same way, and mapped again after every resync.
      - The same with EPOCH_LOAD 0. The epoch number steps once, SYNC_TIME
        holds count 0 and SYNC_NOROLL stays clear.
 
-With the bench of commit 2dc21fd on the frozen RTL all 12 cases pass in 18,604
-core cycles, in about 3 s on one core (``make check-requests-meet
+With the bench of commit 1fcd4b9 on the frozen RTL all 15 cases pass in 54,605
+core cycles, in about 5 s on one core (``make check-requests-meet
 SIM_THREADS=1``). The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
-third clears of ``strobe_mismatch_clear``, ``sync_clear`` and ``count_clear``.
+third clears of ``strobe_mismatch_clear``, ``sync_clear`` and ``count_clear``,
+the two clears of ``underflow_clear`` and the two reads of ``slips_read``.
 ``make check-requests-meet-faults`` runs the bench on a copy of the RTL whose
-STATUS clear wins over a set in the same cycle. There ``count_clear``,
-``strobe_mismatch_clear`` and ``sync_clear`` fail with 9 errors, and the check
-fails as it must.
+STATUS clear wins over a set in the same cycle and whose UNDERFLOWS write wins
+over an underflow. There ``underflow_clear``, ``count_clear``,
+``strobe_mismatch_clear`` and ``sync_clear`` fail with 10 errors, and the
+check fails as it must.
 
-No case fails, so there is no miss to list. These rows of the table have no
-test, because their event is not seen at the ports or in a register in time
-to place the other request on it:
+No case fails, so there is no miss to list. These rows of the table, or parts
+of them, have no test:
 
-* A slip in flight and a resync pulse. A grant shows only when ``out_valid``
-  falls for the dropped vector, about 18 cycles later, which is too late to
-  place a strobe in its slip plan.
-* An OVERFLOWS or UNDERFLOWS write in the cycle of an event, and a read of
-  SLIPS K in a grant cycle. The cycle of a fill failure or of a grant is in
-  no register.
-* A SKEW_MAX write in the cycle of a new peak. SKEW_NOW changes in cycles
-  that no register shows, and a read cannot follow a write by one cycle, so
-  the one cycle of 0 cannot be read.
+* An OVERFLOWS write in the cycle of an overflow. Only UNDERFLOWS is placed,
+  as no lane of this bench floods.
+* A SKEW_MAX write in the cycle of a new peak. The outcome differs from that
+  of a write one cycle away only for a peak that lasts one cycle, which no
+  request here makes, and a read cannot follow a write by one cycle, so the
+  one cycle of 0 cannot be read.
 * A marker on the last sample captured before the write side's clock stops.
   Whether it is taken depends on the phase of the lane clock against the
   read side's synchronizer, which this zero-delay bench does not vary. It is
   left to a bench of its own.
+* Of the slip in flight and the resync, only a resync at the apply index of a
+  granted slip. A resync before the grant, with a request still waiting, and
+  a strobe with RESYNC_ARM set during a slip are not run.
 
 The check has these limits:
 
@@ -772,5 +792,12 @@ The check has these limits:
   above the limit.
 * ``lane_reset_reads`` reads with the lane reset held for many cycles, not in
   the cycles of its synchronizer.
+* ``underflow_clear``, ``slips_read`` and ``slip_resync`` rest on trials that
+  repeat the same lane state. The bench checks that lane 1's fill after the
+  marker is the same in every trial of ``underflow_clear``, and the cycle of
+  the dropped vector in every trial of ``slips_read``.
+* The grant cycle in ``slips_read`` and ``slip_resync`` is taken from the
+  slip plan's latencies in the specification, and only one retard slip of
+  lane 1 is run.
 * The sign-off command's bench does not carry these cases, because it
   already has twelve runs, its maximum.
