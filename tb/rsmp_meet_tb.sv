@@ -394,7 +394,7 @@ module rsmp_meet_tb;
     expect_status(flags, 16'h0, "flags cleared");
   endtask
 
-  // irq must stay high from the edge given until watching falls
+  // hclk edges with irq low while watched
   logic irq_watching = 1'b0;
   int   irq_low_edges = 0;
 
@@ -785,7 +785,6 @@ module rsmp_meet_tb;
     longint grant;
     longint strobe_edge;
     logic [31:0] slips;
-    logic [31:0] data;
     logic [31:0] after;
 
     case_begin("slip_resync");
@@ -819,7 +818,6 @@ module rsmp_meet_tb;
   // mismatches in every epoch, in the cycle whose count COUNT_TIME holds
   task automatic case_count_clear();
     logic [31:0] stamp [4];
-    logic [31:0] data;
     longint event_cycle;
     longint count;
 
@@ -869,7 +867,7 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
-  // three events of a flag: the first sets it, the second meets a clear, the third comes a cycle before one
+  // three events of a flag: the first sets it, the second meets a clear, the third sets it a cycle before one
   task automatic flag_events(input string name, input logic [31:0] ctrl, input logic [15:0] flags,
                              input logic [11:0] stamp_address, input logic [11:0] load [3]);
     logic [31:0] data;
@@ -920,7 +918,6 @@ module rsmp_meet_tb;
   // a CTRL write in the cycle in which the strobe register holds a strobe, or one cycle before it
   task automatic ctrl_meets_strobe(input string name, input logic arm_before, input logic [31:0] written,
                                    input int edge_offset, input logic resync_expected, input logic arm_after);
-    logic [31:0] data;
     longint strobe_edge;
 
     case_begin(name);
@@ -1016,7 +1013,7 @@ module rsmp_meet_tb;
     case_slip_resync();
     case_count_clear();
 
-    // flags of the epoch generator; the resyncs take the lanes out of TRACK from here on
+    // flags of the epoch generator, with the window closed
     loads = '{12'd300, 12'd300, 12'd300};
     flag_events("strobe_mismatch_clear", 32'h2, 16'h4000, ADDR_STROBE_TIME, loads);
     loads = '{12'd300, 12'd200, 12'd100};
