@@ -367,3 +367,29 @@ check-sync-jitter-faults:
 	  $(JITTER_FAULTS)/lane_control.sv,rsmp_tb,$(JITTER_FAULTS)/short_wait.log,1,\
 	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE) +sync_jitter=0)
 	$(call expect_failure,sync_jitter_short_wait,$(PYTHON) scripts/sync_jitter.py judge --no-jitter $(JITTER_FAULTS)/short_wait.log)
+
+# requests that meet on one register, handshake or lane, each placed on its cycle, on the RTL
+MEET := $(CHECKS)/requests_meet
+MEET_BENCH = $(filter-out tb/rsmp_tb.sv,$(BENCH_FILES)) tb/rsmp_meet_tb.sv
+
+.PHONY: check-requests-meet check-requests-meet-faults
+checks: check-requests-meet
+check-faults: check-requests-meet-faults
+
+$(MEET)/rtl.log: FORCE
+	@mkdir -p $(MEET)
+	$(call simulate,$(MEET_BENCH) $(TOP_RTL_FILES),rsmp_meet_tb,$@,)
+
+check-requests-meet: $(MEET)/rtl.log
+	$(PYTHON) scripts/requests_meet.py $<
+
+# the same cases on a copy of the RTL whose STATUS and UNDERFLOWS clears win over an update in the same cycle
+$(MEET)/bad/files.f: FORCE
+	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad
+
+$(MEET)/bad.log: $(MEET)/bad/files.f
+	$(call simulate,$(MEET_BENCH) -f $<,rsmp_meet_tb,$@,)
+
+check-requests-meet-faults: $(MEET)/bad.log
+	@mkdir -p $(CHECKS)/faults
+	$(call expect_failure,requests_meet,$(PYTHON) scripts/requests_meet.py $<)
