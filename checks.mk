@@ -299,7 +299,7 @@ JITTER := $(CHECKS)/sync_jitter
 JITTER_SEEDS ?= 1 2 3 4
 JITTER_SHIFTS ?= 0 2046 4092 6138
 JITTER_HELD_SHIFTS ?= 0 682 1364 2046 2728 3410 4092 4774 5456 6138 6820
-JITTER_CASES ?= window workload fifo resets
+JITTER_CASES ?= window workload fifo resets resync
 JITTER_JOBS ?= 3
 JITTER_DELAY ?= 1
 

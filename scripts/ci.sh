@@ -37,6 +37,7 @@ step floorplan-check-faults make -C tests/cases/floorplan check
 step verdict-faults make signoff-verdict-faults
 step reset-crossings make check-reset-crossings
 step sync-jitter make check-sync-jitter
+step requests-meet make check-requests-meet
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
 signoff_step function-lane signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 step flow-lane make ci-flow
