@@ -507,3 +507,103 @@ proc reset_buffers {} {
   }
   return [dict keys $found]
 }
+
+# worst setup and hold slack of one scene, over its path groups
+proc scene_slack {name side} {
+  with_output_to_variable text [list report_checks -scenes $name -path_delay $side \
+    -group_path_count 1 -format end -digits 3]
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {(-?[\d.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "scene_slack: no $side path timed in scene $name"
+  }
+  return $worst
+}
+
+# master, place and orientation of every cell, and the pins of every signal net
+proc layout_snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    dict set nets [$net getName] $pins
+  }
+  return [list $cells $nets]
+}
+
+# New and changed cells are legalized around the others, which stay put, and
+# the nets whose pins, cells or cell places changed are routed again.
+proc reroute_changes {stage round cells_before nets_before} {
+  global kit reports
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # nets whose pins changed, or whose cells were resized or moved
+  lassign [layout_snapshot] cells_after nets_after
+  set changed_cells [lmap name [dict keys $cells_after] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+    set name
+  }]
+  set changed {}
+  foreach name $changed_cells {
+    dict set changed $name 1
+  }
+  set touched_nets {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      lappend touched_nets $name
+      continue
+    }
+    foreach pin $pins {
+      if {[dict exists $changed [lindex $pin 0]]} {
+        lappend touched_nets $name
+        break
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  foreach name $touched_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$stage round $round: [llength $changed_cells] cells changed, [llength $touched_nets] nets rerouted"
+
+  global_route -end_incremental -congestion_report_file $reports/$stage.congestion_$round.rpt
+  detailed_route -output_drc $reports/$stage.drc_$round.rpt -verbose 1
+  check_antennas -report_file $reports/$stage.antenna_$round.txt
+
+  filler_placement $kit(fill_cells)
+  global_connect
+  check_placement -verbose
+  check_supplies $stage
+  return [list [llength $changed_cells] [llength $touched_nets]]
+}

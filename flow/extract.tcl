@@ -29,3 +29,16 @@ proc extract_corners {prefix} {
   }
   file delete $prefix.nominal.spef
 }
+
+# parasitics of the routed layout, read for every scene
+proc read_extraction {prefix} {
+  global corners kit
+  extract_corners $prefix
+  foreach corner $corners {
+    read_spef -corner $corner $prefix.$corner.spef
+    read_spef -corner shift_$corner $prefix.$corner.spef
+  }
+  foreach corner $kit(corners) {
+    file delete $prefix.$corner.spef
+  }
+}
