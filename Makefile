@@ -35,7 +35,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 
 .PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
-  synth-top floorplan-top place-top cts-top route-top finish-top eco-lane eco-top eco-trial-lane eco-faults handoff-faults \
+  synth-top floorplan-top place-top cts-top route-top finish-top clock-eco-lane clock-eco-top eco-lane eco-top eco-trial-lane eco-faults handoff-faults \
   check-handoff check-handoff-lane check-handoff-top check-handoff-partition signoff-verdict-faults \
   handoff handoff-lane handoff-top equivalence-lane outline signoff excerpts
 
@@ -260,28 +260,32 @@ $(1)/results/6_final.gds: $(1)/results/6_final.odb flow/gds.py $(4)
 	  $$(foreach gds,$$(KIT_CELL_GDS) $$(KIT_SRAM_GDS) $(4),--gds $$(gds))
 endef
 
-# ECO on a routed database: time both modes at the slow and fast corners on
-# extracted parasitics, repair what fails and reroute the touched nets.
-# $(call eco_stage,DIR,ENV,MODE_SDC_STEM,FROM,STAGE,EXTRA_INPUTS)
-# A stage that finds nothing to repair must leave the layout as it was.
+# ECO stages on a routed database: each times both modes at the slow and fast
+# corners on extracted parasitics, changes what its script finds and reroutes
+# the touched nets.
+# $(call eco_stage,DIR,ENV,MODE_SDC_STEM,FROM,STAGE,SCRIPT,EXTRA_INPUTS)
+# A stage that finds nothing to do must leave the layout as it was.
 define eco_stage
-$(1)/$(5).inputs: $(1)/results/$(4).odb $(3).func.sdc $(3).shift.sdc $$(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl $(6) FORCE
+$(1)/$(5).inputs: $(1)/results/$(4).odb $(3).func.sdc $(3).shift.sdc $$(LAYOUT_COMMON) $(6) flow/extract.tcl $(7) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $(1)/results/$(5).odb: $(1)/$(5).inputs
-	$(2) ECO_FROM=$(4) ECO_STAGE=$(5) ECO_SDC_STEM=$(3) $$(call place_and_route,flow/eco.tcl,$(1)/logs/$(5).log)
+	$(2) ECO_FROM=$(4) ECO_STAGE=$(5) ECO_SDC_STEM=$(3) $$(call place_and_route,$(6),$(1)/logs/$(5).log)
 	@cat $(1)/reports/$(5).txt
-	@if grep -q "^result: nothing to repair" $(1)/reports/$(5).txt; then \
+	@if grep -q "^result: nothing to" $(1)/reports/$(5).txt; then \
 	  $$(PYTHON) scripts/same_layout.py $(1)/results/$(4).def $(1)/results/$(5).def; fi
 endef
 
-# the stage that the final database is written from, the last ECO's
-FINISH_FROM := 5_4_eco
+# The clock balance on extracted parasitics comes first, so that the timing
+# ECO after it repairs whatever the balance costs.
+FINISH_FROM := 5_5_eco
 
 PYTHON_EXE ?= $(PYTHON)
 $(eval $(call late_stages,$(LANE),$(LANE_ENV),constraints/rsmp_lane,,))
 $(eval $(call late_stages,$(TOP),$(TOP_ENV),constraints/rsmp_top,$(LANE)/results/6_final.gds,$(LANE_VIEWS),$(LANE)/views/rsmp_lane.lef))
-$(eval $(call eco_stage,$(LANE),$(LANE_ENV),constraints/rsmp_lane,5_3_fill,5_4_eco,))
-$(eval $(call eco_stage,$(TOP),$(TOP_ENV),constraints/rsmp_top,5_3_fill,5_4_eco,$(LANE_VIEWS)))
+$(eval $(call eco_stage,$(LANE),$(LANE_ENV),constraints/rsmp_lane,5_3_fill,5_4_clock,flow/clock_eco.tcl,))
+$(eval $(call eco_stage,$(TOP),$(TOP_ENV),constraints/rsmp_top,5_3_fill,5_4_clock,flow/clock_eco.tcl,$(LANE_VIEWS)))
+$(eval $(call eco_stage,$(LANE),$(LANE_ENV),constraints/rsmp_lane,5_4_clock,5_5_eco,flow/eco.tcl,))
+$(eval $(call eco_stage,$(TOP),$(TOP_ENV),constraints/rsmp_top,5_4_clock,5_5_eco,flow/eco.tcl,$(LANE_VIEWS)))
 
 # the ECO on the routed partition under tightened constraints, so that its
 # repair and reroute run, and the unchanged-layout check on a moved cell
@@ -294,20 +298,22 @@ eco-trial-lane: $(LANE)/results/5_3_fill.odb
 	@cat $(ECO_TRIAL)/reports/5_4_eco.txt
 	grep -q "^result: repaired" $(ECO_TRIAL)/reports/5_4_eco.txt
 
-eco-faults: $(LANE)/results/5_4_eco.odb
+eco-faults: $(LANE)/results/5_5_eco.odb
 	@mkdir -p $(BUILD)/eco_faults
-	$(PYTHON) tests/cases/eco/make_bad.py $(LANE)/results/5_4_eco.def $(BUILD)/eco_faults/moved.def
-	@if $(PYTHON) scripts/same_layout.py $(LANE)/results/5_4_eco.def $(BUILD)/eco_faults/moved.def > $(BUILD)/eco_faults/moved.log; then \
+	$(PYTHON) tests/cases/eco/make_bad.py $(LANE)/results/5_5_eco.def $(BUILD)/eco_faults/moved.def
+	@if $(PYTHON) scripts/same_layout.py $(LANE)/results/5_5_eco.def $(BUILD)/eco_faults/moved.def > $(BUILD)/eco_faults/moved.log; then \
 	  cat $(BUILD)/eco_faults/moved.log; echo "eco-faults: the check passed, expected a failure"; exit 1; fi; \
 	grep "^FAIL" $(BUILD)/eco_faults/moved.log; echo "eco-faults: failed as expected"
 
 cts-lane: $(LANE)/results/4_cts.odb
 route-lane: $(LANE)/results/5_3_fill.odb
-eco-lane: $(LANE)/results/5_4_eco.odb
+clock-eco-lane: $(LANE)/results/5_4_clock.odb
+eco-lane: $(LANE)/results/5_5_eco.odb
 finish-lane: $(LANE)/results/6_final.odb $(LANE)/results/6_final.gds $(LANE)/reports/6_final.func.tns.txt $(LANE)/reports/6_final.shift.tns.txt
 cts-top: $(TOP)/results/4_cts.odb
 route-top: $(TOP)/results/5_3_fill.odb
-eco-top: $(TOP)/results/5_4_eco.odb
+clock-eco-top: $(TOP)/results/5_4_clock.odb
+eco-top: $(TOP)/results/5_5_eco.odb
 finish-top: $(TOP)/results/6_final.odb $(TOP)/results/6_final.gds $(TOP)/reports/6_final.func.tns.txt $(TOP)/reports/6_final.shift.tns.txt
 
 # hand-off views of both levels, each checked against its netlists, and the

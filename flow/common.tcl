@@ -508,6 +508,63 @@ proc reset_buffers {} {
   return [dict keys $found]
 }
 
+# Clock pins of the level's own registers and macros on one clock, grouped by
+# the cell that drives them, with each pin's late arrival: {driver {arrival
+# ...}}. Partitions are left out, since their registers lie behind one pin.
+proc clock_leaf_groups {clock} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set name [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] in $::env(BLOCKS)} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {$clock ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "clock_leaf_groups: no arrival of $clock at $name"
+    }
+    dict lappend groups [[[$net getFirstOutput] getInst] getName] $arrival
+  }
+  return $groups
+}
+
+# Earliest and latest late arrival of a clock at the registers inside each
+# partition: the late arrival at its pin plus the tree delays of its timing
+# view at the pin's slew, with the late derate, which the view leaves out.
+proc partition_register_ranges {clock corner derate} {
+  set ranges [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || $clock ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+        continue
+      }
+      if {[catch {partition_clock_tree_delay [$inst getName] [get_name $pin] $corner \
+                    [get_property $pin slew_max_rise]} delays]} {
+        continue
+      }
+      lassign $delays early late
+      set arrival [get_property $pin arrival_max_rise]
+      dict set ranges [$inst getName] [list [expr {$arrival + $derate * $early}] [expr {$arrival + $derate * $late}]]
+    }
+  }
+  return $ranges
+}
+
 # worst setup and hold slack of one scene, over its path groups
 proc scene_slack {name side} {
   with_output_to_variable text [list report_checks -scenes $name -path_delay $side \

@@ -24,6 +24,26 @@ set cts_cluster_size 8
 # itself is held to half the bound.
 set cts_max_skew 0.05
 
+# clock balance on the routed layout: the specification's port register skew
+# less a margin for sign-off's own extraction, in at most a few rounds of
+# one size step per register group
+set clock_skew_bound 0.10
+set clock_skew_margin 0.015
+set clock_eco_rounds 3
+# A group within 5 ps of the window is left as it is. One size step moves a
+# leaf by 30 to 60 ps, and a resized leaf can hold the register that the
+# port delays take as their reference.
+set clock_eco_tolerance 0.005
+set clock_eco_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Only core_clk is balanced. In mode shift every one of its registers is a
+# port register, so the spread over all its sinks is the specification's
+# figure, while the lane clocks and hclk have few port registers and their
+# spread over all sinks reads far above it (0.078 against 0.022 ns).
+set clock_eco_clocks {core_clk}
+# The partitions' timing views carry their tree delays without the 5% late
+# derate of the constraints.
+set clock_view_derate 1.05
+
 # At the top a scan lockup latch on core_clk feeds an hclk register. The
 # core_clk tree carries the partitions' latency of about 1.3 ns, so hclk's
 # tree is delayed at its root to end with core_clk's; every other path
