@@ -344,3 +344,198 @@ Metal5. Mean arrival of each half at the slow corner in ns, top-final-7:
 A balance on the extracted parasitics after routing, of the partitions' pins
 and of the top's branches, was not tried. The whole sign-off command was not
 run on these layouts, and the typical corner was not checked.
+
+Balance on extracted parasitics
+-------------------------------
+
+The lane control change of ACQUIRE (7 cycles instead of 4) resynthesized both
+levels. lane-final-10 and top-final-8 are that RTL built by ``make all`` with
+the flow above. Their trees came out differently, and the clock tree check
+gave a smaller miss than top-final-7, in the same session:
+
+.. code-block:: text
+
+   core_clk port registers 2.228 to 2.332 ns, mean 2.287 ns, skew 0.104 ns, bound 0.100 ns, 10607 registers
+   core_clk own registers 2.228 to 2.336 ns, mean 2.275 ns, 1696 registers
+   FAIL clock tree top shift slow: port register skew on core_clk 0.104 ns, over 0.100 ns
+
+On the extracted layout the top's registers are grouped tightly by their
+leaf buffer (each leaf's eight registers lie within 7 ps), and the spread
+lies between leaves. The earliest were two leaves of the free branch,
+``clkbuf_leaf_136_core_clk`` (2.228 ns) and ``clkbuf_leaf_126_core_clk``
+(2.232 ns), both ``sg13g2_buf_8`` among ``sg13g2_buf_4`` siblings. The
+latest were a lone lockup latch behind ``clkbuf_leaf_12__00412_`` (2.336
+ns, not a port register) and the registers of ``u_lane2`` (2.281 to 2.332
+ns).
+
+Stage
+~~~~~
+
+A new stage, ``5_4_clock`` (``flow/clock_eco.tcl``), now runs on the routed
+and filled layout ahead of the timing ECO, which became ``5_5_eco`` so that
+it repairs whatever the balance costs. It extracts the layout as the ECO
+stage does and reads the late arrival of ``core_clk`` at every register at
+the slow corner. The top's own registers are grouped by the buffer that
+drives them. Each partition counts as one fixed group, from the arrival at
+its pin plus the tree delays of its slow timing view at the pin's slew,
+derated by 5%. That estimate read 2 to 3 ps later than the clock tree
+check's flat timing of the partitions.
+
+The target is the bound less 15 ps (0.085 ns). The stage chooses a window
+of that width that holds the partitions and leaves the fewest leaves
+outside. Each leaf outside it by more than 5 ps is resized one step, to
+``sg13g2_buf_4``, ``_8`` or ``_16``, smaller when early and larger when
+late. A step is kept only where the timer, on the wires as extracted, puts
+the groups nearer the window in sum, since a new size also moves the
+siblings on the same net. The touched nets are rerouted incrementally, the
+layout is extracted again, and another round follows while the spread
+exceeds the target, for at most three rounds. Only ``core_clk`` is
+balanced, because in mode ``shift`` all of its registers are port
+registers. A level within the target is left unchanged, which the stage's
+make rule checks on the DEF as for the timing ECO.
+
+The first version also resized the lockup latch's leaf, 1 ps past the
+window. That moved the register that the port delays take as their
+reference (``at_mean_arrival``) from ``u_aligner.out_epoch`` to
+``u_aligner.g_slice[1].u_slice.out_data[17]``, and the top's output hold at
+the fast corner fell from +0.102 to +0.081 ns (func) and from +0.070 to
++0.042 ns (shift), while the clock tree check read 0.086 ns with it as
+without it. The 5 ps tolerance leaves such leaves alone.
+
+Result
+~~~~~~
+
+On the top the stage took one round (``5_4_clock.log``):
+
+.. code-block:: text
+
+   clock core_clk: window 2.250 to 2.335 ns
+   clock core_clk: clkbuf_leaf_136_core_clk sg13g2_buf_8 to sg13g2_buf_4, 2.228 to 2.229 ns now 2.287 to 2.287 ns
+   clock core_clk: clkbuf_leaf_126_core_clk sg13g2_buf_8 to sg13g2_buf_4, 2.232 to 2.233 ns now 2.296 to 2.297 ns
+   5_4_clock round 1: 2 cells changed, 4 nets rerouted
+   5_4_clock round 1: clock core_clk registers 2.246 to 2.336 ns, skew 0.090 ns
+   5_4_clock round 2: no size step brings a group nearer its window
+
+After rerouting and extraction the two leaves came to 2.287 and 2.293 ns,
+and their siblings moved 3 to 4 ps earlier on the lighter parent nets
+(``clkbuf_leaf_135_core_clk`` from 2.250 to 2.246 ns). The stage's own
+figure over all sinks, 0.090 ns, counts the lockup latch and the view's
+estimate of ``u_lane2``. No buffer was added, and no layer was assigned.
+On the partition the stage found 0.052 ns and had nothing to do, and the
+timing ECO had nothing to repair at either level.
+
+top-final-9 is this build (``make all``). ``make check-clock-tree-lane
+check-clock-tree-top CLOCK_THREADS=2`` passed all eight sessions:
+
+.. code-block:: text
+
+   core_clk port registers 2.246 to 2.332 ns, mean 2.287 ns, skew 0.086 ns, bound 0.100 ns, 10607 registers
+   core_clk own registers 2.246 to 2.336 ns, mean 2.276 ns, 1696 registers
+   PASS clock tree top shift slow
+
+Port register skew of ``core_clk`` in ns, bound 0.10. The lane clocks and
+``hclk`` read as in top-final-8 (at most 0.022 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and run
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - ``rsmp_lane``, lane-final-10
+     - 0.052
+     - 0.037
+     - 0.052
+     - 0.037
+   * - ``rsmp_top``, top-final-8
+     - 0.061
+     - 0.039
+     - **0.104**
+     - 0.077
+   * - ``rsmp_top``, top-final-9
+     - 0.061
+     - 0.039
+     - 0.086
+     - 0.070
+
+The partitions' offsets from the top's own registers moved by at most 1 ps
+(slow +0.000 to +0.034 ns before and -0.000 to +0.033 ns after, fast +0.022
+to +0.035 ns). The top's own registers
+spread 2.246 to 2.336 ns (slow) and 0.901 to 0.948 ns (fast), against 2.228
+to 2.336 and 0.894 to 0.948 ns before.
+
+Worst slack in ns from ``6_final.tns.txt`` and the mode reports, and the
+flat timing of ``make check-flat-timing``. top-final-8's flat figures come
+from the same check with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` set to a
+final stage written from its ``5_3_fill``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-final-10
+     - top-final-8
+     - top-final-9
+   * - setup, mode ``func``
+     - +0.722
+     - +0.088
+     - +0.088
+   * - hold, mode ``func``
+     - +0.094
+     - +0.102
+     - +0.102
+   * - hold, mode ``shift``
+     - +0.080
+     - +0.070
+     - +0.070
+   * - flat setup, func slow
+     - n/a
+     - +0.088
+     - +0.088
+   * - flat hold, func slow / fast
+     - n/a
+     - +0.203 / +0.041
+     - +0.264 / +0.041
+   * - flat hold, shift slow / fast
+     - n/a
+     - +0.128 / +0.037
+     - +0.128 / +0.037
+
+Hold at the fast corner stays positive everywhere, flat included. The
+router's DRC reports (``6_final.drc.rpt``) are empty at both levels, and the
+antenna check found no violation. Sign-off's timing checks on top-final-9
+(``signoff run signoff/rsmp_top.toml --only slack,clocks,electrical``)
+passed with its own extraction, at setup +0.145 ns and hold +0.095 ns, with
+the partitions timed by their views:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 22 s
+   PASS  electrical   19 of 19 items passed, 22 s
+   PASS  clocks       16 of 16 items passed, 46 s
+
+``make check-slack-correlation`` failed on lane-final-10, which the stage
+left as it was:
+
+.. code-block:: text
+
+   place: worst setup degradation 0.388 ns at u_farrow.g_part[0].addend1_q[16]$_DFF_PN0_/D (1.264 ns at place, 0.875 ns routed)
+   FAIL slack correlation: 3 endpoints lose more than 0.375 ns after place
+
+The three ends are in ``u_farrow``, and the loss came with the
+resynthesized partition, not with the balance. It was not looked into
+further here.
+
+Open
+~~~~
+
+The margin to the bound is 14 ps. It rests on the flow's extraction, which
+the clock tree check reads too. Sign-off's ``clocks`` check passed, but its
+extraction was not compared with the flow's on the port register skew. ``u_lane2`` now sets the late end, 0.033 ns after the top's own
+registers, and the next step would be its pin buffer. The stage leaves the
+partitions' pin buffers alone, because they also set the phase of each lane
+clock to ``core_clk`` at the partition. The lockup latch at 2.336 ns and
+``clkbuf_leaf_135_core_clk`` (2.246 ns, already the smallest clock buffer)
+were left. The typical corner was not checked.

@@ -274,6 +274,33 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`clock_balance`
+   * - lane-final-10
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.72)
+     - +0.094 (shift +0.080)
+     - 1
+     - 0
+     - 59%
+     - :doc:`clock_balance`
+   * - top-final-8
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.09)
+     - +0.102 (shift +0.070)
+     - 18
+     - 0
+     - 92%
+     - :doc:`clock_balance`
+   * - top-final-9
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.09)
+     - +0.102 (shift +0.070)
+     - 18
+     - 0
+     - 92%
+     - :doc:`clock_balance`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -307,3 +334,13 @@ lane-final-9 and top-final-7 hold the clock trees to a skew of 0.05 ns, and
 the top centres the partitions' ``core_clk`` registers on its own after the
 tree. The top's clock tree check still misses in mode ``shift`` at the slow
 corner (0.123 ns).
+
+lane-final-10 and top-final-8 are the RTL that waits 7 cycles before ACQUIRE
+records the marker toggle, built with the flow of lane-final-9 and
+top-final-7. top-final-9 adds the clock balance on extracted parasitics
+after routing, which resized two of the top's leaf buffers and left the
+partition as it was. Its clock tree check passes all eight sessions (top
+``shift`` slow 0.104 to 0.086 ns). Overflow is read from the route stage's
+log, since the balance rerouted only four nets. The partition's slack
+correlation fails after placement (0.388 ns at three ends), which came with
+the resynthesis.
