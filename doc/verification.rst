@@ -406,6 +406,15 @@ Survivors before commit b4f8b7d and what became of each:
        the mutant commands above give 29 of 30 and 15 of 20 for the top and
        26 of 30 and 17 of 20 for the partition, and ``--only bench`` passes
        at both levels.
+   * - top
+     - ``u_window.gate_enable`` never reset (drawn after the change of
+       commit 1ace559 moved the source lines)
+     - survives
+     - The register only enables the aligner's clock gate. While the core
+       reset is asserted the aligner's registers are held in reset whether
+       their clock runs or not, and one cycle after the release the register
+       holds the synchronized window, as the design's does. The bench starts
+       it at 0, the reset value, so its start value is never seen either.
 
 Equivalence
 -----------
