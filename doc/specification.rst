@@ -756,20 +756,30 @@ loaded. The budgets of the top's ports and of the data path are:
 A stage's logic budget follows from the scan flop of the slow corner, with a
 derated clock-to-output of 0.44 ns and a setup time of 0.34 ns. Of the 7.5 ns
 period, 7.5 - 0.44 - 0.34 - 0.225 = 6.495 ns remain for logic that is late
-derated by 5%, which is 6.495 / 1.05 = 6.19 ns. Placement and the clock tree
-stage each close setup with a margin of 5% of the period (0.375 ns), so a
-stage holds at most (6.495 - 0.375) / 1.05 = 5.83 ns, rounded down to 5.8 ns.
-The SRAM capture register has 7.5 - 5.3 x 1.05 - 0.34 - 0.225 = 1.37 ns left
-for wire and clock skew at the macro, so the bank mux follows in the next
-stage. Every register that would drive more than eight loads (the sample into
-the lags, each pilot chip, ``mu``) is duplicated, because the kit's fanout
-limit is 8.
+derated by 5%, which is 6.495 / 1.05 = 6.19 ns. The clock tree stage closes
+setup with a margin of 5% of the period (0.375 ns), so a stage holds at most
+(6.495 - 0.375) / 1.05 = 5.83 ns, rounded down to 5.8 ns. The SRAM capture
+register has 7.5 - 5.3 x 1.05 - 0.34 - 0.225 = 1.37 ns left for wire and
+clock skew at the macro, so the bank mux follows in the next stage. Every
+register that would drive more than eight loads (the sample into the lags,
+each pilot chip, ``mu``) is duplicated, because the kit's fanout limit is 8.
+
+Placement closes setup with a margin of 6% of the period (0.45 ns), because
+its wire estimates lose more on routing than those after the clock tree. At
+5% the routed partition's worst endpoints, three in the Farrow filter, lost
+0.388 ns from their placement slack, over the 0.375 ns margin. The larger
+margin covers that loss with 0.06 ns to spare. The 0.075 ns that it asks
+beyond the logic budget is found by the partition's setup repair at
+placement, which closes at +0.959 ns (lane-final-11). The top's placement
+closes at +0.349 ns (top-final-11), short of the margin on the recovery
+paths from the core reset synchronizer, and the top meets setup after
+routing.
 
 The layout keeps what each stage promised to the next:
 
-* Setup is repaired to the 5% margin at placement and after the clock tree,
-  and to zero slack on the global routes. Hold is repaired to 0.1 ns with the
-  slow and the fast corner loaded.
+* Setup is repaired to the 6% margin at placement, to the 5% margin after
+  the clock tree, and to zero slack on the global routes. Hold is repaired
+  to 0.1 ns with the slow and the fast corner loaded.
 * After placement, setup repair sizes no cell down. Sizing down for area on
   paths that met cost up to 1.07 ns of routed slack.
 * The buffers of the reset trees keep their sizes through the electrical
@@ -783,9 +793,10 @@ The layout keeps what each stage promised to the next:
   nominal). A denser pattern, with a wire on every second track, read 24% to
   34% above the routed extraction at the median.
 
-The routed partition's 1,000 worst endpoints lose at most 0.262 ns from their
-placement slack and 0.165 ns from their slack after the clock tree, inside
-the 0.375 ns margin (``make check-slack-correlation`` on the final build).
+The routed partition's 1,000 worst endpoints lose at most 0.382 ns from their
+placement slack, inside its 0.45 ns margin, and 0.276 ns from their slack
+after the clock tree, inside 0.375 ns (``make check-slack-correlation`` on
+lane-final-11).
 Single routed nets spread from 0.11 to 0.22 fF/um with their neighbours,
 which no value per layer follows. Only 27% to 47% of the nets over 100 um
 lie within 10% of their estimate (``make check-rc-correlation``), so the
@@ -1013,7 +1024,7 @@ other, so the smaller margin binds:
    * - setup
      - 3.5 ns on each side of the partition's east edge, 3.0 to 10 ns at the
        top's ports, 10 ns of the 40 ns tester period in mode ``shift``
-     - 0.375 ns, the margin to which every stage closes setup
+     - 0.375 ns, the smallest margin to which a stage closes setup
    * - hold
      - 0 ns outside, as for a register placed at the pin
      - 0.1 ns, the margin to which hold is repaired beyond the 50 ps of

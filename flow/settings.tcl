@@ -1,7 +1,9 @@
 # setup slack each stage closes to, as a share of the core clock period
-set setup_margin(place) 0.05
-# The tree stage keeps the same share. Its routed slack fell by at most
-# 0.165 ns (lane-final-4), well inside 0.375 ns.
+# Placement takes 6%, because the routed partition lost up to 0.388 ns from
+# its placement slack at 5% (lane-final-10).
+set setup_margin(place) 0.06
+# The tree stage keeps 5%. Its routed slack fell by at most 0.276 ns
+# (lane-final-11), inside 0.375 ns.
 set setup_margin(cts) 0.05
 
 # keep-out around the SRAMs and the partitions, free of rows
