@@ -188,28 +188,192 @@ proc balance_round {clock window} {
   return $edits
 }
 
-read_extraction $results/$stage.before
-set before [dict create]
-set windows [dict create]
-foreach clock $clock_eco_clocks {
-  set groups [register_groups $clock]
-  if {[dict size $groups] == 0} {
-    continue
-  }
-  lassign [group_spread $groups] low high
-  dict set before $clock [list $low $high]
-  dict for {name group} $groups {
-    if {![lindex $group 2]} {
-      puts [format "clock %s: %s fixed, %.3f to %.3f ns" $clock $name {*}[lrange $group 0 1]]
+# middle of the registers inside a partition, the late arrival at its
+# core_clk pin plus the mean tree delay of its timing view, derated
+proc partition_middle {instance} {
+  global clock_view_derate
+  set pin [get_pins $instance/core_clk]
+  lassign [partition_clock_tree_delay $instance core_clk slow [get_property $pin slew_max_rise]] early late
+  return [expr {[get_property $pin arrival_max_rise] + $clock_view_derate * ($early + $late) / 2}]
+}
+
+proc own_mean {clock} {
+  set total 0.0
+  set count 0
+  dict for {driver arrivals} [clock_leaf_groups $clock] {
+    foreach arrival $arrivals {
+      set total [expr {$total + $arrival}]
+      incr count
     }
   }
-  puts [format "clock %s: registers %.3f to %.3f ns, skew %.3f ns, %d groups (slow, late)" \
-    $clock $low $high [expr {$high - $low}] [dict size $groups]]
-  if {$high - $low > $bound + $clock_eco_tolerance} {
-    set window [target_window $groups $bound]
-    dict set windows $clock $window
-    puts [format "clock %s: window %.3f to %.3f ns" $clock {*}$window]
+  return [expr {$total / $count}]
+}
+
+proc partition_offsets {instances} {
+  set mean [own_mean core_clk]
+  set offsets [dict create]
+  foreach instance $instances {
+    dict set offsets $instance [expr {[partition_middle $instance] - $mean}]
   }
+  return $offsets
+}
+
+# A buffer is taken out of a chain by moving its loads onto its input net,
+# so that a trial can be undone with the same cells and names.
+proc bypass_buffer {buffer} {
+  set inst [[ord::get_db_block] findInst $buffer]
+  set input [[$inst findITerm A] getNet]
+  set moved {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+      lappend moved $iterm
+    }
+  }
+  return $moved
+}
+
+proc restore_buffer {buffer moved} {
+  set output [[[[ord::get_db_block] findInst $buffer] findITerm X] getNet]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+proc delete_buffer {buffer} {
+  set inst [[ord::get_db_block] findInst $buffer]
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The buffers nearest a partition's clock pin are resized until the measure
+# comes nearest the target, or whole buffers at the pin are taken out or put
+# in, in one direction, where that comes as near after its own resizing.
+# Returns whether anything changed.
+proc trim_pin_buffers {instance pin clock measure target} {
+  global partition_clock_sizes partition_clock_sized partition_clock_tolerance kit
+  set start [uplevel #0 $measure]
+  if {abs($start - $target) <= $partition_clock_tolerance} {
+    return 0
+  }
+  set reach [expr {$partition_clock_sized($pin) - 1}]
+  set buffers [pin_buffer_chain $instance $pin $clock]
+  set original [list $buffers [buffer_sizes $buffers]]
+  set late [expr {$start > $target}]
+  foreach step {1 2 3} {
+    set sizes [buffer_sizes $buffers]
+    set miss [tune_buffer_sizes [lrange $buffers 0 $reach] $partition_clock_sizes $measure $target]
+    if {$miss <= $partition_clock_tolerance || ($late && [llength $buffers] == 0)} {
+      break
+    }
+    set tuned [buffer_sizes $buffers]
+    set_buffer_sizes $buffers $sizes
+    if {$late} {
+      set moved [bypass_buffer [lindex $buffers 0]]
+      set trial_buffers [lrange $buffers 1 end]
+    } else {
+      set added [insert_pin_buffer $instance $pin $clock [lindex $kit(cts_buffers) 1]]
+      set trial_buffers [linsert $buffers 0 $added]
+    }
+    set trial [tune_buffer_sizes [lrange $trial_buffers 0 $reach] $partition_clock_sizes $measure $target]
+    if {$trial >= $miss} {
+      if {$late} {
+        restore_buffer [lindex $buffers 0] $moved
+      } else {
+        bypass_buffer $added
+        delete_buffer $added
+      }
+      set_buffer_sizes $buffers $tuned
+      break
+    }
+    if {$late} {
+      delete_buffer [lindex $buffers 0]
+    }
+    set buffers $trial_buffers
+    set late [expr {[uplevel #0 $measure] > $target}]
+    if {$late != ($start > $target)} {
+      break
+    }
+  }
+  puts [format "clock %s at %s/%s: %d buffers (%s), %.3f to %.3f ns, target %.3f ns" \
+    $clock $instance $pin [llength $buffers] [buffer_sizes $buffers] $start [uplevel #0 $measure] $target]
+  return [expr {$original ne [list $buffers [buffer_sizes $buffers]]}]
+}
+
+# clocks whose registers spread over the bound, each with its window
+proc clock_windows {report} {
+  global clock_eco_clocks bound clock_eco_tolerance
+  set windows [dict create]
+  foreach clock $clock_eco_clocks {
+    set groups [register_groups $clock]
+    if {[dict size $groups] == 0} {
+      continue
+    }
+    lassign [group_spread $groups] low high
+    if {$report} {
+      dict for {name group} $groups {
+        if {![lindex $group 2]} {
+          puts [format "clock %s: %s fixed, %.3f to %.3f ns" $clock $name {*}[lrange $group 0 1]]
+        }
+      }
+      puts [format "clock %s: registers %.3f to %.3f ns, skew %.3f ns, %d groups (slow, late)" \
+        $clock $low $high [expr {$high - $low}] [dict size $groups]]
+    }
+    if {$high - $low > $bound + $clock_eco_tolerance} {
+      set window [target_window $groups $bound]
+      dict set windows $clock $window
+      puts [format "clock %s: window %.3f to %.3f ns" $clock {*}$window]
+    }
+  }
+  return $windows
+}
+
+# the lane clock's arrival at each partition less core_clk's, slow corner
+proc lane_offsets {instances} {
+  set offsets [dict create]
+  foreach instance $instances {
+    set lane_clock lane[string range $instance end end]_clk
+    dict set offsets $instance [expr {[pin_clock_arrival $instance/lane_clk $lane_clock slow]
+      - [pin_clock_arrival $instance/core_clk core_clk slow]}]
+  }
+  return $offsets
+}
+
+proc partitions_off {offsets lanes} {
+  global partition_clock_tolerance
+  set off [dict create]
+  foreach figures [list $offsets $lanes] {
+    dict for {name offset} $figures {
+      if {abs($offset) > $partition_clock_tolerance} {
+        dict set off $name $offset
+      }
+    }
+  }
+  return $off
+}
+
+read_extraction $results/$stage.before
+set partitions [lmap inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
+  $inst getName
+}]
+set partitions [lsort $partitions]
+set before [dict create]
+foreach clock $clock_eco_clocks {
+  set groups [register_groups $clock]
+  if {[dict size $groups]} {
+    dict set before $clock [group_spread $groups]
+  }
+}
+set windows [clock_windows 1]
+set offsets_before [partition_offsets $partitions]
+set lanes_before [lane_offsets $partitions]
+dict for {name offset} $offsets_before {
+  puts [format "clock core_clk: %s registers' middle %+.3f ns from the mean of the own, lane clock %+.3f ns from core_clk at the pins" \
+    $name $offset [dict get $lanes_before $name]]
 }
 
 # worst slack of every scene before and after; the timing ECO that follows
@@ -230,7 +394,8 @@ set slack_before [scene_figures]
 
 set rounds {}
 set left $windows
-while {[dict size $left] && [llength $rounds] < $clock_eco_rounds} {
+set off [partitions_off $offsets_before $lanes_before]
+while {([dict size $left] || [dict size $off]) && [llength $rounds] < $clock_eco_rounds} {
   set round [expr {[llength $rounds] + 1}]
   set_dont_use $kit(dont_use)
   set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
@@ -239,6 +404,21 @@ while {[dict size $left] && [llength $rounds] < $clock_eco_rounds} {
   }
   lassign [layout_snapshot] cells_before nets_before
   set edits 0
+
+  # partitions first, since the leaves' window holds them
+  if {[dict size $off]} {
+    set target [own_mean core_clk]
+    foreach instance $partitions {
+      incr edits [trim_pin_buffers $instance core_clk core_clk [list partition_middle $instance] $target]
+
+      # In mode shift a lane clock reaches its partition with core_clk, as
+      # the clock tree stage set it, so its pin buffers follow.
+      set lane_clock lane[string range $instance end end]_clk
+      incr edits [trim_pin_buffers $instance lane_clk $lane_clock [list pin_clock_arrival $instance/lane_clk $lane_clock slow] \
+        [pin_clock_arrival $instance/core_clk core_clk slow]]
+    }
+    set left [clock_windows 0]
+  }
   dict for {clock window} $left {
     incr edits [dict size [balance_round $clock $window]]
   }
@@ -253,16 +433,27 @@ while {[dict size $left] && [llength $rounds] < $clock_eco_rounds} {
   save_stage $stage
   read_extraction $results/$stage.round
   set left [dict create]
-  dict for {clock window} $windows {
+  foreach clock $clock_eco_clocks {
     set groups [register_groups $clock]
+    if {[dict size $groups] == 0} {
+      continue
+    }
     lassign [group_spread $groups] low high
     puts [format "%s round %d: clock %s registers %.3f to %.3f ns, skew %.3f ns" \
       $stage $round $clock $low $high [expr {$high - $low}]]
-    report_outside $clock $groups $window
     if {$high - $low > $bound + $clock_eco_tolerance} {
+      set window [target_window $groups $bound]
+      report_outside $clock $groups $window
       dict set left $clock $window
     }
   }
+  set offsets [partition_offsets $partitions]
+  set lanes [lane_offsets $partitions]
+  dict for {name offset} $offsets {
+    puts [format "%s round %d: %s registers' middle %+.3f ns from the mean of the own, lane clock %+.3f ns from core_clk at the pins" \
+      $stage $round $name $offset [dict get $lanes $name]]
+  }
+  set off [partitions_off $offsets $lanes]
 }
 if {[llength $rounds] == 0} {
   save_stage $stage
@@ -275,6 +466,14 @@ dict for {clock range} $before {
   lassign [group_spread [register_groups $clock]] low high
   puts $summary [format "%-26s %14.3f %14.3f" "skew $clock" [expr {[lindex $range 1] - [lindex $range 0]}] [expr {$high - $low}]]
 }
+set offsets_after [partition_offsets $partitions]
+set lanes_after [lane_offsets $partitions]
+dict for {name offset} $offsets_before {
+  puts $summary [format "%-26s %+14.3f %+14.3f" "offset $name" $offset [dict get $offsets_after $name]]
+}
+dict for {name offset} $lanes_before {
+  puts $summary [format "%-26s %+14.3f %+14.3f" "lane clock $name" $offset [dict get $lanes_after $name]]
+}
 dict for {key value} $slack_before {
   puts $summary [format "%-26s %14s %14s" $key $value [dict get $slack_after $key]]
 }
@@ -286,10 +485,10 @@ foreach counts $rounds {
 set negative [dict filter $slack_after script {key value} {expr {$value < 0}}]
 if {[llength $rounds] == 0} {
   puts $summary "result: nothing to balance"
-} elseif {[dict size $left] == 0} {
+} elseif {[dict size $left] == 0 && [dict size $off] == 0} {
   puts $summary "result: balanced in [llength $rounds] rounds"
 } else {
-  puts $summary "result: [join [dict keys $left] {, }] over [format %.3f $bound] ns after [llength $rounds] rounds"
+  puts $summary "result: [join [concat [dict keys $left] [dict keys $off]] {, }] over [format %.3f $bound] ns or off centre after [llength $rounds] rounds"
 }
 if {[dict size $negative]} {
   puts $summary "negative slack: [join [dict keys $negative] {, }]"

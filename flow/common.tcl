@@ -363,42 +363,131 @@ proc pin_clock_arrival {pin clock corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# buffers ahead of a partition's clock pin until its clock reaches the pin
-# within half a buffer of the target time, estimated by the given parasitics.
-# Each buffer stands beside the pin and drives that pin alone, since a tree
-# net can feed several partitions.
-proc delay_partition_clock {instance pin clock corner target buffer_cell parasitics} {
+# arrival at a pin after the parasitics are estimated again
+proc estimated_pin_arrival {pin clock corner parasitics} {
+  estimate_parasitics $parasitics
+  return [pin_clock_arrival $pin $clock $corner]
+}
+
+# The buffers that a partition's clock pin hangs behind, nearest the pin
+# first: each was put in by the centring and drives one buffer or the pin
+# alone, besides antenna diodes.
+proc pin_buffer_chain {instance pin clock} {
   set block [ord::get_db_block]
   set iterm [[$block findInst $instance] findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
-  set arrival [pin_clock_arrival $instance/$pin $clock $corner]
-  set start $arrival
-  set step 0.0
-  set added 0
-  while {$target - $arrival > max($step / 2, 0.02)} {
-    if {$added >= 40} {
-      error "delay_partition_clock: $clock still early at $instance/$pin after $added buffers"
+  set chain {}
+  while {[$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
     }
-    insert_buffer -load_pins [get_pins $instance/$pin] -buffer_cell $buffer_cell \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${clock}_balance -net_name ${clock}_balance
-    incr added
-    estimate_parasitics $parasitics
-    set previous $arrival
-    set arrival [pin_clock_arrival $instance/$pin $clock $corner]
-    set step [expr {$arrival - $previous}]
+    set inst [$driver getInst]
+    if {![string match ${clock}_balance* [$inst getName]]} {
+      break
+    }
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    lappend chain [$inst getName]
+    set iterm [$inst findITerm A]
   }
-  return [list $added $start $arrival]
+  return $chain
+}
+
+proc insert_pin_buffer {instance pin clock buffer_cell} {
+  set iterm [[[ord::get_db_block] findInst $instance] findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -load_pins [get_pins $instance/$pin] -buffer_cell $buffer_cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${clock}_balance -net_name ${clock}_balance
+  return [[[[$iterm getNet] getFirstOutput] getInst] getName]
+}
+
+proc buffer_sizes {buffers} {
+  set block [ord::get_db_block]
+  return [lmap buffer $buffers {[[$block findInst $buffer] getMaster] getName}]
+}
+
+proc set_buffer_sizes {buffers sizes} {
+  foreach buffer $buffers size $sizes {
+    replace_cell $buffer $size
+  }
+}
+
+# Each buffer in turn takes the size that brings the measured arrival
+# nearest the target, in two passes, since one buffer's size also moves the
+# delay of the buffer ahead of it. Returns the distance left.
+proc tune_buffer_sizes {buffers sizes measure target} {
+  set block [ord::get_db_block]
+  set miss [expr {abs([uplevel #0 $measure] - $target)}]
+  foreach pass {1 2} {
+    foreach buffer $buffers {
+      set kept [[[$block findInst $buffer] getMaster] getName]
+      foreach size $sizes {
+        if {$size eq $kept} {
+          continue
+        }
+        replace_cell $buffer $size
+        set trial [expr {abs([uplevel #0 $measure] - $target)}]
+        if {$trial < $miss - 0.0005} {
+          set miss $trial
+          set kept $size
+        }
+      }
+      replace_cell $buffer $kept
+    }
+  }
+  return $miss
+}
+
+# Buffers ahead of a partition's clock pin, beside the pin and each driving
+# the next or the pin alone, since a tree net can feed several partitions.
+# One buffer steps the arrival by 0.1 to 0.18 ns at the slow corner, so after
+# each one the sizes of those nearest the pin are tuned, and a buffer that
+# leaves the pin further from the target than one fewer did is taken out
+# again.
+proc delay_partition_clock {instance pin clock corner target buffer_cell parasitics} {
+  global partition_clock_sizes partition_clock_sized partition_clock_tolerance
+  set measure [list estimated_pin_arrival $instance/$pin $clock $corner $parasitics]
+  set start [pin_clock_arrival $instance/$pin $clock $corner]
+  set arrival $start
+  set miss [expr {abs($target - $start)}]
+  set buffers {}
+  set sizes {}
+  while {$arrival < $target - $partition_clock_tolerance} {
+    if {[llength $buffers] >= 40} {
+      error "delay_partition_clock: $clock still early at $instance/$pin after [llength $buffers] buffers"
+    }
+    lappend buffers [insert_pin_buffer $instance $pin $clock $buffer_cell]
+    set sized [lrange $buffers end-[expr {$partition_clock_sized($pin) - 1}] end]
+    set trial [tune_buffer_sizes $sized $partition_clock_sizes $measure $target]
+    if {$trial >= $miss} {
+      remove_buffers [get_cells [lindex $buffers end]]
+      set buffers [lrange $buffers 0 end-1]
+      set_buffer_sizes $buffers $sizes
+      break
+    }
+    set miss $trial
+    set sizes [buffer_sizes $buffers]
+    set arrival [uplevel #0 $measure]
+  }
+  set arrival [uplevel #0 $measure]
+  return [list [llength $buffers] $start $arrival $sizes]
 }
 
 # buffers ahead of a partition's clock pin until its clock reaches the pin
-# within half a buffer of the leader clock at the leader pin of the same
-# partition
+# nearest the leader clock at the leader pin of the same partition
 proc balance_partition_clock {instance pin clock leader_pin leader corner buffer_cell} {
   set target [pin_clock_arrival $instance/$leader_pin $leader $corner]
-  lassign [delay_partition_clock $instance $pin $clock $corner $target $buffer_cell -placement] added start arrival
-  puts [format "clock %s at %s/%s: %d buffers, %.3f to %.3f ns, %s at %s %.3f ns (%s)" \
-    $clock $instance $pin $added $start $arrival $leader $leader_pin $target $corner]
+  lassign [delay_partition_clock $instance $pin $clock $corner $target $buffer_cell -placement] added start arrival sizes
+  puts [format "clock %s at %s/%s: %d buffers (%s), %.3f to %.3f ns, %s at %s %.3f ns (%s)" \
+    $clock $instance $pin $added $sizes $start $arrival $leader $leader_pin $target $corner]
 }
 
 # value of a one-dimensional table of a timing view at one index, linear
@@ -467,9 +556,9 @@ proc center_partition_clocks {instances pin clock corner buffer_cell parasitics}
     lassign [partition_clock_tree_delay $instance $pin $corner $slew] early late
     set inside [expr {($early + $late) / 2}]
     set target [expr {$own_middle - $inside}]
-    lassign [delay_partition_clock $instance $pin $clock $corner $target $buffer_cell $parasitics] added start arrival
-    puts [format "clock %s at %s/%s: %d buffers, %.3f to %.3f ns, registers %.3f to %.3f ns inside, own registers %.3f to %.3f ns (%s)" \
-      $clock $instance $pin $added $start $arrival $early $late [lindex $own 0] [lindex $own end] $corner]
+    lassign [delay_partition_clock $instance $pin $clock $corner $target $buffer_cell $parasitics] added start arrival sizes
+    puts [format "clock %s at %s/%s: %d buffers (%s), %.3f to %.3f ns, target %.3f ns, registers %.3f to %.3f ns inside, own registers %.3f to %.3f ns (%s)" \
+      $clock $instance $pin $added $sizes $start $arrival $target $early $late [lindex $own 0] [lindex $own end] $corner]
   }
 }
 

@@ -26,6 +26,19 @@ set cts_cluster_size 8
 # itself is held to half the bound.
 set cts_max_skew 0.05
 
+# Buffers ahead of a partition's clock pin take these sizes to bring its
+# arrival nearest the target. The 1x buffer is left out because its slew at
+# the pin reads 0.24 ns at the slow corner, and the 16x buffer because the
+# legalizer moved it from the lane clock pins into the top's column 2.2 mm
+# away.
+set partition_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set partition_clock_tolerance 0.015
+# Every buffer ahead of a core_clk pin is sized, but only the last ahead of a
+# lane clock pin. The strip west of the partitions has little room, and the
+# legalizer pushed larger lane clock buffers up to 130 um away.
+set partition_clock_sized(core_clk) 40
+set partition_clock_sized(lane_clk) 1
+
 # clock balance on the routed layout: the specification's port register skew
 # less a margin for sign-off's own extraction, in at most a few rounds of
 # one size step per register group
