@@ -539,3 +539,217 @@ partitions' pin buffers alone, because they also set the phase of each lane
 clock to ``core_clk`` at the partition. The lockup latch at 2.336 ns and
 ``clkbuf_leaf_135_core_clk`` (2.246 ns, already the smallest clock buffer)
 were left. The typical corner was not checked.
+
+Partition pins by buffer size
+-----------------------------
+
+lane-final-11 and top-final-10 are the RTL of lane-final-10 built with
+setup repair at placement to 6% of the period, which brought the slack
+correlation back within its margin. The top's clock tree check then failed
+in three sessions of eight:
+
+.. code-block:: text
+
+   u_lane1 core_clk registers 2.332 to 2.379 ns, mean 2.352 ns, +0.123 ns from the level's own, bound 0.100 ns, 2230 registers
+   u_lane3 core_clk registers 2.337 to 2.384 ns, mean 2.357 ns, +0.128 ns from the level's own, bound 0.100 ns, 2230 registers
+   FAIL clock tree top func slow: u_lane1 core_clk mean insertion delay +0.123 ns from the level's own, over 0.100 ns; ...
+   FAIL clock tree top shift slow: port register skew on core_clk 0.191 ns, over 0.100 ns; ...
+   FAIL clock tree top shift fast: port register skew on core_clk 0.107 ns, over 0.100 ns
+
+The clock tree stage had delayed each partition's ``core_clk`` pin by whole
+``sg13g2_buf_4`` cells until the pin came within half a buffer of its
+target. One buffer adds 0.1 to 0.18 ns at the slow corner, as much as the
+offset bound, and the target of about 0.96 ns fell between one buffer and two
+(``4_1_cts.log`` of top-final-10):
+
+.. code-block:: text
+
+   clock core_clk at u_lane0/core_clk: 1 buffers, 0.710 to 0.887 ns, registers 1.296 to 1.341 ns inside, own registers 2.239 to 2.320 ns (slow)
+   clock core_clk at u_lane1/core_clk: 2 buffers, 0.702 to 0.994 ns, registers 1.290 to 1.335 ns inside, own registers 2.239 to 2.320 ns (slow)
+
+The clock balance stage could not mend it, because it resizes only the top's
+own leaf buffers and holds the partitions fixed. Their spread set its window
+(2.197 to 2.386 ns), wider than the bound.
+
+Changes
+~~~~~~~
+
+In the clock tree stage a buffer ahead of a partition pin is still put in
+beside the pin, but after each one the size of the buffers nearest the pin
+is chosen from ``sg13g2_buf_2``, ``_4`` and ``_8`` to bring the arrival
+nearest the target. Buffers are added while the arrival stays more than 15
+ps early, and one that leaves the pin further from the target than one fewer
+did is taken out again. At ``core_clk`` every buffer of the chain is sized.
+At the lane clock pins only the buffer at the pin is, for the reason below.
+A size step moves the pin by -0.039 to +0.012 ns against ``sg13g2_buf_4``.
+
+The clock balance stage now also centres each partition on the extracted
+layout before it trims the top's leaves. The middle of a partition's
+registers, as the stage already estimated it from the pin and the view, is
+brought to the mean of the top's own registers by resizing the pin buffers,
+or by taking out or putting in a buffer at the pin where that comes nearer
+after resizing. Then each lane clock's buffers are trimmed the same way
+until it reaches its pin with ``core_clk``, as the tree stage set it.
+Another round follows while a partition or a lane clock is more than 15 ps
+off or the leaves' spread exceeds the target. A buffer to be taken out is
+first bypassed, so that a trial that does not help is undone with the same
+cells and names.
+
+Two versions were built and not kept. With ``sg13g2_buf_16`` among the sizes,
+the legalizer moved a 16x buffer from the lane clock pins, which lie in the
+narrow strip west of the partitions, into the top's column 2.2 mm away, and
+hold in mode ``func`` fell to -0.231 ns. With every lane clock buffer sized,
+the stage chose ``sg13g2_buf_8`` for most of them, the legalizer pushed them
+up to 130 um along the strip, and after extraction a lane clock arrived
+0.107 ns after ``core_clk`` against 0.004 ns in the stage's estimate.
+
+Result
+~~~~~~
+
+top-final-11 is this flow (``make all NUM_CORES=6``), with lane-final-11
+unchanged. The tree stage met its targets within 20 ps on the global-route
+estimate (``4_1_cts.log``):
+
+.. code-block:: text
+
+   clock core_clk at u_lane0/core_clk: 2 buffers (sg13g2_buf_8 sg13g2_buf_4), 0.710 to 0.981 ns, target 0.961 ns, ...
+   clock core_clk at u_lane1/core_clk: 2 buffers (sg13g2_buf_8 sg13g2_buf_4), 0.703 to 0.964 ns, target 0.966 ns, ...
+   clock lane0_clk at u_lane0/lane_clk: 7 buffers (...), 0.177 to 0.835 ns, core_clk at core_clk 0.845 ns (slow)
+
+After routing, the partitions still came 0.069 to 0.104 ns later than the
+top's own registers in the balance stage's estimate, because the global-route
+estimate reads the top's tree about 7% later than extraction, while the
+partitions' tree delays come from their extracted views. The balance stage
+took one buffer out at each ``core_clk`` pin and one at each lane clock pin,
+in one round (``5_4_clock.txt``):
+
+.. code-block:: text
+
+   figure                             before          after
+   skew core_clk                       0.185          0.084
+   offset u_lane0                     +0.098         +0.000
+   offset u_lane1                     +0.104         +0.003
+   offset u_lane2                     +0.069         +0.007
+   offset u_lane3                     +0.104         +0.004
+   lane clock u_lane0                 -0.031         +0.007
+   lane clock u_lane1                 -0.048         -0.014
+   lane clock u_lane2                 -0.036         -0.007
+   lane clock u_lane3                 -0.006         -0.005
+   round 1: 8 cells changed, 15 nets rerouted
+   result: balanced in 1 rounds
+
+``make check-clock-tree-lane check-clock-tree-top CLOCK_THREADS=3`` passed
+all eight sessions. Figures of ``core_clk`` in ns, bounds 0.10 and -0.10 to
++0.10, before (top-final-10) and after (top-final-11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - top port register skew, before
+     - 0.042
+     - 0.022
+     - **0.191**
+     - **0.107**
+   * - top port register skew, after
+     - 0.043
+     - 0.022
+     - 0.084
+     - 0.057
+   * - partition offsets, before
+     - -0.013 to **+0.128**
+     - +0.014 to +0.072
+     - -0.013 to **+0.128**
+     - +0.014 to +0.072
+   * - partition offsets, after
+     - -0.005 to +0.002
+     - +0.017 to +0.019
+     - -0.005 to +0.002
+     - +0.017 to +0.019
+   * - partition ``core_clk`` skew (lane-final-11)
+     - 0.048
+     - 0.026
+     - 0.048
+     - 0.026
+
+The lane clocks and ``hclk`` read at most 0.013 ns of port register skew at
+both levels.
+
+Worst slack in ns from ``6_final.tns.txt`` (both corners) and the mode
+reports, top-final-10 from its balance stage's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-final-11
+     - top-final-10
+     - top-final-11
+   * - setup, mode ``func``
+     - +0.776
+     - +0.091
+     - +0.083
+   * - hold, mode ``func``
+     - +0.097
+     - +0.080
+     - +0.079
+   * - hold, mode ``shift``
+     - +0.081
+     - +0.028
+     - +0.027
+
+``make check-flat-timing`` passed all four sessions on lane-final-11 and
+top-final-11:
+
+.. code-block:: text
+
+   session       setup WNS  setup TNS    worst   hold WNS   hold TNS    worst
+   func_slow         0.000      0.000    0.083      0.000      0.000    0.217
+   func_fast         0.000      0.000    0.638      0.000      0.000    0.047
+   shift_slow        0.000      0.000   18.631      0.000      0.000    0.152
+   shift_fast        0.000      0.000   19.378      0.000      0.000    0.026
+
+``make check-slack-correlation`` passed on lane-final-11:
+
+.. code-block:: text
+
+   place: margin 0.450 ns (0.06 of 7.5 ns, setup_margin(place))
+   place: worst setup degradation 0.382 ns at u_farrow.g_part[0].addend1_q[16]$_DFF_PN0_/D (1.270 ns at place, 0.888 ns routed)
+   place: worst recovery degradation 0.298 ns at u_farrow.g_part[1].u_step3.result[12]$_DFF_PN0_/RESET_B (1.778 ns at place, 1.480 ns routed)
+   cts: margin 0.375 ns (0.05 of 7.5 ns, setup_margin(cts))
+   cts: worst setup degradation 0.276 ns at u_correlator.g_lag[1].accumulator_q[19]$_DFF_PN0_/D (1.511 ns at cts, 1.235 ns routed)
+   PASS slack correlation
+
+The router's DRC reports of both levels (``5_2_route.drc.rpt``,
+``5_4_clock.drc_1.rpt``, ``5_5_eco.drc_1.rpt``, ``6_final.drc.rpt``) are
+empty. The top's final layout holds 28 partition pin buffers, 21 of them
+``sg13g2_buf_2``. In a session of the final layout with the typical library
+and extraction, the slowest slew behind them was 0.091 ns, at
+``u_lane2/lane_clk``, against the sign-off limit of 150 ps.
+
+Sign-off's timing checks on top-final-11 (``signoff run
+signoff/rsmp_top.toml --only slack,clocks,electrical``) passed with its own
+extraction and the partitions timed by their views, at setup +0.131 ns and
+hold +0.052 ns (mode ``shift``, fast corner), against +0.145 and +0.095 ns
+on top-final-9:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 23 s
+   PASS  slack        48 of 48 items passed, 23 s
+   PASS  clocks       16 of 16 items passed, 53 s
+
+Open
+~~~~
+
+The bounds are now met by the balance stage. After the tree stage alone, two
+partitions would end over the offset bound, because the global-route
+estimate of the top's tree does not follow its extraction. The lane clocks
+are set against ``core_clk`` at the slow corner only. Flat hold at the fast
+corner is +0.047 ns in mode ``func`` and +0.026 ns in mode ``shift``, and
+sign-off's hold in mode ``shift`` fell by 0.043 ns, which was not looked
+into. The whole sign-off command was not run on these layouts.

@@ -301,6 +301,33 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`clock_balance`
+   * - lane-final-11
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.78)
+     - +0.097 (shift +0.081)
+     - 1
+     - 0
+     - 59%
+     - :doc:`clock_balance`
+   * - top-final-10
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.09)
+     - +0.080 (shift +0.028)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`clock_balance`
+   * - top-final-11
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.08)
+     - +0.079 (shift +0.027)
+     - 30
+     - 0
+     - 92%
+     - :doc:`clock_balance`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -344,3 +371,11 @@ partition as it was. Its clock tree check passes all eight sessions (top
 log, since the balance rerouted only four nets. The partition's slack
 correlation fails after placement (0.388 ns at three ends), which came with
 the resynthesis.
+
+lane-final-11 and top-final-10 repair setup at placement to 6% of the period,
+and the partition's slack correlation passes again (0.382 ns from
+placement). The top's clock tree check failed in three sessions, with two
+partitions 0.123 and 0.128 ns after the top's own registers. Its overflow,
+DRC and area were not kept. top-final-11 sizes the partitions' pin buffers in
+the tree stage and centres the partitions and their lane clocks again in the
+clock balance stage, and its clock tree check passes all eight sessions.
