@@ -743,13 +743,26 @@ on top-final-9:
    PASS  slack        48 of 48 items passed, 23 s
    PASS  clocks       16 of 16 items passed, 53 s
 
+To see the centring on another layout, the top was also built once with its
+placement density at 0.58 instead of 0.62 and checked with ``make
+check-clock-tree-top CLOCK_THREADS=3``. All four sessions passed. The
+partitions ended -0.010 to +0.012 ns from the top's own registers at the slow
+corner and +0.041 ns at the fast one, with a port register skew of 0.087 ns
+in mode ``shift`` (slow). The balance stage took three rounds there and ended
+with ``u_lane1``'s lane clock 0.027 ns before ``core_clk``, because its
+estimate of each edit on the old extraction missed the extraction after
+rerouting by 0.02 to 0.04 ns. That layout missed setup by 2 ps after
+routing, before the balance stage as after it, and was not kept.
+
 Open
 ~~~~
 
 The bounds are now met by the balance stage. After the tree stage alone, two
 partitions would end over the offset bound, because the global-route
 estimate of the top's tree does not follow its extraction. The lane clocks
-are set against ``core_clk`` at the slow corner only. Flat hold at the fast
+are set against ``core_clk`` at the slow corner only, and the balance stage
+judges an edit on the extraction before it, which can leave a partition or a
+lane clock 0.02 to 0.04 ns off after rerouting. Flat hold at the fast
 corner is +0.047 ns in mode ``func`` and +0.026 ns in mode ``shift``, and
 sign-off's hold in mode ``shift`` fell by 0.043 ns, which was not looked
 into. The whole sign-off command was not run on these layouts.
