@@ -1,7 +1,9 @@
 # setup slack each stage closes to, as a share of the core clock period
-set setup_margin(place) 0.05
-# The tree stage keeps the same share. Its routed slack fell by at most
-# 0.165 ns (lane-final-4), well inside 0.375 ns.
+# Placement takes 6%, because the routed partition lost up to 0.388 ns from
+# its placement slack at 5% (lane-final-10).
+set setup_margin(place) 0.06
+# The tree stage keeps 5%. Its routed slack fell by at most 0.276 ns
+# (lane-final-11), inside 0.375 ns.
 set setup_margin(cts) 0.05
 
 # keep-out around the SRAMs and the partitions, free of rows
@@ -23,6 +25,19 @@ set cts_cluster_size 8
 # routing adds to it, which the tree builder puts at 40 to 65 ps, so the tree
 # itself is held to half the bound.
 set cts_max_skew 0.05
+
+# Buffers ahead of a partition's clock pin take these sizes to bring its
+# arrival nearest the target. The 1x buffer is left out because its slew at
+# the pin reads 0.24 ns at the slow corner, and the 16x buffer because the
+# legalizer moved it from the lane clock pins into the top's column 2.2 mm
+# away.
+set partition_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set partition_clock_tolerance 0.015
+# Every buffer ahead of a core_clk pin is sized, but only the last ahead of a
+# lane clock pin. The strip west of the partitions has little room, and the
+# legalizer pushed larger lane clock buffers up to 130 um away.
+set partition_clock_sized(core_clk) 40
+set partition_clock_sized(lane_clk) 1
 
 # clock balance on the routed layout: the specification's port register skew
 # less a margin for sign-off's own extraction, in at most a few rounds of
