@@ -12,67 +12,86 @@ per core cycle.
 
 ![Final layout of rsmp_top: four partitions stacked on the west side, the top's own column on the east](doc/images/rsmp_top.png)
 
-The sign-off command gives **SIGNOFF PASS** at both levels, but the design is
-**not signed off**: one of the project's own checks, the capacitance
-correlation of the routed partition, misses its target. It stands in
-`signoff/pending` and under Status below.
+Release 1.0 is commit a816878. The sign-off command gives **SIGNOFF PASS** at
+both levels on it, and every own check passes except one, so the design is
+**not signed off**: the capacitance correlation of the routed partition
+misses its target after three attempts. It stands in `signoff/pending` and
+under Status below.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels on the design as of
-commit a387c13, recorded in commit 258c23b, and from the project's own checks
-run on the same final layouts (`make checks`, `make
-check-correlation`). Excerpts are in `signoff/excerpts/`.
+Every figure comes from the release build: a fresh clone of commit a816878
+with an empty build folder, built and signed off by `make signoff
+SIGNOFF_FLAGS=--record` in 29 min 45 s, and then checked by `signoff run
+--release` on each level (runs/release_1_0.rst). The sign-off figures are in
+`runs/signoff.csv`, and excerpts of the reports in `signoff/excerpts/`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock | 133 MHz (7.5 ns), slow corner, 5% OCV, 225 ps uncertainty | met: setup slack +0.889 ns (partition), +0.175 ns (top), extracted | sign-off `slack` |
-| hold | slow and fast corners, both modes | met: +0.062 ns (partition), +0.106 ns (top) | sign-off `slack` |
-| flat timing across the hierarchy | no negative slack | setup +0.102 ns, hold +0.079 ns (func); hold +0.079 ns (shift) | `make check-flat-timing` |
+| core clock | 133 MHz (7.5 ns), slow corner, 5% OCV, 225 ps uncertainty | met: setup slack +0.868 ns (partition), +0.131 ns (top), extracted | sign-off `slack` |
+| hold | slow and fast corners, both modes | met: +0.082 ns (partition), +0.052 ns (top) | sign-off `slack` |
+| flat timing across the hierarchy | no negative slack | setup +0.083 ns; hold +0.047 ns (func), +0.026 ns (shift) | `make check-flat-timing` |
 | throughput | one vector per core cycle less one per slip | 20,855 vectors and 6 slips in 20,861 cycles, deficit 0 | bench `+test=workload` |
 | slip grant latency | at most 6 core cycles | at most 6 over 17 slips | `make check-slip-latency` |
-| idle power | at most 15% of full load | 10.7% (13.5 of 126.3 mW, placed-netlist estimate, typical corner) | `make check-idle-power` |
-| static IR drop | 1% per rail at each level | 0.053% (partition), 0.080% (top), fed over every top-layer pin shape | sign-off `ir` |
-| partition size | about 15,500 cells, NUM_LAGS 4 to 12 | 15,375 synthesized cells at NUM_LAGS = 4 | sign-off `size` |
+| idle power | at most 15% of full load | 10.22% (9.10 of 89.04 mW standard-cell power, routed and extracted, slow corner) | `make check-idle-power` |
+| static IR drop | 1% per rail at each level | 0.053% (partition), 0.103% (top), fed over every top-layer pin shape | sign-off `ir` |
+| partition size | about 15,500 cells, NUM_LAGS 4 to 12 | 15,387 synthesized cells at NUM_LAGS = 4 | sign-off `size` |
 | top size | about 10,000 cells of its own | 6,648 synthesized cells; the specification corrects the planned size with its reason | sign-off `size` |
-| all placed cells | about 72,000 | 81,384 (4 x 17,965 + 9,524), buffers and ties included | sign-off `placement` |
-| outline | rectangle 1.5:1, 52% starting utilization | die 2,461.92 x 1,640.52 um (1.50:1), outlines derived at 52% of the synthesized area | `flow/outline.py` |
+| all placed cells | about 72,000 | 81,071 (4 x 17,904 + 9,455), buffers and ties included | sign-off `placement` |
+| outline | rectangle 1.5:1, 52% starting utilization; die area goals 858,800 and 4,039,000 um2 | partition 2,248.80 x 381.78 um (858,547 um2), top 2,461.44 x 1,640.52 um (4,038,042 um2, 1.50:1) | sign-off `goals`, `flow/outline.py` |
 | channels between partitions | at most 40 um | 20.16 um | `flow/top_floorplan.tcl` |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no line wider than 5 um | `make check-tm2-spacing` |
-| clock slew | sign-off limit 150 ps at typical | 54.8 ps (partition), 60.1 ps (top) | sign-off `clocks` |
+| clock tree bounds (specification) | port register skew at most 0.10 ns, partition insertion within 0.10 ns of the top's registers | skew at most 0.084 ns, offsets -0.005 to +0.019 ns, 8 of 8 level, mode and corner sessions | `make check-clock-tree-lane`, `-top` |
+| clock slew | sign-off limit 150 ps at typical | 61.0 ps (partition), 58.1 ps (top) | sign-off `clocks` |
 | DRC and LVS | no marker, no waiver | 0 markers, LVS clean at both levels | sign-off `drc`, `lvs` |
-| capacitance correlation | 95% of nets over 100 um within 10% on each layer | 26.5% to 46.7% per layer, median +3.5% to +9.4%: **missed** | `make check-rc-correlation` |
-| slack correlation | 1,000 worst endpoints lose no more than the stage margin (0.375 ns) | worst loss 0.262 ns from placement, 0.165 ns from the clock tree | `make check-slack-correlation` |
+| capacitance correlation | 95% of nets over 100 um within 10% on each layer | 26.9% to 46.2% per layer (best attempt 41.9% to 64.6%, not kept): **missed** | `make check-rc-correlation` |
+| slack correlation | 1,000 worst endpoints lose no more than the stage margin (0.45 ns at placement, 0.375 ns after the tree) | worst loss 0.382 ns from placement, 0.276 ns from the clock tree | `make check-slack-correlation` |
+| resets | each reset at its minimum length, alone and together, from random start states, in every cycle of each transfer between clocks | 1,300 cases from 4 start states, each as the interface gives | `make check-reset-crossings` |
+| synchronizer latency | every synchronizer one cycle late at random | 124 of 124 runs pass | `make check-sync-jitter` |
+| requests that meet | outcome as the interface gives | 15 of 15 cases | `make check-requests-meet` |
 | coverage | 90% of lines and branches | 99.4% / 99.1% (partition), 99.1% / 99.0% (top) | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 (partition), 26 of 30 and 14 of 20 (top) | sign-off `mutants` |
+| mutants | 85% of all, 70% in control | 26 of 30 and 16 of 20 (partition), 28 of 30 and 15 of 20 (top) | sign-off `mutants` |
 | sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `rsmp_lane` and `rsmp_top` | `signoff run`, `signoff/excerpts/` |
 
 ## Status
 
-The RTL is frozen at commit 0b808c3. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit 0b808c3. It changed once since, at commit
+1ace559, when the synchronizer latency bench showed that a marker held
+through a window closure could be used (Design review, R3-1).
 
 Closed:
 
-* specification, interface, review table, integration notes and verification
-  plan in `doc/`; reference model and twelve bench runs, all passing at both
-  levels;
-* both levels synthesized, scanned, placed, clock-tree built, routed and
-  streamed to GDS by the project's flow, with the hand-off views (`make
+* specification, interface (with the outcome wherever requests meet),
+  review table, integration notes and verification plan in `doc/`;
+  reference model and twelve bench runs, all passing at both levels;
+* both levels synthesized, scanned, placed, clock-tree built, routed,
+  balanced on extraction, taken through the ECO stage and streamed to GDS by
+  the project's flow, with the hand-off views and their pin check (`make
   handoff`);
-* the whole sign-off command at both levels, SIGNOFF PASS;
+* the whole sign-off command at both levels, SIGNOFF PASS, with the die area
+  goals;
 * the project's own checks: scan shift through every chain, four-state run,
-  flat timing, slip latency, idle power, TopMetal2 spacing, clock tree report
-  and slack correlation.
+  reset crossings, synchronizer latency, requests that meet, flat timing,
+  slip latency, idle power on the routed layout, TopMetal2 spacing, clock
+  tree bounds, slack correlation and the hand-off views;
+* `make signoff` ends non-zero unless every level passes or is open only on
+  listed items, and every own check passes or is listed.
 
 Open (`signoff/pending`):
 
-* `rc_correlation`: the per-layer capacitance estimate is unbiased to within
-  +3.5% to +9.4% but single nets spread from 0.11 to 0.22 fF/um with their
-  neighbours, so 95% within 10% is not reached.
+* `rc_correlation`: estimated wire capacitance before routing against
+  extraction. Three attempts (a wire pattern with a neighbour on every third
+  track, the kit's crowding factors, and the router's forecast of the
+  extraction) missed; the best reached 41.9% to 64.6% and was not kept,
+  because the slack correlation then failed. A net's capacitance follows the
+  neighbours that detailed routing gives it, which no estimate on the global
+  routes was seen to follow.
 
-Not done: metal fill beyond fill cells, a bump or pad map for the IR-drop
-feed points, and ECOs (none asked for).
+Not done: metal fill beyond fill cells (left to the chip), a bump or pad map
+for the IR-drop feed points, and functional ECOs (none asked for; the ECO
+stage found nothing to repair). The partition's mutant survivor 91 (a shorter
+wait on entry to ACQUIRE) is caught by the synchronizer latency bench but not
+by the sign-off bench's mutant run.
 
 ## Building and testing
 
@@ -80,34 +99,36 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-test, the floorplan check's planted faults, the
-sign-off command's lock, design, bench and mutant checks on both levels, the
-flow through placement of the partition with its equivalence proof against
-the RTL, the floorplan and scan check, and the sign-off command's early run
-on both levels. `make all` builds both levels to GDS with the hand-off views,
-and `make signoff` adds the whole sign-off of both levels and the project's
-own checks.
+It runs the model's self-test, the planted cases of the floorplan check and
+of the sign-off verdict, the reset-crossing, synchronizer latency and
+requests-meet benches, the sign-off command's lock, design, bench, coverage
+and mutant checks on both levels, the flow through placement of the
+partition with its equivalence proof against the RTL, the floorplan and scan
+check, and the sign-off command's early run on both levels. `make all`
+builds both levels to GDS with the hand-off views, and `make signoff` adds the
+whole sign-off of both levels and every own check.
 
-The project needs the installed `signoff` command (the project's sign-off),
-the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform files in
-`$FLOW_HOME`, OpenROAD, Verilator, KLayout and Python 3. The synthesis,
-layout, simulation and equivalence tools and the steps each runs are listed in
-[tools/README.rst](tools/README.rst). `build/` holds every result and is
-rebuilt from the committed files.
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS at every level, with every own check passing, is signed
+off. It also needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts'
+platform files in `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Python 3. The
+synthesis, layout, simulation and equivalence tools and the steps each runs
+are listed in [tools/README.rst](tools/README.rst). `build/` holds every
+result and is rebuilt from the committed files.
 
 ## Contents
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, and the SRAM, clock-gate and synchronizer wrappers |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, the reset-crossing and requests-meet benches, and the synchronizer latency model |
 | `model/` | bit-accurate reference model and the generators of the test cases |
 | `tests/` | test cases (`tests/cases/`) and the model's self-test |
 | `constraints/` | SDC of both levels, one file per mode |
-| `flow/` | kit set-up, floorplan, power grid, scan, placement, clock tree, routing, finishing and view scripts |
-| `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configuration, locked limits and the open items |
+| `flow/` | kit set-up, floorplan, power grid, scan, placement, clock tree, routing, clock balance, ECO, finishing and view scripts |
+| `scripts/` | the project's own checks, the hand-off check, the sign-off verdict and the CI script |
+| `signoff/` | sign-off configuration, locked limits, the open items and report excerpts |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | specification, interface, design review, integration notes, verification plan |
-| `runs/` | table and records of the layout runs |
+| `runs/` | table and records of the layout runs and of the release |
 | `tools/` | everything that names the tools, with their versions |
