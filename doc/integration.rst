@@ -67,11 +67,12 @@ therefore returns between about one and three epochs after the window opens,
 always with an epoch vector. A marker on the last sample that a lane takes
 before its clock stops is not used after the opening.
 
-Standard-cell power with the window closed is 9.50% of full load (8.30
-against 87.34 mW), against a limit of 15%. The figures come from ``make
-check-idle-power`` on the routed layouts of runs lane-final-4 and
-top-final-2 at the slow corner, with extracted parasitics and the gate-level
-workload's activity. The SRAMs (32.0 mW busy) are not counted.
+Standard-cell power with the window closed is 10.22% of full load (9.10
+against 89.04 mW), against a limit of 15%. The figures come from ``make
+check-idle-power`` on the routed layouts of runs lane-release and
+top-release (the release build at commit a816878) at the slow corner, with
+extracted parasitics and the gate-level workload's activity. The SRAMs (32.0
+mW busy) are not counted.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -104,14 +105,14 @@ groups at the south edge are interleaved, and the place of each pin is in the
 routed DEF and the hand-off LEF.
 
 The tables below are written by ``scripts/pin_map.py`` from the routed DEFs
-of runs top-final-2 and lane-final-4 (``build/rsmp_top/results/6_final.def``
-and ``build/rsmp_lane/results/6_final.def``) with ``python3
-scripts/pin_map.py --update doc/integration.rst``, which replaces them in
-place.
+of runs top-release and lane-release, the release build at commit a816878
+(``build/rsmp_top/results/6_final.def`` and
+``build/rsmp_lane/results/6_final.def``), with ``python3 scripts/pin_map.py
+--update doc/integration.rst``, which replaces them in place.
 
 .. pin map begin, written by scripts/pin_map.py
 
-``rsmp_top``, die 2,461.92 by 1,640.52 um, signal pins:
+``rsmp_top``, die 2,461.44 by 1,640.52 um, signal pins:
 
 .. list-table::
    :header-rows: 1
@@ -151,43 +152,43 @@ place.
      - east
      - Metal3
      - 24
-     - 1,400.70 to 1,475.46
+     - 1,262.94 to 1,417.50
    * - ``out_data[47:24]``
      - output
      - east
      - Metal3
      - 24
-     - 902.58 to 1,083.18
+     - 859.74 to 968.10
    * - ``out_data[71:48]``
      - output
      - east
      - Metal3
      - 24
-     - 488.46 to 676.62
+     - 443.10 to 562.38
    * - ``out_data[95:72]``
      - output
      - east
      - Metal3
      - 24
-     - 121.38 to 270.06
+     - 73.50 to 148.26
    * - ``out_valid``, ``out_epoch``
      - output
      - east
      - Metal3
      - 2
-     - 831.18 to 832.86
+     - 832.02 to 832.86
    * - ``core_clk``, ``core_rst_n``, ``epoch_strobe``, ``rx_window``
      - input
      - south
      - Metal2
      - 4
-     - 2,292.00 to 2,330.40
+     - 2,290.08 to 2,313.12
    * - ``hclk``, ``hresetn``
      - input
      - south
      - Metal2
      - 2
-     - 2,328.48 to 2,331.36
+     - 2,295.84 to 2,309.28
    * - AHB inputs
      - input
      - south
@@ -199,13 +200,13 @@ place.
      - south
      - Metal2
      - 35
-     - 2,334.24 to 2,386.08
+     - 2,326.56 to 2,380.32
    * - ``scan_en``, ``test_mode``
      - input
      - south
      - Metal2
      - 2
-     - 2,289.12 to 2,295.84
+     - 2,286.24 to 2,292.96
    * - ``scan_in[19:0]``
      - input
      - south
@@ -217,7 +218,7 @@ place.
      - south
      - Metal2
      - 20
-     - 2,252.64 to 2,290.08
+     - 2,239.20 to 2,289.12
 
 ``rsmp_top`` supply pins:
 
@@ -243,7 +244,7 @@ place.
      - 4.00
      - 48.00
 
-``rsmp_lane``, die 2,249.28 by 381.78 um, signal pins:
+``rsmp_lane``, die 2,248.80 by 381.78 um, signal pins:
 
 .. list-table::
    :header-rows: 1
@@ -259,43 +260,43 @@ place.
      - west
      - Metal3
      - 2
-     - 228.90 to 230.58
+     - 229.74 to 230.58
    * - lane sample (``lane_valid``, ``lane_i``, ``lane_q``, ``lane_marker``)
      - input
      - west
      - Metal3
      - 26
-     - 203.70 to 229.74
+     - 203.70 to 226.38
    * - ``core_clk``
      - input
      - east
      - Metal3
      - 1
-     - 223.86
+     - 228.06
    * - ``core_rst_n``, ``rx_window``, ``epoch_sync``
      - input
      - east
      - Metal3
      - 4
-     - 224.70 to 286.86
+     - 219.66 to 282.66
    * - ``slip_go``, ``slip_ack``, ``slip_req``, ``slip_dir``
      - input, output
      - east
      - Metal3
      - 4
-     - 291.06 to 303.66
+     - 294.42 to 306.18
    * - ``sample_*``
      - output
      - east
      - Metal3
      - 33
-     - 76.86 to 322.98
+     - 31.50 to 296.94
    * - ``delay_*``
      - output
      - east
      - Metal3
      - 26
-     - 234.78 to 304.50
+     - 203.70 to 297.78
    * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - input
      - east
@@ -307,13 +308,13 @@ place.
      - east
      - Metal3
      - 32
-     - 181.86 to 278.46
+     - 184.38 to 273.42
    * - scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
      - input, output
      - east
      - Metal3
      - 10
-     - 139.86 to 370.86
+     - 142.38 to 370.86
 
 ``rsmp_lane`` supply pins:
 
@@ -497,9 +498,8 @@ drops of the two levels add. The sign-off analysis feeds each net over every
 shape of the level's supply pins on its top layer, so each figure assumes
 that the supply reaches every stripe along its whole length. No bump or pad
 map exists, and the drop of the chip's grid, bumps and package is not
-included. From the sign-off runs of both levels on the design as of commit
-a387c13 (recorded in commit 258c23b), at the workload's power at the typical
-corner (1.2 V):
+included. From the sign-off runs of both levels in the release build at
+commit a816878, at the workload's power at the typical corner (1.2 V):
 
 .. list-table::
    :header-rows: 1
@@ -512,13 +512,13 @@ corner (1.2 V):
    * - ``rsmp_lane``
      - every TopMetal1 supply stripe
      - 1%
-     - 34.4 mW
-     - 0.053% (0.64 mV)
+     - 34.6 mW
+     - 0.053% (0.63 mV)
    * - ``rsmp_top``, partitions included
      - every TopMetal2 supply stripe
      - 1%
-     - 152.2 mW
-     - 0.080% (0.97 mV)
+     - 154.0 mW
+     - 0.103% (1.24 mV)
 
 A chip that feeds the TopMetal2 stripes at a few points only must analyse
 the block's drop again with those points.
@@ -544,7 +544,7 @@ tester. With ``test_mode`` high every clock gate is open and every reset
 synchronizer passes its pin straight through. Where a chain passes from one
 clock to another, a lockup latch (``sg13g2_dllrq_1``, open while the
 launching clock is low) sits between the two flops. From the scan reports of
-the placements of runs lane-final-4 and top-final-2
+the placements of runs lane-release and top-release
 (``build/LEVEL/reports/scan_chains.rpt``):
 
 .. list-table::
@@ -647,9 +647,10 @@ levels together, as ``make check-flat-timing`` does.
 Clock latencies
 ---------------
 
-The partition's timing views give these latencies from each clock pin to the
-partition's registers, for a rising edge at zero input slew. At an input
-slew of 0.1 ns each is about 0.06 ns longer.
+The partition's timing views of run lane-release give these latencies from
+each clock pin to the partition's registers, for a rising edge at zero input
+slew. At an input slew of 0.1 ns each is about 0.06 ns longer at the slow
+corner and 0.04 ns at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -659,18 +660,19 @@ slew of 0.1 ns each is about 0.06 ns longer.
      - typical (ns)
      - fast (ns)
    * - ``core_clk``
-     - 1.30 to 1.40
-     - 0.83 to 0.90
-     - 0.56 to 0.60
+     - 1.24 to 1.29
+     - 0.79 to 0.83
+     - 0.53 to 0.55
    * - ``lane_clk``
-     - 0.91 to 1.02
-     - 0.59 to 0.64
-     - 0.39 to 0.44
+     - 0.96 to 1.02
+     - 0.61 to 0.64
+     - 0.41 to 0.43
 
 The top balances its ``core_clk`` tree to these latencies and delays each
 ``laneK_clk`` to reach its partition with ``core_clk``, so the registers of
 both levels are clocked at about the same time. The mean latency from the
-top's clock ports to its registers, from the sign-off run of the top, is:
+top's clock ports to its registers, from the sign-off run of the top in the
+release build, is:
 
 .. list-table::
    :header-rows: 1
@@ -680,13 +682,13 @@ top's clock ports to its registers, from the sign-off run of the top, is:
      - typical (ns)
      - fast (ns)
    * - ``core_clk``
-     - 1.93
-     - 1.21
-     - 0.80
+     - 2.06
+     - 1.30
+     - 0.87
    * - ``hclk``
-     - 1.92
-     - 1.19
-     - 0.81
+     - 1.95
+     - 1.21
+     - 0.82
 
 The port budgets of the top count from the mean arrival of their clock, so
 the chip's registers that face the block must be clocked at about this
@@ -695,9 +697,8 @@ latency after the block's clock port for the budgets to hold.
 Results at the block's edge
 ---------------------------
 
-From the sign-off runs of both levels on the design as of commit a387c13
-(recorded in commit 258c23b), on the extracted layouts of runs lane-final-4
-and top-final-2:
+From the sign-off runs of both levels in the release build at commit
+a816878, on the extracted layouts of runs lane-release and top-release:
 
 .. list-table::
    :header-rows: 1
@@ -706,33 +707,35 @@ and top-final-2:
      - ``rsmp_lane``
      - ``rsmp_top``
    * - die
-     - 2,249.28 by 381.78 um
-     - 2,461.92 by 1,640.52 um
+     - 2,248.80 by 381.78 um
+     - 2,461.44 by 1,640.52 um
    * - worst setup slack, mode ``func``, slow corner
-     - +0.889 ns
-     - +0.175 ns
+     - +0.868 ns
+     - +0.131 ns
    * - worst hold slack, both modes, fast corner
-     - +0.062 ns
-     - +0.106 ns
+     - +0.082 ns
+     - +0.052 ns
    * - power, workload, typical corner
-     - 34.4 mW
-     - 152.2 mW, the partitions included
+     - 34.6 mW
+     - 154.0 mW, the partitions included
    * - static IR drop, worst rail
-     - 0.053% (0.64 mV)
-     - 0.080% (0.97 mV)
+     - 0.053% (0.63 mV)
+     - 0.103% (1.24 mV)
    * - DRC markers, LVS
      - 0, clean
      - 0, clean
 
 Timed flat across both levels (``make check-flat-timing`` on the same
-layouts), the block has +0.102 ns of setup and +0.079 ns of hold slack.
+layouts), the block has +0.083 ns of setup slack (mode ``func``, slow
+corner) and +0.026 ns of hold slack (mode ``shift``, fast corner).
 
 Correlation with the layout
 ---------------------------
 
 Two of the project's own checks compare the partition's estimates before
 routing with its routed and extracted layout. Both figures are from run
-lane-final-4 and may change with the next layout run. Sign-off timing uses
+lane-release, the release build at commit a816878, and may change with the
+next layout run. Sign-off timing uses
 the extracted parasitics, so neither figure changes the block's timing at
 its edge. The top has no such check.
 
@@ -741,17 +744,18 @@ its edge. The top has no such check.
 
    * - check
      - required
-     - result of run lane-final-4
+     - result of run lane-release
    * - capacitance (``make check-rc-correlation``), nets over 100 um, slow
        corner
      - 95% of the nets of each layer within 10% of extraction
-     - missed: 46.7% of 75 nets on Metal2, 42.2% of 509 on Metal3, 43.2% of
-       292 on Metal4 and 26.5% of 623 on Metal5, median error +9.4%, +3.5%,
-       +7.4% and +8.1%
+     - missed: 46.2% of 91 nets on Metal2, 41.9% of 544 on Metal3, 41.6% of
+       341 on Metal4 and 26.9% of 683 on Metal5, median error +2.6%, 0.0%,
+       +4.8% and +6.3%
    * - slack (``make check-slack-correlation``), 1,000 worst endpoints, slow
        corner, mode ``func``
-     - no endpoint loses more than the stage margin of 0.375 ns
-     - met: worst loss 0.262 ns from placement and 0.165 ns from the clock
+     - no endpoint loses more than the stage margin, 0.45 ns from placement
+       and 0.375 ns from the clock tree stage
+     - met: worst loss 0.382 ns from placement and 0.276 ns from the clock
        tree stage, no endpoint beyond the margin
 
 The capacitance estimate gives every net of a layer one value per length,
@@ -763,10 +767,11 @@ cause and the history of each figure.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in the sign-off runs on the design as of
-commit a387c13 (recorded in commit 258c23b). The design is still not signed
-off, because the capacitance correlation above misses its target, and
-``signoff/pending`` lists it as ``rc_correlation``.
+Both levels give SIGNOFF PASS in the sign-off runs of the release build at
+commit a816878. The design is still not signed off, because the capacitance
+correlation above misses its target, and ``signoff/pending`` lists it as
+``rc_correlation``. ``make signoff`` therefore ends with the verdict OPEN,
+and every other own check passes.
 
 Metal fill beyond the fill cells, a check against the density rules, a pad
 or bump map for the supply feed, a scan description for a pattern generator
