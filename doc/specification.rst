@@ -765,14 +765,14 @@ register that would drive more than eight loads (the sample into the lags,
 each pilot chip, ``mu``) is duplicated, because the kit's fanout limit is 8.
 
 Placement closes setup with a margin of 6% of the period (0.45 ns), because
-its wire estimates lose more on routing than those after the clock tree. At
-5% the routed partition's worst endpoints, three in the Farrow filter, lost
-0.388 ns from their placement slack, over the 0.375 ns margin. The larger
-margin covers that loss with 0.06 ns to spare. The 0.075 ns that it asks
-beyond the logic budget is found by the partition's setup repair at
-placement, which closes at +0.959 ns (lane-final-11). The top's placement
-closes at +0.349 ns (top-final-11), short of the margin on the recovery
-paths from the core reset synchronizer, and the top meets setup after
+its wire estimates lose more on routing than those after the clock tree. At 5%
+the routed partition's worst endpoints, three in the Farrow filter, lost 0.388
+ns from their placement slack, over the 0.375 ns margin. The larger margin
+covers that loss with 0.06 ns to spare. The 0.075 ns that it asks beyond the
+logic budget is found by the partition's setup repair at placement, which
+closes at +0.959 ns (lane-release, the release build at commit a816878). The
+top's placement closes at +0.349 ns (top-release), short of the margin on the
+recovery paths from the core reset synchronizer, and the top meets setup after
 routing.
 
 The layout keeps what each stage promised to the next:
@@ -796,11 +796,11 @@ The layout keeps what each stage promised to the next:
 The routed partition's 1,000 worst endpoints lose at most 0.382 ns from their
 placement slack, inside its 0.45 ns margin, and 0.276 ns from their slack
 after the clock tree, inside 0.375 ns (``make check-slack-correlation`` on
-lane-final-11).
+lane-final-11, and with the same figures on lane-release).
 Single routed nets spread from 0.11 to 0.22 fF/um with their neighbours,
-which no value per layer follows. Only 27% to 47% of the nets over 100 um
-lie within 10% of their estimate (``make check-rc-correlation``), so the
-capacitance correlation target is not met.
+which no value per layer follows. Only 27% to 46% of the nets over 100 um
+lie within 10% of their estimate (``make check-rc-correlation`` on
+lane-release), so the capacitance correlation target is not met.
 
 The partition is timed on its own with the port budgets below
 (``constraints/rsmp_lane.func.sdc``).
@@ -881,30 +881,30 @@ is the one free size, and the script sets it so that the die comes nearest
    * - size
      - derived at ``NUM_LAGS = 4``
    * - partition cells and SRAMs
-     - 243,068 um2 and 192,533 um2
+     - 243,013 um2 and 192,533 um2
    * - partition core
-     - 2,238.72 by 374.22 um, 52.0%
+     - 2,238.24 by 374.22 um, 52.0%
    * - SRAM channel
      - 100.28 um
    * - partition die
-     - 2,249.28 by 381.78 um
+     - 2,248.80 by 381.78 um
    * - top cells
      - 132,130 um2 (6,648 cells)
    * - top column
      - 156.96 um, 52.0%
    * - top die
-     - 2,461.92 by 1,640.52 um, 1.501:1
+     - 2,461.44 by 1,640.52 um, 1.500:1
 
-The figures come from ``flow/outline.py`` (``make outline``) on the netlists of
-the frozen RTL, the partition synthesized with ``NUM_LAGS = 4`` (15,369 cells
-as the script counts them) and the top synthesized with the partition as a
-black box (6,648 cells). They are smaller than the first estimate (partition
-core 2,263 by 388 um, top column 200 um), which assumed 17 um2 a cell and
-10,000 cells in the top. The planned size of the top's own logic is
-therefore corrected to about 6,700 cells. Every unit of the plan is built at
-its full width, and the top holds registers and control rather than
-datapath, so the first estimate was high. No logic was added to reach the
-estimate. No goal of the sign-off configuration holds the die area.
+The figures come from ``flow/outline.py`` (``make outline``) in the release
+build at commit a816878, on the netlists of the RTL, the partition synthesized
+with ``NUM_LAGS = 4`` (15,381 cells as the script counts them) and the top
+synthesized with the partition as a black box (6,648 cells). They are smaller
+than the first estimate (partition core 2,263 by 388 um, top column 200 um),
+which assumed 17 um2 a cell and 10,000 cells in the top. The planned size of
+the top's own logic is therefore corrected to about 6,700 cells. Every unit of
+the plan is built at its full width, and the top holds registers and control
+rather than datapath, so the first estimate was high. No logic was added to
+reach the estimate. No goal of the sign-off configuration holds the die area.
 
 Scan flops, port buffers, clock trees and repair raise the utilization after
 synthesis:
@@ -916,15 +916,17 @@ synthesis:
      - placed cells, fill excluded
      - utilization
    * - ``rsmp_lane``
-     - 17,965
-     - 58.9% of the core, SRAMs included
+     - 17,904
+     - 58.7% of the core, SRAMs included
    * - ``rsmp_top``
-     - 9,524
-     - 66.1% of the column after placement, 91.6% of the final core with
+     - 9,455
+     - 65.9% of the column after placement, 91.6% of the final core with
        the partitions counted as cells
 
-The partition's figures come from the sign-off run of commit 4371a9c, the
-column's from ``make check-floorplan-top``. The floorplan check
+The placed cells and the final utilizations come from the sign-off runs of
+the release build at commit a816878, and the column's utilization from
+``scripts/check_floorplan.py``, run with the options of ``make
+check-floorplan-top`` on that build's placement. The floorplan check
 (``make check-floorplan-lane``, which CI runs, and ``make
 check-floorplan-top``) holds the placed design to 50% to 70% utilization, the
 keep-out around the banks, the pin sides, the bank orientation, the scan
