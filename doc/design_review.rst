@@ -13,11 +13,11 @@ in the RTL with the specification. The cases use an epoch of
 L = 1000 cycles.
 
 Bench runs are named by their plusarg. Unless a row says otherwise, a result
-comes from the sign-off runs of both levels on the design as of commit
-4371a9c, recorded by commit f182152. In those runs all twelve bench runs pass
-on the RTL, and again on the synthesized and the final netlists from four
-start states each. The own checks named in a row were run on the same final
-layouts.
+comes from the release build at commit a816878, made from a clean checkout
+by ``make signoff``. In its sign-off runs of both levels all twelve bench
+runs pass on the RTL, and again on the synthesized and the final netlists
+from four start states each. The own checks named in a row were run by the
+same command on the same final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +122,9 @@ layouts.
      - Every stage holds at most 5.8 ns of logic. Each Horner step is a
        partial-product stage and a final-add stage.
      - Sign-off timing on the extracted layouts at the slow corner with 5%
-       OCV and 225 ps uncertainty passes with +0.889 ns (partition) and
-       +0.175 ns (top) of setup slack. ``make check-flat-timing`` gives
-       +0.102 ns on the flat design. The 5.8 ns logic budget of each stage is
+       OCV and 225 ps uncertainty passes with +0.868 ns (partition) and
+       +0.131 ns (top) of setup slack. ``make check-flat-timing`` gives
+       +0.083 ns on the flat design. The 5.8 ns logic budget of each stage is
        not measured on its own, only through this slack.
    * - DR-9
      - SRAM input hold is 0.85 ns at the slow corner and 0.34 ns at the fast
@@ -134,20 +134,22 @@ layouts.
      - The slow corner binds. Each SRAM input carries about 0.7 ns of
        early-derated delay, and hold is repaired with both corners loaded.
      - Sign-off hold of the partition passes at every corner. The worst
-       SRAM pin is ``A_DIN[4]`` with +0.257 ns at the slow corner and
-       ``B_ADDR[0]`` with +0.077 ns at the fast one.
+       SRAM pin is ``A_DIN[15]`` with +0.244 ns at the slow corner and
+       ``A_DIN[11]`` with +0.101 ns at the fast one.
    * - DR-10
      - The plan's outlines filled the partition to 50% and the top column to
        45%, and at 52% their shapes gave 1.44:1.
      - minor
      - ``flow/outline.py`` derives both outlines from the synthesized areas at
        52% and 1.5:1.
-     - ``make outline`` gives 1.501:1 at ``NUM_LAGS = 4``, and the final die
-       is 2,461.92 by 1,640.52 um. The floorplan check holds utilization,
+     - ``make outline`` gives 1.500:1 at ``NUM_LAGS = 4``, and the final die
+       is 2,461.44 by 1,640.52 um. The floorplan check holds utilization,
        keep-outs, pin sides, bank orientation, chains and routing layers, and
-       fails on each of its planted faults. The final partition fills 58.9%
-       of its core, and the top's cells fill 66.1% of the column after
-       placement.
+       fails on each of its planted faults. The final partition fills 58.7%
+       of its core, and the top's cells fill 65.9% of the column after
+       placement (``scripts/check_floorplan.py`` with the options of ``make
+       check-floorplan-top``, run on the release build's placement, which
+       ``make signoff`` does not check).
    * - DR-11
      - Each lag's pilot chip drives 26 loads (24 adder inputs and two
        carry-ins) against the kit's fanout limit of 8.
@@ -241,8 +243,11 @@ layouts.
      - The read side waits 7 cycles before it records the toggle: the write
        comes 4 cycles after the window copy rises at worst, and the toggle
        crosses in 3 more.
-     - ``make check-sync-jitter`` (held-marker cases at 11 lane clock
-       phases and several seeds). ``+test=window`` passes.
+     - ``make check-sync-jitter`` passes 124 of 124 runs, among them the
+       held-marker cases at 11 lane clock phases and seeds 1 to 4.
+       ``+test=window`` passes. A mutant that shortens the wait to 3 cycles
+       survives the sign-off bench, and the check was not run on it
+       (Verification plan, section Mutants).
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput
@@ -252,5 +257,5 @@ register blocks, scan entry with the gates held open, the pin counts on every
 edge, the grid directions, the TopMetal2 spacing, the IR split, the port
 budgets and the chain lengths. It judged idle power close to the 15% limit,
 with no failure shown before the workload's activity is known. ``make
-check-idle-power`` on the final routed layouts now puts it at 9.50% of full
-load at the slow corner (run record Idle power on the final layout).
+check-idle-power`` on the final routed layouts of the release build puts it
+at 10.22% of full load at the slow corner.
