@@ -135,11 +135,13 @@ testbench fails on:
 Bench results
 -------------
 
-``signoff run signoff/rsmp_top.toml --only bench`` and the same for
-``rsmp_lane``, on the bench as of commit b4f8b7d, ran all twelve runs on the
-RTL in a two-state simulator, each from a random start state with its own
-seed. The partition is tested through the top, as its four instances in the
-testbench. Every run passes at both levels.
+The release build at commit a816878 was made from a clean checkout with an
+empty build folder by ``make signoff SIGNOFF_FLAGS=--record``. Its sign-off
+runs of both levels (``signoff run signoff/rsmp_lane.toml`` and
+``signoff/rsmp_top.toml``) ran all twelve runs on the RTL in a two-state
+simulator, each from a random start state with its own seed. The partition is
+tested through the top, as its four instances in the testbench. Every run
+passes at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -157,11 +159,10 @@ testbench. Every run passes at both levels.
    * - ``xcheck``
      - passes
 
-The gate-level simulations of the synthesized and the final netlists of both
-levels, each from four start states (three random seeds and all ones), passed
-with the bench as of commit 4371a9c in the sign-off runs recorded by commit
-f182152. They were not repeated with the checks added in commit b4f8b7d. The
-gate-level runs have no cell or wire delays.
+In the same sign-off runs the twelve runs also passed on the synthesized and
+the final netlists of both levels, each from four start states (three random
+seeds and all ones), 24 of 24 at each level. The gate-level runs have no cell
+or wire delays.
 
 Clock phases and seeds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -231,8 +232,8 @@ mutant in, because its read no longer fell in the first IDLE cycle.
 Coverage
 --------
 
-Line and branch coverage of the twelve RTL runs, from the same sign-off runs
-(the bar is 90%):
+Line and branch coverage of the twelve RTL runs, from the sign-off runs of
+the release build (the bar is 90%):
 
 .. list-table::
    :header-rows: 1
@@ -271,19 +272,18 @@ proved equivalent to the design are replaced and not counted. The bars are
      - proved equivalent
    * - ``rsmp_lane``
      - 26 of 30 (86.7%)
-     - 17 of 20 (85%)
-     - 3 and 3
+     - 16 of 20 (80%)
+     - 3 and 2
    * - ``rsmp_top``
-     - 29 of 30 (96.7%)
-     - 14 of 20 (70%)
-     - 1 and 1
+     - 28 of 30 (93.3%)
+     - 15 of 20 (75%)
+     - 0 and 1
 
-The figures are from ``signoff run signoff/rsmp_lane.toml --only mutants``
-and ``signoff run signoff/rsmp_top.toml --only mutants`` on the bench as of
-commit b4f8b7d. Before that commit the same command gave 26 of 30 and 17 of
-20 for the partition and 26 of 30 and 14 of 20 for the top, with the
-survivors below. The partition's figures and survivors are unchanged, and
-the top's three survivors of the first draw are now caught.
+The figures are from the sign-off runs of the release build at commit
+a816878. The last recorded sign-off (commit 258c23b) gave 26 of 30 and 17 of
+20 for the partition and 26 of 30 and 14 of 20 for the top. The partition's
+control draw now holds one new survivor (91), every other survivor below was
+listed before, and four earlier survivors at the top are now caught.
 
 Two checks of the bench catch mutants only in one exact cycle, and both are
 placed from events rather than from fixed times.
@@ -306,7 +306,8 @@ placed from events rather than from fixed times.
   first stage never reset and the first stage of a lane reset synchronizer
   stuck at 1, for each of the four lanes.
 
-Survivors before commit b4f8b7d and what became of each:
+Survivors of the release build, by the number that the sign-off command
+gives each, and what became of them:
 
 .. list-table::
    :header-rows: 1
@@ -317,24 +318,37 @@ Survivors before commit b4f8b7d and what became of each:
      - outcome
      - test or reason
    * - partition
-     - ``u_control.wait_q`` never reset
+     - ``u_control.wait_q`` never reset (0)
      - survives
      - Every exit from reset passes through the window opening, which loads
        the settle count, so the reset value is never used.
    * - partition
-     - bit 10 of ``u_pilot.generator_q`` inverted in the hold path
+     - bit 10 of ``u_pilot.generator_q`` inverted in the hold path (2)
      - survives
      - The hold path runs only while the pipeline fills after a read-side
        reset, for an even number of cycles, so the inverted bit returns
        before the first step.
    * - partition
-     - ``u_pointer.flags_a_q`` never reset
+     - ``u_pointer.flags_a_q`` never reset (22)
      - survives
      - No compared result changed, the first search's PEAK included.
    * - partition
-     - ``u_correlator.scan_lag_q`` never reset
+     - ``u_correlator.scan_lag_q`` never reset (25)
      - survives
      - It is loaded at every capture before it is read.
+   * - partition
+     - bit 2 of ``u_control.wait_next`` stuck at 0 on a restart (91), so
+       ACQUIRE waits 3 cycles instead of 7 before it records the marker
+       toggle
+     - survives, **open**
+     - New in the release build. The wait was raised from 4 to 7 cycles for
+       a marker held through a window closure (Design review, R3-1). The
+       sign-off bench holds no marker through a closure and has no
+       synchronizer delay, and even the held-marker case passed there with a
+       wait of 4 (44 of 44 runs with the delay off). The held-marker cases of
+       ``make check-sync-jitter`` with the delay on are the test for this
+       wait, and with a wait of 4 they failed all 132 runs, but they were not
+       run on this mutant. The mutant needs a run that catches it.
    * - partition, top
      - ``u_control.prefetch_side`` inverted or stuck at 0 in one of the two
        prefetch indices, ``u_control.prefetch`` stuck at 1 in the search's
@@ -351,7 +365,7 @@ Survivors before commit b4f8b7d and what became of each:
        model predicts none, and they left MU, FREQ and PEAK unchanged in every
        run.
    * - top
-     - lane 0's ``u_farrow.flags_h2_q`` never reset
+     - lane 0's ``u_farrow.flags_h2_q`` never reset (1)
      - survives
      - The first gated edge after a reset passes its start value to the next
        stage for one index while the lane is in ACQUIRE. Its valid flag
@@ -359,25 +373,16 @@ Survivors before commit b4f8b7d and what became of each:
        are overwritten by the next epoch and the search's own dump before any
        result is kept.
    * - top
-     - lane 3's ``u_lane_reset_sync.stage1_q`` stuck at 1
-     - caught
-     - ``+test=ahb``, lane 3's reset alone: one sample of the fourth lane
-       cycle is written (FILL 1).
-   * - top
-     - the aligner gate's test enable inverted
-     - caught
-     - ``+test=window`` and ``+test=workload``: ``out_data`` changes in the
-       fifth to seventh cycles of a low window.
-   * - top
-     - lane 2's core clock gate's test enable inverted
-     - caught
-     - ``+test=window`` and ``+test=workload``: lane 2's slice of
-       ``out_data`` changes twice in the 24 cycles after the window opens,
-       because the read side flushed its samples in flight while the window
-       was closed.
+     - ``u_window.gate_enable`` never reset (29)
+     - survives
+     - The register only enables the aligner's clock gate. While the core
+       reset is asserted the aligner's registers are held in reset whether
+       their clock runs or not, and one cycle after the release the register
+       holds the synchronized window, as the design's does. The bench starts
+       it at 0, the reset value, so its start value is never seen either.
    * - top
      - ``u_register_access.start`` stuck at 1 as the load condition of
-       ``access_wdata``
+       ``access_wdata`` (92)
      - survives
      - The AHB half holds ``request_wdata`` from its launch until the next
        launch, which follows the acknowledge. ``access_wdata`` is used only in
@@ -386,42 +391,47 @@ Survivors before commit b4f8b7d and what became of each:
        ``start`` in both designs.
    * - top
      - lane 0's ``u_control.start`` stuck at 1 in ``dumping_q || start``
+       (94)
      - survives
      - The read side accumulates through the search's 32-index countdown, so
        the correlator restarts a dump with its first flag. The jump restarts
        the count before that dump reaches its last sample, so nothing is
        captured, and the jump uses the lag captured at the search dump's end.
-   * - top
-     - bit 0 of the constant in ``state_next == READ_SEARCH`` inverted, in
-       lane 0's ``checked`` (96)
-     - caught
-     - ``+test=ahb``, since commit 7fb671c. The index check then runs in
-       ACQUIRE and TRACK instead of SEARCH and TRACK, so a fill failure in
-       SEARCH is acted on only when TRACK is entered. At the end of the run
-       lane 0 is reset between two markers and its samples are dropped from
-       60 to 520 lane cycles after the next marker. The fill drains in the
-       search, and UNDERFLOWS must count 1 and OVERFLOWS 0 by 800 cycles
-       after the marker. With the mutant the fill has wrapped past 500 by
-       TRACK, and lane 0 reads UNDERFLOWS 0 and OVERFLOWS 1. With this run
-       the mutant commands above give 29 of 30 and 15 of 20 for the top and
-       26 of 30 and 17 of 20 for the partition, and ``--only bench`` passes
-       at both levels.
-   * - top
-     - ``u_window.gate_enable`` never reset (drawn after the change of
-       commit 1ace559 moved the source lines)
-     - survives
-     - The register only enables the aligner's clock gate. While the core
-       reset is asserted the aligner's registers are held in reset whether
-       their clock runs or not, and one cycle after the release the register
-       holds the synchronized window, as the design's does. The bench starts
-       it at 0, the reset value, so its start value is never seen either.
+
+Four survivors of earlier runs were drawn again at the top and caught by
+checks of the bench:
+
+* Lane 3's ``u_lane_reset_sync.stage1_q`` stuck at 1 (21), by ``+test=ahb``.
+  With lane 3's reset alone, one sample of the fourth lane cycle is written
+  (FILL 1).
+* The aligner gate's test enable inverted (27), by ``+test=fifo``. When it
+  was first caught, by ``+test=window`` and ``+test=workload``, ``out_data``
+  changed in the fifth to seventh cycles of a low window.
+* Lane 2's core clock gate's test enable inverted (28), by
+  ``+test=contention``. When it was first caught, by ``+test=window`` and
+  ``+test=workload``, lane 2's slice of ``out_data`` changed twice in the 24
+  cycles after the window opened, because the read side flushed its samples
+  in flight while the window was closed.
+* Bit 0 of the constant in ``state_next == READ_SEARCH`` inverted in lane
+  0's ``checked`` (96), by ``+test=ahb`` since commit 7fb671c. The index
+  check then runs in ACQUIRE and TRACK instead of SEARCH and TRACK, so a
+  fill failure in SEARCH is acted on only when TRACK is entered. At the end
+  of the run lane 0 is reset between two markers and its samples are dropped
+  from 60 to 520 lane cycles after the next marker. The fill drains in the
+  search, and UNDERFLOWS must count 1 and OVERFLOWS 0 by 800 cycles after
+  the marker. With the mutant the fill has wrapped past 500 by TRACK, and
+  lane 0 reads UNDERFLOWS 0 and OVERFLOWS 1.
+
+The run named first for each is the one that the release build's mutant
+table (``mutants.csv`` of the sign-off command) gives as catching it.
 
 Equivalence
 -----------
 
-In the same sign-off runs the final netlist of each level was proved equal
-to its synthesized netlist on every output, register, clock, reset and macro
-input, with ``scan_en`` and ``test_mode`` at 0 and ``scan_out`` left out.
+In the sign-off runs of the release build the final netlist of each level
+was proved equal to its synthesized netlist on every output, register, clock,
+reset and macro input, with ``scan_en`` and ``test_mode`` at 0 and
+``scan_out`` left out.
 Against the RTL the top, with its partitions as boxes compared at their pins,
 was proved in full. In the partition 2,274 of 2,298 register next states were
 proved. The other 24, among them bits of ``u_farrow.g_part[0].addend1_q``,
@@ -432,11 +442,13 @@ It takes the placed netlist, not the final one.
 Own checks
 ----------
 
-The project's own checks measure what the sign-off command does not. Each was
-run with ``make checks`` on the final netlists and DEFs of both levels, and
-the flat timing and both correlation checks with ``make check-correlation``,
-on the layouts of the sign-off runs above. Each was seen to fail on a bad input with ``make check-faults``
-or ``make check-correlation-faults``, run on an earlier build.
+The project's own checks measure what the sign-off command does not. In the
+release build ``make signoff`` ran each of them after the sign-off runs, on
+the final netlists and DEFs of both levels: the groups ``make checks`` and
+``make check-correlation`` and the hand-off checks. Each check was seen to
+fail on a bad input with ``make check-faults`` or ``make
+check-correlation-faults``, run on an earlier build, which the release build
+did not repeat.
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +480,9 @@ or ``make check-correlation-faults``, run on an earlier build.
    * - idle power (``check-idle-power``)
      - Standard-cell power of 7,500 ns of the workload's busy and idle
        stretches, simulated on the final netlists and analysed with each
-       level's extracted parasitics. Slow corner, judged: busy 87.34 mW,
-       idle 8.30 mW, 9.50% against at most 15%. Typical 9.64%, fast 9.63%.
-       The SRAMs are not counted. Run on the final layouts built from commit
-       87c84a0, in the run record Idle power on the final layout.
+       level's extracted parasitics. Slow corner, judged: busy 89.04 mW,
+       idle 9.10 mW, 10.22% against at most 15%. Typical 10.37%, fast
+       10.38%. The SRAMs are not counted.
      - pass
      - the idle stretch moved onto the busy one (100%), and made-up reports
        with idle at 20%, a dump without activity or missing, a missing
@@ -483,11 +494,14 @@ or ``make check-correlation-faults``, run on an earlier build.
      - pass
      - a 6 um line 4 um from another over more than 50 um
    * - clock tree (``check-clock-tree-lane``, ``check-clock-tree-top``)
-     - Insertion delay and skew at the port registers after the clock tree
-       stage, in the table below. It fails only where a register hangs on a
-       clock net without a tree.
+     - Port register skew of every clock and the insertion offset of each
+       partition, on the final netlists and extraction at the slow and fast
+       corners in both modes, eight sessions, in the table below.
      - pass
-     - 16 flops on the clock port with no tree
+     - small netlists with a port register three buffers late (0.415 ns of
+       skew), both partitions four buffers late (+0.535 ns), a clock net
+       without parasitics, a renamed clock, constraints without port delays
+       and a missing extraction file
    * - flat timing (``check-flat-timing``)
      - Both levels' final netlists and extraction timed flat, in the table
        below.
@@ -496,55 +510,69 @@ or ``make check-correlation-faults``, run on an earlier build.
        partition's parasitics missing
    * - wire capacitance (``check-rc-correlation``)
      - The partition's global-route estimate against the slow-corner
-       extraction on the 1,499 nets over 100 um, in the table below. 95% of
+       extraction on the 1,659 nets over 100 um, in the table below. 95% of
        each layer's nets must lie within 10%.
      - fail
      - the extraction read 15% high (0% within)
    * - slack correlation (``check-slack-correlation``)
-     - The routed partition's 1,000 worst endpoints lose at most 0.262 ns
-       (setup) and 0.215 ns (recovery) from placement, and 0.165 ns and
-       0.077 ns from the clock tree stage, against a margin of 0.375 ns.
+     - The routed partition's 1,000 worst endpoints lose at most 0.382 ns
+       (setup) and 0.298 ns (recovery) from placement, against a margin of
+       0.45 ns, and 0.276 ns and 0.170 ns from the clock tree stage, against
+       0.375 ns.
      - pass
      - the routed parasitics three times the extraction (1,000 endpoints
        beyond)
    * - floorplan and scan (``check-floorplan-lane``, ``check-floorplan-top``)
      - Utilization, keep-outs, pin sides, bank orientation, chains and
-       routing layers of the final build's placement: 57.5% in the
-       partition's core and 66.1% in the top's column, within 50% to 70%.
-       CI runs it on the partition.
+       routing layers of the placement: 57.6% in the partition's core and
+       65.9% in the top's column, within 50% to 70%. ``make signoff`` does
+       not run it, and CI runs it on the partition. The figures come from
+       ``scripts/check_floorplan.py`` with the options of these targets, run
+       on the release build's placements.
      - pass
      - each of eight planted faults (``tests/cases/floorplan``)
 
-Clock tree report, typical corner, wires estimated from placement:
+Clock tree bounds on the final layouts, in ns. The bounds are 0.10 ns of
+port register skew and -0.10 to +0.10 ns of partition offset:
 
 .. list-table::
    :header-rows: 1
 
-   * - level and clock
-     - insertion delay (ns)
-     - port registers (ns)
-     - port register skew (ns)
-   * - ``rsmp_lane`` ``core_clk``
-     - 0.627 to 0.960
-     - 0.920 to 0.956
-     - 0.036
-   * - ``rsmp_lane`` ``lane_clk``
-     - 0.627 to 0.909
-     - 0.668 to 0.677
-     - 0.009
-   * - ``rsmp_top`` ``core_clk``
-     - 0.314 to 1.273
-     - 0.314 to 1.273
-     - 0.959
-   * - ``rsmp_top`` ``hclk``
-     - 1.243 to 1.246
-     - 1.243 to 1.246
+   * - figure
+     - ``func``, slow
+     - ``func``, fast
+     - ``shift``, slow
+     - ``shift``, fast
+   * - ``rsmp_lane`` ``core_clk`` port register skew
+     - 0.048
+     - 0.026
+     - 0.048
+     - 0.026
+   * - ``rsmp_lane`` ``lane_clk`` port register skew
      - 0.004
+     - 0.004
+     - 0.009
+     - 0.008
+   * - ``rsmp_top`` ``core_clk`` port register skew
+     - 0.043
+     - 0.022
+     - 0.084
+     - 0.057
+   * - ``rsmp_top`` ``laneK_clk`` and ``hclk`` port register skew, worst
+     - 0.013
+     - 0.006
+     - 0.013
+     - 0.008
+   * - partition offsets from the top's own ``core_clk`` registers
+     - -0.005 to +0.002
+     - +0.017 to +0.019
+     - -0.005 to +0.002
+     - +0.017 to +0.019
 
-The report's search for port registers at the top takes in registers away
-from the ports, so its 0.959 ns is no port skew. Sign-off's clock check, which
-judges the registers at the top's ports, gives 0.056 ns for ``core_clk`` at
-the slow corner in mode ``shift`` and 0.052 ns in mode ``func``.
+The same check gives the mean insertion delay of the top's own ``core_clk``
+registers as 2.230 ns at the slow corner and 0.920 ns at the fast one, and
+of the partitions' ``core_clk`` registers, through both trees, 2.225 to 2.232
+ns and 0.937 to 0.939 ns.
 
 Flat timing, worst slack in ns:
 
@@ -555,17 +583,17 @@ Flat timing, worst slack in ns:
      - setup
      - hold
    * - ``func``, slow
-     - +0.102
-     - +0.263
+     - +0.083
+     - +0.217
    * - ``func``, fast
-     - +0.661
-     - +0.079
+     - +0.638
+     - +0.047
    * - ``shift``, slow
-     - +17.875
-     - +0.263
+     - +18.631
+     - +0.152
    * - ``shift``, fast
-     - +19.113
-     - +0.079
+     - +19.378
+     - +0.026
 
 Wire capacitance of the partition's nets over 100 um:
 
@@ -577,21 +605,21 @@ Wire capacitance of the partition's nets over 100 um:
      - within 10%
      - median error
    * - Metal2
-     - 75
-     - 46.7%
-     - +9.4%
+     - 91
+     - 46.2%
+     - +2.6%
    * - Metal3
-     - 509
-     - 42.2%
-     - +3.5%
+     - 544
+     - 41.9%
+     - 0.0%
    * - Metal4
-     - 292
-     - 43.2%
-     - +7.4%
+     - 341
+     - 41.6%
+     - +4.8%
    * - Metal5
-     - 623
-     - 26.5%
-     - +8.1%
+     - 683
+     - 26.9%
+     - +6.3%
 
 This miss stands in ``signoff/pending`` as ``rc_correlation``.
 
@@ -669,29 +697,32 @@ the request synchronizer also at its nominal latency, ``make
 check-sync-jitter`` passed 108 of 108 runs: the four cases at the four shifts
 and the held-marker case at its 11 shifts, seeds 1 to 4 each, in 2 min 11 s on
 three cores. ``check-sync-jitter-faults`` failed as it must on each of its
-four bad inputs.
+four bad inputs. In the release build at commit a816878, which also runs the
+``resync`` case at the four shifts, ``make signoff`` ran the check with
+seeds 1 to 4 and all 124 runs passed.
 
-``+test=resync`` is not in the list. Up to commit 1ace559 it failed in the
-four-state simulator at zero delay with the design's own synchronizer (no lane
-acquires, STROBE_TIME count 1) and passed in the two-state simulator of the
-sign-off runs. The fault was in the testbench. Its event loop forks each
-register write of the case and reads the next event before the forked process
-starts. The four-state simulator starts that process when the loop blocks, as
-IEEE 1800, section Parallel blocks, requires, so it wrote CTRL = 1 at the time
-of the EPOCH_LOAD write and address 0 for the three writes after it. EPOCH_LOAD
-stayed 0, the resync in core cycle 200 loaded 0 instead of 300, and every epoch
-came about 550 cycles after the lanes' markers, which had turned old by then
-(lane 0 parks in cycle 650 and drops the marker in cycle 1,099, before the
-epoch in cycle 1,204). The two-state simulator copies the loop's variables when
-the fork is executed, which hid the fault. The testbench now copies the address
-and data in the fork (commit ee9dfef). The run then passes in both simulators
-with the same stamps (STROBE_TIME 0x0000212d, SYNC_TIME and NOROLL_TIME
-0x0000312c), and so do the other eleven runs in the four-state simulator. An
-epoch generator that loads 0 in a resync, or that inverts ``on_time`` in
-``noroll_event``, fails the fixed run in both simulators, as it failed the old
-run in the two-state one. With the delay model, ``make check-sync-jitter
-JITTER_CASES=resync JITTER_HELD_SHIFTS=`` passed 16 of 16 runs at the four
-shifts and seeds 1 to 4.
+``+test=resync`` was left out of the list at first. Up to commit 1ace559 it
+failed in the four-state simulator at zero delay with the design's own
+synchronizer (no lane acquires, STROBE_TIME count 1) and passed in the
+two-state simulator of the sign-off runs. The fault was in the testbench. Its
+event loop forks each register write of the case and reads the next event
+before the forked process starts. The four-state simulator starts that process
+when the loop blocks, as IEEE 1800, section Parallel blocks, requires, so it
+wrote CTRL = 1 at the time of the EPOCH_LOAD write and address 0 for the three
+writes after it. EPOCH_LOAD stayed 0, the resync in core cycle 200 loaded 0
+instead of 300, and every epoch came about 550 cycles after the lanes'
+markers, which had turned old by then (lane 0 parks in cycle 650 and drops the
+marker in cycle 1,099, before the epoch in cycle 1,204). The two-state
+simulator copies the loop's variables when the fork is executed, which hid the
+fault. The testbench now copies the address and data in the fork (commit
+ee9dfef). The run then passes in both simulators with the same stamps
+(STROBE_TIME 0x0000212d, SYNC_TIME and NOROLL_TIME 0x0000312c), and so do the
+other eleven runs in the four-state simulator. An epoch generator that loads 0
+in a resync, or that inverts ``on_time`` in ``noroll_event``, fails the fixed
+run in both simulators, as it failed the old run in the two-state one. With
+the delay model, ``make check-sync-jitter JITTER_CASES=resync
+JITTER_HELD_SHIFTS=`` passed 16 of 16 runs at the four shifts and seeds 1 to
+4.
 
 ``check-sync-jitter-faults`` passes the held-marker case with the delay off,
 and fails the same log judged as a run with delays, a wrong expected vector,
@@ -718,18 +749,47 @@ entry to ACQUIRE covered cycle ``c + 4`` only. The RTL now waits 7 cycles
 Open and not run
 ----------------
 
-* Both levels give SIGNOFF PASS, but the design is not signed off while the
-  capacitance correlation fails.
-* The wire capacitance correlation fails, as above.
+``make signoff`` of the release build at commit a816878 ended with the
+verdict OPEN. Both levels give SIGNOFF PASS and every own check passes but
+one, so the design is not signed off. These items are open:
+
+* The wire capacitance correlation fails (``rc_correlation`` in
+  ``signoff/pending``). In the release build 26.9% (Metal5) to 46.2%
+  (Metal2) of the partition's nets over 100 um lie within 10%, against 95%.
+  The best result of any attempt was 41.9% to 64.6%, with the router's
+  forecast of the extraction on lane-final-6, which the flow does not keep
+  because 13 endpoints then lost more than 0.375 ns from placement. A net's
+  capacitance follows the neighbours that detailed routing gives it (a
+  coupling share of 0.1 to 0.7), and no estimate on the global routes was
+  seen to follow them.
+* The partition's mutant 91, a wait of 3 cycles instead of 7 on entry to
+  ACQUIRE, survives the sign-off bench and has no run that catches it (Mutants
+  above).
+
+These were not run on the release build:
+
+* the bad inputs of the own checks (``make check-faults`` and ``make
+  check-correlation-faults``), which were seen to fail on earlier builds
+* the floorplan check and the equivalence of the placed partition with its
+  RTL, which CI runs and ``make signoff`` does not. The floorplan script was
+  run separately on the release build's placements, with the figures above.
+* the model's self-test and the runs with delayed clock phases
+* the sign-off command with its release bars (``--release``), so both
+  reports give ``release`` false
+
+The checks that were run have these limits:
+
 * Gate-level simulation has no timing, and power comes from activity without
   cell delays, so glitch power is left out.
 * The idle power covers 1,000 cycles of each stretch of one workload, in
   mode ``func`` only.
 * The sign-off DRC did not check density, and the IR drop analysis feeds the
   grid at its pin shapes with ideal supplies.
+* In the partition's equivalence with the RTL, 24 register next states rest
+  on random simulation, not on a proof.
 * The partition was not timed alone again with the top's pin arrivals after
   the lane clocks were balanced. The flat timing covers those paths.
-* The slack correlation is run on the partition only.
+* The slack and capacitance correlations are run on the partition only.
 * The slip latency is measured in RTL simulation only.
 * No test of the SRAMs and no pattern generation for scan exist.
 
@@ -751,14 +811,16 @@ With the bench of commit b0a5c6a on the frozen RTL all 1,300 cases of the
 four seeds passed, in 52 s on two cores (``make -j2 check-reset-crossings
 SIM_THREADS=1``). An undisturbed read took 7 ``hclk`` cycles in every run.
 Seeds 5 to 8 (``RESET_SEEDS="5 6 7 8"``) passed as well, and so did seed 1
-run once in four states without the random start.
-``make
-check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL whose
-AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read cut
-by the core reset in cycle 0, 4 or 5 ended OKAY instead of ERROR, and the
+run once in four states without the random start. In the release build at
+commit a816878 ``make signoff`` ran the check again, and all 1,300 cases
+passed.
+
+``make check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL
+whose AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read
+cut by the core reset in cycle 0, 4 or 5 ended OKAY instead of ERROR, and the
 check failed as it must. A copy whose lane reset leaves the write pointer
-alone fails the check too, through FILL in the first access after a lane
-reset (seed 1, 60 errors).
+alone fails the check too, through FILL in the first access after a lane reset
+(seed 1, 60 errors).
 
 No case fails, so there is no miss to list. The check has these limits:
 
@@ -887,7 +949,8 @@ the same way, and mapped again after every resync.
 
 With the bench of commit 1fcd4b9 on the frozen RTL all 15 cases pass in 54,605
 core cycles, in about 5 s on one core (``make check-requests-meet
-SIM_THREADS=1``). The outcomes themselves confirm the placement, because
+SIM_THREADS=1``). In the release build at commit a816878 ``make signoff``
+ran the check again, with the same result. The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
 third clears of ``strobe_mismatch_clear``, ``sync_clear`` and ``count_clear``,
