@@ -328,6 +328,24 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`clock_balance`
+   * - lane-release
+     - rsmp_lane
+     - final, extracted
+     - 0 / 0 (worst +0.78)
+     - +0.097 (shift +0.081)
+     - 1
+     - 0
+     - 59%
+     - :doc:`release_build`
+   * - top-release
+     - rsmp_top
+     - final, extracted
+     - 0 / 0 (worst +0.08)
+     - +0.079 (shift +0.027)
+     - 30
+     - 0
+     - 92%
+     - :doc:`release_build`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
