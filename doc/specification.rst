@@ -815,7 +815,7 @@ The partition is timed on its own with the port budgets below
      - 3.2 ns input delay after ``lane_clk``, minimum 0
      - the top's 3.0 ns port budget and about 0.2 ns of the top's wire and
        buffering to the west edge. The top delays the lane clock by about
-       0.5 ns (Power and clock plan), so setup has that much more in the
+       0.65 ns (Power and clock plan), so setup has that much more in the
        top, and the hold that the partition's view states is repaired there.
    * - east-edge inputs and outputs
      - 3.5 ns input and output delay on ``core_clk``, minimum 0
@@ -978,12 +978,13 @@ It is left out of the top's tree builder, which placed its buffer in the
 column 2.3 mm away, and is buffered midway between port and pin instead. In
 mode ``shift`` every clock comes from the tester in phase, and the partition
 closes its own lane-to-core paths with both of its clock pins in phase. The
-top therefore delays each lane clock after its midway buffer with
-``sg13g2_buf_4`` cells until it reaches the partition's ``lane_clk`` pin
-within half a buffer of ``core_clk`` at the same partition's ``core_clk``
-pin, measured at the slow corner with placement estimates. This takes three
-buffers a lane and about 0.5 ns. The lane data ports then meet a later clock
-at the partition, and their hold is repaired at the top.
+top therefore delays each lane clock after its midway buffer with buffers
+(``sg13g2_buf_2`` to ``sg13g2_buf_8``) until it reaches the partition's
+``lane_clk`` pin with ``core_clk`` at the same partition's ``core_clk`` pin,
+measured at the slow corner with placement estimates. In top-release this
+took seven buffers a lane and about 0.66 ns, and the clock balance stage on
+the routed layout left six. The lane data ports then meet a later clock at
+the partition, and their hold is repaired at the top.
 
 At the top a scan chain passes from ``core_clk`` to ``hclk`` through a lockup
 latch, and the scan flop's scan-data setup check is timed in mode ``func``
