@@ -336,7 +336,7 @@ standard-cell area over the core, partitions and SRAMs included.
      - 1
      - 0
      - 59%
-     - :doc:`release_build`
+     - :doc:`release_build`, :doc:`release_1_0`
    * - top-release
      - rsmp_top
      - final, extracted
@@ -345,7 +345,7 @@ standard-cell area over the core, partitions and SRAMs included.
      - 30
      - 0
      - 92%
-     - :doc:`release_build`
+     - :doc:`release_build`, :doc:`release_1_0`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -397,3 +397,7 @@ partitions 0.123 and 0.128 ns after the top's own registers. Its overflow,
 DRC and area were not kept. top-final-11 sizes the partitions' pin buffers in
 the tree stage and centres the partitions and their lane clocks again in the
 clock balance stage, and its clock tree check passes all eight sessions.
+
+lane-release and top-release are release 1.0: commit a816878 built from a
+fresh clone with an empty build folder and signed off, then judged with
+``signoff run --release`` at both levels (SIGNOFF PASS).
