@@ -750,7 +750,8 @@ Open and not run
 ----------------
 
 ``make signoff`` of the release build at commit a816878 ended with the
-verdict OPEN. Both levels give SIGNOFF PASS and every own check passes but
+verdict OPEN, and ``signoff run --release`` then gave SIGNOFF PASS at both
+levels on the same build. Both levels give SIGNOFF PASS and every own check passes but
 one, so the design is not signed off. These items are open:
 
 * The wire capacitance correlation fails (``rc_correlation`` in
@@ -758,7 +759,8 @@ one, so the design is not signed off. These items are open:
   (Metal2) of the partition's nets over 100 um lie within 10%, against 95%.
   The best result of any attempt was 41.9% to 64.6%, with the router's
   forecast of the extraction on lane-final-6, which the flow does not keep
-  because 13 endpoints then lost more than 0.375 ns from placement. A net's
+  because 13 endpoints then lost up to 0.526 ns from placement, beyond the
+placement margin. A net's
   capacitance follows the neighbours that detailed routing gives it (a
   coupling share of 0.1 to 0.7), and no estimate on the global routes was
   seen to follow them.
@@ -774,8 +776,6 @@ These were not run on the release build:
   RTL, which CI runs and ``make signoff`` does not. The floorplan script was
   run separately on the release build's placements, with the figures above.
 * the model's self-test and the runs with delayed clock phases
-* the sign-off command with its release bars (``--release``), so both
-  reports give ``release`` false
 
 The checks that were run have these limits:
 
