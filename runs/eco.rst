@@ -163,3 +163,16 @@ Open points
 * A round whose reroute leaves violations is followed by another. After three
   rounds the stage writes its database, prints the number left and does not
   stop the build, so sign-off is the check that catches them.
+
+Release build
+-------------
+
+In the release build (commit a816878, layouts lane-release and top-release)
+the ECO stage follows the clock balance stage and read, at both levels::
+
+   eco: nothing to repair in 2 modes at 2 corners
+
+so it left both layouts as the clock balance stage wrote them. The clock
+balance stage changed 8 cells of the top and rerouted 15 nets in one round
+(``core_clk`` registers 2.185 to 2.269 ns at the slow corner, 0.084 ns), and
+left the partition unchanged.
