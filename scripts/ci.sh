@@ -35,7 +35,7 @@ signoff_step() {
 step model-selftest python3 tests/model/test_model.py
 step floorplan-check-faults make -C tests/cases/floorplan check
 step verdict-faults make signoff-verdict-faults
-step reset-crossings make check-reset-crossings
+step reset-crossings make -j4 check-reset-crossings SIM_THREADS=1
 step sync-jitter make check-sync-jitter
 step requests-meet make check-requests-meet
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
