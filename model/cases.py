@@ -171,22 +171,57 @@ def rollover_cycle(number):
     return first_rollover() + number * EPOCH_LENGTH
 
 
+def held_line(case, lane, close):
+    """Line in the lane's input registers when rx_window, falling in cycle close, stops its write clock."""
+    clock = case["clocks"]["lane_clk"][lane]
+    settings = case["lanes"][lane]
+    edges = model.lane_edges(clock, settings["clock_stops_ps"], core_edge(close + 40))
+    # the gate passes an edge if the partition's window copy was high two
+    # lane edges before, and the copy follows the pin of three core edges before
+    copy_lag = model.WINDOW_TOP_DELAY + model.WINDOW_PART_DELAY - 1
+    line = -1
+    held = None
+    for index, time in enumerate(edges):
+        if index >= 2 and (edges[index - 2] - CORE_FIRST_EDGE) // CORE_PERIOD - copy_lag > close:
+            return held
+        if time >= settings["start_ps"]:
+            line += 1
+        held = line
+    return None
+
+
+def held_marker_close(case, lane, rollover):
+    """First closure before the rollover that holds the lane's marker sample."""
+    settings = case["lanes"][lane]["analog"]
+    period = case["pilot"]["period_chips"]
+    target = rollover_cycle(rollover)
+    for close in range(target - MARKER_LEAD - 40, target - MARKER_LEAD + 20):
+        line = held_line(case, lane, close)
+        if line is not None and line >= settings["marker_offset"] \
+                and (line - settings["marker_offset"]) % period == 0:
+            return close
+    raise SystemExit(f"no closure before rollover {rollover} holds a marker of lane {lane}")
+
+
 def window():
     case = base_case(
         "window",
         "rx_window closed and reopened five times: between a slip request and its apply index, "
         "in mid-epoch, 100 cycles before a rollover with the next marker written but not read, "
-        "just after a rollover, and for 100 cycles between a marker and its rollover, so that "
-        "the marker written before the window closed is not used. Every lane acquires again "
-        "after each.",
+        "just after a rollover, and for 100 cycles from the cycle that leaves lane 0's marker "
+        "sample in its input registers, so that this marker, written after the opening, is not "
+        "used. Every lane acquires again after each.",
         15300)
     case["lanes"][2]["analog"]["delay"] = 0.15
+    # A read side that records the marker toggle before the held marker's
+    # toggle has crossed parks on that marker and acquires one epoch early.
+    held = held_marker_close(case, 0, 13)
     closures = [
         (WINDOW_SLIP_REQUEST + 2, rollover_cycle(3) + 500),
         (rollover_cycle(5) + 400, rollover_cycle(5) + 600),
         (rollover_cycle(7) + 900, rollover_cycle(8) + 300),
         (rollover_cycle(11) + 5, rollover_cycle(11) + 500),
-        (rollover_cycle(13) - 200, rollover_cycle(13) - 100),
+        (held, held + 100),
     ]
     changes = []
     for close, reopen in closures:
