@@ -173,16 +173,18 @@ def rollover_cycle(number):
 
 def held_line(case, lane, close):
     """Line in the lane's input registers when rx_window, falling in cycle close, stops its write clock."""
+    core = case["clocks"]["core_clk"]
     clock = case["clocks"]["lane_clk"][lane]
     settings = case["lanes"][lane]
-    edges = model.lane_edges(clock, settings["clock_stops_ps"], core_edge(close + 40))
+    end_ps = core["first_edge_ps"] + (close + 40) * core["period_ps"]
+    edges = model.lane_edges(clock, settings.get("clock_stops_ps", []), end_ps)
     # the gate passes an edge if the partition's window copy was high two
     # lane edges before, and the copy follows the pin of three core edges before
     copy_lag = model.WINDOW_TOP_DELAY + model.WINDOW_PART_DELAY - 1
     line = -1
     held = None
     for index, time in enumerate(edges):
-        if index >= 2 and (edges[index - 2] - CORE_FIRST_EDGE) // CORE_PERIOD - copy_lag > close:
+        if index >= 2 and (edges[index - 2] - core["first_edge_ps"]) // core["period_ps"] - copy_lag > close:
             return held
         if time >= settings["start_ps"]:
             line += 1

@@ -32,36 +32,6 @@ def write_json(case, folder):
         handle.write("\n")
 
 
-def held_line(case, lane, close_cycle):
-    """Line in the lane's input registers when a closure at close_cycle stops its write clock."""
-    core = case["clocks"]["core_clk"]
-    clock = case["clocks"]["lane_clk"][lane]
-    settings = case["lanes"][lane]
-
-    def core_cycle_of(time_ps):
-        if time_ps < core["first_edge_ps"]:
-            return -1
-        return (time_ps - core["first_edge_ps"]) // core["period_ps"]
-
-    def window_part(cycle):
-        pin_cycle = cycle - model.WINDOW_TOP_DELAY - model.WINDOW_PART_DELAY
-        return pin_cycle < close_cycle
-
-    end_ps = cases.core_edge(close_cycle + 40)
-    edges = model.lane_edges(clock, settings.get("clock_stops_ps", []), end_ps)
-    line = -1
-    last_open = None
-    for index, time in enumerate(edges):
-        gate_on = index < 2 or window_part(core_cycle_of(edges[index - 2]) + 1)
-        if time >= settings["start_ps"]:
-            line += 1
-        if gate_on:
-            last_open = line
-        elif last_open is not None:
-            return last_open
-    return None
-
-
 def marker_lines(folder, lane):
     lines = model.read_hex_lines(os.path.join(folder, f"lane{lane}.hex"))
     return {index for index, word in enumerate(lines) if model.unpack_lane_word(word)[0]}
@@ -88,7 +58,7 @@ def make(shift, out):
         target = cases.rollover_cycle(rollover)
         chosen = None
         for close in range(target - SEARCH_FROM, target - SEARCH_TO):
-            held = held_line(case, lane, close)
+            held = cases.held_line(case, lane, close)
             if held in markers:
                 chosen = close
                 break
