@@ -89,7 +89,10 @@ testbench fails on:
    * - ``window``
      - ``rx_window`` closed between a request and its apply index, in
        mid-epoch, 100 cycles before a rollover with the next marker unread,
-       and just after a rollover. Vectors, slips and STATUS against the model.
+       just after a rollover, and for 100 cycles from the cycle that leaves
+       lane 0's marker sample in its input registers. That marker is written
+       after the opening and must not be used. Vectors, slips and STATUS
+       against the model.
        After the case, two closures of the bench's own with lane 0's STATE
        read in the last cycle before and in the first cycle after the
        partition's window copy falls.
@@ -139,7 +142,10 @@ Bench results
 ``rsmp_lane``, on the bench as of commit b4f8b7d, ran all twelve runs on the
 RTL in a two-state simulator, each from a random start state with its own
 seed. The partition is tested through the top, as its four instances in the
-testbench. Every run passes at both levels.
+testbench. Every run passes at both levels. With the cases as of commit
+64a5eeb, ``--only bench,coverage`` at the partition and ``--only
+bench,coverage,mutants`` at the top passed every run again, with the figures
+below and the coverage unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -272,18 +278,21 @@ proved equivalent to the design are replaced and not counted. The bars are
    * - ``rsmp_lane``
      - 26 of 30 (86.7%)
      - 17 of 20 (85%)
-     - 3 and 3
+     - 3 and 2
    * - ``rsmp_top``
-     - 29 of 30 (96.7%)
-     - 14 of 20 (70%)
-     - 1 and 1
+     - 28 of 30 (93.3%)
+     - 15 of 20 (75%)
+     - 0 and 1
 
-The figures are from ``signoff run signoff/rsmp_lane.toml --only mutants``
-and ``signoff run signoff/rsmp_top.toml --only mutants`` on the bench as of
-commit b4f8b7d. Before that commit the same command gave 26 of 30 and 17 of
-20 for the partition and 26 of 30 and 14 of 20 for the top, with the
-survivors below. The partition's figures and survivors are unchanged, and
-the top's three survivors of the first draw are now caught.
+The figures are from ``signoff run signoff/rsmp_lane.toml --only mutants`` and
+``signoff run signoff/rsmp_top.toml --only bench,coverage,mutants`` with the
+cases as of commit 64a5eeb, on the RTL with the wait change of commit 1ace559,
+which moved the draw. With the ``window`` case as of commit a816878 the
+partition's run gave 26 of 30 and 16 of 20, and survivor 91 survived. Every
+survivor of both runs is in the table below (partition 0, 2, 22, 25, 94, 97
+and 108, top 1, 29, 92, 94, 99, 102 and 103). Before commit b4f8b7d the same
+commands gave 26 of 30 and 17 of 20 for the partition and 26 of 30 and 14 of
+20 for the top.
 
 Two checks of the bench catch mutants only in one exact cycle, and both are
 placed from events rather than from fixed times.
@@ -306,7 +315,8 @@ placed from events rather than from fixed times.
   first stage never reset and the first stage of a lane reset synchronizer
   stuck at 1, for each of the four lanes.
 
-Survivors before commit b4f8b7d and what became of each:
+Survivors before commit b4f8b7d, survivor 91 of the partition's control draw
+after the wait change of commit 1ace559, and what became of each:
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +425,31 @@ Survivors before commit b4f8b7d and what became of each:
        their clock runs or not, and one cycle after the release the register
        holds the synchronized window, as the design's does. The bench starts
        it at 0, the reset value, so its start value is never seen either.
+   * - partition
+     - bit 2 of the wait loaded on entry to ACQUIRE stuck at 0, so
+       ``u_control.wait_next`` loads 3 instead of 7 (91)
+     - caught
+     - ``+test=window``, since commit 64a5eeb. The case's fifth closure
+       starts in the cycle that leaves lane 0's marker sample in its input
+       registers, and that sample is written at the first gated lane edge
+       after the opening. With a wait of 3 the read side records the toggle
+       before the held marker's toggle has crossed, parks on the old marker
+       and searches one epoch early. Lane 0 then ends with a retard slip,
+       COUNT_FLAG 0, PEAK amplitude 17,592 where the model gives 324,848, and
+       only 4 of the 5 stretches are seen.
+
+Survivor 91 was also run on a copy of ``lane_control`` outside ``rtl/`` that
+loads a wait of 1 to 7 in lane 0 alone. The ``window`` run failed with waits
+of 1, 2 and 3 and passed with 4 to 7, both in the two-state simulator of the
+sign-off runs (seed 14) and in the four-state simulator (seed 1). The RTL
+passed in both, in the four-state simulator with seeds 1 and 2. With lane 0's
+first edge moved by 0 to 7,000 ps in steps of 500 ps, and the closure found
+again by ``model/cases.py`` for each phase, a wait of 3 failed and a wait of 4
+passed at all 15 phases. At the nominal synchronizer latency the held
+marker's toggle has crossed by the time a wait of 4 records it, so the bench
+cannot tell a wait of 4 to 6 from 7. The synchronizer latency runs below
+catch waits of 4 and 5, but a wait of 6 passed every run that was made (a
+listed weakness).
 
 Equivalence
 -----------
@@ -693,6 +728,53 @@ run in the two-state one. With the delay model, ``make check-sync-jitter
 JITTER_CASES=resync JITTER_HELD_SHIFTS=`` passed 16 of 16 runs at the four
 shifts and seeds 1 to 4.
 
+Before commit b3d051a the generator of the held-marker case placed every
+closure one cycle late. It took ``rx_window`` as low at the edge of the
+closure's own cycle, although the pin falls half a cycle after that edge, so
+the lane gate passed one edge more than it assumed. The marker was then
+written at the last gated edge before the stop and the sample after it was
+held, as a trace of lane 0's write side showed for a closure in cycle 12,763
+in a copy of the ``window`` case. Another lane's marker was held at some of
+those closures only because the lanes' markers fall within a cycle of each
+other, as lane 3's at lane 0's closure in the run described below. Every
+held-marker figure above comes from those cases. The generator now takes each
+closure from ``held_line`` in ``model/cases.py``, which the ``window`` case
+uses too, and the marker itself is held. With it, ``make check-sync-jitter``
+passed 124 of 124 runs (the five cases at the four shifts and the held-marker
+case at its 11 shifts, seeds 1 to 4 each) in 2 min 32 s on three cores, and
+``make check-sync-jitter-faults`` failed as it must on each of its four bad
+inputs. On the copy of ``lane_control`` above, with the wait changed in every
+lane, the held-marker case at shifts 0, 2,046, 4,092 and 6,138 gave these
+results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait
+     - delay
+     - seeds
+     - result
+   * - 3
+     - off
+     - 1
+     - 0 of 4 pass
+   * - 4
+     - on
+     - 1 and 2
+     - 0 of 8 pass
+   * - 5
+     - on
+     - 1 and 2
+     - 2 of 8 pass
+   * - 6
+     - on
+     - 1 and 2
+     - 8 of 8 pass
+   * - 7
+     - off
+     - 1
+     - 4 of 4 pass
+
 ``check-sync-jitter-faults`` passes the held-marker case with the delay off,
 and fails the same log judged as a run with delays, a wrong expected vector,
 the design's synchronizer in place of the model, and ``lane_control`` with a
@@ -732,6 +814,10 @@ Open and not run
 * The slack correlation is run on the partition only.
 * The slip latency is measured in RTL simulation only.
 * No test of the SRAMs and no pattern generation for scan exist.
+* A wait of 6 cycles on entry to ACQUIRE, one short of the specification's,
+  passed every run made with it: the ``window`` run at nominal latency and
+  the held-marker case at four shifts with the delay on, seeds 1 and 2. Waits
+  of 4 and 5 are caught only with the delay on.
 
 Resets in transfers between clocks
 ----------------------------------
