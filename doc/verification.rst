@@ -89,7 +89,10 @@ testbench fails on:
    * - ``window``
      - ``rx_window`` closed between a request and its apply index, in
        mid-epoch, 100 cycles before a rollover with the next marker unread,
-       and just after a rollover. Vectors, slips and STATUS against the model.
+       just after a rollover, and for 100 cycles from the cycle that leaves
+       lane 0's marker sample in its input registers. That marker is written
+       after the opening and must not be used. Vectors, slips and STATUS
+       against the model.
        After the case, two closures of the bench's own with lane 0's STATE
        read in the last cycle before and in the first cycle after the
        partition's window copy falls.
@@ -142,6 +145,9 @@ runs of both levels (``signoff run signoff/rsmp_lane.toml`` and
 simulator, each from a random start state with its own seed. The partition is
 tested through the top, as its four instances in the testbench. Every run
 passes at both levels.
+With the cases as of commit 64a5eeb, ``--only bench,coverage`` at the
+partition and ``--only bench,coverage,mutants`` at the top passed every run
+again, with the coverage unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +278,7 @@ proved equivalent to the design are replaced and not counted. The bars are
      - proved equivalent
    * - ``rsmp_lane``
      - 26 of 30 (86.7%)
-     - 16 of 20 (80%)
+     - 17 of 20 (85%)
      - 3 and 2
    * - ``rsmp_top``
      - 28 of 30 (93.3%)
@@ -280,10 +286,13 @@ proved equivalent to the design are replaced and not counted. The bars are
      - 0 and 1
 
 The figures are from the sign-off runs of the release build at commit
-a816878. The last recorded sign-off (commit 258c23b) gave 26 of 30 and 17 of
-20 for the partition and 26 of 30 and 14 of 20 for the top. The partition's
-control draw now holds one new survivor (91), every other survivor below was
-listed before, and four earlier survivors at the top are now caught.
+a816878, except the partition's control draw, which is from ``signoff run
+signoff/rsmp_lane.toml --only mutants`` with the cases as of commit 64a5eeb.
+The release build gave 16 of 20 there, with survivor 91, which the
+``window`` case now catches. The last recorded sign-off before the release
+(commit 258c23b) gave 26 of 30 and 17 of 20 for the partition and 26 of 30
+and 14 of 20 for the top. Every other survivor below was listed before, and
+four earlier survivors at the top are now caught.
 
 Two checks of the bench catch mutants only in one exact cycle, and both are
 placed from events rather than from fixed times.
@@ -340,15 +349,16 @@ gives each, and what became of them:
      - bit 2 of ``u_control.wait_next`` stuck at 0 on a restart (91), so
        ACQUIRE waits 3 cycles instead of 7 before it records the marker
        toggle
-     - survives, **open**
-     - New in the release build. The wait was raised from 4 to 7 cycles for
-       a marker held through a window closure (Design review, R3-1). The
-       sign-off bench holds no marker through a closure and has no
-       synchronizer delay, and even the held-marker case passed there with a
-       wait of 4 (44 of 44 runs with the delay off). The held-marker cases of
-       ``make check-sync-jitter`` with the delay on are the test for this
-       wait, and with a wait of 4 they failed all 132 runs, but they were not
-       run on this mutant. The mutant needs a run that catches it.
+     - caught
+     - New in the release build, where it survived. ``+test=window`` catches
+       it since commit 64a5eeb: the case's fifth closure starts in the cycle
+       that leaves lane 0's marker sample in its input registers, and that
+       sample is written at the first gated lane edge after the opening.
+       With a wait of 3 the read side records the toggle before the held
+       marker's toggle has crossed, parks on the old marker and searches one
+       epoch early. Lane 0 then ends with a retard slip, COUNT_FLAG 0, PEAK
+       amplitude 17,592 where the model gives 324,848, and only 4 of the 5
+       stretches are seen.
    * - partition, top
      - ``u_control.prefetch_side`` inverted or stuck at 0 in one of the two
        prefetch indices, ``u_control.prefetch`` stuck at 1 in the search's
@@ -424,6 +434,19 @@ checks of the bench:
 
 The run named first for each is the one that the release build's mutant
 table (``mutants.csv`` of the sign-off command) gives as catching it.
+
+Survivor 91 was also run on a copy of ``lane_control`` outside ``rtl/`` that
+loads a wait of 1 to 7 in lane 0 alone. The ``window`` run failed with waits
+of 1, 2 and 3 and passed with 4 to 7, both in the two-state simulator of the
+sign-off runs (seed 14) and in the four-state simulator (seed 1). The RTL
+passed in both, in the four-state simulator with seeds 1 and 2. With lane 0's
+first edge moved by 0 to 7,000 ps in steps of 500 ps, and the closure found
+again by ``model/cases.py`` for each phase, a wait of 3 failed and a wait of 4
+passed at all 15 phases. At the nominal synchronizer latency the held
+marker's toggle has crossed by the time a wait of 4 records it, so the bench
+cannot tell a wait of 4 to 6 from 7. The synchronizer latency runs below
+catch waits of 4 and 5, but a wait of 6 passed every run that was made (a
+listed weakness).
 
 Equivalence
 -----------
@@ -724,6 +747,53 @@ the delay model, ``make check-sync-jitter JITTER_CASES=resync
 JITTER_HELD_SHIFTS=`` passed 16 of 16 runs at the four shifts and seeds 1 to
 4.
 
+Before commit b3d051a the generator of the held-marker case placed every
+closure one cycle late. It took ``rx_window`` as low at the edge of the
+closure's own cycle, although the pin falls half a cycle after that edge, so
+the lane gate passed one edge more than it assumed. The marker was then
+written at the last gated edge before the stop and the sample after it was
+held, as a trace of lane 0's write side showed for a closure in cycle 12,763
+in a copy of the ``window`` case. Another lane's marker was held at some of
+those closures only because the lanes' markers fall within a cycle of each
+other, as lane 3's at lane 0's closure in the run described below. Every
+held-marker figure above comes from those cases. The generator now takes each
+closure from ``held_line`` in ``model/cases.py``, which the ``window`` case
+uses too, and the marker itself is held. With it, ``make check-sync-jitter``
+passed 124 of 124 runs (the five cases at the four shifts and the held-marker
+case at its 11 shifts, seeds 1 to 4 each) in 2 min 32 s on three cores, and
+``make check-sync-jitter-faults`` failed as it must on each of its four bad
+inputs. On the copy of ``lane_control`` above, with the wait changed in every
+lane, the held-marker case at shifts 0, 2,046, 4,092 and 6,138 gave these
+results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait
+     - delay
+     - seeds
+     - result
+   * - 3
+     - off
+     - 1
+     - 0 of 4 pass
+   * - 4
+     - on
+     - 1 and 2
+     - 0 of 8 pass
+   * - 5
+     - on
+     - 1 and 2
+     - 2 of 8 pass
+   * - 6
+     - on
+     - 1 and 2
+     - 8 of 8 pass
+   * - 7
+     - off
+     - 1
+     - 4 of 4 pass
+
 ``check-sync-jitter-faults`` passes the held-marker case with the delay off,
 and fails the same log judged as a run with delays, a wrong expected vector,
 the design's synchronizer in place of the model, and ``lane_control`` with a
@@ -765,8 +835,8 @@ placement margin. A net's
   coupling share of 0.1 to 0.7), and no estimate on the global routes was
   seen to follow them.
 * The partition's mutant 91, a wait of 3 cycles instead of 7 on entry to
-  ACQUIRE, survives the sign-off bench and has no run that catches it (Mutants
-  above).
+  ACQUIRE, survived the release build's bench. The ``window`` case has caught
+  it since commit 64a5eeb, after the release (Mutants above).
 
 These were not run on the release build:
 
@@ -792,6 +862,10 @@ The checks that were run have these limits:
 * The slack and capacitance correlations are run on the partition only.
 * The slip latency is measured in RTL simulation only.
 * No test of the SRAMs and no pattern generation for scan exist.
+* A wait of 6 cycles on entry to ACQUIRE, one short of the specification's,
+  passed every run made with it: the ``window`` run at nominal latency and
+  the held-marker case at four shifts with the delay on, seeds 1 and 2. Waits
+  of 4 and 5 are caught only with the delay on.
 
 Resets in transfers between clocks
 ----------------------------------
