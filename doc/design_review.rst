@@ -245,9 +245,10 @@ same command on the same final layouts.
        crosses in 3 more.
      - ``make check-sync-jitter`` passes 124 of 124 runs, among them the
        held-marker cases at 11 lane clock phases and seeds 1 to 4.
-       ``+test=window`` passes. A mutant that shortens the wait to 3 cycles
-       survives the sign-off bench, and the check was not run on it
-       (Verification plan, section Mutants).
+       ``+test=window`` holds a marker through its fifth closure (since
+       commit 64a5eeb) and fails with a wait of 3 cycles or less, which
+       catches the mutant that shortens the wait to 3 (Verification plan,
+       section Mutants).
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

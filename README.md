@@ -89,9 +89,12 @@ Open (`signoff/pending`):
 
 Not done: metal fill beyond fill cells (left to the chip), a bump or pad map
 for the IR-drop feed points, and functional ECOs (none asked for; the ECO
-stage found nothing to repair). The partition's mutant survivor 91 (a shorter
-wait on entry to ACQUIRE) is caught by the synchronizer latency bench but not
-by the sign-off bench's mutant run.
+stage found nothing to repair).
+
+After release 1.0 the bench's `window` case holds a marker through a window
+closure (commit 64a5eeb), which catches the partition's mutant survivor 91
+(a wait of 3 cycles instead of 7 on entry to ACQUIRE); the partition's control
+draw then gives 17 of 20. The design is unchanged since the release.
 
 ## Building and testing
 
