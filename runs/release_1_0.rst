@@ -78,3 +78,22 @@ Not run in the release
 ``make check-correlation-faults``, ``make handoff-faults``, ``make
 eco-faults``) are not part of ``make signoff`` and were not run on the release
 clone. CI runs its own part on every landing.
+
+After the release
+-----------------
+
+Commit 64a5eeb, after the release, makes the ``window`` case hold lane 0's
+marker through its fifth closure, which catches survivor 91, and fixes the
+generator of the synchronizer latency bench's held-marker cases. The design,
+flow and constraints are unchanged. On the release build's layouts, from a
+clone at commit f91e0c9:
+
+.. code-block:: text
+
+   signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants,gatesim
+   signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants,gatesim
+
+gave SIGNOFF PARTIAL with every run check passing at both levels: bench 16
+and 20 items, gate-level 24 items each, mutants 26 of 30 and 17 of 20
+(partition) and 29 of 30 and 15 of 20 (top), and the workload's figures as
+in the release (20,861 cycles, 20,855 vectors, 6 slips).

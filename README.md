@@ -93,8 +93,10 @@ stage found nothing to repair).
 
 After release 1.0 the bench's `window` case holds a marker through a window
 closure (commit 64a5eeb), which catches the partition's mutant survivor 91
-(a wait of 3 cycles instead of 7 on entry to ACQUIRE); the partition's control
-draw then gives 17 of 20. The design is unchanged since the release.
+(a wait of 3 cycles instead of 7 on entry to ACQUIRE). On the release build's
+layouts, `signoff run --only lock,design,bench,coverage,mutants,gatesim` then
+passed at both levels, with mutants 26 of 30 and 17 of 20 (partition) and 29
+of 30 and 15 of 20 (top). The design is unchanged since the release.
 
 ## Building and testing
 
