@@ -261,6 +261,36 @@ Partition ports (``rsmp_lane``)
 
 Every east-edge signal is registered on both sides of the partition boundary.
 
+Interrupt mask register
+-----------------------
+
+Release 1.1 adds one register to the top's map, which the specification's
+AHB-Lite register slave section gives in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x024
+     - IRQ_MASK
+     - RW
+     - 0x0000FFFF
+     - 15:0 one enable for each STATUS bit 15:0 (COUNT_FLAG, OVERFLOW,
+       UNDERFLOW, SYNC_GEN, SYNC_NOROLL, STROBE_MISMATCH, SKEW), 31:16 read 0
+
+``irq`` is high while CTRL.IRQ_EN is set and a STATUS bit in 15:0 is set
+whose IRQ_MASK bit is set. Counted from the ``core_clk`` edge on which a flag
+is set or cleared, or on which a write to IRQ_MASK or CTRL takes effect, the
+interrupt level register follows on the next ``core_clk`` edge and ``irq``
+on the second or third ``hclk`` edge after that. A write takes effect on the
+fourth ``core_clk`` edge after its request toggle changes, as every register
+write does. Release 1.0 has no IRQ_MASK, reads 0 at 0x024 and raises ``irq``
+for any set flag.
+
 Requests that meet
 ------------------
 
@@ -322,8 +352,11 @@ unless the core reset is asserted.
        but core-ready has not yet crossed back, so the access ends with
        ERROR and has no effect. This lasts about three ``hclk`` cycles after
        ``hresetn`` rises and three to four after ``core_rst_n`` rises. After
-       ``laneK_rst_n`` the access ends OKAY.
-     - ``ahb``, ``resets``, ``crossing``
+       ``laneK_rst_n`` the access ends OKAY. IRQ_MASK follows the same rule
+       and reads 0x0000FFFF after ``core_rst_n``, and its value from before
+       the reset after ``hresetn`` or ``laneK_rst_n``, which do not reset it.
+     - ``ahb``, ``resets``, ``crossing``; ``meet: irq_mask_after_reset`` for
+       IRQ_MASK
    * - a read in the data phase of a write to the same word
      - ``hreadyout`` stays low until the write's acknowledge returns, so the
        read is taken after the write and returns the written value, also for
@@ -477,6 +510,21 @@ on the edge that ends that cycle.
      - SLIPS K is read-only and counts the grant on the edge after the read
        samples it, so the read misses that grant.
      - ``meet: slips_read``
+   * - an IRQ_MASK write in the cycle in which a flag is set
+     - The flag and IRQ_MASK change on the same edge, and the interrupt
+       level register takes both on the next edge. A write that clears the
+       flag's bit keeps ``irq`` low for that flag, and one that sets it
+       raises ``irq``, with no cycle in which the new flag meets the old
+       mask.
+     - ``meet: irq_mask_flag_set``
+   * - an IRQ_MASK write and a STATUS clear
+     - The register block takes one access at a time, so the two writes take
+       effect on edges at least one access apart, each in the order the bus
+       made them. A STATUS clear before a write that sets the flag's bit
+       keeps ``irq`` low. The opposite order raises ``irq`` from the mask
+       write until the clear has passed the interrupt level register and the
+       synchronizer.
+     - ``meet: irq_mask_status_clear``
    * - an EPOCH_LEN write while the epoch counter runs
      - The counter uses the new length from the second cycle after the
        write. If it then reads the new ``L - 2`` or more, it wraps to 0 two

@@ -643,8 +643,11 @@ about three ``hclk`` cycles after ``hresetn`` rises and three to four after
 ``core_rst_n`` rises, every access ends with a two-cycle ERROR response, so no
 access is taken while the logic behind it is in reset. A write whose request
 the core half has not yet taken when ``hresetn`` is asserted is discarded.
-``irq`` is high while
-CTRL.IRQ_EN is set and any STATUS flag is set.
+``irq`` is high while CTRL.IRQ_EN is set and any STATUS flag in bits 15:0
+whose IRQ_MASK bit is set is set. A change of a flag, of IRQ_MASK or of IRQ_EN
+reaches the interrupt level register on the next ``core_clk`` edge, and
+``irq`` follows on the second or third ``hclk`` edge after that, through the
+interrupt synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -690,6 +693,11 @@ CTRL.IRQ_EN is set and any STATUS flag is set.
      - TIME
      - RO
      - time stamp now
+   * - 0x024
+     - IRQ_MASK
+     - RW
+     - 15:0 one enable for each STATUS flag bit 15:0 (reset 0xFFFF),
+       release 1.1 on
    * - 0x030 + 4K
      - COUNT_TIME K
      - RO
@@ -715,6 +723,24 @@ CTRL.IRQ_EN is set and any STATUS flag is set.
      - lane K registers
      - as the lane
      - word ``(haddr - 0x100 - 0x40K) / 4`` of lane K's register block
+
+Interrupt mask
+~~~~~~~~~~~~~~
+
+Release 1.0 raises ``irq`` for any set flag, so a flag that stays set, such
+as SKEW while the skew stays over its limit, holds ``irq`` high and the
+interrupt cannot be used for the count flags. Release 1.1 adds IRQ_MASK at
+0x024, word 9 of the top's register block, on ``core_clk`` beside CTRL. Bit
+``n`` enables STATUS bit ``n`` for ``irq``. Bits 31:16 read 0 and ignore
+writes. The reset value 0x0000FFFF enables every flag, so firmware written
+for release 1.0 sees no change. The flags, their set and clear rules and
+every other register are as in release 1.0.
+
+The change touches the register block and the interrupt level only. No
+port, clock, crossing or partition changes, and the partition layout and
+views of release 1.0 are used unchanged. Release 1.1 is made as a functional
+ECO on the routed top of release 1.0 (Integration notes, section Release
+1.1).
 
 Timing budgets
 --------------
