@@ -227,7 +227,7 @@ $(TOP)/reports/3_place.shift.tns.txt: $(TOP)/shift.inputs
 	@cat $@
 
 # clock tree, routing, final database and GDS of a level:
-# $(call late_stages,DIR,ENV,MODE_SDC_STEM,GDS_FILES,EXTRA_INPUTS)
+# $(call late_stages,DIR,ENV,MODE_SDC_STEM,GDS_FILES,EXTRA_INPUTS,GDS_LEFS,FINISH_FROM)
 define late_stages
 $(1)/cts.inputs: $(1)/results/3_place.odb $(3).func.sdc $(3).shift.sdc $$(LAYOUT_COMMON) flow/cts.tcl flow/shift_hold.tcl $(5) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
@@ -243,10 +243,10 @@ $(1)/results/5_3_fill.odb: $(1)/route.inputs
 	$(2) $$(call place_and_route,flow/route.tcl,$(1)/logs/5_route.log)
 	@cat $(1)/reports/5_1_grt.tns.txt
 
-$(1)/finish.inputs: $(1)/results/$$(FINISH_FROM).odb $(3).func.sdc $$(LAYOUT_COMMON) flow/finish.tcl flow/extract.tcl $(5) FORCE
+$(1)/finish.inputs: $(1)/results/$(or $(7),$$(FINISH_FROM)).odb $(3).func.sdc $$(LAYOUT_COMMON) flow/finish.tcl flow/extract.tcl $(5) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $(1)/results/6_final.odb: $(1)/finish.inputs
-	$(2) FINISH_FROM=$$(FINISH_FROM) $$(call place_and_route,flow/finish.tcl,$(1)/logs/6_final.log)
+	$(2) FINISH_FROM=$(or $(7),$$(FINISH_FROM)) $$(call place_and_route,flow/finish.tcl,$(1)/logs/6_final.log)
 	@cat $(1)/reports/6_final.tns.txt
 
 $(1)/reports/6_final.%.tns.txt: $(1)/results/6_final.odb $(3).%.sdc
@@ -412,3 +412,4 @@ clean:
 	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE) $(ECO_TRIAL) $(BUILD)/eco_faults $(HANDOFF_FAULTS) $(VERDICT_CASES)
 include checks.mk
 include correlation.mk
+include eco.mk
