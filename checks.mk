@@ -15,8 +15,12 @@ TOP_DEF ?= $(TOP)/results/3_place.def
 LANE_SCAN_REPORT ?= $(LANE)/reports/scan_chains.rpt
 TOP_SCAN_REPORT ?= $(TOP)/reports/scan_chains.rpt
 
-BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rsmp_top.json'))['bench']['files']))")
-TOP_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rsmp_top.json'))['files']))")
+# The RTL and benches are this checkout's by default. SOURCE_PREFIX names a
+# patched copy instead, such as the ECO's (SOURCE_PREFIX=$(ECO_SOURCE)/).
+SOURCE_PREFIX ?=
+design_list = $(addprefix $(SOURCE_PREFIX),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SOURCE_PREFIX)designs/rsmp_top.json'))$(1)))"))
+BENCH_FILES = $(call design_list,['bench']['files'])
+TOP_RTL_FILES = $(call design_list,['files'])
 
 .PHONY: checks check-faults check-scan-shift-lane check-scan-shift-top check-scan-shift-faults \
   check-xcheck check-xcheck-netlist check-xcheck-faults check-slip-latency check-slip-latency-faults \
@@ -269,7 +273,7 @@ clock-tree-case-missing:
 # resets in every transfer between clocks, from random start states on the RTL
 RESETS := $(CHECKS)/reset_crossings
 RESET_SEEDS ?= 1 2 3 4
-RESET_BENCH = $(filter-out tb/rsmp_tb.sv,$(BENCH_FILES)) tb/rsmp_reset_tb.sv
+RESET_BENCH = $(filter-out $(SOURCE_PREFIX)tb/rsmp_tb.sv,$(BENCH_FILES)) $(SOURCE_PREFIX)tb/rsmp_reset_tb.sv
 
 .PHONY: check-reset-crossings check-reset-crossings-faults
 checks: check-reset-crossings check-sync-jitter
@@ -310,8 +314,8 @@ JITTER_DELAY ?= 1
 # cycles after a write refused after hresetn.
 JITTER_FIXED ?= dut.u_window.u_window_sync,u_register_access.u_request_sync,u_ahb_slave.u_ready_sync
 
-JITTER_RTL_FILES = $(filter-out rtl/common/rsmp_sync.sv,$(TOP_RTL_FILES))
-JITTER_SIM_FILES = $(BENCH_FILES) tb/rsmp_sync_jitter.sv $(JITTER_RTL_FILES)
+JITTER_RTL_FILES = $(filter-out $(SOURCE_PREFIX)rtl/common/rsmp_sync.sv,$(TOP_RTL_FILES))
+JITTER_SIM_FILES = $(BENCH_FILES) $(SOURCE_PREFIX)tb/rsmp_sync_jitter.sv $(JITTER_RTL_FILES)
 
 # runs are CASE_SHIFT_sSEED; the held-marker cases go through the plain model comparison
 JITTER_RUNS := $(foreach case,$(JITTER_CASES),$(foreach shift,$(JITTER_SHIFTS),$(foreach seed,$(JITTER_SEEDS),$(case)_$(shift)_s$(seed)))) \
@@ -363,14 +367,14 @@ check-sync-jitter-faults:
 	$(call simulate_seeded,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(JITTER_FAULTS)/design_sync.log,1,\
 	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE))
 	$(call expect_failure,sync_jitter_design_sync,$(PYTHON) scripts/sync_jitter.py judge $(JITTER_FAULTS)/design_sync.log)
-	$(call simulate_seeded,$(BENCH_FILES) tb/rsmp_sync_jitter.sv $(filter-out rtl/lane/lane_control.sv,$(JITTER_RTL_FILES)) \
+	$(call simulate_seeded,$(BENCH_FILES) $(SOURCE_PREFIX)tb/rsmp_sync_jitter.sv $(filter-out $(SOURCE_PREFIX)rtl/lane/lane_control.sv,$(JITTER_RTL_FILES)) \
 	  $(JITTER_FAULTS)/lane_control.sv,rsmp_tb,$(JITTER_FAULTS)/short_wait.log,1,\
 	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE) +sync_jitter=0)
 	$(call expect_failure,sync_jitter_short_wait,$(PYTHON) scripts/sync_jitter.py judge --no-jitter $(JITTER_FAULTS)/short_wait.log)
 
 # requests that meet on one register, handshake or lane, each placed on its cycle, on the RTL
 MEET := $(CHECKS)/requests_meet
-MEET_BENCH = $(filter-out tb/rsmp_tb.sv,$(BENCH_FILES)) tb/rsmp_meet_tb.sv
+MEET_BENCH = $(filter-out $(SOURCE_PREFIX)tb/rsmp_tb.sv,$(BENCH_FILES)) $(SOURCE_PREFIX)tb/rsmp_meet_tb.sv
 
 .PHONY: check-requests-meet check-requests-meet-faults
 checks: check-requests-meet
@@ -381,7 +385,7 @@ $(MEET)/rtl.log: FORCE
 	$(call simulate,$(MEET_BENCH) $(TOP_RTL_FILES),rsmp_meet_tb,$@,)
 
 check-requests-meet: $(MEET)/rtl.log
-	$(PYTHON) scripts/requests_meet.py $<
+	$(PYTHON) scripts/requests_meet.py $< --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt
 
 # the same cases on a copy of the RTL whose STATUS and UNDERFLOWS clears win over an update in the same cycle
 $(MEET)/bad/files.f: FORCE
@@ -392,4 +396,4 @@ $(MEET)/bad.log: $(MEET)/bad/files.f
 
 check-requests-meet-faults: $(MEET)/bad.log
 	@mkdir -p $(CHECKS)/faults
-	$(call expect_failure,requests_meet,$(PYTHON) scripts/requests_meet.py $<)
+	$(call expect_failure,requests_meet,$(PYTHON) scripts/requests_meet.py $< --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt)

@@ -1,31 +1,14 @@
 #!/usr/bin/env python3
 """Judge the log of tb/rsmp_meet_tb.sv, the requests that meet on one register or lane.
 
-The log must hold each case below exactly once and passed, no error, the
-bench's pass line and the simulator's exit status 0.
+The log must hold each case of the bench's case list exactly once and
+passed, no error, the bench's pass line and the simulator's exit status 0.
 """
 
 import argparse
 import re
 import sys
 
-CASES = [
-    "lane_reset_reads",
-    "skew_clear",
-    "marker_closed",
-    "underflow_clear",
-    "slips_read",
-    "slip_resync",
-    "count_clear",
-    "strobe_mismatch_clear",
-    "sync_clear",
-    "ctrl_keeps_arm",
-    "ctrl_disarms",
-    "ctrl_arms",
-    "ctrl_arms_early",
-    "last_count_load",
-    "last_count_zero",
-]
 
 CASE = re.compile(r"^\[\d+\] CASE (\w+) (pass|fail)$")
 COUNT = re.compile(r"^CASES (\d+) in (\d+) core cycles$")
@@ -33,7 +16,18 @@ EXIT = re.compile(r"^simulator exit (\d+)$")
 ERROR_WORDS = re.compile(r"ERROR|BENCH FAIL|[Ee]rror:|[Ff]atal|[Aa]ssertion|watchdog")
 
 
-def judge(path):
+def read_cases(path):
+    try:
+        names = [line.split("#")[0].strip() for line in open(path)]
+    except OSError as error:
+        sys.exit(f"FAIL requests that meet: {path}: {error.strerror}")
+    names = [name for name in names if name]
+    if not names:
+        sys.exit(f"FAIL requests that meet: {path} lists no case")
+    return names
+
+
+def judge(path, cases):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -76,13 +70,13 @@ def judge(path):
         errors.append(f"the bench counted {count[0]} cases, the log holds {len(seen)}")
     if sum(1 for line in lines if line.strip() == "BENCH PASS") != 1:
         errors.append("no BENCH PASS line")
-    for name in CASES:
+    for name in cases:
         if name not in seen:
             errors.append(f"case {name} missing")
         elif seen[name] != "pass":
             errors.append(f"case {name} failed")
     for name in seen:
-        if name not in CASES:
+        if name not in cases:
             errors.append(f"case {name} not in the list")
     return errors, seen, count
 
@@ -90,17 +84,19 @@ def judge(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("log")
+    parser.add_argument("--cases", required=True, help="the bench's case list, one name a line")
     args = parser.parse_args()
 
-    errors, seen, count = judge(args.log)
+    cases = read_cases(args.cases)
+    errors, seen, count = judge(args.log, cases)
     passed = sum(1 for outcome in seen.values() if outcome == "pass")
-    print(f"{args.log}: {passed} of {len(CASES)} cases passed" + (f" in {count[1]} core cycles" if count else ""))
+    print(f"{args.log}: {passed} of {len(cases)} cases passed" + (f" in {count[1]} core cycles" if count else ""))
     if errors:
         for error in errors[:30]:
             print(f"  {error}")
         print(f"FAIL requests that meet: {len(errors)} errors")
         sys.exit(1)
-    print(f"PASS requests that meet: {len(CASES)} cases, each as the interface gives")
+    print(f"PASS requests that meet: {len(cases)} cases, each as the interface gives")
 
 
 if __name__ == "__main__":
