@@ -4,12 +4,8 @@
 # patch series in eco/irq_mask/, applied to a copy, and the partition of
 # release 1.0 is used unchanged.
 
-ECO_NAME := irq_mask
-ECO := $(BUILD)/$(ECO_NAME)
-ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_COPIED := rtl tb model designs tests
-ECO_TOP := $(ECO)/rsmp_top
 ECO_DESIGN := $(ECO)/rsmp_top.json
 ECO_TOP_RTL := $(TOP_RTL:%=$(ECO_SOURCE)/%)
 ECO_TOP_ENV := $(subst $(TOP)/,$(ECO_TOP)/,$(TOP_ENV))
@@ -73,3 +69,28 @@ eco-finish: $(ECO_TOP)/results/6_final.odb $(ECO_TOP)/results/6_final.gds $(ECO_
 eco-top: eco-synth eco-finish
 handoff-eco-top: eco-top $(ECO_TOP_VIEWS)
 	$(call handoff,$(ECO_TOP),rsmp_top,$(ECO_TOP)/handoff)
+
+# Release 1.0 rebuilt from this checkout equals its release build, and
+# release 1.1 keeps the partition's hand-off and the top's abstract of it.
+RELEASE_MANIFEST := eco/release_1_0.manifest
+MANIFEST_CHECK = $(PYTHON) scripts/handoff_manifest.py check $(RELEASE_MANIFEST)
+.PHONY: handoff-release check-release check-release-partition check-release-faults
+
+check-release: check-release-base check-release-partition
+check-release-base: handoff-lane handoff-top
+	$(MANIFEST_CHECK) $(LANE_HANDOFF) $(TOP)/handoff --same '*'
+check-release-partition: handoff-lane handoff-eco-top
+	$(MANIFEST_CHECK) $(LANE_HANDOFF) $(ECO_TOP)/handoff --same 'rsmp_lane*' rsmp_top.lef
+
+# the hand-off of release 1.1 with its checks
+handoff-release: handoff-eco-top check-release-partition
+	$(MAKE) --no-print-directory check-handoff $(FINAL_FILES)
+
+# a partition LEF with one changed byte must fail, and a GDS stamped with
+# other dates must pass
+RELEASE_FAULTS := $(BUILD)/release_faults
+check-release-faults: handoff-lane
+	@rm -rf $(RELEASE_FAULTS) && mkdir -p $(RELEASE_FAULTS)/dated $(RELEASE_FAULTS)/changed $(CHECKS)/faults
+	$(PYTHON) tests/cases/release/make_cases.py $(LANE_HANDOFF) $(RELEASE_FAULTS)/dated $(RELEASE_FAULTS)/changed
+	$(MANIFEST_CHECK) $(RELEASE_FAULTS)/dated --same 'rsmp_lane*'
+	$(call expect_failure,release_partition,$(MANIFEST_CHECK) $(RELEASE_FAULTS)/changed --same 'rsmp_lane*')
