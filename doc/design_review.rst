@@ -9,7 +9,10 @@ show, each with its failing case (DR-1 to DR-11). A second review of the
 same kind found six more cases (R2-1 to R2-6). Every case held for the plan,
 and the specification now states the fix of each. A bench with synchronizer
 latency uncertainty, written after RTL freeze, found one more (R3-1), fixed
-in the RTL with the specification. The cases use an epoch of
+in the RTL with the specification. Release 1.1 adds one register after
+hand-off (C-1). Its row gives what the change touches and what would show it
+wrong. It changes no port, clock, crossing or partition, and it was not put
+through a separate review. The cases use an epoch of
 L = 1000 cycles.
 
 Bench runs are named by their plusarg. Unless a row says otherwise, a result
@@ -249,6 +252,29 @@ same command on the same final layouts.
        commit 64a5eeb) and fails with a wait of 3 cycles or less, which
        catches the mutant that shortens the wait to 3 (Verification plan,
        section Mutants).
+   * - C-1
+     - Release 1.1 adds IRQ_MASK at 0x024 so that a flag that stays set,
+       such as SKEW, need not hold ``irq`` high. The change touches the
+       top's register block and interrupt level on ``core_clk`` only: a word
+       decode, sixteen register bits, the read multiplexer's word 9 and the
+       interrupt level's flag terms. No port, clock, crossing or partition
+       changes, and the partition's layout and views stay those of release
+       1.0. It would be shown wrong by a reset value other than 0x0000FFFF
+       (firmware of release 1.0 would lose interrupts), by bits 31:16 reading
+       other than 0, by a masked flag raising ``irq`` or an enabled one not
+       raising it, by a flag and a mask write on one edge being judged with
+       the old mask, by an access while the core half is in reset ending
+       other than in ERROR, and in the layout by a moved start cell, a
+       changed pin or a new flop off the core_clk tree or out of the scan
+       chains.
+     - change
+     - The register is added by a patch to the RTL and by a functional ECO on
+       the routed release 1.0 top (Integration notes, section Release 1.1).
+     - ``+test=irqmask``; ``meet: irq_mask_flag_set``, ``meet:
+       irq_mask_status_clear``, ``meet: irq_mask_after_reset``; the sign-off
+       checks frozen, equiv and rtl of release 1.1; ``make
+       check-scan-shift-top`` on the ECO's chains; ``make
+       check-release-partition``.
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

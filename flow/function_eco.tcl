@@ -117,6 +117,39 @@ proc aim {inst point} {
   dict set targets [$inst getName] $point
 }
 
+# Nets of the core_clk tree that drive only leaf buffers, each with the
+# latest arrival at its leaves' outputs, timed on release 1.0's extraction
+# at the slow corner before any change.
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_BASE).$corner.spef
+}
+set parent_late [dict create]
+set leaf_parents {}
+foreach net [$block getNets] {
+  if {![string match "clknet_*_core_clk" [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm getInst
+  }]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set all_leaves 1
+  foreach inst $loads {
+    if {![string match "clkbuf_leaf_*" [$inst getName]]} {
+      set all_leaves 0
+      break
+    }
+  }
+  if {$all_leaves} {
+    lappend leaf_parents $net
+    set late [tcl::mathfunc::max {*}[lmap inst $loads {get_property [get_pins [$inst getName]/X] arrival_max_rise}]]
+    dict set parent_late [$net getName] $late
+  }
+}
+
 lassign [layout_snapshot] cells_before nets_before
 set start_cells [dict size $cells_before]
 remove_fillers
@@ -207,6 +240,7 @@ foreach inst [list $low $high $word $access $write_enable $hold_enable $read_ena
 # The mask flops hold the complement, reset to 0, as synthesis maps a
 # register whose reset value is 1. Q_N gives the mask itself.
 set mask_flops {}
+set next_gates [dict create]
 for {set bit 0} {$bit < $mask_bits} {incr bit} {
   set wdata [find_net [bit_name u_register_access.access_wdata $bit]]
   set status [find_net [bit_name u_register_file.status_q $bit]]
@@ -244,6 +278,7 @@ for {set bit 0} {$bit < $mask_bits} {incr bit} {
   set flop_point [centroid [list [driver_inst $wdata] [driver_inst $wdata] $read_flop]]
   aim $flop $flop_point
   aim $next $flop_point
+  dict set next_gates [$flop getName] $next
   aim $term [center $flag_gate]
   aim $read [center $read_flop]
   lappend mask_flops $flop
@@ -284,41 +319,31 @@ proc nearest_spare {nets point max_fanout} {
   return $best
 }
 
-set reset_nets [spare_nets "u_register_file.*" RESET_B]
-set enable_nets [spare_nets "u_register_file.*" SCE]
-foreach flop $mask_flops {
-  set point [dict get $targets [$flop getName]]
-  attach $flop RESET_B [nearest_spare $reset_nets $point $max_fanout]
-  attach $flop SCE [nearest_spare $enable_nets $point $max_fanout]
+# Of the leaf buffers' parents with a load to spare within 300 um, the one
+# whose leaves are earliest, so that the new leaf does not end the latest.
+proc early_parent {nets point max_fanout} {
+  global parent_late
+  set best ""
+  foreach net $nets {
+    if {[$net getITermCount] - 1 >= $max_fanout
+        || [distance [center [driver_inst $net]] $point] > [ord::microns_to_dbu 300]} {
+      continue
+    }
+    if {$best eq "" || [dict get $parent_late [$net getName]] < [dict get $parent_late [$best getName]]} {
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    return [nearest_spare $nets $point $max_fanout]
+  }
+  return $best
 }
 
 # Clock: the leaves near the register file are full, so the flops get leaf
-# buffers of their own, eight flops each, on the nearest net of the tree that
-# drives only leaf buffers and has a load to spare, which keeps the tree's depth.
+# buffers of their own, eight flops each, on a net of the tree that drives
+# only leaf buffers, which keeps the tree's depth. Each group of eight is placed together, with its next-state gates,
+# so that its leaf net stays as short as the tree's own.
 set leaf_master [[driver_inst [[$irq_flop findITerm CLK] getNet]] getMaster]
-set leaf_parents {}
-foreach net [$block getNets] {
-  if {![string match "clknet_*_core_clk" [$net getName]] || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm getInst
-  }]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set all_leaves 1
-  foreach inst $loads {
-    if {![string match "clkbuf_leaf_*" [$inst getName]]} {
-      set all_leaves 0
-      break
-    }
-  }
-  if {$all_leaves} {
-    lappend leaf_parents $net
-  }
-}
 set ordered [lsort -command {apply {{a b} {
   expr {[lindex [center $a] 1] - [lindex [center $b] 1]}
 }}} $mask_flops]
@@ -326,6 +351,10 @@ set leaves {}
 for {set group 0} {$group * 8 < [llength $ordered]} {incr group} {
   set sinks [lrange $ordered [expr {$group * 8}] [expr {$group * 8 + 7}]]
   set point [centroid $sinks]
+  foreach flop $sinks {
+    aim $flop $point
+    aim [dict get $next_gates [$flop getName]] $point
+  }
   set buffer [add_cell [$leaf_master getName] eco_clkbuf_leaf_${group}_core_clk]
   set parent [nearest_spare $leaf_parents $point $max_fanout]
   attach $buffer A $parent
@@ -334,8 +363,17 @@ for {set group 0} {$group * 8 < [llength $ordered]} {incr group} {
   foreach flop $sinks {
     attach $flop CLK $leaf
   }
-  aim $buffer $point
+  aim $buffer [center [driver_inst $parent]]
   lappend leaves [list [$buffer getName] [$parent getName] [llength $sinks]]
+}
+
+# reset and scan enable of each flop
+set reset_nets [spare_nets "u_register_file.*" RESET_B]
+set enable_nets [spare_nets "u_register_file.*" SCE]
+foreach flop $mask_flops {
+  set point [dict get $targets [$flop getName]]
+  attach $flop RESET_B [nearest_spare $reset_nets $point $max_fanout]
+  attach $flop SCE [nearest_spare $enable_nets $point $max_fanout]
 }
 
 # Scan: four flops join each of the top's four chains, between the two
@@ -419,6 +457,87 @@ foreach inst $added {
 global_connect
 
 set changes [reroute_changes $stage 1 $cells_before $nets_before]
+
+# Each new leaf fans out to flops spread wider than the tree's own clusters.
+# Its buffer takes the smallest of the kit's clock buffers that gives the
+# least spread of core_clk arrival over all the top's registers, timed at
+# the slow corner on the extracted layout. A larger buffer also loads the
+# leaf's parent and delays the leaves beside it.
+extract_corners $results/$stage.leaf
+foreach corner $corners {
+  read_spef -corner $corner $results/$stage.leaf.$corner.spef
+}
+foreach corner $kit(corners) {
+  file delete $results/$stage.leaf.$corner.spef
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set mask_clock_pins [lmap flop $mask_flops {get_pins "[$flop getName]/CLK"}]
+set own_clock_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set name [get_full_name $pin]
+  if {![string match "u_lane*" $name] && ![string match "*irq_mask_q*" $name]} {
+    lappend own_clock_pins $pin
+  }
+}
+set reference [mean_arrival $own_clock_pins]
+set all_clock_pins [concat $own_clock_pins $mask_clock_pins]
+set clock_buffers [lsort -command {apply {{a b} {
+  expr {[[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth]}
+}}} $kit(cts_buffers)]
+set sizes [dict create]
+foreach leaf $leaves {
+  set buffer [find_inst [lindex $leaf 0]]
+  set best ""
+  foreach master $clock_buffers {
+    $buffer swapMaster [$db findMaster $master]
+    lassign [arrival_range $all_clock_pins] early late
+    set spread [expr {$late - $early}]
+    if {$best eq "" || $spread < [lindex $best 1] - 0.001} {
+      set best [list $master $spread]
+    }
+  }
+  $buffer swapMaster [$db findMaster [lindex $best 0]]
+  dict set sizes [$buffer getName] [lindex $best 0]
+}
+foreach leaf $leaves {
+  [find_inst [lindex $leaf 0]] swapMaster $leaf_master
+}
+
+set resized [dict filter $sizes script {name master} {
+  expr {$master ne [[[find_inst $name] getMaster] getName]}
+}]
+if {[dict size $resized]} {
+  lassign [layout_snapshot] cells_before nets_before
+  remove_fillers
+  global_route -start_incremental
+  dict for {name master} $resized {
+    [find_inst $name] swapMaster [$db findMaster $master]
+  }
+  set second [reroute_changes $stage 2 $cells_before $nets_before]
+  set changes [list [expr {[lindex $changes 0] + [lindex $second 0]}] [expr {[lindex $changes 1] + [lindex $second 1]}]]
+  extract_corners $results/$stage.leaf
+  foreach corner $corners {
+    read_spef -corner $corner $results/$stage.leaf.$corner.spef
+  }
+  foreach corner $kit(corners) {
+    file delete $results/$stage.leaf.$corner.spef
+  }
+}
+set own_range [arrival_range $own_clock_pins]
+set mask_range [arrival_range $mask_clock_pins]
 save_stage $stage
 
 # displacement of each new cell from the point it was aimed at
@@ -477,8 +596,10 @@ dict for {master count} $masters {
 puts $summary "interrupt level cone: [dict size $visited] gates, one pin of each flag moved behind its mask"
 foreach leaf $leaves {
   lassign $leaf buffer parent sinks
-  puts $summary "clock leaf $buffer on $parent: $sinks flops"
+  puts $summary "clock leaf $buffer ([dict get $sizes $buffer]) on $parent: $sinks flops"
 }
+puts $summary [format "core_clk arrival at the slow corner: other top registers %.3f to %.3f ns, mean %.3f ns; new flops %.3f to %.3f ns" \
+  {*}$own_range $reference {*}$mask_range]
 foreach insertion $insertions {
   lassign $insertion chain before after members
   puts $summary "chain $chain: [llength $members] flops between $before and $after"

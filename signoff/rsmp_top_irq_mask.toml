@@ -12,6 +12,21 @@ gds = "build/irq_mask/rsmp_top/results/6_final.gds"
 [frozen]
 start = "build/rsmp_top/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a functional ECO keeps the top's ports, pins, outline and every placed cell of release 1.0"
+
+# The ECO's own targets: no start cell moved or removed, and no more cells
+# than the change's 73 and the buffers that repair may add.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
 
 [[mode]]
 name = "func"
