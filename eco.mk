@@ -71,7 +71,9 @@ handoff-eco-top: eco-top $(ECO_TOP_VIEWS)
 	$(call handoff,$(ECO_TOP),rsmp_top,$(ECO_TOP)/handoff)
 
 # Release 1.0 rebuilt from this checkout equals its release build, and
-# release 1.1 keeps the partition's hand-off and the top's abstract of it.
+# release 1.1 keeps the partition's hand-off and the top's pins and
+# obstructions. The top's LEF may differ in the antenna values of a pin
+# whose wiring the router moved.
 RELEASE_MANIFEST := eco/release_1_0.manifest
 MANIFEST_CHECK = $(PYTHON) scripts/handoff_manifest.py check $(RELEASE_MANIFEST)
 .PHONY: handoff-release check-release check-release-partition check-release-faults
@@ -79,18 +81,22 @@ MANIFEST_CHECK = $(PYTHON) scripts/handoff_manifest.py check $(RELEASE_MANIFEST)
 check-release: check-release-base check-release-partition
 check-release-base: handoff-lane handoff-top
 	$(MANIFEST_CHECK) $(LANE_HANDOFF) $(TOP)/handoff --same '*'
-check-release-partition: handoff-lane handoff-eco-top
-	$(MANIFEST_CHECK) $(LANE_HANDOFF) $(ECO_TOP)/handoff --same 'rsmp_lane*' rsmp_top.lef
+check-release-partition: handoff-lane handoff-top handoff-eco-top
+	$(MANIFEST_CHECK) $(LANE_HANDOFF) $(ECO_TOP)/handoff --same 'rsmp_lane*' \
+	  --same-geometry rsmp_top.lef $(TOP)/handoff/rsmp_top.lef
 
 # the hand-off of release 1.1 with its checks
 handoff-release: handoff-eco-top check-release-partition
 	$(MAKE) --no-print-directory check-handoff $(FINAL_FILES)
 
-# a partition LEF with one changed byte must fail, and a GDS stamped with
-# other dates must pass
+# a partition LEF with one changed byte and a top LEF with one moved pin
+# rectangle must fail, and a GDS stamped with other dates must pass
 RELEASE_FAULTS := $(BUILD)/release_faults
-check-release-faults: handoff-lane
-	@rm -rf $(RELEASE_FAULTS) && mkdir -p $(RELEASE_FAULTS)/dated $(RELEASE_FAULTS)/changed $(CHECKS)/faults
-	$(PYTHON) tests/cases/release/make_cases.py $(LANE_HANDOFF) $(RELEASE_FAULTS)/dated $(RELEASE_FAULTS)/changed
+check-release-faults: handoff-lane handoff-top
+	@rm -rf $(RELEASE_FAULTS) && mkdir -p $(RELEASE_FAULTS)/dated $(RELEASE_FAULTS)/changed $(RELEASE_FAULTS)/moved $(CHECKS)/faults
+	$(PYTHON) tests/cases/release/make_cases.py $(LANE_HANDOFF) $(RELEASE_FAULTS)/dated $(RELEASE_FAULTS)/changed \
+	  $(TOP)/handoff/rsmp_top.lef $(RELEASE_FAULTS)/moved
 	$(MANIFEST_CHECK) $(RELEASE_FAULTS)/dated --same 'rsmp_lane*'
 	$(call expect_failure,release_partition,$(MANIFEST_CHECK) $(RELEASE_FAULTS)/changed --same 'rsmp_lane*')
+	$(call expect_failure,release_top_pins,$(MANIFEST_CHECK) $(RELEASE_FAULTS)/moved --same 'rsmp_lane*' \
+	  --same-geometry rsmp_top.lef $(TOP)/handoff/rsmp_top.lef)

@@ -202,8 +202,20 @@ for {set bit 0} {$bit < $mask_bits} {incr bit} {
 }
 puts "function eco: interrupt level cone of [dict size $visited] gates reads each flag once"
 
-# word 9 decode, beside the access registers
+# Word 9 decode, beside the access registers. Each address bit reaches it
+# through a small buffer at its register, so that the decode's wire does not
+# load the read multiplexer's address nets, which start the top's longest
+# core_clk paths.
 set decode_point [centroid $access_cells]
+set tapped {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  set net [lindex $address $bit]
+  set tap [add_cell sg13g2_buf_1 eco_mask_address_$bit]
+  attach $tap A $net
+  lappend tapped [output_net $tap X eco_mask_address_${bit}_out]
+  aim $tap [center [driver_inst $net]]
+}
+set address $tapped
 set low [add_cell sg13g2_nor4_1 eco_mask_word_low]
 set high [add_cell sg13g2_nor4_1 eco_mask_word_high]
 set word [add_cell sg13g2_and4_1 eco_mask_word]
@@ -240,6 +252,7 @@ foreach inst [list $low $high $word $access $write_enable $hold_enable $read_ena
 # The mask flops hold the complement, reset to 0, as synthesis maps a
 # register whose reset value is 1. Q_N gives the mask itself.
 set mask_flops {}
+set mask_nets {}
 set next_gates [dict create]
 for {set bit 0} {$bit < $mask_bits} {incr bit} {
   set wdata [find_net [bit_name u_register_access.access_wdata $bit]]
@@ -254,6 +267,7 @@ for {set bit 0} {$bit < $mask_bits} {incr bit} {
   set term [add_cell sg13g2_and2_1 eco_irq_term_$bit]
   set read [add_cell sg13g2_a21o_1 eco_read_mask_$bit]
   set mask [output_net $flop Q_N [bit_name u_register_file.irq_mask_q $bit]]
+  lappend mask_nets $mask
   output_net $flop Q [bit_name u_register_file.irq_mask_n $bit]
 
   attach $next A1 $write_net
@@ -441,6 +455,14 @@ foreach chain $chains group {0 1 2 3} {
   $scan_pin connect $scan_net
   dict set orders $chain [linsert $order [expr {$index + 1}] {*}[lmap flop $members {$flop getName}]]
   lappend insertions [list $chain $before $after [lmap flop $members {$flop getName}]]
+}
+
+# The mask nets run about 500 um from the access registers to the flag terms
+# beside the read multiplexer's long wires. Twice the spacing keeps their
+# coupling off those wires.
+create_ndr -name eco_mask_spacing -spacing *2
+foreach net $mask_nets {
+  assign_ndr -ndr eco_mask_spacing -net [$net getName]
 }
 
 # every new pin connected

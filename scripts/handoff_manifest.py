@@ -87,9 +87,27 @@ def write(args):
     print(f"{args.manifest}: {len(digests)} files")
 
 
+def lef_geometry_digest(path):
+    # the LEF without its antenna statements, which follow the wiring behind a pin
+    digest = hashlib.sha256()
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip().startswith("ANTENNA"):
+                digest.update(line.encode())
+    return digest.hexdigest()
+
+
 def check(args):
     expected = read_manifest(args.manifest)
     found = folder_digests(args.folders)
+    geometry = {}
+    for pattern, reference in args.same_geometry:
+        matched = [name for name in found if fnmatch.fnmatch(name, pattern) and name.endswith(".lef")]
+        if not matched:
+            raise ValueError(f"{pattern} matches no LEF of {' '.join(args.folders)}")
+        for name in matched:
+            folder = next(folder for folder in args.folders if os.path.exists(os.path.join(folder, name)))
+            geometry[name] = lef_geometry_digest(os.path.join(folder, name)) == lef_geometry_digest(reference)
     failures = []
     for name in sorted(set(expected) | set(found)):
         kept = any(fnmatch.fnmatch(name, pattern) for pattern in args.same)
@@ -101,7 +119,12 @@ def check(args):
             state = "same"
         else:
             state = "changed"
-        print(f"{state:8} {name}{'  (must stay the same)' if kept else ''}")
+        note = "  (must stay the same)" if kept else ""
+        if name in geometry:
+            note = "  (pins and obstructions must stay the same: " + ("they do)" if geometry[name] else "they do not)")
+            if not geometry[name]:
+                failures.append(f"{name} has other pins or obstructions than the reference")
+        print(f"{state:8} {name}{note}")
         if kept and state != "same":
             failures.append(f"{name} is {state}")
     unmatched = [pattern for pattern in args.same if not any(fnmatch.fnmatch(name, pattern) for name in expected)]
@@ -125,6 +148,8 @@ def main():
     checker.add_argument("manifest")
     checker.add_argument("folders", nargs="+")
     checker.add_argument("--same", nargs="+", required=True, help="file patterns that must equal the manifest")
+    checker.add_argument("--same-geometry", nargs=2, action="append", default=[], metavar=("PATTERN", "REFERENCE"),
+                         help="a LEF that must equal REFERENCE but for its antenna statements")
     args = parser.parse_args()
     try:
         write(args) if args.command == "write" else check(args)

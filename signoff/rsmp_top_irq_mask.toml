@@ -15,7 +15,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO keeps the top's ports, pins, outline and every placed cell of release 1.0"
 
 # The ECO's own targets: no start cell moved or removed, and no more cells
-# than the change's 73 and the buffers that repair may add.
+# than the change needs and the buffers that repair may add.
 [[goal]]
 figure = "cells_moved"
 max = 0

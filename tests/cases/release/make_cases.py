@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Copies of the partition's hand-off: one whose GDS carries other dates, one whose LEF differs in one character."""
+"""Copies of the partition's hand-off: one whose GDS carries other dates, one whose LEF differs in one character,
+and one beside a top LEF with one pin rectangle changed."""
 import os
 import shutil
 import struct
 import sys
 
-source, dated, changed = sys.argv[1:4]
+source, dated, changed, top_lef, moved = sys.argv[1:6]
 
-for folder in (dated, changed):
+for folder in (dated, changed, moved):
     for name in os.listdir(source):
         shutil.copy(os.path.join(source, name), os.path.join(folder, name))
 
@@ -36,4 +37,11 @@ at = text.index("RECT ") + len("RECT ")
 digit = text[at]
 text = text[:at] + ("1" if digit != "1" else "2") + text[at + 1:]
 open(path, "w").write(text)
-print(f"{dated}: {stamped} dated records moved a year; {changed}: rsmp_lane.lef changed at character {at}")
+# the top's LEF with one pin rectangle changed, and its antenna values kept
+text = open(top_lef).read()
+at = text.index("RECT ", text.index("  PIN ")) + len("RECT ")
+digit = text[at]
+text = text[:at] + ("1" if digit != "1" else "2") + text[at + 1:]
+open(os.path.join(moved, "rsmp_top.lef"), "w").write(text)
+print(f"{dated}: {stamped} dated records moved a year; {changed}: rsmp_lane.lef changed at character {at}; "
+      f"{moved}: rsmp_top.lef with one pin rectangle changed")
