@@ -88,9 +88,11 @@ ends with a two-cycle ERROR response in these cases:
   ``hresetn`` rose
 
 Addresses outside the map read 0 and ignore writes. ``irq`` is a level on
-``hclk``, high while CTRL.IRQ_EN is set and any STATUS flag is set. The core
-reset returns CTRL, EPOCH_LEN, EPOCH_LOAD, SKEW_LIMIT and every lane's LOOP to
-their reset values, so software writes them again, and arms a resync, after
+``hclk``, high while CTRL.IRQ_EN is set and any STATUS flag whose IRQ_MASK bit
+is set is set (release 1.1; in release 1.0 any set flag). IRQ_MASK resets to
+0x0000FFFF, which enables every flag as release 1.0 does. The core reset
+returns CTRL, EPOCH_LEN, EPOCH_LOAD, SKEW_LIMIT, IRQ_MASK and every lane's
+LOOP to their reset values, so software writes them again, and arms a resync, after
 every core reset.
 
 Pin map
@@ -561,7 +563,7 @@ the placements of runs lane-release and top-release
      - one in chain 4K, from ``lane_clk`` to ``core_clk``
    * - 16 to 19, the top's own
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 446
+     - 446 (release 1.0), 450 (release 1.1)
      - one in chain 19, from ``core_clk`` to ``hclk``
 
 The block holds 10,968 scan flops, 4 x 2,296 in the partitions (68 each on
@@ -763,6 +765,68 @@ while single routed nets range from 0.11 to 0.22 fF/um with their
 neighbours, so no value per layer can meet the 95% bar. The run records Wire
 capacitance estimate and Partition slack from placement to routing give the
 cause and the history of each figure.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register IRQ_MASK (specification, section Interrupt
+mask) as a functional ECO on the routed top of release 1.0. For the
+integrator one register changes, with the top's netlists, GDS, timing views
+and parasitics. The ports, the pins and their shapes, the LEF, the outline,
+the power grid, the partitions' placements and the constraint files stay as
+they were, and so do the partition's layout and every one of its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hand-off file
+     - release 1.1 against release 1.0
+   * - ``rsmp_lane.*`` (all twelve)
+     - the same files, checked by ``make check-release-partition``
+   * - ``rsmp_top.lef``, ``rsmp_top.func.sdc``, ``rsmp_top.shift.sdc``
+     - the same files
+   * - ``rsmp_top.gds``, ``rsmp_top.v``, ``rsmp_top.physical.v``
+     - changed: the ECO's cells and wires
+   * - ``rsmp_top_slow.lib``, ``rsmp_top_typ.lib``, ``rsmp_top_fast.lib``
+     - changed: written from the ECO's layout
+   * - ``rsmp_top_slow.spef``, ``rsmp_top_typ.spef``, ``rsmp_top_fast.spef``
+     - changed: extracted from the ECO's layout
+
+Release 1.0 is rebuilt by the flow from this checkout, whose RTL, benches,
+constraints and layout scripts are those of commit a816878. ``make
+check-release-base`` compares every file of the rebuilt hand-off with the
+digests of release 1.0's own release build in ``eco/release_1_0.manifest``
+(the GDS with its date records set to zero) and fails on any difference.
+``eco.mk`` then makes release 1.1:
+
+#. ``make eco-source`` copies the RTL, benches, model and design description
+   to ``build/irq_mask/source/`` and applies the patches of
+   ``eco/irq_mask/`` in order: the RTL change, then the benches' additions.
+#. ``make eco-synth`` synthesizes the patched top as the flow synthesizes
+   the top. This netlist is the reference of the ECO's equivalence check.
+#. ``make eco-function`` runs ``flow/function_eco.tcl`` on release 1.0's
+   final top database. It adds the cells of the change in free sites near
+   the logic they join, with every start cell locked, puts the sixteen new
+   flops on two new ``core_clk`` leaf buffers and four into each of the
+   top's chains, and routes only the touched nets again
+   (``7_1_function``).
+#. ``make eco-timing`` runs the timing ECO stage ``flow/eco.tcl``
+   (``7_2_eco``), and ``make eco-finish`` the final stage and the GDS.
+#. ``make handoff-eco-top`` writes the top's views into
+   ``build/irq_mask/rsmp_top/handoff/``. The partition's hand-off stays in
+   ``build/rsmp_lane/handoff/``.
+
+The sign-off configuration of release 1.1 is
+``signoff/rsmp_top_irq_mask.toml``. It includes the top's locked limits,
+takes the patched sources, and holds the layout to release 1.0's top with a
+``[frozen]`` table that keeps the ports, pin shapes, pin order, outline and
+the placement of every start cell. The netlist and the clock tree are not
+kept, since the change adds logic and clock sinks.
+
+The top's chains 16 to 19 each hold 450 flops in release 1.1, four more than
+in release 1.0, so the top holds 1,800 scan flops (89 on ``hclk``). The
+longest chain is still a partition's at 574 flops, so a full load still takes
+574 shift cycles.
 
 Open items
 ----------
