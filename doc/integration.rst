@@ -772,9 +772,9 @@ Release 1.1
 Release 1.1 adds the register IRQ_MASK (specification, section Interrupt
 mask) as a functional ECO on the routed top of release 1.0. For the
 integrator one register changes, with the top's netlists, GDS, timing views
-and parasitics. The ports, the pins and their shapes, the LEF, the outline,
-the power grid, the partitions' placements and the constraint files stay as
-they were, and so do the partition's layout and every one of its views.
+and parasitics. The ports, the pins and their shapes, the outline, the power
+grid, the partitions' placements and the constraint files stay as they were,
+and so do the partition's layout and every one of its views.
 
 .. list-table::
    :header-rows: 1
@@ -783,8 +783,13 @@ they were, and so do the partition's layout and every one of its views.
      - release 1.1 against release 1.0
    * - ``rsmp_lane.*`` (all twelve)
      - the same files, checked by ``make check-release-partition``
-   * - ``rsmp_top.lef``, ``rsmp_top.func.sdc``, ``rsmp_top.shift.sdc``
+   * - ``rsmp_top.func.sdc``, ``rsmp_top.shift.sdc``
      - the same files
+   * - ``rsmp_top.lef``
+     - the same pins, shapes and obstructions, checked by ``make
+       check-release-partition``. The antenna values of ``scan_in[2]``
+       differ, because the router moved part of that net's wire inside the
+       block.
    * - ``rsmp_top.gds``, ``rsmp_top.v``, ``rsmp_top.physical.v``
      - changed: the ECO's cells and wires
    * - ``rsmp_top_slow.lib``, ``rsmp_top_typ.lib``, ``rsmp_top_fast.lib``
