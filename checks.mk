@@ -20,6 +20,9 @@ TOP_SCAN_REPORT ?= $(TOP)/reports/scan_chains.rpt
 SOURCE_PREFIX ?=
 design_list = $(addprefix $(SOURCE_PREFIX),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SOURCE_PREFIX)designs/rsmp_top.json'))$(1)))"))
 BENCH_FILES = $(call design_list,['bench']['files'])
+# The bench reads its cases under tests/cases/ from the repository's root
+# unless +case_root names the copy's.
+CASE_ROOT_ARG = $(if $(SOURCE_PREFIX),+case_root=$(SOURCE_PREFIX)tests/cases/)
 TOP_RTL_FILES = $(call design_list,['files'])
 
 .PHONY: checks check-faults check-scan-shift-lane check-scan-shift-top check-scan-shift-faults \
@@ -72,7 +75,7 @@ XCHECK := $(CHECKS)/xcheck
 # $(call xcheck,NAME,DESIGN FILES)
 define xcheck
 @mkdir -p $(XCHECK)
-$(call simulate,scripts/xcheck_probe.sv $(BENCH_FILES) $(2),rsmp_xcheck_probe,$(XCHECK)/$(1).log,+test=xcheck +dump=$(XCHECK)/$(1).vcd)
+$(call simulate,scripts/xcheck_probe.sv $(BENCH_FILES) $(2),rsmp_xcheck_probe,$(XCHECK)/$(1).log,+test=xcheck +dump=$(XCHECK)/$(1).vcd $(CASE_ROOT_ARG))
 $(PYTHON) scripts/xcheck.py $(XCHECK)/$(1).vcd
 endef
 
@@ -93,7 +96,7 @@ SLIP_CASES ?= workload rollover contention
 
 check-slip-latency:
 	@mkdir -p $(SLIP)
-	$(foreach case,$(SLIP_CASES),$(call simulate,scripts/slip_latency_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_slip_latency_probe,$(SLIP)/$(case).log,+test=$(case)) && ) true
+	$(foreach case,$(SLIP_CASES),$(call simulate,scripts/slip_latency_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_slip_latency_probe,$(SLIP)/$(case).log,+test=$(case) $(CASE_ROOT_ARG)) && ) true
 	$(PYTHON) scripts/slip_latency.py $(foreach case,$(SLIP_CASES),$(SLIP)/$(case).log)
 
 check-slip-latency-faults:
@@ -124,7 +127,7 @@ power_libs = POWER_LIBS_slow="$(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW) $(1:%=%_
 # STEM.def with the parasitics of STEM.CORNER.spef, or estimated from placement
 define idle_power
 @mkdir -p $(POWER)
-$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(4).v $(3).v,rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $$($(PYTHON) scripts/idle_power.py window $(2) $(window) --span-ns $(POWER_SPAN_NS))) && ) true
+$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(4).v $(3).v,rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $(CASE_ROOT_ARG) $$($(PYTHON) scripts/idle_power.py window $(2) $(window) --span-ns $(POWER_SPAN_NS))) && ) true
 POWER_LEVEL=lane POWER_DEF=$(3).def POWER_SDC=constraints/rsmp_lane.func.sdc POWER_LEFS="$(POWER_LEFS)" \
   POWER_CORNERS="$(5)" $(call power_libs,) $(call power_parasitics,$(3),$(5),$(6)) POWER_OUTPUT_LOAD=0 \
   POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" POWER_SCOPES="$(POWER_LANE_SCOPES)" \
@@ -143,7 +146,7 @@ power_parasitics = $(if $(filter extracted,$(3)),$(foreach corner,$(2),POWER_SPE
 
 $(POWER)/workload.log: $(BENCH_FILES) $(TOP_RTL_FILES)
 	@mkdir -p $(POWER)
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@.new,+test=workload)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@.new,+test=workload $(CASE_ROOT_ARG))
 	@mv $@.new $@
 
 check-idle-power: $(POWER)/workload.log
@@ -334,8 +337,8 @@ check-sync-jitter:
 
 jitter-cases:
 	@mkdir -p $(JITTER)/cases
-	$(if $(JITTER_CASES),$(PYTHON) scripts/sync_jitter.py cases --case $(JITTER_CASES) --shift-ps $(JITTER_SHIFTS) --out $(JITTER)/cases)
-	$(if $(JITTER_HELD_SHIFTS),$(PYTHON) $(CASES)/sync_jitter/make_cases.py --shift-ps $(JITTER_HELD_SHIFTS) --out $(JITTER)/cases)
+	$(if $(JITTER_CASES),$(PYTHON) $(SOURCE_PREFIX)scripts/sync_jitter.py cases --case $(JITTER_CASES) --shift-ps $(JITTER_SHIFTS) --out $(JITTER)/cases)
+	$(if $(JITTER_HELD_SHIFTS),$(PYTHON) $(SOURCE_PREFIX)$(CASES)/sync_jitter/make_cases.py --shift-ps $(JITTER_HELD_SHIFTS) --out $(JITTER)/cases)
 
 jitter-runs: $(JITTER_RUNS:%=$(JITTER)/runs/%.log)
 

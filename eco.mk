@@ -5,7 +5,7 @@
 # release 1.0 is used unchanged.
 
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_COPIED := rtl tb model designs tests
+ECO_COPIED := rtl tb model designs tests scripts
 ECO_DESIGN := $(ECO)/rsmp_top.json
 ECO_TOP_RTL := $(TOP_RTL:%=$(ECO_SOURCE)/%)
 ECO_TOP_ENV := $(subst $(TOP)/,$(ECO_TOP)/,$(TOP_ENV))

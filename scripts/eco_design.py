@@ -16,7 +16,7 @@ def main():
     with open(args.design) as handle:
         design = json.load(handle)
 
-    # sources and the bench move to the copy; case data, the specification,
+    # sources, the bench and its cases move to the copy; the specification,
     # the flow and its constraints stay with the repository
     moved = 0
     for key in ("files", "inc"):
@@ -27,6 +27,13 @@ def main():
         bench[key] = [os.path.join(args.copy, path) for path in bench.get(key, [])]
         moved += len(bench[key])
     design["model"] = os.path.join(args.copy, design["model"])
+
+    # the bench runs from the repository's root and finds its cases through +case_root
+    bench["data"] = [os.path.join(args.copy, path) for path in bench.get("data", [])]
+    if bench["data"] != [os.path.join(args.copy, "tests", "cases")]:
+        sys.exit(f"FAIL eco_design: expected the bench's data in tests/cases, found {bench['data']}")
+    case_root = os.path.join(args.copy, "tests", "cases") + "/"
+    bench["plusargs"] = [f"{plusargs} +case_root={case_root}" for plusargs in bench["plusargs"]]
 
     missing = [path for path in design["files"] + bench["files"] + [design["model"]] if not os.path.isfile(path)]
     if missing:
