@@ -14,13 +14,16 @@ RELEASE_BASE := a816878
 .PHONY: eco-source eco-synth eco-function eco-timing eco-finish eco-top handoff-eco-top check-release-base
 
 # the copy with every patch applied, made again when a patch or a copied file changes
+# The partition's design description points at the copy too: its RTL is
+# unchanged, and its bench holds the top's RTL and the patched bench.
 eco-source: $(ECO_DESIGN)
 $(ECO)/source.inputs: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
-$(ECO_DESIGN): $(ECO)/source.inputs scripts/eco_design.py
+$(ECO_DESIGN): $(ECO)/source.inputs scripts/eco_design.py eco.mk
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	$(foreach patch,$(ECO_PATCHES),patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $(patch) &&) true
+	$(PYTHON) scripts/eco_design.py $(ECO_SOURCE)/designs/rsmp_lane.json $(ECO_SOURCE) $(ECO)/rsmp_lane.json
 	$(PYTHON) scripts/eco_design.py $(ECO_SOURCE)/designs/rsmp_top.json $(ECO_SOURCE) $@
 
 # the changed RTL synthesized as the top was, the reference of the ECO's equivalence
