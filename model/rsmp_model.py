@@ -67,6 +67,7 @@ AHB_CTRL = 0x004
 AHB_EPOCH_LEN = 0x008
 AHB_EPOCH_LOAD = 0x00C
 AHB_STATUS = 0x010
+AHB_IRQ_MASK = 0x024
 AHB_LANE_BASE = 0x100
 AHB_LANE_STRIDE = 0x40
 
@@ -74,6 +75,11 @@ LOOP_KP_RESET = 4
 LOOP_KI_RESET = 14
 EPOCH_LEN_RESET = 999
 EPOCH_LOAD_RESET = 0
+IRQ_MASK_RESET = 0xFFFF
+
+# CTRL bits
+CTRL_RESYNC_ARM = 1 << 0
+CTRL_IRQ_EN = 1 << 1
 
 
 # pilot
@@ -130,6 +136,13 @@ def to_signed(value, bits):
     if value >> (bits - 1):
         value -= 1 << bits
     return value
+
+
+# interrupt
+
+def interrupt_level(irq_en, status, mask):
+    """Level of irq: IRQ_EN and a STATUS flag of 15:0 whose IRQ_MASK bit is set."""
+    return bool(irq_en) and (status & mask & 0xFFFF) != 0
 
 
 # clocks
@@ -457,6 +470,8 @@ class Simulation:
         self.epoch_len = EPOCH_LEN_RESET
         self.epoch_load = EPOCH_LOAD_RESET
         self.resync_arm = 0
+        self.irq_en = 0
+        self.irq_mask = IRQ_MASK_RESET
         self.counter = 0
         self.epoch_number = 0
         self.resync_next = False
@@ -472,7 +487,10 @@ class Simulation:
 
     def _register_write(self, address, data):
         if address == AHB_CTRL:
-            self.resync_arm = data & 1
+            self.resync_arm = data & CTRL_RESYNC_ARM
+            self.irq_en = int(bool(data & CTRL_IRQ_EN))
+        elif address == AHB_IRQ_MASK:
+            self.irq_mask = data & 0xFFFF
         elif address == AHB_EPOCH_LEN:
             self.epoch_len = data & 0xFFF
         elif address == AHB_EPOCH_LOAD:
@@ -499,6 +517,19 @@ class Simulation:
         status = self.status
         return (status["count"] | status["overflow"] << 4 | status["underflow"] << 8
                 | status["sync_gen"] << 12 | status["sync_noroll"] << 13 | status["strobe_mismatch"] << 14)
+
+    # SKEW (bit 15) is not modelled, so the model's STATUS and irq leave it out
+    def register_read(self, address):
+        if address == AHB_CTRL:
+            return self.resync_arm | (CTRL_IRQ_EN if self.irq_en else 0)
+        if address == AHB_STATUS:
+            return self.status_word()
+        if address == AHB_IRQ_MASK:
+            return self.irq_mask
+        raise ValueError(f"register 0x{address:03x} is not modelled")
+
+    def irq(self):
+        return interrupt_level(self.irq_en, self.status_word(), self.irq_mask)
 
     def time_stamp(self):
         return ((self.epoch_number & 0xFFFFF) << 12) | (self.counter & 0xFFF)
