@@ -63,6 +63,13 @@ WINDOW_TAIL_LINES = 32
 
 DECISION_MARGIN = 8
 
+# Samples around each search jump that the bench finds on out_data whatever
+# out_valid is, and the cycles after them that must be free of closures and
+# resets so that they leave the read side's pipeline in time.
+JUMP_SAMPLES_BEFORE = 2
+JUMP_SAMPLES_AFTER = 3
+JUMP_CLEAR_CYCLES = 24
+
 AHB_CTRL = 0x004
 AHB_EPOCH_LEN = 0x008
 AHB_EPOCH_LOAD = 0x00C
@@ -445,6 +452,7 @@ class Simulation:
         self.request_cycles = []
         self.fill_fault_cycles = set()
         self.resync_cycles = set()
+        self.jump_cycles = []
         self.delayed_grants = []
         self.status = {"count": 0, "overflow": 0, "underflow": 0, "sync_gen": 0,
                        "sync_noroll": 0, "strobe_mismatch": 0}
@@ -631,6 +639,7 @@ class Simulation:
                 side.phase = PHASE_TRACK
                 side.update = None
                 side.start_dump("track")
+                self.jump_cycles.append((t, number))
         elif side.phase == PHASE_TRACK:
             side.base += 1 + slip
             kp_term = 0
@@ -842,6 +851,26 @@ class Simulation:
                 self.tracking[number][t] = self.lane_tracking[number]
             self._arbiter(t)
         return self.result()
+
+    def jump_samples(self):
+        """Samples of each lane around its search jump, as (read cycle, lane, I, Q).
+
+        They reach out_data whether out_valid is high or not. Only samples whose
+        way to out_data no window closure, reset or resync stops are given."""
+        samples = []
+        for jump, number in self.jump_cycles:
+            first = jump - JUMP_SAMPLES_BEFORE
+            last = jump + JUMP_SAMPLES_AFTER
+            span = range(first, min(last + JUMP_CLEAR_CYCLES, self.cycles))
+            if last + JUMP_CLEAR_CYCLES > self.cycles or first < 0:
+                continue
+            if not all(self.window_part[t] and self.window_top[t] and not self.top_reset[t]
+                       and not self.lane_reset[number][t] and t not in self.resync_cycles for t in span):
+                continue
+            for t in range(first, last + 1):
+                if self.running[number][t] and self.valid[number][t]:
+                    samples.append((t, number) + self.data[number][t])
+        return sorted(samples)
 
     # output aligner
 

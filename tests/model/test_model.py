@@ -216,6 +216,18 @@ def test_resync_irq():
     assert not simulation.irq()
 
 
+def test_jump_samples():
+    simulation, result = model.simulate(WORKLOAD)
+    samples = simulation.jump_samples()
+    assert [jump for jump, _ in simulation.jump_cycles] == [1312] * 4
+    assert len(samples) == 4 * (model.JUMP_SAMPLES_BEFORE + model.JUMP_SAMPLES_AFTER + 1)
+    assert all(cycle < result["lines"][0][0] for cycle, _, _, _ in samples)
+    for cycle, lane, i_value, q_value in samples:
+        assert (i_value, q_value) == simulation.data[lane][cycle]
+    window, _ = model.simulate(case_dir("window"))
+    assert len(window.jump_samples()) == len(window.jump_cycles) * 6
+
+
 def test_case_files_current():
     folder = tempfile.mkdtemp(prefix="rsmp_model_")
     try:
