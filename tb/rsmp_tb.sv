@@ -2,7 +2,7 @@ module rsmp_tb;
   import rsmp_tb_pkg::*;
 
   localparam int PARAM_DEPTH = 4096;
-  localparam int SUMMARY_DEPTH = 256;
+  localparam int SUMMARY_DEPTH = 1024;
 
   localparam int EVENT_RESET = 1;
   localparam int EVENT_WINDOW = 2;
