@@ -1840,6 +1840,7 @@ module rsmp_tb;
     if (flags == 16'h0)
       return;
 
+    // the read also lets the bench's own irq check judge the masked flags
     write_irq_mask(~flags);
     expect_irq(1'b0, $sformatf("%s, flags %h, IRQ_MASK %h", what, flags, ~flags));
     read_status(status);
@@ -1919,8 +1920,8 @@ module rsmp_tb;
         report_error($sformatf("lane %0d has no marker left to move", k));
   endtask
 
-  // Each lane runs a third fast until its overflow is read, then sends nothing for the samples it gained, so
-  // that its markers lead the rollover by as much as before and it can acquire again.
+  // Each lane runs at one and a half times its rate until its overflow is read, then sends nothing for the
+  // samples it gained, so that its markers lead the rollover by as much as before and it can acquire again.
   localparam int FAST_PERIOD_PS = 5000;
   localparam int OVERFLOW_LIMIT_CYCLES = 3000;
 
