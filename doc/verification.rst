@@ -30,12 +30,22 @@ read every number from one source. The model's own timing choices, and the
 margin of 8 cycles that the cases keep from every limit that depends on them,
 are listed in the test cases' README.
 
+The model also holds the top's CTRL and, from release 1.1, IRQ_MASK with its
+reset value 0x0000FFFF and bits 31:16 reading 0, and gives ``irq`` by the
+interrupt rule of the specification. It does not model the skew monitor, so
+SKEW stays out of its STATUS and of its ``irq``.
+
 ``tests/model/test_model.py`` checks the model itself: the pilot sequence,
 the Farrow arithmetic against hand values and floating point, the loop
 arithmetic, the slip plan, round robin, the count flag, the resync status, the
-workload's throughput accounting, and that the case files are current with
-their generators. It passes 17 of 17 tests, and with ``RSMP_MODEL_WRONG=1``,
-which plants one wrong expected value, it fails 1 of 17 as it must.
+workload's throughput accounting, the interrupt rule for each STATUS bit with
+its mask bit set and clear and with IRQ_EN clear, IRQ_MASK's width and reset
+value, the samples near each search jump, and that the case files are current
+with their generators. At commit d315fb2 it passes 21 of 21 tests, and with
+``RSMP_MODEL_WRONG=1``, which plants one wrong expected value, it fails 1 of
+21 as it must. Copies of the model were seen to fail as well: with an
+interrupt that ignores IRQ_MASK 2 of 21 fail, with bits 31:16 of IRQ_MASK kept
+1 of 21, and with one more sample after each jump 2 of 21.
 
 Testbench
 ---------
@@ -49,10 +59,23 @@ testbench fails on:
   reset is asserted, or during the core reset
 * ``out_valid`` or ``out_epoch`` unknown out of reset
 * ``irq`` high or unknown while CTRL.IRQ_EN is clear
+* ``irq`` seen high since the last write of CTRL, IRQ_MASK or STATUS when the
+  next STATUS read shows no flag under the IRQ_MASK that the bench wrote.
+  Flags stay set until they are written, so a flag that raised ``irq`` is
+  still set at that read.
+* ``irq`` low, from four ``hclk`` edges after a STATUS read that shows a flag
+  under the mask with IRQ_EN set, until the next write of CTRL, IRQ_MASK or
+  STATUS
 * a stretch of ``out_valid`` that does not start with an epoch vector, epoch
   vectors not ``L`` cycles apart, or a rollover vector dropped inside a stretch
 * a vector that differs from the model's, or a stretch that ends earlier than
   the model allows
+* a sample read near a search jump that differs on its slice of ``out_data``
+  from the model's (``summary.hex`` of the case lists them). These samples
+  leave while ``out_valid`` is still low, because a lane counts as tracking
+  only from the next epoch vector, and the bench places them by the latency
+  of the first vector. Runs without the vector comparison skip this and say
+  so.
 * ``out_data`` changing after the fourth cycle of a low window, because the
   aligner's gate enable follows ``rx_window`` through the top's synchronizer
   and its own register
@@ -80,8 +103,9 @@ testbench fails on:
        slips. It prints the figures for throughput and power.
    * - ``marker``
      - Lane 2's fourth marker one sample late. COUNT_FLAG as the model gives
-       it, ``irq`` with IRQ_EN set, COUNT_TIME near the rollover, the flag kept
-       until written and ``irq`` low after.
+       it, ``irq`` with IRQ_EN set, low with the flag's IRQ_MASK bit clear and
+       high with that bit alone set, COUNT_TIME near the rollover, the flag
+       kept until written and ``irq`` low after.
    * - ``contention``
      - Four slip requests in one cycle, served in round-robin order, and
        ``rx_window`` falling with two pending. SLIPS, FIFO counts and STATUS
@@ -112,9 +136,10 @@ testbench fails on:
        +1) and lane 2 slipping back before its first qualifying rollover. PEAK
        and the move in STATE.
    * - ``ahb``
-     - Reset values, unmapped words, field widths, ERROR for every size but 32
-       bits, a read in the data phase of a write to the same word, ``irq``,
-       ERROR during the core reset and for a core reset in a write, ``hresetn``
+     - Reset values, IRQ_MASK's included, unmapped words, field widths, ERROR
+       for every size but 32 bits, a read in the data phase of a write to the
+       same word, ``irq``, ERROR during the core reset (an IRQ_MASK write
+       among the accesses) and for a core reset in a write, ``hresetn``
        in a write with the next write neither lost nor replayed, and a write
        in the first cycle after each reset. Each lane reset alone in turn,
        with the other lanes tracking through it, no sample written from the
@@ -123,8 +148,8 @@ testbench fails on:
      - ``lane2_rst_n``, ``hresetn`` and ``core_rst_n`` alone in mid-traffic.
        Lane 2's state in the first cycle after its reset, the other lanes
        tracking through it, re-acquisition, registers kept through
-       ``hresetn``, reset values after the core reset, and a write in the
-       first cycle after each reset.
+       ``hresetn`` and IRQ_MASK through the lane reset, reset values after the
+       core reset, and a write in the first cycle after each reset.
    * - ``crossing``
      - Every reset released at its minimum length, then ``hresetn``, the core
        reset, a lane reset and all resets together asserted in every cycle of
@@ -132,8 +157,67 @@ testbench fails on:
        next write performed.
    * - ``xcheck``
      - A 600-cycle run from reset in four states. No control output unknown
-       after reset, ID, STATUS and every lane out of TRACK.
+       after reset, ID, STATUS, IRQ_MASK and every lane out of TRACK. From
+       release 1.1 it is run by ``make check-xcheck`` only, and ``irqmask``
+       takes its place in the sign-off command's list, which holds twelve
+       runs at most. ``irqmask`` starts with the same checks.
+   * - ``irqmask``
+     - Release 1.1's IRQ_MASK on the ``workload`` case, without the vector
+       comparison. The checks of ``xcheck`` after the core reset, then
+       IRQ_MASK's reset value, each of its 32 bits written alone (bits 31:16
+       read 0), CTRL and word 0x028 beside it, and ``irq`` low with IRQ_EN
+       and no flag. The bench then raises every STATUS flag in turn, as
+       listed below, and with IRQ_EN set checks that ``irq`` is low with every
+       set flag masked and high with each one unmasked, alone and with every
+       clear flag. CTRL.IRQ_EN clear keeps ``irq`` low with IRQ_MASK at
+       0xFFFF, at the flag's bit alone and at 0. IRQ_MASK is kept through
+       ``hresetn`` and a lane reset and reads 0x0000FFFF after the core
+       reset, and a read and a write of it in the core reset end with ERROR.
 
+The ``irqmask`` run raises the STATUS flags as follows. Each row's flags are
+read from STATUS before the mask checks, and the checks cover whatever is
+read. The figures are from the sign-off runs of the bench at commits 2528eae
+and 1de1fe2 (Release 1.1 runs), seed 20, which read the same flags and end
+after 9,736 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - flags
+     - how the bench raises them
+     - STATUS 15:0 read
+   * - SKEW
+     - SKEW_LIMIT 0 with all lanes tracking, restored to 0x3FFFF before the
+       clear
+     - 0x8000
+   * - STROBE_MISMATCH
+     - an unarmed strobe while TIME counts between 100 and 800
+     - 0x4000
+   * - COUNT_FLAG 3:0
+     - the next marker of every lane moved one sample late in the ADC
+       source
+     - 0x000F
+   * - UNDERFLOW 11:8
+     - every lane's samples dropped in TRACK, with the stream going on in
+       time, until the four flags are read
+     - 0x0F04
+   * - OVERFLOW 7:4
+     - every lane clock at 5,000 ps until its flag is read, then no sample
+       sent for as many lane cycles as it gained, so that its markers lead
+       the rollover as before
+     - 0x00F0
+   * - SYNC_GEN, SYNC_NOROLL
+     - a strobe with RESYNC_ARM set while TIME counts between 100 and 800.
+       SYNC_GEN alone is left by a clear of SYNC_NOROLL, and SYNC_NOROLL
+       alone by a second armed strobe and a clear of SYNC_GEN.
+     - 0x3000, 0x1000, 0x2000
+
+The drained lanes also read a stale epoch sample, so COUNT_FLAG 2 is set with
+the underflows. ``irq`` is judged from the third ``hclk`` edge after the end
+of each IRQ_MASK or CTRL write for eight edges, because the write takes effect
+before its acknowledge returns and the interrupt level register and its
+synchronizer follow within one ``core_clk`` edge and three ``hclk`` edges.
 
 Bench results
 -------------
@@ -169,6 +253,47 @@ In the same sign-off runs the twelve runs also passed on the synthesized and
 the final netlists of both levels, each from four start states (three random
 seeds and all ones), 24 of 24 at each level. The gate-level runs have no cell
 or wire delays.
+
+Release 1.1 runs
+~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 (commit a1e326a) maps 0x024, so the bench of release
+1.0 fails its ``ahb`` run there, with 0x024 read as 0x0000FFFF where an
+unmapped word must read 0. This was seen in the four-state simulator.
+
+``signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage`` was
+run on the release 1.1 RTL twice: with the bench at commit 2528eae, which adds
+the IRQ_MASK checks and ``irqmask`` in place of ``xcheck``, and at commit
+1de1fe2, which adds the samples near search jumps. Both passed the design
+check and all twelve runs. The workload's figures are unchanged (20,861
+cycles in the window, 20,855 vectors, 6 slips). In the second run every run
+that compares vectors found its samples near search jumps on ``out_data`` as
+the model gives them, from 24 (``workload``) to 144 (``window``), and the
+``ahb``, ``crossing`` and ``irqmask`` runs said that they do not check them.
+There is no shared lock folder, so the lock check was not applicable.
+
+The partition's sign-off tests it through the same testbench and the top's
+RTL, so ``signoff run signoff/rsmp_lane.toml --only design,bench,coverage``
+was run with the bench at commit 1de1fe2 as well. Its list still holds
+``xcheck`` and not ``irqmask``. All twelve runs passed, and the partition's
+coverage is as in the release build (99.4% of lines and 99.1% of branches).
+
+All thirteen tests of the bench at both commits, ``xcheck`` included, also
+passed on the release 1.1 RTL in the four-state simulator, with the kit's
+cell and SRAM models as ``tools/checks.mk`` gives them and the simulator's
+default seed.
+
+The IRQ_MASK checks were seen to fail on two copies of the register file
+kept outside ``rtl/``, with the bench at commit 1de1fe2 in the four-state
+simulator. With release 1.0's register file, ``irqmask`` fails with 46
+errors: IRQ_MASK reads 0, ``irq`` stays high with every set flag masked, and
+8 times the STATUS read after that finds that ``irq`` was high with no flag
+under the mask. ``marker`` fails with 1 error, and ``ahb`` and ``resets``
+with 2 and 3. With the interrupt level of that file held at 0, ``irqmask``
+fails with 79 errors and ``marker`` with 3, of which 10 and 1 are ``irq`` low
+after a STATUS read that shows a flag under the mask. The check of the
+samples near search jumps fails on the mutants 99, 102 and 103 of the
+sign-off draw (Release 1.1 mutants).
 
 Clock phases and seeds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -253,6 +378,11 @@ the release build (the bar is 90%):
    * - ``rsmp_top``
      - 99.1% (1,015 of 1,024)
      - 99.0% (380 of 384)
+
+With the bench at commits 2528eae and 1de1fe2 on the release 1.1 RTL, the
+sign-off runs named in Bench results give 99.1% of lines (1,019 of 1,028)
+and 99.0% of branches (383 of 387) for ``rsmp_top``, with the same branches
+unreached.
 
 No run reaches these branches:
 
@@ -365,15 +495,15 @@ gives each, and what became of them:
        countdown (partition 94, 97, 108), lane 2's ``found_move[0]`` stuck at
        1 in the second prefetch (top 102), lane 3's ``u_window.prefetch_q``
        inverted (top 99) and a bit of lane 0's side sample stuck (top 103)
-     - survive
+     - survive, all six caught since commit 1de1fe2 (Release 1.1 mutants
+       below)
      - Each changes only the two side samples that fill slots 0 and 1 of
        the window at the search's jump, so only the first two interpolated
        samples after the jump differ. The lane counts as tracking, and
        ``out_valid`` can rise, only at the next epoch vector, hundreds of
        cycles later. The two samples reach ``out_data`` only with
-       ``out_valid`` low, where the specification defines no value and the
-       model predicts none, and they left MU, FREQ and PEAK unchanged in every
-       run.
+       ``out_valid`` low, where the release build's bench compared nothing,
+       and they left MU, FREQ and PEAK unchanged in every run.
    * - top
      - lane 0's ``u_farrow.flags_h2_q`` never reset (1)
      - survives
@@ -447,6 +577,83 @@ marker's toggle has crossed by the time a wait of 4 records it, so the bench
 cannot tell a wait of 4 to 6 from 7. The synchronizer latency runs below
 catch waits of 4 and 5, but a wait of 6 passed every run that was made (a
 listed weakness).
+
+Release 1.1 mutants
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rsmp_top.toml --only mutants`` drew the top's mutants
+from the release 1.1 RTL, first with the bench at commit 2528eae and then at
+commit 1de1fe2. Both runs drew the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and bench
+     - all
+     - control
+     - proved equivalent
+   * - ``rsmp_top``, release 1.0 RTL, release build
+     - 28 of 30 (93.3%)
+     - 15 of 20 (75%)
+     - 0 and 1
+   * - ``rsmp_top``, release 1.1 RTL, commit 2528eae
+     - 29 of 30 (96.7%)
+     - 15 of 20 (75%)
+     - 1 and 1
+   * - ``rsmp_top``, release 1.1 RTL, commit 1de1fe2
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 1 and 1
+   * - ``rsmp_lane``, release build and commit 64a5eeb
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85%)
+     - 3 and 2
+   * - ``rsmp_lane``, release 1.1 RTL, commit 1de1fe2
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+     - 3 and 2
+
+With the bench at commit 2528eae the survivors were 1, 92, 94, 99, 102 and
+103, the same changes at the same places as in the release build's table
+above. Mutant 29 (``u_window.gate_enable`` never reset) was proved
+equivalent in this draw and replaced. Mutant 20 (``out_data`` of lane 3's
+aligner slice never reset) is caught by ``irqmask``, through the check of the
+outputs in the core reset that it takes from ``xcheck``.
+
+Mutants 99, 102 and 103 each change a side sample loaded for the search's
+jump. The specification gives the partition's sample of every read index in
+SEARCH and TRACK and passes it to ``out_data`` two cycles later whatever
+``out_valid`` is, so the bench at commit 1de1fe2 compares the samples read
+from two cycles before to three after each jump on ``out_data``. The sample
+of the jump itself differs under each of these mutants, in every run that
+compares vectors, for example in ``workload`` lane 0's sample of cycle 1312
+reads 0xE1830C where the model gives 0xE1C30C (103) and lane 3's reads 0
+where the model gives 0x19431D (99). The sign-off run names ``rollover`` as
+catching all three. These runs were first made in the four-state simulator on
+the sign-off command's mutated netlist, with ``+signoff_mutant=N``, which
+also showed that the new check leaves 1, 92 and 94 alive.
+
+The survivors of the bench at commit 1de1fe2 are 1, 92 and 94, and the
+reasons in the release build's table stand. Mutant 1 changes flags of one
+index in ACQUIRE that are overwritten before any result is kept, 92 changes
+``access_wdata`` only in cycles in which nothing reads it, and 94 restarts a
+dump that the jump cuts before it captures anything. None of them changes a
+port or a register read in any run, so no test was added for them.
+
+The partition's lane RTL is unchanged in release 1.1, but its sign-off runs
+the same testbench, so ``signoff run signoff/rsmp_lane.toml --only mutants``
+was run with the bench at commit 1de1fe2 too. Mutants 94, 97 and 108 of
+this draw are the prefetch changes of the release build's table, and they
+are caught by the samples near the search jump (``rollover`` for 94 and 108,
+``contention`` for 97). Mutant 91 stays caught by ``window``. The survivors
+are 0, 2, 22 and 25, the same changes as in the release build's table, and
+its reasons stand: the reset values of ``u_control.wait_q``,
+``u_pointer.flags_a_q`` and ``u_correlator.scan_lag_q`` are never used, and
+the inverted bit of the pilot generator returns before the first step.
+
+The draws hold two mutants of ``top_register_file`` (14 and 104), neither in
+IRQ_MASK or the interrupt level, and both caught, so they say nothing of the
+new logic. The bad inputs in Release 1.1 runs stand in for it there.
 
 Equivalence
 -----------
@@ -722,7 +929,10 @@ and the held-marker case at its 11 shifts, seeds 1 to 4 each, in 2 min 11 s on
 three cores. ``check-sync-jitter-faults`` failed as it must on each of its
 four bad inputs. In the release build at commit a816878, which also runs the
 ``resync`` case at the four shifts, ``make signoff`` ran the check with
-seeds 1 to 4 and all 124 runs passed.
+seeds 1 to 4 and all 124 runs passed. On the release 1.1 RTL ``make
+check-sync-jitter`` passed all 124 runs with the bench at commit 2528eae and
+again at commit 1de1fe2, where every run also found its samples near search
+jumps as the model gives them. The faults were not run again.
 
 ``+test=resync`` was left out of the list at first. Up to commit 1ace559 it
 failed in the four-state simulator at zero delay with the design's own
@@ -867,6 +1077,28 @@ The checks that were run have these limits:
   the held-marker case at four shifts with the delay on, seeds 1 and 2. Waits
   of 4 and 5 are caught only with the delay on.
 
+For release 1.1 these were not run:
+
+* the ``irqmask`` run and the other changed runs on the netlists (gate-level
+  runs of the sign-off command), and the runs with delayed clock phases
+* the equivalence, timing and layout checks of the release 1.1 build, which
+  this plan does not cover
+
+The IRQ_MASK checks have these limits:
+
+* No mutant of the sign-off draws fell in IRQ_MASK or the interrupt level.
+  The checks were seen to fail only on two copies of the register file
+  (Release 1.1 runs).
+* An IRQ_MASK write in the cycle in which a flag is set, and the order of an
+  IRQ_MASK write and a STATUS clear, are not placed by this bench. The
+  interface names the requests-meet cases for them.
+* The latency of ``irq`` is bounded from the end of each write, not from the
+  edge on which the write takes effect. The write takes effect at least two
+  ``hclk`` cycles before it ends, so an interrupt path a few core cycles
+  slower than the specification's would pass.
+* The underflows also set COUNT_FLAG 2 in seed 20, so UNDERFLOW 11:8 are
+  checked with that flag set beside them.
+
 Resets in transfers between clocks
 ----------------------------------
 
@@ -887,7 +1119,11 @@ SIM_THREADS=1``). An undisturbed read took 7 ``hclk`` cycles in every run.
 Seeds 5 to 8 (``RESET_SEEDS="5 6 7 8"``) passed as well, and so did seed 1
 run once in four states without the random start. In the release build at
 commit a816878 ``make signoff`` ran the check again, and all 1,300 cases
-passed.
+passed. On the release 1.1 RTL, ``make -j4 check-reset-crossings
+SIM_THREADS=1`` passed all 1,300 cases with the bench agents at commit
+2528eae and again at commit 1de1fe2, in 27 s and 23 s on four cores. The
+reset bench takes the package, the ADC source and the output monitor from the
+main testbench, which these commits change.
 
 ``make check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL
 whose AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read
