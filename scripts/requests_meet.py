@@ -25,6 +25,9 @@ CASES = [
     "ctrl_arms_early",
     "last_count_load",
     "last_count_zero",
+    "irq_mask_flag_set",
+    "irq_mask_status_clear",
+    "irq_mask_after_reset",
 ]
 
 CASE = re.compile(r"^\[\d+\] CASE (\w+) (pass|fail)$")
