@@ -1162,41 +1162,58 @@ module rsmp_meet_tb;
     u_ahb.hwdata = 32'h0;
   endtask
 
-  // STROBE_MISMATCH set with its mask bit clear, then a STATUS clear and an IRQ_MASK write that sets the bit
-  task automatic case_irq_mask_status_clear();
+  // STROBE_MISMATCH set with its mask bit clear, then a STATUS clear and an IRQ_MASK write that sets the bit.
+  // As for the flag's set, each order is run with an hclk edge in the cycle after the first write's edge and
+  // in the cycle of that edge.
+  task automatic pair_meets_flag(input logic mask_first, input logic early_sample);
     longint flag_edge;
     longint first;
     longint second;
+    longint sampled;
     longint changes [$];
     string what;
 
+    what = $sformatf("%s, hclk edge in the %s cycle",
+                     mask_first ? "IRQ_MASK write, then STATUS clear" : "STATUS clear, then IRQ_MASK write",
+                     early_sample ? "first write's" : "next");
+    reg_write(ADDR_IRQ_MASK, {16'h0, ~MISMATCH_FLAG});
+    clear_status(16'hffff);
+    mismatch_strobe(flag_edge);
+    wait_core_edge(flag_edge + 10);
+    expect_status(16'hffff, MISMATCH_FLAG, {what, ", before"});
+
+    first = core_cycle + 30;
+    if (early_sample)
+      fork
+        hold_hclk_after(core_edge_ps(first - ACCESS_EDGES) + CORE_PERIOD_PS / 2,
+                        core_edge_ps(first) + CORE_PERIOD_PS / 2);
+      join_none
+    record_irq();
+    if (mask_first)
+      write_pair_on_edge(ADDR_IRQ_MASK, 32'h0000_ffff, ADDR_STATUS, {16'h0, MISMATCH_FLAG}, first, second);
+    else
+      write_pair_on_edge(ADDR_STATUS, {16'h0, MISMATCH_FLAG}, ADDR_IRQ_MASK, 32'h0000_ffff, first, second);
+    wait_hclk_cycles(4);
+    $display("%s: on core edges %0d and %0d", what, first, second);
+    sampled = early_sample ? first : first + 1;
+    if (!hclk_edge_in_cycle(sampled))
+      report_error($sformatf("%s: no hclk edge in cycle %0d", what, sampled));
+    if (mask_first) begin
+      changes.push_back(first + 1);
+      changes.push_back(second + 1);
+    end
+    check_irq(what, 1'b0, changes);
+    expect_status(16'hffff, 16'h0, {what, ", after"});
+    expect_register(ADDR_IRQ_MASK, '1, 32'h0000_ffff, {what, ", after"});
+  endtask
+
+  task automatic case_irq_mask_status_clear();
     case_begin("irq_mask_status_clear");
     reg_write(ADDR_EPOCH_LOAD, 32'd300);
     reg_write(ADDR_CTRL, 32'h2);
-    for (int mask_first = 0; mask_first < 2; mask_first++) begin
-      what = mask_first ? "IRQ_MASK write, then STATUS clear" : "STATUS clear, then IRQ_MASK write";
-      reg_write(ADDR_IRQ_MASK, {16'h0, ~MISMATCH_FLAG});
-      clear_status(16'hffff);
-      mismatch_strobe(flag_edge);
-      wait_core_edge(flag_edge + 10);
-      expect_status(16'hffff, MISMATCH_FLAG, {what, ", before"});
-
-      record_irq();
-      first = core_cycle + 30;
-      if (mask_first)
-        write_pair_on_edge(ADDR_IRQ_MASK, 32'h0000_ffff, ADDR_STATUS, {16'h0, MISMATCH_FLAG}, first, second);
-      else
-        write_pair_on_edge(ADDR_STATUS, {16'h0, MISMATCH_FLAG}, ADDR_IRQ_MASK, 32'h0000_ffff, first, second);
-      wait_hclk_cycles(4);
-      $display("%s: on core edges %0d and %0d", what, first, second);
-      changes = {};
-      if (mask_first) begin
-        changes.push_back(first + 1);
-        changes.push_back(second + 1);
-      end
-      check_irq(what, 1'b0, changes);
-      expect_status(16'hffff, 16'h0, {what, ", after"});
-      expect_register(ADDR_IRQ_MASK, '1, 32'h0000_ffff, {what, ", after"});
+    for (int early = 0; early < 2; early++) begin
+      pair_meets_flag(1'b0, early[0]);
+      pair_meets_flag(1'b1, early[0]);
     end
     reg_write(ADDR_CTRL, 32'h0);
     case_end();
