@@ -1020,20 +1020,82 @@ the same way, and mapped again after every resync.
    * - ``last_count_zero``
      - The same with EPOCH_LOAD 0. The epoch number steps once, SYNC_TIME
        holds count 0 and SYNC_NOROLL stays clear.
+   * - ``irq_mask_flag_set``
+     - CTRL.IRQ_EN set and an unarmed strobe that sets STROBE_MISMATCH on
+       the edge on which an IRQ_MASK write takes effect. A write that clears
+       bit 14 keeps ``irq`` low at every ``hclk`` edge, and the flag then
+       raises ``irq`` once the bit is set again. A write that sets bit 14
+       raises ``irq`` on the second or third ``hclk`` edge after the next
+       core edge. Each write is run twice, with an ``hclk`` edge in the
+       cycle after that edge and with one in the cycle of that edge.
+   * - ``irq_mask_status_clear``
+     - STROBE_MISMATCH set with its IRQ_MASK bit clear, then a STATUS clear
+       and an IRQ_MASK write of 0x0000FFFF back to back, the second address
+       phase in the data phase of the first. With the clear first ``irq``
+       stays low. With the mask write first ``irq`` rises and falls with the
+       latency that Aracari-RSMP interface, section Interrupt mask register,
+       gives for each write. The two writes act 19 or 20 core edges apart.
+       Each order is run twice, with an ``hclk`` edge in the cycle after the
+       first write's edge and with one in the cycle of that edge.
+   * - ``irq_mask_after_reset``
+     - A read and a write of IRQ_MASK in the first ``hclk`` cycle after
+       ``hresetn``, lane 2's reset and ``core_rst_n``, each reset alone at
+       its minimum length. After ``hresetn`` and ``core_rst_n`` the access
+       ends with ERROR and the write has no effect. IRQ_MASK then reads its
+       value from before the reset after ``hresetn`` and 0x0000FFFF after
+       ``core_rst_n``. After the lane reset the access ends OKAY, the read
+       returns the value from before and the write is performed.
 
 With the bench of commit 1fcd4b9 on the frozen RTL all 15 cases pass in 54,605
 core cycles, in about 5 s on one core (``make check-requests-meet
 SIM_THREADS=1``). In the release build at commit a816878 ``make signoff``
-ran the check again, with the same result. The outcomes themselves confirm the placement, because
+ran the check again, with the same result. With the bench of commit 33cfcf2
+on the release 1.1 RTL (commit a1e326a) all 18 cases pass in 57,664 core
+cycles, in about 6 s on one core (``make check-requests-meet SIM_THREADS=1``).
+The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
 third clears of ``strobe_mismatch_clear``, ``sync_clear`` and ``count_clear``,
 the two clears of ``underflow_clear`` and the two reads of ``slips_read``.
+The IRQ_MASK cases take the edge on which STROBE_MISMATCH is set from
+``strobe_mismatch_clear``, whose second and third clears fix it.
 ``make check-requests-meet-faults`` runs the bench on a copy of the RTL whose
 STATUS clear wins over a set in the same cycle and whose UNDERFLOWS write wins
 over an underflow. There ``underflow_clear``, ``count_clear``,
 ``strobe_mismatch_clear`` and ``sync_clear`` fail with 10 errors, and the
-check fails as it must.
+check fails as it must. The same result was seen with the bench of commit
+33cfcf2 on the release 1.1 RTL, where the three IRQ_MASK cases pass on that
+copy.
+
+The IRQ_MASK cases were also run once, outside the faults target, on six
+copies of the release 1.1 RTL, each with one change to the top's register
+file, with the bench of commit 33cfcf2. Every copy failed the check. The
+bench of commit 3ffaf73 ran ``irq_mask_status_clear`` with an ``hclk`` edge
+in the cycle after the first write's edge only, and the copy whose level
+register takes an IRQ_MASK write one cycle early passed it. The case was then
+given its second ``hclk`` phase, which catches that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change to the register file
+     - cases that fail
+   * - IRQ_MASK resets to 0
+     - ``irq_mask_after_reset``, ``strobe_mismatch_clear``, ``sync_clear``
+   * - the level register takes IRQ_MASK one cycle late
+     - ``irq_mask_flag_set``, run with the ``hclk`` edge in the next cycle
+   * - the level register takes STATUS one cycle early (its next value)
+     - ``irq_mask_flag_set``, run with the ``hclk`` edge in the flag's cycle
+   * - the level register takes an IRQ_MASK write one cycle early
+     - ``irq_mask_status_clear``, mask write first, run with the ``hclk``
+       edge in the first write's cycle
+   * - IRQ_MASK bits 31:16 read 1
+     - ``irq_mask_flag_set``, ``irq_mask_status_clear``,
+       ``irq_mask_after_reset``
+   * - IRQ_MASK bit 14 cannot be cleared
+     - ``irq_mask_flag_set``, ``irq_mask_status_clear``,
+       ``irq_mask_after_reset``
 
 No case fails, so there is no miss to list. These rows of the table, or parts
 of them, have no test:
@@ -1062,6 +1124,22 @@ The check has these limits:
   opening, so the lanes would wait for the next marker either way.
 * ``skew_clear`` does not place its clear, because SKEW is set in every cycle
   above the limit.
+* The IRQ_MASK cases place only STROBE_MISMATCH, bit 14. The other flags'
+  mask bits are not met by a write in this bench.
+* A level register that holds the new flag with the old mask, or the
+  reverse, for one core cycle shows at ``irq`` only if an ``hclk`` edge
+  falls in that cycle. The IRQ_MASK cases place one in the cycle of the
+  write's edge and one in the cycle after. A level register that follows
+  the flag and the mask together, but one edge later than the interface
+  gives, is seen only where ``irq`` then misses the third ``hclk`` edge. To
+  put an ``hclk`` edge in the cycle of the write's edge, the bench holds
+  ``hclk`` low after the write's toggle, so that ``hclk`` cycle lasts 30 ns.
+* The second write of an ``irq_mask_status_clear`` pair is not placed. Its
+  edge is taken from the bus, four core edges after the ``hclk`` edge that
+  follows its address phase, and the second or third ``hclk`` edge of the
+  interrupt's latency leaves about one ``hclk`` period of tolerance there.
+* ``irq_mask_after_reset`` applies each reset alone, resets lane 2 only, and
+  runs with the receive window closed and every lane idle.
 * ``lane_reset_reads`` reads with the lane reset held for many cycles, not in
   the cycles of its synchronizer.
 * ``underflow_clear``, ``slips_read`` and ``slip_resync`` rest on trials that
