@@ -257,7 +257,7 @@ or wire delays.
 Release 1.1 runs
 ~~~~~~~~~~~~~~~~
 
-The RTL of release 1.1 (commit a1e326a) maps 0x024, so the bench of release
+The RTL of release 1.1 (eco/irq_mask/1_rtl.patch) maps 0x024, so the bench of release
 1.0 fails its ``ahb`` run there, with 0x024 read as 0x0000FFFF where an
 unmapped word must read 0. This was seen in the four-state simulator.
 
