@@ -88,14 +88,19 @@ The sign-off command's slack check then failed on the second layout:
 
    fail setup/func/slow_1p08V_125C: -0.076037 ns (at least 0), u_register_access.access_address[3]$_DFFE_PP0P_/Q to u_register_access.read_data[6]$_DFFE_PP0P_/D
 
-The flow's own extraction read +0.295 ns on that path, and release 1.0's
-sign-off had it near +1.0 ns. The path runs through the read multiplexer,
+The flow's own extraction read +0.022 ns on that path in the second layout
+and +0.295 ns in the first, and release 1.0's sign-off had it near +1.0 ns.
+The commit that made the fix quotes 0.37 ns between flow and sign-off: that
+compared the second layout's sign-off figure with the first layout's flow
+figure. On one layout the two differ by about 0.1 ns. The path runs through the read multiplexer,
 whose ``nand4`` and ``nor3`` drive 327 um and 267 um of wire. In the flow's
-extraction, against release 1.0, the address register's load rose from 104
-to 143 fF with the decode's wire, and the two long nets gained 8 and 9 fF with
-their length unchanged (sign-off read 73 and 63 fF on them). The new AND-OR
-added 0.24 ns. The sixteen mask nets, about 500
-um each from the mask flops to the flag terms, run beside those wires. Each
+extraction of the first layout, against release 1.0, the address register's
+load rose from 104 to 143 fF with the decode's wire, and the two long nets
+gained 8 and 9 fF with their length unchanged. In the second, where the
+mask flops sat together, sign-off read 154 fF on the address register and
+73 and 63 fF on the two nets. The new AND-OR added 0.24 ns. The sixteen mask
+nets, about 500 um each from the mask flops to the flag terms, run beside
+those wires. Each
 address bit now reaches the decode through a small buffer at its register,
 and the mask nets have a rule of twice the spacing. Sign-off then read
 +0.400 ns on the worst such path, and the flow +0.415 ns. No setup margin
