@@ -25,6 +25,30 @@ step() {
   fi
 }
 
+# a step in the background, judged by collect once it has ended
+background() {
+  local name=$1
+  shift
+  rm -f "$out/$name.status"
+  ( start=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
+}
+
+collect() {
+  local name=$1
+  local status=1 seconds=0
+  wait
+  [ -s "$out/$name.status" ] && read -r status seconds < "$out/$name.status"
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($seconds s, in the background)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($seconds s, in the background), last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/        /'
+  fi
+}
+
 # a signoff verdict of FAIL or ERROR exits non-zero; PARTIAL and OPEN pass here
 signoff_step() {
   local name=$1
@@ -42,8 +66,10 @@ step verdict-faults make signoff-verdict-faults
 step reset-crossings make -j4 check-reset-crossings SIM_THREADS=1 SOURCE_PREFIX=$eco/
 step sync-jitter make check-sync-jitter SOURCE_PREFIX=$eco/
 step requests-meet make check-requests-meet SOURCE_PREFIX=$eco/
+# both levels' function checks side by side, each in its own folder
+background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 signoff_step function-top signoff/rsmp_top_irq_mask.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
-signoff_step function-lane signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
+collect function-lane
 step flow-lane make ci-flow
 step floorplan-lane make check-floorplan-lane
 step equivalence-lane make equivalence-lane
