@@ -72,7 +72,7 @@ FINAL_FILES = LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(RELEASE_TOP)/
   TOP_SCAN_REPORT=$(RELEASE_TOP)/reports/scan_chains.rpt POWER_TOP_FINAL=$(RELEASE_TOP)/results/6_final \
   CLOCK_TOP_NETLIST=$(RELEASE_TOP)/results/6_final.v CLOCK_TOP_SPEF='$(RELEASE_TOP)/results/6_final.{corner}.spef' \
   FLAT_TOP_NETLIST=$(RELEASE_TOP)/results/6_final.v FLAT_TOP_SPEF='$(RELEASE_TOP)/results/6_final.{corner}.spef' \
-  TOP_HANDOFF=$(RELEASE_TOP)/handoff HANDOFF_TOP_RULE=handoff-eco-top HANDOFF_PARENT=$(RELEASE_TOP) \
+  CHECKED_TOP_HANDOFF=$(RELEASE_TOP)/handoff HANDOFF_TOP_RULE=handoff-eco-top HANDOFF_PARENT=$(RELEASE_TOP) \
   SOURCE_PREFIX=$(ECO_SOURCE)/
 signoff: handoff-lane handoff-eco-top
 	@mkdir -p $(BUILD)/signoff && rm -f $(OWN_STATUS)
@@ -334,7 +334,9 @@ finish-top: $(TOP)/results/6_final.odb $(TOP)/results/6_final.gds $(TOP)/reports
 # hand-off views of both levels, each checked against its netlists, and the
 # partition's views against the top that reads them
 LANE_HANDOFF := $(LANE)/handoff
-TOP_HANDOFF ?= $(TOP)/handoff
+TOP_HANDOFF := $(TOP)/handoff
+# the top's hand-off that the checks read: release 1.0's by default
+CHECKED_TOP_HANDOFF ?= $(TOP_HANDOFF)
 HANDOFF_TOP_RULE ?= handoff-top
 HANDOFF_PARENT ?= $(TOP)
 HANDOFF_PARENT_LOG ?= $(TOP)/logs/2_floorplan.log
@@ -364,8 +366,9 @@ check-handoff-lane: handoff-lane
 	$(HANDOFF_CHECK) pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
 	  --physical-netlist $(LANE_HANDOFF)/rsmp_lane.physical.v --lef $(LANE_HANDOFF)/rsmp_lane.lef $(call view_libs,$(LANE_HANDOFF)/rsmp_lane)
 check-handoff-top: $(HANDOFF_TOP_RULE)
-	$(HANDOFF_CHECK) pins --design rsmp_top --netlist $(TOP_HANDOFF)/rsmp_top.v \
-	  --physical-netlist $(TOP_HANDOFF)/rsmp_top.physical.v --lef $(TOP_HANDOFF)/rsmp_top.lef $(call view_libs,$(TOP_HANDOFF)/rsmp_top)
+	$(HANDOFF_CHECK) pins --design rsmp_top --netlist $(CHECKED_TOP_HANDOFF)/rsmp_top.v \
+	  --physical-netlist $(CHECKED_TOP_HANDOFF)/rsmp_top.physical.v --lef $(CHECKED_TOP_HANDOFF)/rsmp_top.lef \
+	  $(call view_libs,$(CHECKED_TOP_HANDOFF)/rsmp_top)
 # the partition's views as the top's flow reads them
 check-handoff-partition: handoff-lane $(HANDOFF_TOP_RULE)
 	$(HANDOFF_CHECK) use --design rsmp_lane --lef $(LANE)/views/rsmp_lane.lef $(call view_libs,$(LANE)/views/rsmp_lane) \
