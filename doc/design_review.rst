@@ -20,7 +20,8 @@ comes from the release build at commit a816878, made from a clean checkout
 by ``make signoff``. In its sign-off runs of both levels all twelve bench
 runs pass on the RTL, and again on the synthesized and the final netlists
 from four start states each. The own checks named in a row were run by the
-same command on the same final layouts.
+same command on the same final layouts. The results of C-1 come from
+release 1.1's build (runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1

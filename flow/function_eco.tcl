@@ -13,7 +13,6 @@ read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set mask_bits 16
-set mask_address 9
 
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -117,13 +116,7 @@ proc aim {inst point} {
   dict set targets [$inst getName] $point
 }
 
-# Nets of the core_clk tree that drive only leaf buffers, each with the
-# latest arrival at its leaves' outputs, timed on release 1.0's extraction
-# at the slow corner before any change.
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_BASE).$corner.spef
-}
-set parent_late [dict create]
+# nets of the core_clk tree that drive only leaf buffers
 set leaf_parents {}
 foreach net [$block getNets] {
   if {![string match "clknet_*_core_clk" [$net getName]] || [$net getFirstOutput] eq "NULL"} {
@@ -145,8 +138,6 @@ foreach net [$block getNets] {
   }
   if {$all_leaves} {
     lappend leaf_parents $net
-    set late [tcl::mathfunc::max {*}[lmap inst $loads {get_property [get_pins [$inst getName]/X] arrival_max_rise}]]
-    dict set parent_late [$net getName] $late
   }
 }
 
@@ -329,26 +320,6 @@ proc nearest_spare {nets point max_fanout} {
   }
   if {$best eq ""} {
     error "function eco: no net with a spare load near $point"
-  }
-  return $best
-}
-
-# Of the leaf buffers' parents with a load to spare within 300 um, the one
-# whose leaves are earliest, so that the new leaf does not end the latest.
-proc early_parent {nets point max_fanout} {
-  global parent_late
-  set best ""
-  foreach net $nets {
-    if {[$net getITermCount] - 1 >= $max_fanout
-        || [distance [center [driver_inst $net]] $point] > [ord::microns_to_dbu 300]} {
-      continue
-    }
-    if {$best eq "" || [dict get $parent_late [$net getName]] < [dict get $parent_late [$best getName]]} {
-      set best $net
-    }
-  }
-  if {$best eq ""} {
-    return [nearest_spare $nets $point $max_fanout]
   }
   return $best
 }
