@@ -576,10 +576,12 @@ generator is written.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to their final layouts and copies the
-views of each into ``build/rsmp_lane/handoff/`` and
+``make handoff`` builds both levels of release 1.0 to their final layouts and
+copies the views of each into ``build/rsmp_lane/handoff/`` and
 ``build/rsmp_top/handoff/``, which are outside version control and rebuilt
-from the committed files. Every view is written from the final database
+from the committed files. ``make handoff-release`` adds release 1.1's top in
+``build/irq_mask/rsmp_top/handoff/`` (section Release 1.1), whose partition is
+the one in ``build/rsmp_lane/handoff/``. Every view is written from the final database
 ``6_final``, which the final stage takes from the ECO stage after routing.
 
 .. list-table::
@@ -804,9 +806,12 @@ digests of release 1.0's own release build in ``eco/release_1_0.manifest``
 (the GDS with its date records set to zero) and fails on any difference.
 ``eco.mk`` then makes release 1.1:
 
-#. ``make eco-source`` copies the RTL, benches, model and design description
-   to ``build/irq_mask/source/`` and applies the patches of
-   ``eco/irq_mask/`` in order: the RTL change, then the benches' additions.
+#. ``make eco-source`` copies the RTL, benches, model, cases, design
+   descriptions and the own checks' scripts to ``build/irq_mask/source/`` and
+   applies the patches of ``eco/irq_mask/`` in order: the RTL change, the
+   requests-meet cases, then the bench and model. It writes design
+   descriptions of both levels that point at the copy, with the bench's
+   cases read through ``+case_root``.
 #. ``make eco-synth`` synthesizes the patched top as the flow synthesizes
    the top. This netlist is the reference of the ECO's equivalence check.
 #. ``make eco-function`` runs ``flow/function_eco.tcl`` on release 1.0's
@@ -836,11 +841,12 @@ longest chain is still a partition's at 574 flops, so a full load still takes
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in the sign-off runs of the release build at
-commit a816878. The design is still not signed off, because the capacitance
-correlation above misses its target, and ``signoff/pending`` lists it as
-``rc_correlation``. ``make signoff`` therefore ends with the verdict OPEN,
-and every other own check passes.
+Both levels give SIGNOFF PASS in the sign-off runs of release 1.1's build
+at commit 050bea2, as they did in release 1.0's at commit a816878. The
+design is still not signed off, because the capacitance correlation above
+misses its target, and ``signoff/pending`` lists it as ``rc_correlation``.
+``make signoff`` therefore ends with the verdict OPEN, and every other own
+check passes.
 
 Metal fill beyond the fill cells, a check against the density rules, a pad
 or bump map for the supply feed, a scan description for a pattern generator

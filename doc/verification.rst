@@ -257,6 +257,15 @@ or wire delays.
 Release 1.1 runs
 ~~~~~~~~~~~~~~~~
 
+In release 1.1's build at commit 050bea2 (runs/release_1_1.rst), where the
+sign-off command takes the copy with every patch of ``eco/irq_mask/``
+applied, all twelve runs passed on the RTL and on the synthesized and final
+netlists at both levels. Coverage was 99.1% of lines and 99.0% of branches
+for ``rsmp_top`` and 99.4% and 99.1% for ``rsmp_lane``, and the mutants 29 of
+30 and 18 of 20 (top) and 26 of 30 and 20 of 20 (partition), with the
+survivors named below. The paragraphs that follow record the runs made while
+the patches were written.
+
 The RTL of release 1.1 (eco/irq_mask/1_rtl.patch) maps 0x024, so the bench of release
 1.0 fails its ``ahb`` run there, with 0x024 read as 0x0000FFFF where an
 unmapped word must read 0. This was seen in the four-state simulator.

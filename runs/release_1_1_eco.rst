@@ -102,9 +102,12 @@ mask flops sat together, sign-off read 154 fF on the address register and
 nets, about 500 um each from the mask flops to the flag terms, run beside
 those wires. Each
 address bit now reaches the decode through a small buffer at its register,
-and the mask nets have a rule of twice the spacing. Sign-off then read
-+0.400 ns on the worst such path, and the flow +0.415 ns. No setup margin
-was needed in the timing ECO.
+and the mask nets have a rule of twice the spacing. On that third layout
+sign-off read +0.400 ns on the worst such path, and the flow +0.415 ns. No
+setup margin was needed in the timing ECO. The release layout is the same
+stage without a read of release 1.0's parasitics that only a dropped choice
+of clock parent used. Without it the router orders its work differently and
+some of the ECO's wires differ. The figures below are of that layout.
 
 The router moved part of ``scan_in[2]``'s wire inside the top to make room,
 so the top's LEF gives that pin other antenna values. Its pins, shapes and
@@ -128,9 +131,9 @@ command's.
      - release 1.1, sign-off
    * - setup, func, slow (ns)
      - +0.083
-     - +0.085
+     - +0.084
      - +0.131
-     - +0.133
+     - +0.132
    * - setup, func, fast (ns)
      - +0.638
      - +0.638
@@ -153,12 +156,12 @@ command's.
      - +18.759
    * - hold, shift, slow (ns)
      - +0.138
-     - +0.137
+     - +0.136
      - +0.211
      - +0.198
    * - hold, shift, fast (ns)
      - +0.027
-     - +0.030
+     - +0.029
      - +0.052
      - +0.044
    * - static IR drop
@@ -180,7 +183,7 @@ command's.
      - 
      - 
      - 780,689
-     - 801,379
+     - 801,441
    * - core_clk skew at port registers, shift, slow (clock tree check, ns)
      - 0.084
      - 0.096
@@ -193,18 +196,18 @@ every start cell, and passes:
 
 .. code-block:: text
 
-   cells_added 90   cells_removed 0   cells_resized 0   cells_moved 0   nets_rerouted 347
+   cells_added 90   cells_removed 0   cells_resized 0   cells_moved 0   nets_rerouted 359
 
 The 90 cells are the stage's 83 and the timing ECO's 7 buffers. The frozen
-check counts 347 nets rerouted against the stages' 192, since it also counts
-nets whose fill or neighbour wiring the router moved. The configuration's
+check counts 359 nets rerouted against the stages' 192, since it also counts
+nets whose wiring the router moved to make room. The configuration's
 own goals (no start cell moved or removed, at most 100 added) pass.
 
 Worst paths
 -----------
 
 The top's worst setup path is the one of release 1.0, from the lockup latch
-``scan_cell_0`` into ``u_ahb_slave.hrdata[9]``, at +0.133 ns in mode ``func``
+``scan_cell_0`` into ``u_ahb_slave.hrdata[9]``, at +0.132 ns in mode ``func``
 at the slow corner:
 
 .. code-block:: text
@@ -226,7 +229,7 @@ timed together: the latch opens on ``core_clk``'s falling edge at 18.75 ns
 and ``hclk`` rises at 20 ns, the closest pair of edges in their common
 period, which leaves 1.25 ns. The ECO leaves it as it was. The new word joins
 the read multiplexer on ``core_clk``, whose worst path is now the
-multiplexer's own into ``read_data[4]`` at +0.400 ns (release 1.0: +0.909 ns
+multiplexer's own into ``read_data[4]`` at +0.380 ns (release 1.0: +0.909 ns
 into ``retard_slips_q[47]``).
 
 The worst hold is in mode ``shift`` at the fast corner, +0.044 ns from

@@ -363,6 +363,15 @@ standard-cell area over the core, partitions and SRAMs included.
      - n/a
      - 0
      - 92%
+     - :doc:`release_1_1_eco`
+   * - top-eco-4
+     - rsmp_top
+     - ECO on top-release, final, extracted
+     - 0 / 0 (worst +0.08)
+     - +0.079 (shift +0.029)
+     - n/a
+     - 0
+     - 92%
      - :doc:`release_1_1_eco`, :doc:`release_1_1`
    * - top-release
      - rsmp_top
@@ -429,7 +438,7 @@ lane-release and top-release are release 1.0: commit a816878 built from a
 fresh clone with an empty build folder and signed off, then judged with
 ``signoff run --release`` at both levels (SIGNOFF PASS).
 
-top-eco-1 to top-eco-3 are release 1.1's functional ECO on the routed top
+top-eco-1 to top-eco-4 are release 1.1's functional ECO on the routed top
 of release 1.0, which the flow rebuilds from this checkout, with the
 partition of top-release unchanged. Overflow is not given, since the ECO
 routes only the touched nets incrementally. top-eco-1 failed the clock tree
@@ -438,6 +447,9 @@ leaves were late. top-eco-2 placed each leaf's flops together and sized the
 new leaf buffers on extraction, and passed that check at 0.094 ns, but the
 sign-off command read -0.076 ns on the read multiplexer's path into
 ``read_data[6]``, where the flow read +0.022 ns (top-eco-1: +0.295 ns). top-eco-3 taps the decode's
-address bits through buffers and spaces the mask nets, and is release 1.1:
-sign-off reads +0.133 ns at the top's worst path and +0.400 ns on the
-multiplexer's.
+address bits through buffers and spaces the mask nets: sign-off reads
++0.133 ns at the top's worst path and +0.400 ns on the multiplexer's.
+top-eco-4 is release 1.1, the same stage without an unused read of release
+1.0's parasitics, whose absence changes the router's order and some of the
+ECO's wires: sign-off reads +0.132 ns and +0.380 ns, and its clock tree check
+passes at 0.096 ns.

@@ -40,3 +40,24 @@ rsmp_top,synth_cells,6648
 rsmp_top,throughput_deficit,0
 rsmp_top,timed_endpoints,11441
 rsmp_top,wire_length_um,780689
+rsmp_top_irq_mask,bench_busy_end_ns,171763
+rsmp_top_irq_mask,bench_busy_start_ns,15305
+rsmp_top_irq_mask,bench_idle_end_ns,186758
+rsmp_top_irq_mask,bench_idle_start_ns,172508
+rsmp_top_irq_mask,bench_slips,6
+rsmp_top_irq_mask,bench_vectors,20855
+rsmp_top_irq_mask,bench_window_cycles,20861
+rsmp_top_irq_mask,cell_area_um2,186366
+rsmp_top_irq_mask,core_area_um2,3.9496e+06
+rsmp_top_irq_mask,die_area_um2,4.03804e+06
+rsmp_top_irq_mask,excepted_endpoints,318
+rsmp_top_irq_mask,exceptions,20
+rsmp_top_irq_mask,hold_slack_ns,0.044029
+rsmp_top_irq_mask,max_delays_ns,25
+rsmp_top_irq_mask,period_ns,7.5
+rsmp_top_irq_mask,power_mw,154.185
+rsmp_top_irq_mask,setup_slack_ns,0.13178
+rsmp_top_irq_mask,synth_cells,6738
+rsmp_top_irq_mask,throughput_deficit,0
+rsmp_top_irq_mask,timed_endpoints,11537
+rsmp_top_irq_mask,wire_length_um,801441
