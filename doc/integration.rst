@@ -830,8 +830,12 @@ The sign-off configuration of release 1.1 is
 ``signoff/rsmp_top_irq_mask.toml``. It includes the top's locked limits,
 takes the patched sources, and holds the layout to release 1.0's top with a
 ``[frozen]`` table that keeps the ports, pin shapes, pin order, outline and
-the placement of every start cell. The netlist and the clock tree are not
-kept, since the change adds logic and clock sinks.
+the placement of every start cell, and, since the release, the power straps
+on TopMetal2 with their vias. The netlist and the clock tree are not kept,
+since the change adds logic and clock sinks. In release 1.1's build the check
+counts 90 cells added (83 by the change and 7 buffers of the timing ECO), none
+removed, resized or moved, and 359 nets rerouted, and sign-off gives SIGNOFF
+PASS on the top with it (runs/release_1_1.rst).
 
 The top's chains 16 to 19 each hold 450 flops in release 1.1, four more than
 in release 1.0, so the top holds 1,800 scan flops (89 on ``hclk``). The

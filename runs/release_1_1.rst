@@ -172,3 +172,12 @@ the release clone. ``make check-release-faults`` was run in the working
 build, and failed as it must on a partition LEF with one changed character
 and on a top LEF with one moved pin rectangle, and passed a partition GDS
 with other dates. CI runs its own part on every landing.
+
+After the release
+-----------------
+
+The top's ``[frozen]`` table also keeps the layers TopMetal2 and TopVia2
+since the commit after this record, which hold only the top's power straps.
+``signoff run --only frozen`` with that table passed all 7 items on the
+release layout. With TopMetal1 and TopVia1 kept as well it fails, with three
+signal vias of the ECO's rerouted nets moved on TopVia1, where signals run.

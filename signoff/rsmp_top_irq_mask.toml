@@ -12,6 +12,8 @@ gds = "build/irq_mask/rsmp_top/results/6_final.gds"
 [frozen]
 start = "build/rsmp_top/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# TopMetal2 carries only the top's power straps; signals use the layers below
+layers = ["TopMetal2", "TopVia2"]
 reason = "a functional ECO keeps the top's ports, pins, outline and every placed cell of release 1.0"
 
 # The ECO's own targets: no start cell moved or removed, and no more cells
