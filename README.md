@@ -18,7 +18,10 @@ the partition's layout and views unchanged. The sign-off command gives
 **SIGNOFF PASS** at both levels on it, and every own check passes except
 one, so the design is **not signed off**: the capacitance correlation of the
 routed partition misses its target after three attempts. It stands in
-`signoff/pending` and under Status below.
+`signoff/pending` and under Status below. The commits after 050bea2 add the
+release's records, run CI's two function checks side by side, and keep the
+top's TopMetal2 power straps in release 1.1's frozen table, which passes on
+the release layout (runs/release_1_1.rst).
 
 ## Targets and results
 
