@@ -16,7 +16,7 @@ LANE_SCAN_REPORT ?= $(LANE)/reports/scan_chains.rpt
 TOP_SCAN_REPORT ?= $(TOP)/reports/scan_chains.rpt
 
 # The RTL and benches are this checkout's by default. SOURCE_PREFIX names a
-# patched copy instead, such as the ECO's (SOURCE_PREFIX=$(ECO_SOURCE)/).
+# copy of the repository instead (SOURCE_PREFIX=DIR/).
 SOURCE_PREFIX ?=
 design_list = $(addprefix $(SOURCE_PREFIX),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SOURCE_PREFIX)designs/rsmp_top.json'))$(1)))"))
 BENCH_FILES = $(call design_list,['bench']['files'])

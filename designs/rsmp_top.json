@@ -124,7 +124,7 @@
    "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
    "+test=ahb +verilator+rand+reset+2 +verilator+seed+19",
    "+test=crossing +verilator+rand+reset+2 +verilator+seed+2",
-   "+test=xcheck +verilator+rand+reset+2 +verilator+seed+3"
+   "+test=irqmask +verilator+rand+reset+2 +verilator+seed+20"
   ],
   "timescale": "1ns/1ps"
  },

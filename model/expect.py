@@ -38,6 +38,10 @@ def summary_words(simulation, result):
         words += [side.overflows, side.underflows]
     for side in simulation.lanes:
         words.append(side.peak[1] << 8 | side.peak[0] if side.peak else 0)
+    jumps = simulation.jump_samples()
+    words.append(len(jumps))
+    for cycle, lane, i_value, q_value in jumps:
+        words += [lane << 24 | cycle, (i_value & 0xFFF) | (q_value & 0xFFF) << 12]
     return words
 
 

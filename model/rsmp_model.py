@@ -63,10 +63,18 @@ WINDOW_TAIL_LINES = 32
 
 DECISION_MARGIN = 8
 
+# Samples around each search jump that the bench finds on out_data whatever
+# out_valid is, and the cycles after them that must be free of closures and
+# resets so that they leave the read side's pipeline in time.
+JUMP_SAMPLES_BEFORE = 2
+JUMP_SAMPLES_AFTER = 3
+JUMP_CLEAR_CYCLES = 24
+
 AHB_CTRL = 0x004
 AHB_EPOCH_LEN = 0x008
 AHB_EPOCH_LOAD = 0x00C
 AHB_STATUS = 0x010
+AHB_IRQ_MASK = 0x024
 AHB_LANE_BASE = 0x100
 AHB_LANE_STRIDE = 0x40
 
@@ -74,6 +82,11 @@ LOOP_KP_RESET = 4
 LOOP_KI_RESET = 14
 EPOCH_LEN_RESET = 999
 EPOCH_LOAD_RESET = 0
+IRQ_MASK_RESET = 0xFFFF
+
+# CTRL bits
+CTRL_RESYNC_ARM = 1 << 0
+CTRL_IRQ_EN = 1 << 1
 
 
 # pilot
@@ -130,6 +143,13 @@ def to_signed(value, bits):
     if value >> (bits - 1):
         value -= 1 << bits
     return value
+
+
+# interrupt
+
+def interrupt_level(irq_en, status, mask):
+    """Level of irq: IRQ_EN and a STATUS flag of 15:0 whose IRQ_MASK bit is set."""
+    return bool(irq_en) and (status & mask & 0xFFFF) != 0
 
 
 # clocks
@@ -432,6 +452,7 @@ class Simulation:
         self.request_cycles = []
         self.fill_fault_cycles = set()
         self.resync_cycles = set()
+        self.jump_cycles = []
         self.delayed_grants = []
         self.status = {"count": 0, "overflow": 0, "underflow": 0, "sync_gen": 0,
                        "sync_noroll": 0, "strobe_mismatch": 0}
@@ -457,6 +478,8 @@ class Simulation:
         self.epoch_len = EPOCH_LEN_RESET
         self.epoch_load = EPOCH_LOAD_RESET
         self.resync_arm = 0
+        self.irq_en = 0
+        self.irq_mask = IRQ_MASK_RESET
         self.counter = 0
         self.epoch_number = 0
         self.resync_next = False
@@ -472,7 +495,10 @@ class Simulation:
 
     def _register_write(self, address, data):
         if address == AHB_CTRL:
-            self.resync_arm = data & 1
+            self.resync_arm = data & CTRL_RESYNC_ARM
+            self.irq_en = int(bool(data & CTRL_IRQ_EN))
+        elif address == AHB_IRQ_MASK:
+            self.irq_mask = data & 0xFFFF
         elif address == AHB_EPOCH_LEN:
             self.epoch_len = data & 0xFFF
         elif address == AHB_EPOCH_LOAD:
@@ -499,6 +525,19 @@ class Simulation:
         status = self.status
         return (status["count"] | status["overflow"] << 4 | status["underflow"] << 8
                 | status["sync_gen"] << 12 | status["sync_noroll"] << 13 | status["strobe_mismatch"] << 14)
+
+    # SKEW (bit 15) is not modelled, so the model's STATUS and irq leave it out
+    def register_read(self, address):
+        if address == AHB_CTRL:
+            return self.resync_arm | (CTRL_IRQ_EN if self.irq_en else 0)
+        if address == AHB_STATUS:
+            return self.status_word()
+        if address == AHB_IRQ_MASK:
+            return self.irq_mask
+        raise ValueError(f"register 0x{address:03x} is not modelled")
+
+    def irq(self):
+        return interrupt_level(self.irq_en, self.status_word(), self.irq_mask)
 
     def time_stamp(self):
         return ((self.epoch_number & 0xFFFFF) << 12) | (self.counter & 0xFFF)
@@ -600,6 +639,7 @@ class Simulation:
                 side.phase = PHASE_TRACK
                 side.update = None
                 side.start_dump("track")
+                self.jump_cycles.append((t, number))
         elif side.phase == PHASE_TRACK:
             side.base += 1 + slip
             kp_term = 0
@@ -811,6 +851,26 @@ class Simulation:
                 self.tracking[number][t] = self.lane_tracking[number]
             self._arbiter(t)
         return self.result()
+
+    def jump_samples(self):
+        """Samples of each lane around its search jump, as (read cycle, lane, I, Q).
+
+        They reach out_data whether out_valid is high or not. Only samples whose
+        way to out_data no window closure, reset or resync stops are given."""
+        samples = []
+        for jump, number in self.jump_cycles:
+            first = jump - JUMP_SAMPLES_BEFORE
+            last = jump + JUMP_SAMPLES_AFTER
+            span = range(first, min(last + JUMP_CLEAR_CYCLES, self.cycles))
+            if last + JUMP_CLEAR_CYCLES > self.cycles or first < 0:
+                continue
+            if not all(self.window_part[t] and self.window_top[t] and not self.top_reset[t]
+                       and not self.lane_reset[number][t] and t not in self.resync_cycles for t in span):
+                continue
+            for t in range(first, last + 1):
+                if self.running[number][t] and self.valid[number][t]:
+                    samples.append((t, number) + self.data[number][t])
+        return sorted(samples)
 
     # output aligner
 

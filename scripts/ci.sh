@@ -56,26 +56,22 @@ signoff_step() {
   step "$name" signoff run "$@"
 }
 
-# release 1.1 is the frozen sources with the patches of eco/irq_mask/ applied to a copy
-eco=build/irq_mask/source
 step model-selftest python3 tests/model/test_model.py
-step eco-source make eco-source
-step eco-model-selftest bash -c "cd $eco && python3 tests/model/test_model.py"
 step floorplan-check-faults make -C tests/cases/floorplan check
 step verdict-faults make signoff-verdict-faults
-step reset-crossings make -j4 check-reset-crossings SIM_THREADS=1 SOURCE_PREFIX=$eco/
-step sync-jitter make check-sync-jitter SOURCE_PREFIX=$eco/
-step requests-meet make check-requests-meet SOURCE_PREFIX=$eco/
+step reset-crossings make -j4 check-reset-crossings SIM_THREADS=1
+step sync-jitter make check-sync-jitter
+step requests-meet make check-requests-meet
 # both levels' function checks side by side, each in its own folder
 background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
-signoff_step function-top signoff/rsmp_top_irq_mask.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
+signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
 collect function-lane
 step flow-lane make ci-flow
 step floorplan-lane make check-floorplan-lane
 step equivalence-lane make equivalence-lane
 signoff_step early-lane signoff/rsmp_lane.toml --early build/rsmp_lane/results/3_place.def --out "$out/early-lane"
-step synth-top make eco-synth
-signoff_step early-top signoff/rsmp_top_irq_mask.toml --early build/irq_mask/rsmp_top/results/1_synth.v --out "$out/early-top"
+step synth-top make synth-top
+signoff_step early-top signoff/rsmp_top.toml --early build/rsmp_top/results/1_synth.v --out "$out/early-top"
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"

@@ -36,6 +36,18 @@ module rsmp_lane_source
       report_error($sformatf("%s holds %0d lines, the case says %0d", path, sample_count, lines));
   endtask
 
+  // the first marker at least ahead samples on moves one sample later, as from a late ADC
+  task automatic delay_marker(input int ahead, output int moved);
+    moved = -1;
+    for (int m = index + ahead; m + 1 < sample_count; m++)
+      if (samples[m][24]) begin
+        samples[m][24] = 1'b0;
+        samples[m + 1][24] = 1'b1;
+        moved = m;
+        return;
+      end
+  endtask
+
   // a dropped sample is not offered, but the stream goes on in time
   assign lane_valid = sending && !dropping && index < sample_count;
   assign {lane_marker, lane_i, lane_q} = lane_valid ? samples[index][24:0] : INVALID_WORD;

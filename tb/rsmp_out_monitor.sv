@@ -14,7 +14,7 @@ module rsmp_out_monitor
 
   localparam int EXPECT_DEPTH = 1 << 16;
   localparam logic [99:0] EXPECT_END = {100{1'b1}};
-  localparam int SUMMARY_DEPTH = 256;
+  localparam int SUMMARY_DEPTH = 1024;
   localparam int REPORT_LIMIT = 6;
 
   // a longer run of low out_valid ends a stretch, a shorter one is slips
@@ -38,6 +38,12 @@ module rsmp_out_monitor
   int     low_run;
   logic   steady;
   longint dropped_rollover;
+
+  // out_data of every cycle, for the samples around each search jump that the summary gives
+  logic [95:0] history [EXPECT_DEPTH];
+  longint      first_vector_cycle;
+  int          jumps_checked;
+  int          jumps_wrong;
 
   logic    window_open;
   logic    window_done;
@@ -63,6 +69,9 @@ module rsmp_out_monitor
     low_run = GAP_LIMIT + 1;
     steady = 1'b0;
     dropped_rollover = -1;
+    first_vector_cycle = -1;
+    jumps_checked = 0;
+    jumps_wrong = 0;
     window_open = 1'b0;
     window_done = 1'b0;
     window_cycles = 0;
@@ -140,8 +149,44 @@ module rsmp_out_monitor
       line = expect_count;
   endfunction
 
+  // The samples around a search jump reach out_data with out_valid low, in the same number of cycles after
+  // their read as the first vector, which places them.
+  function automatic void check_jumps();
+    int base;
+    int count;
+    longint at;
+    int lane;
+    logic [23:0] expected_slice;
+    logic [23:0] seen;
+
+    if (first_vector_cycle < 0) begin
+      $display("samples near search jumps: not checked, as no vector was compared");
+      return;
+    end
+    base = 29 + 4 * stretch_count;
+    count = summary_word(base - 1);
+    for (int j = 0; j < count; j++) begin
+      lane = int'(summary[base + 2 * j][25:24]);
+      at = longint'(summary[base + 2 * j][23:0]) + first_vector_cycle - longint'(summary_word(11));
+      if (at >= cycle || at >= EXPECT_DEPTH)
+        continue;
+      expected_slice = summary[base + 2 * j + 1][23:0];
+      seen = history[at][24 * lane +: 24];
+      jumps_checked++;
+      if (seen !== expected_slice) begin
+        if (jumps_wrong < REPORT_LIMIT)
+          report_error($sformatf("lane %0d sample read in cycle %0d near its search jump is %h on out_data, expected %h",
+                                 lane, summary[base + 2 * j][23:0], seen, expected_slice));
+        jumps_wrong++;
+      end
+    end
+    $display("samples near search jumps: %0d of %0d checked on out_data, %0d wrong", jumps_checked, count,
+             jumps_wrong);
+  endfunction
+
   // called at the end of the run
   function automatic void finish();
+    check_jumps();
     if (!compare)
       return;
     if (stretch < stretch_count && stretch_lines > 0)
@@ -202,6 +247,8 @@ module rsmp_out_monitor
         if (stretch < stretch_count && (stretch_lines == stretch_length(stretch)
                                         || (low_run > GAP_LIMIT && stretch_lines > 0)))
           next_stretch();
+        if (line == 0 && stretch == 0)
+          first_vector_cycle = cycle;
         compare_vector();
       end
 
@@ -232,6 +279,8 @@ module rsmp_out_monitor
       end
     end
 
+    if (cycle < EXPECT_DEPTH)
+      history[cycle] = out_data;
     cycle++;
   end
 

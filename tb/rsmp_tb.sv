@@ -2,7 +2,7 @@ module rsmp_tb;
   import rsmp_tb_pkg::*;
 
   localparam int PARAM_DEPTH = 4096;
-  localparam int SUMMARY_DEPTH = 256;
+  localparam int SUMMARY_DEPTH = 1024;
 
   localparam int EVENT_RESET = 1;
   localparam int EVENT_WINDOW = 2;
@@ -89,6 +89,14 @@ module rsmp_tb;
   logic        irq_enabled;
   logic        start_test_mode;
   int          irq_quiet;
+  logic [15:0] irq_mask;
+  logic        irq_mask_known;
+  logic        irq_write_open;
+  int          irq_settle;
+  logic        irq_seen_high;
+  logic        irq_due;
+  int          irq_due_wait;
+  logic [15:0] irq_flags_checked;
   int          window_low_cycles;
   int          core_reset_cycles;
   int          lane_reset_cycles [4];
@@ -127,6 +135,14 @@ module rsmp_tb;
     ahb_released = 1'b0;
     irq_enabled = 1'b0;
     irq_quiet = 0;
+    irq_mask = IRQ_MASK_RESET[15:0];
+    irq_mask_known = 1'b0;
+    irq_write_open = 1'b0;
+    irq_settle = -1;
+    irq_seen_high = 1'b0;
+    irq_due = 1'b0;
+    irq_due_wait = 0;
+    irq_flags_checked = '0;
     window_low_cycles = 0;
     core_reset_cycles = 0;
   end
@@ -305,26 +321,47 @@ module rsmp_tb;
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic high_before;
     ahb_take();
+    high_before = irq_seen_high;
     u_ahb.read(address, data);
+    if (address == ADDR_STATUS)
+      irq_status_read(data, high_before);
     ahb_lock = 1'b0;
   endtask
 
+  // IRQ_EN counts as set from the start of a write that sets it, because the write takes effect before it ends
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     ahb_take();
+    irq_write_start(address);
+    if (address == ADDR_CTRL && data[1])
+      irq_enabled = 1'b1;
     u_ahb.write(address, data);
     if (address == ADDR_CTRL)
       irq_enabled = data[1];
+    irq_write_end(address, data, OKAY);
     ahb_lock = 1'b0;
   endtask
 
   task automatic reg_access(input logic write, input logic [11:0] address, input logic [2:0] size,
                             input logic [31:0] wdata, output logic [31:0] rdata, output ahb_result_t result,
                             input logic at_once = 1'b0);
+    logic high_before;
+    logic enabled_before;
     ahb_take();
+    high_before = irq_seen_high;
+    enabled_before = irq_enabled;
+    if (write)
+      irq_write_start(address);
+    if (write && address == ADDR_CTRL && wdata[1])
+      irq_enabled = 1'b1;
     u_ahb.access(write, address, size, wdata, rdata, result, at_once);
-    if (write && result == OKAY && address == ADDR_CTRL && size == 3'd2)
-      irq_enabled = wdata[1];
+    if (write && address == ADDR_CTRL)
+      irq_enabled = result == OKAY && size == 3'd2 ? wdata[1] : enabled_before;
+    if (write)
+      irq_write_end(address, wdata, size == 3'd2 ? result : ERROR);
+    else if (result == OKAY && address == ADDR_STATUS && size == 3'd2)
+      irq_status_read(rdata, high_before);
     ahb_lock = 1'b0;
   endtask
 
@@ -368,10 +405,14 @@ module rsmp_tb;
 
   task automatic load_case(input string name);
     real period_ns;
+    string case_root;
     string path;
     int shift_ps;
 
-    folder = {"tests/cases/", name};
+    // a patched copy of the repository names its own case folder
+    case_root = "tests/cases/";
+    void'($value$plusargs("case_root=%s", case_root));
+    folder = {case_root, name};
     for (int i = 0; i < PARAM_DEPTH; i++)
       params[i] = '0;
     $readmemh({folder, "/params.hex"}, params);
@@ -606,6 +647,84 @@ module rsmp_tb;
 
   always @(negedge core_rst_n)
     irq_enabled = 1'b0;
+
+  // The bench knows the IRQ_MASK it wrote and the flags of each STATUS read. Flags stay set until they are
+  // written, so irq seen high since the last write of CTRL, IRQ_MASK or STATUS means that the next STATUS read
+  // shows a flag under the mask. A flag read under the mask with IRQ_EN set holds irq high until such a write.
+  // irq follows a write within one core cycle and three hclk edges of the write's end, and is sampled here
+  // before the update of the edge, so it is judged from the fourth edge.
+  localparam int IRQ_SETTLE_EDGES = 4;
+
+  function automatic logic irq_register(input logic [11:0] address);
+    return address == ADDR_CTRL || address == ADDR_IRQ_MASK || address == ADDR_STATUS;
+  endfunction
+
+  function automatic void irq_write_start(input logic [11:0] address);
+    if (irq_register(address)) begin
+      irq_due = 1'b0;
+      irq_settle = -1;
+      irq_seen_high = 1'b0;
+      irq_write_open = 1'b1;
+    end
+  endfunction
+
+  // an access that ends with ERROR has no effect, and one cut by hresetn may or may not have taken effect
+  function automatic void irq_write_end(input logic [11:0] address, input logic [31:0] data,
+                                        input ahb_result_t result);
+    if (!irq_register(address))
+      return;
+    irq_write_open = 1'b0;
+    if (address == ADDR_IRQ_MASK && result == OKAY) begin
+      irq_mask = data[15:0];
+      irq_mask_known = 1'b1;
+    end else if (address == ADDR_IRQ_MASK && result != ERROR) begin
+      irq_mask_known = 1'b0;
+    end
+    if (core_rst_n === 1'b1 && hresetn === 1'b1)
+      irq_settle = IRQ_SETTLE_EDGES;
+  endfunction
+
+  function automatic void irq_status_read(input logic [31:0] status, input logic high_before);
+    if (!irq_mask_known || irq_settle != 0)
+      return;
+    if ((status[15:0] & irq_mask) == 16'h0 && high_before)
+      report_error($sformatf("irq was high with STATUS flags %h and IRQ_MASK %h", status[15:0], irq_mask));
+    if (irq_enabled && (status[15:0] & irq_mask) != 16'h0 && !irq_due) begin
+      irq_due = 1'b1;
+      irq_due_wait = IRQ_SETTLE_EDGES;
+    end
+  endfunction
+
+  always @(posedge hclk) begin
+    if (irq_settle > 0) begin
+      irq_settle--;
+      irq_seen_high = 1'b0;
+    end else if (irq_settle == 0 && irq === 1'b1) begin
+      irq_seen_high = 1'b1;
+    end
+    if (irq_due && irq_due_wait > 0)
+      irq_due_wait--;
+    else if (irq_due && irq !== 1'b1) begin
+      report_error($sformatf("irq low with an unmasked STATUS flag read, IRQ_MASK %h and CTRL.IRQ_EN set", irq_mask));
+      irq_due = 1'b0;
+    end
+  end
+
+  // the core reset clears IRQ_MASK to its reset value, hresetn leaves it
+  always @(negedge core_rst_n) begin
+    irq_mask = IRQ_MASK_RESET[15:0];
+    irq_mask_known = 1'b1;
+  end
+
+  always @(negedge core_rst_n or negedge hresetn) begin
+    irq_due = 1'b0;
+    irq_settle = -1;
+    irq_seen_high = 1'b0;
+  end
+
+  always @(posedge core_rst_n or posedge hresetn)
+    if ($realtime > 0 && core_rst_n === 1'b1 && hresetn === 1'b1 && !irq_write_open)
+      irq_settle = IRQ_SETTLE_EDGES;
 
   // edges at time 0 come from the initial values
   always @(posedge core_rst_n)
@@ -1007,11 +1126,12 @@ module rsmp_tb;
     expect_register(ADDR_EPOCH_LEN, 32'hfff, 32'd999, "EPOCH_LEN after reset");
     expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'd0, "EPOCH_LOAD after reset");
     expect_register(ADDR_STATUS, 32'hffff, 32'h0, "STATUS after reset");
+    expect_register(ADDR_IRQ_MASK, '1, IRQ_MASK_RESET, "IRQ_MASK after reset");
     for (int k = 0; k < 4; k++)
       expect_register(lane_address(k, LANE_LOOP), 32'h1f0f, 32'h0e04, "LOOP after reset");
 
     // unmapped words read 0 and ignore writes
-    unmapped = '{12'h024, 12'h02c, 12'h04c, 12'h060, 12'h0fc, 12'h11c, 12'h1fc, 12'hffc};
+    unmapped = '{12'h028, 12'h02c, 12'h04c, 12'h060, 12'h0fc, 12'h11c, 12'h1fc, 12'hffc};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hffff_ffff);
       expect_register(unmapped[i], '1, 32'h0, "unmapped word");
@@ -1086,11 +1206,15 @@ module rsmp_tb;
     reg_access(1'b0, lane_address(1, LANE_STATE), 3'd2, 32'h0, unused, result);
     if (result != ERROR)
       report_error($sformatf("read of a lane register in the core reset ended %s", result.name()));
+    reg_access(1'b1, ADDR_IRQ_MASK, 3'd2, 32'h0000_0001, unused, result);
+    if (result != ERROR)
+      report_error($sformatf("write of IRQ_MASK in the core reset ended %s", result.name()));
     @(posedge core_clk);
     #1ns;
     core_rst_n = 1'b1;
     first_write(ADDR_EPOCH_LOAD, 32'h0000_0044, 32'hfff, 32'h0, 32'h0, "core reset");
     expect_register(ADDR_CTRL, 32'h3, 32'h0, "CTRL after the core reset");
+    expect_register(ADDR_IRQ_MASK, '1, IRQ_MASK_RESET, "IRQ_MASK after the core reset");
     expect_register(ADDR_EPOCH_LEN, 32'hfff, 32'd999, "EPOCH_LEN after the core reset");
     reg_write(ADDR_EPOCH_LOAD, 32'h0);
 
@@ -1279,6 +1403,7 @@ module rsmp_tb;
     wait_ready();
     reg_write(ADDR_EPOCH_LOAD, 32'h0000_00ab);
     reg_write(ADDR_SKEW_LIMIT, 32'h0003_ffff);
+    reg_write(ADDR_IRQ_MASK, 32'h0000_c35a);
     wait_vectors(4000, "power-up");
 
     // lane 2 alone, the others go on
@@ -1297,6 +1422,7 @@ module rsmp_tb;
     wait_vectors(3500, "lane 2 re-acquisition");
     wait_core_cycles(200);
     expect_register(ADDR_STATUS, 32'hf_7fff, 32'hf_0000, "tracking after the lane 2 reset");
+    expect_register(ADDR_IRQ_MASK, '1, 32'h0000_c35a, "IRQ_MASK kept through the lane 2 reset");
 
     // hresetn alone leaves the data path and the register file alone
     // the crossing is reset too, so the core-ready bit must cross back before an access is taken
@@ -1306,6 +1432,7 @@ module rsmp_tb;
       report_error($sformatf("write in the first cycle after hresetn alone ended %s", result.name()));
     expect_register(ADDR_SKEW_LIMIT, 32'h3ffff, 32'h3ffff, "SKEW_LIMIT after a write refused after hresetn");
     expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'h0ab, "EPOCH_LOAD kept through hresetn");
+    expect_register(ADDR_IRQ_MASK, '1, 32'h0000_c35a, "IRQ_MASK kept through hresetn");
     expect_register(ADDR_STATUS, 32'hf_7fff, 32'hf_0000, "tracking through hresetn");
 
     // core alone
@@ -1314,6 +1441,7 @@ module rsmp_tb;
     first_write(ADDR_EPOCH_LOAD, 32'h0000_00cd, 32'hfff, 32'h0, 32'h0, "core reset");
     expect_register(ADDR_CTRL, 32'h3, 32'h0, "CTRL after the core reset");
     expect_register(ADDR_EPOCH_LEN, 32'hfff, 32'd999, "EPOCH_LEN after the core reset");
+    expect_register(ADDR_IRQ_MASK, '1, IRQ_MASK_RESET, "IRQ_MASK after the core reset");
     for (int k = 0; k < 4; k++)
       expect_register(lane_address(k, LANE_LOOP), 32'h1f0f, 32'h0e04, "LOOP after the core reset");
     expect_status_flags(16'h0, "after the core reset");
@@ -1616,6 +1744,11 @@ module rsmp_tb;
     wait_hclk_cycles(4);
     if (irq !== 1'b1)
       report_error("irq low with a count flag and CTRL.IRQ_EN set");
+    write_irq_mask(~{12'h0, flagged});
+    expect_irq(1'b0, "count flag masked");
+    write_irq_mask({12'h0, flagged});
+    expect_irq(1'b1, "count flag alone unmasked");
+    write_irq_mask(16'hffff);
     for (int k = 0; k < 4; k++) begin
       reg_read(ADDR_COUNT_TIME + 12'(4 * k), stamp);
       if (!flagged[k] && stamp !== 32'h0)
@@ -1646,11 +1779,17 @@ module rsmp_tb;
 
   // a short run from reset that the four-state simulator repeats: no control output unknown after reset
   task automatic test_xcheck();
-    logic [31:0] data;
-
     u_monitor.stop_compare();
     run_cycles = 600;
     start_case(core_edge_ps(run_cycles));
+    check_after_reset();
+    wait_core_edge(run_cycles);
+    if ($isunknown({out_valid, out_epoch, hreadyout, hresp, irq}))
+      report_error("an output is unknown at the end of the run");
+  endtask
+
+  task automatic check_after_reset();
+    logic [31:0] data;
 
     // the east-edge registers read 0 in the core reset
     wait (core_rst_n === 1'b0);
@@ -1662,14 +1801,311 @@ module rsmp_tb;
       report_error("a control output is unknown after reset");
     expect_register(ADDR_ID, '1, ID_VALUE, "ID");
     expect_register(ADDR_STATUS, 32'hf_ffff, 32'h0, "STATUS after reset");
+    expect_register(ADDR_IRQ_MASK, '1, IRQ_MASK_RESET, "IRQ_MASK after reset");
     for (int k = 0; k < 4; k++) begin
       reg_read(lane_address(k, LANE_STATE), data);
       if ($isunknown(data[1:0]) || data[1:0] == STATE_TRACK)
         report_error($sformatf("lane %0d state %b after reset", k, data[1:0]));
     end
+  endtask
+
+  // irq is judged from the third hclk edge after a write ends, over IRQ_HOLD_CYCLES edges
+  localparam int IRQ_LATENCY_HCLK = 3;
+  localparam int IRQ_HOLD_CYCLES = 8;
+
+  task automatic expect_irq(input logic level, input string what);
+    logic wrong;
+    wait_hclk_cycles(IRQ_LATENCY_HCLK);
+    #1ns;
+    wrong = 1'b0;
+    for (int i = 0; i < IRQ_HOLD_CYCLES; i++) begin
+      if (irq !== level && !wrong) begin
+        report_error($sformatf("%s: irq %b, expected %b", what, irq, level));
+        wrong = 1'b1;
+      end
+      @(posedge hclk);
+      #1ns;
+    end
+  endtask
+
+  task automatic write_irq_mask(input logic [15:0] mask);
+    reg_write(ADDR_IRQ_MASK, {16'h0, mask});
+  endtask
+
+  // With IRQ_EN set, every set flag masked keeps irq low, and each of them unmasked, alone or with every clear
+  // flag, raises it. The flags must hold through the checks.
+  task automatic check_flag_masks(input logic [15:0] wanted, input string what, output logic [15:0] flags);
+    logic [31:0] status;
+
+    read_status(status);
+    flags = status[15:0];
+    if ((flags & wanted) !== wanted)
+      report_error($sformatf("%s: STATUS flags %h, expected %h among them", what, flags, wanted));
+    if (flags == 16'h0)
+      return;
+
+    // the read also lets the bench's own irq check judge the masked flags
+    write_irq_mask(~flags);
+    expect_irq(1'b0, $sformatf("%s, flags %h, IRQ_MASK %h", what, flags, ~flags));
+    read_status(status);
+    for (int n = 0; n < 16; n++)
+      if (flags[n]) begin
+        write_irq_mask(~flags | 16'(1 << n));
+        expect_irq(1'b1, $sformatf("%s, flags %h, IRQ_MASK %h", what, flags, ~flags | 16'(1 << n)));
+        write_irq_mask(16'(1 << n));
+        expect_irq(1'b1, $sformatf("%s, flags %h, IRQ_MASK %h", what, flags, 16'(1 << n)));
+      end
+    write_irq_mask(16'h0);
+    expect_irq(1'b0, $sformatf("%s, flags %h, IRQ_MASK 0000", what, flags));
+    write_irq_mask(16'hffff);
+    expect_irq(1'b1, $sformatf("%s, flags %h, IRQ_MASK ffff", what, flags));
+
+    read_status(status);
+    if (status[15:0] !== flags)
+      report_error($sformatf("%s: STATUS flags went from %h to %h during the mask checks", what, flags,
+                             status[15:0]));
+    irq_flags_checked |= flags;
+    $display("[%0t] %s: IRQ_MASK checked for STATUS flags %h", $realtime, what, flags);
+  endtask
+
+  task automatic clear_flags(input logic [15:0] flags, input string what);
+    reg_write(ADDR_STATUS, {16'h0, flags});
+    expect_status_flags(16'h0, {what, " cleared"});
+    expect_irq(1'b0, {what, " cleared, IRQ_MASK ffff"});
+  endtask
+
+  // a strobe away from the expected count EPOCH_LOAD - 1, which is 999 here
+  task automatic strobe_off_count();
+    logic [31:0] now;
+    reg_read(ADDR_TIME, now);
+    while (now[11:0] < 12'd100 || now[11:0] > 12'd800) begin
+      wait_core_cycles(50);
+      reg_read(ADDR_TIME, now);
+    end
+    strobe_pulse();
+  endtask
+
+  task automatic wait_status_flags(input logic [15:0] flags, input int limit_cycles, input string what);
+    logic [31:0] status;
+    longint start;
+    start = core_cycle;
+    do begin
+      wait_core_cycles(20);
+      reg_read(ADDR_STATUS, status);
+    end while ((status[15:0] & flags) !== flags && core_cycle < start + limit_cycles);
+    $display("[%0t] %s: STATUS %h after %0d cycles", $realtime, what, status, core_cycle - start);
+  endtask
+
+  task automatic wait_lane_states(input int state, input int limit_cycles, input string what);
+    logic [31:0] data;
+    longint start;
+    int reached;
+    start = core_cycle;
+    do begin
+      wait_core_cycles(50);
+      reached = 0;
+      for (int k = 0; k < 4; k++) begin
+        reg_read(lane_address(k, LANE_STATE), data);
+        reached += int'(data[1:0]) == state;
+      end
+    end while (reached < 4 && core_cycle < start + limit_cycles);
+    if (reached < 4)
+      report_error($sformatf("%s: %0d lanes in state %0d after %0d cycles", what, reached, state, limit_cycles));
+  endtask
+
+  task automatic delay_markers();
+    int moved [4];
+    g_lane[0].u_source.delay_marker(8, moved[0]);
+    g_lane[1].u_source.delay_marker(8, moved[1]);
+    g_lane[2].u_source.delay_marker(8, moved[2]);
+    g_lane[3].u_source.delay_marker(8, moved[3]);
+    for (int k = 0; k < 4; k++)
+      if (moved[k] < 0)
+        report_error($sformatf("lane %0d has no marker left to move", k));
+  endtask
+
+  // Each lane runs at one and a half times its rate until its overflow is read, then sends nothing for the
+  // samples it gained, so that its markers lead the rollover by as much as before and it can acquire again.
+  localparam int FAST_PERIOD_PS = 5000;
+  localparam int OVERFLOW_LIMIT_CYCLES = 3000;
+
+  task automatic overflow_lanes();
+    logic [31:0] status;
+    logic [3:0] seen;
+    int fast_edges [4];
+    longint start;
+
+    for (int k = 0; k < 4; k++) begin
+      fast_edges[k] = 0;
+      lane_period_ps[k] = FAST_PERIOD_PS;
+    end
+    fork
+      for (int k = 0; k < 4; k++)
+        fork
+          automatic int lane = k;
+          while (lane_period_ps[lane] == FAST_PERIOD_PS) begin
+            lane_edge(lane);
+            fast_edges[lane]++;
+          end
+        join_none
+    join_none
+
+    seen = '0;
+    start = core_cycle;
+    while (seen !== 4'hf && core_cycle < start + OVERFLOW_LIMIT_CYCLES) begin
+      reg_read(ADDR_STATUS, status);
+      for (int k = 0; k < 4; k++)
+        if (status[STATUS_OVERFLOW + k] && !seen[k]) begin
+          seen[k] = 1'b1;
+          lane_period_ps[k] = param(16 + 4 * k);
+          fork
+            automatic int lane = k;
+            begin
+              lane_edge(lane);
+              #1ns;
+              lane_enabled[lane] = 1'b0;
+              repeat (fast_edges[lane] * (param(16 + 4 * lane) - FAST_PERIOD_PS) / param(16 + 4 * lane))
+                lane_edge(lane);
+              #1ns;
+              lane_enabled[lane] = 1'b1;
+            end
+          join_none
+        end
+    end
+    for (int k = 0; k < 4; k++)
+      lane_period_ps[k] = param(16 + 4 * k);
+    $display("[%0t] overflows seen %b after %0d cycles, fast lane edges %0d %0d %0d %0d", $realtime, seen,
+             core_cycle - start, fast_edges[0], fast_edges[1], fast_edges[2], fast_edges[3]);
+    wait (lane_enabled === 4'hf);
+  endtask
+
+  // release 1.1: IRQ_MASK at 0x024 and its share of irq, with every STATUS flag raised by the bench
+  localparam int UNDERFLOW_DROP_CYCLES = 700;
+
+  task automatic test_irqmask();
+    logic [31:0] unused;
+    logic [15:0] flags;
+    ahb_result_t result;
+
+    u_monitor.stop_compare();
+    run_cycles = 21000;
+    start_case(core_edge_ps(run_cycles));
+    check_after_reset();
+
+    // every bit of the register, while the lanes acquire
+    for (int n = 0; n < 32; n++) begin
+      reg_write(ADDR_IRQ_MASK, 32'h1 << n);
+      expect_register(ADDR_IRQ_MASK, '1, n < 16 ? 32'h1 << n : 32'h0, $sformatf("IRQ_MASK bit %0d alone", n));
+    end
+    reg_write(ADDR_IRQ_MASK, 32'hffff_ffff);
+    expect_register(ADDR_IRQ_MASK, '1, 32'h0000_ffff, "IRQ_MASK written with ones");
+    reg_write(ADDR_IRQ_MASK, 32'h0000_a5c3);
+    expect_register(ADDR_CTRL, 32'h3, 32'h0, "CTRL beside IRQ_MASK");
+    expect_register(12'h028, '1, 32'h0, "unmapped word beside IRQ_MASK");
+    reg_write(12'h028, 32'hffff_ffff);
+    reg_write(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_IRQ_MASK, '1, 32'h0000_a5c3, "IRQ_MASK after writes beside it");
+
+    // irq with no flag set, whatever the mask
+    reg_write(ADDR_CTRL, CTRL_IRQ_EN);
+    write_irq_mask(16'hffff);
+    expect_irq(1'b0, "IRQ_EN and no flag");
+    wait_vectors(4000, "irqmask acquisition");
+    expect_status_flags(16'h0, "tracking before the flags");
+
+    // SKEW while SKEW_NOW exceeds a limit of 0
+    reg_write(ADDR_SKEW_LIMIT, 32'h0);
+    wait_status_flags(16'h1 << STATUS_SKEW, 2000, "SKEW_LIMIT 0");
+    check_flag_masks(16'h1 << STATUS_SKEW, "SKEW", flags);
+    reg_write(ADDR_SKEW_LIMIT, 32'h0003_ffff);
+    clear_flags(flags, "SKEW");
+
+    // an unarmed strobe at another count
+    strobe_off_count();
+    wait_status_flags(16'h1 << STATUS_STROBE_MISMATCH, 100, "unarmed strobe");
+    check_flag_masks(16'h1 << STATUS_STROBE_MISMATCH, "STROBE_MISMATCH", flags);
+    clear_flags(flags, "STROBE_MISMATCH");
+
+    // every lane's next marker one sample late
+    delay_markers();
+    wait_status_flags(16'h000f, 3000, "markers one sample late");
+    check_flag_masks(16'h000f, "COUNT_FLAG", flags);
+    clear_flags(flags, "COUNT_FLAG");
+
+    // every lane starved in TRACK, with the stream going on in time
+    wait_lane_states(STATE_TRACK, 3000, "before the underflows");
+    lane_dropping = 4'hf;
+    wait_status_flags(16'h0f00, UNDERFLOW_DROP_CYCLES, "lanes starved");
+    wait_core_cycles(20);
+    lane_dropping = 4'h0;
+    check_flag_masks(16'h0f00, "UNDERFLOW", flags);
+    clear_flags(flags, "UNDERFLOW");
+
+    // every lane fast, after it has acquired again
+    wait_lane_states(STATE_TRACK, 4000, "before the overflows");
+    overflow_lanes();
+    check_flag_masks(16'h00f0, "OVERFLOW", flags);
+    clear_flags(flags, "OVERFLOW");
+
+    // an armed strobe away from the expected count sets SYNC_GEN and SYNC_NOROLL, and each is kept alone
+    reg_write(ADDR_CTRL, CTRL_IRQ_EN | CTRL_RESYNC_ARM);
+    strobe_off_count();
+    wait_status_flags(16'h3 << STATUS_SYNC_GEN, 100, "armed strobe");
+    check_flag_masks(16'h3 << STATUS_SYNC_GEN, "SYNC_GEN and SYNC_NOROLL", flags);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_SYNC_NOROLL);
+    check_flag_masks(16'h1 << STATUS_SYNC_GEN, "SYNC_GEN alone", flags);
+    clear_flags(flags, "SYNC_GEN");
+    reg_write(ADDR_CTRL, CTRL_IRQ_EN | CTRL_RESYNC_ARM);
+    strobe_off_count();
+    wait_status_flags(16'h3 << STATUS_SYNC_GEN, 100, "armed strobe");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_SYNC_GEN);
+    check_flag_masks(16'h1 << STATUS_SYNC_NOROLL, "SYNC_NOROLL alone", flags);
+
+    // IRQ_EN clear keeps irq low whatever the mask
+    reg_write(ADDR_CTRL, 32'h0);
+    expect_irq(1'b0, "IRQ_EN clear, IRQ_MASK ffff");
+    write_irq_mask(16'h1 << STATUS_SYNC_NOROLL);
+    expect_irq(1'b0, "IRQ_EN clear, IRQ_MASK 2000");
+    write_irq_mask(16'h0);
+    expect_irq(1'b0, "IRQ_EN clear, IRQ_MASK 0000");
+    write_irq_mask(16'hffff);
+    reg_write(ADDR_CTRL, CTRL_IRQ_EN);
+    expect_irq(1'b1, "IRQ_EN set again");
+    clear_flags(flags, "SYNC_NOROLL");
+    reg_write(ADDR_CTRL, 32'h0);
+
+    for (int n = 0; n < 16; n++)
+      if (!irq_flags_checked[n])
+        $display("IRQ_MASK bit %0d: STATUS flag %0d was not raised in this run, so its mask bit was not checked", n, n);
+    $display("IRQ_MASK bits checked against a raised flag: %h", irq_flags_checked);
+    if (irq_flags_checked !== 16'hffff)
+      report_error($sformatf("only the IRQ_MASK bits %h were checked against a raised flag", irq_flags_checked));
+
+    // hresetn and a lane reset keep IRQ_MASK, the core reset restores it, and an access in the core reset ends
+    // with ERROR
+    write_irq_mask(16'h5a3c);
+    pulse_ahb_reset(AHB_RESET_MIN);
+    wait_hclk_cycles(8);
+    expect_register(ADDR_IRQ_MASK, '1, 32'h0000_5a3c, "IRQ_MASK through hresetn");
+    pulse_lane_reset(1, LANE_RESET_MIN);
+    expect_register(ADDR_IRQ_MASK, '1, 32'h0000_5a3c, "IRQ_MASK through a lane reset");
+    core_rst_n = 1'b0;
+    wait_hclk_cycles(6);
+    reg_access(1'b0, ADDR_IRQ_MASK, 3'd2, 32'h0, unused, result);
+    if (result != ERROR)
+      report_error($sformatf("read of IRQ_MASK in the core reset ended %s", result.name()));
+    reg_access(1'b1, ADDR_IRQ_MASK, 3'd2, 32'h0000_0077, unused, result);
+    if (result != ERROR)
+      report_error($sformatf("write of IRQ_MASK in the core reset ended %s", result.name()));
+    @(posedge core_clk);
+    #1ns;
+    core_rst_n = 1'b1;
+    wait_hclk_cycles(8);
+    expect_register(ADDR_IRQ_MASK, '1, IRQ_MASK_RESET, "IRQ_MASK after the core reset");
+    expect_register(ADDR_CTRL, 32'h3, 32'h0, "CTRL after the core reset");
+
+    run_cycles = int'(core_cycle) + 10;
     wait_core_edge(run_cycles);
-    if ($isunknown({out_valid, out_epoch, hreadyout, hresp, irq}))
-      report_error("an output is unknown at the end of the run");
   endtask
 
   task automatic run_test(input string name);
@@ -1685,6 +2121,7 @@ module rsmp_tb;
       "resets": test_resets();
       "crossing": test_crossing();
       "xcheck": test_xcheck();
+      "irqmask": test_irqmask();
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask

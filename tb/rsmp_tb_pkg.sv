@@ -12,6 +12,7 @@ package rsmp_tb_pkg;
   localparam logic [11:0] ADDR_SKEW_NOW    = 12'h018;
   localparam logic [11:0] ADDR_SKEW_MAX    = 12'h01c;
   localparam logic [11:0] ADDR_TIME        = 12'h020;
+  localparam logic [11:0] ADDR_IRQ_MASK    = 12'h024;
   localparam logic [11:0] ADDR_COUNT_TIME  = 12'h030;
   localparam logic [11:0] ADDR_SYNC_TIME   = 12'h040;
   localparam logic [11:0] ADDR_NOROLL_TIME = 12'h044;
@@ -28,8 +29,14 @@ package rsmp_tb_pkg;
   localparam int LANE_FREQ       = 6;
 
   localparam logic [31:0] ID_VALUE = 32'h5253_4d50;
+  localparam logic [31:0] IRQ_MASK_RESET = 32'h0000_ffff;
+
+  // CTRL fields
+  localparam logic [31:0] CTRL_RESYNC_ARM = 32'h1;
+  localparam logic [31:0] CTRL_IRQ_EN     = 32'h2;
 
   // STATUS fields
+  localparam int STATUS_COUNT_FLAG      = 0;
   localparam int STATUS_OVERFLOW        = 4;
   localparam int STATUS_UNDERFLOW       = 8;
   localparam int STATUS_SYNC_GEN        = 12;

@@ -172,6 +172,62 @@ def test_resync_status():
     assert simulation.status["count"] == 0
 
 
+# interrupt mask
+
+def test_interrupt_rule():
+    for bit in range(16):
+        flag = 1 << bit
+        assert not model.interrupt_level(1, flag, 0xFFFF & ~flag)
+        assert model.interrupt_level(1, flag, flag)
+        assert model.interrupt_level(1, flag | 0xF0000, 0xFFFF)
+        for mask in (0, flag, 0xFFFF):
+            assert not model.interrupt_level(0, flag, mask)
+    assert not model.interrupt_level(1, 0xF0000, 0xFFFFFFFF)
+    assert not model.interrupt_level(1, 0xFFFF, 0xFFFF0000)
+    assert not model.interrupt_level(1, 0, 0xFFFF)
+
+
+def test_irq_mask_register():
+    simulation = model.Simulation(model.load_case(case_dir("resync")), [[] for _ in range(4)])
+    simulation._reset_registers()
+    assert simulation.register_read(model.AHB_IRQ_MASK) == model.IRQ_MASK_RESET == 0xFFFF
+    simulation._register_write(model.AHB_IRQ_MASK, 0xFFFFFFFF)
+    assert simulation.register_read(model.AHB_IRQ_MASK) == 0xFFFF
+    simulation._register_write(model.AHB_IRQ_MASK, 0x1234A5C3)
+    assert simulation.register_read(model.AHB_IRQ_MASK) == 0xA5C3
+    simulation._register_write(model.AHB_CTRL, 0x3)
+    assert simulation.register_read(model.AHB_CTRL) == 0x3
+    simulation._reset_registers()
+    assert simulation.register_read(model.AHB_IRQ_MASK) == 0xFFFF
+    assert simulation.register_read(model.AHB_CTRL) == 0
+
+
+def test_resync_irq():
+    simulation, _ = model.simulate(case_dir("resync"))
+    assert not simulation.irq()
+    simulation._register_write(model.AHB_CTRL, model.CTRL_IRQ_EN)
+    for bit in range(16):
+        simulation._register_write(model.AHB_IRQ_MASK, 1 << bit)
+        assert simulation.irq() == bool(0x7000 >> bit & 1), bit
+    simulation._register_write(model.AHB_IRQ_MASK, 0x8FFF)
+    assert not simulation.irq()
+    simulation._register_write(model.AHB_STATUS, 0x7000)
+    simulation._register_write(model.AHB_IRQ_MASK, 0xFFFF)
+    assert not simulation.irq()
+
+
+def test_jump_samples():
+    simulation, result = model.simulate(WORKLOAD)
+    samples = simulation.jump_samples()
+    assert [jump for jump, _ in simulation.jump_cycles] == [1312] * 4
+    assert len(samples) == 4 * (model.JUMP_SAMPLES_BEFORE + model.JUMP_SAMPLES_AFTER + 1)
+    assert all(cycle < result["lines"][0][0] for cycle, _, _, _ in samples)
+    for cycle, lane, i_value, q_value in samples:
+        assert (i_value, q_value) == simulation.data[lane][cycle]
+    window, _ = model.simulate(case_dir("window"))
+    assert len(window.jump_samples()) == len(window.jump_cycles) * 6
+
+
 def test_case_files_current():
     folder = tempfile.mkdtemp(prefix="rsmp_model_")
     try:
