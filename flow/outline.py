@@ -3,11 +3,12 @@
 
 Usage: outline.py CELL_LEF SRAM_LEF LANE_NETLIST TOP_NETLIST OUT_TCL OUT_TXT
 
-Both levels start at the same utilization, counting standard cells and SRAMs
+Both levels start at about the same utilization, counting standard cells and SRAMs
 over the core of the partition and over the top's column. The partition's core
 height is two SRAM heights and the channel between them, and the top is four
 partitions stacked beside its column in a 1.5:1 die, so the channel is the one
-free size. It is found by bisection.
+free size. It is found by bisection, and the top's column then keeps its
+frozen width.
 """
 
 import math
@@ -30,6 +31,10 @@ TOP_STRIP_X = 32 * SITE_WIDTH
 TOP_STRIP_Y = 36 * TRACK_Y
 TOP_CHANNEL = 20.16
 LANES = 4
+# The outlines were frozen with the RTL, and the die area goals hold them.
+# The top's column keeps the width that the frozen RTL gave it, so that a
+# later RTL change raises its utilization and moves no pin.
+TOP_COLUMN = 156.96
 
 
 def snap(value, grid):
@@ -108,7 +113,7 @@ def main():
         lane_die_height = round(lane_height + 2 * LANE_MARGIN_Y, 4)
         top_height = LANES * lane_die_height + (LANES - 1) * TOP_CHANNEL + 2 * TOP_STRIP_Y + 2 * TOP_MARGIN_Y
         top_height = snap_up(top_height, ROW_HEIGHT)
-        column = snap(top_column_area / (top_height - 2 * TOP_MARGIN_Y), SITE_WIDTH)
+        column = TOP_COLUMN
         top_width = snap_up(2 * TOP_MARGIN_X + TOP_STRIP_X + lane_die_width + TOP_CHANNEL + column, SITE_WIDTH)
         column = top_width - 2 * TOP_MARGIN_X - TOP_STRIP_X - lane_die_width - TOP_CHANNEL
         return lane_width, lane_height, lane_die_width, lane_die_height, top_width, top_height, column
