@@ -174,7 +174,7 @@ $(LANE)/results/2_floorplan.odb: $(LANE)/floorplan.inputs
 	$(LANE_ENV) $(call place_and_route,flow/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
 
 $(LANE)/place.inputs: $(LANE)/results/2_floorplan.odb constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) \
-   flow/place.tcl flow/scan_stitch.tcl FORCE
+   flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(OUTLINE_FILE) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(LANE)/results/3_place.odb: $(LANE)/place.inputs
 	$(LANE_ENV) $(call place_and_route,flow/place.tcl,$(LANE)/logs/3_place.log)
@@ -213,7 +213,7 @@ $(TOP)/results/2_floorplan.odb: $(TOP)/floorplan.inputs
 	$(TOP_ENV) $(call place_and_route,flow/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
 $(TOP)/place.inputs: $(TOP)/results/2_floorplan.odb constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
-   flow/place.tcl flow/scan_stitch.tcl FORCE
+   flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(OUTLINE_FILE) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(TOP)/results/3_place.odb: $(TOP)/place.inputs
 	$(TOP_ENV) $(call place_and_route,flow/place.tcl,$(TOP)/logs/3_place.log)

@@ -94,22 +94,36 @@ proc check_constrained {stage} {
 
   # Once port delays name a reference pin, the timer also lists input ports
   # that drive nothing (unused register bits) as unconstrained endpoints.
+  # Spare flops are unclocked on purpose, their clock pin tied low.
   set block [ord::get_db_block]
-  set kept {}
-  set dropped 0
+  set sections {}
   foreach line [split $text \n] {
-    set term [$block findBTerm [string trim $line]]
-    if {[string match "  *" $line] && $term ne "NULL" && [$term getIoType] eq "INPUT"
-        && ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)} {
-      incr dropped
+    if {![string match "  *" $line]} {
+      lappend sections [list $line 0 {}]
       continue
     }
-    lappend kept $line
+    lassign [lindex $sections end] header dropped lines
+    set name [string trim $line]
+    set term [$block findBTerm $name]
+    set unused_input [expr {$term ne "NULL" && [$term getIoType] eq "INPUT"
+      && ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)}]
+    set spare [regexp {^spare_x\d+_y\d+_flop_\d+/\w+$} $name]
+    if {$unused_input || $spare} {
+      incr dropped
+    } else {
+      lappend lines $line
+    }
+    lset sections end [list $header $dropped $lines]
   }
-  set text [string trim [join [lmap line $kept {
-    if {[regexp {^Warning: There are (\d+) unconstrained endpoints} $line -> count] && $count == $dropped} continue
-    set line
-  }] \n]]
+  set kept {}
+  foreach section $sections {
+    lassign $section header dropped lines
+    if {[regexp {^Warning: There (are|is) (\d+) } $header -> verb count] && $count == $dropped} {
+      continue
+    }
+    lappend kept $header {*}$lines
+  }
+  set text [string trim [join $kept \n]]
   if {$text ne ""} {
     error "$stage: check_setup found gaps in the constraints, see $report"
   }

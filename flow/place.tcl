@@ -23,6 +23,9 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [join $kit(tie_low) /]
 repair_tie_fanout -separation 2 [join $kit(tie_high) /]
+
+# spare cells, placed and tied before the cells around them are legalized
+source $::env(FLOW_DIR)/spares.tcl
 detailed_placement
 
 # setup, to the stage's margin

@@ -82,3 +82,25 @@ set antenna_margin 30
 set rc_spread(slow) 1.12
 set rc_spread(typ) 1.0
 set rc_spread(fast) 0.88
+
+# spare cells: one cluster at each point of a regular grid over the
+# partition's core and over the top's column, dropped where it would meet a
+# macro's or partition's keep-out
+set spare_grid(lane) {11 3}
+set spare_grid(top) {1 11}
+set spare_clearance 10.0
+set spare_master(inv) sg13g2_inv_2
+set spare_master(buf) sg13g2_buf_2
+set spare_master(nand2) sg13g2_nand2_1
+set spare_master(nor2) sg13g2_nor2_1
+set spare_master(aoi21) sg13g2_a21oi_1
+set spare_master(mux2) sg13g2_mux2_1
+set spare_master(flop) sg13g2_sdfrbpq_1
+set spare_master(tie) sg13g2_tielo
+set spare_master(tiehi) sg13g2_tiehi
+set spare_cluster_rows {
+  {flop 1 tie 2}
+  {flop 1 tie 2}
+  {inv 1 buf 1 nand2 2 nor2 2 aoi21 1 mux2 1 tiehi 1}
+}
+set spare_tie_fanout 7
