@@ -185,7 +185,57 @@ proc balance_round {clock window} {
       $master $new_master $early $late $new_early $new_late]
     set groups $trial
   }
+
+  # Leaves under one parent that all lie late (or early) move their
+  # siblings when resized alone, so their parent takes the step instead.
+  set parents [dict create]
+  dict for {driver group} $groups {
+    lassign $group early late resizable
+    if {!$resizable || [dict exists $edits $driver]} {
+      continue
+    }
+    set step [expr {$late > $high ? 1 : ($early < $low ? -1 : 0)}]
+    set parent [clock_parent $driver]
+    if {$step == 0 || $parent eq ""} {
+      continue
+    }
+    dict lappend parents $parent $step
+  }
+  dict for {parent steps} $parents {
+    if {[llength [lsort -unique $steps]] != 1} {
+      continue
+    }
+    set step [lindex $steps 0]
+    set master [[[[ord::get_db_block] findInst $parent] getMaster] getName]
+    if {![resize $parent $step]} {
+      continue
+    }
+    set trial [register_groups $clock]
+    if {[window_miss $trial $window] > [window_miss $groups $window] - 0.001} {
+      replace_cell $parent $master
+      puts [format "clock %s: parent %s kept at %s" $clock $parent $master]
+      continue
+    }
+    set new_master [[[[ord::get_db_block] findInst $parent] getMaster] getName]
+    dict set edits $parent $new_master
+    puts [format "clock %s: parent %s %s to %s for %d leaves" $clock $parent $master $new_master [llength $steps]]
+    set groups $trial
+  }
   return $edits
+}
+
+# the clock buffer that drives a leaf buffer's input, if it may be resized
+proc clock_parent {driver} {
+  global sizes
+  set net [[[[ord::get_db_block] findInst $driver] findITerm A] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set parent [[$net getFirstOutput] getInst]
+  if {[[$parent getMaster] getName] ni $sizes} {
+    return ""
+  }
+  return [$parent getName]
 }
 
 # middle of the registers inside a partition, the late arrival at its
@@ -361,13 +411,6 @@ set partitions [lmap inst [[ord::get_db_block] getInsts] {
   $inst getName
 }]
 set partitions [lsort $partitions]
-set before [dict create]
-foreach clock $clock_eco_clocks {
-  set groups [register_groups $clock]
-  if {[dict size $groups]} {
-    dict set before $clock [group_spread $groups]
-  }
-}
 set windows [clock_windows 1]
 set offsets_before [partition_offsets $partitions]
 set lanes_before [lane_offsets $partitions]
@@ -390,7 +433,53 @@ proc scene_figures {} {
   }
   return $figures
 }
-set slack_before [scene_figures]
+
+# the figures that judge a round: spread, partition offsets, slack
+proc balance_figures {} {
+  global clock_eco_clocks partitions
+  set figures [dict create]
+  foreach clock $clock_eco_clocks {
+    set groups [register_groups $clock]
+    if {[dict size $groups]} {
+      lassign [group_spread $groups] low high
+      dict set figures skew $clock [expr {$high - $low}]
+    }
+  }
+  dict set figures offsets [partition_offsets $partitions]
+  dict set figures lanes [lane_offsets $partitions]
+  dict set figures slack [scene_figures]
+  return $figures
+}
+
+# how far a round's figures lie beyond the window and the tolerance
+proc balance_miss {figures} {
+  global bound partition_clock_tolerance
+  set miss 0.0
+  if {[dict exists $figures skew]} {
+    dict for {clock skew} [dict get $figures skew] {
+      set miss [expr {$miss + max($skew - $bound, 0)}]
+    }
+  }
+  foreach key {offsets lanes} {
+    dict for {name offset} [dict get $figures $key] {
+      set miss [expr {$miss + max(abs($offset) - $partition_clock_tolerance, 0)}]
+    }
+  }
+  return $miss
+}
+
+proc keep_round {round} {
+  global results stage
+  foreach suffix {odb def v sdc} {
+    file copy -force $results/$stage.$suffix $results/$stage.round$round.$suffix
+  }
+}
+
+set figures_before [balance_figures]
+set slack_before [dict get $figures_before slack]
+save_stage $stage
+keep_round 0
+set round_figures [list $figures_before]
 
 set rounds {}
 set left $windows
@@ -431,6 +520,7 @@ while {([dict size $left] || [dict size $off]) && [llength $rounds] < $clock_eco
   lappend rounds [reroute_changes $stage $round $cells_before $nets_before]
 
   save_stage $stage
+  keep_round $round
   read_extraction $results/$stage.round
   set left [dict create]
   foreach clock $clock_eco_clocks {
@@ -454,25 +544,44 @@ while {([dict size $left] || [dict size $off]) && [llength $rounds] < $clock_eco
       $stage $round $name $offset [dict get $lanes $name]]
   }
   set off [partitions_off $offsets $lanes]
+  lappend round_figures [balance_figures]
 }
-if {[llength $rounds] == 0} {
-  save_stage $stage
+
+# A round can undo part of an earlier one, since a size step moves a
+# group's neighbours too. The stage keeps the round that ends nearest the
+# window, the earliest of equals.
+set best 0
+set index 0
+foreach figures $round_figures {
+  puts [format "%s round %d: %.3f ns beyond the window and tolerances" $stage $index [balance_miss $figures]]
+  if {[balance_miss $figures] < [balance_miss [lindex $round_figures $best]] - 0.001} {
+    set best $index
+  }
+  incr index
 }
-set slack_after [scene_figures]
+if {$best != [llength $rounds]} {
+  foreach suffix {odb def v sdc} {
+    file copy -force $results/$stage.round$best.$suffix $results/$stage.$suffix
+  }
+}
+for {set index 0} {$index < [llength $round_figures]} {incr index} {
+  foreach suffix {odb def v sdc} {
+    file delete $results/$stage.round$index.$suffix
+  }
+}
+set figures_after [lindex $round_figures $best]
+set slack_after [dict get $figures_after slack]
 
 set summary [open $reports/$stage.txt w]
 puts $summary [format "%-26s %14s %14s" figure before after]
-dict for {clock range} $before {
-  lassign [group_spread [register_groups $clock]] low high
-  puts $summary [format "%-26s %14.3f %14.3f" "skew $clock" [expr {[lindex $range 1] - [lindex $range 0]}] [expr {$high - $low}]]
+dict for {clock skew} [expr {[dict exists $figures_before skew] ? [dict get $figures_before skew] : {}}] {
+  puts $summary [format "%-26s %14.3f %14.3f" "skew $clock" $skew [dict get $figures_after skew $clock]]
 }
-set offsets_after [partition_offsets $partitions]
-set lanes_after [lane_offsets $partitions]
-dict for {name offset} $offsets_before {
-  puts $summary [format "%-26s %+14.3f %+14.3f" "offset $name" $offset [dict get $offsets_after $name]]
+dict for {name offset} [dict get $figures_before offsets] {
+  puts $summary [format "%-26s %+14.3f %+14.3f" "offset $name" $offset [dict get $figures_after offsets $name]]
 }
-dict for {name offset} $lanes_before {
-  puts $summary [format "%-26s %+14.3f %+14.3f" "lane clock $name" $offset [dict get $lanes_after $name]]
+dict for {name offset} [dict get $figures_before lanes] {
+  puts $summary [format "%-26s %+14.3f %+14.3f" "lane clock $name" $offset [dict get $figures_after lanes $name]]
 }
 dict for {key value} $slack_before {
   puts $summary [format "%-26s %14s %14s" $key $value [dict get $slack_after $key]]
@@ -483,12 +592,13 @@ foreach counts $rounds {
   puts $summary "round $round: [lindex $counts 0] cells changed, [lindex $counts 1] nets rerouted"
 }
 set negative [dict filter $slack_after script {key value} {expr {$value < 0}}]
+set miss [balance_miss $figures_after]
 if {[llength $rounds] == 0} {
   puts $summary "result: nothing to balance"
-} elseif {[dict size $left] == 0 && [dict size $off] == 0} {
-  puts $summary "result: balanced in [llength $rounds] rounds"
+} elseif {$miss < 0.001} {
+  puts $summary "result: balanced in $best rounds"
 } else {
-  puts $summary "result: [join [concat [dict keys $left] [dict keys $off]] {, }] over [format %.3f $bound] ns or off centre after [llength $rounds] rounds"
+  puts $summary [format "result: %.3f ns beyond %.3f ns or off centre, round %d of %d kept" $miss $bound $best [llength $rounds]]
 }
 if {[dict size $negative]} {
   puts $summary "negative slack: [join [dict keys $negative] {, }]"

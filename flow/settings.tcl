@@ -40,11 +40,13 @@ set partition_clock_sized(core_clk) 40
 set partition_clock_sized(lane_clk) 1
 
 # clock balance on the routed layout: the specification's port register skew
-# less a margin for sign-off's own extraction, in at most a few rounds of
-# one size step per register group
+# less a margin, in at most a few rounds of one size step per register
+# group. Sign-off's own extraction read the top's skew 11 ps above the
+# flow's in release 1.1 (0.096 ns), so the margin covers that and as much
+# again.
 set clock_skew_bound 0.10
-set clock_skew_margin 0.015
-set clock_eco_rounds 3
+set clock_skew_margin 0.03
+set clock_eco_rounds 5
 # A group within 5 ps of the window is left as it is. One size step moves a
 # leaf by 30 to 60 ps, and a resized leaf can hold the register that the
 # port delays take as their reference.
@@ -70,11 +72,13 @@ set clock_followers(top) {hclk core_clk}
 # 0.85 ns binds, and sign-off's own extraction reads a little worse
 set hold_margin 0.1
 
-# routing; the top's column is tall and narrow, and its vertical
-# Metal2 overflowed at the kit's adjustment of 0.65
+# routing; the top's column is tall and narrow, and the partitions' buses
+# run along it and the channel beside it on the vertical layers. Holding
+# back 0.4 of Metal2 there left 176 tracks of overflow on Metal2 and Metal4
+# (top-route-3), and 0.2 leaves none.
 set route_threads 8
 set layer_adjustment(lane) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set layer_adjustment(top) {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustment(top) {Metal2 0.2 Metal3 0.5 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 30
 
 # spread of the kit's extraction rules about their nominal values, applied
