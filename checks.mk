@@ -400,3 +400,30 @@ $(MEET)/bad.log: $(MEET)/bad/files.f
 check-requests-meet-faults: $(MEET)/bad.log
 	@mkdir -p $(CHECKS)/faults
 	$(call expect_failure,requests_meet,$(PYTHON) scripts/requests_meet.py $< --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt)
+
+# spare cells of the final layouts: kinds and counts, complete clusters, tied
+# inputs, free outputs, the spare flops' pins, and the distance from every
+# register of the level to the nearest cluster
+SPARE := $(CHECKS)/spare_cells
+SPARE_LANE_DEF ?= $(LANE)/results/6_final.def
+SPARE_TOP_DEF ?= $(TOP)/results/6_final.def
+# Proposed distance bounds in um, until the specification gives its own. The
+# layouts of commit d43120e measure 206.4 um (partition) and 160.8 um (top).
+SPARE_BOUND_LANE ?= 250
+SPARE_BOUND_TOP ?= 200
+# grid points clear of the keep-outs, as placement reports them
+SPARE_CLUSTERS_LANE ?= 25
+SPARE_CLUSTERS_TOP ?= 11
+spare_cells = $(PYTHON) scripts/spare_cells.py $(1) --lef $(KIT_CELL_LEF) --lef $(KIT_SRAM_LEF) --lib $(KIT_CELL_LIB_TYP)
+spare_cells_lane = $(call spare_cells,$(1)) --level lane --bound $(SPARE_BOUND_LANE) --clusters $(SPARE_CLUSTERS_LANE)
+spare_cells_top = $(call spare_cells,$(1)) --lef $(LANE)/views/rsmp_lane.lef --level top --bound $(SPARE_BOUND_TOP) \
+  --clusters $(SPARE_CLUSTERS_TOP)
+
+.PHONY: check-spare-cells-lane check-spare-cells-top
+checks: check-spare-cells-lane check-spare-cells-top
+
+check-spare-cells-lane:
+	$(call spare_cells_lane,$(SPARE_LANE_DEF))
+
+check-spare-cells-top:
+	$(call spare_cells_top,$(SPARE_TOP_DEF))
