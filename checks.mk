@@ -419,11 +419,49 @@ spare_cells_lane = $(call spare_cells,$(1)) --level lane --bound $(SPARE_BOUND_L
 spare_cells_top = $(call spare_cells,$(1)) --lef $(LANE)/views/rsmp_lane.lef --level top --bound $(SPARE_BOUND_TOP) \
   --clusters $(SPARE_CLUSTERS_TOP)
 
-.PHONY: check-spare-cells-lane check-spare-cells-top
+.PHONY: check-spare-cells-lane check-spare-cells-top check-spare-cells-faults
 checks: check-spare-cells-lane check-spare-cells-top
+check-faults: check-spare-cells-faults
 
 check-spare-cells-lane:
 	$(call spare_cells_lane,$(SPARE_LANE_DEF))
 
 check-spare-cells-top:
 	$(call spare_cells_top,$(SPARE_TOP_DEF))
+
+# Copies of the partition's layout with one fault each. Every copy must fail
+# with a FAIL line of its own check that the layout as built does not give,
+# because that layout may fail on something else. Taking out the cluster
+# spare_x4_y2 left a register 280 um from the nearest cluster in the
+# partition's layout of commit d43120e.
+SPARE_FAULT_CLUSTER ?= spare_x4_y2
+SPARE_FAULTS := output_wired input_real input_floating cluster_removed spare_removed flop_clock tie_overload \
+  master_changed unknown_master no_spares
+spare_fault_output_wired := outputs of spare gates
+spare_fault_input_real := spare inputs tied low
+spare_fault_input_floating := spare inputs tied low
+spare_fault_cluster_removed := largest distance
+spare_fault_spare_removed := clusters complete
+spare_fault_flop_clock := on a clock net
+spare_fault_tie_overload := tie nets drive
+spare_fault_master_changed := another master
+spare_fault_unknown_master := not in the LEF files
+spare_fault_no_spares := no spare cell
+
+# $(call spare_fault,CASE)
+define spare_fault
+$(call expect_failure,spare_cells_$(1),$(call spare_cells_lane,$(SPARE)/$(1).def))
+@grep "^FAIL .*: .*$(spare_fault_$(1))" $(CHECKS)/faults/spare_cells_$(1).log | grep -qvxFf $(SPARE)/good.fail || \
+  { echo "spare_cells_$(1): no new FAIL line on '$(spare_fault_$(1))'"; exit 1; }
+
+endef
+
+check-spare-cells-faults:
+	@mkdir -p $(CHECKS)/faults $(SPARE)
+	$(PYTHON) $(CASES)/spare_cells/make_bad.py $(SPARE_LANE_DEF) $(SPARE) --cluster $(SPARE_FAULT_CLUSTER)
+	$(call spare_cells_lane,$(SPARE_LANE_DEF)) > $(SPARE)/good.log 2>&1; echo "good layout: exit $$?"
+	@grep -q "^[A-Z]* spare cells lane: largest distance" $(SPARE)/good.log || \
+	  { cat $(SPARE)/good.log; echo "spare_cells: the good layout was not checked to the end"; exit 1; }
+	@grep "^FAIL .*: " $(SPARE)/good.log > $(SPARE)/good.fail || true
+	$(foreach case,$(SPARE_FAULTS),$(call spare_fault,$(case)))
+	$(call expect_failure,spare_cells_missing,$(call spare_cells_lane,$(SPARE)/missing.def))
