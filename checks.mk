@@ -465,3 +465,17 @@ check-spare-cells-faults:
 	@grep "^FAIL .*: " $(SPARE)/good.log > $(SPARE)/good.fail || true
 	$(foreach case,$(SPARE_FAULTS),$(call spare_fault,$(case)))
 	$(call expect_failure,spare_cells_missing,$(call spare_cells_lane,$(SPARE)/missing.def))
+
+# pins and outline of both abstracts against release 1.1's lists
+PINS := $(CHECKS)/pins
+PINS_LANE_LEF ?= $(LANE)/views/rsmp_lane.lef
+PINS_TOP_LEF ?= $(TOP)/views/rsmp_top.lef
+
+.PHONY: check-pins-lane check-pins-top
+checks: check-pins-lane check-pins-top
+
+check-pins-lane:
+	$(PYTHON) scripts/lef_pins.py check $(CASES)/pins/rsmp_lane.release_1_1.pins $(PINS_LANE_LEF)
+
+check-pins-top:
+	$(PYTHON) scripts/lef_pins.py check $(CASES)/pins/rsmp_top.release_1_1.pins $(PINS_TOP_LEF)
