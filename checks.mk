@@ -470,12 +470,30 @@ check-spare-cells-faults:
 PINS := $(CHECKS)/pins
 PINS_LANE_LEF ?= $(LANE)/views/rsmp_lane.lef
 PINS_TOP_LEF ?= $(TOP)/views/rsmp_top.lef
+PINS_FAULTS := moved missing layer direction size
 
-.PHONY: check-pins-lane check-pins-top
+.PHONY: check-pins-lane check-pins-top check-pins-faults
 checks: check-pins-lane check-pins-top
+check-faults: check-pins-faults
 
 check-pins-lane:
 	$(PYTHON) scripts/lef_pins.py check $(CASES)/pins/rsmp_lane.release_1_1.pins $(PINS_LANE_LEF)
 
 check-pins-top:
 	$(PYTHON) scripts/lef_pins.py check $(CASES)/pins/rsmp_top.release_1_1.pins $(PINS_TOP_LEF)
+
+# the partition's abstract against its own list, then copies with one change
+# each; changed antenna figures must pass
+check-pins-faults:
+	@mkdir -p $(CHECKS)/faults $(PINS)
+	$(PYTHON) scripts/lef_pins.py write $(PINS_LANE_LEF) $(PINS)/good.pins --origin "$(PINS_LANE_LEF) of this build"
+	$(PYTHON) $(CASES)/pins/make_bad.py $(PINS_LANE_LEF) $(PINS)
+	$(PYTHON) scripts/lef_pins.py check $(PINS)/good.pins $(PINS_LANE_LEF)
+	$(PYTHON) scripts/lef_pins.py check $(PINS)/good.pins $(PINS)/antenna.lef
+	$(foreach case,$(PINS_FAULTS),$(call pins_fault,$(case)))
+
+# $(call pins_fault,CASE)
+define pins_fault
+$(call expect_failure,pins_$(1),$(PYTHON) scripts/lef_pins.py check $(PINS)/good.pins $(PINS)/$(1).lef)
+
+endef
