@@ -168,7 +168,7 @@ floorplan-top: $(TOP)/results/2_floorplan.odb
 place-top: $(TOP)/results/3_place.odb $(TOP)/reports/3_place.shift.tns.txt
 
 $(LANE)/floorplan.inputs: $(LANE)/results/1_synth.v $(OUTLINE_FILE) constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) \
-   flow/floorplan.tcl flow/lane_floorplan.tcl flow/lane_grid.tcl flow/scan_replace.tcl FORCE
+   flow/floorplan.tcl flow/lane_floorplan.tcl flow/lane_grid.tcl flow/scan_replace.tcl flow/pins/rsmp_lane.release_1_1.pins FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(LANE)/results/2_floorplan.odb: $(LANE)/floorplan.inputs
 	$(LANE_ENV) $(call place_and_route,flow/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
@@ -206,7 +206,7 @@ $(TOP_VIEWS) &: $(TOP)/views.inputs
 	  $(call place_and_route,flow/views.tcl,$(TOP)/logs/views_$(corner).log) && ) true
 
 $(TOP)/floorplan.inputs: $(TOP)/results/1_synth.v $(OUTLINE_FILE) constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
-   flow/floorplan.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_replace.tcl FORCE
+   flow/floorplan.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_replace.tcl flow/pins/rsmp_top.release_1_1.pins FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(TOP)/results/2_floorplan.odb: $(TOP)/floorplan.inputs
 	@mkdir -p $(TOP)/logs

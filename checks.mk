@@ -407,10 +407,9 @@ check-requests-meet-faults: $(MEET)/bad.log
 SPARE := $(CHECKS)/spare_cells
 SPARE_LANE_DEF ?= $(LANE)/results/6_final.def
 SPARE_TOP_DEF ?= $(TOP)/results/6_final.def
-# Proposed distance bounds in um, until the specification gives its own. The
-# layouts of commit d43120e measure 206.4 um (partition) and 160.8 um (top).
-SPARE_BOUND_LANE ?= 250
-SPARE_BOUND_TOP ?= 200
+# distance bounds in um, derived in the specification (Spare cells)
+SPARE_BOUND_LANE ?= 270
+SPARE_BOUND_TOP ?= 180
 # grid points clear of the keep-outs, as placement reports them
 SPARE_CLUSTERS_LANE ?= 25
 SPARE_CLUSTERS_TOP ?= 11
@@ -477,10 +476,10 @@ checks: check-pins-lane check-pins-top
 check-faults: check-pins-faults
 
 check-pins-lane:
-	$(PYTHON) scripts/lef_pins.py check $(CASES)/pins/rsmp_lane.release_1_1.pins $(PINS_LANE_LEF)
+	$(PYTHON) scripts/lef_pins.py check flow/pins/rsmp_lane.release_1_1.pins $(PINS_LANE_LEF)
 
 check-pins-top:
-	$(PYTHON) scripts/lef_pins.py check $(CASES)/pins/rsmp_top.release_1_1.pins $(PINS_TOP_LEF)
+	$(PYTHON) scripts/lef_pins.py check flow/pins/rsmp_top.release_1_1.pins $(PINS_TOP_LEF)
 
 # the partition's abstract against its own list, then copies with one change
 # each; changed antenna figures must pass

@@ -129,6 +129,37 @@ proc check_constrained {stage} {
   }
 }
 
+# Every signal pin at the place and on the layer that a pin list gives,
+# one shape a pin. A port that the list lacks stops the flow.
+proc place_listed_pins {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin ""
+  set use ""
+  foreach line $lines {
+    if {[regexp {^pin (\S+) \S+ (\S+)$} $line -> pin use]} {
+      continue
+    }
+    if {![regexp {^\s+rect (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> layer x0 y0 x1 y1] || $use in {POWER GROUND}} {
+      continue
+    }
+    if {[info exists placed($pin)]} {
+      error "pins: $pin has more than one shape in $path"
+    }
+    place_pin -pin_name $pin -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set placed($pin) 1
+  }
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && ![info exists placed([$term getName])]} {
+      error "pins: [$term getName] is not in $path"
+    }
+  }
+  puts "pins: [array size placed] placed from $path"
+}
+
 # every macro inside the core, on the manufacturing grid, in an orientation
 # that its LEF allows, and clear of every other macro
 proc check_macros {stage} {

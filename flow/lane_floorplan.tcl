@@ -25,16 +25,21 @@ foreach bank $banks {
 # registers fill the channel up to it
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# lane pins enter the channel from the west; the rest leaves east
-set channel_y0 [expr {$core_y0 + $sram_height + 10}]
-set channel_y1 [expr {$core_y1 - $sram_height - 10}]
-set lane_ports [lmap port [get_ports {lane_*}] {get_full_name $port}]
-set east_ports {}
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $lane_ports} {
-    lappend east_ports [get_full_name $port]
+# pins at release 1.1's places where their list is given; otherwise lane
+# pins enter the channel from the west and the rest leave east
+if {[info exists frozen_pins(lane)]} {
+  place_listed_pins $::env(FLOW_DIR)/$frozen_pins(lane)
+} else {
+  set channel_y0 [expr {$core_y0 + $sram_height + 10}]
+  set channel_y1 [expr {$core_y1 - $sram_height - 10}]
+  set lane_ports [lmap port [get_ports {lane_*}] {get_full_name $port}]
+  set east_ports {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni $lane_ports} {
+      lappend east_ports [get_full_name $port]
+    }
   }
+  set_io_pin_constraint -pin_names $lane_ports -region left:$channel_y0-$channel_y1
+  set_io_pin_constraint -pin_names $east_ports -region right:*
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
 }
-set_io_pin_constraint -pin_names $lane_ports -region left:$channel_y0-$channel_y1
-set_io_pin_constraint -pin_names $east_ports -region right:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks

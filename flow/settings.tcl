@@ -9,6 +9,11 @@ set setup_margin(cts) 0.05
 # keep-out around the SRAMs and the partitions, free of rows
 set macro_halo 5.0
 
+# Pins keep the places of release 1.1's abstracts, which the chip's
+# floorplan holds. Without a list the floorplan scripts place them afresh.
+set frozen_pins(lane) pins/rsmp_lane.release_1_1.pins
+set frozen_pins(top) pins/rsmp_top.release_1_1.pins
+
 # routing layers of each level
 set signal_layers(lane) Metal2-Metal5
 set signal_layers(top) Metal2-TopMetal1

@@ -122,14 +122,14 @@ foreach entry $clusters {
   foreach member $members($cluster) {
     lassign $member kind inst
     if {$kind eq "tie"} {
-      set net [odb::dbNet_create $block [$inst getName]]
+      set net [odb::dbNet_create $block [string map {_tie_ _low_} [$inst getName]]]
       $net setSigType SIGNAL
       [$inst findITerm [lindex $kit(tie_low) 1]] connect $net
       lappend ties $net
     } elseif {$kind ne "tiehi"} {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
           lappend inputs $iterm
         }
       }

@@ -375,7 +375,7 @@ class SpareCheck:
                 continue
             self.tie_nets[net] = spare
             problems = []
-            if net != spare["name"]:
+            if net != spare["name"].replace("_tie_", "_low_"):
                 problems.append("named otherwise")
             others = [connection for connection in self.design["nets"][net]["connections"]
                       if connection != (spare["name"], tie_pin)]

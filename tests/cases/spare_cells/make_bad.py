@@ -137,11 +137,11 @@ def make_case(text, case, cluster):
         layout.connect(clock, f"{first}_flop_0", "CLK")
     elif case == "tie_overload":
         # every load of the cluster's second tie onto its first
-        second = layout.sections["NETS"][layout.net(f"{first}_tie_1")]
+        second = layout.sections["NETS"][layout.net(f"{first}_low_1")]
         loads = [connection for connection in layout.connections(second) if connection[0] != f"{first}_tie_1"]
         for instance, pin in loads:
             layout.disconnect(instance, pin)
-            layout.connect(f"{first}_tie_0", instance, pin)
+            layout.connect(f"{first}_low_0", instance, pin)
     elif case == "master_changed":
         layout.set_master(f"{first}_nand2_0", "sg13g2_nand2_2")
     elif case == "unknown_master":
