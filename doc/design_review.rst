@@ -10,9 +10,10 @@ same kind found six more cases (R2-1 to R2-6). Every case held for the plan,
 and the specification now states the fix of each. A bench with synchronizer
 latency uncertainty, written after RTL freeze, found one more (R3-1), fixed
 in the RTL with the specification. Release 1.1 adds one register after
-hand-off (C-1). Its row gives what the change touches and what would show it
-wrong. It changes no port, clock, crossing or partition, and it was not put
-through a separate review. The cases use an epoch of
+hand-off (C-1), and release 2.0 adds spare cells (C-2). Their rows give
+what each change touches and what would show it wrong. Neither changes a
+port, clock, crossing or partition, and neither was put through a separate
+review. The cases use an epoch of
 L = 1000 cycles.
 
 Bench runs are named by their plusarg. Unless a row says otherwise, a result
@@ -275,7 +276,28 @@ release 1.1's build (runs/release_1_1.rst).
        irq_mask_status_clear``, ``meet: irq_mask_after_reset``; the sign-off
        checks frozen, equiv and rtl of release 1.1; ``make
        check-scan-shift-top`` on the ECO's chains; ``make
-       check-release-partition``.
+       check-release-partition`` of release 1.1's build.
+   * - C-2
+     - Release 2.0 lays release 1.1's function out afresh and adds spare
+       cells at both levels (Specification, section Spare cells): clusters
+       of flops, gates and tie cells on a grid, each input tied low and no
+       output driving a net. They add cells only, with no function. They
+       would be shown wrong by a spare input left floating or tied to a
+       live net, a spare output driving a net, a spare flop on a clock tree
+       or in a scan chain, a spare resized, moved far or removed by repair,
+       a cluster missing so that a register lies beyond the distance bound,
+       and by any change of the pins, outlines or partition placements of
+       release 1.1.
+     - change
+     - The spares are placed and tied by ``flow/spares.tcl`` and kept out
+       of repair. The outline script holds the top's column at its frozen
+       width.
+     - ``make check-spare-cells-lane`` and ``-top`` (counts by type, ties,
+       free outputs, distance bound) on the final layouts, which fail on
+       the planted layouts of ``make check-spare-cells-faults``; ``make
+       check-pins-lane`` and ``-top`` against pin lists of release 1.1's
+       abstracts; the sign-off checks equiv, rtl, structure and placement;
+       ``make check-scan-shift-lane`` and ``-top``.
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

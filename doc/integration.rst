@@ -768,79 +768,69 @@ neighbours, so no value per layer can meet the 95% bar. The run records Wire
 capacitance estimate and Partition slack from placement to routing give the
 cause and the history of each figure.
 
-Release 1.1
+Spare cells
 -----------
 
-Release 1.1 adds the register IRQ_MASK (specification, section Interrupt
-mask) as a functional ECO on the routed top of release 1.0. For the
-integrator one register changes, with the top's netlists, GDS, timing views
-and parasitics. The ports, the pins and their shapes, the outline, the power
-grid, the partitions' placements and the constraint files stay as they were,
-and so do the partition's layout and every one of its views.
+Both levels hold spare cells for a later change in the metal layers alone
+(specification, section Spare cells). They sit in clusters on a regular
+grid, each cluster with two scan flops with reset (``sg13g2_sdfrbpq_1``),
+one ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1``, four
+``sg13g2_tielo`` that tie the others' inputs and one free ``sg13g2_tiehi``.
 
 .. list-table::
    :header-rows: 1
 
-   * - hand-off file
-     - release 1.1 against release 1.0
-   * - ``rsmp_lane.*`` (all twelve)
-     - the same files, checked by ``make check-release-partition``
-   * - ``rsmp_top.func.sdc``, ``rsmp_top.shift.sdc``
-     - the same files
-   * - ``rsmp_top.lef``
-     - the same pins, shapes and obstructions, checked by ``make
-       check-release-partition``. The antenna values of ``scan_in[2]``
-       differ, because the router moved part of that net's wire inside the
-       block.
-   * - ``rsmp_top.gds``, ``rsmp_top.v``, ``rsmp_top.physical.v``
-     - changed: the ECO's cells and wires
-   * - ``rsmp_top_slow.lib``, ``rsmp_top_typ.lib``, ``rsmp_top_fast.lib``
-     - changed: written from the ECO's layout
-   * - ``rsmp_top_slow.spef``, ``rsmp_top_typ.spef``, ``rsmp_top_fast.spef``
-     - changed: extracted from the ECO's layout
+   * - level
+     - clusters
+     - grid pitch
+     - spare cells
+     - farthest register from a cluster
+   * - ``rsmp_lane``
+     - 25
+     - 203.48 by 124.74 um over the core
+     - 375
+     - bound 270 um
+   * - ``rsmp_top``
+     - 11
+     - 156.96 by 147.08 um over the column
+     - 165
+     - bound 180 um
 
-Release 1.0 is rebuilt by the flow from this checkout, whose RTL, benches,
-constraints and layout scripts are those of commit a816878. ``make
-check-release-base`` compares every file of the rebuilt hand-off with the
-digests of release 1.0's own release build in ``eco/release_1_0.manifest``
-(the GDS with its date records set to zero) and fails on any difference.
-``eco.mk`` then makes release 1.1:
+Every spare instance is named ``spare_x<column>_y<row>_<kind>_<n>``, where
+kind is ``flop``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``,
+``mux2``, ``tie`` or ``tiehi``, and the tie nets are
+``spare_x<column>_y<row>_low_<n>``. A metal-only change finds the cluster
+nearest the logic it changes with ``get_cells spare_*`` and the cells'
+locations, disconnects the inputs it needs from the cluster's tie net,
+connects the spare's pins to the design's nets, and routes only the touched
+nets again, with every cell keeping its place and master. A spare flop
+joins a clock by moving its ``CLK`` pin from the tie net to a leaf net of
+the clock tree, and its ``RESET_B`` to the domain's reset; it then also
+needs a place in a scan chain, or a written reason for none. An unused
+spare stays tied. ``make check-spare-cells-lane`` and ``-top`` report the
+spares of the final layouts by type and check the ties, the free outputs and
+the distance bound.
 
-#. ``make eco-source`` copies the RTL, benches, model, cases, design
-   descriptions and the own checks' scripts to ``build/irq_mask/source/`` and
-   applies the patches of ``eco/irq_mask/`` in order: the RTL change, the
-   requests-meet cases, then the bench and model. It writes design
-   descriptions of both levels that point at the copy, with the bench's
-   cases read through ``+case_root``.
-#. ``make eco-synth`` synthesizes the patched top as the flow synthesizes
-   the top. This netlist is the reference of the ECO's equivalence check.
-#. ``make eco-function`` runs ``flow/function_eco.tcl`` on release 1.0's
-   final top database. It adds the cells of the change in free sites near
-   the logic they join, with every start cell locked, puts the sixteen new
-   flops on two new ``core_clk`` leaf buffers and four into each of the
-   top's chains, and routes only the touched nets again
-   (``7_1_function``).
-#. ``make eco-timing`` runs the timing ECO stage ``flow/eco.tcl``
-   (``7_2_eco``), and ``make eco-finish`` the final stage and the GDS.
-#. ``make handoff-eco-top`` writes the top's views into
-   ``build/irq_mask/rsmp_top/handoff/``. The partition's hand-off stays in
-   ``build/rsmp_lane/handoff/``.
+Releases
+--------
 
-The sign-off configuration of release 1.1 is
-``signoff/rsmp_top_irq_mask.toml``. It includes the top's locked limits,
-takes the patched sources, and holds the layout to release 1.0's top with a
-``[frozen]`` table that keeps the ports, pin shapes, pin order, outline and
-the placement of every start cell, and, since the release, the power straps
-on TopMetal2 with their vias. The netlist and the clock tree are not kept,
-since the change adds logic and clock sinks. In release 1.1's build the check
-counts 90 cells added (83 by the change and 7 buffers of the timing ECO), none
-removed, resized or moved, and 359 nets rerouted, and sign-off gives SIGNOFF
-PASS on the top with it (runs/release_1_1.rst).
+Release 1.0 (commit a816878) is the first hand-off. Release 1.1 (commit
+050bea2) added the register IRQ_MASK as a functional ECO on the routed top
+of release 1.0, with the partition and all its views unchanged. Release 2.0
+lays release 1.1's function out afresh at both levels with spare cells.
 
-The top's chains 16 to 19 each hold 450 flops in release 1.1, four more than
-in release 1.0, so the top holds 1,800 scan flops (89 on ``hclk``). The
-longest chain is still a partition's at 574 flops, so a full load still takes
-574 shift cycles.
+For the integrator, release 2.0 keeps the ports, the pins and their shapes,
+the outlines, the partitions' placements, the power grid and the constraint
+files of release 1.1. ``make check-pins-lane`` and ``-top`` compare the
+abstracts of the build with pin lists written from release 1.1's LEFs by
+``scripts/lef_pins.py`` (``tests/cases/pins/``). Every other hand-off file
+is new: the GDS, netlists, timing views and parasitics of both levels.
+
+Each release builds from its own commit. From a clone of the repository::
+
+   git checkout a816878   # or 050bea2
+   make signoff
 
 Open items
 ----------

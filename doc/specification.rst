@@ -737,10 +737,9 @@ for release 1.0 sees no change. The flags, their set and clear rules and
 every other register are as in release 1.0.
 
 The change touches the register block and the interrupt level only. No
-port, clock, crossing or partition changes, and the partition layout and
-views of release 1.0 are used unchanged. Release 1.1 is made as a functional
-ECO on the routed top of release 1.0 (Integration notes, section Release
-1.1).
+port, clock, crossing or partition changes. Release 1.1 was made as a
+functional ECO on the routed top of release 1.0, and release 2.0 lays the
+same function out from the RTL (section Releases).
 
 Timing budgets
 --------------
@@ -897,7 +896,10 @@ adds 5.28 um at the west and east and 3.78 um at the north and south. The top's
 height is four partition dies, three channels, a 15.12 um strip at the north
 and south and an 11.34 um margin, and its width is a 10.08 um margin on both
 sides, the west strip, a partition die, a channel and the column. The column
-width follows from the top's area over the column's height. The SRAM channel
+width followed from the top's area over the column's height at the RTL
+freeze, 156.96 um, and the script holds it there, so that the die area goals
+and the pins stay as frozen. The IRQ_MASK change raises the column's starting
+utilization to 52.7%. The SRAM channel
 is the one free size, and the script sets it so that the die comes nearest
 1.5:1 with the partition's height on the 3.78 um row grid.
 
@@ -1153,9 +1155,123 @@ beside each partition pass the port reset straight through, so scan controls
 every reset. In mode ``func`` both ``scan_en`` and ``test_mode`` are 0. Only
 ``shift`` is timed as a test mode.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change can be made in the
+metal layers alone once the base layers are fixed. They are placed by
+``flow/spares.tcl`` after the last global placement and before the cells
+are legalized, in clusters at the points of a regular grid. A point whose
+cluster would come within 10 um of a macro's or partition's keep-out, or
+off the rows, gets no cluster.
+
+Every cluster holds the same cells, in three rows of about 21 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register, scan flop with reset as every register of the design
+   * - ``sg13g2_inv_2``
+     - 1
+     - inversion, or a stronger drive
+   * - ``sg13g2_buf_2``
+     - 1
+     - a buffer on a long or loaded net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - gating and qualifying a control signal
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - an AND-OR term, such as a new set or clear condition
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, such as a register's hold path
+   * - ``sg13g2_tielo``
+     - 4
+     - tie the spare inputs, seven at most each
+   * - ``sg13g2_tiehi``
+     - 1
+     - a free constant 1
+
+A cluster has 15 cells, of which 10 are gates and flops. The mix covers a
+fix of a few gates and one or two flops, the size of the control changes
+that the design review and release 1.1 needed. Every input of a spare gate
+or flop is tied low to a tie cell of its own cluster, so a spare flop has
+its clock low and its reset asserted and holds 0. No spare output drives a
+net, and the tie-high cell's output is free. The spare flops are on no clock
+tree and in no scan chain. Repair, sizing and buffer removal leave the
+spares and their tie nets alone, and every spare's name starts with
+``spare_x<column>_y<row>_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - pitch
+     - clusters
+     - spare cells
+     - distance bound
+   * - ``rsmp_lane``
+     - 11 by 3 over the core
+     - 203.48 by 124.74 um
+     - 25 (8 points lie on the banks)
+     - 375
+     - 270 um
+   * - ``rsmp_top``
+     - 1 by 11 over the column
+     - 156.96 by 147.08 um
+     - 11
+     - 165
+     - 180 um
+
+The grids are chosen so that the spares come to about 2% of each level's
+placed cells (375 of about 18,300 in the partition, 165 of about 9,700 in
+the top). A grid of pitch ``px`` by ``py`` leaves no point of its region
+farther than ``px/2 + py/2`` from a cluster. In the partition the points
+beside the banks are dropped, so registers next to a bank can lie one pitch
+in x and half a pitch in y from the nearest cluster, 265.9 um. In the top the
+registers in the channel east of the partitions lie up to 20.16 um west of
+the column, 98.6 um from its middle, plus half a pitch in y, 172.2 um. The
+bounds of 270 um and 180 um are the largest distance that the spare-cell
+check allows from any register of the level to the centre of the nearest
+cluster. A wire of that length adds well under 0.1 ns at the slow corner.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - change
+   * - 1.0
+     - a816878
+     - the design as specified here without IRQ_MASK
+   * - 1.1
+     - 050bea2
+     - IRQ_MASK (section Interrupt mask), made as a functional ECO on the
+       routed top of release 1.0, with the partition unchanged
+   * - 2.0
+     - see the README
+     - release 1.1's function laid out afresh at both levels with spare
+       cells (section Spare cells), with the outlines, pins, partition
+       placements and power grid of release 1.1
+
+Each release builds from its own commit with ``make signoff``.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 0b808c3, which set ``NUM_LAGS = 4``. Every later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
-given in its commit message.
+given in its commit message. It has changed twice since: at commit 1ace559
+(Design review, R3-1) before release 1.0, and by IRQ_MASK (Design review,
+C-1), which release 1.1 applied as a patch and release 2.0 holds in
+``rtl/`` from commit 8395daf.
