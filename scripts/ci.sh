@@ -68,6 +68,7 @@ signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverag
 collect function-lane
 step flow-lane make ci-flow
 step floorplan-lane make check-floorplan-lane
+step spare-cells-lane make check-spare-cells-lane SPARE_LANE_DEF=build/rsmp_lane/results/3_place.def
 step equivalence-lane make equivalence-lane
 signoff_step early-lane signoff/rsmp_lane.toml --early build/rsmp_lane/results/3_place.def --out "$out/early-lane"
 step synth-top make synth-top
