@@ -381,7 +381,70 @@ standard-cell area over the core, partitions and SRAMs included.
      - 30
      - 0
      - 92%
-     - :doc:`release_build`, :doc:`release_1_0`
+     - :doc:`release_build`, :doc:`release_1_0`, :doc:`top_ir_drop`
+   * - lane-r2-1
+     - rsmp_lane
+     - final, extracted; release 1.1's RTL with spare cells, pins placed afresh
+     - 0 / 0 (worst +0.82)
+     - +0.096
+     - 0
+     - 0
+     - not read
+     - :doc:`release_2_0_layout`
+   * - top-r2-1
+     - rsmp_top
+     - final, extracted; release 1.1's RTL with spare cells, pins placed afresh
+     - 0 / 0 (worst +0.03)
+     - +0.105 (shift +0.033)
+     - 176
+     - 0
+     - not read
+     - :doc:`release_2_0_layout`
+   * - top-r2-2
+     - rsmp_top
+     - final; Metal2 0.2 held back, parent step in the clock balance
+     - 0 / 0 (worst +0.05)
+     - +0.105 (shift +0.050)
+     - 1
+     - 0
+     - not read
+     - :doc:`release_2_0_layout`
+   * - top-r2-3
+     - rsmp_top
+     - final; Metal4 0.05 held back
+     - 0 / 0 (worst +0.03)
+     - +0.105
+     - 0
+     - 0
+     - not read
+     - :doc:`release_2_0_layout`
+   * - top-r2-4
+     - rsmp_top
+     - final; clock balance keeps its best round, 0.03 ns margin
+     - 0 / 0 (worst +0.03)
+     - +0.105 (shift +0.040)
+     - 0
+     - 0
+     - not read
+     - :doc:`release_2_0_layout`
+   * - lane-r2-2
+     - rsmp_lane
+     - final, extracted; pins from release 1.1's list, spare clocks tied
+     - 0 / 0 (worst +0.81)
+     - +0.098
+     - 0
+     - 0
+     - 59%
+     - :doc:`release_2_0_layout`
+   * - top-r2-5
+     - rsmp_top
+     - final, extracted; pins from release 1.1's list, spare clocks tied
+     - 0 / 0 (worst +0.15)
+     - +0.105 (shift +0.091)
+     - 0
+     - 0
+     - 92%
+     - :doc:`release_2_0_layout`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -453,3 +516,12 @@ top-eco-4 is release 1.1, the same stage without an unused read of release
 1.0's parasitics, whose absence changes the router's order and some of the
 ECO's wires: sign-off reads +0.132 ns and +0.380 ns, and its clock tree check
 passes at 0.096 ns.
+
+lane-r2-1 to top-r2-5 lay release 1.1's function out afresh with spare
+cells, towards release 2.0. Their setup and hold are the flow's own figures
+on its extraction after the final stage, and their overflow is that of the
+routing stage's global routes. top-r2-1 overflowed by 176 tracks, and its
+core_clk skew in mode ``shift`` ended at 0.095 ns; the next runs fixed the
+routing at the top and the clock balance (runs/release_2_0_layout.rst).
+lane-r2-2 and top-r2-5 place the pins from release 1.1's lists and tie the
+spare flops' clocks; their clock balance ends at 0.080 ns.
