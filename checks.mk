@@ -310,12 +310,9 @@ JITTER_CASES ?= window workload fifo resets resync
 JITTER_JOBS ?= 3
 JITTER_DELAY ?= 1
 
-# The rx_window pin synchronizer and the register request synchronizer keep
-# their nominal latency, because the window run reads STATE in exactly the
-# first cycle of the closed window and the cycle before. So does the
-# core-ready synchronizer, because the resets run reads a register three hclk
-# cycles after a write refused after hresetn.
-JITTER_FIXED ?= dut.u_window.u_window_sync,u_register_access.u_request_sync,u_ahb_slave.u_ready_sync
+# every synchronizer is delayed at random; JITTER_FIXED=NAME,NAME holds the
+# instances whose paths end in those names at their nominal latency
+JITTER_FIXED ?=
 
 JITTER_RTL_FILES = $(filter-out $(SOURCE_PREFIX)rtl/common/rsmp_sync.sv,$(TOP_RTL_FILES))
 JITTER_SIM_FILES = $(BENCH_FILES) $(SOURCE_PREFIX)tb/rsmp_sync_jitter.sv $(JITTER_RTL_FILES)
@@ -348,9 +345,11 @@ $(JITTER)/runs/%.log:
 	$(call simulate_seeded,$(JITTER_SIM_FILES),rsmp_tb,$@,$(call jitter_seed,$*),+test=$(call jitter_test,$*) \
 	  +case=../../$(JITTER)/cases/$(call jitter_case,$*) +sync_fixed=$(JITTER_FIXED) +sync_jitter=$(JITTER_DELAY))
 
-# the delay turned off passes, then four bad inputs: the same log judged as a
+# the delay turned off passes, then five bad inputs: the same log judged as a
 # run with delays, a wrong expected vector, the design's own synchronizer in
-# place of the model, and ACQUIRE recording the toggle at once
+# place of the model, ACQUIRE recording the toggle at once, and the window run
+# with every change taken late on a partition whose STATE reads IDLE one cycle
+# late
 JITTER_FAULTS := $(JITTER)/faults
 JITTER_FAULT_CASE := heldmarker_2046
 JITTER_FAULT_ARGS = +test=contention +sync_fixed=$(JITTER_FIXED)
@@ -359,7 +358,7 @@ check-sync-jitter-faults:
 	@mkdir -p $(CHECKS)/faults $(JITTER_FAULTS)
 	$(PYTHON) $(CASES)/sync_jitter/make_cases.py --shift-ps 2046 --out $(JITTER_FAULTS)
 	$(PYTHON) $(CASES)/sync_jitter/make_bad.py --good $(JITTER_FAULTS)/$(JITTER_FAULT_CASE) \
-	  --bad $(JITTER_FAULTS)/bad_expect --control $(JITTER_FAULTS)/lane_control.sv
+	  --bad $(JITTER_FAULTS)/bad_expect --control $(JITTER_FAULTS)/lane_control.sv --lane $(JITTER_FAULTS)/rsmp_lane.sv
 	$(call simulate_seeded,$(JITTER_SIM_FILES),rsmp_tb,$(JITTER_FAULTS)/no_delay.log,1,\
 	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE) +sync_jitter=0)
 	$(PYTHON) scripts/sync_jitter.py judge --no-jitter $(JITTER_FAULTS)/no_delay.log
@@ -374,6 +373,9 @@ check-sync-jitter-faults:
 	  $(JITTER_FAULTS)/lane_control.sv,rsmp_tb,$(JITTER_FAULTS)/short_wait.log,1,\
 	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE) +sync_jitter=0)
 	$(call expect_failure,sync_jitter_short_wait,$(PYTHON) scripts/sync_jitter.py judge --no-jitter $(JITTER_FAULTS)/short_wait.log)
+	$(call simulate_seeded,$(BENCH_FILES) $(SOURCE_PREFIX)tb/rsmp_sync_jitter.sv $(filter-out $(SOURCE_PREFIX)rtl/lane/rsmp_lane.sv,$(JITTER_RTL_FILES)) \
+	  $(JITTER_FAULTS)/rsmp_lane.sv,rsmp_tb,$(JITTER_FAULTS)/idle_late.log,1,+test=window $(CASE_ROOT_ARG) +sync_jitter=2)
+	$(call expect_failure,sync_jitter_idle_late,$(PYTHON) scripts/sync_jitter.py judge $(JITTER_FAULTS)/idle_late.log)
 
 # requests that meet on one register, handshake or lane, each placed on its cycle, on the RTL
 MEET := $(CHECKS)/requests_meet

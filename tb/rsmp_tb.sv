@@ -590,14 +590,23 @@ module rsmp_tb;
   end
 
   // The aligner's gate enable follows rx_window through the top's synchronizer and its own register, so the
-  // gated slices take their last sample in the fourth cycle of a low window.
+  // gated slices take their last sample in the fourth cycle of a low window, or the fifth when the
+  // synchronizer takes the fall late.
   localparam int GATED_CYCLES = 4;
 
   logic [95:0] out_data_last;
   logic        out_epoch_last;
+  longint      window_fall_ps = 0;
+  int          gated_cycles = GATED_CYCLES;
+
+  always @(negedge rx_window)
+    window_fall_ps = now_ps();
 
   always @(posedge core_clk) begin
-    if (window_low_cycles > GATED_CYCLES && core_rst_n === 1'b1
+    if (window_low_cycles == GATED_CYCLES)
+      gated_cycles = GATED_CYCLES + int'(sync_late("dut.u_window.u_window_sync", window_fall_ps,
+                                                   window_fall_ps + core_period_ps));
+    if (window_low_cycles > gated_cycles && core_rst_n === 1'b1
         && (out_data !== out_data_last || out_epoch !== out_epoch_last))
       report_error($sformatf("out_data changed %0d cycles after rx_window fell", window_low_cycles));
     out_data_last = out_data;
@@ -1387,6 +1396,22 @@ module rsmp_tb;
     join
   endtask
 
+  // The core-ready bit crosses back about three hclk cycles after hresetn, one more if its synchronizer
+  // takes it late, so the first read after a refused access is repeated while it is refused.
+  localparam int READY_TRIES = 4;
+
+  task automatic read_when_ready(input logic [11:0] address, output logic [31:0] data);
+    ahb_result_t result;
+    int tries;
+    tries = 0;
+    do begin
+      reg_access(1'b0, address, 3'd2, 32'h0, data, result, 1'b1);
+      tries++;
+    end while (result == ERROR && tries < READY_TRIES);
+    if (result != OKAY)
+      report_error($sformatf("read of 0x%03h ended %s %0d times after a reset", address, result.name(), tries));
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] status;
@@ -1430,7 +1455,9 @@ module rsmp_tb;
     reg_access(1'b1, ADDR_SKEW_LIMIT, 3'd2, 32'h0003_fff0, data, result, 1'b1);
     if (result != ERROR)
       report_error($sformatf("write in the first cycle after hresetn alone ended %s", result.name()));
-    expect_register(ADDR_SKEW_LIMIT, 32'h3ffff, 32'h3ffff, "SKEW_LIMIT after a write refused after hresetn");
+    read_when_ready(ADDR_SKEW_LIMIT, data);
+    if (data[17:0] !== 18'h3ffff)
+      report_error($sformatf("SKEW_LIMIT %h after a write refused after hresetn, expected 3ffff", data[17:0]));
     expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'h0ab, "EPOCH_LOAD kept through hresetn");
     expect_register(ADDR_IRQ_MASK, '1, 32'h0000_c35a, "IRQ_MASK kept through hresetn");
     expect_register(ADDR_STATUS, 32'hf_7fff, 32'hf_0000, "tracking through hresetn");
@@ -1566,7 +1593,10 @@ module rsmp_tb;
   // The partition's window copy falls as many core edges after rx_window as a read request takes through
   // its synchronizer, so a read of STATE shows the first IDLE cycle when its request toggle (the hclk edge
   // that ends the address phase) and the fall of rx_window are first taken by the same core edge. The fall
-  // is placed from the read's own edge, late_cycles core cycles later, so any clock phases serve.
+  // is placed from the read's own edge, late_cycles core cycles later, so any clock phases serve. Either
+  // synchronizer can take its change one edge late, which moves the read one cycle later or the fall one
+  // cycle later, so the cycle read is judged from the latencies that the bench model of the synchronizer
+  // reports. With the design's own synchronizer both are nominal.
   localparam longint EDGE_CLEARANCE_PS = 200;
 
   longint core_edge_last_ps = -1;
@@ -1574,9 +1604,12 @@ module rsmp_tb;
   always @(posedge core_clk)
     core_edge_last_ps = now_ps();
 
-  task automatic read_at_closure(input int late_cycles, output logic [31:0] data);
+  task automatic read_at_closure(input int late_cycles, output logic [31:0] data, output logic idle_expected);
     longint toggle_ps;
     longint offset_ps;
+    longint fall_ps;
+    logic request_late;
+    logic fall_late;
     logic [31:0] unused;
     ahb_result_t result;
     int tries;
@@ -1593,9 +1626,10 @@ module rsmp_tb;
     end while ((offset_ps < EDGE_CLEARANCE_PS || offset_ps > core_period_ps - EDGE_CLEARANCE_PS) && tries < 3);
     if (offset_ps < EDGE_CLEARANCE_PS || offset_ps > core_period_ps - EDGE_CLEARANCE_PS)
       report_error("no hclk edge clear of the core edges for the read at the closure");
+    fall_ps = toggle_ps + late_cycles * longint'(core_period_ps);
     fork
       begin
-        wait_until_ps(toggle_ps + late_cycles * longint'(core_period_ps));
+        wait_until_ps(fall_ps);
         rx_window = 1'b0;
       end
     join_none
@@ -1604,14 +1638,20 @@ module rsmp_tb;
     ahb_lock = 1'b0;
     if (result != OKAY)
       report_error($sformatf("read of lane 0 STATE at a closure ended %s", result.name()));
-    $display("[%0t] lane 0 STATE %h with rx_window falling %0d cycles after the request", $realtime, data,
-             late_cycles);
+
+    // each change is taken at the first core edge after it, or at the next one when late
+    request_late = sync_late("u_register_access.u_request_sync", toggle_ps, toggle_ps + core_period_ps);
+    fall_late = sync_late("dut.u_window.u_window_sync", fall_ps, fall_ps + core_period_ps);
+    idle_expected = int'(request_late) - int'(fall_late) - late_cycles >= 0;
+    $display("[%0t] lane 0 STATE %h with rx_window falling %0d cycles after the request, request %s, fall %s",
+             $realtime, data, late_cycles, request_late ? "late" : "nominal", fall_late ? "late" : "nominal");
   endtask
 
   // MU and FREQ hold in idle and in the acquisition after it, up to the next epoch index
   task automatic test_window();
     logic [31:0] held [4][2];
     logic [31:0] data;
+    logic idle_expected;
     longint fall_ps;
     longint rise_ps;
 
@@ -1647,12 +1687,13 @@ module rsmp_tb;
 
     // two closures of the bench's own after the case, with the read one cycle before and in the first
     // cycle of IDLE
-    read_at_closure(1, data);
-    if (data[1:0] == 2'(STATE_IDLE))
-      report_error("lane 0 STATE reads IDLE in the last cycle before its window copy falls");
-    read_at_closure(0, data);
-    if (data[1:0] != 2'(STATE_IDLE))
-      report_error($sformatf("lane 0 STATE reads %0d in the first cycle after its window copy falls", data[1:0]));
+    for (int late_cycles = 1; late_cycles >= 0; late_cycles--) begin
+      read_at_closure(late_cycles, data, idle_expected);
+      if (idle_expected && data[1:0] != 2'(STATE_IDLE))
+        report_error($sformatf("lane 0 STATE reads %0d in a cycle after its window copy falls", data[1:0]));
+      else if (!idle_expected && data[1:0] == 2'(STATE_IDLE))
+        report_error("lane 0 STATE reads IDLE in the last cycle before its window copy falls");
+    end
   endtask
 
   // time stamps of the strobe mismatch and of the resync without rollover that the case makes

@@ -58,6 +58,19 @@ package rsmp_tb_pkg;
     return ADDR_LANE + 12'(lane * 'h40) + 12'(word * 4);
   endfunction
 
+  // One-bit changes that the bench model of the synchronizer took one edge late, by instance and time. Only
+  // runs with that model fill them, so with the design's own synchronizer every latency is nominal.
+  string  late_sync_paths [$];
+  longint late_sync_ps [$];
+
+  function automatic logic sync_late(input string ending, input longint from_ps, input longint to_ps);
+    for (int n = late_sync_ps.size() - 1; n >= 0 && late_sync_ps[n] >= from_ps; n--)
+      if (late_sync_ps[n] <= to_ps && late_sync_paths[n].len() >= ending.len()
+          && late_sync_paths[n].substr(late_sync_paths[n].len() - ending.len(), late_sync_paths[n].len() - 1) == ending)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void report_error(input string message);
     error_count++;
     $display("[%0t] ERROR %s", $realtime, message);
