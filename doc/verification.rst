@@ -875,33 +875,35 @@ at the same edge move together, so the Gray-coded write pointer never shows a
 code out of order. The check uses the bench's pass and fail lines, and fails a
 run whose log has no exit status, no model summary, or no delayed change.
 
-Three synchronizers keep their nominal latency, because the bench times a
-read by them. Runs of the same model with every synchronizer delayed failed as
-follows:
+Every synchronizer is delayed at random. Before commit 5166e75 three of
+them kept their nominal latency, because the bench timed a read by them: the
+``rx_window`` pin synchronizer (``u_window.u_window_sync``) and the register
+request synchronizer (``u_register_access.u_request_sync``) for the ``window``
+run's reads of STATE in the first cycle of a closed window and the cycle
+before, and the core-ready synchronizer (``u_ahb_slave.u_ready_sync``) for the
+``resets`` run's read of SKEW_LIMIT right after a write refused after
+``hresetn``. Three changes make those runs independent of the latency:
 
-.. list-table::
-   :header-rows: 1
+* The model records each one-bit change that it takes late, with its instance
+  and time, in the bench's package. The ``window`` run judges each read at a
+  closure from the latencies of its own request and of that fall: a late
+  request reads one cycle later, and a late fall moves the window copy one
+  cycle later. The check that ``out_data`` holds from the fifth cycle of a low
+  window allows one cycle more when the pin synchronizer took the fall late.
+  With the design's own synchronizer nothing is recorded, so the sign-off
+  runs judge exactly as before.
+* The ``resets`` run repeats the read after the refused write while the core
+  half refuses it, up to four times.
+* The model takes a difference that ``d`` already showed at the edge before
+  at once. Such a difference remains only after a reset release, with ``d``
+  stable for the whole reset, so a real first stage cannot miss it. Before
+  this, the pin synchronizer took the rise after the core reset late at
+  random, the lanes restarted one cycle later than the model gives, and
+  ``resets`` read lane 1's PEAK amplitude as 340,344 where the model gives
+  343,118 (seed 4, all four shifts).
 
-   * - synchronizer
-     - read that depends on its latency
-     - failures with the delay on
-   * - ``rx_window`` pin (``u_window.u_window_sync``)
-     - ``+test=window`` reads STATE in exactly the first cycle of the closed
-       window
-     - seeds 6 and 8 of 1 to 8, at all 11 lane clock phases
-   * - register request (``u_register_access.u_request_sync``)
-     - ``+test=window`` reads STATE in exactly the first cycle of the closed
-       window and in the cycle before, timed by the request's crossing
-     - seeds 2 to 4 of 1 to 4, at all four shifts
-   * - core ready (``u_ahb_slave.u_ready_sync``)
-     - ``+test=resets`` reads SKEW_LIMIT right after a write refused after
-       ``hresetn``
-     - seeds 2 and 3 of 1 to 3 at shift 0, and seed 3 at 2,046 ps
-
-The pin synchronizer moves the window of every lane alike, the request
-synchronizer moves only the cycle in which a read samples, and the
-specification gives the core-ready delay as about three ``hclk`` cycles, so
-these are weaknesses of the timed reads, not of the design.
+``+sync_jitter=2`` takes every change one edge late, the slowest that a real
+synchronizer gives.
 
 The runs move every lane clock later by a shift, and the model's expectation
 is made again for each shifted case. The held-marker case is the window case
@@ -942,6 +944,23 @@ seeds 1 to 4 and all 124 runs passed. On the release 1.1 RTL ``make
 check-sync-jitter`` passed all 124 runs with the bench at commit 2528eae and
 again at commit 1de1fe2, where every run also found its samples near search
 jumps as the model gives them. The faults were not run again.
+
+With every synchronizer delayed (commit 5166e75), ``make check-sync-jitter
+JITTER_JOBS=4`` passed 124 of 124 runs in 1 min 55 s on four cores, and the
+``window`` and ``resets`` cases at seeds 5 to 12 (``JITTER_SEEDS="5 6 7 8 9
+10 11 12" JITTER_CASES="window resets" JITTER_HELD_SHIFTS=``) passed 64 of 64.
+The closure reads of these runs met all four pairs of a late or nominal
+request and fall. Before the bench and the model were changed, the same 124
+runs with no synchronizer held passed 52. Of the others, 68 saw ``out_data``
+change in the fifth cycle of a low window, and the four ``resets`` runs of
+seed 4 read lane 1's PEAK amplitude as given above. ``make
+check-sync-jitter-faults`` failed as it must on each of its five bad inputs.
+The fifth is the ``window`` run with every change taken late on a copy of
+``rsmp_lane`` whose STATE reads IDLE one cycle late after the window copy
+falls (``!window_open_q`` stuck at 0 in ``state_code``), which fails with
+``ERROR lane 0 STATE reads 1 in a cycle after its window copy falls``. The same
+copy fails at nominal latency. With random delays it is caught only where the
+request and the fall are taken alike, and seed 1 passed it.
 
 ``+test=resync`` was left out of the list at first. Up to commit 1ace559 it
 failed in the four-state simulator at zero delay with the design's own
@@ -1015,8 +1034,9 @@ results:
 
 ``check-sync-jitter-faults`` passes the held-marker case with the delay off,
 and fails the same log judged as a run with delays, a wrong expected vector,
-the design's synchronizer in place of the model, and ``lane_control`` with a
-wait of one cycle on entry to ACQUIRE. The check is part of ``make checks``
+the design's synchronizer in place of the model, ``lane_control`` with a
+wait of one cycle on entry to ACQUIRE, and the partition whose STATE reads
+IDLE one cycle late. The check is part of ``make checks``
 and CI.
 
 The miss is the marker held through a window closure. The last sample a lane
