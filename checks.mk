@@ -392,13 +392,22 @@ $(MEET)/rtl.log: FORCE
 check-requests-meet: $(MEET)/rtl.log
 	$(PYTHON) scripts/requests_meet.py $< --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt
 
-# the same cases on a copy of the RTL whose STATUS and UNDERFLOWS clears win over an update in the same cycle
-$(MEET)/bad/files.f: FORCE
-	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad
+# the same cases on copies of the RTL, each with one fault of
+# tests/cases/requests_meet/make_bad.py: STATUS and UNDERFLOWS clears that win
+# over an update in the same cycle, and a wait of 6 on entry to ACQUIRE
+MEET_FAULTS := clears short_wait
 
-$(MEET)/bad.log: $(MEET)/bad/files.f
+$(MEET)/bad_%/files.f: FORCE
+	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad_$* --fault $*
+
+$(MEET)/bad_%.log: $(MEET)/bad_%/files.f
 	$(call simulate,$(MEET_BENCH) -f $<,rsmp_meet_tb,$@,)
 
-check-requests-meet-faults: $(MEET)/bad.log
+define meet_fault
+$(call expect_failure,requests_meet_$(1),$(PYTHON) scripts/requests_meet.py $(MEET)/bad_$(1).log --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt)
+
+endef
+
+check-requests-meet-faults: $(MEET_FAULTS:%=$(MEET)/bad_%.log)
 	@mkdir -p $(CHECKS)/faults
-	$(call expect_failure,requests_meet,$(PYTHON) scripts/requests_meet.py $< --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt)
+	$(foreach fault,$(MEET_FAULTS),$(call meet_fault,$(fault)))

@@ -816,6 +816,55 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
+  // A resync restarts ACQUIRE in the lanes' epoch_sync register four cycles after the strobe register holds
+  // the strobe, and the read side records the marker toggle in the seventh cycle after that. A marker whose
+  // toggle the read side sees in that cycle is recorded and not used, and one seen a cycle later is used. The
+  // toggle changes at the lane edge after the one that captures the marker, and the read side sees it from the
+  // cycle after the second core edge that follows, through the two stages of the marker synchronizer. Lane
+  // 0's markers come every 1000 of its cycles, and the resync is on time, so its marker leads the rollover by
+  // 230 cycles as before.
+  localparam int RESYNC_TO_RECORD = 11;
+  localparam int SETTLE_CHECK = 900;
+
+  task automatic settle_trial(input int early, output logic [31:0] state, output longint seen);
+    longint marker_ps;
+    longint strobe_edge;
+    longint unused;
+
+    wait_marker(0, unused);
+    marker_ps = now_ps() + 1000 * longint'(LANE_PERIOD_PS);
+    seen = (marker_ps + LANE_PERIOD_PS - CORE_FIRST_PS) / CORE_PERIOD_PS + 2;
+    strobe_edge = seen - RESYNC_TO_RECORD - early;
+    map_counter();
+    reg_write(ADDR_EPOCH_LOAD, {20'h0, 12'((count_of(strobe_edge) + 1) % epoch_length)});
+    reg_write(ADDR_CTRL, 32'h1);
+    strobe_on_edge(strobe_edge);
+    wait_marker(0, unused);
+    if (now_ps() != marker_ps)
+      report_error($sformatf("lane 0 marker at %0d ps, expected at %0d ps", now_ps(), marker_ps));
+    wait_core_edge(seen + SETTLE_CHECK);
+    reg_read(lane_address(0, LANE_STATE), state);
+    wait_tracking("after a resync against a marker");
+    clear_status(16'h7000);
+  endtask
+
+  task automatic case_resync_settle();
+    logic [31:0] state;
+    longint seen;
+
+    case_begin("resync_settle");
+    settle_trial(1, state, seen);
+    $display("record one cycle before the marker is seen in cycle %0d: lane 0 STATE %h", seen, state);
+    if (int'(state[1:0]) != STATE_TRACK)
+      report_error($sformatf("lane 0 STATE %0d, expected TRACK on the marker seen after the record", state[1:0]));
+    settle_trial(0, state, seen);
+    $display("record in the cycle in which the marker is seen, cycle %0d: lane 0 STATE %h", seen, state);
+    if (int'(state[1:0]) != STATE_ACQUIRE)
+      report_error($sformatf("lane 0 STATE %0d, expected ACQUIRE with the marker recorded", state[1:0]));
+    reg_write(ADDR_EPOCH_LOAD, 32'h0);
+    case_end();
+  endtask
+
   // EPOCH_LEN one short moves the epoch index one sample each epoch against the markers, so every lane's tag
   // mismatches in every epoch, in the cycle whose count COUNT_TIME holds
   task automatic case_count_clear();
@@ -1335,6 +1384,7 @@ module rsmp_meet_tb;
     case_underflow_clear();
     case_slips_read();
     case_slip_resync();
+    case_resync_settle();
     case_count_clear();
 
     // flags of the epoch generator, with the window closed

@@ -1,32 +1,50 @@
 #!/usr/bin/env python3
-"""Copy the top's RTL with clears that win over a hardware update in the same cycle.
+"""Copy the top's RTL with one fault that the requests-meet bench must catch.
 
-A STATUS clear wins over a flag being set, and a write of a lane's UNDERFLOWS
-wins over an underflow. Writes the copy under OUT and the file list OUT/files.f.
+clears: a STATUS clear wins over a flag being set, and a write of a lane's
+UNDERFLOWS wins over an underflow.
+short_wait: ACQUIRE records the marker toggle six cycles after its entry, one
+short of the specification's seven.
+
+Writes the copy under OUT and the file list OUT/files.f.
 """
 
+import argparse
 import json
 import pathlib
 import sys
 
-CHANGES = {
-    "rtl/top/top_register_file.sv": (
-        "status_q <= (status_q & ~status_clear) | status_set;",
-        "status_q <= (status_q | status_set) & ~status_clear;",
-    ),
-    "rtl/lane/lane_registers.sv": (
-        "underflows_q <= underflows_base + {15'd0, underflow};",
-        "underflows_q <= (write && (address_q == WORD_UNDERFLOWS)) ? 16'd0 : underflows_q + {15'd0, underflow};",
-    ),
+FAULTS = {
+    "clears": {
+        "rtl/top/top_register_file.sv": [(
+            "status_q <= (status_q & ~status_clear) | status_set;",
+            "status_q <= (status_q | status_set) & ~status_clear;",
+        )],
+        "rtl/lane/lane_registers.sv": [(
+            "underflows_q <= underflows_base + {15'd0, underflow};",
+            "underflows_q <= (write && (address_q == WORD_UNDERFLOWS)) ? 16'd0 : underflows_q + {15'd0, underflow};",
+        )],
+    },
+    "short_wait": {
+        "rtl/lane/lane_control.sv": [(
+            "wait_next = 3'd7;",
+            "wait_next = 3'd6;",
+        )],
+    },
 }
 
-out = pathlib.Path(sys.argv[1])
+parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser.add_argument("out")
+parser.add_argument("--fault", choices=sorted(FAULTS), default="clears")
+arguments = parser.parse_args()
+
+changes = FAULTS[arguments.fault]
+out = pathlib.Path(arguments.out)
 files = json.load(open("designs/rsmp_top.json"))["files"]
 listed = []
 for name in files:
     text = pathlib.Path(name).read_text()
-    if name in CHANGES:
-        good, bad = CHANGES[name]
+    for good, bad in changes.get(name, []):
         if text.count(good) != 1:
             sys.exit(f"{name}: the line to change is not where expected")
         text = text.replace(good, bad)
@@ -34,7 +52,8 @@ for name in files:
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(text)
     listed.append(str(target))
-missing = [name for name in CHANGES if name not in files]
+missing = [name for name in changes if name not in files]
 if missing:
     sys.exit(f"not in the design's files: {' '.join(missing)}")
 (out / "files.f").write_text("\n".join(listed) + "\n")
+print(f"{out}: {arguments.fault}")
