@@ -443,6 +443,11 @@ Markers, resync and the receive window
        has crossed at every phase and synchronizer latency, so the marker is
        not used and the lane waits for the next one.
      - ``make check-sync-jitter`` (held-marker cases)
+   * - a marker whose toggle the read side first sees in the cycle in which
+       ACQUIRE records the toggle after a resync
+     - The toggle is recorded, so the marker is not used and the lane waits
+       for the next one. A marker first seen one cycle later is used.
+     - ``meet: resync_settle``
    * - the first marker written after the window opens
      - Its toggle changes after the read side has recorded the toggle, so
        the marker is used.

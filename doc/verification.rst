@@ -584,8 +584,23 @@ again by ``model/cases.py`` for each phase, a wait of 3 failed and a wait of 4
 passed at all 15 phases. At the nominal synchronizer latency the held
 marker's toggle has crossed by the time a wait of 4 records it, so the bench
 cannot tell a wait of 4 to 6 from 7. The synchronizer latency runs below
-catch waits of 4 and 5, but a wait of 6 passed every run that was made (a
-listed weakness).
+catch waits of 4 and 5.
+
+A wait of 6 is caught by the requests-meet case ``resync_settle`` since
+commit a8593ea. A resync restarts ACQUIRE at a cycle the bench can place, so
+the record can be put in the very cycle in which a marker's toggle is first
+seen, and a wait of 6 records one cycle early and uses the marker. On a copy
+of the RTL with ``wait_next = 3'd6`` the case fails with ``ERROR lane 0
+STATE 2, expected ACQUIRE with the marker recorded``. The held marker cannot
+show a wait of 6. With the lanes at the core's rate, the wait for the first
+lane edge of the window synchronizer and the wait for the first core edge of
+the marker synchronizer add up to one cycle, so the held marker's toggle is
+seen by cycle ``c + 6`` even with both synchronizers one edge late. A copy
+with a wait of 6 in every lane passed the held-marker case at shifts 0 to
+7,000 ps in steps of 500 ps with every change taken late
+(``+sync_jitter=2`` with the model of commit 5166e75, seed 1), as did the
+RTL. The specification's ``c + 7`` adds
+both waits as whole cycles.
 
 Release 1.1 mutants
 ~~~~~~~~~~~~~~~~~~~
@@ -1101,10 +1116,9 @@ The checks that were run have these limits:
 * The slack and capacitance correlations are run on the partition only.
 * The slip latency is measured in RTL simulation only.
 * No test of the SRAMs and no pattern generation for scan exist.
-* A wait of 6 cycles on entry to ACQUIRE, one short of the specification's,
-  passed every run made with it: the ``window`` run at nominal latency and
-  the held-marker case at four shifts with the delay on, seeds 1 and 2. Waits
-  of 4 and 5 are caught only with the delay on.
+* Waits of 4 and 5 cycles on entry to ACQUIRE are caught only with the
+  synchronizer delay on, and a wait of 6 only by the requests-meet case
+  ``resync_settle`` (Mutants above).
 
 For release 1.1 these were not run:
 
@@ -1250,6 +1264,17 @@ the same way, and mapped again after every resync.
        count that follows it), whose resync pulse reaches the lanes at the
        slip's apply index. SLIPS counts the grant, every lane is in ACQUIRE,
        and SYNC_GEN is the only flag, also once the lanes track again.
+   * - ``resync_settle``
+     - An armed strobe on time whose resync sends lane 0 to ACQUIRE so that
+       the read side records the marker toggle one cycle before, and then in
+       the cycle in which, it first sees the toggle of lane 0's next marker.
+       The bench places the strobe from the marker's lane edge: the resync
+       reaches the lanes' ``epoch_sync`` register four cycles after the
+       strobe register holds the strobe, the record follows seven cycles
+       later, and the read side sees the toggle from the cycle after the
+       second core edge that follows its change. 900 cycles after the marker
+       lane 0 reads TRACK in the first trial, as it used the marker, and
+       ACQUIRE in the second, as it waits for the next one.
    * - ``count_clear``
      - EPOCH_LEN 998, so every lane's tag mismatches in every epoch at the
        same count. A mismatch with COUNT_FLAG set keeps COUNT_TIME. A clear
@@ -1381,6 +1406,11 @@ of them, have no test:
 
 The check has these limits:
 
+* ``resync_settle`` takes the cycle in which the read side sees a marker
+  toggle from the RTL's two synchronizer stages. The model takes it one cycle
+  later (``WRITE_SYNC_LAG`` of the write pointer, which has one more
+  register), which no case shows, because every case keeps 8 cycles from the
+  record.
 * Only the RTL is run, with one set of clock phases (``hclk`` from 2 ns,
   lanes from 1.3, 3.1, 4.9 and 6.4 ns). ``hclk`` is held low before each
   placed access, which the bus allows but no other bench does.
