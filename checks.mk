@@ -394,8 +394,10 @@ check-requests-meet: $(MEET)/rtl.log
 
 # the same cases on copies of the RTL, each with one fault of
 # tests/cases/requests_meet/make_bad.py: STATUS and UNDERFLOWS clears that win
-# over an update in the same cycle, and a wait of 6 on entry to ACQUIRE
-MEET_FAULTS := clears short_wait
+# over an update in the same cycle, a wait of 6 on entry to ACQUIRE, an
+# interrupt level three core cycles slower, and an underflow that also sets
+# COUNT_FLAG
+MEET_FAULTS := clears short_wait slow_irq underflow_count
 
 $(MEET)/bad_%/files.f: FORCE
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad_$* --fault $*

@@ -588,6 +588,7 @@ module rsmp_meet_tb;
   localparam int READ_STEP = 40;
 
   int trial_fill = -1;
+  longint underflow_count_read = -1;
 
   task automatic wait_lane_track(input int lane);
     logic [31:0] data;
@@ -601,10 +602,8 @@ module rsmp_meet_tb;
       report_error($sformatf("lane %0d not in TRACK %0d cycles after its underflow", lane, core_cycle - start));
   endtask
 
-  // the accesses on the given edges after the marker, writes clearing UNDERFLOWS, and the count read after
-  task automatic starve_trial(input logic write, input longint offsets [$], output logic [15:0] seen [$],
-                              output logic [15:0] after);
-    longint marker;
+  // lane 1 tracks, and starves from STARVE_START lane cycles after the returned marker
+  task automatic starve_start(output longint marker);
     logic [31:0] data;
 
     wait_lane_track(STARVE_LANE);
@@ -627,6 +626,15 @@ module rsmp_meet_tb;
         lane_dropping[STARVE_LANE] = 1'b0;
       end
     join_none
+  endtask
+
+  // the accesses on the given edges after the marker, writes clearing UNDERFLOWS, and the count read after
+  task automatic starve_trial(input logic write, input longint offsets [$], output logic [15:0] seen [$],
+                              output logic [15:0] after);
+    longint marker;
+    logic [31:0] data;
+
+    starve_start(marker);
     seen = {};
     foreach (offsets[i]) begin
       access_on_edge(write, lane_address(STARVE_LANE, LANE_UNDERFLOWS), 32'h0, marker + offsets[i], data);
@@ -674,6 +682,7 @@ module rsmp_meet_tb;
     end
     $display("lane %0d fill %0d: the first read with the new count is on edge %0d after the marker", STARVE_LANE,
              trial_fill, high);
+    underflow_count_read = high;
 
     // a clear that meets the underflow leaves 1, a clear one edge later leaves 0
     offsets = '{high - 1};
@@ -907,15 +916,19 @@ module rsmp_meet_tb;
     for (int k = 0; k < 4; k++)
       expect_register(ADDR_COUNT_TIME + 12'(4 * k), '1, stamp_of(event_cycle - epoch_length),
                       $sformatf("COUNT_TIME %0d after a clear one cycle after a mismatch", k));
+    mismatch_count = count;
+    case_end();
+  endtask
+
+  // the tags stay off after the mismatches, so the window stays closed from here on and the count check
+  // compares nothing
+  task automatic end_mismatches();
     reg_write(ADDR_EPOCH_LEN, 32'd999);
     epoch_length = 1000;
-
-    // the tags stay off, so the window stays closed from here on and the count check compares nothing
     rx_window = 1'b0;
     wait_core_cycles(20);
     reg_write(ADDR_STATUS, 32'h0000_ffff);
     expect_status(16'hffff, 16'h0, "every flag cleared with the window closed");
-    case_end();
   endtask
 
   // three events of a flag: the first sets it, the second meets a clear, the third sets it a cycle before one
@@ -1108,63 +1121,315 @@ module rsmp_meet_tb;
     flag_edge = strobe_edge + 2;
   endtask
 
-  // An IRQ_MASK write that takes effect on the edge that sets STROBE_MISMATCH. A level register that took the
-  // new flag with the old mask for one cycle shows at irq only if an hclk edge falls in that cycle. The placed
-  // write puts one in the cycle after the flag's edge, and with early_sample the hclk edge after the write's
-  // toggle is held to the middle of the flag's own cycle.
-  task automatic mask_meets_flag(input logic [15:0] mask_before, input logic [15:0] mask_written,
-                                 input logic early_sample);
+  // Where the hclk edge after a placed write's toggle falls: in the cycle after the write's edge as placed, in
+  // the middle of the write's own cycle, or 1 ns after the edge on which the interrupt level register takes
+  // the write. A level register that holds the new flag with the old mask for one cycle shows at irq only
+  // with an hclk edge in that cycle. An interrupt path slower than the interface gives shows only where the
+  // first hclk edge after the level's change comes soon after it, because the third edge is allowed.
+  localparam int SAMPLE_NEXT = 0;
+  localparam int SAMPLE_OWN = 1;
+  localparam int SAMPLE_TIGHT = 2;
+  localparam int TIGHT_PS = 1000;
+
+  function automatic string sample_name(input int phase);
+    case (phase)
+      SAMPLE_NEXT: return "hclk edge in the next cycle";
+      SAMPLE_OWN: return "hclk edge in the write's cycle";
+      default: return "hclk edge 1 ns after the level's edge";
+    endcase
+  endfunction
+
+  task automatic hold_for_sample(input longint target, input int phase);
+    if (phase == SAMPLE_OWN)
+      fork
+        hold_hclk_after(core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2,
+                        core_edge_ps(target) + CORE_PERIOD_PS / 2);
+      join_none
+    else if (phase == SAMPLE_TIGHT)
+      fork
+        hold_hclk_after(core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2, core_edge_ps(target + 1) + TIGHT_PS);
+      join_none
+  endtask
+
+  function automatic void expect_sample(input longint target, input int phase, input string what);
+    longint from_ps;
+    longint to_ps;
+    case (phase)
+      SAMPLE_OWN: begin
+        from_ps = core_edge_ps(target);
+        to_ps = core_edge_ps(target + 1);
+      end
+      SAMPLE_NEXT: begin
+        from_ps = core_edge_ps(target + 1);
+        to_ps = core_edge_ps(target + 2);
+      end
+      default: begin
+        from_ps = core_edge_ps(target + 1);
+        to_ps = from_ps + 2 * TIGHT_PS;
+      end
+    endcase
+    foreach (irq_edge_ps[i])
+      if (irq_edge_ps[i] > from_ps && irq_edge_ps[i] < to_ps)
+        return;
+    report_error($sformatf("%s: no hclk edge between %0d and %0d ps", what, from_ps, to_ps));
+  endfunction
+
+  // a write that acts on edge target, with irq judged against the level register's changes
+  task automatic write_with_irq(input logic [11:0] address, input logic [31:0] data, input longint target,
+                                input int phase, input logic start, input longint changes [$], input string what);
+    hold_for_sample(target, phase);
+    record_irq();
+    write_on_edge(address, data, target);
+    wait_hclk_cycles(4);
+    expect_sample(target, phase, what);
+    check_irq(what, start, changes);
+  endtask
+
+  // One flag of each set rule of STATUS: an event of the epoch generator (STROBE_MISMATCH, and SYNC_GEN with
+  // SYNC_NOROLL), a count mismatch (COUNT_FLAG of every lane at once), a lane's fill event (lane 1's
+  // UNDERFLOW), and the skew comparison, which sets SKEW in every cycle above SKEW_LIMIT.
+  localparam int FLAG_MISMATCH = 0;
+  localparam int FLAG_SYNC = 1;
+  localparam int FLAG_COUNT = 2;
+  localparam int FLAG_UNDERFLOW = 3;
+  localparam int FLAG_SKEW = 4;
+
+  function automatic logic [15:0] flag_bits(input int kind);
+    case (kind)
+      FLAG_MISMATCH: return MISMATCH_FLAG;
+      FLAG_SYNC: return 16'h3 << STATUS_SYNC_GEN;
+      FLAG_COUNT: return 16'h000f;
+      FLAG_UNDERFLOW: return 16'h1 << (STATUS_UNDERFLOW + STARVE_LANE);
+      default: return 16'h1 << STATUS_SKEW;
+    endcase
+  endfunction
+
+  function automatic string flag_name(input int kind);
+    case (kind)
+      FLAG_MISMATCH: return "STROBE_MISMATCH";
+      FLAG_SYNC: return "SYNC_GEN and SYNC_NOROLL";
+      FLAG_COUNT: return "COUNT_FLAG";
+      FLAG_UNDERFLOW: return $sformatf("UNDERFLOW %0d", STARVE_LANE);
+      default: return "SKEW";
+    endcase
+  endfunction
+
+  // count at which every lane mismatches with EPOCH_LEN 998, and the edge after lane 1's marker on which its
+  // UNDERFLOW flag sets when it starves
+  longint mismatch_count = -1;
+  longint underflow_flag_offset = -1;
+
+  // starts the flag's event and gives the edge on which the flag will be set
+  task automatic raise_flag(input int kind, output longint flag_edge, output longint marker);
+    marker = -1;
+    case (kind)
+      FLAG_MISMATCH: mismatch_strobe(flag_edge);
+      FLAG_SYNC: begin
+        reg_write(ADDR_CTRL, 32'h3);
+        mismatch_strobe(flag_edge);
+      end
+      FLAG_COUNT: begin
+        map_counter();
+        flag_edge = cycle_with_count(mismatch_count, core_cycle + 40) + 1;
+      end
+      FLAG_UNDERFLOW: begin
+        starve_start(marker);
+        flag_edge = marker + underflow_flag_offset;
+      end
+      default: flag_edge = core_cycle + 40;
+    endcase
+  endtask
+
+  // An IRQ_MASK write that takes effect on the edge that sets the flags, clearing or setting their mask bits.
+  // The level register takes the flags and the mask together on the next edge, so a write that clears the
+  // bits keeps irq low and one that sets them raises it. SKEW is set before the write too.
+  task automatic mask_meets_flag(input int kind, input logic set_bits, input int phase);
+    logic [15:0] bits;
+    logic [15:0] mask_before;
+    logic [15:0] mask_written;
     longint flag_edge;
-    longint sampled;
+    longint marker;
     longint changes [$];
+    logic start;
     string what;
 
-    what = $sformatf("IRQ_MASK %h to %h, hclk edge in the %s cycle", mask_before, mask_written,
-                     early_sample ? "flag's" : "next");
+    bits = flag_bits(kind);
+    mask_before = set_bits ? ~bits : 16'hffff;
+    mask_written = set_bits ? 16'hffff : ~bits;
+    what = $sformatf("%s, IRQ_MASK %h to %h, %s", flag_name(kind), mask_before, mask_written, sample_name(phase));
     reg_write(ADDR_IRQ_MASK, {16'h0, mask_before});
-    clear_status(16'hffff);
-    mismatch_strobe(flag_edge);
-    if (early_sample)
-      fork
-        hold_hclk_after(core_edge_ps(flag_edge - ACCESS_EDGES) + CORE_PERIOD_PS / 2,
-                        core_edge_ps(flag_edge) + CORE_PERIOD_PS / 2);
-      join_none
-    record_irq();
-    write_on_edge(ADDR_IRQ_MASK, {16'h0, mask_written}, flag_edge);
-    wait_hclk_cycles(4);
-    sampled = early_sample ? flag_edge : flag_edge + 1;
-    if (!hclk_edge_in_cycle(sampled))
-      report_error($sformatf("%s: no hclk edge in cycle %0d", what, sampled));
-    if ((mask_written & MISMATCH_FLAG) != 16'h0)
+    if (kind == FLAG_SKEW)
+      clear_status(16'h7fff);
+    else
+      clear_status(16'hffff);
+    start = kind == FLAG_SKEW && !set_bits;
+    raise_flag(kind, flag_edge, marker);
+    if (set_bits || kind == FLAG_SKEW)
       changes.push_back(flag_edge + 1);
-    check_irq(what, 1'b0, changes);
-    expect_status(16'hffff, MISMATCH_FLAG, what);
+    write_with_irq(ADDR_IRQ_MASK, {16'h0, mask_written}, flag_edge, phase, start, changes, what);
+    expect_status(16'hffff, bits, what);
     expect_register(ADDR_IRQ_MASK, '1, {16'h0, mask_written}, what);
 
-    // with its bit set the flag must raise irq
-    if ((mask_written & MISMATCH_FLAG) == 16'h0) begin
-      reg_write(ADDR_IRQ_MASK, 32'h0000_ffff);
-      wait_hclk_cycles(4);
-      if (irq !== 1'b1)
-        report_error($sformatf("%s: irq low once the mask bit is set again", what));
-    end
-    clear_status(MISMATCH_FLAG);
+    // the flags alone under their own mask bits raise irq, and none of them when IRQ_EN is clear
+    reg_write(ADDR_IRQ_MASK, {16'h0, bits});
+    wait_hclk_cycles(4);
+    if (irq !== 1'b1)
+      report_error($sformatf("%s: irq low with IRQ_MASK %h", what, bits));
+    reg_write(ADDR_CTRL, 32'h0);
     wait_hclk_cycles(4);
     if (irq !== 1'b0)
-      report_error($sformatf("%s: irq high with every flag clear", what));
+      report_error($sformatf("%s: irq high with IRQ_EN clear", what));
+    reg_write(ADDR_CTRL, 32'h2);
+    if (kind != FLAG_SKEW) begin
+      clear_status(bits);
+      wait_hclk_cycles(4);
+      if (irq !== 1'b0)
+        report_error($sformatf("%s: irq high with every flag clear", what));
+    end
+    if (marker >= 0)
+      wait_core_edge(marker + STARVE_START + STARVE_CYCLES + 20);
+  endtask
+
+  // each flag meets a write that clears its mask bits and one that sets them, each with an hclk edge in the
+  // cycle of the write's edge and in the cycle after, and the write that sets them also with an hclk edge
+  // just after the level's change
+  task automatic mask_meets_flags(input int kind);
+    reg_write(ADDR_CTRL, 32'h2);
+    for (int phase = SAMPLE_NEXT; phase <= SAMPLE_OWN; phase++) begin
+      mask_meets_flag(kind, 1'b0, phase);
+      mask_meets_flag(kind, 1'b1, phase);
+    end
+    mask_meets_flag(kind, 1'b1, SAMPLE_TIGHT);
+    reg_write(ADDR_IRQ_MASK, 32'h0000_ffff);
+    reg_write(ADDR_CTRL, 32'h0);
   endtask
 
   task automatic case_irq_mask_flag_set();
     case_begin("irq_mask_flag_set");
     reg_write(ADDR_EPOCH_LOAD, 32'd300);
+    mask_meets_flags(FLAG_MISMATCH);
+    case_end();
+  endtask
+
+  task automatic case_irq_mask_sync();
+    case_begin("irq_mask_sync");
+    reg_write(ADDR_EPOCH_LOAD, 32'd300);
+    mask_meets_flags(FLAG_SYNC);
+    case_end();
+  endtask
+
+  task automatic case_irq_mask_skew();
+    case_begin("irq_mask_skew");
+    reg_write(ADDR_SKEW_LIMIT, 32'h0);
+    wait_core_cycles(10);
+    mask_meets_flags(FLAG_SKEW);
+    reg_write(ADDR_SKEW_LIMIT, 32'h0003_ffff);
+    wait_core_cycles(10);
+    clear_status(16'hffff);
+    case_end();
+  endtask
+
+  // STATUS reads placed after lane 1's marker in repeated starving trials find the first that shows its
+  // UNDERFLOW flag, so the flag sets on the edge before. The reads start two edges before the first read
+  // that shows the lane's new UNDERFLOWS count.
+  localparam int FLAG_SEARCH_EDGES = 6;
+
+  task automatic case_irq_mask_underflow();
+    longint marker;
+    logic [31:0] data;
+    longint offset;
+
+    case_begin("irq_mask_underflow");
+    if (underflow_count_read < 0)
+      report_error("no underflow found to meet");
+    offset = underflow_count_read - 2;
+    do begin
+      clear_status(16'hffff);
+      starve_start(marker);
+      read_on_edge(ADDR_STATUS, marker + offset, data);
+      wait_core_edge(marker + STARVE_START + STARVE_CYCLES + 20);
+      if (data[STATUS_UNDERFLOW + STARVE_LANE] && offset == underflow_count_read - 2)
+        report_error($sformatf("UNDERFLOW %0d already set on edge %0d after the marker", STARVE_LANE, offset));
+      else if (data[STATUS_UNDERFLOW + STARVE_LANE])
+        underflow_flag_offset = offset - 1;
+      offset++;
+    end while (underflow_flag_offset < 0 && offset < underflow_count_read - 2 + FLAG_SEARCH_EDGES);
+    $display("UNDERFLOW %0d sets on edge %0d after the marker, UNDERFLOWS is first read new on edge %0d",
+             STARVE_LANE, underflow_flag_offset, underflow_count_read);
+    if (underflow_flag_offset < 0)
+      report_error($sformatf("UNDERFLOW %0d not seen by STATUS reads up to edge %0d after the marker", STARVE_LANE,
+                             offset - 1));
+    else
+      mask_meets_flags(FLAG_UNDERFLOW);
+    wait_tracking("after the underflow meets");
+    clear_status(16'hffff);
+    case_end();
+  endtask
+
+  task automatic case_irq_mask_count_flag();
+    case_begin("irq_mask_count_flag");
+    mask_meets_flags(FLAG_COUNT);
+    case_end();
+  endtask
+
+  localparam int LATENCY_PHASES [2] = '{SAMPLE_NEXT, SAMPLE_TIGHT};
+
+  // irq from the edge on which a flag is set alone, on which a STATUS clear takes effect, and on which CTRL
+  // clears and sets IRQ_EN and IRQ_MASK clears and sets the flag's bit, with STROBE_MISMATCH set
+  task automatic case_irq_latency();
+    longint flag_edge;
+    longint target;
+    longint changes [$];
+    string what;
+
+    case_begin("irq_latency");
+    reg_write(ADDR_EPOCH_LOAD, 32'd300);
     reg_write(ADDR_CTRL, 32'h2);
-    for (int early = 0; early < 2; early++) begin
-      mask_meets_flag(16'hffff, ~MISMATCH_FLAG, early[0]);
-      mask_meets_flag(~MISMATCH_FLAG, 16'hffff, early[0]);
+    foreach (LATENCY_PHASES[n]) begin
+      int phase = LATENCY_PHASES[n];
+      what = $sformatf("STROBE_MISMATCH set alone, %s", sample_name(phase));
+      clear_status(16'hffff);
+      mismatch_strobe(flag_edge);
+      if (phase == SAMPLE_TIGHT)
+        fork
+          hclk_edge_at(core_edge_ps(flag_edge + 1) + TIGHT_PS);
+        join_none
+      record_irq();
+      wait_core_edge(flag_edge + 1);
+      wait_hclk_cycles(4);
+      if (phase == SAMPLE_TIGHT)
+        expect_sample(flag_edge, phase, what);
+      changes = '{flag_edge + 1};
+      check_irq(what, 1'b0, changes);
+
+      target = core_cycle + 30;
+      write_with_irq(ADDR_CTRL, 32'h0, target, phase, 1'b1, '{target + 1},
+                     $sformatf("CTRL.IRQ_EN cleared, %s", sample_name(phase)));
+      target = core_cycle + 30;
+      write_with_irq(ADDR_CTRL, 32'h2, target, phase, 1'b0, '{target + 1},
+                     $sformatf("CTRL.IRQ_EN set, %s", sample_name(phase)));
+      target = core_cycle + 30;
+      write_with_irq(ADDR_IRQ_MASK, {16'h0, ~MISMATCH_FLAG}, target, phase, 1'b1, '{target + 1},
+                     $sformatf("IRQ_MASK bit 14 cleared, %s", sample_name(phase)));
+      target = core_cycle + 30;
+      write_with_irq(ADDR_IRQ_MASK, 32'h0000_ffff, target, phase, 1'b0, '{target + 1},
+                     $sformatf("IRQ_MASK bit 14 set, %s", sample_name(phase)));
+      target = core_cycle + 30;
+      write_with_irq(ADDR_STATUS, {16'h0, MISMATCH_FLAG}, target, phase, 1'b1, '{target + 1},
+                     $sformatf("STROBE_MISMATCH cleared, %s", sample_name(phase)));
     end
-    reg_write(ADDR_IRQ_MASK, 32'h0000_ffff);
     reg_write(ADDR_CTRL, 32'h0);
     case_end();
+  endtask
+
+  // the next hclk edges are moved so that one falls at edge_ps
+  task automatic hclk_edge_at(input longint edge_ps);
+    do
+      @(posedge hclk);
+    while (now_ps() + 2 * HCLK_PERIOD_PS <= edge_ps);
+    if (now_ps() + HCLK_PERIOD_PS > edge_ps)
+      report_error($sformatf("hclk edge at %0d ps placed too late", edge_ps));
+    hclk_hold_ps = edge_ps;
   endtask
 
   // Two writes back to back, the second address phase in the data phase of the first. The first is placed to
@@ -1380,12 +1645,16 @@ module rsmp_meet_tb;
     start_run();
     case_lane_reset_reads();
     case_skew_clear();
+    case_irq_mask_skew();
     case_marker_closed();
     case_underflow_clear();
+    case_irq_mask_underflow();
     case_slips_read();
     case_slip_resync();
     case_resync_settle();
     case_count_clear();
+    case_irq_mask_count_flag();
+    end_mismatches();
 
     // flags of the epoch generator, with the window closed
     loads = '{12'd300, 12'd300, 12'd300};
@@ -1399,8 +1668,10 @@ module rsmp_meet_tb;
     case_last_count("last_count_load", 12'd300);
     case_last_count("last_count_zero", 12'd0);
 
-    // IRQ_MASK against flags, clears and resets
+    // IRQ_MASK against flags, clears and resets, and the latency of irq
     case_irq_mask_flag_set();
+    case_irq_mask_sync();
+    case_irq_latency();
     case_irq_mask_status_clear();
     case_irq_mask_after_reset();
 

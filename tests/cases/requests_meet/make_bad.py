@@ -5,6 +5,9 @@ clears: a STATUS clear wins over a flag being set, and a write of a lane's
 UNDERFLOWS wins over an underflow.
 short_wait: ACQUIRE records the marker toggle six cycles after its entry, one
 short of the specification's seven.
+slow_irq: the interrupt level passes through three more core_clk registers
+before the synchronizer.
+underflow_count: an underflow of lane K also sets COUNT_FLAG K.
 
 Writes the copy under OUT and the file list OUT/files.f.
 """
@@ -29,6 +32,29 @@ FAULTS = {
         "rtl/lane/lane_control.sv": [(
             "wait_next = 3'd7;",
             "wait_next = 3'd6;",
+        )],
+    },
+    "slow_irq": {
+        "rtl/top/top_register_file.sv": [
+            (
+                "  output logic        irq_level\n);",
+                "  output logic        irq_level\n);\n\n  logic [2:0] irq_stages_q;",
+            ),
+            (
+                "      irq_level <= 1'b0;",
+                "      irq_level <= 1'b0;\n      irq_stages_q <= '0;",
+            ),
+            (
+                "      irq_level <= irq_enable_q && (status_q & irq_mask_q) != '0;",
+                "      irq_stages_q <= {irq_stages_q[1:0], irq_enable_q && (status_q & irq_mask_q) != '0};\n"
+                "      irq_level <= irq_stages_q[2];",
+            ),
+        ],
+    },
+    "underflow_count": {
+        "rtl/top/top_register_file.sv": [(
+            "delay_underflow, delay_overflow, count_event};",
+            "delay_underflow, delay_overflow, count_event | delay_underflow};",
         )],
     },
 }
