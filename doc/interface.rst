@@ -520,8 +520,14 @@ on the edge that ends that cycle.
        level register takes both on the next edge. A write that clears the
        flag's bit keeps ``irq`` low for that flag, and one that sets it
        raises ``irq``, with no cycle in which the new flag meets the old
-       mask.
-     - ``meet: irq_mask_flag_set``
+       mask. This holds for every set rule: a strobe event, a count
+       mismatch, a lane's overflow or underflow, and SKEW. SKEW
+       is set in every cycle in which SKEW_NOW exceeds SKEW_LIMIT, so a
+       write that sets its bit raises ``irq`` and one that clears it lowers
+       ``irq``, from the write's edge.
+     - ``meet: irq_mask_flag_set``, ``meet: irq_mask_sync``, ``meet:
+       irq_mask_count_flag``, ``meet: irq_mask_underflow``, ``meet:
+       irq_mask_skew``; none for OVERFLOW
    * - an IRQ_MASK write and a STATUS clear
      - The register block takes one access at a time, so the two writes take
        effect on edges at least one access apart, each in the order the bus

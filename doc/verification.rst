@@ -218,6 +218,7 @@ the underflows. ``irq`` is judged from the third ``hclk`` edge after the end
 of each IRQ_MASK or CTRL write for eight edges, because the write takes effect
 before its acknowledge returns and the interrupt level register and its
 synchronizer follow within one ``core_clk`` edge and three ``hclk`` edges.
+The requests-meet bench holds ``irq`` to that latency from the edge itself.
 
 Bench results
 -------------
@@ -1133,14 +1134,17 @@ The IRQ_MASK checks have these limits:
   The checks were seen to fail only on two copies of the register file
   (Release 1.1 runs).
 * An IRQ_MASK write in the cycle in which a flag is set, and the order of an
-  IRQ_MASK write and a STATUS clear, are not placed by this bench. The
-  interface names the requests-meet cases for them.
-* The latency of ``irq`` is bounded from the end of each write, not from the
-  edge on which the write takes effect. The write takes effect at least two
-  ``hclk`` cycles before it ends, so an interrupt path a few core cycles
-  slower than the specification's would pass.
-* The underflows also set COUNT_FLAG 2 in seed 20, so UNDERFLOW 11:8 are
-  checked with that flag set beside them.
+  IRQ_MASK write and a STATUS clear, are not placed by the ``irqmask`` run.
+  The interface names the requests-meet cases for them.
+* In the ``irqmask`` run the latency of ``irq`` is bounded from the end of
+  each write, not from the edge on which the write takes effect, and the
+  underflows also set COUNT_FLAG 2 in seed 20, so UNDERFLOW 11:8 are checked
+  with that flag set beside them. The requests-meet cases measure ``irq``
+  from the edge on which a flag sets or a write to IRQ_MASK, CTRL or STATUS
+  takes effect (``irq_latency`` and the IRQ_MASK meets), and
+  ``irq_mask_underflow`` checks UNDERFLOW 1 alone (Requests that meet). An
+  interrupt path up to one ``hclk`` period slower than the design's is
+  within the interface's latency and passes both benches.
 
 Resets in transfers between clocks
 ----------------------------------
@@ -1313,11 +1317,39 @@ the same way, and mapped again after every resync.
    * - ``irq_mask_flag_set``
      - CTRL.IRQ_EN set and an unarmed strobe that sets STROBE_MISMATCH on
        the edge on which an IRQ_MASK write takes effect. A write that clears
-       bit 14 keeps ``irq`` low at every ``hclk`` edge, and the flag then
-       raises ``irq`` once the bit is set again. A write that sets bit 14
-       raises ``irq`` on the second or third ``hclk`` edge after the next
-       core edge. Each write is run twice, with an ``hclk`` edge in the
-       cycle after that edge and with one in the cycle of that edge.
+       bit 14 keeps ``irq`` low at every ``hclk`` edge, and a write that sets
+       it raises ``irq`` on the second or third ``hclk`` edge after the next
+       core edge. Each write is run with an ``hclk`` edge in the cycle after
+       that edge and with one in the cycle of that edge, and the write that
+       sets the bit also with an ``hclk`` edge 1 ns after the next core edge.
+       STATUS then shows the flag alone, ``irq`` is high with IRQ_MASK at the
+       flag's bit alone and low with IRQ_EN clear, and low once the flag is
+       cleared.
+   * - ``irq_mask_sync``
+     - The same with an armed strobe off the expected count, which sets
+       SYNC_GEN and SYNC_NOROLL on the same edge, against bits 13:12.
+   * - ``irq_mask_count_flag``
+     - The same with EPOCH_LEN 998, where every lane's COUNT_FLAG is set on
+       the edge after the mismatch that ``count_clear`` places, against bits
+       3:0.
+   * - ``irq_mask_underflow``
+     - The same with lane 1 starved as in ``underflow_clear``, against
+       bit 9. STATUS reads placed over repeated trials, from two edges before
+       the first read that shows the new UNDERFLOWS count, find the edge on
+       which UNDERFLOW 1 sets. STATUS reads 0x0200 after each trial,
+       UNDERFLOW 1 alone.
+   * - ``irq_mask_skew``
+     - SKEW_LIMIT 0 with all lanes tracking, so SKEW is set in every cycle.
+       An IRQ_MASK write that sets bit 15 raises ``irq``, and one that clears
+       it lowers ``irq``, each with the latency of the interface from the
+       write's edge.
+   * - ``irq_latency``
+     - STROBE_MISMATCH set with IRQ_MASK 0x0000FFFF and IRQ_EN, then CTRL
+       writes that clear and set IRQ_EN, IRQ_MASK writes that clear and set
+       bit 14, and a STATUS clear. ``irq`` is judged at every ``hclk`` edge
+       from the edge on which the flag sets or the write takes effect, once
+       with the ``hclk`` phase as it falls and once with an ``hclk`` edge
+       1 ns after the next core edge.
    * - ``irq_mask_status_clear``
      - STROBE_MISMATCH set with its IRQ_MASK bit clear, then a STATUS clear
        and an IRQ_MASK write of 0x0000FFFF back to back, the second address
@@ -1342,6 +1374,8 @@ SIM_THREADS=1``). In the release build at commit a816878 ``make signoff``
 ran the check again, with the same result. With the bench of commit 33cfcf2
 on the release 1.1 RTL (commit a1e326a) all 18 cases pass in 57,664 core
 cycles, in about 6 s on one core (``make check-requests-meet SIM_THREADS=1``).
+With the bench of commit e672877 on the RTL of release 1.1 all 24 cases pass in
+97,287 core cycles, in about 5 s on one core.
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
@@ -1349,13 +1383,44 @@ third clears of ``strobe_mismatch_clear``, ``sync_clear`` and ``count_clear``,
 the two clears of ``underflow_clear`` and the two reads of ``slips_read``.
 The IRQ_MASK cases take the edge on which STROBE_MISMATCH is set from
 ``strobe_mismatch_clear``, whose second and third clears fix it.
-``make check-requests-meet-faults`` runs the bench on a copy of the RTL whose
-STATUS clear wins over a set in the same cycle and whose UNDERFLOWS write wins
-over an underflow. There ``underflow_clear``, ``count_clear``,
-``strobe_mismatch_clear`` and ``sync_clear`` fail with 10 errors, and the
-check fails as it must. The same result was seen with the bench of commit
-33cfcf2 on the release 1.1 RTL, where the three IRQ_MASK cases pass on that
-copy.
+``make check-requests-meet-faults`` runs the bench on four copies of the RTL
+(``tests/cases/requests_meet/make_bad.py``), and the check fails on each as it
+must. With the bench of commit e672877:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - copy
+     - cases that fail
+   * - STATUS clear wins over a set in the same cycle, UNDERFLOWS write wins
+       over an underflow (``clears``)
+     - ``underflow_clear``, ``count_clear``, ``strobe_mismatch_clear``,
+       ``sync_clear``, 10 errors
+   * - ACQUIRE waits 6 cycles (``short_wait``)
+     - ``resync_settle``: ``ERROR lane 0 STATE 2, expected ACQUIRE with the
+       marker recorded``
+   * - the interrupt level passes through three more ``core_clk`` registers
+       (``slow_irq``)
+     - every IRQ_MASK meet and ``irq_latency``, each with the ``hclk`` edge
+       1 ns after the level's edge, for example ``ERROR STROBE_MISMATCH,
+       IRQ_MASK bfff to ffff, hclk edge 1 ns after the level's edge: irq 0
+       after the hclk edge at 692626000 ps, expected 1``
+   * - an underflow of lane K also sets COUNT_FLAG K (``underflow_count``)
+     - ``irq_mask_underflow``: ``STATUS flags 0202, expected 0200`` and
+       ``irq`` high with bit 9 masked
+
+The interface lets ``irq`` follow on the third ``hclk`` edge after the level
+register's change, so a path up to one ``hclk`` period slower is within it.
+Copies with one and with two more registers on the interrupt level (7.5 and
+15 ns) passed every case, as they must, and no test held to the interface
+can tell them from the design. Three registers (22.5 ns) fail only where the
+first ``hclk`` edge after the change comes within 2.5 ns of it, which the
+cases place at 1 ns. A copy whose level register takes IRQ_MASK one cycle
+late fails ``irq_mask_underflow``, ``irq_mask_count_flag``,
+``irq_mask_flag_set`` and ``irq_mask_sync``. For SKEW, which is set in every
+cycle, such a register is only one cycle slower. These copies were run once,
+outside the faults target.
 
 The IRQ_MASK cases were also run once, outside the faults target, on six
 copies of the release 1.1 RTL, each with one change to the top's register
@@ -1390,8 +1455,8 @@ given its second ``hclk`` phase, which catches that copy.
 No case fails, so there is no miss to list. These rows of the table, or parts
 of them, have no test:
 
-* An OVERFLOWS write in the cycle of an overflow. Only UNDERFLOWS is placed,
-  as no lane of this bench floods.
+* An OVERFLOWS write, or an IRQ_MASK write, in the cycle of an overflow.
+  Only underflows are placed, as no lane of this bench floods.
 * A SKEW_MAX write in the cycle of a new peak. The outcome differs from that
   of a write one cycle away only for a peak that lasts one cycle, which no
   request here makes, and a read cannot follow a write by one cycle, so the
@@ -1419,16 +1484,20 @@ The check has these limits:
   opening, so the lanes would wait for the next marker either way.
 * ``skew_clear`` does not place its clear, because SKEW is set in every cycle
   above the limit.
-* The IRQ_MASK cases place only STROBE_MISMATCH, bit 14. The other flags'
-  mask bits are not met by a write in this bench.
+* The IRQ_MASK meets take one flag of each set rule: STROBE_MISMATCH and
+  SYNC_GEN with SYNC_NOROLL for the epoch generator, every COUNT_FLAG at
+  once, lane 1's UNDERFLOW for the lanes' fill events, and SKEW. OVERFLOW
+  shares UNDERFLOW's path from the partition but is not placed, as no lane
+  of this bench floods.
 * A level register that holds the new flag with the old mask, or the
   reverse, for one core cycle shows at ``irq`` only if an ``hclk`` edge
   falls in that cycle. The IRQ_MASK cases place one in the cycle of the
-  write's edge and one in the cycle after. A level register that follows
-  the flag and the mask together, but one edge later than the interface
-  gives, is seen only where ``irq`` then misses the third ``hclk`` edge. To
-  put an ``hclk`` edge in the cycle of the write's edge, the bench holds
-  ``hclk`` low after the write's toggle, so that ``hclk`` cycle lasts 30 ns.
+  write's edge and one in the cycle after. A slower interrupt path is seen
+  only where ``irq`` then misses the third ``hclk`` edge, so only a path more
+  than one ``hclk`` period slower can fail, and the cases put an ``hclk`` edge
+  1 ns after the level's change to catch one from 21 ns. To place these
+  ``hclk`` edges, the bench holds ``hclk`` low after the write's toggle, so
+  that ``hclk`` cycle lasts up to 35 ns.
 * The second write of an ``irq_mask_status_clear`` pair is not placed. Its
   edge is taken from the bus, four core edges after the ``hclk`` edge that
   follows its address phase, and the second or third ``hclk`` edge of the
