@@ -61,7 +61,9 @@ step floorplan-check-faults make -C tests/cases/floorplan check
 step verdict-faults make signoff-verdict-faults
 step reset-crossings make -j4 check-reset-crossings SIM_THREADS=1
 step sync-jitter make check-sync-jitter
+step sync-jitter-faults make check-sync-jitter-faults
 step requests-meet make check-requests-meet
+step requests-meet-faults make -j4 check-requests-meet-faults SIM_THREADS=1
 # both levels' function checks side by side, each in its own folder
 background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"

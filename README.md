@@ -54,8 +54,8 @@ sign-off figures are in `runs/signoff.csv`, and excerpts of the reports in
 | capacitance correlation | 95% of nets over 100 um within 10% on each layer | 26.9% to 46.2% per layer (best attempt 41.9% to 64.6%, not kept): **missed** | `make check-rc-correlation` |
 | slack correlation | 1,000 worst endpoints lose no more than the stage margin (0.45 ns at placement, 0.375 ns after the tree) | worst loss 0.382 ns from placement, 0.276 ns from the clock tree | `make check-slack-correlation` |
 | resets | each reset at its minimum length, alone and together, from random start states, in every cycle of each transfer between clocks | 1,300 cases from 4 start states, each as the interface gives | `make check-reset-crossings` |
-| synchronizer latency | every synchronizer one cycle late at random | 124 of 124 runs pass | `make check-sync-jitter` |
-| requests that meet | outcome as the interface gives | 18 of 18 cases | `make check-requests-meet` |
+| synchronizer latency | every synchronizer one cycle late at random, none held at its nominal latency | 124 of 124 runs pass | `make check-sync-jitter` |
+| requests that meet | outcome as the interface gives | 24 of 24 cases | `make check-requests-meet` |
 | coverage | 90% of lines and branches | 99.4% / 99.1% (partition), 99.1% / 99.0% (top) | sign-off `coverage` |
 | mutants | 85% of all, 70% in control | 26 of 30 and 20 of 20 (partition), 29 of 30 and 18 of 20 (top) | sign-off `mutants` |
 | functional ECO (release 1.1) | no start cell moved or removed; ports, pins and outline kept; the partition unchanged | 90 cells added, none removed, resized or moved, 359 nets rerouted; partition hand-off equal to release 1.0's | sign-off `frozen`, `goals`; `make check-release-partition` |
@@ -124,7 +124,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It makes release 1.1's patched sources and runs the model's self-test on
 both, the planted cases of the floorplan check and of the sign-off verdict,
-the reset-crossing, synchronizer latency and requests-meet benches, the
+the reset-crossing, synchronizer latency and requests-meet benches with the
+bad inputs of the last two, the
 sign-off command's lock, design, bench, coverage and mutant checks on both
 levels, the flow through placement of the partition with its equivalence
 proof against the RTL, the floorplan and scan check, and the sign-off
