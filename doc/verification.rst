@@ -1131,8 +1131,8 @@ For release 1.1 these were not run:
 The IRQ_MASK checks have these limits:
 
 * No mutant of the sign-off draws fell in IRQ_MASK or the interrupt level.
-  The checks were seen to fail only on two copies of the register file
-  (Release 1.1 runs).
+  The checks were seen to fail on copies of the register file instead
+  (Release 1.1 runs, Requests that meet).
 * An IRQ_MASK write in the cycle in which a flag is set, and the order of an
   IRQ_MASK write and a STATUS clear, are not placed by the ``irqmask`` run.
   The interface names the requests-meet cases for them.
