@@ -1125,7 +1125,7 @@ module rsmp_tb;
     u_ahb.strict_reset = 1'b1;
 
     u_monitor.stop_compare();
-    run_cycles = 18000;
+    run_cycles = 22000;
     start_case(core_edge_ps(run_cycles));
     wait_ready();
 
@@ -1292,6 +1292,33 @@ module rsmp_tb;
 
     search_underflow(0);
     wait_vectors(3000, "lane 0 re-acquisition after an underflow in its search");
+    reset_before_marker(0);
+    wait_vectors(3000, "lane 0 re-acquisition after a reset before its marker");
+  endtask
+
+  // A lane reset released five lane edges before a marker's capture makes the marker the first sample
+  // written after it. The read side leaves reset on the second core edge after the release and records the
+  // marker toggle in its seventh cycle, and the toggle of that sample is seen in the same cycle, so the lane
+  // waits for the next marker.
+  localparam int FIRST_WRITTEN_EDGE = 5;
+  localparam int SETTLE_CHECK_CYCLES = 900;
+
+  task automatic reset_before_marker(input int lane);
+    logic [31:0] data;
+    while (!(lane_valid[lane] === 1'b1 && lane_marker[lane] === 1'b1))
+      lane_edge(lane);
+    repeat (epoch_length - LANE_RESET_MIN - FIRST_WRITTEN_EDGE)
+      lane_edge(lane);
+    pulse_lane_reset(lane, LANE_RESET_MIN);
+    repeat (FIRST_WRITTEN_EDGE)
+      lane_edge(lane);
+    if (!(lane_valid[lane] === 1'b1 && lane_marker[lane] === 1'b1))
+      report_error($sformatf("lane %0d offers no marker on the fifth lane edge after its reset", lane));
+    wait_core_cycles(SETTLE_CHECK_CYCLES);
+    reg_read(lane_address(lane, LANE_STATE), data);
+    if (int'(data[1:0]) != STATE_ACQUIRE)
+      report_error($sformatf("lane %0d STATE %0d %0d cycles after a marker in its first written sample", lane,
+                             data[1:0], SETTLE_CHECK_CYCLES));
   endtask
 
   // Lane 0 is reset between two markers, so it parks the next one and searches from the rollover after it.
