@@ -448,6 +448,15 @@ Markers, resync and the receive window
      - The toggle is recorded, so the marker is not used and the lane waits
        for the next one. A marker first seen one cycle later is used.
      - ``meet: resync_settle``
+   * - a marker in the first sample written after a lane reset
+     - The read side leaves reset on the second core edge after the release
+       and records the toggle in its seventh cycle. At nominal synchronizer
+       latency the toggle of that sample is seen in the same cycle, so the
+       marker is not used and the lane waits for the next one. A
+       synchronizer one edge later than nominal can move the toggle past the
+       record, and the marker is then used, which is as good, because it was
+       written after the reset.
+     - ``ahb``
    * - the first marker written after the window opens
      - Its toggle changes after the read side has recorded the toggle, so
        the marker is used.

@@ -143,7 +143,9 @@ testbench fails on:
        in a write with the next write neither lost nor replayed, and a write
        in the first cycle after each reset. Each lane reset alone in turn,
        with the other lanes tracking through it, no sample written from the
-       first four lane cycles after it, and re-acquisition.
+       first four lane cycles after it, and re-acquisition. Lane 0 reset so
+       that a marker is its first written sample, which must not be used
+       (STATE reads ACQUIRE 900 cycles later).
    * - ``resets``
      - ``lane2_rst_n``, ``hresetn`` and ``core_rst_n`` alone in mid-traffic.
        Lane 2's state in the first cycle after its reset, the other lanes
@@ -468,9 +470,11 @@ gives each, and what became of them:
      - test or reason
    * - partition
      - ``u_control.wait_q`` never reset (0)
-     - survives
-     - Every exit from reset passes through the window opening, which loads
-       the settle count, so the reset value is never used.
+     - survives, caught since commit 8f4c2bc
+     - Every exit from a core reset passes through the window opening, which
+       loads the settle count. A lane reset does not, and the ``ahb`` run
+       now puts a marker in the first sample written after one (Mutants of
+       the sources with release 1.1).
    * - partition
      - bit 10 of ``u_pilot.generator_q`` inverted in the hold path (2)
      - survives
@@ -679,6 +683,82 @@ the inverted bit of the pilot generator returns before the first step.
 The draws hold two mutants of ``top_register_file`` (14 and 104), neither in
 IRQ_MASK or the interrupt level, and both caught, so they say nothing of the
 new logic. The bad inputs in Release 1.1 runs stand in for it there.
+
+Mutants of the sources with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With release 1.1's function in the sources themselves, ``signoff run
+signoff/rsmp_top.toml --only mutants,coverage`` and the same for
+``signoff/rsmp_lane.toml`` were run with the bench at commit d9e8194, each
+with its own ``--out``. They drew the same mutants as the draws above, and
+the same were caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - proved equivalent
+     - survivors
+   * - ``rsmp_top``
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 1 and 1
+     - 1, 92, 94
+   * - ``rsmp_lane``
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+     - 3 and 2
+     - 0, 2, 22, 25
+
+The same draws at commit d43120e, before the bench changes for the
+synchronizer latency, the requests that meet and ``irq``, gave the same
+figures and survivors. The changes are to benches that the sign-off command
+does not run, apart from the closure reads and the ``resets`` read of the
+main testbench, so no mutant moved. Each survivor was looked at again:
+
+* Top 1 (lane 0's ``u_farrow.flags_h2_q`` never reset) and partition 22
+  (``u_pointer.flags_a_q`` never reset) hold index flags that every gated
+  read-side edge loads from the stage before. The start value passes down
+  the pipeline for one index while the lane is in ACQUIRE, where its valid
+  flag cannot raise ``out_valid`` and ``out_epoch`` follows ``out_valid``.
+  Its epoch, first and last flags are overwritten by the next epoch and the
+  search's own dump before any result is kept. No port or register shows
+  the flags, so no test can.
+* Top 92 (``access_wdata`` loaded in every cycle) changes the register only
+  in cycles in which nothing reads it. The AHB half holds ``request_wdata``
+  from its launch to the next launch, which follows the acknowledge, so in
+  the cycle after ``start`` both designs hold the same value.
+* Top 94 (a dump restarted by ``start`` during the search's countdown) is
+  cut by the jump before it reaches its last sample, so nothing is
+  captured, and the jump uses the lag captured at the search dump's end.
+* Partition 0 (``u_control.wait_q`` never reset) survived because no run
+  put a marker in the first cycles after a lane reset. A lane reset alone
+  leaves the partition's window copy high, so no restart follows, and the
+  read side counts its wait from the reset value of 7. With the mutant it
+  keeps the 0 of TRACK and never records the toggle, so the first toggle
+  change counts as a new marker. Since commit 8f4c2bc the ``ahb`` run
+  releases lane 0's reset five lane edges before a marker's capture. That
+  marker is the first sample written after the reset, and its toggle is seen
+  in the seventh cycle after the read side leaves reset, the cycle of the
+  record, so lane 0 must wait for the next marker. On a copy of
+  ``lane_control`` without that reset value the run fails with ``ERROR lane
+  0 STATE 2 900 cycles after a marker in its first written sample``, and the
+  RTL passes. The earlier reason given for this survivor, that every exit
+  from reset passes through the window opening, holds for the core reset
+  only.
+* Partition 2 (bit 10 of the pilot generator inverted in the hold path): the
+  hold path runs only while the pipeline fills after a read-side reset, for
+  an even number of cycles, so the bit is back before the first step.
+* Partition 25 (``u_correlator.scan_lag_q`` never reset) is loaded at every
+  capture before it is read.
+
+The coverage of the same runs is unchanged: 99.1% of lines (1,019 of 1,028)
+and 99.0% of branches (383 of 387) for ``rsmp_top``, and 99.4% (615 of 619)
+and 99.1% (219 of 221) for ``rsmp_lane``, with the branches listed under
+Coverage unreached. The bench passed all twelve runs at both levels in
+``signoff run --only lock,design,bench`` at commit d9e8194.
 
 Equivalence
 -----------
