@@ -307,6 +307,10 @@ after a STATUS read that shows a flag under the mask. The check of the
 samples near search jumps fails on the mutants 99, 102 and 103 of the
 sign-off draw (Release 1.1 mutants).
 
+With release 1.1's function in the sources themselves and the benches of
+commit 8f4c2bc, all twelve runs pass at both levels, with the coverage and
+mutants given in Mutants of the sources with release 1.1.
+
 Clock phases and seeds
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -394,7 +398,7 @@ the release build (the bar is 90%):
 With the bench at commits 2528eae and 1de1fe2 on the release 1.1 RTL, the
 sign-off runs named in Bench results give 99.1% of lines (1,019 of 1,028)
 and 99.0% of branches (383 of 387) for ``rsmp_top``, with the same branches
-unreached.
+unreached, and so do the runs at commit 79fffe3 at both levels.
 
 No run reaches these branches:
 
@@ -604,8 +608,7 @@ seen by cycle ``c + 6`` even with both synchronizers one edge late. A copy
 with a wait of 6 in every lane passed the held-marker case at shifts 0 to
 7,000 ps in steps of 500 ps with every change taken late
 (``+sync_jitter=2`` with the model of commit 5166e75, seed 1), as did the
-RTL. The specification's ``c + 7`` adds
-both waits as whole cycles.
+RTL. The specification's ``c + 7`` adds both waits as whole cycles.
 
 Release 1.1 mutants
 ~~~~~~~~~~~~~~~~~~~
@@ -689,9 +692,9 @@ Mutants of the sources with release 1.1
 
 With release 1.1's function in the sources themselves, ``signoff run
 signoff/rsmp_top.toml --only mutants,coverage`` and the same for
-``signoff/rsmp_lane.toml`` were run with the bench at commit d9e8194, each
-with its own ``--out``. They drew the same mutants as the draws above, and
-the same were caught:
+``signoff/rsmp_lane.toml`` were run at commit 79fffe3, whose benches are
+those of commit 8f4c2bc, each with its own ``--out``. They drew the same
+mutants as the draws above:
 
 .. list-table::
    :header-rows: 1
@@ -707,16 +710,18 @@ the same were caught:
      - 1 and 1
      - 1, 92, 94
    * - ``rsmp_lane``
-     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 3 and 2
-     - 0, 2, 22, 25
+     - 2, 22, 25
 
-The same draws at commit d43120e, before the bench changes for the
-synchronizer latency, the requests that meet and ``irq``, gave the same
-figures and survivors. The changes are to benches that the sign-off command
-does not run, apart from the closure reads and the ``resets`` read of the
-main testbench, so no mutant moved. Each survivor was looked at again:
+The sign-off table names ``ahb`` as catching the partition's mutant 0. The
+same draws at commit d43120e, before the bench changes of this plan's
+synchronizer latency, requests that meet and ``irq`` sections, and at commit
+d9e8194, after them but before the ``ahb`` run's lane reset ahead of a
+marker, gave 26 of 30 at the partition, with 0 among the survivors, and the
+top's figures above. Each survivor was
+looked at again:
 
 * Top 1 (lane 0's ``u_farrow.flags_h2_q`` never reset) and partition 22
   (``u_pointer.flags_a_q`` never reset) hold index flags that every gated
@@ -758,7 +763,8 @@ The coverage of the same runs is unchanged: 99.1% of lines (1,019 of 1,028)
 and 99.0% of branches (383 of 387) for ``rsmp_top``, and 99.4% (615 of 619)
 and 99.1% (219 of 221) for ``rsmp_lane``, with the branches listed under
 Coverage unreached. The bench passed all twelve runs at both levels in
-``signoff run --only lock,design,bench`` at commit d9e8194.
+``signoff run --only lock,design,bench`` at commit 79fffe3, each level with
+its own ``--out``.
 
 Equivalence
 -----------
@@ -1056,7 +1062,10 @@ The fifth is the ``window`` run with every change taken late on a copy of
 falls (``!window_open_q`` stuck at 0 in ``state_code``), which fails with
 ``ERROR lane 0 STATE reads 1 in a cycle after its window copy falls``. The same
 copy fails at nominal latency. With random delays it is caught only where the
-request and the fall are taken alike, and seed 1 passed it.
+request and the fall are taken alike, and seed 1 passed it. At commit 79fffe3
+``make check-sync-jitter JITTER_JOBS=4`` passed 124 of 124 runs again, in
+1 min 28 s on four cores, and ``make check-sync-jitter-faults`` failed as it
+must on each of its five bad inputs.
 
 ``+test=resync`` was left out of the list at first. Up to commit 1ace559 it
 failed in the four-state simulator at zero delay with the design's own
@@ -1248,9 +1257,9 @@ run once in four states without the random start. In the release build at
 commit a816878 ``make signoff`` ran the check again, and all 1,300 cases
 passed. On the release 1.1 RTL, ``make -j4 check-reset-crossings
 SIM_THREADS=1`` passed all 1,300 cases with the bench agents at commit
-2528eae and again at commit 1de1fe2, in 27 s and 23 s on four cores. The
-reset bench takes the package, the ADC source and the output monitor from the
-main testbench, which these commits change.
+2528eae and again at commit 1de1fe2, in 27 s and 23 s on four cores, and
+at commit 79fffe3, in 23 s. The reset bench takes the package, the ADC source
+and the output monitor from the main testbench, which these commits change.
 
 ``make check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL
 whose AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read
@@ -1455,17 +1464,18 @@ ran the check again, with the same result. With the bench of commit 33cfcf2
 on the release 1.1 RTL (commit a1e326a) all 18 cases pass in 57,664 core
 cycles, in about 6 s on one core (``make check-requests-meet SIM_THREADS=1``).
 With the bench of commit e672877 on the RTL of release 1.1 all 24 cases pass in
-97,287 core cycles, in about 5 s on one core.
+97,287 core cycles, in about 5 s on one core, and again at commit 79fffe3.
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
 third clears of ``strobe_mismatch_clear``, ``sync_clear`` and ``count_clear``,
-the two clears of ``underflow_clear`` and the two reads of ``slips_read``.
+the two clears of ``underflow_clear``, the two reads of ``slips_read`` and
+the two trials of ``resync_settle``.
 The IRQ_MASK cases take the edge on which STROBE_MISMATCH is set from
 ``strobe_mismatch_clear``, whose second and third clears fix it.
 ``make check-requests-meet-faults`` runs the bench on four copies of the RTL
 (``tests/cases/requests_meet/make_bad.py``), and the check fails on each as it
-must. With the bench of commit e672877:
+must. With the bench of commit e672877, and again at commit 79fffe3:
 
 .. list-table::
    :header-rows: 1

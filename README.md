@@ -57,7 +57,7 @@ sign-off figures are in `runs/signoff.csv`, and excerpts of the reports in
 | synchronizer latency | every synchronizer one cycle late at random, none held at its nominal latency | 124 of 124 runs pass | `make check-sync-jitter` |
 | requests that meet | outcome as the interface gives | 24 of 24 cases | `make check-requests-meet` |
 | coverage | 90% of lines and branches | 99.4% / 99.1% (partition), 99.1% / 99.0% (top) | sign-off `coverage` |
-| mutants | 85% of all, 70% in control | 26 of 30 and 20 of 20 (partition), 29 of 30 and 18 of 20 (top) | sign-off `mutants` |
+| mutants | 85% of all, 70% in control | 27 of 30 and 20 of 20 (partition), 29 of 30 and 18 of 20 (top) | sign-off `mutants` |
 | functional ECO (release 1.1) | no start cell moved or removed; ports, pins and outline kept; the partition unchanged | 90 cells added, none removed, resized or moved, 359 nets rerouted; partition hand-off equal to release 1.0's | sign-off `frozen`, `goals`; `make check-release-partition` |
 | sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `rsmp_lane` and `rsmp_top_irq_mask` | `signoff run`, `signoff/excerpts/` |
 
