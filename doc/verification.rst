@@ -754,8 +754,14 @@ looked at again:
   from reset passes through the window opening, holds for the core reset
   only.
 * Partition 2 (bit 10 of the pilot generator inverted in the hold path): the
-  hold path runs only while the pipeline fills after a read-side reset, for
-  an even number of cycles, so the bit is back before the first step.
+  generator holds only while the ``present`` flag is low, which happens only
+  while the pipeline fills after a read-side reset, for an even number of
+  cycles, so the bit is back before the first step. A copy of
+  ``lane_pilot`` with the bit inverted while ``present`` is low passed
+  ``+test=rollover`` in the four-state simulator, and one with the bit
+  inverted in every step failed it with 13 errors, so the hold path is the
+  one the mutant changes. No input makes ``present`` low for an odd number
+  of cycles, so no test can show it.
 * Partition 25 (``u_correlator.scan_lag_q`` never reset) is loaded at every
   capture before it is read.
 
