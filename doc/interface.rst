@@ -443,6 +443,20 @@ Markers, resync and the receive window
        has crossed at every phase and synchronizer latency, so the marker is
        not used and the lane waits for the next one.
      - ``make check-sync-jitter`` (held-marker cases)
+   * - a marker whose toggle the read side first sees in the cycle in which
+       ACQUIRE records the toggle after a resync
+     - The toggle is recorded, so the marker is not used and the lane waits
+       for the next one. A marker first seen one cycle later is used.
+     - ``meet: resync_settle``
+   * - a marker in the first sample written after a lane reset
+     - The read side leaves reset on the second core edge after the release
+       and records the toggle in its seventh cycle. At nominal synchronizer
+       latency the toggle of that sample is seen in the same cycle, so the
+       marker is not used and the lane waits for the next one. A
+       synchronizer one edge later than nominal can move the toggle past the
+       record, and the marker is then used, which is as good, because it was
+       written after the reset.
+     - ``ahb``
    * - the first marker written after the window opens
      - Its toggle changes after the read side has recorded the toggle, so
        the marker is used.
@@ -515,8 +529,14 @@ on the edge that ends that cycle.
        level register takes both on the next edge. A write that clears the
        flag's bit keeps ``irq`` low for that flag, and one that sets it
        raises ``irq``, with no cycle in which the new flag meets the old
-       mask.
-     - ``meet: irq_mask_flag_set``
+       mask. This holds for every set rule: a strobe event, a count
+       mismatch, a lane's overflow or underflow, and SKEW. SKEW
+       is set in every cycle in which SKEW_NOW exceeds SKEW_LIMIT, so a
+       write that sets its bit raises ``irq`` and one that clears it lowers
+       ``irq``, from the write's edge.
+     - ``meet: irq_mask_flag_set``, ``meet: irq_mask_sync``, ``meet:
+       irq_mask_count_flag``, ``meet: irq_mask_underflow``, ``meet:
+       irq_mask_skew``; none for OVERFLOW
    * - an IRQ_MASK write and a STATUS clear
      - The register block takes one access at a time, so the two writes take
        effect on edges at least one access apart, each in the order the bus

@@ -143,7 +143,9 @@ testbench fails on:
        in a write with the next write neither lost nor replayed, and a write
        in the first cycle after each reset. Each lane reset alone in turn,
        with the other lanes tracking through it, no sample written from the
-       first four lane cycles after it, and re-acquisition.
+       first four lane cycles after it, and re-acquisition. Lane 0 reset so
+       that a marker is its first written sample, which must not be used
+       (STATE reads ACQUIRE 900 cycles later).
    * - ``resets``
      - ``lane2_rst_n``, ``hresetn`` and ``core_rst_n`` alone in mid-traffic.
        Lane 2's state in the first cycle after its reset, the other lanes
@@ -218,6 +220,7 @@ the underflows. ``irq`` is judged from the third ``hclk`` edge after the end
 of each IRQ_MASK or CTRL write for eight edges, because the write takes effect
 before its acknowledge returns and the interrupt level register and its
 synchronizer follow within one ``core_clk`` edge and three ``hclk`` edges.
+The requests-meet bench holds ``irq`` to that latency from the edge itself.
 
 Bench results
 -------------
@@ -303,6 +306,10 @@ fails with 79 errors and ``marker`` with 3, of which 10 and 1 are ``irq`` low
 after a STATUS read that shows a flag under the mask. The check of the
 samples near search jumps fails on the mutants 99, 102 and 103 of the
 sign-off draw (Release 1.1 mutants).
+
+With release 1.1's function in the sources themselves and the benches of
+commit 8f4c2bc, all twelve runs pass at both levels, with the coverage and
+mutants given in Mutants of the sources with release 1.1.
 
 Clock phases and seeds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -391,7 +398,7 @@ the release build (the bar is 90%):
 With the bench at commits 2528eae and 1de1fe2 on the release 1.1 RTL, the
 sign-off runs named in Bench results give 99.1% of lines (1,019 of 1,028)
 and 99.0% of branches (383 of 387) for ``rsmp_top``, with the same branches
-unreached.
+unreached, and so do the runs at commit 79fffe3 at both levels.
 
 No run reaches these branches:
 
@@ -467,9 +474,11 @@ gives each, and what became of them:
      - test or reason
    * - partition
      - ``u_control.wait_q`` never reset (0)
-     - survives
-     - Every exit from reset passes through the window opening, which loads
-       the settle count, so the reset value is never used.
+     - survives, caught since commit 8f4c2bc
+     - Every exit from a core reset passes through the window opening, which
+       loads the settle count. A lane reset does not, and the ``ahb`` run
+       now puts a marker in the first sample written after one (Mutants of
+       the sources with release 1.1).
    * - partition
      - bit 10 of ``u_pilot.generator_q`` inverted in the hold path (2)
      - survives
@@ -584,8 +593,22 @@ again by ``model/cases.py`` for each phase, a wait of 3 failed and a wait of 4
 passed at all 15 phases. At the nominal synchronizer latency the held
 marker's toggle has crossed by the time a wait of 4 records it, so the bench
 cannot tell a wait of 4 to 6 from 7. The synchronizer latency runs below
-catch waits of 4 and 5, but a wait of 6 passed every run that was made (a
-listed weakness).
+catch waits of 4 and 5.
+
+A wait of 6 is caught by the requests-meet case ``resync_settle`` since
+commit a8593ea. A resync restarts ACQUIRE at a cycle the bench can place, so
+the record can be put in the very cycle in which a marker's toggle is first
+seen, and a wait of 6 records one cycle early and uses the marker. On a copy
+of the RTL with ``wait_next = 3'd6`` the case fails with ``ERROR lane 0
+STATE 2, expected ACQUIRE with the marker recorded``. The held marker cannot
+show a wait of 6. With the lanes at the core's rate, the wait for the first
+lane edge of the window synchronizer and the wait for the first core edge of
+the marker synchronizer add up to one cycle, so the held marker's toggle is
+seen by cycle ``c + 6`` even with both synchronizers one edge late. A copy
+with a wait of 6 in every lane passed the held-marker case at shifts 0 to
+7,000 ps in steps of 500 ps with every change taken late
+(``+sync_jitter=2`` with the model of commit 5166e75, seed 1), as did the
+RTL. The specification's ``c + 7`` adds both waits as whole cycles.
 
 Release 1.1 mutants
 ~~~~~~~~~~~~~~~~~~~
@@ -663,6 +686,91 @@ the inverted bit of the pilot generator returns before the first step.
 The draws hold two mutants of ``top_register_file`` (14 and 104), neither in
 IRQ_MASK or the interrupt level, and both caught, so they say nothing of the
 new logic. The bad inputs in Release 1.1 runs stand in for it there.
+
+Mutants of the sources with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With release 1.1's function in the sources themselves, ``signoff run
+signoff/rsmp_top.toml --only mutants,coverage`` and the same for
+``signoff/rsmp_lane.toml`` were run at commit 79fffe3, whose benches are
+those of commit 8f4c2bc, each with its own ``--out``. They drew the same
+mutants as the draws above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - proved equivalent
+     - survivors
+   * - ``rsmp_top``
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 1 and 1
+     - 1, 92, 94
+   * - ``rsmp_lane``
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 3 and 2
+     - 2, 22, 25
+
+The sign-off table names ``ahb`` as catching the partition's mutant 0. The
+same draws at commit d43120e, before the bench changes of this plan's
+synchronizer latency, requests that meet and ``irq`` sections, and at commit
+d9e8194, after them but before the ``ahb`` run's lane reset ahead of a
+marker, gave 26 of 30 at the partition, with 0 among the survivors, and the
+top's figures above. Each survivor was
+looked at again:
+
+* Top 1 (lane 0's ``u_farrow.flags_h2_q`` never reset) and partition 22
+  (``u_pointer.flags_a_q`` never reset) hold index flags that every gated
+  read-side edge loads from the stage before. The start value passes down
+  the pipeline for one index while the lane is in ACQUIRE, where its valid
+  flag cannot raise ``out_valid`` and ``out_epoch`` follows ``out_valid``.
+  Its epoch, first and last flags are overwritten by the next epoch and the
+  search's own dump before any result is kept. No port or register shows
+  the flags, so no test can.
+* Top 92 (``access_wdata`` loaded in every cycle) changes the register only
+  in cycles in which nothing reads it. The AHB half holds ``request_wdata``
+  from its launch to the next launch, which follows the acknowledge, so in
+  the cycle after ``start`` both designs hold the same value.
+* Top 94 (a dump restarted by ``start`` during the search's countdown) is
+  cut by the jump before it reaches its last sample, so nothing is
+  captured, and the jump uses the lag captured at the search dump's end.
+* Partition 0 (``u_control.wait_q`` never reset) survived because no run
+  put a marker in the first cycles after a lane reset. A lane reset alone
+  leaves the partition's window copy high, so no restart follows, and the
+  read side counts its wait from the reset value of 7. With the mutant it
+  keeps the 0 of TRACK and never records the toggle, so the first toggle
+  change counts as a new marker. Since commit 8f4c2bc the ``ahb`` run
+  releases lane 0's reset five lane edges before a marker's capture. That
+  marker is the first sample written after the reset, and its toggle is seen
+  in the seventh cycle after the read side leaves reset, the cycle of the
+  record, so lane 0 must wait for the next marker. On a copy of
+  ``lane_control`` without that reset value the run fails with ``ERROR lane
+  0 STATE 2 900 cycles after a marker in its first written sample``, and the
+  RTL passes. The earlier reason given for this survivor, that every exit
+  from reset passes through the window opening, holds for the core reset
+  only.
+* Partition 2 (bit 10 of the pilot generator inverted in the hold path): the
+  generator holds only while the ``present`` flag is low, which happens only
+  while the pipeline fills after a read-side reset, for an even number of
+  cycles, so the bit is back before the first step. A copy of
+  ``lane_pilot`` with the bit inverted while ``present`` is low passed
+  ``+test=rollover`` in the four-state simulator, and one with the bit
+  inverted in every step failed it with 13 errors, so the hold path is the
+  one the mutant changes. No input makes ``present`` low for an odd number
+  of cycles, so no test can show it.
+* Partition 25 (``u_correlator.scan_lag_q`` never reset) is loaded at every
+  capture before it is read.
+
+The coverage of the same runs is unchanged: 99.1% of lines (1,019 of 1,028)
+and 99.0% of branches (383 of 387) for ``rsmp_top``, and 99.4% (615 of 619)
+and 99.1% (219 of 221) for ``rsmp_lane``, with the branches listed under
+Coverage unreached. The bench passed all twelve runs at both levels in
+``signoff run --only lock,design,bench`` at commit 79fffe3, each level with
+its own ``--out``.
 
 Equivalence
 -----------
@@ -875,33 +983,35 @@ at the same edge move together, so the Gray-coded write pointer never shows a
 code out of order. The check uses the bench's pass and fail lines, and fails a
 run whose log has no exit status, no model summary, or no delayed change.
 
-Three synchronizers keep their nominal latency, because the bench times a
-read by them. Runs of the same model with every synchronizer delayed failed as
-follows:
+Every synchronizer is delayed at random. Before commit 5166e75 three of
+them kept their nominal latency, because the bench timed a read by them: the
+``rx_window`` pin synchronizer (``u_window.u_window_sync``) and the register
+request synchronizer (``u_register_access.u_request_sync``) for the ``window``
+run's reads of STATE in the first cycle of a closed window and the cycle
+before, and the core-ready synchronizer (``u_ahb_slave.u_ready_sync``) for the
+``resets`` run's read of SKEW_LIMIT right after a write refused after
+``hresetn``. Three changes make those runs independent of the latency:
 
-.. list-table::
-   :header-rows: 1
+* The model records each one-bit change that it takes late, with its instance
+  and time, in the bench's package. The ``window`` run judges each read at a
+  closure from the latencies of its own request and of that fall: a late
+  request reads one cycle later, and a late fall moves the window copy one
+  cycle later. The check that ``out_data`` holds from the fifth cycle of a low
+  window allows one cycle more when the pin synchronizer took the fall late.
+  With the design's own synchronizer nothing is recorded, so the sign-off
+  runs judge exactly as before.
+* The ``resets`` run repeats the read after the refused write while the core
+  half refuses it, up to four times.
+* The model takes a difference that ``d`` already showed at the edge before
+  at once. Such a difference remains only after a reset release, with ``d``
+  stable for the whole reset, so a real first stage cannot miss it. Before
+  this, the pin synchronizer took the rise after the core reset late at
+  random, the lanes restarted one cycle later than the model gives, and
+  ``resets`` read lane 1's PEAK amplitude as 340,344 where the model gives
+  343,118 (seed 4, all four shifts).
 
-   * - synchronizer
-     - read that depends on its latency
-     - failures with the delay on
-   * - ``rx_window`` pin (``u_window.u_window_sync``)
-     - ``+test=window`` reads STATE in exactly the first cycle of the closed
-       window
-     - seeds 6 and 8 of 1 to 8, at all 11 lane clock phases
-   * - register request (``u_register_access.u_request_sync``)
-     - ``+test=window`` reads STATE in exactly the first cycle of the closed
-       window and in the cycle before, timed by the request's crossing
-     - seeds 2 to 4 of 1 to 4, at all four shifts
-   * - core ready (``u_ahb_slave.u_ready_sync``)
-     - ``+test=resets`` reads SKEW_LIMIT right after a write refused after
-       ``hresetn``
-     - seeds 2 and 3 of 1 to 3 at shift 0, and seed 3 at 2,046 ps
-
-The pin synchronizer moves the window of every lane alike, the request
-synchronizer moves only the cycle in which a read samples, and the
-specification gives the core-ready delay as about three ``hclk`` cycles, so
-these are weaknesses of the timed reads, not of the design.
+``+sync_jitter=2`` takes every change one edge late, the slowest that a real
+synchronizer gives.
 
 The runs move every lane clock later by a shift, and the model's expectation
 is made again for each shifted case. The held-marker case is the window case
@@ -942,6 +1052,26 @@ seeds 1 to 4 and all 124 runs passed. On the release 1.1 RTL ``make
 check-sync-jitter`` passed all 124 runs with the bench at commit 2528eae and
 again at commit 1de1fe2, where every run also found its samples near search
 jumps as the model gives them. The faults were not run again.
+
+With every synchronizer delayed (commit 5166e75), ``make check-sync-jitter
+JITTER_JOBS=4`` passed 124 of 124 runs in 1 min 55 s on four cores, and the
+``window`` and ``resets`` cases at seeds 5 to 12 (``JITTER_SEEDS="5 6 7 8 9
+10 11 12" JITTER_CASES="window resets" JITTER_HELD_SHIFTS=``) passed 64 of 64.
+The closure reads of these runs met all four pairs of a late or nominal
+request and fall. Before the bench and the model were changed, the same 124
+runs with no synchronizer held passed 52. Of the others, 68 saw ``out_data``
+change in the fifth cycle of a low window, and the four ``resets`` runs of
+seed 4 read lane 1's PEAK amplitude as given above. ``make
+check-sync-jitter-faults`` failed as it must on each of its five bad inputs.
+The fifth is the ``window`` run with every change taken late on a copy of
+``rsmp_lane`` whose STATE reads IDLE one cycle late after the window copy
+falls (``!window_open_q`` stuck at 0 in ``state_code``), which fails with
+``ERROR lane 0 STATE reads 1 in a cycle after its window copy falls``. The same
+copy fails at nominal latency. With random delays it is caught only where the
+request and the fall are taken alike, and seed 1 passed it. At commit 79fffe3
+``make check-sync-jitter JITTER_JOBS=4`` passed 124 of 124 runs again, in
+1 min 28 s on four cores, and ``make check-sync-jitter-faults`` failed as it
+must on each of its five bad inputs.
 
 ``+test=resync`` was left out of the list at first. Up to commit 1ace559 it
 failed in the four-state simulator at zero delay with the design's own
@@ -1015,8 +1145,9 @@ results:
 
 ``check-sync-jitter-faults`` passes the held-marker case with the delay off,
 and fails the same log judged as a run with delays, a wrong expected vector,
-the design's synchronizer in place of the model, and ``lane_control`` with a
-wait of one cycle on entry to ACQUIRE. The check is part of ``make checks``
+the design's synchronizer in place of the model, ``lane_control`` with a
+wait of one cycle on entry to ACQUIRE, and the partition whose STATE reads
+IDLE one cycle late. The check is part of ``make checks``
 and CI.
 
 The miss is the marker held through a window closure. The last sample a lane
@@ -1081,10 +1212,9 @@ The checks that were run have these limits:
 * The slack and capacitance correlations are run on the partition only.
 * The slip latency is measured in RTL simulation only.
 * No test of the SRAMs and no pattern generation for scan exist.
-* A wait of 6 cycles on entry to ACQUIRE, one short of the specification's,
-  passed every run made with it: the ``window`` run at nominal latency and
-  the held-marker case at four shifts with the delay on, seeds 1 and 2. Waits
-  of 4 and 5 are caught only with the delay on.
+* Waits of 4 and 5 cycles on entry to ACQUIRE are caught only with the
+  synchronizer delay on, and a wait of 6 only by the requests-meet case
+  ``resync_settle`` (Mutants above).
 
 For release 1.1 these were not run:
 
@@ -1096,17 +1226,20 @@ For release 1.1 these were not run:
 The IRQ_MASK checks have these limits:
 
 * No mutant of the sign-off draws fell in IRQ_MASK or the interrupt level.
-  The checks were seen to fail only on two copies of the register file
-  (Release 1.1 runs).
+  The checks were seen to fail on copies of the register file instead
+  (Release 1.1 runs, Requests that meet).
 * An IRQ_MASK write in the cycle in which a flag is set, and the order of an
-  IRQ_MASK write and a STATUS clear, are not placed by this bench. The
-  interface names the requests-meet cases for them.
-* The latency of ``irq`` is bounded from the end of each write, not from the
-  edge on which the write takes effect. The write takes effect at least two
-  ``hclk`` cycles before it ends, so an interrupt path a few core cycles
-  slower than the specification's would pass.
-* The underflows also set COUNT_FLAG 2 in seed 20, so UNDERFLOW 11:8 are
-  checked with that flag set beside them.
+  IRQ_MASK write and a STATUS clear, are not placed by the ``irqmask`` run.
+  The interface names the requests-meet cases for them.
+* In the ``irqmask`` run the latency of ``irq`` is bounded from the end of
+  each write, not from the edge on which the write takes effect, and the
+  underflows also set COUNT_FLAG 2 in seed 20, so UNDERFLOW 11:8 are checked
+  with that flag set beside them. The requests-meet cases measure ``irq``
+  from the edge on which a flag sets or a write to IRQ_MASK, CTRL or STATUS
+  takes effect (``irq_latency`` and the IRQ_MASK meets), and
+  ``irq_mask_underflow`` checks UNDERFLOW 1 alone (Requests that meet). An
+  interrupt path up to one ``hclk`` period slower than the design's is
+  within the interface's latency and passes both benches.
 
 Resets in transfers between clocks
 ----------------------------------
@@ -1130,9 +1263,9 @@ run once in four states without the random start. In the release build at
 commit a816878 ``make signoff`` ran the check again, and all 1,300 cases
 passed. On the release 1.1 RTL, ``make -j4 check-reset-crossings
 SIM_THREADS=1`` passed all 1,300 cases with the bench agents at commit
-2528eae and again at commit 1de1fe2, in 27 s and 23 s on four cores. The
-reset bench takes the package, the ADC source and the output monitor from the
-main testbench, which these commits change.
+2528eae and again at commit 1de1fe2, in 27 s and 23 s on four cores, and
+at commit 79fffe3, in 23 s. The reset bench takes the package, the ADC source
+and the output monitor from the main testbench, which these commits change.
 
 ``make check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL
 whose AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read
@@ -1230,6 +1363,17 @@ the same way, and mapped again after every resync.
        count that follows it), whose resync pulse reaches the lanes at the
        slip's apply index. SLIPS counts the grant, every lane is in ACQUIRE,
        and SYNC_GEN is the only flag, also once the lanes track again.
+   * - ``resync_settle``
+     - An armed strobe on time whose resync sends lane 0 to ACQUIRE so that
+       the read side records the marker toggle one cycle before, and then in
+       the cycle in which, it first sees the toggle of lane 0's next marker.
+       The bench places the strobe from the marker's lane edge: the resync
+       reaches the lanes' ``epoch_sync`` register four cycles after the
+       strobe register holds the strobe, the record follows seven cycles
+       later, and the read side sees the toggle from the cycle after the
+       second core edge that follows its change. 900 cycles after the marker
+       lane 0 reads TRACK in the first trial, as it used the marker, and
+       ACQUIRE in the second, as it waits for the next one.
    * - ``count_clear``
      - EPOCH_LEN 998, so every lane's tag mismatches in every epoch at the
        same count. A mismatch with COUNT_FLAG set keeps COUNT_TIME. A clear
@@ -1268,11 +1412,39 @@ the same way, and mapped again after every resync.
    * - ``irq_mask_flag_set``
      - CTRL.IRQ_EN set and an unarmed strobe that sets STROBE_MISMATCH on
        the edge on which an IRQ_MASK write takes effect. A write that clears
-       bit 14 keeps ``irq`` low at every ``hclk`` edge, and the flag then
-       raises ``irq`` once the bit is set again. A write that sets bit 14
-       raises ``irq`` on the second or third ``hclk`` edge after the next
-       core edge. Each write is run twice, with an ``hclk`` edge in the
-       cycle after that edge and with one in the cycle of that edge.
+       bit 14 keeps ``irq`` low at every ``hclk`` edge, and a write that sets
+       it raises ``irq`` on the second or third ``hclk`` edge after the next
+       core edge. Each write is run with an ``hclk`` edge in the cycle after
+       that edge and with one in the cycle of that edge, and the write that
+       sets the bit also with an ``hclk`` edge 1 ns after the next core edge.
+       STATUS then shows the flag alone, ``irq`` is high with IRQ_MASK at the
+       flag's bit alone and low with IRQ_EN clear, and low once the flag is
+       cleared.
+   * - ``irq_mask_sync``
+     - The same with an armed strobe off the expected count, which sets
+       SYNC_GEN and SYNC_NOROLL on the same edge, against bits 13:12.
+   * - ``irq_mask_count_flag``
+     - The same with EPOCH_LEN 998, where every lane's COUNT_FLAG is set on
+       the edge after the mismatch that ``count_clear`` places, against bits
+       3:0.
+   * - ``irq_mask_underflow``
+     - The same with lane 1 starved as in ``underflow_clear``, against
+       bit 9. STATUS reads placed over repeated trials, from two edges before
+       the first read that shows the new UNDERFLOWS count, find the edge on
+       which UNDERFLOW 1 sets. STATUS reads 0x0200 after each trial,
+       UNDERFLOW 1 alone.
+   * - ``irq_mask_skew``
+     - SKEW_LIMIT 0 with all lanes tracking, so SKEW is set in every cycle.
+       An IRQ_MASK write that sets bit 15 raises ``irq``, and one that clears
+       it lowers ``irq``, each with the latency of the interface from the
+       write's edge.
+   * - ``irq_latency``
+     - STROBE_MISMATCH set with IRQ_MASK 0x0000FFFF and IRQ_EN, then CTRL
+       writes that clear and set IRQ_EN, IRQ_MASK writes that clear and set
+       bit 14, and a STATUS clear. ``irq`` is judged at every ``hclk`` edge
+       from the edge on which the flag sets or the write takes effect, once
+       with the ``hclk`` phase as it falls and once with an ``hclk`` edge
+       1 ns after the next core edge.
    * - ``irq_mask_status_clear``
      - STROBE_MISMATCH set with its IRQ_MASK bit clear, then a STATUS clear
        and an IRQ_MASK write of 0x0000FFFF back to back, the second address
@@ -1297,20 +1469,54 @@ SIM_THREADS=1``). In the release build at commit a816878 ``make signoff``
 ran the check again, with the same result. With the bench of commit 33cfcf2
 on the release 1.1 RTL (commit a1e326a) all 18 cases pass in 57,664 core
 cycles, in about 6 s on one core (``make check-requests-meet SIM_THREADS=1``).
+With the bench of commit e672877 on the RTL of release 1.1 all 24 cases pass in
+97,287 core cycles, in about 5 s on one core, and again at commit 79fffe3.
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
 third clears of ``strobe_mismatch_clear``, ``sync_clear`` and ``count_clear``,
-the two clears of ``underflow_clear`` and the two reads of ``slips_read``.
+the two clears of ``underflow_clear``, the two reads of ``slips_read`` and
+the two trials of ``resync_settle``.
 The IRQ_MASK cases take the edge on which STROBE_MISMATCH is set from
 ``strobe_mismatch_clear``, whose second and third clears fix it.
-``make check-requests-meet-faults`` runs the bench on a copy of the RTL whose
-STATUS clear wins over a set in the same cycle and whose UNDERFLOWS write wins
-over an underflow. There ``underflow_clear``, ``count_clear``,
-``strobe_mismatch_clear`` and ``sync_clear`` fail with 10 errors, and the
-check fails as it must. The same result was seen with the bench of commit
-33cfcf2 on the release 1.1 RTL, where the three IRQ_MASK cases pass on that
-copy.
+``make check-requests-meet-faults`` runs the bench on four copies of the RTL
+(``tests/cases/requests_meet/make_bad.py``), and the check fails on each as it
+must. With the bench of commit e672877, and again at commit 79fffe3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - copy
+     - cases that fail
+   * - STATUS clear wins over a set in the same cycle, UNDERFLOWS write wins
+       over an underflow (``clears``)
+     - ``underflow_clear``, ``count_clear``, ``strobe_mismatch_clear``,
+       ``sync_clear``, 10 errors
+   * - ACQUIRE waits 6 cycles (``short_wait``)
+     - ``resync_settle``: ``ERROR lane 0 STATE 2, expected ACQUIRE with the
+       marker recorded``
+   * - the interrupt level passes through three more ``core_clk`` registers
+       (``slow_irq``)
+     - every IRQ_MASK meet and ``irq_latency``, each with the ``hclk`` edge
+       1 ns after the level's edge, for example ``ERROR STROBE_MISMATCH,
+       IRQ_MASK bfff to ffff, hclk edge 1 ns after the level's edge: irq 0
+       after the hclk edge at 692626000 ps, expected 1``
+   * - an underflow of lane K also sets COUNT_FLAG K (``underflow_count``)
+     - ``irq_mask_underflow``: ``STATUS flags 0202, expected 0200`` and
+       ``irq`` high with bit 9 masked
+
+The interface lets ``irq`` follow on the third ``hclk`` edge after the level
+register's change, so a path up to one ``hclk`` period slower is within it.
+Copies with one and with two more registers on the interrupt level (7.5 and
+15 ns) passed every case, as they must, and no test held to the interface
+can tell them from the design. Three registers (22.5 ns) fail only where the
+first ``hclk`` edge after the change comes within 2.5 ns of it, which the
+cases place at 1 ns. A copy whose level register takes IRQ_MASK one cycle
+late fails ``irq_mask_underflow``, ``irq_mask_count_flag``,
+``irq_mask_flag_set`` and ``irq_mask_sync``. For SKEW, which is set in every
+cycle, such a register is only one cycle slower. These copies were run once,
+outside the faults target.
 
 The IRQ_MASK cases were also run once, outside the faults target, on six
 copies of the release 1.1 RTL, each with one change to the top's register
@@ -1345,8 +1551,8 @@ given its second ``hclk`` phase, which catches that copy.
 No case fails, so there is no miss to list. These rows of the table, or parts
 of them, have no test:
 
-* An OVERFLOWS write in the cycle of an overflow. Only UNDERFLOWS is placed,
-  as no lane of this bench floods.
+* An OVERFLOWS write, or an IRQ_MASK write, in the cycle of an overflow.
+  Only underflows are placed, as no lane of this bench floods.
 * A SKEW_MAX write in the cycle of a new peak. The outcome differs from that
   of a write one cycle away only for a peak that lasts one cycle, which no
   request here makes, and a read cannot follow a write by one cycle, so the
@@ -1361,6 +1567,11 @@ of them, have no test:
 
 The check has these limits:
 
+* ``resync_settle`` takes the cycle in which the read side sees a marker
+  toggle from the RTL's two synchronizer stages. The model takes it one cycle
+  later (``WRITE_SYNC_LAG`` of the write pointer, which has one more
+  register), which no case shows, because every case keeps 8 cycles from the
+  record.
 * Only the RTL is run, with one set of clock phases (``hclk`` from 2 ns,
   lanes from 1.3, 3.1, 4.9 and 6.4 ns). ``hclk`` is held low before each
   placed access, which the bus allows but no other bench does.
@@ -1369,16 +1580,20 @@ The check has these limits:
   opening, so the lanes would wait for the next marker either way.
 * ``skew_clear`` does not place its clear, because SKEW is set in every cycle
   above the limit.
-* The IRQ_MASK cases place only STROBE_MISMATCH, bit 14. The other flags'
-  mask bits are not met by a write in this bench.
+* The IRQ_MASK meets take one flag of each set rule: STROBE_MISMATCH and
+  SYNC_GEN with SYNC_NOROLL for the epoch generator, every COUNT_FLAG at
+  once, lane 1's UNDERFLOW for the lanes' fill events, and SKEW. OVERFLOW
+  shares UNDERFLOW's path from the partition but is not placed, as no lane
+  of this bench floods.
 * A level register that holds the new flag with the old mask, or the
   reverse, for one core cycle shows at ``irq`` only if an ``hclk`` edge
   falls in that cycle. The IRQ_MASK cases place one in the cycle of the
-  write's edge and one in the cycle after. A level register that follows
-  the flag and the mask together, but one edge later than the interface
-  gives, is seen only where ``irq`` then misses the third ``hclk`` edge. To
-  put an ``hclk`` edge in the cycle of the write's edge, the bench holds
-  ``hclk`` low after the write's toggle, so that ``hclk`` cycle lasts 30 ns.
+  write's edge and one in the cycle after. A slower interrupt path is seen
+  only where ``irq`` then misses the third ``hclk`` edge, so only a path more
+  than one ``hclk`` period slower can fail, and the cases put an ``hclk`` edge
+  1 ns after the level's change to catch one from 21 ns. To place these
+  ``hclk`` edges, the bench holds ``hclk`` low after the write's toggle, so
+  that ``hclk`` cycle lasts up to 35 ns.
 * The second write of an ``irq_mask_status_clear`` pair is not placed. Its
   edge is taken from the bus, four core edges after the ``hclk`` edge that
   follows its address phase, and the second or third ``hclk`` edge of the
