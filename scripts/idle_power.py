@@ -8,6 +8,8 @@ import math
 import re
 import sys
 
+SPARE = re.compile(r"^spare_x\d+_y\d+_[a-z0-9]+_\d+/[A-Z]\w*$")
+
 LIMIT = 0.15
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 GROUPS = CELL_GROUPS + ("Macro", "Pad", "Total")
@@ -170,8 +172,10 @@ def check_parasitics(path, macros):
             fail(f"{path} counts {count} {section} drivers and lists {len(pins)}")
     if found["partially unannotated"][0]:
         fail(f"{found['partially unannotated'][0]} drivers are partly without parasitics in {path}")
-    # only unconnected macro outputs may go without parasitics
-    loose = [pin for pin in found["unannotated"][1] if pin.rsplit("/", 1)[0] not in macros]
+    # only unconnected macro outputs and the outputs of spare cells, which
+    # drive no net, may go without parasitics
+    loose = [pin for pin in found["unannotated"][1]
+             if pin.rsplit("/", 1)[0] not in macros and not SPARE.match(pin)]
     if loose:
         fail(f"{len(loose)} cell drivers have no parasitics in {path}, first {loose[0]}")
     return found["unannotated"][0]
@@ -191,11 +195,11 @@ def check_activity(path):
             counts[match.group(1)] = int(match.group(2))
         elif line.strip():
             fail(f"unparsed line in {path}: {line!r}")
-    if read is None or "unannotated" not in counts or "vcd" not in counts:
-        fail(f"{path} lacks the pins read from the dump or the annotation counts")
-    if read == 0 or counts["unannotated"] or read != counts["vcd"]:
+    if read is None or any(key not in counts for key in ("unannotated", "vcd", "spare_outputs")):
+        fail(f"{path} lacks the pins read from the dump, the annotation counts or the spare outputs")
+    if read == 0 or counts["unannotated"] or read != counts["vcd"] + counts["spare_outputs"]:
         fail(f"{path}: {read} pins read from the dump, {counts.get('vcd')} from a dump in all, "
-             f"{counts['unannotated']} without activity")
+             f"{counts['spare_outputs']} spare outputs, {counts['unannotated']} without activity")
     return read
 
 

@@ -86,6 +86,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The dump also names the outputs of spare cells, which drive no net, so the
+# timer counts them as read but not as annotated.
+set spare_outputs 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] eq "NULL"} {
+      incr spare_outputs
+    }
+  }
+}
+
 # Activities are cleared before each scope is read, so that a pin the dump
 # does not name shows as unannotated and not with the previous scope's value.
 foreach entry [setting POWER_VCDS] {
@@ -103,6 +117,9 @@ foreach entry [setting POWER_VCDS] {
     puts -nonewline $file $message
     close $file
     report_activity_annotation >> $report
+    set file [open $report a]
+    puts $file "spare_outputs $spare_outputs"
+    close $file
     puts $out "ACTIVITY $level $window $scope $report"
 
     foreach corner $corners {
