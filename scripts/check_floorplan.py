@@ -28,6 +28,7 @@ SRAM_PATTERN = "RM_IHPSG13_*"
 PARTITION_MASTER = "rsmp_lane"
 LOCKUP_PATTERN = "sg13g2_dllrq_*"
 FIRST_STAGE_PATTERN = "*stage1_q*"
+SPARE = re.compile(r"^spare_x\d+_y\d+_")
 PLAIN_FLOP_PATTERN = "sg13g2_dfrbp*"
 PHYSICAL_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
 
@@ -615,8 +616,9 @@ class Checker:
         self.build_netlist()
         plain = [name for name, component in self.design["components"].items()
                  if fnmatch.fnmatchcase(component["master"], PLAIN_FLOP_PATTERN)]
+        # spare flops are on no chain by design
         scan_flops = {name for name, component in self.design["components"].items()
-                      if "SCD" in self.master(component["master"])["pins"]}
+                      if "SCD" in self.master(component["master"])["pins"] and not SPARE.match(name)}
         seen = set()
         lengths = {}
         problems = []
