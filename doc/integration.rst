@@ -67,12 +67,11 @@ therefore returns between about one and three epochs after the window opens,
 always with an epoch vector. A marker on the last sample that a lane takes
 before its clock stops is not used after the opening.
 
-Standard-cell power with the window closed is 10.22% of full load (9.10
-against 89.04 mW), against a limit of 15%. The figures come from ``make
-check-idle-power`` on the routed layouts of runs lane-release and
-top-release (the release build at commit a816878) at the slow corner, with
-extracted parasitics and the gate-level workload's activity. The SRAMs (32.0
-mW busy) are not counted.
+Standard-cell power with the window closed is 10.09% of full load (8.995
+against 89.181 mW), against a limit of 15%. The figures come from ``make
+check-idle-power`` on the routed layouts of release 2.0's build at commit
+a816004 at the slow corner, with extracted parasitics and the gate-level
+workload's activity. The SRAMs (32.0 mW busy) are not counted.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -107,10 +106,11 @@ groups at the south edge are interleaved, and the place of each pin is in the
 routed DEF and the hand-off LEF.
 
 The tables below are written by ``scripts/pin_map.py`` from the routed DEFs
-of runs top-release and lane-release, the release build at commit a816878
+of release 2.0's build at commit a816004
 (``build/rsmp_top/results/6_final.def`` and
 ``build/rsmp_lane/results/6_final.def``), with ``python3 scripts/pin_map.py
---update doc/integration.rst``, which replaces them in place.
+--update doc/integration.rst``, which replaces them in place. Written from
+release 1.0's build at commit a816878, they were the same.
 
 .. pin map begin, written by scripts/pin_map.py
 
@@ -500,8 +500,8 @@ drops of the two levels add. The sign-off analysis feeds each net over every
 shape of the level's supply pins on its top layer, so each figure assumes
 that the supply reaches every stripe along its whole length. No bump or pad
 map exists, and the drop of the chip's grid, bumps and package is not
-included. From the sign-off runs of both levels in the release build at
-commit a816878, at the workload's power at the typical corner (1.2 V):
+included. From the sign-off runs of both levels in release 2.0's build at
+commit a816004, at the workload's power at the typical corner (1.2 V):
 
 .. list-table::
    :header-rows: 1
@@ -515,12 +515,12 @@ commit a816878, at the workload's power at the typical corner (1.2 V):
      - every TopMetal1 supply stripe
      - 1%
      - 34.6 mW
-     - 0.053% (0.63 mV)
+     - 0.064% (0.77 mV)
    * - ``rsmp_top``, partitions included
      - every TopMetal2 supply stripe
      - 1%
-     - 154.0 mW
-     - 0.103% (1.24 mV)
+     - 154.2 mW
+     - 0.064% (0.76 mV)
 
 A chip that feeds the TopMetal2 stripes at a few points only must analyse
 the block's drop again with those points.
@@ -546,7 +546,7 @@ tester. With ``test_mode`` high every clock gate is open and every reset
 synchronizer passes its pin straight through. Where a chain passes from one
 clock to another, a lockup latch (``sg13g2_dllrq_1``, open while the
 launching clock is low) sits between the two flops. From the scan reports of
-the placements of runs lane-release and top-release
+the placements in release 2.0's build at commit a816004
 (``build/LEVEL/reports/scan_chains.rpt``):
 
 .. list-table::
@@ -563,25 +563,23 @@ the placements of runs lane-release and top-release
      - one in chain 4K, from ``lane_clk`` to ``core_clk``
    * - 16 to 19, the top's own
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 446 (release 1.0), 450 (release 1.1)
+     - 450
      - one in chain 19, from ``core_clk`` to ``hclk``
 
-The block holds 10,968 scan flops, 4 x 2,296 in the partitions (68 each on
-``lane_clk``) and 1,784 in the top (89 on ``hclk``). A full load takes 574
-shift cycles, 22.96 us at 25 MHz. The SRAMs have no test by scan, and their
-BIST ports are tied inactive. The chain order is in the scan reports,
-which the hand-off does not copy. No scan description for a pattern
-generator is written.
+The block holds 10,984 scan flops, 4 x 2,296 in the partitions (68 each on
+``lane_clk``) and 1,800 in the top (89 on ``hclk``). The spare flops are in
+no chain. A full load takes 574 shift cycles, 22.96 us at 25 MHz. The SRAMs
+have no test by scan, and their BIST ports are tied inactive. The chain
+order is in the scan reports, which the hand-off does not copy. No scan
+description for a pattern generator is written.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels of release 1.0 to their final layouts and
-copies the views of each into ``build/rsmp_lane/handoff/`` and
+``make handoff`` builds both levels to their final layouts and copies the
+views of each into ``build/rsmp_lane/handoff/`` and
 ``build/rsmp_top/handoff/``, which are outside version control and rebuilt
-from the committed files. ``make handoff-release`` adds release 1.1's top in
-``build/irq_mask/rsmp_top/handoff/`` (section Release 1.1), whose partition is
-the one in ``build/rsmp_lane/handoff/``. Every view is written from the final database
+from the committed files. Every view is written from the final database
 ``6_final``, which the final stage takes from the ECO stage after routing.
 
 .. list-table::
@@ -651,10 +649,10 @@ levels together, as ``make check-flat-timing`` does.
 Clock latencies
 ---------------
 
-The partition's timing views of run lane-release give these latencies from
-each clock pin to the partition's registers, for a rising edge at zero input
-slew. At an input slew of 0.1 ns each is about 0.06 ns longer at the slow
-corner and 0.04 ns at the fast one.
+The partition's timing views of release 2.0's build at commit a816004 give
+these latencies from each clock pin to the partition's registers, for a
+rising edge at zero input slew. At an input slew of 0.1 ns each is about
+0.06 ns longer at the slow corner and 0.04 ns at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -664,19 +662,19 @@ corner and 0.04 ns at the fast one.
      - typical (ns)
      - fast (ns)
    * - ``core_clk``
-     - 1.24 to 1.29
-     - 0.79 to 0.83
-     - 0.53 to 0.55
+     - 1.22 to 1.27
+     - 0.78 to 0.82
+     - 0.51 to 0.55
    * - ``lane_clk``
-     - 0.96 to 1.02
-     - 0.61 to 0.64
-     - 0.41 to 0.43
+     - 0.94 to 1.02
+     - 0.60 to 0.64
+     - 0.40 to 0.43
 
 The top balances its ``core_clk`` tree to these latencies and delays each
 ``laneK_clk`` to reach its partition with ``core_clk``, so the registers of
 both levels are clocked at about the same time. The mean latency from the
-top's clock ports to its registers, from the sign-off run of the top in the
-release build, is:
+top's clock ports to its port registers, from the sign-off run of the top in
+release 2.0's build, is:
 
 .. list-table::
    :header-rows: 1
@@ -686,13 +684,13 @@ release build, is:
      - typical (ns)
      - fast (ns)
    * - ``core_clk``
-     - 2.06
-     - 1.30
-     - 0.87
+     - 2.01
+     - 1.24
+     - 0.81
    * - ``hclk``
-     - 1.95
-     - 1.21
-     - 0.82
+     - 2.04
+     - 1.27
+     - 0.86
 
 The port budgets of the top count from the mean arrival of their clock, so
 the chip's registers that face the block must be clocked at about this
@@ -701,8 +699,8 @@ latency after the block's clock port for the budgets to hold.
 Results at the block's edge
 ---------------------------
 
-From the sign-off runs of both levels in the release build at commit
-a816878, on the extracted layouts of runs lane-release and top-release:
+From the sign-off runs of both levels in release 2.0's build at commit
+a816004, on the extracted final layouts:
 
 .. list-table::
    :header-rows: 1
@@ -714,59 +712,59 @@ a816878, on the extracted layouts of runs lane-release and top-release:
      - 2,248.80 by 381.78 um
      - 2,461.44 by 1,640.52 um
    * - worst setup slack, mode ``func``, slow corner
-     - +0.868 ns
-     - +0.131 ns
+     - +0.881 ns
+     - +0.226 ns
    * - worst hold slack, both modes, fast corner
-     - +0.082 ns
-     - +0.052 ns
+     - +0.092 ns
+     - +0.101 ns
    * - power, workload, typical corner
      - 34.6 mW
-     - 154.0 mW, the partitions included
+     - 154.2 mW, the partitions included
    * - static IR drop, worst rail
-     - 0.053% (0.63 mV)
-     - 0.103% (1.24 mV)
+     - 0.064% (0.77 mV)
+     - 0.064% (0.76 mV)
    * - DRC markers, LVS
      - 0, clean
      - 0, clean
 
 Timed flat across both levels (``make check-flat-timing`` on the same
-layouts), the block has +0.083 ns of setup slack (mode ``func``, slow
-corner) and +0.026 ns of hold slack (mode ``shift``, fast corner).
+layouts), the block has +0.151 ns of setup slack (mode ``func``, slow
+corner) and +0.044 ns of hold slack (both modes, fast corner).
 
 Correlation with the layout
 ---------------------------
 
 Two of the project's own checks compare the partition's estimates before
-routing with its routed and extracted layout. Both figures are from run
-lane-release, the release build at commit a816878, and may change with the
-next layout run. Sign-off timing uses
-the extracted parasitics, so neither figure changes the block's timing at
-its edge. The top has no such check.
+routing with its routed and extracted layout. Both figures are from release
+2.0's build at commit a816004, and may change with the next layout run.
+Sign-off timing uses the extracted parasitics, so neither figure changes the
+block's timing at its edge. The top has no such check.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - required
-     - result of run lane-release
+     - result in release 2.0's build
    * - capacitance (``make check-rc-correlation``), nets over 100 um, slow
        corner
      - 95% of the nets of each layer within 10% of extraction
-     - missed: 46.2% of 91 nets on Metal2, 41.9% of 544 on Metal3, 41.6% of
-       341 on Metal4 and 26.9% of 683 on Metal5, median error +2.6%, 0.0%,
-       +4.8% and +6.3%
+     - missed: 46.2% of 104 nets on Metal2, 41.7% of 528 on Metal3, 41.5%
+       of 325 on Metal4 and 29.9% of 673 on Metal5, median error +6.9%,
+       -1.1%, +6.2% and +4.2%
    * - slack (``make check-slack-correlation``), 1,000 worst endpoints, slow
        corner, mode ``func``
      - no endpoint loses more than the stage margin, 0.45 ns from placement
        and 0.375 ns from the clock tree stage
-     - met: worst loss 0.382 ns from placement and 0.276 ns from the clock
+     - met: worst loss 0.401 ns from placement and 0.282 ns from the clock
        tree stage, no endpoint beyond the margin
 
 The capacitance estimate gives every net of a layer one value per length,
 while single routed nets range from 0.11 to 0.22 fF/um with their
-neighbours, so no value per layer can meet the 95% bar. The run records Wire
-capacitance estimate and Partition slack from placement to routing give the
-cause and the history of each figure.
+neighbours (run record Wire capacitance estimate, on earlier layouts), so no
+value per layer can meet the 95% bar. The run records Wire capacitance
+estimate and Partition slack from placement to routing give the cause and
+the history of each figure.
 
 Spare cells
 -----------
@@ -790,12 +788,12 @@ one ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
      - 25
      - 203.48 by 124.74 um over the core
      - 375
-     - bound 270 um
+     - 206.4 um, bound 270 um
    * - ``rsmp_top``
      - 11
      - 156.96 by 147.08 um over the column
      - 165
-     - bound 180 um
+     - 161.3 um, bound 180 um
 
 Every spare instance is named ``spare_x<column>_y<row>_<kind>_<n>``, where
 kind is ``flop``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``,
@@ -810,7 +808,8 @@ the clock tree, and its ``RESET_B`` to the domain's reset; it then also
 needs a place in a scan chain, or a written reason for none. An unused
 spare stays tied. ``make check-spare-cells-lane`` and ``-top`` report the
 spares of the final layouts by type and check the ties, the free outputs and
-the distance bound.
+the distance bound. The distances of the farthest registers in the table
+are theirs, from release 2.0's build at commit a816004.
 
 Releases
 --------
@@ -818,7 +817,8 @@ Releases
 Release 1.0 (commit a816878) is the first hand-off. Release 1.1 (commit
 050bea2) added the register IRQ_MASK as a functional ECO on the routed top
 of release 1.0, with the partition and all its views unchanged. Release 2.0
-lays release 1.1's function out afresh at both levels with spare cells.
+(commit a816004) lays release 1.1's function out afresh at both levels with
+spare cells.
 
 For the integrator, release 2.0 keeps the ports, the pins and their shapes,
 the outlines, the partitions' placements, the power grid and the constraint
@@ -829,14 +829,14 @@ is new: the GDS, netlists, timing views and parasitics of both levels.
 
 Each release builds from its own commit. From a clone of the repository::
 
-   git checkout a816878   # or 050bea2
+   git checkout a816004   # or a816878, 050bea2
    make signoff
 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in the sign-off runs of release 1.1's build
-at commit 050bea2, as they did in release 1.0's at commit a816878. The
+Both levels give SIGNOFF PASS in the sign-off runs of release 2.0's build
+at commit a816004, as they did in the builds of releases 1.0 and 1.1. The
 design is still not signed off, because the capacitance correlation above
 misses its target, and ``signoff/pending`` lists it as ``rc_correlation``.
 ``make signoff`` therefore ends with the verdict OPEN, and every other own
