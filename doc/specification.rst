@@ -795,10 +795,10 @@ the routed partition's worst endpoints, three in the Farrow filter, lost 0.388
 ns from their placement slack, over the 0.375 ns margin. The larger margin
 covers that loss with 0.06 ns to spare. The 0.075 ns that it asks beyond the
 logic budget is found by the partition's setup repair at placement, which
-closes at +0.959 ns (lane-release, the release build at commit a816878). The
-top's placement closes at +0.349 ns (top-release), short of the margin on the
-recovery paths from the core reset synchronizer, and the top meets setup after
-routing.
+closes at +0.944 ns in release 2.0's build at commit a816004. The top's
+placement closes at +0.329 ns in the same build, short of the margin on the
+scan-data path from chain 19's lockup latch into the ``hclk`` domain, and the
+top meets setup after routing.
 
 The layout keeps what each stage promised to the next:
 
@@ -818,14 +818,15 @@ The layout keeps what each stage promised to the next:
   nominal). A denser pattern, with a wire on every second track, read 24% to
   34% above the routed extraction at the median.
 
-The routed partition's 1,000 worst endpoints lose at most 0.382 ns from their
-placement slack, inside its 0.45 ns margin, and 0.276 ns from their slack
-after the clock tree, inside 0.375 ns (``make check-slack-correlation`` on
-lane-final-11, and with the same figures on lane-release).
-Single routed nets spread from 0.11 to 0.22 fF/um with their neighbours,
-which no value per layer follows. Only 27% to 46% of the nets over 100 um
-lie within 10% of their estimate (``make check-rc-correlation`` on
-lane-release), so the capacitance correlation target is not met.
+The routed partition's 1,000 worst endpoints lose at most 0.401 ns from their
+placement slack, inside its 0.45 ns margin, and 0.282 ns from their slack
+after the clock tree, inside 0.375 ns (``make check-slack-correlation`` in
+release 2.0's build at commit a816004).
+Single routed nets spread from 0.11 to 0.22 fF/um with their neighbours
+(run record Wire capacitance estimate), which no value per layer follows.
+Only 30% to 46% of the nets over 100 um lie within 10% of their estimate
+(``make check-rc-correlation`` in the same build), so the capacitance
+correlation target is not met.
 
 The partition is timed on its own with the port budgets below
 (``constraints/rsmp_lane.func.sdc``).
@@ -840,7 +841,7 @@ The partition is timed on its own with the port budgets below
      - 3.2 ns input delay after ``lane_clk``, minimum 0
      - the top's 3.0 ns port budget and about 0.2 ns of the top's wire and
        buffering to the west edge. The top delays the lane clock by about
-       0.65 ns (Power and clock plan), so setup has that much more in the
+       0.6 ns (Power and clock plan), so setup has that much more in the
        top, and the hold that the partition's view states is repaired there.
    * - east-edge inputs and outputs
      - 3.5 ns input and output delay on ``core_clk``, minimum 0
@@ -917,22 +918,23 @@ is the one free size, and the script sets it so that the die comes nearest
    * - partition die
      - 2,248.80 by 381.78 um
    * - top cells
-     - 132,130 um2 (6,648 cells)
+     - 133,730 um2 (6,738 cells)
    * - top column
-     - 156.96 um, 52.0%
+     - 156.96 um, 52.7%
    * - top die
      - 2,461.44 by 1,640.52 um, 1.500:1
 
-The figures come from ``flow/outline.py`` (``make outline``) in the release
-build at commit a816878, on the netlists of the RTL, the partition synthesized
-with ``NUM_LAGS = 4`` (15,381 cells as the script counts them) and the top
-synthesized with the partition as a black box (6,648 cells). They are smaller
-than the first estimate (partition core 2,263 by 388 um, top column 200 um),
-which assumed 17 um2 a cell and 10,000 cells in the top. The planned size of
-the top's own logic is therefore corrected to about 6,700 cells. Every unit of
-the plan is built at its full width, and the top holds registers and control
-rather than datapath, so the first estimate was high. No logic was added to
-reach the estimate. No goal of the sign-off configuration holds the die area.
+The figures come from ``flow/outline.py`` (``make outline``) in release 2.0's
+build at commit a816004, on the netlists of the RTL, the partition
+synthesized with ``NUM_LAGS = 4`` (15,381 cells as the script counts them)
+and the top synthesized with the partition as a black box (6,738 cells).
+They are smaller than the first estimate (partition core 2,263 by 388 um,
+top column 200 um), which assumed 17 um2 a cell and 10,000 cells in the top.
+The planned size of the top's own logic is therefore corrected to about
+6,700 cells. Every unit of the plan is built at its full width, and the top
+holds registers and control rather than datapath, so the first estimate was
+high. No logic was added to reach the estimate. No goal of the sign-off
+configuration holds the die area.
 
 Scan flops, port buffers, clock trees and repair raise the utilization after
 synthesis:
@@ -944,21 +946,21 @@ synthesis:
      - placed cells, fill excluded
      - utilization
    * - ``rsmp_lane``
-     - 17,904
-     - 58.7% of the core, SRAMs included
+     - 18,393
+     - 59.5% of the core, SRAMs included
    * - ``rsmp_top``
-     - 9,455
-     - 65.9% of the column after placement, 91.6% of the final core with
+     - 9,639
+     - 68.2% of the column after placement, 91.7% of the final core with
        the partitions counted as cells
 
-The placed cells and the final utilizations come from the sign-off runs of
-the release build at commit a816878, and the column's utilization from
-``scripts/check_floorplan.py``, run with the options of ``make
-check-floorplan-top`` on that build's placement. The floorplan check
-(``make check-floorplan-lane``, which CI runs, and ``make
-check-floorplan-top``) holds the placed design to 50% to 70% utilization, the
-keep-out around the banks, the pin sides, the bank orientation, the scan
-chains and the routing layers.
+The placed cells, spares included, and the final utilizations come from the
+sign-off runs of release 2.0's build at commit a816004, and the column's
+utilization from ``scripts/check_floorplan.py``, run with the options of
+``make check-floorplan-top`` on that build's placement outside ``make
+signoff``. The floorplan check (``make check-floorplan-lane``, which CI
+runs, and ``make check-floorplan-top``) holds the placed design to 50% to
+70% utilization, the keep-out around the banks, the pin sides, the bank
+orientation, the scan chains and the routing layers.
 
 Power and clock plan
 --------------------
@@ -1009,9 +1011,10 @@ closes its own lane-to-core paths with both of its clock pins in phase. The
 top therefore delays each lane clock after its midway buffer with buffers
 (``sg13g2_buf_2`` to ``sg13g2_buf_8``) until it reaches the partition's
 ``lane_clk`` pin with ``core_clk`` at the same partition's ``core_clk`` pin,
-measured at the slow corner with placement estimates. In top-release this
-took seven buffers a lane and about 0.66 ns, and the clock balance stage on
-the routed layout left six. The lane data ports then meet a later clock at
+measured at the slow corner with placement estimates. In release 2.0's build
+at commit a816004 this took six buffers a lane and about 0.60 ns, and the
+clock balance stage on the routed layout added a seventh
+(``sg13g2_buf_8``) to lane 3. The lane data ports then meet a later clock at
 the partition, and their hold is repaired at the top.
 
 At the top a scan chain passes from ``core_clk`` to ``hclk`` through a lockup
@@ -1121,7 +1124,7 @@ each level's own chains. ``scan_en`` is buffered as a tree of at most eight
 loads a buffer.
 
 The final layouts have these chains, from the scan report of each level's
-placement:
+placement in release 2.0's build at commit a816004:
 
 .. list-table::
    :header-rows: 1
@@ -1137,10 +1140,10 @@ placement:
      - 1, chain 0 from ``lane_clk`` to ``core_clk``
      - 329 buffers in 3 levels
    * - ``rsmp_top``
-     - 1,784 (89 on ``hclk``)
-     - 4 of 446 flops
+     - 1,800 (89 on ``hclk``)
+     - 4 of 450 flops
      - 1, chain 19 from ``core_clk`` to ``hclk``
-     - 256 buffers in 3 levels
+     - 259 buffers in 3 levels
 
 Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). In the
 top, partition K's chains are chains 4K to 4K + 3 on ``scan_in[4K+3:4K]`` and
@@ -1259,7 +1262,7 @@ Releases
      - IRQ_MASK (section Interrupt mask), made as a functional ECO on the
        routed top of release 1.0, with the partition unchanged
    * - 2.0
-     - see the README
+     - a816004
      - release 1.1's function laid out afresh at both levels with spare
        cells (section Spare cells), with the outlines, pins, partition
        placements and power grid of release 1.1
