@@ -179,8 +179,8 @@ testbench fails on:
 The ``irqmask`` run raises the STATUS flags as follows. Each row's flags are
 read from STATUS before the mask checks, and the checks cover whatever is
 read. The figures are from the sign-off runs of the bench at commits 2528eae
-and 1de1fe2 (Release 1.1 runs), seed 20, which read the same flags and end
-after 9,736 core cycles.
+and 1de1fe2 (Release 1.1 runs) and of release 2.0's build at commit a816004,
+seed 20, which read the same flags and end after 9,736 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -225,16 +225,14 @@ The requests-meet bench holds ``irq`` to that latency from the edge itself.
 Bench results
 -------------
 
-The release build at commit a816878 was made from a clean checkout with an
+Release 2.0's build at commit a816004 was made from a fresh clone with an
 empty build folder by ``make signoff SIGNOFF_FLAGS=--record``. Its sign-off
 runs of both levels (``signoff run signoff/rsmp_lane.toml`` and
 ``signoff/rsmp_top.toml``) ran all twelve runs on the RTL in a two-state
 simulator, each from a random start state with its own seed. The partition is
-tested through the top, as its four instances in the testbench. Every run
-passes at both levels.
-With the cases as of commit 64a5eeb, ``--only bench,coverage`` at the
-partition and ``--only bench,coverage,mutants`` at the top passed every run
-again, with the coverage unchanged.
+tested through the top, as its four instances in the testbench, and its list
+holds ``xcheck`` where the top's holds ``irqmask``. Every run passes at both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +247,8 @@ again, with the coverage unchanged.
      - pass, vectors, slips and status as the model gives them
    * - ``ahb``, ``resets``, ``crossing``
      - pass
-   * - ``xcheck``
-     - passes
+   * - ``xcheck`` (partition), ``irqmask`` (top)
+     - pass
 
 In the same sign-off runs the twelve runs also passed on the synthesized and
 the final netlists of both levels, each from four start states (three random
@@ -261,17 +259,17 @@ Release 1.1 runs
 ~~~~~~~~~~~~~~~~
 
 In release 1.1's build at commit 050bea2 (runs/release_1_1.rst), where the
-sign-off command takes the copy with every patch of ``eco/irq_mask/``
-applied, all twelve runs passed on the RTL and on the synthesized and final
+sign-off command took a copy of the RTL with release 1.1's patches applied,
+all twelve runs passed on the RTL and on the synthesized and final
 netlists at both levels. Coverage was 99.1% of lines and 99.0% of branches
 for ``rsmp_top`` and 99.4% and 99.1% for ``rsmp_lane``, and the mutants 29 of
 30 and 18 of 20 (top) and 26 of 30 and 20 of 20 (partition), with the
 survivors named below. The paragraphs that follow record the runs made while
 the patches were written.
 
-The RTL of release 1.1 (eco/irq_mask/1_rtl.patch) maps 0x024, so the bench of release
-1.0 fails its ``ahb`` run there, with 0x024 read as 0x0000FFFF where an
-unmapped word must read 0. This was seen in the four-state simulator.
+The RTL of release 1.1 maps 0x024, so the bench of release 1.0 fails its
+``ahb`` run there, with 0x024 read as 0x0000FFFF where an unmapped word must
+read 0. This was seen in the four-state simulator.
 
 ``signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage`` was
 run on the release 1.1 RTL twice: with the bench at commit 2528eae, which adds
@@ -288,7 +286,7 @@ The partition's sign-off tests it through the same testbench and the top's
 RTL, so ``signoff run signoff/rsmp_lane.toml --only design,bench,coverage``
 was run with the bench at commit 1de1fe2 as well. Its list still holds
 ``xcheck`` and not ``irqmask``. All twelve runs passed, and the partition's
-coverage is as in the release build (99.4% of lines and 99.1% of branches).
+coverage is as in release 1.0's build (99.4% of lines and 99.1% of branches).
 
 All thirteen tests of the bench at both commits, ``xcheck`` included, also
 passed on the release 1.1 RTL in the four-state simulator, with the kit's
@@ -380,7 +378,7 @@ Coverage
 --------
 
 Line and branch coverage of the twelve RTL runs, from the sign-off runs of
-the release build (the bar is 90%):
+release 2.0's build at commit a816004 (the bar is 90%):
 
 .. list-table::
    :header-rows: 1
@@ -392,13 +390,13 @@ the release build (the bar is 90%):
      - 99.4% (615 of 619)
      - 99.1% (219 of 221)
    * - ``rsmp_top``
-     - 99.1% (1,015 of 1,024)
-     - 99.0% (380 of 384)
+     - 99.1% (1,019 of 1,028)
+     - 99.0% (383 of 387)
 
-With the bench at commits 2528eae and 1de1fe2 on the release 1.1 RTL, the
-sign-off runs named in Bench results give 99.1% of lines (1,019 of 1,028)
-and 99.0% of branches (383 of 387) for ``rsmp_top``, with the same branches
-unreached, and so do the runs at commit 79fffe3 at both levels.
+The runs with release 1.1's RTL at commits 2528eae, 1de1fe2 and 79fffe3 gave
+the same figures. Release 1.0's build, without IRQ_MASK, gave 99.1% of lines
+(1,015 of 1,024) and 99.0% of branches (380 of 384) for ``rsmp_top`` and the
+partition's figures above, with the same branches unreached.
 
 No run reaches these branches:
 
@@ -431,11 +429,11 @@ proved equivalent to the design are replaced and not counted. The bars are
      - 15 of 20 (75%)
      - 0 and 1
 
-The figures are from the sign-off runs of the release build at commit
+The figures are from the sign-off runs of release 1.0's build at commit
 a816878, except the partition's control draw, which is from ``signoff run
 signoff/rsmp_lane.toml --only mutants`` with the cases as of commit 64a5eeb.
-The release build gave 16 of 20 there, with survivor 91, which the
-``window`` case now catches. The last recorded sign-off before the release
+Release 1.0's build gave 16 of 20 there, with survivor 91, which the
+``window`` case now catches. The last recorded sign-off before release 1.0
 (commit 258c23b) gave 26 of 30 and 17 of 20 for the partition and 26 of 30
 and 14 of 20 for the top. Every other survivor below was listed before, and
 four earlier survivors at the top are now caught.
@@ -461,7 +459,7 @@ placed from events rather than from fixed times.
   first stage never reset and the first stage of a lane reset synchronizer
   stuck at 1, for each of the four lanes.
 
-Survivors of the release build, by the number that the sign-off command
+Survivors of release 1.0's build, by the number that the sign-off command
 gives each, and what became of them:
 
 .. list-table::
@@ -498,7 +496,7 @@ gives each, and what became of them:
        ACQUIRE waits 3 cycles instead of 7 before it records the marker
        toggle
      - caught
-     - New in the release build, where it survived. ``+test=window`` catches
+     - New in release 1.0's build, where it survived. ``+test=window`` catches
        it since commit 64a5eeb: the case's fifth closure starts in the cycle
        that leaves lane 0's marker sample in its input registers, and that
        sample is written at the first gated lane edge after the opening.
@@ -520,7 +518,7 @@ gives each, and what became of them:
        samples after the jump differ. The lane counts as tracking, and
        ``out_valid`` can rise, only at the next epoch vector, hundreds of
        cycles later. The two samples reach ``out_data`` only with
-       ``out_valid`` low, where the release build's bench compared nothing,
+       ``out_valid`` low, where release 1.0's bench compared nothing,
        and they left MU, FREQ and PEAK unchanged in every run.
    * - top
      - lane 0's ``u_farrow.flags_h2_q`` never reset (1)
@@ -580,8 +578,8 @@ checks of the bench:
   the marker. With the mutant the fill has wrapped past 500 by TRACK, and
   lane 0 reads UNDERFLOWS 0 and OVERFLOWS 1.
 
-The run named first for each is the one that the release build's mutant
-table (``mutants.csv`` of the sign-off command) gives as catching it.
+The run named first for each is the one that the mutant table of release
+1.0's build (``mutants.csv`` of the sign-off command) gives as catching it.
 
 Survivor 91 was also run on a copy of ``lane_control`` outside ``rtl/`` that
 loads a wait of 1 to 7 in lane 0 alone. The ``window`` run failed with waits
@@ -624,7 +622,7 @@ commit 1de1fe2. Both runs drew the same mutants.
      - all
      - control
      - proved equivalent
-   * - ``rsmp_top``, release 1.0 RTL, release build
+   * - ``rsmp_top``, release 1.0 RTL, release 1.0's build
      - 28 of 30 (93.3%)
      - 15 of 20 (75%)
      - 0 and 1
@@ -636,7 +634,7 @@ commit 1de1fe2. Both runs drew the same mutants.
      - 29 of 30 (96.7%)
      - 18 of 20 (90%)
      - 1 and 1
-   * - ``rsmp_lane``, release build and commit 64a5eeb
+   * - ``rsmp_lane``, release 1.0's build and commit 64a5eeb
      - 26 of 30 (86.7%)
      - 17 of 20 (85%)
      - 3 and 2
@@ -646,7 +644,7 @@ commit 1de1fe2. Both runs drew the same mutants.
      - 3 and 2
 
 With the bench at commit 2528eae the survivors were 1, 92, 94, 99, 102 and
-103, the same changes at the same places as in the release build's table
+103, the same changes at the same places as in the table of release 1.0's build
 above. Mutant 29 (``u_window.gate_enable`` never reset) was proved
 equivalent in this draw and replaced. Mutant 20 (``out_data`` of lane 3's
 aligner slice never reset) is caught by ``irqmask``, through the check of the
@@ -666,7 +664,7 @@ the sign-off command's mutated netlist, with ``+signoff_mutant=N``, which
 also showed that the new check leaves 1, 92 and 94 alive.
 
 The survivors of the bench at commit 1de1fe2 are 1, 92 and 94, and the
-reasons in the release build's table stand. Mutant 1 changes flags of one
+reasons in the table of release 1.0's build stand. Mutant 1 changes flags of one
 index in ACQUIRE that are overwritten before any result is kept, 92 changes
 ``access_wdata`` only in cycles in which nothing reads it, and 94 restarts a
 dump that the jump cuts before it captures anything. None of them changes a
@@ -675,10 +673,10 @@ port or a register read in any run, so no test was added for them.
 The partition's lane RTL is unchanged in release 1.1, but its sign-off runs
 the same testbench, so ``signoff run signoff/rsmp_lane.toml --only mutants``
 was run with the bench at commit 1de1fe2 too. Mutants 94, 97 and 108 of
-this draw are the prefetch changes of the release build's table, and they
+this draw are the prefetch changes of release 1.0's table, and they
 are caught by the samples near the search jump (``rollover`` for 94 and 108,
 ``contention`` for 97). Mutant 91 stays caught by ``window``. The survivors
-are 0, 2, 22 and 25, the same changes as in the release build's table, and
+are 0, 2, 22 and 25, the same changes as in release 1.0's table, and
 its reasons stand: the reset values of ``u_control.wait_q``,
 ``u_pointer.flags_a_q`` and ``u_correlator.scan_lag_q`` are never used, and
 the inverted bit of the pilot generator returns before the first step.
@@ -770,32 +768,34 @@ and 99.0% of branches (383 of 387) for ``rsmp_top``, and 99.4% (615 of 619)
 and 99.1% (219 of 221) for ``rsmp_lane``, with the branches listed under
 Coverage unreached. The bench passed all twelve runs at both levels in
 ``signoff run --only lock,design,bench`` at commit 79fffe3, each level with
-its own ``--out``.
+its own ``--out``. The sign-off runs of release 2.0's build at commit
+a816004 gave the same mutant figures and survivors at both levels.
 
 Equivalence
 -----------
 
-In the sign-off runs of the release build the final netlist of each level
-was proved equal to its synthesized netlist on every output, register, clock,
-reset and macro input, with ``scan_en`` and ``test_mode`` at 0 and
-``scan_out`` left out.
+In the sign-off runs of release 2.0's build at commit a816004 the final
+netlist of each level was proved equal to its synthesized netlist on every
+output, register, clock, reset and macro input, with ``scan_en`` and
+``test_mode`` at 0 and ``scan_out`` left out.
 Against the RTL the top, with its partitions as boxes compared at their pins,
 was proved in full. In the partition 2,274 of 2,298 register next states were
 proved. The other 24, among them bits of ``u_farrow.g_part[0].addend1_q``,
 rest on 64 random runs of 20,000 cycles, which found no difference.
 ``make equivalence-lane`` proves the placed partition equal to its RTL in CI.
-It takes the placed netlist, not the final one.
+It takes the placed netlist, not the final one, and was not run on release
+2.0's build.
 
 Own checks
 ----------
 
-The project's own checks measure what the sign-off command does not. In the
-release build ``make signoff`` ran each of them after the sign-off runs, on
-the final netlists and DEFs of both levels: the groups ``make checks`` and
-``make check-correlation`` and the hand-off checks. Each check was seen to
-fail on a bad input with ``make check-faults`` or ``make
-check-correlation-faults``, run on an earlier build, which the release build
-did not repeat.
+The project's own checks measure what the sign-off command does not. In
+release 2.0's build at commit a816004 ``make signoff`` ran each of them after
+the sign-off runs, on the final netlists and DEFs of both levels: the groups
+``make checks`` and ``make check-correlation`` and the hand-off checks. The
+figures below are from that build. Each check was seen to fail on a bad
+input with ``make check-faults`` or ``make check-correlation-faults`` on
+earlier builds, which the release build did not repeat.
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +808,7 @@ did not repeat.
    * - scan shift (``check-scan-shift-lane``, ``check-scan-shift-top``)
      - In mode ``shift`` a pattern shifted through every chain twice its
        length, 4 chains of 574 flops in the partition and 20 chains at the
-       top (16 of 574, 4 of 446), with no mismatch and no unknown bit.
+       top (16 of 574, 4 of 450), with no mismatch and no unknown bit.
      - pass
      - a chain that skips one flop (37 of 68 bits wrong)
    * - four-state run (``check-xcheck``, ``check-xcheck-netlist``)
@@ -827,9 +827,9 @@ did not repeat.
    * - idle power (``check-idle-power``)
      - Standard-cell power of 7,500 ns of the workload's busy and idle
        stretches, simulated on the final netlists and analysed with each
-       level's extracted parasitics. Slow corner, judged: busy 89.04 mW,
-       idle 9.10 mW, 10.22% against at most 15%. Typical 10.37%, fast
-       10.38%. The SRAMs are not counted.
+       level's extracted parasitics. Slow corner, judged: busy 89.181 mW,
+       idle 8.995 mW, 10.09% against at most 15%. Typical 10.25%, fast
+       10.26%. The SRAMs are not counted.
      - pass
      - the idle stretch moved onto the busy one (100%), and made-up reports
        with idle at 20%, a dump without activity or missing, a missing
@@ -857,27 +857,45 @@ did not repeat.
        partition's parasitics missing
    * - wire capacitance (``check-rc-correlation``)
      - The partition's global-route estimate against the slow-corner
-       extraction on the 1,659 nets over 100 um, in the table below. 95% of
+       extraction on the 1,630 nets over 100 um, in the table below. 95% of
        each layer's nets must lie within 10%.
      - fail
      - the extraction read 15% high (0% within)
    * - slack correlation (``check-slack-correlation``)
-     - The routed partition's 1,000 worst endpoints lose at most 0.382 ns
-       (setup) and 0.298 ns (recovery) from placement, against a margin of
-       0.45 ns, and 0.276 ns and 0.170 ns from the clock tree stage, against
+     - The routed partition's 1,000 worst endpoints lose at most 0.401 ns
+       (setup) and 0.341 ns (recovery) from placement, against a margin of
+       0.45 ns, and 0.282 ns and 0.206 ns from the clock tree stage, against
        0.375 ns.
      - pass
      - the routed parasitics three times the extraction (1,000 endpoints
        beyond)
    * - floorplan and scan (``check-floorplan-lane``, ``check-floorplan-top``)
      - Utilization, keep-outs, pin sides, bank orientation, chains and
-       routing layers of the placement: 57.6% in the partition's core and
-       65.9% in the top's column, within 50% to 70%. ``make signoff`` does
+       routing layers of the placement: 58.4% in the partition's core and
+       68.2% in the top's column, within 50% to 70%. ``make signoff`` does
        not run it, and CI runs it on the partition. The figures come from
        ``scripts/check_floorplan.py`` with the options of these targets, run
-       on the release build's placements.
+       separately on the placements of release 2.0's build.
      - pass
      - each of eight planted faults (``tests/cases/floorplan``)
+   * - spare cells (``check-spare-cells-lane``, ``check-spare-cells-top``)
+     - The spares of the final DEFs by type and cluster, every spare input
+       tied low in its own cluster, no spare output or spare flop clock on a
+       design net, and the farthest register from a cluster: 375 spares of
+       18,393 placed cells in the partition and 165 of 9,639 at the top,
+       206.4 um and 161.3 um against bounds of 270 um and 180 um.
+     - pass
+     - copies of the partition's layout with a spare output or input on a
+       design net, a floating input, a cluster or a spare removed, a flop
+       clock on a clock net, an overloaded tie, a changed or unknown master,
+       no spares, and a missing DEF
+   * - pins (``check-pins-lane``, ``check-pins-top``)
+     - The outline and every pin shape of each level's abstract against the
+       list written from release 1.1's abstract: 178 pins and 252 shapes in
+       the partition, 347 pins and 413 shapes at the top, all equal.
+     - pass
+     - copies of the partition's abstract with a pin moved, missing, on
+       another layer or of the other direction, and a changed outline
 
 Clock tree bounds on the final layouts, in ns. The bounds are 0.10 ns of
 port register skew and -0.10 to +0.10 ns of partition offset:
@@ -891,35 +909,35 @@ port register skew and -0.10 to +0.10 ns of partition offset:
      - ``shift``, slow
      - ``shift``, fast
    * - ``rsmp_lane`` ``core_clk`` port register skew
-     - 0.048
-     - 0.026
-     - 0.048
-     - 0.026
+     - 0.051
+     - 0.034
+     - 0.051
+     - 0.034
    * - ``rsmp_lane`` ``lane_clk`` port register skew
-     - 0.004
-     - 0.004
-     - 0.009
-     - 0.008
+     - 0.005
+     - 0.003
+     - 0.027
+     - 0.012
    * - ``rsmp_top`` ``core_clk`` port register skew
-     - 0.043
-     - 0.022
-     - 0.084
-     - 0.057
+     - 0.041
+     - 0.033
+     - 0.078
+     - 0.076
    * - ``rsmp_top`` ``laneK_clk`` and ``hclk`` port register skew, worst
-     - 0.013
-     - 0.006
-     - 0.013
-     - 0.008
+     - 0.009
+     - 0.007
+     - 0.027
+     - 0.012
    * - partition offsets from the top's own ``core_clk`` registers
-     - -0.005 to +0.002
-     - +0.017 to +0.019
-     - -0.005 to +0.002
-     - +0.017 to +0.019
+     - +0.003 to +0.020
+     - +0.032 to +0.038
+     - +0.003 to +0.020
+     - +0.032 to +0.038
 
 The same check gives the mean insertion delay of the top's own ``core_clk``
-registers as 2.230 ns at the slow corner and 0.920 ns at the fast one, and
-of the partitions' ``core_clk`` registers, through both trees, 2.225 to 2.232
-ns and 0.937 to 0.939 ns.
+registers as 2.201 ns at the slow corner and 0.871 ns at the fast one, and
+of the partitions' ``core_clk`` registers, through both trees, 2.205 to 2.221
+ns and 0.903 to 0.909 ns.
 
 Flat timing, worst slack in ns:
 
@@ -930,17 +948,17 @@ Flat timing, worst slack in ns:
      - setup
      - hold
    * - ``func``, slow
-     - +0.083
-     - +0.217
+     - +0.151
+     - +0.225
    * - ``func``, fast
-     - +0.638
-     - +0.047
+     - +0.708
+     - +0.044
    * - ``shift``, slow
-     - +18.631
-     - +0.152
+     - +18.681
+     - +0.218
    * - ``shift``, fast
-     - +19.378
-     - +0.026
+     - +19.351
+     - +0.044
 
 Wire capacitance of the partition's nets over 100 um:
 
@@ -952,21 +970,21 @@ Wire capacitance of the partition's nets over 100 um:
      - within 10%
      - median error
    * - Metal2
-     - 91
+     - 104
      - 46.2%
-     - +2.6%
+     - +6.9%
    * - Metal3
-     - 544
-     - 41.9%
-     - 0.0%
+     - 528
+     - 41.7%
+     - -1.1%
    * - Metal4
-     - 341
-     - 41.6%
-     - +4.8%
+     - 325
+     - 41.5%
+     - +6.2%
    * - Metal5
-     - 683
-     - 26.9%
-     - +6.3%
+     - 673
+     - 29.9%
+     - +4.2%
 
 This miss stands in ``signoff/pending`` as ``rc_correlation``.
 
@@ -1046,7 +1064,7 @@ the request synchronizer also at its nominal latency, ``make
 check-sync-jitter`` passed 108 of 108 runs: the four cases at the four shifts
 and the held-marker case at its 11 shifts, seeds 1 to 4 each, in 2 min 11 s on
 three cores. ``check-sync-jitter-faults`` failed as it must on each of its
-four bad inputs. In the release build at commit a816878, which also runs the
+four bad inputs. In release 1.0's build at commit a816878, which also runs the
 ``resync`` case at the four shifts, ``make signoff`` ran the check with
 seeds 1 to 4 and all 124 runs passed. On the release 1.1 RTL ``make
 check-sync-jitter`` passed all 124 runs with the bench at commit 2528eae and
@@ -1071,7 +1089,9 @@ copy fails at nominal latency. With random delays it is caught only where the
 request and the fall are taken alike, and seed 1 passed it. At commit 79fffe3
 ``make check-sync-jitter JITTER_JOBS=4`` passed 124 of 124 runs again, in
 1 min 28 s on four cores, and ``make check-sync-jitter-faults`` failed as it
-must on each of its five bad inputs.
+must on each of its five bad inputs. In release 2.0's build at commit
+a816004 ``make signoff`` ran the check with seeds 1 to 4, every synchronizer
+delayed, and all 124 runs passed. The faults were not run there.
 
 ``+test=resync`` was left out of the list at first. Up to commit 1ace559 it
 failed in the four-state simulator at zero delay with the design's own
@@ -1169,32 +1189,31 @@ entry to ACQUIRE covered cycle ``c + 4`` only. The RTL now waits 7 cycles
 Open and not run
 ----------------
 
-``make signoff`` of the release build at commit a816878 ended with the
-verdict OPEN, and ``signoff run --release`` then gave SIGNOFF PASS at both
-levels on the same build. Both levels give SIGNOFF PASS and every own check passes but
-one, so the design is not signed off. These items are open:
+Release 2.0's build at commit a816004 was made from a fresh clone with an
+empty build folder by ``make signoff SIGNOFF_FLAGS=--record``, which ended
+with the verdict OPEN. Both levels give SIGNOFF PASS and every own check
+passes but one, so the design is not signed off. This item is open:
 
 * The wire capacitance correlation fails (``rc_correlation`` in
-  ``signoff/pending``). In the release build 26.9% (Metal5) to 46.2%
+  ``signoff/pending``). In release 2.0's build 29.9% (Metal5) to 46.2%
   (Metal2) of the partition's nets over 100 um lie within 10%, against 95%.
-  The best result of any attempt was 41.9% to 64.6%, with the router's
-  forecast of the extraction on lane-final-6, which the flow does not keep
-  because 13 endpoints then lost up to 0.526 ns from placement, beyond the
-placement margin. A net's
-  capacitance follows the neighbours that detailed routing gives it (a
-  coupling share of 0.1 to 0.7), and no estimate on the global routes was
-  seen to follow them.
-* The partition's mutant 91, a wait of 3 cycles instead of 7 on entry to
-  ACQUIRE, survived the release build's bench. The ``window`` case has caught
-  it since commit 64a5eeb, after the release (Mutants above).
+  Releases 1.0 and 1.1, which share one partition layout, gave 26.9% to
+  46.2%. The best result of any attempt was 41.9% to 64.6%, with the
+  router's forecast of the extraction on lane-final-6, which the flow does
+  not keep because 13 endpoints then lost up to 0.526 ns from placement,
+  beyond the placement margin. A net's capacitance follows the neighbours
+  that detailed routing gives it (a coupling share of 0.1 to 0.7), and no
+  estimate on the global routes was seen to follow them.
 
-These were not run on the release build:
+These were not run on release 2.0's build:
 
-* the bad inputs of the own checks (``make check-faults`` and ``make
-  check-correlation-faults``), which were seen to fail on earlier builds
+* the sign-off command's release bars (``signoff run --release``)
+* the bad inputs of the own checks (``make check-faults``, ``make
+  check-correlation-faults`` and ``make handoff-faults``), which were seen
+  to fail on earlier builds
 * the floorplan check and the equivalence of the placed partition with its
   RTL, which CI runs and ``make signoff`` does not. The floorplan script was
-  run separately on the release build's placements, with the figures above.
+  run separately on the build's placements, with the figures above.
 * the model's self-test and the runs with delayed clock phases
 
 The checks that were run have these limits:
@@ -1216,12 +1235,12 @@ The checks that were run have these limits:
   synchronizer delay on, and a wait of 6 only by the requests-meet case
   ``resync_settle`` (Mutants above).
 
-For release 1.1 these were not run:
-
-* the ``irqmask`` run and the other changed runs on the netlists (gate-level
-  runs of the sign-off command), and the runs with delayed clock phases
-* the equivalence, timing and layout checks of the release 1.1 build, which
-  this plan does not cover
+Release 1.1's build did not run ``irqmask`` or the other changed runs on
+the netlists, and this plan does not cover its equivalence, timing and
+layout checks. Release 2.0's build ran ``irqmask`` on the synthesized and
+final netlists of the top and the equivalence, timing and layout checks of
+the same function. The runs with delayed clock phases were last made with
+the bench of commit b4f8b7d, before IRQ_MASK.
 
 The IRQ_MASK checks have these limits:
 
@@ -1259,12 +1278,14 @@ With the bench of commit b0a5c6a on the frozen RTL all 1,300 cases of the
 four seeds passed, in 52 s on two cores (``make -j2 check-reset-crossings
 SIM_THREADS=1``). An undisturbed read took 7 ``hclk`` cycles in every run.
 Seeds 5 to 8 (``RESET_SEEDS="5 6 7 8"``) passed as well, and so did seed 1
-run once in four states without the random start. In the release build at
+run once in four states without the random start. In release 1.0's build at
 commit a816878 ``make signoff`` ran the check again, and all 1,300 cases
 passed. On the release 1.1 RTL, ``make -j4 check-reset-crossings
 SIM_THREADS=1`` passed all 1,300 cases with the bench agents at commit
 2528eae and again at commit 1de1fe2, in 27 s and 23 s on four cores, and
-at commit 79fffe3, in 23 s. The reset bench takes the package, the ADC source
+at commit 79fffe3, in 23 s. In release 2.0's build at commit a816004 ``make
+signoff`` ran it again, and all 1,300 cases passed, in 189,936 to 189,939
+core cycles a seed. The reset bench takes the package, the ADC source
 and the output monitor from the main testbench, which these commits change.
 
 ``make check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL
@@ -1465,12 +1486,13 @@ the same way, and mapped again after every resync.
 
 With the bench of commit 1fcd4b9 on the frozen RTL all 15 cases pass in 54,605
 core cycles, in about 5 s on one core (``make check-requests-meet
-SIM_THREADS=1``). In the release build at commit a816878 ``make signoff``
+SIM_THREADS=1``). In release 1.0's build at commit a816878 ``make signoff``
 ran the check again, with the same result. With the bench of commit 33cfcf2
 on the release 1.1 RTL (commit a1e326a) all 18 cases pass in 57,664 core
 cycles, in about 6 s on one core (``make check-requests-meet SIM_THREADS=1``).
 With the bench of commit e672877 on the RTL of release 1.1 all 24 cases pass in
-97,287 core cycles, in about 5 s on one core, and again at commit 79fffe3.
+97,287 core cycles, in about 5 s on one core, and again at commit 79fffe3
+and in ``make signoff`` of release 2.0's build at commit a816004.
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
