@@ -173,7 +173,7 @@ $(call expect_failure,idle_power_$(1),$(PYTHON) scripts/idle_power.py judge $(PO
 endef
 
 POWER_BAD_CASES := over_limit empty_dump missing_dump missing_section unparsed_listing unparsed_report \
-  missing_corner partition_power unextracted_net
+  missing_corner partition_power unextracted_net spare_outputs
 
 .PHONY: check-idle-power-bad check-idle-power-estimate
 check-idle-power-bad:

@@ -59,7 +59,7 @@ def write_level(folder, level, scopes, macros, macro_row, idle_scale=1.0):
             tag = f"{window}.{scope.rsplit('/', 1)[-1]}"
             path = f"{folder}/{level}.activity.{tag}.txt"
             with open(path, "w") as out:
-                out.write("Annotated 1000 pin activities.\nvcd          1000\nunannotated     0\n")
+                out.write("Annotated 1000 pin activities.\nvcd          1000\nunannotated     0\nspare_outputs   0\n")
             lines.append(f"ACTIVITY {level} {window} {scope} {path}")
             for corner in CORNERS:
                 row = macro_row[window]
@@ -152,6 +152,10 @@ def main():
     write_set(f"{root}/unextracted_net")
     replace(f"{root}/unextracted_net/lane.parasitics.slow.txt", "Found 0 unannotated drivers.\n",
             "Found 1 unannotated drivers.\n u_farrow._0412_/Y\n")
+
+    # more pins read from the dump than annotated, beyond the spare outputs
+    write_set(f"{root}/spare_outputs")
+    replace(f"{root}/spare_outputs/lane.activity.busy.u_lane0.txt", "spare_outputs   0\n", "spare_outputs   3\n")
 
     print(f"idle power cases written to {root}")
 
