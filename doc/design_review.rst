@@ -22,7 +22,9 @@ by ``make signoff``. In its sign-off runs of both levels all twelve bench
 runs pass on the RTL, and again on the synthesized and the final netlists
 from four start states each. The own checks named in a row were run by the
 same command on the same final layouts. The results of C-1 come from
-release 1.1's build (runs/release_1_1.rst).
+release 1.1's build (runs/release_1_1.rst), and those of C-2 from release
+2.0's build at commit a816004 (runs/release_2_0.rst), in which the same
+bench runs, sign-off checks and own checks pass again.
 
 .. list-table::
    :header-rows: 1

@@ -1205,10 +1205,15 @@ passes but one, so the design is not signed off. This item is open:
   that detailed routing gives it (a coupling share of 0.1 to 0.7), and no
   estimate on the global routes was seen to follow them.
 
+``signoff run --release`` then gave SIGNOFF PASS at both levels on the
+same build. ``make -k check-faults`` ran on it afterwards: every planted
+case failed as it must, except that the idle power check's own good case
+stopped it, because its generator lacked the spare-output count; that is
+fixed in commit d2796fa (runs/release_2_0.rst).
+
 These were not run on release 2.0's build:
 
-* the sign-off command's release bars (``signoff run --release``)
-* the bad inputs of the own checks (``make check-faults``, ``make
+* the other bad inputs of the own checks (``make
   check-correlation-faults`` and ``make handoff-faults``), which were seen
   to fail on earlier builds
 * the floorplan check and the equivalence of the placed partition with its

@@ -81,10 +81,11 @@ at every run, and the partition's settings are unchanged: its global routes
 end with none.
 
 The clock balance stage reroutes its few changed nets incrementally on the
-routed database. On top-r2-5 its rounds left 2 to 3 gcell edges over the
-adjusted capacity by one track each, with free tracks on every one, which
-the detailed router then used. Release 1.0's balance showed the same (2
-tracks). This is the only overflow left in either level's flow.
+routed database. On top-r2-5, as in release 2.0's build, one of its rounds
+left one gcell edge over the adjusted capacity by one track, with free
+tracks on it, which the detailed router then used; on top-r2-4 two or three
+edges a round. Release 1.0's balance showed the same (2 tracks). This is the
+only overflow left in either level's flow.
 
 Clock balance
 -------------

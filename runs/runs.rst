@@ -445,6 +445,24 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`release_2_0_layout`
+   * - lane-release-2
+     - rsmp_lane
+     - final, extracted; release 2.0
+     - 0 / 0 (worst +0.81)
+     - +0.098
+     - 0
+     - 0
+     - 59%
+     - :doc:`release_2_0`
+   * - top-release-2
+     - rsmp_top
+     - final, extracted; release 2.0
+     - 0 / 0 (worst +0.15)
+     - +0.105 (shift +0.091)
+     - 0
+     - 0
+     - 92%
+     - :doc:`release_2_0`, :doc:`release_2_0_layout`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -525,3 +543,9 @@ core_clk skew in mode ``shift`` ended at 0.095 ns; the next runs fixed the
 routing at the top and the clock balance (runs/release_2_0_layout.rst).
 lane-r2-2 and top-r2-5 place the pins from release 1.1's lists and tie the
 spare flops' clocks; their clock balance ends at 0.080 ns.
+
+lane-release-2 and top-release-2 are release 2.0: commit a816004 built from
+a fresh clone with an empty build folder and signed off, then judged with
+``signoff run --release`` at both levels (SIGNOFF PASS). Their final DEFs
+equal those of lane-r2-2 and top-r2-5 byte for byte. Sign-off reads setup
++0.881 ns and +0.226 ns, and hold +0.092 ns and +0.101 ns.

@@ -6,19 +6,19 @@ rsmp_lane,bench_idle_start_ns,172508
 rsmp_lane,bench_slips,6
 rsmp_lane,bench_vectors,20855
 rsmp_lane,bench_window_cycles,20861
-rsmp_lane,cell_area_um2,298970
+rsmp_lane,cell_area_um2,305601
 rsmp_lane,core_area_um2,837594
 rsmp_lane,die_area_um2,858547
 rsmp_lane,excepted_endpoints,72
 rsmp_lane,exceptions,18
-rsmp_lane,hold_slack_ns,0.081923
+rsmp_lane,hold_slack_ns,0.092148
 rsmp_lane,max_delays_ns,7.5
 rsmp_lane,period_ns,7.5
-rsmp_lane,power_mw,34.5788
-rsmp_lane,setup_slack_ns,0.868082
+rsmp_lane,power_mw,34.6289
+rsmp_lane,setup_slack_ns,0.881334
 rsmp_lane,synth_cells,15387
 rsmp_lane,timed_endpoints,14076
-rsmp_lane,wire_length_um,742097
+rsmp_lane,wire_length_um,745249
 rsmp_top,bench_busy_end_ns,171763
 rsmp_top,bench_busy_start_ns,15305
 rsmp_top,bench_idle_end_ns,186758
@@ -26,38 +26,17 @@ rsmp_top,bench_idle_start_ns,172508
 rsmp_top,bench_slips,6
 rsmp_top,bench_vectors,20855
 rsmp_top,bench_window_cycles,20861
-rsmp_top,cell_area_um2,184508
+rsmp_top,cell_area_um2,189060
 rsmp_top,core_area_um2,3.9496e+06
 rsmp_top,die_area_um2,4.03804e+06
 rsmp_top,excepted_endpoints,318
 rsmp_top,exceptions,20
-rsmp_top,hold_slack_ns,0.051726
+rsmp_top,hold_slack_ns,0.100535
 rsmp_top,max_delays_ns,25
 rsmp_top,period_ns,7.5
-rsmp_top,power_mw,154.046
-rsmp_top,setup_slack_ns,0.131472
-rsmp_top,synth_cells,6648
+rsmp_top,power_mw,154.231
+rsmp_top,setup_slack_ns,0.225515
+rsmp_top,synth_cells,6738
 rsmp_top,throughput_deficit,0
-rsmp_top,timed_endpoints,11441
-rsmp_top,wire_length_um,780689
-rsmp_top_irq_mask,bench_busy_end_ns,171763
-rsmp_top_irq_mask,bench_busy_start_ns,15305
-rsmp_top_irq_mask,bench_idle_end_ns,186758
-rsmp_top_irq_mask,bench_idle_start_ns,172508
-rsmp_top_irq_mask,bench_slips,6
-rsmp_top_irq_mask,bench_vectors,20855
-rsmp_top_irq_mask,bench_window_cycles,20861
-rsmp_top_irq_mask,cell_area_um2,186366
-rsmp_top_irq_mask,core_area_um2,3.9496e+06
-rsmp_top_irq_mask,die_area_um2,4.03804e+06
-rsmp_top_irq_mask,excepted_endpoints,318
-rsmp_top_irq_mask,exceptions,20
-rsmp_top_irq_mask,hold_slack_ns,0.044029
-rsmp_top_irq_mask,max_delays_ns,25
-rsmp_top_irq_mask,period_ns,7.5
-rsmp_top_irq_mask,power_mw,154.185
-rsmp_top_irq_mask,setup_slack_ns,0.13178
-rsmp_top_irq_mask,synth_cells,6738
-rsmp_top_irq_mask,throughput_deficit,0
-rsmp_top_irq_mask,timed_endpoints,11537
-rsmp_top_irq_mask,wire_length_um,801441
+rsmp_top,timed_endpoints,11537
+rsmp_top,wire_length_um,810785
