@@ -21,8 +21,10 @@ IRQ_MASK as a functional ECO, is commit 050bea2. The sign-off command gives
 except one, so the design is **not signed off**: the capacitance
 correlation of the routed partition misses its target after three
 attempts. It stands in `signoff/pending` and under Status below. The
-commits after a816004 add the release's records and documents
-(runs/release_2_0.rst).
+commits after a816004 add the release's records and documents, and give the
+idle power check's planted reports the spare-output count that its own good
+case lacked when the bad inputs ran on the release build; no layout or
+sign-off input changes (runs/release_2_0.rst).
 
 ## Targets and results
 
