@@ -10,6 +10,12 @@ LANE := $(BUILD)/rsmp_lane
 TOP := $(BUILD)/rsmp_top
 OUTLINE := $(BUILD)/outline
 
+# release 2.1's metal-only ECO on the top (eco.mk)
+ECO_NAME := lock
+ECO := $(BUILD)/$(ECO_NAME)
+ECO_SOURCE := $(ECO)/source
+ECO_TOP := $(ECO)/rsmp_top
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -414,3 +420,4 @@ clean:
 	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE) $(ECO_TRIAL) $(BUILD)/eco_faults $(HANDOFF_FAULTS) $(VERDICT_CASES)
 include checks.mk
 include correlation.mk
+include eco.mk
