@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Copy release 2.1's patched sources with one fault of CTRL.LOCK.
+
+The RTL faults are written as the copy's RTL with the file list OUT/files.f:
+skew_limit_unlocked, epoch_len_unlocked, epoch_load_unlocked: a write to the
+register is taken while LOCK is set.
+hresetn_clears: LOCK is cleared by the core half's crossing reset, which
+hresetn asserts too.
+drops_irq_en, drops_resync_arm: a CTRL write with bit 2 set writes 0 into
+IRQ_EN or RESYNC_ARM.
+no_readback: CTRL bit 2 reads 0.
+zero_write_clears: a CTRL write with bit 2 at 0 clears LOCK.
+irq_mask_locked, ctrl_locked, skew_max_locked, status_locked: LOCK also
+refuses writes to IRQ_MASK, to CTRL's RESYNC_ARM and IRQ_EN, to SKEW_MAX and
+to STATUS.
+
+The model faults (model_*) copy the model and its self-test to OUT, with the
+same kinds of fault in the model.
+"""
+
+import argparse
+import json
+import pathlib
+import shutil
+import sys
+
+REGISTER_FILE = "rtl/top/top_register_file.sv"
+TOP = "rtl/top/rsmp_top.sv"
+MODEL = "model/rsmp_model.py"
+
+RTL_FAULTS = {
+    "skew_limit_unlocked": {REGISTER_FILE: [(
+        "access_address == WORD_SKEW_LIMIT && !lock_q)",
+        "access_address == WORD_SKEW_LIMIT)",
+    )]},
+    "epoch_len_unlocked": {REGISTER_FILE: [(
+        "access_address == WORD_EPOCH_LEN && !lock_q)",
+        "access_address == WORD_EPOCH_LEN)",
+    )]},
+    "epoch_load_unlocked": {REGISTER_FILE: [(
+        "access_address == WORD_EPOCH_LOAD && !lock_q)",
+        "access_address == WORD_EPOCH_LOAD)",
+    )]},
+    "hresetn_clears": {
+        REGISTER_FILE: [
+            (
+                "  input  logic        reset_n,\n",
+                "  input  logic        reset_n,\n  input  logic        lock_reset_n,\n",
+            ),
+            (
+                "      if (access_write && access_address == WORD_CTRL && access_wdata[2]) begin\n"
+                "        lock_q <= 1'b1;\n      end\n",
+                "      if (!lock_reset_n) begin\n        lock_q <= 1'b0;\n"
+                "      end else if (access_write && access_address == WORD_CTRL && access_wdata[2]) begin\n"
+                "        lock_q <= 1'b1;\n      end\n",
+            ),
+        ],
+        TOP: [(
+            "    .reset_n         (core_reset_n),\n    .access_write    (access_write),\n",
+            "    .reset_n         (core_reset_n),\n    .lock_reset_n    (core_crossing_reset_n),\n"
+            "    .access_write    (access_write),\n",
+        )],
+    },
+    "drops_irq_en": {REGISTER_FILE: [(
+        "irq_enable_q <= access_wdata[1];",
+        "irq_enable_q <= access_wdata[1] && !access_wdata[2];",
+    )]},
+    "drops_resync_arm": {REGISTER_FILE: [(
+        "resync_arm <= access_wdata[0];",
+        "resync_arm <= access_wdata[0] && !access_wdata[2];",
+    )]},
+    "no_readback": {REGISTER_FILE: [(
+        "{29'd0, lock_q, irq_enable_q, resync_arm}",
+        "{29'd0, 1'b0, irq_enable_q, resync_arm}",
+    )]},
+    "zero_write_clears": {REGISTER_FILE: [(
+        "      if (access_write && access_address == WORD_CTRL && access_wdata[2]) begin\n"
+        "        lock_q <= 1'b1;\n",
+        "      if (access_write && access_address == WORD_CTRL) begin\n"
+        "        lock_q <= access_wdata[2];\n",
+    )]},
+    "irq_mask_locked": {REGISTER_FILE: [(
+        "access_address == WORD_IRQ_MASK) begin",
+        "access_address == WORD_IRQ_MASK && !lock_q) begin",
+    )]},
+    "ctrl_locked": {REGISTER_FILE: [(
+        "      if (access_write && access_address == WORD_CTRL) begin\n        resync_arm <= access_wdata[0];",
+        "      if (access_write && access_address == WORD_CTRL && !lock_q) begin\n        resync_arm <= access_wdata[0];",
+    )]},
+    "skew_max_locked": {REGISTER_FILE: [(
+        "access_address == WORD_SKEW_MAX) begin",
+        "access_address == WORD_SKEW_MAX && !lock_q) begin",
+    )]},
+    "status_locked": {REGISTER_FILE: [(
+        "access_write && access_address == WORD_STATUS ?",
+        "access_write && access_address == WORD_STATUS && !lock_q ?",
+    )]},
+}
+
+MODEL_FAULTS = {
+    "model_skew_limit_unlocked": [(
+        "LOCKED_REGISTERS = (AHB_EPOCH_LEN, AHB_EPOCH_LOAD, AHB_SKEW_LIMIT)",
+        "LOCKED_REGISTERS = (AHB_EPOCH_LEN, AHB_EPOCH_LOAD)",
+    )],
+    "model_no_readback": [(
+        " | (CTRL_LOCK if self.lock else 0)",
+        "",
+    )],
+    "model_zero_write_clears": [(
+        "self.lock = int(self.lock or bool(data & CTRL_LOCK))",
+        "self.lock = int(bool(data & CTRL_LOCK))",
+    )],
+    "model_reset_keeps": [(
+        "        self.lock = 0\n",
+        "        self.lock = getattr(self, \"lock\", 0)\n",
+    )],
+    "model_drops_irq_en": [(
+        "self.irq_en = int(bool(data & CTRL_IRQ_EN))",
+        "self.irq_en = int(bool(data & CTRL_IRQ_EN) and not data & CTRL_LOCK)",
+    )],
+}
+
+
+def change(text, changes, name):
+    for good, bad in changes:
+        if text.count(good) != 1:
+            sys.exit(f"{name}: the text to change is not where expected: {good.splitlines()[0]!r}")
+        text = text.replace(good, bad)
+    return text
+
+
+def rtl_fault(source, out, changes):
+    files = json.load(open(source / "designs" / "rsmp_top.json"))["files"]
+    missing = [name for name in changes if name not in files]
+    if missing:
+        sys.exit(f"not in the design's files: {' '.join(missing)}")
+    listed = []
+    for name in files:
+        text = change((source / name).read_text(), changes.get(name, []), name)
+        target = out / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(text)
+        listed.append(str(target))
+    (out / "files.f").write_text("\n".join(listed) + "\n")
+
+
+def model_fault(source, out, changes):
+    for folder in ("model", "tests"):
+        shutil.rmtree(out / folder, ignore_errors=True)
+        shutil.copytree(source / folder, out / folder)
+    path = out / MODEL
+    path.write_text(change(path.read_text(), changes, MODEL))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("source", help="the patched copy, such as build/lock/source")
+    parser.add_argument("out")
+    parser.add_argument("--fault", required=True, choices=sorted(RTL_FAULTS) + sorted(MODEL_FAULTS))
+    arguments = parser.parse_args()
+
+    source = pathlib.Path(arguments.source)
+    out = pathlib.Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    if arguments.fault in RTL_FAULTS:
+        rtl_fault(source, out, RTL_FAULTS[arguments.fault])
+    else:
+        model_fault(source, out, MODEL_FAULTS[arguments.fault])
+    print(f"{out}: {arguments.fault}")
+
+
+if __name__ == "__main__":
+    main()
