@@ -64,12 +64,14 @@ check-lock: eco-source
 # with the error named for it, the requests-meet bench on those of
 # LOCK_MEET_FAULTS with the case named for it, and the model's self-test on
 # every model copy in a lock test.
-LOCK_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears drops_irq_en \
-  drops_resync_arm no_readback zero_write_clears irq_mask_locked ctrl_locked skew_max_locked status_locked
+LOCK_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears reset_keeps \
+  drops_irq_en drops_resync_arm no_readback zero_write_clears irq_mask_locked ctrl_locked skew_max_locked \
+  status_locked
 lock_error_skew_limit_unlocked := SKEW_LIMIT written while locked
 lock_error_epoch_len_unlocked := EPOCH_LEN written while locked
 lock_error_epoch_load_unlocked := EPOCH_LOAD written while locked
 lock_error_hresetn_clears := CTRL through hresetn
+lock_error_reset_keeps := CTRL after the core reset: 0x004
 lock_error_drops_irq_en := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
 lock_error_drops_resync_arm := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
 lock_error_no_readback := CTRL written with LOCK, IRQ_EN and RESYNC_ARM

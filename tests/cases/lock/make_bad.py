@@ -6,6 +6,7 @@ skew_limit_unlocked, epoch_len_unlocked, epoch_load_unlocked: a write to the
 register is taken while LOCK is set.
 hresetn_clears: LOCK is cleared by the core half's crossing reset, which
 hresetn asserts too.
+reset_keeps: the core reset leaves LOCK as it is.
 drops_irq_en, drops_resync_arm: a CTRL write with bit 2 set writes 0 into
 IRQ_EN or RESYNC_ARM.
 no_readback: CTRL bit 2 reads 0.
@@ -61,6 +62,10 @@ RTL_FAULTS = {
             "    .access_write    (access_write),\n",
         )],
     },
+    "reset_keeps": {REGISTER_FILE: [(
+        "      lock_q <= 1'b0;\n",
+        "",
+    )]},
     "drops_irq_en": {REGISTER_FILE: [(
         "irq_enable_q <= access_wdata[1];",
         "irq_enable_q <= access_wdata[1] && !access_wdata[2];",
