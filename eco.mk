@@ -38,3 +38,39 @@ $(ECO_TOP)/results/1_synth.v: export REPORTS_DIR := $(ECO_TOP)/reports
 $(ECO_TOP)/results/1_synth.v: $(ECO_TOP)/synth.inputs
 	@mkdir -p $(ECO_TOP)/results $(ECO_TOP)/reports $(ECO_TOP)/logs
 	$(call synthesize,$(ECO_TOP)/logs/1_synth.log)
+
+# The metal-only change on the routed top of release 2.0: spare cells
+# connected by script, only the touched nets routed again in a scratch
+# database that holds every other wire, and their routes put into the DEF.
+ECO_BASE_STAGE := $(TOP)/results/6_final
+ECO_STAGE_ENV = $(ECO_TOP_ENV) ECO_BASE=$(ECO_BASE_STAGE) ECO_BASE_SCAN_REPORT=$(TOP)/reports/scan_chains.rpt
+$(ECO_TOP)/7_1_metal.inputs: $(ECO_BASE_STAGE).odb $(TOP)/reports/scan_chains.rpt constraints/rsmp_top.func.sdc \
+   $(LAYOUT_COMMON) $(LANE_VIEWS) flow/metal_eco.tcl flow/metal_route.tcl flow/metal_load.tcl scripts/splice_routes.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(ECO_TOP)/results/7_1_metal.odb: $(ECO_TOP)/7_1_metal.inputs
+	@mkdir -p $(ECO_TOP)/results $(ECO_TOP)/reports $(ECO_TOP)/logs
+	$(ECO_STAGE_ENV) ECO_STAGE=7_1_spares $(call place_and_route,flow/metal_eco.tcl,$(ECO_TOP)/logs/7_1_spares.log)
+	$(ECO_STAGE_ENV) ECO_STAGE=7_1_spares $(call place_and_route,flow/metal_route.tcl,$(ECO_TOP)/logs/7_1_route.log)
+	$(PYTHON) scripts/splice_routes.py $(ECO_TOP)/results/7_1_spares.def $(ECO_TOP)/results/7_1_spares.scratch.def \
+	  $(ECO_TOP)/results/7_1_spares.nets $(ECO_TOP)/results/7_1_metal.spliced.def
+	$(ECO_STAGE_ENV) ECO_STAGE=7_1_metal $(call place_and_route,flow/metal_load.tcl,$(ECO_TOP)/logs/7_1_metal.log)
+	@cat $(ECO_TOP)/reports/7_1_spares.txt
+
+# then the final database, GDS and views, with no timing repair, since no cell may change
+$(eval $(call late_stages,$(ECO_TOP),$(ECO_TOP_ENV),constraints/rsmp_top,$(LANE)/results/6_final.gds,$(LANE_VIEWS),$(LANE)/views/rsmp_lane.lef,7_1_metal))
+
+ECO_TOP_VIEWS := $(ECO_TOP)/views/rsmp_top.lef $(foreach corner,slow typ fast,$(ECO_TOP)/views/rsmp_top_$(corner).lib)
+$(ECO_TOP)/views.inputs: $(ECO_TOP)/results/6_final.odb constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) flow/views.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(ECO_TOP_VIEWS) &: $(ECO_TOP)/views.inputs
+	@mkdir -p $(ECO_TOP)/views
+	$(foreach corner,slow typ fast,$(ECO_TOP_ENV) CORNERS=$(corner) VIEWS_DIR=$(ECO_TOP)/views VIEW_STAGE=6_final \
+	  $(call place_and_route,flow/views.tcl,$(ECO_TOP)/logs/views_$(corner).log) && ) true
+
+.PHONY: eco-metal eco-finish eco-top handoff-eco-top
+eco-metal: $(ECO_TOP)/results/7_1_metal.odb
+eco-finish: $(ECO_TOP)/results/6_final.odb $(ECO_TOP)/results/6_final.gds $(ECO_TOP)/reports/6_final.func.tns.txt \
+  $(ECO_TOP)/reports/6_final.shift.tns.txt
+eco-top: eco-synth eco-finish
+handoff-eco-top: eco-top $(ECO_TOP_VIEWS)
+	$(call handoff,$(ECO_TOP),rsmp_top,$(ECO_TOP)/handoff)
