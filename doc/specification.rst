@@ -663,7 +663,8 @@ interrupt synchronizer.
    * - 0x004
      - CTRL
      - RW
-     - 0 RESYNC_ARM (self-clearing), 1 IRQ_EN
+     - 0 RESYNC_ARM (self-clearing), 1 IRQ_EN, 2 LOCK (a write of 1
+       sets it, reset 0), release 2.1 on
    * - 0x008
      - EPOCH_LEN
      - RW
@@ -740,6 +741,73 @@ The change touches the register block and the interrupt level only. No
 port, clock, crossing or partition changes. Release 1.1 was made as a
 functional ECO on the routed top of release 1.0, and release 2.0 lays the
 same function out from the RTL (section Releases).
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds LOCK in CTRL bit 2, which holds the epoch settings and the
+skew limit once firmware has written them. A CTRL write with bit 2 at 1 sets
+LOCK, and a write with bit 2 at 0 leaves it as it is, so only the core reset
+clears it. Its reset value is 0 and it is reset with the rest of the
+register file, so ``hresetn`` leaves it set. It reads back in CTRL bit 2,
+and bits 31:3 read 0.
+
+While LOCK is set, a write to EPOCH_LEN, EPOCH_LOAD or SKEW_LIMIT ends OKAY
+with the usual six wait states and changes nothing. Reads are unchanged, and
+every other register stays writable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - while LOCK is set
+   * - 0x004
+     - CTRL
+     - RESYNC_ARM and IRQ_EN writable, LOCK stays set
+   * - 0x008
+     - EPOCH_LEN
+     - held
+   * - 0x00C
+     - EPOCH_LOAD
+     - held
+   * - 0x010
+     - STATUS
+     - writable
+   * - 0x014
+     - SKEW_LIMIT
+     - held
+   * - 0x01C
+     - SKEW_MAX
+     - writable
+   * - 0x024
+     - IRQ_MASK
+     - writable
+   * - 0x100 + 0x40K
+     - lane K registers
+     - writable
+
+The CTRL write that sets LOCK writes RESYNC_ARM and IRQ_EN as every CTRL
+write does, and the lock applies from the next transfer. A resync can still
+be armed while LOCK is set, and it loads the held EPOCH_LOAD. SKEW_LIMIT
+cannot be raised while LOCK is set, so a SKEW flag that stays set is masked
+in IRQ_MASK instead.
+
+Release 2.0 reads 0 in CTRL bit 2 and ignores writes to it. Firmware written
+for release 2.0 that writes 1 into CTRL bit 2, for example by writing all
+ones to CTRL, therefore locks EPOCH_LEN, EPOCH_LOAD and SKEW_LIMIT in release
+2.1 from that write until the next core reset. Such firmware must keep bit 2
+at 0 in its CTRL writes, or write the three registers before it writes CTRL.
+Firmware that keeps bit 2 at 0 sees no change.
+
+The change touches the top's register block on ``core_clk`` only: one flop,
+its set term, the write enables of the three registers and CTRL's read
+multiplexer. No port, clock, crossing or partition changes. Release 2.1 is
+made as a metal-only ECO on release 2.0's routed top, with the top's spare
+cells (section Spare cells) connected in Metal1 to Metal5 and Via1 to Via4
+alone. Every cell keeps its master and place, the base layers and TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are those of release 2.0, and the partition
+and its views are release 2.0's.
 
 Timing budgets
 --------------
@@ -1266,8 +1334,15 @@ Releases
      - release 1.1's function laid out afresh at both levels with spare
        cells (section Spare cells), with the outlines, pins, partition
        placements and power grid of release 1.1
+   * - 2.1
+     - to be tagged
+     - LOCK in CTRL (section Configuration lock), made as a metal-only ECO
+       on the routed top of release 2.0 with its spare cells, with the
+       partition of release 2.0 unchanged
 
-Each release builds from its own commit with ``make signoff``.
+Releases 1.0 to 2.0 build from their own commits with ``make signoff``.
+Release 2.1's top is made from release 2.0's routed top, with the RTL
+change applied to a copy (section RTL freeze).
 
 RTL freeze
 ----------
@@ -1277,4 +1352,8 @@ change to ``rtl/`` needs a reason from a report, a review or a failing test,
 given in its commit message. It has changed twice since: at commit 1ace559
 (Design review, R3-1) before release 1.0, and by IRQ_MASK (Design review,
 C-1), which release 1.1 applied as a patch and release 2.0 holds in
-``rtl/`` from commit 8395daf.
+``rtl/`` from commit 8395daf. Release 2.1 adds LOCK to CTRL (Design review,
+C-3) and leaves ``rtl/`` as release 2.0 has it, so that the repository still
+rebuilds release 2.0's layout. The RTL change, with those of the model, the
+bench and the test cases, is a patch series in ``eco/lock/`` that the build
+applies to a copy.
