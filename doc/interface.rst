@@ -291,6 +291,35 @@ fourth ``core_clk`` edge after its request toggle changes, as every register
 write does. Release 1.0 has no IRQ_MASK, reads 0 at 0x024 and raises ``irq``
 for any set flag.
 
+Configuration lock
+------------------
+
+Release 2.1 adds LOCK in CTRL bit 2, which the specification's Configuration
+lock section gives in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000000
+     - 0 RESYNC_ARM (self-clearing), 1 IRQ_EN, 2 LOCK (a write of 1 sets
+       it, a write of 0 leaves it), 31:3 read 0
+
+LOCK is set on the ``core_clk`` edge on which the CTRL write that carries
+bit 2 at 1 takes effect, the fourth after its request toggle changes, and
+only ``core_rst_n`` clears it. From the next edge a write to EPOCH_LEN
+(0x008), EPOCH_LOAD (0x00C) or SKEW_LIMIT (0x014) is acknowledged as every
+write is, ends OKAY and leaves the register as it was. Every other register
+takes writes as before. Release 2.0 reads 0 in CTRL bit 2 and ignores writes
+to it.
+
 Requests that meet
 ------------------
 
@@ -550,6 +579,77 @@ on the edge that ends that cycle.
        write. If it then reads the new ``L - 2`` or more, it wraps to 0 two
        cycles later.
      - ``ahb``
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+The outcomes below follow from the RTL of release 2.1, the register access
+pipeline and the register file with LOCK. No bench case places them yet. The
+core half takes one access at a time, so a write that reaches the register
+file never meets another write on the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - requests
+     - outcome
+     - bench run
+   * - a CTRL write with bit 2 at 1 that also changes IRQ_EN or RESYNC_ARM
+     - LOCK sets, and IRQ_EN and RESYNC_ARM take the written bits 1 and 0,
+       all on the write's edge. ``irq`` follows the new IRQ_EN with the
+       latency of section Interrupt mask register, and RESYNC_ARM at 1 arms
+       the next strobe. A later CTRL write with bit 2 at 0 writes IRQ_EN and
+       RESYNC_ARM and leaves LOCK set.
+     - none, from the RTL
+   * - a CTRL write that sets LOCK in the cycle in which a resync clears
+       RESYNC_ARM
+     - LOCK sets, and RESYNC_ARM keeps the written value as in release 2.0,
+       so a write of 1 arms the next strobe. The resync itself is as without
+       the lock.
+     - none, from the RTL
+   * - a write to EPOCH_LEN, EPOCH_LOAD or SKEW_LIMIT in the transfer right
+       after the one that sets LOCK
+     - The write ends OKAY and changes nothing. LOCK is set on the fourth
+       edge of the CTRL write, and the slave takes the next transfer only
+       after that write's acknowledge has crossed back, so no later write
+       can miss the lock. A read in the data phase of the CTRL write returns
+       LOCK at 1.
+     - none, from the RTL
+   * - an armed strobe, or SKEW_NOW above SKEW_LIMIT, with LOCK set
+     - The resync loads the held EPOCH_LOAD, and SKEW is set against the
+       held SKEW_LIMIT. RESYNC_ARM, STATUS clears, SKEW_MAX clears and
+       IRQ_MASK writes act as without the lock.
+     - none, from the RTL
+   * - ``core_rst_n``, alone or with the other resets, asserted during a
+       write to a locked register or during the CTRL write that sets LOCK
+     - LOCK clears at once with the register file, and EPOCH_LEN,
+       EPOCH_LOAD and SKEW_LIMIT return to 999, 0 and 0x3FFFF. The access
+       ends as the ``core_rst_n`` row of Register access and resets gives,
+       and the write is lost. After the release the three registers take
+       writes again.
+     - none, from the RTL
+   * - ``hresetn`` asserted during a write to a locked register
+     - LOCK stays set, because ``hresetn`` does not reach the register file,
+       and the register keeps its value whether or not the write's fourth
+       edge came before ``hresetn`` fell. The transfer ends without a
+       response, as the ``hresetn`` row of Register access and resets gives.
+     - none, from the RTL
+   * - ``hresetn`` asserted during the CTRL write that sets LOCK
+     - LOCK is set only if the write's fourth edge came before ``hresetn``
+       fell, and it then stays set. A write cut earlier is discarded with
+       its bits 1 and 0 and is not replayed.
+     - none, from the RTL
+   * - an access in the first ``hclk`` cycle after a reset is released,
+       with LOCK set before the reset
+     - After ``hresetn`` or ``core_rst_n`` the access ends with ERROR and
+       has no effect, so a CTRL write sets no LOCK and a write to a locked
+       register changes nothing. Once core-ready has crossed back, CTRL
+       reads LOCK at 1 after ``hresetn`` and at 0 after ``core_rst_n``, and
+       after ``core_rst_n`` the three registers read their reset values and
+       take writes. After ``laneK_rst_n`` the access ends OKAY, LOCK is as
+       it was, and a write to a locked register changes nothing.
+     - none, from the RTL
 
 Resets in transfers between clocks
 ----------------------------------
