@@ -10,9 +10,10 @@ same kind found six more cases (R2-1 to R2-6). Every case held for the plan,
 and the specification now states the fix of each. A bench with synchronizer
 latency uncertainty, written after RTL freeze, found one more (R3-1), fixed
 in the RTL with the specification. Release 1.1 adds one register after
-hand-off (C-1), and release 2.0 adds spare cells (C-2). Their rows give
-what each change touches and what would show it wrong. Neither changes a
-port, clock, crossing or partition, and neither was put through a separate
+hand-off (C-1), release 2.0 adds spare cells (C-2), and release 2.1 adds a
+configuration lock to CTRL as a metal-only change (C-3). Their rows give
+what each change touches and what would show it wrong. None of them changes
+a port, clock, crossing or partition, and none was put through a separate
 review. The cases use an epoch of
 L = 1000 cycles.
 
@@ -24,7 +25,8 @@ from four start states each. The own checks named in a row were run by the
 same command on the same final layouts. The results of C-1 come from
 release 1.1's build (runs/release_1_1.rst), and those of C-2 from release
 2.0's build at commit a816004 (runs/release_2_0.rst), in which the same
-bench runs, sign-off checks and own checks pass again.
+bench runs, sign-off checks and own checks pass again. C-3 names the test
+for each of its failing cases, and the table holds no result of them yet.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +302,52 @@ bench runs, sign-off checks and own checks pass again.
        check-pins-lane`` and ``-top`` against pin lists of release 1.1's
        abstracts; the sign-off checks equiv, rtl, structure and placement;
        ``make check-scan-shift-lane`` and ``-top``.
+   * - C-3
+     - Release 2.1 adds LOCK in CTRL bit 2, which holds EPOCH_LEN,
+       EPOCH_LOAD and SKEW_LIMIT from the CTRL write that sets it until the
+       core reset (Specification, section Configuration lock). The change
+       touches the top's register block on ``core_clk`` only: one flop, its
+       set term, three write enables and CTRL's read multiplexer. No port,
+       clock, crossing or partition changes, and the partition's layout and
+       views stay those of release 2.0. It would be shown wrong by a lock
+       that ``hresetn`` clears or the core reset leaves set, a locked
+       register that still takes a write, a lock that holds any other
+       register, a CTRL write with bit 2 set that drops IRQ_EN or
+       RESYNC_ARM, a CTRL write with bit 2 at 0 that clears LOCK, a lock
+       that does not read back, and in the layout by a spare whose
+       connection breaks another net, a cell added, removed, moved or
+       resized, or a change in a thick-metal layer (TopVia1, TopMetal1,
+       TopVia2, TopMetal2).
+     - change
+     - LOCK is added by a patch series to a copy of the RTL and made on
+       release 2.0's routed top with the top's spare cells, connected in
+       Metal1 to Metal5 and Via1 to Via4 alone. ``rtl/`` and the flow stay
+       release 2.0's.
+     - <TEST:bench run of release 2.1 that sets LOCK, writes EPOCH_LEN,
+       EPOCH_LOAD and SKEW_LIMIT and reads them and CTRL back> (a locked
+       register that takes a write, a lock that does not read back);
+       <TEST:bench run of release 2.1 that writes every other register and CTRL
+       with bit 2 at 0 while LOCK is set> (a lock that holds another register,
+       a write that clears LOCK); <TEST:case that sets LOCK, asserts hresetn
+       alone and then core_rst_n, and reads CTRL and the three registers after
+       each> (a lock that ``hresetn`` clears or the core reset leaves set);
+       <TEST:requests-meet case with a CTRL write of bits 2 to 0 at 1 in the
+       cycle in which a resync clears RESYNC_ARM> and <TEST:case with CTRL
+       writes of bit 2 at 1 that set and clear IRQ_EN, judging irq> (a CTRL
+       write with bit 2 set that drops RESYNC_ARM or IRQ_EN); <TEST:planted
+       faults, copies of release 2.1's register file with LOCK on hresetn, a
+       register without its lock term, CTRL bits 1:0 dropped when bit 2 is set,
+       bit 2 read as 0 and LOCK cleared by a write of 0, on each of which the
+       cases above must fail>; sign-off's frozen check of release 2.1's top
+       against release 2.0's routed top, with base_layers, ports, pins, pin
+       order and outline kept and the four thick layers held, and the sign-off goals of
+       no cell added, removed, moved or resized (a thick-metal layer that
+       changes, a connection that changes a cell or a base layer); the sign-off
+       checks equiv, against the patched RTL synthesized as the top was, and
+       lvs of release 2.1's top (a spare whose connection breaks another net);
+       <TEST:spare-cell check on release 2.1's routed top, with the spares that
+       the ECO uses> (a spare output on a net outside the change, which breaks
+       that net, and an unused spare whose input has left its tie).
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput
