@@ -340,9 +340,10 @@ for each of its failing cases, and the table holds no result of them yet.
        bit 2 read as 0 and LOCK cleared by a write of 0, on each of which the
        cases above must fail>; sign-off's frozen check of release 2.1's top
        against release 2.0's routed top, with base_layers, ports, pins, pin
-       order and outline kept and the four thick layers held, and the sign-off goals of
-       no cell added, removed, moved or resized (a thick-metal layer that
-       changes, a connection that changes a cell or a base layer); the sign-off
+       order and outline kept and the four thick layers held, and the
+       sign-off goals of no cell added, removed, moved or resized (a
+       thick-metal layer that changes, a connection that changes a cell or a
+       base layer); the sign-off
        checks equiv, against the patched RTL synthesized as the top was, and
        lvs of release 2.1's top (a spare whose connection breaks another net);
        <TEST:spare-cell check on release 2.1's routed top, with the spares that
