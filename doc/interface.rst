@@ -291,8 +291,8 @@ fourth ``core_clk`` edge after its request toggle changes, as every register
 write does. Release 1.0 has no IRQ_MASK, reads 0 at 0x024 and raises ``irq``
 for any set flag.
 
-Configuration lock
-------------------
+Configuration lock register
+---------------------------
 
 Release 2.1 adds LOCK in CTRL bit 2, which the specification's Configuration
 lock section gives in full.
