@@ -310,14 +310,16 @@ proc eco_nearest_net {pin filter place fanout_limit} {
   }
   return $best
 }
-# the port a clock pin reaches through buffers, inverters and clock gates
+# the port a clock pin reaches through buffers, inverters and clock gates,
+# marked where a gate lies on the way
 proc eco_clock_root {iterm} {
   set net [$iterm getNet]
+  set gated ""
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       set bterms [$net getBTerms]
-      return [expr {[llength $bterms] > 0 ? [[lindex $bterms 0] getName] : "unclocked"}]
+      return [expr {[llength $bterms] > 0 ? "[[lindex $bterms 0] getName]$gated" : "unclocked"}]
     }
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
@@ -326,6 +328,7 @@ proc eco_clock_root {iterm} {
       }
       sg13g2_*lgcp_* {
         set net [[$inst findITerm CLK] getNet]
+        set gated " (gated)"
       }
       default {
         return "[$inst getName]/[[$driver getMTerm] getName]"
@@ -491,9 +494,9 @@ foreach {name use} $spares_used {
   puts $eco_report [format "spare %s %s at %.2f %.2f um: %s" $name [[$inst getMaster] getName] \
     [expr {$x / $dbu}] [expr {$y / $dbu}] $use]
 }
-puts $eco_report "clock net: [$clock_net getName] ([$clock_net getITermCount] loads)"
-puts $eco_report "reset net: [$reset_leaf getName] ([$reset_leaf getITermCount] loads)"
-puts $eco_report "scan enable net: [$enable_net getName] ([$enable_net getITermCount] loads)"
+foreach {what net} [list clock $clock_net reset $reset_leaf "scan enable" $enable_net] {
+  puts $eco_report "$what net: [$net getName] ([expr {[$net getITermCount] - 1}] loads)"
+}
 puts $eco_report "scan link: chain $chain, [$scan_previous getName] > $lock_flop > [$scan_next getName]"
 puts $eco_report "spares used: [expr {[llength $spares_used] / 2}]"
 puts $eco_report "cells changed: 0"

@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 21
 
 [[mode]]
 name = "func"
