@@ -45,7 +45,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
   check-handoff check-handoff-lane check-handoff-top check-handoff-partition signoff-verdict-faults \
   handoff handoff-lane handoff-top equivalence-lane outline signoff excerpts
 
-all: handoff images
+all: handoff handoff-eco-top images
 
 # short excerpts of the last sign-off reports, committed with the results
 excerpts:
@@ -53,19 +53,28 @@ excerpts:
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json signoff/excerpts/$$level.txt; done
 
-# The whole sign-off of both levels, followed by every own check on their
-# final layouts. Each runs whatever the others gave, and the verdict is
+# The whole sign-off of release 2.1, the partition of release 2.0 first and
+# then the ECO's top, followed by every own check on those layouts and the
+# ECO's sources. Each runs whatever the others gave, and the verdict is
 # judged at the end: each level must give SIGNOFF PASS, or SIGNOFF OPEN with
 # only items of signoff/pending, and each own check must pass or be listed
 # there under its target's name without check- (check-rc-correlation as
 # rc_correlation). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := rsmp_lane rsmp_top
-OWN_GROUPS := checks check-correlation check-handoff
+SIGNOFF_LEVELS := rsmp_lane rsmp_top_lock
+OWN_GROUPS := checks check-correlation check-handoff check-eco
 OWN_STATUS := $(BUILD)/signoff/own_checks.status
-FINAL_FILES := LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(TOP)/results/6_final.v \
-  LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(TOP)/results/6_final.def
-signoff: handoff-lane handoff-top
+RELEASE_TOP = $(ECO_TOP)
+FINAL_FILES = LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(RELEASE_TOP)/results/6_final.v \
+  LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(RELEASE_TOP)/results/6_final.def \
+  TOP_SCAN_REPORT=$(RELEASE_TOP)/reports/scan_chains.rpt POWER_TOP_FINAL=$(RELEASE_TOP)/results/6_final \
+  CLOCK_TOP_NETLIST=$(RELEASE_TOP)/results/6_final.v CLOCK_TOP_SPEF='$(RELEASE_TOP)/results/6_final.{corner}.spef' \
+  FLAT_TOP_NETLIST=$(RELEASE_TOP)/results/6_final.v FLAT_TOP_SPEF='$(RELEASE_TOP)/results/6_final.{corner}.spef' \
+  SPARE_TOP_DEF=$(RELEASE_TOP)/results/6_final.def SPARE_TOP_USED=$(RELEASE_TOP)/reports/7_1_spares.txt \
+  PINS_TOP_LEF=$(RELEASE_TOP)/views/rsmp_top.lef \
+  CHECKED_TOP_HANDOFF=$(RELEASE_TOP)/handoff HANDOFF_TOP_RULE=handoff-eco-top HANDOFF_PARENT=$(RELEASE_TOP) \
+  SOURCE_PREFIX=$(ECO_SOURCE)/
+signoff: handoff-lane handoff-eco-top
 	@mkdir -p $(BUILD)/signoff && rm -f $(OWN_STATUS)
 	$(foreach level,$(SIGNOFF_LEVELS),rm -f $(BUILD)/signoff/$(level)/report.json; signoff run signoff/$(level).toml $(SIGNOFF_FLAGS);) true
 	@for group in $(OWN_GROUPS); do \
@@ -326,6 +335,10 @@ finish-top: $(TOP)/results/6_final.odb $(TOP)/results/6_final.gds $(TOP)/reports
 # partition's views against the top that reads them
 LANE_HANDOFF := $(LANE)/handoff
 TOP_HANDOFF := $(TOP)/handoff
+# the top's hand-off that the checks read: release 2.0's by default
+CHECKED_TOP_HANDOFF ?= $(TOP_HANDOFF)
+HANDOFF_TOP_RULE ?= handoff-top
+HANDOFF_PARENT ?= $(TOP)
 HANDOFF_PARENT_LOG := $(TOP)/logs/2_floorplan.log
 HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py
 view_libs = $(foreach corner,slow typ fast,--lib $(corner)=$(1)_$(corner).lib)
@@ -352,14 +365,15 @@ check-handoff: check-handoff-lane check-handoff-top check-handoff-partition
 check-handoff-lane: handoff-lane
 	$(HANDOFF_CHECK) pins --design rsmp_lane --netlist $(LANE_HANDOFF)/rsmp_lane.v \
 	  --physical-netlist $(LANE_HANDOFF)/rsmp_lane.physical.v --lef $(LANE_HANDOFF)/rsmp_lane.lef $(call view_libs,$(LANE_HANDOFF)/rsmp_lane)
-check-handoff-top: handoff-top
-	$(HANDOFF_CHECK) pins --design rsmp_top --netlist $(TOP_HANDOFF)/rsmp_top.v \
-	  --physical-netlist $(TOP_HANDOFF)/rsmp_top.physical.v --lef $(TOP_HANDOFF)/rsmp_top.lef \
-	  $(call view_libs,$(TOP_HANDOFF)/rsmp_top)
-# the partition's views as the top's flow reads them
-check-handoff-partition: handoff-lane handoff-top
+check-handoff-top: $(HANDOFF_TOP_RULE)
+	$(HANDOFF_CHECK) pins --design rsmp_top --netlist $(CHECKED_TOP_HANDOFF)/rsmp_top.v \
+	  --physical-netlist $(CHECKED_TOP_HANDOFF)/rsmp_top.physical.v --lef $(CHECKED_TOP_HANDOFF)/rsmp_top.lef \
+	  $(call view_libs,$(CHECKED_TOP_HANDOFF)/rsmp_top)
+# the partition's views as the top's flow reads them; the ECO's top keeps
+# release 2.0's floorplan, whose log shows them read at both corners
+check-handoff-partition: handoff-lane $(HANDOFF_TOP_RULE)
 	$(HANDOFF_CHECK) use --design rsmp_lane --lef $(LANE)/views/rsmp_lane.lef $(call view_libs,$(LANE)/views/rsmp_lane) \
-	  --parent-netlist $(TOP)/results/6_final.logical.v --log $(HANDOFF_PARENT_LOG) --log-corners slow,fast
+	  --parent-netlist $(HANDOFF_PARENT)/results/6_final.logical.v --log $(HANDOFF_PARENT_LOG) --log-corners slow,fast
 
 # the checks on partition views with a dropped pin, a turned pin and a short
 # bus, and the log check alone on the top's floorplan stage run with them

@@ -420,6 +420,8 @@ check-requests-meet-faults: $(MEET_FAULTS:%=$(MEET)/bad_%.log)
 SPARE := $(CHECKS)/spare_cells
 SPARE_LANE_DEF ?= $(LANE)/results/6_final.def
 SPARE_TOP_DEF ?= $(TOP)/results/6_final.def
+# a metal-only change's report, whose spares may be connected
+SPARE_TOP_USED ?=
 # distance bounds in um, derived in the specification (Spare cells)
 SPARE_BOUND_LANE ?= 270
 SPARE_BOUND_TOP ?= 180
@@ -429,7 +431,7 @@ SPARE_CLUSTERS_TOP ?= 11
 spare_cells = $(PYTHON) scripts/spare_cells.py $(1) --lef $(KIT_CELL_LEF) --lef $(KIT_SRAM_LEF) --lib $(KIT_CELL_LIB_TYP)
 spare_cells_lane = $(call spare_cells,$(1)) --level lane --bound $(SPARE_BOUND_LANE) --clusters $(SPARE_CLUSTERS_LANE)
 spare_cells_top = $(call spare_cells,$(1)) --lef $(LANE)/views/rsmp_lane.lef --level top --bound $(SPARE_BOUND_TOP) \
-  --clusters $(SPARE_CLUSTERS_TOP)
+  --clusters $(SPARE_CLUSTERS_TOP) $(if $(SPARE_TOP_USED),--used $(SPARE_TOP_USED))
 
 .PHONY: check-spare-cells-lane check-spare-cells-top check-spare-cells-faults
 checks: check-spare-cells-lane check-spare-cells-top

@@ -74,3 +74,40 @@ eco-finish: $(ECO_TOP)/results/6_final.odb $(ECO_TOP)/results/6_final.gds $(ECO_
 eco-top: eco-synth eco-finish
 handoff-eco-top: eco-top $(ECO_TOP_VIEWS)
 	$(call handoff,$(ECO_TOP),rsmp_top,$(ECO_TOP)/handoff)
+
+# The ECO's start is release 2.0's routed top as this checkout rebuilds it,
+# and its partition is release 2.0's: both final DEF files must equal the
+# release build's, whose digests make eco-start-digests wrote once on it.
+ECO_START_DIGESTS := eco/release_2_0.sha256
+ECO_START_FILES := $(TOP)/results/6_final.def $(LANE)/results/6_final.def
+.PHONY: check-eco check-eco-start check-eco-start-faults eco-start-digests
+check-eco: check-eco-start
+check-faults: check-eco-start-faults
+eco-start-digests: $(ECO_START_FILES)
+	sha256sum $(ECO_START_FILES) > $(ECO_START_DIGESTS)
+check-eco-start: $(ECO_START_FILES)
+	sha256sum --check --strict $(ECO_START_DIGESTS)
+
+# a start whose DEF differs in one coordinate must fail
+ECO_START_FAULTS := $(BUILD)/eco_faults/start
+check-eco-start-faults: $(ECO_START_FILES)
+	@rm -rf $(ECO_START_FAULTS) && mkdir -p $(ECO_START_FAULTS)/$(TOP)/results $(ECO_START_FAULTS)/$(LANE)/results
+	cp $(LANE)/results/6_final.def $(ECO_START_FAULTS)/$(LANE)/results/
+	sed '0,/ PLACED ( \([0-9]*\)0 /s// PLACED ( \15 /' $(TOP)/results/6_final.def > $(ECO_START_FAULTS)/$(TOP)/results/6_final.def
+	! cmp -s $(TOP)/results/6_final.def $(ECO_START_FAULTS)/$(TOP)/results/6_final.def
+	@if (cd $(ECO_START_FAULTS) && sha256sum --check --strict $(CURDIR)/$(ECO_START_DIGESTS)); then \
+	  echo "check-eco-start-faults: the check passed, expected a failure"; exit 1; fi; \
+	echo "check-eco-start-faults: failed as expected"
+
+# the spare check on the ECO's layout with a used spare left off its list,
+# and with an unused spare listed in place of a used one
+SPARE_USED_FAULTS := $(BUILD)/eco_faults/spares
+.PHONY: check-spare-cells-used-faults
+check-faults: check-spare-cells-used-faults
+check-spare-cells-used-faults: $(ECO_TOP)/results/6_final.def $(ECO_TOP)/results/7_1_metal.odb
+	@mkdir -p $(SPARE_USED_FAULTS) $(CHECKS)/faults
+	grep -v "_mux2_0 " $(ECO_TOP)/reports/7_1_spares.txt > $(SPARE_USED_FAULTS)/unlisted.txt
+	sed 's/_nand2_0 sg13g2_nand2_1/_nand2_1 sg13g2_nand2_1/' $(ECO_TOP)/reports/7_1_spares.txt > $(SPARE_USED_FAULTS)/idle.txt
+	! cmp -s $(ECO_TOP)/reports/7_1_spares.txt $(SPARE_USED_FAULTS)/idle.txt
+	$(call expect_failure,spare_used_unlisted,$(call spare_cells_top,$(ECO_TOP)/results/6_final.def) --used $(SPARE_USED_FAULTS)/unlisted.txt)
+	$(call expect_failure,spare_used_idle,$(call spare_cells_top,$(ECO_TOP)/results/6_final.def) --used $(SPARE_USED_FAULTS)/idle.txt)

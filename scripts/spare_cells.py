@@ -304,6 +304,23 @@ class SpareCheck:
         if not self.spares:
             raise CheckError(f"no spare cell in {args.def_file}")
 
+        # spares that a metal-only change connected, from its report
+        self.used = {}
+        if args.used:
+            for line in read_text(args.used, "list of used spares").splitlines():
+                match = re.match(r"^spare (\S+) (\S+) at [\d.]+ [\d.]+ um: (.+)$", line)
+                if match:
+                    name, master, use = match.groups()
+                    if name not in self.spares:
+                        raise CheckError(f"used spare {name} is no spare of {args.def_file}")
+                    if self.spares[name]["master"] != master:
+                        raise CheckError(f"used spare {name} is a {self.spares[name]['master']}, not a {master}")
+                    self.used[name] = use
+            if not self.used:
+                raise CheckError(f"no 'spare NAME MASTER at X Y um: USE' line in {args.used}")
+            for name, use in sorted(self.used.items()):
+                print(f"used {name} {self.spares[name]['master']}: {use}")
+
     def net_of(self, instance, pin):
         return self.design["pin_net"].get((instance, pin))
 
@@ -403,7 +420,7 @@ class SpareCheck:
         untied = []
         inputs = 0
         for spare in sorted(self.spares.values(), key=lambda spare: spare["name"]):
-            if spare["kind"] in ("tie", "tiehi"):
+            if spare["kind"] in ("tie", "tiehi") or spare["name"] in self.used:
                 continue
             for pin in sorted(pins_of(self.library[spare["master"]], "INPUT")):
                 inputs += 1
@@ -419,28 +436,36 @@ class SpareCheck:
         for entry in untied:
             pin = entry.split()[0].split("/")[-1]
             by_pin[pin] = by_pin.get(pin, 0) + 1
-        self.report(not untied, f"{inputs - len(untied)} of {inputs} spare inputs tied low in their own cluster"
+        self.report(not untied, f"{inputs - len(untied)} of {inputs} inputs of unused spares tied low in their own cluster"
                     + (f"; untied by pin: {', '.join(f'{pin} {count}' for pin, count in sorted(by_pin.items()))}; "
                        f"{'; '.join(untied[:SHOWN])}" if untied else ""))
 
     def check_outputs(self):
         driving = []
+        idle = []
         outputs = 0
         for spare in sorted(self.spares.values(), key=lambda spare: spare["name"]):
             if spare["kind"] == "tie":
                 continue
             master = self.library[spare["master"]]
+            loads = 0
             for pin in sorted(pins_of(master, "OUTPUT") + pins_of(master, "INOUT")):
-                outputs += 1
                 net = self.net_of(spare["name"], pin)
-                if net is None:
+                others = [] if net is None else [connection for connection in self.design["nets"][net]["connections"]
+                                                 if connection != (spare["name"], pin)]
+                loads += len(others)
+                if spare["name"] in self.used:
                     continue
-                others = [connection for connection in self.design["nets"][net]["connections"]
-                          if connection != (spare["name"], pin)]
+                outputs += 1
                 if others:
                     driving.append(f"{spare['name']}/{pin} drives {net} ({len(others)} other pins)")
-        self.report(not driving, f"{outputs - len(driving)} of {outputs} outputs of spare gates, flops and tie-high cells "
-                    "drive nothing" + (f"; {'; '.join(driving[:SHOWN])}" if driving else ""))
+            if spare["name"] in self.used and loads == 0:
+                idle.append(spare["name"])
+        self.report(not driving, f"{outputs - len(driving)} of {outputs} outputs of unused spare gates, flops and "
+                    "tie-high cells drive nothing" + (f"; {'; '.join(driving[:SHOWN])}" if driving else ""))
+        if self.used:
+            self.report(not idle, f"{len(self.used) - len(idle)} of {len(self.used)} used spares drive a load"
+                        + (f"; idle: {', '.join(idle[:SHOWN])}" if idle else ""))
 
     def clock_nets(self):
         nets = set()
@@ -458,7 +483,7 @@ class SpareCheck:
 
     def check_flops(self):
         clocks = self.clock_nets()
-        flops = [spare for spare in self.spares.values() if spare["kind"] == "flop"]
+        flops = [spare for spare in self.spares.values() if spare["kind"] == "flop" and spare["name"] not in self.used]
         clocked = []
         open_data = []
         floating = 0
@@ -474,7 +499,7 @@ class SpareCheck:
                 net = self.net_of(flop["name"], pin)
                 if net not in self.tie_nets:
                     open_data.append(f"{flop['name']}/{pin} on {net or 'no net'}")
-        self.report(not clocked, f"{len(clocked)} of {len(flops)} spare flops with {FLOP_CLOCK_PIN} on a clock net "
+        self.report(not clocked, f"{len(clocked)} of {len(flops)} unused spare flops with {FLOP_CLOCK_PIN} on a clock net "
                     f"({floating} with {FLOP_CLOCK_PIN} unconnected)" + (f"; {'; '.join(clocked[:SHOWN])}" if clocked else ""))
         self.report(not open_data, f"{len(flops) * len(FLOP_DATA_PINS) - len(open_data)} of "
                     f"{len(flops) * len(FLOP_DATA_PINS)} spare flop pins {', '.join(FLOP_DATA_PINS)} on a tie net"
@@ -484,7 +509,16 @@ class SpareCheck:
         components = self.design["components"]
         dbu = self.design["dbu"]
         centres = {}
+        remaining = {}
+        for spare in self.spares.values():
+            if spare["name"] not in self.used and spare["kind"] not in ("tie", "tiehi"):
+                remaining[spare["kind"]] = remaining.get(spare["kind"], 0) + 1
+        if self.used:
+            print("unused spares: " + ", ".join(f"{kind} {count}" for kind, count in sorted(remaining.items())))
         for cluster, members in self.clusters.items():
+            # a cluster counts while it keeps a free flop
+            if not any(spare["kind"] == "flop" and spare["name"] not in self.used for spare in members):
+                continue
             points = [cell_centre(components[spare["name"]], self.library[spare["master"]], dbu)
                       for spare in members if components[spare["name"]]["location"]]
             if points:
@@ -508,7 +542,8 @@ class SpareCheck:
             if worst is None or distance > worst[0]:
                 worst = (distance, name, (x, y), cluster)
         distance, name, (x, y), cluster = worst
-        print(f"{len(registers)} registers (flip-flops and latches other than spares), {len(centres)} cluster centres")
+        print(f"{len(registers)} registers (flip-flops and latches other than spares), {len(centres)} cluster centres"
+              + (" of clusters with a free flop" if self.used else ""))
         self.report(beyond == 0, f"largest distance from a register to the nearest cluster {distance:.1f} um, "
                     f"bound {self.args.bound:g} um ({name} at {x:.1f} {y:.1f}, nearest {cluster} at "
                     f"{centres[cluster][0]:.1f} {centres[cluster][1]:.1f})"
@@ -530,6 +565,7 @@ def main():
     parser.add_argument("--level", required=True, choices=("lane", "top"), help="the level's spare grid in the settings")
     parser.add_argument("--bound", type=float, required=True, help="largest distance from a register to a cluster, um")
     parser.add_argument("--clusters", type=int, help="number of clusters expected")
+    parser.add_argument("--used", help="report of a metal-only change, whose 'spare' lines name the spares it used")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", action="append", default=[],
                         help="cell and macro LEF files; the kit's cell and SRAM LEF by default")
