@@ -420,15 +420,21 @@ equivalence-lane: $(LANE)/results/3_place.odb
 	$(call equivalence,rsmp_lane,$(LANE)/results/3_place.v,core_clk lane_clk,core_rst_n lane_rst_n,$(LANE_RTL),$(LANE)/results/1_stages)
 
 # layout pictures for the documents
-images: doc/images/rsmp_lane.png doc/images/rsmp_top.png
+images: doc/images/rsmp_lane.png doc/images/rsmp_top.png doc/images/rsmp_top_eco.png
 doc/images/rsmp_lane.png: $(LANE)/results/6_final.odb flow/picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen BLOCKS= PICTURE_DEF=$(LANE)/results/6_final.def PICTURE_FILE=$@ \
 	  PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(LANE)/logs/picture.log 2>&1 || { tail -20 $(LANE)/logs/picture.log; exit 1; }
-doc/images/rsmp_top.png: $(TOP)/results/6_final.odb flow/picture.tcl $(LANE_VIEWS)
+doc/images/rsmp_top.png: $(RELEASE_TOP)/results/6_final.odb flow/picture.tcl $(LANE_VIEWS)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views PICTURE_DEF=$(TOP)/results/6_final.def \
-	  PICTURE_FILE=$@ PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views PICTURE_DEF=$(RELEASE_TOP)/results/6_final.def \
+	  PICTURE_FILE=$@ PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(RELEASE_TOP)/logs/picture.log 2>&1 || { tail -20 $(RELEASE_TOP)/logs/picture.log; exit 1; }
+# the spare cluster that the ECO used, with the nets it routed
+doc/images/rsmp_top_eco.png: $(ECO_TOP)/results/6_final.odb flow/picture.tcl $(LANE_VIEWS)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views PICTURE_DEF=$(ECO_TOP)/results/6_final.def \
+	  PICTURE_AREA="2300 560 2420 760" PICTURE_NETS=$(ECO_TOP)/results/7_1_spares.nets PICTURE_CELLS="spare_x0_y4_*" \
+	  PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 openroad -gui flow/picture.tcl > $(ECO_TOP)/logs/picture_eco.log 2>&1 || { tail -20 $(ECO_TOP)/logs/picture_eco.log; exit 1; }
 
 clean:
 	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE) $(ECO_TRIAL) $(BUILD)/eco_faults $(HANDOFF_FAULTS) $(VERDICT_CASES)
