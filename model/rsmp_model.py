@@ -48,9 +48,11 @@ WINDOW_TOP_DELAY = 2
 WINDOW_PART_DELAY = 2
 
 # A written sample enters the synchronized write pointer this many core cycles
-# after the first core edge that follows its write edge, and so does the
-# marker toggle.
+# after the first core edge that follows its write edge. The marker toggle has
+# no decode register after its two synchronizer stages, so the read side sees
+# a marker one cycle earlier than its sample.
 WRITE_SYNC_LAG = 2
+MARKER_SYNC_LAG = 1
 
 # A lane register or CTRL write issued by the bench at time t takes effect
 # this many core cycles after the first core edge that follows t.
@@ -277,7 +279,8 @@ class WriteTimeline:
             marker, i_value, q_value = unpack_lane_word(lines[current])
             tag = 0 if marker else (tag + 1) % 128
             write_ps = time + period
-            visible = first_edge_after(write_ps, core["first_edge_ps"], core["period_ps"]) + WRITE_SYNC_LAG
+            crossed = first_edge_after(write_ps, core["first_edge_ps"], core["period_ps"])
+            visible = crossed + WRITE_SYNC_LAG
             segment = self.segments[-1]
             segment["visible"].append(visible)
             segment["line"].append(current)
@@ -285,7 +288,7 @@ class WriteTimeline:
             segment["q"].append(q_value)
             segment["tag"].append(tag)
             if marker:
-                segment["markers"].append((visible, len(segment["visible"]) - 1))
+                segment["markers"].append((crossed + MARKER_SYNC_LAG, len(segment["visible"]) - 1))
 
     def segment_at(self, time_ps):
         current = self.segments[0]
