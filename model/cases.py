@@ -303,7 +303,55 @@ def resets():
     return case
 
 
+def marker_seen(case, lane, number):
+    """Core cycle from which the read side sees the toggle of the lane's marker number, 0 the first."""
+    clock = case["clocks"]["lane_clk"][lane]
+    settings = case["lanes"][lane]
+    line = settings["analog"]["marker_offset"] + number * case["pilot"]["period_chips"]
+    end_ps = core_edge(case["run_cycles"] + 8)
+    sending = [time for time in model.lane_edges(clock, [], end_ps) if time >= settings["start_ps"]]
+    write_ps = sending[line] + clock["period_ps"]
+    return model.first_edge_after(write_ps, CORE_FIRST_EDGE, CORE_PERIOD) + model.MARKER_SYNC_LAG
+
+
+def settle():
+    case = base_case(
+        "settle",
+        "EPOCH_LOAD = 300 and an armed strobe align the epoch before the lanes acquire. Two "
+        "armed strobes on time then send every lane back to ACQUIRE. After the first, lane 0's "
+        "read side records the marker toggle one cycle before it first sees the toggle of its "
+        "next marker, so it uses that marker. After the second it records the toggle in the "
+        "cycle in which it first sees it, so lane 0 waits one more epoch, while lanes 1 to 3, "
+        "whose markers come 20 cycles later, use theirs. The case sits on this decision of the "
+        "model, and summary.txt warns of it.",
+        8600)
+    # the first resync loads the counter, which the model's count from reset does not follow
+    first = 200
+    load = 300
+    rollover = first + 1 + EPOCH_LENGTH - load
+    place_markers(case, rollover + EPOCH_LENGTH, [MARKER_LEAD] + [MARKER_LEAD - 20] * 3)
+
+    # the lanes take the resync pulse four cycles after the strobe register, and record seven after that
+    record_lag = 4 + model.SETTLE_CYCLES
+    strobes = [marker_seen(case, 0, 2) - 1 - record_lag, marker_seen(case, 0, 4) - record_lag]
+    registers = [
+        {"time_ps": mid_cycle(40), "address": model.AHB_EPOCH_LOAD, "data": load},
+        {"time_ps": mid_cycle(60), "address": model.AHB_CTRL, "data": 1},
+        {"time_ps": mid_cycle(400), "address": model.AHB_STATUS, "data": 0xFFFF},
+    ]
+    for strobe in strobes:
+        registers += [
+            {"time_ps": mid_cycle(strobe - 100), "address": model.AHB_EPOCH_LOAD,
+             "data": (strobe - rollover) % EPOCH_LENGTH + 1},
+            {"time_ps": mid_cycle(strobe - 80), "address": model.AHB_CTRL, "data": 1},
+        ]
+    case["registers"] = registers
+    case["epoch_strobe_ps"] = [mid_cycle(strobe - 1) for strobe in [first] + strobes]
+    return case
+
+
 BUILDERS = {
+    "settle": settle,
     "fifo": fifo,
     "offsets": offsets,
     "resets": resets,

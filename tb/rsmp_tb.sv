@@ -748,7 +748,7 @@ module rsmp_tb;
 
   function automatic string default_case(input string name);
     case (name)
-      "marker", "contention", "window", "rollover", "resync", "fifo", "offsets", "resets": return name;
+      "marker", "contention", "window", "rollover", "resync", "fifo", "offsets", "resets", "settle": return name;
       default: return "workload";
     endcase
   endfunction
@@ -2180,7 +2180,7 @@ module rsmp_tb;
     case (name)
       "workload": test_workload();
       "marker": test_marker();
-      "contention", "rollover": test_case_run(name);
+      "contention", "rollover", "settle": test_case_run(name);
       "window": test_window();
       "resync": test_resync();
       "fifo": test_fifo();

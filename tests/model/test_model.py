@@ -172,6 +172,47 @@ def test_resync_status():
     assert simulation.status["count"] == 0
 
 
+def test_marker_seen_before_its_sample():
+    simulation, _ = model.simulate(case_dir("resync"))
+    for timeline in simulation.timelines:
+        markers = [marker for segment in timeline.segments for marker in segment["markers"]]
+        assert len(markers) >= 5
+        for segment in timeline.segments:
+            for seen, index in segment["markers"]:
+                assert seen == segment["visible"][index] - model.WRITE_SYNC_LAG + model.MARKER_SYNC_LAG
+    assert model.MARKER_SYNC_LAG == model.WRITE_SYNC_LAG - 1
+
+
+def searches_after_resyncs(lag):
+    saved = model.MARKER_SYNC_LAG
+    model.MARKER_SYNC_LAG = lag
+    try:
+        simulation, _ = model.simulate(case_dir("settle"))
+    finally:
+        model.MARKER_SYNC_LAG = saved
+    resyncs = sorted(simulation.resync_cycles)
+    first = {}
+    for resync in resyncs[1:]:
+        for lane in range(4):
+            first[resync, lane] = min(cycle for cycle, event in simulation.events
+                                      if cycle > resync and event.startswith(f"lane {lane} search"))
+    return simulation, resyncs[1:], first
+
+
+def test_marker_in_the_record_cycle():
+    simulation, (early, meet), first = searches_after_resyncs(model.MARKER_SYNC_LAG)
+    assert "cycle 3648: lane 0 marker visible at 3649, settle ends at 3648" in simulation.warnings
+    assert "cycle 5649: lane 0 marker visible at 5649, settle ends at 5649" in simulation.warnings
+    assert all(first[early, lane] == first[early, 0] for lane in range(4))
+    assert all(first[meet, lane] == first[meet, 1] for lane in (2, 3))
+    assert first[meet, 0] == first[meet, 1] + cases.EPOCH_LENGTH
+
+    # a model that takes the toggle with its sample uses the marker met by the record
+    _, (early, meet), late = searches_after_resyncs(model.WRITE_SYNC_LAG)
+    assert all(late[meet, lane] == first[meet, 1] for lane in range(4))
+    assert late[early, 0] == first[early, 0]
+
+
 # interrupt mask
 
 def test_interrupt_rule():
