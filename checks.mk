@@ -414,6 +414,33 @@ check-requests-meet-faults: $(MEET_FAULTS:%=$(MEET)/bad_%.log)
 	@mkdir -p $(CHECKS)/faults
 	$(foreach fault,$(MEET_FAULTS),$(call meet_fault,$(fault)))
 
+# the marker toggle against ACQUIRE's record after a resync, on the RTL with the
+# model's vectors: tests/cases/settle has lane 0 first see the toggle one cycle
+# after the record, and then in the record's cycle
+SETTLE := $(CHECKS)/marker_record
+
+.PHONY: check-marker-record check-marker-record-faults
+checks: check-marker-record
+check-faults: check-marker-record-faults
+
+$(SETTLE)/rtl.log: FORCE
+	@mkdir -p $(SETTLE)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=settle $(CASE_ROOT_ARG))
+
+check-marker-record: $(SETTLE)/rtl.log
+	$(PYTHON) scripts/bench_verdict.py $< --test settle
+
+# the same run against the expectation of a model that takes the toggle one
+# cycle late, and on a copy of the RTL whose ACQUIRE records it one cycle early
+check-marker-record-faults:
+	@mkdir -p $(CHECKS)/faults $(SETTLE)
+	$(PYTHON) $(CASES)/settle/make_bad.py $(SETTLE)/late_toggle
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(SETTLE)/late_toggle.log,+test=settle +case=../../$(SETTLE)/late_toggle)
+	$(call expect_failure,marker_record_late_toggle,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/late_toggle.log --test settle)
+	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(SETTLE)/short_wait --fault short_wait
+	$(call simulate,$(BENCH_FILES) -f $(SETTLE)/short_wait/files.f,rsmp_tb,$(SETTLE)/short_wait.log,+test=settle $(CASE_ROOT_ARG))
+	$(call expect_failure,marker_record_short_wait,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/short_wait.log --test settle)
+
 # spare cells of the final layouts: kinds and counts, complete clusters, tied
 # inputs, free outputs, the spare flops' pins, and the distance from every
 # register of the level to the nearest cluster

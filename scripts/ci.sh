@@ -64,6 +64,8 @@ step sync-jitter make check-sync-jitter
 step sync-jitter-faults make check-sync-jitter-faults
 step requests-meet make check-requests-meet
 step requests-meet-faults make -j4 check-requests-meet-faults SIM_THREADS=1
+step marker-record make check-marker-record
+step marker-record-faults make check-marker-record-faults
 # both levels' function checks side by side, each in its own folder
 background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
