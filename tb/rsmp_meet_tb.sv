@@ -23,7 +23,7 @@ module rsmp_meet_tb;
   // the pilot and the markers repeat every 1000 samples at the core rate
   localparam int REWIND_SAMPLES = 20000;
 
-  localparam longint WATCHDOG_CYCLES = 120_000;
+  localparam longint WATCHDOG_CYCLES = 200_000;
 
   // clocks and stimulus
   logic       core_clk;
@@ -31,6 +31,7 @@ module rsmp_meet_tb;
   logic [3:0] lane_clk;
   logic       clocks_on;
   int         lane_first_ps [4];
+  int         lane_period_ps [4];
 
   logic       core_rst_n;
   logic       hresetn;
@@ -84,6 +85,7 @@ module rsmp_meet_tb;
     epoch_length = 1000;
     run_over = 1'b0;
     lane_first_ps = '{1300, 3100, 4900, 6400};
+    lane_period_ps = '{LANE_PERIOD_PS, LANE_PERIOD_PS, LANE_PERIOD_PS, LANE_PERIOD_PS};
   end
 
   rsmp_clock u_core_clock (
@@ -117,7 +119,7 @@ module rsmp_meet_tb;
   for (genvar k = 0; k < 4; k++) begin : g_lane
     rsmp_clock u_clock (
       .enable        (clocks_on),
-      .period_ps     (LANE_PERIOD_PS),
+      .period_ps     (lane_period_ps[k]),
       .first_edge_ps (lane_first_ps[k]),
       .clk           (lane_clk[k])
     );
@@ -699,6 +701,47 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
+  // Lane 1 floods from FLOOD_START lane cycles after a marker. Its clock runs at FLOOD_PERIOD_PS for
+  // FLOOD_EDGES cycles, which takes its fill past 500 and gains FLOOD_GAIN samples, and it then sends nothing
+  // for FLOOD_GAIN cycles at its own period, so that its stream and its next marker are where they would have
+  // been. FLOOD_EDGES is a multiple of three, so the fast cycles end on the lane's own clock grid.
+  localparam int FLOOD_LANE = 1;
+  localparam int FLOOD_START = 100;
+  localparam int FLOOD_PERIOD_PS = 5000;
+  localparam int FLOOD_EDGES = 840;
+  localparam int FLOOD_GAIN = FLOOD_EDGES * (LANE_PERIOD_PS - FLOOD_PERIOD_PS) / LANE_PERIOD_PS;
+  localparam int FLOOD_END = FLOOD_START + FLOOD_EDGES + 20;
+
+  task automatic flood_start(output longint marker);
+    logic [31:0] data;
+
+    wait_lane_track(FLOOD_LANE);
+    wait_marker(FLOOD_LANE, marker);
+    fork
+      begin
+        repeat (FLOOD_START)
+          lane_edge(FLOOD_LANE);
+        #1ns;
+        lane_period_ps[FLOOD_LANE] = FLOOD_PERIOD_PS;
+        repeat (FLOOD_EDGES)
+          lane_edge(FLOOD_LANE);
+        #1ns;
+        lane_period_ps[FLOOD_LANE] = LANE_PERIOD_PS;
+        lane_sending[FLOOD_LANE] = 1'b0;
+        repeat (FLOOD_GAIN)
+          lane_edge(FLOOD_LANE);
+        #1ns;
+        lane_sending[FLOOD_LANE] = 1'b1;
+      end
+    join_none
+    read_on_edge(lane_address(FLOOD_LANE, LANE_STATE), marker + FILL_READ_EDGE, data);
+    if (trial_fill < 0)
+      trial_fill = int'(data[25:16]);
+    else if (int'(data[25:16]) != trial_fill || data[1:0] != 2'(STATE_TRACK))
+      report_error($sformatf("lane %0d STATE %h before it floods, the first trial had fill %0d in TRACK", FLOOD_LANE,
+                             data, trial_fill));
+  endtask
+
   // A slip at a known cycle. Lane 1 is reset after a marker and acquires on the next one, so it starts each
   // trial in the same state, and one of its samples is not offered DROP_START lane cycles after the marker it
   // tracks through. Its loop then requests a slip on the same cycle in every trial. The grant shows as the one
@@ -1193,6 +1236,7 @@ module rsmp_meet_tb;
   localparam int FLAG_COUNT = 2;
   localparam int FLAG_UNDERFLOW = 3;
   localparam int FLAG_SKEW = 4;
+  localparam int FLAG_OVERFLOW = 5;
 
   function automatic logic [15:0] flag_bits(input int kind);
     case (kind)
@@ -1200,6 +1244,7 @@ module rsmp_meet_tb;
       FLAG_SYNC: return 16'h3 << STATUS_SYNC_GEN;
       FLAG_COUNT: return 16'h000f;
       FLAG_UNDERFLOW: return 16'h1 << (STATUS_UNDERFLOW + STARVE_LANE);
+      FLAG_OVERFLOW: return 16'h1 << (STATUS_OVERFLOW + FLOOD_LANE);
       default: return 16'h1 << STATUS_SKEW;
     endcase
   endfunction
@@ -1210,6 +1255,7 @@ module rsmp_meet_tb;
       FLAG_SYNC: return "SYNC_GEN and SYNC_NOROLL";
       FLAG_COUNT: return "COUNT_FLAG";
       FLAG_UNDERFLOW: return $sformatf("UNDERFLOW %0d", STARVE_LANE);
+      FLAG_OVERFLOW: return $sformatf("OVERFLOW %0d", FLOOD_LANE);
       default: return "SKEW";
     endcase
   endfunction
@@ -1218,6 +1264,7 @@ module rsmp_meet_tb;
   // UNDERFLOW flag sets when it starves
   longint mismatch_count = -1;
   longint underflow_flag_offset = -1;
+  longint overflow_flag_offset = -1;
 
   // starts the flag's event and gives the edge on which the flag will be set
   task automatic raise_flag(input int kind, output longint flag_edge, output longint marker);
@@ -1236,14 +1283,19 @@ module rsmp_meet_tb;
         starve_start(marker);
         flag_edge = marker + underflow_flag_offset;
       end
+      FLAG_OVERFLOW: begin
+        flood_start(marker);
+        flag_edge = marker + overflow_flag_offset;
+      end
       default: flag_edge = core_cycle + 40;
     endcase
   endtask
 
-  // An IRQ_MASK write that takes effect on the edge that sets the flags, clearing or setting their mask bits.
-  // The level register takes the flags and the mask together on the next edge, so a write that clears the
-  // bits keeps irq low and one that sets them raises it. SKEW is set before the write too.
-  task automatic mask_meets_flag(input int kind, input logic set_bits, input int phase);
+  // An IRQ_MASK write that takes effect on the edge that sets the flags, or offset edges after it, clearing or
+  // setting their mask bits. The level register takes the flags and the mask together on the next edge, so a
+  // write on the flags' edge that clears the bits keeps irq low and one that sets them raises it. SKEW is set
+  // before the write too.
+  task automatic mask_meets_flag(input int kind, input logic set_bits, input int phase, input int offset = 0);
     logic [15:0] bits;
     logic [15:0] mask_before;
     logic [15:0] mask_written;
@@ -1251,12 +1303,17 @@ module rsmp_meet_tb;
     longint marker;
     longint changes [$];
     logic start;
+    logic level;
+    logic next;
     string what;
 
     bits = flag_bits(kind);
     mask_before = set_bits ? ~bits : 16'hffff;
     mask_written = set_bits ? 16'hffff : ~bits;
-    what = $sformatf("%s, IRQ_MASK %h to %h, %s", flag_name(kind), mask_before, mask_written, sample_name(phase));
+    what = $sformatf("%s, IRQ_MASK %h to %h%s, %s", flag_name(kind), mask_before, mask_written,
+                     offset == 0 ? "" : $sformatf(" %0d %s %s the flag's", offset < 0 ? -offset : offset,
+                                                  offset == 1 || offset == -1 ? "edge" : "edges",
+                                                  offset < 0 ? "before" : "after"), sample_name(phase));
     reg_write(ADDR_IRQ_MASK, {16'h0, mask_before});
     if (kind == FLAG_SKEW)
       clear_status(16'h7fff);
@@ -1264,9 +1321,17 @@ module rsmp_meet_tb;
       clear_status(16'hffff);
     start = kind == FLAG_SKEW && !set_bits;
     raise_flag(kind, flag_edge, marker);
-    if (set_bits || kind == FLAG_SKEW)
-      changes.push_back(flag_edge + 1);
-    write_with_irq(ADDR_IRQ_MASK, {16'h0, mask_written}, flag_edge, phase, start, changes, what);
+
+    // the level register's changes, each on the edge after the flags and the mask that it takes
+    level = start;
+    for (longint edge_index = flag_edge - 2; edge_index <= flag_edge + offset + 1; edge_index++) begin
+      next = (kind == FLAG_SKEW || edge_index >= flag_edge)
+             && (edge_index >= flag_edge + offset ? set_bits : !set_bits);
+      if (next != level)
+        changes.push_back(edge_index + 1);
+      level = next;
+    end
+    write_with_irq(ADDR_IRQ_MASK, {16'h0, mask_written}, flag_edge + offset, phase, start, changes, what);
     expect_status(16'hffff, bits, what);
     expect_register(ADDR_IRQ_MASK, '1, {16'h0, mask_written}, what);
 
@@ -1288,6 +1353,8 @@ module rsmp_meet_tb;
     end
     if (marker >= 0)
       wait_core_edge(marker + STARVE_START + STARVE_CYCLES + 20);
+    if (marker >= 0 && kind == FLAG_OVERFLOW)
+      wait_core_edge(marker + FLOOD_END);
   endtask
 
   // each flag meets a write that clears its mask bits and one that sets them, each with an hclk edge in the
@@ -1362,6 +1429,75 @@ module rsmp_meet_tb;
     else
       mask_meets_flags(FLAG_UNDERFLOW);
     wait_tracking("after the underflow meets");
+    clear_status(16'hffff);
+    case_end();
+  endtask
+
+  // STATUS reads placed after lane 1's marker in flooding trials find the first that shows its OVERFLOW flag,
+  // which sets on the edge before. The first trial reads every READ_STEP edges, and each later trial halves the
+  // span with one read.
+  task automatic flood_reads(input longint offsets [$], output logic [15:0] seen [$]);
+    longint marker;
+    logic [31:0] data;
+
+    clear_status(16'hffff);
+    flood_start(marker);
+    seen = {};
+    foreach (offsets[i]) begin
+      read_on_edge(ADDR_STATUS, marker + offsets[i], data);
+      seen.push_back(data[15:0]);
+    end
+    wait_core_edge(marker + FLOOD_END);
+  endtask
+
+  task automatic case_irq_mask_overflow();
+    logic [15:0] flag;
+    longint offsets [$];
+    logic [15:0] seen [$];
+    longint low;
+    longint high;
+    longint middle;
+
+    case_begin("irq_mask_overflow");
+    flag = flag_bits(FLAG_OVERFLOW);
+    for (longint offset = FILL_READ_EDGE + READ_STEP; offset < FLOOD_END - 20; offset += READ_STEP)
+      offsets.push_back(offset);
+    flood_reads(offsets, seen);
+    low = -1;
+    high = -1;
+    foreach (seen[i])
+      if (high < 0 && (seen[i] & flag) != 16'h0)
+        high = offsets[i];
+      else if (high < 0)
+        low = offsets[i];
+    if (low < 0 || high < 0 || seen[0] != 16'h0 || seen[$] != flag)
+      report_error($sformatf("STATUS flags %h to %h while lane %0d floods, expected 0000 to %h", seen[0], seen[$],
+                             FLOOD_LANE, flag));
+    else begin
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        offsets = '{middle};
+        flood_reads(offsets, seen);
+        if ((seen[0] & flag) != 16'h0)
+          high = middle;
+        else
+          low = middle;
+      end
+      overflow_flag_offset = high - 1;
+      $display("OVERFLOW %0d sets on edge %0d after the marker, with fill %0d in TRACK before the flood", FLOOD_LANE,
+               overflow_flag_offset, trial_fill);
+
+      // on the flag's edge, and one edge before and after it
+      mask_meets_flags(FLAG_OVERFLOW);
+      reg_write(ADDR_CTRL, 32'h2);
+      for (int offset = -1; offset <= 1; offset += 2) begin
+        mask_meets_flag(FLAG_OVERFLOW, 1'b0, SAMPLE_NEXT, offset);
+        mask_meets_flag(FLAG_OVERFLOW, 1'b1, SAMPLE_NEXT, offset);
+      end
+      reg_write(ADDR_IRQ_MASK, 32'h0000_ffff);
+      reg_write(ADDR_CTRL, 32'h0);
+    end
+    wait_tracking("after the overflow meets");
     clear_status(16'hffff);
     case_end();
   endtask
@@ -1649,6 +1785,7 @@ module rsmp_meet_tb;
     case_marker_closed();
     case_underflow_clear();
     case_irq_mask_underflow();
+    case_irq_mask_overflow();
     case_slips_read();
     case_slip_resync();
     case_resync_settle();
