@@ -395,9 +395,10 @@ check-requests-meet: $(MEET)/rtl.log
 # the same cases on copies of the RTL, each with one fault of
 # tests/cases/requests_meet/make_bad.py: STATUS and UNDERFLOWS clears that win
 # over an update in the same cycle, a wait of 6 on entry to ACQUIRE, an
-# interrupt level three core cycles slower, and an underflow that also sets
-# COUNT_FLAG
-MEET_FAULTS := clears short_wait slow_irq underflow_count
+# interrupt level three core cycles slower, an underflow that also sets
+# COUNT_FLAG, and an interrupt level that takes the OVERFLOW flags unmasked or
+# with the IRQ_MASK of the cycle before
+MEET_FAULTS := clears short_wait slow_irq underflow_count overflow_unmasked overflow_old_mask
 
 $(MEET)/bad_%/files.f: FORCE
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad_$* --fault $*

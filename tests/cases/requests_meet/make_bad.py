@@ -8,6 +8,10 @@ short of the specification's seven.
 slow_irq: the interrupt level passes through three more core_clk registers
 before the synchronizer.
 underflow_count: an underflow of lane K also sets COUNT_FLAG K.
+overflow_unmasked: the interrupt level takes the OVERFLOW flags whatever
+their IRQ_MASK bits.
+overflow_old_mask: the interrupt level takes the OVERFLOW flags with the
+IRQ_MASK bits of the cycle before.
 
 Writes the copy under OUT and the file list OUT/files.f.
 """
@@ -48,6 +52,29 @@ FAULTS = {
                 "      irq_level <= irq_enable_q && (status_q & irq_mask_q) != '0;",
                 "      irq_stages_q <= {irq_stages_q[1:0], irq_enable_q && (status_q & irq_mask_q) != '0};\n"
                 "      irq_level <= irq_stages_q[2];",
+            ),
+        ],
+    },
+    "overflow_unmasked": {
+        "rtl/top/top_register_file.sv": [(
+            "irq_level <= irq_enable_q && (status_q & irq_mask_q) != '0;",
+            "irq_level <= irq_enable_q && (status_q & (irq_mask_q | 16'h00f0)) != '0;",
+        )],
+    },
+    "overflow_old_mask": {
+        "rtl/top/top_register_file.sv": [
+            (
+                "  output logic        irq_level\n);",
+                "  output logic        irq_level\n);\n\n  logic [15:0] irq_mask_before_q;",
+            ),
+            (
+                "      irq_level <= 1'b0;",
+                "      irq_level <= 1'b0;\n      irq_mask_before_q <= '1;",
+            ),
+            (
+                "      irq_level <= irq_enable_q && (status_q & irq_mask_q) != '0;",
+                "      irq_mask_before_q <= irq_mask_q;\n"
+                "      irq_level <= irq_enable_q && (status_q & {irq_mask_q[15:8], irq_mask_before_q[7:4], irq_mask_q[3:0]}) != '0;",
             ),
         ],
     },
