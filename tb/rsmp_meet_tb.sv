@@ -579,10 +579,10 @@ module rsmp_meet_tb;
   endtask
 
   // An UNDERFLOWS write against an underflow. No register shows the cycle of the underflow, so it is found
-  // by reads placed in repeated trials. In each trial lane 1 starves from STARVE_START lane cycles after a
-  // marker, and it has the same fill at that marker in every trial, because the markers and the pilot repeat
-  // every epoch at the core rate. The first read that returns the new count samples the cycle after the
-  // underflow, so a write placed one edge earlier meets it.
+  // by reads placed in repeated trials. In each trial lane 1 starves from STARVE_START lane cycles after the
+  // read of its fill that follows a marker, and it has the same fill at that marker in every trial, because
+  // the markers and the pilot repeat every epoch at the core rate. The first read that returns the new count
+  // samples the cycle after the underflow, so a write placed one edge earlier meets it.
   localparam int STARVE_LANE = 1;
   localparam int STARVE_START = 100;
   localparam int STARVE_CYCLES = 600;
@@ -604,7 +604,7 @@ module rsmp_meet_tb;
       report_error($sformatf("lane %0d not in TRACK %0d cycles after its underflow", lane, core_cycle - start));
   endtask
 
-  // lane 1 tracks, and starves from STARVE_START lane cycles after the returned marker
+  // lane 1 tracks, and starves from STARVE_START lane cycles after the read of its fill
   task automatic starve_start(output longint marker);
     logic [31:0] data;
 
