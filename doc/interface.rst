@@ -447,7 +447,8 @@ Markers, resync and the receive window
        ACQUIRE records the toggle after a resync
      - The toggle is recorded, so the marker is not used and the lane waits
        for the next one. A marker first seen one cycle later is used.
-     - ``meet: resync_settle``
+     - ``meet: resync_settle``; ``+test=settle`` of ``make
+       check-marker-record`` against the model
    * - a marker in the first sample written after a lane reset
      - The read side leaves reset on the second core edge after the release
        and records the toggle in its seventh cycle. At nominal synchronizer
@@ -536,7 +537,7 @@ on the edge that ends that cycle.
        ``irq``, from the write's edge.
      - ``meet: irq_mask_flag_set``, ``meet: irq_mask_sync``, ``meet:
        irq_mask_count_flag``, ``meet: irq_mask_underflow``, ``meet:
-       irq_mask_skew``; none for OVERFLOW
+       irq_mask_skew``, ``meet: irq_mask_overflow``
    * - an IRQ_MASK write and a STATUS clear
      - The register block takes one access at a time, so the two writes take
        effect on edges at least one access apart, each in the order the bus

@@ -18,7 +18,9 @@ Reference model
 ``core_clk``: the Farrow arithmetic, the pilot and correlator, the timing loop,
 the slip plan, acquisition, the epoch generator, the count check and the
 output rules. The lanes' write sides enter it only through the core cycle in
-which each sample becomes visible in the synchronized write pointer.
+which each sample becomes visible in the synchronized write pointer, and each
+marker through the cycle before it, in which the read side sees the marker's
+toggle.
 
 A case is described once in ``tests/cases/NAME/case.json``, written by
 ``model/cases.py``. ``model/stimulus.py`` turns it into the clock, reset and
@@ -46,6 +48,13 @@ with their generators. At commit d315fb2 it passes 21 of 21 tests, and with
 21 as it must. Copies of the model were seen to fail as well: with an
 interrupt that ignores IRQ_MASK 2 of 21 fail, with bits 31:16 of IRQ_MASK kept
 1 of 21, and with one more sample after each jump 2 of 21.
+
+Since commit 94831c0 it also checks that a marker's toggle is seen one cycle
+before its sample's write pointer, and both decisions of the ``settle`` case
+(Marker toggle and the record). At commit 85c58f8 it passes 23 of 23 tests,
+and fails 1 of 23 with ``RSMP_MODEL_WRONG=1``. A copy of the model that takes
+the toggle with its sample, as the model did before commit 3345afe, fails 3
+of 23: the two new tests and the ``settle`` case's ``expect.hex``.
 
 Testbench
 ---------
@@ -598,8 +607,10 @@ commit a8593ea. A resync restarts ACQUIRE at a cycle the bench can place, so
 the record can be put in the very cycle in which a marker's toggle is first
 seen, and a wait of 6 records one cycle early and uses the marker. On a copy
 of the RTL with ``wait_next = 3'd6`` the case fails with ``ERROR lane 0
-STATE 2, expected ACQUIRE with the marker recorded``. The held marker cannot
-show a wait of 6. With the lanes at the core's rate, the wait for the first
+STATE 2, expected ACQUIRE with the marker recorded``. Since commit 85c58f8
+``make check-marker-record`` catches it as well, with the same decision in the
+``settle`` case against the model's vectors. The held marker cannot show a
+wait of 6. With the lanes at the core's rate, the wait for the first
 lane edge of the window synchronizer and the wait for the first core edge of
 the marker synchronizer add up to one cycle, so the held marker's toggle is
 seen by cycle ``c + 6`` even with both synchronizers one edge late. A copy
@@ -1238,7 +1249,8 @@ The checks that were run have these limits:
 * No test of the SRAMs and no pattern generation for scan exist.
 * Waits of 4 and 5 cycles on entry to ACQUIRE are caught only with the
   synchronizer delay on, and a wait of 6 only by the requests-meet case
-  ``resync_settle`` (Mutants above).
+  ``resync_settle`` and by the ``settle`` case (Mutants above, Marker toggle
+  and the record).
 
 Release 1.1's build did not run ``irqmask`` or the other changed runs on
 the netlists, and this plan does not cover its equivalence, timing and
@@ -1371,8 +1383,9 @@ the same way, and mapped again after every resync.
        Every lane is in ACQUIRE 700 cycles after the marker and in TRACK 700
        cycles after the next one.
    * - ``underflow_clear``
-     - Lane 1 starves from 100 lane cycles after a marker in repeated
-       trials, with the same fill (251) 60 cycles after the marker in each. Reads of
+     - Lane 1 starves from 100 lane cycles after the read of its fill 60
+       cycles after a marker, in repeated trials, with the same fill (251)
+       in each. Reads of
        UNDERFLOWS placed over the trials find the first edge that returns
        the new count. A clear placed one edge earlier, in the cycle of the
        underflow, leaves the count at 1, and a clear on that edge leaves 0.
@@ -1459,6 +1472,17 @@ the same way, and mapped again after every resync.
        the first read that shows the new UNDERFLOWS count, find the edge on
        which UNDERFLOW 1 sets. STATUS reads 0x0200 after each trial,
        UNDERFLOW 1 alone.
+   * - ``irq_mask_overflow``
+     - The same against bit 5, with lane 1 flooded: from 100 lane cycles
+       after a marker its clock runs at 5,000 ps for 840 cycles, which takes
+       its fill from 251 past 500, and it then sends nothing for the 280
+       samples it gained, so that every trial starts with the same fill and
+       its next marker on time. STATUS reads over repeated trials, every 40
+       edges and then halving the span, find the edge on which OVERFLOW 1
+       sets (607 after the marker). Besides the writes on that edge, a write
+       that clears bit 5 and one that sets it are run one edge before and one
+       edge after it, with an ``hclk`` edge in the cycle after the write's
+       edge. STATUS reads 0x0020 after each trial, OVERFLOW 1 alone.
    * - ``irq_mask_skew``
      - SKEW_LIMIT 0 with all lanes tracking, so SKEW is set in every cycle.
        An IRQ_MASK write that sets bit 15 raises ``irq``, and one that clears
@@ -1497,7 +1521,9 @@ on the release 1.1 RTL (commit a1e326a) all 18 cases pass in 57,664 core
 cycles, in about 6 s on one core (``make check-requests-meet SIM_THREADS=1``).
 With the bench of commit e672877 on the RTL of release 1.1 all 24 cases pass in
 97,287 core cycles, in about 5 s on one core, and again at commit 79fffe3
-and in ``make signoff`` of release 2.0's build at commit a816004.
+and in ``make signoff`` of release 2.0's build at commit a816004. With the
+bench of commit 64223fc on the RTL of release 2.0 all 25 cases pass in
+128,287 core cycles, in about 7 s on one core.
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
@@ -1506,9 +1532,11 @@ the two clears of ``underflow_clear``, the two reads of ``slips_read`` and
 the two trials of ``resync_settle``.
 The IRQ_MASK cases take the edge on which STROBE_MISMATCH is set from
 ``strobe_mismatch_clear``, whose second and third clears fix it.
-``make check-requests-meet-faults`` runs the bench on four copies of the RTL
+``make check-requests-meet-faults`` runs the bench on six copies of the RTL
 (``tests/cases/requests_meet/make_bad.py``), and the check fails on each as it
-must. With the bench of commit e672877, and again at commit 79fffe3:
+must. With the bench of commit e672877, and again at commit 79fffe3, on the
+first four, and with the bench of commit 64223fc on all six, where
+``slow_irq`` also fails ``irq_mask_overflow`` and the others fail as before:
 
 .. list-table::
    :header-rows: 1
@@ -1532,6 +1560,16 @@ must. With the bench of commit e672877, and again at commit 79fffe3:
    * - an underflow of lane K also sets COUNT_FLAG K (``underflow_count``)
      - ``irq_mask_underflow``: ``STATUS flags 0202, expected 0200`` and
        ``irq`` high with bit 9 masked
+   * - the interrupt level takes the OVERFLOW flags whatever their IRQ_MASK
+       bits (``overflow_unmasked``)
+     - ``irq_mask_overflow`` alone, 26 errors, ``irq`` high after every
+       write that clears bit 5, on the flag's edge and one edge before and
+       after it
+   * - the interrupt level takes the OVERFLOW flags with the IRQ_MASK bits of
+       the cycle before (``overflow_old_mask``)
+     - ``irq_mask_overflow`` alone: ``ERROR OVERFLOW 1, IRQ_MASK ffff to
+       ffdf, hclk edge in the next cycle: irq 1 after the hclk edge at
+       482843750 ps, expected 0``
 
 The interface lets ``irq`` follow on the third ``hclk`` edge after the level
 register's change, so a path up to one ``hclk`` period slower is within it.
@@ -1578,8 +1616,9 @@ given its second ``hclk`` phase, which catches that copy.
 No case fails, so there is no miss to list. These rows of the table, or parts
 of them, have no test:
 
-* An OVERFLOWS write, or an IRQ_MASK write, in the cycle of an overflow.
-  Only underflows are placed, as no lane of this bench floods.
+* An OVERFLOWS write in the cycle of an overflow. Lane 1 floods in
+  ``irq_mask_overflow``, but the bench finds the flag's edge by STATUS reads
+  and places no OVERFLOWS write.
 * A SKEW_MAX write in the cycle of a new peak. The outcome differs from that
   of a write one cycle away only for a peak that lasts one cycle, which no
   request here makes, and a read cannot follow a write by one cycle, so the
@@ -1595,10 +1634,9 @@ of them, have no test:
 The check has these limits:
 
 * ``resync_settle`` takes the cycle in which the read side sees a marker
-  toggle from the RTL's two synchronizer stages. The model takes it one cycle
-  later (``WRITE_SYNC_LAG`` of the write pointer, which has one more
-  register), which no case shows, because every case keeps 8 cycles from the
-  record.
+  toggle from the RTL's two synchronizer stages. The model takes the toggle
+  in the same cycle since commit 3345afe, and ``make check-marker-record``
+  runs the same decision against the model (Marker toggle and the record).
 * Only the RTL is run, with one set of clock phases (``hclk`` from 2 ns,
   lanes from 1.3, 3.1, 4.9 and 6.4 ns). ``hclk`` is held low before each
   placed access, which the bus allows but no other bench does.
@@ -1609,9 +1647,18 @@ The check has these limits:
   above the limit.
 * The IRQ_MASK meets take one flag of each set rule: STROBE_MISMATCH and
   SYNC_GEN with SYNC_NOROLL for the epoch generator, every COUNT_FLAG at
-  once, lane 1's UNDERFLOW for the lanes' fill events, and SKEW. OVERFLOW
-  shares UNDERFLOW's path from the partition but is not placed, as no lane
-  of this bench floods.
+  once, lane 1's UNDERFLOW and OVERFLOW for the lanes' fill events, and
+  SKEW.
+* Lane 1 floods with its clock at 5,000 ps, faster than the specification's
+  133 MHz, because no input at the lane rate raises the fill: the write side
+  writes at most one sample per lane cycle and the read side takes one per
+  core cycle. The write pointer then steps by up to two between core edges,
+  which the zero-delay simulation passes through the Gray code intact.
+* The OVERFLOW writes one edge before and after the flag's edge are judged
+  by the latency rule alone. A write that clears bit 5 one edge late leaves
+  the level register high for one cycle, and ``irq`` may or may not pulse,
+  so the bench allows either. Only the writes on the flag's edge tell a level
+  register that holds the old mask, as ``overflow_old_mask`` shows.
 * A level register that holds the new flag with the old mask, or the
   reverse, for one core cycle shows at ``irq`` only if an ``hclk`` edge
   falls in that cycle. The IRQ_MASK cases place one in the cycle of the
@@ -1629,12 +1676,94 @@ The check has these limits:
   runs with the receive window closed and every lane idle.
 * ``lane_reset_reads`` reads with the lane reset held for many cycles, not in
   the cycles of its synchronizer.
-* ``underflow_clear``, ``slips_read`` and ``slip_resync`` rest on trials that
-  repeat the same lane state. The bench checks that lane 1's fill after the
-  marker is the same in every trial of ``underflow_clear``, and the cycle of
-  the dropped vector in every trial of ``slips_read``.
+* ``underflow_clear``, ``irq_mask_overflow``, ``slips_read`` and
+  ``slip_resync`` rest on trials that repeat the same lane state. The bench
+  checks that lane 1's fill after the marker is the same in every trial of
+  ``underflow_clear`` and ``irq_mask_overflow``, and the cycle of the dropped
+  vector in every trial of ``slips_read``.
 * The grant cycle in ``slips_read`` and ``slip_resync`` is taken from the
   slip plan's latencies in the specification, and only one retard slip of
   lane 1 is run.
 * The sign-off command's bench does not carry these cases, because it
   already has twelve runs, its maximum.
+
+Marker toggle and the record
+----------------------------
+
+The read side records the marker toggle as it stands seven cycles after
+ACQUIRE restarts, and a marker whose toggle it first sees in that cycle is
+recorded and not used (Aracari-RSMP interface, section Requests that meet).
+The reference model took the toggle in the cycle of its sample's write
+pointer, one cycle after the RTL's two synchronizer stages give it, and the
+cases' margin of 8 cycles hid this. Since commit 3345afe the model takes the
+toggle in the cycle after the second core edge that follows the write. A
+probe of the RTL's synchronized toggle, run once outside the checks on the
+``resync``, ``window`` and ``resets`` cases, gave the model's cycle for every
+marker except the one that the ``window`` case holds through a closure, which
+the model writes before the closure by its own choice. Every case was
+generated again, and no generated file changed.
+
+The ``settle`` case reaches the decision. An armed strobe with EPOCH_LOAD 300
+aligns the epoch before the lanes acquire. Two armed strobes on time then
+restart ACQUIRE, so that lane 0's read side records the toggle one cycle
+before it first sees the toggle of its next marker, and after the second
+strobe in that very cycle. Lanes 1 to 3 see their markers 20 cycles later and
+use them both times. Lane 0 uses the first marker and waits one epoch after
+the second, so the last stretch starts in core cycle 7,904. The model with
+the toggle one cycle late uses both markers and starts that stretch in cycle
+6,904. ``summary.txt`` warns of both decisions, as they lie inside the margin.
+
+``make check-marker-record`` runs the testbench on the RTL with
+``+test=settle`` and judges its log with ``scripts/bench_verdict.py``: the
+named test, vectors compared without a mismatch, no error, one BENCH PASS and
+the simulator's exit status 0. At commit 85c58f8 it passes with 3,202 vectors
+in 3 stretches and the 72 samples near search jumps as the model gives them.
+``make check-marker-record-faults`` runs it twice more, and each run fails as
+it must:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - the expectation of a model that takes the toggle with its sample
+       (``tests/cases/settle/make_bad.py``)
+     - 17 problems: the last stretch ends after 749 vectors where that model
+       gives 1,695, all 749 differ, and lane 0's PEAK amplitude reads 324,981
+       where it gives 325,036
+   * - a copy of the RTL whose ACQUIRE waits 6 cycles (``short_wait`` of the
+       requests-meet faults)
+     - 16 problems: lane 0 uses the marker met by the record, 1,680 vectors
+       differ, and lane 0's PEAK amplitude reads 325,036 where the model
+       gives 324,981
+
+The sign-off command's bench holds twelve runs, its maximum, so it does not
+carry the case. ``make check-sync-jitter`` leaves it out too, because a
+synchronizer one edge late moves the toggle past the record and turns the
+decision by design.
+
+With the model of commit 3345afe, ``make check-sync-jitter JITTER_JOBS=3``
+passed 124 of 124 runs at commit b6c6b2d, in 1 min 44 s on three cores, and
+``make check-sync-jitter-faults`` failed as it must on each of its five bad
+inputs. ``signoff run signoff/rsmp_top.toml --only lock,design,bench`` and the
+same for ``signoff/rsmp_lane.toml``, each with its own ``--out``, passed the
+design check and all twelve runs at commit 64223fc, and the lock check had
+nothing to compare. Coverage, mutants and the gate-level runs were not run
+again, as the RTL is unchanged and the twelve runs' cases are the same.
+
+The same probe found two more differences of the model's timing, which the
+margin of 8 cycles hides and no case shows. They are listed as weaknesses:
+
+* The model records the toggle in the RTL's cycle after a resync, but one
+  cycle late after a window opening (cycle 3,534 against 3,533 in the
+  ``window`` case), two cycles late after a lane reset (2,518 against 2,516
+  in the ``resets`` case) and two cycles early after the core reset (30
+  against 32 in every case). A restart after a fill failure was not probed.
+* Until the first resync, the model's epoch index reaches the read sides one
+  cycle after the RTL's (cycle 1,025 against 1,024), and the model's epoch
+  counter reads one less than the RTL's. From a resync on the two agree. The
+  ``settle`` case therefore resyncs before the lanes acquire: without it, a
+  strobe on time for the model set SYNC_NOROLL in the RTL and moved the
+  RTL's epoch by one cycle, and the samples near the next search jump were
+  read one cycle late.

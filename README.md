@@ -109,12 +109,13 @@ Open (`signoff/pending`):
 
 Not done: metal fill beyond fill cells (left to the chip), a bump or pad map
 for the IR-drop feed points, the stricter antenna deck on the top's GDS, and
-a metal-only ECO stage. Listed weaknesses are in the verification plan:
-OVERFLOW is not placed against an IRQ_MASK write, an interrupt path up to
-one `hclk` period slower than the design's is within the interface's
-latency and passes, the reference model takes a marker toggle as visible
-one cycle later than the RTL, the top's survivors 1, 92 and 94 and the
-partition's 2, 22 and 25 change no port or register read, and the clock
+a metal-only ECO stage. Listed weaknesses are in the verification plan: an
+interrupt path up to one `hclk` period slower than the design's is within
+the interface's latency and passes, the reference model records the marker
+toggle one or two cycles away from the RTL after a window opening or a
+reset and runs its epoch index one cycle late until the first resync, both
+hidden by the cases' 8-cycle margin, the top's survivors 1, 92 and 94 and
+the partition's 2, 22 and 25 change no port or register read, and the clock
 balance's incremental reroute exceeds the adjusted capacity by one track on
 one gcell edge of the top, which detailed routing then uses.
 
@@ -125,13 +126,13 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, the planted cases of the floorplan check and
-of the sign-off verdict, the reset-crossing, synchronizer latency and
-requests-meet benches with the bad inputs of the last two, the sign-off
-command's lock, design, bench, coverage and mutant checks on both levels,
-the flow through placement of the partition with the spare-cell check, its
-equivalence proof against the RTL and the floorplan and scan check, and the
-sign-off command's early run on both levels. It took 16 min 5 s at commit
-a816004. `make all` builds both levels to GDS with their hand-off views and
+of the sign-off verdict, the reset-crossing, synchronizer latency,
+requests-meet and marker record checks with the bad inputs of the last
+three, the sign-off command's lock, design, bench, coverage and mutant
+checks on both levels, the flow through placement of the partition with the
+spare-cell check, its equivalence proof against the RTL and the floorplan
+and scan check, and the sign-off command's early run on both levels. It took
+16 min 5 s at commit a816004, before the marker record check was added. `make all` builds both levels to GDS with their hand-off views and
 the layout pictures, and `make signoff` adds the whole sign-off of both
 levels and every own check.
 
