@@ -395,9 +395,10 @@ check-requests-meet: $(MEET)/rtl.log
 # the same cases on copies of the RTL, each with one fault of
 # tests/cases/requests_meet/make_bad.py: STATUS and UNDERFLOWS clears that win
 # over an update in the same cycle, a wait of 6 on entry to ACQUIRE, an
-# interrupt level three core cycles slower, and an underflow that also sets
-# COUNT_FLAG
-MEET_FAULTS := clears short_wait slow_irq underflow_count
+# interrupt level three core cycles slower, an underflow that also sets
+# COUNT_FLAG, and an interrupt level that takes the OVERFLOW flags unmasked or
+# with the IRQ_MASK of the cycle before
+MEET_FAULTS := clears short_wait slow_irq underflow_count overflow_unmasked overflow_old_mask
 
 $(MEET)/bad_%/files.f: FORCE
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad_$* --fault $*
@@ -414,12 +415,41 @@ check-requests-meet-faults: $(MEET_FAULTS:%=$(MEET)/bad_%.log)
 	@mkdir -p $(CHECKS)/faults
 	$(foreach fault,$(MEET_FAULTS),$(call meet_fault,$(fault)))
 
+# the marker toggle against ACQUIRE's record after a resync, on the RTL with the
+# model's vectors: tests/cases/settle has lane 0 first see the toggle one cycle
+# after the record, and then in the record's cycle
+SETTLE := $(CHECKS)/marker_record
+
+.PHONY: check-marker-record check-marker-record-faults
+checks: check-marker-record
+check-faults: check-marker-record-faults
+
+$(SETTLE)/rtl.log: FORCE
+	@mkdir -p $(SETTLE)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=settle $(CASE_ROOT_ARG))
+
+check-marker-record: $(SETTLE)/rtl.log
+	$(PYTHON) scripts/bench_verdict.py $< --test settle
+
+# the same run against the expectation of a model that takes the toggle one
+# cycle late, and on a copy of the RTL whose ACQUIRE records it one cycle early
+check-marker-record-faults:
+	@mkdir -p $(CHECKS)/faults $(SETTLE)
+	$(PYTHON) $(CASES)/settle/make_bad.py $(SETTLE)/late_toggle
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(SETTLE)/late_toggle.log,+test=settle +case=../../$(SETTLE)/late_toggle)
+	$(call expect_failure,marker_record_late_toggle,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/late_toggle.log --test settle)
+	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(SETTLE)/short_wait --fault short_wait
+	$(call simulate,$(BENCH_FILES) -f $(SETTLE)/short_wait/files.f,rsmp_tb,$(SETTLE)/short_wait.log,+test=settle $(CASE_ROOT_ARG))
+	$(call expect_failure,marker_record_short_wait,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/short_wait.log --test settle)
+
 # spare cells of the final layouts: kinds and counts, complete clusters, tied
 # inputs, free outputs, the spare flops' pins, and the distance from every
 # register of the level to the nearest cluster
 SPARE := $(CHECKS)/spare_cells
 SPARE_LANE_DEF ?= $(LANE)/results/6_final.def
 SPARE_TOP_DEF ?= $(TOP)/results/6_final.def
+# a metal-only change's report, whose spares may be connected
+SPARE_TOP_USED ?=
 # distance bounds in um, derived in the specification (Spare cells)
 SPARE_BOUND_LANE ?= 270
 SPARE_BOUND_TOP ?= 180
@@ -429,7 +459,7 @@ SPARE_CLUSTERS_TOP ?= 11
 spare_cells = $(PYTHON) scripts/spare_cells.py $(1) --lef $(KIT_CELL_LEF) --lef $(KIT_SRAM_LEF) --lib $(KIT_CELL_LIB_TYP)
 spare_cells_lane = $(call spare_cells,$(1)) --level lane --bound $(SPARE_BOUND_LANE) --clusters $(SPARE_CLUSTERS_LANE)
 spare_cells_top = $(call spare_cells,$(1)) --lef $(LANE)/views/rsmp_lane.lef --level top --bound $(SPARE_BOUND_TOP) \
-  --clusters $(SPARE_CLUSTERS_TOP)
+  --clusters $(SPARE_CLUSTERS_TOP) $(if $(SPARE_TOP_USED),--used $(SPARE_TOP_USED))
 
 .PHONY: check-spare-cells-lane check-spare-cells-top check-spare-cells-faults
 checks: check-spare-cells-lane check-spare-cells-top

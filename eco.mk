@@ -39,6 +39,79 @@ $(ECO_TOP)/results/1_synth.v: $(ECO_TOP)/synth.inputs
 	@mkdir -p $(ECO_TOP)/results $(ECO_TOP)/reports $(ECO_TOP)/logs
 	$(call synthesize,$(ECO_TOP)/logs/1_synth.log)
 
+# The metal-only change on the routed top of release 2.0: spare cells
+# connected by script, only the touched nets routed again in a scratch
+# database that holds every other wire, and their routes put into the DEF.
+ECO_BASE_STAGE := $(TOP)/results/6_final
+ECO_STAGE_ENV = $(ECO_TOP_ENV) ECO_BASE=$(ECO_BASE_STAGE) ECO_BASE_SCAN_REPORT=$(TOP)/reports/scan_chains.rpt
+$(ECO_TOP)/7_1_metal.inputs: $(ECO_BASE_STAGE).odb $(TOP)/reports/scan_chains.rpt constraints/rsmp_top.func.sdc \
+   $(LAYOUT_COMMON) $(LANE_VIEWS) flow/metal_eco.tcl flow/metal_route.tcl flow/metal_load.tcl scripts/splice_routes.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(ECO_TOP)/results/7_1_metal.odb: $(ECO_TOP)/7_1_metal.inputs
+	@mkdir -p $(ECO_TOP)/results $(ECO_TOP)/reports $(ECO_TOP)/logs
+	$(ECO_STAGE_ENV) ECO_STAGE=7_1_spares $(call place_and_route,flow/metal_eco.tcl,$(ECO_TOP)/logs/7_1_spares.log)
+	$(ECO_STAGE_ENV) ECO_STAGE=7_1_spares $(call place_and_route,flow/metal_route.tcl,$(ECO_TOP)/logs/7_1_route.log)
+	$(PYTHON) scripts/splice_routes.py $(ECO_TOP)/results/7_1_spares.def $(ECO_TOP)/results/7_1_spares.scratch.def \
+	  $(ECO_TOP)/results/7_1_spares.nets $(ECO_TOP)/results/7_1_metal.spliced.def
+	$(ECO_STAGE_ENV) ECO_STAGE=7_1_metal $(call place_and_route,flow/metal_load.tcl,$(ECO_TOP)/logs/7_1_metal.log)
+	@cat $(ECO_TOP)/reports/7_1_spares.txt
+
+# then the final database, GDS and views, with no timing repair, since no cell may change
+$(eval $(call late_stages,$(ECO_TOP),$(ECO_TOP_ENV),constraints/rsmp_top,$(LANE)/results/6_final.gds,$(LANE_VIEWS),$(LANE)/views/rsmp_lane.lef,7_1_metal))
+
+ECO_TOP_VIEWS := $(ECO_TOP)/views/rsmp_top.lef $(foreach corner,slow typ fast,$(ECO_TOP)/views/rsmp_top_$(corner).lib)
+$(ECO_TOP)/views.inputs: $(ECO_TOP)/results/6_final.odb constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) flow/views.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+$(ECO_TOP_VIEWS) &: $(ECO_TOP)/views.inputs
+	@mkdir -p $(ECO_TOP)/views
+	$(foreach corner,slow typ fast,$(ECO_TOP_ENV) CORNERS=$(corner) VIEWS_DIR=$(ECO_TOP)/views VIEW_STAGE=6_final \
+	  $(call place_and_route,flow/views.tcl,$(ECO_TOP)/logs/views_$(corner).log) && ) true
+
+.PHONY: eco-metal eco-finish eco-top handoff-eco-top
+eco-metal: $(ECO_TOP)/results/7_1_metal.odb
+eco-finish: $(ECO_TOP)/results/6_final.odb $(ECO_TOP)/results/6_final.gds $(ECO_TOP)/reports/6_final.func.tns.txt \
+  $(ECO_TOP)/reports/6_final.shift.tns.txt
+eco-top: eco-synth eco-finish
+handoff-eco-top: eco-top $(ECO_TOP_VIEWS)
+	$(call handoff,$(ECO_TOP),rsmp_top,$(ECO_TOP)/handoff)
+
+# The ECO's start is release 2.0's routed top as this checkout rebuilds it,
+# and its partition is release 2.0's: both final DEF files must equal the
+# release build's, whose digests make eco-start-digests wrote once on it.
+ECO_START_DIGESTS := eco/release_2_0.sha256
+ECO_START_FILES := $(TOP)/results/6_final.def $(LANE)/results/6_final.def
+.PHONY: check-eco check-eco-start check-eco-start-faults eco-start-digests
+check-eco: check-eco-start
+check-faults: check-eco-start-faults
+eco-start-digests: $(ECO_START_FILES)
+	sha256sum $(ECO_START_FILES) > $(ECO_START_DIGESTS)
+check-eco-start: $(ECO_START_FILES)
+	sha256sum --check --strict $(ECO_START_DIGESTS)
+
+# a start whose DEF differs in one coordinate must fail
+ECO_START_FAULTS := $(BUILD)/eco_faults/start
+check-eco-start-faults: $(ECO_START_FILES)
+	@rm -rf $(ECO_START_FAULTS) && mkdir -p $(ECO_START_FAULTS)/$(TOP)/results $(ECO_START_FAULTS)/$(LANE)/results
+	cp $(LANE)/results/6_final.def $(ECO_START_FAULTS)/$(LANE)/results/
+	sed '0,/ PLACED ( \([0-9]*\)0 /s// PLACED ( \15 /' $(TOP)/results/6_final.def > $(ECO_START_FAULTS)/$(TOP)/results/6_final.def
+	! cmp -s $(TOP)/results/6_final.def $(ECO_START_FAULTS)/$(TOP)/results/6_final.def
+	@if (cd $(ECO_START_FAULTS) && sha256sum --check --strict $(CURDIR)/$(ECO_START_DIGESTS)); then \
+	  echo "check-eco-start-faults: the check passed, expected a failure"; exit 1; fi; \
+	echo "check-eco-start-faults: failed as expected"
+
+# the spare check on the ECO's layout with a used spare left off its list,
+# and with an unused spare listed in place of a used one
+SPARE_USED_FAULTS := $(BUILD)/eco_faults/spares
+.PHONY: check-spare-cells-used-faults
+check-faults: check-spare-cells-used-faults
+check-spare-cells-used-faults: $(ECO_TOP)/results/6_final.def $(ECO_TOP)/results/7_1_metal.odb
+	@mkdir -p $(SPARE_USED_FAULTS) $(CHECKS)/faults
+	grep -v "_mux2_0 " $(ECO_TOP)/reports/7_1_spares.txt > $(SPARE_USED_FAULTS)/unlisted.txt
+	sed 's/_nand2_0 sg13g2_nand2_1/_nand2_1 sg13g2_nand2_1/' $(ECO_TOP)/reports/7_1_spares.txt > $(SPARE_USED_FAULTS)/idle.txt
+	! cmp -s $(ECO_TOP)/reports/7_1_spares.txt $(SPARE_USED_FAULTS)/idle.txt
+	$(call expect_failure,spare_used_unlisted,$(call spare_cells_top,$(ECO_TOP)/results/6_final.def) --used $(SPARE_USED_FAULTS)/unlisted.txt)
+	$(call expect_failure,spare_used_idle,$(call spare_cells_top,$(ECO_TOP)/results/6_final.def) --used $(SPARE_USED_FAULTS)/idle.txt)
+
 # Release 2.1's own checks on the patched copy: the model's self-test, the
 # lock run alone and after the crossing run, and the requests-meet bench.
 LOCK := $(CHECKS)/lock
@@ -47,7 +120,7 @@ ECO_BENCH_FILES = $(call eco_list,['bench']['files'])
 ECO_RTL_FILES = $(call eco_list,['files'])
 ECO_MEET_BENCH = $(filter-out %/tb/rsmp_tb.sv,$(ECO_BENCH_FILES)) $(ECO_SOURCE)/tb/rsmp_meet_tb.sv
 ECO_CASE_ROOT := +case_root=$(ECO_SOURCE)/tests/cases/
-lock_verdict = $(PYTHON) scripts/bench_verdict.py $(1) --line "lock checks done"
+lock_verdict = $(PYTHON) scripts/bench_verdict.py $(1) --test $(or $(2),lock) --uncompared --line "lock checks done"
 
 .PHONY: check-lock check-lock-faults
 
@@ -56,7 +129,8 @@ check-lock: eco-source
 	$(PYTHON) $(ECO_SOURCE)/tests/model/test_model.py
 	$(call simulate,$(ECO_BENCH_FILES) $(ECO_RTL_FILES),rsmp_tb,$(LOCK)/lock.log,+test=lock $(ECO_CASE_ROOT))
 	$(call simulate,$(ECO_BENCH_FILES) $(ECO_RTL_FILES),rsmp_tb,$(LOCK)/crossing_lock.log,+test=crossing +then=lock $(ECO_CASE_ROOT))
-	$(call lock_verdict,$(LOCK)/lock.log $(LOCK)/crossing_lock.log)
+	$(call lock_verdict,$(LOCK)/lock.log)
+	$(call lock_verdict,$(LOCK)/crossing_lock.log,crossing) --line "then test lock"
 	$(MAKE) --no-print-directory check-requests-meet SOURCE_PREFIX=$(ECO_SOURCE)/
 
 # Copies of the patched sources with one lock fault each
