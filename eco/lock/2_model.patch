@@ -1,8 +1,8 @@
 diff --git a/model/rsmp_model.py b/model/rsmp_model.py
-index 96e00bd..f7e9819 100644
+index ffe0ca4..73cde1a 100644
 --- a/model/rsmp_model.py
 +++ b/model/rsmp_model.py
-@@ -74,6 +74,7 @@ AHB_CTRL = 0x004
+@@ -76,6 +76,7 @@ AHB_CTRL = 0x004
  AHB_EPOCH_LEN = 0x008
  AHB_EPOCH_LOAD = 0x00C
  AHB_STATUS = 0x010
@@ -10,7 +10,7 @@ index 96e00bd..f7e9819 100644
  AHB_IRQ_MASK = 0x024
  AHB_LANE_BASE = 0x100
  AHB_LANE_STRIDE = 0x40
-@@ -83,10 +84,15 @@ LOOP_KI_RESET = 14
+@@ -85,10 +86,15 @@ LOOP_KI_RESET = 14
  EPOCH_LEN_RESET = 999
  EPOCH_LOAD_RESET = 0
  IRQ_MASK_RESET = 0xFFFF
@@ -26,7 +26,7 @@ index 96e00bd..f7e9819 100644
  
  
  # pilot
-@@ -480,6 +486,8 @@ class Simulation:
+@@ -483,6 +489,8 @@ class Simulation:
          self.resync_arm = 0
          self.irq_en = 0
          self.irq_mask = IRQ_MASK_RESET
@@ -35,7 +35,7 @@ index 96e00bd..f7e9819 100644
          self.counter = 0
          self.epoch_number = 0
          self.resync_next = False
-@@ -494,15 +502,20 @@ class Simulation:
+@@ -497,15 +505,20 @@ class Simulation:
              lane.underflows = 0
  
      def _register_write(self, address, data):
@@ -56,7 +56,7 @@ index 96e00bd..f7e9819 100644
          elif address == AHB_STATUS:
              self.status["count"] &= ~data & 0xF
              self.status["overflow"] &= ~(data >> 4) & 0xF
-@@ -529,7 +542,13 @@ class Simulation:
+@@ -532,7 +545,13 @@ class Simulation:
      # SKEW (bit 15) is not modelled, so the model's STATUS and irq leave it out
      def register_read(self, address):
          if address == AHB_CTRL:
@@ -72,10 +72,10 @@ index 96e00bd..f7e9819 100644
              return self.status_word()
          if address == AHB_IRQ_MASK:
 diff --git a/tests/model/test_model.py b/tests/model/test_model.py
-index a944b82..79fc044 100644
+index 1e587e1..0c3d8a4 100644
 --- a/tests/model/test_model.py
 +++ b/tests/model/test_model.py
-@@ -216,6 +216,83 @@ def test_resync_irq():
+@@ -257,6 +257,83 @@ def test_resync_irq():
      assert not simulation.irq()
  
  

@@ -1,8 +1,8 @@
 diff --git a/tb/rsmp_meet_cases.txt b/tb/rsmp_meet_cases.txt
-index 78e5481..c3ea641 100644
+index 1377141..76aa346 100644
 --- a/tb/rsmp_meet_cases.txt
 +++ b/tb/rsmp_meet_cases.txt
-@@ -23,3 +23,6 @@ irq_mask_sync
+@@ -24,3 +24,6 @@ irq_mask_sync
  irq_latency
  irq_mask_status_clear
  irq_mask_after_reset
@@ -10,10 +10,10 @@ index 78e5481..c3ea641 100644
 +lock_next_transfer
 +lock_after_reset
 diff --git a/tb/rsmp_meet_tb.sv b/tb/rsmp_meet_tb.sv
-index 3de9bca..7022284 100644
+index 45e7b96..4f69ab6 100644
 --- a/tb/rsmp_meet_tb.sv
 +++ b/tb/rsmp_meet_tb.sv
-@@ -1615,6 +1615,125 @@ module rsmp_meet_tb;
+@@ -1751,6 +1751,125 @@ module rsmp_meet_tb;
      case_end();
    endtask
  
@@ -139,7 +139,7 @@ index 3de9bca..7022284 100644
    initial begin
      logic [11:0] loads [3];
  
-@@ -1675,6 +1794,11 @@ module rsmp_meet_tb;
+@@ -1812,6 +1931,11 @@ module rsmp_meet_tb;
      case_irq_mask_status_clear();
      case_irq_mask_after_reset();
  
