@@ -139,8 +139,8 @@ check-lock: eco-source
 # LOCK_MEET_FAULTS with the case named for it, and the model's self-test on
 # every model copy in a lock test.
 LOCK_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears reset_keeps \
-  drops_irq_en drops_resync_arm no_readback zero_write_clears irq_mask_locked ctrl_locked skew_max_locked \
-  status_locked
+  drops_irq_en drops_resync_arm no_readback zero_write_clears any_write_locks irq_mask_locked ctrl_locked \
+  skew_max_locked status_locked
 lock_error_skew_limit_unlocked := SKEW_LIMIT written while locked
 lock_error_epoch_len_unlocked := EPOCH_LEN written while locked
 lock_error_epoch_load_unlocked := EPOCH_LOAD written while locked
@@ -150,6 +150,7 @@ lock_error_drops_irq_en := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
 lock_error_drops_resync_arm := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
 lock_error_no_readback := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
 lock_error_zero_write_clears := CTRL written with 00000000 while locked
+lock_error_any_write_locks := CTRL written with bit 2 at 0 before the lock
 lock_error_irq_mask_locked := IRQ_MASK written while locked
 lock_error_ctrl_locked := CTRL written with 00000000 while locked
 lock_error_skew_max_locked := SKEW_MAX written while locked

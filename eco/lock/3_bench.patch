@@ -12,10 +12,10 @@ index 89917ae..d5aae31 100644
    ],
    "timescale": "1ns/1ps"
 diff --git a/tb/rsmp_tb.sv b/tb/rsmp_tb.sv
-index be4ec4d..e8d50f1 100644
+index ed37db0..816e976 100644
 --- a/tb/rsmp_tb.sv
 +++ b/tb/rsmp_tb.sv
-@@ -2176,6 +2176,173 @@ module rsmp_tb;
+@@ -2176,6 +2176,182 @@ module rsmp_tb;
      wait_core_edge(run_cycles);
    endtask
  
@@ -85,8 +85,11 @@ index be4ec4d..e8d50f1 100644
 +    end
 +    start = core_cycle;
 +
-+    // reset value, and the three registers writable before the lock
++    // reset value, a write with bit 2 at 0 that leaves LOCK clear, and the three registers writable
 +    expect_register(ADDR_CTRL, '1, 32'h0, "CTRL after the core reset, LOCK clear");
++    reg_write(ADDR_CTRL, CTRL_IRQ_EN | CTRL_RESYNC_ARM);
++    expect_register(ADDR_CTRL, '1, CTRL_IRQ_EN | CTRL_RESYNC_ARM, "CTRL written with bit 2 at 0 before the lock");
++    reg_write(ADDR_CTRL, 32'h0);
 +    write_locked(LOCKED_BEFORE);
 +    expect_locked(LOCKED_BEFORE, "written before the lock");
 +    wait_vectors(4000, "lock: tracking before the lock");
@@ -148,6 +151,12 @@ index be4ec4d..e8d50f1 100644
 +    wait_status_flags(16'h1 << STATUS_STROBE_MISMATCH, 100, "unarmed strobe while locked");
 +    expect_status_flags(16'h1 << STATUS_STROBE_MISMATCH, "unarmed strobe while locked");
 +    expect_irq(1'b1, "STROBE_MISMATCH with IRQ_EN set while locked");
++
++    // CTRL writes with bit 2 set clear and set IRQ_EN, and irq follows
++    reg_write(ADDR_CTRL, CTRL_LOCK);
++    expect_irq(1'b0, "STROBE_MISMATCH, CTRL written with LOCK alone");
++    reg_write(ADDR_CTRL, CTRL_LOCK | CTRL_IRQ_EN);
++    expect_irq(1'b1, "STROBE_MISMATCH, CTRL written with LOCK and IRQ_EN");
 +    reg_write(ADDR_STATUS, 32'h1 << STATUS_STROBE_MISMATCH);
 +    expect_status_flags(16'h0, "STROBE_MISMATCH cleared while locked");
 +    expect_irq(1'b0, "STROBE_MISMATCH cleared while locked");
@@ -189,7 +198,7 @@ index be4ec4d..e8d50f1 100644
    task automatic run_test(input string name);
      case (name)
        "workload": test_workload();
-@@ -2190,6 +2357,7 @@ module rsmp_tb;
+@@ -2190,6 +2366,7 @@ module rsmp_tb;
        "crossing": test_crossing();
        "xcheck": test_xcheck();
        "irqmask": test_irqmask();
@@ -197,7 +206,7 @@ index be4ec4d..e8d50f1 100644
        default: report_error($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2224,6 +2392,12 @@ module rsmp_tb;
+@@ -2224,6 +2401,12 @@ module rsmp_tb;
  
      run_test(test);
  

@@ -11,6 +11,7 @@ drops_irq_en, drops_resync_arm: a CTRL write with bit 2 set writes 0 into
 IRQ_EN or RESYNC_ARM.
 no_readback: CTRL bit 2 reads 0.
 zero_write_clears: a CTRL write with bit 2 at 0 clears LOCK.
+any_write_locks: a CTRL write with bit 2 at 0 sets LOCK.
 irq_mask_locked, ctrl_locked, skew_max_locked, status_locked: LOCK also
 refuses writes to IRQ_MASK, to CTRL's RESYNC_ARM and IRQ_EN, to SKEW_MAX and
 to STATUS.
@@ -83,6 +84,10 @@ RTL_FAULTS = {
         "        lock_q <= 1'b1;\n",
         "      if (access_write && access_address == WORD_CTRL) begin\n"
         "        lock_q <= access_wdata[2];\n",
+    )]},
+    "any_write_locks": {REGISTER_FILE: [(
+        "access_address == WORD_CTRL && access_wdata[2]) begin",
+        "access_address == WORD_CTRL) begin",
     )]},
     "irq_mask_locked": {REGISTER_FILE: [(
         "access_address == WORD_IRQ_MASK) begin",
