@@ -1767,3 +1767,205 @@ margin of 8 cycles hides and no case shows. They are listed as weaknesses:
   strobe on time for the model set SYNC_NOROLL in the RTL and moved the
   RTL's epoch by one cycle, and the samples near the next search jump were
   read one cycle late.
+
+Release 2.1 lock
+----------------
+
+Release 2.1 adds LOCK in CTRL bit 2 (Specification, section Configuration
+lock), made as a metal-only ECO on release 2.0's routed top. ``rtl/``,
+``tb/``, ``model/`` and ``tests/cases/`` stay those of release 2.0, and every
+change of release 2.1 is a patch of ``eco/lock/``, which ``make eco-source``
+applies in name order to a copy in ``build/lock/source``: the RTL
+(``1_rtl.patch``), the model and its self-test (``2_model.patch``), the main
+testbench and the sign-off list (``3_bench.patch``) and the requests-meet
+bench (``4_meet.patch``). The model and both benches were written from the
+specification's rule before the RTL patch was read, and then run on it.
+
+The model holds LOCK and, for the rule, SKEW_LIMIT as a register without the
+skew monitor. The self-test adds two tests: the rule on the register file,
+and the rule in two cases, ``resync`` with LOCK set before its EPOCH_LOAD
+write, whose armed strobes then load 0 instead of 300, and ``resets``, whose
+core reset clears LOCK so that a later EPOCH_LOAD write is taken.
+
+``+test=lock`` runs on the ``workload`` case without the vector comparison
+and checks, in this order:
+
+* CTRL reads 0 after the core reset, a CTRL write of 0x3 reads back 0x3
+  with LOCK clear, and EPOCH_LOAD and SKEW_LIMIT take writes (0x123 and
+  0x3F00F).
+* With every lane tracking, a CTRL write of 0x7 reads back 0x7. CTRL is then
+  written with every value of bits 2:0 and reads back each with LOCK set.
+* Writes of EPOCH_LEN 600, EPOCH_LOAD 0x456 and SKEW_LIMIT 0 end OKAY and
+  read back the old values. The old values still act: STATUS.SKEW stays
+  clear with SKEW_NOW above 0, TIME counts past 610, and an armed strobe
+  later stamps SYNC_TIME with EPOCH_LOAD 0x123. That resync clears
+  RESYNC_ARM and leaves LOCK.
+* IRQ_MASK, lane 1's LOOP, SKEW_MAX and STATUS take their writes while
+  locked. SKEW_MAX is cleared from its peak with the window closed, where
+  SKEW_NOW is 0. With STROBE_MISMATCH set, CTRL writes of 0x4 and 0x6 take
+  ``irq`` low and high again, and the STROBE_MISMATCH clear takes it low.
+* After ``hresetn`` CTRL reads LOCK and IRQ_EN as before, and writes to the
+  three registers change nothing.
+* After the core reset CTRL reads 0, and the three registers read their
+  reset values and take writes.
+
+The sign-off list already holds twelve runs, its maximum, so the lock run
+joins the ``crossing`` run: ``+test=crossing +then=lock`` runs the lock
+checks after the crossing cases in the same simulation. After another test
+the lock run first releases a core reset at the epoch phase of the run's
+first release, so that the markers keep their lead and the lanes acquire
+again. ``+test=lock`` alone runs the same checks from the case's own reset.
+
+Three requests-meet cases place LOCK against another request, with these
+outcomes on the patched RTL. They agree with Aracari-RSMP interface, section
+Requests that meet, Configuration lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - case
+     - requests and outcome checked
+   * - ``lock_resync_clear``
+     - RESYNC_ARM set and a CTRL write with bit 2 set on the edge on which
+       a resync clears RESYNC_ARM, as ``ctrl_keeps_arm`` places it. A write
+       of 0x5 leaves CTRL at 0x5 and the next strobe resyncs. A write of 0x4
+       leaves CTRL at 0x4 and the next strobe mismatches. In both, CTRL
+       reads 0x4 after the next strobe and EPOCH_LOAD refuses a write.
+   * - ``lock_next_transfer``
+     - The CTRL write that sets LOCK and a write to EPOCH_LEN, EPOCH_LOAD or
+       SKEW_LIMIT back to back, the second address phase in the data phase
+       of the first. The second write acts 19 core edges after the first.
+       With the lock first the register keeps its value, and with the lock
+       second it takes the write. A CTRL read in the data phase of a write
+       of 0x6 returns 0x6.
+   * - ``lock_after_reset``
+     - LOCK set, then a write of EPOCH_LOAD in the first ``hclk`` cycle
+       after ``hresetn``, lane 2's reset and ``core_rst_n``, each at its
+       minimum length. After ``hresetn`` the write ends with ERROR and LOCK
+       is kept. After the lane reset it ends OKAY and changes nothing. After
+       ``core_rst_n`` it ends with ERROR, CTRL and EPOCH_LOAD read 0, and
+       the next write is taken.
+
+The failing cases that the change must guard against are listed below with
+the tests that would show each and the planted faults that they were seen to
+fail on. The faults are copies of the patched sources written by
+``tests/cases/lock/make_bad.py``. ``make check-lock-faults`` runs the lock
+run on each of 14 RTL copies, the requests-meet bench on 7 of them and the
+model's self-test on 5 model copies. Each must fail, the lock run with the
+error named for the fault and the requests-meet bench with the case named
+for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - failing case
+     - tests
+     - planted faults, and what failed
+   * - LOCK cleared by ``hresetn``
+     - lock run, CTRL and the three registers after ``hresetn``; ``meet:
+       lock_after_reset``
+     - ``hresetn_clears``, LOCK cleared by the core half's crossing reset:
+       the lock run (CTRL 0x2 where 0x6 is due) and ``lock_after_reset``
+   * - LOCK kept by the core reset
+     - lock run, CTRL after the core reset; ``meet: lock_after_reset``;
+       model self-test
+     - ``reset_keeps``: the lock run; ``model_reset_keeps``: both lock tests
+   * - a locked register that still takes a write
+     - lock run, read back and the old values acting, and again after
+       ``hresetn``; ``meet: lock_next_transfer``; model self-test
+     - ``skew_limit_unlocked``, ``epoch_len_unlocked``,
+       ``epoch_load_unlocked``: the lock run and ``lock_next_transfer``;
+       ``model_skew_limit_unlocked``: the register file's lock test
+   * - a CTRL write with bit 2 set that drops IRQ_EN or RESYNC_ARM
+     - lock run, the write of 0x7, every value while locked and ``irq``
+       after writes of 0x4 and 0x6; ``meet: lock_resync_clear``, ``meet:
+       lock_next_transfer``; model self-test
+     - ``drops_irq_en``: the lock run (also ``irq`` low after 0x6) and
+       ``lock_next_transfer``; ``drops_resync_arm``: the lock run and
+       ``lock_resync_clear``; ``model_drops_irq_en``: the register file's
+       lock test
+   * - a lock that does not read back
+     - lock run and every lock meet, CTRL read with every bit compared;
+       model self-test
+     - ``no_readback``: the lock run and all three lock meets;
+       ``model_no_readback``: both lock tests
+   * - a CTRL write with bit 2 at 0 that clears or sets LOCK
+     - lock run, CTRL written before and while locked; model self-test
+     - ``zero_write_clears``, ``any_write_locks``: the lock run;
+       ``model_zero_write_clears``: both lock tests
+   * - a lock that refuses another register
+     - lock run, IRQ_MASK, CTRL's RESYNC_ARM and IRQ_EN, SKEW_MAX, STATUS
+       and lane 1's LOOP written while locked
+     - ``irq_mask_locked``, ``ctrl_locked``, ``skew_max_locked``,
+       ``status_locked``: the lock run
+
+With the patches of commit 6ddf522, ``signoff run signoff/rsmp_top_lock.toml
+--only lock,design,bench,coverage,mutants`` gave SIGNOFF PARTIAL with every
+check that it ran passing. The lock check had nothing to compare, as there
+is no shared lock folder. All twelve runs passed. Coverage was 99.1% of
+lines (1,022 of 1,031) and 99.0% of branches (385 of 389), with the four
+branches listed under Coverage unreached and every new line and branch
+reached. The mutants were 29 of 30 (96.7%) and 18 of 20 (90%), with 1 and 1
+proved equivalent and release 2.0's survivors 1, 92 and 94. Two mutants fell
+in the writes that the lock gates. Control mutant 96 inverts ``!lock_q`` in
+EPOCH_LOAD's write enable, so that EPOCH_LOAD takes writes only while locked.
+The sign-off table names ``resync`` as catching it, and the crossing run
+with the lock run failed too on a copy with the same change in the
+four-state simulator. Mutant 14, bit 13 of SKEW_LIMIT's written value stuck
+at 1, is caught by the crossing run with the lock run. The same run with the patches of commit
+e913d34, before main's OVERFLOW meet and ``settle`` case were merged, drew
+the same mutants with the same outcomes.
+
+A second draw, ``signoff run signoff/rsmp_top_lock.toml --only mutants
+--seed 2`` with the patches of commit e913d34, drew no mutant in the lock
+logic. It caught 25 of 30 (83.3%) and 15 of 20 (75%), with 3 and 1 proved
+equivalent, below the bar of 85% that the sign-off holds its own draw to.
+Its ten survivors lie in release 2.0's logic, whose bench this change leaves
+as it is, and have not been analysed. By that draw's numbers they are lane
+3's side-tag load condition inverted (1), a bit of the slip arbiter's
+direction select stuck at 0 (7), the AHB slave's ``acknowledged`` inverted as
+the load condition of ``hrdata`` (15), lane 1's UNDERFLOWS write decode stuck
+at 1 (16), lane 1's write-pointer synchronizer's first stage never reset
+(24), lane 2's ``park`` inverted as the load condition of the parked base
+(96), a pointer bit of lane 0's ``write_odd`` stuck at 1 (97), lane 0's
+correlator capture stuck at 1 (99), lane 0's ``pending_q`` never reset (100)
+and ``test_mode`` stuck at 0 in the aligner gate's test enable (107).
+
+``make check-lock`` at commit 6ddf522 ran the copy's model self-test
+(25 of 25 pass), the lock run in the four-state simulator alone and after
+``crossing`` (both pass, with the lock checks taking 4,048 and 4,051 core
+cycles and the joined run 12,098) and ``make check-requests-meet`` on the
+copy (28 of 28 cases in 130,809 core cycles). ``make check-lock-faults``
+failed on all 14 RTL copies, 7 requests-meet runs and 5 model copies, each
+as it must. With ``RSMP_MODEL_WRONG=1`` the copy's self-test fails 1 of 25,
+as it must. On the copy, with ``SOURCE_PREFIX=build/lock/source/``, ``make
+check-reset-crossings`` passed 1,300 of 1,300 cases, ``make
+check-sync-jitter`` 124 of 124 runs, and ``make check-xcheck`` and ``make
+check-marker-record`` passed. On release 2.0's RTL the lock run fails with
+24 errors, from the first CTRL read after the lock on. Both targets are
+steps of CI (``scripts/ci.sh``), and ``make ci`` was not run with these
+steps.
+
+These were not run for release 2.1: the gate-level runs, equivalence and the
+rest of the sign-off of ``signoff/rsmp_top_lock.toml``, as the ECO's
+netlists and layout were not built in this work, the partition's sign-off
+with the patched bench, and the runs with delayed clock phases.
+
+The lock tests have these limits:
+
+* Only lane 1's LOOP is written while locked among the lane registers, and
+  no planted fault refuses a lane register write.
+* No case of the model writes CTRL bit 2, so the runs that compare vectors
+  do not exercise the model's lock. The lock run compares registers only.
+* A lock that took effect up to 18 core cycles after its write would pass,
+  because the next transfer acts 19 core edges later at the soonest. No bus
+  access can see the difference.
+* The model stores an EPOCH_LEN write below 511 as written, where the RTL
+  stores 511. Release 2.0's model does the same, and no case writes below
+  511.
+* No case places ``hresetn`` or ``core_rst_n`` in the middle of a write to a
+  locked register or of the CTRL write that sets LOCK, which the interface
+  gives from the RTL alone. The lock run and ``lock_after_reset`` apply
+  each reset between transfers.

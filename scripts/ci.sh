@@ -70,6 +70,8 @@ step requests-meet make check-requests-meet
 step requests-meet-faults make -j4 check-requests-meet-faults SIM_THREADS=1
 step marker-record make check-marker-record
 step marker-record-faults make check-marker-record-faults
+step lock-checks make check-lock SIM_THREADS=1
+step lock-faults make check-lock-faults SIM_THREADS=1
 # both levels' function checks and release 2.1's bench side by side, each in its own folder
 background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 background function-top-lock signoff run signoff/rsmp_top_lock.toml --only lock,design,bench --out "$out/function-top-lock"
