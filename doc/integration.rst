@@ -568,7 +568,17 @@ the placements in release 2.0's build at commit a816004
 
 The block holds 10,984 scan flops, 4 x 2,296 in the partitions (68 each on
 ``lane_clk``) and 1,800 in the top (89 on ``hclk``). The spare flops are in
-no chain. A full load takes 574 shift cycles, 22.96 us at 25 MHz. The SRAMs
+no chain.
+
+In release 2.1 the LOCK register is the spare flop ``spare_x0_y4_flop_0``,
+which the ECO put into chain 18 between ``u_register_file.count_time_q[64]``
+and ``u_register_file.count_time_q[32]``, both on ``core_clk``. Chain 18
+then holds 451 flops, the LOCK flop in place 317 from ``scan_in[18]``, and
+the top 1,801. A full load still takes 574 shift cycles, set by the
+partitions' chains. The scan report of the ECO
+(``build/lock/rsmp_top/reports/scan_chains.rpt``) gives the new order, and
+``make check-scan-shift-top`` shifts every chain of release 2.1's netlist
+through twice its length. A full load takes 574 shift cycles, 22.96 us at 25 MHz. The SRAMs
 have no test by scan, and their BIST ports are tied inactive. The chain
 order is in the scan reports, which the hand-off does not copy. No scan
 description for a pattern generator is written.
@@ -811,6 +821,51 @@ spares of the final layouts by type and check the ties, the free outputs and
 the distance bound. The distances of the farthest registers in the table
 are theirs, from release 2.0's build at commit a816004.
 
+Release 2.1 used one cluster of the top, ``spare_x0_y4``, the one nearest
+the register file's write decode and read terms (27.7 um from their centre,
+against 140.0 um for the next). Each used spare keeps its place and master
+and now does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - function in release 2.1
+   * - ``spare_x0_y4_flop_0``
+     - ``sg13g2_sdfrbpq_1``
+     - LOCK, on the ``core_clk`` leaf ``clknet_leaf_110_core_clk``, the core
+       reset and the scan enable tree, in chain 18
+   * - ``spare_x0_y4_nor2_0``
+     - ``sg13g2_nor2_1``
+     - a CTRL write with write data bit 2 at 1
+   * - ``spare_x0_y4_nor2_1``
+     - ``sg13g2_nor2_1``
+     - LOCK held or set, inverted
+   * - ``spare_x0_y4_inv_0``
+     - ``sg13g2_inv_2``
+     - LOCK's next state
+   * - ``spare_x0_y4_mux2_0``
+     - ``sg13g2_mux2_1``
+     - the write strobe of EPOCH_LEN, EPOCH_LOAD and SKEW_LIMIT, forced low
+       by LOCK (its ``A1`` stays on the tie)
+   * - ``spare_x0_y4_aoi21_0``
+     - ``sg13g2_a21oi_1``
+     - read data bit 2 with LOCK on a CTRL read, inverted
+   * - ``spare_x0_y4_nand2_0``
+     - ``sg13g2_nand2_1``
+     - the same, inverted back, into the read multiplexer of bit 2
+
+The change reroutes 21 nets and no other. Their wires lie on Metal1 to
+Metal5 with Via1 to Via4, so only those masks change. TopVia1, TopMetal1,
+TopVia2 and TopMetal2 are release 2.0's, as are every cell, filler cell and
+every other net's wiring. After the change the top keeps 158 spares: 21
+flops, 10 inverters, 11 buffers, 21 NAND2, 20 NOR2, 10 AND-OR-invert and
+10 multiplexers, with their 44 tie-low and 11 tie-high cells. Every cluster
+keeps at least one free flop, so the farthest register from a cluster with
+a free flop stays 161.3 um. ``make check-spare-cells-top`` with the ECO's
+report lists the used spares and checks the rest.
+
 Releases
 --------
 
@@ -818,7 +873,20 @@ Release 1.0 (commit a816878) is the first hand-off. Release 1.1 (commit
 050bea2) added the register IRQ_MASK as a functional ECO on the routed top
 of release 1.0, with the partition and all its views unchanged. Release 2.0
 (commit a816004) lays release 1.1's function out afresh at both levels with
-spare cells.
+spare cells. Release 2.1 (commit RELEASE_2_1) adds LOCK to CTRL as a
+metal-only ECO on release 2.0's routed top, with the partition and all its
+views unchanged.
+
+For the integrator, release 2.1 changes the top's GDS in Metal1 to Metal5
+and Via1 to Via4 only, and its netlists, timing views and parasitics by the
+21 rerouted nets and the seven used spares. The ports, pins, LEF, outline,
+cells, power grid and constraint files are release 2.0's. The partition's
+hand-off files are release 2.0's, built again from this checkout, and
+``make check-eco-start`` proves both final DEF files of the build equal to
+release 2.0's release build by their digests (``eco/release_2_0.sha256``).
+Firmware written for release 2.0 that writes 1 into CTRL bit 2 locks
+EPOCH_LEN, EPOCH_LOAD and SKEW_LIMIT under release 2.1 (specification,
+section Configuration lock).
 
 For the integrator, release 2.0 keeps the ports, the pins and their shapes,
 the outlines, the partitions' placements, the power grid and the constraint
@@ -829,8 +897,13 @@ is new: the GDS, netlists, timing views and parasitics of both levels.
 
 Each release builds from its own commit. From a clone of the repository::
 
-   git checkout a816004   # or a816878, 050bea2
+   git checkout RELEASE_2_1   # or a816878, 050bea2, a816004
    make signoff
+
+At release 2.1's commit, ``make signoff`` rebuilds release 2.0's routed top
+from ``rtl/`` and the flow, makes the ECO on it (``make handoff-eco-top``,
+hand-off in ``build/lock/rsmp_top/handoff``) and signs off the partition and
+the ECO's top (``signoff/rsmp_top_lock.toml``).
 
 Open items
 ----------
