@@ -12,7 +12,7 @@ index 89917ae..d5aae31 100644
    ],
    "timescale": "1ns/1ps"
 diff --git a/tb/rsmp_tb.sv b/tb/rsmp_tb.sv
-index ed37db0..816e976 100644
+index ed37db0..d6f7247 100644
 --- a/tb/rsmp_tb.sv
 +++ b/tb/rsmp_tb.sv
 @@ -2176,6 +2176,182 @@ module rsmp_tb;
@@ -99,7 +99,7 @@ index ed37db0..816e976 100644
 +    expect_register(ADDR_CTRL, '1, CTRL_LOCK | CTRL_IRQ_EN | CTRL_RESYNC_ARM,
 +                    "CTRL written with LOCK, IRQ_EN and RESYNC_ARM");
 +
-+    // writes with bit 2 at 0 keep LOCK and still write RESYNC_ARM and IRQ_EN
++    // CTRL writes while locked keep LOCK whatever bit 2 is, and still write RESYNC_ARM and IRQ_EN
 +    foreach (LOCKED_CTRL[i]) begin
 +      reg_write(ADDR_CTRL, LOCKED_CTRL[i]);
 +      expect_register(ADDR_CTRL, '1, LOCKED_CTRL[i] | CTRL_LOCK,
