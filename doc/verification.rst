@@ -1948,10 +1948,15 @@ check-marker-record`` passed. On release 2.0's RTL the lock run fails with
 steps of CI (``scripts/ci.sh``), and ``make ci`` was not run with these
 steps.
 
+``signoff run signoff/rsmp_lane.toml --only lock,design,bench``, whose design
+description is now the copy's, passed the design check and all twelve runs of
+the partition's list with the patched bench. That list holds ``xcheck`` and
+``crossing`` without the lock run.
+
 These were not run for release 2.1: the gate-level runs, equivalence and the
 rest of the sign-off of ``signoff/rsmp_top_lock.toml``, as the ECO's
-netlists and layout were not built in this work, the partition's sign-off
-with the patched bench, and the runs with delayed clock phases.
+netlists and layout were not built in this work, the partition's coverage
+and mutants with the patched bench, and the runs with delayed clock phases.
 
 The lock tests have these limits:
 
