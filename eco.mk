@@ -52,7 +52,7 @@ $(ECO_TOP)/results/7_1_metal.odb: $(ECO_TOP)/7_1_metal.inputs
 	$(ECO_STAGE_ENV) ECO_STAGE=7_1_spares $(call place_and_route,flow/metal_eco.tcl,$(ECO_TOP)/logs/7_1_spares.log)
 	$(ECO_STAGE_ENV) ECO_STAGE=7_1_spares $(call place_and_route,flow/metal_route.tcl,$(ECO_TOP)/logs/7_1_route.log)
 	$(PYTHON) scripts/splice_routes.py $(ECO_TOP)/results/7_1_spares.def $(ECO_TOP)/results/7_1_spares.scratch.def \
-	  $(ECO_TOP)/results/7_1_spares.nets $(ECO_TOP)/results/7_1_metal.spliced.def
+	  $(ECO_TOP)/results/7_1_spares.nets $(ECO_TOP)/results/7_1_metal.spliced.def --freed $(ECO_TOP)/results/7_1_spares.blockers
 	$(ECO_STAGE_ENV) ECO_STAGE=7_1_metal $(call place_and_route,flow/metal_load.tcl,$(ECO_TOP)/logs/7_1_metal.log)
 	@cat $(ECO_TOP)/reports/7_1_spares.txt
 

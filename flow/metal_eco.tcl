@@ -229,65 +229,6 @@ set next_state ${cluster}_inv_0
 set read_term ${cluster}_aoi21_0
 set read_invert ${cluster}_nand2_0
 
-# every input of a used spare leaves its tie, except the mux's A1, which
-# stays low; the used spares and the cluster's ties may then be changed
-foreach name [list $lock_flop $write_gate $set_term $hold_term $next_state $read_term $read_invert] {
-  [eco_inst $name] setDoNotTouch 0
-  foreach iterm [[eco_inst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 0
-    }
-  }
-}
-foreach name [list $lock_flop $write_gate $set_term $hold_term $next_state $read_term $read_invert] {
-  foreach iterm [[eco_inst $name] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-        && !($name eq $write_gate && [[$iterm getMTerm] getName] eq "A1")} {
-      if {![string match spare_*_low_* [[$iterm getNet] getName]]} {
-        eco_fail "[$iterm getName] is on [[$iterm getNet] getName], not a spare tie"
-      }
-      $iterm disconnect
-    }
-  }
-}
-
-# LOCK and its next state: set by a CTRL write with data bit 2, held otherwise
-set lock [eco_new_net u_register_file.lock_q]
-set lock_next [eco_new_net u_register_file.lock_next]
-set lock_hold_n [eco_new_net u_register_file.lock_hold_n]
-set lock_set [eco_new_net u_register_file.lock_set]
-eco_connect $lock_flop Q $lock
-eco_connect $lock_flop D $lock_next
-eco_connect $next_state Y $lock_next
-eco_connect $next_state A $lock_hold_n
-eco_connect $hold_term Y $lock_hold_n
-eco_connect $hold_term A $lock
-eco_connect $hold_term B $lock_set
-eco_connect $set_term Y $lock_set
-eco_connect $set_term A $ctrl_write_n
-eco_connect $set_term B $data_bit_n
-
-# the write strobe of the three locked registers, low while LOCK is set
-set unlocked_strobe [eco_new_net u_register_file.unlocked_write]
-eco_connect $write_gate A0 [eco_pin_net [lindex $locked_writes 1] B]
-eco_connect $write_gate S $lock
-eco_connect $write_gate X $unlocked_strobe
-foreach {register gate} $locked_writes {
-  eco_connect $gate B $unlocked_strobe
-}
-
-# read data bit 2 takes LOCK when CTRL is read
-set read_terms_n [eco_new_net u_register_file.read_bit2_n]
-set read_terms_lock [eco_new_net u_register_file.read_bit2]
-eco_connect $read_term A1 $ctrl_select
-eco_connect $read_term A2 $lock
-eco_connect $read_term B1 $read_terms
-eco_connect $read_term Y $read_terms_n
-eco_connect $read_invert A $read_terms_n
-eco_connect $read_invert B $read_terms_n
-eco_connect $read_invert Y $read_terms_lock
-eco_connect $read_gather $read_gather_pin $read_terms_lock
-
 # clock, reset and scan enable: the nearest net of each that has room for one more load
 set lock_place [eco_center [eco_inst $lock_flop]]
 set register_file_flop [eco_inst [lindex [eco_registers_named u_register_file.resync_arm$] 0]]
@@ -308,7 +249,7 @@ proc eco_nearest_net {pin filter place fanout_limit} {
       set best_distance $distance
     }
   }
-  return $best
+  return [list $best $best_distance]
 }
 # the port a clock pin reaches through buffers, inverters and clock gates,
 # marked where a gate lies on the way
@@ -361,15 +302,145 @@ proc eco_scanned {inst} {
 }
 # the kit's fanout limit
 set fanout_room 8
-set clock_net [eco_nearest_net CLK [list eco_on_clock $clock_root] $lock_place $fanout_room]
-set reset_leaf [eco_nearest_net RESET_B [list eco_on_reset $reset_root] $lock_place $fanout_room]
-set enable_net [eco_nearest_net SCE eco_scanned $lock_place $fanout_room]
-foreach {what net} [list clock $clock_net reset $reset_leaf "scan enable" $enable_net] {
+lassign [eco_nearest_net CLK [list eco_on_clock $clock_root] $lock_place $fanout_room] clock_net clock_distance
+set reset_leaf [lindex [eco_nearest_net RESET_B [list eco_on_reset $reset_root] $lock_place $fanout_room] 0]
+set enable_net [lindex [eco_nearest_net SCE eco_scanned $lock_place $fanout_room] 0]
+foreach {what net} [list reset $reset_leaf "scan enable" $enable_net] {
   if {$net eq "NULL"} {
     eco_fail "no $what net with room near $lock_flop"
   }
 }
-eco_connect $lock_flop CLK $clock_net
+
+# The leaves near the register file are full at the fanout limit, and the
+# nearest one with room lay 300 um away, where its longer wire made all its
+# registers 0.06 ns late and the port register skew 0.142 ns in shift. Beyond
+# this reach the flop takes the cluster's buffer as a leaf of its own, on
+# the nearest branch of the tree with room.
+proc eco_clocks_registers {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [eco_is_register [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set clock_leaf_reach [expr {60 * $dbu}]
+set clock_buffer ""
+set clock_branch NULL
+if {$clock_net eq "NULL" || $clock_distance > $clock_leaf_reach} {
+  set clock_buffer ${cluster}_buf_0
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set net [eco_output_net $inst]
+    if {$net eq "NULL" || [$net getITermCount] - 1 >= $fanout_room
+        || [eco_clock_root [$inst findITerm A]] ne $clock_root} {
+      continue
+    }
+    # a branch drives leaf buffers alone
+    set leaves 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$load getMaster] getName]] || ![eco_clocks_registers [eco_output_net $load]]} {
+        set leaves -1
+        break
+      }
+      incr leaves
+    }
+    if {$leaves <= 0} {
+      continue
+    }
+    set distance [eco_distance [eco_center $inst] $lock_place]
+    if {$clock_branch eq "NULL" || $distance < $best_distance} {
+      set clock_branch $net
+      set best_distance $distance
+    }
+  }
+  if {$clock_branch eq "NULL"} {
+    eco_fail "no core_clk branch with room for a leaf buffer"
+  }
+}
+# every input of a used spare leaves its tie, except the mux's A1, which
+# stays low; the used spares and the cluster's ties may then be changed
+set used_names [list $lock_flop $write_gate $set_term $hold_term $next_state $read_term $read_invert]
+if {$clock_buffer ne ""} {
+  lappend used_names $clock_buffer ${cluster}_nand2_1
+}
+foreach name $used_names {
+  [eco_inst $name] setDoNotTouch 0
+  foreach iterm [[eco_inst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+foreach name $used_names {
+  foreach iterm [[eco_inst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && !($name eq $write_gate && [[$iterm getMTerm] getName] eq "A1")} {
+      if {![string match spare_*_low_* [[$iterm getNet] getName]]} {
+        eco_fail "[$iterm getName] is on [[$iterm getNet] getName], not a spare tie"
+      }
+      $iterm disconnect
+    }
+  }
+}
+
+# LOCK and its next state: set by a CTRL write with data bit 2, held otherwise
+set lock [eco_new_net u_register_file.lock_q]
+set lock_next [eco_new_net u_register_file.lock_next]
+set lock_hold_n [eco_new_net u_register_file.lock_hold_n]
+set lock_set [eco_new_net u_register_file.lock_set]
+eco_connect $lock_flop Q $lock
+eco_connect $lock_flop D $lock_next
+eco_connect $next_state Y $lock_next
+eco_connect $next_state A $lock_hold_n
+eco_connect $hold_term Y $lock_hold_n
+eco_connect $hold_term A $lock
+eco_connect $hold_term B $lock_set
+eco_connect $set_term Y $lock_set
+eco_connect $set_term A $ctrl_write_n
+eco_connect $set_term B $data_bit_n
+
+# the write strobe of the three locked registers, low while LOCK is set
+set unlocked_strobe [eco_new_net u_register_file.unlocked_write]
+eco_connect $write_gate A0 [eco_pin_net [lindex $locked_writes 1] B]
+eco_connect $write_gate S $lock
+eco_connect $write_gate X $unlocked_strobe
+foreach {register gate} $locked_writes {
+  eco_connect $gate B $unlocked_strobe
+}
+
+# read data bit 2 takes LOCK when CTRL is read
+set read_terms_n [eco_new_net u_register_file.read_bit2_n]
+set read_terms_lock [eco_new_net u_register_file.read_bit2]
+eco_connect $read_term A1 $ctrl_select
+eco_connect $read_term A2 $lock
+eco_connect $read_term B1 $read_terms
+eco_connect $read_term Y $read_terms_n
+eco_connect $read_invert A $read_terms_n
+eco_connect $read_invert B $read_terms_n
+eco_connect $read_invert Y $read_terms_lock
+eco_connect $read_gather $read_gather_pin $read_terms_lock
+
+if {$clock_buffer eq ""} {
+  eco_connect $lock_flop CLK $clock_net
+} else {
+  set clock_net [eco_new_net u_register_file.lock_clock]
+  eco_connect $clock_buffer A $clock_branch
+  eco_connect $clock_buffer X $clock_net
+  eco_connect $lock_flop CLK $clock_net
+  eco_connect ${cluster}_nand2_1 A $clock_net
+  eco_connect ${cluster}_nand2_1 B $clock_net
+}
 eco_connect $lock_flop RESET_B $reset_leaf
 eco_connect $lock_flop SCE $enable_net
 
@@ -488,6 +559,10 @@ set spares_used [list \
   $next_state "LOCK next state" \
   $read_term "read data bit 2 with LOCK on a CTRL read, inverted" \
   $read_invert "read data bit 2 with LOCK on a CTRL read"]
+if {$clock_buffer ne ""} {
+  lappend spares_used $clock_buffer "LOCK's clock leaf, on the core_clk branch [$clock_branch getName]"
+  lappend spares_used ${cluster}_nand2_1 "load on LOCK's clock leaf"
+}
 foreach {name use} $spares_used {
   set inst [eco_inst $name]
   lassign [eco_center $inst] x y

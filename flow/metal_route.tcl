@@ -57,9 +57,58 @@ foreach {layer adjustment} $layer_adjustment(top) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_report_file $reports/$::env(ECO_STAGE).congestion.rpt -verbose
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -output_drc $reports/$::env(ECO_STAGE).route_drc.rpt -verbose 1
+# A held net whose wire covers a used spare's pin leaves no access to it,
+# so a net that the router reports in a violation is freed and routed again
+# with the touched ones, for at most three rounds.
+set blockers {}
+set drc_report $reports/$::env(ECO_STAGE).route_drc.rpt
+for {set round 1} {1} {incr round} {
+  global_route -congestion_report_file $reports/$::env(ECO_STAGE).congestion_$round.rpt -verbose
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $drc_report -verbose 1
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  if {[string trim $text] eq ""} {
+    break
+  }
+  set freed {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $name ni $freed} {
+      lappend freed $name
+    }
+  }
+  if {$round == 3 || [llength $freed] == 0} {
+    error "metal_route: violations left after round $round, in $drc_report"
+  }
+  puts "metal_route: round $round left violations; freeing [join $freed {, }]"
+  foreach name $freed {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    dict set touched $name 1
+    lappend blockers $name
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set blockers_file [open $results/$::env(ECO_STAGE).blockers w]
+puts -nonewline $blockers_file [join $blockers \n]
+close $blockers_file
+puts "metal_route: [dict size $touched] nets routed, [llength $blockers] of them freed to clear a pin"
+set eco_report [open $reports/$::env(ECO_STAGE).txt a]
+puts $eco_report "nets freed to clear a pin: [llength $blockers]"
+foreach name $blockers {
+  puts $eco_report "  $name"
+}
+puts $eco_report "nets rerouted: [dict size $touched]"
+close $eco_report
 
 # only the touched nets' routes leave this database
 foreach net [$block getNets] {

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("scratch", help="the scratch database's DEF with the touched nets routed")
     parser.add_argument("nets", help="the touched nets, one a line")
     parser.add_argument("out", help="DEF to write")
+    parser.add_argument("--freed", help="held nets that the scratch database routed again, one a line")
     args = parser.parse_args()
 
     base = open(args.base).read()
@@ -46,6 +47,7 @@ def main():
     touched = [line.strip() for line in open(args.nets) if line.strip()]
     if not touched:
         fail("no touched nets listed")
+    freed = [line.strip() for line in open(args.freed) if line.strip()] if args.freed else []
 
     base_nets = sections(base, "NETS")
     base_entries, base_order = entries(base_nets.group(2))
@@ -53,12 +55,12 @@ def main():
     if int(base_nets.group(1)) != len(base_order):
         fail(f"NETS declares {base_nets.group(1)} nets, read {len(base_order)}")
 
-    for name in touched:
+    for name in touched + freed:
         if name not in base_entries or name not in scratch_entries:
             fail(f"net {name} missing from the base or the scratch DEF")
         old = base_entries[name]
         new = scratch_entries[name]
-        if "+ ROUTED" in old:
+        if "+ ROUTED" in old and name not in freed:
             fail(f"net {name} still has wires in the base")
         if connections(old) != connections(new):
             fail(f"net {name} has other pins in the scratch DEF")
@@ -87,7 +89,8 @@ def main():
            + via_body + out[vias_match.end(2):])
     with open(args.out, "w") as handle:
         handle.write(out)
-    print(f"{args.out}: {len(touched)} nets routed in the scratch database, {len(added)} vias added")
+    print(f"{args.out}: {len(touched)} touched and {len(freed)} freed nets routed in the scratch database, "
+          f"{len(added)} vias added")
 
 
 if __name__ == "__main__":

@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 23
 
 [[mode]]
 name = "func"
