@@ -834,8 +834,14 @@ and now does the following.
      - function in release 2.1
    * - ``spare_x0_y4_flop_0``
      - ``sg13g2_sdfrbpq_1``
-     - LOCK, on the ``core_clk`` leaf ``clknet_leaf_110_core_clk``, the core
-       reset and the scan enable tree, in chain 18
+     - LOCK, on the core reset and the scan enable tree, in chain 18
+   * - ``spare_x0_y4_buf_0``
+     - ``sg13g2_buf_2``
+     - LOCK's own ``core_clk`` leaf, on the branch
+       ``clknet_8_10__f_core_clk``
+   * - ``spare_x0_y4_nand2_1``
+     - ``sg13g2_nand2_1``
+     - added load on that leaf, both inputs on it and the output free
    * - ``spare_x0_y4_nor2_0``
      - ``sg13g2_nor2_1``
      - a CTRL write with write data bit 2 at 1
@@ -856,11 +862,18 @@ and now does the following.
      - ``sg13g2_nand2_1``
      - the same, inverted back, into the read multiplexer of bit 2
 
-The change reroutes 21 nets and no other. Their wires lie on Metal1 to
+Every ``core_clk`` leaf near the register file already drives eight
+registers, the fanout limit, so LOCK's clock comes from the cluster's
+buffer as a leaf of its own on the nearest branch with room. The NAND2's
+inputs load that leaf so that LOCK is clocked with the registers around it
+(runs/release_2_1.rst).
+
+The change reroutes 23 nets and no other: the 22 whose pins it changes and
+``_00686_``, whose Metal2 wire covered the buffer's output pin. Their wires lie on Metal1 to
 Metal5 with Via1 to Via4, so only those masks change. TopVia1, TopMetal1,
 TopVia2 and TopMetal2 are release 2.0's, as are every cell, filler cell and
-every other net's wiring. After the change the top keeps 158 spares: 21
-flops, 10 inverters, 11 buffers, 21 NAND2, 20 NOR2, 10 AND-OR-invert and
+every other net's wiring. After the change the top keeps 156 spares: 21
+flops, 10 inverters, 10 buffers, 20 NAND2, 20 NOR2, 10 AND-OR-invert and
 10 multiplexers, with their 44 tie-low and 11 tie-high cells. Every cluster
 keeps at least one free flop, so the farthest register from a cluster with
 a free flop stays 161.3 um. ``make check-spare-cells-top`` with the ECO's
@@ -879,7 +892,7 @@ views unchanged.
 
 For the integrator, release 2.1 changes the top's GDS in Metal1 to Metal5
 and Via1 to Via4 only, and its netlists, timing views and parasitics by the
-21 rerouted nets and the seven used spares. The ports, pins, LEF, outline,
+23 rerouted nets and the nine used spares. The ports, pins, LEF, outline,
 cells, power grid and constraint files are release 2.0's. The partition's
 hand-off files are release 2.0's, built again from this checkout, and
 ``make check-eco-start`` proves both final DEF files of the build equal to
