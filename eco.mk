@@ -81,8 +81,8 @@ handoff-eco-top: eco-top $(ECO_TOP_VIEWS)
 ECO_START_DIGESTS := eco/release_2_0.sha256
 ECO_START_FILES := $(TOP)/results/6_final.def $(LANE)/results/6_final.def
 .PHONY: check-eco check-eco-start check-eco-start-faults eco-start-digests
-check-eco: check-eco-start
-check-faults: check-eco-start-faults
+check-eco: check-eco-start check-lock
+check-faults: check-eco-start-faults check-lock-faults
 eco-start-digests: $(ECO_START_FILES)
 	sha256sum $(ECO_START_FILES) > $(ECO_START_DIGESTS)
 check-eco-start: $(ECO_START_FILES)
