@@ -323,32 +323,33 @@ for each of its failing cases, and the table holds no result of them yet.
        release 2.0's routed top with the top's spare cells, connected in
        Metal1 to Metal5 and Via1 to Via4 alone. ``rtl/`` and the flow stay
        release 2.0's.
-     - <TEST:bench run of release 2.1 that sets LOCK, writes EPOCH_LEN,
-       EPOCH_LOAD and SKEW_LIMIT and reads them and CTRL back> (a locked
-       register that takes a write, a lock that does not read back);
-       <TEST:bench run of release 2.1 that writes every other register and CTRL
-       with bit 2 at 0 while LOCK is set> (a lock that holds another register,
-       a write that clears LOCK); <TEST:case that sets LOCK, asserts hresetn
-       alone and then core_rst_n, and reads CTRL and the three registers after
-       each> (a lock that ``hresetn`` clears or the core reset leaves set);
-       <TEST:requests-meet case with a CTRL write of bits 2 to 0 at 1 in the
-       cycle in which a resync clears RESYNC_ARM> and <TEST:case with CTRL
-       writes of bit 2 at 1 that set and clear IRQ_EN, judging irq> (a CTRL
-       write with bit 2 set that drops RESYNC_ARM or IRQ_EN); <TEST:planted
-       faults, copies of release 2.1's register file with LOCK on hresetn, a
-       register without its lock term, CTRL bits 1:0 dropped when bit 2 is set,
-       bit 2 read as 0 and LOCK cleared by a write of 0, on each of which the
-       cases above must fail>; sign-off's frozen check of release 2.1's top
-       against release 2.0's routed top, with base_layers, ports, pins, pin
-       order and outline kept and the four thick layers held, and the
-       sign-off goals of no cell added, removed, moved or resized (a
-       thick-metal layer that changes, a connection that changes a cell or a
-       base layer); the sign-off
-       checks equiv, against the patched RTL synthesized as the top was, and
-       lvs of release 2.1's top (a spare whose connection breaks another net);
-       <TEST:spare-cell check on release 2.1's routed top, with the spares that
-       the ECO uses> (a spare output on a net outside the change, which breaks
-       that net, and an unused spare whose input has left its tie).
+     - The bench run ``+test=lock``, joined to the crossing run in the
+       sign-off list and run alone by ``make check-lock``, which sets LOCK,
+       writes EPOCH_LEN, EPOCH_LOAD and SKEW_LIMIT while it is set and
+       reads them and CTRL back (a locked register that takes a write, a
+       lock that does not read back), writes every other register and CTRL
+       with bit 2 at 0 while it is set (a lock that holds another register,
+       a write of 0 that clears LOCK), and reads CTRL after ``hresetn``
+       and after the core reset (a lock that ``hresetn`` clears or the
+       core reset leaves set); the requests-meet cases
+       ``lock_resync_clear``, ``lock_next_transfer`` and
+       ``lock_after_reset`` and the lock run's CTRL writes of 0x4 and 0x6
+       with ``irq`` judged (a CTRL write with bit 2 set that drops
+       RESYNC_ARM or IRQ_EN); ``make check-lock-faults``, fourteen copies
+       of the patched RTL with one of these faults each and five copies of
+       the model, each failing the run or case named for it; sign-off's
+       frozen check of release 2.1's top against release 2.0's routed top,
+       with base_layers, ports, pins, pin order and outline kept and the
+       four thick layers held, and the sign-off goals of no cell added,
+       removed, moved or resized (a thick-metal layer that changes, a
+       connection that changes a cell or a base layer); the sign-off checks
+       equiv, against the patched RTL synthesized as the top was, and lvs
+       of release 2.1's top (a spare whose connection breaks another net);
+       ``make check-spare-cells-top`` with the ECO's report of used spares,
+       which fails on the planted lists of ``make
+       check-spare-cells-used-faults`` (a spare output on a net outside the
+       change, and an unused spare whose input has left its tie);
+       ``make check-eco-start`` (a start that is not release 2.0's layout).
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

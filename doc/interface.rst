@@ -585,9 +585,10 @@ Configuration lock
 ~~~~~~~~~~~~~~~~~~
 
 The outcomes below follow from the RTL of release 2.1, the register access
-pipeline and the register file with LOCK. No bench case places them yet. The
-core half takes one access at a time, so a write that reaches the register
-file never meets another write on the same edge.
+pipeline and the register file with LOCK. The bench run column names the run
+of the patched bench or the requests-meet case that places each (``make
+check-lock``). The core half takes one access at a time, so a write that
+reaches the register file never meets another write on the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -602,13 +603,14 @@ file never meets another write on the same edge.
        latency of section Interrupt mask register, and RESYNC_ARM at 1 arms
        the next strobe. A later CTRL write with bit 2 at 0 writes IRQ_EN and
        RESYNC_ARM and leaves LOCK set.
-     - none, from the RTL
+     - lock run (``+test=lock``), CTRL written with LOCK, IRQ_EN and
+       RESYNC_ARM, and with 0x4 and 0x6
    * - a CTRL write that sets LOCK in the cycle in which a resync clears
        RESYNC_ARM
      - LOCK sets, and RESYNC_ARM keeps the written value as in release 2.0,
        so a write of 1 arms the next strobe. The resync itself is as without
        the lock.
-     - none, from the RTL
+     - ``lock_resync_clear``
    * - a write to EPOCH_LEN, EPOCH_LOAD or SKEW_LIMIT in the transfer right
        after the one that sets LOCK
      - The write ends OKAY and changes nothing. LOCK is set on the fourth
@@ -616,12 +618,12 @@ file never meets another write on the same edge.
        after that write's acknowledge has crossed back, so no later write
        can miss the lock. A read in the data phase of the CTRL write returns
        LOCK at 1.
-     - none, from the RTL
+     - ``lock_next_transfer``
    * - an armed strobe, or SKEW_NOW above SKEW_LIMIT, with LOCK set
      - The resync loads the held EPOCH_LOAD, and SKEW is set against the
        held SKEW_LIMIT. RESYNC_ARM, STATUS clears, SKEW_MAX clears and
        IRQ_MASK writes act as without the lock.
-     - none, from the RTL
+     - lock run, locked SKEW_LIMIT, EPOCH_LEN and EPOCH_LOAD in use
    * - ``core_rst_n``, alone or with the other resets, asserted during a
        write to a locked register or during the CTRL write that sets LOCK
      - LOCK clears at once with the register file, and EPOCH_LEN,
@@ -650,7 +652,7 @@ file never meets another write on the same edge.
        after ``core_rst_n`` the three registers read their reset values and
        take writes. After ``laneK_rst_n`` the access ends OKAY, LOCK is as
        it was, and a write to a locked register changes nothing.
-     - none, from the RTL
+     - ``lock_after_reset``
 
 Resets in transfers between clocks
 ----------------------------------
