@@ -100,15 +100,15 @@ check-eco-start-faults: $(ECO_START_FILES)
 	echo "check-eco-start-faults: failed as expected"
 
 # the spare check on the ECO's layout with a used spare left off its list,
-# and with an unused spare listed in place of a used one
+# and with an unused spare listed as used
 SPARE_USED_FAULTS := $(BUILD)/eco_faults/spares
 .PHONY: check-spare-cells-used-faults
 check-faults: check-spare-cells-used-faults
 check-spare-cells-used-faults: $(ECO_TOP)/results/6_final.def $(ECO_TOP)/results/7_1_metal.odb
 	@mkdir -p $(SPARE_USED_FAULTS) $(CHECKS)/faults
 	grep -v "_mux2_0 " $(ECO_TOP)/reports/7_1_spares.txt > $(SPARE_USED_FAULTS)/unlisted.txt
-	sed 's/_nand2_0 sg13g2_nand2_1/_nand2_1 sg13g2_nand2_1/' $(ECO_TOP)/reports/7_1_spares.txt > $(SPARE_USED_FAULTS)/idle.txt
-	! cmp -s $(ECO_TOP)/reports/7_1_spares.txt $(SPARE_USED_FAULTS)/idle.txt
+	{ cat $(ECO_TOP)/reports/7_1_spares.txt; echo "spare spare_x0_y3_nor2_0 sg13g2_nor2_1 at 0.00 0.00 um: none"; } \
+	  > $(SPARE_USED_FAULTS)/idle.txt
 	$(call expect_failure,spare_used_unlisted,$(call spare_cells_top,$(ECO_TOP)/results/6_final.def) --used $(SPARE_USED_FAULTS)/unlisted.txt)
 	$(call expect_failure,spare_used_idle,$(call spare_cells_top,$(ECO_TOP)/results/6_final.def) --used $(SPARE_USED_FAULTS)/idle.txt)
 

@@ -459,12 +459,16 @@ class SpareCheck:
                 outputs += 1
                 if others:
                     driving.append(f"{spare['name']}/{pin} drives {net} ({len(others)} other pins)")
-            if spare["name"] in self.used and loads == 0:
+            # a used spare drives a load, or loads a design net with an input
+            if spare["name"] in self.used and loads == 0 and not any(
+                    self.net_of(spare["name"], pin) not in (None, *self.tie_nets)
+                    for pin in pins_of(master, "INPUT")):
                 idle.append(spare["name"])
         self.report(not driving, f"{outputs - len(driving)} of {outputs} outputs of unused spare gates, flops and "
                     "tie-high cells drive nothing" + (f"; {'; '.join(driving[:SHOWN])}" if driving else ""))
         if self.used:
-            self.report(not idle, f"{len(self.used) - len(idle)} of {len(self.used)} used spares drive a load"
+            self.report(not idle, f"{len(self.used) - len(idle)} of {len(self.used)} used spares drive a load "
+                        "or take a design net"
                         + (f"; idle: {', '.join(idle[:SHOWN])}" if idle else ""))
 
     def clock_nets(self):
