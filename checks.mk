@@ -479,9 +479,9 @@ check-spare-cells-top:
 SPARE_FAULT_CLUSTER ?= spare_x4_y2
 SPARE_FAULTS := output_wired input_real input_floating cluster_removed spare_removed flop_clock tie_overload \
   master_changed unknown_master no_spares
-spare_fault_output_wired := outputs of spare gates
-spare_fault_input_real := spare inputs tied low
-spare_fault_input_floating := spare inputs tied low
+spare_fault_output_wired := outputs of unused spare gates
+spare_fault_input_real := inputs of unused spares tied low
+spare_fault_input_floating := inputs of unused spares tied low
 spare_fault_cluster_removed := largest distance
 spare_fault_spare_removed := clusters complete
 spare_fault_flop_clock := on a clock net
