@@ -886,7 +886,7 @@ Release 1.0 (commit a816878) is the first hand-off. Release 1.1 (commit
 050bea2) added the register IRQ_MASK as a functional ECO on the routed top
 of release 1.0, with the partition and all its views unchanged. Release 2.0
 (commit a816004) lays release 1.1's function out afresh at both levels with
-spare cells. Release 2.1 (commit RELEASE_2_1) adds LOCK to CTRL as a
+spare cells. Release 2.1 (commit 8c4a749) adds LOCK to CTRL as a
 metal-only ECO on release 2.0's routed top, with the partition and all its
 views unchanged.
 
@@ -910,7 +910,7 @@ is new: the GDS, netlists, timing views and parasitics of both levels.
 
 Each release builds from its own commit. From a clone of the repository::
 
-   git checkout RELEASE_2_1   # or a816878, 050bea2, a816004
+   git checkout 8c4a749   # or a816878, 050bea2, a816004
    make signoff
 
 At release 2.1's commit, ``make signoff`` rebuilds release 2.0's routed top

@@ -1335,7 +1335,7 @@ Releases
        cells (section Spare cells), with the outlines, pins, partition
        placements and power grid of release 1.1
    * - 2.1
-     - d388549
+     - 8c4a749
      - LOCK in CTRL (section Configuration lock), made as a metal-only ECO
        on the routed top of release 2.0 with its spare cells, with the
        partition of release 2.0 unchanged

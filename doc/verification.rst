@@ -1953,10 +1953,17 @@ description is now the copy's, passed the design check and all twelve runs of
 the partition's list with the patched bench. That list holds ``xcheck`` and
 ``crossing`` without the lock run.
 
-These were not run for release 2.1: the gate-level runs, equivalence and the
-rest of the sign-off of ``signoff/rsmp_top_lock.toml``, as the ECO's
-netlists and layout were not built in this work, the partition's coverage
-and mutants with the patched bench, and the runs with delayed clock phases.
+Release 2.1's build at commit 8c4a749 (runs/release_2_1.rst) then ran the
+whole sign-off of the partition and of ``signoff/rsmp_top_lock.toml`` on the
+ECO's layout, both SIGNOFF PASS: the partition's bench, coverage and mutants
+with the patched bench, and at the top all twelve runs with the lock run
+joined to ``crossing``, coverage of 99.1% of lines and 99.0% of branches,
+mutants 29 of 30 and 18 of 20, the gate-level runs on the synthesized and
+final netlists, and equiv and rtl against the patched RTL. Its ``make
+signoff`` passed ``check-lock``, the requests-meet bench (28 cases) and every
+other own check on the copy and the ECO's layout. ``make -k check-faults``
+on that build is recorded there. The runs with delayed clock phases were
+not run for release 2.1.
 
 The lock tests have these limits:
 

@@ -463,6 +463,60 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`release_2_0`, :doc:`release_2_0_layout`
+   * - top-metal-1
+     - rsmp_top
+     - final, extracted; LOCK on a gated core_clk leaf
+     - 0 / 0 (worst +0.15)
+     - +0.105 (shift +0.091)
+     - n/a
+     - 0
+     - 92%
+     - :doc:`release_2_1`
+   * - top-metal-2
+     - rsmp_top
+     - final, extracted; LOCK on the nearest leaf with room, 300 um away
+     - 0 / 0 (worst +0.15)
+     - +0.105 (shift +0.091)
+     - n/a
+     - 0
+     - 92%
+     - :doc:`release_2_1`
+   * - top-metal-3
+     - rsmp_top
+     - final, extracted; LOCK on a spare buffer leaf
+     - 0 / 0 (worst +0.15)
+     - +0.105 (shift +0.091)
+     - n/a
+     - 0
+     - 92%
+     - :doc:`release_2_1`
+   * - top-metal-4
+     - rsmp_top
+     - final, extracted; the spare buffer leaf loaded by a spare NAND2
+     - 0 / 0 (worst +0.15)
+     - +0.105 (shift +0.091)
+     - n/a
+     - 0
+     - 92%
+     - :doc:`release_2_1`
+   * - lane-release-2-1
+     - rsmp_lane
+     - final, extracted; release 2.1 (release 2.0's partition)
+     - 0 / 0 (worst +0.81)
+     - +0.098
+     - 0
+     - 0
+     - 59%
+     - :doc:`release_2_1`
+   * - top-release-2-1
+     - rsmp_top
+     - final, extracted; release 2.1, the metal-only ECO
+     - 0 / 0 (worst +0.15)
+     - +0.105 (shift +0.091)
+     - n/a
+     - 0
+     - 92%
+     - :doc:`release_2_1`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -549,3 +603,22 @@ a fresh clone with an empty build folder and signed off, then judged with
 ``signoff run --release`` at both levels (SIGNOFF PASS). Their final DEFs
 equal those of lane-r2-2 and top-r2-5 byte for byte. Sign-off reads setup
 +0.881 ns and +0.226 ns, and hold +0.092 ns and +0.101 ns.
+
+top-metal-1 to top-metal-4 are release 2.1's metal-only ECO on the routed
+top of release 2.0, which the flow rebuilds from this checkout, with
+top-release-2's partition unchanged. Each keeps every cell and reroutes only
+the nets whose pins it changes, on Metal1 to Metal5, so overflow is not
+given, and the flow's slack equals release 2.0's to the picosecond. The
+sign-off command found top-metal-1's LOCK flop on a leaf behind the
+aligner's clock gate (equiv and rtl fail). top-metal-2 passed sign-off but
+failed the clock tree check in mode ``shift`` at the slow corner (0.142 ns).
+top-metal-3 read 0.103 ns there, with LOCK 25 ps early, and top-metal-4
+0.086 ns (runs/release_2_1.rst).
+
+lane-release-2-1 and top-release-2-1 are release 2.1: commit 8c4a749 built
+from a fresh clone with an empty build folder and signed off, then judged
+with ``signoff run --release`` on the partition and on
+``signoff/rsmp_top_lock.toml`` (SIGNOFF PASS). The partition's final DEF
+equals lane-release-2's, and the top's equals top-metal-4's, byte for byte.
+Sign-off reads setup +0.881 ns and +0.225 ns, and hold +0.092 ns and
++0.101 ns.
