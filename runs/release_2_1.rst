@@ -252,8 +252,8 @@ Bad inputs and what was not run
 from the same clone, and ``make -k check-correlation-faults
 handoff-faults`` beside it. Seventy planted cases failed as they must, the
 26 lock faults, the ECO start with one moved cell and the two planted lists
-of used spares among them, except that ``check-spare-cells-faults`` stopped
-on its first case:
+of used spares among them. ``check-spare-cells-faults`` stopped after its
+first case, whose failure lacked the line that the target looks for:
 
 .. code-block:: text
 

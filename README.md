@@ -23,7 +23,10 @@ ECO, and release 1.0 is commit a816878. The sign-off command gives
 **SIGNOFF PASS** at `rsmp_lane` and at release 2.1's top, and every own
 check passes except one, so the design is **not signed off**: the
 capacitance correlation of the routed partition misses its target after
-three attempts. It stands in `signoff/pending` and under Status below.
+three attempts. It stands in `signoff/pending` and under Status below. The
+commits after 8c4a749 add the release's records and documents and match the
+spare check's planted cases to its new wording; no layout or sign-off input
+changes (runs/release_2_1.rst).
 
 ![The spare cluster spare_x0_y4 that release 2.1 used, highlighted, with the 23 nets it routed](doc/images/rsmp_top_eco.png)
 
