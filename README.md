@@ -157,8 +157,9 @@ and mutant checks on both levels and its lock, design and bench checks on
 release 2.1's top, the flow through placement of the partition with the
 spare-cell check, its equivalence proof against the RTL and the floorplan
 and scan check, and the sign-off command's early run on both levels. It
-passed 24 of 24 in 20 min 33 s at commit d388549, on 7 cores beside the
-first release build. `make all` builds both levels to GDS, makes release
+passed 24 of 24 in 15 min 39 s on a clean clone of commit 706276f on 15
+cores, and in 20 min 33 s at commit d388549 on 7 cores beside the first
+release build. `make all` builds both levels to GDS, makes release
 2.1's ECO, and writes the hand-off views and the layout pictures, and `make
 signoff` adds the whole sign-off of the partition and release 2.1's top and
 every own check.
