@@ -56,7 +56,7 @@ figures are in `runs/signoff.csv`, and excerpts of the reports in
 | outline | rectangle 1.5:1, 52% starting utilization; die area goals 858,800 and 4,039,000 um2 | partition 2,248.80 x 381.78 um (858,547 um2), top 2,461.44 x 1,640.52 um (4,038,042 um2, 1.50:1) | sign-off `goals`, `flow/outline.py` |
 | channels between partitions | at most 40 um | 20.16 um | `flow/top_floorplan.tcl` |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no line wider than 5 um | `make check-tm2-spacing` |
-| clock tree bounds (specification) | port register skew at most 0.10 ns, partition insertion within 0.10 ns of the top's registers | skew at most 0.086 ns (top, shift, slow), offsets +0.002 to +0.038 ns, 8 of 8 level, mode and corner sessions | `make check-clock-tree-lane`, `-top` |
+| clock tree bounds (specification) | port register skew at most 0.10 ns, partition insertion within 0.10 ns of the top's registers | skew at most 0.086 ns (top, shift, slow), offsets +0.003 to +0.038 ns, 8 of 8 level, mode and corner sessions | `make check-clock-tree-lane`, `-top` |
 | clock slew | sign-off limit 150 ps at typical | 60.9 ps (partition), 60.4 ps (top) | sign-off `clocks` |
 | DRC and LVS | no marker, no waiver | 0 markers, LVS clean at both levels | sign-off `drc`, `lvs` |
 | metal-only ECO (release 2.1) | no cell added, removed, moved or resized; TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged; at most the nets the change touches rerouted | 0, 0, 0 and 0; the four layers held; 23 nets rerouted (22 touched, 1 freed at a used spare's pin) | sign-off `frozen`, `goals` |
