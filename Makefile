@@ -10,12 +10,6 @@ LANE := $(BUILD)/rsmp_lane
 TOP := $(BUILD)/rsmp_top
 OUTLINE := $(BUILD)/outline
 
-# release 2.1's metal-only ECO on the top (eco.mk)
-ECO_NAME := lock
-ECO := $(BUILD)/$(ECO_NAME)
-ECO_SOURCE := $(ECO)/source
-ECO_TOP := $(ECO)/rsmp_top
-
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -45,7 +39,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
   check-handoff check-handoff-lane check-handoff-top check-handoff-partition signoff-verdict-faults \
   handoff handoff-lane handoff-top equivalence-lane outline signoff excerpts
 
-all: handoff handoff-eco-top images
+all: handoff images
 
 # short excerpts of the last sign-off reports, committed with the results
 excerpts:
@@ -53,28 +47,25 @@ excerpts:
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/$$level/report.json signoff/excerpts/$$level.txt; done
 
-# The whole sign-off of release 2.1, the partition of release 2.0 first and
-# then the ECO's top, followed by every own check on those layouts and the
-# ECO's sources. Each runs whatever the others gave, and the verdict is
+# The whole sign-off, the partition first and then the top, followed by
+# every own check on those layouts. Each runs whatever the others gave, and the verdict is
 # judged at the end: each level must give SIGNOFF PASS, or SIGNOFF OPEN with
 # only items of signoff/pending, and each own check must pass or be listed
 # there under its target's name without check- (check-rc-correlation as
 # rc_correlation). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := rsmp_lane rsmp_top_lock
-OWN_GROUPS := checks check-correlation check-handoff check-eco
+SIGNOFF_LEVELS := rsmp_lane rsmp_top
+OWN_GROUPS := checks check-correlation check-handoff
 OWN_STATUS := $(BUILD)/signoff/own_checks.status
-RELEASE_TOP = $(ECO_TOP)
+RELEASE_TOP = $(TOP)
 FINAL_FILES = LANE_NETLIST=$(LANE)/results/6_final.v TOP_NETLIST=$(RELEASE_TOP)/results/6_final.v \
   LANE_DEF=$(LANE)/results/6_final.def TOP_DEF=$(RELEASE_TOP)/results/6_final.def \
   TOP_SCAN_REPORT=$(RELEASE_TOP)/reports/scan_chains.rpt POWER_TOP_FINAL=$(RELEASE_TOP)/results/6_final \
   CLOCK_TOP_NETLIST=$(RELEASE_TOP)/results/6_final.v CLOCK_TOP_SPEF='$(RELEASE_TOP)/results/6_final.{corner}.spef' \
   FLAT_TOP_NETLIST=$(RELEASE_TOP)/results/6_final.v FLAT_TOP_SPEF='$(RELEASE_TOP)/results/6_final.{corner}.spef' \
-  SPARE_TOP_DEF=$(RELEASE_TOP)/results/6_final.def SPARE_TOP_USED=$(RELEASE_TOP)/reports/7_1_spares.txt \
-  PINS_TOP_LEF=$(RELEASE_TOP)/views/rsmp_top.lef \
-  CHECKED_TOP_HANDOFF=$(RELEASE_TOP)/handoff HANDOFF_TOP_RULE=handoff-eco-top HANDOFF_PARENT=$(RELEASE_TOP) \
-  SOURCE_PREFIX=$(ECO_SOURCE)/
-signoff: handoff-lane handoff-eco-top
+  SPARE_TOP_DEF=$(RELEASE_TOP)/results/6_final.def PINS_TOP_LEF=$(RELEASE_TOP)/views/rsmp_top.lef \
+  CHECKED_TOP_HANDOFF=$(RELEASE_TOP)/handoff HANDOFF_PARENT=$(RELEASE_TOP)
+signoff: handoff-lane handoff-top
 	@mkdir -p $(BUILD)/signoff && rm -f $(OWN_STATUS)
 	$(foreach level,$(SIGNOFF_LEVELS),rm -f $(BUILD)/signoff/$(level)/report.json; signoff run signoff/$(level).toml $(SIGNOFF_FLAGS);) true
 	@for group in $(OWN_GROUPS); do \
@@ -335,7 +326,6 @@ finish-top: $(TOP)/results/6_final.odb $(TOP)/results/6_final.gds $(TOP)/reports
 # partition's views against the top that reads them
 LANE_HANDOFF := $(LANE)/handoff
 TOP_HANDOFF := $(TOP)/handoff
-# the top's hand-off that the checks read: release 2.0's by default
 CHECKED_TOP_HANDOFF ?= $(TOP_HANDOFF)
 HANDOFF_TOP_RULE ?= handoff-top
 HANDOFF_PARENT ?= $(TOP)
@@ -369,8 +359,8 @@ check-handoff-top: $(HANDOFF_TOP_RULE)
 	$(HANDOFF_CHECK) pins --design rsmp_top --netlist $(CHECKED_TOP_HANDOFF)/rsmp_top.v \
 	  --physical-netlist $(CHECKED_TOP_HANDOFF)/rsmp_top.physical.v --lef $(CHECKED_TOP_HANDOFF)/rsmp_top.lef \
 	  $(call view_libs,$(CHECKED_TOP_HANDOFF)/rsmp_top)
-# the partition's views as the top's flow reads them; the ECO's top keeps
-# release 2.0's floorplan, whose log shows them read at both corners
+# the partition's views as the top's flow reads them, whose floorplan log
+# shows them read at both corners
 check-handoff-partition: handoff-lane $(HANDOFF_TOP_RULE)
 	$(HANDOFF_CHECK) use --design rsmp_lane --lef $(LANE)/views/rsmp_lane.lef $(call view_libs,$(LANE)/views/rsmp_lane) \
 	  --parent-netlist $(HANDOFF_PARENT)/results/6_final.logical.v --log $(HANDOFF_PARENT_LOG) --log-corners slow,fast
@@ -420,7 +410,7 @@ equivalence-lane: $(LANE)/results/3_place.odb
 	$(call equivalence,rsmp_lane,$(LANE)/results/3_place.v,core_clk lane_clk,core_rst_n lane_rst_n,$(LANE_RTL),$(LANE)/results/1_stages)
 
 # layout pictures for the documents
-images: doc/images/rsmp_lane.png doc/images/rsmp_top.png doc/images/rsmp_top_eco.png
+images: doc/images/rsmp_lane.png doc/images/rsmp_top.png
 doc/images/rsmp_lane.png: $(LANE)/results/6_final.odb flow/picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen BLOCKS= PICTURE_DEF=$(LANE)/results/6_final.def PICTURE_FILE=$@ \
@@ -429,15 +419,8 @@ doc/images/rsmp_top.png: $(RELEASE_TOP)/results/6_final.odb flow/picture.tcl $(L
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views PICTURE_DEF=$(RELEASE_TOP)/results/6_final.def \
 	  PICTURE_FILE=$@ PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(RELEASE_TOP)/logs/picture.log 2>&1 || { tail -20 $(RELEASE_TOP)/logs/picture.log; exit 1; }
-# the spare cluster that the ECO used, with the nets it routed
-doc/images/rsmp_top_eco.png: $(ECO_TOP)/results/6_final.odb flow/picture.tcl $(LANE_VIEWS)
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views PICTURE_DEF=$(ECO_TOP)/results/6_final.def \
-	  PICTURE_AREA="2300 560 2420 760" PICTURE_NETS=$(ECO_TOP)/results/7_1_spares.nets PICTURE_CELLS="spare_x0_y4_*" \
-	  PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 openroad -gui flow/picture.tcl > $(ECO_TOP)/logs/picture_eco.log 2>&1 || { tail -20 $(ECO_TOP)/logs/picture_eco.log; exit 1; }
 
 clean:
 	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE) $(ECO_TRIAL) $(BUILD)/eco_faults $(HANDOFF_FAULTS) $(VERDICT_CASES)
 include checks.mk
 include correlation.mk
-include eco.mk

@@ -539,3 +539,88 @@ define pins_fault
 $(call expect_failure,pins_$(1),$(PYTHON) scripts/lef_pins.py check $(PINS)/good.pins $(PINS)/$(1).lef)
 
 endef
+
+.PHONY: check-lock check-lock-faults
+checks: check-lock
+check-faults: check-lock-faults
+
+# CTRL.LOCK: the model's self-test, the lock run alone and after the
+# crossing run, and the requests-meet bench
+LOCK := $(CHECKS)/lock
+lock_verdict = $(PYTHON) scripts/bench_verdict.py $(1) --test $(or $(2),lock) --uncompared --line "lock checks done"
+
+check-lock:
+	@mkdir -p $(LOCK)
+	$(PYTHON) tests/model/test_model.py
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(LOCK)/lock.log,+test=lock $(CASE_ROOT_ARG))
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(LOCK)/crossing_lock.log,+test=crossing +then=lock $(CASE_ROOT_ARG))
+	$(call lock_verdict,$(LOCK)/lock.log)
+	$(call lock_verdict,$(LOCK)/crossing_lock.log,crossing) --line "then test lock"
+	$(MAKE) --no-print-directory check-requests-meet
+
+# Copies of the sources with one lock fault each
+# (tests/cases/lock/make_bad.py). The lock run must fail on every RTL copy
+# with the error named for it, the requests-meet bench on those of
+# LOCK_MEET_FAULTS with the case named for it, and the model's self-test on
+# every model copy in a lock test.
+LOCK_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears reset_keeps \
+  drops_irq_en drops_resync_arm no_readback zero_write_clears any_write_locks irq_mask_locked ctrl_locked \
+  skew_max_locked status_locked
+lock_error_skew_limit_unlocked := SKEW_LIMIT written while locked
+lock_error_epoch_len_unlocked := EPOCH_LEN written while locked
+lock_error_epoch_load_unlocked := EPOCH_LOAD written while locked
+lock_error_hresetn_clears := CTRL through hresetn
+lock_error_reset_keeps := CTRL after the core reset: 0x004
+lock_error_drops_irq_en := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
+lock_error_drops_resync_arm := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
+lock_error_no_readback := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
+lock_error_zero_write_clears := CTRL written with 00000000 while locked
+lock_error_any_write_locks := CTRL written with bit 2 at 0 before the lock
+lock_error_irq_mask_locked := IRQ_MASK written while locked
+lock_error_ctrl_locked := CTRL written with 00000000 while locked
+lock_error_skew_max_locked := SKEW_MAX written while locked
+lock_error_status_locked := STROBE_MISMATCH cleared while locked
+
+LOCK_MEET_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears drops_irq_en \
+  drops_resync_arm no_readback
+lock_case_skew_limit_unlocked := lock_next_transfer
+lock_case_epoch_len_unlocked := lock_next_transfer
+lock_case_epoch_load_unlocked := lock_next_transfer
+lock_case_hresetn_clears := lock_after_reset
+lock_case_drops_irq_en := lock_next_transfer
+lock_case_drops_resync_arm := lock_resync_clear
+lock_case_no_readback := lock_resync_clear
+
+LOCK_MODEL_FAULTS := model_skew_limit_unlocked model_no_readback model_zero_write_clears model_reset_keeps \
+  model_drops_irq_en
+
+# $(call lock_fault,FAULT)
+define lock_fault
+$(PYTHON) $(CASES)/lock/make_bad.py $(or $(SOURCE_PREFIX),.) $(LOCK)/faults/$(1) --fault $(1)
+$(call simulate,$(BENCH_FILES) -f $(LOCK)/faults/$(1)/files.f,rsmp_tb,$(LOCK)/faults/$(1)/lock.log,+test=lock $(CASE_ROOT_ARG))
+$(call expect_failure,lock_$(1),$(call lock_verdict,$(LOCK)/faults/$(1)/lock.log))
+@grep -q "ERROR $(lock_error_$(1))" $(LOCK)/faults/$(1)/lock.log || { echo "lock_$(1): no error on '$(lock_error_$(1))'"; exit 1; }
+
+endef
+
+# $(call lock_meet_fault,FAULT), after lock_fault has made the copy
+define lock_meet_fault
+$(call simulate,$(MEET_BENCH) -f $(LOCK)/faults/$(1)/files.f,rsmp_meet_tb,$(LOCK)/faults/$(1)/meet.log,)
+$(call expect_failure,lock_meet_$(1),$(PYTHON) scripts/requests_meet.py $(LOCK)/faults/$(1)/meet.log --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt)
+@grep -q "CASE $(lock_case_$(1)) fail" $(LOCK)/faults/$(1)/meet.log || { echo "lock_meet_$(1): case $(lock_case_$(1)) did not fail"; exit 1; }
+
+endef
+
+# $(call lock_model_fault,FAULT)
+define lock_model_fault
+$(PYTHON) $(CASES)/lock/make_bad.py $(or $(SOURCE_PREFIX),.) $(LOCK)/faults/$(1) --fault $(1)
+$(call expect_failure,lock_$(1),$(PYTHON) $(LOCK)/faults/$(1)/tests/model/test_model.py)
+@grep -q "^FAIL test_lock" $(CHECKS)/faults/lock_$(1).log || { echo "lock_$(1): no lock test failed"; exit 1; }
+
+endef
+
+check-lock-faults:
+	@mkdir -p $(CHECKS)/faults $(LOCK)/faults
+	$(foreach fault,$(LOCK_FAULTS),$(call lock_fault,$(fault)))
+	$(foreach fault,$(LOCK_MEET_FAULTS),$(call lock_meet_fault,$(fault)))
+	$(foreach fault,$(LOCK_MODEL_FAULTS),$(call lock_model_fault,$(fault)))

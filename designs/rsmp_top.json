@@ -123,7 +123,7 @@
    "+test=offsets +verilator+rand+reset+2 +verilator+seed+18",
    "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
    "+test=ahb +verilator+rand+reset+2 +verilator+seed+19",
-   "+test=crossing +verilator+rand+reset+2 +verilator+seed+2",
+   "+test=crossing +then=lock +verilator+rand+reset+2 +verilator+seed+2",
    "+test=irqmask +verilator+rand+reset+2 +verilator+seed+20"
   ],
   "timescale": "1ns/1ps"

@@ -76,6 +76,7 @@ AHB_CTRL = 0x004
 AHB_EPOCH_LEN = 0x008
 AHB_EPOCH_LOAD = 0x00C
 AHB_STATUS = 0x010
+AHB_SKEW_LIMIT = 0x014
 AHB_IRQ_MASK = 0x024
 AHB_LANE_BASE = 0x100
 AHB_LANE_STRIDE = 0x40
@@ -85,10 +86,15 @@ LOOP_KI_RESET = 14
 EPOCH_LEN_RESET = 999
 EPOCH_LOAD_RESET = 0
 IRQ_MASK_RESET = 0xFFFF
+SKEW_LIMIT_RESET = 0x3FFFF
 
 # CTRL bits
 CTRL_RESYNC_ARM = 1 << 0
 CTRL_IRQ_EN = 1 << 1
+CTRL_LOCK = 1 << 2
+
+# registers that take no write while CTRL.LOCK is set, from release 2.1
+LOCKED_REGISTERS = (AHB_EPOCH_LEN, AHB_EPOCH_LOAD, AHB_SKEW_LIMIT)
 
 
 # pilot
@@ -483,6 +489,8 @@ class Simulation:
         self.resync_arm = 0
         self.irq_en = 0
         self.irq_mask = IRQ_MASK_RESET
+        self.lock = 0
+        self.skew_limit = SKEW_LIMIT_RESET
         self.counter = 0
         self.epoch_number = 0
         self.resync_next = False
@@ -497,15 +505,20 @@ class Simulation:
             lane.underflows = 0
 
     def _register_write(self, address, data):
+        if self.lock and address in LOCKED_REGISTERS:
+            return
         if address == AHB_CTRL:
             self.resync_arm = data & CTRL_RESYNC_ARM
             self.irq_en = int(bool(data & CTRL_IRQ_EN))
+            self.lock = int(self.lock or bool(data & CTRL_LOCK))
         elif address == AHB_IRQ_MASK:
             self.irq_mask = data & 0xFFFF
         elif address == AHB_EPOCH_LEN:
             self.epoch_len = data & 0xFFF
         elif address == AHB_EPOCH_LOAD:
             self.epoch_load = data & 0xFFF
+        elif address == AHB_SKEW_LIMIT:
+            self.skew_limit = data & 0x3FFFF
         elif address == AHB_STATUS:
             self.status["count"] &= ~data & 0xF
             self.status["overflow"] &= ~(data >> 4) & 0xF
@@ -532,7 +545,13 @@ class Simulation:
     # SKEW (bit 15) is not modelled, so the model's STATUS and irq leave it out
     def register_read(self, address):
         if address == AHB_CTRL:
-            return self.resync_arm | (CTRL_IRQ_EN if self.irq_en else 0)
+            return self.resync_arm | (CTRL_IRQ_EN if self.irq_en else 0) | (CTRL_LOCK if self.lock else 0)
+        if address == AHB_EPOCH_LEN:
+            return self.epoch_len
+        if address == AHB_EPOCH_LOAD:
+            return self.epoch_load
+        if address == AHB_SKEW_LIMIT:
+            return self.skew_limit
         if address == AHB_STATUS:
             return self.status_word()
         if address == AHB_IRQ_MASK:

@@ -56,11 +56,7 @@ signoff_step() {
   step "$name" signoff run "$@"
 }
 
-# release 2.1 is the frozen sources with the patches of eco/lock/ applied to a copy
-eco=build/lock/source
 step model-selftest python3 tests/model/test_model.py
-step eco-source make eco-source
-step eco-model-selftest bash -c "cd $eco && python3 tests/model/test_model.py"
 step floorplan-check-faults make -C tests/cases/floorplan check
 step verdict-faults make signoff-verdict-faults
 step reset-crossings make -j4 check-reset-crossings SIM_THREADS=1
@@ -72,12 +68,10 @@ step marker-record make check-marker-record
 step marker-record-faults make check-marker-record-faults
 step lock-checks make check-lock SIM_THREADS=1
 step lock-faults make check-lock-faults SIM_THREADS=1
-# both levels' function checks and release 2.1's bench side by side, each in its own folder
+# both levels' function checks side by side, each in its own folder
 background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
-background function-top-lock signoff run signoff/rsmp_top_lock.toml --only lock,design,bench --out "$out/function-top-lock"
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
 collect function-lane
-collect function-top-lock
 step flow-lane make ci-flow
 step floorplan-lane make check-floorplan-lane
 step spare-cells-lane make check-spare-cells-lane SPARE_LANE_DEF=build/rsmp_lane/results/3_place.def

@@ -1,5 +1,5 @@
 include = "signoff/rsmp_lane.limits.toml"
-design = "build/lock/rsmp_lane.json"
+design = "designs/rsmp_lane.json"
 
 [files]
 synth = "build/rsmp_lane/results/1_synth.v"

@@ -34,6 +34,7 @@ package rsmp_tb_pkg;
   // CTRL fields
   localparam logic [31:0] CTRL_RESYNC_ARM = 32'h1;
   localparam logic [31:0] CTRL_IRQ_EN     = 32'h2;
+  localparam logic [31:0] CTRL_LOCK       = 32'h4;
 
   // STATUS fields
   localparam int STATUS_COUNT_FLAG      = 0;

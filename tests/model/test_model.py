@@ -257,6 +257,83 @@ def test_resync_irq():
     assert not simulation.irq()
 
 
+# configuration lock
+
+LOCKED = {model.AHB_EPOCH_LEN: (model.EPOCH_LEN_RESET, 0x5A5, 0xFFF),
+          model.AHB_EPOCH_LOAD: (model.EPOCH_LOAD_RESET, 0x123, 0xFFF),
+          model.AHB_SKEW_LIMIT: (model.SKEW_LIMIT_RESET, 0x2F00F, 0x3FFFF)}
+
+
+def test_lock_register():
+    simulation = model.Simulation(model.load_case(case_dir("resync")), [[] for _ in range(4)])
+    simulation._reset_registers()
+    assert simulation.register_read(model.AHB_CTRL) == 0
+    for address, (reset, _, _) in LOCKED.items():
+        assert simulation.register_read(address) == reset
+
+    # the write that sets LOCK writes RESYNC_ARM and IRQ_EN too, and a write of 0 leaves it set
+    simulation._register_write(model.AHB_CTRL, 0xFFFFFFFF)
+    assert simulation.register_read(model.AHB_CTRL) == 0x7
+    simulation._register_write(model.AHB_CTRL, 0x0)
+    assert simulation.register_read(model.AHB_CTRL) == model.CTRL_LOCK
+    simulation._register_write(model.AHB_CTRL, model.CTRL_RESYNC_ARM)
+    assert simulation.register_read(model.AHB_CTRL) == model.CTRL_LOCK | model.CTRL_RESYNC_ARM
+    simulation._register_write(model.AHB_CTRL, model.CTRL_IRQ_EN)
+    assert simulation.register_read(model.AHB_CTRL) == model.CTRL_LOCK | model.CTRL_IRQ_EN
+
+    # the locked registers keep their values, every other register takes its write
+    for address, (reset, written, _) in LOCKED.items():
+        simulation._register_write(address, written)
+        assert simulation.register_read(address) == reset, hex(address)
+    simulation._register_write(model.AHB_IRQ_MASK, 0x00A5)
+    assert simulation.register_read(model.AHB_IRQ_MASK) == 0x00A5
+    simulation.status["strobe_mismatch"] = 1
+    simulation._register_write(model.AHB_STATUS, 0x4000)
+    assert simulation.register_read(model.AHB_STATUS) == 0
+    simulation._register_write(model.AHB_LANE_BASE + model.AHB_LANE_STRIDE, 0x0C05)
+    assert (simulation.lanes[1].kp, simulation.lanes[1].ki) == (5, 12)
+
+    # only the core reset clears it
+    simulation._reset_registers()
+    assert simulation.register_read(model.AHB_CTRL) == 0
+    for address, (reset, written, mask) in LOCKED.items():
+        simulation._register_write(address, written | ~mask & 0xFFFFFFFF)
+        assert simulation.register_read(address) == written, hex(address)
+
+
+def test_lock_in_case():
+    case = model.load_case(case_dir("resync"))
+    lines = [model.read_hex_lines(os.path.join(case_dir("resync"), f"lane{lane}.hex")) for lane in range(4)]
+    simulation = model.Simulation(case, lines)
+    simulation.run()
+    assert any("loaded with 300" in text for _, text in simulation.events)
+
+    # LOCK set before the EPOCH_LOAD write: the armed strobe loads 0, and the later CTRL writes keep LOCK
+    locked = model.load_case(case_dir("resync"))
+    locked["registers"].insert(0, {"time_ps": cases.mid_cycle(20), "address": model.AHB_CTRL,
+                                   "data": model.CTRL_LOCK})
+    simulation = model.Simulation(locked, lines)
+    simulation.run()
+    loads = [text for _, text in simulation.events if "loaded with" in text]
+    assert loads and all(text.endswith("loaded with 0") for text in loads), loads
+    assert simulation.register_read(model.AHB_CTRL) & model.CTRL_LOCK
+    assert simulation.register_read(model.AHB_EPOCH_LOAD) == 0
+
+    # the core reset of the resets case clears LOCK, and a write after it is taken
+    case = model.load_case(case_dir("resets"))
+    lines = [model.read_hex_lines(os.path.join(case_dir("resets"), f"lane{lane}.hex")) for lane in range(4)]
+    release = case["resets"]["core_rst_n"][1][1]
+    case["registers"] = [
+        {"time_ps": cases.mid_cycle(3000), "address": model.AHB_CTRL, "data": model.CTRL_LOCK},
+        {"time_ps": release + 200 * case["clocks"]["core_clk"]["period_ps"], "address": model.AHB_EPOCH_LOAD,
+         "data": 0x0AB},
+    ]
+    simulation = model.Simulation(case, lines)
+    simulation.run()
+    assert simulation.register_read(model.AHB_CTRL) == 0
+    assert simulation.register_read(model.AHB_EPOCH_LOAD) == 0x0AB
+
+
 def test_jump_samples():
     simulation, result = model.simulate(WORKLOAD)
     samples = simulation.jump_samples()

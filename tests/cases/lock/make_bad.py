@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy release 2.1's patched sources with one fault of CTRL.LOCK.
+"""Copy the sources with one fault of CTRL.LOCK.
 
 The RTL faults are written as the copy's RTL with the file list OUT/files.f:
 skew_limit_unlocked, epoch_len_unlocked, epoch_load_unlocked: a write to the
@@ -164,7 +164,7 @@ def model_fault(source, out, changes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("source", help="the patched copy, such as build/lock/source")
+    parser.add_argument("source", help="the repository's root or a copy of it")
     parser.add_argument("out")
     parser.add_argument("--fault", required=True, choices=sorted(RTL_FAULTS) + sorted(MODEL_FAULTS))
     arguments = parser.parse_args()
