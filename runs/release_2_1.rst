@@ -172,8 +172,10 @@ check-eco-start`` found equal to release 2.0's release build:
 Of the 9,377 nets that the change does not reroute, every entry of the
 final DEF's net section equals release 2.0's, and the special nets are
 unchanged. The 23 rerouted nets use Metal1 to Metal5 and Via1 to Via4. This
-comparison was made by a short script on this build's two DEF files and is
-not committed.
+comparison was made by a short script on this build's two DEF files. The
+script was not committed, so the comparison cannot be repeated from
+committed files. The sign-off command's frozen check, which counts rerouted
+nets against the goal of 23, is the repeatable record of the same fact.
 
 Against release 2.0
 -------------------
