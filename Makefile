@@ -33,7 +33,7 @@ KIT_SOURCES := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) \
   $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST)
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 
-.PHONY: all kit synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
+.PHONY: all kit wire-rules synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
   synth-top floorplan-top place-top cts-top route-top finish-top clock-eco-lane clock-eco-top eco-lane eco-top eco-trial-lane eco-faults handoff-faults \
   check-handoff check-handoff-lane check-handoff-top check-handoff-partition signoff-verdict-faults \
@@ -117,6 +117,15 @@ $(KIT)/kit.mk: FORCE
 	@for file in $(KIT).new/*; do cmp -s $$file $(KIT)/$$(basename $$file) || cp $$file $(KIT)/; done
 	@rm -rf $(KIT).new
 $(KIT_FILES): $(KIT)/kit.mk
+
+# capacitance of a long wire under candidate routing rules, among the
+# crossing densities of a routed partition
+RULES_DEF ?= $(LANE)/results/6_final.def
+wire-rules: $(KIT)/kit.mk
+	$(PYTHON) scripts/wire_density.py $(RULES_DEF) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --out $(KIT)/density.txt
+	$(PYTHON) flow/kit_rules.py pattern --out $(KIT) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --density $(KIT)/density.txt
+	KIT_DIR=$(KIT) $(call place_and_route,flow/kit_rules.tcl,$(KIT)/kit_rules.log)
+	$(PYTHON) flow/kit_rules.py report --out $(KIT) --spef $(KIT)/rules_pattern.spef
 
 # synthesis
 synth: synth-lane synth-top

@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""Capacitance of a long wire under candidate non-default routing rules.
+
+"pattern" draws one measured wire per case, with neighbours at a rule's
+spacing on one side, both sides or neither, among crossing wires on the
+layers below and above at the densities of a routed layout.
+flow/kit_rules.tcl extracts it with the kit's rules. "report" reads the SPEF
+back and writes the capacitance of every case, split into ground, crossing
+and neighbour parts, and the spread of each rule.
+"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import kit  # noqa: E402
+
+LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+ORDER = ["Metal1"] + LAYERS + ["TopMetal2"]
+SPACINGS = [1, 2, 3, 4, 6, 8, 12, 16]
+WIDTHS = [1, 2]
+CROSSINGS = ["p10", "p50", "p90"]
+LENGTH = 100.0
+SPAN = 12.0
+GAP = 40.0
+DBU = 1000
+
+# Half the spread a ruled layer may take around its one value: the check's
+# 10%, and 6% to leave room for the estimate's length and via errors.
+TARGETS = [0.10, 0.06]
+
+
+def read_density(path):
+    density = {}
+    columns = None
+    for line in open(path):
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        if words[0] == "layer":
+            columns = words
+            continue
+        density[words[0]] = dict(zip(columns[1:], map(float, words[1:])))
+    return density
+
+
+def pattern(args):
+    out = pathlib.Path(args.out)
+    layers = kit.lef_layers(kit.need(pathlib.Path(args.lef)))
+    density = read_density(args.density)
+    least_spacing = lef_spacing(pathlib.Path(args.lef))
+    nets = []
+    pins = []
+    cases = []
+
+    def point(x, y):
+        return f"( {round(x * DBU)} {round(y * DBU)} )"
+
+    def wire(name, layer, rule, x1, y1, x2, y2):
+        used = f" + NONDEFAULTRULE {rule}" if rule else ""
+        pins.append((name, layer, x1, y1))
+        nets.append(f"- {name}{used} + ROUTED {layer} {point(x1, y1)} {point(x2, y2)} ;")
+
+    # Every net has a pin, since the extraction leaves out nets without one.
+    # Each case sits in its own cell of a grid, GAP apart, beyond any coupling
+    column = 0
+    for layer in LAYERS:
+        vertical = layers[layer]["DIRECTION"] == "VERTICAL"
+        width = layers[layer]["WIDTH"]
+        spacing = least_spacing[layer]
+        below, above = ORDER[ORDER.index(layer) - 1], ORDER[ORDER.index(layer) + 1]
+        row = 0
+        for crossing in CROSSINGS:
+            for factor in WIDTHS:
+                sides = [("none", 0, 0)] + [(f"{side}{s}", s, count) for s in SPACINGS for side, count in (("one", 1), ("both", 2))]
+                for neighbours, multiple, count in sides:
+                    name = f"c{len(cases)}"
+                    centre_a = column * (LENGTH + GAP) + LENGTH / 2 + GAP
+                    centre_b = row * (2 * SPAN + GAP) + SPAN + GAP
+                    cases.append((name, layer, crossing, factor, neighbours, multiple * spacing, count))
+                    measured = width * factor
+
+                    def along(net, offset, drawn):
+                        if vertical:
+                            wire(net, layer, drawn, centre_b + offset, centre_a - LENGTH / 2, centre_b + offset, centre_a + LENGTH / 2)
+                        else:
+                            wire(net, layer, drawn, centre_a - LENGTH / 2, centre_b + offset, centre_a + LENGTH / 2, centre_b + offset)
+
+                    along(f"{name}_wire", 0.0, "wide" if factor > 1 else None)
+                    reach = measured / 2 + multiple * spacing + width / 2
+                    for side in range(count):
+                        along(f"{name}_near{side}", reach if side == 0 else -reach, None)
+
+                    # crossings at the measured share of tracks, evenly spread
+                    for cross in (below, above):
+                        share = density[cross][crossing] if cross in density else 0.0
+                        if share <= 0 or cross not in layers:
+                            continue
+                        cross_pitch = kit_pitch(args, cross, layers[cross]["DIRECTION"] == "VERTICAL")
+                        step = cross_pitch / share
+                        for k in range(int(LENGTH / step)):
+                            position = (k + 0.5) * step - LENGTH / 2
+                            if vertical:
+                                wire(f"{name}_{cross}_{k}", cross, None, centre_b - SPAN, centre_a + position, centre_b + SPAN, centre_a + position)
+                            else:
+                                wire(f"{name}_{cross}_{k}", cross, None, centre_a + position, centre_b - SPAN, centre_a + position, centre_b + SPAN)
+                    row += 1
+        column += 1
+
+    rows = len(CROSSINGS) * len(WIDTHS) * (1 + 2 * len(SPACINGS))
+    extent_a = column * (LENGTH + GAP) + GAP
+    extent_b = rows * (2 * SPAN + GAP) + GAP
+    size = max(extent_a, extent_b)
+    rules = ["- wide"] + [f"  + LAYER {layer} WIDTH {round(2 * layers[layer]['WIDTH'] * DBU)}"
+                          f" SPACING {round(least_spacing[layer] * DBU)}" for layer in ORDER] + [";"]
+    text = [
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        "DESIGN rules_pattern ;",
+        f"UNITS DISTANCE MICRONS {DBU} ;",
+        f"DIEAREA ( 0 0 ) {point(size, size)} ;",
+        "NONDEFAULTRULES 1 ;", *rules, "END NONDEFAULTRULES",
+        f"PINS {len(pins)} ;",
+        *[f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL + LAYER {layer} ( -100 -100 ) ( 100 100 )"
+          f" + PLACED {point(x, y)} N ;" for name, layer, x, y in pins],
+        "END PINS",
+        f"NETS {len(nets)} ;", *nets, "END NETS",
+        "END DESIGN", "",
+    ]
+    (out / "rules_pattern.def").write_text("\n".join(text))
+    with open(out / "rules_cases.txt", "w") as table:
+        table.write("# generated by flow/kit_rules.py\n")
+        table.write("case layer crossing width_factor neighbours spacing_um count\n")
+        for case in cases:
+            table.write(" ".join(str(value) for value in case) + "\n")
+
+
+def lef_spacing(path):
+    """least spacing of each layer, from SPACING or the spacing table's first row"""
+    spacing = {}
+    text = path.read_text()
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\b", text, re.M | re.S):
+        table = re.search(r"SPACINGTABLE.*?WIDTH\s+0(?:\.0+)?\s+([\d.]+)", match.group(2), re.S)
+        single = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", match.group(2), re.M)
+        if table or single:
+            spacing[match.group(1)] = float((table or single).group(1))
+    return spacing
+
+
+def kit_pitch(args, layer, vertical):
+    for line in open(args.tracks):
+        words = line.split()
+        if len(words) > 1 and words[1] == layer:
+            values = dict(zip(words[2::2], words[3::2]))
+            return float(values["-x_pitch" if vertical else "-y_pitch"])
+    sys.exit(f"kit_rules: no tracks for {layer} in {args.tracks}")
+
+
+def read_spef(path):
+    """{net: (total, {other net: coupling})} in fF"""
+    names = {}
+    nets = {}
+    net = None
+    section = None
+    unit = 1.0
+    for line in open(path):
+        match = re.match(r"^\*C_UNIT\s+(\S+)\s+(\S+)", line)
+        if match:
+            unit = float(match.group(1)) * {"PF": 1000.0, "FF": 1.0}[match.group(2).upper()]
+            continue
+        match = re.match(r"^\*(\d+) (\S+)$", line)
+        if match:
+            names[match.group(1)] = match.group(2)
+            continue
+        match = re.match(r"^\*D_NET \*(\d+) (\S+)", line)
+        if match:
+            net = names[match.group(1)]
+            nets[net] = (float(match.group(2)) * unit, {})
+            section = None
+            continue
+        if line.startswith("*"):
+            section = line[1:4]
+            continue
+        words = line.split()
+        if section == "CAP" and len(words) == 4 and net:
+            other = names.get(words[2].lstrip("*").split(":")[0], words[2])
+            nets[net][1][other] = nets[net][1].get(other, 0.0) + float(words[3]) * unit
+    return nets
+
+
+def report(args):
+    out = pathlib.Path(args.out)
+    spef = read_spef(args.spef)
+    cases = {}
+    for line in open(out / "rules_cases.txt"):
+        words = line.split()
+        if line.startswith("#") or words[0] == "case":
+            continue
+        name, layer, crossing, factor, neighbours, spacing, count = words
+        if f"{name}_wire" not in spef:
+            sys.exit(f"kit_rules: no extracted net for case {name}")
+        total, coupling = spef[f"{name}_wire"]
+        near = sum(value for other, value in coupling.items() if "_near" in other)
+        cross = sum(value for other, value in coupling.items() if "_near" not in other)
+        cases[(layer, crossing, int(factor), neighbours)] = (
+            total / LENGTH, (total - near - cross) / LENGTH, cross / LENGTH, near / LENGTH, float(spacing))
+
+    lines = ["# generated by flow/kit_rules.py from an extraction of its wire pattern with the kit's rules",
+             "# capacitance per length in fF/um, nominal rules; neighbours at N times the layer's spacing"]
+    lines.append(f"{'layer':10s} {'crossings':9s} {'width':5s} {'neighbours':10s} {'um':>6s} {'total':>7s} {'ground':>7s} {'crossing':>8s} {'lateral':>7s}")
+    for (layer, crossing, factor, neighbours), (total, ground, cross, near, spacing) in cases.items():
+        lines.append(f"{layer:10s} {crossing:9s} {factor:<5d} {neighbours:10s} {spacing:6.2f} {total:7.4f} {ground:7.4f} {cross:8.4f} {near:7.4f}")
+
+    # spread of each rule: neighbours at the rule's spacing on both sides or
+    # none, over the crossing range, about the middle value
+    lines += ["", "# spread: lowest and highest total over no neighbour and both at the rule, every crossing density",
+              f"{'layer':10s} {'width':5s} {'rule':6s} {'low':>7s} {'high':>7s} {'value':>7s} {'spread':>7s}"]
+    chosen = {}
+    for layer in LAYERS:
+        for factor in WIDTHS:
+            for multiple in SPACINGS:
+                values = [cases[(layer, crossing, factor, kind)][0]
+                          for crossing in CROSSINGS for kind in ("none", f"both{multiple}", f"one{multiple}")]
+                low, high = min(values), max(values)
+                value = (low + high) / 2
+                spread = (high - low) / (high + low)
+                for target in TARGETS:
+                    if spread <= target and (layer, factor, target) not in chosen:
+                        chosen[(layer, factor, target)] = (multiple, value, spread)
+                lines.append(f"{layer:10s} {factor:<5d} s*{multiple:<4d} {low:7.4f} {high:7.4f} {value:7.4f} {spread:+7.1%}")
+            values = [cases[(layer, crossing, factor, "none")][0] for crossing in CROSSINGS]
+            lines.append(f"{layer:10s} {factor:<5d} {'alone':6s} {min(values):7.4f} {max(values):7.4f} "
+                         f"{(min(values) + max(values)) / 2:7.4f} {(max(values) - min(values)) / (max(values) + min(values)):+7.1%}")
+    for target in TARGETS:
+        lines += ["", f"# smallest rule within +-{target:.0%}, per layer and width"]
+        for layer in LAYERS:
+            for factor in WIDTHS:
+                if (layer, factor, target) in chosen:
+                    multiple, value, spread = chosen[(layer, factor, target)]
+                    lines.append(f"{layer:10s} width*{factor} spacing*{multiple:<3d} {value:.4f} fF/um {spread:+.1%}")
+                else:
+                    lines.append(f"{layer:10s} width*{factor} none")
+    (out / "rules.txt").write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["pattern", "report"])
+    parser.add_argument("--out", required=True, help="kit folder")
+    parser.add_argument("--lef", help="technology LEF")
+    parser.add_argument("--tracks", help="the kit's tracks")
+    parser.add_argument("--density", help="wire density of the routed layout")
+    parser.add_argument("--spef", help="extraction of the pattern")
+    args = parser.parse_args()
+    if args.step == "pattern":
+        pattern(args)
+    else:
+        report(args)
+
+
+if __name__ == "__main__":
+    main()
