@@ -33,7 +33,7 @@ KIT_SOURCES := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) \
   $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST)
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
 
-.PHONY: all kit wire-rules synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
+.PHONY: all kit wire-rules wire-rules-route synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \
   synth-top floorplan-top place-top cts-top route-top finish-top clock-eco-lane clock-eco-top eco-lane eco-top eco-trial-lane eco-faults handoff-faults \
   check-handoff check-handoff-lane check-handoff-top check-handoff-partition signoff-verdict-faults \
@@ -126,6 +126,21 @@ wire-rules: $(KIT)/kit.mk
 	$(PYTHON) flow/kit_rules.py pattern --out $(KIT) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --density $(KIT)/density.txt
 	KIT_DIR=$(KIT) $(call place_and_route,flow/kit_rules.tcl,$(KIT)/kit_rules.log)
 	$(PYTHON) flow/kit_rules.py report --out $(KIT) --spef $(KIT)/rules_pattern.spef
+
+# the partition's global routes with a rule on the clock nets and on every
+# net whose global route is longer than RULES_THRESHOLD um
+RULES := $(BUILD)/rules
+RULES_SPACING ?= *6
+RULES_WIDTH ?= *1
+RULES_THRESHOLD ?= 100
+RULES_LENGTHS ?= $(CORRELATION)/rc/lengths.global_routing.txt
+wire-rules-route: $(KIT)/kit.mk
+	@rm -rf $(RULES) && mkdir -p $(RULES)
+	awk -v limit=$(RULES_THRESHOLD) '$$2 != "net" && $$3 > limit { gsub(/\\/, "", $$2); print $$2 }' $(RULES_LENGTHS) > $(RULES)/nets.txt
+	$(LANE_ENV) RESULTS_DIR=$(RULES) REPORTS_DIR=$(RULES) RULES_DIR=$(RULES) RULES_DEF=$(RULES_DEF) RULES_NETS=$(RULES)/nets.txt \
+	  RULES_SPACING='$(RULES_SPACING)' RULES_WIDTH='$(RULES_WIDTH)' $(call place_and_route,flow/rules_route.tcl,$(RULES)/rules_route.log)
+	$(PYTHON) scripts/rules_route.py $(RULES) > $(RULES)/summary.txt
+	@cat $(RULES)/summary.txt
 
 # synthesis
 synth: synth-lane synth-top
