@@ -121,11 +121,14 @@ $(KIT_FILES): $(KIT)/kit.mk
 # capacitance of a long wire under candidate routing rules, among the
 # crossing densities of a routed partition
 RULES_DEF ?= $(LANE)/results/6_final.def
+RULES_TABLE ?= $(CORRELATION)/rc/nets.txt
+RULES_LENGTHS ?= $(CORRELATION)/rc/lengths.global_routing.txt
 wire-rules: $(KIT)/kit.mk
 	$(PYTHON) scripts/wire_density.py $(RULES_DEF) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --out $(KIT)/density.txt
 	$(PYTHON) flow/kit_rules.py pattern --out $(KIT) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --density $(KIT)/density.txt
 	KIT_DIR=$(KIT) $(call place_and_route,flow/kit_rules.tcl,$(KIT)/kit_rules.log)
 	$(PYTHON) flow/kit_rules.py report --out $(KIT) --spef $(KIT)/rules_pattern.spef
+	$(PYTHON) flow/kit_rules.py nets --out $(KIT) --table $(RULES_TABLE) --lengths $(RULES_LENGTHS)
 
 # the partition's global routes with a rule on the clock nets and on every
 # net whose global route is longer than RULES_THRESHOLD um
@@ -133,7 +136,6 @@ RULES := $(BUILD)/rules
 RULES_SPACING ?= *6
 RULES_WIDTH ?= *1
 RULES_THRESHOLD ?= 100
-RULES_LENGTHS ?= $(CORRELATION)/rc/lengths.global_routing.txt
 wire-rules-route: $(KIT)/kit.mk
 	@rm -rf $(RULES) && mkdir -p $(RULES)
 	awk -v limit=$(RULES_THRESHOLD) '$$2 != "net" && $$3 > limit { gsub(/\\/, "", $$2); print $$2 }' $(RULES_LENGTHS) > $(RULES)/nets.txt
