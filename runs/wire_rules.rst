@@ -1,0 +1,485 @@
+Routing rules for long nets
+===========================
+
+This is the fourth attempt at the capacitance correlation, after
+:doc:`wire_capacitance`, :doc:`wire_crowding` and :doc:`wire_forecast`. A
+long net's coupling share runs from 0.1 to 0.7 with the neighbours that
+detailed routing gives it, while the estimate gives each layer one value per
+length. A non-default routing rule with wider spacing on the clock nets and
+every long signal net would hold those neighbours away, so that one value
+per layer can hold for the ruled nets. This record sizes the rule and tries
+it in the router's global routes. No layout was built with it.
+
+Every figure comes from release 2.0's routed partition (the same layout as
+release 2.1's) and from the table of its capacitance check. ``make
+wire-rules`` gives the densities, the pattern and the net table, and ``make
+wire-rules-route`` the global routes with the rule, both with ``RULES_DEF``,
+``RULES_TABLE`` and ``RULES_LENGTHS`` pointed at that build.
+
+Crossing densities
+------------------
+
+``scripts/wire_density.py`` measures the share of each layer's tracks that
+signal wires take, over the die and in tiles of 50 um (44 by 7 tiles). Power
+wires are given as a share of area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - die
+     - tile p10
+     - p25
+     - p50
+     - p75
+     - p90
+     - power
+   * - Metal1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 8.7%
+   * - Metal2
+     - 9.9%
+     - 0
+     - 1.4%
+     - 12.6%
+     - 17.6%
+     - 21.2%
+     - 0
+   * - Metal3
+     - 14.6%
+     - 0
+     - 2.5%
+     - 18.7%
+     - 24.8%
+     - 30.2%
+     - 0
+   * - Metal4
+     - 4.9%
+     - 0
+     - 0.1%
+     - 3.4%
+     - 8.3%
+     - 14.3%
+     - 0
+   * - Metal5
+     - 8.2%
+     - 0
+     - 0.9%
+     - 8.1%
+     - 13.8%
+     - 19.2%
+     - 4.4%
+   * - TopMetal1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 10.9%
+
+The signal routes start on Metal2, so Metal1 holds only the rails. A tenth
+of the tiles (the SRAMs and the empty strips) carry no signal wire at all.
+
+Capacitance of the patterns
+---------------------------
+
+``flow/kit_rules.py`` draws one wire of 100 um per case, of the least width
+or twice it, with no neighbour or with neighbours of least width on one or
+both sides at 1 to 16 times the layer's least spacing (0.21 um on Metal2 to
+Metal5, 1.64 um on TopMetal1). Crossing wires on the layers below and above
+are spread at the tile p10, p50 and p90 densities. ``flow/kit_rules.tcl``
+extracts the pattern with the kit's nominal rules, as ``flow/kit_rc.tcl``
+does. The slow corner scales every value by 1.12. Nominal capacitance in
+fF/um, least width, crossings at p50:
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbours
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+   * - none
+     - 0.0898
+     - 0.0840
+     - 0.0858
+     - 0.0756
+     - 0.1140
+   * - one side, 1x
+     - 0.1796
+     - 0.1762
+     - 0.1775
+     - 0.1720
+     - 0.1599
+   * - both sides, 1x
+     - 0.2694
+     - 0.2683
+     - 0.2691
+     - 0.2684
+     - 0.2058
+   * - one side, 2x
+     - 0.1302
+     - 0.1266
+     - 0.1278
+     - 0.1221
+     - 0.1333
+   * - both sides, 2x
+     - 0.1706
+     - 0.1692
+     - 0.1697
+     - 0.1685
+     - 0.1526
+   * - both sides, 3x
+     - 0.1364
+     - 0.1352
+     - 0.1367
+     - 0.1342
+     - 0.1375
+   * - both sides, 4x
+     - 0.1187
+     - 0.1160
+     - 0.1200
+     - 0.1147
+     - 0.1278
+   * - one side, 6x
+     - 0.0956
+     - 0.0916
+     - 0.0938
+     - 0.0862
+     - 0.1162
+   * - both sides, 6x
+     - 0.1014
+     - 0.0993
+     - 0.1019
+     - 0.0968
+     - 0.1184
+   * - both sides, 8x
+     - 0.0954
+     - 0.0923
+     - 0.0935
+     - 0.0866
+     - 0.1140
+   * - none, crossings p10 / p90
+     - 0.0818 / 0.0948
+     - 0.0788 / 0.0935
+     - 0.0757 / 0.0965
+     - 0.0747 / 0.0787
+     - 0.0851 / 0.1536
+
+Neighbours at 12 times the spacing (2.5 um) or more add nothing, since the
+kit's rules end there. Twice the width adds 0.016 to 0.017 fF/um of area
+capacitance on Metal2 to Metal5 and leaves the coupling to the neighbours
+as it is (0.0485 fF/um on Metal2 at 6x, at either width), so it does not
+narrow the spread. The whole table, with the ground and coupling parts of
+every case and the wide wires, is in ``build/kit/rules.txt``.
+
+Spread of each rule
+-------------------
+
+The spread is half the range, over the middle value, between no neighbour
+with the sparsest crossings and neighbours on both sides at the rule's
+spacing with the densest, least width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+   * - 1x (0.21 um)
+     - ±53.5%
+     - ±54.8%
+     - ±56.2%
+     - ±56.5%
+     - ±44.8%
+   * - 2x (0.42 um)
+     - ±35.4%
+     - ±36.8%
+     - ±38.8%
+     - ±38.7%
+     - ±35.3%
+   * - 3x (0.63 um)
+     - ±25.3%
+     - ±27.7%
+     - ±29.9%
+     - ±28.9%
+     - ±33.8%
+   * - 4x (0.84 um)
+     - ±19.1%
+     - ±21.3%
+     - ±25.2%
+     - ±22.0%
+     - ±31.8%
+   * - 6x (1.26 um)
+     - ±11.7%
+     - ±14.5%
+     - ±18.7%
+     - ±14.4%
+     - ±29.9%
+   * - 8x (1.68 um)
+     - ±9.5%
+     - ±11.9%
+     - ±15.2%
+     - ±8.9%
+     - ±28.7%
+   * - no neighbour, crossings alone
+     - ±7.3%
+     - ±8.5%
+     - ±12.1%
+     - ±2.6%
+     - ±28.7%
+
+On these bounds no rule fits ±6% on Metal2 to Metal4, and on Metal4 not even
+±10%, because the crossing density alone spreads it by ±12%. The bounds are
+far wider than a real net sees, though, since a long net does not run its
+whole length between two neighbours nor through only the densest tiles.
+
+The measured nets under a rule
+------------------------------
+
+In the pattern's extraction the coupling to every crossing wire falls under
+the extractor's coupling threshold and goes into ground, so a net's coupling
+share is almost all of it to its neighbours on the same layer. Each of the
+check's 1,630 measured nets is therefore read as the lone wire with
+crossings at p50, plus neighbours on a share of both sides at a reference
+spacing, which fits its extracted capacitance over its routed length. The
+rule moves those neighbours out to its own spacing. The reference spacing is
+not known, so both 1x (about the nearest track, which gives the rule the most
+to remove) and 2x are shown. Share of the nets within 10% of one value per
+layer, and that value (nominal fF/um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - Metal2 (104 nets)
+     - Metal3 (528)
+     - Metal4 (325)
+     - Metal5 (673)
+   * - none (as extracted)
+     - 55.8%, 0.138
+     - 45.8%, 0.142
+     - 44.0%, 0.133
+     - 37.7%, 0.124
+   * - 3x, read at 1x / 2x
+     - 100% / 77.9%
+     - 86.9% / 70.6%
+     - 89.5% / 61.5%
+     - 70.3% / 49.0%
+   * - 4x, read at 1x / 2x
+     - 100% / 97.1%
+     - 98.1% / 90.0%
+     - 98.5% / 76.3%
+     - 85.3% / 59.9%
+   * - 6x, read at 1x / 2x
+     - 100% / 100%, 0.093 / 0.097
+     - 100% / 100%, 0.089 / 0.094
+     - 100% / 100%, 0.090 / 0.095
+     - 99.9% / 96.9%, 0.081 / 0.087
+   * - 8x, read at 1x / 2x
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 100%
+
+The reading leaves out each net's own crossing density, its vias and the
+error of the global-route length, which :doc:`wire_crowding` put at 5% to
+19%, so it gives the least spread a rule can reach, not what the check
+would read.
+
+Chosen rule
+-----------
+
+The rule is 6 times the least spacing (1.26 um on Metal2 to Metal5) at the
+least width (0.20 um). It is the smallest rule that keeps 97% or more of the
+measured nets within 10% of one value on every layer under both readings,
+where 4x keeps only 60% to 76% on Metal4 and Metal5 read at 2x. On the
+router's tracks the next wire then lies 4 tracks away (1.72 um on Metal2 and
+Metal4, 1.48 um on Metal3 and Metal5). Twice the width was not taken,
+because it does not narrow the spread and costs 0.016 fF/um and more
+tracks. TopMetal1 carries no partition wire, and its spread (±29% for any
+rule) is set by the Metal5 density below it.
+
+Values for ruled nets, per routed length, nominal and at the slow corner
+(x1.12), from the middle of the two readings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - nominal (fF/um)
+     - slow (fF/um)
+     - pattern middle at 6x
+   * - Metal2
+     - 0.095
+     - 0.106
+     - 0.0927
+   * - Metal3
+     - 0.092
+     - 0.103
+     - 0.0921
+   * - Metal4
+     - 0.093
+     - 0.104
+     - 0.0932
+   * - Metal5
+     - 0.084
+     - 0.094
+     - 0.0872
+
+These are per routed um. The estimate prices the longer global routes, so
+its value must be divided by the ratio of global to routed length of a
+ruled build, which was not measured. The current layer values
+(0.1202 to 0.1275 fF/um nominal) stay in force for the unruled nets, but
+they were set on long nets and were never checked on short ones, and the
+ruled nets beside them will lower their coupling by an amount not measured.
+
+Rule in the router's global routes
+----------------------------------
+
+``flow/rules_route.tcl`` routes the partition globally as the capacitance
+check does, gives the rule to every clock net and every net whose global
+route exceeds a threshold, estimates on the same routes, then routes afresh
+and estimates again. Nets over each threshold of global-route length
+(``make wire-rules``, from the check's global-route lengths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - threshold
+     - nets over it
+     - measured nets under it
+   * - 50 um
+     - 6,060
+     - 0
+   * - 75 um
+     - 4,252
+     - 0
+   * - 100 um
+     - 3,381
+     - 0
+
+Every measured net's global route exceeds 100 um, so a rule at 100 um
+already covers the check. The clock nets add 24 more. Overflow of the final
+global route, in tracks, with the lane's layer adjustments (excerpts in
+``tools/logs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - nets over
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - total
+     - usage
+     - wire length (um)
+   * - none
+     - n/a
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - 20.6%
+     - 1,057,729
+   * - 4x
+     - 100 um
+     - 12
+     - 2
+     - 0
+     - 0
+     - 14
+     - 29.2%
+     - 1,334,385
+   * - 4x
+     - 75 um
+     - 17
+     - 0
+     - 0
+     - 0
+     - 17
+     - 29.6%
+     - 1,371,873
+   * - 4x
+     - 50 um
+     - 9
+     - 0
+     - 0
+     - 0
+     - 9
+     - 29.3%
+     - 1,380,665
+   * - 6x
+     - 100 um
+     - 138
+     - 25
+     - 56
+     - 0
+     - 219
+     - 31.7%
+     - 1,386,339
+   * - 6x
+     - 75 um
+     - 94
+     - 15
+     - 36
+     - 0
+     - 145
+     - 31.6%
+     - 1,381,859
+   * - 6x
+     - 50 um
+     - 100
+     - 13
+     - 45
+     - 0
+     - 158
+     - 31.2%
+     - 1,357,779
+   * - 6x, width 2x
+     - 100 um
+     - 187
+     - 37
+     - 64
+     - 0
+     - 288
+     - 31.5%
+     - 1,388,579
+
+The global router counts the rule: track demand rises by half (4x) to
+three fifths (6x), and the ruled nets' global routes grow by 19% at the
+median (32% on average), so their estimated capacitance rises by 18%. With
+6x on the nets over 100 um every overflowing edge still has free tracks in
+the router's own terms, but 219 tracks of overflow is far from the single
+track of the plain route, and whether detailed routing closes it was not
+tried.
+
+The router's estimate does not follow the rule. Given the rule on the same
+routes, it kept the capacitance of all 18,223 nets exactly (spacing 2x and
+6x, width 1x and 2x). It lowers the resistance with the rule's width, by a
+median of 5% (2% to 36%) on the 3,405 ruled nets at twice the width, and
+leaves it at the least width. The estimate takes one value per layer for
+every net, so ruled nets can only be priced at the values above by setting
+the layer values to them, which would price the short unruled nets 25% to
+30% lower as well. That is the open point of this attempt, ahead of any
+build.
+
+Release 2.0's clock trunks already carry a rule from the clock tree stage
+(12 nets, 0.44 to 0.56 um, about 2x). Their coupling shares still range from
+0.07 to 0.59, as at 2x the table above expects. Whether detailed routing
+holds a rule's spacing was not checked on any layout here, and no build
+with the rule was made, so the capacitance check was not run on one.
