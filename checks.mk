@@ -565,7 +565,7 @@ check-lock:
 # every model copy in a lock test.
 LOCK_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears reset_keeps \
   drops_irq_en drops_resync_arm no_readback zero_write_clears any_write_locks irq_mask_locked ctrl_locked \
-  skew_max_locked status_locked
+  skew_max_locked status_locked lane_writes_locked lane_clears_locked
 lock_error_skew_limit_unlocked := SKEW_LIMIT written while locked
 lock_error_epoch_len_unlocked := EPOCH_LEN written while locked
 lock_error_epoch_load_unlocked := EPOCH_LOAD written while locked
@@ -580,6 +580,8 @@ lock_error_irq_mask_locked := IRQ_MASK written while locked
 lock_error_ctrl_locked := CTRL written with 00000000 while locked
 lock_error_skew_max_locked := SKEW_MAX written while locked
 lock_error_status_locked := STROBE_MISMATCH cleared while locked
+lock_error_lane_writes_locked := lane 0 LOOP written while locked
+lock_error_lane_clears_locked := lane 3 OVERFLOWS cleared while locked
 
 LOCK_MEET_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears drops_irq_en \
   drops_resync_arm no_readback

@@ -2177,7 +2177,7 @@ module rsmp_tb;
   endtask
 
   // release 2.1: CTRL.LOCK keeps EPOCH_LEN, EPOCH_LOAD and SKEW_LIMIT from being written until the core reset
-  localparam int LOCK_RUN_CYCLES = 9000;
+  localparam int LOCK_RUN_CYCLES = 13000;
   localparam int LOCKED_COUNT = 3;
   localparam logic [11:0] LOCKED_ADDRESS [LOCKED_COUNT] = '{ADDR_EPOCH_LEN, ADDR_EPOCH_LOAD, ADDR_SKEW_LIMIT};
   localparam logic [31:0] LOCKED_MASK [LOCKED_COUNT] = '{32'h0000_0fff, 32'h0000_0fff, 32'h0003_ffff};
@@ -2193,6 +2193,98 @@ module rsmp_tb;
 
   // CTRL writes while locked, every value of bits 2:0, ending with IRQ_EN alone
   localparam logic [31:0] LOCKED_CTRL [8] = '{32'h0, 32'h1, 32'h3, 32'h7, 32'h5, 32'h6, 32'h4, 32'h2};
+
+  // lane registers written while locked
+  localparam logic [31:0] LOCKED_LOOP [4] = '{32'h0000_0c05, 32'h0000_0b06, 32'h0000_0d03, 32'h0000_0a07};
+  localparam logic [31:0] LOOP_RESET = 32'h0000_0e04;
+  localparam logic [31:0] LOOP_MASK = 32'h0000_1f0f;
+
+  // Every lane starves until it underflows and floods until it overflows, so that each clear has a count
+  // to clear. A flood runs the lane clock at LOCK_FLOOD_PERIOD_PS, which takes the fill past 500, and then
+  // sends nothing for the samples it gained, so that the markers keep their lead on the rollovers.
+  localparam int LOCK_STARVE_EDGES = 600;
+  localparam int LOCK_FLOOD_PERIOD_PS = 5000;
+  localparam int LOCK_FLOOD_EDGES = 840;
+
+  task automatic lock_starve(input int lane);
+    lane_edge(lane);
+    #1ns;
+    lane_dropping[lane] = 1'b1;
+    repeat (LOCK_STARVE_EDGES)
+      lane_edge(lane);
+    #1ns;
+    lane_dropping[lane] = 1'b0;
+  endtask
+
+  task automatic lock_flood(input int lane);
+    int period;
+    int gain;
+    period = lane_period_ps[lane];
+    gain = (LOCK_FLOOD_EDGES * (period - LOCK_FLOOD_PERIOD_PS) + period / 2) / period;
+    lane_edge(lane);
+    #1ns;
+    lane_period_ps[lane] = LOCK_FLOOD_PERIOD_PS;
+    repeat (LOCK_FLOOD_EDGES)
+      lane_edge(lane);
+    #1ns;
+    lane_period_ps[lane] = period;
+    lane_enabled[lane] = 1'b0;
+    repeat (gain)
+      lane_edge(lane);
+    #1ns;
+    lane_enabled[lane] = 1'b1;
+  endtask
+
+  task automatic lock_lane_registers();
+    logic [31:0] overflows;
+    logic [31:0] underflows;
+
+    // LOOP of every lane, read back once all four are written
+    for (int k = 0; k < 4; k++)
+      reg_write(lane_address(k, LANE_LOOP), LOCKED_LOOP[k]);
+    for (int k = 0; k < 4; k++)
+      expect_register(lane_address(k, LANE_LOOP), LOOP_MASK, LOCKED_LOOP[k],
+                      $sformatf("lane %0d LOOP written while locked", k));
+    for (int k = 0; k < 4; k++)
+      reg_write(lane_address(k, LANE_LOOP), LOOP_RESET);
+    for (int k = 0; k < 4; k++)
+      expect_register(lane_address(k, LANE_LOOP), LOOP_MASK, LOOP_RESET,
+                      $sformatf("lane %0d LOOP written back while locked", k));
+
+    // an underflow, and an overflow once the lanes track again
+    fork
+      lock_starve(0);
+      lock_starve(1);
+      lock_starve(2);
+      lock_starve(3);
+    join
+    wait_vectors(3000, "lock: tracking after the underflows");
+    fork
+      lock_flood(0);
+      lock_flood(1);
+      lock_flood(2);
+      lock_flood(3);
+    join
+
+    // the clears, from counts of at least 1
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_OVERFLOWS), overflows);
+      reg_read(lane_address(k, LANE_UNDERFLOWS), underflows);
+      $display("[%0t] lane %0d OVERFLOWS %0d UNDERFLOWS %0d before the clears", $realtime, k, overflows[15:0],
+               underflows[15:0]);
+      if (overflows[15:0] == 16'd0 || underflows[15:0] == 16'd0)
+        report_error($sformatf("lane %0d OVERFLOWS %0d UNDERFLOWS %0d after the flood and the starving, so a clear would not show",
+                               k, overflows[15:0], underflows[15:0]));
+      reg_write(lane_address(k, LANE_OVERFLOWS), 32'h0);
+      reg_write(lane_address(k, LANE_UNDERFLOWS), 32'h0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      expect_register(lane_address(k, LANE_OVERFLOWS), 32'h0000_ffff, 32'h0,
+                      $sformatf("lane %0d OVERFLOWS cleared while locked", k));
+      expect_register(lane_address(k, LANE_UNDERFLOWS), 32'h0000_ffff, 32'h0,
+                      $sformatf("lane %0d UNDERFLOWS cleared while locked", k));
+    end
+  endtask
 
   longint first_release_cycle = -1;
 
@@ -2288,9 +2380,7 @@ module rsmp_tb;
     reg_write(ADDR_IRQ_MASK, 32'h0000_1234);
     expect_register(ADDR_IRQ_MASK, '1, 32'h0000_1234, "IRQ_MASK written while locked");
     reg_write(ADDR_IRQ_MASK, 32'h0000_ffff);
-    reg_write(lane_address(1, LANE_LOOP), 32'h0000_0c05);
-    expect_register(lane_address(1, LANE_LOOP), 32'h1f0f, 32'h0000_0c05, "lane 1 LOOP written while locked");
-    reg_write(lane_address(1, LANE_LOOP), 32'h0000_0e04);
+    lock_lane_registers();
 
     // SKEW_MAX keeps its peak once no two lanes track, and a write clears it
     rx_window = 1'b0;
@@ -2301,6 +2391,8 @@ module rsmp_tb;
       report_error($sformatf("SKEW_NOW %0d and SKEW_MAX %0d with the window closed", now[17:0], peak[17:0]));
     reg_write(ADDR_SKEW_MAX, 32'h0);
     expect_register(ADDR_SKEW_MAX, '1, 32'h0, "SKEW_MAX written while locked");
+    reg_write(ADDR_STATUS, 32'h0000_ffff);
+    expect_status_flags(16'h0, "lane events cleared with the window closed");
 
     // a STATUS clear with IRQ_EN set
     reg_write(ADDR_CTRL, CTRL_IRQ_EN);

@@ -15,6 +15,10 @@ any_write_locks: a CTRL write with bit 2 at 0 sets LOCK.
 irq_mask_locked, ctrl_locked, skew_max_locked, status_locked: LOCK also
 refuses writes to IRQ_MASK, to CTRL's RESYNC_ARM and IRQ_EN, to SKEW_MAX and
 to STATUS.
+lane_writes_locked: LOCK also refuses every write to the lanes' registers, as
+a gate on the lane requests in the top.
+lane_clears_locked: LOCK also refuses the OVERFLOWS and UNDERFLOWS clears of
+lane 3.
 
 The model faults (model_*) copy the model and its self-test to OUT, with the
 same kinds of fault in the model.
@@ -29,6 +33,35 @@ import sys
 REGISTER_FILE = "rtl/top/top_register_file.sv"
 TOP = "rtl/top/rsmp_top.sv"
 MODEL = "model/rsmp_model.py"
+
+# LOCK brought out of the register file to gate the lane requests with
+LOCK_OUT = {
+    REGISTER_FILE: [
+        (
+            "  output logic        irq_level\n);",
+            "  output logic        irq_level,\n  output logic        locked\n);",
+        ),
+        ("  logic              lock_q;\n", "  logic              lock_q;\n\n  assign locked = lock_q;\n"),
+    ],
+    TOP: [
+        ("  logic             irq_level;\n", "  logic             irq_level;\n  logic             locked;\n"),
+        (
+            "    .irq_level       (irq_level)\n  );",
+            "    .irq_level       (irq_level),\n    .locked          (locked)\n  );",
+        ),
+    ],
+}
+
+
+def lane_gate(lanes, condition):
+    changes = {name: list(items) for name, items in LOCK_OUT.items()}
+    for lane in lanes:
+        changes[TOP].append((
+            f"    .reg_valid                 (lane_request[{lane}]),\n",
+            f"    .reg_valid                 (lane_request[{lane}] && !(lane_write && locked{condition})),\n",
+        ))
+    return changes
+
 
 RTL_FAULTS = {
     "skew_limit_unlocked": {REGISTER_FILE: [(
@@ -105,6 +138,8 @@ RTL_FAULTS = {
         "access_write && access_address == WORD_STATUS ?",
         "access_write && access_address == WORD_STATUS && !lock_q ?",
     )]},
+    "lane_writes_locked": lane_gate(range(4), ""),
+    "lane_clears_locked": lane_gate([3], " && (lane_address == 4'd3 || lane_address == 4'd4)"),
 }
 
 MODEL_FAULTS = {
