@@ -559,18 +559,21 @@ check-lock:
 	$(MAKE) --no-print-directory check-requests-meet
 
 # Copies of the sources with one lock fault each
-# (tests/cases/lock/make_bad.py). The lock run must fail on every RTL copy
-# with the error named for it, the requests-meet bench on those of
-# LOCK_MEET_FAULTS with the case named for it, and the model's self-test on
-# every model copy in a lock test.
+# (tests/cases/lock/make_bad.py). The lock run must fail on every copy of
+# LOCK_FAULTS with the error named for it, the requests-meet bench on every
+# copy of LOCK_MEET_FAULTS with each case named for it, and the model's
+# self-test on every model copy in a lock test. lock_set_late and
+# request_kept act only when a reset cuts a transfer, which the lock run
+# never does.
 LOCK_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears reset_keeps \
-  drops_irq_en drops_resync_arm no_readback zero_write_clears any_write_locks irq_mask_locked ctrl_locked \
-  skew_max_locked status_locked lane_writes_locked lane_clears_locked
+  power_on_clears drops_irq_en drops_resync_arm no_readback zero_write_clears any_write_locks irq_mask_locked \
+  ctrl_locked skew_max_locked status_locked lane_writes_locked lane_clears_locked
 lock_error_skew_limit_unlocked := SKEW_LIMIT written while locked
 lock_error_epoch_len_unlocked := EPOCH_LEN written while locked
 lock_error_epoch_load_unlocked := EPOCH_LOAD written while locked
 lock_error_hresetn_clears := CTRL through hresetn
 lock_error_reset_keeps := CTRL after the core reset: 0x004
+lock_error_power_on_clears := CTRL after the core reset: 0x004
 lock_error_drops_irq_en := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
 lock_error_drops_resync_arm := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
 lock_error_no_readback := CTRL written with LOCK, IRQ_EN and RESYNC_ARM
@@ -583,15 +586,18 @@ lock_error_status_locked := STROBE_MISMATCH cleared while locked
 lock_error_lane_writes_locked := lane 0 LOOP written while locked
 lock_error_lane_clears_locked := lane 3 OVERFLOWS cleared while locked
 
-LOCK_MEET_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears drops_irq_en \
-  drops_resync_arm no_readback
+LOCK_MEET_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked hresetn_clears power_on_clears \
+  drops_irq_en drops_resync_arm no_readback lock_set_late request_kept
 lock_case_skew_limit_unlocked := lock_next_transfer
 lock_case_epoch_len_unlocked := lock_next_transfer
 lock_case_epoch_load_unlocked := lock_next_transfer
-lock_case_hresetn_clears := lock_after_reset
+lock_case_hresetn_clears := lock_after_reset lock_write_hresetn lock_set_hresetn
+lock_case_power_on_clears := lock_write_core_reset lock_set_core_reset
 lock_case_drops_irq_en := lock_next_transfer
 lock_case_drops_resync_arm := lock_resync_clear
 lock_case_no_readback := lock_resync_clear
+lock_case_lock_set_late := lock_set_hresetn
+lock_case_request_kept := lock_write_core_reset lock_set_hresetn lock_set_core_reset
 
 LOCK_MODEL_FAULTS := model_skew_limit_unlocked model_no_readback model_zero_write_clears model_reset_keeps \
   model_drops_irq_en
@@ -605,11 +611,13 @@ $(call expect_failure,lock_$(1),$(call lock_verdict,$(LOCK)/faults/$(1)/lock.log
 
 endef
 
-# $(call lock_meet_fault,FAULT), after lock_fault has made the copy
+# $(call lock_meet_fault,FAULT)
 define lock_meet_fault
+$(PYTHON) $(CASES)/lock/make_bad.py $(or $(SOURCE_PREFIX),.) $(LOCK)/faults/$(1) --fault $(1)
 $(call simulate,$(MEET_BENCH) -f $(LOCK)/faults/$(1)/files.f,rsmp_meet_tb,$(LOCK)/faults/$(1)/meet.log,)
 $(call expect_failure,lock_meet_$(1),$(PYTHON) scripts/requests_meet.py $(LOCK)/faults/$(1)/meet.log --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt)
-@grep -q "CASE $(lock_case_$(1)) fail" $(LOCK)/faults/$(1)/meet.log || { echo "lock_meet_$(1): case $(lock_case_$(1)) did not fail"; exit 1; }
+@for name in $(lock_case_$(1)); do grep -q "CASE $$name fail" $(LOCK)/faults/$(1)/meet.log || \
+  { echo "lock_meet_$(1): case $$name did not fail"; exit 1; }; done
 
 endef
 

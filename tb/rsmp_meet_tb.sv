@@ -1870,6 +1870,150 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
+  // Resets inside a write. The write is placed to act on core edge target, as access_on_edge places it, and
+  // the reset is asserted 1 ns after edge target + offset: offset -1 cuts the write after the core half took
+  // it, offset 0 comes after the write acted. Each reset is released after its minimum length. RESET_ALL
+  // asserts hresetn, core_rst_n and every lane reset at once.
+  localparam int RESET_ALL = 3;
+  localparam logic [31:0] LOCKED_KEPT [3] = '{32'h0000_03c3, 32'h0000_00aa, 32'h0001_2345};
+  localparam logic [31:0] LOCKED_RESET [3] = '{32'd999, 32'd0, 32'h0003_ffff};
+  localparam logic [31:0] CTRL_ALL = CTRL_LOCK | CTRL_IRQ_EN | CTRL_RESYNC_ARM;
+
+  function automatic string reset_in_write_name(input int kind);
+    case (kind)
+      RESET_AHB: return "hresetn";
+      RESET_CORE: return "core_rst_n";
+      default: return "every reset";
+    endcase
+  endfunction
+
+  task automatic reset_at_edge(input int kind, input longint edge_index);
+    wait_until_ps(core_edge_ps(edge_index) + 1000);
+    if (kind == RESET_AHB || kind == RESET_ALL)
+      hresetn = 1'b0;
+    if (kind == RESET_CORE || kind == RESET_ALL)
+      core_rst_n = 1'b0;
+    if (kind == RESET_ALL)
+      lane_rst_n = '0;
+    fork
+      if (kind == RESET_AHB || kind == RESET_ALL) begin
+        repeat (AHB_RESET_MIN)
+          @(posedge hclk);
+        #1ns;
+        hresetn = 1'b1;
+      end
+      if (kind == RESET_CORE || kind == RESET_ALL) begin
+        repeat (CORE_RESET_MIN)
+          @(posedge core_clk);
+        #1ns;
+        core_rst_n = 1'b1;
+      end
+      if (kind == RESET_ALL)
+        for (int k = 0; k < 4; k++)
+          fork
+            automatic int lane = k;
+            begin
+              repeat (LANE_RESET_MIN)
+                lane_edge(lane);
+              #1ns;
+              lane_rst_n[lane] = 1'b1;
+            end
+          join_none
+    join
+    wait (lane_rst_n === 4'hf);
+  endtask
+
+  // the write ends without a response when hresetn falls, and with ERROR on core_rst_n alone
+  task automatic write_with_reset(input logic [11:0] address, input logic [31:0] data, input int kind,
+                                  input int offset, input string what);
+    longint target;
+    longint toggle_ps;
+    longint address_ps;
+    longint phase_ps;
+    logic [31:0] unused;
+    ahb_result_t result;
+    ahb_result_t expected;
+
+    target = core_cycle + 30;
+    toggle_ps = core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2;
+    address_ps = toggle_ps - HCLK_PERIOD_PS;
+    @(posedge hclk);
+    #1ns;
+    if (address_ps < hclk_rise_ps + HCLK_PERIOD_PS)
+      report_error($sformatf("%s: write placed too late", what));
+    hclk_hold_ps = address_ps;
+    fork
+      begin
+        @(posedge hclk);
+        phase_ps = now_ps();
+      end
+      reset_at_edge(kind, target + offset);
+      u_ahb.access(1'b1, address, 3'd2, data, unused, result, 1'b1);
+    join
+    if (phase_ps != address_ps)
+      report_error($sformatf("%s: address phase at %0d ps, placed at %0d ps", what, phase_ps, address_ps));
+    expected = kind == RESET_CORE ? ERROR : ABORTED;
+    if (result != expected)
+      report_error($sformatf("%s: ended %s, expected %s", what, result.name(), expected.name()));
+    $display("%s: write on core edge %0d, reset after edge %0d", what, target, target + offset);
+    wait_hclk_cycles(8);
+  endtask
+
+  // A write to a locked register cut by a reset before and after its fourth edge. hresetn keeps LOCK and the
+  // register. core_rst_n, alone or with the others, clears LOCK and the register, which then takes writes.
+  task automatic case_lock_write_reset(input string name, input int kinds [$]);
+    logic [31:0] kept;
+    logic [31:0] ctrl;
+    string what;
+
+    case_begin(name);
+    foreach (kinds[i])
+      for (int n = 0; n < 3; n++)
+        for (int offset = -1; offset <= 0; offset++) begin
+          what = $sformatf("%s write with %s %s its fourth edge", LOCKED_NAME[n], reset_in_write_name(kinds[i]),
+                           offset < 0 ? "before" : "after");
+          reg_write(LOCKED_ADDRESS[n], LOCKED_KEPT[n]);
+          reg_write(ADDR_CTRL, CTRL_LOCK);
+          write_with_reset(LOCKED_ADDRESS[n], LOCKED_WRITTEN[n], kinds[i], offset, what);
+          kept = kinds[i] == RESET_AHB ? LOCKED_KEPT[n] : LOCKED_RESET[n];
+          ctrl = kinds[i] == RESET_AHB ? CTRL_LOCK : 32'h0;
+          expect_register(ADDR_CTRL, '1, ctrl, {what, ", CTRL"});
+          expect_register(LOCKED_ADDRESS[n], '1, kept, what);
+          reg_write(LOCKED_ADDRESS[n], LOCKED_WRITTEN[n]);
+          expect_register(LOCKED_ADDRESS[n], '1, kinds[i] == RESET_AHB ? kept : LOCKED_WRITTEN[n] & LOCKED_MASK[n],
+                          {what, ", written after the reset"});
+          clear_lock(what);
+        end
+    case_end();
+  endtask
+
+  // The CTRL write that sets LOCK cut by a reset. Before its fourth edge hresetn discards it with its bits 1
+  // and 0, and after it LOCK stays set. core_rst_n leaves CTRL at 0 at both points. EPOCH_LOAD shows the lock.
+  task automatic case_lock_set_reset(input string name, input int kinds [$]);
+    logic [31:0] ctrl;
+    logic [31:0] load;
+    string what;
+
+    case_begin(name);
+    foreach (kinds[i])
+      for (int offset = -1; offset <= 0; offset++) begin
+        what = $sformatf("CTRL write of %h with %s %s its fourth edge", CTRL_ALL, reset_in_write_name(kinds[i]),
+                         offset < 0 ? "before" : "after");
+        reg_write(ADDR_EPOCH_LOAD, LOCKED_KEPT[1]);
+        write_with_reset(ADDR_CTRL, CTRL_ALL, kinds[i], offset, what);
+        ctrl = kinds[i] == RESET_AHB && offset == 0 ? CTRL_ALL : 32'h0;
+        load = kinds[i] == RESET_AHB ? LOCKED_KEPT[1] : LOCKED_RESET[1];
+        expect_register(ADDR_CTRL, '1, ctrl, {what, ", CTRL"});
+        expect_register(ADDR_EPOCH_LOAD, '1, load, {what, ", EPOCH_LOAD"});
+        wait_core_cycles(100);
+        expect_register(ADDR_CTRL, '1, ctrl, {what, ", CTRL 100 cycles later"});
+        reg_write(ADDR_EPOCH_LOAD, LOCKED_WRITTEN[1]);
+        expect_register(ADDR_EPOCH_LOAD, '1, ctrl[2] ? load : LOCKED_WRITTEN[1], {what, ", EPOCH_LOAD written after"});
+        clear_lock(what);
+      end
+    case_end();
+  endtask
+
   initial begin
     logic [11:0] loads [3];
 
@@ -1935,6 +2079,12 @@ module rsmp_meet_tb;
     case_lock_resync_clear();
     case_lock_next_transfer();
     case_lock_after_reset();
+
+    // resets inside the write to a locked register and inside the write that sets LOCK
+    case_lock_write_reset("lock_write_hresetn", '{RESET_AHB});
+    case_lock_write_reset("lock_write_core_reset", '{RESET_CORE, RESET_ALL});
+    case_lock_set_reset("lock_set_hresetn", '{RESET_AHB});
+    case_lock_set_reset("lock_set_core_reset", '{RESET_CORE, RESET_ALL});
 
     run_over = 1'b1;
     $display("CASES %0d in %0d core cycles", cases, core_cycle);

@@ -7,6 +7,8 @@ register is taken while LOCK is set.
 hresetn_clears: LOCK is cleared by the core half's crossing reset, which
 hresetn asserts too.
 reset_keeps: the core reset leaves LOCK as it is.
+power_on_clears: LOCK is cleared only while core_rst_n and hresetn are both
+asserted, as at power-on, so the core reset alone leaves it.
 drops_irq_en, drops_resync_arm: a CTRL write with bit 2 set writes 0 into
 IRQ_EN or RESYNC_ARM.
 no_readback: CTRL bit 2 reads 0.
@@ -19,6 +21,11 @@ lane_writes_locked: LOCK also refuses every write to the lanes' registers, as
 a gate on the lane requests in the top.
 lane_clears_locked: LOCK also refuses the OVERFLOWS and UNDERFLOWS clears of
 lane 3.
+lock_set_late: LOCK is set one edge after its CTRL write, from a flop that
+the core half's crossing reset clears, so hresetn right after the write's
+edge loses it.
+request_kept: the core half keeps the request it holds through its reset
+and performs it after the release.
 
 The model faults (model_*) copy the model and its self-test to OUT, with the
 same kinds of fault in the model.
@@ -33,6 +40,7 @@ import sys
 REGISTER_FILE = "rtl/top/top_register_file.sv"
 TOP = "rtl/top/rsmp_top.sv"
 MODEL = "model/rsmp_model.py"
+REGISTER_ACCESS = "rtl/top/top_register_access.sv"
 
 # LOCK brought out of the register file to gate the lane requests with
 LOCK_OUT = {
@@ -51,6 +59,17 @@ LOCK_OUT = {
         ),
     ],
 }
+
+# the core half's crossing reset brought into the register file
+LOCK_RESET_PORT = (
+    "  input  logic        reset_n,\n",
+    "  input  logic        reset_n,\n  input  logic        lock_reset_n,\n",
+)
+LOCK_RESET_TOP = (
+    "    .reset_n         (core_reset_n),\n    .access_write    (access_write),\n",
+    "    .reset_n         (core_reset_n),\n    .lock_reset_n    (core_crossing_reset_n),\n"
+    "    .access_write    (access_write),\n",
+)
 
 
 def lane_gate(lanes, condition):
@@ -78,10 +97,7 @@ RTL_FAULTS = {
     )]},
     "hresetn_clears": {
         REGISTER_FILE: [
-            (
-                "  input  logic        reset_n,\n",
-                "  input  logic        reset_n,\n  input  logic        lock_reset_n,\n",
-            ),
+            LOCK_RESET_PORT,
             (
                 "      if (access_write && access_address == WORD_CTRL && access_wdata[2]) begin\n"
                 "        lock_q <= 1'b1;\n      end\n",
@@ -90,16 +106,35 @@ RTL_FAULTS = {
                 "        lock_q <= 1'b1;\n      end\n",
             ),
         ],
-        TOP: [(
-            "    .reset_n         (core_reset_n),\n    .access_write    (access_write),\n",
-            "    .reset_n         (core_reset_n),\n    .lock_reset_n    (core_crossing_reset_n),\n"
-            "    .access_write    (access_write),\n",
-        )],
+        TOP: [LOCK_RESET_TOP],
     },
     "reset_keeps": {REGISTER_FILE: [(
         "      lock_q <= 1'b0;\n",
         "",
     )]},
+    "power_on_clears": {
+        REGISTER_FILE: [
+            LOCK_RESET_PORT,
+            ("      lock_q <= 1'b0;\n", ""),
+            (
+                "      if (access_write && access_address == WORD_CTRL && access_wdata[2]) begin\n"
+                "        lock_q <= 1'b1;\n      end\n",
+                "",
+            ),
+            (
+                "  // status, time stamps and counters\n",
+                "  always_ff @(posedge clk or negedge lock_reset_n) begin\n"
+                "    if (!lock_reset_n) begin\n      lock_q <= 1'b0;\n"
+                "    end else if (access_write && access_address == WORD_CTRL && access_wdata[2]) begin\n"
+                "      lock_q <= 1'b1;\n    end\n  end\n\n  // status, time stamps and counters\n",
+            ),
+        ],
+        TOP: [(
+            "    .reset_n         (core_reset_n),\n    .access_write    (access_write),\n",
+            "    .reset_n         (core_reset_n),\n    .lock_reset_n    (core_rst_n | hresetn),\n"
+            "    .access_write    (access_write),\n",
+        )],
+    },
     "drops_irq_en": {REGISTER_FILE: [(
         "irq_enable_q <= access_wdata[1];",
         "irq_enable_q <= access_wdata[1] && !access_wdata[2];",
@@ -140,6 +175,30 @@ RTL_FAULTS = {
     )]},
     "lane_writes_locked": lane_gate(range(4), ""),
     "lane_clears_locked": lane_gate([3], " && (lane_address == 4'd3 || lane_address == 4'd4)"),
+    "lock_set_late": {
+        REGISTER_FILE: [
+            LOCK_RESET_PORT,
+            (
+                "  // control registers\n",
+                "  logic lock_request_q;\n\n"
+                "  always_ff @(posedge clk or negedge lock_reset_n) begin\n"
+                "    if (!lock_reset_n) begin\n      lock_request_q <= 1'b0;\n    end else begin\n"
+                "      lock_request_q <= access_write && access_address == WORD_CTRL && access_wdata[2];\n"
+                "    end\n  end\n\n  // control registers\n",
+            ),
+            (
+                "      if (access_write && access_address == WORD_CTRL && access_wdata[2]) begin\n"
+                "        lock_q <= 1'b1;\n",
+                "      if (lock_request_q) begin\n        lock_q <= 1'b1;\n",
+            ),
+        ],
+        TOP: [LOCK_RESET_TOP],
+    },
+    "request_kept": {REGISTER_ACCESS: [(
+        "      request_seen_q <= 1'b0;\n      access_address <= '0;\n      write_q <= 1'b0;\n"
+        "      access_wdata <= '0;\n      step_q <= '0;\n",
+        "      request_seen_q <= 1'b0;\n",
+    )]},
 }
 
 MODEL_FAULTS = {
