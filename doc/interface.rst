@@ -631,18 +631,18 @@ reaches the register file never meets another write on the same edge.
        ends as the ``core_rst_n`` row of Register access and resets gives,
        and the write is lost. After the release the three registers take
        writes again.
-     - none, from the RTL
+     - ``lock_write_core_reset``, ``lock_set_core_reset``
    * - ``hresetn`` asserted during a write to a locked register
      - LOCK stays set, because ``hresetn`` does not reach the register file,
        and the register keeps its value whether or not the write's fourth
        edge came before ``hresetn`` fell. The transfer ends without a
        response, as the ``hresetn`` row of Register access and resets gives.
-     - none, from the RTL
+     - ``lock_write_hresetn``
    * - ``hresetn`` asserted during the CTRL write that sets LOCK
      - LOCK is set only if the write's fourth edge came before ``hresetn``
        fell, and it then stays set. A write cut earlier is discarded with
        its bits 1 and 0 and is not replayed.
-     - none, from the RTL
+     - ``lock_set_hresetn``
    * - an access in the first ``hclk`` cycle after a reset is released,
        with LOCK set before the reset
      - After ``hresetn`` or ``core_rst_n`` the access ends with ERROR and

@@ -1800,10 +1800,15 @@ and checks, in this order:
   clear with SKEW_NOW above 0, TIME counts past 610, and an armed strobe
   later stamps SYNC_TIME with EPOCH_LOAD 0x123. That resync clears
   RESYNC_ARM and leaves LOCK.
-* IRQ_MASK, lane 1's LOOP, SKEW_MAX and STATUS take their writes while
-  locked. SKEW_MAX is cleared from its peak with the window closed, where
-  SKEW_NOW is 0. With STROBE_MISMATCH set, CTRL writes of 0x4 and 0x6 take
-  ``irq`` low and high again, and the STROBE_MISMATCH clear takes it low.
+* IRQ_MASK, SKEW_MAX, STATUS and every writable lane register take their
+  writes while locked. LOOP is written in all four lanes and each is read
+  back. Every lane then starves until it underflows and, once the lanes track
+  again, floods until it overflows, as ``underflow_clear`` and
+  ``irq_mask_overflow`` do for one lane, so that each OVERFLOWS and UNDERFLOWS
+  reads 1 before its clear and 0 after it. SKEW_MAX is cleared from its peak
+  with the window closed, where SKEW_NOW is 0, and the lanes' flags are
+  cleared there too. With STROBE_MISMATCH set, CTRL writes of 0x4 and 0x6
+  take ``irq`` low and high again, and the STROBE_MISMATCH clear takes it low.
 * After ``hresetn`` CTRL reads LOCK and IRQ_EN as before, and writes to the
   three registers change nothing.
 * After the core reset CTRL reads 0, and the three registers read their
@@ -1816,9 +1821,9 @@ the lock run first releases a core reset at the epoch phase of the run's
 first release, so that the markers keep their lead and the lanes acquire
 again. ``+test=lock`` alone runs the same checks from the case's own reset.
 
-Three requests-meet cases place LOCK against another request, with these
-outcomes on the patched RTL. They agree with Aracari-RSMP interface, section
-Requests that meet, Configuration lock.
+Seven requests-meet cases place LOCK against another request or a reset,
+with these outcomes on the RTL. They agree with Aracari-RSMP interface,
+section Requests that meet, Configuration lock.
 
 .. list-table::
    :header-rows: 1
@@ -1846,15 +1851,45 @@ Requests that meet, Configuration lock.
        is kept. After the lane reset it ends OKAY and changes nothing. After
        ``core_rst_n`` it ends with ERROR, CTRL and EPOCH_LOAD read 0, and
        the next write is taken.
+   * - ``lock_write_hresetn``
+     - LOCK set, then a write to EPOCH_LEN, EPOCH_LOAD or SKEW_LIMIT with
+       ``hresetn`` asserted 1 ns after the core edge before the write's
+       fourth edge, and again 1 ns after the fourth edge. The write ends
+       without a response, CTRL reads 0x4, the register keeps its value, and
+       a write after the release changes nothing.
+   * - ``lock_write_core_reset``
+     - The same writes with ``core_rst_n`` alone, which ends the write with
+       ERROR, and with every reset at once, which ends it without a
+       response. At both points CTRL reads 0, the register reads its reset
+       value and takes the next write.
+   * - ``lock_set_hresetn``
+     - A CTRL write of 0x7 with ``hresetn`` at the same two points. Before
+       the fourth edge CTRL reads 0, also 100 core cycles later, and
+       EPOCH_LOAD takes a write. After it CTRL reads 0x7 and EPOCH_LOAD
+       refuses the write.
+   * - ``lock_set_core_reset``
+     - The same CTRL write with ``core_rst_n`` alone and with every reset.
+       At both points CTRL reads 0 and EPOCH_LOAD takes a write.
+
+The four reset cases are in the requests-meet bench, because their outcome
+turns on the core edge at which the reset falls against the write's fourth
+edge, and that bench places an access to act on a given core edge. The reset
+bench applies resets by ``hclk`` cycle in AHB reads from random start states,
+and its judge holds the outcomes of section Resets in transfers between
+clocks, which has no lock rows. The ``crossing`` run places each reset in
+every ``hclk`` cycle of a write to SKEW_LIMIT, EPOCH_LOAD or a lane's LOOP,
+with LOCK clear.
 
 The failing cases that the change must guard against are listed below with
 the tests that would show each and the planted faults that they were seen to
-fail on. The faults are copies of the patched sources written by
+fail on. The faults are copies of the sources written by
 ``tests/cases/lock/make_bad.py``. ``make check-lock-faults`` runs the lock
-run on each of 14 RTL copies, the requests-meet bench on 7 of them and the
-model's self-test on 5 model copies. Each must fail, the lock run with the
-error named for the fault and the requests-meet bench with the case named
-for it.
+run on 17 RTL copies, the requests-meet bench on 10 RTL copies, 8 of them
+among the 17, and the model's self-test on 5 model copies. Each must fail,
+the lock run with the error named for the fault and the requests-meet bench
+with every case named for it. ``lock_set_late`` and ``request_kept`` act only
+when a reset cuts a transfer, which the lock run never does, so only the
+requests-meet bench runs them.
 
 .. list-table::
    :header-rows: 1
@@ -1865,13 +1900,29 @@ for it.
      - planted faults, and what failed
    * - LOCK cleared by ``hresetn``
      - lock run, CTRL and the three registers after ``hresetn``; ``meet:
-       lock_after_reset``
+       lock_after_reset``, ``meet: lock_write_hresetn``, ``meet:
+       lock_set_hresetn``
      - ``hresetn_clears``, LOCK cleared by the core half's crossing reset:
-       the lock run (CTRL 0x2 where 0x6 is due) and ``lock_after_reset``
+       the lock run (CTRL 0x2 where 0x6 is due), ``lock_after_reset``,
+       ``lock_write_hresetn`` and ``lock_set_hresetn``
    * - LOCK kept by the core reset
-     - lock run, CTRL after the core reset; ``meet: lock_after_reset``;
-       model self-test
-     - ``reset_keeps``: the lock run; ``model_reset_keeps``: both lock tests
+     - lock run, CTRL after the core reset; ``meet: lock_after_reset``,
+       ``meet: lock_write_core_reset``, ``meet: lock_set_core_reset``; model
+       self-test
+     - ``reset_keeps``: the lock run; ``power_on_clears``, LOCK cleared only
+       while ``core_rst_n`` and ``hresetn`` are both asserted: the lock run,
+       ``lock_write_core_reset`` and ``lock_set_core_reset``;
+       ``model_reset_keeps``: both lock tests
+   * - LOCK set after the edge of its CTRL write
+     - ``meet: lock_set_hresetn``, ``hresetn`` right after the fourth edge
+     - ``lock_set_late``, LOCK set one edge late from a flop that the
+       crossing reset clears: ``lock_set_hresetn`` (CTRL 0x3 where 0x7 is
+       due)
+   * - a write cut by a reset and performed after the release
+     - ``meet: lock_set_hresetn``, ``meet: lock_set_core_reset``, ``meet:
+       lock_write_core_reset``, each reset one edge before the fourth edge
+     - ``request_kept``, the core half's request kept through its reset:
+       all three cases
    * - a locked register that still takes a write
      - lock run, read back and the old values acting, and again after
        ``hresetn``; ``meet: lock_next_transfer``; model self-test
@@ -1896,10 +1947,13 @@ for it.
      - ``zero_write_clears``, ``any_write_locks``: the lock run;
        ``model_zero_write_clears``: both lock tests
    * - a lock that refuses another register
-     - lock run, IRQ_MASK, CTRL's RESYNC_ARM and IRQ_EN, SKEW_MAX, STATUS
-       and lane 1's LOOP written while locked
+     - lock run, IRQ_MASK, CTRL's RESYNC_ARM and IRQ_EN, SKEW_MAX, STATUS,
+       and LOOP, OVERFLOWS and UNDERFLOWS of every lane written while locked
      - ``irq_mask_locked``, ``ctrl_locked``, ``skew_max_locked``,
-       ``status_locked``: the lock run
+       ``status_locked``: the lock run; ``lane_writes_locked``, every lane
+       write refused at the lane requests in the top, and
+       ``lane_clears_locked``, lane 3's OVERFLOWS and UNDERFLOWS clears
+       refused: the lock run
 
 With the patches of commit 6ddf522, ``signoff run signoff/rsmp_top_lock.toml
 --only lock,design,bench,coverage,mutants`` gave SIGNOFF PARTIAL with every
@@ -1965,19 +2019,40 @@ other own check on the copy and the ECO's layout. ``make -k check-faults``
 on that build is recorded there. The runs with delayed clock phases were
 not run for release 2.1.
 
+``make check-lock`` at commit 055a53d ran the model's self-test (25 of 25
+pass), the lock run alone and after ``crossing`` (both pass, with the lock
+checks taking 7,755 core cycles and the joined run 15,802) and ``make
+check-requests-meet`` (32 of 32 cases in 137,261 core cycles), in 23 s
+pinned to two cores. ``make check-lock-faults`` at the same commit failed on
+all 17 RTL copies in the lock run, 10 in the requests-meet bench and 5 model
+copies, each as it must, in 2 min 18 s. Each lane's OVERFLOWS and UNDERFLOWS
+read 1 before their clears in both lock runs.
+
 The lock tests have these limits:
 
-* Only lane 1's LOOP is written while locked among the lane registers, and
-  no planted fault refuses a lane register write.
 * No case of the model writes CTRL bit 2, so the runs that compare vectors
   do not exercise the model's lock. The lock run compares registers only.
 * A lock that took effect up to 18 core cycles after its write would pass,
   because the next transfer acts 19 core edges later at the soonest. No bus
-  access can see the difference.
+  access can see the difference. ``lock_set_hresetn`` catches a late lock
+  only where ``hresetn`` clears what holds it, as in ``lock_set_late``.
 * The model stores an EPOCH_LEN write below 511 as written, where the RTL
   stores 511. Release 2.0's model does the same, and no case writes below
   511.
-* No case places ``hresetn`` or ``core_rst_n`` in the middle of a write to a
-  locked register or of the CTRL write that sets LOCK, which the interface
-  gives from the RTL alone. The lock run and ``lock_after_reset`` apply
-  each reset between transfers.
+* The reset cases place each reset at two points only, 1 ns after the core
+  edge before the write's fourth edge and 1 ns after the fourth edge.
+  Earlier points, while the request toggle is in the synchronizer, and
+  points in the ``hclk`` cycles of the data phase are not placed with LOCK.
+  Lane resets are placed only together with the other resets.
+* No planted fault lets a locked register take a write that ``hresetn``
+  cuts. The crossing reset clears the core half's write at once, so a fault
+  in the lock's own gating does not act only then.
+* ``reset_keeps`` leaves LOCK unknown from power-up in the four-state
+  simulator, so on that copy the requests-meet bench fails from
+  ``skew_clear`` on and stops at its error limit before the lock cases. It
+  runs in the lock run alone, and ``power_on_clears`` stands in for it in the
+  requests-meet bench. All seven lock cases fail on that copy, because each
+  ends with a core reset that leaves LOCK set. ``lock_write_core_reset`` and
+  ``lock_set_core_reset`` fail on their own core resets as well.
+* The lane clears are checked from a count of 1 only, in the lanes of the
+  ``workload`` case.
