@@ -2026,7 +2026,12 @@ check-requests-meet`` (32 of 32 cases in 137,261 core cycles), in 23 s
 pinned to two cores. ``make check-lock-faults`` at the same commit failed on
 all 17 RTL copies in the lock run, 10 in the requests-meet bench and 5 model
 copies, each as it must, in 2 min 18 s. Each lane's OVERFLOWS and UNDERFLOWS
-read 1 before their clears in both lock runs.
+read 1 before their clears in both lock runs. ``signoff run
+signoff/rsmp_top.toml --only lock,design,bench`` at the same commit passed
+the design check and the bench's 20 items, its twelve runs among them, in
+6 min 46 s, and the lock check had nothing to compare. In its two-state run
+of ``+test=crossing +then=lock`` the lock checks took 7,755 core cycles, as
+in the four-state simulator.
 
 The lock tests have these limits:
 
