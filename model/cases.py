@@ -36,6 +36,10 @@ WINDOW_SLIP_REQUEST = 2880
 # the same for 0.16419 to 0.16423).
 ROLLOVER_DELAY = 0.16421
 
+# The epoch_minimum case writes EPOCH_LEN below its minimum before the counter
+# first reaches 511, so every epoch lasts 512 cycles.
+SHORT_EPOCH_WRITE = 100
+
 # The core reset of the resets case ends in the middle of cycle 5119, so the
 # new counter starts at 5122 and the markers lead its rollovers by 350 cycles.
 RESET_CORE_RELEASE = 5119
@@ -350,7 +354,23 @@ def settle():
     return case
 
 
+def epoch_minimum():
+    case = base_case(
+        "epoch_minimum",
+        f"EPOCH_LEN is written with {SHORT_EPOCH_WRITE} in the first epoch and stores 511, so every "
+        "epoch lasts 512 cycles. The pilot and the markers repeat every 512 samples.",
+        6000)
+    length = model.EPOCH_LEN_MINIMUM + 1
+    case["pilot"]["period_chips"] = length
+    case["registers"] = [
+        {"time_ps": mid_cycle(40), "address": model.AHB_EPOCH_LEN, "data": SHORT_EPOCH_WRITE},
+    ]
+    place_markers(case, first_rollover() + length, [MARKER_LEAD] * 4)
+    return case
+
+
 BUILDERS = {
+    "epoch_minimum": epoch_minimum,
     "settle": settle,
     "fifo": fifo,
     "offsets": offsets,

@@ -84,6 +84,7 @@ AHB_LANE_STRIDE = 0x40
 LOOP_KP_RESET = 4
 LOOP_KI_RESET = 14
 EPOCH_LEN_RESET = 999
+EPOCH_LEN_MINIMUM = 511
 EPOCH_LOAD_RESET = 0
 IRQ_MASK_RESET = 0xFFFF
 SKEW_LIMIT_RESET = 0x3FFFF
@@ -514,7 +515,7 @@ class Simulation:
         elif address == AHB_IRQ_MASK:
             self.irq_mask = data & 0xFFFF
         elif address == AHB_EPOCH_LEN:
-            self.epoch_len = data & 0xFFF
+            self.epoch_len = max(data & 0xFFF, EPOCH_LEN_MINIMUM)
         elif address == AHB_EPOCH_LOAD:
             self.epoch_load = data & 0xFFF
         elif address == AHB_SKEW_LIMIT:

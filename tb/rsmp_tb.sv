@@ -24,6 +24,8 @@ module rsmp_tb;
   localparam int LANE_RESET_MIN = 8;
   localparam int AHB_RESET_MIN = 4;
 
+  localparam int EPOCH_LEN_MINIMUM = 511;
+
   // clocks, resets and stimulus
   logic       core_clk;
   logic       hclk;
@@ -78,6 +80,7 @@ module rsmp_tb;
   logic        has_expect;
   int          run_cycles;
   int          epoch_length;
+  logic        events_locked;
   longint      core_cycle;
   logic        window_arm;
   logic        window_close;
@@ -126,6 +129,7 @@ module rsmp_tb;
     has_expect = 1'b0;
     run_cycles = 0;
     epoch_length = 1000;
+    events_locked = 1'b0;
     core_cycle = -1;
     window_arm = 1'b0;
     window_close = 1'b0;
@@ -474,7 +478,13 @@ module rsmp_tb;
 
   task automatic set_reset(input int which, input logic level);
     case (which)
-      RESET_CORE: core_rst_n = level;
+      RESET_CORE: begin
+        core_rst_n = level;
+        if (!level) begin
+          epoch_length = 1000;
+          events_locked = 1'b0;
+        end
+      end
       RESET_AHB: hresetn = level;
       default: lane_rst_n[which - RESET_LANE0] = level;
     endcase
@@ -486,10 +496,13 @@ module rsmp_tb;
     epoch_strobe = 1'b0;
   endtask
 
+  // the epoch length that the monitor checks follows the register's rules
   task automatic event_write(input logic [11:0] address, input logic [31:0] data);
     reg_write(address, data);
-    if (address == ADDR_EPOCH_LEN)
-      epoch_length = int'(data[11:0]) + 1;
+    if (address == ADDR_EPOCH_LEN && !events_locked)
+      epoch_length = (int'(data[11:0]) < EPOCH_LEN_MINIMUM ? EPOCH_LEN_MINIMUM : int'(data[11:0])) + 1;
+    if (address == ADDR_CTRL && data[2])
+      events_locked = 1'b1;
   endtask
 
   task automatic play_events(input longint until_ps);
@@ -748,7 +761,8 @@ module rsmp_tb;
 
   function automatic string default_case(input string name);
     case (name)
-      "marker", "contention", "window", "rollover", "resync", "fifo", "offsets", "resets", "settle": return name;
+      "marker", "contention", "window", "rollover", "resync", "fifo", "offsets", "resets", "settle",
+      "epoch_minimum": return name;
       default: return "workload";
     endcase
   endfunction
@@ -1745,8 +1759,15 @@ module rsmp_tb;
       report_error("NOROLL_TIME differs from SYNC_TIME of the same resync");
 
     expect_register(ADDR_CTRL, 32'h1, 32'h0, "CTRL.RESYNC_ARM after its strobe");
+
     reg_write(ADDR_STATUS, 32'h0000_7000);
     expect_status_flags(16'h0, "after clearing the sync flags");
+  endtask
+
+  // a write of EPOCH_LEN below its minimum stores the minimum, which the compared epochs follow too
+  task automatic test_epoch_minimum();
+    test_case_run("epoch_minimum");
+    expect_register(ADDR_EPOCH_LEN, 32'hfff, EPOCH_LEN_MINIMUM, "EPOCH_LEN after a write below its minimum");
   endtask
 
   // FIFO flags and counts clear as written
@@ -2360,6 +2381,7 @@ module rsmp_tb;
       "window": test_window();
       "resync": test_resync();
       "fifo": test_fifo();
+      "epoch_minimum": test_epoch_minimum();
       "offsets": test_offsets();
       "ahb": test_ahb();
       "resets": test_resets();

@@ -334,6 +334,32 @@ def test_lock_in_case():
     assert simulation.register_read(model.AHB_EPOCH_LOAD) == 0x0AB
 
 
+def epoch_spacing(result):
+    """Cycles between the epoch vectors of each stretch."""
+    spacing = set()
+    for stretch in result["stretches"]:
+        lines = result["lines"][stretch["first_line"]:stretch["first_line"] + stretch["lines"]]
+        epochs = [cycle for cycle, value in lines if value >> 96]
+        spacing |= {later - earlier for earlier, later in zip(epochs, epochs[1:])}
+    return spacing
+
+
+# epoch length
+
+def test_epoch_len_minimum():
+    simulation = model.Simulation(model.load_case(case_dir("resync")), [[] for _ in range(4)])
+    simulation._reset_registers()
+    for written, stored in ((100, 511), (0, 511), (510, 511), (511, 511), (512, 512), (0xFFF, 0xFFF),
+                            (0x1000 | 100, 511), (0xFFFFF200, 512)):
+        simulation._register_write(model.AHB_EPOCH_LEN, written)
+        assert simulation.register_read(model.AHB_EPOCH_LEN) == stored, (hex(written), stored)
+
+    simulation, result = model.simulate(case_dir("epoch_minimum"))
+    assert simulation.register_read(model.AHB_EPOCH_LEN) == model.EPOCH_LEN_MINIMUM
+    assert epoch_spacing(result) == {model.EPOCH_LEN_MINIMUM + 1}
+    assert len(result["lines"]) > 8 * (model.EPOCH_LEN_MINIMUM + 1)
+
+
 def test_jump_samples():
     simulation, result = model.simulate(WORKLOAD)
     samples = simulation.jump_samples()
