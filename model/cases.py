@@ -40,6 +40,12 @@ ROLLOVER_DELAY = 0.16421
 # first reaches 511, so every epoch lasts 512 cycles.
 SHORT_EPOCH_WRITE = 100
 
+# Writes that the resync case makes while locked. Taken, EPOCH_LEN would end
+# the next epoch 400 cycles early, and EPOCH_LOAD would move the epoch after
+# the resync so that the markers lead it by more than the fill limit. SKEW_LIMIT
+# 0 would set STATUS.SKEW, which only the bench reads.
+RESYNC_LOCKED_WRITES = (599, 700, 0)
+
 # The core reset of the resets case ends in the middle of cycle 5119, so the
 # new counter starts at 5122 and the markers lead its rollovers by 350 cycles.
 RESET_CORE_RELEASE = 5119
@@ -250,14 +256,20 @@ def resync():
     case = base_case(
         "resync",
         "EPOCH_LOAD = 300 and an armed strobe align the epoch before the lanes acquire. "
-        "Strobes follow every epoch. One strobe comes a cycle late unarmed, then the strobes "
-        "move one cycle late for good with a resync armed, and every lane acquires again.",
+        "Strobes follow every epoch. Once every lane tracks, CTRL.LOCK is set and EPOCH_LEN, "
+        "EPOCH_LOAD and SKEW_LIMIT are written with values that the lock refuses. One strobe "
+        "comes a cycle late unarmed, then the strobes move one cycle late for good with a "
+        "resync armed, which loads the held EPOCH_LOAD, and every lane acquires again.",
         6200)
     strobe = 200
     case["registers"] = [
         {"time_ps": mid_cycle(40), "address": model.AHB_EPOCH_LOAD, "data": 300},
         {"time_ps": mid_cycle(60), "address": model.AHB_CTRL, "data": 1},
         {"time_ps": mid_cycle(400), "address": model.AHB_STATUS, "data": 0xFFFF},
+        {"time_ps": mid_cycle(2000), "address": model.AHB_CTRL, "data": model.CTRL_LOCK},
+        {"time_ps": mid_cycle(2100), "address": model.AHB_EPOCH_LEN, "data": RESYNC_LOCKED_WRITES[0]},
+        {"time_ps": mid_cycle(2200), "address": model.AHB_EPOCH_LOAD, "data": RESYNC_LOCKED_WRITES[1]},
+        {"time_ps": mid_cycle(2300), "address": model.AHB_SKEW_LIMIT, "data": RESYNC_LOCKED_WRITES[2]},
         {"time_ps": mid_cycle(2600), "address": model.AHB_CTRL, "data": 1},
     ]
     visible = [strobe, strobe + 1000, strobe + 2001, strobe + 3001, strobe + 4001, strobe + 5001]

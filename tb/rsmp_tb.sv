@@ -1737,7 +1737,8 @@ module rsmp_tb;
     end
   endtask
 
-  // time stamps of the strobe mismatch and of the resync without rollover that the case makes
+  // time stamps of the strobe mismatch and of the resync without rollover that the case makes, and the
+  // registers that the case writes while locked
   task automatic test_resync();
     logic [31:0] strobe_time;
     logic [31:0] sync_time;
@@ -1760,6 +1761,13 @@ module rsmp_tb;
 
     expect_register(ADDR_CTRL, 32'h1, 32'h0, "CTRL.RESYNC_ARM after its strobe");
 
+    // the case sets LOCK before it writes the three registers, so they keep the values from before
+    expect_register(ADDR_CTRL, CTRL_LOCK, CTRL_LOCK, "CTRL.LOCK set by the case");
+    expect_register(ADDR_EPOCH_LEN, 32'hfff, 32'd999, "EPOCH_LEN written while locked");
+    expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'd300, "EPOCH_LOAD written while locked");
+    expect_register(ADDR_SKEW_LIMIT, 32'h3ffff, 32'h3ffff, "SKEW_LIMIT written while locked");
+
+    // SKEW too, which a SKEW_LIMIT of 0 would set
     reg_write(ADDR_STATUS, 32'h0000_7000);
     expect_status_flags(16'h0, "after clearing the sync flags");
   endtask

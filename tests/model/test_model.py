@@ -344,6 +344,27 @@ def epoch_spacing(result):
     return spacing
 
 
+def test_lock_in_resync_case():
+    simulation, result = model.simulate(case_dir("resync"))
+    assert simulation.register_read(model.AHB_CTRL) & model.CTRL_LOCK
+    for address, (reset, _, _) in LOCKED.items():
+        expected = 300 if address == model.AHB_EPOCH_LOAD else reset
+        assert simulation.register_read(address) == expected, hex(address)
+    loads = [text for _, text in simulation.events if "loaded with" in text]
+    assert len(loads) == 2 and all(text.endswith("loaded with 300") for text in loads), loads
+    assert epoch_spacing(result) == {1000}
+
+    # without the lock the case's writes are taken and its vectors change
+    case = model.load_case(case_dir("resync"))
+    case["registers"] = [write for write in case["registers"]
+                         if not (write["address"] == model.AHB_CTRL and write["data"] & model.CTRL_LOCK)]
+    lines = [model.read_hex_lines(os.path.join(case_dir("resync"), f"lane{lane}.hex")) for lane in range(4)]
+    unlocked = model.Simulation(case, lines)
+    taken = unlocked.run()
+    assert unlocked.register_read(model.AHB_EPOCH_LEN) == cases.RESYNC_LOCKED_WRITES[0]
+    assert compare_lines([value for _, value in result["lines"]], [value for _, value in taken["lines"]]) is not None
+
+
 # epoch length
 
 def test_epoch_len_minimum():
