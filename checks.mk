@@ -442,6 +442,70 @@ check-marker-record-faults:
 	$(call simulate,$(BENCH_FILES) -f $(SETTLE)/short_wait/files.f,rsmp_tb,$(SETTLE)/short_wait.log,+test=settle $(CASE_ROOT_ARG))
 	$(call expect_failure,marker_record_short_wait,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/short_wait.log --test settle)
 
+# EPOCH_LEN below its minimum and CTRL.LOCK in the compared vectors, on the
+# RTL with the model's vectors: epoch_minimum writes EPOCH_LEN 100 and runs
+# 512-cycle epochs, and resync writes the three locked registers after LOCK
+REGISTER_WRITES := $(CHECKS)/register_writes
+
+.PHONY: check-register-writes check-register-writes-faults
+checks: check-register-writes
+check-faults: check-register-writes-faults
+
+$(REGISTER_WRITES)/epoch_minimum.log $(REGISTER_WRITES)/resync.log: $(REGISTER_WRITES)/%.log: FORCE
+	@mkdir -p $(REGISTER_WRITES)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=$* $(CASE_ROOT_ARG))
+
+check-register-writes: $(REGISTER_WRITES)/epoch_minimum.log $(REGISTER_WRITES)/resync.log
+	$(PYTHON) scripts/bench_verdict.py $(REGISTER_WRITES)/epoch_minimum.log --test epoch_minimum
+	$(PYTHON) scripts/bench_verdict.py $(REGISTER_WRITES)/resync.log --test resync
+
+# Copies with one fault each (tests/cases/register_writes/make_bad.py). The
+# run must fail on each with vectors other than expected: on the RTL copies against
+# the model's vectors, and on the RTL against the vectors of each model copy,
+# whose own self-test must fail in the test named for the fault.
+REGISTER_RTL_FAULTS := epoch_len_as_written lock_refuses_nothing
+REGISTER_MODEL_FAULTS := model_epoch_len_as_written model_lock_open
+register_test_epoch_len_as_written := epoch_minimum
+register_test_lock_refuses_nothing := resync
+register_test_model_epoch_len_as_written := epoch_minimum
+register_test_model_lock_open := resync
+register_self_test_model_epoch_len_as_written := test_epoch_len_minimum
+register_self_test_model_lock_open := test_lock_in_resync_case
+
+# a mismatching or extra vector, or a stretch missing or cut short
+register_vectors_differ := ^vectors [0-9]+, mismatches [1-9]|ERROR only [0-9]+ of [0-9]+ expected stretches|ERROR stretch [0-9]+ ended after
+
+# $(call register_fault_verdict,FAULT)
+define register_fault_verdict
+$(call expect_failure,register_writes_$(1),$(PYTHON) scripts/bench_verdict.py $(REGISTER_WRITES)/faults/$(1)/run.log --test $(register_test_$(1)))
+@grep -Eq "$(register_vectors_differ)" $(REGISTER_WRITES)/faults/$(1)/run.log || \
+  { echo "register_writes_$(1): the vectors agree with the model's"; exit 1; }
+endef
+
+# $(call register_rtl_fault,FAULT)
+define register_rtl_fault
+$(PYTHON) $(CASES)/register_writes/make_bad.py $(or $(SOURCE_PREFIX),.) $(REGISTER_WRITES)/faults/$(1) --fault $(1)
+$(call simulate,$(BENCH_FILES) -f $(REGISTER_WRITES)/faults/$(1)/files.f,rsmp_tb,$(REGISTER_WRITES)/faults/$(1)/run.log,+test=$(register_test_$(1)) $(CASE_ROOT_ARG))
+$(call register_fault_verdict,$(1))
+
+endef
+
+# $(call register_model_fault,FAULT)
+define register_model_fault
+$(PYTHON) $(CASES)/register_writes/make_bad.py $(or $(SOURCE_PREFIX),.) $(REGISTER_WRITES)/faults/$(1) --fault $(1)
+$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(REGISTER_WRITES)/faults/$(1)/run.log,+test=$(register_test_$(1)) +case_root=$(REGISTER_WRITES)/faults/$(1)/tests/cases/)
+$(call register_fault_verdict,$(1))
+$(call expect_failure,register_writes_$(1)_self_test,$(PYTHON) $(REGISTER_WRITES)/faults/$(1)/tests/model/test_model.py)
+@grep -q "^FAIL $(register_self_test_$(1)) " $(CHECKS)/faults/register_writes_$(1)_self_test.log || \
+  { echo "register_writes_$(1): $(register_self_test_$(1)) did not fail"; exit 1; }
+
+endef
+
+check-register-writes-faults:
+	@mkdir -p $(CHECKS)/faults $(REGISTER_WRITES)/faults
+	$(foreach fault,$(REGISTER_RTL_FAULTS),$(call register_rtl_fault,$(fault)))
+	$(foreach fault,$(REGISTER_MODEL_FAULTS),$(call register_model_fault,$(fault)))
+
 # spare cells of the final layouts: kinds and counts, complete clusters, tied
 # inputs, free outputs, the spare flops' pins, and the distance from every
 # register of the level to the nearest cluster
