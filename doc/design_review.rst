@@ -14,7 +14,8 @@ hand-off (C-1), release 2.0 adds spare cells (C-2), and release 2.1 adds a
 configuration lock to CTRL as a metal-only change (C-3). Their rows give
 what each change touches and what would show it wrong. None of them changes
 a port, clock, crossing or partition, and none was put through a separate
-review. The cases use an epoch of
+review. One case (M-1) lies in the reference model, which disagreed with the
+specification, and is fixed in the model alone. The cases use an epoch of
 L = 1000 cycles.
 
 Bench runs are named by their plusarg. Unless a row says otherwise, a result
@@ -350,6 +351,32 @@ for each of its failing cases, and the table holds no result of them yet.
        check-spare-cells-used-faults`` (a spare output on a net outside the
        change, and an unused spare whose input has left its tie);
        ``make check-eco-start`` (a start that is not release 2.0's layout).
+       Since commit 574ef4e the case of ``+test=resync`` sets LOCK and then
+       writes the three registers with values that would change its
+       compared vectors. At commit 7d1b7b8 ``make
+       check-register-writes-faults`` failed on an RTL copy and a model copy
+       whose lock refuses nothing.
+   * - M-1
+     - The reference model stored an EPOCH_LEN write below 511 as written,
+       where the specification (section Epoch generator) and the RTL store
+       511. A case that wrote 100 would have expected epochs of 101 cycles,
+       so a correct design would fail against the model, and a design that
+       stored the written value would pass. Release 2.0's model did the
+       same. No case wrote below 511, so no run showed it.
+     - minor
+     - The model follows the specification and stores 511 (commit 6aa67fc).
+       The RTL is unchanged.
+     - The case ``epoch_minimum`` writes EPOCH_LEN 100 in its first epoch
+       and runs 512-cycle epochs with a 512-chip pilot. ``make
+       check-register-writes`` compares its vectors on the RTL and reads
+       EPOCH_LEN back as 511, and the model's self-test
+       ``test_epoch_len_minimum`` checks the stored value of writes from 0
+       to 0xFFF and the case's 512-cycle epochs. At commit 7d1b7b8 both
+       passed, and ``make check-register-writes-faults`` failed on an RTL
+       copy and a model copy that store the written value, with vectors
+       other than expected, and the model copy failed
+       ``test_epoch_len_minimum`` (Verification plan, section Locked writes
+       and the EPOCH_LEN minimum in compared vectors).
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput
