@@ -34,8 +34,10 @@ are listed in the test cases' README.
 
 The model also holds the top's CTRL and, from release 1.1, IRQ_MASK with its
 reset value 0x0000FFFF and bits 31:16 reading 0, and gives ``irq`` by the
-interrupt rule of the specification. It does not model the skew monitor, so
-SKEW stays out of its STATUS and of its ``irq``.
+interrupt rule of the specification. Since commit 6aa67fc an EPOCH_LEN write
+below 511 stores 511 in the model, as in the specification and the RTL. It
+does not model the skew monitor, so SKEW stays out of its STATUS and of its
+``irq``.
 
 ``tests/model/test_model.py`` checks the model itself: the pilot sequence,
 the Farrow arithmetic against hand values and floating point, the loop
@@ -135,7 +137,17 @@ testbench fails on:
    * - ``resync``
      - EPOCH_LOAD of 300, an armed strobe, a late unarmed strobe and a strobe
        moved by one cycle with a resync. STATUS, STROBE_TIME, SYNC_TIME and
-       NOROLL_TIME, and RESYNC_ARM cleared after its strobe.
+       NOROLL_TIME, and RESYNC_ARM cleared after its strobe. Since commit
+       574ef4e the case sets CTRL.LOCK once every lane tracks and then
+       writes EPOCH_LEN 599, EPOCH_LOAD 700 and SKEW_LIMIT 0, which the lock
+       refuses. LOCK and the three registers read back after the case, and
+       STATUS.SKEW is clear.
+   * - ``epoch_minimum``
+     - EPOCH_LEN written with 100 in the first epoch, which stores 511, and
+       512-cycle epochs with a 512-chip pilot. Vectors, slips and STATUS
+       against the model, and EPOCH_LEN read back as 511. It is run by
+       ``make check-register-writes``, as the sign-off command's list holds
+       twelve runs at most.
    * - ``fifo``
      - Lane 1 overflows from a 7% fast clock and lane 3 underflows after its
        clock stops. OVERFLOWS, UNDERFLOWS and the STATUS flags, cleared by
@@ -1969,15 +1981,123 @@ The lock tests have these limits:
 
 * Only lane 1's LOOP is written while locked among the lane registers, and
   no planted fault refuses a lane register write.
-* No case of the model writes CTRL bit 2, so the runs that compare vectors
-  do not exercise the model's lock. The lock run compares registers only.
 * A lock that took effect up to 18 core cycles after its write would pass,
   because the next transfer acts 19 core edges later at the soonest. No bus
   access can see the difference.
-* The model stores an EPOCH_LEN write below 511 as written, where the RTL
-  stores 511. Release 2.0's model does the same, and no case writes below
-  511.
 * No case places ``hresetn`` or ``core_rst_n`` in the middle of a write to a
   locked register or of the CTRL write that sets LOCK, which the interface
   gives from the RTL alone. The lock run and ``lock_after_reset`` apply
   each reset between transfers.
+
+Locked writes and the EPOCH_LEN minimum in compared vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until commit 6aa67fc the model stored an EPOCH_LEN write below 511 as
+written, against the specification (section Epoch generator) and the RTL
+(Design review, case M-1). Until commit 574ef4e no case of the model wrote
+CTRL bit 2. Two cases now put both rules into the compared vectors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - case
+     - register writes
+     - what a taken write would change
+   * - ``epoch_minimum``
+     - EPOCH_LEN 100 in cycle 40, while the counter is below 511. The pilot
+       and the markers repeat every 512 samples.
+     - Epochs of 101 cycles, in which no lane qualifies, so no vector
+   * - ``resync``
+     - CTRL 0x4 in cycle 2,000 with every lane tracking, then EPOCH_LEN 599,
+       EPOCH_LOAD 700 and SKEW_LIMIT 0 in cycles 2,100, 2,200 and 2,300
+     - EPOCH_LEN ends the first stretch after 600 of its 1,301 vectors.
+       EPOCH_LOAD, loaded by the armed strobe, moves the markers past the
+       fill limit, so the second stretch is lost. SKEW_LIMIT sets
+       STATUS.SKEW only.
+
+The ``resync`` case's expected vectors and summary are the same as before
+the writes. Its run is in the sign-off list, and both runs are made by
+``make check-register-writes``. The bench reads EPOCH_LEN back as 511 after
+``epoch_minimum``, and LOCK, EPOCH_LEN 999, EPOCH_LOAD 300, SKEW_LIMIT
+0x3FFFF and STATUS.SKEW clear after ``resync``. The output monitor's epoch
+spacing follows the case's EPOCH_LEN writes by the same two rules. The
+model's self-test adds ``test_epoch_len_minimum`` (the stored value of writes
+from 0 to 0xFFF and the case's 512-cycle epochs) and
+``test_lock_in_resync_case`` (the held registers, both resyncs loading 300,
+and other vectors from the case without the lock).
+
+``make check-register-writes-faults`` (``tests/cases/register_writes/make_bad.py``)
+plants four faults. Each compared run must fail with vectors other than
+expected, and each model copy's self-test in the test named for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - planted fault
+     - run
+     - what failed
+   * - ``epoch_len_as_written``, RTL storing the written value
+     - ``epoch_minimum``
+     - no vector of the model's one stretch (10 errors), EPOCH_LEN read as
+       0x064, COUNT_FLAG 3:0 set
+   * - ``lock_refuses_nothing``, RTL taking all three writes while locked
+     - ``resync``
+     - the first stretch ends after 600 of 1,301 vectors and the second is
+       missing (15 errors), the three registers read as written, SKEW set
+   * - ``model_epoch_len_as_written``
+     - ``epoch_minimum``
+     - the copy expects no vector, and the RTL gives 4,936 beyond it;
+       ``test_epoch_len_minimum`` fails
+   * - ``model_lock_open``, the model's lock taking every write
+     - ``resync``
+     - the copy expects 600 vectors, and the RTL gives 1,970 mismatching
+       ones; 6 of 27 self-tests fail, ``test_lock_in_resync_case`` among
+       them
+
+At commit 7d1b7b8, with every run pinned to two CPUs and the simulator on
+one thread:
+
+* the model's self-test passed 27 of 27 in 14.5 s, and failed 1 of 27 with
+  ``RSMP_MODEL_WRONG=1``
+* ``make check-register-writes check-register-writes-faults`` passed both
+  runs and saw all four faults fail as listed, in 35 s
+* ``signoff run signoff/rsmp_top.toml --only lock,design,bench -j 2 --out
+  build/so_bench`` gave SIGNOFF PARTIAL with the design check and all
+  twelve runs passing, the lock check not applicable, and the workload's
+  figures unchanged (20,861 cycles in the window, 20,855 vectors, 6 slips).
+  The bench check took 321 s, nearly all of it the simulator's build, and
+  the runs themselves about 2 s together. The ``resync`` run ends after
+  6,459 core cycles, 75 more than at commit 6aa67fc for the bench's four
+  added register reads.
+* the same for ``signoff/rsmp_lane.toml`` with ``--out
+  build/so_lane_bench``, whose list holds ``+test=resync`` too, passed the
+  design check and all twelve runs, the bench check in 334 s
+* ``make check-lock`` and ``make check-lock-faults`` still passed (27 of 27
+  self-tests, 28 of 28 meet cases, and all 26 planted faults failing), and
+  so did ``make check-marker-record``
+* ``make check-sync-jitter JITTER_CASES=resync JITTER_HELD_SHIFTS=
+  JITTER_JOBS=2`` passed 16 of 16 runs of the changed case, at four lane
+  clock shifts and seeds 1 to 4, in 15 s. The other cases of the check were
+  not run.
+
+The lock faults ``epoch_len_unlocked``, ``epoch_load_unlocked`` and
+``skew_limit_unlocked`` of ``tests/cases/lock/make_bad.py``, each run once as
+``+test=resync`` in the four-state simulator, failed with 17, 15 and 2
+errors. The first two cut or lost a stretch of the compared vectors. The
+third left every vector as the model gives it and failed only on the
+SKEW_LIMIT read-back and STATUS.SKEW.
+
+The two cases have these limits:
+
+* SKEW_LIMIT changes no compared vector, as the model leaves out the skew
+  monitor. Its lock shows in ``resync`` through the bench's read-back and
+  STATUS read alone.
+* ``epoch_minimum`` writes EPOCH_LEN once, with 100, while the counter is
+  below 511. A write below 511 while the counter is above 511, the values
+  510 to 512 and 0 on the RTL, and such a write while locked are not run.
+  The model's self-test checks the stored values only.
+* Coverage, the mutants, the gate-level runs and the runs with delayed clock
+  phases were not run with the changed ``resync`` case, so the mutants of
+  the lock logic that it may now catch are not counted.
