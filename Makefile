@@ -118,17 +118,30 @@ $(KIT)/kit.mk: FORCE
 	@rm -rf $(KIT).new
 $(KIT_FILES): $(KIT)/kit.mk
 
-# capacitance of a long wire under candidate routing rules, among the
-# crossing densities of a routed partition
+# Per-layer values of the flow's routing rules: a long wire under every
+# candidate rule, extracted with the kit's rules among the crossing
+# densities of release 2.0's routed partition. The capacitance check prices
+# ruled nets with them.
+RULES_DENSITY := flow/wires/rsmp_lane.release_2_0.density.txt
+$(KIT)/rc_rules.txt: $(KIT)/kit.mk $(RULES_DENSITY) flow/kit_rules.py flow/kit_rules.tcl flow/settings.tcl
+	$(PYTHON) flow/kit_rules.py pattern --out $(KIT) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --density $(RULES_DENSITY)
+	KIT_DIR=$(KIT) RULES_DIR=$(KIT) $(call place_and_route,flow/kit_rules.tcl,$(KIT)/kit_rules.log)
+	$(PYTHON) flow/kit_rules.py report --out $(KIT) --spef $(KIT)/rules_pattern.spef
+	$(PYTHON) flow/kit_rules.py values --out $(KIT) --settings flow/settings.tcl
+
+# the same study on another routed partition, with its measured nets
+# (RULES_DENSITY is the file that scripts/wire_density.py writes from it)
+RULES_STUDY := $(BUILD)/wire_rules
 RULES_DEF ?= $(LANE)/results/6_final.def
 RULES_TABLE ?= $(CORRELATION)/rc/nets.txt
 RULES_LENGTHS ?= $(CORRELATION)/rc/lengths.global_routing.txt
 wire-rules: $(KIT)/kit.mk
-	$(PYTHON) scripts/wire_density.py $(RULES_DEF) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --out $(KIT)/density.txt
-	$(PYTHON) flow/kit_rules.py pattern --out $(KIT) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --density $(KIT)/density.txt
-	KIT_DIR=$(KIT) $(call place_and_route,flow/kit_rules.tcl,$(KIT)/kit_rules.log)
-	$(PYTHON) flow/kit_rules.py report --out $(KIT) --spef $(KIT)/rules_pattern.spef
-	$(PYTHON) flow/kit_rules.py nets --out $(KIT) --table $(RULES_TABLE) --lengths $(RULES_LENGTHS)
+	@mkdir -p $(RULES_STUDY)
+	$(PYTHON) scripts/wire_density.py $(RULES_DEF) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --out $(RULES_STUDY)/density.txt
+	$(PYTHON) flow/kit_rules.py pattern --out $(RULES_STUDY) --lef $(KIT_TECH_LEF) --tracks $(KIT)/tracks.tcl --density $(RULES_STUDY)/density.txt
+	KIT_DIR=$(KIT) RULES_DIR=$(RULES_STUDY) $(call place_and_route,flow/kit_rules.tcl,$(RULES_STUDY)/kit_rules.log)
+	$(PYTHON) flow/kit_rules.py report --out $(RULES_STUDY) --spef $(RULES_STUDY)/rules_pattern.spef
+	$(PYTHON) flow/kit_rules.py nets --out $(RULES_STUDY) --table $(RULES_TABLE) --lengths $(RULES_LENGTHS)
 
 # the partition's global routes with a rule on the clock nets and on every
 # net whose global route is longer than RULES_THRESHOLD um

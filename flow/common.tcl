@@ -798,3 +798,71 @@ proc reroute_changes {stage round cells_before nets_before} {
   check_supplies $stage
   return [list [llength $changed_cells] [llength $touched_nets]]
 }
+
+# clock nets above the leaves: every load is a buffer, an inverter or a
+# clock gate of the tree
+proc clock_trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {![regexp {^sg13g2_(buf|inv|s?lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+        set trunk 0
+        break
+      }
+    }
+    if {$trunk && $loads > 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# signal nets whose global routes are longer than min_length um, as the
+# router's length report gives them, leaving out nets that have a rule
+proc long_signal_nets {min_length report} {
+  report_wire_length -net [get_nets *] -global_route -file $report
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $report]
+  gets $channel header
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\S+ (\S+) ([0-9.]+) [0-9]+$} $line -> name length]} {
+      close $channel
+      error "long_signal_nets: unparsed line in $report: $line"
+    }
+    if {$length <= $min_length} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      close $channel
+      error "long_signal_nets: no net $name"
+    }
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    lappend nets $net
+  }
+  close $channel
+  return $nets
+}
+
+# gives each net the rule, creating the rule on first use
+proc rule_nets {rule options nets} {
+  if {[[ord::get_db_block] findNonDefaultRule $rule] eq "NULL"} {
+    create_ndr -name $rule {*}$options
+  }
+  foreach net $nets {
+    assign_ndr -ndr $rule -net [$net getName]
+  }
+  return [llength $nets]
+}

@@ -20,7 +20,7 @@ if {[llength $lane_clock_nets]} {
 # partitions' clock pins count with the latency of their timing views
 clock_tree_synthesis -buf_list $kit(cts_buffers) -root_buf $kit(cts_root_buffer) \
   -sink_clustering_size $cts_cluster_size \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew -apply_ndr none
 buffer_bare_clock_nets [lindex $kit(cts_buffers) 1]
 
 # The partitions' registers are centred on the top's own at the slow corner.
@@ -78,6 +78,9 @@ check_placement -verbose
 
 global_connect
 check_supplies 4_cts
+
+# the clock rule on the tree above the leaves
+puts "clock rule on [rule_nets clock_rule $wire_rule(clock) [clock_trunk_nets]] nets"
 
 estimate_parasitics -placement
 report_stage_timing 4_1_cts

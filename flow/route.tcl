@@ -19,6 +19,14 @@ if {$level eq "top"} {
   source $::env(FLOW_DIR)/top_antennas.tcl
 }
 
+# Long signal nets take their rule from a first global route, so that the
+# routes and the repair below see the rule's tracks.
+if {$long_net_length($level) ne ""} {
+  global_route
+  set long_nets [long_signal_nets $long_net_length($level) $reports/5_1_grt.lengths.txt]
+  puts "long net rule on [rule_nets long_rule $wire_rule(long) $long_nets] nets"
+}
+
 # global routes
 global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -42,6 +50,17 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(hold_cells)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion_after.rpt
+
+# nets that the repair made long get the rule too, and a new global route
+if {$long_net_length($level) ne ""} {
+  set long_nets [long_signal_nets $long_net_length($level) $reports/5_1_grt.lengths_after.txt]
+} else {
+  set long_nets {}
+}
+if {[llength $long_nets]} {
+  puts "long net rule on [rule_nets long_rule $wire_rule(long) $long_nets] more nets"
+  global_route -congestion_report_file $reports/5_1_grt.congestion_rules.rpt -verbose
+}
 
 # antennas on the global routes
 repair_antennas $kit(antenna_cell) -ratio_margin $antenna_margin

@@ -22,7 +22,7 @@ def plain(name):
 
 
 def read_lengths(path):
-    """{net: {layer: length in um}} from the NETS section's wiring"""
+    """{net: {layer: length in um}} from the NETS section's wiring, and {net: rule}"""
     try:
         text = open(path).read()
     except OSError as error:
@@ -34,6 +34,7 @@ def read_lengths(path):
     scale = float(units.group(1))
 
     lengths = {}
+    rules = {}
     for statement in section.group(1).split(";"):
         tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
         if not tokens or tokens[0] != "-":
@@ -44,9 +45,12 @@ def read_lengths(path):
         while index < len(tokens):
             if tokens[index] in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
                 index = wire(tokens, index + 1, layers, scale)
+            elif tokens[index] == "NONDEFAULTRULE" and index + 1 < len(tokens):
+                rules[net] = tokens[index + 1]
+                index += 2
             else:
                 index += 1
-    return lengths
+    return lengths, rules
 
 
 def wire(tokens, index, layers, scale):
@@ -163,7 +167,48 @@ def read_totals(path):
     return totals
 
 
-def write_table(args, groups, lengths, global_lengths, estimate, extracted):
+def read_rule_values(path):
+    """{rule: {layer: (ruled, layer value)}} in fF/um"""
+    values = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in lines:
+        words = line.split()
+        if not words or line.startswith("#") or words[0] == "rule":
+            continue
+        if len(words) != 4:
+            fail(f"{path}: unparsed line: {line}")
+        values.setdefault(words[0], {})[words[1]] = (float(words[2]), float(words[3]))
+    if not values:
+        fail(f"{path}: no rule")
+    return values
+
+
+def price_rules(estimate, rules, rule_values, global_lengths):
+    """The router prices every wire of a layer alike, so each ruled net's
+    estimate is scaled by its rule's values over the layer values, weighted
+    by the net's global-route length on each layer."""
+    priced = dict(estimate)
+    for net, rule in rules.items():
+        if net not in estimate:
+            continue
+        if rule not in rule_values:
+            fail(f"{net} has rule {rule}, which has no values")
+        if net not in global_lengths:
+            fail(f"{net} has rule {rule} and no global-route lengths")
+        layers = {layer: length for layer, length in global_lengths[net].items() if length > 0}
+        if any(layer not in rule_values[rule] for layer in layers):
+            fail(f"{net}: rule {rule} has no value on one of {' '.join(sorted(layers))}")
+        ruled = sum(length * rule_values[rule][layer][0] for layer, length in layers.items())
+        plain_value = sum(length * rule_values[rule][layer][1] for layer, length in layers.items())
+        if plain_value > 0:
+            priced[net] = estimate[net] * ruled / plain_value
+    return priced
+
+
+def write_table(args, groups, lengths, rules, global_lengths, estimate, extracted):
     """net by net: routed and global-route length on each layer, both
     capacitances and the extraction's coupling share"""
     names = {}
@@ -176,12 +221,12 @@ def write_table(args, groups, lengths, global_lengths, estimate, extracted):
     coupling = {names.get(key, plain(key)): value for key, value in read_coupling(args.extracted).items()}
     layers = sorted({layer for layer_lengths in lengths.values() for layer in layer_lengths})
     with open(args.table, "w") as table:
-        header = ["net", "layer", "error", "estimate_fF", "extracted_fF", "coupling_share"]
+        header = ["net", "layer", "rule", "error", "estimate_fF", "extracted_fF", "coupling_share"]
         header += [f"routed_{layer}" for layer in layers] + [f"global_{layer}" for layer in layers]
         table.write(" ".join(header) + "\n")
         for layer in sorted(groups):
             for error, net, _ in sorted(groups[layer], key=lambda item: item[1]):
-                row = [net, layer, f"{error:+.4f}", f"{estimate[net] * 1e3:.3f}", f"{extracted[net] * 1e3:.3f}",
+                row = [net, layer, rules.get(net, "none"), f"{error:+.4f}", f"{estimate[net] * 1e3:.3f}", f"{extracted[net] * 1e3:.3f}",
                        f"{coupling.get(net, 0.0) / extracted[net]:.3f}"]
                 row += [f"{lengths[net].get(name, 0.0):.1f}" for name in layers]
                 row += [f"{global_lengths[net].get(name, 0.0):.1f}" if net in global_lengths else "-" for name in layers]
@@ -199,12 +244,17 @@ def main():
     parser.add_argument("--worst", type=int, default=5, help="nets listed for each failing layer")
     parser.add_argument("--global-lengths", help="the router's wire length report of the global routes")
     parser.add_argument("--table", help="writes one line for each compared net")
+    parser.add_argument("--rule-values", help="per-layer values of the routing rules, which price the ruled nets")
     args = parser.parse_args()
 
-    lengths = read_lengths(args.layout)
+    lengths, rules = read_lengths(args.layout)
     estimate = read_totals(args.estimate)
     extracted = read_totals(args.extracted)
     global_lengths = read_global_lengths(args.global_lengths) if args.global_lengths else {}
+    if args.rule_values:
+        if not args.global_lengths:
+            fail("the rules' values need the global-route lengths")
+        estimate = price_rules(estimate, rules, read_rule_values(args.rule_values), global_lengths)
 
     groups = {}
     missing = []
@@ -220,23 +270,29 @@ def main():
         groups.setdefault(layer, []).append((error, net, total))
 
     if args.table:
-        write_table(args, groups, lengths, global_lengths, estimate, extracted)
+        write_table(args, groups, lengths, rules, global_lengths, estimate, extracted)
 
     nets = sum(len(group) for group in groups.values())
     print(f"{nets} nets over {args.min_length:g} um, {len(missing)} without both capacitances")
-    print(f"{'layer':<10} {'nets':>6} {'within':>8} {'median':>8} {'worst':>8}")
+    print(f"{'layer':<10} {'nets':>6} {'within':>8} {'median':>8} {'worst':>8} {'no rule':>8}")
     failures = []
     for layer in sorted(groups):
         group = groups[layer]
         within = sum(abs(error) <= args.tolerance for error, _, _ in group) / len(group)
         median = statistics.median(error for error, _, _ in group)
         worst = max(group, key=lambda item: abs(item[0]))
-        print(f"{layer:<10} {len(group):>6} {within:>7.1%} {median:>+8.1%} {worst[0]:>+8.1%}")
+        bare = sum(net not in rules for _, net, _ in group)
+        print(f"{layer:<10} {len(group):>6} {within:>7.1%} {median:>+8.1%} {worst[0]:>+8.1%} {bare:>8}")
         if within < args.share:
             failures.append(f"{layer} has {within:.1%} of its nets within {args.tolerance:.0%}, under {args.share:.0%}")
             for error, net, total in sorted(group, key=lambda item: -abs(item[0]))[:args.worst]:
                 print(f"  {net}: {total:.0f} um, estimate {estimate[net]:.4f} pF, "
                       f"extracted {extracted[net]:.4f} pF, {error:+.1%}")
+    counts = {}
+    for group in groups.values():
+        for _, net, _ in group:
+            counts[rules.get(net, "none")] = counts.get(rules.get(net, "none"), 0) + 1
+    print("rules of the compared nets: " + ", ".join(f"{rule} {count}" for rule, count in sorted(counts.items())))
     for net in missing[:10]:
         print(f"  {net}: missing from a SPEF")
 
