@@ -323,7 +323,8 @@ for each of its failing cases, and the table holds no result of them yet.
      - LOCK is added by a patch series to a copy of the RTL and made on
        release 2.0's routed top with the top's spare cells, connected in
        Metal1 to Metal5 and Via1 to Via4 alone. ``rtl/`` and the flow stay
-       release 2.0's.
+       release 2.0's. Release 3.0 holds the change in ``rtl/`` and lays
+       both levels out afresh.
      - The bench run ``+test=lock``, joined to the crossing run in the
        sign-off list and run alone by ``make check-lock``, which sets LOCK,
        writes EPOCH_LEN, EPOCH_LOAD and SKEW_LIMIT while it is set and

@@ -546,8 +546,7 @@ tester. With ``test_mode`` high every clock gate is open and every reset
 synchronizer passes its pin straight through. Where a chain passes from one
 clock to another, a lockup latch (``sg13g2_dllrq_1``, open while the
 launching clock is low) sits between the two flops. From the scan reports of
-the placements in release 2.0's build at commit a816004
-(``build/LEVEL/reports/scan_chains.rpt``):
+the placements in release 3.0's build (``build/LEVEL/reports/scan_chains.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -563,23 +562,16 @@ the placements in release 2.0's build at commit a816004
      - one in chain 4K, from ``lane_clk`` to ``core_clk``
    * - 16 to 19, the top's own
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 450
+     - 450, and 451 in chain 19
      - one in chain 19, from ``core_clk`` to ``hclk``
 
-The block holds 10,984 scan flops, 4 x 2,296 in the partitions (68 each on
-``lane_clk``) and 1,800 in the top (89 on ``hclk``). The spare flops are in
-no chain.
+The block holds 10,985 scan flops, 4 x 2,296 in the partitions (68 each on
+``lane_clk``) and 1,801 in the top (89 on ``hclk``), LOCK among them. The
+spare flops are in no chain.
 
-In release 2.1 the LOCK register is the spare flop ``spare_x0_y4_flop_0``,
-which the ECO put into chain 18 between ``u_register_file.count_time_q[64]``
-and ``u_register_file.count_time_q[32]``, both on ``core_clk``. Chain 18
-then holds 451 flops, the LOCK flop in place 317 from ``scan_in[18]``, and
-the top 1,801. A full load still takes 574 shift cycles, set by the
-partitions' chains. The scan report of the ECO
-(``build/lock/rsmp_top/reports/scan_chains.rpt``) gives the new order, and
-``make check-scan-shift-top`` shifts every chain of release 2.1's netlist
-through twice its length. A full load takes 574 shift cycles, 22.96 us at 25 MHz. The SRAMs
-have no test by scan, and their BIST ports are tied inactive. The chain
+In release 2.1 the LOCK register was a spare flop in chain 18, which then
+held 451 flops. Release 3.0 stitches LOCK with the other flops. A full load
+takes 574 shift cycles, 22.96 us at 25 MHz. The SRAMs have no test by scan, and their BIST ports are tied inactive. The chain
 order is in the scan reports, which the hand-off does not copy. No scan
 description for a pattern generator is written.
 
@@ -821,63 +813,26 @@ spares of the final layouts by type and check the ties, the free outputs and
 the distance bound. The distances of the farthest registers in the table
 are theirs, from release 2.0's build at commit a816004.
 
-Release 2.1 used one cluster of the top, ``spare_x0_y4``, the one nearest
-the register file's write decode and read terms (27.7 um from their centre,
-against 140.0 um for the next). Each used spare keeps its place and master
-and now does the following.
+Release 2.1 used nine spares of the top's cluster ``spare_x0_y4`` for LOCK
+(runs/release_2_1.rst). Release 3.0 holds LOCK in ``rtl/`` and lays both
+levels out afresh, so every spare of its layouts is unused.
 
-.. list-table::
-   :header-rows: 1
+Routing rules
+-------------
 
-   * - spare
-     - cell
-     - function in release 2.1
-   * - ``spare_x0_y4_flop_0``
-     - ``sg13g2_sdfrbpq_1``
-     - LOCK, on the core reset and the scan enable tree, in chain 18
-   * - ``spare_x0_y4_buf_0``
-     - ``sg13g2_buf_2``
-     - LOCK's own ``core_clk`` leaf, on the branch
-       ``clknet_8_10__f_core_clk``
-   * - ``spare_x0_y4_nand2_1``
-     - ``sg13g2_nand2_1``
-     - added load on that leaf, both inputs on it and the output free
-   * - ``spare_x0_y4_nor2_0``
-     - ``sg13g2_nor2_1``
-     - a CTRL write with write data bit 2 at 1
-   * - ``spare_x0_y4_nor2_1``
-     - ``sg13g2_nor2_1``
-     - LOCK held or set, inverted
-   * - ``spare_x0_y4_inv_0``
-     - ``sg13g2_inv_2``
-     - LOCK's next state
-   * - ``spare_x0_y4_mux2_0``
-     - ``sg13g2_mux2_1``
-     - the write strobe of EPOCH_LEN, EPOCH_LOAD and SKEW_LIMIT, forced low
-       by LOCK (its ``A1`` stays on the tie)
-   * - ``spare_x0_y4_aoi21_0``
-     - ``sg13g2_a21oi_1``
-     - read data bit 2 with LOCK on a CTRL read, inverted
-   * - ``spare_x0_y4_nand2_0``
-     - ``sg13g2_nand2_1``
-     - the same, inverted back, into the read multiplexer of bit 2
-
-Every ``core_clk`` leaf near the register file already drives eight
-registers, the fanout limit, so LOCK's clock comes from the cluster's
-buffer as a leaf of its own on the nearest branch with room. The NAND2's
-inputs load that leaf so that LOCK is clocked with the registers around it
-(runs/release_2_1.rst).
-
-The change reroutes 23 nets and no other: the 22 whose pins it changes and
-``_00686_``, whose Metal2 wire covered the buffer's output pin. Their wires lie on Metal1 to
-Metal5 with Via1 to Via4, so only those masks change. TopVia1, TopMetal1,
-TopVia2 and TopMetal2 are release 2.0's, as are every cell, filler cell and
-every other net's wiring. After the change the top keeps 156 spares: 21
-flops, 10 inverters, 10 buffers, 20 NAND2, 20 NOR2, 10 AND-OR-invert and
-10 multiplexers, with their 44 tie-low and 11 tie-high cells. Every cluster
-keeps at least one free flop, so the farthest register from a cluster with
-a free flop stays 161.3 um. ``make check-spare-cells-top`` with the ECO's
-report lists the used spares and checks the rest.
+Clock nets above the leaves carry ``clock_rule`` (twice the width, four
+times the spacing) at both levels, and the partition's long signal nets
+carry ``long_rule`` (three times the spacing), as the specification's
+section Routing rules gives. The rules stand in the DEF's NONDEFAULTRULES
+section and on each ruled net, and the hand-off's LEF views do not carry
+them. They bear on the block's own wires alone. A chip-level router that
+reroutes inside a partition, which the abstracts do not allow, would have to
+keep them. The parasitics of the hand-off are extracted from the ruled
+wires. In release 3.0's partition, the global router routed some ruled
+nets without the rule's spacing where the tracks ran out, while the
+detailed router reported no net that gave its rule up. The drawn spacing
+was not measured. The capacitance check lists the
+compared nets that carry no rule.
 
 Releases
 --------
@@ -885,28 +840,20 @@ Releases
 Release 1.0 (commit a816878) is the first hand-off. Release 1.1 (commit
 050bea2) added the register IRQ_MASK as a functional ECO on the routed top
 of release 1.0, with the partition and all its views unchanged. Release 2.0
-(commit a816004) lays release 1.1's function out afresh at both levels with
-spare cells. Release 2.1 (commit 8c4a749) adds LOCK to CTRL as a
+(commit a816004) laid release 1.1's function out afresh at both levels with
+spare cells. Release 2.1 (commit 8c4a749) added LOCK to CTRL as a
 metal-only ECO on release 2.0's routed top, with the partition and all its
-views unchanged.
+views unchanged. Release 3.0 holds release 2.1's function in ``rtl/`` and
+lays both levels out afresh with the routing rules and spare cells. The
+README names its commit.
 
-For the integrator, release 2.1 changes the top's GDS in Metal1 to Metal5
-and Via1 to Via4 only, and its netlists, timing views and parasitics by the
-23 rerouted nets and the nine used spares. The ports, pins, LEF, outline,
-cells, power grid and constraint files are release 2.0's. The partition's
-hand-off files are release 2.0's, built again from this checkout, and
-``make check-eco-start`` proves both final DEF files of the build equal to
-release 2.0's release build by their digests (``eco/release_2_0.sha256``).
-Firmware written for release 2.0 that writes 1 into CTRL bit 2 locks
-EPOCH_LEN, EPOCH_LOAD and SKEW_LIMIT under release 2.1 (specification,
-section Configuration lock).
-
-For the integrator, release 2.0 keeps the ports, the pins and their shapes,
-the outlines, the partitions' placements, the power grid and the constraint
-files of release 1.1. ``make check-pins-lane`` and ``-top`` compare the
-abstracts of the build with pin lists written from release 1.1's LEFs by
-``scripts/lef_pins.py`` (``tests/cases/pins/``). Every other hand-off file
-is new: the GDS, netlists, timing views and parasitics of both levels.
+For the integrator, release 3.0 keeps the ports, the pins and their shapes
+and the outlines of release 2.1, which are release 1.1's. ``make
+check-pins-lane`` and ``-top`` compare the abstracts of the build with the
+pin lists written from release 1.1's LEFs by ``scripts/lef_pins.py``. Every
+other hand-off file is new: the GDS, netlists, timing views and parasitics
+of both levels. The function is release 2.1's: CTRL bit 2 locks EPOCH_LEN,
+EPOCH_LOAD and SKEW_LIMIT (specification, section Configuration lock).
 
 Each release builds from its own commit. From a clone of the repository::
 
@@ -916,7 +863,8 @@ Each release builds from its own commit. From a clone of the repository::
 At release 2.1's commit, ``make signoff`` rebuilds release 2.0's routed top
 from ``rtl/`` and the flow, makes the ECO on it (``make handoff-eco-top``,
 hand-off in ``build/lock/rsmp_top/handoff``) and signs off the partition and
-the ECO's top (``signoff/rsmp_top_lock.toml``).
+the ECO's top (``signoff/rsmp_top_lock.toml``). At release 3.0's commit and
+later, ``make signoff`` builds and signs off ``rsmp_lane`` and ``rsmp_top``.
 
 Open items
 ----------

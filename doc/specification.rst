@@ -1313,6 +1313,45 @@ bounds of 270 um and 180 um are the largest distance that the spare-cell
 check allows from any register of the level to the centre of the nearest
 cluster. A wire of that length adds well under 0.1 ns at the slow corner.
 
+Routing rules
+-------------
+
+Two non-default routing rules hold a net's neighbours away from it, so that
+its wire capacitance depends less on what detailed routing puts beside it
+(run record Routing rules for long nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - nets
+     - width
+     - spacing
+   * - ``clock_rule``
+     - every clock net above the leaves (each load a buffer, an inverter or
+       a clock gate), at both levels
+     - 2x (0.40 um on Metal2 to Metal5)
+     - 4x (0.84 um)
+   * - ``long_rule``
+     - every partition signal net whose first global route is longer than
+       75 um, and every net that the route stage's repair makes so
+     - 1x
+     - 3x (0.63 um)
+
+The leaf nets carry no rule. They are short, and their many pins would need
+more tracks than the rule saves. The threshold of 75 um lies below the
+100 um from which the capacitance target counts a net, because a net's
+global route and detailed route differ by up to a third. Spacing of 3x is
+the widest that the partition's tracks carry: at 4x the global router gave
+up the rule on most ruled nets. The top's column carries the partitions'
+buses, and the long-net rule did not fit there, so the top takes the clock
+rule alone.
+
+The router gives a net its rule's tracks in global routing, but may give the
+rule up on a net where the tracks run out, and it estimates every net with
+the layer values. The capacitance target's check prices a ruled net with its
+rule's values from the kit set-up.
+
 Releases
 --------
 
@@ -1340,9 +1379,15 @@ Releases
        on the routed top of release 2.0 with its spare cells, with the
        partition of release 2.0 unchanged
 
-Releases 1.0 to 2.0 build from their own commits with ``make signoff``.
-Release 2.1's top is made from release 2.0's routed top, with the RTL
-change applied to a copy (section RTL freeze).
+   * - 3.0
+     - see the README
+     - release 2.1's function in ``rtl/`` as a new base of both levels,
+       with the routing rules of section Routing rules, spare cells as in
+       release 2.0, and release 2.1's outlines and pins
+
+Every release builds from its own commit with ``make signoff``. Release
+2.1's top is made from release 2.0's routed top, with the RTL change applied
+to a copy (section RTL freeze).
 
 RTL freeze
 ----------
@@ -1352,8 +1397,6 @@ change to ``rtl/`` needs a reason from a report, a review or a failing test,
 given in its commit message. It has changed twice since: at commit 1ace559
 (Design review, R3-1) before release 1.0, and by IRQ_MASK (Design review,
 C-1), which release 1.1 applied as a patch and release 2.0 holds in
-``rtl/`` from commit 8395daf. Release 2.1 adds LOCK to CTRL (Design review,
-C-3) and leaves ``rtl/`` as release 2.0 has it, so that the repository still
-rebuilds release 2.0's layout. The RTL change, with those of the model, the
-bench and the test cases, is a patch series in ``eco/lock/`` that the build
-applies to a copy.
+``rtl/`` from commit 8395daf. Release 2.1 added LOCK to CTRL (Design review,
+C-3) as a patch series applied to a copy, and left ``rtl/`` as release 2.0
+had it. Release 3.0 holds that change in ``rtl/`` from commit 39a335a.

@@ -1783,6 +1783,11 @@ margin of 8 cycles hides and no case shows. They are listed as weaknesses:
 Release 2.1 lock
 ----------------
 
+Release 3.0 holds the changes of this section in ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` from commit 39a335a, and ``make check-lock`` and
+``make check-lock-faults`` run on them there. The text below records how
+release 2.1 was built and checked, on its patched copy.
+
 Release 2.1 adds LOCK in CTRL bit 2 (Specification, section Configuration
 lock), made as a metal-only ECO on release 2.0's routed top. ``rtl/``,
 ``tb/``, ``model/`` and ``tests/cases/`` stay those of release 2.0, and every

@@ -7,8 +7,10 @@ long net's coupling share runs from 0.1 to 0.7 with the neighbours that
 detailed routing gives it, while the estimate gives each layer one value per
 length. A non-default routing rule with wider spacing on the clock nets and
 every long signal net would hold those neighbours away, so that one value
-per layer can hold for the ruled nets. This record sizes the rule and tries
-it in the router's global routes. No layout was built with it.
+per layer can hold for the ruled nets. This record sizes the rule from
+extracted wire patterns, tries it in the router's global routes, and then
+in the layouts of section Layouts with the rule, of which lane-rules-3 is
+the attempt's figure and release 3.0's partition.
 
 Every figure comes from release 2.0's routed partition (the same layout as
 release 2.1's) and from the table of its capacitance check. ``make
@@ -298,10 +300,10 @@ error of the global-route length, which :doc:`wire_crowding` put at 5% to
 19%, so it gives the least spread a rule can reach, not what the check
 would read.
 
-Chosen rule
------------
+Rule from the patterns
+----------------------
 
-The rule is 6 times the least spacing (1.26 um on Metal2 to Metal5) at the
+The patterns point to 6 times the least spacing (1.26 um on Metal2 to Metal5) at the
 least width (0.20 um). It is the smallest rule that keeps 97% or more of the
 measured nets within 10% of one value on every layer under both readings,
 where 4x keeps only 60% to 76% on Metal4 and Metal5 read at 2x. On the
@@ -482,4 +484,219 @@ Release 2.0's clock trunks already carry a rule from the clock tree stage
 (12 nets, 0.44 to 0.56 um, about 2x). Their coupling shares still range from
 0.07 to 0.59, as at 2x the table above expects. Whether detailed routing
 holds a rule's spacing was not checked on any layout here, and no build
-with the rule was made, so the capacitance check was not run on one.
+with the rule was made in this study.
+
+The overflow figures above are those of the final global route after the
+router had already given some nets' rules up (``GRT-9039``), which this
+study did not count. The layouts below count them, and they change the
+choice.
+
+Estimate of a ruled net
+-----------------------
+
+Since the router's estimate keeps one value per layer for every net, the
+flow stands in as follows. ``make build/kit/rc_rules.txt`` extracts the
+patterns above among the crossing densities of release 2.0's routed
+partition (``flow/wires/rsmp_lane.release_2_0.density.txt``, written by
+``scripts/wire_density.py``) and writes, for each rule of
+``flow/settings.tcl``, the value of a ruled wire with one neighbour at the
+rule's spacing among the median crossings, the middle of no neighbour and
+one on each side. The capacitance check scales a ruled net's estimate by its
+rule's values over the layer values, weighted by the net's global-route
+length on each layer. The repair stages still price every net at the layer
+values, so they see a ruled net 13% to 16% heavier (Metal2 to Metal5 at 3x)
+than the check does. That errs on the side of setup and leaves the stage
+slacks below the routed ones. Nominal values in fF/um (``build/kit/rc_rules.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - layer values, every net
+     - 0.1275
+     - 0.1272
+     - 0.1269
+     - 0.1202
+   * - ``long_rule``, 3x spacing
+     - 0.1131
+     - 0.1096
+     - 0.1113
+     - 0.1049
+   * - ``clock_rule``, 2x width, 4x spacing
+     - 0.1214
+     - 0.1157
+     - 0.1198
+     - 0.1112
+
+Layouts with the rule
+---------------------
+
+Each run took the partition from its floorplan to the final extraction with
+``make finish-lane`` and then ran ``make check-rc-correlation``. The share
+is that of the nets over 100 um within 10%, with the median error. Overflow
+is that of the last global route, in tracks. Setup and hold are the flow's
+own worst slack after the final stage at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rule, nets over 75 um of global route
+     - nets that gave the rule up in global routing
+     - overflow
+     - setup / hold (ns)
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - release 2.0 (a816004)
+     - none (the tree builder's own rule on 12 clock nets)
+     - n/a
+     - 0
+     - +0.811 / +0.098
+     - 46.2%, +6.9%
+     - 41.7%, -1.1%
+     - 41.5%, +6.2%
+     - 29.9%, +4.2%
+   * - lane-rules-1
+     - 2x, the kit's layer adjustments, priced at the layer values
+     - 1,771 and 2,007 of 4,071
+     - 3
+     - +0.802 / +0.085
+     - 11.1%, +22.5%
+     - 20.5%, +22.0%
+     - 26.4%, +15.9%
+     - 20.0%, +20.4%
+   * - lane-rules-2
+     - 6x
+     - 3,857 of 3,896
+     - stopped in global routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lane-rules-3
+     - 3x, layer adjustments 0.3, 0.3, 0.1, 0.1
+     - 534 and 678 of 4,028
+     - 0
+     - +0.758 / +0.073
+     - 50.6%, +4.7%
+     - 45.5%, +6.8%
+     - 57.7%, +1.3%
+     - 59.1%, +2.0%
+   * - lane-rules-4 (4b)
+     - as lane-rules-3, Metal2 at 1x
+     - 362 and 411 of 3,981
+     - 0
+     - +0.738 / +0.094
+     - 42.7%, -3.6%
+     - 35.4%, +11.4%
+     - 44.0%, +9.3%
+     - 48.5%, +4.3%
+
+lane-rules-1 took 2x on every long net with the clock trunks at twice the
+width and spacing. The coupling share of the measured nets fell from a
+median of 0.35 to 0.47 per layer in release 2.0 to 0.19 to 0.25, and the
+extraction per routed length of 66% to 83% of the nets came within 10% of
+its layer's median, against 32% to 56% before. The estimate was still priced
+at the layer values and read 16% to 23% high at the median. Priced with the
+2x values of the patterns (one neighbour at 2x), it stays 18% to 24% high,
+since at 2x the ruled nets see fewer neighbours than that. With the kit's
+layer adjustments (0.65 on Metal2, 0.5 on Metal3), almost half of the ruled
+nets gave their rule up in the global routes.
+
+lane-rules-2 took the patterns' 6x. The first global routes overflowed by
+216,765 tracks, and the router gave up the rule on 3,857 of the 3,896 nets,
+so the run was stopped. A ruled net at 6x takes about six tracks.
+
+Global routes alone on release 2.0's placement (``flow/rules_route.tcl``'s
+method, with the flow's choice of nets) then compared the spacings with
+lower layer adjustments. With 0.3 on Metal2 and Metal3 and 0.1 above, 2x and
+3x left the same 551 nets without their rule (both take three tracks), 4x
+left 3,057, and 6x left almost all. The adjustments were the kit's stock
+values, and the partition uses 20% of its tracks without the rule, so they
+were lowered, and 3x was taken as the widest spacing that the tracks carry.
+
+lane-rules-3 is the fourth attempt's layout. Every layer's share rose. The
+ruled nets that kept their rule in the global routes reach 52% to 62% within
+10%, those that gave it up 26% to 55%, and the 59 measured nets without a
+rule (made long after the rule was given) 0% to 25%. On Metal4 and Metal5
+the extraction per routed length of the ruled nets is within 10% of one
+value for 84% and 90% of them, but the estimate's error follows the ratio of
+global-route to routed length (correlation 0.63 to 0.69) more than the
+coupling share (-0.26 to -0.28). The worst nets of every layer miss by
+length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - error
+     - routed / global-route length (um)
+   * - ``u_window.window_q[78]``
+     - Metal2
+     - -52%
+     - 256 / 180
+   * - ``net1765``
+     - Metal2
+     - +36%
+     - 103 / 180
+   * - ``_00061_`` (rule given up)
+     - Metal3
+     - +63%
+     - 165 / 281
+   * - ``u_farrow.g_part[0].addend1_q[2]``
+     - Metal3
+     - -47%
+     - 360 / 245
+   * - ``net1258`` (rule given up)
+     - Metal4
+     - +88%
+     - 190 / 454
+   * - ``net1101``
+     - Metal4
+     - -49%
+     - 343 / 216
+   * - ``net1137`` (rule given up)
+     - Metal5
+     - -59%
+     - 1,402 / 554
+   * - ``net2050``
+     - Metal5
+     - +71%
+     - 115 / 252
+
+Detailed routing took the ruled nets around the wires it had to keep away
+from, and on a few the global route already ran long. A better value per
+layer or per rule cannot follow that, and the rule itself adds detours.
+
+lane-rules-4 was attempt 4b, made for the cause that the first global route
+showed: most nets that gave the rule up lay where Metal2 carries the cells'
+pin access. With Metal2 at the least spacing, the router gave up 362 rules
+rather than 534, but the long nets then moved onto Metal2 (330 measured nets
+against 77), the coupling of the ruled nets on Metal3 and Metal4 rose, and
+every layer's share fell below lane-rules-3's. It was not kept.
+
+Top
+---
+
+top-rules-1 gave the long-net rule to the top as well. In its column, which
+carries the partitions' buses, 3,514 of 3,539 ruled nets gave the rule up and
+the last global route overflowed by 71 tracks, and detailed routing gave up
+the spacing of 3,671 nets, so it was stopped. top-rules-2 keeps the clock
+rule alone (110 trunk nets) and ends with no overflow, setup +0.207 ns and
+hold +0.115 ns in the flow's own timing.
+
+Not done
+--------
+
+Whether the rule's spacing holds on every ruled net after detailed routing
+was read only through the coupling shares, not by measuring the drawn
+spacing. The 13% to 16% by which the repair stages overprice ruled nets was
+not removed, because the router cannot take a value per net.
