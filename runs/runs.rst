@@ -517,6 +517,60 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`release_2_1`
+   * - lane-rules-1
+     - rsmp_lane
+     - final, extracted; 2x rule on nets over 75 um
+     - 0 / 0 (worst +0.80)
+     - +0.085
+     - 3
+     - 0
+     - 59%
+     - :doc:`wire_rules`
+   * - lane-rules-2
+     - rsmp_lane
+     - global route, stopped; 6x rule
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`wire_rules`
+   * - lane-rules-3
+     - rsmp_lane
+     - final, extracted; 3x rule, lower layer adjustments
+     - 0 / 0 (worst +0.76)
+     - +0.073
+     - 0
+     - 0
+     - 60%
+     - :doc:`wire_rules`
+   * - lane-rules-4
+     - rsmp_lane
+     - final, extracted; as lane-rules-3, Metal2 at 1x
+     - 0 / 0 (worst +0.74)
+     - +0.094
+     - 0
+     - 0
+     - 60%
+     - :doc:`wire_rules`
+   * - top-rules-1
+     - rsmp_top
+     - detailed route, stopped; long-net rule
+     - n/a
+     - n/a
+     - 71
+     - n/a
+     - 92%
+     - :doc:`wire_rules`
+   * - top-rules-2
+     - rsmp_top
+     - final, extracted; clock rule alone
+     - 0 / 0 (worst +0.21)
+     - +0.115
+     - 0
+     - 0
+     - 92%
+     - :doc:`wire_rules`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -622,3 +676,10 @@ with ``signoff run --release`` on the partition and on
 equals lane-release-2's, and the top's equals top-metal-4's, byte for byte.
 Sign-off reads setup +0.881 ns and +0.225 ns, and hold +0.092 ns and
 +0.101 ns.
+
+lane-rules-1 to top-rules-2 are the fourth attempt at the capacitance
+correlation, with non-default routing rules, on release 2.1's function in
+``rtl/`` (runs/wire_rules.rst). Their setup and hold are the flow's own
+figures after the final stage. lane-rules-2 and top-rules-1 were stopped
+when most ruled nets gave their rule up. lane-rules-3 and top-rules-2 are
+the layouts that release 3.0 takes.
