@@ -36,3 +36,13 @@ if [ $$status -ne 0 ]; then echo "equivalence of $(1): exit $$status, not proved
 endef
 
 EQUIV_LIBS = $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW)
+
+# $(call released_rules,LOG,LIST): the nets whose non-default rule the global
+# router gave up, one a line, from its log. The list must hold as many nets
+# as the router's own count says.
+define released_rules
+sed -n 's/^\[WARNING GRT-0273\] Disabled NDR (to reduce congestion) for net: //p' $(1) > $(2)
+@count=$$(sed -n 's/^\[INFO GRT-9039\] \([0-9]*\) nets give up their rules\.$$/\1/p' $(1) | awk '{sum += $$1} END {print sum + 0}'); \
+listed=$$(wc -l < $(2)); \
+if [ "$$count" -ne "$$listed" ]; then echo "FAIL: $(1) counts $$count nets that gave up their rules and names $$listed"; exit 1; fi
+endef
