@@ -74,6 +74,28 @@ figures are in `runs/signoff.csv`, and excerpts of the reports in
 | global routing | no overflow | none at either level in release 2.0; release 2.1 routes only its 23 nets | runs/release_2_0_layout.rst |
 | sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `rsmp_lane` and `rsmp_top_lock` | `signoff run`, `signoff/excerpts/` |
 
+The partition of commit 800e1b3, routed with the non-default rules, is drawn
+below from its final DEF by `make images`. In the first picture the 4,093
+nets under `long_rule` are dark green and the 75 clock nets under
+`clock_rule` are red.
+
+![rsmp_lane routed with the non-default rules: long_rule nets dark green, clock_rule nets red](doc/images/rsmp_lane_rules.png)
+
+The second picture is the router's own global route of that placement, with
+the flow's layer adjustments, binned into its 7.2 um gcells. Each colour
+step is 10% of the tracks that cross a gcell edge after the adjustment,
+white is above 100% and grey is an SRAM on the layers it blocks. A ruled
+wire counts as 3 tracks (`long_rule`) or 4 (`clock_rule`), except on the
+604 nets whose rules the router gave up in this route. These counts give
+the router's own demand per layer within 2%. Metal2 and Metal3 peak at
+100% (mean 23% and 48%). Metal4 peaks at 123% on 200 edges and Metal5 at
+125% on 20, where the router routes off the tracks at the least pitch that
+the layer's rules allow, so the router itself reports no overflow. The
+hottest columns are on Metal4 between x = 760 and 1,400 um and between
+1,690 and 2,200 um.
+
+![Global-route usage of rsmp_lane per layer, as a share of the tracks of each gcell edge](doc/images/rsmp_lane_congestion.png)
+
 ## Status
 
 The RTL was frozen at commit 0b808c3 and has changed three times since: at
