@@ -18,10 +18,21 @@ if {[llength $lane_clock_nets]} {
 
 # trees from the clock ports through the clock gates; at the top the
 # partitions' clock pins count with the latency of their timing views
+# a level with the flow's own clock rule takes none from the tree builder
+set tree_rule {}
+if {$level in $clock_rule_levels} {
+  set tree_rule {-apply_ndr none}
+}
 clock_tree_synthesis -buf_list $kit(cts_buffers) -root_buf $kit(cts_root_buffer) \
   -sink_clustering_size $cts_cluster_size \
-  -max_skew $cts_max_skew -apply_ndr none
+  -max_skew $cts_max_skew {*}$tree_rule
 buffer_bare_clock_nets [lindex $kit(cts_buffers) 1]
+
+# The top centres its partitions on trial global routes below, which must
+# already carry the clock rule, so the top's trunks take it here.
+if {$level eq "top" && $level in $clock_rule_levels} {
+  puts "clock rule on [rule_nets clock_rule $wire_rule(clock) [clock_trunk_nets]] nets"
+}
 
 # The partitions' registers are centred on the top's own at the slow corner.
 # Their tree delays come from the extracted timing views, while placement
@@ -79,8 +90,10 @@ check_placement -verbose
 global_connect
 check_supplies 4_cts
 
-# the clock rule on the tree above the leaves
-puts "clock rule on [rule_nets clock_rule $wire_rule(clock) [clock_trunk_nets]] nets"
+# the clock rule on the tree above the leaves, given at the partition once the tree is repaired
+if {$level eq "lane" && $level in $clock_rule_levels} {
+  puts "clock rule on [rule_nets clock_rule $wire_rule(clock) [clock_trunk_nets]] nets"
+}
 
 estimate_parasitics -placement
 report_stage_timing 4_1_cts

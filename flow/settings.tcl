@@ -82,17 +82,21 @@ set hold_margin 0.1
 # back 0.4 of Metal2 there left 176 tracks of overflow on Metal2 and Metal4
 # (top-route-3), and 0.2 leaves none.
 set route_threads 8
-set layer_adjustment(lane) {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set layer_adjustment(lane) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set layer_adjustment(top) {Metal2 0.2 Metal3 0.5 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 30
 
-# non-default rules, derived in runs/wire_rules.rst
+# Non-default rules of the fourth attempt at the capacitance correlation
+# (runs/wire_rules.rst). Release 3.0 routes without them: with the rules the
+# top missed the specification's port register skew, and the layouts that
+# held it lowered a partition layer's share below release 2.0's. The
+# attempt's layout lane-rules-3 took the clock rule at both levels, the
+# long-net rule at 75 um and the partition's layer adjustments at 0.3, 0.3,
+# 0.1 and 0.1.
 set wire_rule(clock) {-width *2 -spacing *4}
 set wire_rule(long) {-spacing *3}
-set long_net_length(lane) 75
-# The top's column carries the partitions' buses, and with the long-net rule
-# there 3,514 of its 3,539 ruled nets gave the rule up in global routing and
-# 71 tracks overflowed (top-rules-1), so only its clock nets take a rule.
+set clock_rule_levels {}
+set long_net_length(lane) {}
 set long_net_length(top) {}
 
 # spread of the kit's extraction rules about their nominal values, applied
