@@ -814,25 +814,17 @@ the distance bound. The distances of the farthest registers in the table
 are theirs, from release 2.0's build at commit a816004.
 
 Release 2.1 used nine spares of the top's cluster ``spare_x0_y4`` for LOCK
-(runs/release_2_1.rst). Release 3.0 holds LOCK in ``rtl/`` and lays both
-levels out afresh, so every spare of its layouts is unused.
+(runs/release_2_1.rst). Release 3.0 holds LOCK in ``rtl/`` and lays the top
+out afresh, so every spare of its layouts is unused.
 
 Routing rules
 -------------
 
-Clock nets above the leaves carry ``clock_rule`` (twice the width, four
-times the spacing) at both levels, and the partition's long signal nets
-carry ``long_rule`` (three times the spacing), as the specification's
-section Routing rules gives. The rules stand in the DEF's NONDEFAULTRULES
-section and on each ruled net, and the hand-off's LEF views do not carry
-them. They bear on the block's own wires alone. A chip-level router that
-reroutes inside a partition, which the abstracts do not allow, would have to
-keep them. The parasitics of the hand-off are extracted from the ruled
-wires. In release 3.0's partition, the global router routed some ruled
-nets without the rule's spacing where the tracks ran out, while the
-detailed router reported no net that gave its rule up. The drawn spacing
-was not measured. The capacitance check lists the
-compared nets that carry no rule.
+The layouts carry no non-default rule of their own. The tree builder's rule
+(``CTS_NDR_0``) stands on a few upper clock nets of each level, in the DEF's
+NONDEFAULTRULES section, and the LEF views do not carry it. The rules of
+the fourth capacitance attempt stay in ``flow/settings.tcl``, switched off
+(specification, section Routing rules).
 
 Releases
 --------
@@ -844,15 +836,17 @@ of release 1.0, with the partition and all its views unchanged. Release 2.0
 spare cells. Release 2.1 (commit 8c4a749) added LOCK to CTRL as a
 metal-only ECO on release 2.0's routed top, with the partition and all its
 views unchanged. Release 3.0 holds release 2.1's function in ``rtl/`` and
-lays both levels out afresh with the routing rules and spare cells. The
-README names its commit.
+lays both levels out afresh with spare cells. Its partition's layout is
+release 2.0's, which the flow rebuilds byte for byte. The README names its
+commit.
 
 For the integrator, release 3.0 keeps the ports, the pins and their shapes
 and the outlines of release 2.1, which are release 1.1's. ``make
 check-pins-lane`` and ``-top`` compare the abstracts of the build with the
 pin lists written from release 1.1's LEFs by ``scripts/lef_pins.py``. Every
-other hand-off file is new: the GDS, netlists, timing views and parasitics
-of both levels. The function is release 2.1's: CTRL bit 2 locks EPOCH_LEN,
+other hand-off file of the top is new: its GDS, netlists, timing views and
+parasitics. The partition's hand-off files are release 2.0's, rebuilt from
+this checkout. The function is release 2.1's: CTRL bit 2 locks EPOCH_LEN,
 EPOCH_LOAD and SKEW_LIMIT (specification, section Configuration lock).
 
 Each release builds from its own commit. From a clone of the repository::

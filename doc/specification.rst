@@ -1316,41 +1316,16 @@ cluster. A wire of that length adds well under 0.1 ns at the slow corner.
 Routing rules
 -------------
 
-Two non-default routing rules hold a net's neighbours away from it, so that
-its wire capacitance depends less on what detailed routing puts beside it
-(run record Routing rules for long nets).
-
-.. list-table::
-   :header-rows: 1
-
-   * - rule
-     - nets
-     - width
-     - spacing
-   * - ``clock_rule``
-     - every clock net above the leaves (each load a buffer, an inverter or
-       a clock gate), at both levels
-     - 2x (0.40 um on Metal2 to Metal5)
-     - 4x (0.84 um)
-   * - ``long_rule``
-     - every partition signal net whose first global route is longer than
-       75 um, and every net that the route stage's repair makes so
-     - 1x
-     - 3x (0.63 um)
-
-The leaf nets carry no rule. They are short, and their many pins would need
-more tracks than the rule saves. The threshold of 75 um lies below the
-100 um from which the capacitance target counts a net, because a net's
-global route and detailed route differ by up to a third. Spacing of 3x is
-the widest that the partition's tracks carry: at 4x the global router gave
-up the rule on most ruled nets. The top's column carries the partitions'
-buses, and the long-net rule did not fit there, so the top takes the clock
-rule alone.
-
-The router gives a net its rule's tracks in global routing, but may give the
-rule up on a net where the tracks run out, and it estimates every net with
-the layer values. The capacitance target's check prices a ruled net with its
-rule's values from the kit set-up.
+Both levels are routed with the kit's default widths and spacings, except
+the rule that the clock tree builder gives to the upper levels of each tree
+(about 2x spacing, on 12 of the partition's clock nets). The flow's settings
+also define two non-default rules, which release 3.0 does not use:
+``clock_rule`` (2x width, 4x spacing on the clock nets above the leaves) and
+``long_rule`` (3x spacing on every partition net whose first global route
+exceeds 75 um). With them the partition's capacitance estimate came closer
+to extraction on every layer, but the top's port register skew rose above
+the bound of section Clock tree bounds (run record Routing rules for long
+nets).
 
 Releases
 --------
@@ -1382,8 +1357,8 @@ Releases
    * - 3.0
      - see the README
      - release 2.1's function in ``rtl/`` as a new base of both levels,
-       with the routing rules of section Routing rules, spare cells as in
-       release 2.0, and release 2.1's outlines and pins
+       with spare cells as in release 2.0 and release 2.1's outlines and
+       pins; the partition's layout equals release 2.0's
 
 Every release builds from its own commit with ``make signoff``. Release
 2.1's top is made from release 2.0's routed top, with the RTL change applied

@@ -571,6 +571,51 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`wire_rules`
+   * - lane-rules-5
+     - rsmp_lane
+     - final, extracted; clock rule at 1x width, 4x spacing
+     - 0 / 0 (worst +0.76)
+     - +0.095
+     - 1
+     - 0
+     - 60%
+     - :doc:`wire_rules`
+   * - lane-rules-6
+     - rsmp_lane
+     - final, extracted; clock rule at 2x width, 2x spacing
+     - 0 / 0 (worst +0.76)
+     - +0.081
+     - 0
+     - 0
+     - 60%
+     - :doc:`wire_rules`
+   * - top-rules-3 to -7
+     - rsmp_top
+     - final, extracted; clock rule variants on lane-rules-3
+     - 0 / 0
+     - +0.09 to +0.11
+     - 0
+     - 0
+     - 92%
+     - :doc:`wire_rules`
+   * - top-rules-8
+     - rsmp_top
+     - final, extracted; on lane-rules-5
+     - 0 / 0 (worst +0.19)
+     - +0.093
+     - 0
+     - 0
+     - 92%
+     - :doc:`wire_rules`
+   * - top-rules-9
+     - rsmp_top
+     - final, extracted; on lane-rules-6
+     - 0 / 0 (worst +0.13)
+     - +0.090
+     - 0
+     - 0
+     - 92%
+     - :doc:`wire_rules`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -681,5 +726,6 @@ lane-rules-1 to top-rules-2 are the fourth attempt at the capacitance
 correlation, with non-default routing rules, on release 2.1's function in
 ``rtl/`` (runs/wire_rules.rst). Their setup and hold are the flow's own
 figures after the final stage. lane-rules-2 and top-rules-1 were stopped
-when most ruled nets gave their rule up. lane-rules-3 and top-rules-2 are
-the layouts that release 3.0 takes.
+when most ruled nets gave their rule up. The tops on lane-rules-3 missed the
+specification's port register skew, and the partitions whose tops held it
+(lane-rules-5 and -6) lost share on a layer, so release 3.0 takes no rule.

@@ -9,8 +9,8 @@ length. A non-default routing rule with wider spacing on the clock nets and
 every long signal net would hold those neighbours away, so that one value
 per layer can hold for the ruled nets. This record sizes the rule from
 extracted wire patterns, tries it in the router's global routes, and then
-in the layouts of section Layouts with the rule, of which lane-rules-3 is
-the attempt's figure and release 3.0's partition.
+in the layouts of section Layouts with the rule, of which lane-rules-3 gives
+the attempt's figure. Release 3.0 does not take the rules (section Result).
 
 Every figure comes from release 2.0's routed partition (the same layout as
 release 2.1's) and from the table of its capacitance check. ``make
@@ -598,6 +598,24 @@ own worst slack after the final stage at the slow and fast corners.
      - 35.4%, +11.4%
      - 44.0%, +9.3%
      - 48.5%, +4.3%
+   * - lane-rules-5
+     - as lane-rules-3, clock rule at 1x width and 4x spacing
+     - 568 and 663
+     - 1
+     - +0.760 / +0.095
+     - 33.8%, +7.2%
+     - 42.0%, +6.7%
+     - 57.1%, +1.2%
+     - 58.3%, +2.4%
+   * - lane-rules-6
+     - as lane-rules-3, clock rule at 2x width and 2x spacing
+     - 595 and 644
+     - 0
+     - +0.756 / +0.081
+     - 47.3%, +4.0%
+     - 36.9%, +10.4%
+     - 56.1%, +1.3%
+     - 58.4%, +2.4%
 
 lane-rules-1 took 2x on every long net with the clock trunks at twice the
 width and spacing. The coupling share of the measured nets fell from a
@@ -686,12 +704,97 @@ every layer's share fell below lane-rules-3's. It was not kept.
 Top
 ---
 
-top-rules-1 gave the long-net rule to the top as well. In its column, which
-carries the partitions' buses, 3,514 of 3,539 ruled nets gave the rule up and
-the last global route overflowed by 71 tracks, and detailed routing gave up
-the spacing of 3,671 nets, so it was stopped. top-rules-2 keeps the clock
-rule alone (110 trunk nets) and ends with no overflow, setup +0.207 ns and
-hold +0.115 ns in the flow's own timing.
+The top takes the partition's views, so every top layout below sits on the
+partition named for it. Its clock tree check reads the port register skew
+on ``core_clk`` in mode ``shift`` at the slow corner, bound 0.100 ns
+(``make check-clock-tree-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition
+     - top's rule
+     - skew (ns)
+   * - release 2.0's partition, LOCK in ``rtl/``
+     - release 2.0
+     - none (the tree builder's own)
+     - 0.082
+   * - top-rules-1
+     - lane-rules-3
+     - clock rule and long-net rule
+     - stopped: 3,514 of 3,539 ruled nets gave the rule up in global
+       routing, 71 tracks of overflow, and detailed routing gave up the
+       spacing of 3,671 nets
+   * - top-rules-2
+     - lane-rules-3
+     - clock rule after the tree's repair
+     - 0.118
+   * - top-rules-3
+     - lane-rules-3
+     - clock rule at 2x width and 2x spacing
+     - 0.112
+   * - top-rules-4
+     - lane-rules-3
+     - clock rule at 1x width and 4x spacing
+     - 0.101
+   * - top-rules-5
+     - lane-rules-3
+     - clock rule before the partitions are centred
+     - 0.101
+   * - top-rules-6
+     - lane-rules-3
+     - as top-rules-5, 1x width
+     - 0.152
+   * - top-rules-7
+     - lane-rules-3
+     - none
+     - 0.112
+   * - top-rules-8
+     - lane-rules-5
+     - as top-rules-5
+     - 0.086
+   * - top-rules-9
+     - lane-rules-6
+     - as top-rules-5
+     - 0.089
+
+On lane-rules-3 every top missed the bound, with or without a rule of its
+own, while release 2.0's partition with the same top RTL reads 0.082 ns. The
+clock balance on the routed top could not bring the partitions within its
+window: a partition's pin buffer has three sizes, and on the ruled
+partition's views one size step moved that partition by 0.1 to 0.2 ns. In
+top-rules-2 the partition ``u_lane1`` went from +0.162 ns to -0.053 ns and
+back to +0.035 ns of the top's registers in three rounds. The rerouted
+clock nets carry the rule, which the estimates of each step do not price.
+The partitions of lane-rules-5 and lane-rules-6 let their tops hold the
+bound, but lane-rules-5 has 33.8% on Metal2 and a track of overflow, and
+lane-rules-6 36.9% on Metal3, below release 2.0's 46.2% and 41.7%.
+
+top-rules-2 on lane-rules-3 went through the whole sign-off and the own
+checks (``make signoff`` in the build of commit 800e1b3). Both levels passed every check of the
+sign-off command but the recorded figures, which the layout had changed
+(setup +0.822 ns and +0.262 ns, hold +0.067 ns and +0.081 ns, IR drop
+0.060% and 0.138%), and every own check passed except the top's clock tree
+bound (0.118 ns) and the capacitance correlation.
+
+Result
+------
+
+The rules are not taken into release 3.0. Every partition layer's share
+rose with them (lane-rules-3), but no layout was found where that held
+together with the top's clock tree bound, which the adoption needs. Release
+3.0 is routed as release 2.0 was: ``clock_rule_levels`` and
+``long_net_length`` stay empty in ``flow/settings.tcl``, and the partition's
+layer adjustments are release 2.0's. Setting them as the comment there
+gives rebuilds lane-rules-3. ``rc_correlation`` stays in
+``signoff/pending`` with release 3.0's figure, which is release 2.0's
+partition, and this attempt's figure and cause.
+
+The attempt's figure is lane-rules-3: 50.6%, 45.5%, 57.7% and 59.1% of the
+nets over 100 um within 10% on Metal2 to Metal5, against 95%. Its cause is
+the length of each net's detailed route against its global route, which
+the rule does not hold and the estimate cannot follow.
 
 Not done
 --------
@@ -699,4 +802,5 @@ Not done
 Whether the rule's spacing holds on every ruled net after detailed routing
 was read only through the coupling shares, not by measuring the drawn
 spacing. The 13% to 16% by which the repair stages overprice ruled nets was
-not removed, because the router cannot take a value per net.
+not removed, because the router cannot take a value per net. The top's
+clock balance was not changed to take finer steps at the partitions' pins.
