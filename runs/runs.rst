@@ -592,10 +592,10 @@ standard-cell area over the core, partitions and SRAMs included.
    * - top-rules-3 to -7
      - rsmp_top
      - final, extracted; clock rule variants on lane-rules-3
-     - 0 / 0
-     - +0.09 to +0.11
-     - 0
-     - 0
+     - not kept
+     - not kept
+     - not kept
+     - not kept
      - 92%
      - :doc:`wire_rules`
    * - top-rules-8
