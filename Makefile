@@ -449,7 +449,7 @@ equivalence-lane: $(LANE)/results/3_place.odb
 	$(call equivalence,rsmp_lane,$(LANE)/results/3_place.v,core_clk lane_clk,core_rst_n lane_rst_n,$(LANE_RTL),$(LANE)/results/1_stages)
 
 # layout pictures for the documents
-images: doc/images/rsmp_lane.png doc/images/rsmp_top.png doc/images/rsmp_lane_rules.png doc/images/rsmp_lane_congestion.png
+images: doc/images/rsmp_lane.png doc/images/rsmp_top.png doc/images/rsmp_lane_congestion.png
 doc/images/rsmp_lane.png: $(LANE)/results/6_final.odb flow/picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen BLOCKS= PICTURE_DEF=$(LANE)/results/6_final.def PICTURE_FILE=$@ \
@@ -460,11 +460,18 @@ doc/images/rsmp_top.png: $(RELEASE_TOP)/results/6_final.odb flow/picture.tcl $(L
 	  PICTURE_FILE=$@ PICTURE_RESOLUTION=3 openroad -exit flow/picture.tcl > $(RELEASE_TOP)/logs/picture.log 2>&1 || { tail -20 $(RELEASE_TOP)/logs/picture.log; exit 1; }
 
 # The partition's nets under non-default rules, long_rule in dark green and
-# clock_rule in red. Highlighting needs the GUI, which exits 0 whatever
-# happens, so the picture is removed first and must be written afresh.
+# clock_rule in red, from a partition routed with the rules of the fourth
+# capacitance attempt (flow/settings.tcl names lane-rules-3's settings),
+# given as RULES_PICTURE_DEF. make images-rules draws it and that layout's
+# congestion; make all does not, since release 3.0 takes no rule.
+# Highlighting needs the GUI, which exits 0 whatever happens, so the picture
+# is removed first and must be written afresh.
 PICTURES := $(BUILD)/pictures
 PICTURE_LANE_DEF ?= $(LANE)/results/6_final.def
-doc/images/rsmp_lane_rules.png: $(PICTURE_LANE_DEF) flow/picture.tcl scripts/rule_nets.py scripts/png_palette.py $(KIT)/kit.tcl
+RULES_PICTURE_DEF ?= $(LANE)/results/6_final.def
+.PHONY: images-rules
+images-rules: doc/images/rsmp_lane_rules.png doc/images/rsmp_lane_rules_congestion.png
+doc/images/rsmp_lane_rules.png: $(RULES_PICTURE_DEF) flow/picture.tcl scripts/rule_nets.py scripts/png_palette.py $(KIT)/kit.tcl
 	@mkdir -p $(PICTURES)/rules doc/images
 	$(PYTHON) scripts/rule_nets.py $< --rule long_rule --rule clock_rule --out $(PICTURES)/rules
 	rm -f $(PICTURES)/rules/picture.png
@@ -474,20 +481,24 @@ doc/images/rsmp_lane_rules.png: $(PICTURE_LANE_DEF) flow/picture.tcl scripts/rul
 	@test -s $(PICTURES)/rules/picture.png || { tail -20 $(PICTURES)/rules/picture.log; echo "no picture written"; exit 1; }
 	$(PYTHON_EXE) scripts/png_palette.py --colours 128 $(PICTURES)/rules/picture.png $@
 
-# The partition's congestion in the router's own global route of the final
+# A partition's congestion in the router's own global route of its final
 # placement, with the flow's layer adjustments, from the guides it writes.
-CONGESTION := $(PICTURES)/congestion
-$(CONGESTION)/guides.txt: $(PICTURE_LANE_DEF) scripts/congestion.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(CONGESTION)
-	KIT_DIR=$(KIT) FLOW_DIR=flow DESIGN_NAME=rsmp_lane LEVEL=lane RESULTS_DIR=$(CONGESTION) REPORTS_DIR=$(CONGESTION) \
-	  BLOCKS= BLOCK_VIEWS= CORNERS=slow CONGESTION_DEF=$< CONGESTION_GUIDES=$@ \
-	  $(call place_and_route,scripts/congestion.tcl,$(CONGESTION)/global_route.log)
-	$(call released_rules,$(CONGESTION)/global_route.log,$(CONGESTION)/released.txt)
-doc/images/rsmp_lane_congestion.png: $(CONGESTION)/guides.txt scripts/congestion_map.py scripts/png_palette.py flow/settings.tcl $(KIT)/tracks.tcl
+# $(call congestion_picture,PICTURE,FOLDER,DEF)
+define congestion_picture
+$(2)/guides.txt: $(3) scripts/congestion.tcl $$(LAYOUT_COMMON)
+	@mkdir -p $(2)
+	KIT_DIR=$$(KIT) FLOW_DIR=flow DESIGN_NAME=rsmp_lane LEVEL=lane RESULTS_DIR=$(2) REPORTS_DIR=$(2) \
+	  BLOCKS= BLOCK_VIEWS= CORNERS=slow CONGESTION_DEF=$(3) CONGESTION_GUIDES=$$@ \
+	  $$(call place_and_route,scripts/congestion.tcl,$(2)/global_route.log)
+	$$(call released_rules,$(2)/global_route.log,$(2)/released.txt)
+$(1): $(2)/guides.txt scripts/congestion_map.py scripts/png_palette.py flow/settings.tcl $$(KIT)/tracks.tcl
 	@mkdir -p doc/images
-	$(PYTHON_EXE) scripts/congestion_map.py --guides $< --def $(PICTURE_LANE_DEF) --lef $(KIT_TECH_LEF) --lef $(KIT_SRAM_LEF) \
-	  --tracks $(KIT)/tracks.tcl --settings flow/settings.tcl --level lane --released $(CONGESTION)/released.txt \
-	  --out $@ --table $(CONGESTION)/usage.txt
+	$$(PYTHON_EXE) scripts/congestion_map.py --guides $(2)/guides.txt --def $(3) --lef $$(KIT_TECH_LEF) --lef $$(KIT_SRAM_LEF) \
+	  --tracks $$(KIT)/tracks.tcl --settings flow/settings.tcl --level lane --released $(2)/released.txt \
+	  --out $$@ --table $(2)/usage.txt
+endef
+$(eval $(call congestion_picture,doc/images/rsmp_lane_congestion.png,$(PICTURES)/congestion,$(PICTURE_LANE_DEF)))
+$(eval $(call congestion_picture,doc/images/rsmp_lane_rules_congestion.png,$(PICTURES)/rules_congestion,$(RULES_PICTURE_DEF)))
 
 clean:
 	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE) $(ECO_TRIAL) $(BUILD)/eco_faults $(HANDOFF_FAULTS) $(VERDICT_CASES)
