@@ -744,6 +744,25 @@ module rsmp_tb;
     if ($realtime > 0)
       ahb_released = 1'b1;
 
+  // The slave's bus outputs are registered and hrdata is loaded only where a transfer's wait states end, so it
+  // must hold while hreadyout is low and between transfers. Sampled on the falling edge, after the update.
+  logic [31:0] hrdata_last;
+  logic        hreadyout_last;
+  logic        hrdata_reset = 1'b1;
+
+  always @(negedge hresetn)
+    hrdata_reset = 1'b1;
+
+  always @(negedge hclk) begin
+    if (ahb_released && hresetn === 1'b1 && !hrdata_reset && hrdata !== hrdata_last
+        && !(hreadyout === 1'b1 && hreadyout_last === 1'b0))
+      report_error($sformatf("hrdata changed from %h to %h with hreadyout %b after %b", hrdata_last, hrdata,
+                             hreadyout, hreadyout_last));
+    hrdata_last = hrdata;
+    hreadyout_last = hreadyout;
+    hrdata_reset = hresetn !== 1'b1;
+  end
+
   // tests
 
   function automatic string default_case(input string name);
@@ -1294,6 +1313,7 @@ module rsmp_tb;
     wait_vectors(3000, "lane 0 re-acquisition after an underflow in its search");
     reset_before_marker(0);
     wait_vectors(3000, "lane 0 re-acquisition after a reset before its marker");
+    reset_before_marker(2);
   endtask
 
   // A lane reset released five lane edges before a marker's capture makes the marker the first sample
@@ -1414,6 +1434,8 @@ module rsmp_tb;
         read_status(status);
         if (status[19:16] !== others)
           report_error($sformatf("tracking lanes %b after the reset of lane %0d", status[19:16], lane));
+        // the read side is held in its reset state, so PEAK reads 0 until the lane's next search
+        expect_register(lane_address(lane, LANE_PEAK), '1, 32'h0, $sformatf("lane %0d PEAK after its reset", lane));
       end
       repeat (500) begin
         @(posedge core_clk);
@@ -2047,6 +2069,124 @@ module rsmp_tb;
     wait (lane_enabled === 4'hf);
   endtask
 
+  // COUNT_TIME keeps the time of the event that set its flag while the flag stays set, through a second event
+  localparam int SECOND_EVENT_CYCLES = 1300;
+
+  task automatic count_time_kept();
+    logic [31:0] first [4];
+    logic [31:0] stamp;
+
+    for (int k = 0; k < 4; k++)
+      reg_read(ADDR_COUNT_TIME + 12'(4 * k), first[k]);
+    delay_markers();
+    wait_core_cycles(SECOND_EVENT_CYCLES);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(ADDR_COUNT_TIME + 12'(4 * k), stamp);
+      if (stamp !== first[k])
+        report_error($sformatf("COUNT_TIME %0d went from %h to %h with its flag set", k, first[k], stamp));
+    end
+  endtask
+
+  // A write to another word of a lane's block keeps its event counters, which must both be above 0 here
+  task automatic check_counters_kept();
+    logic [31:0] loop;
+    logic [31:0] counted [2];
+    logic [31:0] kept [2];
+
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_OVERFLOWS), counted[0]);
+      reg_read(lane_address(k, LANE_UNDERFLOWS), counted[1]);
+      if (counted[0][15:0] == 16'h0 || counted[1][15:0] == 16'h0)
+        report_error($sformatf("lane %0d OVERFLOWS %0d and UNDERFLOWS %0d, so their decodes cannot be checked", k,
+                               counted[0][15:0], counted[1][15:0]));
+      reg_read(lane_address(k, LANE_LOOP), loop);
+      reg_write(lane_address(k, LANE_LOOP), loop);
+      reg_write(lane_address(k, LANE_STATE), 32'h0);
+      reg_write(lane_address(k, LANE_MU), 32'h0);
+      reg_read(lane_address(k, LANE_OVERFLOWS), kept[0]);
+      reg_read(lane_address(k, LANE_UNDERFLOWS), kept[1]);
+      if (kept[0][15:0] < counted[0][15:0] || kept[1][15:0] < counted[1][15:0])
+        report_error($sformatf("lane %0d OVERFLOWS %0d and UNDERFLOWS %0d after writes to other words, %0d and %0d before",
+                               k, kept[0][15:0], kept[1][15:0], counted[0][15:0], counted[1][15:0]));
+      reg_write(lane_address(k, LANE_UNDERFLOWS), 32'h0);
+      reg_read(lane_address(k, LANE_OVERFLOWS), kept[0]);
+      if (kept[0][15:0] < counted[0][15:0])
+        report_error($sformatf("lane %0d OVERFLOWS %0d after a write to UNDERFLOWS, %0d before", k, kept[0][15:0],
+                               counted[0][15:0]));
+    end
+  endtask
+
+  // last rollover of the epoch generator at or before the given core cycle, from a read of TIME
+  task automatic last_rollover(input longint cycle, output longint rollover);
+    logic [31:0] now;
+    longint read_start;
+    read_start = core_cycle;
+    reg_read(ADDR_TIME, now);
+    // the count is taken near the middle of the read
+    rollover = (read_start + core_cycle) / 2 - longint'(now[11:0]);
+    while (rollover > cycle)
+      rollover -= epoch_length;
+    while (rollover + epoch_length <= cycle)
+      rollover += epoch_length;
+  endtask
+
+  // Once a dump ends, its update is pending for the 32 indices up to the update. A lane reset in them must drop
+  // it, or the next search would jump in its first cycle. A search lasts a dump of 256 indices and 32 more, so
+  // the lane is not in TRACK 150 cycles after the epoch at which it searches again.
+  localparam int SEARCH_INDICES = 288;
+  localparam int DUMP_INDICES = 256;
+  localparam int PENDING_MIDDLE = 16;
+
+  task automatic reset_in_pending(input int lane);
+    logic [31:0] data;
+    longint start;
+    longint seen;
+    longint epoch;
+
+    pulse_lane_reset(lane, LANE_RESET_MIN);
+    start = core_cycle;
+    do
+      reg_read(lane_address(lane, LANE_STATE), data);
+    while (int'(data[1:0]) != STATE_TRACK && core_cycle < start + 4000);
+    seen = core_cycle;
+    if (int'(data[1:0]) != STATE_TRACK)
+      report_error($sformatf("lane %0d not tracking 4000 cycles after its reset", lane));
+    last_rollover(seen - SEARCH_INDICES, epoch);
+
+    // the first update in TRACK is pending a dump after the search
+    wait_core_edge(epoch + SEARCH_INDICES + DUMP_INDICES + PENDING_MIDDLE);
+    #1ns;
+    pulse_lane_reset(lane, LANE_RESET_MIN);
+    $display("[%0t] lane %0d reset %0d cycles after the epoch of its search", $realtime, lane,
+             SEARCH_INDICES + DUMP_INDICES + PENDING_MIDDLE);
+    wait_core_edge(epoch + epoch_length + 150);
+    reg_read(lane_address(lane, LANE_STATE), data);
+    if (int'(data[1:0]) == STATE_TRACK)
+      report_error($sformatf("lane %0d in TRACK 150 cycles after an epoch, after a reset with an update pending",
+                             lane));
+  endtask
+
+  // A lane reset while the lane is parked on a marker must drop the park, so the lane waits for the next marker
+  localparam int PARKED_EDGES = 20;
+
+  task automatic reset_while_parked(input int lane);
+    logic [31:0] data;
+
+    pulse_lane_reset(lane, LANE_RESET_MIN);
+    do
+      lane_edge(lane);
+    while (!(lane_valid[lane] === 1'b1 && lane_marker[lane] === 1'b1));
+    repeat (PARKED_EDGES)
+      lane_edge(lane);
+    #1ns;
+    pulse_lane_reset(lane, LANE_RESET_MIN);
+    wait_core_cycles(SETTLE_CHECK_CYCLES);
+    reg_read(lane_address(lane, LANE_STATE), data);
+    if (int'(data[1:0]) != STATE_ACQUIRE)
+      report_error($sformatf("lane %0d STATE %0d %0d cycles after a reset while parked", lane, data[1:0],
+                             SETTLE_CHECK_CYCLES));
+  endtask
+
   // release 1.1: IRQ_MASK at 0x024 and its share of irq, with every STATUS flag raised by the bench
   localparam int UNDERFLOW_DROP_CYCLES = 700;
 
@@ -2056,7 +2196,7 @@ module rsmp_tb;
     ahb_result_t result;
 
     u_monitor.stop_compare();
-    run_cycles = 21000;
+    run_cycles = 24500;
     start_case(core_edge_ps(run_cycles));
     check_after_reset();
 
@@ -2098,6 +2238,7 @@ module rsmp_tb;
     delay_markers();
     wait_status_flags(16'h000f, 3000, "markers one sample late");
     check_flag_masks(16'h000f, "COUNT_FLAG", flags);
+    count_time_kept();
     clear_flags(flags, "COUNT_FLAG");
 
     // every lane starved in TRACK, with the stream going on in time
@@ -2114,6 +2255,9 @@ module rsmp_tb;
     overflow_lanes();
     check_flag_masks(16'h00f0, "OVERFLOW", flags);
     clear_flags(flags, "OVERFLOW");
+    check_counters_kept();
+    reset_in_pending(0);
+    reset_while_parked(0);
 
     // an armed strobe away from the expected count sets SYNC_GEN and SYNC_NOROLL, and each is kept alone
     reg_write(ADDR_CTRL, CTRL_IRQ_EN | CTRL_RESYNC_ARM);
