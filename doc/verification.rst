@@ -782,6 +782,298 @@ Coverage unreached. The bench passed all twelve runs at both levels in
 its own ``--out``. The sign-off runs of release 2.0's build at commit
 a816004 gave the same mutant figures and survivors at both levels.
 
+Draws with LOCK in the sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With LOCK in ``rtl/`` at commit 39a335a, ``signoff run signoff/rsmp_top.toml
+--only mutants --seed N -j 3 --out build/so_mut_top_N`` and the same for
+``signoff/rsmp_lane.toml`` were run for seeds 1, 2 and 3 (``-j 4`` for seed
+2). Draw 2 at the top holds the same mutants, with the same numbers and
+outcomes, as the second draw of Release 2.1 lock. Draws 1 and 3 are not the
+default draw that the figures above come from, which the command makes
+without ``--seed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - all
+     - control
+     - proved equivalent
+     - survivors
+   * - ``rsmp_top``
+     - 1
+     - 24 of 30 (80%)
+     - 14 of 20 (70%)
+     - 0 and 2
+     - 0, 4, 9, 17, 22, 26, 96, 99, 102, 104, 105, 108
+   * - ``rsmp_top``
+     - 2
+     - 25 of 30 (83.3%)
+     - 15 of 20 (75%)
+     - 3 and 1
+     - 1, 7, 15, 16, 24, 96, 97, 99, 100, 107
+   * - ``rsmp_top``
+     - 3
+     - 24 of 30 (80%)
+     - 18 of 20 (90%)
+     - 0 and 1
+     - 0, 1, 2, 9, 16, 21, 99, 101
+   * - ``rsmp_lane``
+     - 1
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 5 and 0
+     - 1, 2, 23, 90, 92, 106, 108
+   * - ``rsmp_lane``
+     - 2
+     - 26 of 30 (86.7%)
+     - 16 of 20 (80%)
+     - 2 and 2
+     - 6, 8, 14, 18, 96, 100, 110, 111
+   * - ``rsmp_lane``
+     - 3
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 0 and 0
+     - 10, 14, 17, 106, 107
+
+The top fails its bar of 85% in all three draws. The partition passes both
+bars in all three. Each run took 416 to 744 s on three or four cores.
+
+New checks of the bench, each in its own task or block:
+
+* ``hrdata`` must hold while ``hreadyout`` is low and between transfers. It
+  may change only on the edge that raises ``hreadyout`` at the end of a
+  transfer's wait states, or with ``hresetn``. Checked in every run.
+* ``irqmask`` writes LOOP, STATE and MU of every lane and then UNDERFLOWS,
+  with both event counters above 0, and each counter must be kept by the
+  writes to the other words.
+* ``irqmask`` delays every lane's marker a second time while the count flags
+  are set, and COUNT_TIME must keep the time of the first event.
+* ``irqmask`` resets lane 0 a dump and 16 indices after the epoch of its
+  search, while the first update in TRACK is pending, and the lane must not
+  be in TRACK 150 cycles after the next epoch, because a search takes 288
+  indices.
+* ``irqmask`` resets lane 0 a second time 20 lane edges after the first
+  marker that follows a reset, while the lane is parked on it, and 900
+  cycles later the lane must still be in ACQUIRE.
+* ``ahb`` resets lane 2 before a marker, as it does lane 0, and each lane
+  reset of ``ahb`` is followed by a read of that lane's PEAK, which must be 0
+  until the lane's next search.
+
+The checks were seen to fail on a copy of the RTL in the build folder with
+each mutant applied by hand and selected by a plusarg, in the two-state
+simulator with the sign-off runs' plusargs, and the copy without a mutant
+passed all twelve runs. The failing runs and first errors were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - draw and number
+     - mutant
+     - failing runs and error
+   * - top 2, 15
+     - ``acknowledged`` inverted as the load condition of ``hrdata``
+     - all twelve, ``hrdata changed from 00000000 to 000f0000 with
+       hreadyout 0``
+   * - top 2, 16
+     - lane 1's UNDERFLOWS decode stuck at 1
+     - ``irqmask``, lane 1 UNDERFLOWS 0 after the writes, 1 before
+   * - top 1, 4
+     - lane 3's OVERFLOWS decode at word 2 (MU)
+     - ``irqmask``, lane 3 OVERFLOWS 0 after the writes, 1 before
+   * - top 3, 9
+     - COUNT_TIME loaded while its flag is set
+     - ``marker`` and ``irqmask``, COUNT_TIME 0 went from 00000000 to
+       00006012 with its flag set
+   * - top 3, 99
+     - lane 2 never records the marker toggle at the end of its wait
+     - ``ahb``, lane 2 STATE 2 900 cycles after a marker in its first
+       written sample
+   * - top 2, 100
+     - lane 0's ``pending_q`` never reset
+     - ``irqmask``, lane 0 in TRACK 150 cycles after an epoch
+   * - partition 2, 18
+     - ``parked_q`` never reset (lane 0)
+     - ``irqmask``, lane 0 STATE 2 900 cycles after a reset while parked
+
+With the bench of commit def3694, ``signoff run signoff/rsmp_top.toml --only
+design,bench,mutants --seed 2 -j 4 --out build/so_after_top_2`` passed the
+design check, all twelve runs and the mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and bench
+     - all
+     - control
+     - proved equivalent
+     - survivors
+   * - ``rsmp_top``, seed 2, commit 39a335a
+     - 25 of 30 (83.3%)
+     - 15 of 20 (75%)
+     - 3 and 1
+     - 1, 7, 15, 16, 24, 96, 97, 99, 100, 107
+   * - ``rsmp_top``, seed 2, commit def3694
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 3 and 1
+     - 1, 7, 24, 96, 97, 99, 107
+
+The sign-off table names ``rollover`` as catching 15 and ``irqmask`` as
+catching 16 and 100. Draws 1 and 3 at the top and the three draws of the
+partition were not run again with the new bench, so their figures above are
+those of commit 39a335a. Of their survivors the copy with hand-applied
+mutants showed top 1's 4, top 3's 9 and 99 and the partition's 18 caught.
+Top 3's figure would then be 25 of 30, still below the bar, and top 1's
+too.
+
+The new checks lengthen ``irqmask`` from 10,522 to 14,808 core cycles and
+``ahb`` from 21,052 to 23,691, and the twelve runs from 127,509 to 134,434
+cycles in all (5.4%). In the sign-off run above the twelve runs took 2.6 s
+of simulation together, far below the limit of 40 s. Its mutant check took
+927 s on four cores against 585 s for the same draw at commit 39a335a, on a
+machine shared with other runs, so the two times are not a clean measure of
+the change. The CI job (``--only lock,design,bench,coverage,mutants`` at both
+levels) was not timed with the new bench.
+
+Survivors with no test, and why:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - draw and number
+     - mutant
+     - reason
+   * - top 2, 1; partition 2, 8
+     - the side tag of the search's jump
+     - Equivalent in function. The tag is the jump index's, which is read
+       only by the count check at an epoch index. The jump comes 288
+       indices after the epoch that starts the search, and ``L`` is at least
+       512.
+   * - top 1, 108
+     - a bit of slot 0 of the side samples loaded in every cycle
+     - Equivalent in function. Slot 0 is ``x[m-1]`` at the jump, where
+       ``mu`` is 0 and its weight in the Farrow filter is 0, and the next
+       step drops it.
+   * - top 2, 99; top 3, 1; top 1, 9
+     - the centre lag's magnitude loaded in every cycle (lane 0), bit 1 of
+       lag 0's magnitude stuck at 0 (lane 2), bit 3 of lag 0's accumulator
+       inverted (lane 0)
+     - The centre lag and lag 0 are read only by the peak scan, whose
+       result is used at the end of a search. In SEARCH the accumulators
+       hold after the dump, so the centre lag's magnitude stays the captured
+       one through the scan. Lag 0 changes the scan only when it is the
+       peak or within a few counts of it, with a lane two samples late on
+       its marker. No case has such a lane.
+   * - top 1, 17
+     - bit 2 of ``total`` stuck at 1 in ``total < 0`` (lane 2)
+     - Equivalent in function: the comparison depends on the sign bit
+       alone.
+   * - top 1, 22
+     - lane 0's marker synchronizer output inverted
+     - Equivalent in function. ``toggle_new`` compares the synchronized
+       toggle with its value taken at the record or the park, and both take
+       the inverted value. Every read of ``toggle_new`` follows a record.
+   * - top 1, 0
+     - bit 15 of ``halved`` stuck at 1 in the saturation compare (lane 0)
+     - The compare changes only for ``halved`` below -32768, which windows
+       of 12-bit samples with ``mu`` from -0.25 to 1.25 cannot reach.
+   * - top 1, 105; top 3, 0
+     - the count check's ``net`` never reset
+     - Loaded on each lane's entry into TRACK before any read.
+   * - top 1, 104; top 3, 16
+     - a boundary register's ``partition_slip_go`` never reset
+     - It takes 0 at the first core edge of the core reset, which the
+       partition's input register ignores while held in reset.
+   * - top 3, 2; partition 1, 2
+     - a Farrow stage's fraction never reset (lane 0, partition)
+     - The first index after a read-side reset has a window of zeros,
+       which gives 0 for any fraction.
+   * - top 3, 101; partition 1, 108
+     - ``dumping_q`` stuck at 1
+     - The search then accumulates through its 32-index countdown. The
+       jump restarts the accumulators before that dump is captured.
+   * - partition 1, 90; partition 2, 111
+     - a park never dropped at an epoch
+     - A park that lasts through an epoch is old (fill above 448) by the
+       next one, because ``L`` is at least 512, and the next marker parks
+       again, so the lane searches at the same epoch.
+   * - partition 1, 23
+     - ``epoch_sync`` 2'b10 taken as a resync
+     - The top never drives 2'b10, as its resync qualifier always comes
+       with the pulse.
+   * - partition 3, 107
+     - ``park`` set through the settle wait
+     - The record at the end of the wait reloads the toggle, and the parked
+       base is read only while parked.
+   * - partition 3, 14
+     - ``delay_underflow`` never reset
+     - On the free-running clock it takes 0 at the first edge of any reset.
+   * - top 2, 97
+     - lane 0's ``write_odd`` for every sample
+     - Each even sample is written into the odd bank one lane cycle before
+       its odd neighbour replaces it. The read side reads a word only once
+       the synchronized pointer shows it written, and the sample overwritten
+       early is 511 behind, beyond the overflow limit of 500.
+   * - top 2, 107; top 3, 21; partition 2, 14
+     - ``test_mode`` stuck at 0 in a clock gate's or reset synchronizer's
+       test input
+     - Only in test mode, which the functional specification excludes.
+       The bench raises ``test_mode`` only in the first nanosecond, before
+       any clock edge.
+   * - top 1, 102
+     - bit 9 of lane 3's retard count stuck at 0
+     - A long counter: 512 retard slips of one lane.
+   * - partition 3, 106
+     - ``checked`` in ACQUIRE
+     - It raises the partition's ``sample_valid`` in ACQUIRE, which the top
+       ignores, because the count check takes only lanes in TRACK. No top
+       port shows it, and the bench sees only the top's ports.
+
+These survivors change a port or a register read in some reachable
+situation, and no test was written for them yet. They stay open:
+
+* Top 2, 7 (bit 0 of the slip arbiter's candidate stuck at 0 for the
+  direction, where the candidate is the lane granted last). A second grant
+  in a row to lane 1 or 3 takes the direction of lane 0 or 2, which moves
+  the count check's net the wrong way and sets a count flag at the next
+  epoch. No run grants an odd lane twice in a row. A phase that ran lane 1
+  at 7,510 ps for 4,000 cycles in ``irqmask`` gave no retard slip of lane 1,
+  for a cause not found, and was taken out again.
+* Top 2, 24 (lane 1's write-pointer synchronizer's first stage never
+  reset). After a core reset it shows for one core cycle, in FILL, the
+  write pointer taken before the reset instead of 0, and after every reset
+  at once a FILL above the lane edges since the release. A read must fall in
+  that exact cycle.
+* Top 2, 96 (lane 2's parked base loaded whenever ``park`` is low). It
+  differs when a second marker follows within 448 samples and its pointer
+  changes in the two core cycles before an epoch, while the lane is parked
+  on the first. The lane then searches one epoch later.
+* Top 1, 26 (lane 1's lane clock gate on the falling edge). The write side
+  acts half a lane cycle late, which shows only where a crossing is judged to
+  the cycle. The sign-off cases keep 8 cycles from every such limit.
+* Top 1, 96 (lane 1's tag not moved on an advance). It shows at an epoch
+  index within three indices after an advance slip of lane 1.
+* Top 1, 99 and partition 3, 10 (lane 0's ``present`` flag stuck at 1 in a
+  Farrow stage, the chip delay line never reset). Both change the chips
+  before the first epoch after a read-side reset, so a search at that epoch
+  gives another PEAK magnitude. This needs a case with the model's PEAK of
+  such a search.
+* Partition 2, 100 (``search_done`` through the search). PEAK is loaded
+  with the last scan during a search, which a PEAK read during a search
+  after a window reopening would show.
+* Partition 2, 96 (``!zero`` stuck at 1 in ``mu_at_least_one``). It shows
+  only at a zero index with ``mu`` of 1 or more held from before the lane
+  left TRACK.
+* Partition 1, 92 and 106, partition 2, 110 (pipeline flags never reset)
+  and partition 1, 1 and partition 2, 6 (bits of the Horner steps) were not
+  analysed in full.
+
 Equivalence
 -----------
 
@@ -1923,7 +2215,8 @@ A second draw, ``signoff run signoff/rsmp_top_lock.toml --only mutants
 logic. It caught 25 of 30 (83.3%) and 15 of 20 (75%), with 3 and 1 proved
 equivalent, below the bar of 85% that the sign-off holds its own draw to.
 Its ten survivors lie in release 2.0's logic, whose bench this change leaves
-as it is, and have not been analysed. By that draw's numbers they are lane
+as it is, and are analysed under Mutants, Draws with LOCK in the sources. By
+that draw's numbers they are lane
 3's side-tag load condition inverted (1), a bit of the slip arbiter's
 direction select stuck at 0 (7), the AHB slave's ``acknowledged`` inverted as
 the load condition of ``hrdata`` (15), lane 1's UNDERFLOWS write decode stuck
