@@ -934,14 +934,28 @@ design check, all twelve runs and the mutants:
      - 16 of 20 (80%)
      - 3 and 1
      - 1, 7, 24, 96, 97, 99, 107
+   * - ``rsmp_top``, seed 1, commit f1960c5
+     - 25 of 30 (83.3%)
+     - 14 of 20 (70%)
+     - 0 and 0
+     - 0, 9, 17, 22, 26, 96, 99, 102, 104, 105, 108
+   * - ``rsmp_top``, seed 3, commit f1960c5
+     - 25 of 30 (83.3%)
+     - 19 of 20 (95%)
+     - 0 and 0
+     - 0, 1, 2, 16, 21, 101
 
 The sign-off table names ``rollover`` as catching 15 and ``irqmask`` as
-catching 16 and 100. Draws 1 and 3 at the top and the three draws of the
-partition were not run again with the new bench, so their figures above are
-those of commit 39a335a. Of their survivors the copy with hand-applied
-mutants showed top 1's 4, top 3's 9 and 99 and the partition's 18 caught.
-Top 3's figure would then be 25 of 30, still below the bar, and top 1's
-too.
+catching 16 and 100. Draws 1 and 3 at the top were run again on release
+3.0's bench (commit f1960c5, ``signoff run signoff/rsmp_top.toml --only
+mutants --seed N -j 2``, 18 min 12 s and 15 min 1 s beside the release
+build). Draw 1 now catches top 1's 4, and draw 3 catches 9 and 99, as the
+copy with hand-applied mutants showed. Both stay at 25 of 30, below the bar
+of 85% that the sign-off command holds its own draw to, and each of their
+survivors has a written reason below or stands open. Seed 1's control draw
+is at its bar of 70%. The three draws of the partition were not run again
+with the new bench, so their figures above are those of commit 39a335a,
+all above both bars.
 
 The new checks lengthen ``irqmask`` from 10,522 to 14,808 core cycles and
 ``ahb`` from 21,052 to 23,691, and the twelve runs from 127,509 to 134,434
