@@ -937,12 +937,12 @@ design check, all twelve runs and the mutants:
    * - ``rsmp_top``, seed 1, commit f1960c5
      - 25 of 30 (83.3%)
      - 14 of 20 (70%)
-     - 0 and 0
+     - 0 and 2
      - 0, 9, 17, 22, 26, 96, 99, 102, 104, 105, 108
    * - ``rsmp_top``, seed 3, commit f1960c5
      - 25 of 30 (83.3%)
      - 19 of 20 (95%)
-     - 0 and 0
+     - 0 and 1
      - 0, 1, 2, 16, 21, 101
 
 The sign-off table names ``rollover`` as catching 15 and ``irqmask`` as
