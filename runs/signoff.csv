@@ -26,38 +26,17 @@ rsmp_top,bench_idle_start_ns,172508
 rsmp_top,bench_slips,6
 rsmp_top,bench_vectors,20855
 rsmp_top,bench_window_cycles,20861
-rsmp_top,cell_area_um2,189060
+rsmp_top,cell_area_um2,190334
 rsmp_top,core_area_um2,3.9496e+06
 rsmp_top,die_area_um2,4.03804e+06
-rsmp_top,excepted_endpoints,318
+rsmp_top,excepted_endpoints,320
 rsmp_top,exceptions,20
-rsmp_top,hold_slack_ns,0.100535
+rsmp_top,hold_slack_ns,0.078935
 rsmp_top,max_delays_ns,25
 rsmp_top,period_ns,7.5
-rsmp_top,power_mw,154.231
-rsmp_top,setup_slack_ns,0.225515
-rsmp_top,synth_cells,6738
+rsmp_top,power_mw,154.271
+rsmp_top,setup_slack_ns,0.186946
+rsmp_top,synth_cells,6729
 rsmp_top,throughput_deficit,0
-rsmp_top,timed_endpoints,11537
-rsmp_top,wire_length_um,810785
-rsmp_top_lock,bench_busy_end_ns,171763
-rsmp_top_lock,bench_busy_start_ns,15305
-rsmp_top_lock,bench_idle_end_ns,186758
-rsmp_top_lock,bench_idle_start_ns,172508
-rsmp_top_lock,bench_slips,6
-rsmp_top_lock,bench_vectors,20855
-rsmp_top_lock,bench_window_cycles,20861
-rsmp_top_lock,cell_area_um2,189060
-rsmp_top_lock,core_area_um2,3.9496e+06
-rsmp_top_lock,die_area_um2,4.03804e+06
-rsmp_top_lock,excepted_endpoints,318
-rsmp_top_lock,exceptions,20
-rsmp_top_lock,hold_slack_ns,0.100723
-rsmp_top_lock,max_delays_ns,25
-rsmp_top_lock,period_ns,7.5
-rsmp_top_lock,power_mw,154.245
-rsmp_top_lock,setup_slack_ns,0.225463
-rsmp_top_lock,synth_cells,6729
-rsmp_top_lock,throughput_deficit,0
-rsmp_top_lock,timed_endpoints,11543
-rsmp_top_lock,wire_length_um,811316
+rsmp_top,timed_endpoints,11543
+rsmp_top,wire_length_um,809849
