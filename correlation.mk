@@ -73,22 +73,26 @@ $(RC)/estimate.$(RC_ESTIMATE).spef: $(RC_DEF) constraints/rsmp_lane.func.sdc scr
 	  || { tail -20 $(RC)/estimate.$(RC_ESTIMATE).log; exit 1; }
 
 # the per-net table gives each net's routed and global-route lengths by layer
+# The tree builder's own rule, on a few upper clock nets, has no values of
+# its own and is priced at the layer values, as in releases 1.0 to 2.1.
+RC_LAYER_VALUED_RULES := CTS_NDR_0
 check-rc-correlation: $(RC)/estimate.$(RC_ESTIMATE).spef $(KIT)/rc_rules.txt
 	$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --estimate $< --extracted $(RC_SPEF) --table $(RC)/nets.txt \
-	  $(if $(filter global_routing,$(RC_ESTIMATE)),--global-lengths $(RC)/lengths.$(RC_ESTIMATE).txt --rule-values $(KIT)/rc_rules.txt)
+	  $(if $(filter global_routing,$(RC_ESTIMATE)),--global-lengths $(RC)/lengths.$(RC_ESTIMATE).txt --rule-values $(KIT)/rc_rules.txt \
+	  $(foreach rule,$(RC_LAYER_VALUED_RULES),--layer-valued-rule $(rule)))
 
-# extraction against copies of itself, 5% high (within) and 15% high (beyond)
+# extraction against copies of itself, 5% high (within) and 15% high (beyond),
+# and ruled nets of a rule that has no values
 check-rc-correlation-faults: $(RC)/estimate.$(RC_ESTIMATE).spef $(KIT)/rc_rules.txt
 	@mkdir -p $(RC)/cases
 	$(PYTHON) $(CORRELATION_CASES)/rc_correlation/make_cases.py $(RC_SPEF) $(RC)/cases/near.spef --capacitance 1.05
 	$(PYTHON) $(CORRELATION_CASES)/rc_correlation/make_cases.py $(RC_SPEF) $(RC)/cases/scaled.spef --capacitance 1.15
 	$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --estimate $(RC)/cases/near.spef --extracted $(RC_SPEF)
 	$(call correlation_fault,rc_correlation,$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) --estimate $(RC)/cases/scaled.spef --extracted $(RC_SPEF))
-	grep -v "^long_rule " $(KIT)/rc_rules.txt > $(RC)/cases/no_long_rule.txt
 	$(call correlation_fault,rc_correlation_rule_values,$(PYTHON) scripts/rc_correlation.py --def $(RC_DEF) \
 	  --estimate $(RC)/estimate.$(RC_ESTIMATE).spef --extracted $(RC_SPEF) --global-lengths $(RC)/lengths.$(RC_ESTIMATE).txt \
-	  --rule-values $(RC)/cases/no_long_rule.txt)
-	grep -q "has rule long_rule, which has no values" $(CORRELATION)/faults/rc_correlation_rule_values.log
+	  --rule-values $(KIT)/rc_rules.txt)
+	grep -q "which has no values" $(CORRELATION)/faults/rc_correlation_rule_values.log
 
 # the partition's setup slack at placement, after the clock tree and routed,
 # at the slow corner in the functional mode

@@ -186,13 +186,14 @@ def read_rule_values(path):
     return values
 
 
-def price_rules(estimate, rules, rule_values, global_lengths):
+def price_rules(estimate, rules, rule_values, global_lengths, layer_valued):
     """The router prices every wire of a layer alike, so each ruled net's
     estimate is scaled by its rule's values over the layer values, weighted
-    by the net's global-route length on each layer."""
+    by the net's global-route length on each layer. Nets of a rule named
+    layer-valued keep the estimate."""
     priced = dict(estimate)
     for net, rule in rules.items():
-        if net not in estimate:
+        if net not in estimate or rule in layer_valued:
             continue
         if rule not in rule_values:
             fail(f"{net} has rule {rule}, which has no values")
@@ -245,6 +246,8 @@ def main():
     parser.add_argument("--global-lengths", help="the router's wire length report of the global routes")
     parser.add_argument("--table", help="writes one line for each compared net")
     parser.add_argument("--rule-values", help="per-layer values of the routing rules, which price the ruled nets")
+    parser.add_argument("--layer-valued-rule", action="append", default=[],
+                        help="a rule whose nets the layer values price, as the estimate does")
     args = parser.parse_args()
 
     lengths, rules = read_lengths(args.layout)
@@ -254,7 +257,8 @@ def main():
     if args.rule_values:
         if not args.global_lengths:
             fail("the rules' values need the global-route lengths")
-        estimate = price_rules(estimate, rules, read_rule_values(args.rule_values), global_lengths)
+        estimate = price_rules(estimate, rules, read_rule_values(args.rule_values), global_lengths,
+                               set(args.layer_valued_rule))
 
     groups = {}
     missing = []
