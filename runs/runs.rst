@@ -616,6 +616,24 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`wire_rules`
+   * - lane-release-3-0
+     - rsmp_lane
+     - final, extracted; release 3.0
+     - 0 / 0 (worst +0.81)
+     - +0.098
+     - 0
+     - 0
+     - 59%
+     - :doc:`release_3_0`
+   * - top-release-3-0
+     - rsmp_top
+     - final, extracted; release 3.0, LOCK in the RTL
+     - 0 / 0 (worst +0.08)
+     - +0.104 (shift +0.068)
+     - 0
+     - 0
+     - 92%
+     - :doc:`release_3_0`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -729,3 +747,9 @@ figures after the final stage. lane-rules-2 and top-rules-1 were stopped
 when most ruled nets gave their rule up. The tops on lane-rules-3 missed the
 specification's port register skew, and the partitions whose tops held it
 (lane-rules-5 and -6) lost share on a layer, so release 3.0 takes no rule.
+
+lane-release-3-0 and top-release-3-0 are release 3.0: commit 4de7c86 built
+from a fresh clone with an empty build folder and signed off, then judged
+with ``signoff run --release`` at both levels. The partition's final DEF
+equals lane-release-2's byte for byte. Sign-off reads setup +0.881 ns and
++0.187 ns, and hold +0.092 ns and +0.079 ns.
