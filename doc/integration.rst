@@ -67,10 +67,10 @@ therefore returns between about one and three epochs after the window opens,
 always with an epoch vector. A marker on the last sample that a lane takes
 before its clock stops is not used after the opening.
 
-Standard-cell power with the window closed is 10.09% of full load (8.995
-against 89.181 mW), against a limit of 15%. The figures come from ``make
-check-idle-power`` on the routed layouts of release 2.0's build at commit
-a816004 at the slow corner, with extracted parasitics and the gate-level
+Standard-cell power with the window closed is 10.18% of full load (9.082
+against 89.231 mW), against a limit of 15%. The figures come from ``make
+check-idle-power`` on the routed layouts of release 3.0's build at commit
+4de7c86 at the slow corner, with extracted parasitics and the gate-level
 workload's activity. The SRAMs (32.0 mW busy) are not counted.
 
 Register access
@@ -500,8 +500,8 @@ drops of the two levels add. The sign-off analysis feeds each net over every
 shape of the level's supply pins on its top layer, so each figure assumes
 that the supply reaches every stripe along its whole length. No bump or pad
 map exists, and the drop of the chip's grid, bumps and package is not
-included. From the sign-off runs of both levels in release 2.0's build at
-commit a816004, at the workload's power at the typical corner (1.2 V):
+included. From the sign-off runs of both levels in release 3.0's build at
+commit 4de7c86, at the workload's power at the typical corner (1.2 V):
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +519,8 @@ commit a816004, at the workload's power at the typical corner (1.2 V):
    * - ``rsmp_top``, partitions included
      - every TopMetal2 supply stripe
      - 1%
-     - 154.2 mW
-     - 0.064% (0.76 mV)
+     - 154.3 mW
+     - 0.072% (0.86 mV)
 
 A chip that feeds the TopMetal2 stripes at a few points only must analyse
 the block's drop again with those points.
@@ -701,8 +701,8 @@ latency after the block's clock port for the budgets to hold.
 Results at the block's edge
 ---------------------------
 
-From the sign-off runs of both levels in release 2.0's build at commit
-a816004, on the extracted final layouts:
+From the sign-off runs of both levels in release 3.0's build at commit
+4de7c86, on the extracted final layouts:
 
 .. list-table::
    :header-rows: 1
@@ -715,30 +715,30 @@ a816004, on the extracted final layouts:
      - 2,461.44 by 1,640.52 um
    * - worst setup slack, mode ``func``, slow corner
      - +0.881 ns
-     - +0.226 ns
+     - +0.187 ns
    * - worst hold slack, both modes, fast corner
      - +0.092 ns
-     - +0.101 ns
+     - +0.079 ns
    * - power, workload, typical corner
      - 34.6 mW
-     - 154.2 mW, the partitions included
+     - 154.3 mW, the partitions included
    * - static IR drop, worst rail
      - 0.064% (0.77 mV)
-     - 0.064% (0.76 mV)
+     - 0.072% (0.86 mV)
    * - DRC markers, LVS
      - 0, clean
      - 0, clean
 
 Timed flat across both levels (``make check-flat-timing`` on the same
-layouts), the block has +0.151 ns of setup slack (mode ``func``, slow
-corner) and +0.044 ns of hold slack (both modes, fast corner).
+layouts), the block has +0.081 ns of setup slack (mode ``func``, slow
+corner) and +0.042 ns of hold slack (both modes, fast corner).
 
 Correlation with the layout
 ---------------------------
 
 Two of the project's own checks compare the partition's estimates before
 routing with its routed and extracted layout. Both figures are from release
-2.0's build at commit a816004, and may change with the next layout run.
+3.0's build at commit 4de7c86, whose partition is release 2.0's layout.
 Sign-off timing uses the extracted parasitics, so neither figure changes the
 block's timing at its edge. The top has no such check.
 
@@ -747,7 +747,7 @@ block's timing at its edge. The top has no such check.
 
    * - check
      - required
-     - result in release 2.0's build
+     - result in release 3.0's build
    * - capacitance (``make check-rc-correlation``), nets over 100 um, slow
        corner
      - 95% of the nets of each layer within 10% of extraction
@@ -764,9 +764,11 @@ block's timing at its edge. The top has no such check.
 The capacitance estimate gives every net of a layer one value per length,
 while single routed nets range from 0.11 to 0.22 fF/um with their
 neighbours (run record Wire capacitance estimate, on earlier layouts), so no
-value per layer can meet the 95% bar. The run records Wire capacitance
-estimate and Partition slack from placement to routing give the cause and
-the history of each figure.
+value per layer can meet the 95% bar. Routing rules that hold the
+neighbours away narrowed that spread but were not taken (run record Routing
+rules for long nets). The run records Wire capacitance estimate and
+Partition slack from placement to routing give the cause and the history of
+each figure.
 
 Spare cells
 -----------
@@ -795,7 +797,7 @@ one ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
      - 11
      - 156.96 by 147.08 um over the column
      - 165
-     - 161.3 um, bound 180 um
+     - 160.8 um, bound 180 um
 
 Every spare instance is named ``spare_x<column>_y<row>_<kind>_<n>``, where
 kind is ``flop``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``,
@@ -811,7 +813,7 @@ needs a place in a scan chain, or a written reason for none. An unused
 spare stays tied. ``make check-spare-cells-lane`` and ``-top`` report the
 spares of the final layouts by type and check the ties, the free outputs and
 the distance bound. The distances of the farthest registers in the table
-are theirs, from release 2.0's build at commit a816004.
+are theirs, from release 3.0's build at commit 4de7c86.
 
 Release 2.1 used nine spares of the top's cluster ``spare_x0_y4`` for LOCK
 (runs/release_2_1.rst). Release 3.0 holds LOCK in ``rtl/`` and lays the top
@@ -863,12 +865,12 @@ later, ``make signoff`` builds and signs off ``rsmp_lane`` and ``rsmp_top``.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in the sign-off runs of release 2.0's build
-at commit a816004, as they did in the builds of releases 1.0 and 1.1. The
-design is still not signed off, because the capacitance correlation above
-misses its target, and ``signoff/pending`` lists it as ``rc_correlation``.
-``make signoff`` therefore ends with the verdict OPEN, and every other own
-check passes.
+Both levels give SIGNOFF PASS in the sign-off runs of release 3.0's build
+at commit 4de7c86, also with ``--release``, as they did in the builds of
+releases 1.0 to 2.1. The design is still not signed off, because the
+capacitance correlation above misses its target after four attempts, and
+``signoff/pending`` lists it as ``rc_correlation``. ``make signoff``
+therefore ends with the verdict OPEN, and every other own check passes.
 
 Metal fill beyond the fill cells, a check against the density rules, a pad
 or bump map for the supply feed, a scan description for a pattern generator
