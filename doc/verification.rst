@@ -246,8 +246,9 @@ The requests-meet bench holds ``irq`` to that latency from the edge itself.
 Bench results
 -------------
 
-Release 2.0's build at commit a816004 was made from a fresh clone with an
-empty build folder by ``make signoff SIGNOFF_FLAGS=--record``. Its sign-off
+Release 3.0's build at commit 4de7c86 was made from a fresh clone with an
+empty build folder by ``make signoff SIGNOFF_FLAGS=--record``
+(runs/release_3_0.rst), as release 2.0's at commit a816004 was. Its sign-off
 runs of both levels (``signoff run signoff/rsmp_lane.toml`` and
 ``signoff/rsmp_top.toml``) ran all twelve runs on the RTL in a two-state
 simulator, each from a random start state with its own seed. The partition is
@@ -266,7 +267,7 @@ levels.
    * - ``marker``, ``contention``, ``window``, ``rollover``, ``resync``,
        ``fifo``, ``offsets``
      - pass, vectors, slips and status as the model gives them
-   * - ``ahb``, ``resets``, ``crossing``
+   * - ``ahb``, ``resets``, ``crossing`` with the lock run joined
      - pass
    * - ``xcheck`` (partition), ``irqmask`` (top)
      - pass
@@ -399,7 +400,7 @@ Coverage
 --------
 
 Line and branch coverage of the twelve RTL runs, from the sign-off runs of
-release 2.0's build at commit a816004 (the bar is 90%):
+release 3.0's build at commit 4de7c86 (the bar is 90%):
 
 .. list-table::
    :header-rows: 1
@@ -411,10 +412,12 @@ release 2.0's build at commit a816004 (the bar is 90%):
      - 99.4% (615 of 619)
      - 99.1% (219 of 221)
    * - ``rsmp_top``
-     - 99.1% (1,019 of 1,028)
-     - 99.0% (383 of 387)
+     - 99.1% (1,022 of 1,031)
+     - 99.0% (385 of 389)
 
-The runs with release 1.1's RTL at commits 2528eae, 1de1fe2 and 79fffe3 gave
+Release 2.0's build at commit a816004, without LOCK, gave 99.1% (1,019 of
+1,028) and 99.0% (383 of 387) for ``rsmp_top`` and the partition's figures
+above. The runs with release 1.1's RTL at commits 2528eae, 1de1fe2 and 79fffe3 gave
 the same figures. Release 1.0's build, without IRQ_MASK, gave 99.1% of lines
 (1,015 of 1,024) and 99.0% of branches (380 of 384) for ``rsmp_top`` and the
 partition's figures above, with the same branches unreached.
