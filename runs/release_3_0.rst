@@ -164,12 +164,12 @@ overflow in the final congestion report, and the router reports no DRC
 marker at either level. The layouts with the rules are in
 :doc:`wire_rules` and the runs table.
 
-Not run
--------
+Planted cases
+-------------
 
-``make -k check-faults`` was not run on this build. Of the planted cases,
-``make check-lock-faults``, ``check-register-writes-faults``,
-``check-marker-record-faults``, ``check-requests-meet-faults`` and
-``check-sync-jitter-faults`` run in CI, and ``check-rc-correlation-faults``
-was run on the working build of commit 4de7c86, where both its cases failed
-as they must. The runs with delayed clock phases were not run.
+``make -k check-faults check-correlation-faults handoff-faults`` ran on the
+working build, whose final DEF files equal the release build's, at the
+commit after 4de7c86 that changed only records. All 97 planted cases failed
+as they must, and make ended with exit 0, in 11 min 45 s on four cores
+beside the release build. The runs with delayed clock phases were not run
+for release 3.0.
