@@ -168,8 +168,8 @@ Planted cases
 -------------
 
 ``make -k check-faults check-correlation-faults handoff-faults`` ran on the
-working build, whose final DEF files equal the release build's, at the
-commit after 4de7c86 that changed only records. All 97 planted cases failed
+working build, whose final DEF files equal the release build's, at commit
+0a7845a, which differs from 4de7c86 in records alone. All 97 planted cases failed
 as they must, and make ended with exit 0, in 11 min 45 s on four cores
 beside the release build. The runs with delayed clock phases were not run
 for release 3.0.
