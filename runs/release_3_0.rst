@@ -17,7 +17,7 @@ build folder an empty directory, in two steps:
 The first step synthesized both levels, took them through every layout
 stage to GDS and the hand-off views, ran the whole sign-off command on the
 partition and then on the top with ``--record``, and then every own check
-on the final layouts. It took @@BUILD_TIME@@ on 15 cores. The two release
+on the final layouts. It took 37 min 30 s on 15 cores. The two release
 runs ran side by side on the same build and took @@RELEASE_TIME@@.
 
 The fourth attempt at the capacitance correlation, with non-default
@@ -66,8 +66,9 @@ The design is not signed off: the capacitance correlation misses (29.9% to
 46.2% of the nets over 100 um within 10% per layer, 95% required), and
 stands in ``signoff/pending`` with the fourth attempt's figure and cause.
 
-A first release build at commit f1960c5 gave the same two SIGNOFF PASS
-verdicts and the same own-check results, except that the capacitance check
+A first release build at commit f1960c5 (38 min 51 s) gave the same two
+SIGNOFF PASS verdicts, the same final DEF files and figures, and the same
+own-check results, except that the capacitance check
 stopped on ``_00153_``, a clock net under the tree builder's own rule
 ``CTS_NDR_0``, for which the check had no values, and so gave no share.
 Commit 4de7c86 prices that rule at the layer values, as every release

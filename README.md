@@ -31,7 +31,7 @@ documents; no layout or sign-off input changes (runs/release_3_0.rst).
 
 Every figure comes from release 3.0's build: a fresh clone of commit
 4de7c86 with an empty build folder, built and signed off by `make signoff
-SIGNOFF_FLAGS=--record` in @@BUILD_TIME@@, and then checked by `signoff run
+SIGNOFF_FLAGS=--record` in 37 min 30 s, and then checked by `signoff run
 --release` at both levels (runs/release_3_0.rst). The sign-off figures are
 in `runs/signoff.csv`, and excerpts of the reports in `signoff/excerpts/`.
 
