@@ -18,7 +18,7 @@ The first step synthesized both levels, took them through every layout
 stage to GDS and the hand-off views, ran the whole sign-off command on the
 partition and then on the top with ``--record``, and then every own check
 on the final layouts. It took 37 min 30 s on 15 cores. The two release
-runs ran side by side on the same build and took @@RELEASE_TIME@@.
+runs ran side by side on the same build and took 16 min 55 s.
 
 The fourth attempt at the capacitance correlation, with non-default
 routing rules, is recorded in :doc:`wire_rules`. Its rules were not taken,
@@ -41,9 +41,10 @@ Verdicts
      - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, faults,
        record
    * - ``rsmp_lane``, ``--release``
-     - @@RL@@
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels,
+       faults
    * - ``rsmp_top``, ``--release``
-     - @@RT@@
+     - SIGNOFF PASS, 31 passed, not applicable: frozen, rebuilt, faults
    * - own checks, from ``make signoff``
      - every check passes except ``check-rc-correlation`` (OPEN, listed as
        ``rc_correlation``)
@@ -72,7 +73,8 @@ own-check results, except that the capacitance check
 stopped on ``_00153_``, a clock net under the tree builder's own rule
 ``CTS_NDR_0``, for which the check had no values, and so gave no share.
 Commit 4de7c86 prices that rule at the layer values, as every release
-before did, and its release runs were stopped and made again at 4de7c86.
+before did. The release runs of f1960c5 were stopped, and both steps were
+made again from a fresh clone of 4de7c86.
 
 Against release 2.1
 -------------------
