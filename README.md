@@ -161,10 +161,10 @@ planted faults, the sign-off command's lock, design, bench, coverage and
 mutant checks on both levels, the flow through placement of the partition
 with the spare-cell check, its equivalence proof against the RTL and the
 floorplan and scan check, and the sign-off command's early run on both
-levels. It passed 23 of 23 in 20 min 41 s on a clean clone of commit 79a4639
-with an empty HOME, on 11 cores beside the first release build. `make all` builds both levels to GDS and writes the hand-off
-views and the layout pictures, and `make signoff` adds the whole sign-off of
-both levels and every own check.
+levels. It passed 23 of 23 in 18 min 26 s on a clean clone of commit
+454258b with an empty HOME, on 15 cores. `make all` builds both levels to
+GDS and writes the hand-off views and the layout pictures, and `make
+signoff` adds the whole sign-off of both levels and every own check.
 
 Earlier releases build from their own commits:
 
