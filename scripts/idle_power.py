@@ -32,18 +32,22 @@ def read_text(path, what):
         fail(f"cannot read {what} {path}: {error}")
 
 
-def window(args):
-    text = read_text(args.log, "the workload log")
+def dump_window(log, window_name, span_ns):
+    text = read_text(log, "the workload log")
     figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (-?\d+)$", text, re.M)}
-    start_name, end_name = FIGURES[args.window]
+    start_name, end_name = FIGURES[window_name]
     if start_name not in figures or end_name not in figures:
-        fail(f"{args.log} has no FIGURE {start_name} or {end_name}")
+        fail(f"{log} has no FIGURE {start_name} or {end_name}")
     start, end = figures[start_name], figures[end_name]
-    if end - start < args.span_ns // 2:
-        fail(f"the {args.window} window {start} to {end} ns is shorter than half the span")
+    if end - start < span_ns // 2:
+        fail(f"the {window_name} window {start} to {end} ns is shorter than half the span")
     middle = (start + end) // 2
-    first = max(start, middle - args.span_ns // 2)
-    last = min(end, first + args.span_ns)
+    first = max(start, middle - span_ns // 2)
+    return first, min(end, first + span_ns)
+
+
+def window(args):
+    first, last = dump_window(args.log, args.window, args.span_ns)
     print(f"+dump_start_ns={first} +dump_end_ns={last}")
 
 
@@ -214,7 +218,7 @@ def read_listings(paths):
     return entries
 
 
-def judge(args):
+def measure(args):
     for name, vcd, log in args.dump:
         check_dump(name, vcd, log)
     missing = set(FIGURES) - {name for name, _, _ in args.dump}
@@ -309,7 +313,11 @@ def judge(args):
         if totals["busy"] <= 0 or totals["idle"] <= 0:
             fail(f"no standard-cell power in a window at {corner}")
         ratios[corner] = (totals["busy"], totals["idle"], totals["idle"] / totals["busy"])
+    return ratios
 
+
+def judge(args):
+    ratios = measure(args)
     print()
     source = "extracted parasitics" if args.parasitics == "extracted" else "wires estimated from placement"
     print(f"standard-cell power, {source}, SRAMs not counted")
