@@ -27,13 +27,13 @@ TOP_RTL_FILES = $(call design_list,['files'])
 
 .PHONY: checks check-faults check-scan-shift-lane check-scan-shift-top check-scan-shift-faults \
   check-xcheck check-xcheck-netlist check-xcheck-faults check-slip-latency check-slip-latency-faults \
-  check-idle-power check-idle-power-faults check-tm2-spacing check-tm2-spacing-faults \
-  check-clock-tree-lane check-clock-tree-top check-clock-tree-faults
+  check-idle-power check-idle-power-faults check-power-recovery check-power-recovery-faults \
+  check-tm2-spacing check-tm2-spacing-faults check-clock-tree-lane check-clock-tree-top check-clock-tree-faults
 
 checks: check-scan-shift-lane check-scan-shift-top check-xcheck check-xcheck-netlist check-slip-latency \
-  check-idle-power check-tm2-spacing check-clock-tree-lane check-clock-tree-top
+  check-idle-power check-power-recovery check-tm2-spacing check-clock-tree-lane check-clock-tree-top
 check-faults: check-scan-shift-faults check-xcheck-faults check-slip-latency-faults check-idle-power-faults \
-  check-tm2-spacing-faults check-clock-tree-faults
+  check-power-recovery-faults check-tm2-spacing-faults check-clock-tree-faults
 
 # $(call expect_failure,NAME,COMMAND): the check must fail on its bad input
 define expect_failure
@@ -106,9 +106,12 @@ check-slip-latency-faults:
 
 # idle power against full load, from the workload's activity on the final layout
 POWER := $(CHECKS)/idle_power
-POWER_SPAN_NS ?= 7500
-POWER_CORNERS := slow typ fast
-POWER_JUDGED_CORNER := slow
+# The span, corners and judged corner are those of release 3.0's figures, which
+# check-power-recovery compares against, so neither the command line nor the
+# environment can change them.
+override POWER_SPAN_NS := 7500
+override POWER_CORNERS := slow typ fast
+override POWER_JUDGED_CORNER := slow
 POWER_LANE_FINAL ?= $(LANE)/results/6_final
 POWER_TOP_FINAL ?= $(TOP)/results/6_final
 POWER_LANE_PLACED ?= $(LANE)/results/3_place
@@ -178,6 +181,54 @@ POWER_BAD_CASES := over_limit empty_dump missing_dump missing_section unparsed_l
 .PHONY: check-idle-power-bad check-idle-power-estimate
 check-idle-power-bad:
 	$(call idle_power,bad,$(POWER)/bad_workload.log,$(POWER_LANE_FINAL),$(POWER_TOP_FINAL),$(POWER_CORNERS),extracted)
+
+# busy and idle power against release 3.0, with the SRAMs counted per access
+# from the idle power check's dumps; that check runs first
+RECOVERY := $(CHECKS)/power_recovery
+RECOVERY_BASE := $(CASES)/power_recovery/base.txt
+SRAM_LIBS = --liberty slow $(KIT_SRAM_LIB_SLOW) --liberty typ $(KIT_SRAM_LIB_TYP) --liberty fast $(KIT_SRAM_LIB_FAST)
+
+# $(call power_recovery,DIR,CORNER,SRAM COUNT,BASE): judge the idle power outputs in DIR
+define power_recovery
+$(PYTHON) scripts/power_recovery.py $(1)/final_lane.txt $(1)/final_top.txt --base $(4) \
+  $(foreach window,busy idle,--dump $(window) $(1)/final_$(window).vcd $(1)/final_$(window).log) \
+  --workload $(1)/workload.log --sram $(3) --corner $(2) --span-ns $(POWER_SPAN_NS)
+endef
+
+check-power-recovery:
+	@mkdir -p $(RECOVERY) && rm -f $(RECOVERY)/sram.json
+	@$(PYTHON) scripts/sram_power.py count $(foreach window,busy idle,--dump $(window) $(POWER)/final_$(window).vcd $(POWER)/final_$(window).log) \
+	  $(SRAM_LIBS) --judged $(POWER_JUDGED_CORNER) --listing $(POWER)/final_lane.txt --out $(RECOVERY)/sram.json \
+	  > $(RECOVERY)/sram.txt || { grep "^FAIL" $(RECOVERY)/sram.txt; exit 1; }
+	$(call power_recovery,$(POWER),$(POWER_JUDGED_CORNER),$(RECOVERY)/sram.json,$(RECOVERY_BASE))
+
+# read-port use over the whole workload in RTL and over the busy slice, against the dump's count
+power-recovery-use:
+	@mkdir -p $(RECOVERY)
+	$(call simulate,scripts/sram_use_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_sram_use_probe,$(RECOVERY)/use.log,+test=workload $(CASE_ROOT_ARG) $$($(PYTHON) scripts/idle_power.py window $(POWER)/workload.log busy --span-ns $(POWER_SPAN_NS) | sed "s/dump_/slice_/g"))
+	$(PYTHON) scripts/sram_power.py use $(RECOVERY)/use.log --count $(RECOVERY)/sram.json
+
+check-power-recovery-faults:
+	@mkdir -p $(CHECKS)/faults $(RECOVERY)/cases
+	$(PYTHON) $(CASES)/power_recovery/make_cases.py $(RECOVERY)/cases
+	$(call power_recovery,$(RECOVERY)/cases/good,slow,$(RECOVERY)/cases/good/sram.json,$(RECOVERY)/cases/good/base.txt)
+	$(foreach case,$(RECOVERY_BAD_CASES),$(call recovery_case,$(case)))
+	$(call expect_failure,power_recovery_wrong_corner,$(call power_recovery,$(RECOVERY)/cases/good,typ,$(RECOVERY)/cases/good/sram.json,$(RECOVERY)/cases/good/base.txt))
+	$(call expect_failure,power_recovery_sram_missing_bank,$(PYTHON) scripts/sram_power.py count \
+	  --dump busy $(RECOVERY)/cases/sram_missing_bank/final_busy.vcd $(RECOVERY)/cases/sram_missing_bank/final_busy.log $(SRAM_LIBS))
+	$(call expect_failure,power_recovery_sram_unknown_enable,$(PYTHON) scripts/sram_power.py count \
+	  --dump busy $(RECOVERY)/cases/sram_unknown_enable/final_busy.vcd $(RECOVERY)/cases/sram_unknown_enable/final_busy.log $(SRAM_LIBS))
+
+# $(call recovery_case,NAME): the judge must fail on one of the made-up cases
+define recovery_case
+$(call expect_failure,power_recovery_$(1),$(call power_recovery,$(RECOVERY)/cases/$(1),slow,$(RECOVERY)/cases/$(1)/sram.json,$(RECOVERY)/cases/$(1)/base.txt))
+
+endef
+
+RECOVERY_BAD_CASES := over_busy over_cells_busy over_cells_idle over_share wrong_busy_window wrong_idle_window \
+  wrong_span missing_sram_count empty_sram_count missing_sram_section missing_base_line unparsed_base_line
+
+.PHONY: check-power-recovery check-power-recovery-faults power-recovery-use
 
 # spacing of wide TopMetal2 lines; give the routed DEF or the GDS with TM2_FLAGS=--require-wiring
 TM2 := $(CHECKS)/tm2_spacing
