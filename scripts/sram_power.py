@@ -332,7 +332,7 @@ def count(args):
                     row[f"{operation}_edges"] = sum(macro.counts[port].values())
                     row[f"{operation}_energy"] = energy[(1, 1, 0) if operation == "write" else (1, 0, 1)]
 
-                    # a duty-based engine takes MEN and the port's enable as independent
+                    # the router's duty product: MEN and the port's enable, one net in the wrapper, taken as independent
                     duty = macro.high_time[port] / steps
                     tied = {"A": (duty, duty, 0.0), "B": (duty, 0.0, duty)}[port]
                     chance = sum(energy[key] * math.prod(p if bit else 1 - p for p, bit in zip(tied, key))
@@ -365,7 +365,7 @@ def report(result):
             print()
             print(f"{corner} corner ({verdict}), {window_name} window, mW")
             print(f"{'partition':9s} {'bank':20s} {'writes':>6s} {'write':>7s} {'reads':>6s} {'read':>7s} "
-                  f"{'other':>6s} {'leak':>6s} {'counted':>8s} {'duty':>8s} {'tool':>8s}")
+                  f"{'other':>6s} {'leak':>6s} {'counted':>8s} {'duty':>8s} {'router':>8s}")
             totals = [0.0] * 7
             for partition, banks in sorted(partitions.items()):
                 for bank, row in sorted(banks.items()):
@@ -448,7 +448,7 @@ def main():
     counting.add_argument("--judged", default="slow")
     counting.add_argument("--scope", default="rsmp_power_probe/u_bench/dut")
     counting.add_argument("--clock", default="core_clk")
-    counting.add_argument("--listing", help="the partition's power listing, for the power tool's figures")
+    counting.add_argument("--listing", help="the partition's power listing, for the router's figures")
     counting.add_argument("--out", help="the counted figures as JSON")
     reading = commands.add_parser("use", help="read-port use from the log of scripts/sram_use_probe.sv")
     reading.add_argument("log")
