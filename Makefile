@@ -504,3 +504,4 @@ clean:
 	rm -rf $(KIT) $(LANE) $(TOP) $(OUTLINE) $(ECO_TRIAL) $(BUILD)/eco_faults $(HANDOFF_FAULTS) $(VERDICT_CASES)
 include checks.mk
 include correlation.mk
+include analysis.mk
