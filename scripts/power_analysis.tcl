@@ -78,13 +78,14 @@ foreach pin [get_pins -of_objects $cells -filter "direction==output"] {
 write_text $stem.slack.txt "[join $rows \n]\n"
 puts $out "SLACK $level $corner $stem.slack.txt"
 
-# Register pins other than the clock are held at zero activity in the
-# second report, so that only the clock pin's internal power and leakage
-# remain for each register.
+# The second report holds the data pins of every register (D, SCD, Q, Q_N)
+# at zero activity with the duty read from the dump, so that only the clock
+# pin's internal power and leakage remain. Reset and scan enable keep their
+# dumped values, because a held reset would change the clock pin's power.
 set registers [get_cells -filter "is_sequential==1 && is_clock_gate==0 && is_macro==0" *]
 set held {}
 foreach pin [get_pins -of_objects $registers] {
-  if {![get_property $pin is_register_clock] && [get_property $pin direction] ne "internal"} {
+  if {[lsearch -exact {D SCD Q Q_N} [get_property [get_property $pin liberty_port] name]] >= 0} {
     lappend held $pin
   }
 }
@@ -115,7 +116,18 @@ foreach entry [setting POWER_VCDS] {
     report_power -corner $corner -digits 9 -format json -instances $cells > $report
     puts $out "INSTANCES $level $window $scope $report"
 
-    set_power_activity -pins $held -activity 0 -duty 0
+    # one call per tenth of duty, because each call is slow
+    array unset by_duty
+    foreach pin $held {
+      set duty [lindex [get_property $pin activity] 1]
+      if {![string is double -strict $duty]} {
+        fail "no activity read for [get_full_name $pin]"
+      }
+      lappend by_duty([format %.1f $duty]) $pin
+    }
+    foreach duty [array names by_duty] {
+      set_power_activity -pins $by_duty($duty) -activity 0 -duty $duty
+    }
     set report $stem.clock_pins.$name.json
     report_power -corner $corner -digits 9 -format json -instances $registers > $report
     puts $out "CLOCK_PINS $level $window $scope $report"
