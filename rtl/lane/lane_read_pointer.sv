@@ -22,6 +22,8 @@ module lane_read_pointer (
   output logic [9:0]              fill,
   output logic [7:0]              address_even,
   output logic [7:0]              address_odd,
+  output logic                    enable_even,
+  output logic                    enable_odd,
   output logic                    access_parity,
   output lane_pkg::window_mode_t  access_mode,
   output logic                    access_prefetch,
@@ -170,6 +172,16 @@ module lane_read_pointer (
   assign even_word = (prefetch_q && !parity) ? prefetch_sample : even_sample;
   assign odd_word = (prefetch_q && parity) ? prefetch_sample : odd_sample;
 
+  // read enables, by the words the window takes with this index
+  // A step takes only p + 1 and a hold takes nothing, so the bank of sample p
+  // is read only for a prefetch. Its output then holds the word it returned
+  // as p + 1 at the index before, which the window does not use.
+  logic need_high;
+  logic need_low;
+
+  assign need_high = mode_q != MODE_HOLD;
+  assign need_low = prefetch_q || (need_high && mode_q != MODE_STEP);
+
   // address stage and access stage beside the macro's own register
   logic kill;
   logic parity_a_q;
@@ -185,6 +197,8 @@ module lane_read_pointer (
     if (!rst_n) begin
       address_even <= '0;
       address_odd <= '0;
+      enable_even <= 1'b0;
+      enable_odd <= 1'b0;
       parity_a_q <= 1'b0;
       mode_a_q <= MODE_HOLD;
       prefetch_a_q <= 1'b0;
@@ -200,6 +214,8 @@ module lane_read_pointer (
     end else begin
       address_even <= even_word;
       address_odd <= odd_word;
+      enable_even <= parity ? need_high : need_low;
+      enable_odd <= parity ? need_low : need_high;
       parity_a_q <= parity;
       mode_a_q <= mode_q;
       prefetch_a_q <= prefetch_q;

@@ -137,6 +137,8 @@ module rsmp_lane #(
   // sample banks
   logic [7:0] address_even;
   logic [7:0] address_odd;
+  logic enable_even;
+  logic enable_odd;
   logic [31:0] read_even;
   logic [31:0] read_odd;
 
@@ -146,7 +148,7 @@ module rsmp_lane #(
     .write_addr (write_addr),
     .write_data (write_data),
     .read_clk   (core_gated_clk),
-    .read_en    (1'b1),
+    .read_en    (enable_even),
     .read_addr  (address_even),
     .read_data  (read_even)
   );
@@ -157,7 +159,7 @@ module rsmp_lane #(
     .write_addr (write_addr),
     .write_data (write_data),
     .read_clk   (core_gated_clk),
-    .read_en    (1'b1),
+    .read_en    (enable_odd),
     .read_addr  (address_odd),
     .read_data  (read_odd)
   );
@@ -303,6 +305,8 @@ module rsmp_lane #(
     .fill            (fill),
     .address_even    (address_even),
     .address_odd     (address_odd),
+    .enable_even     (enable_even),
+    .enable_odd      (enable_odd),
     .access_parity   (access_parity),
     .access_mode     (access_mode),
     .access_prefetch (access_prefetch),
