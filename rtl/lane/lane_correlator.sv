@@ -4,6 +4,7 @@ module lane_correlator #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_enable,
   input  logic [COPIES-1:0][1:0][11:0]    sample,
   input  logic [NUM_LAGS-1:0][3:0]        chip,
   input  logic                            first,
@@ -34,6 +35,17 @@ module lane_correlator #(
       capture_q <= last_q;
     end
   end
+
+  // The dump magnitudes, the peak scan and the search result load a few
+  // times per pilot period, so each group runs on a clock gated by its load.
+  logic magnitude_clk;
+
+  rsmp_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (capture_q),
+    .test_enable (test_enable),
+    .gclk        (magnitude_clk)
+  );
 
   // accumulators and dump magnitudes
   logic [NUM_LAGS-1:0][20:0] magnitude_q;
@@ -67,10 +79,10 @@ module lane_correlator #(
       assign absolute[part] = accumulator_q[part][20] ? -accumulator_q[part] : accumulator_q[part];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge magnitude_clk or negedge rst_n) begin
       if (!rst_n) begin
         magnitude_q[lag] <= '0;
-      end else if (capture_q) begin
+      end else begin
         magnitude_q[lag] <= absolute[0] + absolute[1];
       end
     end
@@ -86,9 +98,26 @@ module lane_correlator #(
   logic [3:0] best_lag_q;
   logic [20:0] scan_magnitude;
 
+  logic scan_clk;
+  logic result_clk;
+
   assign scan_magnitude = magnitude_q[scan_lag_q];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rsmp_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (capture_q || scanning_q),
+    .test_enable (test_enable),
+    .gclk        (scan_clk)
+  );
+
+  rsmp_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (search_done),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning_q <= 1'b0;
       scan_lag_q <= '0;
@@ -97,7 +126,7 @@ module lane_correlator #(
     end else if (capture_q) begin
       scanning_q <= 1'b1;
       scan_lag_q <= '0;
-    end else if (scanning_q) begin
+    end else begin
       if ((scan_lag_q == 4'd0) || (scan_magnitude > best_magnitude_q)) begin
         best_magnitude_q <= scan_magnitude;
         best_lag_q <= scan_lag_q;
@@ -112,11 +141,11 @@ module lane_correlator #(
   assign best_lag = best_lag_q;
 
   // result of the last search
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_lag <= '0;
       peak_magnitude <= '0;
-    end else if (search_done) begin
+    end else begin
       peak_lag <= best_lag_q;
       peak_magnitude <= best_magnitude_q;
     end

@@ -1,6 +1,7 @@
 module lane_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [20:0] early_magnitude,
   input  logic [20:0] late_magnitude,
   input  logic [3:0]  kp,
@@ -92,12 +93,28 @@ module lane_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mu_q <= '0;
-      freq_q <= '0;
       delay_frac <= '0;
     end else begin
       mu_q <= mu_next;
-      freq_q <= freq_next;
       delay_frac <= mu_next[25:10];
+    end
+  end
+
+  // the frequency moves only at an update index or a zero
+  logic freq_clk;
+
+  rsmp_clock_gate u_freq_gate (
+    .clk         (clk),
+    .enable      (zero || (track && update)),
+    .test_enable (test_enable),
+    .gclk        (freq_clk)
+  );
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_q <= '0;
+    end else begin
+      freq_q <= freq_next;
     end
   end
 

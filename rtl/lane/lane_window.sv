@@ -1,6 +1,7 @@
 module lane_window (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic [31:0]             read_even,
   input  logic [31:0]             read_odd,
   input  logic                    access_parity,
@@ -122,23 +123,37 @@ module lane_window (
     if (!rst_n) begin
       window_q <= '0;
       tag_q <= '0;
-      side_sample_q <= '0;
-      side_tag_q <= '0;
       window_flags <= '0;
       window_fraction <= '0;
     end else begin
       window_q <= window_next;
       tag_q <= tag_next;
-      // prefetch of x[m'-1] and x[m'] ahead of the search move
-      if (prefetch_q) begin
-        side_sample_q[0][side_q] <= low[0];
-        side_sample_q[1][side_q] <= low[1];
-      end
-      if (prefetch_q && side_q) begin
-        side_tag_q <= low_word[6:0];
-      end
       window_flags <= flags_q;
       window_fraction <= fraction_q;
+    end
+  end
+
+  // prefetch of x[m'-1] and x[m'] ahead of the search move, on a clock gated
+  // by the prefetch, which comes once per search step
+  logic side_clk;
+
+  rsmp_clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (prefetch_q),
+    .test_enable (test_enable),
+    .gclk        (side_clk)
+  );
+
+  always_ff @(posedge side_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_sample_q <= '0;
+      side_tag_q <= '0;
+    end else begin
+      side_sample_q[0][side_q] <= low[0];
+      side_sample_q[1][side_q] <= low[1];
+      if (side_q) begin
+        side_tag_q <= low_word[6:0];
+      end
     end
   end
 

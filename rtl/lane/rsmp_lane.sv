@@ -256,6 +256,7 @@ module rsmp_lane #(
   lane_loop u_loop (
     .clk             (core_gated_clk),
     .rst_n           (read_rst_n),
+    .test_enable     (test_enable),
     .early_magnitude (early_magnitude),
     .late_magnitude  (late_magnitude),
     .kp              (kp),
@@ -324,6 +325,7 @@ module rsmp_lane #(
   lane_window u_window (
     .clk             (core_gated_clk),
     .rst_n           (read_rst_n),
+    .test_enable     (test_enable),
     .read_even       (read_even),
     .read_odd        (read_odd),
     .access_parity   (access_parity),
@@ -378,6 +380,7 @@ module rsmp_lane #(
   lane_correlator #(.NUM_LAGS(NUM_LAGS), .COPIES(CORRELATOR_COPIES)) u_correlator (
     .clk             (core_gated_clk),
     .rst_n           (read_rst_n),
+    .test_enable     (test_enable),
     .sample          (correlator_sample),
     .chip            (chip),
     .first           (final_flags.first),
@@ -423,6 +426,7 @@ module rsmp_lane #(
   lane_registers u_registers (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
