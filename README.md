@@ -85,6 +85,18 @@ overflow. The same map of lane-rules-3 is `doc/images/rsmp_lane_rules_congestion
 
 ![Global-route usage of release 3.0's rsmp_lane per layer, as a share of the tracks of each gcell edge](doc/images/rsmp_lane_congestion.png)
 
+The partition's power density is drawn by `make images-power` from release
+3.0's final partition layout and the per-instance report of `make
+power-analysis` on it (slow corner, busy window of the idle power
+workload). Each standard cell's power, the mean of the four lanes, is
+placed at its centre in 20 um tiles, and each colour step is 20 mW/mm2 up
+to 200 mW/mm2, the scale on which the next release is drawn as well. The
+standard cells take 19.76 mW, a mean of 23.0 mW/mm2 with a peak of 189.3
+mW/mm2 in one tile, and the two SRAM macros, outlined and left out of the
+map, take 7.99 mW of the 27.75 mW total.
+
+![Busy power density of release 3.0's rsmp_lane per 20 um tile, standard cells only, SRAM macros outlined](doc/images/rsmp_lane_power_3_0.png)
+
 ## Status
 
 The RTL was frozen at commit 0b808c3 and has changed three times since: at
