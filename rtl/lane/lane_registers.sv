@@ -1,7 +1,6 @@
 module lane_registers (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [3:0]  reg_addr,
@@ -60,54 +59,12 @@ module lane_registers (
   assign write = valid_q && write_q;
   assign read = valid_q && !write_q;
 
-  // Each group below runs on a clock gated by its own load condition, as
-  // the registers hold between register accesses and lane events.
-  logic loop_write;
-  logic overflows_load;
-  logic underflows_load;
-  logic loop_clk;
-  logic overflows_clk;
-  logic underflows_clk;
-  logic read_clk;
-
-  assign loop_write = write && (address_q == WORD_LOOP);
-  assign overflows_load = overflow || (write && (address_q == WORD_OVERFLOWS));
-  assign underflows_load = underflow || (write && (address_q == WORD_UNDERFLOWS));
-
-  rsmp_clock_gate u_loop_gate (
-    .clk         (clk),
-    .enable      (loop_write),
-    .test_enable (test_enable),
-    .gclk        (loop_clk)
-  );
-
-  rsmp_clock_gate u_overflows_gate (
-    .clk         (clk),
-    .enable      (overflows_load),
-    .test_enable (test_enable),
-    .gclk        (overflows_clk)
-  );
-
-  rsmp_clock_gate u_underflows_gate (
-    .clk         (clk),
-    .enable      (underflows_load),
-    .test_enable (test_enable),
-    .gclk        (underflows_clk)
-  );
-
-  rsmp_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read),
-    .test_enable (test_enable),
-    .gclk        (read_clk)
-  );
-
   // LOOP
-  always_ff @(posedge loop_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kp <= 4'd4;
       ki <= 5'd14;
-    end else begin
+    end else if (write && (address_q == WORD_LOOP)) begin
       kp <= kp_data_q;
       ki <= ki_data_q;
     end
@@ -122,18 +79,12 @@ module lane_registers (
   assign overflows_base = (write && (address_q == WORD_OVERFLOWS)) ? 16'd0 : overflows_q;
   assign underflows_base = (write && (address_q == WORD_UNDERFLOWS)) ? 16'd0 : underflows_q;
 
-  always_ff @(posedge overflows_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflows_q <= '0;
-    end else begin
-      overflows_q <= overflows_base + {15'd0, overflow};
-    end
-  end
-
-  always_ff @(posedge underflows_clk or negedge rst_n) begin
-    if (!rst_n) begin
       underflows_q <= '0;
     end else begin
+      overflows_q <= overflows_base + {15'd0, overflow};
       underflows_q <= underflows_base + {15'd0, underflow};
     end
   end
@@ -154,10 +105,10 @@ module lane_registers (
     endcase
   end
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else begin
+    end else if (read) begin
       reg_rdata <= read_data;
     end
   end

@@ -426,7 +426,6 @@ module rsmp_lane #(
   lane_registers u_registers (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .test_enable    (test_enable),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

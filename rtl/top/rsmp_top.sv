@@ -608,7 +608,6 @@ module rsmp_top (
   top_register_file u_register_file (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
-    .test_enable     (test_enable),
     .access_write    (access_write),
     .access_address  (access_address),
     .access_wdata    (access_wdata[17:0]),

@@ -1,7 +1,6 @@
 module top_register_file (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        test_enable,
 
   // access from the ahb crossing, word addresses
   input  logic        access_write,
@@ -70,84 +69,8 @@ module top_register_file (
                        delay_underflow, delay_overflow, count_event};
   assign status_clear = access_write && access_address == WORD_STATUS ? access_wdata[15:0] : 16'd0;
 
-  // Groups that load seldom run on clocks gated by their load condition.
-  // The control group keeps its write decodes behind a gate that opens on
-  // any write or resync.
-  logic control_clk;
-  logic skew_max_clk;
-  logic sync_time_clk;
-  logic noroll_time_clk;
-  logic strobe_time_clk;
-  logic [3:0] count_time_clk;
-  logic [3:0] advance_slips_clk;
-  logic [3:0] retard_slips_clk;
-  logic skew_max_load;
-  logic [3:0] count_time_load;
-
-  assign skew_max_load = (access_write && access_address == WORD_SKEW_MAX) || skew_now > skew_max_q;
-
-  rsmp_clock_gate u_control_gate (
-    .clk         (clk),
-    .enable      (access_write || resync),
-    .test_enable (test_enable),
-    .gclk        (control_clk)
-  );
-
-  rsmp_clock_gate u_skew_max_gate (
-    .clk         (clk),
-    .enable      (skew_max_load),
-    .test_enable (test_enable),
-    .gclk        (skew_max_clk)
-  );
-
-  rsmp_clock_gate u_sync_time_gate (
-    .clk         (clk),
-    .enable      (sync_event),
-    .test_enable (test_enable),
-    .gclk        (sync_time_clk)
-  );
-
-  rsmp_clock_gate u_noroll_time_gate (
-    .clk         (clk),
-    .enable      (noroll_event),
-    .test_enable (test_enable),
-    .gclk        (noroll_time_clk)
-  );
-
-  rsmp_clock_gate u_strobe_time_gate (
-    .clk         (clk),
-    .enable      (mismatch_event),
-    .test_enable (test_enable),
-    .gclk        (strobe_time_clk)
-  );
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_gates
-    assign count_time_load[lane] = count_event[lane] && (!status_q[lane] || status_clear[lane]);
-
-    rsmp_clock_gate u_count_time_gate (
-      .clk         (clk),
-      .enable      (count_time_load[lane]),
-      .test_enable (test_enable),
-      .gclk        (count_time_clk[lane])
-    );
-
-    rsmp_clock_gate u_advance_slips_gate (
-      .clk         (clk),
-      .enable      (grant[lane] && grant_advance),
-      .test_enable (test_enable),
-      .gclk        (advance_slips_clk[lane])
-    );
-
-    rsmp_clock_gate u_retard_slips_gate (
-      .clk         (clk),
-      .enable      (grant[lane] && !grant_advance),
-      .test_enable (test_enable),
-      .gclk        (retard_slips_clk[lane])
-    );
-  end
-
   // control registers
-  always_ff @(posedge control_clk or negedge reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       resync_arm <= 1'b0;
       irq_enable_q <= 1'b0;
@@ -181,85 +104,46 @@ module top_register_file (
     end
   end
 
-  // status and interrupt
+  // status, time stamps and counters
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       status_q <= '0;
+      skew_max_q <= '0;
+      count_time_q <= '0;
+      sync_time_q <= '0;
+      noroll_time_q <= '0;
+      strobe_time_q <= '0;
+      advance_slips_q <= '0;
+      retard_slips_q <= '0;
       irq_level <= 1'b0;
     end else begin
       status_q <= (status_q & ~status_clear) | status_set;
+      if (access_write && access_address == WORD_SKEW_MAX) begin
+        skew_max_q <= '0;
+      end else if (skew_now > skew_max_q) begin
+        skew_max_q <= skew_now;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (count_event[lane] && (!status_q[lane] || status_clear[lane])) begin
+          count_time_q[lane] <= time_stamp;
+        end
+        if (grant[lane] && grant_advance) begin
+          advance_slips_q[lane] <= advance_slips_q[lane] + 16'd1;
+        end
+        if (grant[lane] && !grant_advance) begin
+          retard_slips_q[lane] <= retard_slips_q[lane] + 16'd1;
+        end
+      end
+      if (sync_event) begin
+        sync_time_q <= time_stamp;
+      end
+      if (noroll_event) begin
+        noroll_time_q <= time_stamp;
+      end
+      if (mismatch_event) begin
+        strobe_time_q <= time_stamp;
+      end
       irq_level <= irq_enable_q && (status_q & irq_mask_q) != '0;
-    end
-  end
-
-  // largest skew, cleared by a write
-  always_ff @(posedge skew_max_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      skew_max_q <= '0;
-    end else if (access_write && access_address == WORD_SKEW_MAX) begin
-      skew_max_q <= '0;
-    end else begin
-      skew_max_q <= skew_now;
-    end
-  end
-
-  // time stamps
-  always_ff @(posedge sync_time_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      sync_time_q <= '0;
-    end else begin
-      sync_time_q <= time_stamp;
-    end
-  end
-
-  always_ff @(posedge noroll_time_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      noroll_time_q <= '0;
-    end else begin
-      noroll_time_q <= time_stamp;
-    end
-  end
-
-  always_ff @(posedge strobe_time_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      strobe_time_q <= '0;
-    end else begin
-      strobe_time_q <= time_stamp;
-    end
-  end
-
-  // per-lane count times and slip counters
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_registers
-    logic [31:0] count_time;
-    logic [15:0] advance_slips;
-    logic [15:0] retard_slips;
-
-    assign count_time_q[lane] = count_time;
-    assign advance_slips_q[lane] = advance_slips;
-    assign retard_slips_q[lane] = retard_slips;
-
-    always_ff @(posedge count_time_clk[lane] or negedge reset_n) begin
-      if (!reset_n) begin
-        count_time <= '0;
-      end else begin
-        count_time <= time_stamp;
-      end
-    end
-
-    always_ff @(posedge advance_slips_clk[lane] or negedge reset_n) begin
-      if (!reset_n) begin
-        advance_slips <= '0;
-      end else begin
-        advance_slips <= advance_slips + 16'd1;
-      end
-    end
-
-    always_ff @(posedge retard_slips_clk[lane] or negedge reset_n) begin
-      if (!reset_n) begin
-        retard_slips <= '0;
-      end else begin
-        retard_slips <= retard_slips + 16'd1;
-      end
     end
   end
 
