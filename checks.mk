@@ -749,3 +749,27 @@ check-lock-faults:
 	$(foreach fault,$(LOCK_FAULTS),$(call lock_fault,$(fault)))
 	$(foreach fault,$(LOCK_MEET_FAULTS),$(call lock_meet_fault,$(fault)))
 	$(foreach fault,$(LOCK_MODEL_FAULTS),$(call lock_model_fault,$(fault)))
+
+# the window, ahb and workload runs at other clock phases and seeds, each
+# from a random start state, on the RTL in the two-state simulator
+PHASES := $(CHECKS)/clock_phases
+PHASES_RUNS := $(CASES)/clock_phases/runs.txt
+PHASES_RTL ?= $(TOP_RTL_FILES)
+PHASES_TIMEOUT_S ?= 120
+VERILATOR ?= verilator
+PHASES_MODELS = $(filter-out %/sg13g2_stdcell.v %/sg13g2_udp.v,$(KIT_VERILOG)) $(SOURCE_PREFIX)scripts/clock_gate_cell.sv
+PHASES_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('$(SOURCE_PREFIX)designs/rsmp_top.json'))['clocks'][0]['period_ns'])")
+
+.PHONY: check-clock-phases
+checks: check-clock-phases
+
+check-clock-phases:
+	@rm -rf $(PHASES)/obj $(PHASES)/runs && mkdir -p $(PHASES)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique --top-module rsmp_tb --Mdir $(PHASES)/obj -o bench -j $(SIM_THREADS) \
+	  --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  $(PHASES_MODELS) $(PHASES_RTL) $(BENCH_FILES) > $(PHASES)/build.log 2>&1 || \
+	  { tail -20 $(PHASES)/build.log; echo "FAIL clock phases: the bench did not build, see $(PHASES)/build.log"; exit 1; }
+	$(PYTHON) scripts/clock_phases.py --bench $(PHASES)/obj/bench --runs $(SOURCE_PREFIX)$(PHASES_RUNS) --out $(PHASES)/runs \
+	  --period-ns $(PHASES_PERIOD_NS) --timeout-s $(PHASES_TIMEOUT_S) --case-root $(SOURCE_PREFIX)$(CASES)/
+
