@@ -760,8 +760,9 @@ VERILATOR ?= verilator
 PHASES_MODELS = $(filter-out %/sg13g2_stdcell.v %/sg13g2_udp.v,$(KIT_VERILOG)) $(SOURCE_PREFIX)scripts/clock_gate_cell.sv
 PHASES_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('$(SOURCE_PREFIX)designs/rsmp_top.json'))['clocks'][0]['period_ns'])")
 
-.PHONY: check-clock-phases
+.PHONY: check-clock-phases check-clock-phases-faults
 checks: check-clock-phases
+check-faults: check-clock-phases-faults
 
 check-clock-phases:
 	@rm -rf $(PHASES)/obj $(PHASES)/runs && mkdir -p $(PHASES)
@@ -773,3 +774,18 @@ check-clock-phases:
 	$(PYTHON) scripts/clock_phases.py --bench $(PHASES)/obj/bench --runs $(SOURCE_PREFIX)$(PHASES_RUNS) --out $(PHASES)/runs \
 	  --period-ns $(PHASES_PERIOD_NS) --timeout-s $(PHASES_TIMEOUT_S) --case-root $(SOURCE_PREFIX)$(CASES)/
 
+# the same runs on a copy of the RTL whose STATE reads IDLE one cycle late;
+# the window runs of seeds 41, 42 and 43 must fail at their read in the
+# first IDLE cycle
+PHASES_FAULT := $(PHASES)/idle_late
+PHASES_FAULT_RUNS := 41 42 43
+
+check-clock-phases-faults:
+	@mkdir -p $(CHECKS)/faults
+	$(PYTHON) $(CASES)/clock_phases/make_bad.py $(or $(SOURCE_PREFIX),.) $(PHASES_FAULT)/rtl
+	$(call expect_failure,clock_phases_idle_late,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  check-clock-phases PHASES=$(PHASES_FAULT) PHASES_RTL="-f $(PHASES_FAULT)/rtl/files.f")
+	@for seed in $(PHASES_FAULT_RUNS); do \
+	  grep -q "^FAIL window seed $$seed:" $(CHECKS)/faults/clock_phases_idle_late.log && \
+	  grep -q "ERROR lane [0-3] STATE reads [0-2] in a cycle after its window copy falls" $(PHASES_FAULT)/runs/window_s$$seed.log || \
+	    { echo "clock_phases_idle_late: window seed $$seed did not fail at the read in the first IDLE cycle"; exit 1; }; done
