@@ -335,60 +335,92 @@ Clock phases and seeds
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The plusargs ``core_phase_ps``, ``hclk_phase_ps`` and ``laneK_phase_ps`` delay
-the first edge of a clock by the given time. The runs below were made on the
-RTL with the bench as of commit b4f8b7d, in the same two-state simulator and
-from a random start state, with ``+verilator+rand+reset+2`` and the seed
-given. Every one passes.
+the first edge of a clock by the given time. ``make check-clock-phases``, one
+of ``make checks``, builds the bench with the top's RTL in the same two-state
+simulator and makes the runs below, listed in
+``tests/cases/clock_phases/runs.txt``. Each starts from a random start state
+with ``+verilator+rand+reset+2`` and the seed given. A run passes when its log
+shows the delayed first edges, vectors without a mismatch, no error and
+``BENCH PASS`` as the bench's last line. A failed build, a run that does not
+start, a time-out (120 s) or a missing log fails the check.
+
+The runs were first made by hand with the bench as of commit b4f8b7d, and
+every one passed. The results below are from ``make check-clock-phases`` on
+commit e6a2489, which holds the clock gates and SRAM read enables of commits
+10ae96a to 392c3a0. Every run passed. The build took 6 min 27 s on four
+cores, and the twelve runs 6.5 s together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 76
+   :widths: 14 10 58 18
 
    * - run
      - seed
      - first edges delayed by (ps)
+     - result
    * - ``window``
      - 14
      - lanes 0 to 3: 3000, 1500, 5000, 700
+     - pass, 0.4 s
    * - ``window``
      - 41
      - hclk 7000
+     - pass, 0.4 s
    * - ``window``
      - 42
      - hclk 13000, lane 0 6000
+     - pass, 0.4 s
    * - ``window``
      - 43
      - core 1000, hclk 3500
+     - pass, 0.4 s
    * - ``window``
      - 44
      - core 2500, lane 0 4000, lane 2 2000
+     - pass, 0.4 s
    * - ``ahb``
      - 19
      - lane 0 3000, lane 3 5500
+     - pass, 0.6 s
    * - ``ahb``
      - 51
      - hclk 7000
+     - pass, 0.7 s
    * - ``ahb``
      - 52
      - hclk 13000, lanes 0, 1 and 3: 6000, 2500, 2000
+     - pass, 0.7 s
    * - ``ahb``
      - 53
      - core 1000, hclk 3500
+     - pass, 0.6 s
    * - ``ahb``
      - 54
      - core 2500, lane 2 4000
+     - pass, 0.7 s
    * - ``workload``
      - 61
      - lane 0 3000, lane 2 5000
+     - pass, 0.6 s
    * - ``workload``
      - 62
      - core 1000, hclk 13000
+     - pass, 0.6 s
 
-With the mutant ``!window_open_q`` stuck at 0 in ``state_code`` the ``window``
-runs of seeds 41, 42 and 43 fail at the read in the first IDLE cycle, and with
-the lane-clock window synchronizer's first stage never reset the ``ahb`` runs
-of seeds 19, 51 and 54 fail at the FILL reads of lanes 0 and 3. These were run
-on the partition's mutated netlist from its sign-off mutant run.
+``make check-clock-phases-faults``, one of ``make check-faults``, makes the
+same runs on a copy of the RTL with the mutant ``!window_open_q`` stuck at 0
+in ``state_code``. It passes only when the check fails and the ``window`` runs
+of seeds 41, 42 and 43 each fail at the read in the first IDLE cycle (``lane 0
+STATE reads 1 in a cycle after its window copy falls``). On commit e6a2489
+it passed in 6 min 17 s, 6 min 8 s of them the build. All five ``window``
+runs failed with that error, seeds 14 and 44 as well, and the ``ahb`` and
+``workload`` runs passed.
+
+In the runs by hand this mutant, and a second with the lane-clock window
+synchronizer's first stage never reset, were run on the partition's mutated
+netlist from its sign-off mutant run. With the second the ``ahb`` runs of
+seeds 19, 51 and 54 failed at the FILL reads of lanes 0 and 3. The second
+mutant has no make target and was not run again.
 
 The bench as of commit 87c84a0, with its reads at fixed times, was run the
 same way for comparison. Its ``ahb`` run of seed 19 with lane 0 delayed by
