@@ -33,46 +33,11 @@ module lane_loop (
   logic signed [23:0] freq_update_q;
   logic signed [30:0] step_update_q;
   logic signed [23:0] freq_q;
-  logic signed [21:0] error_next;
-  logic signed [29:0] proportional_next;
-  logic signed [29:0] integral_next;
-  logic signed [23:0] freq_update_next;
-  logic signed [30:0] step_update_next;
 
   assign scaled = 30'(error_q) <<< 8;
   assign freq_sum = 31'(freq_q) + 31'(integral_q);
-  assign error_next = signed'({1'b0, early_magnitude}) - signed'({1'b0, late_magnitude});
-  assign proportional_next = scaled >>> kp;
-  assign integral_next = scaled >>> ki;
-  assign step_update_next = 31'(freq_update_q) + 31'(proportional_q);
 
-  always_comb begin
-    if (freq_sum > FREQ_HIGH) begin
-      freq_update_next = FREQ_HIGH[23:0];
-    end else if (freq_sum < FREQ_LOW) begin
-      freq_update_next = FREQ_LOW[23:0];
-    end else begin
-      freq_update_next = freq_sum[23:0];
-    end
-  end
-
-  // The terms change for a few cycles after each correlator dump, a gain
-  // write or a frequency update, and hold in between. Their clock is gated
-  // by any difference between the terms and their next values.
-  logic filter_change;
-  logic filter_clk;
-
-  assign filter_change = {error_next, proportional_next, integral_next, freq_update_next, step_update_next}
-                         != {error_q, proportional_q, integral_q, freq_update_q, step_update_q};
-
-  rsmp_clock_gate u_filter_gate (
-    .clk         (clk),
-    .enable      (filter_change),
-    .test_enable (test_enable),
-    .gclk        (filter_clk)
-  );
-
-  always_ff @(posedge filter_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_q <= '0;
       proportional_q <= '0;
@@ -80,11 +45,17 @@ module lane_loop (
       freq_update_q <= '0;
       step_update_q <= '0;
     end else begin
-      error_q <= error_next;
-      proportional_q <= proportional_next;
-      integral_q <= integral_next;
-      freq_update_q <= freq_update_next;
-      step_update_q <= step_update_next;
+      error_q <= signed'({1'b0, early_magnitude}) - signed'({1'b0, late_magnitude});
+      proportional_q <= scaled >>> kp;
+      integral_q <= scaled >>> ki;
+      if (freq_sum > FREQ_HIGH) begin
+        freq_update_q <= FREQ_HIGH[23:0];
+      end else if (freq_sum < FREQ_LOW) begin
+        freq_update_q <= FREQ_LOW[23:0];
+      end else begin
+        freq_update_q <= freq_sum[23:0];
+      end
+      step_update_q <= 31'(freq_update_q) + 31'(proportional_q);
     end
   end
 
