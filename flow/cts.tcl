@@ -24,7 +24,7 @@ if {$level in $clock_rule_levels} {
   set tree_rule {-apply_ndr none}
 }
 clock_tree_synthesis -buf_list $kit(cts_buffers) -root_buf $kit(cts_root_buffer) \
-  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_leaf_buffer \
   -max_skew $cts_max_skew {*}$tree_rule
 buffer_bare_clock_nets [lindex $kit(cts_buffers) 1]
 

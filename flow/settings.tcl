@@ -26,6 +26,10 @@ set place_density(top) 0.62
 
 # clock tree: the kit's fanout limit of 8 binds the leaves too
 set cts_cluster_size 8
+# A leaf drives at most eight clock pins in one cluster, which the 2x buffer
+# does within the slew limit. In release 3.0 the 4x leaves drew 1.05 of the
+# partition's 1.92 mW of clock-tree internal power in the busy window.
+set cts_leaf_buffer sg13g2_buf_2
 # The specification's port register skew of 0.10 ns covers the tree and what
 # routing adds to it, which the tree builder puts at 40 to 65 ps, so the tree
 # itself is held to half the bound.
