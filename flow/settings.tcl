@@ -60,7 +60,8 @@ set clock_eco_rounds 5
 # leaf by 30 to 60 ps, and a resized leaf can hold the register that the
 # port delays take as their reference.
 set clock_eco_tolerance 0.005
-set clock_eco_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The leaves are built at 2x, so an early leaf takes the 1x size.
+set clock_eco_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Only core_clk is balanced. In mode shift every one of its registers is a
 # port register, so the spread over all its sinks is the specification's
 # figure, while the lane clocks and hclk have few port registers and their
