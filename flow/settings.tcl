@@ -1,7 +1,9 @@
 # setup slack each stage closes to, as a share of the core clock period
-# Placement takes 6%, because the routed partition lost up to 0.388 ns from
-# its placement slack at 5% (lane-final-10).
-set setup_margin(place) 0.06
+# Placement takes 7%. The routed partition lost up to 0.388 ns from its
+# placement slack at 5% (lane-final-10), and the 2x leaves add about
+# 0.08 ns of clock to output at every register, which placement times
+# with ideal clocks.
+set setup_margin(place) 0.07
 # The tree stage keeps 5%. Its routed slack fell by at most 0.276 ns
 # (lane-final-11), inside 0.375 ns.
 set setup_margin(cts) 0.05
