@@ -57,9 +57,10 @@ its clock input, enabled by the receive window. The partition's register block,
 its ``rx_window`` synchronizer and its east-edge status registers stay on the
 free-running branch. The top gates the output aligner and the skew monitor and
 keeps the epoch generator, count check, slip arbiter and register slave on the
-free-running branch. Every clock gate is the kit's test-enabled latch gate
-behind the wrapper ``rsmp_clock_gate``, held open when ``test_mode`` or
-``scan_en`` is 1.
+free-running branch. Behind the partition's gate, five register groups that
+load seldom have gates of their own (section Clock gating). Every clock gate
+is the kit's test-enabled latch gate behind the wrapper ``rsmp_clock_gate``,
+held open when ``test_mode`` or ``scan_en`` is 1.
 
 The ``rx_window`` pin reaches the partitions' ``rx_window`` ports three
 ``core_clk`` edges after it changes (two synchronizer stages in the top and
@@ -273,16 +274,76 @@ The read side runs on the gated ``core_clk``. Each cycle it forms one output
 sample, so a core cycle of the read side is also called a read index ``n``. At
 index ``n`` the read side has a base sample ``m(n)`` and a fractional delay
 ``mu(n)``, and the output sample is the Farrow interpolation of the window
-``x[m-1], x[m], x[m+1], x[m+2]`` at ``mu``. Both banks are read in every cycle
+``x[m-1], x[m], x[m+1], x[m+2]`` at ``mu``. Each index addresses both banks
 (the even bank at word ``(p+1)>>1`` and the odd bank at word ``p>>1`` for a
 read pointer ``p``), so two consecutive samples are available when a slip
-moves the base by two. The SRAM outputs are captured in a register first and
-the bank mux follows in the next stage.
+moves the base by two, and enables only the banks whose words the window
+takes (section Sample banks). The SRAM outputs are captured in a register
+first and the bank mux follows in the next stage.
 
 The synchronized write pointer ``ws`` gives the fill ``f = ws - m(n)`` (modulo
 1024). In SEARCH and TRACK the read side needs ``4 <= f <= 500``. Below that it
 sets its underflow flag, above it its overflow flag, and in either case it goes
 back to ACQUIRE.
+
+Sample banks
+~~~~~~~~~~~~
+
+Each bank is one two-port SRAM of 256 words of 32 bits
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``). Port A writes on the gated
+``lane_clk`` and port B reads on the gated ``core_clk``. The write enable
+drives ``A_MEN`` and ``A_WEN``, and the read enable drives ``B_MEN`` and
+``B_REN``. The Liberty prices an access only when both enables of a port are
+high.
+
+A read enable is set in the address stage of an index, with the address,
+only when the window takes the word that the port returns. With ``p`` the
+read pointer of the index, the window takes these samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - used in
+     - samples taken
+     - bank of ``p``
+     - bank of ``p + 1``
+   * - hold
+     - ACQUIRE without a parked marker, a retard slip
+     - none
+     - off
+     - off
+   * - step
+     - SEARCH and TRACK
+     - ``p + 1``
+     - off
+     - read
+   * - advance
+     - an advance slip
+     - ``p`` and ``p + 1``
+     - read
+     - read
+   * - park low, park high
+     - ACQUIRE with a parked marker, and its epoch index
+     - ``p`` and ``p + 1``
+     - read
+     - read
+   * - jump
+     - the search move
+     - ``p`` and ``p + 1``
+     - read
+     - read
+
+A prefetch, in each of the two indices before the search move, reads the
+bank of ``p`` at the prefetch word in addition, and the window keeps that
+word as a side sample. In TRACK without slips each bank is therefore read in
+every second cycle.
+
+A bank that is not enabled keeps on its output the word of its last access,
+as the no-operation column of the RM_IHPSG13_2P_256x32_c2_bm_bist datasheet
+of the IHP SG13G2 SRAM kit, section Timing Diagrams, shows. The capture
+register takes that held word, and the window does not use it. Release 3.0
+held both read enables high.
 
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
@@ -539,6 +600,58 @@ clearing write leaves the count at 1.
      - 23:0 ``freq``
 
 Other words read 0 and ignore writes.
+
+Clock gating
+~~~~~~~~~~~~
+
+Five register groups of the read side hold their values in most cycles and
+run on clock gates of their own, behind the partition's gate of
+``core_clk``. Each gate's enable is exactly the condition under which the
+group loaded on the ungated clock in release 3.0, so every register holds
+the same value in every cycle as it did there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - enable
+   * - correlator dump magnitudes (``u_correlator.u_magnitude_gate``)
+     - ``magnitude_q``, 21 bits per lag
+     - ``capture_q``, the cycle that takes the magnitudes at the end of a
+       dump
+   * - correlator peak scan (``u_correlator.u_scan_gate``)
+     - ``scanning_q``, ``scan_lag_q``, ``best_magnitude_q``,
+       ``best_lag_q``, 30 bits
+     - ``capture_q`` or ``scanning_q``, from the end of a dump until every
+       lag is scanned
+   * - correlator search result (``u_correlator.u_result_gate``)
+     - ``peak_lag``, ``peak_magnitude``, 25 bits
+     - ``search_done``, at the search move
+   * - window prefetch samples (``u_window.u_side_gate``)
+     - ``side_sample_q``, ``side_tag_q``, 55 bits
+     - ``prefetch_q``, in the two indices before the search move
+   * - loop frequency (``u_loop.u_freq_gate``)
+     - ``freq_q``, 24 bits
+     - ``zero`` (the epoch index that starts SEARCH, and the search move)
+       or an update index in TRACK
+
+Every gate takes ``test_enable``, which is ``test_mode`` or ``scan_en``, on
+the gate's scan enable, so in scan and in test mode every gate is open and
+the gated registers shift with the rest of their chain.
+
+A group's gate sits in the tree as one more sink of a leaf of the gated
+``core_clk``, so its registers are clocked one gate delay and a small
+subtree after the others (0.28 ns from ``CLK`` to ``GCLK`` of
+``sg13g2_slgcp_1`` at the slow corner, about 0.1 ns in all after the
+partition's other registers). The top's port register skew of ``core_clk``
+in mode ``shift`` counts every ``core_clk`` register of the top and of the
+four partitions, so the partition's own spread must stay near 0.07 ns for
+that skew to stay within 0.10 ns (section Clock tree bounds). Gates on the
+partition's register block, on the top's register file and on the timing
+loop's filter terms were taken out again for this reason and for the slack
+they cost (Design review, P-2). Those blocks run on the clocks of release
+3.0.
 
 Top ``rsmp_top``
 ----------------
@@ -857,20 +970,25 @@ clock skew at the macro, so the bank mux follows in the next stage. Every
 register that would drive more than eight loads (the sample into the lags,
 each pilot chip, ``mu``) is duplicated, because the kit's fanout limit is 8.
 
-Placement closes setup with a margin of 6% of the period (0.45 ns), because
-its wire estimates lose more on routing than those after the clock tree. At 5%
-the routed partition's worst endpoints, three in the Farrow filter, lost 0.388
-ns from their placement slack, over the 0.375 ns margin. The larger margin
-covers that loss with 0.06 ns to spare. The 0.075 ns that it asks beyond the
-logic budget is found by the partition's setup repair at placement, which
-closes at +0.944 ns in release 2.0's build at commit a816004. The top's
-placement closes at +0.329 ns in the same build, short of the margin on the
-scan-data path from chain 19's lockup latch into the ``hclk`` domain, and the
-top meets setup after routing.
+Placement closes setup with a margin of 7% of the period (0.525 ns), because
+its wire estimates lose more on routing than those after the clock tree, and
+it times ideal clocks. At 5% the routed partition's worst endpoints, three in
+the Farrow filter, lost 0.388 ns from their placement slack, over the
+0.375 ns margin, and releases 2.0 and 3.0 closed placement to 6%. The 2x
+leaves of release 4.0 raise the clock slew at the registers from about 0.08
+to 0.12 ns at the slow corner, which adds about 0.08 ns to every clock to
+output beyond what placement sees. At 6% the timing loop's paths then lost
+0.454 to 0.465 ns from placement to the routed layout, over the 0.45 ns
+margin (run record Power recovery). The 0.15 ns that 7% asks
+beyond the logic budget is found by the partition's setup repair at
+placement, which closed at +0.944 ns in release 2.0's build at commit
+a816004. The top's placement closed at +0.329 ns in the same build, short of
+the margin on the scan-data path from chain 19's lockup latch into the
+``hclk`` domain, and the top meets setup after routing.
 
 The layout keeps what each stage promised to the next:
 
-* Setup is repaired to the 6% margin at placement, to the 5% margin after
+* Setup is repaired to the 7% margin at placement, to the 5% margin after
   the clock tree, and to zero slack on the global routes. Hold is repaired
   to 0.1 ns with the slow and the fast corner loaded.
 * After placement, setup repair sizes no cell down. Sizing down for area on
@@ -878,6 +996,15 @@ The layout keeps what each stage promised to the next:
 * The buffers of the reset trees keep their sizes through the electrical
   repair on the global routes, because smaller reset buffers cost the
   recovery checks up to 0.35 ns after the clock tree stage.
+* A change of cell or buffer sizes, for power or otherwise, is kept only
+  with the slack correlation below passing.
+* The clock trees of both levels are built with 2x leaf buffers
+  (``sg13g2_buf_2``), each driving at most eight clock pins of one cluster,
+  within the slew limit. In release 3.0 the 4x leaves drew 1.05 of the
+  partition's 1.92 mW of clock-tree internal power in the busy window.
+* The clock balance on the routed layout sizes leaves among
+  ``sg13g2_buf_1`` to ``sg13g2_buf_16``, so that an early 2x leaf can be
+  slowed by the 1x size.
 * Wires before routing are estimated with one capacitance per length for
   each layer. The values come from the kit's extraction of a pattern in
   which the measured wire has a neighbour on every third track of its own
@@ -886,10 +1013,16 @@ The layout keeps what each stage promised to the next:
   nominal). A denser pattern, with a wire on every second track, read 24% to
   34% above the routed extraction at the median.
 
-The routed partition's 1,000 worst endpoints lose at most 0.401 ns from their
-placement slack, inside its 0.45 ns margin, and 0.282 ns from their slack
-after the clock tree, inside 0.375 ns (``make check-slack-correlation`` in
-release 2.0's build at commit a816004).
+In release 2.0's build at commit a816004 the routed partition's 1,000 worst
+endpoints lost at most 0.401 ns from their placement slack, inside the
+0.45 ns margin of 6%, and 0.282 ns from their slack after the clock tree,
+inside 0.375 ns (``make check-slack-correlation``). In release 4.0's layout
+7 of them lose 0.59 to 0.81 ns from placement, over 0.525 ns, and 6 lose
+0.45 to 0.51 ns from the clock tree, over 0.375 ns. All are partial-product
+registers of the Farrow filter's third Horner step, whose routed slack stays
+at 1.46 ns or more, and whose input nets route longer than placement and the
+tree stage estimate them. The check fails, and ``signoff/pending`` lists it
+as ``slack_correlation`` (run record Power recovery).
 Single routed nets spread from 0.11 to 0.22 fF/um with their neighbours
 (run record Wire capacitance estimate), which no value per layer follows.
 Only 30% to 46% of the nets over 100 um lie within 10% of their estimate
@@ -956,21 +1089,26 @@ because the column alone is too narrow for them at two tracks a pin. The
 placer puts the aligner slices, the arbiter, the epoch generator and the
 register slave by their connections, and no region is set for them.
 
-The sizes are derived by ``flow/outline.py`` from the synthesized netlists of
-both levels (``make outline``). Both levels start at 52% utilization, counting
-standard cells and SRAMs over the partition's core and over the top's column.
-The partition's core height is two SRAM heights (136.97 um each) and the
-channel between them, and its width follows from the area. The partition die
-adds 5.28 um at the west and east and 3.78 um at the north and south. The top's
+The sizes were derived at the RTL freeze from the synthesized netlists of
+both levels. Both levels started at 52% utilization, counting standard cells
+and SRAMs over the partition's core and over the top's column. The
+partition's core height is two SRAM heights (136.97 um each) and the channel
+between them, and its width followed from the area. The partition die adds
+5.28 um at the west and east and 3.78 um at the north and south. The top's
 height is four partition dies, three channels, a 15.12 um strip at the north
 and south and an 11.34 um margin, and its width is a 10.08 um margin on both
 sides, the west strip, a partition die, a channel and the column. The column
-width followed from the top's area over the column's height at the RTL
-freeze, 156.96 um, and the script holds it there, so that the die area goals
-and the pins stay as frozen. The IRQ_MASK change raises the column's starting
-utilization to 52.7%. The SRAM channel
-is the one free size, and the script sets it so that the die comes nearest
-1.5:1 with the partition's height on the 3.78 um row grid.
+width followed from the top's area over the column's height, and the SRAM
+channel was the one free size, set so that the die came nearest 1.5:1 with
+the partition's height on the 3.78 um row grid.
+
+``flow/outline.py`` (``make outline``) now holds the frozen sizes: the
+partition's core at 2,238.24 by 374.22 um and the top's column at 156.96 um.
+It computes each level's starting utilization from the synthesized netlists
+and fails above 60%. Holding the partition's core keeps its pins and the die
+area goals as frozen, because its width would otherwise follow the smaller
+netlist of the clock-gated RTL and narrow the die by 8.64 um. The IRQ_MASK
+change raised the column's starting utilization to 52.7%.
 
 .. list-table::
    :header-rows: 1
@@ -1061,6 +1199,36 @@ after its window copy, so that the gate closes one cycle after ``out_valid``
 falls. The same gate clocks the sample and ``delay_frac`` registers beside the
 partitions. The epoch generator, count check, arbiter, register slave and the
 other registers beside the partitions keep running.
+
+Release 4.0 recovers power with release 3.0's function. Its targets are
+judged against release 3.0 by the same measurement: the final routed layout
+with extracted parasitics at the slow corner, the workload's busy window
+(89,784 to 97,284 ns) and idle window (175,883 to 183,383 ns), 7,500 ns
+each. The SRAMs are counted per access, as the number of clock edges at
+which a port's enables are high times the Liberty's energy for that access.
+The router's own SRAM figure takes the duty of each enable pin and
+multiplies the duties of a port's two pins, which books a write on 0.25 of
+the clock edges where it comes on 0.5, so it is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+   * - busy power, standard cells and SRAMs counted per access
+     - at most 85% of release 3.0's 127.591 mW, 108.452 mW
+   * - standard cells, busy
+     - not above release 3.0's 89.231 mW
+   * - standard cells, idle
+     - not above release 3.0's 9.082 mW
+   * - idle share of the standard cells
+     - at most 15%, as above
+
+``make check-power-recovery`` on release 4.0's layouts gives 110.674 mW
+busy (standard cells 84.021 mW, SRAMs 26.652 mW), so the first target is
+missed by 2.222 mW, and ``signoff/pending`` lists it as ``power_recovery``.
+The standard cells draw 84.021 mW busy and 8.482 mW idle, 10.09%, so the
+other targets are met (run record Power recovery).
 
 Each partition's clock tree is built inside the partition from its clock
 inputs. The partition's timing views are written from its routed and
@@ -1355,10 +1523,17 @@ Releases
        partition of release 2.0 unchanged
 
    * - 3.0
-     - see the README
+     - 4de7c86
      - release 2.1's function in ``rtl/`` as a new base of both levels,
        with spare cells as in release 2.0 and release 2.1's outlines and
        pins; the partition's layout equals release 2.0's
+   * - 4.0
+     - see the README
+     - power recovery with release 3.0's function, pins and outlines: SRAM
+       reads only of the words the window takes (section Sample banks),
+       clock gates on five register groups of the partition (section Clock
+       gating), 2x clock-tree leaves and placement closed to 7%, both
+       levels laid out afresh
 
 Every release builds from its own commit with ``make signoff``. Release
 2.1's top is made from release 2.0's routed top, with the RTL change applied
@@ -1369,9 +1544,18 @@ RTL freeze
 
 The RTL is frozen at commit 0b808c3, which set ``NUM_LAGS = 4``. Every later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
-given in its commit message. It has changed twice since: at commit 1ace559
+given in its commit message. It has changed since at commit 1ace559
 (Design review, R3-1) before release 1.0, and by IRQ_MASK (Design review,
 C-1), which release 1.1 applied as a patch and release 2.0 holds in
 ``rtl/`` from commit 8395daf. Release 2.1 added LOCK to CTRL (Design review,
 C-3) as a patch series applied to a copy, and left ``rtl/`` as release 2.0
 had it. Release 3.0 holds that change in ``rtl/`` from commit 39a335a.
+
+Release 4.0 changes ``rtl/`` for power alone, with the reasons from the run
+record Power recovery. Commit 10ae96a adds the read enables (Design review,
+P-1), and commit a83252d the clock gates of register groups (Design review,
+P-2). Commit 392c3a0 gated the timing loop's filter terms as well. Commit
+6c74c7d takes the gates of the partition's register block and the top's
+register file out again, and commit 972d8f7 the gate of the filter terms,
+because their registers were clocked late. The function is unchanged cycle
+for cycle.
