@@ -15,8 +15,12 @@ configuration lock to CTRL as a metal-only change (C-3). Their rows give
 what each change touches and what would show it wrong. None of them changes
 a port, clock, crossing or partition, and none was put through a separate
 review. One case (M-1) lies in the reference model, which disagreed with the
-specification, and is fixed in the model alone. The cases use an epoch of
-L = 1000 cycles.
+specification, and is fixed in the model alone. Release 4.0 recovers power
+with release 3.0's function, pins and outlines through two RTL changes, the
+SRAM read enables (P-1) and the clock gates of register groups (P-2), whose
+rows are written as those of C-1 to C-3. A review of the power recovery found
+five cases (PR-1 to PR-5) in how the saving is measured and how the layout
+keeps its timing. The cases use an epoch of L = 1000 cycles.
 
 Bench runs are named by their plusarg. Unless a row says otherwise, a result
 comes from the release build at commit a816878, made from a clean checkout
@@ -28,6 +32,10 @@ release 1.1's build (runs/release_1_1.rst), and those of C-2 from release
 2.0's build at commit a816004 (runs/release_2_0.rst), in which the same
 bench runs, sign-off checks and own checks pass again. C-3 names the test
 for each of its failing cases, and the table holds no result of them yet.
+The rows P-1, P-2 and PR-1 to PR-5 take their power, clock tree and slack
+figures from the runs on release 4.0's layouts in the run record Power
+recovery. Their sign-off results come from release 4.0's build, and where a
+row needs one it names the check and gives no figure yet.
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +386,157 @@ for each of its failing cases, and the table holds no result of them yet.
        other than expected, and the model copy failed
        ``test_epoch_len_minimum`` (Verification plan, section Locked writes
        and the EPOCH_LEN minimum in compared vectors).
+   * - P-1
+     - Release 4.0 reads a sample bank only when the window takes its word
+       (Specification, section Sample banks). A step takes sample ``p + 1``
+       alone and a hold takes nothing, so the bank of ``p`` is read only for
+       a prefetch, an advance slip, a park or the search move. The change
+       touches the read pointer's address stage (two enable registers and
+       their terms) and the banks' read enables in ``rsmp_lane``. No port,
+       clock, crossing or partition changes. It would be shown wrong by a
+       word that the window takes but that was not read in its index, so
+       that the bank's held word from an earlier read enters the window: a
+       stale sample in a step, slip, park or search move, or a side sample
+       that is the word of the step before. Each changes interpolated
+       samples, the samples near a search jump included. An enable left high
+       where no word is taken changes power only.
+     - change
+     - The enables are registered in the address stage with the addresses,
+       from the mode and the prefetch of the index, so each reaches the
+       macro in the cycle of its address. The bank keeps its last word while
+       not enabled, as the SRAM kit's datasheet gives it (Specification,
+       section Sample banks).
+     - The held bench's compared vectors in every run that compares them
+       (slips in both directions in ``workload``, ``contention`` and
+       ``rollover``, parks and search moves at every acquisition, and the
+       samples near search jumps); the
+       sign-off checks rtl and equiv of release 4.0; ``make
+       check-clock-phases`` (the runs at other clock phases and seeds);
+       ``make check-power-recovery``, whose SRAM count gives 500 enabled
+       reads per read port in the busy window of 1,000 core cycles, where
+       release 3.0 gave 1,000 (an enable left high). The held bench was not
+       written for the enables.
+   * - P-2
+     - Release 4.0 gates the clocks of five register groups of the read side
+       that load seldom (Specification, section Clock gating): the
+       correlator's dump magnitudes, peak scan and search result, the
+       window's prefetch samples and the loop frequency. Each group's gate
+       opens exactly where the group loaded before. No port, clock pin,
+       crossing or partition changes. It
+       would be shown wrong by an enable that is not exactly the load
+       condition (a register that loads where it held, or holds where it
+       loaded), by a gate that scan does not open through ``test_enable``,
+       and in the layout by gated registers clocked so late that the clock
+       tree bounds or the enable's clock gating check fail.
+     - change
+     - The enables are the registers' former load conditions. Every gate is
+       the kit's latch gate behind ``rsmp_clock_gate`` with ``test_mode`` or
+       ``scan_en`` on its scan enable. Gates on the partition's register
+       block and the top's register file, and a gate on the loop filter
+       terms, were tried and taken out (commits 6c74c7d and 972d8f7).
+       Their registers came up to 0.15 ns late and broke the top's port
+       register skew bound in mode ``shift``, the register block's late
+       registers made hold repair delay ``core_rst_n``, and the loop filter
+       gate's clock gating check lost 1.04 ns from placement to routing.
+     - The held bench's compared vectors and reads of PEAK and FREQ, which
+       each group feeds; the sign-off checks rtl and equiv of release 4.0;
+       ``make check-scan-shift-lane`` and ``-top`` (a gate closed in shift
+       breaks its chain); ``make check-clock-tree-lane`` and ``-top`` on
+       release 4.0's layouts, which give a port register skew of 0.072 ns
+       (slow) and 0.046 ns (fast) in the partition and 0.065 ns (mode
+       ``func``, slow), 0.098 ns (``shift``, slow) and 0.062 ns (``shift``,
+       fast) at the top, against 0.100 ns; sign-off timing of release 4.0;
+       ``make check-clock-phases``.
+   * - PR-1
+     - The SRAM Liberty prices an access only when both enables of a port
+       are high, and the wrapper drives both from one net. The router takes
+       each pin's duty from the dump and multiplies the duties of the two
+       pins as if they were independent, so a write port whose enable net
+       is high at half the edges is booked on a quarter of them. Release
+       3.0's write ports came to 0.93 mW per SRAM in the router's figure
+       where they draw 1.87 mW, and a saving weighed on that figure would
+       be wrong in size.
+     - serious
+     - None in the design. The SRAMs of release 3.0 and release 4.0 are
+       counted per access, as the clock edges at which a port's enables are
+       high times the Liberty's energy for that access, and the router's
+       SRAM figure is not used (Specification, section Power and clock
+       plan).
+     - The run records SRAM power by access count and Power recovery, whose
+       SRAM figures are counted so (release 3.0 38.360 mW, release 4.0
+       26.652 mW busy at the slow corner); ``make check-power-recovery``,
+       which judges with the count and fails on a missing SRAM or an
+       unknown enable at a clock edge (``make
+       check-power-recovery-faults``).
+   * - PR-2
+     - The placed estimate times the typical corner with ideal clocks and no
+       clock tree, and its idle share was 5.78% where the routed and
+       extracted layout of the same build gave 9.64%. Most of the saving
+       acts on the clock trees, which the estimate leaves out, so an attempt
+       judged on it could seem to meet a target that its routed layout
+       misses.
+     - serious
+     - None in the design. The placed estimate only ranks candidates. Every
+       attempt is routed and extracted and judged at the slow corner by
+       ``make check-idle-power`` and ``make check-power-recovery``.
+     - The routed figure of every attempt in the run record Power recovery
+       (busy 111.679, 105.728, 107.911 and 110.674 mW for attempts 1 to 4,
+       of which the fourth is release 4.0).
+   * - PR-3
+     - Sizing cells down after repair loses routed slack. Setup repair that
+       sized down after placement cost up to 1.07 ns, and smaller reset-tree
+       buffers cost the recovery checks up to 0.35 ns (Specification,
+       section Timing budgets). Release 3.0's partition lost 0.401 ns from
+       placement against a margin of 0.45 ns, so a power attempt that sizes
+       cells or buffers down can move endpoints past the margin.
+     - serious
+     - The stage rules stay: no setup-repair downsizing after placement,
+       and the reset-tree buffers keep their sizes. An attempt that changes
+       sizes is kept only with the slack correlation passing. The 2x leaves
+       slow the clock edges at the registers, so placement closes to 7% of
+       the period.
+     - ``make check-slack-correlation`` on each attempt. Attempts 1 to 3
+       failed it and were not kept. On release 4.0 it fails: 7 of the
+       partition's 1,000 worst endpoints lose 0.59 to 0.81 ns from placement
+       against 0.525 ns, and 6 lose 0.45 to 0.51 ns from the clock tree
+       against 0.375 ns. All are partial-product registers of the Farrow
+       filter's third Horner step with 1.46 ns or more of routed slack,
+       whose input nets route longer than placement and the tree stage
+       estimate them, the error that the capacitance correlation lists. It
+       stands open as ``slack_correlation`` in ``signoff/pending``.
+   * - PR-4
+     - A figure of release 4.0 measured over another span, other windows or
+       another corner cannot be set against release 3.0's. The judged busy
+       slice holds only plain steps, with every read port enabled in half
+       its cycles, so a read enable that fails around slips or acquisition
+       would not move it.
+     - serious
+     - None in the design. The span, windows and corner are held, and any
+       change of the measurement is run on release 3.0 too. An own check
+       judges the four bounds against release 3.0's figures. Read-port use
+       is also counted over the whole workload run, with its acquisition,
+       six slips and closed window.
+     - ``make check-power-recovery``, which fails when a dump or the
+       workload log gives another window or span, or another corner is
+       judged, and which fails its busy bound on release 3.0 as the base;
+       ``make check-power-recovery-faults`` (a good case and fifteen
+       planted failures); the ``override`` of the idle power span, corners
+       and judged corner in ``checks.mk``; ``make power-recovery-use`` for
+       the whole run.
+   * - PR-5
+     - The read enables and the clock gates add logic from which the
+       sign-off command draws mutants, and the bench and its compared cases
+       are held. A mutant that leaves a read enable high changes power
+       alone and no compared output, so it can survive, and a draw can fall
+       below its bar unseen until the release's sign-off.
+     - minor
+     - None in the design. Coverage and the mutant draws of both levels run
+       on each RTL change before layout. A bar that fails is listed with
+       its survivors and the test that each needs.
+     - Coverage and mutants of both levels in release 4.0's sign-off runs
+       (``signoff run signoff/rsmp_lane.toml`` and
+       ``signoff/rsmp_top.toml``), listed in the Verification plan, section
+       Coverage and mutants of release 4.0.
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput
@@ -388,4 +547,5 @@ edge, the grid directions, the TopMetal2 spacing, the IR split, the port
 budgets and the chain lengths. It judged idle power close to the 15% limit,
 with no failure shown before the workload's activity is known. ``make
 check-idle-power`` on the final routed layouts of the release build puts it
-at 10.22% of full load at the slow corner.
+at 10.22% of full load at the slow corner, and on release 4.0's layouts at
+10.09% (run record Power recovery).
