@@ -67,11 +67,12 @@ therefore returns between about one and three epochs after the window opens,
 always with an epoch vector. A marker on the last sample that a lane takes
 before its clock stops is not used after the opening.
 
-Standard-cell power with the window closed is 10.18% of full load (9.082
-against 89.231 mW), against a limit of 15%. The figures come from ``make
-check-idle-power`` on the routed layouts of release 3.0's build at commit
-4de7c86 at the slow corner, with extracted parasitics and the gate-level
-workload's activity. The SRAMs (32.0 mW busy) are not counted.
+Standard-cell power with the window closed is 10.09% of full load (8.482
+against 84.021 mW), against a limit of 15%. The figures come from ``make
+check-idle-power`` on the routed layouts of release 4.0 at the slow corner,
+with extracted parasitics and the gate-level workload's activity (run record
+Power recovery). The SRAMs are not counted in the share (section Power).
+Release 3.0 gave 10.18% (9.082 against 89.231 mW).
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -378,6 +379,15 @@ Every crossing between these clocks is inside the block and constrained
 there, so the chip's constraints treat all of them as asynchronous. The
 insertion delays of the clock ports are given under Clock latencies below.
 
+No clock gate sits at a port of the block or of the partition. Each
+partition gates its ``core_clk`` and ``lane_clk`` inside, behind its clock
+pins, with the receive window, and release 4.0 adds gates for five register
+groups behind the gated ``core_clk`` (specification, section Clock gating).
+The top gates its output aligner and skew monitor inside. The partition's
+clock pins, ``core_clk`` and ``lane_clk``, and the top's clock ports are
+those of release 3.0. ``test_mode`` or ``scan_en`` at 1 opens every gate, so
+the chip's scan needs nothing beyond the block's scan ports.
+
 Resets
 ------
 
@@ -524,6 +534,125 @@ commit 4de7c86, at the workload's power at the typical corner (1.2 V):
 
 A chip that feeds the TopMetal2 stripes at a few points only must analyse
 the block's drop again with those points.
+
+Power
+-----
+
+Release 4.0's power comes from ``make check-idle-power`` and ``make
+check-power-recovery`` on its routed and extracted layouts, with the
+gate-level workload's activity over 7,500 ns of the busy window (89,784 to
+97,284 ns, receive window open) and of the idle window (175,883 to
+183,383 ns, receive window closed), as for release 3.0 (run record Power
+recovery). The slow corner is judged, and the typical and fast corners are
+given as information. Power in mW. The partitions' figure is the sum of the
+four lanes, and the top's holds its own cells and the switching of its nets
+that the partitions drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - window
+     - four partitions
+     - top
+     - standard cells
+     - SRAMs, counted per access
+     - SRAMs, router's figure
+   * - slow
+     - busy
+     - 74.637
+     - 9.384
+     - 84.021
+     - 26.652
+     - 14.508
+   * - slow
+     - idle
+     - 3.094
+     - 5.388
+     - 8.482
+     - 0.008
+     - 0.008
+   * - typical
+     - busy
+     - 90.137
+     - 11.488
+     - 101.625
+     - 31.711
+     - 17.427
+   * - typical
+     - idle
+     - 3.740
+     - 6.681
+     - 10.421
+     - 0.001
+     - 0.001
+   * - fast
+     - busy
+     - 110.391
+     - 14.001
+     - 124.392
+     - 40.157
+     - 23.054
+   * - fast
+     - idle
+     - 4.573
+     - 8.179
+     - 12.752
+     - 0.004
+     - 0.004
+
+The standard cells' idle share is 10.09% at the slow corner and 10.25% at
+the typical and fast corners. At the slow corner the clock group draws
+18.8% of the partitions' busy power and 60.0% of their idle power, and
+34.5% and 38.6% of the top's. With the SRAMs counted per access the block
+draws 110.674 mW busy at the slow corner, against 127.591 mW for release
+3.0.
+
+Each lane's two SRAMs draw the same power. Per SRAM, at the slow corner in
+the busy window of 1,000 core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - accesses, 3.0
+     - accesses, 4.0
+     - mW, 3.0
+     - mW, 4.0
+   * - write (port A)
+     - 500
+     - 500
+     - 1.867
+     - 1.867
+   * - read (port B)
+     - 1,000
+     - 500
+     - 2.927
+     - 1.463
+   * - leakage
+     -
+     -
+     - 0.001
+     - 0.001
+   * - one SRAM
+     -
+     -
+     - 4.795
+     - 3.332
+   * - eight SRAMs
+     -
+     -
+     - 38.360
+     - 26.652
+
+Release 3.0's figures are from the run record SRAM power by access count,
+and release 4.0's from the SRAM count of ``make check-power-recovery`` on
+its layouts. A write costs 28.0 pJ and a read 22.0 pJ at the slow corner.
+Both enables of a port share one net, and a power analysis that multiplies
+the duties of the two pins books a port enabled at half of its clock edges
+on a quarter of them. In release 4.0 that holds for both ports, hence the
+router's figure above. The chip's power analysis should count the block's
+SRAM accesses instead.
 
 Metal fill
 ----------
@@ -698,6 +827,10 @@ The port budgets of the top count from the mean arrival of their clock, so
 the chip's registers that face the block must be clocked at about this
 latency after the block's clock port for the budgets to hold.
 
+Release 4.0 builds the trees of both levels with 2x leaves and gates five
+register groups inside the partition, so its latencies differ from these
+figures, which are release 2.0's. Its hand-off timing views give its own.
+
 Results at the block's edge
 ---------------------------
 
@@ -851,6 +984,18 @@ parasitics. The partition's hand-off files are release 2.0's, rebuilt from
 this checkout. The function is release 2.1's: CTRL bit 2 locks EPOCH_LEN,
 EPOCH_LOAD and SKEW_LIMIT (specification, section Configuration lock).
 
+Release 4.0 recovers power with release 3.0's function and lays both
+levels out afresh. A bank of samples is read only when its word is used,
+five register groups of the partition run on clock gates of their own, and
+the clock trees end in 2x leaves (specification, sections Sample banks,
+Clock gating and Timing budgets). The ports, the pins and their shapes and
+the outlines stay those of release 2.1's abstracts, which are release
+1.1's, and ``flow/outline.py`` now holds both outlines at their frozen
+sizes. ``make check-pins-lane`` and ``-top`` compare the build's abstracts
+with release 1.1's pin lists. The register map, the clock pins and the
+reset behaviour are unchanged. Every hand-off file of both levels is new.
+The README names its commit.
+
 Each release builds from its own commit. From a clone of the repository::
 
    git checkout 8c4a749   # or a816878, 050bea2, a816004
@@ -871,6 +1016,25 @@ releases 1.0 to 2.1. The design is still not signed off, because the
 capacitance correlation above misses its target after four attempts, and
 ``signoff/pending`` lists it as ``rc_correlation``. ``make signoff``
 therefore ends with the verdict OPEN, and every other own check passes.
+
+Release 4.0 lists three open items in ``signoff/pending``:
+
+* Busy power (``power_recovery``) is 110.674 mW with the SRAMs counted per
+  access, against 108.452 mW, 85% of release 3.0's 127.591 mW, at the slow
+  corner. The standard cells stay below release 3.0's busy and idle figures
+  and the idle share below 15%. Two attempts with more clock gates met the
+  power target but broke the top's port register skew bound.
+* In the slack correlation (``slack_correlation``) 7 of the partition's
+  1,000 worst endpoints lose 0.59 to 0.81 ns from placement, over 0.525 ns,
+  and 6 lose 0.45 to 0.51 ns from the clock tree, over 0.375 ns. All are
+  registers of the Farrow filter inside the partition, with 1.46 ns or more
+  of routed slack.
+* The capacitance correlation (``rc_correlation``) still misses, as in
+  release 3.0, with 27.9% (Metal5) to 51.4% (Metal2) of the partition's
+  nets over 100 um within 10% of extraction.
+
+Release 4.0's sign-off verdicts and the figures at its edge come from its
+build. The table under Results at the block's edge gives release 3.0's.
 
 Metal fill beyond the fill cells, a check against the density rules, a pad
 or bump map for the supply feed, a scan description for a pattern generator
