@@ -243,6 +243,17 @@ before its acknowledge returns and the interrupt level register and its
 synchronizer follow within one ``core_clk`` edge and three ``hclk`` edges.
 The requests-meet bench holds ``irq`` to that latency from the edge itself.
 
+Held bench
+~~~~~~~~~~
+
+From release 4.0 the testbench in ``tb/`` and the compared cases in
+``tests/cases`` are held by the sign-off command's lock check and stay as
+release 3.0 left them. A change of the RTL is met by the runs as they stand.
+A weakness found in them is met by an own check or probe outside the held
+files, or listed. Release 4.0's read enables and clock gates were not
+written into the bench, and the runs reach them only through the compared
+vectors and register reads (Design review, P-1 and P-2).
+
 Bench results
 -------------
 
@@ -415,6 +426,11 @@ STATE reads 1 in a cycle after its window copy falls``). On commit e6a2489
 it passed in 6 min 17 s, 6 min 8 s of them the build. All five ``window``
 runs failed with that error, seeds 14 and 44 as well, and the ``ahb`` and
 ``workload`` runs passed.
+
+Commit e6a2489 still holds the gates of the partition's register block, the
+top's register file and the loop filter terms, which release 4.0 takes out
+again (commits 6c74c7d and 972d8f7). The runs on release 4.0's RTL are made
+by ``make checks`` in its build, and their results are not given here yet.
 
 In the runs by hand this mutant, and a second with the lane-clock window
 synchronizer's first stage never reset, were run on the partition's mutated
@@ -1135,6 +1151,33 @@ situation, and no test was written for them yet. They stay open:
   and partition 1, 1 and partition 2, 6 (bits of the Horner steps) were not
   analysed in full.
 
+Coverage and mutants of release 4.0
+-----------------------------------
+
+Release 4.0 adds the read enables and five clock gates to the partition's
+RTL, and the sign-off command draws its mutants from them as from the rest.
+The bench and its compared cases are held, so a drawn mutant in the new
+logic can survive where the earlier draws had none. A mutant that holds a
+read enable high changes power alone and no compared output. From release
+4.0, coverage and the mutant draws of both levels run on each change of
+``rtl/`` before layout, with
+
+.. code-block:: text
+
+   signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants
+   signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants
+
+each with its own ``--out``. The bars are those of section Coverage (90% of
+lines and branches) and section Mutants (85% of the first draw and 70% of
+the control draw). A bar that fails is listed with each survivor and the
+test that would catch it, and the design is not changed to remove a
+survivor.
+
+Release 4.0's figures come from the coverage and mutant runs of both levels
+in its sign-off runs, and are not given here yet. Sections Coverage and
+Mutants above keep the figures and survivors of the earlier releases, and
+the branches and survivors listed there stay listed.
+
 Equivalence
 -----------
 
@@ -1352,6 +1395,96 @@ Wire capacitance of the partition's nets over 100 um:
 
 This miss stands in ``signoff/pending`` as ``rc_correlation``.
 
+Power recovery
+--------------
+
+``make check-power-recovery``, one of ``make checks``, judges release 4.0's
+power against release 3.0's at the slow corner. It runs after ``make
+check-idle-power`` and reads that check's reports and dumps. The SRAMs are
+counted per access by ``scripts/sram_power.py``: each rising clock edge of a
+port is priced with the Liberty's energy for the enables found high at that
+edge, and the leakage is added. ``tests/cases/power_recovery/base.txt`` holds
+release 3.0's corner, span, windows and figures from the build of commit
+4de7c86. The check fails on any bound missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - busy power, standard cells and SRAMs
+     - 85% of release 3.0's, 108.452 mW
+   * - standard cells, busy
+     - release 3.0's 89.231 mW
+   * - standard cells, idle
+     - release 3.0's 9.082 mW
+   * - idle share
+     - 15%
+
+It also fails when a dump log or the workload log gives another window or
+span than the base, when another corner is judged, and on a missing, empty
+or incomplete SRAM count or base line. ``checks.mk`` sets the idle power
+span, corners and judged corner with ``override``, so that the command line
+and the environment cannot change the measurement. A change of the
+measurement is run on release 3.0 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - release 3.0
+     - release 4.0
+     - verdict on 4.0
+   * - SRAMs busy, counted
+     - 38.360
+     - 26.652
+     -
+   * - busy power, cells and SRAMs
+     - 127.591
+     - 110.674
+     - fail
+   * - standard cells busy
+     - 89.231
+     - 84.021
+     - pass
+   * - standard cells idle
+     - 9.082
+     - 8.482
+     - pass
+   * - idle share of the standard cells
+     - 10.18%
+     - 10.09%
+     - pass
+
+Release 3.0's column comes from the check on release 3.0's build, where it
+fails the busy bound as the base must (run record SRAM power by access
+count). Release 4.0's comes from the check on its layouts (run record Power
+recovery). The busy bound stays missed and is listed as ``power_recovery``
+in ``signoff/pending``.
+
+``make check-power-recovery-faults``, one of ``make check-faults``, passes
+its good case and must see each of fifteen planted cases fail: busy power
+over 85%, standard cells busy and idle over the base, idle share over 15%, a
+wrong busy window, idle window and span, the typical corner judged, a
+missing, empty or incomplete SRAM count, a base file without a figure or
+with an unknown line, and two dumps for the SRAM count, one with an SRAM
+missing and one with an unknown write enable at a clock edge.
+
+The judged busy slice holds only plain steps, in which each read port is
+enabled at 500 of the 1,000 core cycles in release 4.0. ``make
+power-recovery-use`` also counts each read port's enabled reads and new
+words over the whole RTL workload run (25,001 core cycles, with acquisition,
+six slips and the closed window) and checks the slice against the dump's
+count. It is run by hand and is not part of ``make checks``.
+
+Not checked:
+
+* The count leaves out the internal power of the SRAMs' address, data and
+  mask pins.
+* The simulation has no cell delays, so a glitch on an SRAM clock or enable
+  does not show.
+* Only one workload is priced, over one busy and one idle slice.
+
 Synchronizer latency uncertainty
 --------------------------------
 
@@ -1552,6 +1685,13 @@ entry to ACQUIRE covered cycle ``c + 4`` only. The RTL now waits 7 cycles
 
 Open and not run
 ----------------
+
+Release 4.0 lists three open items in ``signoff/pending``: the busy power
+target (``power_recovery``, section Power recovery), the slack correlation
+(``slack_correlation``, Specification, section Timing budgets) and the
+capacitance correlation (``rc_correlation``). Its coverage, mutants, clock
+phase runs and sign-off results come from its build. The paragraphs below
+record release 2.0's build, and the limits listed there stay listed.
 
 Release 2.0's build at commit a816004 was made from a fresh clone with an
 empty build folder by ``make signoff SIGNOFF_FLAGS=--record``, which ended
