@@ -438,8 +438,8 @@ row needs one it names the check and gives no figure yet.
        register skew bound in mode ``shift``, the register block's late
        registers made hold repair delay ``core_rst_n``, and the loop filter
        gate's clock gating check lost 1.04 ns from placement to routing.
-     - The held bench's compared vectors and reads of PEAK and FREQ, which
-       each group feeds; the sign-off checks rtl and equiv of release 4.0;
+     - The held bench's compared vectors and its reads of PEAK, MU and
+       FREQ, which the groups feed; the sign-off checks rtl and equiv of release 4.0;
        ``make check-scan-shift-lane`` and ``-top`` (a gate closed in shift
        breaks its chain); ``make check-clock-tree-lane`` and ``-top`` on
        release 4.0's layouts, which give a port register skew of 0.072 ns

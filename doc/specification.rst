@@ -641,10 +641,9 @@ the gate's scan enable, so in scan and in test mode every gate is open and
 the gated registers shift with the rest of their chain.
 
 A group's gate sits in the tree as one more sink of a leaf of the gated
-``core_clk``, so its registers are clocked one gate delay and a small
-subtree after the others (0.28 ns from ``CLK`` to ``GCLK`` of
-``sg13g2_slgcp_1`` at the slow corner, about 0.1 ns in all after the
-partition's other registers). The top's port register skew of ``core_clk``
+``core_clk``, and its registers hang behind the gate (0.28 ns from ``CLK``
+to ``GCLK`` of ``sg13g2_slgcp_1`` at the slow corner) and a small subtree,
+so they are clocked about 0.1 ns after the partition's other registers. The top's port register skew of ``core_clk``
 in mode ``shift`` counts every ``core_clk`` register of the top and of the
 four partitions, so the partition's own spread must stay near 0.07 ns for
 that skew to stay within 0.10 ns (section Clock tree bounds). Gates on the
