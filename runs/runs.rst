@@ -635,6 +635,79 @@ standard-cell area over the core, partitions and SRAMs included.
      - 92%
      - :doc:`release_3_0`
 
+   * - lane-power-1
+     - rsmp_lane
+     - final, extracted; read enables, gates on seven register groups
+     - 0 / 0 (worst +0.88)
+     - +0.096
+     - 0
+     - 0
+     - 59%
+     - :doc:`power_recovery`
+   * - top-power-1
+     - rsmp_top
+     - final, extracted; gates on the register file
+     - 0 / 0 (worst +0.01)
+     - +0.108
+     - 2
+     - 0
+     - 92%
+     - :doc:`power_recovery`
+   * - lane-power-2
+     - rsmp_lane
+     - final, extracted; as lane-power-1, loop filter gate, 2x leaves
+     - 0 / 0 (worst +0.71)
+     - +0.084
+     - 0
+     - 0
+     - 60%
+     - :doc:`power_recovery`
+   * - top-power-2
+     - rsmp_top
+     - final, extracted; as top-power-1, 2x leaves
+     - 0 / 0 (worst +0.10)
+     - +0.094
+     - 0
+     - 0
+     - 92%
+     - :doc:`power_recovery`
+   * - lane-power-3
+     - rsmp_lane
+     - final, extracted; as lane-power-2 without the register block's gates
+     - 0 / 0 (worst +0.68)
+     - +0.085
+     - 0
+     - 0
+     - 59%
+     - :doc:`power_recovery`
+   * - top-power-3
+     - rsmp_top
+     - final, extracted; release 3.0's RTL, 2x leaves
+     - 0 / 0 (worst +0.06)
+     - +0.101
+     - 0
+     - 0
+     - 92%
+     - :doc:`power_recovery`
+   * - lane-power-4
+     - rsmp_lane
+     - final, extracted; as lane-power-3 without the loop filter gate, placement at 7%
+     - 0 / 0 (worst +0.76)
+     - +0.093
+     - 0
+     - 0
+     - 59%
+     - :doc:`power_recovery`
+   * - top-power-4
+     - rsmp_top
+     - final, extracted; as top-power-3 on lane-power-4
+     - 0 / 0 (worst +0.14)
+     - +0.116
+     - 0
+     - 0
+     - 92%
+     - :doc:`power_recovery`
+
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
 
@@ -753,3 +826,11 @@ from a fresh clone with an empty build folder and signed off, then judged
 with ``signoff run --release`` at both levels. The partition's final DEF
 equals lane-release-2's byte for byte. Sign-off reads setup +0.881 ns and
 +0.187 ns, and hold +0.092 ns and +0.079 ns.
+
+lane-power-1 to top-power-4 are the four attempts at release 4.0's power
+recovery on release 3.0's function (runs/power_recovery.rst). Their setup
+and hold are the flow's own figures after the final stage. top-power-1
+missed the port register skew in mode ``shift`` (0.122 ns), top-power-2
+(0.128 ns) and top-power-3 (0.126 ns) too, and lane-power-1 to -4 all fail
+the slack correlation. lane-power-4 and top-power-4 are release 4.0's
+layout, with busy power 110.7 mW against the target of 108.5 mW.
