@@ -38,9 +38,10 @@ power-analysis:
 # The base release's layout and analysis are not kept in the repository, so
 # both are given, as in make images-power POWER_DENSITY_BASE_DEF=OTHER/rsmp_lane/results/6_final.def
 # POWER_DENSITY_BASE_DIR=OTHER/checks/power_analysis. The script fails on a
-# tile above POWER_DENSITY_SCALE, so a new peak above 200 mW/mm2 (release
-# 3.0 peaks at 189.3) raises the scale and both pictures are drawn again.
-POWER_DENSITY_SCALE ?= 200
+# tile above POWER_DENSITY_SCALE, so a new peak above 300 mW/mm2 (release
+# 3.0 peaks at 189.3, release 4.0 at 260.6) raises the scale and both
+# pictures are drawn again.
+POWER_DENSITY_SCALE ?= 300
 POWER_DENSITY_TILE ?= 20
 POWER_DENSITY_WINDOW ?= busy
 POWER_DENSITY_BASE_NAME ?= 3.0

@@ -85,17 +85,23 @@ overflow. The same map of lane-rules-3 is `doc/images/rsmp_lane_rules_congestion
 
 ![Global-route usage of release 3.0's rsmp_lane per layer, as a share of the tracks of each gcell edge](doc/images/rsmp_lane_congestion.png)
 
-The partition's power density is drawn by `make images-power` from release
-3.0's final partition layout and the per-instance report of `make
-power-analysis` on it (slow corner, busy window of the idle power
-workload). Each standard cell's power, the mean of the four lanes, is
-placed at its centre in 20 um tiles, and each colour step is 20 mW/mm2 up
-to 200 mW/mm2, the scale on which the next release is drawn as well. The
-standard cells take 19.76 mW, a mean of 23.0 mW/mm2 with a peak of 189.3
-mW/mm2 in one tile, and the two SRAM macros, outlined and left out of the
-map, take 7.99 mW of the 27.75 mW total.
+The partition's power density is drawn by `make images-power` from a
+final partition layout and the per-instance report of `make power-analysis`
+on it (slow corner, busy window of the idle power workload). Each standard
+cell's power, the mean of the four lanes, is placed at its centre in 20 um
+tiles, and both releases are drawn on one scale of 30 mW/mm2 steps up to
+300 mW/mm2. Release 3.0's standard cells take 19.76 mW, a mean of 23.0
+mW/mm2 with a peak of 189.3 mW/mm2 in one tile, and the two SRAM macros,
+outlined and left out of the map, take 7.99 mW of the 27.75 mW total.
+Release 4.0's standard cells take 18.66 mW, a mean of 21.7 mW/mm2, and its
+SRAMs 3.63 mW as the router's power report books them. Its peak of 260.6 mW/mm2 is the
+tile at (1300, 160) um that holds the root buffer of the gated core clock
+(16x), the core clock gate and three upper buffers of the core clock, and it
+raised the scale from 200 mW/mm2.
 
 ![Busy power density of release 3.0's rsmp_lane per 20 um tile, standard cells only, SRAM macros outlined](doc/images/rsmp_lane_power_3_0.png)
+
+![Busy power density of release 4.0's rsmp_lane per 20 um tile, on the same scale](doc/images/rsmp_lane_power_4_0.png)
 
 ## Status
 
