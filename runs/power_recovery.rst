@@ -546,7 +546,10 @@ file (1.076) and other (0.743) in the top.
      - 0.002
 
 The partition's 31,573 fill, tap and antenna cells (31,815 in release 4.0)
-draw no power.
+draw no power. ``make images-power`` draws the partition's standard-cell
+power per 20 um tile for both releases, and the README shows both pictures.
+Release 4.0 peaks at 260.6 mW/mm2 (release 3.0 at 189.3 mW/mm2) in the tile
+of the gated core clock's root buffer, next to the core clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -981,7 +984,7 @@ column gives what release 4.0 measured, in mW for four partitions and the top.
      - release 4.0
      - change measured on 4.0, busy
    * - clock gates on register groups that hold
-     - about 10 mW, up to 9.8 mW more with the correlator, window, write side and Farrow
+     - about 10 mW, more with the correlator, window and write side (up to 7.4 mW) and the Farrow (up to 9.8 mW)
      - correlator, window and loop frequency gated, the register block, register file and loop filter gates taken out again after attempts 1 to 3
      - correlator -1.082, window -0.320, loop -0.254 in four partitions
    * - SRAM reads that repeat a word
