@@ -34,8 +34,11 @@ bench runs, sign-off checks and own checks pass again. C-3 names the test
 for each of its failing cases, and the table holds no result of them yet.
 The rows P-1, P-2 and PR-1 to PR-5 take their power, clock tree and slack
 figures from the runs on release 4.0's layouts in the run record Power
-recovery. Their sign-off results come from release 4.0's build, and where a
-row needs one it names the check and gives no figure yet.
+recovery, and their sign-off results from release 4.0's build at commit
+8f26dd4 (runs/release_4_0.rst), in which the bench runs, the sign-off
+checks rtl and equiv at both levels, the scan shift, clock tree, clock
+phase and own checks pass, and the power recovery and slack correlation
+stand listed.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +532,7 @@ row needs one it names the check and gives no figure yet.
        are held. A mutant that leaves a read enable high changes power
        alone and no compared output, so it can survive, and a draw can fall
        below its bar unseen until the release's sign-off.
-     - minor
+     - serious
      - None in the design. Coverage and the mutant draws of both levels run
        on each RTL change before layout. A bar that fails is listed with
        its survivors and the test that each needs.

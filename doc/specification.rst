@@ -1527,7 +1527,7 @@ Releases
        with spare cells as in release 2.0 and release 2.1's outlines and
        pins; the partition's layout equals release 2.0's
    * - 4.0
-     - see the README
+     - 8f26dd4
      - power recovery with release 3.0's function, pins and outlines: SRAM
        reads only of the words the window takes (section Sample banks),
        clock gates on five register groups of the partition (section Clock

@@ -429,8 +429,8 @@ runs failed with that error, seeds 14 and 44 as well, and the ``ahb`` and
 
 Commit e6a2489 still holds the gates of the partition's register block, the
 top's register file and the loop filter terms, which release 4.0 takes out
-again (commits 6c74c7d and 972d8f7). The runs on release 4.0's RTL are made
-by ``make checks`` in its build, and their results are not given here yet.
+again (commits 6c74c7d and 972d8f7). In release 4.0's build at commit
+8f26dd4 ``make signoff`` ran the twelve runs on its RTL, and all passed.
 
 In the runs by hand this mutant, and a second with the lane-clock window
 synchronizer's first stage never reset, were run on the partition's mutated
@@ -1173,10 +1173,42 @@ the control draw). A bar that fails is listed with each survivor and the
 test that would catch it, and the design is not changed to remove a
 survivor.
 
-Release 4.0's figures come from the coverage and mutant runs of both levels
-in its sign-off runs, and are not given here yet. Sections Coverage and
-Mutants above keep the figures and survivors of the earlier releases, and
-the branches and survivors listed there stay listed.
+Release 4.0's figures come from the sign-off runs of its release build at
+commit 8f26dd4, and the same figures and survivors came from the runs above
+on the same RTL (commit fdd87c6) before its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - first draw
+     - control draw
+     - survivors
+   * - ``rsmp_lane``
+     - 99.4%
+     - 99.1%
+     - 28 of 30
+     - 20 of 20
+     - 2 (a pilot generator bit inverted), 22 (``u_pointer.flags_a_q``
+       never reset)
+   * - ``rsmp_top``
+     - 99.1%
+     - 99.0%
+     - 28 of 30
+     - 18 of 20
+     - 1 (``u_farrow.flags_h2_q`` never reset), 23 (the window's prefetch
+       gate held open), 93 and 95 (control)
+
+Every bar holds. Survivor 23 of the top's draw is the one in release 4.0's
+new logic. With the gate held open the prefetch registers take the bank's
+word in every cycle between a prefetch and the search jump, and no compared
+vector shows it. A test would need a valid output right after a jump that
+follows its prefetch by a step. The bench is held, so the test is named and
+listed, not added. Sections Coverage and Mutants above keep the figures and
+survivors of the earlier releases, and the branches and survivors listed
+there stay listed.
 
 Equivalence
 -----------
@@ -1475,7 +1507,11 @@ enabled at 500 of the 1,000 core cycles in release 4.0. ``make
 power-recovery-use`` also counts each read port's enabled reads and new
 words over the whole RTL workload run (25,001 core cycles, with acquisition,
 six slips and the closed window) and checks the slice against the dump's
-count. It is run by hand and is not part of ``make checks``.
+count. It is run by hand and is not part of ``make checks``. On release
+4.0's layout each read port was enabled in 11,192 to 11,197 of the 25,001
+cycles (44.8%) and returned a new word in 10,940 to 10,943 (43.8%), against
+22,975 (91.9%) and 10,944 to 10,947 in release 3.0 (run record Power
+recovery).
 
 Not checked:
 
