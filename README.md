@@ -87,9 +87,9 @@ and every partition net over 75 um of global route under non-default rules
 (runs/wire_rules.rst). On the partition lane-rules-3 every layer's share
 rose, to 50.6%, 45.5%, 57.7% and 59.1% on Metal2 to Metal5, but every top
 on that partition missed the port register skew bound (0.101 to 0.152 ns),
-so release 3.0 takes no rule. The first picture shows lane-rules-3's ruled
+so releases 3.0 and 4.0 take no rule. The first picture shows lane-rules-3's ruled
 nets (`long_rule` dark green, `clock_rule` red, drawn by `make
-images-rules`), the second release 3.0's partition congestion in the
+images-rules`), the second release 4.0's partition congestion in the
 router's own global route, per layer and 7.2 um gcell, each colour step 10%
 of the tracks that cross a gcell edge after the flow's adjustment, white
 above 100% and grey an SRAM on the layers it blocks. Metal2, Metal3 and
@@ -98,7 +98,7 @@ overflow. The same map of lane-rules-3 is `doc/images/rsmp_lane_rules_congestion
 
 ![rsmp_lane of lane-rules-3, routed with the non-default rules: long_rule nets dark green, clock_rule nets red](doc/images/rsmp_lane_rules.png)
 
-![Global-route usage of release 3.0's rsmp_lane per layer, as a share of the tracks of each gcell edge](doc/images/rsmp_lane_congestion.png)
+![Global-route usage of release 4.0's rsmp_lane per layer, as a share of the tracks of each gcell edge](doc/images/rsmp_lane_congestion.png)
 
 The partition's power density is drawn by `make images-power` from a
 final partition layout and the per-instance report of `make power-analysis`
