@@ -11,9 +11,10 @@ power, mostly in the clock trees. The standard-cell bounds and the idle share
 are met. ``check-power-recovery`` fails on the busy bound and is listed open
 as ``power_recovery`` in the sign-off's pending list.
 
-The figures of release 4.0 come from release 4.0's build (the final
-layouts of commit fdd87c6), on which ``make check-idle-power`` and ``make
-check-power-recovery`` had run. Release 3.0's figures come from release
+The figures of release 4.0 come from ``make check-idle-power`` and ``make
+check-power-recovery`` in its release build at commit 8f26dd4, which gave
+the same figures as a working build of commit fdd87c6 with the same final
+DEF files, on which the analysis below was run. Release 3.0's figures come from release
 3.0's build (commit 4de7c86). Both were measured on the workload's busy
 window (89,784 to 97,284 ns) and idle window (175,883 to 183,383 ns), routed
 and extracted.
@@ -1158,6 +1159,15 @@ not add up to the level's total and on x or z values in a dump, but these
 were not tried one by one. The SRAM count fails on a missing SRAM or pin in
 the dump, an unknown enable at a clock edge, a clock that goes through X, a
 falling-edge energy or a ``when`` condition it cannot parse.
+
+Coverage and the mutant draws (review finding PR-5) ran on attempt 1's RTL
+for the partition (27 of 30 and 19 of 20, survivors 2, 13, 24 and control
+100) and on release 4.0's RTL for both levels at commit fdd87c6 (runs/
+release_4_0.rst). The top's run on attempt 1's RTL and both runs on
+attempt 2's were stopped when the RTL changed again, and the runs on
+release 4.0's RTL ended after its layout had been made, not before.
+Survivor 100 of attempt 1 held the register block's counter gate open on
+every write, which changes no register, and went with that gate.
 
 Not checked:
 
