@@ -1162,8 +1162,8 @@ falling-edge energy or a ``when`` condition it cannot parse.
 
 Coverage and the mutant draws (review finding PR-5) ran on attempt 1's RTL
 for the partition (27 of 30 and 19 of 20, survivors 2, 13, 24 and control
-100) and on release 4.0's RTL for both levels at commit fdd87c6 (runs/
-release_4_0.rst). The top's run on attempt 1's RTL and both runs on
+100) and on release 4.0's RTL for both levels at commit fdd87c6
+(runs/release_4_0.rst). The top's run on attempt 1's RTL and both runs on
 attempt 2's were stopped when the RTL changed again, and the runs on
 release 4.0's RTL ended after its layout had been made, not before.
 Survivor 100 of attempt 1 held the register block's counter gate open on
