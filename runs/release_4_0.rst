@@ -21,7 +21,7 @@ partition and then on the top with ``--record``, and then every own check
 on the final layouts. It took 67 min 58 s on eight cores, beside other work on
 the remaining seven. The two release runs started while the own checks were
 running, side by side on the same build and seven other cores, and took
-RELRUNTIME.
+45 min 8 s, the partition's 41 min 22 s.
 
 The layout is the fourth attempt of the power record (:doc:`power_recovery`):
 its final DEF files equal those of lane-power-4 and top-power-4 byte for
@@ -42,9 +42,10 @@ Verdicts
      - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, faults,
        record
    * - ``rsmp_lane``, ``--release``
-     - RELLANE
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels,
+       faults
    * - ``rsmp_top``, ``--release``
-     - RELTOP
+     - SIGNOFF PASS, 31 passed, not applicable: frozen, rebuilt, faults
    * - own checks, from ``make signoff``
      - every check passes except ``check-power-recovery``,
        ``check-slack-correlation`` and ``check-rc-correlation`` (OPEN, listed
