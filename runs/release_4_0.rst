@@ -53,6 +53,11 @@ Verdicts
    * - ``make signoff``
      - ``signoff: OPEN``, exit 0
 
+The own checks' result lines are in ``signoff/excerpts/own_checks.txt``.
+``signoff lock`` passes: the bench in ``tb/`` and the compared cases are
+the locked copies, and the project keeps its one pending list in
+``signoff/pending``.
+
 The design is not signed off. The busy power misses its target of 85% of
 release 3.0's (110.67 against 108.45 mW), the slack correlation misses on
 seven Farrow endpoints whose routed slack stays above 1.46 ns, and the
