@@ -171,3 +171,16 @@ working build of commit fdd87c6, whose final DEF files equal the release
 build's, on four cores beside the release build. All 113 planted cases
 failed as they must, among them the power-recovery check's fifteen and the
 clock-phase runs' IDLE fault, and make ended with exit 0, in 19 min 59 s.
+
+CI
+--
+
+CI (``make ci`` through ``.ci/run``) on a clean clone of commit
+dcad46f, with an empty HOME, passed 24 of 24 in 17 min 45 s on 15
+cores. A first run on commit 4546351 failed the equivalence of the placed
+partition with its RTL: the proof ended INCONCLUSIVE (golden-x) on the
+correlator's peak scan registers, which read their magnitudes at an index
+past the fourth lag (x in the reference). Commit 296e113 takes an x of the
+reference as any value in that proof (tools/README.rst, section
+Equivalence), and the step then proved the placed partition equal to the
+RTL.

@@ -212,8 +212,8 @@ planted faults, the power-recovery check's planted cases, the sign-off command's
 mutant checks on both levels, the flow through placement of the partition
 with the spare-cell check, its equivalence proof against the RTL and the
 floorplan and scan check, and the sign-off command's early run on both
-levels. It passed 23 of 23 in 18 min 26 s on a clean clone of commit
-454258b with an empty HOME, on 15 cores. `make all` builds both levels to
+levels. It passed 24 of 24 in 17 min 45 s on a clean clone of commit
+dcad46f with an empty HOME, on 15 cores. `make all` builds both levels to
 GDS and writes the hand-off views and the layout pictures, and `make
 signoff` adds the whole sign-off of both levels and every own check.
 
