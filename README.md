@@ -29,8 +29,9 @@ PASS** at `rsmp_lane` and `rsmp_top`, also with `--release`, and every own
 check passes except three, so the design is **not signed off**: the power
 target, the slack correlation and the capacitance correlation stand in
 `signoff/pending` and under Status below. The commits after 8f26dd4 add
-the release's records, documents and pictures and one CI step; no layout
-or sign-off input changes (runs/release_4_0.rst).
+the release's records, documents and pictures, a CI step and a setting of
+CI's equivalence proof; no layout or sign-off input changes
+(runs/release_4_0.rst).
 
 ## Targets and results
 
