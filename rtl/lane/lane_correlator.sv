@@ -101,7 +101,9 @@ module lane_correlator #(
   logic scan_clk;
   logic result_clk;
 
-  assign scan_magnitude = magnitude_q[scan_lag_q];
+  // the count steps past the last lag as the scan ends, and an index past it
+  // reads 0 so that no read of the array leaves its range
+  assign scan_magnitude = (int'(scan_lag_q) < NUM_LAGS) ? magnitude_q[scan_lag_q] : '0;
 
   rsmp_clock_gate u_scan_gate (
     .clk         (clk),
