@@ -120,6 +120,36 @@ check-slack-correlation: $(SLACK)/place.txt $(SLACK)/cts.txt $(SLACK)/route.txt
 	$(PYTHON) scripts/slack_correlation.py --routed $(SLACK)/route.txt --stage place=$(SLACK)/place.txt \
 	  --stage cts=$(SLACK)/cts.txt --settings flow/settings.tcl
 
+# The endpoints that lose most after placement and after the tree, traced
+# through every saved stage of the partition. Each entry is the trace's name,
+# the saved stage and its parasitics: placement estimates, a new global route
+# (on 4_cts, the routes before their repair), extraction, or a SPEF file.
+TRACE := $(CORRELATION)/trace
+TRACE_COUNT ?= 4
+TRACE_RESULTS ?= $(LANE)/results
+TRACE_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow DESIGN_NAME=rsmp_lane RESULTS_DIR=$(TRACE) REPORTS_DIR=$(TRACE) \
+  BLOCKS= BLOCK_VIEWS= CORNERS=slow NUM_CORES=$(CORRELATION_THREADS) SDC_FILE=constraints/rsmp_lane.func.sdc
+TRACE_STAGES := 3_place:3_place:placement 4_1_cts:4_1_cts:placement 4_cts:4_cts:placement \
+  5_1_grt_unrepaired:4_cts:global_route 5_1_grt:5_1_grt:global_route 5_2_route:5_2_route:extract \
+  5_3_fill:5_3_fill:extract 5_4_clock:5_4_clock:extract 5_5_eco:5_5_eco:extract \
+  6_final:6_final:$(TRACE_RESULTS)/6_final.slow.spef
+TRACE_NAMES := $(foreach item,$(TRACE_STAGES),$(firstword $(subst :, ,$(item))))
+
+.PHONY: slack-trace
+slack-trace: $(SLACK)/place.txt $(SLACK)/cts.txt $(SLACK)/route.txt
+	@mkdir -p $(TRACE)
+	$(PYTHON) scripts/slack_trace.py pick --routed $(SLACK)/route.txt --stage place=$(SLACK)/place.txt \
+	  --stage cts=$(SLACK)/cts.txt --count $(TRACE_COUNT) > $(TRACE)/endpoints.txt
+	@for item in $(TRACE_STAGES); do \
+	  name=$${item%%:*}; rest=$${item#*:}; stage=$${rest%%:*}; parasitics=$${rest#*:}; \
+	  $(TRACE_ENV) TRACE_STAGE=$$name TRACE_DB=$(TRACE_RESULTS)/$$stage.odb TRACE_PARASITICS=$$parasitics \
+	    TRACE_ENDPOINTS="$$(cat $(TRACE)/endpoints.txt)" TRACE_OUT=$(TRACE)/$$name.txt \
+	    $(call correlation_session,scripts/slack_trace.tcl,$(TRACE)/$$name.log) || { tail -20 $(TRACE)/$$name.log; exit 1; }; \
+	  tail -1 $(TRACE)/$$name.log; \
+	done
+	$(PYTHON) scripts/slack_trace.py table $(foreach name,$(TRACE_NAMES),--stage $(name)=$(TRACE)/$(name).txt) > $(TRACE)/summary.txt
+	@grep -A$(words $(TRACE_NAMES)) "^stage" $(TRACE)/summary.txt
+
 # the routed table against itself, then a routing whose parasitics are three
 # times the extraction against the clock tree stage
 check-slack-correlation-faults: $(SLACK)/cts.txt $(SLACK)/route.txt

@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+"""The endpoints that lose most slack after placement and after the clock
+tree (pick), and tables of each one's worst setup path through the saved
+stages (table), from the reports that scripts/slack_trace.tcl writes: slack,
+clock arrivals, data delay and each arc's delay, load and routed length."""
+
+import argparse
+import re
+import sys
+
+import slack_correlation
+
+ROW = re.compile(r"^\s*(\d+)?\s+(-?[\d.]+)?\s+(-?[\d.]+)?\s+(-?[\d.]+)\s+(-?[\d.]+) ([\^v]) (\S+) \((\S+)\)\s*$")
+PLAIN = re.compile(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S.*)$")
+PIN = re.compile(r"^  pin (\S+) cell (\S+) at (\S+) (\S+) arrival (\S+) net (\S+) fanout (\S+) routed_um (\S+)$")
+
+
+def fail(message):
+    print(f"FAIL slack trace: {message}")
+    sys.exit(1)
+
+
+def read_stage(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    endpoints = {}
+    current = None
+    for line in lines:
+        if line.startswith("endpoint "):
+            name = line.split()[1]
+            current = endpoints[name] = {"rows": [], "pins": {}, "notes": {}}
+            current["section"] = "launch"
+            continue
+        if current is None:
+            continue
+        match = ROW.match(line)
+        if match:
+            fanout, cap, slew, delay, time, edge, pin, cell = match.groups()
+            current["rows"].append({"pin": pin, "cell": cell, "fanout": fanout, "cap": float(cap) if cap else None,
+                                    "slew": float(slew) if slew else None, "delay": float(delay),
+                                    "time": float(time), "section": current["section"]})
+            if pin.endswith("/D") or pin.endswith("/RESET_B") or pin.endswith("/SCD"):
+                current["section"] = "capture"
+            continue
+        match = PLAIN.match(line)
+        if match:
+            delay, time, what = match.groups()
+            for key in ("library setup time", "clock reconvergence pessimism", "clock uncertainty",
+                        "data required time", "data arrival time", "slack"):
+                if what.startswith(key) and key not in current["notes"]:
+                    current["notes"][key] = float(delay)
+            continue
+        match = PIN.match(line)
+        if match:
+            pin, cell, x, y, arrival, net, fanout, length = match.groups()
+            current["pins"][pin] = {"cell": cell, "x": float(x), "y": float(y), "net": net,
+                                    "fanout": fanout, "length": length}
+            continue
+        if line.startswith("  slack "):
+            current["slack"] = float(line.split()[1])
+    return endpoints
+
+
+def summary(endpoint):
+    rows = endpoint["rows"]
+    launch = [row for row in rows if row["section"] == "launch"]
+    capture = [row for row in rows if row["section"] == "capture"]
+    start = None
+    for index in range(len(launch) - 1):
+        here, after = launch[index]["pin"], launch[index + 1]["pin"]
+        if here.endswith("/CLK") and here.rsplit("/", 1)[0] == after.rsplit("/", 1)[0]:
+            start = index
+    if start is None:
+        fail("no launch clock pin in a path")
+    clock_launch = launch[start]["time"]
+    data = launch[start:]
+    end_time = data[-1]["time"]
+    capture_clock = next((row["time"] for row in reversed(capture) if row["pin"].endswith("/CLK")), None)
+    return {"launch": clock_launch, "data": end_time - clock_launch, "capture": capture_clock,
+            "setup": endpoint["notes"].get("library setup time"),
+            "crpr": endpoint["notes"].get("clock reconvergence pessimism"), "slack": endpoint.get("slack"),
+            "arcs": data}
+
+
+def pick(args):
+    routed, _, _ = slack_correlation.read_slacks(args.routed)
+    worst = sorted(routed, key=lambda pin: (routed[pin], pin))[:args.compared]
+    chosen = []
+    for item in args.stage:
+        name, _, path = item.partition("=")
+        stage, _, _ = slack_correlation.read_slacks(path)
+        losses = sorted(((stage[pin] - routed[pin], pin) for pin in worst if pin in stage), reverse=True)
+        for loss, pin in losses[:args.count]:
+            if pin not in chosen:
+                chosen.append(pin)
+    print(" ".join(chosen))
+
+
+def table(args):
+    stages = []
+    for item in args.stage:
+        name, _, path = item.partition("=")
+        stages.append((name, read_stage(path)))
+    names = list(stages[0][1])
+    if not names:
+        fail(f"stage {stages[0][0]} traces no endpoint")
+    for name, endpoints in stages:
+        if list(endpoints) != names:
+            fail(f"stage {name} traces other endpoints than {stages[0][0]}")
+
+    for endpoint in names:
+        print(f"\n{endpoint}\n")
+        print(f"{'stage':18} {'slack':>7} {'launch':>7} {'capture':>7} {'data':>7} {'setup':>7} {'crpr':>7}")
+        for name, endpoints in stages:
+            result = summary(endpoints[endpoint])
+            if result["slack"] is None:
+                fail(f"stage {name}: no slack for {endpoint}")
+            capture = result["capture"]
+            if capture is not None and capture > args.period / 2:
+                capture -= args.period
+            print(f"{name:18} {result['slack']:7.3f} {result['launch']:7.3f} "
+                  f"{capture if capture is not None else float('nan'):7.3f} {result['data']:7.3f} "
+                  f"{result['setup'] or 0:7.3f} {result['crpr'] or 0:7.3f}")
+
+        # arcs of the data path, stage by stage, matched by pin
+        print()
+        print(f"{'pin':44} {'cell':18}" + "".join(f" {name[:9]:>9}" for name, _ in stages)
+              + "   (arc delay ns, load pF, routed um)")
+        pins = []
+        for name, endpoints in stages:
+            for row in summary(endpoints[endpoint])["arcs"]:
+                if row["pin"] not in pins:
+                    pins.append(row["pin"])
+        for pin in pins:
+            cells = []
+            delays = []
+            loads = []
+            lengths = []
+            places = []
+            for name, endpoints in stages:
+                rows = {row["pin"]: row for row in summary(endpoints[endpoint])["arcs"]}
+                row = rows.get(pin)
+                info = endpoints[endpoint]["pins"].get(pin, {})
+                cells.append(row["cell"] if row else "-")
+                delays.append(f"{row['delay']:9.3f}" if row else f"{'-':>9}")
+                loads.append(f"{row['cap']:9.4f}" if row and row["cap"] is not None else f"{'':>9}")
+                lengths.append(f"{info.get('length', '-'):>9}" if row else f"{'':>9}")
+                places.append(f"{info['x']:.0f},{info['y']:.0f}".rjust(9) if row and info else f"{'':>9}")
+            cell_text = "/".join(dict.fromkeys(cell for cell in cells if cell != "-"))
+            print(f"{pin[:44]:44} {cell_text[:18]:18}" + "".join(delays))
+            if any(load.strip() for load in loads):
+                print(f"{'':63}" + "".join(loads))
+                print(f"{'':63}" + "".join(lengths))
+            print(f"{'':63}" + "".join(places))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    picking = commands.add_parser("pick")
+    picking.add_argument("--routed", required=True)
+    picking.add_argument("--stage", action="append", required=True, metavar="NAME=TABLE")
+    picking.add_argument("--count", type=int, default=4)
+    picking.add_argument("--compared", type=int, default=1000)
+    tabling = commands.add_parser("table")
+    tabling.add_argument("--stage", action="append", required=True, metavar="NAME=REPORT")
+    tabling.add_argument("--period", type=float, default=7.5)
+    args = parser.parse_args()
+    if args.command == "pick":
+        pick(args)
+    else:
+        table(args)
+
+
+if __name__ == "__main__":
+    main()
