@@ -376,14 +376,16 @@ proc clock_latency_range {clock} {
   error "no latency of $clock in: $text"
 }
 
-# buffers at the root of a clock until its latest latency comes within a
-# tenth of a nanosecond of another clock's
+# Buffers at the root of a clock until its latest latency reaches another
+# clock's. The scan path from the leader's lockup latch into the follower's
+# first flop has only the quarter period between the two edges, so the
+# follower must not end early.
 proc delay_clock_root {clock leader buffer_cell} {
   set block [ord::get_db_block]
   set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
   set target [lindex [clock_latency_range $leader] 1]
   set added 0
-  while {[lindex [clock_latency_range $clock] 1] < $target - 0.1} {
+  while {[lindex [clock_latency_range $clock] 1] < $target} {
     if {$added >= 40} {
       error "delay_clock_root: $clock still early after $added buffers"
     }
