@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """The endpoints that lose most slack after placement and after the clock
-tree (pick), and tables of each one's worst setup path through the saved
+tree (pick), the cells that a stage moved (moves), and tables of each one's worst setup path through the saved
 stages (table), from the reports that scripts/slack_trace.tcl writes: slack,
 clock arrivals, data delay and each arc's delay, load and routed length."""
 
@@ -12,6 +12,7 @@ import slack_correlation
 
 ROW = re.compile(r"^\s*(\d+)?\s+(-?[\d.]+)?\s+(-?[\d.]+)?\s+(-?[\d.]+)\s+(-?[\d.]+) ([\^v]) (\S+) \((\S+)\)\s*$")
 PLAIN = re.compile(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S.*)$")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN = re.compile(r"^  pin (\S+) cell (\S+) at (\S+) (\S+) arrival (\S+) net (\S+) fanout (\S+) routed_um (\S+)$")
 
 
@@ -156,6 +157,49 @@ def table(args):
             print(f"{'':63}" + "".join(places))
 
 
+def placed_cells(path):
+    cells = {}
+    units = None
+    inside = False
+    try:
+        channel = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in channel:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            match = COMPONENT.match(line)
+            if match:
+                name, cell, x, y = match.groups()
+                cells[name] = (cell, int(x), int(y))
+    if not cells or units is None:
+        fail(f"{path}: no placed component or no distance units")
+    return cells, units
+
+
+def moves(args):
+    before, units = placed_cells(args.before)
+    after, _ = placed_cells(args.after)
+    moved = []
+    for name, (cell, x, y) in before.items():
+        if name in after and "_gate.u_gate" not in name:
+            distance = (abs(after[name][1] - x) + abs(after[name][2] - y)) / units
+            if distance > 0:
+                moved.append((distance, name))
+    moved.sort(reverse=True)
+    added = len(set(after) - set(before))
+    counts = [sum(distance > limit for distance, _ in moved) for limit in (0, 5, 20)]
+    print(f"{args.name}: {added} cells added, {counts[0]} moved, {counts[1]} by over 5 um, "
+          f"{counts[2]} by over 20 um (clock gates left out)")
+    if moved:
+        print(f"{args.name}: farthest " + ", ".join(f"{name} {distance:.1f} um" for distance, name in moved[:5]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -164,12 +208,18 @@ def main():
     picking.add_argument("--stage", action="append", required=True, metavar="NAME=TABLE")
     picking.add_argument("--count", type=int, default=4)
     picking.add_argument("--compared", type=int, default=1000)
+    moving = commands.add_parser("moves")
+    moving.add_argument("--name", required=True)
+    moving.add_argument("--before", required=True)
+    moving.add_argument("--after", required=True)
     tabling = commands.add_parser("table")
     tabling.add_argument("--stage", action="append", required=True, metavar="NAME=REPORT")
     tabling.add_argument("--period", type=float, default=7.5)
     args = parser.parse_args()
     if args.command == "pick":
         pick(args)
+    elif args.command == "moves":
+        moves(args)
     else:
         table(args)
 
