@@ -133,6 +133,7 @@ TRACE_STAGES := 3_place:3_place:placement 4_1_cts:4_1_cts:placement 4_cts:4_cts:
   5_1_grt_unrepaired:4_cts:global_route 5_1_grt:5_1_grt:global_route 5_2_route:5_2_route:extract \
   5_3_fill:5_3_fill:extract 5_4_clock:5_4_clock:extract 5_5_eco:5_5_eco:extract \
   6_final:6_final:$(TRACE_RESULTS)/6_final.slow.spef
+TRACE_ROUTED := 5_2_route 5_4_clock 5_5_eco 6_final
 TRACE_SAVED := 4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fill 5_4_clock 5_5_eco 6_final
 TRACE_NAMES := $(foreach item,$(TRACE_STAGES),$(firstword $(subst :, ,$(item))))
 
@@ -148,7 +149,8 @@ slack-trace: $(SLACK)/place.txt $(SLACK)/cts.txt $(SLACK)/route.txt
 	    $(call correlation_session,scripts/slack_trace.tcl,$(TRACE)/$$name.log) || { tail -20 $(TRACE)/$$name.log; exit 1; }; \
 	  tail -1 $(TRACE)/$$name.log; \
 	done
-	$(PYTHON) scripts/slack_trace.py table $(foreach name,$(TRACE_NAMES),--stage $(name)=$(TRACE)/$(name).txt) > $(TRACE)/summary.txt
+	$(PYTHON) scripts/slack_trace.py table $(foreach name,$(TRACE_NAMES),--stage $(name)=$(TRACE)/$(name).txt) \
+	  $(foreach name,$(TRACE_ROUTED),--layers $(name)=$(TRACE_RESULTS)/$(name).def) > $(TRACE)/summary.txt
 	@grep -A$(words $(TRACE_NAMES)) "^stage" $(TRACE)/summary.txt
 	@set -e; previous=3_place; for stage in $(TRACE_SAVED); do \
 	  $(PYTHON) scripts/slack_trace.py moves --name $$stage --before $(TRACE_RESULTS)/$$previous.def \

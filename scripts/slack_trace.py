@@ -13,6 +13,9 @@ import slack_correlation
 ROW = re.compile(r"^\s*(\d+)?\s+(-?[\d.]+)?\s+(-?[\d.]+)?\s+(-?[\d.]+)\s+(-?[\d.]+) ([\^v]) (\S+) \((\S+)\)\s*$")
 PLAIN = re.compile(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S.*)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+CLOCK = re.compile(r"^  (launch|capture) clock (\S+) arrival\s*(\S*)$")
+DRIVER = re.compile(r"^    driver (\S+) cell (\S+) at \S+ \S+ arrival (\S*) net ")
+SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(Metal\d|TopMetal\d)\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*(?:-?\d+\s*)?\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)")
 PIN = re.compile(r"^  pin (\S+) cell (\S+) at (\S+) (\S+) arrival (\S+) net (\S+) fanout (\S+) routed_um (\S+)$")
 
 
@@ -31,7 +34,7 @@ def read_stage(path):
     for line in lines:
         if line.startswith("endpoint "):
             name = line.split()[1]
-            current = endpoints[name] = {"rows": [], "pins": {}, "notes": {}}
+            current = endpoints[name] = {"rows": [], "pins": {}, "notes": {}, "clocks": {}}
             current["section"] = "launch"
             continue
         if current is None:
@@ -61,6 +64,17 @@ def read_stage(path):
             continue
         if line.startswith("  slack "):
             current["slack"] = float(line.split()[1])
+            continue
+        match = CLOCK.match(line)
+        if match:
+            role, pin, arrival = match.groups()
+            current["clocks"][role] = {"pin": pin, "arrival": arrival, "drivers": []}
+            current["role"] = role
+            continue
+        match = DRIVER.match(line)
+        if match and current.get("role"):
+            name, cell, arrival = match.groups()
+            current["clocks"][current["role"]]["drivers"].append((name, cell, arrival))
     return endpoints
 
 
@@ -99,6 +113,69 @@ def pick(args):
     print(" ".join(chosen))
 
 
+def net_layers(path, nets):
+    """Routed length per layer, in um, of the named nets of a DEF file."""
+    lengths = {}
+    units = None
+    inside = False
+    current = None
+    try:
+        channel = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in channel:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("NETS"):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside:
+            fields = line.split()
+            if fields[:1] == ["-"]:
+                current = fields[1] if fields[1] in nets else None
+                if current:
+                    lengths[current] = {}
+                continue
+            if current is None:
+                continue
+            match = SEGMENT.search(line)
+            if match:
+                layer, x1, y1, x2, y2 = match.groups()
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                length = abs(int(x2) - int(x1)) + abs(int(y2) - int(y1))
+                lengths[current][layer] = lengths[current].get(layer, 0) + length
+    if units is None:
+        fail(f"{path}: no distance units")
+    return {net: {layer: length / units for layer, length in layers.items()} for net, layers in lengths.items()}
+
+
+def history(pin, stages):
+    """Where a pin's cell first appears, and the stages that resized or moved it."""
+    events = []
+    previous = None
+    for name, endpoints in stages:
+        found = None
+        for endpoint in endpoints.values():
+            if pin in endpoint["pins"]:
+                found = endpoint["pins"][pin]
+                break
+        if found is None:
+            continue
+        if previous is None:
+            if name != stages[0][0]:
+                events.append(f"in {name}")
+        else:
+            if found["cell"] != previous["cell"]:
+                events.append(f"sized {name}")
+            moved = abs(found["x"] - previous["x"]) + abs(found["y"] - previous["y"])
+            if moved > 0:
+                events.append(f"moved {moved:.1f} um {name}")
+        previous = found
+    return ", ".join(events)
+
+
 def table(args):
     stages = []
     for item in args.stage:
@@ -110,6 +187,12 @@ def table(args):
     for name, endpoints in stages:
         if list(endpoints) != names:
             fail(f"stage {name} traces other endpoints than {stages[0][0]}")
+    layer_files = []
+    for item in args.layers or []:
+        name, _, path = item.partition("=")
+        if name not in dict(stages):
+            fail(f"--layers {item}: no such stage")
+        layer_files.append((name, path))
 
     for endpoint in names:
         print(f"\n{endpoint}\n")
@@ -124,6 +207,37 @@ def table(args):
             print(f"{name:18} {result['slack']:7.3f} {result['launch']:7.3f} "
                   f"{capture if capture is not None else float('nan'):7.3f} {result['data']:7.3f} "
                   f"{result['setup'] or 0:7.3f} {result['crpr'] or 0:7.3f}")
+
+        # the leaf and the buffer above it at launch and capture
+        print()
+        for role in ("launch", "capture"):
+            print(f"{role} clock, leaf and the buffer above it, arrival at the register ns")
+            for name, endpoints in stages:
+                clock = endpoints[endpoint]["clocks"].get(role)
+                if clock is None:
+                    fail(f"stage {name}: no {role} clock for {endpoint}")
+                drivers = [(driver, cell) for driver, cell, _ in clock["drivers"] if not cell.startswith("sg13g2_sdf")]
+                text = ", ".join(f"{driver} {cell}" for driver, cell in drivers[:2]) or "ideal"
+                print(f"  {name:18} {clock['arrival'] or '-':>8}  {text}")
+
+        # routed layers of the path's nets
+        if layer_files:
+            print()
+            print("routed length by layer, um")
+            for name, path in layer_files:
+                nets = set()
+                for row in summary(dict(stages)[name][endpoint])["arcs"]:
+                    info = dict(stages)[name][endpoint]["pins"].get(row["pin"])
+                    if info and info["net"] != "-":
+                        nets.add(info["net"])
+                layers = net_layers(path, nets)
+                total = {}
+                for net in layers.values():
+                    for layer, length in net.items():
+                        total[layer] = total.get(layer, 0) + length
+                print(f"  {name:18} " + ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(total.items())))
+                for net in sorted(layers, key=lambda net: -sum(layers[net].values()))[:6]:
+                    print(f"    {net:40} " + ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(layers[net].items())))
 
         # arcs of the data path, stage by stage, matched by pin
         print()
@@ -155,6 +269,9 @@ def table(args):
                 print(f"{'':63}" + "".join(loads))
                 print(f"{'':63}" + "".join(lengths))
             print(f"{'':63}" + "".join(places))
+            changes = history(pin, [(name, {endpoint: endpoints[endpoint]}) for name, endpoints in stages])
+            if changes:
+                print(f"{'':63}{changes}")
 
 
 def placed_cells(path):
@@ -215,6 +332,7 @@ def main():
     tabling = commands.add_parser("table")
     tabling.add_argument("--stage", action="append", required=True, metavar="NAME=REPORT")
     tabling.add_argument("--period", type=float, default=7.5)
+    tabling.add_argument("--layers", action="append", metavar="NAME=DEF", help="a routed stage's DEF")
     args = parser.parse_args()
     if args.command == "pick":
         pick(args)

@@ -83,10 +83,9 @@ foreach endpoint $endpoints {
 
   # the launch and capture clock pins, and each buffer on their clock paths
   set start [get_property $path startpoint]
-  foreach {role clock_pin} [list launch [get_full_name $start] capture $endpoint] {
-    if {$role eq "capture"} {
-      set clock_pin [get_full_name [get_pins -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "direction == input && is_clock"]]
-    }
+  foreach {role data_pin} [list launch [get_full_name $start] capture $endpoint] {
+    set clock_pin [get_full_name [get_pins -of_objects [get_cells -of_objects [get_pins $data_pin]] \
+      -filter "direction == input && is_clock"]]
     set arrival_text ""
     catch {set arrival_text [pin_clock_arrival $clock_pin core_clk slow]}
     puts $channel "  $role clock $clock_pin arrival $arrival_text"
