@@ -447,9 +447,9 @@ check-requests-meet: $(MEET)/rtl.log
 # tests/cases/requests_meet/make_bad.py: STATUS and UNDERFLOWS clears that win
 # over an update in the same cycle, a wait of 6 on entry to ACQUIRE, an
 # interrupt level three core cycles slower, an underflow that also sets
-# COUNT_FLAG, and an interrupt level that takes the OVERFLOW flags unmasked or
-# with the IRQ_MASK of the cycle before
-MEET_FAULTS := clears short_wait slow_irq underflow_count overflow_unmasked overflow_old_mask
+# COUNT_FLAG, an interrupt level that takes the OVERFLOW flags unmasked or
+# with the IRQ_MASK of the cycle before, and irq one hclk register later
+MEET_FAULTS := clears short_wait slow_irq underflow_count overflow_unmasked overflow_old_mask hclk_irq
 
 $(MEET)/bad_%/files.f: FORCE
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad_$* --fault $*

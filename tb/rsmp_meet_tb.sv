@@ -1105,12 +1105,16 @@ module rsmp_meet_tb;
   endtask
 
   // The interrupt level register starts at start and toggles on each of the given core edges. irq keeps the
-  // old level after the first hclk edge that follows a change and has the new one after the third, so the
-  // second may show either.
+  // old level after the first hclk edge that follows a change and has the new one after the second. The
+  // third is allowed only where the synchronizer's first stage can miss the change, that is where the first
+  // hclk edge comes less than SYNC_MISS_PS after it, so only there may the second edge show either.
+  localparam int SYNC_MISS_PS = 1000;
+
   task automatic check_irq(input string what, input logic start, input longint changes [$]);
     logic expected;
     logic either;
     int after;
+    longint first_ps;
 
     irq_recording = 1'b0;
     if (irq_edge_ps.size() == 0 || (changes.size() > 0 && irq_edge_ps[0] > core_edge_ps(changes[0])))
@@ -1120,10 +1124,14 @@ module rsmp_meet_tb;
       either = 1'b0;
       foreach (changes[c]) begin
         after = 0;
+        first_ps = -1;
         for (int j = 0; j <= i; j++)
-          if (irq_edge_ps[j] > core_edge_ps(changes[c]))
+          if (irq_edge_ps[j] > core_edge_ps(changes[c])) begin
             after++;
-        if (after >= 3) begin
+            if (first_ps < 0)
+              first_ps = irq_edge_ps[j];
+          end
+        if (after >= 3 || (after == 2 && first_ps - core_edge_ps(changes[c]) >= SYNC_MISS_PS)) begin
           expected = !expected;
           either = 1'b0;
         end else if (after == 2)

@@ -12,6 +12,7 @@ overflow_unmasked: the interrupt level takes the OVERFLOW flags whatever
 their IRQ_MASK bits.
 overflow_old_mask: the interrupt level takes the OVERFLOW flags with the
 IRQ_MASK bits of the cycle before.
+hclk_irq: irq passes through one more hclk register after its synchronizer.
 
 Writes the copy under OUT and the file list OUT/files.f.
 """
@@ -75,6 +76,20 @@ FAULTS = {
                 "      irq_level <= irq_enable_q && (status_q & irq_mask_q) != '0;",
                 "      irq_mask_before_q <= irq_mask_q;\n"
                 "      irq_level <= irq_enable_q && (status_q & {irq_mask_q[15:8], irq_mask_before_q[7:4], irq_mask_q[3:0]}) != '0;",
+            ),
+        ],
+    },
+    "hclk_irq": {
+        "rtl/top/top_ahb_slave.sv": [
+            (
+                "  rsmp_sync u_irq_sync (",
+                "  logic irq_synced;\n\n  rsmp_sync u_irq_sync (",
+            ),
+            (
+                "    .d     (irq_level),\n    .q     (irq)\n  );",
+                "    .d     (irq_level),\n    .q     (irq_synced)\n  );\n\n"
+                "  always_ff @(posedge hclk or negedge reset_n)\n"
+                "    if (!reset_n)\n      irq <= 1'b0;\n    else\n      irq <= irq_synced;",
             ),
         ],
     },
