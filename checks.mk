@@ -479,13 +479,27 @@ $(SETTLE)/rtl.log: FORCE
 	@mkdir -p $(SETTLE)
 	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=settle $(CASE_ROOT_ARG))
 
-check-marker-record: $(SETTLE)/rtl.log
+# and the cycle of every record after a restart against the model's, in the
+# cases with a resync, a window opening, a lane reset and a core reset
+RECORD_CASES := resync window resets settle workload
+
+$(SETTLE)/probe/%.log: FORCE
+	@mkdir -p $(SETTLE)/probe
+	$(call simulate,$(SOURCE_PREFIX)scripts/marker_record_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_marker_record_probe,$@,+test=$* $(CASE_ROOT_ARG))
+
+check-marker-record: $(SETTLE)/rtl.log $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	$(PYTHON) scripts/bench_verdict.py $< --test settle
+	$(PYTHON) scripts/marker_record.py $(RECORD_CASES:%=$(SETTLE)/probe/%.log) --model $(SOURCE_PREFIX)model \
+	  --case-root $(SOURCE_PREFIX)$(CASES)
 
 # the same run against the expectation of a model that takes the toggle one
-# cycle late, and on a copy of the RTL whose ACQUIRE records it one cycle early
-check-marker-record-faults:
+# cycle late, and on a copy of the RTL whose ACQUIRE records it one cycle early;
+# the records against a model copy that records seven cycles after every restart
+check-marker-record-faults: $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	@mkdir -p $(CHECKS)/faults $(SETTLE)
+	$(PYTHON) $(CASES)/marker_record/make_bad.py $(SETTLE)/every_restart
+	$(call expect_failure,marker_record_every_restart,$(PYTHON) scripts/marker_record.py \
+	  $(RECORD_CASES:%=$(SETTLE)/probe/%.log) --model $(SETTLE)/every_restart/model --case-root $(CASES))
 	$(PYTHON) $(CASES)/settle/make_bad.py $(SETTLE)/late_toggle
 	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(SETTLE)/late_toggle.log,+test=settle +case=../../$(SETTLE)/late_toggle)
 	$(call expect_failure,marker_record_late_toggle,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/late_toggle.log --test settle)

@@ -24,6 +24,18 @@ FREQ_MAX = (1 << 23) - 1
 DUMP_LENGTH = 256
 UPDATE_DELAY = 32
 SETTLE_CYCLES = 7
+
+# Cycles from the read side's first running cycle to the record of the marker
+# toggle, where the restart is not a resync or a fill failure. The RTL restarts
+# in the cycle in which the partition's window register first reads open, one
+# before the gated clock runs. Out of a lane reset it counts its wait of 7 from
+# the release of its two-stage reset synchronizer, one cycle before the end of
+# lane_reset here, and the first cycle out of reset holds the wait of 7. After
+# the core reset the partition's window register is cleared too, and the
+# window copy reaches it two cycles after the read side leaves reset here.
+RECORD_AFTER_OPENING = SETTLE_CYCLES - 1
+RECORD_AFTER_LANE_RESET = SETTLE_CYCLES - 2
+RECORD_AFTER_CORE_RESET = SETTLE_CYCLES + 2
 FILL_MIN = 4
 FILL_MAX = 500
 MARKER_FILL_LIMIT = 448
@@ -354,6 +366,7 @@ class ReadSide:
         self.underflows = 0
         self.peak = None
         self.move = 0
+        self.reset_cause = "core"
         self.reset()
 
     def reset(self):
@@ -371,6 +384,7 @@ class ReadSide:
     # mu and freq hold through acquisition until the epoch index clears them
     def _clear_loop(self):
         self.entry = None
+        self.settle_end = None
         self.dropped_cycle = None
         self.reference = None
         self.parked = None
@@ -378,10 +392,11 @@ class ReadSide:
         self.dump = None
         self.update = None
 
-    def enter_acquire(self, cycle):
+    def enter_acquire(self, cycle, settle=SETTLE_CYCLES):
         self._clear_loop()
         self.phase = PHASE_ACQUIRE
         self.entry = cycle
+        self.settle_end = cycle + settle
         self.request = 0
 
     def start_dump(self, kind):
@@ -470,6 +485,7 @@ class Simulation:
         self.count_sync = [None] * 4
         self.qualify_open = [False] * 4
         self.fill_warned = [False] * 4
+        self.records = []
 
     def edge(self, cycle):
         return self.core_first + cycle * self.core_period
@@ -609,6 +625,7 @@ class Simulation:
         if self.part_reset[t] or self.lane_reset[number][t]:
             if side.phase != PHASE_RESET:
                 side.reset()
+            side.reset_cause = "core" if self.part_reset[t] else "lane"
             self.request[number][t + 1] = 0
             self.state[number][t] = STATE_RESET
             return
@@ -621,8 +638,10 @@ class Simulation:
             return
 
         self.running[number][t] = True
-        if side.phase in (PHASE_RESET, PHASE_IDLE):
-            side.enter_acquire(t)
+        if side.phase == PHASE_RESET:
+            side.enter_acquire(t, RECORD_AFTER_CORE_RESET if side.reset_cause == "core" else RECORD_AFTER_LANE_RESET)
+        elif side.phase == PHASE_IDLE:
+            side.enter_acquire(t, RECORD_AFTER_OPENING)
         segment = timeline.segment_at(self.edge(t))
         if side.view is None or side.view.segment is not segment:
             side.view = LaneView(segment)
@@ -721,8 +740,9 @@ class Simulation:
 
     def _acquire(self, side, view, t, epoch_in):
         number = side.lane
-        settle_end = side.entry + SETTLE_CYCLES
+        settle_end = side.settle_end
         if t == settle_end:
+            self.records.append((t, number))
             side.reference = view.markers_seen
             for visible, _ in view.segment["markers"]:
                 if abs(visible - settle_end) <= DECISION_MARGIN:

@@ -213,6 +213,24 @@ def test_marker_in_the_record_cycle():
     assert late[early, 0] == first[early, 0]
 
 
+# Cycles in which the RTL's read sides record the marker toggle, from
+# scripts/marker_record_probe.sv (make check-marker-record): after the core
+# reset, a resync, a window opening and lane 2's reset
+RTL_RECORDS = {
+    "resync": {lane: [32, 211, 3212] for lane in range(4)},
+    "window": {lane: [32, 3533, 5633, 8333, 11533, 12873] for lane in range(4)},
+    "resets": {0: [32, 5132], 1: [32, 5132], 2: [32, 2516, 5132], 3: [32, 5132]},
+}
+
+
+def test_record_cycles_of_the_rtl():
+    for name, lanes in RTL_RECORDS.items():
+        simulation, _ = model.simulate(case_dir(name))
+        for lane, cycles in lanes.items():
+            recorded = sorted(cycle for cycle, number in simulation.records if number == lane)
+            assert recorded == cycles, f"{name} lane {lane}: {recorded}, the RTL {cycles}"
+
+
 # interrupt mask
 
 def test_interrupt_rule():
