@@ -720,13 +720,15 @@ LOCK_MEET_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked h
 lock_case_skew_limit_unlocked := lock_next_transfer
 lock_case_epoch_len_unlocked := lock_next_transfer
 lock_case_epoch_load_unlocked := lock_next_transfer
-lock_case_hresetn_clears := lock_after_reset lock_write_hresetn lock_set_hresetn
+lock_case_hresetn_clears := lock_after_reset lock_write_hresetn lock_set_hresetn lock_write_reset_sweep \
+  lock_set_reset_sweep
 lock_case_power_on_clears := lock_write_core_reset lock_set_core_reset
 lock_case_drops_irq_en := lock_next_transfer
 lock_case_drops_resync_arm := lock_resync_clear
 lock_case_no_readback := lock_resync_clear
-lock_case_lock_set_late := lock_set_hresetn
-lock_case_request_kept := lock_write_core_reset lock_set_hresetn lock_set_core_reset
+lock_case_lock_set_late := lock_set_hresetn lock_set_reset_sweep
+lock_case_request_kept := lock_write_core_reset lock_set_hresetn lock_set_core_reset lock_write_reset_sweep \
+  lock_set_reset_sweep
 
 LOCK_MODEL_FAULTS := model_skew_limit_unlocked model_no_readback model_zero_write_clears model_reset_keeps \
   model_drops_irq_en

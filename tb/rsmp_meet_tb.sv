@@ -1883,6 +1883,7 @@ module rsmp_meet_tb;
   // it, offset 0 comes after the write acted. Each reset is released after its minimum length. RESET_ALL
   // asserts hresetn, core_rst_n and every lane reset at once.
   localparam int RESET_ALL = 3;
+  localparam int RESET_LANES = 4;
   localparam logic [31:0] LOCKED_KEPT [3] = '{32'h0000_03c3, 32'h0000_00aa, 32'h0001_2345};
   localparam logic [31:0] LOCKED_RESET [3] = '{32'd999, 32'd0, 32'h0003_ffff};
   localparam logic [31:0] CTRL_ALL = CTRL_LOCK | CTRL_IRQ_EN | CTRL_RESYNC_ARM;
@@ -1891,6 +1892,7 @@ module rsmp_meet_tb;
     case (kind)
       RESET_AHB: return "hresetn";
       RESET_CORE: return "core_rst_n";
+      RESET_LANES: return "every lane reset";
       default: return "every reset";
     endcase
   endfunction
@@ -1901,7 +1903,7 @@ module rsmp_meet_tb;
       hresetn = 1'b0;
     if (kind == RESET_CORE || kind == RESET_ALL)
       core_rst_n = 1'b0;
-    if (kind == RESET_ALL)
+    if (kind == RESET_ALL || kind == RESET_LANES)
       lane_rst_n = '0;
     fork
       if (kind == RESET_AHB || kind == RESET_ALL) begin
@@ -1916,7 +1918,7 @@ module rsmp_meet_tb;
         #1ns;
         core_rst_n = 1'b1;
       end
-      if (kind == RESET_ALL)
+      if (kind == RESET_ALL || kind == RESET_LANES)
         for (int k = 0; k < 4; k++)
           fork
             automatic int lane = k;
@@ -1931,20 +1933,21 @@ module rsmp_meet_tb;
     wait (lane_rst_n === 4'hf);
   endtask
 
-  // the write ends without a response when hresetn falls, and with ERROR on core_rst_n alone
-  task automatic write_with_reset(input logic [11:0] address, input logic [31:0] data, input int kind,
-                                  input int offset, input string what);
-    longint target;
-    longint toggle_ps;
+  // address phase of a write placed to act on core edge target
+  function automatic longint write_address_ps(input longint target);
+    return core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2 - HCLK_PERIOD_PS;
+  endfunction
+
+  // a write placed to act on core edge target, with the reset asserted 1 ns after edge target + offset
+  task automatic placed_write_with_reset(input logic [11:0] address, input logic [31:0] data, input int kind,
+                                         input int offset, input string what, output longint target,
+                                         output ahb_result_t result);
     longint address_ps;
     longint phase_ps;
     logic [31:0] unused;
-    ahb_result_t result;
-    ahb_result_t expected;
 
     target = core_cycle + 30;
-    toggle_ps = core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2;
-    address_ps = toggle_ps - HCLK_PERIOD_PS;
+    address_ps = write_address_ps(target);
     @(posedge hclk);
     #1ns;
     if (address_ps < hclk_rise_ps + HCLK_PERIOD_PS)
@@ -1960,6 +1963,16 @@ module rsmp_meet_tb;
     join
     if (phase_ps != address_ps)
       report_error($sformatf("%s: address phase at %0d ps, placed at %0d ps", what, phase_ps, address_ps));
+  endtask
+
+  // the write ends without a response when hresetn falls, and with ERROR on core_rst_n alone
+  task automatic write_with_reset(input logic [11:0] address, input logic [31:0] data, input int kind,
+                                  input int offset, input string what);
+    longint target;
+    ahb_result_t result;
+    ahb_result_t expected;
+
+    placed_write_with_reset(address, data, kind, offset, what, target, result);
     expected = kind == RESET_CORE ? ERROR : ABORTED;
     if (result != expected)
       report_error($sformatf("%s: ended %s, expected %s", what, result.name(), expected.name()));
@@ -2017,6 +2030,95 @@ module rsmp_meet_tb;
         expect_register(ADDR_CTRL, '1, ctrl, {what, ", CTRL 100 cycles later"});
         reg_write(ADDR_EPOCH_LOAD, LOCKED_WRITTEN[1]);
         expect_register(ADDR_EPOCH_LOAD, '1, ctrl[2] ? load : LOCKED_WRITTEN[1], {what, ", EPOCH_LOAD written after"});
+        clear_lock(what);
+      end
+    case_end();
+  endtask
+
+  // Each reset asserted 1 ns after every core edge from the cycle of a locked write's address phase to the
+  // cycle after its data phase ends, so also while the request toggle is in the synchronizer. Core edges
+  // come every 7.5 ns, so every hclk cycle of the write holds at least two of the points. The data phase
+  // ends on the hclk edge found by a placed write without a reset, which every placed write shares.
+  localparam int SWEEP_KINDS [4] = '{RESET_AHB, RESET_CORE, RESET_LANES, RESET_ALL};
+
+  longint sweep_end_ps = -1;
+
+  task automatic measure_write_end(input logic [11:0] address, input logic [31:0] data);
+    longint target;
+    target = core_cycle + 30;
+    write_on_edge(address, data, target);
+    sweep_end_ps = write_address_ps(target) + longint'(u_ahb.wait_cycles) * HCLK_PERIOD_PS - core_edge_ps(target);
+    $display("a placed write's data phase ends %0d ps after its edge", sweep_end_ps);
+  endtask
+
+  // a reset before the data phase's last hclk edge ends the write without a response, or with ERROR for
+  // core_rst_n alone, and a lane reset leaves it as it is
+  function automatic ahb_result_t swept_result(input int kind, input int offset);
+    if (kind == RESET_LANES || core_edge_ps(offset) + 1000 - core_edge_ps(0) > sweep_end_ps)
+      return OKAY;
+    return kind == RESET_CORE ? ERROR : ABORTED;
+  endfunction
+
+  task automatic case_lock_reset_sweep(input string name, input logic sets_lock);
+    longint first;
+    longint last;
+    longint target;
+    int n;
+    logic [11:0] address;
+    logic [31:0] written;
+    logic [31:0] ctrl;
+    logic [31:0] value;
+    logic cleared;
+    logic [31:0] data;
+    ahb_result_t result;
+    string what;
+    string problems;
+
+    case_begin(name);
+    reg_write(ADDR_CTRL, CTRL_LOCK);
+    measure_write_end(ADDR_EPOCH_LOAD, LOCKED_WRITTEN[1]);
+    clear_lock("before the sweep");
+    first = (write_address_ps(0) - core_edge_ps(0)) / CORE_PERIOD_PS - 1;
+    last = sweep_end_ps / CORE_PERIOD_PS + 1;
+    foreach (SWEEP_KINDS[k])
+      for (longint offset = first; offset <= last; offset++) begin
+        n = sets_lock ? 1 : int'((offset - first) % 3);
+        address = sets_lock ? ADDR_CTRL : LOCKED_ADDRESS[n];
+        written = sets_lock ? CTRL_ALL : LOCKED_WRITTEN[n];
+        what = $sformatf("%s write with %s 1 ns after edge %0d of the write", sets_lock ? "CTRL" : LOCKED_NAME[n],
+                         reset_in_write_name(SWEEP_KINDS[k]), offset);
+        cleared = SWEEP_KINDS[k] == RESET_CORE || SWEEP_KINDS[k] == RESET_ALL;
+        reg_write(LOCKED_ADDRESS[n], LOCKED_KEPT[n]);
+        if (!sets_lock)
+          reg_write(ADDR_CTRL, CTRL_LOCK);
+        placed_write_with_reset(address, written, SWEEP_KINDS[k], int'(offset), what, target, result);
+        wait_hclk_cycles(8);
+
+        // hresetn keeps LOCK and performs the CTRL write only from its fourth edge on; one error a point,
+        // so that a fault leaves the bench's error limit to the later points
+        if (cleared)
+          ctrl = 32'h0;
+        else if (!sets_lock)
+          ctrl = CTRL_LOCK;
+        else
+          ctrl = SWEEP_KINDS[k] == RESET_LANES || offset >= 0 ? CTRL_ALL : 32'h0;
+        value = cleared ? LOCKED_RESET[n] : LOCKED_KEPT[n];
+        problems = "";
+        if (result != swept_result(SWEEP_KINDS[k], int'(offset)))
+          problems = {problems, $sformatf(", ended %s where %s is due", result.name(),
+                                          swept_result(SWEEP_KINDS[k], int'(offset)).name())};
+        reg_read(ADDR_CTRL, data);
+        if (data !== ctrl)
+          problems = {problems, $sformatf(", CTRL %h where %h is due", data, ctrl)};
+        reg_read(LOCKED_ADDRESS[n], data);
+        if (data !== value)
+          problems = {problems, $sformatf(", %s %h where %h is due", LOCKED_NAME[n], data, value)};
+        reg_write(LOCKED_ADDRESS[n], LOCKED_WRITTEN[n]);
+        reg_read(LOCKED_ADDRESS[n], data);
+        if (data !== (ctrl[2] ? value : LOCKED_WRITTEN[n] & LOCKED_MASK[n]))
+          problems = {problems, $sformatf(", %s %h after a write of %h", LOCKED_NAME[n], data, LOCKED_WRITTEN[n])};
+        if (problems != "")
+          report_error({what, problems});
         clear_lock(what);
       end
     case_end();
@@ -2093,6 +2195,10 @@ module rsmp_meet_tb;
     case_lock_write_reset("lock_write_core_reset", '{RESET_CORE, RESET_ALL});
     case_lock_set_reset("lock_set_hresetn", '{RESET_AHB});
     case_lock_set_reset("lock_set_core_reset", '{RESET_CORE, RESET_ALL});
+
+    // every reset at every core cycle of a locked write and of the write that sets LOCK
+    case_lock_reset_sweep("lock_write_reset_sweep", 1'b0);
+    case_lock_reset_sweep("lock_set_reset_sweep", 1'b1);
 
     run_over = 1'b1;
     $display("CASES %0d in %0d core cycles", cases, core_cycle);
