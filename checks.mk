@@ -447,9 +447,9 @@ check-requests-meet: $(MEET)/rtl.log
 # tests/cases/requests_meet/make_bad.py: STATUS and UNDERFLOWS clears that win
 # over an update in the same cycle, a wait of 6 on entry to ACQUIRE, an
 # interrupt level three core cycles slower, an underflow that also sets
-# COUNT_FLAG, and an interrupt level that takes the OVERFLOW flags unmasked or
-# with the IRQ_MASK of the cycle before
-MEET_FAULTS := clears short_wait slow_irq underflow_count overflow_unmasked overflow_old_mask
+# COUNT_FLAG, an interrupt level that takes the OVERFLOW flags unmasked or
+# with the IRQ_MASK of the cycle before, and irq one hclk register later
+MEET_FAULTS := clears short_wait slow_irq underflow_count overflow_unmasked overflow_old_mask hclk_irq
 
 $(MEET)/bad_%/files.f: FORCE
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad_$* --fault $*
@@ -479,13 +479,27 @@ $(SETTLE)/rtl.log: FORCE
 	@mkdir -p $(SETTLE)
 	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=settle $(CASE_ROOT_ARG))
 
-check-marker-record: $(SETTLE)/rtl.log
+# and the cycle of every record after a restart against the model's, in the
+# cases with a resync, a window opening, a lane reset and a core reset
+RECORD_CASES := resync window resets settle workload
+
+$(SETTLE)/probe/%.log: FORCE
+	@mkdir -p $(SETTLE)/probe
+	$(call simulate,$(SOURCE_PREFIX)scripts/marker_record_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_marker_record_probe,$@,+test=$* $(CASE_ROOT_ARG))
+
+check-marker-record: $(SETTLE)/rtl.log $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	$(PYTHON) scripts/bench_verdict.py $< --test settle
+	$(PYTHON) scripts/marker_record.py $(RECORD_CASES:%=$(SETTLE)/probe/%.log) --model $(SOURCE_PREFIX)model \
+	  --case-root $(SOURCE_PREFIX)$(CASES)
 
 # the same run against the expectation of a model that takes the toggle one
-# cycle late, and on a copy of the RTL whose ACQUIRE records it one cycle early
-check-marker-record-faults:
+# cycle late, and on a copy of the RTL whose ACQUIRE records it one cycle early;
+# the records against a model copy that records seven cycles after every restart
+check-marker-record-faults: $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	@mkdir -p $(CHECKS)/faults $(SETTLE)
+	$(PYTHON) $(CASES)/marker_record/make_bad.py $(SETTLE)/every_restart
+	$(call expect_failure,marker_record_every_restart,$(PYTHON) scripts/marker_record.py \
+	  $(RECORD_CASES:%=$(SETTLE)/probe/%.log) --model $(SETTLE)/every_restart/model --case-root $(CASES))
 	$(PYTHON) $(CASES)/settle/make_bad.py $(SETTLE)/late_toggle
 	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(SETTLE)/late_toggle.log,+test=settle +case=../../$(SETTLE)/late_toggle)
 	$(call expect_failure,marker_record_late_toggle,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/late_toggle.log --test settle)
@@ -706,13 +720,15 @@ LOCK_MEET_FAULTS := skew_limit_unlocked epoch_len_unlocked epoch_load_unlocked h
 lock_case_skew_limit_unlocked := lock_next_transfer
 lock_case_epoch_len_unlocked := lock_next_transfer
 lock_case_epoch_load_unlocked := lock_next_transfer
-lock_case_hresetn_clears := lock_after_reset lock_write_hresetn lock_set_hresetn
+lock_case_hresetn_clears := lock_after_reset lock_write_hresetn lock_set_hresetn lock_write_reset_sweep \
+  lock_set_reset_sweep
 lock_case_power_on_clears := lock_write_core_reset lock_set_core_reset
 lock_case_drops_irq_en := lock_next_transfer
 lock_case_drops_resync_arm := lock_resync_clear
 lock_case_no_readback := lock_resync_clear
-lock_case_lock_set_late := lock_set_hresetn
-lock_case_request_kept := lock_write_core_reset lock_set_hresetn lock_set_core_reset
+lock_case_lock_set_late := lock_set_hresetn lock_set_reset_sweep
+lock_case_request_kept := lock_write_core_reset lock_set_hresetn lock_set_core_reset lock_write_reset_sweep \
+  lock_set_reset_sweep
 
 LOCK_MODEL_FAULTS := model_skew_limit_unlocked model_no_readback model_zero_write_clears model_reset_keeps \
   model_drops_irq_en
