@@ -505,3 +505,4 @@ clean:
 include checks.mk
 include correlation.mk
 include analysis.mk
+include compare.mk

@@ -1,0 +1,68 @@
+# The RTL against release 3.0's, both in one two-state simulation on random
+# cases, compared on every output port of the top and of the partition
+# in every cycle, and on the registers behind the clock gates of release 4.0.
+
+COMPARE := $(CHECKS)/release_compare
+COMPARE_COMMIT := 4de7c86
+COMPARE_SEEDS ?= 1 2 3 4 5 6 7 8
+COMPARE_CYCLES ?= 25000
+COMPARE_THREADS ?= 3
+COMPARE_TIMEOUT_S ?= 300
+COMPARE_BENCH := tb/rsmp_tb_pkg.sv tb/rsmp_ahb_master.sv tb/rsmp_clock.sv tb/rsmp_lane_source.sv \
+  tests/compare/release_compare_tb.sv
+COMPARE_FAULTS := prefetch_open read_enable_low
+COMPARE_FAULT_SEEDS := 1 2
+
+.PHONY: check-release-compare check-release-compare-faults compare-release-copy
+checks: check-release-compare
+check-faults: check-release-compare-faults
+
+compare-release-copy:
+	@rm -rf $(COMPARE)/release && mkdir -p $(COMPARE)
+	$(PYTHON) scripts/release_compare.py release --commit $(COMPARE_COMMIT) --out $(COMPARE)/release
+	$(PYTHON) scripts/release_compare.py cases --seeds $(sort $(COMPARE_SEEDS) $(COMPARE_FAULT_SEEDS)) --cycles $(COMPARE_CYCLES) --out $(COMPARE)/cases
+
+# $(call release_compare,NAME,FILE LIST): build the harness on the RTL of the
+# list and release 3.0's, run every seed and judge the logs
+define release_compare
+@rm -rf $(COMPARE)/$(1)/obj $(COMPARE)/$(1)/runs && mkdir -p $(COMPARE)/$(1)/runs
+$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --x-initial unique --x-assign unique --top-module release_compare_tb --Mdir $(COMPARE)/$(1)/obj -o compare \
+  -j $(COMPARE_THREADS) --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+  $(PHASES_MODELS) -f $(2) -f $(COMPARE)/release/files.f $(COMPARE_BENCH) > $(COMPARE)/$(1)/build.log 2>&1 || \
+  { tail -20 $(COMPARE)/$(1)/build.log; echo "FAIL release compare: the harness did not build, see $(COMPARE)/$(1)/build.log"; exit 1; }
+for seed in $(COMPARE_SEEDS); do \
+  timeout $(COMPARE_TIMEOUT_S) $(COMPARE)/$(1)/obj/compare +case=$(COMPARE)/cases/s$$seed \
+    +verilator+rand+reset+2 +verilator+seed+$$seed > $(COMPARE)/$(1)/runs/s$$seed.log 2>&1; \
+  echo "simulator exit $$?" >> $(COMPARE)/$(1)/runs/s$$seed.log; done
+$(PYTHON) scripts/release_compare.py judge $(foreach seed,$(COMPARE_SEEDS),$(COMPARE)/$(1)/runs/s$(seed).log)
+endef
+
+check-release-compare: compare-release-copy
+	$(PYTHON) scripts/release_compare.py current --out $(COMPARE)/current
+	$(call release_compare,current,$(COMPARE)/current/files.f)
+
+# Each planted fault must fail the comparison on the first two seeds: the
+# prefetch gate held open at the registers behind it, since it changes no
+# output, and the even bank's read enable low in one step of 512 at the
+# outputs of both levels.
+compare_fault_level_prefetch_open := registers
+compare_fault_level_read_enable_low := top partition
+
+check-release-compare-faults: compare-release-copy
+	@mkdir -p $(CHECKS)/faults
+	$(foreach fault,$(COMPARE_FAULTS),$(call compare_fault,$(fault)))
+
+.PHONY: check-release-compare-fault
+check-release-compare-fault:
+	$(call release_compare,$(COMPARE_FAULT),$(COMPARE)/$(COMPARE_FAULT)/files.f)
+
+define compare_fault
+$(PYTHON) scripts/release_compare.py current --fault $(1) --out $(COMPARE)/$(1)
+$(call expect_failure,release_compare_$(1),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+  check-release-compare-fault COMPARE_FAULT=$(1) COMPARE_SEEDS="$(COMPARE_FAULT_SEEDS)")
+@for level in $(compare_fault_level_$(1)); do \
+  grep -q "^FAIL .*: $$level differs in" $(CHECKS)/faults/release_compare_$(1).log || \
+    { echo "release_compare_$(1): no $$level difference"; exit 1; }; done
+
+endef
