@@ -143,6 +143,11 @@ def random_case(seed, cycles):
     for lane, clock in enumerate(case["clocks"]["lane_clk"]):
         clock["period_ps"] = core_period + offsets[lane]
         clock["first_edge_ps"] = rng.randrange(core_period)
+    # every fourth case has a lane 7% fast with a nominal pilot, which overflows in TRACK
+    if seed % 4 == 0:
+        lane = rng.randrange(4)
+        case["clocks"]["lane_clk"][lane]["period_ps"] = 7000
+        case["lanes"][lane]["analog"]["ppm"] = 0.0
     case["clocks"]["hclk"]["period_ps"] = rng.choice([15000, 20000, 27000])
     case["clocks"]["hclk"]["first_edge_ps"] = rng.randrange(case["clocks"]["hclk"]["period_ps"])
 
@@ -180,9 +185,24 @@ def random_case(seed, cycles):
         [[model_cases.core_edge(begin) + phase, 0] for begin, _ in changes]
         + [[model_cases.core_edge(end) + phase, 1] for _, end in changes])
 
-    # unarmed strobes
+    # a few samples left out, and a lane clock stopped for up to 900 cycles
+    lane = rng.randrange(4)
+    for _ in range(2):
+        start = model_cases.core_edge(rng.randint(2500, cycles - 500)) + rng.randrange(core_period)
+        case["lanes"][lane]["valid_gaps_ps"].append([start, start + rng.randint(1, 40) * core_period])
+    case["lanes"][lane]["valid_gaps_ps"].sort()
+    lane = rng.randrange(4)
+    start = model_cases.core_edge(rng.randint(2500, cycles - 1500)) + rng.randrange(core_period)
+    case["lanes"][lane]["clock_stops_ps"] = [[start, start + rng.randint(50, 900) * core_period]]
+
+    # Unarmed strobes, then a resync ahead of the core reset that loads the
+    # counter's own count give or take 100, so the markers still fit.
+    reset_assert = release - 60
     strobes = sorted(rng.sample(range(1500, cycles - 200), 3))
-    case["epoch_strobe_ps"] = [model_cases.core_edge(cycle) + 500 for cycle in strobes]
+    resync = rng.randint(2500, reset_assert - 300) if reset_assert > 2800 else None
+    if resync is not None:
+        strobes = [cycle for cycle in strobes if not resync - 200 < cycle <= resync + 5] + [resync]
+    case["epoch_strobe_ps"] = sorted(model_cases.core_edge(cycle) + 500 for cycle in strobes)
 
     # register writes
     writes = []
@@ -200,7 +220,12 @@ def random_case(seed, cycles):
         write(rng.randint(2000, cycles - 500), ADDR_LANE + lane * 0x40 + word * 4, data)
     for _ in range(3):
         write(rng.randint(2000, cycles - 500), ADDR_STATUS, rng.randrange(1 << 16))
-    write(rng.randint(2000, cycles - 500), ADDR_EPOCH_LOAD, rng.randint(0, 999))
+    if resync is None:
+        write(rng.randint(2000, cycles - 500), ADDR_EPOCH_LOAD, rng.randint(0, 999))
+    else:
+        count = (resync - first) % model_cases.EPOCH_LENGTH
+        write(resync - 150, ADDR_EPOCH_LOAD, (count + rng.randint(-100, 100)) % model_cases.EPOCH_LENGTH)
+        write(resync - 100, ADDR_CTRL, 0x3)
     case["registers"] = sorted(writes, key=lambda entry: entry["time_ps"])
     return case
 

@@ -381,6 +381,11 @@ module release_compare_tb;
   int     lane_resets;
   int     window_openings;
   int     strobes;
+  longint resyncs;
+  longint overflows;
+  longint underflows;
+  int     clock_stops;
+  int     valid_gaps;
   int     ahb_writes;
   int     ahb_reads;
   int     ahb_errors;
@@ -398,6 +403,11 @@ module release_compare_tb;
     lane_resets = 0;
     window_openings = 0;
     strobes = 0;
+    resyncs = 0;
+    overflows = 0;
+    underflows = 0;
+    clock_stops = 0;
+    valid_gaps = 0;
     ahb_writes = 0;
     ahb_reads = 0;
     ahb_errors = 0;
@@ -443,9 +453,15 @@ module release_compare_tb;
       end
       if (dut_current.rollover === 1'b1)
         epochs++;
+      if (dut_current.resync === 1'b1)
+        resyncs++;
       for (int k = 0; k < 4; k++) begin
         if (dut_current.partition_delay_state[k] == 2'd2)
           track_cycles++;
+        if (dut_current.partition_delay_overflow[k] === 1'b1)
+          overflows++;
+        if (dut_current.partition_delay_underflow[k] === 1'b1)
+          underflows++;
         if (lane_running[k])
           for (int g = 0; g < 7; g++)
             if (gate_enable[k][6 - g])
@@ -561,8 +577,16 @@ module release_compare_tb;
             strobe_pulse();
           join_none
         EVENT_AHB_WRITE: write_queue.push_back({first[11:0], second});
-        EVENT_LANE_VALID: lane_enabled[first] = second[0];
-        EVENT_LANE_CLOCK: lane_clock_on[first] = second[0];
+        EVENT_LANE_VALID: begin
+          lane_enabled[first] = second[0];
+          if (!second[0])
+            valid_gaps++;
+        end
+        EVENT_LANE_CLOCK: begin
+          lane_clock_on[first] = second[0];
+          if (!second[0])
+            clock_stops++;
+        end
         default: begin
           $display("FAIL unknown event kind %0d", kind);
           $finish;
@@ -640,8 +664,10 @@ module release_compare_tb;
     names = '{"read_en_even", "read_en_odd", "side_gate", "magnitude_gate", "scan_gate", "result_gate", "freq_gate"};
     $display("COVERAGE out_valid_cycles %0d track_lane_cycles %0d advance_slips %0d retard_slips %0d epochs %0d",
              valid_cycles, track_cycles, advance_slips, retard_slips, epochs);
-    $display("COVERAGE core_resets %0d lane_resets %0d ahb_resets %0d window_openings %0d strobes %0d",
-             core_resets, lane_resets, ahb_resets, window_openings, strobes);
+    $display("COVERAGE core_resets %0d lane_resets %0d ahb_resets %0d window_openings %0d strobes %0d resyncs %0d",
+             core_resets, lane_resets, ahb_resets, window_openings, strobes, resyncs);
+    $display("COVERAGE overflow_cycles %0d underflow_cycles %0d clock_stops %0d valid_gaps %0d", overflows,
+             underflows, clock_stops, valid_gaps);
     $display("COVERAGE ahb_writes %0d ahb_reads %0d ahb_errors %0d", ahb_writes, ahb_reads, ahb_errors);
     for (int g = 0; g < 7; g++)
       $display("GATE %s open %0d closed %0d", names[g], gate_open[g], gate_closed[g]);
