@@ -45,13 +45,15 @@ check-release-compare: compare-release-copy
 # Each planted fault must fail the comparison on the first two seeds: the
 # prefetch gate held open at the registers behind it, since it changes no
 # output, and the even bank's read enable low in one step of 512 at the
-# outputs of both levels.
+# outputs of both levels. A commit missing from the clone must fail too.
 compare_fault_level_prefetch_open := registers
 compare_fault_level_read_enable_low := top partition
 
 check-release-compare-faults: compare-release-copy
 	@mkdir -p $(CHECKS)/faults
 	$(foreach fault,$(COMPARE_FAULTS),$(call compare_fault,$(fault)))
+	$(call expect_failure,release_compare_missing_commit,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  compare-release-copy COMPARE=$(COMPARE)/missing_commit COMPARE_COMMIT=0000000)
 
 .PHONY: check-release-compare-fault
 check-release-compare-fault:

@@ -263,9 +263,12 @@ def judge(arguments):
             failures.append(f"{name}: no log")
             continue
         text = open(path).read()
-        if not re.search(r"^COMPARE END (SAME|DIFFERENT)$", text, re.MULTILINE):
+        status = re.search(r"^simulator exit (\d+)$", text, re.MULTILINE)
+        if not re.search(r"^COMPARE END (SAME|DIFFERENT)$", text, re.MULTILINE) or not status:
             failures.append(f"{name}: the run did not end, see {path}")
             continue
+        if status.group(1) != "0":
+            failures.append(f"{name}: the simulator exited with {status.group(1)}, see {path}")
         coverage = {}
         for line in re.findall(r"^COVERAGE (.*)$", text, re.MULTILINE):
             fields = line.split()
