@@ -135,7 +135,7 @@ def random_case(seed, cycles):
     def mid_cycle(cycle):
         return model_cases.mid_cycle(cycle)
 
-    # lane clocks up to 400 ppm fast or slow, at random phases; a fast and a slow lane in every case
+    # lane clocks up to 400 ppm fast or slow at random phases, at least one of each
     offsets = [rng.choice([-3, -2, -1, 1, 2, 3]) for _ in range(4)]
     offsets[rng.randrange(2)] = -rng.randint(1, 3)
     offsets[2 + rng.randrange(2)] = rng.randint(1, 3)
