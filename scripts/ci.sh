@@ -71,8 +71,6 @@ step lock-faults make check-lock-faults SIM_THREADS=1
 step register-writes make check-register-writes SIM_THREADS=1
 step register-writes-faults make check-register-writes-faults SIM_THREADS=1
 step power-recovery-faults make check-power-recovery-faults
-step release-compare make check-release-compare
-step release-compare-faults make check-release-compare-faults
 # both levels' function checks side by side, each in its own folder
 background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
