@@ -152,7 +152,7 @@ def net_layers(path, nets):
 
 
 def history(pin, stages):
-    """Where a pin's cell first appears, and the stages that resized or moved it."""
+    """The stage from which a pin is on the path, and the stages that resized or moved its cell."""
     events = []
     previous = None
     for name, endpoints in stages:
@@ -165,7 +165,7 @@ def history(pin, stages):
             continue
         if previous is None:
             if name != stages[0][0]:
-                events.append(f"in {name}")
+                events.append(f"on the path from {name}")
         else:
             if found["cell"] != previous["cell"]:
                 events.append(f"sized {name}")
