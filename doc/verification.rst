@@ -1802,9 +1802,11 @@ The IRQ_MASK checks have these limits:
   with that flag set beside them. The requests-meet cases measure ``irq``
   from the edge on which a flag sets or a write to IRQ_MASK, CTRL or STATUS
   takes effect (``irq_latency`` and the IRQ_MASK meets), and
-  ``irq_mask_underflow`` checks UNDERFLOW 1 alone (Requests that meet). An
-  interrupt path up to one ``hclk`` period slower than the design's is
-  within the interface's latency and passes both benches.
+  ``irq_mask_underflow`` checks UNDERFLOW 1 alone (Requests that meet).
+  Since release 4.1 the requests-meet bench judges ``irq`` at the second
+  ``hclk`` edge after the level's change, so an interrupt path one ``hclk``
+  register or one or two core registers slower fails it (section Release
+  4.1 bench and model).
 
 Resets in transfers between clocks
 ----------------------------------
@@ -2191,10 +2193,10 @@ The check has these limits:
 * A level register that holds the new flag with the old mask, or the
   reverse, for one core cycle shows at ``irq`` only if an ``hclk`` edge
   falls in that cycle. The IRQ_MASK cases place one in the cycle of the
-  write's edge and one in the cycle after. A slower interrupt path is seen
-  only where ``irq`` then misses the third ``hclk`` edge, so only a path more
-  than one ``hclk`` period slower can fail, and the cases put an ``hclk`` edge
-  1 ns after the level's change to catch one from 21 ns. To place these
+  write's edge and one in the cycle after. Every ``hclk`` edge of the bench
+  comes 1 ns or more after the level's change, where the synchronizer's
+  first stage cannot miss it, so ``irq`` must follow on the second edge
+  (section Release 4.1 bench and model). To place these
   ``hclk`` edges, the bench holds ``hclk`` low after the write's toggle, so
   that ``hclk`` cycle lasts up to 35 ns.
 * The second write of an ``irq_mask_status_clear`` pair is not placed. Its
@@ -2284,11 +2286,12 @@ again, as the RTL is unchanged and the twelve runs' cases are the same.
 The same probe found two more differences of the model's timing, which the
 margin of 8 cycles hides and no case shows. They are listed as weaknesses:
 
-* The model records the toggle in the RTL's cycle after a resync, but one
-  cycle late after a window opening (cycle 3,534 against 3,533 in the
-  ``window`` case), two cycles late after a lane reset (2,518 against 2,516
-  in the ``resets`` case) and two cycles early after the core reset (30
-  against 32 in every case). A restart after a fill failure was not probed.
+* Until release 4.1 the model recorded the toggle one cycle late after a
+  window opening (cycle 3,534 against 3,533 in the ``window`` case), two
+  cycles late after a lane reset (2,518 against 2,516 in the ``resets``
+  case) and two cycles early after the core reset (30 against 32 in every
+  case). The model now records in the RTL's cycle after every restart
+  (section Release 4.1 bench and model).
 * Until the first resync, the model's epoch index reaches the read sides one
   cycle after the RTL's (cycle 1,025 against 1,024), and the model's epoch
   counter reads one less than the RTL's. From a resync on the two agree. The
@@ -2574,11 +2577,11 @@ The lock tests have these limits:
   because the next transfer acts 19 core edges later at the soonest. No bus
   access can see the difference. ``lock_set_hresetn`` catches a late lock
   only where ``hresetn`` clears what holds it, as in ``lock_set_late``.
-* The reset cases place each reset at two points only, 1 ns after the core
-  edge before the write's fourth edge and 1 ns after the fourth edge.
-  Earlier points, while the request toggle is in the synchronizer, and
-  points in the ``hclk`` cycles of the data phase are not placed with LOCK.
-  Lane resets are placed only together with the other resets.
+* Until release 4.1 the reset cases placed each reset at two points only.
+  The sweep cases of release 4.1 place every reset, each lane reset alone
+  among them, 1 ns after every core edge of a locked write and of the write
+  that sets LOCK (section Release 4.1 bench and model). Points at other
+  phases within an ``hclk`` cycle are not placed.
 * No planted fault lets a locked register take a write that ``hresetn``
   cuts. The crossing reset clears the core half's write at once, so a fault
   in the lock's own gating does not act only then.
@@ -2704,3 +2707,193 @@ The two cases have these limits:
 * Coverage, the mutants, the gate-level runs and the runs with delayed clock
   phases were not run with the changed ``resync`` case, so the mutants of
   the lock logic that it may now catch are not counted.
+
+Comparison with release 3.0
+---------------------------
+
+Release 4.0's read enables and clock gates must change no output in any
+cycle. ``make check-release-compare`` simulates release 4.1's RTL and
+release 3.0's (commit 4de7c86) side by side on the same random stimulus and
+compares them cycle by cycle. It runs in ``make signoff``. It is not in CI,
+because it reads release 3.0's RTL from the repository's history and fails
+plainly where that commit is absent, and CI's checkout is not known to carry
+the history.
+
+The method is a lockstep simulation, not a proof. Release 3.0's peak scan
+still reads its magnitude array one index past the last lag, which a proof
+would have to let take any value, and the gated registers could be matched
+only under equivalence settings that take a gate's latch as an enable. Both
+say less than they appear to, while the simulation runs both designs as
+they are, release 3.0's unused read included.
+
+Release 3.0's files (as ``designs/rsmp_top.json`` and
+``designs/rsmp_lane.json`` of that commit list them) are copied out of the
+history into the build folder, and every module and package name takes the
+prefix ``r30_``. The harness ``tests/compare/release_compare_tb.sv`` holds
+both tops, driven by the same pins, and four partition pairs, each driven by
+its lane's pins and what the current top's boundary registers give its own
+partition, so that both copies of a pair see the same inputs. It reuses the
+bench's clock generator, lane source and AHB master, and runs in Verilator,
+two-state, from random start values, as ``make check-clock-phases`` does.
+``scripts/release_compare.py`` writes one random case per seed through the
+model's stimulus writer and judges the logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - compared at every falling edge of
+     - signals
+   * - top
+     - ``core_clk``
+     - ``out_valid``, ``out_data``, ``out_epoch``, ``irq``, ``scan_out``,
+       ``hrdata``, ``hreadyout``, ``hresp``
+   * - top, AHB side
+     - ``hclk``
+     - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+   * - partition, four pairs
+     - ``core_clk``
+     - every output port
+   * - registers behind the gates, in every partition of both tops and
+       pairs
+     - ``core_clk``
+     - ``u_window.side_sample_q`` and ``side_tag_q``, the correlator's
+       ``magnitude_q``, ``scanning_q``, ``scan_lag_q``,
+       ``best_magnitude_q``, ``best_lag_q``, ``peak_lag`` and
+       ``peak_magnitude``, ``u_loop.freq_q``
+
+The gated registers load in exactly the cycles in which release 3.0's
+enables loaded them, so they are compared too. The banks' read data and the
+window's capture registers are not, because they keep an old word wherever
+a read is now left out. The verdict fails on any difference, on a run that
+did not end or that exited non-zero, on fewer compared core cycles than the
+bench's ``workload`` run (20,861), and on a run in which an event below did
+not occur or a read enable or gate enable was not seen both high and low.
+
+Each case runs 25,000 core cycles with lane clocks 133 to 400 ppm fast or
+slow (at least one of each) at random first edges, and in every fourth case
+one lane 7% fast so that it overflows in TRACK; ``hclk`` of 15, 20 or 27 ns;
+random pilot delay, amplitude and noise; one pulse each of ``core_rst_n``,
+a lane reset and ``hresetn``; up to three window closures of 3 to 2,000
+cycles; two gaps in a lane's samples and one stopped lane clock; three
+unarmed strobes and one resync armed through CTRL; and AHB writes of
+IRQ_MASK, CTRL, SKEW_LIMIT, STATUS, EPOCH_LOAD and the lanes' LOOP and
+counter words, with random reads of the map and of unmapped addresses.
+
+At commit c3677ed (release 4.1's RTL), seeds 1 to 8 compared 199,848 core
+cycles at the top and found no difference at any port or register. The runs
+held 63,224 cycles with ``out_valid`` high, 85 advance and 108 retard slips,
+188 epochs, 8 resyncs, 8 resets of each kind, 24 window openings, 8 clock
+stops, 16 sample gaps, 2 overflows and 1 underflow, 112 AHB writes and 6,490
+reads. In every run each read enable was high in 41 to 48% of the running
+lane cycles, the result gate opened once per search, the magnitude and
+frequency gates in 197 to 304 cycles and the scan gate in 985 to 1,440. A
+wider run by hand, seeds 101 to 140 (999,240 core cycles, 10 overflows and
+22 underflows), found no difference either.
+
+``make check-release-compare-faults`` makes each fault in a copy of the RTL
+in the build folder and requires the comparison to fail on seeds 1 and 2 at
+the named level. It also requires a missing commit to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - first difference, seed 1
+   * - the window's prefetch gate held open (its enable tied to 1)
+     - no port; ``u_window.side_sample_q`` at cycle 27
+   * - ``enable_even`` held low in the one step that reads word 0x4d of the
+       even bank
+     - partition 2 ``sample_i`` at cycle 1,380, top ``out_data`` at 1,382,
+       ``hrdata`` at ``hclk`` cycle 791
+   * - ``COMPARE_COMMIT=0000000``
+     - ``FAIL release compare: commit 0000000 is not in this clone``
+
+The prefetch gate held open (survivor 23 of release 4.0's top-level draw)
+changes no output port. With the gate open ``side_sample_q`` takes the
+bank's word in every cycle, but only the search jump reads it, and the
+control issues the two prefetches and the jump at countdowns 2, 1 and 0 of
+the same search in consecutive indices, carried to the window on the same
+clock without enables. No load can therefore fall between the second
+prefetch and the jump, and a restart between them cancels the jump, whose
+successor has its own prefetches. The mutant costs power alone, and only
+this comparison's register check or a power figure shows it. The earlier
+statement that a test would need an output right after a jump that follows
+its prefetch by a step described a case that cannot occur. Held open by
+hand on seeds 1 and 2, the magnitude, scan and result gates changed the
+outputs (``out_data`` at cycles 1,613 and 1,327, a PEAK read at 2,361),
+while the frequency gate held open and both read enables held high changed
+nothing, since release 3.0 loaded and read there in every cycle.
+
+The two targets take 41 s and 60 s on three cores. The comparison leaves out
+scan shift and test mode (``scan_en`` and ``test_mode`` are low after the
+first nanosecond), unknown values (it is two-state), the netlists, partition
+inputs that the top never gives, NUM_LAGS other than 4, EPOCH_LEN and LOCK
+writes, and states that the random cases reach seldom, such as an overflow
+in SEARCH or a resync that moves the epoch by more than 100 cycles.
+
+Release 4.1 bench and model
+---------------------------
+
+Release 4.1 adds to the bench, never taking from it. The compared cases'
+files are unchanged byte for byte.
+
+Interrupt latency. ``irq`` passes the interrupt level register through the
+two stages of its ``hclk`` synchronizer. The interface allows a third edge
+only where the first stage misses the change, which it cannot do 1 ns or
+more after it. Since commit 389f15f the requests-meet bench allows the third
+edge only where the first ``hclk`` edge comes less than 1 ns after the change
+(``SYNC_MISS_PS``), which no edge of the bench does. The planted fault
+``hclk_irq`` (one more ``hclk`` register on ``irq``) fails 8 cases with 38
+errors in ``make check-requests-meet-faults``, and copies with the level
+register one or two core cycles later, run once by hand, fail the same 8
+cases.
+
+Marker record. A probe of every lane's record strobe
+(``scripts/marker_record_probe.sv``, counting a record only where the gated
+clock loads it) gave the RTL's record cycles. The model now records 6 cycles
+after a window opening, 5 after a lane reset and 9 after the core reset,
+counted from the read side's first running cycle, and 7 after a resync or a
+fill failure as before (commit fb7dc48). ``make check-marker-record`` runs
+the probe on ``resync``, ``window``, ``resets``, ``settle`` and
+``workload`` and compares every lane's record cycles with the model's. All
+20 lanes agree, the old model fails with 20 differences in ``make
+check-marker-record-faults``, and the model's self-test
+``test_record_cycles_of_the_rtl`` fails on it too. Every case's files were
+made again with the fixed model and none changed.
+
+Resets in a locked write. The requests-meet cases ``lock_write_reset_sweep``
+and ``lock_set_reset_sweep`` assert each reset (``hresetn``, ``core_rst_n``,
+every lane reset alone, and all at once) 1 ns after each core edge from the
+write's address phase (edge -7) to the cycle after its data phase (edge 10),
+18 points each, for a write to each locked register and for the CTRL write
+that sets LOCK. The points cover the request toggle in the synchronizer and
+every ``hclk`` cycle of the data phase. Each point is judged by the
+interface's rules for that reset and reports at most one error. The lock
+faults ``hresetn_clears``, ``lock_set_late`` and ``request_kept`` fail the
+sweep cases, at edges -1 and 0. The bench grew from 137,261 to 171,430 core
+cycles (9.8 s on one core).
+
+At commit 8235a8d ``make check-requests-meet`` (34 of 34 cases),
+``check-lock``, ``check-marker-record`` and ``check-register-writes``
+passed, and their ``-faults`` targets failed on every planted case, on one
+simulator thread.
+
+These stay listed:
+
+* The OVERFLOW meet still runs lane 1's clock at 5 ns, outside the
+  specification. With both clocks at 7.5 ns the fill rises in TRACK only by
+  retard slips, and a tracking lane starts at a fill of 451 or less, so
+  about 50 slips are needed. Trials that left samples out of lane 1's stream
+  as a fast pilot did not overflow repeatably, because the loop's answer
+  depended on how long the lane had tracked, and a drift the loop follows
+  needs about 15,000 cycles for each of the case's 16 trials, more than the
+  whole bench takes.
+* After lane 1's overflow in ``fifo`` (lane clock 7.0 ns) the RTL records
+  the toggle in cycle 4,221 and the model in 4,220. It was not traced, and
+  ``fifo`` is left out of the record comparison.
+* The model's epoch index reaches the read sides one cycle after the RTL's
+  until the first resync (section Marker toggle and the record).
+* No planted fault acts only at the sweep's points away from edges -1 and 0,
+  and ``power_on_clears`` reaches the bench's error limit before the sweep
+  cases.

@@ -707,6 +707,42 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`power_recovery`
+   * - lane-slack-0
+     - rsmp_lane
+     - final, extracted; release 4.1's RTL on release 4.0's flow
+     - 0 / 0 (worst +1.08)
+     - +0.089
+     - 1
+     - 0
+     - 59%
+     - :doc:`stage_slack`
+   * - lane-slack-1
+     - rsmp_lane
+     - final, extracted; as lane-slack-0 with repairs that move no cell
+     - 0 / 0 (worst +1.07)
+     - +0.089
+     - 1
+     - 0
+     - 59%
+     - :doc:`stage_slack`
+   * - top-slack-1
+     - rsmp_top
+     - final, extracted; on lane-slack-1 with repairs that move no cell
+     - -0.007 / -0.007
+     - +0.111
+     - 0
+     - 0
+     - 92%
+     - :doc:`stage_slack`
+   * - top-slack-2
+     - rsmp_top
+     - final, extracted; as top-slack-1 with hclk's root delayed to core_clk's latency
+     - 0 / 0 (worst +0.10)
+     - +0.101
+     - 0
+     - 0
+     - 92%
+     - :doc:`stage_slack`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -834,3 +870,13 @@ missed the port register skew in mode ``shift`` (0.122 ns), top-power-2
 (0.128 ns) and top-power-3 (0.126 ns) too, and lane-power-1 to -4 all fail
 the slack correlation. lane-power-4 and top-power-4 are release 4.0's
 layout, with busy power 110.7 mW against the target of 108.5 mW.
+
+lane-slack-0 to top-slack-2 are release 4.1's slack correlation fix
+(runs/stage_slack.rst, section Release 4.1). lane-slack-0 fails the slack
+correlation with 2 and 4 endpoints, and lane-slack-1 passes it. Both leave
+one Metal2 gcell edge one track over its adjusted capacity next to the even
+bank's pins and the lane clock's root buffer, where the router reports free
+tracks and detailed routing leaves no DRC marker. Release 4.0's partition
+had none. The edge came with the new placement of release 4.1's RTL, so
+lane-slack-0 has it too. lane-slack-1 and top-slack-2 are release 4.1's
+layout.
