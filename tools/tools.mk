@@ -6,6 +6,10 @@ PNR_EXE ?= laypnr
 EQUIV_EXE ?= eqcheck
 EQUIV_BUDGET_S ?= 1500
 
+# laypnr's options that OpenROAD's commands lack, read by flow/common.tcl
+export LAYOUT_TOOL_OPTIONS := $(CURDIR)/tools/layout_options.tcl
+LAYOUT_TOOL_FILES := tools/layout_options.tcl
+
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1); $(shell $(PNR_EXE) -version 2>&1 | head -1); $(shell $(EQUIV_EXE) --version 2>&1 | head -1)
 
 # $(call synthesize,LOG): synthesis by tools/synth.tcl, from the variables of the calling rule
