@@ -31,7 +31,7 @@ KIT_FILES := $(KIT)/kit.tcl $(KIT)/rc.tcl $(KIT)/tracks.tcl
 KIT_SOURCES := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) \
   $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW) $(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP) \
   $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST)
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_FILES) $(KIT_SOURCES)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_TOOL_FILES) $(KIT_FILES) $(KIT_SOURCES)
 
 .PHONY: all kit wire-rules wire-rules-route synth floorplan place views ci ci-flow check-floorplan-lane check-floorplan-top images clean FORCE \
   synth-lane floorplan-lane place-lane views-lane cts-lane route-lane finish-lane \

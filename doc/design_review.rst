@@ -540,6 +540,104 @@ stand listed.
        (``signoff run signoff/rsmp_lane.toml`` and
        ``signoff/rsmp_top.toml``), listed in the Verification plan, section
        Coverage and mutants of release 4.0.
+   * - S-1
+     - Release 3.0 met the slack correlation and release 4.0 fails it: 7 of
+       the partition's endpoints lose 0.59 to 0.81 ns from placement and 6
+       lose 0.43 to 0.51 ns from the tree stage, all ``sum_q`` and
+       ``carry_q`` of the Farrow filter's third Horner step. Its record gave
+       the wire estimate error as the cause without tracing the nets, while
+       a loss of 0.8 ns on one path is far more than that error usually
+       gives on short nets. A hold delay cell, a changed leaf arrival, a
+       detour or a cell sized or moved after placement is as likely.
+     - serious
+     - Traced through every saved stage (W-1). The tree stage's setup
+       repair, with no violation to mend, moved 108 cells off the supply
+       rails that sag most, up to 58 um across the Farrow filter, and the
+       route stage's repair moved 58 more. These moves cost up to 0.46 ns.
+       No hold delay cell, detour or resized leaf lies on the traced paths.
+       Both repairs now move no cell, and the margins stay at 7% and 5%.
+       The top then needed hclk's root delayed until it reaches core_clk's
+       latency, for its scan lockup path.
+     - ``make slack-trace`` on release 4.0's and release 4.1's partitions;
+       ``make check-slack-correlation`` on release 4.1 (worst losses 0.394
+       and 0.317 ns); run record Partition slack from placement to routing,
+       section Release 4.1.
+   * - X-1
+     - ``lane_correlator`` reads ``magnitude_q[scan_lag_q]`` with a 4-bit
+       index over four lags, so the RTL gives x past the fourth. For CI's
+       equivalence to prove, release 4.0 changed the checker's setting to
+       let every x of the RTL in every register of the partition take any
+       value, relaxing the check for the whole design to cover one read.
+     - serious
+     - An index past the last lag now reads 0, so no read of the array
+       leaves its range, and the output cycles are unchanged because the
+       scan's gate closes as the count passes the last lag. A lint run over
+       ``rtl/`` (Verilator 5.046, ``-Wall``) gave no warning in the RTL, and
+       every read of an array at a variable index in ``rtl/`` was listed by
+       a search of the sources. The others index by a generate variable or
+       by a count as wide as the array. The equivalence setting is back at
+       the checker's default.
+     - ``make equivalence-lane`` on release 4.1's placed partition proves
+       equality with x of the RTL free (tools/README.rst, section
+       Equivalence); CI's equivalence step; ``make check-release-compare``.
+   * - G-1
+     - The read enables and clock gates are said to change no output cycle,
+       on the evidence of the held bench alone, and survivor 23 of the
+       top's draw (the prefetch gate held open) shows that the bench cannot
+       see a wrong gate enable. Neither the netlist proof nor sign-off's
+       equiv compares release 4.0's RTL with release 3.0's.
+     - serious
+     - A lockstep simulation of release 4.1's RTL and release 3.0's, read
+       from the repository's history, compares both levels on every output
+       port in every cycle, and the registers behind the gates (W-4). The
+       prefetch gate held open changes no output port and is seen only at
+       its registers.
+     - ``make check-release-compare`` (8 seeds, 199,848 core cycles, no
+       difference) and ``make check-release-compare-faults`` (prefetch gate
+       held open, an even-bank read enable low in one step, a missing
+       commit); Verification plan, section Comparison with release 3.0.
+   * - W-1
+     - A trace that compares only the stages of the slack correlation check
+       leaves out detailed routing, the clock balance and the ECO, which
+       all fall between the tree and the final layout.
+     - serious
+     - The trace times every saved stage, a new global route before and
+       after the route stage's repair included, and lists the cells that
+       each stage moved.
+     - ``make slack-trace``.
+   * - W-2
+     - The seeded mutant draws cannot all reach their bars by argued
+       survivors, since an argued survivor still counts as one.
+     - serious
+     - New tests aim first at the survivors that can lift the draws below
+       their bars. A draw that stays below its bar is listed with each
+       survivor and its test or argument.
+     - The seeded draws of both levels on release 4.1's bench
+       (Verification plan, section Coverage and mutants of release 4.1).
+   * - W-3
+     - The bench already has the twelve runs that sign-off allows, and the
+       ``workload`` run gives the power windows and the throughput, so a
+       new run or a longer ``workload`` cannot hold the new tests.
+     - serious
+     - New checks go into existing runs after their compared sections, and
+       ``workload`` is left as it is.
+     - ``make check-power-recovery``, which fails on a moved window, passes
+       with release 4.0's windows; the bench check of sign-off keeps every
+       run under its 40 s.
+   * - W-4
+     - A proof against release 3.0 meets the same x in release 3.0's scan
+       read, and could pass only under settings that say less.
+     - serious
+     - The comparison is a lockstep simulation of both RTLs as they are.
+     - Verification plan, section Comparison with release 3.0.
+   * - W-5
+     - A fix of the slack correlation can raise power above release 4.0's.
+     - serious
+     - The fix was taken only with every power figure at or below release
+       4.0's: busy 110.604 mW (4.0: 110.674), cells busy 83.952 mW (84.021),
+       cells idle 8.406 mW (8.482), idle share 10.01%.
+     - ``make check-power-recovery`` and ``make check-idle-power`` on
+       release 4.1's layouts (runs/release_4_1.rst).
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

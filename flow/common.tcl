@@ -10,6 +10,13 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
 }
 set_thread_count $::env(NUM_CORES)
 
+# The layout tool's options that OpenROAD's commands lack come from the file
+# that its make include names. OpenROAD itself needs none.
+set repair_in_place {}
+if {[info exists ::env(LAYOUT_TOOL_OPTIONS)] && $::env(LAYOUT_TOOL_OPTIONS) ne ""} {
+  source $::env(LAYOUT_TOOL_OPTIONS)
+}
+
 proc load_libraries {} {
   global kit corners
   define_corners {*}$corners

@@ -83,7 +83,7 @@ repair_design
 # would also move cells off the supply rails that sag most, up to 58 um in
 # the Farrow filter, and that cost its paths up to 0.25 ns of the slack
 # that placement promised, while IR drop stays far inside its limit.
-repair_timing -setup -setup_margin [expr {$setup_margin(cts) * $period}] -skip_size_down -skip_cell_moves
+repair_timing -setup -setup_margin [expr {$setup_margin(cts) * $period}] -skip_size_down {*}$repair_in_place
 unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(hold_cells)

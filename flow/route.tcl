@@ -45,7 +45,7 @@ unset_dont_touch $reset_tree
 # gave away up to 1 ns that placement and the tree stage had promised, so it
 # sizes no cell down, and it moves no cell off the sagging rails, for the
 # reason given in the tree stage.
-repair_timing -setup -setup_margin 0 -skip_size_down -skip_cell_moves
+repair_timing -setup -setup_margin 0 -skip_size_down {*}$repair_in_place
 unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $kit(hold_cells)

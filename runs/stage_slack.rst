@@ -195,7 +195,8 @@ being 5 to 15% above the global route's estimate. The static IR drop is
 0.066% against a limit of 1%, so the moves bought nothing that sign-off
 measures.
 
-Both repairs now run with ``-skip_cell_moves``. On release 4.1's RTL (the
+Both repairs now leave every cell in place (the layout tool takes an option
+for it, which tools/README.rst names). On release 4.1's RTL (the
 correlator's in-range scan read) the partition was laid out with and
 without the change from the same placement:
 
