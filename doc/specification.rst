@@ -1534,6 +1534,7 @@ Releases
        gating), 2x clock-tree leaves and placement closed to 7%, both
        levels laid out afresh
 
+
 Every release builds from its own commit with ``make signoff``. Release
 2.1's top is made from release 2.0's routed top, with the RTL change applied
 to a copy (section RTL freeze).
@@ -1558,3 +1559,10 @@ P-2). Commit 392c3a0 gated the timing loop's filter terms as well. Commit
 register file out again, and commit 972d8f7 the gate of the filter terms,
 because their registers were clocked late. The function is unchanged cycle
 for cycle.
+
+Release 4.1 changes ``rtl/`` once, at commit 57c29c9, for the Design review's
+case X-1. An index of the correlator's peak scan past the last lag now reads
+0, where it gave x, so that no read of an array leaves its range and the
+equivalence proof needs no x of the RTL taken as any value. The function is
+unchanged cycle for cycle (Verification plan, section Comparison with
+release 3.0).
