@@ -222,6 +222,13 @@ without the change from the same placement:
      - +1.080
      - +1.074
 
+lane-slack-1 with top-slack-2 (below) gives every power figure at or under
+release 4.0's, measured as ``make check-power-recovery`` measures it (slow
+corner, release 3.0's windows, SRAMs counted per access): busy power
+110.604 mW (release 4.0: 110.674), standard cells 83.952 mW busy (84.021)
+and 8.406 mW idle (8.482), idle share 10.01% (10.09%). lane-slack-0 was laid
+out without a top, so its power was not measured.
+
 The margins stay at 7% and 5% of the period, since the fix removes the loss
 at its cause. In lane-slack-1 the largest remaining losses are detailed
 routing's (0.25 to 0.39 ns), and a fanout buffer that the route stage's
