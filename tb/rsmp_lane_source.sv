@@ -29,6 +29,7 @@ module rsmp_lane_source
     for (int m = 0; m < DEPTH; m++)
       samples[m] = SAMPLE_END;
     $readmemh(path, samples);
+    index = 0;
     sample_count = 0;
     while (sample_count < DEPTH && samples[sample_count] !== SAMPLE_END)
       sample_count++;

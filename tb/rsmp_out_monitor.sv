@@ -120,6 +120,15 @@ module rsmp_out_monitor
     stretch = 0;
     stretch_lines = 0;
     line = stretch_count > 0 ? stretch_first(0) : 0;
+
+    // a later case in the same run starts afresh
+    first_vector_cycle = -1;
+    jumps_checked = 0;
+    jumps_wrong = 0;
+    low_run = GAP_LIMIT + 1;
+    steady = 1'b0;
+    last_epoch_cycle = -1;
+    dropped_rollover = -1;
     $display("expected %0d vectors in %0d stretches from %s", expect_count, stretch_count, folder);
   endtask
 

@@ -103,6 +103,7 @@ module rsmp_tb;
   int          window_low_cycles;
   int          core_reset_cycles;
   int          lane_reset_cycles [4];
+  longint      case_start_ps;
 
   initial begin
     core_clock_on = 1'b0;
@@ -149,6 +150,7 @@ module rsmp_tb;
     irq_flags_checked = '0;
     window_low_cycles = 0;
     core_reset_cycles = 0;
+    case_start_ps = 0;
   end
 
   // test_mode passes every port reset straight to the reset nets for the first nanosecond, before any
@@ -514,7 +516,7 @@ module rsmp_tb;
 
     base = param(10);
     for (int e = 0; e < param(9); e++) begin
-      time_ps = longint'(params[base + 4 * e]);
+      time_ps = case_start_ps + longint'(params[base + 4 * e]);
       kind = param(base + 4 * e + 1);
       first = param(base + 4 * e + 2);
       second = param(base + 4 * e + 3);
@@ -549,16 +551,38 @@ module rsmp_tb;
       fork
         automatic int lane = k;
         begin
-          wait_until_ps(longint'(params[18 + 4 * lane]));
+          wait_until_ps(case_start_ps + longint'(params[18 + 4 * lane]));
           lane_started[lane] = 1'b1;
         end
       join_none
   endtask
 
+  // a stopped clock starts with a rising edge when enabled, so the clocks of a later case start at their
+  // first edges
+  task automatic start_clock(input int which, input longint first_ps);
+    wait_until_ps(first_ps);
+    case (which)
+      0: core_clock_on = 1'b1;
+      1: hclk_on = 1'b1;
+      default: lane_clock_on[which - 2] = 1'b1;
+    endcase
+  endtask
+
   task automatic start_case(input longint until_ps);
-    core_clock_on = 1'b1;
-    hclk_on = 1'b1;
-    lane_clock_on = '1;
+    if (case_start_ps == 0) begin
+      core_clock_on = 1'b1;
+      hclk_on = 1'b1;
+      lane_clock_on = '1;
+    end else begin
+      fork
+        start_clock(0, case_start_ps + core_first_ps);
+        start_clock(1, case_start_ps + hclk_first_ps);
+        start_clock(2, case_start_ps + lane_first_ps[0]);
+        start_clock(3, case_start_ps + lane_first_ps[1]);
+        start_clock(4, case_start_ps + lane_first_ps[2]);
+        start_clock(5, case_start_ps + lane_first_ps[3]);
+      join_none
+    end
     start_lanes();
     fork
       play_events(until_ps);
@@ -566,7 +590,7 @@ module rsmp_tb;
   endtask
 
   function automatic longint core_edge_ps(input longint edge_index);
-    return longint'(core_first_ps) + edge_index * longint'(core_period_ps);
+    return case_start_ps + longint'(core_first_ps) + edge_index * longint'(core_period_ps);
   endfunction
 
   // time of the n-th window event of the case with the given level, or -1
@@ -578,7 +602,7 @@ module rsmp_tb;
     for (int e = 0; e < param(9); e++)
       if (param(base + 4 * e + 1) == EVENT_WINDOW && param(base + 4 * e + 2) == level) begin
         if (seen == n)
-          return longint'(params[base + 4 * e]);
+          return case_start_ps + longint'(params[base + 4 * e]);
         seen++;
       end
     return -1;
@@ -1328,6 +1352,9 @@ module rsmp_tb;
     reset_before_marker(0);
     wait_vectors(3000, "lane 0 re-acquisition after a reset before its marker");
     reset_before_marker(2);
+
+    for (int k = 0; k < 4; k++)
+      write_count_after_reset(k);
   endtask
 
   // A lane reset released five lane edges before a marker's capture makes the marker the first sample
@@ -1430,6 +1457,48 @@ module rsmp_tb;
     if (int'(data[1:0]) != STATE_ACQUIRE || data[25:16] != 10'd0)
       report_error($sformatf("lane %0d state %0d fill %0d after its reset, expected state %0d fill 0", lane,
                              data[1:0], data[25:16], STATE_ACQUIRE));
+  endtask
+
+  function automatic logic marker_ahead(input int lane, input int samples);
+    for (int m = 0; m < samples; m++)
+      case (lane)
+        0: if (g_lane[0].u_source.samples[g_lane[0].u_source.index + m][24]) return 1'b1;
+        1: if (g_lane[1].u_source.samples[g_lane[1].u_source.index + m][24]) return 1'b1;
+        2: if (g_lane[2].u_source.samples[g_lane[2].u_source.index + m][24]) return 1'b1;
+        default: if (g_lane[3].u_source.samples[g_lane[3].u_source.index + m][24]) return 1'b1;
+      endcase
+    return 1'b0;
+  endfunction
+
+  // After a lane reset the write side's input registers take samples from the fifth lane edge on
+  // (check_write_start), and each is written at the next edge. With every sample offered and the lane clock
+  // stopped after edge n, whose cycle still ends with its falling edge, FILL must count n - 5 written
+  // samples. A write side clocked on the falling edge would have written one more. No marker is offered, so
+  // the lane stays in ACQUIRE, unparked, and FILL counts from 0.
+  localparam int WRITE_COUNT_EDGES = 12;
+  localparam int WRITE_COUNT_SAMPLES = 40;
+
+  task automatic write_count_after_reset(input int lane);
+    logic [31:0] data;
+
+    do
+      lane_edge(lane);
+    while (marker_ahead(lane, WRITE_COUNT_SAMPLES));
+    #1ns;
+    pulse_lane_reset(lane, LANE_RESET_MIN);
+    repeat (WRITE_COUNT_EDGES)
+      lane_edge(lane);
+    #1ns;
+    lane_clock_on[lane] = 1'b0;
+    wait_core_cycles(30);
+    reg_read(lane_address(lane, LANE_STATE), data);
+    $display("[%0t] lane %0d state %0d FILL %0d with its clock stopped %0d edges after its reset", $realtime,
+             lane, data[1:0], data[25:16], WRITE_COUNT_EDGES);
+    if (int'(data[1:0]) != STATE_ACQUIRE || int'(data[25:16]) != WRITE_COUNT_EDGES - WRITE_CLOSED_CYCLES - 1)
+      report_error($sformatf("lane %0d state %0d FILL %0d with its clock stopped %0d edges after its reset, expected state %0d FILL %0d",
+                             lane, data[1:0], data[25:16], WRITE_COUNT_EDGES, STATE_ACQUIRE,
+                             WRITE_COUNT_EDGES - WRITE_CLOSED_CYCLES - 1));
+    lane_clock_on[lane] = 1'b1;
   endtask
 
   // a lane reset alone takes out_valid down until that lane acquires again
@@ -1541,6 +1610,49 @@ module rsmp_tb;
     check_model_counts("resets", 1'b0);
     wait_core_edge(run_cycles);
     check_model_status("resets");
+
+    fill_after_core_reset();
+    run_cycles = int'(core_cycle) + 10;
+    wait_core_edge(run_cycles);
+  endtask
+
+  // With rx_window low through a core reset, the read sides' clocks stay stopped after it, and each opening
+  // of one core cycle passes one gated edge. The write pointer reaches FILL through its two synchronizer
+  // stages, its own register and FILL's, so FILL must read 0 after three such edges and the pointer after
+  // the fourth. A synchronizer stage that kept its value through the reset would show it one edge early.
+  localparam int FILL_PIPELINE_EDGES = 4;
+
+  task automatic fill_after_core_reset();
+    logic [31:0] data;
+    logic [3:0] pointer_seen;
+
+    rx_window = 1'b0;
+    wait_core_cycles(20);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_core_cycles(20);
+    pointer_seen = '0;
+    for (int edges = 1; edges <= FILL_PIPELINE_EDGES; edges++) begin
+      @(posedge core_clk);
+      #1ns;
+      rx_window = 1'b1;
+      @(posedge core_clk);
+      #1ns;
+      rx_window = 1'b0;
+      wait_core_cycles(10);
+      for (int k = 0; k < 4; k++) begin
+        reg_read(lane_address(k, LANE_STATE), data);
+        $display("[%0t] lane %0d FILL %0d after %0d read-side edges since the core reset", $realtime, k,
+                 data[25:16], edges);
+        if (edges < FILL_PIPELINE_EDGES && data[25:16] != 10'd0)
+          report_error($sformatf("lane %0d FILL %0d after %0d read-side edges since the core reset, expected 0", k,
+                                 data[25:16], edges));
+        pointer_seen[k] = data[25:16] != 10'd0;
+      end
+    end
+    if (pointer_seen == 4'h0)
+      report_error($sformatf("no lane's write pointer reached FILL in %0d read-side edges after the core reset",
+                             FILL_PIPELINE_EDGES));
+    rx_window = 1'b1;
   endtask
 
   // a write, and a reset of the given kind asserted in cycle offset of it (cycle 0 is the address phase)
@@ -1640,6 +1752,27 @@ module rsmp_tb;
     wait_core_cycles(10);
     run_cycles = int'(core_cycle) + 10;
     wait_core_edge(run_cycles);
+  endtask
+
+  // A second case in the same run starts from stopped clocks at a multiple of CASE_ALIGN_PS, where the core
+  // clock and hclk stand as at time 0, so its events and first edges keep their times. The first case's
+  // vectors and samples near search jumps are judged before it.
+  localparam longint CASE_ALIGN_PS = 60000;
+  localparam int CLOCK_STOP_NS = 100;
+
+  task automatic restart_case(input string name);
+    u_monitor.finish();
+    core_clock_on = 1'b0;
+    hclk_on = 1'b0;
+    lane_clock_on = '0;
+    #(CLOCK_STOP_NS * 1ns);
+    lane_started = '0;
+    lane_enabled = '1;
+    lane_dropping = '0;
+    core_cycle = -1;
+    case_start_ps = (now_ps() / CASE_ALIGN_PS + 1) * CASE_ALIGN_PS;
+    $display("[%0t] case %s starts at %0d ps", $realtime, name, case_start_ps);
+    load_case(name);
   endtask
 
   // a case of the model, compared vector by vector, with STATUS and SLIPS at its end
@@ -1832,6 +1965,30 @@ module rsmp_tb;
       reg_read(lane_address(k, LANE_STATE), data);
       if (data[13:8] != (k == 1 ? 6'd1 : 6'd0))
         report_error($sformatf("lane %0d move %0d", k, $signed(data[13:8])));
+    end
+
+    test_edge_lags();
+  endtask
+
+  // Peaks on the outer lags, lanes 0 and 2 at c - 2 and lane 1 at c + 1, compared with the model like any
+  // case. Lane 0's last search comes at the first epoch after its reset, with the chips of the pilot
+  // generator's run from that reset.
+  localparam int EDGE_MOVES [4] = '{2, -1, 2, 0};
+
+  task automatic test_edge_lags();
+    logic [31:0] data;
+
+    restart_case("edge_lags");
+    test_case_run("edge_lags");
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_address(k, LANE_PEAK), data);
+      if (int'(data[3:0]) != centre_lag() - EDGE_MOVES[k])
+        report_error($sformatf("edge_lags: lane %0d peak lag %0d, expected %0d", k, data[3:0],
+                               centre_lag() - EDGE_MOVES[k]));
+      reg_read(lane_address(k, LANE_STATE), data);
+      if (int'($signed(data[13:8])) != EDGE_MOVES[k])
+        report_error($sformatf("edge_lags: lane %0d move %0d, expected %0d", k, $signed(data[13:8]),
+                               EDGE_MOVES[k]));
     end
   endtask
 
@@ -2611,6 +2768,14 @@ module rsmp_tb;
     write_locked(LOCKED_AFTER);
     expect_locked(LOCKED_AFTER, "written after the core reset");
     write_locked(LOCKED_RESET);
+
+    // The read in the data phase of the write that sets LOCK is the soonest access after it, and it must
+    // already see LOCK. A lock that takes effect before this read reaches the core half shows at no port.
+    ahb_take();
+    u_ahb.write_read(ADDR_CTRL, CTRL_LOCK, data, result);
+    ahb_lock = 1'b0;
+    if (result != OKAY || data !== CTRL_LOCK)
+      report_error($sformatf("CTRL read in the data phase of the write that sets LOCK: %s, %h", result.name(), data));
 
     $display("[%0t] lock checks done in %0d core cycles", $realtime, core_cycle - start);
     run_cycles = int'(core_cycle) + 10;
