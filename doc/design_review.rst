@@ -596,6 +596,22 @@ stand listed.
        difference) and ``make check-release-compare-faults`` (prefetch gate
        held open, an even-bank read enable low in one step, a missing
        commit); Verification plan, section Comparison with release 3.0.
+   * - B-1
+     - While the bench was held, mutant survivors stood open without a test
+       and six weaknesses stayed listed in the verification plan: SKEW_LIMIT's
+       lock in no compared vector, resets at two points of a locked write, a
+       late lock caught only through ``hresetn``, the model's marker records
+       one or two cycles off the RTL, an interrupt path one ``hclk`` period
+       slower passing, and the OVERFLOW meet outside the specification's
+       lane clocks.
+     - serious
+     - Tests were added to existing runs and to the requests-meet bench, never
+       taken away (W-3), and the model's marker record was fixed. Survivors
+       without a test carry a written argument or stay listed, and so do
+       SKEW_LIMIT's lock, which no vector can show, and the OVERFLOW meet.
+     - Verification plan, sections Release 4.1 bench tests and Release 4.1
+       bench and model; the seeded draws in section Coverage and mutants of
+       release 4.1.
    * - W-1
      - A trace that compares only the stages of the slack correlation check
        leaves out detailed routing, the clock balance and the ECO, which

@@ -2897,3 +2897,139 @@ These stay listed:
 * No planted fault acts only at the sweep's points away from edges -1 and 0,
   and ``power_on_clears`` reaches the bench's error limit before the sweep
   cases.
+
+Release 4.1 bench tests
+-----------------------
+
+Release 4.1 adds checks for the open mutant survivors and for the lock's
+timing, each as a phase at the end of an existing run after its compared
+section (commits 664a818 and 8c8e4c4). The compared cases of release 4.0
+are unchanged, ``workload`` is not touched, and the sign-off list keeps its
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - phase added at its end
+   * - ``offsets``
+     - The bench stops every clock and plays the case ``edge_lags`` from its
+       own time 0, compared with the model like any case (2,174 vectors,
+       samples near search jumps, slips, counts, STATUS and PEAK). Lanes 0
+       and 2 peak on lag 0 and lane 1 on lag 3, and lane 0 searches at the
+       first epoch after its own reset. The bench also reads the PEAK lags
+       and moves.
+   * - ``offsets``
+     - Then the case ``search_phases``: every lane is reset for 12 cycles
+       once an epoch, 600 to 614 cycles after a rollover in steps of two,
+       so the search jumps fall at eight points against the read side's
+       reset, and each search must end on the centre lag with a magnitude.
+   * - ``resets``
+     - ``rx_window`` is closed, the core reset pulsed, and the window opened
+       for single core cycles. FILL must read 0 after one, two and three
+       edges of the read sides' gated clock, and at least one lane must
+       show its pointer after the fourth.
+   * - ``ahb``
+     - Each lane is reset away from its markers and its clock stopped after
+       the 12th lane edge. FILL must read 7 in ACQUIRE.
+   * - ``crossing``
+     - A core reset released where the first one was, modulo the epoch.
+       Lane 0's PEAK is read between the end of the peak scan and the jump
+       and must still read 0, and after the jump the centre lag.
+   * - lock run
+     - CTRL is read in the data phase of the write that sets LOCK, the
+       soonest access after it, and must show LOCK.
+
+The twelve runs grew from 138,213 to 156,168 core cycles at the top
+(``offsets`` from 4,419 to 19,630), and took 4.3 s together on one thread
+against the limit of 40 s. Each mutant below was applied to one instance of
+a copy of ``rtl/`` in the build folder, and the bench was built on the copy
+as ``make check-clock-phases`` builds it. The copy without a mutant passed
+all twelve runs at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - now caught by
+   * - top 3, 1 (commit f1960c5)
+     - bit 1 of lane 2's lag 0 magnitude stuck at 0
+     - ``offsets`` (``edge_lags``), on the copy
+   * - top 1, 9 (f1960c5)
+     - bit 3 of lane 0's lag 0 accumulator inverted
+     - ``offsets`` (``edge_lags``), on the copy and in draw 1
+   * - top 1, 99 (f1960c5)
+     - lane 0's present flag stuck at 1 in a Farrow stage
+     - ``offsets`` (``edge_lags``), in draw 1
+   * - top 1, 26 (f1960c5)
+     - lane 1's lane clock gate on the falling edge
+     - ``ahb``, on the copy
+   * - top 2, 24 (f1960c5)
+     - lane 1's write-pointer synchronizer's first stage never reset
+     - ``resets``, on the copy
+   * - partition 2, 100 (39a335a)
+     - ``search_done`` high through the search
+     - ``crossing`` at both levels, on the copy
+   * - top 3, 11 (664a818)
+     - lane 2's ``capture_q`` inverted in the scan gate's enable
+     - ``offsets`` (``search_phases``), on the copy and in draw 3
+
+These survive with a written argument, and an argued survivor still counts
+as one:
+
+* Top 23 of release 4.0 (the prefetch gate held open). The prefetches fill
+  both side registers in the two cycles just before the jump, so no output
+  can differ (section Comparison with release 3.0). The copy passed all
+  twelve runs. The samples near each jump, now with moves of +2 and -1 in
+  ``edge_lags``, exercise the side registers.
+* Top 1 and partition 22 of release 4.0 (``u_farrow.flags_h2_q`` and
+  ``u_pointer.flags_a_q`` never reset). A lane reset flushes both with the
+  clock running. From a random start state both were caught on the copy,
+  because a present flag set at the start steps the pilot generator once
+  more before the first search, but from an all-zero start, as in the
+  sign-off draws, both pass every run. No reason was found why a core reset
+  in mid-run cannot show them, so no equivalence is claimed.
+* Top 3, 1 of commit 664a818 (``u_farrow.fraction_h2_q`` never reset). The
+  first index after a read-side reset has a window of zeros.
+* Top 93 and 95 of release 4.0 and top 3, 101 of commit 664a818, partition
+  2 of release 4.0, and the others whose reasons stand under Survivors with
+  no test, and why.
+* Partition 3, 10 (the chip delay line never reset). The copy passed every
+  run, ``edge_lags`` included. The three older taps are shifted out by the
+  first three indices with the present flag, about eleven read cycles after
+  the reset, before any search can start. This was reasoned, not proved.
+
+These stay open without a test: top 1, 95 of commit 664a818 (lane 1's tag
+not moved on an advance, which needs an advance slip of lane 1 within three
+indices before an epoch index in a case of the model), top 1, 102 (bit 9 of
+a retard slip counter, 512 slips of one lane), top 2, 7 and 96 of commit
+f1960c5, and partition 2, 96, partition 1, 92, 106 and 1 and partition 2,
+110 and 6 of commit 39a335a, which were not analysed further.
+
+The lock's weaknesses:
+
+* SKEW_LIMIT's lock shows in no compared vector, and none can show it. The
+  register reaches only the skew monitor's comparison, which sets
+  STATUS.SKEW and through it ``irq``, neither of them in a vector, and the
+  model leaves the skew monitor out. Its hold is checked by the ``resync``
+  run's read-back and STATUS read and by the lock run's SKEW_LIMIT write
+  while locked.
+* A lock that takes effect late is now caught without ``hresetn`` from 15
+  core edges after its write, by the read in the write's data phase, and
+  from 18 by the CTRL read-back. On a copy with LOCK set D edges late, D of
+  1 to 14 passed and 15 to 30 failed. A lock up to 14 edges late acts on
+  nothing that a bus access can reach before it.
+
+The model and the RTL give different PEAK magnitudes in ``search_phases``
+after the lane resets at 602, 610 and 614 cycles past a rollover, by about
+1% in every lane with the same lag (lane 2: 285,098, 285,160 and 282,116 in
+the RTL against 281,958, 282,018 and 285,264 in the model), and agree after
+the other five. The two likely step the pilot generator a different number
+of times between a lane reset and the next epoch index, and the
+specification's sentence (section Pilot and correlator) that the generator
+steps at every read index but an epoch index, the first after reset
+included, does not settle which is right. Neither was changed. The
+comparison of these magnitudes stays in the bench behind
+``+search_phases_magnitudes``, with which ``offsets`` fails with 4 errors,
+and is listed as a miss. Without it only the case's PEAK lags are compared.
