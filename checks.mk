@@ -602,10 +602,12 @@ check-spare-cells-top:
 
 # Copies of the partition's layout with one fault each. Every copy must fail
 # with a FAIL line of its own check that the layout as built does not give,
-# because that layout may fail on something else. Taking out the cluster
-# spare_x4_y2 left a register 280 um from the nearest cluster in the
-# partition's layout of commit d43120e.
-SPARE_FAULT_CLUSTER ?= spare_x4_y2
+# because that layout may fail on something else. The cluster taken out
+# must leave a register beyond the bound, which depends on the layout. In
+# release 4.1's partition only spare_x0_y1 does (288 um), while
+# spare_x4_y2, which left 280 um in the layout of commit d43120e, now
+# leaves 241 um.
+SPARE_FAULT_CLUSTER ?= spare_x0_y1
 SPARE_FAULTS := output_wired input_real input_floating cluster_removed spare_removed flop_clock tie_overload \
   master_changed unknown_master no_spares
 spare_fault_output_wired := outputs of unused spare gates
