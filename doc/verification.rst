@@ -3033,3 +3033,90 @@ included, does not settle which is right. Neither was changed. The
 comparison of these magnitudes stays in the bench behind
 ``+search_phases_magnitudes``, with which ``offsets`` fails with 4 errors,
 and is listed as a miss. Without it only the case's PEAK lags are compared.
+
+Coverage and mutants of release 4.1
+-----------------------------------
+
+The sign-off draws come from release 4.1's release build, and the seeded
+draws from ``signoff run signoff/rsmp_top.toml --only mutants --seed N -j
+2`` and the same for ``signoff/rsmp_lane.toml``, each with its own
+``--out``, on the same RTL and bench (commit 581e5f8), beside the release
+build. Every draw holds both bars, 85% of the first 30 and 70% of the
+control 20. Commit 57c29c9 changed the RTL that the seeded draws are taken
+from, so their numbers are not those of the earlier draws, while the
+sign-off draws hold the same mutants as release 4.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - survivors
+     - time
+   * - ``rsmp_lane``, sign-off
+     - 28 of 30
+     - 20 of 20
+     - 2, 22
+     - in the release build
+   * - ``rsmp_lane``, seed 1
+     - 26 of 30
+     - 15 of 20
+     - 1, 2, 11, 24; 90, 92, 106, 107, 109
+     - 14 min 10 s
+   * - ``rsmp_lane``, seed 2
+     - 26 of 30
+     - 15 of 20
+     - 6, 8, 14, 18; 96, 106, 109, 111, 112
+     - 13 min 20 s
+   * - ``rsmp_lane``, seed 3
+     - 28 of 30
+     - 17 of 20
+     - 10, 14; 107, 108, 111
+     - 11 min 46 s
+   * - ``rsmp_top``, sign-off
+     - 28 of 30
+     - 18 of 20
+     - 1, 23, 93, 95
+     - in the release build
+   * - ``rsmp_top``, seed 1
+     - 27 of 30
+     - 15 of 20
+     - 0, 17, 23; 95, 102, 104, 105, 108
+     - 17 min 45 s
+   * - ``rsmp_top``, seed 2
+     - 26 of 30
+     - 17 of 20
+     - 1, 8, 16, 29; 95, 96, 105
+     - 16 min 19 s
+   * - ``rsmp_top``, seed 3
+     - 26 of 30
+     - 19 of 20
+     - 0, 1, 17, 22; 101
+     - 15 min 19 s
+
+The sign-off draws' survivors are those of release 4.0, each with its test
+or argument in section Release 4.1 bench tests. The seeded draws' survivors
+were not analysed one by one. Many are of a kind that has a written reason
+under Survivors with no test, and why, or in section Release 4.1 bench
+tests: ``halved[15]`` stuck at 1 in the saturation compare (top 1, 0),
+``total[2]`` stuck at 1 in ``total < 0`` (top 1, 17), a marker
+synchronizer stage inverted (top 1, 23), a bit of side slot 0 (top 1, 108),
+``partition_slip_go`` never reset (top 1, 104, top 3, 17), the count
+check's ``net`` never reset (top 1, 105, top 3, 0), ``test_mode`` stuck at
+0 in a reset synchronizer or a gate's scan input (top 2, 16 and 105, top 3,
+22, partition 1, 11, partition 2, 14), a Farrow fraction never reset (top
+3, 1, partition 1, 2), ``dumping_q`` stuck at 1 (top 3, 101, partition 1,
+109), the chip delay line and ``delay_underflow`` never reset (partition 3,
+10 and 14), ``checked`` in ACQUIRE (partition 3, 107) and a read enable held
+high, which changes power alone (partition 2, 106). The others stand listed
+without a test, among them lane 1's tag not moved on an advance (top 1 and
+top 2, 95), a bit of the retard slip counter (top 1, 102), the slip
+arbiter's candidate (top 2, 8), the window's ``gate_enable`` never reset
+(top 2, 29) and the partition's pipeline flags and Horner digits (partition
+1, 1, 24, 90, 92, 106, 107, partition 2, 6, 8, 18, 96, 109, 111, 112,
+partition 3, 108, 111).
+
+Coverage of release 4.1's release build is 99.4% of lines and 99.1% of
+branches at the partition, and 99.1% and 99.0% at the top, with the same
+branches unreached as in release 4.0.
