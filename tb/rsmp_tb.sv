@@ -1640,16 +1640,21 @@ module rsmp_tb;
   // of one core cycle passes one gated edge. The write pointer reaches FILL through its two synchronizer
   // stages, its own register and FILL's, so FILL must read 0 after three such edges and the pointer after
   // the fourth. A synchronizer stage that kept its value through the reset would show it one edge early.
+  // The bench model of the synchronizer can take an opening one edge late, which stretches or drops its
+  // gated edge, so the phase is judged only where no window synchronizer was late.
   localparam int FILL_PIPELINE_EDGES = 4;
 
   task automatic fill_after_core_reset();
     logic [31:0] data;
     logic [3:0] pointer_seen;
+    longint phase_ps;
+    string problems [$];
 
     rx_window = 1'b0;
     wait_core_cycles(20);
     pulse_core_reset(CORE_RESET_MIN);
     wait_core_cycles(20);
+    phase_ps = now_ps();
     pointer_seen = '0;
     for (int edges = 1; edges <= FILL_PIPELINE_EDGES; edges++) begin
       @(posedge core_clk);
@@ -1664,14 +1669,20 @@ module rsmp_tb;
         $display("[%0t] lane %0d FILL %0d after %0d read-side edges since the core reset", $realtime, k,
                  data[25:16], edges);
         if (edges < FILL_PIPELINE_EDGES && data[25:16] != 10'd0)
-          report_error($sformatf("lane %0d FILL %0d after %0d read-side edges since the core reset, expected 0", k,
-                                 data[25:16], edges));
+          problems.push_back($sformatf("lane %0d FILL %0d after %0d read-side edges since the core reset, expected 0",
+                                       k, data[25:16], edges));
         pointer_seen[k] = data[25:16] != 10'd0;
       end
     end
     if (pointer_seen == 4'h0)
-      report_error($sformatf("no lane's write pointer reached FILL in %0d read-side edges after the core reset",
-                             FILL_PIPELINE_EDGES));
+      problems.push_back($sformatf("no lane's write pointer reached FILL in %0d read-side edges after the core reset",
+                                   FILL_PIPELINE_EDGES));
+    if (sync_late("u_window_sync", phase_ps, now_ps()))
+      $display("[%0t] NOTE FILL after the core reset not judged: a window synchronizer took an opening one edge late",
+               $realtime);
+    else
+      foreach (problems[n])
+        report_error(problems[n]);
     rx_window = 1'b1;
   endtask
 
