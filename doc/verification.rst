@@ -2928,7 +2928,10 @@ twelve runs.
      - ``rx_window`` is closed, the core reset pulsed, and the window opened
        for single core cycles. FILL must read 0 after one, two and three
        edges of the read sides' gated clock, and at least one lane must
-       show its pointer after the fourth.
+       show its pointer after the fourth. Under the synchronizer latency
+       check's bench model an opening taken one edge late stretches or
+       drops its gated edge, so there the phase is not judged and prints a
+       note (in all 16 ``resets`` runs of that check).
    * - ``ahb``
      - Each lane is reset away from its markers and its clock stopped after
        the 12th lane edge. FILL must read 7 in ACQUIRE.
@@ -3040,8 +3043,10 @@ Coverage and mutants of release 4.1
 The sign-off draws come from release 4.1's release build, and the seeded
 draws from ``signoff run signoff/rsmp_top.toml --only mutants --seed N -j
 2`` and the same for ``signoff/rsmp_lane.toml``, each with its own
-``--out``, on the same RTL and bench (commit 581e5f8), beside the release
-build. Every draw holds both bars, 85% of the first 30 and 70% of the
+``--out``, on the RTL and bench of commit 581e5f8, beside the release
+build. The release's bench (commit 4d43980) differs from it only in
+leaving the FILL-after-reset phase unjudged where the synchronizer model
+took a window opening late, which the sign-off bench never does. Every draw holds both bars, 85% of the first 30 and 70% of the
 control 20. Commit 57c29c9 changed the RTL that the seeded draws are taken
 from, so their numbers are not those of the earlier draws, while the
 sign-off draws hold the same mutants as release 4.0's.
