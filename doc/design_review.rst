@@ -38,7 +38,9 @@ recovery, and their sign-off results from release 4.0's build at commit
 8f26dd4 (runs/release_4_0.rst), in which the bench runs, the sign-off
 checks rtl and equiv at both levels, the scan shift, clock tree, clock
 phase and own checks pass, and the power recovery and slack correlation
-stand listed.
+stand listed. The rows S-1, X-1, G-1, B-1 and W-1 to W-5 take their figures
+from the runs named in them and from release 4.1's build at commit 4d43980
+(runs/release_4_1.rst).
 
 .. list-table::
    :header-rows: 1
