@@ -1533,6 +1533,12 @@ Releases
        clock gates on five register groups of the partition (section Clock
        gating), 2x clock-tree leaves and placement closed to 7%, both
        levels laid out afresh
+   * - 4.1
+     - 4d43980
+     - release 4.0's function, pins and outlines, with the correlator's
+       peak-scan read kept inside its array (section RTL freeze), setup
+       repairs after placement that leave every cell in place, and hclk's
+       root delayed to core_clk's latency; both levels laid out afresh
 
 
 Every release builds from its own commit with ``make signoff``. Release
