@@ -17,10 +17,16 @@ commit, with the build folder an empty directory, in two steps:
    signoff run signoff/rsmp_lane.toml --release -j 3 --out build/release/rsmp_lane
    signoff run signoff/rsmp_top.toml --release -j 3 --out build/release/rsmp_top
 
-@BUILD_TIMES@
+The first step synthesized both levels, took them through every layout
+stage to GDS and the hand-off views, ran the whole sign-off command on the
+partition and then on the top with ``--record``, and then every own check
+on the final layouts. It took 56 min 37 s on eight cores. The partition's
+release run started when the partition's sign-off had ended and the top's
+when the top's had, so both ran beside the top's sign-off or the own
+checks, and a CI run shared the machine for the last half hour.
 
 The final DEF files equal those of lane-slack-1 and top-slack-2 byte for
-byte (digests @DIGESTS@).
+byte (digests 4df17bb3... and 01fa9dd1...).
 
 A first release build at commit 581e5f8 ended ``signoff: FAIL`` on
 ``check-sync-jitter``: 16 of its 124 runs failed, all ``resets`` runs, in
@@ -34,7 +40,32 @@ PASS in that build, and its layouts equal the release's.
 Verdicts
 --------
 
-@VERDICTS@
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``rsmp_lane``, whole sign-off with ``--record``
+     - SIGNOFF PASS, 29 passed, not applicable: frozen, rebuilt, levels,
+       faults, record
+   * - ``rsmp_top``, whole sign-off with ``--record``
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, faults,
+       record
+   * - ``rsmp_lane``, ``--release``
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels,
+       faults (52 min 44 s)
+   * - ``rsmp_top``, ``--release``
+     - SIGNOFF PASS, 31 passed, not applicable: frozen, rebuilt, faults
+       (57 min 19 s)
+   * - own checks, from ``make signoff``
+     - every check passes except ``check-power-recovery`` and
+       ``check-rc-correlation`` (OPEN, listed as ``power_recovery`` and
+       ``rc_correlation``)
+   * - ``make signoff``
+     - ``signoff: OPEN``, exit 0
+
+The own checks' result lines are in ``signoff/excerpts/own_checks.txt``.
+``signoff lock`` passes.
 
 The design is not signed off. The busy power misses its target of 85% of
 release 3.0's (110.60 against 108.45 mW), and the capacitance correlation
@@ -148,20 +179,26 @@ free tracks there; the top's global route ends with no overflow. The router
 reports no DRC marker at either level. The partition's clock balance found
 nothing to balance. The top's kept its second round (skew 0.202 to
 0.099 ns, the partitions then 0.015 to 0.036 ns after the top's registers).
+The pictures in ``doc/images`` (``make images``) were drawn from a build
+whose final DEF files equal these.
 
 Planted cases
 -------------
 
 ``make -k check-faults check-correlation-faults handoff-faults`` ran on a
-working build of commit ceedd69, whose final DEF files equal the release
-build's, on two to four cores beside other runs, in 38 min 35 s. 118
-planted cases failed as they must. The spare-cell check's case with a
-cluster taken out failed too, but only on the cluster count: in release
-4.1's partition the cluster that the case took out (spare_x4_y2) leaves the
-farthest register 241 um from a cluster against a bound of 270 um. Commit
-@SPAREFIX@ takes out spare_x0_y1 instead (288 um), and ``make
-check-spare-cells-faults`` then passed with every case failing on its own
-line.
+working build of commit 581e5f8, whose final DEF files equal the release
+build's, on two to four cores beside other runs, in 38 min 35 s. Every
+planted case failed, but the spare-cell check's case with a cluster taken
+out failed only on the cluster count: in release 4.1's partition the
+cluster that it took out (spare_x4_y2) leaves the farthest register 241 um
+from a cluster against a bound of 270 um. Commit 31ae5a8, which the release
+holds, takes out spare_x0_y1 instead (288 um), and ``make
+check-spare-cells-faults`` then passed with each of its 11 cases failing on
+its own line. ``make check-sync-jitter-faults`` was run again on the
+release's bench (commit 4d43980), and its five cases failed as they must.
+In all, 118 planted cases failed as they must: release 4.0's 113, the
+slower interrupt, the model's old marker record and the three of the
+comparison with release 3.0.
 
 Mutants and coverage
 --------------------
@@ -173,4 +210,11 @@ release 4.1). Every draw holds both bars.
 CI
 --
 
-@CI@
+CI (``make ci`` through ``.ci/run``) on a clean clone of commit abbfc38,
+with an empty HOME, passed 24 of 24 in 18 min 26 s on 15 cores, three of
+which ran the top's release run for its first 15 minutes. The comparison
+with release 3.0 is not one of its steps, because it needs the repository's
+history. A first run on commit a3b0d6e, beside the release build's own
+checks and both release runs, passed 24 of 24 in 20 min 55 s. The bench's
+new phases lengthen CI's mutant runs: the top's function step took 607 s
+in the second run and 770 s in the first.
