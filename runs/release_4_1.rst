@@ -215,6 +215,5 @@ with an empty HOME, passed 24 of 24 in 18 min 26 s on 15 cores, three of
 which ran the top's release run for its first 15 minutes. The comparison
 with release 3.0 is not one of its steps, because it needs the repository's
 history. A first run on commit a3b0d6e, beside the release build's own
-checks and both release runs, passed 24 of 24 in 20 min 55 s. The bench's
-new phases lengthen CI's mutant runs: the top's function step took 607 s
-in the second run and 770 s in the first.
+checks and both release runs, passed 24 of 24 in 20 min 55 s. The top's
+function step took 607 s in the second run and 770 s in the first.
