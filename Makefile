@@ -14,6 +14,23 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# Speed grades, each with its core and lane clock period in ns. The flow
+# runs at GRADE from a copy of the constraints with that grade's periods.
+GRADE ?= 133
+GRADE_PERIODS := 133:7.5 150:6.667
+GRADE_PERIOD = $(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(GRADE_PERIODS)))
+SDC_DIR := $(if $(filter 133,$(GRADE)),constraints,$(BUILD)/grade_$(GRADE)/constraints)
+ifneq ($(SDC_DIR),constraints)
+ifeq ($(GRADE_PERIOD),)
+$(error no period for speed grade $(GRADE); the grades are $(GRADE_PERIODS))
+endif
+# GRADE_SDC_EXTRA_<file stem> appends a trial's lines to that file's copy.
+# The copy is rewritten only when its content changes.
+$(SDC_DIR)/%.sdc: constraints/%.sdc scripts/grade_sdc.py FORCE
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/grade_sdc.py $< $@ $(GRADE_PERIOD) $(addprefix --append ,$(GRADE_SDC_EXTRA_$*))
+endif
+
 include tools/tools.mk
 -include $(KIT)/kit.mk
 
@@ -162,24 +179,24 @@ synth: synth-lane synth-top
 synth-lane: $(LANE)/results/1_synth.v
 synth-top: $(TOP)/results/1_synth.v
 
-$(LANE)/synth.inputs: $(LANE_RTL) constraints/rsmp_lane.func.sdc tools/synth.tcl $(KIT_FILES) $(KIT_SOURCES) FORCE
+$(LANE)/synth.inputs: $(LANE_RTL) $(SDC_DIR)/rsmp_lane.func.sdc tools/synth.tcl $(KIT_FILES) $(KIT_SOURCES) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(LANE)/results/1_synth.v: export DESIGN_NAME := rsmp_lane
 $(LANE)/results/1_synth.v: export VERILOG_FILES := $(LANE_RTL)
 $(LANE)/results/1_synth.v: export SYNTH_BLACKBOXES :=
-$(LANE)/results/1_synth.v: export SDC_FILE := constraints/rsmp_lane.func.sdc
+$(LANE)/results/1_synth.v: export SDC_FILE := $(SDC_DIR)/rsmp_lane.func.sdc
 $(LANE)/results/1_synth.v: export RESULTS_DIR := $(LANE)/results
 $(LANE)/results/1_synth.v: export REPORTS_DIR := $(LANE)/reports
 $(LANE)/results/1_synth.v: $(LANE)/synth.inputs
 	@mkdir -p $(LANE)/results $(LANE)/reports $(LANE)/logs
 	$(call synthesize,$(LANE)/logs/1_synth.log)
 
-$(TOP)/synth.inputs: $(TOP_RTL) constraints/rsmp_top.func.sdc tools/synth.tcl $(KIT_FILES) $(KIT_SOURCES) FORCE
+$(TOP)/synth.inputs: $(TOP_RTL) $(SDC_DIR)/rsmp_top.func.sdc tools/synth.tcl $(KIT_FILES) $(KIT_SOURCES) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(TOP)/results/1_synth.v: export DESIGN_NAME := rsmp_top
 $(TOP)/results/1_synth.v: export VERILOG_FILES := $(TOP_RTL)
 $(TOP)/results/1_synth.v: export SYNTH_BLACKBOXES := rsmp_lane
-$(TOP)/results/1_synth.v: export SDC_FILE := constraints/rsmp_top.func.sdc
+$(TOP)/results/1_synth.v: export SDC_FILE := $(SDC_DIR)/rsmp_top.func.sdc
 $(TOP)/results/1_synth.v: export RESULTS_DIR := $(TOP)/results
 $(TOP)/results/1_synth.v: export REPORTS_DIR := $(TOP)/reports
 $(TOP)/results/1_synth.v: $(TOP)/synth.inputs
@@ -197,9 +214,9 @@ $(OUTLINE)/outline.tcl: $(OUTLINE)/outline.inputs
 
 # layout stages of each level
 LANE_ENV := DESIGN_NAME=rsmp_lane LEVEL=lane RESULTS_DIR=$(LANE)/results REPORTS_DIR=$(LANE)/reports \
-  SDC_FILE=constraints/rsmp_lane.func.sdc OUTLINE=$(OUTLINE_FILE) BLOCKS= BLOCK_VIEWS=
+  SDC_FILE=$(SDC_DIR)/rsmp_lane.func.sdc OUTLINE=$(OUTLINE_FILE) BLOCKS= BLOCK_VIEWS=
 TOP_ENV := DESIGN_NAME=rsmp_top LEVEL=top RESULTS_DIR=$(TOP)/results REPORTS_DIR=$(TOP)/reports \
-  SDC_FILE=constraints/rsmp_top.func.sdc OUTLINE=$(OUTLINE_FILE) BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views
+  SDC_FILE=$(SDC_DIR)/rsmp_top.func.sdc OUTLINE=$(OUTLINE_FILE) BLOCKS=rsmp_lane BLOCK_VIEWS=$(LANE)/views
 LANE_VIEWS := $(LANE)/views/rsmp_lane.lef $(foreach corner,slow typ fast,$(LANE)/views/rsmp_lane_$(corner).lib)
 TOP_VIEWS := $(TOP)/views/rsmp_top.lef $(foreach corner,slow typ fast,$(TOP)/views/rsmp_top_$(corner).lib)
 
@@ -212,13 +229,13 @@ views-lane: $(LANE_VIEWS)
 floorplan-top: $(TOP)/results/2_floorplan.odb
 place-top: $(TOP)/results/3_place.odb $(TOP)/reports/3_place.shift.tns.txt
 
-$(LANE)/floorplan.inputs: $(LANE)/results/1_synth.v $(OUTLINE_FILE) constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) \
+$(LANE)/floorplan.inputs: $(LANE)/results/1_synth.v $(OUTLINE_FILE) $(SDC_DIR)/rsmp_lane.func.sdc $(LAYOUT_COMMON) \
    flow/floorplan.tcl flow/lane_floorplan.tcl flow/lane_grid.tcl flow/scan_replace.tcl flow/pins/rsmp_lane.release_1_1.pins FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(LANE)/results/2_floorplan.odb: $(LANE)/floorplan.inputs
 	$(LANE_ENV) $(call place_and_route,flow/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
 
-$(LANE)/place.inputs: $(LANE)/results/2_floorplan.odb constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) \
+$(LANE)/place.inputs: $(LANE)/results/2_floorplan.odb $(SDC_DIR)/rsmp_lane.func.sdc $(LAYOUT_COMMON) \
    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(OUTLINE_FILE) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(LANE)/results/3_place.odb: $(LANE)/place.inputs
@@ -226,16 +243,16 @@ $(LANE)/results/3_place.odb: $(LANE)/place.inputs
 	@cat $(LANE)/reports/3_place.tns.txt
 
 # the placed design in scan shift
-$(LANE)/shift.inputs: $(LANE)/results/3_place.odb constraints/rsmp_lane.shift.sdc $(LAYOUT_COMMON) flow/mode.tcl FORCE
+$(LANE)/shift.inputs: $(LANE)/results/3_place.odb $(SDC_DIR)/rsmp_lane.shift.sdc $(LAYOUT_COMMON) flow/mode.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(LANE)/reports/3_place.shift.tns.txt: $(LANE)/shift.inputs
-	$(LANE_ENV) MODE=shift MODE_SDC=constraints/rsmp_lane.shift.sdc MODE_STAGE=3_place \
+	$(LANE_ENV) MODE=shift MODE_SDC=$(SDC_DIR)/rsmp_lane.shift.sdc MODE_STAGE=3_place \
 	  $(call place_and_route,flow/mode.tcl,$(LANE)/logs/3_place.shift.log)
 	@cat $@
 
 # the routed partition's abstract and timing views for the top, one corner a
 # session, so that each view has its own corner's delays
-$(LANE)/views.inputs: $(LANE)/results/6_final.odb constraints/rsmp_lane.func.sdc $(LAYOUT_COMMON) flow/views.tcl FORCE
+$(LANE)/views.inputs: $(LANE)/results/6_final.odb $(SDC_DIR)/rsmp_lane.func.sdc $(LAYOUT_COMMON) flow/views.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(LANE_VIEWS) &: $(LANE)/views.inputs
 	@mkdir -p $(LANE)/views
@@ -243,31 +260,31 @@ $(LANE_VIEWS) &: $(LANE)/views.inputs
 	  $(call place_and_route,flow/views.tcl,$(LANE)/logs/views_$(corner).log) && ) true
 
 # the top's own views for chip integration, made the same way
-$(TOP)/views.inputs: $(TOP)/results/6_final.odb constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) flow/views.tcl FORCE
+$(TOP)/views.inputs: $(TOP)/results/6_final.odb $(SDC_DIR)/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) flow/views.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(TOP_VIEWS) &: $(TOP)/views.inputs
 	@mkdir -p $(TOP)/views
 	$(foreach corner,slow typ fast,$(TOP_ENV) CORNERS=$(corner) VIEWS_DIR=$(TOP)/views VIEW_STAGE=6_final \
 	  $(call place_and_route,flow/views.tcl,$(TOP)/logs/views_$(corner).log) && ) true
 
-$(TOP)/floorplan.inputs: $(TOP)/results/1_synth.v $(OUTLINE_FILE) constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
+$(TOP)/floorplan.inputs: $(TOP)/results/1_synth.v $(OUTLINE_FILE) $(SDC_DIR)/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
    flow/floorplan.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_replace.tcl flow/pins/rsmp_top.release_1_1.pins FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(TOP)/results/2_floorplan.odb: $(TOP)/floorplan.inputs
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(call place_and_route,flow/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
-$(TOP)/place.inputs: $(TOP)/results/2_floorplan.odb constraints/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
+$(TOP)/place.inputs: $(TOP)/results/2_floorplan.odb $(SDC_DIR)/rsmp_top.func.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) \
    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(OUTLINE_FILE) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(TOP)/results/3_place.odb: $(TOP)/place.inputs
 	$(TOP_ENV) $(call place_and_route,flow/place.tcl,$(TOP)/logs/3_place.log)
 	@cat $(TOP)/reports/3_place.tns.txt
 
-$(TOP)/shift.inputs: $(TOP)/results/3_place.odb constraints/rsmp_top.shift.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) flow/mode.tcl FORCE
+$(TOP)/shift.inputs: $(TOP)/results/3_place.odb $(SDC_DIR)/rsmp_top.shift.sdc $(LAYOUT_COMMON) $(LANE_VIEWS) flow/mode.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 $(TOP)/reports/3_place.shift.tns.txt: $(TOP)/shift.inputs
-	$(TOP_ENV) MODE=shift MODE_SDC=constraints/rsmp_top.shift.sdc MODE_STAGE=3_place \
+	$(TOP_ENV) MODE=shift MODE_SDC=$(SDC_DIR)/rsmp_top.shift.sdc MODE_STAGE=3_place \
 	  $(call place_and_route,flow/mode.tcl,$(TOP)/logs/3_place.shift.log)
 	@cat $@
 
@@ -325,12 +342,12 @@ endef
 FINISH_FROM := 5_5_eco
 
 PYTHON_EXE ?= $(PYTHON)
-$(eval $(call late_stages,$(LANE),$(LANE_ENV),constraints/rsmp_lane,,))
-$(eval $(call late_stages,$(TOP),$(TOP_ENV),constraints/rsmp_top,$(LANE)/results/6_final.gds,$(LANE_VIEWS),$(LANE)/views/rsmp_lane.lef))
-$(eval $(call eco_stage,$(LANE),$(LANE_ENV),constraints/rsmp_lane,5_3_fill,5_4_clock,flow/clock_eco.tcl,))
-$(eval $(call eco_stage,$(TOP),$(TOP_ENV),constraints/rsmp_top,5_3_fill,5_4_clock,flow/clock_eco.tcl,$(LANE_VIEWS)))
-$(eval $(call eco_stage,$(LANE),$(LANE_ENV),constraints/rsmp_lane,5_4_clock,5_5_eco,flow/eco.tcl,))
-$(eval $(call eco_stage,$(TOP),$(TOP_ENV),constraints/rsmp_top,5_4_clock,5_5_eco,flow/eco.tcl,$(LANE_VIEWS)))
+$(eval $(call late_stages,$(LANE),$(LANE_ENV),$(SDC_DIR)/rsmp_lane,,))
+$(eval $(call late_stages,$(TOP),$(TOP_ENV),$(SDC_DIR)/rsmp_top,$(LANE)/results/6_final.gds,$(LANE_VIEWS),$(LANE)/views/rsmp_lane.lef))
+$(eval $(call eco_stage,$(LANE),$(LANE_ENV),$(SDC_DIR)/rsmp_lane,5_3_fill,5_4_clock,flow/clock_eco.tcl,))
+$(eval $(call eco_stage,$(TOP),$(TOP_ENV),$(SDC_DIR)/rsmp_top,5_3_fill,5_4_clock,flow/clock_eco.tcl,$(LANE_VIEWS)))
+$(eval $(call eco_stage,$(LANE),$(LANE_ENV),$(SDC_DIR)/rsmp_lane,5_4_clock,5_5_eco,flow/eco.tcl,))
+$(eval $(call eco_stage,$(TOP),$(TOP_ENV),$(SDC_DIR)/rsmp_top,5_4_clock,5_5_eco,flow/eco.tcl,$(LANE_VIEWS)))
 
 # the ECO on the routed partition under tightened constraints, so that its
 # repair and reroute run, and the unchanged-layout check on a moved cell

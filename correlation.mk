@@ -149,7 +149,8 @@ slack-trace: $(SLACK)/place.txt $(SLACK)/cts.txt $(SLACK)/route.txt
 	    $(call correlation_session,scripts/slack_trace.tcl,$(TRACE)/$$name.log) || { tail -20 $(TRACE)/$$name.log; exit 1; }; \
 	  tail -1 $(TRACE)/$$name.log; \
 	done
-	$(PYTHON) scripts/slack_trace.py table $(foreach name,$(TRACE_NAMES),--stage $(name)=$(TRACE)/$(name).txt) \
+	$(PYTHON) scripts/slack_trace.py table --period $(shell sed -n 's/^set core_period //p' constraints/rsmp_lane.func.sdc) \
+	  $(foreach name,$(TRACE_NAMES),--stage $(name)=$(TRACE)/$(name).txt) \
 	  $(foreach name,$(TRACE_ROUTED),--layers $(name)=$(TRACE_RESULTS)/$(name).def) > $(TRACE)/summary.txt
 	@grep -A$(words $(TRACE_NAMES)) "^stage" $(TRACE)/summary.txt
 	@set -e; previous=3_place; for stage in $(TRACE_SAVED); do \

@@ -1,11 +1,16 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+# The periods are set here alone, and the bounds below follow from them. A
+# speed grade's copy of this file changes only the first two lines.
+set core_period 7.5
+set lane_period 7.5
+set hclk_period 20.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 foreach lane {0 1 2 3} {
-  create_clock -name lane${lane}_clk -period 7.5 [get_ports lane${lane}_clk]
+  create_clock -name lane${lane}_clk -period $lane_period [get_ports lane${lane}_clk]
 }
-create_clock -name hclk -period 20.0 [get_ports hclk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -43,12 +48,13 @@ set_output_delay {*}$core_edge -max 3.4 [get_ports out_*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports out_*]
 
 # AHB-Lite, south
+set ahb_budget 10.0
 set ahb_edge [at_mean_arrival hclk]
 set ahb_inputs [get_ports {hresetn hsel htrans[*] hwrite hsize[*] haddr[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp irq}]
-set_input_delay {*}$ahb_edge -max 10.0 $ahb_inputs
+set_input_delay {*}$ahb_edge -max $ahb_budget $ahb_inputs
 set_input_delay {*}$ahb_edge -min 0.0 $ahb_inputs
-set_output_delay {*}$ahb_edge -max 10.0 $ahb_outputs
+set_output_delay {*}$ahb_edge -max $ahb_budget $ahb_outputs
 set_output_delay {*}$ahb_edge -min 0.0 $ahb_outputs
 
 # scan ports, idle in this mode
@@ -56,8 +62,8 @@ set_input_delay {*}$core_edge 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge 0.0 [get_ports {scan_out[*]}]
 # A chain may begin or end on any clock, and the tester reads nothing here,
 # so the scan ports are only bounded like asynchronous ports.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 7.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # no register takes anything from or for the scan ports in this mode
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
@@ -70,15 +76,15 @@ foreach lane {0 1 2 3} {
 set asynchronous [get_ports {core_rst_n rx_window lane*_rst_n}]
 # Resets are asserted at any time and released through reset synchronizers,
 # and rx_window enters a two-stage synchronizer, so only a bound on their
-# delay applies.
-set_max_delay 7.5 -ignore_clock_latency -from $asynchronous
+# delay applies, one period of the faster of the clocks that take them.
+set_max_delay [expr {min($core_period, $lane_period)}] -ignore_clock_latency -from $asynchronous
 # the synchronizers take these inputs at any phase of their clocks
 set_false_path -hold -from $asynchronous
 
 # hclk to core_clk: AHB request
 set request_first_stage [get_pins {*u_request_sync.stage1_q*/D}]
 # one core_clk period bounds the request toggle into its two-stage synchronizer
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to $request_first_stage
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $request_first_stage
 # the synchronizer takes the toggle at any phase of core_clk
 set_false_path -hold -from [get_clocks hclk] -to $request_first_stage
 set request_held [get_cells {*u_ahb_slave.request_address* *u_ahb_slave.request_write* *u_ahb_slave.request_wdata*}]
@@ -87,7 +93,7 @@ set request_held [get_cells {*u_ahb_slave.request_address* *u_ahb_slave.request_
 # them only after the toggle has passed the two-stage synchronizer, two
 # core_clk cycles at the earliest, so a bound of one period lets them settle
 # first.
-set_max_delay 7.5 -ignore_clock_latency -from $request_held -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $request_held -to [get_clocks core_clk]
 # held data is stable whenever core_clk takes it
 set_false_path -hold -from $request_held -to [get_clocks core_clk]
 
@@ -95,7 +101,7 @@ set_false_path -hold -from $request_held -to [get_clocks core_clk]
 set ahb_first_stages [get_pins {*u_acknowledge_sync.stage1_q*/D *u_ready_sync.stage1_q*/D *u_irq_sync.stage1_q*/D}]
 # one core_clk period bounds the acknowledge toggle and the core-ready and
 # interrupt levels into their two-stage synchronizers
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to $ahb_first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $ahb_first_stages
 # the synchronizers take them at any phase of hclk
 set_false_path -hold -from [get_clocks core_clk] -to $ahb_first_stages
 set response_held [get_cells {*u_register_access.read_data*}]
@@ -103,13 +109,13 @@ set response_held [get_cells {*u_register_access.read_data*}]
 # until the next request. hclk takes it only after the acknowledge has passed
 # the two-stage synchronizer, two hclk cycles at the earliest, so a bound of
 # one core_clk period lets it settle first.
-set_max_delay 7.5 -ignore_clock_latency -from $response_held -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from $response_held -to [get_clocks hclk]
 # held data is stable whenever hclk takes it
 set_false_path -hold -from $response_held -to [get_clocks hclk]
 
 # hresetn is released on an hclk edge and timed as an AHB input. It reaches
 # core_clk only through the crossing's reset synchronizer, which takes it at
 # any phase, so that path keeps only a bound: one core period beyond the
-# port's 10 ns input delay, which the bound counts.
-set_max_delay 17.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
+# port's input delay, which the bound counts.
+set_max_delay [expr {$ahb_budget + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]

@@ -331,7 +331,7 @@ def main():
     moving.add_argument("--after", required=True)
     tabling = commands.add_parser("table")
     tabling.add_argument("--stage", action="append", required=True, metavar="NAME=REPORT")
-    tabling.add_argument("--period", type=float, default=7.5)
+    tabling.add_argument("--period", type=float, required=True, help="core clock period, ns")
     tabling.add_argument("--layers", action="append", metavar="NAME=DEF", help="a routed stage's DEF")
     args = parser.parse_args()
     if args.command == "pick":
