@@ -807,3 +807,55 @@ check-clock-phases-faults:
 	  grep -q "^FAIL window seed $$seed:" $(CHECKS)/faults/clock_phases_idle_late.log && \
 	  grep -q "ERROR lane [0-3] STATE reads [0-2] in a cycle after its window copy falls" $(PHASES_FAULT)/runs/window_s$$seed.log || \
 	    { echo "clock_phases_idle_late: window seed $$seed did not fail at the read in the first IDLE cycle"; exit 1; }; done
+
+# The constraints as the timer reads them at each speed grade's period,
+# against the specification's table of derived figures
+checks: check-constraints-table
+check-faults: check-constraints-table-faults
+.PHONY: check-constraints-table check-constraints-table-faults
+
+CONSTRAINTS := $(CHECKS)/constraints
+CONSTRAINTS_LIBS = $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW)
+CONSTRAINTS_LANE_NETLIST ?= $(LANE)/results/1_synth.v
+CONSTRAINTS_TOP_NETLIST ?= $(TOP)/results/1_synth.v
+constraints_netlist = $(if $(filter lane,$(1)),$(CONSTRAINTS_LANE_NETLIST),$(CONSTRAINTS_TOP_NETLIST))
+
+# $(call constraints_dump,LEVEL,SDC,OUT): the partition is an empty box in the top
+define constraints_dump
+DUMP_LIBS="$(CONSTRAINTS_LIBS)" DUMP_NETLIST=$(call constraints_netlist,$(1)) DUMP_TOP=rsmp_$(1) DUMP_SDC=$(2) DUMP_OUT=$(3) \
+  $(call place_and_route,scripts/constraints_dump.tcl,$(basename $(3)).log)
+endef
+
+# $(call constraints_table,LEVEL,GRADE,SDC), one command
+define constraints_table
+( $(call constraints_dump,$(1),$(3),$(dir $(3))$(1)_$(2).read.sdc) && \
+  $(PYTHON) scripts/constraints_table.py table $(dir $(3))$(1)_$(2).read.sdc --spec doc/specification.rst \
+  --settings flow/settings.tcl --level rsmp_$(1) --grade $(2) )
+endef
+
+# $(call constraints_grade,LEVEL,GRADE,PERIOD)
+define constraints_grade
+$(PYTHON) scripts/grade_sdc.py constraints/rsmp_$(1).func.sdc $(CONSTRAINTS)/rsmp_$(1).$(2).sdc $(3) && \
+  $(call constraints_table,$(1),$(2),$(CONSTRAINTS)/rsmp_$(1).$(2).sdc) &&
+endef
+
+check-constraints-table: $(CONSTRAINTS_LANE_NETLIST) $(CONSTRAINTS_TOP_NETLIST)
+	@mkdir -p $(CONSTRAINTS)
+	$(foreach grade,$(GRADE_PERIODS),$(foreach level,lane top,$(call constraints_grade,$(level),$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))))) true
+
+# At 6.667 ns a copy whose window synchronizer bound still reads 7.5 ns, and
+# one whose hresetn bound leaves out the AHB input delay, must fail, and so
+# must the comparison of the partition's constraints read at the two grades.
+check-constraints-table-faults: $(CONSTRAINTS_LANE_NETLIST) $(CONSTRAINTS_TOP_NETLIST)
+	@mkdir -p $(CONSTRAINTS)/bad $(CHECKS)/faults
+	$(PYTHON) scripts/grade_sdc.py constraints/rsmp_lane.func.sdc $(CONSTRAINTS)/bad/rsmp_lane.150.sdc 6.667
+	sed -i 's/^set_max_delay \$$core_period \(.*window_first_stage\)$$/set_max_delay 7.5 \1/' $(CONSTRAINTS)/bad/rsmp_lane.150.sdc
+	grep -q "^set_max_delay 7.5 .*window_first_stage" $(CONSTRAINTS)/bad/rsmp_lane.150.sdc
+	$(call expect_failure,constraints_window_literal,$(call constraints_table,lane,150,$(CONSTRAINTS)/bad/rsmp_lane.150.sdc))
+	$(PYTHON) scripts/grade_sdc.py constraints/rsmp_top.func.sdc $(CONSTRAINTS)/bad/rsmp_top.150.sdc 6.667
+	sed -i 's/^set_max_delay \[expr {\$$ahb_budget + \$$core_period}\] \(.*hresetn.*\)$$/set_max_delay $$core_period \1/' $(CONSTRAINTS)/bad/rsmp_top.150.sdc
+	grep -q "^set_max_delay \$$core_period .*hresetn" $(CONSTRAINTS)/bad/rsmp_top.150.sdc
+	$(call expect_failure,constraints_hresetn_period,$(call constraints_table,top,150,$(CONSTRAINTS)/bad/rsmp_top.150.sdc))
+	$(PYTHON) scripts/grade_sdc.py constraints/rsmp_lane.func.sdc $(CONSTRAINTS)/bad/rsmp_lane.133.sdc 7.5
+	$(call constraints_dump,lane,$(CONSTRAINTS)/bad/rsmp_lane.133.sdc,$(CONSTRAINTS)/bad/lane_133.read.sdc)
+	$(call expect_failure,constraints_grades_differ,$(PYTHON) scripts/constraints_table.py same $(CONSTRAINTS)/bad/lane_133.read.sdc $(CONSTRAINTS)/bad/lane_150.read.sdc)

@@ -68,3 +68,17 @@ $(call expect_failure,release_compare_$(1),$(MAKE) --no-print-directory -f $(fir
     { echo "release_compare_$(1): no $$level difference"; exit 1; }; done
 
 endef
+
+# Both levels' functional constraints as the timer reads them, against
+# release 4.1's, whose files git history holds. Sorted, every clock, port
+# delay, driver, load and exception must be equal.
+CONSTRAINTS_RELEASE := 4d43980
+.PHONY: check-constraints-release
+checks: check-constraints-release
+
+check-constraints-release: $(CONSTRAINTS_LANE_NETLIST) $(CONSTRAINTS_TOP_NETLIST)
+	@mkdir -p $(CONSTRAINTS)/release
+	$(foreach level,lane top,git show $(CONSTRAINTS_RELEASE):constraints/rsmp_$(level).func.sdc > $(CONSTRAINTS)/release/rsmp_$(level).func.sdc && \
+	  $(call constraints_dump,$(level),$(CONSTRAINTS)/release/rsmp_$(level).func.sdc,$(CONSTRAINTS)/release/$(level).read.sdc) && \
+	  $(call constraints_dump,$(level),constraints/rsmp_$(level).func.sdc,$(CONSTRAINTS)/release/$(level).now.sdc) && \
+	  $(PYTHON) scripts/constraints_table.py same $(CONSTRAINTS)/release/$(level).read.sdc $(CONSTRAINTS)/release/$(level).now.sdc && ) true

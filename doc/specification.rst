@@ -1060,6 +1060,254 @@ The partition is timed on its own with the port budgets below
 In mode ``shift`` every port of both levels has 10 ns input and output delay
 against the 40 ns tester clock.
 
+Derived constraint figures
+--------------------------
+Each level's functional constraints set the core and lane clock period (P)
+once, and every other figure either follows from it or is a fixed time that
+does not scale with the period. The port budgets stay in nanoseconds, and
+``hclk`` stays at 20 ns in every grade. The 150 MHz grade runs the core and
+lane clocks at 6.667 ns. ``make check-constraints-table`` reads both levels'
+constraints into the timer at each grade's period and compares every clock,
+every bound and the port delays below with this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - figure
+     - key
+     - from
+     - 133 MHz (ns)
+     - 150 MHz (ns)
+   * - ``rsmp_lane``
+     - ``core_clk`` period
+     - ``period core_clk``
+     - P
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - ``lane_clk`` period
+     - ``period lane_clk``
+     - P
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - lane inputs, input delay
+     - ``input_max lane_[viqm]*``
+     - 3.0 ns top port budget + 0.2 ns top wire and buffering
+     - 3.2
+     - 3.2
+   * - ``rsmp_lane``
+     - east-edge inputs, input delay
+     - ``input_max reg_*``
+     - 0.5 ns top clock-to-output, buffering and channel wire, 3.5 ns in all
+     - 3.5
+     - 3.5
+   * - ``rsmp_lane``
+     - east-edge outputs, output delay
+     - ``output_max slip_*``
+     - 3.5 ns, as the inputs
+     - 3.5
+     - 3.5
+   * - ``rsmp_lane``
+     - east-edge share inside the partition
+     - ``inside reg_*``
+     - P - 3.5 ns
+     - 4.0
+     - 3.167
+   * - ``rsmp_lane``
+     - ``scan_in`` bound
+     - ``max_delay from=scan_in*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - ``scan_out`` bound
+     - ``max_delay to=scan_out*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - ``lane_rst_n`` bound
+     - ``max_delay from=lane_rst_n``
+     - 1 P (``lane_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - write pointer into its synchronizer
+     - ``max_delay to=*u_write_pointer_sync.stage1_q*``
+     - 1 P (``lane_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - marker toggle into its synchronizer
+     - ``max_delay to=*u_marker_sync.stage1_q*``
+     - 1 P (``lane_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - held marker pointer into ``core_clk``
+     - ``max_delay from=u_write.marker_pointer*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - receive window into its synchronizer
+     - ``max_delay to=*u_window_sync.stage1_q*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_lane``
+     - placement setup margin
+     - ``margin place``
+     - 7% of P
+     - 0.525
+     - 0.467
+   * - ``rsmp_lane``
+     - clock tree setup margin
+     - ``margin cts``
+     - 5% of P
+     - 0.375
+     - 0.333
+   * - ``rsmp_top``
+     - ``core_clk`` period
+     - ``period core_clk``
+     - P
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - ``lane0_clk`` period
+     - ``period lane0_clk``
+     - P
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - ``lane1_clk`` period
+     - ``period lane1_clk``
+     - P
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - ``lane2_clk`` period
+     - ``period lane2_clk``
+     - P
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - ``lane3_clk`` period
+     - ``period lane3_clk``
+     - P
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - ``hclk`` period
+     - ``period hclk``
+     - 20 ns
+     - 20.0
+     - 20.0
+   * - ``rsmp_top``
+     - lane inputs, input delay
+     - ``input_max lane?_[viqm]*``
+     - 3.0 ns port budget
+     - 3.0
+     - 3.0
+   * - ``rsmp_top``
+     - ``epoch_strobe`` input delay
+     - ``input_max epoch_strobe``
+     - 4.1 ns port budget
+     - 4.1
+     - 4.1
+   * - ``rsmp_top``
+     - aligned vector, output delay
+     - ``output_max out_*``
+     - 3.4 ns port budget
+     - 3.4
+     - 3.4
+   * - ``rsmp_top``
+     - AHB inputs, input delay
+     - ``input_max h*``
+     - 10 ns port budget, half of ``hclk``
+     - 10.0
+     - 10.0
+   * - ``rsmp_top``
+     - AHB outputs, output delay
+     - ``output_max h*``
+     - 10 ns port budget
+     - 10.0
+     - 10.0
+   * - ``rsmp_top``
+     - ``irq`` output delay
+     - ``output_max irq``
+     - 10 ns port budget
+     - 10.0
+     - 10.0
+   * - ``rsmp_top``
+     - ``scan_in`` bound
+     - ``max_delay from=scan_in*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - ``scan_out`` bound
+     - ``max_delay to=scan_out*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - resets and ``rx_window`` bound
+     - ``max_delay from=lane0_rst_n``
+     - 1 P of the faster of ``core_clk`` and the lane clocks
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - AHB request toggle into its synchronizer
+     - ``max_delay to=*u_request_sync.stage1_q*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - held AHB request into ``core_clk``
+     - ``max_delay from=*u_ahb_slave.request_address*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - acknowledge, ready and interrupt into their synchronizers
+     - ``max_delay to=*u_acknowledge_sync.stage1_q*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - held read data into ``hclk``
+     - ``max_delay from=*u_register_access.read_data*``
+     - 1 P (``core_clk``)
+     - 7.5
+     - 6.667
+   * - ``rsmp_top``
+     - ``hresetn`` into ``core_clk``
+     - ``max_delay from=hresetn``
+     - 10 ns AHB input delay + 1 P
+     - 17.5
+     - 16.667
+   * - ``rsmp_top``
+     - placement setup margin
+     - ``margin place``
+     - 7% of P
+     - 0.525
+     - 0.467
+   * - ``rsmp_top``
+     - clock tree setup margin
+     - ``margin cts``
+     - 5% of P
+     - 0.375
+     - 0.333
+
+The key names the constraint that the check reads: a clock, the largest
+input or output delay on the ports that match, a bound whose start or end
+matches, the period less the input delay of the ports that match, or a stage
+margin from the flow's settings. The scan ports and the lane reset are
+bounded by one command each at both grades, because their bounds are equal.
+
 Floorplan
 ---------
 
