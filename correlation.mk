@@ -167,3 +167,20 @@ check-slack-correlation-faults: $(SLACK)/cts.txt $(SLACK)/route.txt
 	$(call stage_slack,route,$(LANE)/results/6_final.def,$(SLACK)/cases/heavy.spef,$(SLACK)/cases/heavy.txt)
 	$(call correlation_fault,slack_correlation,$(PYTHON) scripts/slack_correlation.py --routed $(SLACK)/cases/heavy.txt \
 	  --stage cts=$(SLACK)/cts.txt --settings flow/settings.tcl)
+
+# Flat timing of both placed levels with ideal clocks and placement's wire
+# estimates, at the slow corner, with the worst path of each class of the
+# speed trial (runs/speed_trial.rst). Run it at a grade in a build of its own:
+# make speed-trial GRADE=150 BUILD=DIR GRADE_SDC_EXTRA_rsmp_top.func=runs/speed_trial.lockups.sdc
+TRIAL := $(BUILD)/speed_trial
+.PHONY: speed-trial
+speed-trial: $(LANE)/results/3_place.odb $(TOP)/results/3_place.odb $(SDC_DIR)/rsmp_top.func.sdc $(SDC_DIR)/rsmp_lane.func.sdc
+	@mkdir -p $(TRIAL)
+	$(LANE_ENV) CORNERS=slow PLACED_SPEF=$(TRIAL)/rsmp_lane.slow.spef $(call place_and_route,flow/placed_spef.tcl,$(TRIAL)/lane_spef.log)
+	$(TOP_ENV) CORNERS=slow PLACED_SPEF=$(TRIAL)/rsmp_top.slow.spef $(call place_and_route,flow/placed_spef.tcl,$(TRIAL)/top_spef.log)
+	-FLAT_IDEAL=1 FLAT_REPORTS=scripts/speed_trial_reports.tcl $(PYTHON) scripts/flat_timing.py --instances u_lane0 u_lane1 u_lane2 u_lane3 \
+	  --top-netlist $(TOP)/results/3_place.v --partition-netlist $(LANE)/results/3_place.v \
+	  --top-spef $(TRIAL)/rsmp_top.slow.spef --partition-spef $(TRIAL)/rsmp_lane.slow.spef \
+	  --sdc $(SDC_DIR)/rsmp_top.func.sdc --partition-sdc $(SDC_DIR)/rsmp_lane.func.sdc \
+	  $(FLAT_LIBS) --modes func --corners slow --out $(TRIAL) --timer $(FLAT_TIMER) --jobs 1
+	@grep "^trial class\|setup: worst\|hold: worst" $(TRIAL)/func_slow.log

@@ -51,7 +51,10 @@ read_parasitics
 # The mode's constraints take the mean clock arrival from the extracted tree.
 # The timer misses a port load set after the parasitics until they are read
 # again, so they are read once more below.
-set ::clock_tree_built 1
+# FLAT_IDEAL=1 keeps the clocks ideal, for layouts without a tree
+if {![info exists ::env(FLAT_IDEAL)] || $::env(FLAT_IDEAL) ne "1"} {
+  set ::clock_tree_built 1
+}
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
   fail "constraints: $message"
 }
@@ -159,7 +162,14 @@ foreach line [split $annotation \n] {
   }
 }
 puts "parasitics: [llength $unannotated] loaded nets unannotated, $partial partly, $dangling drivers of no load left out"
-if {[llength $unannotated] || $partial} {
+if {[info exists ::env(FLAT_IDEAL)] && $::env(FLAT_IDEAL) eq "1"} {
+  # Placement estimates leave out the clock nets, whose trees are not built,
+  # and nets that no placed wire joins. A study with ideal clocks lists them.
+  set listing [open $out.unannotated.txt w]
+  puts $listing [join $unannotated \n]
+  close $listing
+  puts "ideal clocks: [llength $unannotated] loaded nets without parasitics, listed in $out.unannotated.txt"
+} elseif {[llength $unannotated] || $partial} {
   fail "[llength $unannotated] loaded nets without parasitics, such as [lrange $unannotated 0 4]; $partial partly annotated"
 }
 
@@ -185,6 +195,12 @@ foreach {check delay} {setup max hold min} {
       [get_property $worst_path slack] [get_full_name [get_property $worst_path startpoint]] \
       [get_full_name [get_property $worst_path endpoint]]]
   }
+}
+
+# further reports of a study, before the verdict
+if {[info exists ::env(FLAT_REPORTS)] && $::env(FLAT_REPORTS) ne ""} {
+  need_file $::env(FLAT_REPORTS)
+  source $::env(FLAT_REPORTS)
 }
 
 # setup and hold, the verdict
