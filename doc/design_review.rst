@@ -540,8 +540,8 @@ from the runs named in them and from release 4.1's build at commit 4d43980
        its survivors and the test that each needs.
      - Coverage and mutants of both levels in release 4.0's sign-off runs
        (``signoff run signoff/rsmp_lane.toml`` and
-       ``signoff/rsmp_top.toml``), listed in the Verification plan, section
-       Coverage and mutants of release 4.0.
+       ``signoff/rsmp_top.toml``), listed in the Verification history, section
+       Release 4.0.
    * - S-1
      - Release 3.0 met the slack correlation and release 4.0 fails it: 7 of
        the partition's endpoints lose 0.59 to 0.81 ns from placement and 6
@@ -611,9 +611,9 @@ from the runs named in them and from release 4.1's build at commit 4d43980
        taken away (W-3), and the model's marker record was fixed. Survivors
        without a test carry a written argument or stay listed, and so do
        SKEW_LIMIT's lock, which no vector can show, and the OVERFLOW meet.
-     - Verification plan, sections Release 4.1 bench tests and Release 4.1
-       bench and model; the seeded draws in section Coverage and mutants of
-       release 4.1.
+     - Verification plan, sections Testbench, Mutants, Requests that meet,
+       Marker toggle and the record, Configuration lock and Misses and
+       weaknesses; the seeded draws in section Mutants.
    * - W-1
      - A trace that compares only the stages of the slack correlation check
        leaves out detailed routing, the clock balance and the ECO, which
@@ -631,7 +631,7 @@ from the runs named in them and from release 4.1's build at commit 4d43980
        their bars. A draw that stays below its bar is listed with each
        survivor and its test or argument.
      - The seeded draws of both levels on release 4.1's bench
-       (Verification plan, section Coverage and mutants of release 4.1).
+       (Verification plan, section Mutants).
    * - W-3
      - The bench already has the twelve runs that sign-off allows, and the
        ``workload`` run gives the power windows and the throughput, so a

@@ -32,12 +32,14 @@ read every number from one source. The model's own timing choices, and the
 margin of 8 cycles that the cases keep from every limit that depends on them,
 are listed in the test cases' README.
 
-The model also holds the top's CTRL and, from release 1.1, IRQ_MASK with its
-reset value 0x0000FFFF and bits 31:16 reading 0, and gives ``irq`` by the
-interrupt rule of the specification. Since commit 6aa67fc an EPOCH_LEN write
-below 511 stores 511 in the model, as in the specification and the RTL. It
+The model also holds the top's CTRL with LOCK, IRQ_MASK with its reset value
+0x0000FFFF and bits 31:16 reading 0, and SKEW_LIMIT as a register for the
+lock rule. It gives ``irq`` by the interrupt rule of the specification. An
+EPOCH_LEN write below 511 stores 511, as in the specification and the RTL. It
 does not model the skew monitor, so SKEW stays out of its STATUS and of its
-``irq``.
+``irq``. It takes a marker's toggle in the cycle after the second core edge
+that follows the marker's write, and records the toggle on a restart of
+ACQUIRE in the RTL's cycle (section Marker toggle and the record).
 
 ``tests/model/test_model.py`` checks the model itself: the pilot sequence,
 the Farrow arithmetic against hand values and floating point, the loop
@@ -45,18 +47,15 @@ arithmetic, the slip plan, round robin, the count flag, the resync status, the
 workload's throughput accounting, the interrupt rule for each STATUS bit with
 its mask bit set and clear and with IRQ_EN clear, IRQ_MASK's width and reset
 value, the samples near each search jump, and that the case files are current
-with their generators. At commit d315fb2 it passes 21 of 21 tests, and with
-``RSMP_MODEL_WRONG=1``, which plants one wrong expected value, it fails 1 of
-21 as it must. Copies of the model were seen to fail as well: with an
-interrupt that ignores IRQ_MASK 2 of 21 fail, with bits 31:16 of IRQ_MASK kept
-1 of 21, and with one more sample after each jump 2 of 21.
-
-Since commit 94831c0 it also checks that a marker's toggle is seen one cycle
-before its sample's write pointer, and both decisions of the ``settle`` case
-(Marker toggle and the record). At commit 85c58f8 it passes 23 of 23 tests,
-and fails 1 of 23 with ``RSMP_MODEL_WRONG=1``. A copy of the model that takes
-the toggle with its sample, as the model did before commit 3345afe, fails 3
-of 23: the two new tests and the ``settle`` case's ``expect.hex``.
+with their generators. It also checks that a marker's toggle is seen one
+cycle before its sample's write pointer, both decisions of the ``settle``
+case, the lock rule on the register file and in the ``resync`` and
+``resets`` cases, the stored EPOCH_LEN (``test_epoch_len_minimum``), the
+lock in the ``resync`` case (``test_lock_in_resync_case``) and the record
+cycles of the RTL (``test_record_cycles_of_the_rtl``). With
+``RSMP_MODEL_WRONG=1``, which plants one wrong expected value, it fails
+exactly one test. The model copies of the lock and register-write faults fail
+the tests named for them.
 
 Testbench
 ---------
@@ -137,8 +136,8 @@ testbench fails on:
    * - ``resync``
      - EPOCH_LOAD of 300, an armed strobe, a late unarmed strobe and a strobe
        moved by one cycle with a resync. STATUS, STROBE_TIME, SYNC_TIME and
-       NOROLL_TIME, and RESYNC_ARM cleared after its strobe. Since commit
-       574ef4e the case sets CTRL.LOCK once every lane tracks and then
+       NOROLL_TIME, and RESYNC_ARM cleared after its strobe. The case then
+       sets CTRL.LOCK once every lane tracks and
        writes EPOCH_LEN 599, EPOCH_LOAD 700 and SKEW_LIMIT 0, which the lock
        refuses. LOCK and the three registers read back after the case, and
        STATUS.SKEW is clear.
@@ -177,15 +176,16 @@ testbench fails on:
      - Every reset released at its minimum length, then ``hresetn``, the core
        reset, a lane reset and all resets together asserted in every cycle of
        a write. No hang, a write either performed or ended with ERROR, and the
-       next write performed.
+       next write performed. With ``+then=lock`` the lock run follows in the
+       same simulation (section Configuration lock).
    * - ``xcheck``
      - A 600-cycle run from reset in four states. No control output unknown
-       after reset, ID, STATUS, IRQ_MASK and every lane out of TRACK. From
-       release 1.1 it is run by ``make check-xcheck`` only, and ``irqmask``
-       takes its place in the sign-off command's list, which holds twelve
+       after reset, ID, STATUS, IRQ_MASK and every lane out of TRACK. It is
+       run by ``make check-xcheck`` and in the partition's sign-off list,
+       and ``irqmask`` takes its place in the top's list, which holds twelve
        runs at most. ``irqmask`` starts with the same checks.
    * - ``irqmask``
-     - Release 1.1's IRQ_MASK on the ``workload`` case, without the vector
+     - IRQ_MASK on the ``workload`` case, without the vector
        comparison. The checks of ``xcheck`` after the core reset, then
        IRQ_MASK's reset value, each of its 32 bits written alone (bits 31:16
        read 0), CTRL and word 0x028 beside it, and ``irq`` low with IRQ_EN
@@ -197,10 +197,82 @@ testbench fails on:
        ``hresetn`` and a lane reset and reads 0x0000FFFF after the core
        reset, and a read and a write of it in the core reset end with ERROR.
 
+Every run also checks that ``hrdata`` holds while ``hreadyout`` is low and
+between transfers. It may change only on the edge that raises ``hreadyout``
+at the end of a transfer's wait states, or with ``hresetn``. Besides the
+table's checks, ``irqmask`` and ``ahb`` hold these:
+
+* ``irqmask`` writes LOOP, STATE and MU of every lane and then UNDERFLOWS,
+  with both event counters above 0, and each counter must be kept by the
+  writes to the other words.
+* ``irqmask`` delays every lane's marker a second time while the count flags
+  are set, and COUNT_TIME must keep the time of the first event.
+* ``irqmask`` resets lane 0 a dump and 16 indices after the epoch of its
+  search, while the first update in TRACK is pending, and the lane must not
+  be in TRACK 150 cycles after the next epoch, because a search takes 288
+  indices.
+* ``irqmask`` resets lane 0 a second time 20 lane edges after the first
+  marker that follows a reset, while the lane is parked on it, and 900
+  cycles later the lane must still be in ACQUIRE.
+* ``ahb`` resets lane 2 before a marker, as it does lane 0, and each lane
+  reset of ``ahb`` is followed by a read of that lane's PEAK, which must be 0
+  until the lane's next search. It also releases lane 0's reset five lane
+  edges before a marker's capture, so that the marker is the first sample
+  written after the reset and lane 0 must wait for the next marker.
+
+Phases after the compared section
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six checks run as phases at the end of existing runs, after their compared
+section, so the compared cases and ``workload`` stay as they are and the
+sign-off list keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - phase added at its end
+   * - ``offsets``
+     - The bench stops every clock and plays the case ``edge_lags`` from its
+       own time 0, compared with the model like any case (2,174 vectors,
+       samples near search jumps, slips, counts, STATUS and PEAK). Lanes 0
+       and 2 peak on lag 0 and lane 1 on lag 3, and lane 0 searches at the
+       first epoch after its own reset. The bench also reads the PEAK lags
+       and moves.
+   * - ``offsets``
+     - Then the case ``search_phases``: every lane is reset for 12 cycles
+       once an epoch, 600 to 614 cycles after a rollover in steps of two,
+       so the search jumps fall at eight points against the read side's
+       reset, and each search must end on the centre lag with a magnitude.
+   * - ``resets``
+     - ``rx_window`` is closed, the core reset pulsed, and the window opened
+       for single core cycles. FILL must read 0 after one, two and three
+       edges of the read sides' gated clock, and at least one lane must
+       show its pointer after the fourth. Under the synchronizer latency
+       check's bench model an opening taken one edge late stretches or
+       drops its gated edge, so there the phase is not judged and prints a
+       note (in all 16 ``resets`` runs of that check).
+   * - ``ahb``
+     - Each lane is reset away from its markers and its clock stopped after
+       the 12th lane edge. FILL must read 7 in ACQUIRE.
+   * - ``crossing``
+     - A core reset released where the first one was, modulo the epoch.
+       Lane 0's PEAK is read between the end of the peak scan and the jump
+       and must still read 0, and after the jump the centre lag.
+   * - lock run
+     - CTRL is read in the data phase of the write that sets LOCK, the
+       soonest access after it, and must show LOCK.
+
+The twelve runs take 156,168 core cycles at the top on release 4.1's bench,
+4.3 s together on one thread against the sign-off command's limit of 40 s.
+
+STATUS flags of the irqmask run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The ``irqmask`` run raises the STATUS flags as follows. Each row's flags are
 read from STATUS before the mask checks, and the checks cover whatever is
 read. The figures are from the sign-off runs of the bench at commits 2528eae
-and 1de1fe2 (Release 1.1 runs) and of release 2.0's build at commit a816004,
+and 1de1fe2 (Verification history, section Release 1.1) and of release 2.0's build at commit a816004,
 seed 20, which read the same flags and end after 9,736 core cycles.
 
 .. list-table::
@@ -243,107 +315,34 @@ before its acknowledge returns and the interrupt level register and its
 synchronizer follow within one ``core_clk`` edge and three ``hclk`` edges.
 The requests-meet bench holds ``irq`` to that latency from the edge itself.
 
-Held bench
-~~~~~~~~~~
-
-From release 4.0 the testbench in ``tb/`` and the compared cases in
-``tests/cases`` are held by the sign-off command's lock check and stay as
-release 3.0 left them. A change of the RTL is met by the runs as they stand.
-A weakness found in them is met by an own check or probe outside the held
-files, or listed. Release 4.0's read enables and clock gates were not
-written into the bench, and the runs reach them only through the compared
-vectors and register reads (Design review, P-1 and P-2).
-
 Bench results
--------------
+~~~~~~~~~~~~~
 
-Release 3.0's build at commit 4de7c86 was made from a fresh clone with an
-empty build folder by ``make signoff SIGNOFF_FLAGS=--record``
-(runs/release_3_0.rst), as release 2.0's at commit a816004 was. Its sign-off
-runs of both levels (``signoff run signoff/rsmp_lane.toml`` and
-``signoff/rsmp_top.toml``) ran all twelve runs on the RTL in a two-state
+The sign-off runs of both levels (``signoff run signoff/rsmp_lane.toml`` and
+``signoff/rsmp_top.toml``) run all twelve runs on the RTL in a two-state
 simulator, each from a random start state with its own seed. The partition is
 tested through the top, as its four instances in the testbench, and its list
-holds ``xcheck`` where the top's holds ``irqmask``. Every run passes at both
-levels.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - result
-   * - ``workload``
-     - passes, 20,861 cycles in the window, 20,855 vectors, 6 slips,
-       throughput deficit 0
-   * - ``marker``, ``contention``, ``window``, ``rollover``, ``resync``,
-       ``fifo``, ``offsets``
-     - pass, vectors, slips and status as the model gives them
-   * - ``ahb``, ``resets``, ``crossing`` with the lock run joined
-     - pass
-   * - ``xcheck`` (partition), ``irqmask`` (top)
-     - pass
-
-In the same sign-off runs the twelve runs also passed on the synthesized and
-the final netlists of both levels, each from four start states (three random
-seeds and all ones), 24 of 24 at each level. The gate-level runs have no cell
+holds ``xcheck`` where the top's holds ``irqmask``. The same runs are made on
+the synthesized and the final netlists of both levels, each from four start
+states (three random seeds and all ones). The gate-level runs have no cell
 or wire delays.
 
-Release 1.1 runs
-~~~~~~~~~~~~~~~~
+In release 4.1's release build (commit 4d43980) both levels gave SIGNOFF PASS
+with every sign-off check that applies passing, the bench's among them, and ``workload``
+gave 20,861 cycles in the window, 20,855 vectors, 6 slips and a throughput
+deficit of 0 (run record Release 4.1).
 
-In release 1.1's build at commit 050bea2 (runs/release_1_1.rst), where the
-sign-off command took a copy of the RTL with release 1.1's patches applied,
-all twelve runs passed on the RTL and on the synthesized and final
-netlists at both levels. Coverage was 99.1% of lines and 99.0% of branches
-for ``rsmp_top`` and 99.4% and 99.1% for ``rsmp_lane``, and the mutants 29 of
-30 and 18 of 20 (top) and 26 of 30 and 20 of 20 (partition), with the
-survivors named below. The paragraphs that follow record the runs made while
-the patches were written.
+Clock periods and grades
+------------------------
 
-The RTL of release 1.1 maps 0x024, so the bench of release 1.0 fails its
-``ahb`` run there, with 0x024 read as 0x0000FFFF where an unmapped word must
-read 0. This was seen in the four-state simulator.
-
-``signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage`` was
-run on the release 1.1 RTL twice: with the bench at commit 2528eae, which adds
-the IRQ_MASK checks and ``irqmask`` in place of ``xcheck``, and at commit
-1de1fe2, which adds the samples near search jumps. Both passed the design
-check and all twelve runs. The workload's figures are unchanged (20,861
-cycles in the window, 20,855 vectors, 6 slips). In the second run every run
-that compares vectors found its samples near search jumps on ``out_data`` as
-the model gives them, from 24 (``workload``) to 144 (``window``), and the
-``ahb``, ``crossing`` and ``irqmask`` runs said that they do not check them.
-There is no shared lock folder, so the lock check was not applicable.
-
-The partition's sign-off tests it through the same testbench and the top's
-RTL, so ``signoff run signoff/rsmp_lane.toml --only design,bench,coverage``
-was run with the bench at commit 1de1fe2 as well. Its list still holds
-``xcheck`` and not ``irqmask``. All twelve runs passed, and the partition's
-coverage is as in release 1.0's build (99.4% of lines and 99.1% of branches).
-
-All thirteen tests of the bench at both commits, ``xcheck`` included, also
-passed on the release 1.1 RTL in the four-state simulator, with the kit's
-cell and SRAM models as ``tools/checks.mk`` gives them and the simulator's
-default seed.
-
-The IRQ_MASK checks were seen to fail on two copies of the register file
-kept outside ``rtl/``, with the bench at commit 1de1fe2 in the four-state
-simulator. With release 1.0's register file, ``irqmask`` fails with 46
-errors: IRQ_MASK reads 0, ``irq`` stays high with every set flag masked, and
-8 times the STATUS read after that finds that ``irq`` was high with no flag
-under the mask. ``marker`` fails with 1 error, and ``ahb`` and ``resets``
-with 2 and 3. With the interrupt level of that file held at 0, ``irqmask``
-fails with 79 errors and ``marker`` with 3, of which 10 and 1 are ``irq`` low
-after a STATUS read that shows a flag under the mask. The check of the
-samples near search jumps fails on the mutants 99, 102 and 103 of the
-sign-off draw (Release 1.1 mutants).
-
-With release 1.1's function in the sources themselves and the benches of
-commit 8f4c2bc, all twelve runs pass at both levels, with the coverage and
-mutants given in Mutants of the sources with release 1.1.
+The bench runs the core and lane clocks at 7.5 ns and ``hclk`` at 20 ns. A
+case can give other periods, as ``workload`` does for its lanes (7,499 and
+7,501 ps) and ``fifo`` for an overflowing lane. The sign-off command adds
+``+period_ns`` to every run, and the bench fails a run whose ``+period_ns``
+differs from the case's core period by more than 1%.
 
 Clock phases and seeds
-~~~~~~~~~~~~~~~~~~~~~~
+----------------------
 
 The plusargs ``core_phase_ps``, ``hclk_phase_ps`` and ``laneK_phase_ps`` delay
 the first edge of a clock by the given time. ``make check-clock-phases``, one
@@ -355,100 +354,65 @@ shows the delayed first edges, vectors without a mismatch, no error and
 ``BENCH PASS`` as the bench's last line. A failed build, a run that does not
 start, a time-out (120 s) or a missing log fails the check.
 
-The runs were first made by hand with the bench as of commit b4f8b7d, and
-every one passed. The results below are from ``make check-clock-phases`` on
-commit e6a2489, which holds the clock gates and SRAM read enables of commits
-10ae96a to 392c3a0. Every run passed. The build took 6 min 27 s on four
-cores, and the twelve runs 6.5 s together.
-
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 58 18
+   :widths: 20 12 68
 
    * - run
      - seed
      - first edges delayed by (ps)
-     - result
    * - ``window``
      - 14
      - lanes 0 to 3: 3000, 1500, 5000, 700
-     - pass, 0.4 s
    * - ``window``
      - 41
      - hclk 7000
-     - pass, 0.4 s
    * - ``window``
      - 42
      - hclk 13000, lane 0 6000
-     - pass, 0.4 s
    * - ``window``
      - 43
      - core 1000, hclk 3500
-     - pass, 0.4 s
    * - ``window``
      - 44
      - core 2500, lane 0 4000, lane 2 2000
-     - pass, 0.4 s
    * - ``ahb``
      - 19
      - lane 0 3000, lane 3 5500
-     - pass, 0.6 s
    * - ``ahb``
      - 51
      - hclk 7000
-     - pass, 0.7 s
    * - ``ahb``
      - 52
      - hclk 13000, lanes 0, 1 and 3: 6000, 2500, 2000
-     - pass, 0.7 s
    * - ``ahb``
      - 53
      - core 1000, hclk 3500
-     - pass, 0.6 s
    * - ``ahb``
      - 54
      - core 2500, lane 2 4000
-     - pass, 0.7 s
    * - ``workload``
      - 61
      - lane 0 3000, lane 2 5000
-     - pass, 0.6 s
    * - ``workload``
      - 62
      - core 1000, hclk 13000
-     - pass, 0.6 s
 
 ``make check-clock-phases-faults``, one of ``make check-faults``, makes the
 same runs on a copy of the RTL with the mutant ``!window_open_q`` stuck at 0
 in ``state_code``. It passes only when the check fails and the ``window`` runs
 of seeds 41, 42 and 43 each fail at the read in the first IDLE cycle (``lane 0
-STATE reads 1 in a cycle after its window copy falls``). On commit e6a2489
-it passed in 6 min 17 s, 6 min 8 s of them the build. All five ``window``
-runs failed with that error, seeds 14 and 44 as well, and the ``ahb`` and
-``workload`` runs passed.
+STATE reads 1 in a cycle after its window copy falls``).
 
-Commit e6a2489 still holds the gates of the partition's register block, the
-top's register file and the loop filter terms, which release 4.0 takes out
-again (commits 6c74c7d and 972d8f7). In release 4.0's build at commit
-8f26dd4 ``make signoff`` ran the twelve runs on its RTL, and all passed.
-
-In the runs by hand this mutant, and a second with the lane-clock window
-synchronizer's first stage never reset, were run on the partition's mutated
-netlist from its sign-off mutant run. With the second the ``ahb`` runs of
-seeds 19, 51 and 54 failed at the FILL reads of lanes 0 and 3. The second
-mutant has no make target and was not run again.
-
-The bench as of commit 87c84a0, with its reads at fixed times, was run the
-same way for comparison. Its ``ahb`` run of seed 19 with lane 0 delayed by
-3000 ps failed on the real RTL (FILL 55 where 52 was expected), and its
-``window`` run of seed 41 with hclk delayed by 7000 ps passed with the IDLE
-mutant in, because its read no longer fell in the first IDLE cycle.
+In release 4.1's build ``make signoff`` ran the check, and all twelve runs
+passed. Its planted case failed as it must among the 118 planted cases of
+the release (run record Release 4.1).
 
 Coverage
 --------
 
 Line and branch coverage of the twelve RTL runs, from the sign-off runs of
-release 3.0's build at commit 4de7c86 (the bar is 90%):
+release 4.1's release build at commit 4d43980 (the bar is 90%):
 
 .. list-table::
    :header-rows: 1
@@ -457,18 +421,11 @@ release 3.0's build at commit 4de7c86 (the bar is 90%):
      - lines
      - branches
    * - ``rsmp_lane``
-     - 99.4% (615 of 619)
-     - 99.1% (219 of 221)
+     - 99.4%
+     - 99.1%
    * - ``rsmp_top``
-     - 99.1% (1,022 of 1,031)
-     - 99.0% (385 of 389)
-
-Release 2.0's build at commit a816004, without LOCK, gave 99.1% (1,019 of
-1,028) and 99.0% (383 of 387) for ``rsmp_top`` and the partition's figures
-above. The runs with release 1.1's RTL at commits 2528eae, 1de1fe2 and 79fffe3 gave
-the same figures. Release 1.0's build, without IRQ_MASK, gave 99.1% of lines
-(1,015 of 1,024) and 99.0% of branches (380 of 384) for ``rsmp_top`` and the
-partition's figures above, with the same branches unreached.
+     - 99.1%
+     - 99.0%
 
 No run reaches these branches:
 
@@ -485,30 +442,101 @@ and 20 more from its control logic, and runs the bench on each. Mutants
 proved equivalent to the design are replaced and not counted. The bars are
 85% of the first draw and 70% of the control draw.
 
+Coverage and the mutant draws of both levels run on each change of ``rtl/``
+before layout, with
+
+.. code-block:: text
+
+   signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants
+   signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants
+
+each with its own ``--out``. A bar that fails is listed with each survivor
+and the test that would catch it, and the design is not changed to remove a
+survivor. A mutant that holds a read enable high changes power alone and no
+compared output.
+
+The figures below are release 4.1's. The sign-off draws come from its release build, and the seeded
+draws from ``signoff run signoff/rsmp_top.toml --only mutants --seed N -j
+2`` and the same for ``signoff/rsmp_lane.toml``, each with its own
+``--out``, on the RTL and bench of commit 581e5f8, beside the release
+build. The release's bench (commit 4d43980) differs from it only in
+leaving the FILL-after-reset phase unjudged where the synchronizer model
+took a window opening late, which the sign-off bench never does. Every draw holds both bars, 85% of the first 30 and 70% of the
+control 20. Commit 57c29c9 changed the RTL that the seeded draws are taken
+from, so their numbers are not those of the earlier draws, while the
+sign-off draws hold the same mutants as release 4.0's.
+
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - draw
      - all
      - control
-     - proved equivalent
-   * - ``rsmp_lane``
-     - 26 of 30 (86.7%)
-     - 17 of 20 (85%)
-     - 3 and 2
-   * - ``rsmp_top``
-     - 28 of 30 (93.3%)
-     - 15 of 20 (75%)
-     - 0 and 1
+     - survivors
+     - time
+   * - ``rsmp_lane``, sign-off
+     - 28 of 30
+     - 20 of 20
+     - 2, 22
+     - in the release build
+   * - ``rsmp_lane``, seed 1
+     - 26 of 30
+     - 15 of 20
+     - 1, 2, 11, 24; 90, 92, 106, 107, 109
+     - 14 min 10 s
+   * - ``rsmp_lane``, seed 2
+     - 26 of 30
+     - 15 of 20
+     - 6, 8, 14, 18; 96, 106, 109, 111, 112
+     - 13 min 20 s
+   * - ``rsmp_lane``, seed 3
+     - 28 of 30
+     - 17 of 20
+     - 10, 14; 107, 108, 111
+     - 11 min 46 s
+   * - ``rsmp_top``, sign-off
+     - 28 of 30
+     - 18 of 20
+     - 1, 23, 93, 95
+     - in the release build
+   * - ``rsmp_top``, seed 1
+     - 27 of 30
+     - 15 of 20
+     - 0, 17, 23; 95, 102, 104, 105, 108
+     - 17 min 45 s
+   * - ``rsmp_top``, seed 2
+     - 26 of 30
+     - 17 of 20
+     - 1, 8, 16, 29; 95, 96, 105
+     - 16 min 19 s
+   * - ``rsmp_top``, seed 3
+     - 26 of 30
+     - 19 of 20
+     - 0, 1, 17, 22; 101
+     - 15 min 19 s
 
-The figures are from the sign-off runs of release 1.0's build at commit
-a816878, except the partition's control draw, which is from ``signoff run
-signoff/rsmp_lane.toml --only mutants`` with the cases as of commit 64a5eeb.
-Release 1.0's build gave 16 of 20 there, with survivor 91, which the
-``window`` case now catches. The last recorded sign-off before release 1.0
-(commit 258c23b) gave 26 of 30 and 17 of 20 for the partition and 26 of 30
-and 14 of 20 for the top. Every other survivor below was listed before, and
-four earlier survivors at the top are now caught.
+The sign-off draws' survivors are those of release 4.0, each with its test
+or argument in sections Survivors of the sign-off draws and Survivors caught
+by the end phases. The seeded draws' survivors
+were not analysed one by one. Many are of a kind that has a written reason
+under Survivors with no test, and why, or in section Survivors caught by
+the end phases: ``halved[15]`` stuck at 1 in the saturation compare (top 1, 0),
+``total[2]`` stuck at 1 in ``total < 0`` (top 1, 17), a marker
+synchronizer stage inverted (top 1, 23), a bit of side slot 0 (top 1, 108),
+``partition_slip_go`` never reset (top 1, 104, top 3, 17), the count
+check's ``net`` never reset (top 1, 105, top 3, 0), ``test_mode`` stuck at
+0 in a reset synchronizer or a gate's scan input (top 2, 16 and 105, top 3,
+22, partition 1, 11, partition 2, 14), a Farrow fraction never reset (top
+3, 1, partition 1, 2), ``dumping_q`` stuck at 1 (top 3, 101, partition 1,
+109), the chip delay line and ``delay_underflow`` never reset (partition 3,
+10 and 14), ``checked`` in ACQUIRE (partition 3, 107) and a read enable held
+high, which changes power alone (partition 2, 106). The others stand listed
+without a test, among them lane 1's tag not moved on an advance (top 1 and
+top 2, 95), a bit of the retard slip counter (top 1, 102), the slip
+arbiter's candidate (top 2, 8), the window's ``gate_enable`` never reset
+(top 2, 29) and the partition's pipeline flags and Horner digits (partition
+1, 1, 24, 90, 92, 106, 107, partition 2, 6, 8, 18, 96, 109, 111, 112,
+partition 3, 108, 111).
 
 Two checks of the bench catch mutants only in one exact cycle, and both are
 placed from events rather than from fixed times.
@@ -531,139 +559,14 @@ placed from events rather than from fixed times.
   first stage never reset and the first stage of a lane reset synchronizer
   stuck at 1, for each of the four lanes.
 
-Survivors of release 1.0's build, by the number that the sign-off command
-gives each, and what became of them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 14 48
-
-   * - level
-     - mutant
-     - outcome
-     - test or reason
-   * - partition
-     - ``u_control.wait_q`` never reset (0)
-     - survives, caught since commit 8f4c2bc
-     - Every exit from a core reset passes through the window opening, which
-       loads the settle count. A lane reset does not, and the ``ahb`` run
-       now puts a marker in the first sample written after one (Mutants of
-       the sources with release 1.1).
-   * - partition
-     - bit 10 of ``u_pilot.generator_q`` inverted in the hold path (2)
-     - survives
-     - The hold path runs only while the pipeline fills after a read-side
-       reset, for an even number of cycles, so the inverted bit returns
-       before the first step.
-   * - partition
-     - ``u_pointer.flags_a_q`` never reset (22)
-     - survives
-     - No compared result changed, the first search's PEAK included.
-   * - partition
-     - ``u_correlator.scan_lag_q`` never reset (25)
-     - survives
-     - It is loaded at every capture before it is read.
-   * - partition
-     - bit 2 of ``u_control.wait_next`` stuck at 0 on a restart (91), so
-       ACQUIRE waits 3 cycles instead of 7 before it records the marker
-       toggle
-     - caught
-     - New in release 1.0's build, where it survived. ``+test=window`` catches
-       it since commit 64a5eeb: the case's fifth closure starts in the cycle
-       that leaves lane 0's marker sample in its input registers, and that
-       sample is written at the first gated lane edge after the opening.
-       With a wait of 3 the read side records the toggle before the held
-       marker's toggle has crossed, parks on the old marker and searches one
-       epoch early. Lane 0 then ends with a retard slip, COUNT_FLAG 0, PEAK
-       amplitude 17,592 where the model gives 324,848, and only 4 of the 5
-       stretches are seen.
-   * - partition, top
-     - ``u_control.prefetch_side`` inverted or stuck at 0 in one of the two
-       prefetch indices, ``u_control.prefetch`` stuck at 1 in the search's
-       countdown (partition 94, 97, 108), lane 2's ``found_move[0]`` stuck at
-       1 in the second prefetch (top 102), lane 3's ``u_window.prefetch_q``
-       inverted (top 99) and a bit of lane 0's side sample stuck (top 103)
-     - survive, all six caught since commit 1de1fe2 (Release 1.1 mutants
-       below)
-     - Each changes only the two side samples that fill slots 0 and 1 of
-       the window at the search's jump, so only the first two interpolated
-       samples after the jump differ. The lane counts as tracking, and
-       ``out_valid`` can rise, only at the next epoch vector, hundreds of
-       cycles later. The two samples reach ``out_data`` only with
-       ``out_valid`` low, where release 1.0's bench compared nothing,
-       and they left MU, FREQ and PEAK unchanged in every run.
-   * - top
-     - lane 0's ``u_farrow.flags_h2_q`` never reset (1)
-     - survives
-     - The first gated edge after a reset passes its start value to the next
-       stage for one index while the lane is in ACQUIRE. Its valid flag
-       cannot raise ``out_valid`` there, and its epoch, first and last flags
-       are overwritten by the next epoch and the search's own dump before any
-       result is kept.
-   * - top
-     - ``u_window.gate_enable`` never reset (29)
-     - survives
-     - The register only enables the aligner's clock gate. While the core
-       reset is asserted the aligner's registers are held in reset whether
-       their clock runs or not, and one cycle after the release the register
-       holds the synchronized window, as the design's does. The bench starts
-       it at 0, the reset value, so its start value is never seen either.
-   * - top
-     - ``u_register_access.start`` stuck at 1 as the load condition of
-       ``access_wdata`` (92)
-     - survives
-     - The AHB half holds ``request_wdata`` from its launch until the next
-       launch, which follows the acknowledge. ``access_wdata`` is used only in
-       the cycle after ``start``, by the register file and by the boundary
-       register towards the partitions, and then holds the value taken at
-       ``start`` in both designs.
-   * - top
-     - lane 0's ``u_control.start`` stuck at 1 in ``dumping_q || start``
-       (94)
-     - survives
-     - The read side accumulates through the search's 32-index countdown, so
-       the correlator restarts a dump with its first flag. The jump restarts
-       the count before that dump reaches its last sample, so nothing is
-       captured, and the jump uses the lag captured at the search dump's end.
-
-Four survivors of earlier runs were drawn again at the top and caught by
-checks of the bench:
-
-* Lane 3's ``u_lane_reset_sync.stage1_q`` stuck at 1 (21), by ``+test=ahb``.
-  With lane 3's reset alone, one sample of the fourth lane cycle is written
-  (FILL 1).
-* The aligner gate's test enable inverted (27), by ``+test=fifo``. When it
-  was first caught, by ``+test=window`` and ``+test=workload``, ``out_data``
-  changed in the fifth to seventh cycles of a low window.
-* Lane 2's core clock gate's test enable inverted (28), by
-  ``+test=contention``. When it was first caught, by ``+test=window`` and
-  ``+test=workload``, lane 2's slice of ``out_data`` changed twice in the 24
-  cycles after the window opened, because the read side flushed its samples
-  in flight while the window was closed.
-* Bit 0 of the constant in ``state_next == READ_SEARCH`` inverted in lane
-  0's ``checked`` (96), by ``+test=ahb`` since commit 7fb671c. The index
-  check then runs in ACQUIRE and TRACK instead of SEARCH and TRACK, so a
-  fill failure in SEARCH is acted on only when TRACK is entered. At the end
-  of the run lane 0 is reset between two markers and its samples are dropped
-  from 60 to 520 lane cycles after the next marker. The fill drains in the
-  search, and UNDERFLOWS must count 1 and OVERFLOWS 0 by 800 cycles after
-  the marker. With the mutant the fill has wrapped past 500 by TRACK, and
-  lane 0 reads UNDERFLOWS 0 and OVERFLOWS 1.
-
-The run named first for each is the one that the mutant table of release
-1.0's build (``mutants.csv`` of the sign-off command) gives as catching it.
-
-Survivor 91 was also run on a copy of ``lane_control`` outside ``rtl/`` that
-loads a wait of 1 to 7 in lane 0 alone. The ``window`` run failed with waits
-of 1, 2 and 3 and passed with 4 to 7, both in the two-state simulator of the
-sign-off runs (seed 14) and in the four-state simulator (seed 1). The RTL
-passed in both, in the four-state simulator with seeds 1 and 2. With lane 0's
-first edge moved by 0 to 7,000 ps in steps of 500 ps, and the closure found
-again by ``model/cases.py`` for each phase, a wait of 3 failed and a wait of 4
-passed at all 15 phases. At the nominal synchronizer latency the held
-marker's toggle has crossed by the time a wait of 4 records it, so the bench
-cannot tell a wait of 4 to 6 from 7. The synchronizer latency runs below
-catch waits of 4 and 5.
+The wait on entry to ACQUIRE is 7 cycles (Design review, R3-1). The
+``window`` run holds lane 0's marker through its fifth closure, and a
+wait of 3 cycles or less fails it: the read side then records the toggle
+before the held marker's toggle has crossed, parks on the old marker and
+searches one epoch early. At the nominal synchronizer latency the held
+marker's toggle has crossed by the time a wait of 4 records it, so the
+bench cannot tell a wait of 4 to 6 from 7. The held-marker runs of the
+synchronizer latency check catch waits of 4 and 5.
 
 A wait of 6 is caught by the requests-meet case ``resync_settle`` since
 commit a8593ea. A resync restarts ACQUIRE at a cycle the bench can place, so
@@ -682,149 +585,12 @@ with a wait of 6 in every lane passed the held-marker case at shifts 0 to
 (``+sync_jitter=2`` with the model of commit 5166e75, seed 1), as did the
 RTL. The specification's ``c + 7`` adds both waits as whole cycles.
 
-Release 1.1 mutants
-~~~~~~~~~~~~~~~~~~~
+Survivors of the sign-off draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/rsmp_top.toml --only mutants`` drew the top's mutants
-from the release 1.1 RTL, first with the bench at commit 2528eae and then at
-commit 1de1fe2. Both runs drew the same mutants.
+The sign-off draws of release 4.1 hold the same mutants as release 4.0's, and
+the same survivors: 2 and 22 at the partition, 1, 23, 93 and 95 at the top.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level and bench
-     - all
-     - control
-     - proved equivalent
-   * - ``rsmp_top``, release 1.0 RTL, release 1.0's build
-     - 28 of 30 (93.3%)
-     - 15 of 20 (75%)
-     - 0 and 1
-   * - ``rsmp_top``, release 1.1 RTL, commit 2528eae
-     - 29 of 30 (96.7%)
-     - 15 of 20 (75%)
-     - 1 and 1
-   * - ``rsmp_top``, release 1.1 RTL, commit 1de1fe2
-     - 29 of 30 (96.7%)
-     - 18 of 20 (90%)
-     - 1 and 1
-   * - ``rsmp_lane``, release 1.0's build and commit 64a5eeb
-     - 26 of 30 (86.7%)
-     - 17 of 20 (85%)
-     - 3 and 2
-   * - ``rsmp_lane``, release 1.1 RTL, commit 1de1fe2
-     - 26 of 30 (86.7%)
-     - 20 of 20 (100%)
-     - 3 and 2
-
-With the bench at commit 2528eae the survivors were 1, 92, 94, 99, 102 and
-103, the same changes at the same places as in the table of release 1.0's build
-above. Mutant 29 (``u_window.gate_enable`` never reset) was proved
-equivalent in this draw and replaced. Mutant 20 (``out_data`` of lane 3's
-aligner slice never reset) is caught by ``irqmask``, through the check of the
-outputs in the core reset that it takes from ``xcheck``.
-
-Mutants 99, 102 and 103 each change a side sample loaded for the search's
-jump. The specification gives the partition's sample of every read index in
-SEARCH and TRACK and passes it to ``out_data`` two cycles later whatever
-``out_valid`` is, so the bench at commit 1de1fe2 compares the samples read
-from two cycles before to three after each jump on ``out_data``. The sample
-of the jump itself differs under each of these mutants, in every run that
-compares vectors, for example in ``workload`` lane 0's sample of cycle 1312
-reads 0xE1830C where the model gives 0xE1C30C (103) and lane 3's reads 0
-where the model gives 0x19431D (99). The sign-off run names ``rollover`` as
-catching all three. These runs were first made in the four-state simulator on
-the sign-off command's mutated netlist, with ``+signoff_mutant=N``, which
-also showed that the new check leaves 1, 92 and 94 alive.
-
-The survivors of the bench at commit 1de1fe2 are 1, 92 and 94, and the
-reasons in the table of release 1.0's build stand. Mutant 1 changes flags of one
-index in ACQUIRE that are overwritten before any result is kept, 92 changes
-``access_wdata`` only in cycles in which nothing reads it, and 94 restarts a
-dump that the jump cuts before it captures anything. None of them changes a
-port or a register read in any run, so no test was added for them.
-
-The partition's lane RTL is unchanged in release 1.1, but its sign-off runs
-the same testbench, so ``signoff run signoff/rsmp_lane.toml --only mutants``
-was run with the bench at commit 1de1fe2 too. Mutants 94, 97 and 108 of
-this draw are the prefetch changes of release 1.0's table, and they
-are caught by the samples near the search jump (``rollover`` for 94 and 108,
-``contention`` for 97). Mutant 91 stays caught by ``window``. The survivors
-are 0, 2, 22 and 25, the same changes as in release 1.0's table, and
-its reasons stand: the reset values of ``u_control.wait_q``,
-``u_pointer.flags_a_q`` and ``u_correlator.scan_lag_q`` are never used, and
-the inverted bit of the pilot generator returns before the first step.
-
-The draws hold two mutants of ``top_register_file`` (14 and 104), neither in
-IRQ_MASK or the interrupt level, and both caught, so they say nothing of the
-new logic. The bad inputs in Release 1.1 runs stand in for it there.
-
-Mutants of the sources with release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With release 1.1's function in the sources themselves, ``signoff run
-signoff/rsmp_top.toml --only mutants,coverage`` and the same for
-``signoff/rsmp_lane.toml`` were run at commit 79fffe3, whose benches are
-those of commit 8f4c2bc, each with its own ``--out``. They drew the same
-mutants as the draws above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - all
-     - control
-     - proved equivalent
-     - survivors
-   * - ``rsmp_top``
-     - 29 of 30 (96.7%)
-     - 18 of 20 (90%)
-     - 1 and 1
-     - 1, 92, 94
-   * - ``rsmp_lane``
-     - 27 of 30 (90%)
-     - 20 of 20 (100%)
-     - 3 and 2
-     - 2, 22, 25
-
-The sign-off table names ``ahb`` as catching the partition's mutant 0. The
-same draws at commit d43120e, before the bench changes of this plan's
-synchronizer latency, requests that meet and ``irq`` sections, and at commit
-d9e8194, after them but before the ``ahb`` run's lane reset ahead of a
-marker, gave 26 of 30 at the partition, with 0 among the survivors, and the
-top's figures above. Each survivor was
-looked at again:
-
-* Top 1 (lane 0's ``u_farrow.flags_h2_q`` never reset) and partition 22
-  (``u_pointer.flags_a_q`` never reset) hold index flags that every gated
-  read-side edge loads from the stage before. The start value passes down
-  the pipeline for one index while the lane is in ACQUIRE, where its valid
-  flag cannot raise ``out_valid`` and ``out_epoch`` follows ``out_valid``.
-  Its epoch, first and last flags are overwritten by the next epoch and the
-  search's own dump before any result is kept. No port or register shows
-  the flags, so no test can.
-* Top 92 (``access_wdata`` loaded in every cycle) changes the register only
-  in cycles in which nothing reads it. The AHB half holds ``request_wdata``
-  from its launch to the next launch, which follows the acknowledge, so in
-  the cycle after ``start`` both designs hold the same value.
-* Top 94 (a dump restarted by ``start`` during the search's countdown) is
-  cut by the jump before it reaches its last sample, so nothing is
-  captured, and the jump uses the lag captured at the search dump's end.
-* Partition 0 (``u_control.wait_q`` never reset) survived because no run
-  put a marker in the first cycles after a lane reset. A lane reset alone
-  leaves the partition's window copy high, so no restart follows, and the
-  read side counts its wait from the reset value of 7. With the mutant it
-  keeps the 0 of TRACK and never records the toggle, so the first toggle
-  change counts as a new marker. Since commit 8f4c2bc the ``ahb`` run
-  releases lane 0's reset five lane edges before a marker's capture. That
-  marker is the first sample written after the reset, and its toggle is seen
-  in the seventh cycle after the read side leaves reset, the cycle of the
-  record, so lane 0 must wait for the next marker. On a copy of
-  ``lane_control`` without that reset value the run fails with ``ERROR lane
-  0 STATE 2 900 cycles after a marker in its first written sample``, and the
-  RTL passes. The earlier reason given for this survivor, that every exit
-  from reset passes through the window opening, holds for the core reset
-  only.
 * Partition 2 (bit 10 of the pilot generator inverted in the hold path): the
   generator holds only while the ``present`` flag is low, which happens only
   while the pipeline fills after a read-side reset, for an even number of
@@ -834,190 +600,100 @@ looked at again:
   inverted in every step failed it with 13 errors, so the hold path is the
   one the mutant changes. No input makes ``present`` low for an odd number
   of cycles, so no test can show it.
-* Partition 25 (``u_correlator.scan_lag_q`` never reset) is loaded at every
-  capture before it is read.
+* Top 1 and partition 22 (``u_farrow.flags_h2_q`` and
+  ``u_pointer.flags_a_q`` never reset) hold index flags that every gated
+  read-side edge loads from the stage before. The start value passes down
+  the pipeline for one index while the lane is in ACQUIRE, where its valid
+  flag cannot raise ``out_valid`` and ``out_epoch`` follows ``out_valid``.
+  Its epoch, first and last flags are overwritten by the next epoch and the
+  search's own dump before any result is kept. A lane reset flushes both
+  with the clock running. From a random start state both were caught on a
+  copy of the RTL, because a present flag set at the start steps the pilot
+  generator once more before the first search, but from an all-zero start,
+  as in the sign-off draws, both pass every run. No reason was found why a
+  core reset in mid-run cannot show them, so no equivalence is claimed.
+* Top 23 (the window's prefetch gate held open). The prefetches fill both
+  side registers in the two cycles just before the jump, so no output can
+  differ (section Comparison with release 3.0). A copy with the gate held
+  open passed all twelve runs. The samples near each jump, now with moves of
+  +2 and -1 in ``edge_lags``, exercise the side registers. The mutant costs
+  power alone, and only the comparison's register check or a power figure
+  shows it.
+* Top 93 and 95 (control), whose reasons stand under Survivors with no test,
+  and why, as do those of top 3, 101 of commit 664a818 and the others of
+  that kind.
 
-The coverage of the same runs is unchanged: 99.1% of lines (1,019 of 1,028)
-and 99.0% of branches (383 of 387) for ``rsmp_top``, and 99.4% (615 of 619)
-and 99.1% (219 of 221) for ``rsmp_lane``, with the branches listed under
-Coverage unreached. The bench passed all twelve runs at both levels in
-``signoff run --only lock,design,bench`` at commit 79fffe3, each level with
-its own ``--out``. The sign-off runs of release 2.0's build at commit
-a816004 gave the same mutant figures and survivors at both levels.
+The reasons given for top 92 and 94 and partition 25 of the draws of
+releases 1.0 to 2.1 stand:
 
-Draws with LOCK in the sources
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+* ``access_wdata`` loaded in every cycle changes the register only in cycles
+  in which nothing reads it. The AHB half holds ``request_wdata`` from its
+  launch to the next launch, which follows the acknowledge, so in the cycle
+  after ``start`` both designs hold the same value.
+* A dump restarted by ``start`` during the search's countdown is cut by the
+  jump before it reaches its last sample, so nothing is captured, and the
+  jump uses the lag captured at the search dump's end.
+* ``u_correlator.scan_lag_q`` never reset (partition 25 of those draws) is
+  loaded at every capture before it is read.
 
-With LOCK in ``rtl/`` at commit 39a335a, ``signoff run signoff/rsmp_top.toml
---only mutants --seed N -j 3 --out build/so_mut_top_N`` and the same for
-``signoff/rsmp_lane.toml`` were run for seeds 1, 2 and 3 (``-j 4`` for seed
-2). Draw 2 at the top holds the same mutants, with the same numbers and
-outcomes, as the second draw of Release 2.1 lock. Draws 1 and 3 are not the
-default draw that the figures above come from, which the command makes
-without ``--seed``.
+Survivors caught by the end phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - seed
-     - all
-     - control
-     - proved equivalent
-     - survivors
-   * - ``rsmp_top``
-     - 1
-     - 24 of 30 (80%)
-     - 14 of 20 (70%)
-     - 0 and 2
-     - 0, 4, 9, 17, 22, 26, 96, 99, 102, 104, 105, 108
-   * - ``rsmp_top``
-     - 2
-     - 25 of 30 (83.3%)
-     - 15 of 20 (75%)
-     - 3 and 1
-     - 1, 7, 15, 16, 24, 96, 97, 99, 100, 107
-   * - ``rsmp_top``
-     - 3
-     - 24 of 30 (80%)
-     - 18 of 20 (90%)
-     - 0 and 1
-     - 0, 1, 2, 9, 16, 21, 99, 101
-   * - ``rsmp_lane``
-     - 1
-     - 27 of 30 (90%)
-     - 16 of 20 (80%)
-     - 5 and 0
-     - 1, 2, 23, 90, 92, 106, 108
-   * - ``rsmp_lane``
-     - 2
-     - 26 of 30 (86.7%)
-     - 16 of 20 (80%)
-     - 2 and 2
-     - 6, 8, 14, 18, 96, 100, 110, 111
-   * - ``rsmp_lane``
-     - 3
-     - 27 of 30 (90%)
-     - 18 of 20 (90%)
-     - 0 and 0
-     - 10, 14, 17, 106, 107
-
-The top fails its bar of 85% in all three draws. The partition passes both
-bars in all three. Each run took 416 to 744 s on three or four cores.
-
-New checks of the bench, each in its own task or block:
-
-* ``hrdata`` must hold while ``hreadyout`` is low and between transfers. It
-  may change only on the edge that raises ``hreadyout`` at the end of a
-  transfer's wait states, or with ``hresetn``. Checked in every run.
-* ``irqmask`` writes LOOP, STATE and MU of every lane and then UNDERFLOWS,
-  with both event counters above 0, and each counter must be kept by the
-  writes to the other words.
-* ``irqmask`` delays every lane's marker a second time while the count flags
-  are set, and COUNT_TIME must keep the time of the first event.
-* ``irqmask`` resets lane 0 a dump and 16 indices after the epoch of its
-  search, while the first update in TRACK is pending, and the lane must not
-  be in TRACK 150 cycles after the next epoch, because a search takes 288
-  indices.
-* ``irqmask`` resets lane 0 a second time 20 lane edges after the first
-  marker that follows a reset, while the lane is parked on it, and 900
-  cycles later the lane must still be in ACQUIRE.
-* ``ahb`` resets lane 2 before a marker, as it does lane 0, and each lane
-  reset of ``ahb`` is followed by a read of that lane's PEAK, which must be 0
-  until the lane's next search.
-
-The checks were seen to fail on a copy of the RTL in the build folder with
-each mutant applied by hand and selected by a plusarg, in the two-state
-simulator with the sign-off runs' plusargs, and the copy without a mutant
-passed all twelve runs. The failing runs and first errors were:
+Each mutant below was applied to one instance of a copy of ``rtl/`` in the
+build folder, and the bench was built on the copy as ``make
+check-clock-phases`` builds it. The copy without a mutant passed all twelve
+runs at both levels. Draw and number are those of the seeded draw at the
+commit given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
 
-   * - draw and number
+   * - survivor
      - mutant
-     - failing runs and error
-   * - top 2, 15
-     - ``acknowledged`` inverted as the load condition of ``hrdata``
-     - all twelve, ``hrdata changed from 00000000 to 000f0000 with
-       hreadyout 0``
-   * - top 2, 16
-     - lane 1's UNDERFLOWS decode stuck at 1
-     - ``irqmask``, lane 1 UNDERFLOWS 0 after the writes, 1 before
-   * - top 1, 4
-     - lane 3's OVERFLOWS decode at word 2 (MU)
-     - ``irqmask``, lane 3 OVERFLOWS 0 after the writes, 1 before
-   * - top 3, 9
-     - COUNT_TIME loaded while its flag is set
-     - ``marker`` and ``irqmask``, COUNT_TIME 0 went from 00000000 to
-       00006012 with its flag set
-   * - top 3, 99
-     - lane 2 never records the marker toggle at the end of its wait
-     - ``ahb``, lane 2 STATE 2 900 cycles after a marker in its first
-       written sample
-   * - top 2, 100
-     - lane 0's ``pending_q`` never reset
-     - ``irqmask``, lane 0 in TRACK 150 cycles after an epoch
-   * - partition 2, 18
-     - ``parked_q`` never reset (lane 0)
-     - ``irqmask``, lane 0 STATE 2 900 cycles after a reset while parked
+     - now caught by
+   * - top 3, 1 (commit f1960c5)
+     - bit 1 of lane 2's lag 0 magnitude stuck at 0
+     - ``offsets`` (``edge_lags``), on the copy
+   * - top 1, 9 (f1960c5)
+     - bit 3 of lane 0's lag 0 accumulator inverted
+     - ``offsets`` (``edge_lags``), on the copy and in draw 1
+   * - top 1, 99 (f1960c5)
+     - lane 0's present flag stuck at 1 in a Farrow stage
+     - ``offsets`` (``edge_lags``), in draw 1
+   * - top 1, 26 (f1960c5)
+     - lane 1's lane clock gate on the falling edge
+     - ``ahb``, on the copy
+   * - top 2, 24 (f1960c5)
+     - lane 1's write-pointer synchronizer's first stage never reset
+     - ``resets``, on the copy
+   * - partition 2, 100 (39a335a)
+     - ``search_done`` high through the search
+     - ``crossing`` at both levels, on the copy
+   * - top 3, 11 (664a818)
+     - lane 2's ``capture_q`` inverted in the scan gate's enable
+     - ``offsets`` (``search_phases``), on the copy and in draw 3
 
-With the bench of commit def3694, ``signoff run signoff/rsmp_top.toml --only
-design,bench,mutants --seed 2 -j 4 --out build/so_after_top_2`` passed the
-design check, all twelve runs and the mutants:
+Top 3, 1 of commit 664a818 (``u_farrow.fraction_h2_q`` never reset) survives
+because the first index after a read-side reset has a window of zeros.
+Partition 3, 10 (the chip delay line never reset) passed every run on the
+copy, ``edge_lags`` included. The three older taps are shifted out by the
+first three indices with the present flag, about eleven read cycles after the
+reset, before any search can start. This was reasoned, not proved. An argued
+survivor still counts as one.
 
-.. list-table::
-   :header-rows: 1
+These stay open without a test: top 1, 95 of commit 664a818 (lane 1's tag
+not moved on an advance, which needs an advance slip of lane 1 within three
+indices before an epoch index in a case of the model), top 1, 102 (bit 9 of
+a retard slip counter, 512 slips of one lane), top 2, 7 and 96 of commit
+f1960c5, and partition 2, 96, partition 1, 92, 106 and 1 and partition 2,
+110 and 6 of commit 39a335a, which were not analysed further.
 
-   * - level and bench
-     - all
-     - control
-     - proved equivalent
-     - survivors
-   * - ``rsmp_top``, seed 2, commit 39a335a
-     - 25 of 30 (83.3%)
-     - 15 of 20 (75%)
-     - 3 and 1
-     - 1, 7, 15, 16, 24, 96, 97, 99, 100, 107
-   * - ``rsmp_top``, seed 2, commit def3694
-     - 27 of 30 (90%)
-     - 16 of 20 (80%)
-     - 3 and 1
-     - 1, 7, 24, 96, 97, 99, 107
-   * - ``rsmp_top``, seed 1, commit f1960c5
-     - 25 of 30 (83.3%)
-     - 14 of 20 (70%)
-     - 0 and 2
-     - 0, 9, 17, 22, 26, 96, 99, 102, 104, 105, 108
-   * - ``rsmp_top``, seed 3, commit f1960c5
-     - 25 of 30 (83.3%)
-     - 19 of 20 (95%)
-     - 0 and 1
-     - 0, 1, 2, 16, 21, 101
+Survivors with no test, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off table names ``rollover`` as catching 15 and ``irqmask`` as
-catching 16 and 100. Draws 1 and 3 at the top were run again on release
-3.0's bench (commit f1960c5, ``signoff run signoff/rsmp_top.toml --only
-mutants --seed N -j 2``, 18 min 12 s and 15 min 1 s beside the release
-build). Draw 1 now catches top 1's 4, and draw 3 catches 9 and 99, as the
-copy with hand-applied mutants showed. Both stay at 25 of 30, below the bar
-of 85% that the sign-off command holds its own draw to, and each of their
-survivors has a written reason below or stands open. Seed 1's control draw
-is at its bar of 70%. The three draws of the partition were not run again
-with the new bench, so their figures above are those of commit 39a335a,
-all above both bars.
-
-The new checks lengthen ``irqmask`` from 10,522 to 14,808 core cycles and
-``ahb`` from 21,052 to 23,691, and the twelve runs from 127,509 to 134,434
-cycles in all (5.4%). In the sign-off run above the twelve runs took 2.6 s
-of simulation together, far below the limit of 40 s. Its mutant check took
-927 s on four cores against 585 s for the same draw at commit 39a335a, on a
-machine shared with other runs, so the two times are not a clean measure of
-the change. The CI job (``--only lock,design,bench,coverage,mutants`` at both
-levels) was not timed with the new bench.
-
-Survivors with no test, and why:
+The numbers are those of the seeded draws of the top at commit f1960c5 and
+of the partition at commit 39a335a (Verification history, section Release
+3.0).
 
 .. list-table::
    :header-rows: 1
@@ -1046,7 +722,8 @@ Survivors with no test, and why:
        hold after the dump, so the centre lag's magnitude stays the captured
        one through the scan. Lag 0 changes the scan only when it is the
        peak or within a few counts of it, with a lane two samples late on
-       its marker. No case has such a lane.
+       its marker. Top 3, 1 and top 1, 9 are caught by ``offsets``
+       (``edge_lags``) since release 4.1, whose lanes peak on lag 0.
    * - top 1, 17
      - bit 2 of ``total`` stuck at 1 in ``total < 0`` (lane 2)
      - Equivalent in function: the comparison depends on the sign bit
@@ -1113,7 +790,7 @@ Survivors with no test, and why:
        port shows it, and the bench sees only the top's ports.
 
 These survivors change a port or a register read in some reachable
-situation, and no test was written for them yet. They stay open:
+situation. Those without a note of a later test have none and stay open:
 
 * Top 2, 7 (bit 0 of the slip arbiter's candidate stuck at 0 for the
   direction, where the candidate is the lane granted last). A second grant
@@ -1126,7 +803,7 @@ situation, and no test was written for them yet. They stay open:
   reset). After a core reset it shows for one core cycle, in FILL, the
   write pointer taken before the reset instead of 0, and after every reset
   at once a FILL above the lane edges since the release. A read must fall in
-  that exact cycle.
+  that exact cycle. Caught by ``resets`` on a copy since release 4.1.
 * Top 2, 96 (lane 2's parked base loaded whenever ``park`` is low). It
   differs when a second marker follows within 448 samples and its pointer
   changes in the two core cycles before an epoch, while the lane is parked
@@ -1134,16 +811,19 @@ situation, and no test was written for them yet. They stay open:
 * Top 1, 26 (lane 1's lane clock gate on the falling edge). The write side
   acts half a lane cycle late, which shows only where a crossing is judged to
   the cycle. The sign-off cases keep 8 cycles from every such limit.
+  Caught by ``ahb`` on a copy since release 4.1.
 * Top 1, 96 (lane 1's tag not moved on an advance). It shows at an epoch
   index within three indices after an advance slip of lane 1.
 * Top 1, 99 and partition 3, 10 (lane 0's ``present`` flag stuck at 1 in a
   Farrow stage, the chip delay line never reset). Both change the chips
   before the first epoch after a read-side reset, so a search at that epoch
   gives another PEAK magnitude. This needs a case with the model's PEAK of
-  such a search.
+  such a search. Top 1, 99 is caught by ``offsets`` (``edge_lags``) since
+  release 4.1, and partition 3, 10 is argued above.
 * Partition 2, 100 (``search_done`` through the search). PEAK is loaded
   with the last scan during a search, which a PEAK read during a search
-  after a window reopening would show.
+  after a window reopening would show. Caught by ``crossing`` at both
+  levels on a copy since release 4.1.
 * Partition 2, 96 (``!zero`` stuck at 1 in ``mu_at_least_one``). It shows
   only at a zero index with ``mu`` of 1 or more held from before the lane
   left TRACK.
@@ -1151,287 +831,118 @@ situation, and no test was written for them yet. They stay open:
   and partition 1, 1 and partition 2, 6 (bits of the Horner steps) were not
   analysed in full.
 
-Coverage and mutants of release 4.0
------------------------------------
-
-Release 4.0 adds the read enables and five clock gates to the partition's
-RTL, and the sign-off command draws its mutants from them as from the rest.
-The bench and its compared cases are held, so a drawn mutant in the new
-logic can survive where the earlier draws had none. A mutant that holds a
-read enable high changes power alone and no compared output. From release
-4.0, coverage and the mutant draws of both levels run on each change of
-``rtl/`` before layout, with
-
-.. code-block:: text
-
-   signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants
-   signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants
-
-each with its own ``--out``. The bars are those of section Coverage (90% of
-lines and branches) and section Mutants (85% of the first draw and 70% of
-the control draw). A bar that fails is listed with each survivor and the
-test that would catch it, and the design is not changed to remove a
-survivor.
-
-Release 4.0's figures come from the sign-off runs of its release build at
-commit 8f26dd4, and the same figures and survivors came from the runs above
-on the same RTL (commit fdd87c6) before its layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - lines
-     - branches
-     - first draw
-     - control draw
-     - survivors
-   * - ``rsmp_lane``
-     - 99.4%
-     - 99.1%
-     - 28 of 30
-     - 20 of 20
-     - 2 (a pilot generator bit inverted), 22 (``u_pointer.flags_a_q``
-       never reset)
-   * - ``rsmp_top``
-     - 99.1%
-     - 99.0%
-     - 28 of 30
-     - 18 of 20
-     - 1 (``u_farrow.flags_h2_q`` never reset), 23 (the window's prefetch
-       gate held open), 93 and 95 (control)
-
-Every bar holds. Survivor 23 of the top's draw is the one in release 4.0's
-new logic. With the gate held open the prefetch registers take the bank's
-word in every cycle between a prefetch and the search jump, and no compared
-vector shows it. A test would need a valid output right after a jump that
-follows its prefetch by a step. The bench is held, so the test is named and
-listed, not added. Sections Coverage and Mutants above keep the figures and
-survivors of the earlier releases, and the branches and survivors listed
-there stay listed.
-
 Equivalence
 -----------
 
-In the sign-off runs of release 2.0's build at commit a816004 the final
-netlist of each level was proved equal to its synthesized netlist on every
-output, register, clock, reset and macro input, with ``scan_en`` and
-``test_mode`` at 0 and ``scan_out`` left out.
-Against the RTL the top, with its partitions as boxes compared at their pins,
-was proved in full. In the partition 2,274 of 2,298 register next states were
-proved. The other 24, among them bits of ``u_farrow.g_part[0].addend1_q``,
-rest on 64 random runs of 20,000 cycles, which found no difference.
-``make equivalence-lane`` proves the placed partition equal to its RTL in CI.
-It takes the placed netlist, not the final one, and was not run on release
-2.0's build.
+The sign-off command proves the final netlist of each level equal to its
+synthesized netlist on every output, register, clock, reset and macro input,
+with ``scan_en`` and ``test_mode`` at 0 and ``scan_out`` left out, and the
+netlists equal to the RTL, the top with its partitions as boxes compared at
+their pins. The correlator's peak-scan read stays inside its array, so the
+proofs run with every x of the RTL free (Design review, X-1). ``make
+equivalence-lane`` proves the placed partition equal to its RTL in CI. It
+takes the placed netlist, not the final one. In release 4.1 both levels gave
+SIGNOFF PASS, the equivalence checks among them, and CI's proof of the placed
+partition passed (run record Release 4.1).
 
 Own checks
 ----------
 
-The project's own checks measure what the sign-off command does not. In
-release 2.0's build at commit a816004 ``make signoff`` ran each of them after
-the sign-off runs, on the final netlists and DEFs of both levels: the groups
-``make checks`` and ``make check-correlation`` and the hand-off checks. The
-figures below are from that build. Each check was seen to fail on a bad
-input with ``make check-faults`` or ``make check-correlation-faults`` on
-earlier builds, which the release build did not repeat.
+The project's own checks measure what the sign-off command does not. ``make
+signoff`` runs each of them after the sign-off runs, on the final netlists
+and DEFs of both levels: the groups ``make checks`` and ``make
+check-correlation`` and the hand-off checks. Each has planted cases in
+``make check-faults``, ``make check-correlation-faults`` or ``make
+handoff-faults``, and all 118 failed as they must on release 4.1's layouts
+(run record Release 4.1). Release 4.1's figures of these checks are given in
+the record Results of release 4.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 10 32
+   :widths: 18 48 34
 
    * - check
-     - what it measured on the final layout
-     - result
-     - bad input it failed on
+     - what it measures
+     - planted cases
    * - scan shift (``check-scan-shift-lane``, ``check-scan-shift-top``)
      - In mode ``shift`` a pattern shifted through every chain twice its
-       length, 4 chains of 574 flops in the partition and 20 chains at the
-       top (16 of 574, 4 of 450), with no mismatch and no unknown bit.
-     - pass
-     - a chain that skips one flop (37 of 68 bits wrong)
+       length, with no mismatch and no unknown bit.
+     - a chain that skips one flop
    * - four-state run (``check-xcheck``, ``check-xcheck-netlist``)
      - ``+test=xcheck`` in the four-state simulator on the RTL and on the
        final netlists. No control output is unknown from the core reset's
-       release at 150 ns to 4,512.5 ns.
-     - pass
+       release to the end of the run.
      - a dump in which ``irq`` turns unknown after reset
    * - slip latency (``check-slip-latency``)
-     - The 17 slips of ``+test=workload``, ``+test=rollover`` and
-       ``+test=contention`` on the RTL. None moved more than 6 cycles after
-       its request beyond the grants ahead of it, and the worst uncontended
-       slip took 6 cycles.
-     - pass
+     - The slips of ``+test=workload``, ``+test=rollover`` and
+       ``+test=contention`` on the RTL. None may move more than 6 cycles
+       after its request beyond the grants ahead of it.
      - a log with one uncontended slip applied after 7 cycles
    * - idle power (``check-idle-power``)
      - Standard-cell power of 7,500 ns of the workload's busy and idle
        stretches, simulated on the final netlists and analysed with each
-       level's extracted parasitics. Slow corner, judged: busy 89.181 mW,
-       idle 8.995 mW, 10.09% against at most 15%. Typical 10.25%, fast
-       10.26%. The SRAMs are not counted.
-     - pass
+       level's extracted parasitics, judged at the slow corner against at
+       most 15%. The SRAMs are not counted.
      - the idle stretch moved onto the busy one (100%), and made-up reports
        with idle at 20%, a dump without activity or missing, a missing
        section or corner, an unparsed line, partition power in the top and a
        cell net without parasitics
    * - TopMetal2 spacing (``check-tm2-spacing``)
-     - The top's final DEF has 68 TopMetal2 shapes, none wider than 5 um, so
-       the 5 um spacing rule does not arise.
-     - pass
+     - The top's TopMetal2 shapes in the final DEF against the 5 um spacing
+       rule beside lines wider than 5 um over 50 um.
      - a 6 um line 4 um from another over more than 50 um
    * - clock tree (``check-clock-tree-lane``, ``check-clock-tree-top``)
      - Port register skew of every clock and the insertion offset of each
        partition, on the final netlists and extraction at the slow and fast
-       corners in both modes, eight sessions, in the table below.
-     - pass
+       corners in both modes, eight sessions. The bounds are 0.10 ns of port
+       register skew and -0.10 to +0.10 ns of partition offset.
      - small netlists with a port register three buffers late (0.415 ns of
        skew), both partitions four buffers late (+0.535 ns), a clock net
        without parasitics, a renamed clock, constraints without port delays
        and a missing extraction file
    * - flat timing (``check-flat-timing``)
-     - Both levels' final netlists and extraction timed flat, in the table
-       below.
-     - pass
+     - Both levels' final netlists and extraction timed flat, in modes
+       ``func`` and ``shift`` at the slow and fast corners.
      - the top's parasitics stretched on the worst path (-0.442 ns), and a
        partition's parasitics missing
    * - wire capacitance (``check-rc-correlation``)
      - The partition's global-route estimate against the slow-corner
-       extraction on the 1,630 nets over 100 um, in the table below. 95% of
-       each layer's nets must lie within 10%.
-     - fail
+       extraction on the nets over 100 um. 95% of each layer's nets must lie
+       within 10%.
      - the extraction read 15% high (0% within)
    * - slack correlation (``check-slack-correlation``)
-     - The routed partition's 1,000 worst endpoints lose at most 0.401 ns
-       (setup) and 0.341 ns (recovery) from placement, against a margin of
-       0.45 ns, and 0.282 ns and 0.206 ns from the clock tree stage, against
-       0.375 ns.
-     - pass
+     - The routed partition's 1,000 worst endpoints against placement and
+       the clock tree stage, each within its stage margin.
      - the routed parasitics three times the extraction (1,000 endpoints
        beyond)
    * - floorplan and scan (``check-floorplan-lane``, ``check-floorplan-top``)
      - Utilization, keep-outs, pin sides, bank orientation, chains and
-       routing layers of the placement: 58.4% in the partition's core and
-       68.2% in the top's column, within 50% to 70%. ``make signoff`` does
-       not run it, and CI runs it on the partition. The figures come from
-       ``scripts/check_floorplan.py`` with the options of these targets, run
-       separately on the placements of release 2.0's build.
-     - pass
+       routing layers of the placement, utilization within 50% to 70%.
+       ``make signoff`` does not run it, and CI runs it on the partition.
      - each of eight planted faults (``tests/cases/floorplan``)
    * - spare cells (``check-spare-cells-lane``, ``check-spare-cells-top``)
      - The spares of the final DEFs by type and cluster, every spare input
        tied low in its own cluster, no spare output or spare flop clock on a
-       design net, and the farthest register from a cluster: 375 spares of
-       18,393 placed cells in the partition and 165 of 9,639 at the top,
-       206.4 um and 161.3 um against bounds of 270 um and 180 um.
-     - pass
+       design net, and the farthest register from a cluster against bounds of
+       270 um (partition) and 180 um (top).
      - copies of the partition's layout with a spare output or input on a
        design net, a floating input, a cluster or a spare removed, a flop
        clock on a clock net, an overloaded tie, a changed or unknown master,
        no spares, and a missing DEF
    * - pins (``check-pins-lane``, ``check-pins-top``)
      - The outline and every pin shape of each level's abstract against the
-       list written from release 1.1's abstract: 178 pins and 252 shapes in
-       the partition, 347 pins and 413 shapes at the top, all equal.
-     - pass
+       list written from release 1.1's abstract.
      - copies of the partition's abstract with a pin moved, missing, on
        another layer or of the other direction, and a changed outline
 
-Clock tree bounds on the final layouts, in ns. The bounds are 0.10 ns of
-port register skew and -0.10 to +0.10 ns of partition offset:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - ``func``, slow
-     - ``func``, fast
-     - ``shift``, slow
-     - ``shift``, fast
-   * - ``rsmp_lane`` ``core_clk`` port register skew
-     - 0.051
-     - 0.034
-     - 0.051
-     - 0.034
-   * - ``rsmp_lane`` ``lane_clk`` port register skew
-     - 0.005
-     - 0.003
-     - 0.027
-     - 0.012
-   * - ``rsmp_top`` ``core_clk`` port register skew
-     - 0.041
-     - 0.033
-     - 0.078
-     - 0.076
-   * - ``rsmp_top`` ``laneK_clk`` and ``hclk`` port register skew, worst
-     - 0.009
-     - 0.007
-     - 0.027
-     - 0.012
-   * - partition offsets from the top's own ``core_clk`` registers
-     - +0.003 to +0.020
-     - +0.032 to +0.038
-     - +0.003 to +0.020
-     - +0.032 to +0.038
-
-The same check gives the mean insertion delay of the top's own ``core_clk``
-registers as 2.201 ns at the slow corner and 0.871 ns at the fast one, and
-of the partitions' ``core_clk`` registers, through both trees, 2.205 to 2.221
-ns and 0.903 to 0.909 ns.
-
-Flat timing, worst slack in ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - session
-     - setup
-     - hold
-   * - ``func``, slow
-     - +0.151
-     - +0.225
-   * - ``func``, fast
-     - +0.708
-     - +0.044
-   * - ``shift``, slow
-     - +18.681
-     - +0.218
-   * - ``shift``, fast
-     - +19.351
-     - +0.044
-
-Wire capacitance of the partition's nets over 100 um:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - nets
-     - within 10%
-     - median error
-   * - Metal2
-     - 104
-     - 46.2%
-     - +6.9%
-   * - Metal3
-     - 528
-     - 41.7%
-     - -1.1%
-   * - Metal4
-     - 325
-     - 41.5%
-     - +6.2%
-   * - Metal5
-     - 673
-     - 29.9%
-     - +4.2%
-
-This miss stands in ``signoff/pending`` as ``rc_correlation``.
+The wire capacitance correlation misses, and stands in ``signoff/pending``
+as ``rc_correlation``.
 
 Power recovery
 --------------
 
-``make check-power-recovery``, one of ``make checks``, judges release 4.0's
-power against release 3.0's at the slow corner. It runs after ``make
+``make check-power-recovery``, one of ``make checks``, judges the power of the
+current layouts against release 3.0's at the slow corner. It runs after ``make
 check-idle-power`` and reads that check's reports and dumps. The SRAMs are
 counted per access by ``scripts/sram_power.py``: each rising clock edge of a
 port is priced with the Liberty's energy for the enables found high at that
@@ -1460,39 +971,11 @@ span, corners and judged corner with ``override``, so that the command line
 and the environment cannot change the measurement. A change of the
 measurement is run on release 3.0 as well.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure (mW)
-     - release 3.0
-     - release 4.0
-     - verdict on 4.0
-   * - SRAMs busy, counted
-     - 38.360
-     - 26.652
-     -
-   * - busy power, cells and SRAMs
-     - 127.591
-     - 110.674
-     - fail
-   * - standard cells busy
-     - 89.231
-     - 84.021
-     - pass
-   * - standard cells idle
-     - 9.082
-     - 8.482
-     - pass
-   * - idle share of the standard cells
-     - 10.18%
-     - 10.09%
-     - pass
-
-Release 3.0's column comes from the check on release 3.0's build, where it
-fails the busy bound as the base must (run record SRAM power by access
-count). Release 4.0's comes from the check on its layouts (run record Power
-recovery). The busy bound stays missed and is listed as ``power_recovery``
-in ``signoff/pending``.
+On release 4.1's layouts the check gives 110.604 mW of busy power against
+108.452 mW, so it fails the busy bound, and 83.952 mW busy and 8.406 mW idle
+for the standard cells, an idle share of 10.01%, which pass (run record
+Release 4.1, section Against release 4.0). The busy bound stays missed and is
+listed as ``power_recovery`` in ``signoff/pending``.
 
 ``make check-power-recovery-faults``, one of ``make check-faults``, passes
 its good case and must see each of fifteen planted cases fail: busy power
@@ -1502,16 +985,11 @@ missing, empty or incomplete SRAM count, a base file without a figure or
 with an unknown line, and two dumps for the SRAM count, one with an SRAM
 missing and one with an unknown write enable at a clock edge.
 
-The judged busy slice holds only plain steps, in which each read port is
-enabled at 500 of the 1,000 core cycles in release 4.0. ``make
-power-recovery-use`` also counts each read port's enabled reads and new
-words over the whole RTL workload run (25,001 core cycles, with acquisition,
-six slips and the closed window) and checks the slice against the dump's
-count. It is run by hand and is not part of ``make checks``. On release
-4.0's layout each read port was enabled in 11,192 to 11,197 of the 25,001
-cycles (44.8%) and returned a new word in 10,940 to 10,943 (43.8%), against
-22,975 (91.9%) and 10,944 to 10,947 in release 3.0 (run record Power
-recovery).
+``make power-recovery-use``, run by hand and not part of ``make checks``,
+counts each read port's enabled reads and new words over the whole RTL
+workload run (25,001 core cycles, with acquisition, six slips and the closed
+window) and checks the judged busy slice, which holds only plain steps,
+against the dump's count.
 
 Not checked:
 
@@ -1534,14 +1012,8 @@ at the same edge move together, so the Gray-coded write pointer never shows a
 code out of order. The check uses the bench's pass and fail lines, and fails a
 run whose log has no exit status, no model summary, or no delayed change.
 
-Every synchronizer is delayed at random. Before commit 5166e75 three of
-them kept their nominal latency, because the bench timed a read by them: the
-``rx_window`` pin synchronizer (``u_window.u_window_sync``) and the register
-request synchronizer (``u_register_access.u_request_sync``) for the ``window``
-run's reads of STATE in the first cycle of a closed window and the cycle
-before, and the core-ready synchronizer (``u_ahb_slave.u_ready_sync``) for the
-``resets`` run's read of SKEW_LIMIT right after a write refused after
-``hresetn``. Three changes make those runs independent of the latency:
+Every synchronizer is delayed at random. Three measures keep the runs that
+time a read by a synchronizer independent of its latency:
 
 * The model records each one-bit change that it takes late, with its instance
   and time, in the bench's package. The ``window`` run judges each read at a
@@ -1555,11 +1027,7 @@ before, and the core-ready synchronizer (``u_ahb_slave.u_ready_sync``) for the
   half refuses it, up to four times.
 * The model takes a difference that ``d`` already showed at the edge before
   at once. Such a difference remains only after a reset release, with ``d``
-  stable for the whole reset, so a real first stage cannot miss it. Before
-  this, the pin synchronizer took the rise after the core reset late at
-  random, the lanes restarted one cycle later than the model gives, and
-  ``resets`` read lane 1's PEAK amplitude as 340,344 where the model gives
-  343,118 (seed 4, all four shifts).
+  stable for the whole reset, so a real first stage cannot miss it.
 
 ``+sync_jitter=2`` takes every change one edge late, the slowest that a real
 synchronizer gives.
@@ -1568,133 +1036,20 @@ The runs move every lane clock later by a shift, and the model's expectation
 is made again for each shifted case. The held-marker case is the window case
 with each of its five closures timed so that a lane's last sample before its
 write clock stops is a marker (``tests/cases/sync_jitter/make_cases.py``).
-These runs were made with ``make check-sync-jitter`` on commit 00b873a, with
-``JITTER_SEEDS`` set for seeds 5 to 12 and ``JITTER_DELAY=0`` for the delay
-off:
 
-.. list-table::
-   :header-rows: 1
-
-   * - cases
-     - shifts (ps)
-     - seeds
-     - result
-   * - ``window``, ``workload``, ``fifo``, ``resets``
-     - 0, 2,046, 4,092, 6,138
-     - 1 to 4
-     - 64 of 64 pass
-   * - held marker, delay on
-     - 0 to 6,820 in steps of 682 (11)
-     - 1 to 12
-     - 0 of 132 pass: **listed miss**
-   * - held marker, delay off
-     - the same 11
-     - 1 to 4
-     - 44 of 44 pass
-
-With the fix of the miss below (a wait of 7 cycles on entry to ACQUIRE) and
-the request synchronizer also at its nominal latency, ``make
-check-sync-jitter`` passed 108 of 108 runs: the four cases at the four shifts
-and the held-marker case at its 11 shifts, seeds 1 to 4 each, in 2 min 11 s on
-three cores. ``check-sync-jitter-faults`` failed as it must on each of its
-four bad inputs. In release 1.0's build at commit a816878, which also runs the
-``resync`` case at the four shifts, ``make signoff`` ran the check with
-seeds 1 to 4 and all 124 runs passed. On the release 1.1 RTL ``make
-check-sync-jitter`` passed all 124 runs with the bench at commit 2528eae and
-again at commit 1de1fe2, where every run also found its samples near search
-jumps as the model gives them. The faults were not run again.
-
-With every synchronizer delayed (commit 5166e75), ``make check-sync-jitter
-JITTER_JOBS=4`` passed 124 of 124 runs in 1 min 55 s on four cores, and the
-``window`` and ``resets`` cases at seeds 5 to 12 (``JITTER_SEEDS="5 6 7 8 9
-10 11 12" JITTER_CASES="window resets" JITTER_HELD_SHIFTS=``) passed 64 of 64.
-The closure reads of these runs met all four pairs of a late or nominal
-request and fall. Before the bench and the model were changed, the same 124
-runs with no synchronizer held passed 52. Of the others, 68 saw ``out_data``
-change in the fifth cycle of a low window, and the four ``resets`` runs of
-seed 4 read lane 1's PEAK amplitude as given above. ``make
-check-sync-jitter-faults`` failed as it must on each of its five bad inputs.
-The fifth is the ``window`` run with every change taken late on a copy of
-``rsmp_lane`` whose STATE reads IDLE one cycle late after the window copy
-falls (``!window_open_q`` stuck at 0 in ``state_code``), which fails with
-``ERROR lane 0 STATE reads 1 in a cycle after its window copy falls``. The same
-copy fails at nominal latency. With random delays it is caught only where the
-request and the fall are taken alike, and seed 1 passed it. At commit 79fffe3
-``make check-sync-jitter JITTER_JOBS=4`` passed 124 of 124 runs again, in
-1 min 28 s on four cores, and ``make check-sync-jitter-faults`` failed as it
-must on each of its five bad inputs. In release 2.0's build at commit
-a816004 ``make signoff`` ran the check with seeds 1 to 4, every synchronizer
-delayed, and all 124 runs passed. The faults were not run there.
-
-``+test=resync`` was left out of the list at first. Up to commit 1ace559 it
-failed in the four-state simulator at zero delay with the design's own
-synchronizer (no lane acquires, STROBE_TIME count 1) and passed in the
-two-state simulator of the sign-off runs. The fault was in the testbench. Its
-event loop forks each register write of the case and reads the next event
-before the forked process starts. The four-state simulator starts that process
-when the loop blocks, as IEEE 1800, section Parallel blocks, requires, so it
-wrote CTRL = 1 at the time of the EPOCH_LOAD write and address 0 for the three
-writes after it. EPOCH_LOAD stayed 0, the resync in core cycle 200 loaded 0
-instead of 300, and every epoch came about 550 cycles after the lanes'
-markers, which had turned old by then (lane 0 parks in cycle 650 and drops the
-marker in cycle 1,099, before the epoch in cycle 1,204). The two-state
-simulator copies the loop's variables when the fork is executed, which hid the
-fault. The testbench now copies the address and data in the fork (commit
-ee9dfef). The run then passes in both simulators with the same stamps
-(STROBE_TIME 0x0000212d, SYNC_TIME and NOROLL_TIME 0x0000312c), and so do the
-other eleven runs in the four-state simulator. An epoch generator that loads 0
-in a resync, or that inverts ``on_time`` in ``noroll_event``, fails the fixed
-run in both simulators, as it failed the old run in the two-state one. With
-the delay model, ``make check-sync-jitter JITTER_CASES=resync
-JITTER_HELD_SHIFTS=`` passed 16 of 16 runs at the four shifts and seeds 1 to
-4.
-
-Before commit b3d051a the generator of the held-marker case placed every
-closure one cycle late. It took ``rx_window`` as low at the edge of the
-closure's own cycle, although the pin falls half a cycle after that edge, so
-the lane gate passed one edge more than it assumed. The marker was then
-written at the last gated edge before the stop and the sample after it was
-held, as a trace of lane 0's write side showed for a closure in cycle 12,763
-in a copy of the ``window`` case. Another lane's marker was held at some of
-those closures only because the lanes' markers fall within a cycle of each
-other, as lane 3's at lane 0's closure in the run described below. Every
-held-marker figure above comes from those cases. The generator now takes each
-closure from ``held_line`` in ``model/cases.py``, which the ``window`` case
-uses too, and the marker itself is held. With it, ``make check-sync-jitter``
-passed 124 of 124 runs (the five cases at the four shifts and the held-marker
-case at its 11 shifts, seeds 1 to 4 each) in 2 min 32 s on three cores, and
-``make check-sync-jitter-faults`` failed as it must on each of its four bad
-inputs. On the copy of ``lane_control`` above, with the wait changed in every
-lane, the held-marker case at shifts 0, 2,046, 4,092 and 6,138 gave these
-results:
-
-.. list-table::
-   :header-rows: 1
-
-   * - wait
-     - delay
-     - seeds
-     - result
-   * - 3
-     - off
-     - 1
-     - 0 of 4 pass
-   * - 4
-     - on
-     - 1 and 2
-     - 0 of 8 pass
-   * - 5
-     - on
-     - 1 and 2
-     - 2 of 8 pass
-   * - 6
-     - on
-     - 1 and 2
-     - 8 of 8 pass
-   * - 7
-     - off
-     - 1
-     - 4 of 4 pass
+The check runs ``window``, ``workload``, ``fifo``, ``resets`` and ``resync``
+at lane clock shifts of 0, 2,046, 4,092 and 6,138 ps and the held-marker case
+at 11 shifts from 0 to 6,820 ps in steps of 682 ps, each with seeds 1 to 4,
+124 runs in all. ``JITTER_SEEDS``, ``JITTER_CASES``, ``JITTER_HELD_SHIFTS``
+and ``JITTER_DELAY=0`` (delay off) select other runs. The ``resets`` run's
+phase that reads FILL after single-cycle window openings is not judged where
+the model took an opening one edge late, because the phase counts one gated
+edge per opening, and the run prints a note there. The held-marker case
+guards the wait of 7 cycles on entry to ACQUIRE (Design review, R3-1). A
+marker written as the last sample before a lane's gated write clock stops
+stays in the write side's input registers and is written at the first gated
+lane edge after the window opens, and its toggle can reach the read side as
+late as cycle ``c + 7`` from the window copy's rising edge in cycle ``c``.
 
 ``check-sync-jitter-faults`` passes the held-marker case with the delay off,
 and fails the same log judged as a run with delays, a wrong expected vector,
@@ -1703,110 +1058,9 @@ wait of one cycle on entry to ACQUIRE, and the partition whose STATE reads
 IDLE one cycle late. The check is part of ``make checks``
 and CI.
 
-The miss is the marker held through a window closure. The last sample a lane
-takes before its gated write clock stops stays in the write side's input
-registers and is written at the first gated lane edge after the window opens.
-When it carries a marker, its toggle can reach the read side after ACQUIRE has
-recorded the toggle, so the lane parks on a marker from before the closure.
-In held-marker shift 0, seed 1, lane 3's window copy rises at core cycle 2,967,
-the held marker is written in cycle 2,970, the record takes the toggle in cycle
-2,971 and the synchronized toggle changes in cycle 2,973, when the lane parks
-on pointer 692. From the window copy's rising edge in cycle ``c``, the toggle
-can reach the synchronizer's output as late as cycle ``c + 7``: the window
-synchronizer's two lane edges, the first within one lane cycle, and a possible
-third, the gated edge after them that writes the held sample, then the marker
-synchronizer's two core edges and a possible third. The wait of 4 cycles on
-entry to ACQUIRE covered cycle ``c + 4`` only. The RTL now waits 7 cycles
-(Design review, R3-1), and the held-marker runs pass.
-
-Open and not run
-----------------
-
-Release 4.0 lists three open items in ``signoff/pending``: the busy power
-target (``power_recovery``, section Power recovery), the slack correlation
-(``slack_correlation``, Specification, section Timing budgets) and the
-capacitance correlation (``rc_correlation``). Its coverage, mutants, clock
-phase runs and sign-off results come from its build. The paragraphs below
-record release 2.0's build, and the limits listed there stay listed.
-
-Release 2.0's build at commit a816004 was made from a fresh clone with an
-empty build folder by ``make signoff SIGNOFF_FLAGS=--record``, which ended
-with the verdict OPEN. Both levels give SIGNOFF PASS and every own check
-passes but one, so the design is not signed off. This item is open:
-
-* The wire capacitance correlation fails (``rc_correlation`` in
-  ``signoff/pending``). In release 2.0's build 29.9% (Metal5) to 46.2%
-  (Metal2) of the partition's nets over 100 um lie within 10%, against 95%.
-  Releases 1.0 and 1.1, which share one partition layout, gave 26.9% to
-  46.2%. The best result of any attempt was 41.9% to 64.6%, with the
-  router's forecast of the extraction on lane-final-6, which the flow does
-  not keep because 13 endpoints then lost up to 0.526 ns from placement,
-  beyond the placement margin. A net's capacitance follows the neighbours
-  that detailed routing gives it (a coupling share of 0.1 to 0.7), and no
-  estimate on the global routes was seen to follow them.
-
-``signoff run --release`` then gave SIGNOFF PASS at both levels on the
-same build. ``make -k check-faults`` ran on it afterwards: every planted
-case failed as it must, except that the idle power check's own good case
-stopped it, because its generator lacked the spare-output count; that is
-fixed in commit d2796fa (runs/release_2_0.rst).
-
-These were not run on release 2.0's build:
-
-* the other bad inputs of the own checks (``make
-  check-correlation-faults`` and ``make handoff-faults``), which were seen
-  to fail on earlier builds
-* the floorplan check and the equivalence of the placed partition with its
-  RTL, which CI runs and ``make signoff`` does not. The floorplan script was
-  run separately on the build's placements, with the figures above.
-* the model's self-test and the runs with delayed clock phases
-
-The checks that were run have these limits:
-
-* Gate-level simulation has no timing, and power comes from activity without
-  cell delays, so glitch power is left out.
-* The idle power covers 1,000 cycles of each stretch of one workload, in
-  mode ``func`` only.
-* The sign-off DRC did not check density, and the IR drop analysis feeds the
-  grid at its pin shapes with ideal supplies.
-* In the partition's equivalence with the RTL, 24 register next states rest
-  on random simulation, not on a proof.
-* The partition was not timed alone again with the top's pin arrivals after
-  the lane clocks were balanced. The flat timing covers those paths.
-* The slack and capacitance correlations are run on the partition only.
-* The slip latency is measured in RTL simulation only.
-* No test of the SRAMs and no pattern generation for scan exist.
-* Waits of 4 and 5 cycles on entry to ACQUIRE are caught only with the
-  synchronizer delay on, and a wait of 6 only by the requests-meet case
-  ``resync_settle`` and by the ``settle`` case (Mutants above, Marker toggle
-  and the record).
-
-Release 1.1's build did not run ``irqmask`` or the other changed runs on
-the netlists, and this plan does not cover its equivalence, timing and
-layout checks. Release 2.0's build ran ``irqmask`` on the synthesized and
-final netlists of the top and the equivalence, timing and layout checks of
-the same function. The runs with delayed clock phases were last made with
-the bench of commit b4f8b7d, before IRQ_MASK.
-
-The IRQ_MASK checks have these limits:
-
-* No mutant of the sign-off draws fell in IRQ_MASK or the interrupt level.
-  The checks were seen to fail on copies of the register file instead
-  (Release 1.1 runs, Requests that meet).
-* An IRQ_MASK write in the cycle in which a flag is set, and the order of an
-  IRQ_MASK write and a STATUS clear, are not placed by the ``irqmask`` run.
-  The interface names the requests-meet cases for them.
-* In the ``irqmask`` run the latency of ``irq`` is bounded from the end of
-  each write, not from the edge on which the write takes effect, and the
-  underflows also set COUNT_FLAG 2 in seed 20, so UNDERFLOW 11:8 are checked
-  with that flag set beside them. The requests-meet cases measure ``irq``
-  from the edge on which a flag sets or a write to IRQ_MASK, CTRL or STATUS
-  takes effect (``irq_latency`` and the IRQ_MASK meets), and
-  ``irq_mask_underflow`` checks UNDERFLOW 1 alone (Requests that meet).
-  Since release 4.1 the requests-meet bench judges ``irq`` at the second
-  ``hclk`` edge after the level's change, so an interrupt path one ``hclk``
-  register or one or two core registers slower fails it (section Release
-  4.1 bench and model).
+In release 4.1's release build (commit 4d43980) the check passed 124 of 124
+runs, and its five planted cases failed as they must (run record Release
+4.1).
 
 Resets in transfers between clocks
 ----------------------------------
@@ -1822,19 +1076,9 @@ cases in about 190,000 core cycles. Its first reset brings the design out of
 the simulator's two-state random start values, and each seed also draws the
 phases of ``hclk`` and the lane clocks.
 
-With the bench of commit b0a5c6a on the frozen RTL all 1,300 cases of the
-four seeds passed, in 52 s on two cores (``make -j2 check-reset-crossings
-SIM_THREADS=1``). An undisturbed read took 7 ``hclk`` cycles in every run.
-Seeds 5 to 8 (``RESET_SEEDS="5 6 7 8"``) passed as well, and so did seed 1
-run once in four states without the random start. In release 1.0's build at
-commit a816878 ``make signoff`` ran the check again, and all 1,300 cases
-passed. On the release 1.1 RTL, ``make -j4 check-reset-crossings
-SIM_THREADS=1`` passed all 1,300 cases with the bench agents at commit
-2528eae and again at commit 1de1fe2, in 27 s and 23 s on four cores, and
-at commit 79fffe3, in 23 s. In release 2.0's build at commit a816004 ``make
-signoff`` ran it again, and all 1,300 cases passed, in 189,936 to 189,939
-core cycles a seed. The reset bench takes the package, the ADC source
-and the output monitor from the main testbench, which these commits change.
+The reset bench takes the package, the ADC source and the output monitor
+from the main testbench. In release 4.1's build all 1,300 cases of the four
+seeds passed (run record Release 4.1).
 
 ``make check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL
 whose AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read
@@ -2044,17 +1288,9 @@ the same way, and mapped again after every resync.
        ``core_rst_n``. After the lane reset the access ends OKAY, the read
        returns the value from before and the write is performed.
 
-With the bench of commit 1fcd4b9 on the frozen RTL all 15 cases pass in 54,605
-core cycles, in about 5 s on one core (``make check-requests-meet
-SIM_THREADS=1``). In release 1.0's build at commit a816878 ``make signoff``
-ran the check again, with the same result. With the bench of commit 33cfcf2
-on the release 1.1 RTL (commit a1e326a) all 18 cases pass in 57,664 core
-cycles, in about 6 s on one core (``make check-requests-meet SIM_THREADS=1``).
-With the bench of commit e672877 on the RTL of release 1.1 all 24 cases pass in
-97,287 core cycles, in about 5 s on one core, and again at commit 79fffe3
-and in ``make signoff`` of release 2.0's build at commit a816004. With the
-bench of commit 64223fc on the RTL of release 2.0 all 25 cases pass in
-128,287 core cycles, in about 7 s on one core.
+The lock cases are listed in section Configuration lock. In release 4.1's
+build all 34 cases pass (run record Release 4.1).
+
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
 ``ctrl_arms_early`` differ by one cycle of the write, and so do the second and
@@ -2063,11 +1299,18 @@ the two clears of ``underflow_clear``, the two reads of ``slips_read`` and
 the two trials of ``resync_settle``.
 The IRQ_MASK cases take the edge on which STROBE_MISMATCH is set from
 ``strobe_mismatch_clear``, whose second and third clears fix it.
-``make check-requests-meet-faults`` runs the bench on six copies of the RTL
-(``tests/cases/requests_meet/make_bad.py``), and the check fails on each as it
-must. With the bench of commit e672877, and again at commit 79fffe3, on the
-first four, and with the bench of commit 64223fc on all six, where
-``slow_irq`` also fails ``irq_mask_overflow`` and the others fail as before:
+
+``irq`` passes the interrupt level register through the two stages of its
+``hclk`` synchronizer. The interface allows a third edge only where the first
+stage misses the change, which it cannot do 1 ns or more after it. The bench
+therefore allows the third edge only where the first ``hclk`` edge comes
+less than 1 ns after the change (``SYNC_MISS_PS``), which no edge of the
+bench does. A path one ``hclk`` register or one or two core registers slower
+fails it.
+
+``make check-requests-meet-faults`` runs the bench on copies of the RTL
+(``tests/cases/requests_meet/make_bad.py``), and the check fails on each as
+it must:
 
 .. list-table::
    :header-rows: 1
@@ -2101,48 +1344,11 @@ first four, and with the bench of commit 64223fc on all six, where
      - ``irq_mask_overflow`` alone: ``ERROR OVERFLOW 1, IRQ_MASK ffff to
        ffdf, hclk edge in the next cycle: irq 1 after the hclk edge at
        482843750 ps, expected 0``
+   * - one more ``hclk`` register on ``irq`` (``hclk_irq``)
+     - 8 cases with 38 errors
 
-The interface lets ``irq`` follow on the third ``hclk`` edge after the level
-register's change, so a path up to one ``hclk`` period slower is within it.
-Copies with one and with two more registers on the interrupt level (7.5 and
-15 ns) passed every case, as they must, and no test held to the interface
-can tell them from the design. Three registers (22.5 ns) fail only where the
-first ``hclk`` edge after the change comes within 2.5 ns of it, which the
-cases place at 1 ns. A copy whose level register takes IRQ_MASK one cycle
-late fails ``irq_mask_underflow``, ``irq_mask_count_flag``,
-``irq_mask_flag_set`` and ``irq_mask_sync``. For SKEW, which is set in every
-cycle, such a register is only one cycle slower. These copies were run once,
-outside the faults target.
-
-The IRQ_MASK cases were also run once, outside the faults target, on six
-copies of the release 1.1 RTL, each with one change to the top's register
-file, with the bench of commit 33cfcf2. Every copy failed the check. The
-bench of commit 3ffaf73 ran ``irq_mask_status_clear`` with an ``hclk`` edge
-in the cycle after the first write's edge only, and the copy whose level
-register takes an IRQ_MASK write one cycle early passed it. The case was then
-given its second ``hclk`` phase, which catches that copy.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - change to the register file
-     - cases that fail
-   * - IRQ_MASK resets to 0
-     - ``irq_mask_after_reset``, ``strobe_mismatch_clear``, ``sync_clear``
-   * - the level register takes IRQ_MASK one cycle late
-     - ``irq_mask_flag_set``, run with the ``hclk`` edge in the next cycle
-   * - the level register takes STATUS one cycle early (its next value)
-     - ``irq_mask_flag_set``, run with the ``hclk`` edge in the flag's cycle
-   * - the level register takes an IRQ_MASK write one cycle early
-     - ``irq_mask_status_clear``, mask write first, run with the ``hclk``
-       edge in the first write's cycle
-   * - IRQ_MASK bits 31:16 read 1
-     - ``irq_mask_flag_set``, ``irq_mask_status_clear``,
-       ``irq_mask_after_reset``
-   * - IRQ_MASK bit 14 cannot be cleared
-     - ``irq_mask_flag_set``, ``irq_mask_status_clear``,
-       ``irq_mask_after_reset``
+Copies with the level register one or two core cycles later, run once by
+hand, fail the same 8 cases as ``hclk_irq``.
 
 No case fails, so there is no miss to list. These rows of the table, or parts
 of them, have no test:
@@ -2195,8 +1401,7 @@ The check has these limits:
   falls in that cycle. The IRQ_MASK cases place one in the cycle of the
   write's edge and one in the cycle after. Every ``hclk`` edge of the bench
   comes 1 ns or more after the level's change, where the synchronizer's
-  first stage cannot miss it, so ``irq`` must follow on the second edge
-  (section Release 4.1 bench and model). To place these
+  first stage cannot miss it, so ``irq`` must follow on the second edge. To place these
   ``hclk`` edges, the bench holds ``hclk`` low after the write's toggle, so
   that ``hclk`` cycle lasts up to 35 ns.
 * The second write of an ``irq_mask_status_clear`` pair is not placed. Its
@@ -2222,17 +1427,16 @@ Marker toggle and the record
 ----------------------------
 
 The read side records the marker toggle as it stands seven cycles after
-ACQUIRE restarts, and a marker whose toggle it first sees in that cycle is
-recorded and not used (Aracari-RSMP interface, section Requests that meet).
-The reference model took the toggle in the cycle of its sample's write
-pointer, one cycle after the RTL's two synchronizer stages give it, and the
-cases' margin of 8 cycles hid this. Since commit 3345afe the model takes the
-toggle in the cycle after the second core edge that follows the write. A
-probe of the RTL's synchronized toggle, run once outside the checks on the
-``resync``, ``window`` and ``resets`` cases, gave the model's cycle for every
-marker except the one that the ``window`` case holds through a closure, which
-the model writes before the closure by its own choice. Every case was
-generated again, and no generated file changed.
+ACQUIRE restarts on a resync or a fill failure, and a marker whose toggle it
+first sees in that cycle is recorded and not used (Aracari-RSMP interface,
+section Requests that meet). The model takes the toggle in the cycle after
+the second core edge that follows the write, as the RTL's two synchronizer
+stages give it. It records 6 cycles after a window opening, 5 after a lane
+reset and 9 after the core reset, counted from the read side's first running
+cycle, and 7 after a resync or a fill failure, which are the RTL's record
+cycles as a probe of every lane's record strobe gave them
+(``scripts/marker_record_probe.sv``, counting a record only where the gated
+clock loads it).
 
 The ``settle`` case reaches the decision. An armed strobe with EPOCH_LOAD 300
 aligns the epoch before the lanes acquire. Two armed strobes on time then
@@ -2247,10 +1451,11 @@ the toggle one cycle late uses both markers and starts that stretch in cycle
 ``make check-marker-record`` runs the testbench on the RTL with
 ``+test=settle`` and judges its log with ``scripts/bench_verdict.py``: the
 named test, vectors compared without a mismatch, no error, one BENCH PASS and
-the simulator's exit status 0. At commit 85c58f8 it passes with 3,202 vectors
-in 3 stretches and the 72 samples near search jumps as the model gives them.
-``make check-marker-record-faults`` runs it twice more, and each run fails as
-it must:
+the simulator's exit status 0. It also runs the probe on ``resync``,
+``window``, ``resets``, ``settle`` and ``workload`` and compares every lane's
+record cycles with the model's, 20 lanes in all. ``make
+check-marker-record-faults`` runs it on bad inputs, and each fails as it
+must:
 
 .. list-table::
    :header-rows: 1
@@ -2268,30 +1473,18 @@ it must:
      - 16 problems: lane 0 uses the marker met by the record, 1,680 vectors
        differ, and lane 0's PEAK amplitude reads 325,036 where the model
        gives 324,981
+   * - the record cycles of the model from before release 4.1
+     - 20 differences, and the model's self-test
+       ``test_record_cycles_of_the_rtl`` fails on that model too
 
 The sign-off command's bench holds twelve runs, its maximum, so it does not
 carry the case. ``make check-sync-jitter`` leaves it out too, because a
 synchronizer one edge late moves the toggle past the record and turns the
 decision by design.
 
-With the model of commit 3345afe, ``make check-sync-jitter JITTER_JOBS=3``
-passed 124 of 124 runs at commit b6c6b2d, in 1 min 44 s on three cores, and
-``make check-sync-jitter-faults`` failed as it must on each of its five bad
-inputs. ``signoff run signoff/rsmp_top.toml --only lock,design,bench`` and the
-same for ``signoff/rsmp_lane.toml``, each with its own ``--out``, passed the
-design check and all twelve runs at commit 64223fc, and the lock check had
-nothing to compare. Coverage, mutants and the gate-level runs were not run
-again, as the RTL is unchanged and the twelve runs' cases are the same.
+The model's timing differs from the RTL's in two places, which the margin of
+8 cycles hides and no compared case shows. They are listed as weaknesses:
 
-The same probe found two more differences of the model's timing, which the
-margin of 8 cycles hides and no case shows. They are listed as weaknesses:
-
-* Until release 4.1 the model recorded the toggle one cycle late after a
-  window opening (cycle 3,534 against 3,533 in the ``window`` case), two
-  cycles late after a lane reset (2,518 against 2,516 in the ``resets``
-  case) and two cycles early after the core reset (30 against 32 in every
-  case). The model now records in the RTL's cycle after every restart
-  (section Release 4.1 bench and model).
 * Until the first resync, the model's epoch index reaches the read sides one
   cycle after the RTL's (cycle 1,025 against 1,024), and the model's epoch
   counter reads one less than the RTL's. From a resync on the two agree. The
@@ -2299,27 +1492,19 @@ margin of 8 cycles hides and no case shows. They are listed as weaknesses:
   strobe on time for the model set SYNC_NOROLL in the RTL and moved the
   RTL's epoch by one cycle, and the samples near the next search jump were
   read one cycle late.
+* After lane 1's overflow in ``fifo`` (lane clock 7.0 ns) the RTL records
+  the toggle in cycle 4,221 and the model in 4,220. It was not traced, and
+  ``fifo`` is left out of the record comparison.
 
-Release 2.1 lock
-----------------
+Configuration lock
+------------------
 
-Release 3.0 holds the changes of this section in ``rtl/``, ``tb/``,
-``model/`` and ``tests/`` from commit 39a335a, and ``make check-lock`` and
-``make check-lock-faults`` run on them there. The text below records how
-release 2.1 was built and checked, on its patched copy.
-
-Release 2.1 adds LOCK in CTRL bit 2 (Specification, section Configuration
-lock), made as a metal-only ECO on release 2.0's routed top. ``rtl/``,
-``tb/``, ``model/`` and ``tests/cases/`` stay those of release 2.0, and every
-change of release 2.1 is a patch of ``eco/lock/``, which ``make eco-source``
-applies in name order to a copy in ``build/lock/source``: the RTL
-(``1_rtl.patch``), the model and its self-test (``2_model.patch``), the main
-testbench and the sign-off list (``3_bench.patch``) and the requests-meet
-bench (``4_meet.patch``). The model and both benches were written from the
-specification's rule before the RTL patch was read, and then run on it.
+LOCK is CTRL bit 2 (Specification, section Configuration lock). The model
+and both benches were written from the specification's rule before the RTL
+was read, and then run on it.
 
 The model holds LOCK and, for the rule, SKEW_LIMIT as a register without the
-skew monitor. The self-test adds two tests: the rule on the register file,
+skew monitor. The self-test has two lock tests: the rule on the register file,
 and the rule in two cases, ``resync`` with LOCK set before its EPOCH_LOAD
 write, whose armed strobes then load 0 instead of 300, and ``resets``, whose
 core reset clears LOCK so that a later EPOCH_LOAD write is taken.
@@ -2358,7 +1543,7 @@ the lock run first releases a core reset at the epoch phase of the run's
 first release, so that the markers keep their lead and the lanes acquire
 again. ``+test=lock`` alone runs the same checks from the case's own reset.
 
-Seven requests-meet cases place LOCK against another request or a reset,
+Nine requests-meet cases place LOCK against another request or a reset,
 with these outcomes on the RTL. They agree with Aracari-RSMP interface,
 section Requests that meet, Configuration lock.
 
@@ -2407,8 +1592,18 @@ section Requests that meet, Configuration lock.
    * - ``lock_set_core_reset``
      - The same CTRL write with ``core_rst_n`` alone and with every reset.
        At both points CTRL reads 0 and EPOCH_LOAD takes a write.
+   * - ``lock_write_reset_sweep``
+     - Each reset (``hresetn``, ``core_rst_n``, every lane reset alone, and
+       all at once) asserted 1 ns after each core edge from the address
+       phase of a write to each locked register (edge -7) to the cycle after
+       its data phase (edge 10), 18 points each. The points cover the
+       request toggle in the synchronizer and every ``hclk`` cycle of the
+       data phase. Each point is judged by the interface's rules for that
+       reset and reports at most one error.
+   * - ``lock_set_reset_sweep``
+     - The same for the CTRL write that sets LOCK.
 
-The four reset cases are in the requests-meet bench, because their outcome
+The reset cases are in the requests-meet bench, because their outcome
 turns on the core edge at which the reset falls against the write's fourth
 edge, and that bench places an access to act on a given core edge. The reset
 bench applies resets by ``hclk`` cycle in AHB reads from random start states,
@@ -2492,84 +1687,8 @@ requests-meet bench runs them.
        ``lane_clears_locked``, lane 3's OVERFLOWS and UNDERFLOWS clears
        refused: the lock run
 
-With the patches of commit 6ddf522, ``signoff run signoff/rsmp_top_lock.toml
---only lock,design,bench,coverage,mutants`` gave SIGNOFF PARTIAL with every
-check that it ran passing. The lock check had nothing to compare, as there
-is no shared lock folder. All twelve runs passed. Coverage was 99.1% of
-lines (1,022 of 1,031) and 99.0% of branches (385 of 389), with the four
-branches listed under Coverage unreached and every new line and branch
-reached. The mutants were 29 of 30 (96.7%) and 18 of 20 (90%), with 1 and 1
-proved equivalent and release 2.0's survivors 1, 92 and 94. Two mutants fell
-in the writes that the lock gates. Control mutant 96 inverts ``!lock_q`` in
-EPOCH_LOAD's write enable, so that EPOCH_LOAD takes writes only while locked.
-The sign-off table names ``resync`` as catching it, and the crossing run
-with the lock run failed too on a copy with the same change in the
-four-state simulator. Mutant 14, bit 13 of SKEW_LIMIT's written value stuck
-at 1, is caught by the crossing run with the lock run. The same run with the patches of commit
-e913d34, before main's OVERFLOW meet and ``settle`` case were merged, drew
-the same mutants with the same outcomes.
-
-A second draw, ``signoff run signoff/rsmp_top_lock.toml --only mutants
---seed 2`` with the patches of commit e913d34, drew no mutant in the lock
-logic. It caught 25 of 30 (83.3%) and 15 of 20 (75%), with 3 and 1 proved
-equivalent, below the bar of 85% that the sign-off holds its own draw to.
-Its ten survivors lie in release 2.0's logic, whose bench this change leaves
-as it is, and are analysed under Mutants, Draws with LOCK in the sources. By
-that draw's numbers they are lane
-3's side-tag load condition inverted (1), a bit of the slip arbiter's
-direction select stuck at 0 (7), the AHB slave's ``acknowledged`` inverted as
-the load condition of ``hrdata`` (15), lane 1's UNDERFLOWS write decode stuck
-at 1 (16), lane 1's write-pointer synchronizer's first stage never reset
-(24), lane 2's ``park`` inverted as the load condition of the parked base
-(96), a pointer bit of lane 0's ``write_odd`` stuck at 1 (97), lane 0's
-correlator capture stuck at 1 (99), lane 0's ``pending_q`` never reset (100)
-and ``test_mode`` stuck at 0 in the aligner gate's test enable (107).
-
-``make check-lock`` at commit 6ddf522 ran the copy's model self-test
-(25 of 25 pass), the lock run in the four-state simulator alone and after
-``crossing`` (both pass, with the lock checks taking 4,048 and 4,051 core
-cycles and the joined run 12,098) and ``make check-requests-meet`` on the
-copy (28 of 28 cases in 130,809 core cycles). ``make check-lock-faults``
-failed on all 14 RTL copies, 7 requests-meet runs and 5 model copies, each
-as it must. With ``RSMP_MODEL_WRONG=1`` the copy's self-test fails 1 of 25,
-as it must. On the copy, with ``SOURCE_PREFIX=build/lock/source/``, ``make
-check-reset-crossings`` passed 1,300 of 1,300 cases, ``make
-check-sync-jitter`` 124 of 124 runs, and ``make check-xcheck`` and ``make
-check-marker-record`` passed. On release 2.0's RTL the lock run fails with
-24 errors, from the first CTRL read after the lock on. Both targets are
-steps of CI (``scripts/ci.sh``), and ``make ci`` was not run with these
-steps.
-
-``signoff run signoff/rsmp_lane.toml --only lock,design,bench``, whose design
-description is now the copy's, passed the design check and all twelve runs of
-the partition's list with the patched bench. That list holds ``xcheck`` and
-``crossing`` without the lock run.
-
-Release 2.1's build at commit 8c4a749 (runs/release_2_1.rst) then ran the
-whole sign-off of the partition and of ``signoff/rsmp_top_lock.toml`` on the
-ECO's layout, both SIGNOFF PASS: the partition's bench, coverage and mutants
-with the patched bench, and at the top all twelve runs with the lock run
-joined to ``crossing``, coverage of 99.1% of lines and 99.0% of branches,
-mutants 29 of 30 and 18 of 20, the gate-level runs on the synthesized and
-final netlists, and equiv and rtl against the patched RTL. Its ``make
-signoff`` passed ``check-lock``, the requests-meet bench (28 cases) and every
-other own check on the copy and the ECO's layout. ``make -k check-faults``
-on that build is recorded there. The runs with delayed clock phases were
-not run for release 2.1.
-
-``make check-lock`` at commit 055a53d ran the model's self-test (25 of 25
-pass), the lock run alone and after ``crossing`` (both pass, with the lock
-checks taking 7,755 core cycles and the joined run 15,802) and ``make
-check-requests-meet`` (32 of 32 cases in 137,261 core cycles), in 23 s
-pinned to two cores. ``make check-lock-faults`` at the same commit failed on
-all 17 RTL copies in the lock run, 10 in the requests-meet bench and 5 model
-copies, each as it must, in 2 min 18 s. Each lane's OVERFLOWS and UNDERFLOWS
-read 1 before their clears in both lock runs. ``signoff run
-signoff/rsmp_top.toml --only lock,design,bench`` at the same commit passed
-the design check and the bench's 20 items, its twelve runs among them, in
-6 min 46 s, and the lock check had nothing to compare. In its two-state run
-of ``+test=crossing +then=lock`` the lock checks took 7,755 core cycles, as
-in the four-state simulator.
+The lock faults ``hresetn_clears``, ``lock_set_late`` and ``request_kept``
+also fail the sweep cases, at edges -1 and 0.
 
 The lock tests have these limits:
 
@@ -2577,11 +1696,9 @@ The lock tests have these limits:
   because the next transfer acts 19 core edges later at the soonest. No bus
   access can see the difference. ``lock_set_hresetn`` catches a late lock
   only where ``hresetn`` clears what holds it, as in ``lock_set_late``.
-* Until release 4.1 the reset cases placed each reset at two points only.
-  The sweep cases of release 4.1 place every reset, each lane reset alone
-  among them, 1 ns after every core edge of a locked write and of the write
-  that sets LOCK (section Release 4.1 bench and model). Points at other
-  phases within an ``hclk`` cycle are not placed.
+* The sweep cases place every reset, each lane reset alone among them,
+  1 ns after every core edge of a locked write and of the write that sets
+  LOCK. Points at other phases within an ``hclk`` cycle are not placed.
 * No planted fault lets a locked register take a write that ``hresetn``
   cuts. The crossing reset clears the core half's write at once, so a fault
   in the lock's own gating does not act only then.
@@ -2594,14 +1711,26 @@ The lock tests have these limits:
   ``lock_set_core_reset`` fail on their own core resets as well.
 * The lane clears are checked from a count of 1 only, in the lanes of the
   ``workload`` case.
+* No planted fault acts only at the sweep's points away from edges -1 and 0,
+  and ``power_on_clears`` reaches the bench's error limit before the sweep
+  cases.
+* SKEW_LIMIT's lock shows in no compared vector, and none can show it. The
+  register reaches only the skew monitor's comparison, which sets
+  STATUS.SKEW and through it ``irq``, neither of them in a vector, and the
+  model leaves the skew monitor out. Its hold is checked by the ``resync``
+  run's read-back and STATUS read and by the lock run's SKEW_LIMIT write
+  while locked.
+* A lock that takes effect late is caught without ``hresetn`` from 15
+  core edges after its write, by the read in the write's data phase, and
+  from 18 by the CTRL read-back. On a copy with LOCK set D edges late, D of
+  1 to 14 passed and 15 to 30 failed. A lock up to 14 edges late acts on
+  nothing that a bus access can reach before it.
 
 Locked writes and the EPOCH_LEN minimum in compared vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until commit 6aa67fc the model stored an EPOCH_LEN write below 511 as
-written, against the specification (section Epoch generator) and the RTL
-(Design review, case M-1). Until commit 574ef4e no case of the model wrote
-CTRL bit 2. Two cases now put both rules into the compared vectors:
+Two cases put the EPOCH_LEN minimum (Specification, section Epoch generator)
+and the lock into the compared vectors:
 
 .. list-table::
    :header-rows: 1
@@ -2662,39 +1791,6 @@ expected, and each model copy's self-test in the test named for it:
        ones; 6 of 27 self-tests fail, ``test_lock_in_resync_case`` among
        them
 
-At commit 7d1b7b8, with every run pinned to two CPUs and the simulator on
-one thread:
-
-* the model's self-test passed 27 of 27 in 14.5 s, and failed 1 of 27 with
-  ``RSMP_MODEL_WRONG=1``
-* ``make check-register-writes check-register-writes-faults`` passed both
-  runs and saw all four faults fail as listed, in 35 s
-* ``signoff run signoff/rsmp_top.toml --only lock,design,bench -j 2 --out
-  build/so_bench`` gave SIGNOFF PARTIAL with the design check and all
-  twelve runs passing, the lock check not applicable, and the workload's
-  figures unchanged (20,861 cycles in the window, 20,855 vectors, 6 slips).
-  The bench check took 321 s, nearly all of it the simulator's build, and
-  the runs themselves about 2 s together. The ``resync`` run ends after
-  6,459 core cycles, 75 more than at commit 6aa67fc for the bench's four
-  added register reads.
-* the same for ``signoff/rsmp_lane.toml`` with ``--out
-  build/so_lane_bench``, whose list holds ``+test=resync`` too, passed the
-  design check and all twelve runs, the bench check in 334 s
-* ``make check-lock`` and ``make check-lock-faults`` still passed (27 of 27
-  self-tests, 28 of 28 meet cases, and all 26 planted faults failing), and
-  so did ``make check-marker-record``
-* ``make check-sync-jitter JITTER_CASES=resync JITTER_HELD_SHIFTS=
-  JITTER_JOBS=2`` passed 16 of 16 runs of the changed case, at four lane
-  clock shifts and seeds 1 to 4, in 15 s. The other cases of the check were
-  not run.
-
-The lock faults ``epoch_len_unlocked``, ``epoch_load_unlocked`` and
-``skew_limit_unlocked`` of ``tests/cases/lock/make_bad.py``, each run once as
-``+test=resync`` in the four-state simulator, failed with 17, 15 and 2
-errors. The first two cut or lost a stretch of the compared vectors. The
-third left every vector as the model gives it and failed only on the
-SKEW_LIMIT read-back and STATUS.SKEW.
-
 The two cases have these limits:
 
 * SKEW_LIMIT changes no compared vector, as the model leaves out the skew
@@ -2704,9 +1800,9 @@ The two cases have these limits:
   below 511. A write below 511 while the counter is above 511, the values
   510 to 512 and 0 on the RTL, and such a write while locked are not run.
   The model's self-test checks the stored values only.
-* Coverage, the mutants, the gate-level runs and the runs with delayed clock
-  phases were not run with the changed ``resync`` case, so the mutants of
-  the lock logic that it may now catch are not counted.
+* The runs with delayed clock phases leave out ``resync``. Coverage, the
+  mutant draws and the gate-level runs take in the changed case through the
+  sign-off list from release 3.0's build on.
 
 Comparison with release 3.0
 ---------------------------
@@ -2817,9 +1913,7 @@ the same search in consecutive indices, carried to the window on the same
 clock without enables. No load can therefore fall between the second
 prefetch and the jump, and a restart between them cancels the jump, whose
 successor has its own prefetches. The mutant costs power alone, and only
-this comparison's register check or a power figure shows it. The earlier
-statement that a test would need an output right after a jump that follows
-its prefetch by a step described a case that cannot occur. Held open by
+this comparison's register check or a power figure shows it. Held open by
 hand on seeds 1 and 2, the magnitude, scan and result gates changed the
 outputs (``out_data`` at cycles 1,613 and 1,327, a PEAK read at 2,361),
 while the frequency gate held open and both read enables held high changed
@@ -2832,296 +1926,79 @@ inputs that the top never gives, NUM_LAGS other than 4, EPOCH_LEN and LOCK
 writes, and states that the random cases reach seldom, such as an overflow
 in SEARCH or a resync that moves the epoch by more than 100 cycles.
 
-Release 4.1 bench and model
----------------------------
+Limits
+------
 
-Release 4.1 adds to the bench, never taking from it. The compared cases'
-files are unchanged byte for byte.
+Two items stand open in ``signoff/pending``: the busy power target
+(``power_recovery``, section Power recovery) and the capacitance correlation
+(``rc_correlation``, section Own checks). The comparison with release 3.0 is
+not in CI. The checks have these limits:
 
-Interrupt latency. ``irq`` passes the interrupt level register through the
-two stages of its ``hclk`` synchronizer. The interface allows a third edge
-only where the first stage misses the change, which it cannot do 1 ns or
-more after it. Since commit 389f15f the requests-meet bench allows the third
-edge only where the first ``hclk`` edge comes less than 1 ns after the change
-(``SYNC_MISS_PS``), which no edge of the bench does. The planted fault
-``hclk_irq`` (one more ``hclk`` register on ``irq``) fails 8 cases with 38
-errors in ``make check-requests-meet-faults``, and copies with the level
-register one or two core cycles later, run once by hand, fail the same 8
-cases.
+* Gate-level simulation has no timing, and power comes from activity without
+  cell delays, so glitch power is left out.
+* The idle power covers 1,000 cycles of each stretch of one workload, in
+  mode ``func`` only.
+* The sign-off DRC did not check density, and the IR drop analysis feeds the
+  grid at its pin shapes with ideal supplies.
+* In the partition's equivalence with the RTL in release 2.0's build, 24
+  register next states rested on random simulation, not on a proof.
+* The partition was not timed alone again with the top's pin arrivals after
+  the lane clocks were balanced. The flat timing covers those paths.
+* The slack and capacitance correlations are run on the partition only.
+* The slip latency is measured in RTL simulation only.
+* No test of the SRAMs and no pattern generation for scan exist.
+* Waits of 4 and 5 cycles on entry to ACQUIRE are caught only with the
+  synchronizer delay on, and a wait of 6 only by the requests-meet case
+  ``resync_settle`` and by the ``settle`` case (sections Mutants and Marker
+  toggle and the record).
 
-Marker record. A probe of every lane's record strobe
-(``scripts/marker_record_probe.sv``, counting a record only where the gated
-clock loads it) gave the RTL's record cycles. The model now records 6 cycles
-after a window opening, 5 after a lane reset and 9 after the core reset,
-counted from the read side's first running cycle, and 7 after a resync or a
-fill failure as before (commit fb7dc48). ``make check-marker-record`` runs
-the probe on ``resync``, ``window``, ``resets``, ``settle`` and
-``workload`` and compares every lane's record cycles with the model's. All
-20 lanes agree, the old model fails with 20 differences in ``make
-check-marker-record-faults``, and the model's self-test
-``test_record_cycles_of_the_rtl`` fails on it too. Every case's files were
-made again with the fixed model and none changed.
+The IRQ_MASK checks have these limits:
 
-Resets in a locked write. The requests-meet cases ``lock_write_reset_sweep``
-and ``lock_set_reset_sweep`` assert each reset (``hresetn``, ``core_rst_n``,
-every lane reset alone, and all at once) 1 ns after each core edge from the
-write's address phase (edge -7) to the cycle after its data phase (edge 10),
-18 points each, for a write to each locked register and for the CTRL write
-that sets LOCK. The points cover the request toggle in the synchronizer and
-every ``hclk`` cycle of the data phase. Each point is judged by the
-interface's rules for that reset and reports at most one error. The lock
-faults ``hresetn_clears``, ``lock_set_late`` and ``request_kept`` fail the
-sweep cases, at edges -1 and 0. The bench grew from 137,261 to 171,430 core
-cycles (9.8 s on one core).
+* No mutant of the sign-off draws fell in IRQ_MASK or the interrupt level.
+  The checks were seen to fail on copies of the register file instead
+  (section Requests that meet, and Verification history, section Release
+  1.1).
+* An IRQ_MASK write in the cycle in which a flag is set, and the order of an
+  IRQ_MASK write and a STATUS clear, are not placed by the ``irqmask`` run.
+  The interface names the requests-meet cases for them.
+* In the ``irqmask`` run the latency of ``irq`` is bounded from the end of
+  each write, not from the edge on which the write takes effect, and the
+  underflows also set COUNT_FLAG 2 in seed 20, so UNDERFLOW 11:8 are checked
+  with that flag set beside them. The requests-meet cases measure ``irq``
+  from the edge on which a flag sets or a write to IRQ_MASK, CTRL or STATUS
+  takes effect (``irq_latency`` and the IRQ_MASK meets), and
+  ``irq_mask_underflow`` checks UNDERFLOW 1 alone. The requests-meet bench
+  judges ``irq`` at the second ``hclk`` edge after the level's change, so an
+  interrupt path one ``hclk`` register or one or two core registers slower
+  fails it (section Requests that meet).
 
-At commit 8235a8d ``make check-requests-meet`` (34 of 34 cases),
-``check-lock``, ``check-marker-record`` and ``check-register-writes``
-passed, and their ``-faults`` targets failed on every planted case, on one
-simulator thread.
+Misses and weaknesses
+---------------------
 
-These stay listed:
+Besides the limits above and those of each check's section, these stay
+listed:
 
-* The OVERFLOW meet still runs lane 1's clock at 5 ns, outside the
-  specification. With both clocks at 7.5 ns the fill rises in TRACK only by
-  retard slips, and a tracking lane starts at a fill of 451 or less, so
-  about 50 slips are needed. Trials that left samples out of lane 1's stream
-  as a fast pilot did not overflow repeatably, because the loop's answer
-  depended on how long the lane had tracked, and a drift the loop follows
-  needs about 15,000 cycles for each of the case's 16 trials, more than the
-  whole bench takes.
-* After lane 1's overflow in ``fifo`` (lane clock 7.0 ns) the RTL records
-  the toggle in cycle 4,221 and the model in 4,220. It was not traced, and
-  ``fifo`` is left out of the record comparison.
-* The model's epoch index reaches the read sides one cycle after the RTL's
-  until the first resync (section Marker toggle and the record).
-* No planted fault acts only at the sweep's points away from edges -1 and 0,
-  and ``power_on_clears`` reaches the bench's error limit before the sweep
-  cases.
-
-Release 4.1 bench tests
------------------------
-
-Release 4.1 adds checks for the open mutant survivors and for the lock's
-timing, each as a phase at the end of an existing run after its compared
-section (commits 664a818 and 8c8e4c4). The compared cases of release 4.0
-are unchanged, ``workload`` is not touched, and the sign-off list keeps its
-twelve runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - phase added at its end
-   * - ``offsets``
-     - The bench stops every clock and plays the case ``edge_lags`` from its
-       own time 0, compared with the model like any case (2,174 vectors,
-       samples near search jumps, slips, counts, STATUS and PEAK). Lanes 0
-       and 2 peak on lag 0 and lane 1 on lag 3, and lane 0 searches at the
-       first epoch after its own reset. The bench also reads the PEAK lags
-       and moves.
-   * - ``offsets``
-     - Then the case ``search_phases``: every lane is reset for 12 cycles
-       once an epoch, 600 to 614 cycles after a rollover in steps of two,
-       so the search jumps fall at eight points against the read side's
-       reset, and each search must end on the centre lag with a magnitude.
-   * - ``resets``
-     - ``rx_window`` is closed, the core reset pulsed, and the window opened
-       for single core cycles. FILL must read 0 after one, two and three
-       edges of the read sides' gated clock, and at least one lane must
-       show its pointer after the fourth. Under the synchronizer latency
-       check's bench model an opening taken one edge late stretches or
-       drops its gated edge, so there the phase is not judged and prints a
-       note (in all 16 ``resets`` runs of that check).
-   * - ``ahb``
-     - Each lane is reset away from its markers and its clock stopped after
-       the 12th lane edge. FILL must read 7 in ACQUIRE.
-   * - ``crossing``
-     - A core reset released where the first one was, modulo the epoch.
-       Lane 0's PEAK is read between the end of the peak scan and the jump
-       and must still read 0, and after the jump the centre lag.
-   * - lock run
-     - CTRL is read in the data phase of the write that sets LOCK, the
-       soonest access after it, and must show LOCK.
-
-The twelve runs grew from 138,213 to 156,168 core cycles at the top
-(``offsets`` from 4,419 to 19,630), and took 4.3 s together on one thread
-against the limit of 40 s. Each mutant below was applied to one instance of
-a copy of ``rtl/`` in the build folder, and the bench was built on the copy
-as ``make check-clock-phases`` builds it. The copy without a mutant passed
-all twelve runs at both levels.
-
-.. list-table::
-   :header-rows: 1
-
-   * - survivor
-     - mutant
-     - now caught by
-   * - top 3, 1 (commit f1960c5)
-     - bit 1 of lane 2's lag 0 magnitude stuck at 0
-     - ``offsets`` (``edge_lags``), on the copy
-   * - top 1, 9 (f1960c5)
-     - bit 3 of lane 0's lag 0 accumulator inverted
-     - ``offsets`` (``edge_lags``), on the copy and in draw 1
-   * - top 1, 99 (f1960c5)
-     - lane 0's present flag stuck at 1 in a Farrow stage
-     - ``offsets`` (``edge_lags``), in draw 1
-   * - top 1, 26 (f1960c5)
-     - lane 1's lane clock gate on the falling edge
-     - ``ahb``, on the copy
-   * - top 2, 24 (f1960c5)
-     - lane 1's write-pointer synchronizer's first stage never reset
-     - ``resets``, on the copy
-   * - partition 2, 100 (39a335a)
-     - ``search_done`` high through the search
-     - ``crossing`` at both levels, on the copy
-   * - top 3, 11 (664a818)
-     - lane 2's ``capture_q`` inverted in the scan gate's enable
-     - ``offsets`` (``search_phases``), on the copy and in draw 3
-
-These survive with a written argument, and an argued survivor still counts
-as one:
-
-* Top 23 of release 4.0 (the prefetch gate held open). The prefetches fill
-  both side registers in the two cycles just before the jump, so no output
-  can differ (section Comparison with release 3.0). The copy passed all
-  twelve runs. The samples near each jump, now with moves of +2 and -1 in
-  ``edge_lags``, exercise the side registers.
-* Top 1 and partition 22 of release 4.0 (``u_farrow.flags_h2_q`` and
-  ``u_pointer.flags_a_q`` never reset). A lane reset flushes both with the
-  clock running. From a random start state both were caught on the copy,
-  because a present flag set at the start steps the pilot generator once
-  more before the first search, but from an all-zero start, as in the
-  sign-off draws, both pass every run. No reason was found why a core reset
-  in mid-run cannot show them, so no equivalence is claimed.
-* Top 3, 1 of commit 664a818 (``u_farrow.fraction_h2_q`` never reset). The
-  first index after a read-side reset has a window of zeros.
-* Top 93 and 95 of release 4.0 and top 3, 101 of commit 664a818, partition
-  2 of release 4.0, and the others whose reasons stand under Survivors with
-  no test, and why.
-* Partition 3, 10 (the chip delay line never reset). The copy passed every
-  run, ``edge_lags`` included. The three older taps are shifted out by the
-  first three indices with the present flag, about eleven read cycles after
-  the reset, before any search can start. This was reasoned, not proved.
-
-These stay open without a test: top 1, 95 of commit 664a818 (lane 1's tag
-not moved on an advance, which needs an advance slip of lane 1 within three
-indices before an epoch index in a case of the model), top 1, 102 (bit 9 of
-a retard slip counter, 512 slips of one lane), top 2, 7 and 96 of commit
-f1960c5, and partition 2, 96, partition 1, 92, 106 and 1 and partition 2,
-110 and 6 of commit 39a335a, which were not analysed further.
-
-The lock's weaknesses:
-
-* SKEW_LIMIT's lock shows in no compared vector, and none can show it. The
-  register reaches only the skew monitor's comparison, which sets
-  STATUS.SKEW and through it ``irq``, neither of them in a vector, and the
-  model leaves the skew monitor out. Its hold is checked by the ``resync``
-  run's read-back and STATUS read and by the lock run's SKEW_LIMIT write
-  while locked.
-* A lock that takes effect late is now caught without ``hresetn`` from 15
-  core edges after its write, by the read in the write's data phase, and
-  from 18 by the CTRL read-back. On a copy with LOCK set D edges late, D of
-  1 to 14 passed and 15 to 30 failed. A lock up to 14 edges late acts on
-  nothing that a bus access can reach before it.
-
-The model and the RTL give different PEAK magnitudes in ``search_phases``
-after the lane resets at 602, 610 and 614 cycles past a rollover, by about
-1% in every lane with the same lag (lane 2: 285,098, 285,160 and 282,116 in
-the RTL against 281,958, 282,018 and 285,264 in the model), and agree after
-the other five. The two likely step the pilot generator a different number
-of times between a lane reset and the next epoch index, and the
-specification's sentence (section Pilot and correlator) that the generator
-steps at every read index but an epoch index, the first after reset
-included, does not settle which is right. Neither was changed. The
-comparison of these magnitudes stays in the bench behind
-``+search_phases_magnitudes``, with which ``offsets`` fails with 4 errors,
-and is listed as a miss. Without it only the case's PEAK lags are compared.
-
-Coverage and mutants of release 4.1
------------------------------------
-
-The sign-off draws come from release 4.1's release build, and the seeded
-draws from ``signoff run signoff/rsmp_top.toml --only mutants --seed N -j
-2`` and the same for ``signoff/rsmp_lane.toml``, each with its own
-``--out``, on the RTL and bench of commit 581e5f8, beside the release
-build. The release's bench (commit 4d43980) differs from it only in
-leaving the FILL-after-reset phase unjudged where the synchronizer model
-took a window opening late, which the sign-off bench never does. Every draw holds both bars, 85% of the first 30 and 70% of the
-control 20. Commit 57c29c9 changed the RTL that the seeded draws are taken
-from, so their numbers are not those of the earlier draws, while the
-sign-off draws hold the same mutants as release 4.0's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - draw
-     - all
-     - control
-     - survivors
-     - time
-   * - ``rsmp_lane``, sign-off
-     - 28 of 30
-     - 20 of 20
-     - 2, 22
-     - in the release build
-   * - ``rsmp_lane``, seed 1
-     - 26 of 30
-     - 15 of 20
-     - 1, 2, 11, 24; 90, 92, 106, 107, 109
-     - 14 min 10 s
-   * - ``rsmp_lane``, seed 2
-     - 26 of 30
-     - 15 of 20
-     - 6, 8, 14, 18; 96, 106, 109, 111, 112
-     - 13 min 20 s
-   * - ``rsmp_lane``, seed 3
-     - 28 of 30
-     - 17 of 20
-     - 10, 14; 107, 108, 111
-     - 11 min 46 s
-   * - ``rsmp_top``, sign-off
-     - 28 of 30
-     - 18 of 20
-     - 1, 23, 93, 95
-     - in the release build
-   * - ``rsmp_top``, seed 1
-     - 27 of 30
-     - 15 of 20
-     - 0, 17, 23; 95, 102, 104, 105, 108
-     - 17 min 45 s
-   * - ``rsmp_top``, seed 2
-     - 26 of 30
-     - 17 of 20
-     - 1, 8, 16, 29; 95, 96, 105
-     - 16 min 19 s
-   * - ``rsmp_top``, seed 3
-     - 26 of 30
-     - 19 of 20
-     - 0, 1, 17, 22; 101
-     - 15 min 19 s
-
-The sign-off draws' survivors are those of release 4.0, each with its test
-or argument in section Release 4.1 bench tests. The seeded draws' survivors
-were not analysed one by one. Many are of a kind that has a written reason
-under Survivors with no test, and why, or in section Release 4.1 bench
-tests: ``halved[15]`` stuck at 1 in the saturation compare (top 1, 0),
-``total[2]`` stuck at 1 in ``total < 0`` (top 1, 17), a marker
-synchronizer stage inverted (top 1, 23), a bit of side slot 0 (top 1, 108),
-``partition_slip_go`` never reset (top 1, 104, top 3, 17), the count
-check's ``net`` never reset (top 1, 105, top 3, 0), ``test_mode`` stuck at
-0 in a reset synchronizer or a gate's scan input (top 2, 16 and 105, top 3,
-22, partition 1, 11, partition 2, 14), a Farrow fraction never reset (top
-3, 1, partition 1, 2), ``dumping_q`` stuck at 1 (top 3, 101, partition 1,
-109), the chip delay line and ``delay_underflow`` never reset (partition 3,
-10 and 14), ``checked`` in ACQUIRE (partition 3, 107) and a read enable held
-high, which changes power alone (partition 2, 106). The others stand listed
-without a test, among them lane 1's tag not moved on an advance (top 1 and
-top 2, 95), a bit of the retard slip counter (top 1, 102), the slip
-arbiter's candidate (top 2, 8), the window's ``gate_enable`` never reset
-(top 2, 29) and the partition's pipeline flags and Horner digits (partition
-1, 1, 24, 90, 92, 106, 107, partition 2, 6, 8, 18, 96, 109, 111, 112,
-partition 3, 108, 111).
-
-Coverage of release 4.1's release build is 99.4% of lines and 99.1% of
-branches at the partition, and 99.1% and 99.0% at the top, with the same
-branches unreached as in release 4.0.
+* The model and the RTL give different PEAK magnitudes in ``search_phases``
+  after the lane resets at 602, 610 and 614 cycles past a rollover, by about
+  1% in every lane with the same lag (lane 2: 285,098, 285,160 and 282,116 in
+  the RTL against 281,958, 282,018 and 285,264 in the model), and agree after
+  the other five. The two likely step the pilot generator a different number
+  of times between a lane reset and the next epoch index, and the
+  specification's sentence (section Pilot and correlator) that the generator
+  steps at every read index but an epoch index, the first after reset
+  included, does not settle which is right. Neither was changed. The
+  comparison of these magnitudes stays in the bench behind
+  ``+search_phases_magnitudes``, with which ``offsets`` fails with 4 errors,
+  and is listed as a miss. Without it only the case's PEAK lags are compared.
+* The OVERFLOW meet runs lane 1's clock at 5 ns, outside the specification.
+  With both clocks at 7.5 ns the fill rises in TRACK only by retard slips,
+  and a tracking lane starts at a fill of 451 or less, so about 50 slips are
+  needed. Trials that left samples out of lane 1's stream as a fast pilot did
+  not overflow repeatably, because the loop's answer depended on how long the
+  lane had tracked, and a drift the loop follows needs about 15,000 cycles
+  for each of the case's 16 trials, more than the whole bench takes.
+* The model's record after an overflow in ``fifo`` and its epoch index until
+  the first resync (section Marker toggle and the record).
+* SKEW_LIMIT's lock in no compared vector, and a lock up to 14 core edges
+  late (section Configuration lock).
+* The mutant survivors without a test (section Mutants).

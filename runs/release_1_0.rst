@@ -18,6 +18,9 @@ comparison with the last recorded sign-off are in the record Release build.
 The two release runs then took 12 min 24 s together, and judged the same
 layouts against the release bars with the figures just recorded.
 
+The verification plan's runs, figures and planted faults of this release
+are kept in :doc:`verification_history`, section Release 1.0.
+
 Verdicts
 --------
 

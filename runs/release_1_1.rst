@@ -23,6 +23,9 @@ whole sign-off command on the partition and on release 1.1's top with
 17 min 7 s (the top 17 min 7 s, the partition 14 min 39 s). The first attempt at commit 55208f7 is described under Failed
 attempt below.
 
+The verification plan's runs, figures and planted faults of this release
+are kept in :doc:`verification_history`, section Release 1.1.
+
 Verdicts
 --------
 

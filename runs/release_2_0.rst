@@ -20,6 +20,9 @@ partition and then on the top with ``--record``, and then every own check
 on the final layouts. It took 41 min 3 s on 8 cores. The two release runs
 ran side by side on the same build and took 13 min 52 s.
 
+The verification plan's runs, figures and planted faults of this release
+are kept in :doc:`verification_history`, section Release 2.0.
+
 Verdicts
 --------
 
@@ -166,7 +169,7 @@ below is from the sign-off reports or own checks of the two builds.
    * - mutants, partition
      - 26 of 30, 20 of 20
      - 27 of 30, 20 of 20
-     - a new check catches survivor 0 (verification plan, Mutants)
+     - a new check catches survivor 0 (Verification history, section Release 2.0)
    * - requests that meet
      - 18 cases
      - 24 cases

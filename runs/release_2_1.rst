@@ -22,6 +22,9 @@ copy. It took 54 min 42 s on 8 cores, the first 23 minutes beside the release
 runs of the attempt at commit d388549 below. The two release runs ran side by side
 on the same build and took 19 min 5 s.
 
+The verification plan's runs, figures and planted faults of this release
+are kept in :doc:`verification_history`, section Release 2.1.
+
 Verdicts
 --------
 

@@ -26,6 +26,9 @@ so release 3.0 is routed as release 2.0 was, and the partition's final DEF
 equals release 2.0's byte for byte (the digest of release 2.0's DEF that
 release 2.1's start check held, b81c0c9f...).
 
+The verification plan's runs, figures and planted faults of this release
+are kept in :doc:`verification_history`, section Release 3.0.
+
 Verdicts
 --------
 
@@ -152,7 +155,7 @@ figure below that differs is of the top, the bench or the checks.
      - none
 
 The twelve sign-off runs of the bench grew from 127,509 to 134,434 core
-cycles with the new checks of the mutant analysis (doc/verification.rst,
+cycles with the new checks of the mutant analysis (Verification history,
 section Draws with LOCK in the sources), and the lock run from 9,000 to
 13,000 cycles.
 

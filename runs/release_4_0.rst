@@ -27,6 +27,9 @@ The layout is the fourth attempt of the power record (:doc:`power_recovery`):
 its final DEF files equal those of lane-power-4 and top-power-4 byte for
 byte (digests 09962249... and ecf53802...).
 
+The verification plan's runs, figures and planted faults of this release
+are kept in :doc:`verification_history`, section Release 4.0.
+
 Verdicts
 --------
 

@@ -37,6 +37,9 @@ one edge late. Commit 4d43980 leaves the phase unjudged where that happened,
 and the check then passed 124 of 124 runs. Both levels had given SIGNOFF
 PASS in that build, and its layouts equal the release's.
 
+The verification plan's runs, figures and planted faults of this release
+are kept in :doc:`verification_history`, section Release 4.1.
+
 Verdicts
 --------
 
@@ -204,8 +207,7 @@ Mutants and coverage
 --------------------
 
 The seeded draws of both levels were run beside the release build, on the
-bench of commit 581e5f8 (Verification plan, section Coverage and mutants of
-release 4.1). Every draw holds both bars.
+bench of commit 581e5f8 (Verification plan, section Mutants). Every draw holds both bars.
 
 CI
 --
