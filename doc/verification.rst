@@ -337,9 +337,7 @@ Clock periods and grades
 
 The bench runs the core and lane clocks at 7.5 ns and ``hclk`` at 20 ns. A
 case can give other periods, as ``workload`` does for its lanes (7,499 and
-7,501 ps) and ``fifo`` for an overflowing lane. The sign-off command adds
-``+period_ns`` to every run, and the bench fails a run whose ``+period_ns``
-differs from the case's core period by more than 1%.
+7,501 ps) and ``fifo`` for an overflowing lane.
 
 Clock phases and seeds
 ----------------------
