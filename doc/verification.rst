@@ -272,8 +272,9 @@ STATUS flags of the irqmask run
 The ``irqmask`` run raises the STATUS flags as follows. Each row's flags are
 read from STATUS before the mask checks, and the checks cover whatever is
 read. The figures are from the sign-off runs of the bench at commits 2528eae
-and 1de1fe2 (Verification history, section Release 1.1) and of release 2.0's build at commit a816004,
-seed 20, which read the same flags and end after 9,736 core cycles.
+and 1de1fe2 (Verification history, section Release 1.1) and of release 2.0's
+build at commit a816004, seed 20, which read the same flags and end after
+9,736 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -328,9 +329,9 @@ states (three random seeds and all ones). The gate-level runs have no cell
 or wire delays.
 
 In release 4.1's release build (commit 4d43980) both levels gave SIGNOFF PASS
-with every sign-off check that applies passing, the bench's among them, and ``workload``
-gave 20,861 cycles in the window, 20,855 vectors, 6 slips and a throughput
-deficit of 0 (run record Release 4.1).
+with every sign-off check that applies passing, the bench's among them, and
+``workload`` gave 20,861 cycles in the window, 20,855 vectors, 6 slips and a
+throughput deficit of 0 (run record Release 4.1).
 
 Clock periods and grades
 ------------------------
@@ -453,16 +454,17 @@ and the test that would catch it, and the design is not changed to remove a
 survivor. A mutant that holds a read enable high changes power alone and no
 compared output.
 
-The figures below are release 4.1's. The sign-off draws come from its release build, and the seeded
-draws from ``signoff run signoff/rsmp_top.toml --only mutants --seed N -j
-2`` and the same for ``signoff/rsmp_lane.toml``, each with its own
-``--out``, on the RTL and bench of commit 581e5f8, beside the release
-build. The release's bench (commit 4d43980) differs from it only in
-leaving the FILL-after-reset phase unjudged where the synchronizer model
-took a window opening late, which the sign-off bench never does. Every draw holds both bars, 85% of the first 30 and 70% of the
-control 20. Commit 57c29c9 changed the RTL that the seeded draws are taken
-from, so their numbers are not those of the earlier draws, while the
-sign-off draws hold the same mutants as release 4.0's.
+The figures below are release 4.1's. The sign-off draws come from its release
+build, and the seeded draws from ``signoff run signoff/rsmp_top.toml --only
+mutants --seed N -j 2`` and the same for ``signoff/rsmp_lane.toml``, each with
+its own ``--out``, on the RTL and bench of commit 581e5f8, beside the release
+build. The release's bench (commit 4d43980) differs from it only in leaving
+the FILL-after-reset phase unjudged where the synchronizer model took a window
+opening late, which the sign-off bench never does. Every draw holds both bars,
+85% of the first 30 and 70% of the control 20. Commit 57c29c9 changed the RTL
+that the seeded draws are taken from, so their numbers are not those of the
+earlier draws, while the sign-off draws hold the same mutants as release
+4.0's.
 
 .. list-table::
    :header-rows: 1
@@ -513,28 +515,27 @@ sign-off draws hold the same mutants as release 4.0's.
      - 0, 1, 17, 22; 101
      - 15 min 19 s
 
-The sign-off draws' survivors are those of release 4.0, each with its test
-or argument in sections Survivors of the sign-off draws and Survivors caught
-by the end phases. The seeded draws' survivors
-were not analysed one by one. Many are of a kind that has a written reason
-under Survivors with no test, and why, or in section Survivors caught by
-the end phases: ``halved[15]`` stuck at 1 in the saturation compare (top 1, 0),
-``total[2]`` stuck at 1 in ``total < 0`` (top 1, 17), a marker
-synchronizer stage inverted (top 1, 23), a bit of side slot 0 (top 1, 108),
-``partition_slip_go`` never reset (top 1, 104, top 3, 17), the count
-check's ``net`` never reset (top 1, 105, top 3, 0), ``test_mode`` stuck at
-0 in a reset synchronizer or a gate's scan input (top 2, 16 and 105, top 3,
-22, partition 1, 11, partition 2, 14), a Farrow fraction never reset (top
-3, 1, partition 1, 2), ``dumping_q`` stuck at 1 (top 3, 101, partition 1,
-109), the chip delay line and ``delay_underflow`` never reset (partition 3,
-10 and 14), ``checked`` in ACQUIRE (partition 3, 107) and a read enable held
-high, which changes power alone (partition 2, 106). The others stand listed
-without a test, among them lane 1's tag not moved on an advance (top 1 and
-top 2, 95), a bit of the retard slip counter (top 1, 102), the slip
-arbiter's candidate (top 2, 8), the window's ``gate_enable`` never reset
-(top 2, 29) and the partition's pipeline flags and Horner digits (partition
-1, 1, 24, 90, 92, 106, 107, partition 2, 6, 8, 18, 96, 109, 111, 112,
-partition 3, 108, 111).
+The sign-off draws' survivors are those of release 4.0, each with its test or
+argument in sections Survivors of the sign-off draws and Survivors caught by
+the end phases. The seeded draws' survivors were not analysed one by one. Many
+are of a kind that has a written reason under Survivors with no test, and why,
+or in section Survivors caught by the end phases: ``halved[15]`` stuck at 1 in
+the saturation compare (top 1, 0), ``total[2]`` stuck at 1 in ``total < 0``
+(top 1, 17), a marker synchronizer stage inverted (top 1, 23), a bit of side
+slot 0 (top 1, 108), ``partition_slip_go`` never reset (top 1, 104, top 3,
+17), the count check's ``net`` never reset (top 1, 105, top 3, 0),
+``test_mode`` stuck at 0 in a reset synchronizer or a gate's scan input (top
+2, 16 and 105, top 3, 22, partition 1, 11, partition 2, 14), a Farrow fraction
+never reset (top 3, 1, partition 1, 2), ``dumping_q`` stuck at 1 (top 3, 101,
+partition 1, 109), the chip delay line and ``delay_underflow`` never reset
+(partition 3, 10 and 14), ``checked`` in ACQUIRE (partition 3, 107) and a read
+enable held high, which changes power alone (partition 2, 106). The others
+stand listed without a test, among them lane 1's tag not moved on an advance
+(top 1 and top 2, 95), a bit of the retard slip counter (top 1, 102), the slip
+arbiter's candidate (top 2, 8), the window's ``gate_enable`` never reset (top
+2, 29) and the partition's pipeline flags and Horner digits (partition 1, 1,
+24, 90, 92, 106, 107, partition 2, 6, 8, 18, 96, 109, 111, 112, partition 3,
+108, 111).
 
 Two checks of the bench catch mutants only in one exact cycle, and both are
 placed from events rather than from fixed times.
@@ -613,7 +614,7 @@ the same survivors: 2 and 22 at the partition, 1, 23, 93 and 95 at the top.
 * Top 23 (the window's prefetch gate held open). The prefetches fill both
   side registers in the two cycles just before the jump, so no output can
   differ (section Comparison with release 3.0). A copy with the gate held
-  open passed all twelve runs. The samples near each jump, now with moves of
+  open passed all twelve runs. The samples near each jump, with moves of
   +2 and -1 in ``edge_lags``, exercise the side registers. The mutant costs
   power alone, and only the comparison's register check or a power figure
   shows it.
@@ -1369,9 +1370,9 @@ of them, have no test:
 The check has these limits:
 
 * ``resync_settle`` takes the cycle in which the read side sees a marker
-  toggle from the RTL's two synchronizer stages. The model takes the toggle
-  in the same cycle since commit 3345afe, and ``make check-marker-record``
-  runs the same decision against the model (Marker toggle and the record).
+  toggle from the RTL's two synchronizer stages. The model takes the toggle in
+  the same cycle, and ``make check-marker-record`` runs the same decision
+  against the model (Marker toggle and the record).
 * Only the RTL is run, with one set of clock phases (``hclk`` from 2 ns,
   lanes from 1.3, 3.1, 4.9 and 6.4 ns). ``hclk`` is held low before each
   placed access, which the bus allows but no other bench does.
@@ -1394,14 +1395,14 @@ The check has these limits:
   the level register high for one cycle, and ``irq`` may or may not pulse,
   so the bench allows either. Only the writes on the flag's edge tell a level
   register that holds the old mask, as ``overflow_old_mask`` shows.
-* A level register that holds the new flag with the old mask, or the
-  reverse, for one core cycle shows at ``irq`` only if an ``hclk`` edge
-  falls in that cycle. The IRQ_MASK cases place one in the cycle of the
-  write's edge and one in the cycle after. Every ``hclk`` edge of the bench
-  comes 1 ns or more after the level's change, where the synchronizer's
-  first stage cannot miss it, so ``irq`` must follow on the second edge. To place these
-  ``hclk`` edges, the bench holds ``hclk`` low after the write's toggle, so
-  that ``hclk`` cycle lasts up to 35 ns.
+* A level register that holds the new flag with the old mask, or the reverse,
+  for one core cycle shows at ``irq`` only if an ``hclk`` edge falls in that
+  cycle. The IRQ_MASK cases place one in the cycle of the write's edge and one
+  in the cycle after. Every ``hclk`` edge of the bench comes 1 ns or more
+  after the level's change, where the synchronizer's first stage cannot miss
+  it, so ``irq`` must follow on the second edge. To place these ``hclk``
+  edges, the bench holds ``hclk`` low after the write's toggle, so that
+  ``hclk`` cycle lasts up to 35 ns.
 * The second write of an ``irq_mask_status_clear`` pair is not placed. Its
   edge is taken from the bus, four core edges after the ``hclk`` edge that
   follows its address phase, and the second or third ``hclk`` edge of the
@@ -1760,9 +1761,10 @@ from 0 to 0xFFF and the case's 512-cycle epochs) and
 ``test_lock_in_resync_case`` (the held registers, both resyncs loading 300,
 and other vectors from the case without the lock).
 
-``make check-register-writes-faults`` (``tests/cases/register_writes/make_bad.py``)
-plants four faults. Each compared run must fail with vectors other than
-expected, and each model copy's self-test in the test named for it:
+``make check-register-writes-faults``
+(``tests/cases/register_writes/make_bad.py``) plants four faults. Each
+compared run must fail with vectors other than expected, and each model copy's
+self-test in the test named for it:
 
 .. list-table::
    :header-rows: 1

@@ -195,20 +195,21 @@ Release 4.0 saved 11.7 mW in the SRAMs, whose read ports are now enabled in
 correlator. The power record gives every attempt, its figure and why it
 was or was not kept.
 
-The fourth attempt at the capacitance correlation routed the clock trunks
-and every partition net over 75 um of global route under non-default rules
-(:doc:`wire_rules`). On the partition lane-rules-3 every layer's share
-rose, to 50.6%, 45.5%, 57.7% and 59.1% on Metal2 to Metal5, but every top
-on that partition missed the port register skew bound (0.101 to 0.152 ns),
-so releases 3.0 to 4.1 take no rule. The first picture below shows lane-rules-3's ruled
+The fourth attempt at the capacitance correlation routed the clock trunks and
+every partition net over 75 um of global route under non-default rules
+(:doc:`wire_rules`). On the partition lane-rules-3 every layer's share rose,
+to 50.6%, 45.5%, 57.7% and 59.1% on Metal2 to Metal5, but every top on that
+partition missed the port register skew bound (0.101 to 0.152 ns), so releases
+3.0 to 4.1 take no rule. The first picture below shows lane-rules-3's ruled
 nets (``long_rule`` dark green, ``clock_rule`` red, drawn by ``make
-images-rules``), the second release 4.1's partition congestion in the
-router's own global route, per layer and 7.2 um gcell, each colour step 10%
-of the tracks that cross a gcell edge after the flow's adjustment, white
-above 100% and grey an SRAM on the layers it blocks. Metal2, Metal3 and
-Metal5 peak at 100% on a few edges and Metal4 at 83%. The route stage's own
-global route leaves one Metal2 edge, in the channel by the even bank's pins,
-one track over its adjusted capacity, where the router reports free tracks. The same map of lane-rules-3 is ``doc/images/rsmp_lane_rules_congestion.png``.
+images-rules``), the second release 4.1's partition congestion in the router's
+own global route, per layer and 7.2 um gcell, each colour step 10% of the
+tracks that cross a gcell edge after the flow's adjustment, white above 100%
+and grey an SRAM on the layers it blocks. Metal2, Metal3 and Metal5 peak at
+100% on a few edges and Metal4 at 83%. The route stage's own global route
+leaves one Metal2 edge, in the channel by the even bank's pins, one track over
+its adjusted capacity, where the router reports free tracks. The same map of
+lane-rules-3 is ``doc/images/rsmp_lane_rules_congestion.png``.
 
 .. image:: ../doc/images/rsmp_lane_rules.png
    :alt: rsmp_lane of lane-rules-3, routed with the non-default rules: long_rule nets dark green, clock_rule nets red
@@ -216,19 +217,19 @@ one track over its adjusted capacity, where the router reports free tracks. The 
 .. image:: ../doc/images/rsmp_lane_congestion.png
    :alt: Global-route usage of release 4.1's rsmp_lane per layer, as a share of the tracks of each gcell edge
 
-The partition's power density is drawn by ``make images-power`` from a
-final partition layout and the per-instance report of ``make power-analysis``
-on it (slow corner, busy window of the idle power workload). Each standard
-cell's power, the mean of the four lanes, is placed at its centre in 20 um
-tiles, and both releases are drawn on one scale of 30 mW/mm2 steps up to
-300 mW/mm2. Release 3.0's standard cells take 19.76 mW, a mean of 23.0
-mW/mm2 with a peak of 189.3 mW/mm2 in one tile, and the two SRAM macros,
-outlined and left out of the map, take 7.99 mW of the 27.75 mW total.
-Release 4.0's standard cells take 18.66 mW, a mean of 21.7 mW/mm2, and its
-SRAMs 3.63 mW as the router's power report books them. Its peak of 260.6 mW/mm2 is the
-tile at (1300, 160) um that holds the root buffer of the gated core clock
-(16x), the core clock gate and three upper buffers of the core clock, and it
-raised the scale from 200 mW/mm2.
+The partition's power density is drawn by ``make images-power`` from a final
+partition layout and the per-instance report of ``make power-analysis`` on it
+(slow corner, busy window of the idle power workload). Each standard cell's
+power, the mean of the four lanes, is placed at its centre in 20 um tiles, and
+both releases are drawn on one scale of 30 mW/mm2 steps up to 300 mW/mm2.
+Release 3.0's standard cells take 19.76 mW, a mean of 23.0 mW/mm2 with a peak
+of 189.3 mW/mm2 in one tile, and the two SRAM macros, outlined and left out of
+the map, take 7.99 mW of the 27.75 mW total. Release 4.0's standard cells take
+18.66 mW, a mean of 21.7 mW/mm2, and its SRAMs 3.63 mW as the router's power
+report books them. Its peak of 260.6 mW/mm2 is the tile at (1300, 160) um that
+holds the root buffer of the gated core clock (16x), the core clock gate and
+three upper buffers of the core clock, and it raised the scale from 200
+mW/mm2.
 
 .. image:: ../doc/images/rsmp_lane_power_3_0.png
    :alt: Busy power density of release 3.0's rsmp_lane per 20 um tile, standard cells only, SRAM macros outlined
@@ -342,31 +343,34 @@ The test command, which CI runs through ``.ci/run``, is
 
    make ci
 
-It runs the model's self-test, the planted cases of the floorplan check and
-of the sign-off verdict, the reset-crossing, synchronizer latency,
-requests-meet, marker record, lock and register-write checks with their
-planted faults, the power-recovery check's planted cases, the sign-off command's lock, design, bench, coverage and
-mutant checks on both levels, the flow through placement of the partition
-with the spare-cell check, its equivalence proof against the RTL and the
-floorplan and scan check, and the sign-off command's early run on both
-levels. It passed 24 of 24 in 18 min 26 s on a clean clone of commit abbfc38 with an empty HOME, on 15 cores, three of which ran release 4.1's top-level release sign-off for its first 15 minutes. ``make all`` builds both levels to
-GDS and writes the hand-off views and the layout pictures, and ``make
-signoff`` adds the whole sign-off of both levels and every own check.
+It runs the model's self-test, the planted cases of the floorplan check and of
+the sign-off verdict, the reset-crossing, synchronizer latency, requests-meet,
+marker record, lock and register-write checks with their planted faults, the
+power-recovery check's planted cases, the sign-off command's lock, design,
+bench, coverage and mutant checks on both levels, the flow through placement
+of the partition with the spare-cell check, its equivalence proof against the
+RTL and the floorplan and scan check, and the sign-off command's early run on
+both levels. It passed 24 of 24 in 18 min 26 s on a clean clone of commit
+abbfc38 with an empty HOME, on 15 cores, three of which ran release 4.1's
+top-level release sign-off for its first 15 minutes. ``make all`` builds both
+levels to GDS and writes the hand-off views and the layout pictures, and
+``make signoff`` adds the whole sign-off of both levels and every own check.
 
 Earlier releases build from their own commits:
 
 .. code-block:: text
 
-   git checkout 8f26dd4    # release 4.0; 4de7c86 for 3.0, 8c4a749 for 2.1, a816004 for 2.0, 050bea2 for 1.1, a816878 for 1.0
+   git checkout 8f26dd4    # release 4.0
+   # 4de7c86 for 3.0, 8c4a749 for 2.1, a816004 for 2.0, 050bea2 for 1.1, a816878 for 1.0
    make signoff
 
 The project needs the installed ``signoff`` command, which is its sign-off:
-only SIGNOFF PASS at every level, with every own check passing, is signed
-off. It also needs the IHP SG13G2 kit in ``$PDK_ROOT``, OpenROAD-flow-scripts'
-platform files in ``$FLOW_HOME``, OpenROAD, Verilator, KLayout and Python 3. The
-synthesis, layout, simulation and equivalence tools and the steps each runs
-are listed in the tools' README. ``build/`` holds every
-result and is rebuilt from the committed files.
+only SIGNOFF PASS at every level, with every own check passing, is signed off.
+It also needs the IHP SG13G2 kit in ``$PDK_ROOT``, OpenROAD-flow-scripts'
+platform files in ``$FLOW_HOME``, OpenROAD, Verilator, KLayout and Python 3.
+The synthesis, layout, simulation and equivalence tools and the steps each
+runs are listed in the tools' README. ``build/`` holds every result and is
+rebuilt from the committed files.
 
 Contents
 --------
