@@ -859,3 +859,36 @@ check-constraints-table-faults: $(CONSTRAINTS_LANE_NETLIST) $(CONSTRAINTS_TOP_NE
 	$(PYTHON) scripts/grade_sdc.py constraints/rsmp_lane.func.sdc $(CONSTRAINTS)/bad/rsmp_lane.133.sdc 7.5
 	$(call constraints_dump,lane,$(CONSTRAINTS)/bad/rsmp_lane.133.sdc,$(CONSTRAINTS)/bad/lane_133.read.sdc)
 	$(call expect_failure,constraints_grades_differ,$(PYTHON) scripts/constraints_table.py same $(CONSTRAINTS)/bad/lane_133.read.sdc $(CONSTRAINTS)/bad/lane_150.read.sdc)
+
+# The top's GDS, partitions and SRAMs included, under a stricter copy of the
+# kit's antenna deck, which counts a diode at each metal only once the layers
+# up to it join the diode
+checks: check-antenna-strict
+check-faults: check-antenna-strict-faults
+.PHONY: check-antenna-strict check-antenna-strict-faults
+
+ANTENNA := $(CHECKS)/antenna
+ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS ?= $(TOP)/results/6_final.gds
+ANTENNA_THREADS ?= 8
+
+# $(call antenna_strict,GDS,TOP_CELL,NAME)
+define antenna_strict
+( rm -f $(ANTENNA)/$(3).lyrdb; klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+    -rd report=$(abspath $(ANTENNA)/$(3).lyrdb) \
+    -rd threads=$(ANTENNA_THREADS) > $(ANTENNA)/$(3).log 2>&1 || { tail -5 $(ANTENNA)/$(3).log; exit 1; } ) && \
+  $(PYTHON) scripts/antenna_strict.py judge $(ANTENNA)/$(3).lyrdb --log $(ANTENNA)/$(3).log
+endef
+
+$(ANTENNA)/strict.drc: $(ANTENNA_KIT_DECK) scripts/antenna_strict.py
+	@mkdir -p $(ANTENNA)
+	$(PYTHON) scripts/antenna_strict.py deck $< $@
+
+check-antenna-strict: $(ANTENNA)/strict.drc $(ANTENNA_GDS)
+	$(call antenna_strict,$(ANTENNA_GDS),rsmp_top,top)
+
+check-antenna-strict-faults: $(ANTENNA)/strict.drc
+	@mkdir -p $(CHECKS)/faults
+	$(PYTHON_EXE) tests/cases/antenna/make_bad.py $(KIT_CELL_GDS) $(ANTENNA)/bad.gds
+	$(call expect_failure,antenna_long_input,$(call antenna_strict,$(ANTENNA)/bad.gds,antenna_bad,bad))
+	grep -q "^FAIL antenna: 14 antenna violations" $(CHECKS)/faults/antenna_long_input.log
