@@ -383,10 +383,14 @@ and in every later read cycle it steps once, so the newest tap holds
 ``P(n + NUM_LAGS - 1 - c)`` and tap ``l`` holds ``P(n + l - c)`` for epoch
 index ``n``. The delay line shifts in every read cycle and is not cleared at
 the epoch, so near an epoch the older taps hold the previous epoch's chips.
-After reset the generator holds ``s(NUM_LAGS - 1 - c)`` and the delay line is
-all zero chips. The generator steps at every read index except an epoch index,
-the first index after reset included. Tap ``l`` therefore carries the current
-epoch's chip only from ``NUM_LAGS - 1 - l`` indices after the epoch index.
+A reset leaves the generator at ``s(NUM_LAGS - 1 - c)``, as an epoch index
+does, and the delay line all zero chips. The generator then steps at every read
+index but an epoch index, the first read index after the release included, so
+until an epoch index comes the newest tap holds ``P(NUM_LAGS - 1 - c + k)`` at
+the ``k``-th read index after the release (``k = 1`` at the first), and an
+epoch index that falls while the read side is in reset or its clock is gated
+loads nothing. Tap ``l`` therefore carries the current epoch's chip only from
+``NUM_LAGS - 1 - l`` indices after the epoch index.
 
 For every lag ``l`` the correlator accumulates ``CI[l] += yI(n) * chip`` and
 ``CQ[l] += yQ(n) * chip`` over one dump of 256 accumulated samples. A dropped

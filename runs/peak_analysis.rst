@@ -1,0 +1,128 @@
+Pilot generator after a lane reset
+==================================
+
+In the case ``search_phases`` the model and the RTL gave PEAK magnitudes
+about 1% apart after the lane resets at 602, 610 and 614 cycles past a
+rollover, with the same lag in every lane, and equal ones after the other
+five resets. The bench compares only the last search's PEAK with the model,
+so ``+test=offsets`` with ``+search_phases_magnitudes`` failed with 4 errors,
+one per lane after the reset at 614.
+
+Trace
+-----
+
+The bench of release 4.1 was built with the simulator of the sign-off bench
+and a probe bound to ``lane_pilot``, which printed ``generator_q``, the
+newest tap and the epoch flag at every index with the present flag, and run
+with ``+test=offsets +verilator+rand+reset+2 +verilator+seed+18
++search_phases_magnitudes +period_ns=7.5``. The model was traced at every
+read index of the same case. The pilot sees an index 12 core cycles after the
+read side forms it, which the epoch flags of both traces give. The probe and
+the trace script are not kept in the repository.
+
+In the RTL the generator runs one chip ahead of the newest tap, so its state
+at a read index, in the terms of the specification, is ``generator_q`` at a
+non-epoch index and ``s(NUM_LAGS - 1 - c)`` at an epoch index. Written as the
+number ``k`` of ``s(k)``, for lane 2 (the other lanes leave reset in the same
+cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset after rollover
+     - first read index
+     - read indices before the epoch index
+     - state at the first index, model / RTL
+     - state before the epoch index, model / RTL
+     - lane 2 PEAK magnitude, model / RTL
+   * - 600
+     - 1637
+     - 388
+     - 1 / 2
+     - 388 / 389
+     - 285,140 / 285,140
+   * - 602
+     - 2639
+     - 386
+     - 1 / 2
+     - 386 / 387
+     - 281,958 / 285,098
+   * - 604
+     - 3641
+     - 384
+     - 1 / 2
+     - 384 / 385
+     - 282,082 / 282,082
+   * - 606
+     - 4643
+     - 382
+     - 1 / 2
+     - 382 / 383
+     - 281,874 / 281,874
+   * - 608
+     - 5645
+     - 380
+     - 1 / 2
+     - 380 / 381
+     - 285,249 / 285,249
+   * - 610
+     - 6647
+     - 378
+     - 1 / 2
+     - 378 / 379
+     - 282,018 / 285,160
+   * - 612
+     - 7649
+     - 376
+     - 1 / 2
+     - 376 / 377
+     - 282,044 / 282,044
+   * - 614
+     - 8651
+     - 374
+     - 1 / 2
+     - 374 / 375
+     - 285,264 / 282,116
+
+Both leave reset at the same read index and agree at every epoch index and
+after it. They differ only at the first read index after a lane reset: the
+RTL steps the generator there, from the reset state ``s(1)`` to ``s(2)``
+(``NUM_LAGS`` = 4, ``c`` = 2), and the model holds it (its
+``generator_fresh`` flag), so before the next epoch index the model is one
+step behind after every reset. The search dump starts at the epoch index,
+where the centre tap still holds the chip of the index before it, so the
+PEAK magnitude differs exactly when ``P(N)`` and ``P(N + 1)`` differ for that
+state ``N``: after three of the eight resets, by one sample's sign in 256. A
+copy of the model that steps at the first index gives every one of the 32
+PEAK lags and magnitudes of the RTL's eight searches in all four lanes.
+
+The model's read side also starts three indices early after a core reset:
+it runs from the cycle after its partition reset, but the RTL's partition
+window copy is cleared by the core reset and the gated clock first runs three
+cycles later (the model's record of the marker toggle allows for this with
+its wait of 9 after a core reset). The generator steps at those three
+indices in the model only, and takes an epoch index among them.
+
+Decision
+--------
+
+The RTL is right and the model is wrong. The specification describes the
+generator as a state that a reset sets to ``s(NUM_LAGS - 1 - c)``, with the
+delay line all zero chips, and a single update rule applied at every read
+index: load at an epoch index, step otherwise. The first read index after a
+reset is an ordinary read index under that rule, just as the first index
+after a window opening is (where model and RTL both step), and after a core
+reset the two are the same edge, since the read side starts there on the
+window opening. The model's hold at that index is a second exception that
+the specification nowhere states and that its description of the reset
+state does not hold. The purpose of the generator does not favour the hold
+either: from ``NUM_LAGS - 1 - l`` indices after every epoch index the taps
+are the same function of the epoch index in every lane under both rules, and
+before that neither rule can give a lane that was reset the previous epoch's
+chips, so the difference is one chip in the older taps for at most three
+samples of the first search dump after a reset and never moves a lag. With
+the RTL's rule a reset leaves the generator exactly as an epoch index does,
+one index before the first, and the generator's state at every index
+follows from the read indices and epoch indices it has seen alone.
+
+The rule is now in the specification, section Pilot and correlator.
