@@ -373,7 +373,6 @@ class ReadSide:
         self.phase = PHASE_RESET
         self.view = None
         self.generator = self.seed
-        self.generator_fresh = True
         self.delay_line = [0] * (self.num_lags - 1)
         self.request = 0
         self.request_dir = 0
@@ -657,11 +656,15 @@ class Simulation:
             slip = 1 if grant[1] else -1
 
         # pilot reference and delay line
+        # A reset leaves the generator as an epoch index does, so the first
+        # index out of reset steps it like any other. After a core reset with
+        # the window open this side runs three indices before the RTL's read
+        # side does, and the last of them is always the epoch index of the
+        # restarted counter, which leaves the generator in that same state.
         if epoch_in == SYNC_ROLLOVER:
             side.generator = side.seed
-        elif not side.generator_fresh:
+        else:
             side.generator = lfsr_step(side.generator)
-        side.generator_fresh = False
         taps = side.delay_line + [(side.generator >> 14) & 1]
         side.delay_line = taps[1:]
 

@@ -231,6 +231,34 @@ def test_record_cycles_of_the_rtl():
             assert recorded == cycles, f"{name} lane {lane}: {recorded}, the RTL {cycles}"
 
 
+# Pilot generator states s(k), as k, at read indices of search_phases from a
+# trace of the RTL: the first index out of the lane resets at 600 and 614
+# cycles after a rollover, and the index before the next epoch index
+RTL_PILOT_STATES = {1637: 2, 2024: 389, 8651: 2, 9024: 375}
+
+
+class PilotTrace(model.Simulation):
+
+    def __init__(self, case, lane_lines):
+        super().__init__(case, lane_lines)
+        self.pilot = [{} for _ in range(4)]
+
+    def _lane_step(self, side, t):
+        super()._lane_step(side, t)
+        if self.running[side.lane][t]:
+            self.pilot[side.lane][t] = side.generator
+
+
+def test_pilot_after_lane_reset():
+    folder = case_dir("search_phases")
+    lane_lines = [model.read_hex_lines(os.path.join(folder, f"lane{lane}.hex")) for lane in range(4)]
+    simulation = PilotTrace(model.load_case(folder), lane_lines)
+    simulation.run()
+    for cycle, steps in RTL_PILOT_STATES.items():
+        for lane in range(4):
+            assert simulation.pilot[lane].get(cycle) == model.lfsr_state(steps), f"lane {lane} index {cycle}"
+
+
 # interrupt mask
 
 def test_interrupt_rule():
