@@ -858,19 +858,15 @@ module rsmp_tb;
   endtask
 
   // PEAK of the last search, lag and magnitude
-  logic peak_magnitude_compared = 1'b1;
-
   task automatic check_model_peaks(input string what);
     logic [31:0] data;
-    logic [31:0] mask;
     int base;
 
-    mask = peak_magnitude_compared ? 32'hffff_ff0f : 32'h0000_000f;
     base = 24 + 4 * summary_word(1);
     for (int k = 0; k < 4; k++) begin
       reg_read(lane_address(k, LANE_PEAK), data);
       $display("%s: lane %0d PEAK lag %0d A %0d", what, k, data[3:0], data[31:8]);
-      if ((data & mask) !== (summary[base + k] & mask))
+      if ((data & 32'hffff_ff0f) !== (summary[base + k] & 32'hffff_ff0f))
         report_error($sformatf("%s: lane %0d PEAK lag %0d A %0d, the model gives lag %0d A %0d", what, k,
                                data[3:0], data[31:8], summary[base + k][3:0], summary[base + k][31:8]));
     end
@@ -2418,14 +2414,10 @@ module rsmp_tb;
     end
   endtask
 
-  // The model's PEAK magnitudes of this case differ from the RTL's after the resets at 602, 610 and 614
-  // cycles after a rollover, the last search's among them, so only the lags are compared with the model
-  // unless +search_phases_magnitudes is given.
+  // The last search's PEAK magnitude takes the centre tap's chip from the index before the epoch index,
+  // so comparing it with the model checks how often the pilot generator steps after a reset.
   task automatic test_search_phases();
     restart_case("search_phases");
-    peak_magnitude_compared = $test$plusargs("search_phases_magnitudes");
-    if (!peak_magnitude_compared)
-      $display("search_phases: PEAK magnitudes not compared with the model, which differs from the RTL after some resets");
     fork
       test_case_run("search_phases");
       search_peaks();
