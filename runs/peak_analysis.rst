@@ -96,12 +96,14 @@ state ``N``: after three of the eight resets, by one sample's sign in 256. A
 copy of the model that steps at the first index gives every one of the 32
 PEAK lags and magnitudes of the RTL's eight searches in all four lanes.
 
-The model's read side also starts three indices early after a core reset:
-it runs from the cycle after its partition reset, but the RTL's partition
-window copy is cleared by the core reset and the gated clock first runs three
-cycles later (the model's record of the marker toggle allows for this with
-its wait of 9 after a core reset). The generator steps at those three
-indices in the model only, and takes an epoch index among them.
+The model's read side also starts three indices early after a core reset
+with the window open: it runs from the cycle after its partition reset, but
+the RTL's partition window copy is cleared by the core reset and the gated
+clock first runs three cycles later (the model's record of the marker toggle
+allows for this with its wait of 9 after a core reset). The last of those
+three indices is always the epoch index of the counter that the core reset
+restarted, which the RTL does not see, so the model's generator reaches the
+RTL's first read index in the RTL's reset state, and both agree from there.
 
 Decision
 --------
@@ -126,3 +128,52 @@ one index before the first, and the generator's state at every index
 follows from the read indices and epoch indices it has seen alone.
 
 The rule is now in the specification, section Pilot and correlator.
+
+Fix and results
+---------------
+
+The model now steps the generator at every read index but an epoch index,
+the first after a reset included. Regenerated with every case's own
+generator, only ``search_phases``'s ``summary.hex`` and ``summary.txt``
+change (the searches' levels after the lane resets and the last PEAK);
+every other case file is unchanged. A model test checks the generator
+against the RTL's states at the first index out of the resets at 600 and
+614 and at the index before the next epoch index, and fails on the previous
+model. The bench now compares the last search's PEAK magnitude of
+``search_phases`` in every ``offsets`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - previous model
+     - model now
+   * - ``+test=offsets``, magnitudes compared
+     - BENCH FAIL with 4 errors
+     - BENCH PASS
+   * - PEAK lag and magnitude of the 8 searches after a reset, 4 lanes
+     - 12 of 32 differ
+     - 0 of 32 differ
+   * - generator at every read index of ``search_phases``, lane 2
+     - 3,048 indices differ
+     - none differs
+   * - the three states before each epoch index, 9 runs, 340 epoch indices
+     - 38 differ (33 in ``offsets``, 1 in ``resets``, 4 in ``resync``)
+     - 4 differ (``resync``)
+
+The last row compares the probe bench's traces of the runs
+``workload``, ``marker``, ``contention``, ``window``, ``rollover``,
+``resync``, ``fifo``, ``offsets`` and ``resets`` with the model on their
+cases (the cases after the first in ``offsets`` included), and so covers
+window closures, slips, lane resets and core resets. The ``ahb``,
+``crossing`` and ``irqmask`` runs drive events that no case holds and were
+not compared.
+
+The four differences in ``resync`` have another cause. The probe on
+``lane_control`` sees the case's first resync pulse in core cycle 205 and
+the next epoch index in 905, where the model puts them in 204 and 904, so
+the RTL's generator has stepped once more before that epoch index. The
+search from it gives the same PEAK in both only because ``P(879)`` and
+``P(880)`` are equal, and its level at lag 1 differs. The vectors of the
+case agree, as the bench compares them in order and not by cycle. The
+model's timing of the resync pulse was not examined further and is open.
