@@ -160,6 +160,11 @@ model. The bench now compares the last search's PEAK magnitude of
    * - the three states before each epoch index, 9 runs, 340 epoch indices
      - 38 differ (33 in ``offsets``, 1 in ``resets``, 4 in ``resync``)
      - 4 differ (``resync``)
+   * - ``+test=offsets`` in the simulator, four states, bench of commit
+       55bf8c8
+     - BENCH FAIL with 4 errors (the previous ``summary.hex`` of
+       ``search_phases``, a planted case)
+     - BENCH PASS
 
 The last row compares the probe bench's traces of the runs
 ``workload``, ``marker``, ``contention``, ``window``, ``rollover``,
@@ -168,6 +173,12 @@ cases (the cases after the first in ``offsets`` included), and so covers
 window closures, slips, lane resets and core resets. The ``ahb``,
 ``crossing`` and ``irqmask`` runs drive events that no case holds and were
 not compared.
+
+On the bench, RTL, model and cases of commit 55bf8c8 the sign-off's bench
+runs pass at both levels, 12 of 12 each (``signoff run
+signoff/rsmp_top.toml --only bench`` and the same for ``rsmp_lane``, each
+run with ``+period_ns=7.5``), and so do ``make check-lock
+check-register-writes`` and the model's self-test, 29 of 29.
 
 The four differences in ``resync`` have another cause. The probe on
 ``lane_control`` sees the case's first resync pulse in core cycle 205 and
