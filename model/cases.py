@@ -53,6 +53,7 @@ SHORT_EPOCH_WRITE = 100
 LOCKED_WRITE_SHIFT = 400
 LOCKED_SKEW_LIMIT = 0
 RESYNC_LOAD = 300
+RESYNC_STROBE = 200
 
 # the resets case's core reset moves the rollovers this much later in the epoch
 RESET_EPOCH_SHIFT = 100
@@ -60,6 +61,10 @@ RESET_EPOCH_SHIFT = 100
 # The workload's idle window in core cycles, where power activity is dumped.
 # The busy window is its stretch of tracking before it.
 IDLE_WINDOW = (22900, 24900)
+
+# The bench reads SLIPS, OVERFLOWS and UNDERFLOWS this many cycles before the
+# end of a run, so no slip may be granted between then and the end.
+COUNT_READ_LEAD = 250
 
 # the rollover case's slip meets the sync register of this rollover
 ROLLOVER_NUMBER = 3
@@ -309,7 +314,7 @@ def resync():
         "comes a cycle late unarmed, then the strobes move one cycle late for good with a "
         "resync armed, which loads the held EPOCH_LOAD, and every lane acquires again.",
         6200)
-    strobe = 200
+    strobe = RESYNC_STROBE
     visible = [strobe, strobe + 1000, strobe + 2001, strobe + 3001, strobe + 4001, strobe + 5001]
     case["epoch_strobe_ps"] = [mid_cycle(cycle - 1) for cycle in visible]
     place_markers(case, strobe + 1 + 700, [MARKER_LEAD] * 4)
@@ -537,37 +542,43 @@ def rollover_after(simulation, cycle):
     return next((t for t in range(cycle, simulation.cycles) if simulation.sync[t] == model.SYNC_ROLLOVER), None)
 
 
+def write_shift(case, lines, length, load):
+    """Cycles by which a taken EPOCH_LEN or EPOCH_LOAD write of the resync case moves the next rollover."""
+    after = RESYNC_STROBE + 3001
+    if length != model.EPOCH_LEN_RESET:
+        after = model.first_edge_after(mid_cycle(2100), CORE_FIRST_EDGE, CORE_PERIOD) + model.REGISTER_WRITE_LAG
+    trial = copy.deepcopy(case)
+    trial["registers"] = resync_writes(model.EPOCH_LEN_RESET, RESYNC_LOAD, locked=False)
+    held, _ = run_model(trial, RESYNC_STROBE + 3001 + EPOCH_LENGTH + 10, lines)
+    trial["registers"] = resync_writes(length, load, locked=False)
+    taken, _ = run_model(trial, RESYNC_STROBE + 3001 + EPOCH_LENGTH + 10, lines)
+    return rollover_after(held, after) - rollover_after(taken, after)
+
+
 def locked_writes(case):
     """EPOCH_LEN and EPOCH_LOAD values that, taken, move a rollover by LOCKED_WRITE_SHIFT cycles."""
     lines = [stimulus.lane_samples(case, lane) for lane in range(4)]
-    length_cycle = model.first_edge_after(mid_cycle(2100), CORE_FIRST_EDGE, CORE_PERIOD) + model.REGISTER_WRITE_LAG
-    resync_cycle = 200 + 3001
 
-    def shift(length, load, after):
-        trial = copy.deepcopy(case)
-        trial["registers"] = resync_writes(model.EPOCH_LEN_RESET, RESYNC_LOAD, locked=False)
-        held, _ = run_model(trial, resync_cycle + EPOCH_LENGTH + 10, lines)
-        trial["registers"] = resync_writes(length, load, locked=False)
-        taken, _ = run_model(trial, resync_cycle + EPOCH_LENGTH + 10, lines)
-        return rollover_after(held, after) - rollover_after(taken, after)
+    def shift(length, load):
+        return write_shift(case, lines, length, load)
 
     # the largest length, and the smallest load, that move it far enough
     low, high = model.EPOCH_LEN_MINIMUM, model.EPOCH_LEN_RESET
-    if shift(low, RESYNC_LOAD, length_cycle) < LOCKED_WRITE_SHIFT:
+    if shift(low, RESYNC_LOAD) < LOCKED_WRITE_SHIFT:
         raise LostDecision("resync: no EPOCH_LEN write ends the epoch early enough")
     while high - low > 1:
         middle = (low + high) // 2
-        if shift(middle, RESYNC_LOAD, length_cycle) >= LOCKED_WRITE_SHIFT:
+        if shift(middle, RESYNC_LOAD) >= LOCKED_WRITE_SHIFT:
             low = middle
         else:
             high = middle
     length = low
     low, high = RESYNC_LOAD, model.EPOCH_LEN_RESET
-    if shift(model.EPOCH_LEN_RESET, high, resync_cycle) < LOCKED_WRITE_SHIFT:
+    if shift(model.EPOCH_LEN_RESET, high) < LOCKED_WRITE_SHIFT:
         raise LostDecision("resync: no EPOCH_LOAD write moves the epoch far enough")
     while high - low > 1:
         middle = (low + high) // 2
-        if shift(model.EPOCH_LEN_RESET, middle, resync_cycle) >= LOCKED_WRITE_SHIFT:
+        if shift(model.EPOCH_LEN_RESET, middle) >= LOCKED_WRITE_SHIFT:
             high = middle
         else:
             low = middle
@@ -668,6 +679,15 @@ def check_contention(case, lines, simulation, result):
         problems.append(f"grants {grants} around the close at {close}, the last at {close + 3} expected")
     if not (simulation.window_top[close + 2] and not simulation.window_top[close + 3]):
         problems.append("the arbiter does not see the close two edges after it")
+    lanes = {}
+    for cycle, lane, _ in simulation.request_cycles:
+        lanes.setdefault(cycle, set()).add(lane)
+    shared = sorted(cycle for cycle, seen in lanes.items() if len(seen) == 4)
+    reopen = changes_in_cycles(simulation, case)[1][0]
+    before = [lane for cycle, lane, _ in simulation.slip_cycles if len(shared) > 1 and shared[1] < cycle <= close + 8]
+    after = [cycle for cycle, lane, _ in simulation.slip_cycles if lane == 3 and cycle > close + 8]
+    if len(shared) < 2 or before != [0, 1, 2] or not after or after[0] < reopen:
+        problems.append(f"grants {before} at the close, lane 3 must wait for the opening")
     return problems
 
 
@@ -729,6 +749,10 @@ def check_resync(case, lines, simulation, result):
     if taken.register_read(model.AHB_EPOCH_LEN) != writes.get(model.AHB_EPOCH_LEN) \
             or [value for _, value in taken_result["lines"]] == [value for _, value in result["lines"]]:
         problems.append("taken, the locked writes would not change the vectors")
+    shifts = (write_shift(case, lines, writes.get(model.AHB_EPOCH_LEN), RESYNC_LOAD),
+              write_shift(case, lines, model.EPOCH_LEN_RESET, writes.get(model.AHB_EPOCH_LOAD)))
+    if min(shifts) < LOCKED_WRITE_SHIFT:
+        problems.append(f"taken, the locked writes move the rollovers by {shifts} cycles")
     return problems
 
 
@@ -895,6 +919,7 @@ def check_folder(folder):
         simulation = model.Simulation(case, lines)
         result = simulation.run()
         problems = check_resets_long_enough(case)
+        problems += [f"slip granted at {cycle}, after the bench reads the counts" for cycle in late_grants(simulation)]
         problems += CHECKS[case["name"]](case, lines, simulation, result)
         known = KNOWN_WARNINGS.get(case["name"], ())
         problems += [f"near decision: {warning}" for warning in simulation.warnings
@@ -925,8 +950,28 @@ def script_builder(name):
     return getattr(module, name)
 
 
+def late_grants(simulation):
+    end = simulation.cycles
+    return [cycle for cycle, _, _ in simulation.slip_cycles
+            if end - COUNT_READ_LEAD - model.DECISION_MARGIN <= cycle < end]
+
+
+def fit_run_length(case):
+    """Longest run, in steps of 100 cycles, whose slips all come before the bench reads the counts."""
+    lines = None
+    for cycles in range(case["run_cycles"], case["run_cycles"] - 600, -100):
+        trial = copy.deepcopy(case)
+        trial["run_cycles"] = cycles
+        lines = lines or [stimulus.lane_samples(case, lane) for lane in range(4)]
+        simulation, _ = run_model(trial, lines=lines)
+        if not late_grants(simulation):
+            return cycles
+    raise LostDecision(f"{case['name']}: every run length ends with a slip after the count read")
+
+
 def build(name):
     case = BUILDERS[name]() if name in BUILDERS else script_builder(name)()
+    case["run_cycles"] = fit_run_length(case)
     if GRADE != "133":
         case["builder"] = case["generator"]
         case["generator"] = f"model/cases.py --grade {GRADE}"
