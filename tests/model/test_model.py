@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Self-test of the reference model: python3 tests/model/test_model.py (or pytest)."""
 
+import inspect
 import json
 import os
 import random
 import shutil
+import subprocess
 import sys
 import tempfile
 
@@ -18,9 +20,17 @@ import stimulus  # noqa: E402
 
 WORKLOAD = os.path.join(ROOT, "tests", "cases", "workload")
 
+# The decision tests run on the case root of each speed grade.
+GRADES = sorted(cases.GRADES)
+
 # Set RSMP_MODEL_WRONG=1 to replace one expected value with a wrong one, so
 # that the run must fail.
 WRONG = os.environ.get("RSMP_MODEL_WRONG") == "1"
+
+
+def pytest_generate_tests(metafunc):
+    if "grade" in metafunc.fixturenames:
+        metafunc.parametrize("grade", GRADES)
 
 
 def compare_lines(expected, actual):
@@ -96,8 +106,8 @@ def test_lane_word():
 
 # workload
 
-def test_workload_accounting():
-    simulation, result = model.simulate(WORKLOAD)
+def test_workload_accounting(grade):
+    simulation, result = model.simulate(case_dir("workload", grade))
     assert simulation.status["count"] == 0
     assert len(result["stretches"]) == 1
     stretch = result["stretches"][0]
@@ -112,12 +122,17 @@ def test_workload_accounting():
     assert all(later - earlier == 1000 for earlier, later in zip(epochs, epochs[1:]))
 
 
-def case_dir(name):
-    return os.path.join(ROOT, "tests", "cases", name)
+def case_dir(name, grade="133"):
+    return os.path.join(cases.GRADES[grade]["folder"], name)
 
 
-def test_slip_plan():
-    simulation, result = model.simulate(case_dir("rollover"))
+def close_cycle(simulation):
+    """Core cycle in whose middle rx_window first falls."""
+    return simulation.core_cycle_of(simulation.case["rx_window"]["changes"][0][0])
+
+
+def test_slip_plan(grade):
+    simulation, result = model.simulate(case_dir("rollover", grade))
     requests = [cycle for cycle, lane, _ in simulation.request_cycles if lane == 2]
     grants = [cycle for cycle, lane, _ in simulation.slip_cycles if lane == 2]
     assert simulation.delayed_grants == [requests[0] + 2]
@@ -128,13 +143,13 @@ def test_slip_plan():
     assert apply not in read and apply - 1 in read and apply + 1 in read
     epoch = [cycle for cycle, value in result["lines"] if value >> 96]
     assert apply - 1 in epoch
-    workload, _ = model.simulate(WORKLOAD)
+    workload, _ = model.simulate(case_dir("workload", grade))
     for (request, _, _), (grant, _, _) in zip(workload.request_cycles, workload.slip_cycles):
         assert grant == request + 2
 
 
-def test_round_robin():
-    simulation, _ = model.simulate(case_dir("contention"))
+def test_round_robin(grade):
+    simulation, _ = model.simulate(case_dir("contention", grade))
     order = [lane for _, lane, _ in simulation.slip_cycles]
     assert order[:4] == [0, 1, 2, 3]
     cycles = [cycle for cycle, _, _ in simulation.slip_cycles[:4]]
@@ -143,37 +158,38 @@ def test_round_robin():
     assert order[6:10] == [2, 3, 0, 1]
 
 
-def test_window_seen_through_synchronizers():
-    simulation, _ = model.simulate(case_dir("contention"))
-    close = cases.CONTENTION_CLOSE
+def test_window_seen_through_synchronizers(grade):
+    simulation, _ = model.simulate(case_dir("contention", grade))
+    close = close_cycle(simulation)
     grants = [cycle for cycle, _, _ in simulation.slip_cycles if close - 4 <= cycle <= close + 8]
     assert grants[-1] == close + 3
     assert simulation.window_top[close + 2] and not simulation.window_top[close + 3]
     assert simulation.window_part[close + 4] and not simulation.window_part[close + 5]
 
 
-def test_resync_tail():
-    simulation, result = model.simulate(case_dir("resync"))
+def test_resync_tail(grade):
+    simulation, result = model.simulate(case_dir("resync", grade))
     first = result["stretches"][0]
     assert first["last_cycle"] + 1 in simulation.resync_cycles
     assert first["tail"] == model.WINDOW_TAIL_LINES
 
 
-def test_count_flag():
-    simulation, result = model.simulate(case_dir("marker"))
+def test_count_flag(grade):
+    simulation, result = model.simulate(case_dir("marker", grade))
     assert simulation.status["count"] == 0b0100
-    assert simulation.count_sync[2] % 1000 == 22
+    with cases.grade(grade):
+        assert simulation.count_sync[2] % 1000 == cases.first_rollover() % cases.EPOCH_LENGTH == 22
     assert result["stretches"][-1]["last_cycle"] == simulation.count_sync[2] + 2
 
 
-def test_resync_status():
-    simulation, _ = model.simulate(case_dir("resync"))
+def test_resync_status(grade):
+    simulation, _ = model.simulate(case_dir("resync", grade))
     assert simulation.status_word() == 0x7000
     assert simulation.status["count"] == 0
 
 
-def test_marker_seen_before_its_sample():
-    simulation, _ = model.simulate(case_dir("resync"))
+def test_marker_seen_before_its_sample(grade):
+    simulation, _ = model.simulate(case_dir("resync", grade))
     for timeline in simulation.timelines:
         markers = [marker for segment in timeline.segments for marker in segment["markers"]]
         assert len(markers) >= 5
@@ -183,11 +199,11 @@ def test_marker_seen_before_its_sample():
     assert model.MARKER_SYNC_LAG == model.WRITE_SYNC_LAG - 1
 
 
-def searches_after_resyncs(lag):
+def searches_after_resyncs(lag, grade):
     saved = model.MARKER_SYNC_LAG
     model.MARKER_SYNC_LAG = lag
     try:
-        simulation, _ = model.simulate(case_dir("settle"))
+        simulation, _ = model.simulate(case_dir("settle", grade))
     finally:
         model.MARKER_SYNC_LAG = saved
     resyncs = sorted(simulation.resync_cycles)
@@ -199,33 +215,46 @@ def searches_after_resyncs(lag):
     return simulation, resyncs[1:], first
 
 
-def test_marker_in_the_record_cycle():
-    simulation, (early, meet), first = searches_after_resyncs(model.MARKER_SYNC_LAG)
-    assert "cycle 3648: lane 0 marker visible at 3649, settle ends at 3648" in simulation.warnings
-    assert "cycle 5649: lane 0 marker visible at 5649, settle ends at 5649" in simulation.warnings
+# record warnings of the settle case: one cycle before the marker, then in its cycle
+SETTLE_RECORDS = {"133": (3648, 5649), "150": (3649, 5650)}
+
+
+def test_marker_in_the_record_cycle(grade):
+    simulation, (early, meet), first = searches_after_resyncs(model.MARKER_SYNC_LAG, grade)
+    before, meeting = SETTLE_RECORDS[grade]
+    assert f"cycle {before}: lane 0 marker visible at {before + 1}, settle ends at {before}" in simulation.warnings
+    assert f"cycle {meeting}: lane 0 marker visible at {meeting}, settle ends at {meeting}" in simulation.warnings
     assert all(first[early, lane] == first[early, 0] for lane in range(4))
     assert all(first[meet, lane] == first[meet, 1] for lane in (2, 3))
     assert first[meet, 0] == first[meet, 1] + cases.EPOCH_LENGTH
 
     # a model that takes the toggle with its sample uses the marker met by the record
-    _, (early, meet), late = searches_after_resyncs(model.WRITE_SYNC_LAG)
+    _, (early, meet), late = searches_after_resyncs(model.WRITE_SYNC_LAG, grade)
     assert all(late[meet, lane] == first[meet, 1] for lane in range(4))
     assert late[early, 0] == first[early, 0]
 
 
 # Cycles in which the RTL's read sides record the marker toggle, from
 # scripts/marker_record_probe.sv (make check-marker-record): after the core
-# reset, a resync, a window opening and lane 2's reset
+# reset, a resync, a window opening and lane 2's reset. The 150 MHz ones are
+# from the same probe run with +period_ns=6.667 on the grade_150 cases.
 RTL_RECORDS = {
-    "resync": {lane: [32, 211, 3212] for lane in range(4)},
-    "window": {lane: [32, 3533, 5633, 8333, 11533, 12873] for lane in range(4)},
-    "resets": {0: [32, 5132], 1: [32, 5132], 2: [32, 2516, 5132], 3: [32, 5132]},
+    "133": {
+        "resync": {lane: [32, 211, 3212] for lane in range(4)},
+        "window": {lane: [32, 3533, 5633, 8333, 11533, 12873] for lane in range(4)},
+        "resets": {0: [32, 5132], 1: [32, 5132], 2: [32, 2516, 5132], 3: [32, 5132]},
+    },
+    "150": {
+        "resync": {lane: [32, 211, 3212] for lane in range(4)},
+        "window": {lane: [32, 3533, 5633, 8333, 11533, 12874] for lane in range(4)},
+        "resets": {0: [32, 5132], 1: [32, 5132], 2: [32, 2516, 5132], 3: [32, 5132]},
+    },
 }
 
 
-def test_record_cycles_of_the_rtl():
-    for name, lanes in RTL_RECORDS.items():
-        simulation, _ = model.simulate(case_dir(name))
+def test_record_cycles_of_the_rtl(grade):
+    for name, lanes in RTL_RECORDS[grade].items():
+        simulation, _ = model.simulate(case_dir(name, grade))
         for lane, cycles in lanes.items():
             recorded = sorted(cycle for cycle, number in simulation.records if number == lane)
             assert recorded == cycles, f"{name} lane {lane}: {recorded}, the RTL {cycles}"
@@ -319,15 +348,20 @@ def test_lock_register():
         assert simulation.register_read(address) == written, hex(address)
 
 
-def test_lock_in_case():
-    case = model.load_case(case_dir("resync"))
-    lines = [model.read_hex_lines(os.path.join(case_dir("resync"), f"lane{lane}.hex")) for lane in range(4)]
+def test_lock_in_case(grade):
+    with cases.grade(grade):
+        lock_in_case(grade)
+
+
+def lock_in_case(grade):
+    case = model.load_case(case_dir("resync", grade))
+    lines = [model.read_hex_lines(os.path.join(case_dir("resync", grade), f"lane{lane}.hex")) for lane in range(4)]
     simulation = model.Simulation(case, lines)
     simulation.run()
     assert any("loaded with 300" in text for _, text in simulation.events)
 
     # LOCK set before the EPOCH_LOAD write: the armed strobe loads 0, and the later CTRL writes keep LOCK
-    locked = model.load_case(case_dir("resync"))
+    locked = model.load_case(case_dir("resync", grade))
     locked["registers"].insert(0, {"time_ps": cases.mid_cycle(20), "address": model.AHB_CTRL,
                                    "data": model.CTRL_LOCK})
     simulation = model.Simulation(locked, lines)
@@ -338,8 +372,8 @@ def test_lock_in_case():
     assert simulation.register_read(model.AHB_EPOCH_LOAD) == 0
 
     # the core reset of the resets case clears LOCK, and a write after it is taken
-    case = model.load_case(case_dir("resets"))
-    lines = [model.read_hex_lines(os.path.join(case_dir("resets"), f"lane{lane}.hex")) for lane in range(4)]
+    case = model.load_case(case_dir("resets", grade))
+    lines = [model.read_hex_lines(os.path.join(case_dir("resets", grade), f"lane{lane}.hex")) for lane in range(4)]
     release = case["resets"]["core_rst_n"][1][1]
     case["registers"] = [
         {"time_ps": cases.mid_cycle(3000), "address": model.AHB_CTRL, "data": model.CTRL_LOCK},
@@ -352,18 +386,11 @@ def test_lock_in_case():
     assert simulation.register_read(model.AHB_EPOCH_LOAD) == 0x0AB
 
 
-def epoch_spacing(result):
-    """Cycles between the epoch vectors of each stretch."""
-    spacing = set()
-    for stretch in result["stretches"]:
-        lines = result["lines"][stretch["first_line"]:stretch["first_line"] + stretch["lines"]]
-        epochs = [cycle for cycle, value in lines if value >> 96]
-        spacing |= {later - earlier for earlier, later in zip(epochs, epochs[1:])}
-    return spacing
+epoch_spacing = cases.epoch_spacing
 
 
-def test_lock_in_resync_case():
-    simulation, result = model.simulate(case_dir("resync"))
+def test_lock_in_resync_case(grade):
+    simulation, result = model.simulate(case_dir("resync", grade))
     assert simulation.register_read(model.AHB_CTRL) & model.CTRL_LOCK
     for address, (reset, _, _) in LOCKED.items():
         expected = 300 if address == model.AHB_EPOCH_LOAD else reset
@@ -373,19 +400,20 @@ def test_lock_in_resync_case():
     assert epoch_spacing(result) == {1000}
 
     # without the lock the case's writes are taken and its vectors change
-    case = model.load_case(case_dir("resync"))
+    case = model.load_case(case_dir("resync", grade))
+    written = [write["data"] for write in case["registers"] if write["address"] == model.AHB_EPOCH_LEN]
     case["registers"] = [write for write in case["registers"]
                          if not (write["address"] == model.AHB_CTRL and write["data"] & model.CTRL_LOCK)]
-    lines = [model.read_hex_lines(os.path.join(case_dir("resync"), f"lane{lane}.hex")) for lane in range(4)]
+    lines = [model.read_hex_lines(os.path.join(case_dir("resync", grade), f"lane{lane}.hex")) for lane in range(4)]
     unlocked = model.Simulation(case, lines)
     taken = unlocked.run()
-    assert unlocked.register_read(model.AHB_EPOCH_LEN) == cases.RESYNC_LOCKED_WRITES[0]
+    assert written and unlocked.register_read(model.AHB_EPOCH_LEN) == written[0] != model.EPOCH_LEN_RESET
     assert compare_lines([value for _, value in result["lines"]], [value for _, value in taken["lines"]]) is not None
 
 
 # epoch length
 
-def test_epoch_len_minimum():
+def test_epoch_len_minimum(grade):
     simulation = model.Simulation(model.load_case(case_dir("resync")), [[] for _ in range(4)])
     simulation._reset_registers()
     for written, stored in ((100, 511), (0, 511), (510, 511), (511, 511), (512, 512), (0xFFF, 0xFFF),
@@ -393,29 +421,30 @@ def test_epoch_len_minimum():
         simulation._register_write(model.AHB_EPOCH_LEN, written)
         assert simulation.register_read(model.AHB_EPOCH_LEN) == stored, (hex(written), stored)
 
-    simulation, result = model.simulate(case_dir("epoch_minimum"))
+    simulation, result = model.simulate(case_dir("epoch_minimum", grade))
     assert simulation.register_read(model.AHB_EPOCH_LEN) == model.EPOCH_LEN_MINIMUM
     assert epoch_spacing(result) == {model.EPOCH_LEN_MINIMUM + 1}
     assert len(result["lines"]) > 8 * (model.EPOCH_LEN_MINIMUM + 1)
 
 
-def test_jump_samples():
-    simulation, result = model.simulate(WORKLOAD)
+def test_jump_samples(grade):
+    simulation, result = model.simulate(case_dir("workload", grade))
     samples = simulation.jump_samples()
     assert [jump for jump, _ in simulation.jump_cycles] == [1312] * 4
     assert len(samples) == 4 * (model.JUMP_SAMPLES_BEFORE + model.JUMP_SAMPLES_AFTER + 1)
     assert all(cycle < result["lines"][0][0] for cycle, _, _, _ in samples)
     for cycle, lane, i_value, q_value in samples:
         assert (i_value, q_value) == simulation.data[lane][cycle]
-    window, _ = model.simulate(case_dir("window"))
+    window, _ = model.simulate(case_dir("window", grade))
     assert len(window.jump_samples()) == len(window.jump_cycles) * 6
 
 
-def test_case_files_current():
+def test_case_files_current(grade):
     folder = tempfile.mkdtemp(prefix="rsmp_model_")
+    checked = 0
     try:
-        for name in sorted(os.listdir(os.path.join(ROOT, "tests", "cases"))):
-            source = case_dir(name)
+        for name in sorted(os.listdir(cases.GRADES[grade]["folder"])):
+            source = case_dir(name, grade)
             if not os.path.isfile(os.path.join(source, "case.json")):
                 continue
             work = os.path.join(folder, name)
@@ -428,15 +457,67 @@ def test_case_files_current():
                 fresh = model.read_hex_lines(os.path.join(work, item))
                 stored = model.read_hex_lines(os.path.join(source, item))
                 assert compare_lines(stored, fresh) is None, f"{name}/{item}"
+            checked += 1
+    finally:
+        shutil.rmtree(folder)
+    assert checked == len(cases.CHECKS), f"{checked} case folders at grade {grade}"
+
+
+def test_decisions(grade):
+    for name in sorted(cases.CHECKS):
+        problems = cases.check_folder(case_dir(name, grade))
+        assert not problems, f"{name} at grade {grade}: {problems}"
+
+
+# Copies of cases whose tuned constant is one step off. Each must lose its
+# decision, so that the generator's check is seen to fail.
+def shift_close(case, period):
+    case["rx_window"]["changes"][0][0] += period
+
+
+def shift_release(case, period):
+    case["resets"]["core_rst_n"][1][1] += period
+
+
+def shift_delay(case, period):
+    case["lanes"][2]["analog"]["delay"] = round(case["lanes"][2]["analog"]["delay"] + 2e-4, 5)
+
+
+def shift_load(case, period):
+    for write in case["registers"]:
+        if write["address"] == model.AHB_EPOCH_LOAD and write["data"] != cases.RESYNC_LOAD:
+            write["data"] = cases.RESYNC_LOAD
+
+
+PLANTED = [("150", "contention", shift_close), ("150", "window", shift_close), ("150", "rollover", shift_delay),
+           ("150", "resets", shift_release), ("150", "resync", shift_load), ("133", "contention", shift_close)]
+
+
+def test_planted_cases_lose_their_decision():
+    folder = tempfile.mkdtemp(prefix="rsmp_planted_")
+    try:
+        for grade, name, shift in PLANTED:
+            work = os.path.join(folder, f"{name}_{grade}")
+            os.makedirs(work)
+            case = model.load_case(case_dir(name, grade))
+            shift(case, case["clocks"]["core_clk"]["period_ps"])
+            with open(os.path.join(work, "case.json"), "w") as handle:
+                json.dump(case, handle)
+            stimulus.generate(work)
+            expect.generate(work)
+            run = subprocess.run([sys.executable, os.path.join(ROOT, "model", "cases.py"), "--check", work],
+                                 capture_output=True, text=True)
+            assert run.returncode == 1 and "lost their decision" in run.stdout, f"{name} at {grade}: {run.stdout}"
     finally:
         shutil.rmtree(folder)
 
 
-def test_warning_near_marker_limit():
+def test_warning_near_marker_limit(grade):
     folder = tempfile.mkdtemp(prefix="rsmp_model_")
     try:
-        case = cases.base_case("near", "marker close to the fill limit", 1500)
-        cases.place_markers(case, cases.first_rollover() + cases.EPOCH_LENGTH, [444, 250, 250, 250])
+        with cases.grade(grade):
+            case = cases.base_case("near", "marker close to the fill limit", 1500)
+            cases.place_markers(case, cases.first_rollover() + cases.EPOCH_LENGTH, [444, 250, 250, 250])
         with open(os.path.join(folder, "case.json"), "w") as handle:
             json.dump(case, handle)
         stimulus.generate(folder)
@@ -457,7 +538,13 @@ def test_comparison_sees_a_wrong_vector():
 
 def main():
     failures = 0
-    tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
+    tests = []
+    for name, item in globals().items():
+        if name.startswith("test_") and callable(item):
+            if "grade" in inspect.signature(item).parameters:
+                tests += [(f"{name}[{grade}]", lambda item=item, grade=grade: item(grade)) for grade in GRADES]
+            else:
+                tests.append((name, item))
     for name, test in tests:
         try:
             test()
