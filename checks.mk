@@ -892,3 +892,25 @@ check-antenna-strict-faults: $(ANTENNA)/strict.drc
 	$(PYTHON_EXE) tests/cases/antenna/make_bad.py $(KIT_CELL_GDS) $(ANTENNA)/bad.gds
 	$(call expect_failure,antenna_long_input,$(call antenna_strict,$(ANTENNA)/bad.gds,antenna_bad,bad))
 	grep -q "^FAIL antenna: 14 antenna violations" $(CHECKS)/faults/antenna_long_input.log
+
+.PHONY: cases check-grade-150
+
+# Both case roots regenerated from the model, each case checked for its
+# decision. Run it again after a change of the model.
+cases:
+	$(PYTHON) model/cases.py --all
+	$(PYTHON) model/cases.py --grade 150 --all
+
+# The 150 MHz cases in the bench at 6.667 ns. The ahb and lock tests are not
+# case tests and are left out.
+GRADE_150 := $(CHECKS)/grade_150
+GRADE_150_PERIOD := $(patsubst 150:%,%,$(filter 150:%,$(GRADE_PERIODS)))
+GRADE_150_TESTS := workload marker contention rollover settle window resync fifo epoch_minimum offsets resets
+
+check-grade-150: $(GRADE_150_TESTS:%=$(GRADE_150)/%.log)
+	$(foreach test,$(GRADE_150_TESTS),$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/$(test).log --test $(test) \
+	  --line "core 6667 ps" --line "from $(SOURCE_PREFIX)$(CASES)/grade_150/$(test)" && ) true
+
+$(GRADE_150)/%.log: FORCE
+	@mkdir -p $(GRADE_150)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=$* +period_ns=$(GRADE_150_PERIOD) +case_root=$(SOURCE_PREFIX)$(CASES)/grade_150/)

@@ -927,6 +927,29 @@ def check_folder(folder):
     return problems
 
 
+def tuned_constants():
+    """The searched constants as the current grade's case files hold them."""
+    def load(name):
+        return model.load_case(os.path.join(CASES_DIR, name))
+
+    def cycle(time_ps):
+        return (time_ps - CORE_FIRST_EDGE) // CORE_PERIOD
+
+    writes = {write["address"]: write["data"] for write in load("resync")["registers"][4:7]}
+    release = load("resets")["resets"]["core_rst_n"][1]
+    return {
+        "contention close": cycle(load("contention")["rx_window"]["changes"][0][0]),
+        "window slip request": cycle(load("window")["rx_window"]["changes"][0][0]) - 2,
+        "rollover delay": load("rollover")["lanes"][2]["analog"]["delay"],
+        "resync locked writes": (writes[model.AHB_EPOCH_LEN], writes[model.AHB_EPOCH_LOAD],
+                                 writes[model.AHB_SKEW_LIMIT]),
+        "resets core release": cycle(release[1]),
+        "resets core reset cycles": cycle(release[1]) - cycle(release[0]),
+        "window held closure": cycle(load("window")["rx_window"]["changes"][8][0]),
+        "run cycles": {name: load(name)["run_cycles"] for name in sorted(CHECKS)},
+    }
+
+
 # writing
 
 BUILDER_SCRIPTS = {
@@ -1004,12 +1027,18 @@ def main():
     parser.add_argument("--all", action="store_true",
                         help="also write the stimulus and expected output, and check each case's decision")
     parser.add_argument("--check", nargs="+", metavar="FOLDER", help="only check the decisions of these case folders")
+    parser.add_argument("--constants", action="store_true", help="list the grade's searched constants")
     arguments = parser.parse_args()
     sys.modules.setdefault("cases", sys.modules[__name__])
     use_grade(arguments.grade)
     lost = 0
     try:
-        if arguments.check:
+        if arguments.constants:
+            for key, value in tuned_constants().items():
+                print(f"{key}: {value}")
+            rollover()
+            print(f"rollover delays that give the decision: {ROLLOVER_RANGE[GRADE]}")
+        elif arguments.check:
             for folder in arguments.check:
                 problems = check_folder(folder)
                 lost += bool(problems)
