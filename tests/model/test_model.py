@@ -542,7 +542,7 @@ def main():
     for name, item in globals().items():
         if name.startswith("test_") and callable(item):
             if "grade" in inspect.signature(item).parameters:
-                tests += [(f"{name}[{grade}]", lambda item=item, grade=grade: item(grade)) for grade in GRADES]
+                tests += [(f"{name} [{grade}]", lambda item=item, grade=grade: item(grade)) for grade in GRADES]
             else:
                 tests.append((name, item))
     for name, test in tests:
