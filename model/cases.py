@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes case.json of the generated test cases."""
+"""Writes the compared test cases at each speed grade and checks that each keeps its decision."""
 
 import argparse
 import contextlib
