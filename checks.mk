@@ -893,7 +893,7 @@ check-antenna-strict-faults: $(ANTENNA)/strict.drc
 	$(call expect_failure,antenna_long_input,$(call antenna_strict,$(ANTENNA)/bad.gds,antenna_bad,bad))
 	grep -q "^FAIL antenna: 14 antenna violations" $(CHECKS)/faults/antenna_long_input.log
 
-.PHONY: cases check-grade-150
+.PHONY: cases check-grade-150 check-grade-150-faults
 
 # Both case roots regenerated from the model, each case checked for its
 # decision. Run it again after a change of the model.
@@ -914,3 +914,10 @@ check-grade-150: $(GRADE_150_TESTS:%=$(GRADE_150)/%.log)
 $(GRADE_150)/%.log: FORCE
 	@mkdir -p $(GRADE_150)
 	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=$* +period_ns=$(GRADE_150_PERIOD) +case_root=$(SOURCE_PREFIX)$(CASES)/grade_150/)
+
+# a run of the 133 MHz workload case must fail the verdict of the 150 MHz runs
+check-grade-150-faults:
+	@mkdir -p $(CHECKS)/faults $(GRADE_150)/bad
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(GRADE_150)/bad/workload.log,+test=workload $(CASE_ROOT_ARG))
+	$(call expect_failure,grade_150_root,$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/bad/workload.log --test workload \
+	  --line "core 6667 ps" --line "from $(SOURCE_PREFIX)$(CASES)/grade_150/workload")
