@@ -1055,7 +1055,7 @@ def main():
         print(f"FAIL {error}")
         return 1
     if lost:
-        print(f"FAIL {lost} case(s) lost their decision at grade {arguments.grade}")
+        print(f"FAIL {lost} case(s) lost their decision")
         return 1
     return 0
 

@@ -469,8 +469,9 @@ def test_decisions(grade):
         assert not problems, f"{name} at grade {grade}: {problems}"
 
 
-# Copies of cases whose tuned constant is one step off. Each must lose its
-# decision, so that the generator's check is seen to fail.
+# Copies of cases with a searched constant about one cycle off, and a locked
+# EPOCH_LOAD equal to the held one. Each must lose its decision, so that the
+# generator's check is seen to fail with the case's own problem.
 def shift_close(case, period):
     case["rx_window"]["changes"][0][0] += period
 
@@ -480,7 +481,7 @@ def shift_release(case, period):
 
 
 def shift_delay(case, period):
-    case["lanes"][2]["analog"]["delay"] = round(case["lanes"][2]["analog"]["delay"] + 2e-4, 5)
+    case["lanes"][2]["analog"]["delay"] = round(case["lanes"][2]["analog"]["delay"] + 5e-5, 5)
 
 
 def shift_load(case, period):
@@ -489,14 +490,20 @@ def shift_load(case, period):
             write["data"] = cases.RESYNC_LOAD
 
 
-PLANTED = [("150", "contention", shift_close), ("150", "window", shift_close), ("150", "rollover", shift_delay),
-           ("150", "resets", shift_release), ("150", "resync", shift_load), ("133", "contention", shift_close)]
+PLANTED = [
+    ("150", "contention", shift_close, "lane 3 must wait for the opening"),
+    ("150", "window", shift_close, "request at"),
+    ("150", "rollover", shift_delay, "does not meet the sync register"),
+    ("150", "resets", shift_release, "the counter restarts at"),
+    ("150", "resync", shift_load, "the locked writes move the rollovers"),
+    ("133", "contention", shift_close, "lane 3 must wait for the opening"),
+]
 
 
 def test_planted_cases_lose_their_decision():
     folder = tempfile.mkdtemp(prefix="rsmp_planted_")
     try:
-        for grade, name, shift in PLANTED:
+        for grade, name, shift, problem in PLANTED:
             work = os.path.join(folder, f"{name}_{grade}")
             os.makedirs(work)
             case = model.load_case(case_dir(name, grade))
@@ -507,7 +514,7 @@ def test_planted_cases_lose_their_decision():
             expect.generate(work)
             run = subprocess.run([sys.executable, os.path.join(ROOT, "model", "cases.py"), "--check", work],
                                  capture_output=True, text=True)
-            assert run.returncode == 1 and "lost their decision" in run.stdout, f"{name} at {grade}: {run.stdout}"
+            assert run.returncode == 1 and problem in run.stdout, f"{name} at {grade}: {run.stdout}"
     finally:
         shutil.rmtree(folder)
 
