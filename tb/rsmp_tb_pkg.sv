@@ -53,6 +53,51 @@ package rsmp_tb_pkg;
 
   localparam int ERROR_LIMIT = 100;
 
+  // the specification's periods, for a run that names none
+  localparam int SPEC_CORE_PERIOD_PS = 7500;
+  localparam int SPEC_HCLK_PERIOD_PS = 20000;
+
+  // a period plusarg given in ns, to the nearest ps
+  function automatic int period_plusarg(input string name, input int fallback_ps);
+    real period_ns;
+    if ($value$plusargs({name, "=%f"}, period_ns))
+      return int'(period_ns * 1000.0);
+    return fallback_ps;
+  endfunction
+
+  function automatic longint gcd(input longint a, input longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  function automatic longint lcm(input longint a, input longint b);
+    return a / gcd(a, b) * b;
+  endfunction
+
+  // Edges that come step_ps apart, the first offset_ps after an edge of a clock of period_ps: the number of
+  // steps to the first of them that lies at least clearance_ps from every edge of that clock, or -1 where
+  // none does. The offsets repeat within period_ps steps, so the search ends at any ratio of the periods.
+  function automatic int clear_edge_steps(input longint offset_ps, input longint step_ps, input longint period_ps,
+                                          input longint clearance_ps);
+    longint offset;
+    longint step;
+    if (period_ps <= 0 || clearance_ps < 0 || 2 * clearance_ps > period_ps)
+      return -1;
+    offset = (offset_ps % period_ps + period_ps) % period_ps;
+    step = (step_ps % period_ps + period_ps) % period_ps;
+    for (int k = 0; k < period_ps; k++) begin
+      if (offset >= clearance_ps && offset <= period_ps - clearance_ps)
+        return k;
+      offset = (offset + step) % period_ps;
+    end
+    return -1;
+  endfunction
+
   int error_count = 0;
 
   function automatic logic [11:0] lane_address(input int lane, input int word);
