@@ -38,6 +38,7 @@ module rsmp_tb;
   int         hclk_period_ps;
   int         hclk_first_ps;
   int         lane_period_ps [4];
+  int         lane_nominal_ps [4];
   int         lane_first_ps [4];
 
   logic       core_rst_n;
@@ -74,6 +75,8 @@ module rsmp_tb;
   // case and run
   logic [31:0] params [PARAM_DEPTH];
   logic [31:0] summary [SUMMARY_DEPTH];
+  logic        case_scaled;
+  int          case_core_ps;
   string       test;
   string       case_name;
   string       folder;
@@ -109,12 +112,14 @@ module rsmp_tb;
     core_clock_on = 1'b0;
     hclk_on = 1'b0;
     lane_clock_on = '0;
-    core_period_ps = 7500;
+    core_period_ps = SPEC_CORE_PERIOD_PS;
     core_first_ps = 0;
-    hclk_period_ps = 20000;
+    hclk_period_ps = SPEC_HCLK_PERIOD_PS;
     hclk_first_ps = 0;
+    case_scaled = 1'b0;
+    case_core_ps = SPEC_CORE_PERIOD_PS;
     for (int k = 0; k < 4; k++) begin
-      lane_period_ps[k] = 7500;
+      lane_period_ps[k] = SPEC_CORE_PERIOD_PS;
       lane_first_ps[k] = 0;
       lane_reset_cycles[k] = 0;
     end
@@ -409,11 +414,30 @@ module rsmp_tb;
     return param(3) / 2;
   endfunction
 
+  // tests that compare no vector take only the stimulus of their case
+  function automatic logic stimulus_only(input string name);
+    case (name)
+      "ahb", "crossing", "xcheck", "irqmask", "lock": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // A case taken as stimulus alone runs at the periods of the plusargs, so its times after its first core
+  // edge are scaled with the core period, and each event stays in its core cycle.
+  function automatic longint case_time_ps(input longint time_ps);
+    longint pivot_ps;
+    pivot_ps = longint'(param(5));
+    if (!case_scaled || time_ps <= pivot_ps)
+      return time_ps;
+    return pivot_ps + ((time_ps - pivot_ps) * core_period_ps + case_core_ps / 2) / case_core_ps;
+  endfunction
+
   task automatic load_case(input string name);
     real period_ns;
     string case_root;
     string path;
     int shift_ps;
+    int given_ps;
 
     // a patched copy of the repository names its own case folder
     case_root = "tests/cases/";
@@ -445,10 +469,28 @@ module rsmp_tb;
       if ($value$plusargs($sformatf("lane%0d_phase_ps=%%d", k), shift_ps))
         lane_first_ps[k] += shift_ps;
 
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      if (period_ns * 1000.0 > core_period_ps * 1.01 || period_ns * 1000.0 < core_period_ps * 0.99)
-        report_error($sformatf("core period %0.3f ns differs from the case's %0d ps", period_ns, core_period_ps));
-      core_period_ps = int'(period_ns * 1000.0);
+    // A compared case runs at its own periods, which the plusargs must match. A case taken as stimulus runs
+    // at the plusargs' core and hclk periods, with each lane's period scaled from the case's core period.
+    case_core_ps = core_period_ps;
+    case_scaled = 1'b0;
+    if (stimulus_only(test)) begin
+      core_period_ps = period_plusarg("period_ns", core_period_ps);
+      hclk_period_ps = period_plusarg("hclk_period_ns", hclk_period_ps);
+      case_scaled = core_period_ps != case_core_ps;
+    end else begin
+      if ($value$plusargs("period_ns=%f", period_ns)) begin
+        if (period_ns * 1000.0 > core_period_ps * 1.01 || period_ns * 1000.0 < core_period_ps * 0.99)
+          report_error($sformatf("core period %0.3f ns differs from the case's %0d ps", period_ns, core_period_ps));
+        core_period_ps = int'(period_ns * 1000.0);
+      end
+      given_ps = period_plusarg("hclk_period_ns", hclk_period_ps);
+      if (given_ps != hclk_period_ps)
+        report_error($sformatf("hclk period %0d ps differs from the case's %0d ps", given_ps, hclk_period_ps));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (case_scaled)
+        lane_period_ps[k] = int'((longint'(lane_period_ps[k]) * core_period_ps + case_core_ps / 2) / case_core_ps);
+      lane_nominal_ps[k] = lane_period_ps[k];
     end
 
     path = {folder, "/lane0.hex"};
@@ -474,6 +516,9 @@ module rsmp_tb;
              lane_period_ps[3], param(9), has_expect ? "yes" : "no");
     $display("first edges: core %0d ps, hclk %0d ps, lanes %0d %0d %0d %0d ps", core_first_ps, hclk_first_ps,
              lane_first_ps[0], lane_first_ps[1], lane_first_ps[2], lane_first_ps[3]);
+    if (case_scaled)
+      $display("case %s taken as stimulus at core %0d ps and hclk %0d ps, its core period %0d ps", name,
+               core_period_ps, hclk_period_ps, case_core_ps);
   endtask
 
   // events of the case
@@ -516,7 +561,7 @@ module rsmp_tb;
 
     base = param(10);
     for (int e = 0; e < param(9); e++) begin
-      time_ps = case_start_ps + longint'(params[base + 4 * e]);
+      time_ps = case_start_ps + case_time_ps(longint'(params[base + 4 * e]));
       kind = param(base + 4 * e + 1);
       first = param(base + 4 * e + 2);
       second = param(base + 4 * e + 3);
@@ -551,7 +596,7 @@ module rsmp_tb;
       fork
         automatic int lane = k;
         begin
-          wait_until_ps(case_start_ps + longint'(params[18 + 4 * lane]));
+          wait_until_ps(case_start_ps + case_time_ps(longint'(params[18 + 4 * lane])));
           lane_started[lane] = 1'b1;
         end
       join_none
@@ -602,7 +647,7 @@ module rsmp_tb;
     for (int e = 0; e < param(9); e++)
       if (param(base + 4 * e + 1) == EVENT_WINDOW && param(base + 4 * e + 2) == level) begin
         if (seen == n)
-          return case_start_ps + longint'(params[base + 4 * e]);
+          return case_start_ps + case_time_ps(longint'(params[base + 4 * e]));
         seen++;
       end
     return -1;
@@ -618,13 +663,42 @@ module rsmp_tb;
       if (param(base + 4 * e + 1) == EVENT_RESET && param(base + 4 * e + 2) == which
           && param(base + 4 * e + 3) == level) begin
         if (seen == n)
-          return case_start_ps + longint'(params[base + 4 * e]);
+          return case_start_ps + case_time_ps(longint'(params[base + 4 * e]));
         seen++;
       end
     return -1;
   endfunction
 
   // checks in every run
+
+  // The core and hclk periods driven, between the first two rising edges of each, must be those that
+  // +period_ns and +hclk_period_ns give.
+  task automatic measure_period(input string clock, input string plusarg);
+    longint first_ps;
+    int measured_ps;
+    int given_ps;
+    if (clock == "core")
+      @(posedge core_clk);
+    else
+      @(posedge hclk);
+    first_ps = now_ps();
+    if (clock == "core")
+      @(posedge core_clk);
+    else
+      @(posedge hclk);
+    measured_ps = int'(now_ps() - first_ps);
+    given_ps = period_plusarg(plusarg, -1);
+    $display("%s period %0d ps as driven, +%s %0s", clock, measured_ps, plusarg,
+             given_ps < 0 ? "not given" : $sformatf("%0d ps", given_ps));
+    if (given_ps >= 0 && measured_ps != given_ps)
+      report_error($sformatf("%s period %0d ps as driven, +%s gives %0d ps", clock, measured_ps, plusarg, given_ps));
+  endtask
+
+  initial
+    fork
+      measure_period("core", "period_ns");
+      measure_period("hclk", "hclk_period_ns");
+    join_none
 
   always @(posedge core_clk) begin
     window_low_cycles = rx_window ? 0 : window_low_cycles + 1;
@@ -1786,13 +1860,14 @@ module rsmp_tb;
     wait_core_edge(run_cycles);
   endtask
 
-  // A second case in the same run starts from stopped clocks at a multiple of CASE_ALIGN_PS, where the core
-  // clock and hclk stand as at time 0, so its events and first edges keep their times. The first case's
-  // vectors and samples near search jumps are judged before it.
-  localparam longint CASE_ALIGN_PS = 60000;
+  // A second case in the same run starts from stopped clocks at a multiple of both the core and the hclk
+  // period (60 ns at 7.5 and 20 ns), where the two clocks stand as at time 0, so its events and first edges
+  // keep their times. The first case's vectors and samples near search jumps are judged before it. The stop
+  // is a pause with every clock low, whatever the periods.
   localparam int CLOCK_STOP_NS = 100;
 
   task automatic restart_case(input string name);
+    longint align_ps;
     u_monitor.finish();
     core_clock_on = 1'b0;
     hclk_on = 1'b0;
@@ -1802,7 +1877,8 @@ module rsmp_tb;
     lane_enabled = '1;
     lane_dropping = '0;
     core_cycle = -1;
-    case_start_ps = (now_ps() / CASE_ALIGN_PS + 1) * CASE_ALIGN_PS;
+    align_ps = lcm(core_period_ps, hclk_period_ps);
+    case_start_ps = (now_ps() / align_ps + 1) * align_ps;
     $display("[%0t] case %s starts at %0d ps", $realtime, name, case_start_ps);
     load_case(name);
   endtask
@@ -1824,7 +1900,10 @@ module rsmp_tb;
   // is placed from the read's own edge, late_cycles core cycles later, so any clock phases serve. Either
   // synchronizer can take its change one edge late, which moves the read one cycle later or the fall one
   // cycle later, so the cycle read is judged from the latencies that the bench model of the synchronizer
-  // reports. With the design's own synchronizer both are nominal.
+  // reports. With the design's own synchronizer both are nominal. The hclk edge of the toggle is the first
+  // that lies EDGE_CLEARANCE_PS clear of every core edge, which the search finds at any ratio of the periods
+  // where one exists, or fails plainly. The clearance is a margin of the synchronizer's sampling, not a share
+  // of a period.
   localparam longint EDGE_CLEARANCE_PS = 200;
 
   longint core_edge_last_ps = -1;
@@ -1840,20 +1919,23 @@ module rsmp_tb;
     logic fall_late;
     logic [31:0] unused;
     ahb_result_t result;
-    int tries;
+    int steps;
 
     rx_window = 1'b1;
     wait_core_cycles(20);
     ahb_take();
-    tries = 0;
-    do begin
+    @(posedge hclk);
+    toggle_ps = now_ps() + longint'(hclk_period_ps);
+    steps = clear_edge_steps(toggle_ps - core_edge_last_ps, hclk_period_ps, core_period_ps, EDGE_CLEARANCE_PS);
+    if (steps < 0)
+      report_error($sformatf("no hclk edge lies %0d ps clear of the core edges at hclk %0d ps and core %0d ps, so the read at the closure has no place",
+                             EDGE_CLEARANCE_PS, hclk_period_ps, core_period_ps));
+    repeat (steps > 0 ? steps : 0)
       @(posedge hclk);
-      toggle_ps = now_ps() + longint'(hclk_period_ps);
-      offset_ps = (toggle_ps - core_edge_last_ps) % longint'(core_period_ps);
-      tries++;
-    end while ((offset_ps < EDGE_CLEARANCE_PS || offset_ps > core_period_ps - EDGE_CLEARANCE_PS) && tries < 3);
-    if (offset_ps < EDGE_CLEARANCE_PS || offset_ps > core_period_ps - EDGE_CLEARANCE_PS)
-      report_error("no hclk edge clear of the core edges for the read at the closure");
+    toggle_ps = now_ps() + longint'(hclk_period_ps);
+    offset_ps = (toggle_ps - core_edge_last_ps) % longint'(core_period_ps);
+    if (steps >= 0 && (offset_ps < EDGE_CLEARANCE_PS || offset_ps > core_period_ps - EDGE_CLEARANCE_PS))
+      report_error($sformatf("the hclk edge found for the read at the closure lies %0d ps after a core edge", offset_ps));
     fall_ps = toggle_ps + late_cycles * longint'(core_period_ps);
     fork
       begin
@@ -2234,26 +2316,32 @@ module rsmp_tb;
         report_error($sformatf("lane %0d has no marker left to move", k));
   endtask
 
-  // Each lane runs at one and a half times its rate until its overflow is read, then sends nothing for the
-  // samples it gained, so that its markers lead the rollover by as much as before and it can acquire again.
-  localparam int FAST_PERIOD_PS = 5000;
+  // Each lane runs at one and a half times the core rate until its overflow is read, then sends nothing for
+  // the samples it gained, so that its markers lead the rollover by as much as before and it can acquire again.
   localparam int OVERFLOW_LIMIT_CYCLES = 3000;
+
+  // two thirds of a period, to the nearest ps (5,000 ps at 7.5 ns)
+  function automatic int fast_period(input int period_ps);
+    return (2 * period_ps + 1) / 3;
+  endfunction
 
   task automatic overflow_lanes();
     logic [31:0] status;
     logic [3:0] seen;
     int fast_edges [4];
+    int fast_ps;
     longint start;
 
+    fast_ps = fast_period(core_period_ps);
     for (int k = 0; k < 4; k++) begin
       fast_edges[k] = 0;
-      lane_period_ps[k] = FAST_PERIOD_PS;
+      lane_period_ps[k] = fast_ps;
     end
     fork
       for (int k = 0; k < 4; k++)
         fork
           automatic int lane = k;
-          while (lane_period_ps[lane] == FAST_PERIOD_PS) begin
+          while (lane_period_ps[lane] == fast_ps) begin
             lane_edge(lane);
             fast_edges[lane]++;
           end
@@ -2267,14 +2355,14 @@ module rsmp_tb;
       for (int k = 0; k < 4; k++)
         if (status[STATUS_OVERFLOW + k] && !seen[k]) begin
           seen[k] = 1'b1;
-          lane_period_ps[k] = param(16 + 4 * k);
+          lane_period_ps[k] = lane_nominal_ps[k];
           fork
             automatic int lane = k;
             begin
               lane_edge(lane);
               #1ns;
               lane_enabled[lane] = 1'b0;
-              repeat (fast_edges[lane] * (param(16 + 4 * lane) - FAST_PERIOD_PS) / param(16 + 4 * lane))
+              repeat (fast_edges[lane] * (lane_nominal_ps[lane] - fast_ps) / lane_nominal_ps[lane])
                 lane_edge(lane);
               #1ns;
               lane_enabled[lane] = 1'b1;
@@ -2283,7 +2371,7 @@ module rsmp_tb;
         end
     end
     for (int k = 0; k < 4; k++)
-      lane_period_ps[k] = param(16 + 4 * k);
+      lane_period_ps[k] = lane_nominal_ps[k];
     $display("[%0t] overflows seen %b after %0d cycles, fast lane edges %0d %0d %0d %0d", $realtime, seen,
              core_cycle - start, fast_edges[0], fast_edges[1], fast_edges[2], fast_edges[3]);
     wait (lane_enabled === 4'hf);
@@ -2635,10 +2723,10 @@ module rsmp_tb;
   localparam logic [31:0] LOOP_MASK = 32'h0000_1f0f;
 
   // Every lane starves until it underflows and floods until it overflows, so that each clear has a count
-  // to clear. A flood runs the lane clock at LOCK_FLOOD_PERIOD_PS, which takes the fill past 500, and then
-  // sends nothing for the samples it gained, so that the markers keep their lead on the rollovers.
+  // to clear. A flood runs the lane clock at two thirds of the core period for LOCK_FLOOD_EDGES edges, which
+  // gains 280 samples and takes the fill past 500, and then sends nothing for the samples it gained, so that
+  // the markers keep their lead on the rollovers.
   localparam int LOCK_STARVE_EDGES = 600;
-  localparam int LOCK_FLOOD_PERIOD_PS = 5000;
   localparam int LOCK_FLOOD_EDGES = 840;
 
   task automatic lock_starve(input int lane);
@@ -2653,12 +2741,14 @@ module rsmp_tb;
 
   task automatic lock_flood(input int lane);
     int period;
+    int flood_ps;
     int gain;
     period = lane_period_ps[lane];
-    gain = (LOCK_FLOOD_EDGES * (period - LOCK_FLOOD_PERIOD_PS) + period / 2) / period;
+    flood_ps = fast_period(core_period_ps);
+    gain = (LOCK_FLOOD_EDGES * (period - flood_ps) + period / 2) / period;
     lane_edge(lane);
     #1ns;
-    lane_period_ps[lane] = LOCK_FLOOD_PERIOD_PS;
+    lane_period_ps[lane] = flood_ps;
     repeat (LOCK_FLOOD_EDGES)
       lane_edge(lane);
     #1ns;
