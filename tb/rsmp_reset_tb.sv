@@ -31,10 +31,12 @@ module rsmp_reset_tb;
   localparam logic [31:0] LOAD_VALUE = 32'h0000_00ab;
   localparam logic [31:0] LOOP_RESET = 32'h0000_0e04;
 
-  localparam int CORE_PERIOD_PS = 7500;
   localparam int CORE_FIRST_PS = 5000;
-  localparam int HCLK_PERIOD_PS = 20000;
-  localparam int LANE_PERIOD_PS = 7500;
+
+  // an hclk edge that starts a case lies this far from every core edge where the clocks repeat only after many
+  // hclk cycles; a margin of the synchronizers' sampling, not a share of a period
+  localparam int PATTERN_EDGES_MAX = 16;
+  localparam longint EDGE_CLEARANCE_PS = 200;
 
   // the pilot and the markers repeat every 1000 samples at the core rate
   localparam int REWIND_SAMPLES = 20000;
@@ -46,6 +48,10 @@ module rsmp_reset_tb;
   logic       hclk;
   logic [3:0] lane_clk;
   logic       clocks_on;
+  int         core_period_ps;
+  int         hclk_period_ps;
+  int         lane_nominal_ps;
+  int         pattern_edges;
   int         hclk_first_ps;
   int         lane_first_ps [4];
   int         lane_period_ps [4];
@@ -99,22 +105,20 @@ module rsmp_reset_tb;
     started = 1'b0;
     run_over = 1'b0;
     hclk_first_ps = 0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++)
       lane_first_ps[k] = 0;
-      lane_period_ps[k] = LANE_PERIOD_PS;
-    end
   end
 
   rsmp_clock u_core_clock (
     .enable        (clocks_on),
-    .period_ps     (CORE_PERIOD_PS),
+    .period_ps     (core_period_ps),
     .first_edge_ps (CORE_FIRST_PS),
     .clk           (core_clk)
   );
 
   rsmp_clock u_hclk_clock (
     .enable        (clocks_on),
-    .period_ps     (HCLK_PERIOD_PS),
+    .period_ps     (hclk_period_ps),
     .first_edge_ps (hclk_first_ps),
     .clk           (hclk)
   );
@@ -335,17 +339,31 @@ module rsmp_reset_tb;
     return longint'($realtime / 1ps);
   endfunction
 
-  // every case starts on the same edge of the 60 ns pattern that all clocks repeat
+  // Every case starts on the same edge of the pattern that all clocks repeat (60 ns at 7.5 and 20 ns). Where
+  // that pattern spans more than PATTERN_EDGES_MAX hclk cycles, a case starts on the next hclk edge that lies
+  // EDGE_CLEARANCE_PS clear of every core edge, and the run fails where no such edge exists.
   task automatic align_hclk(output longint edge_ps);
-    do begin
+    int steps;
+    if (pattern_edges <= PATTERN_EDGES_MAX) begin
+      do begin
+        @(posedge hclk);
+        edge_ps = now_ps();
+      end while ((edge_ps - hclk_first_ps) / hclk_period_ps % pattern_edges != 0);
+    end else begin
       @(posedge hclk);
+      steps = clear_edge_steps(now_ps() - CORE_FIRST_PS, hclk_period_ps, core_period_ps, EDGE_CLEARANCE_PS);
+      if (steps < 0)
+        report_error($sformatf("no hclk edge lies %0d ps clear of the core edges at hclk %0d ps and core %0d ps",
+                               EDGE_CLEARANCE_PS, hclk_period_ps, core_period_ps));
+      repeat (steps > 0 ? steps : 0)
+        @(posedge hclk);
       edge_ps = now_ps();
-    end while ((edge_ps - hclk_first_ps) / HCLK_PERIOD_PS % 3 != 0);
+    end
     #1ns;
   endtask
 
   function automatic int edges_since(input longint edge_ps);
-    return int'((bus_edge_ps - edge_ps + HCLK_PERIOD_PS / 2) / HCLK_PERIOD_PS);
+    return int'((bus_edge_ps - edge_ps + hclk_period_ps / 2) / hclk_period_ps);
   endfunction
 
   // resets: asserted at once, released 1 ns after the minimum number of rising edges
@@ -794,12 +812,22 @@ module rsmp_reset_tb;
         report_error("the bench needs a time precision of 1 ps");
     end
 
+    // periods from the plusargs, the specification's by default
+    core_period_ps = period_plusarg("period_ns", SPEC_CORE_PERIOD_PS);
+    lane_nominal_ps = period_plusarg("lane_period_ns", core_period_ps);
+    hclk_period_ps = period_plusarg("hclk_period_ns", SPEC_HCLK_PERIOD_PS);
+    for (int k = 0; k < 4; k++)
+      lane_period_ps[k] = lane_nominal_ps;
+    pattern_edges = int'(lcm(lcm(core_period_ps, lane_nominal_ps), hclk_period_ps) / hclk_period_ps);
+    $display("clock periods: core %0d ps, lanes %0d ps, hclk %0d ps, pattern of %0d hclk cycles", core_period_ps,
+             lane_nominal_ps, hclk_period_ps, pattern_edges);
+
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    hclk_first_ps = $urandom_range(HCLK_PERIOD_PS - 1);
+    hclk_first_ps = $urandom_range(hclk_period_ps - 1);
     for (int k = 0; k < 4; k++)
-      lane_first_ps[k] = $urandom_range(LANE_PERIOD_PS - 1);
+      lane_first_ps[k] = $urandom_range(lane_nominal_ps - 1);
     $display("seed %0d: hclk first edge %0d ps, lane first edges %0d %0d %0d %0d ps", seed, hclk_first_ps,
              lane_first_ps[0], lane_first_ps[1], lane_first_ps[2], lane_first_ps[3]);
 
