@@ -7,11 +7,8 @@ module rsmp_meet_tb;
   localparam int LANE_RESET_MIN = 8;
   localparam int AHB_RESET_MIN = 4;
 
-  localparam int CORE_PERIOD_PS = 7500;
   localparam int CORE_FIRST_PS = 5000;
-  localparam int HCLK_PERIOD_PS = 20000;
   localparam int HCLK_FIRST_PS = 2000;
-  localparam int LANE_PERIOD_PS = 7500;
 
   // the core half takes a request on the third core edge after its toggle changes and acts on the fourth
   localparam int ACCESS_EDGES = 4;
@@ -30,6 +27,9 @@ module rsmp_meet_tb;
   logic       hclk;
   logic [3:0] lane_clk;
   logic       clocks_on;
+  int         core_period_ps;
+  int         hclk_period_ps;
+  int         lane_nominal_ps;
   int         lane_first_ps [4];
   int         lane_period_ps [4];
 
@@ -85,12 +85,17 @@ module rsmp_meet_tb;
     epoch_length = 1000;
     run_over = 1'b0;
     lane_first_ps = '{1300, 3100, 4900, 6400};
-    lane_period_ps = '{LANE_PERIOD_PS, LANE_PERIOD_PS, LANE_PERIOD_PS, LANE_PERIOD_PS};
+
+    // periods from the plusargs, the specification's by default
+    core_period_ps = period_plusarg("period_ns", SPEC_CORE_PERIOD_PS);
+    lane_nominal_ps = period_plusarg("lane_period_ns", core_period_ps);
+    hclk_period_ps = period_plusarg("hclk_period_ns", SPEC_HCLK_PERIOD_PS);
+    lane_period_ps = '{default: lane_nominal_ps};
   end
 
   rsmp_clock u_core_clock (
     .enable        (clocks_on),
-    .period_ps     (CORE_PERIOD_PS),
+    .period_ps     (core_period_ps),
     .first_edge_ps (CORE_FIRST_PS),
     .clk           (core_clk)
   );
@@ -107,9 +112,9 @@ module rsmp_meet_tb;
     forever begin
       hclk = 1'b1;
       hclk_rise_ps = now_ps();
-      #(HCLK_PERIOD_PS / 2 * 1ps);
+      #(hclk_period_ps / 2 * 1ps);
       hclk = 1'b0;
-      next_ps = hclk_rise_ps + HCLK_PERIOD_PS;
+      next_ps = hclk_rise_ps + hclk_period_ps;
       if (hclk_hold_ps > next_ps)
         next_ps = hclk_hold_ps;
       wait_until_ps(next_ps);
@@ -259,7 +264,7 @@ module rsmp_meet_tb;
 
   // edge n is the one after which core_cycle reads n, and cycle n follows it
   function automatic longint core_edge_ps(input longint edge_index);
-    return longint'(CORE_FIRST_PS) + edge_index * longint'(CORE_PERIOD_PS);
+    return longint'(CORE_FIRST_PS) + edge_index * longint'(core_period_ps);
   endfunction
 
   // register access
@@ -291,11 +296,11 @@ module rsmp_meet_tb;
     longint phase_ps;
     ahb_result_t result;
 
-    toggle_ps = core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2;
-    address_ps = write ? toggle_ps - HCLK_PERIOD_PS : toggle_ps;
+    toggle_ps = core_edge_ps(target - ACCESS_EDGES) + core_period_ps / 2;
+    address_ps = write ? toggle_ps - hclk_period_ps : toggle_ps;
     @(posedge hclk);
     #1ns;
-    if (address_ps < hclk_rise_ps + HCLK_PERIOD_PS)
+    if (address_ps < hclk_rise_ps + hclk_period_ps)
       report_error($sformatf("access to 0x%03h on core edge %0d placed too late", address, target));
     hclk_hold_ps = address_ps;
     fork
@@ -701,16 +706,20 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
-  // Lane 1 floods from FLOOD_START lane cycles after a marker. Its clock runs at FLOOD_PERIOD_PS for
-  // FLOOD_EDGES cycles, which takes its fill past 500 and gains FLOOD_GAIN samples, and it then sends nothing
-  // for FLOOD_GAIN cycles at its own period, so that its stream and its next marker are where they would have
-  // been. FLOOD_EDGES is a multiple of three, so the fast cycles end on the lane's own clock grid.
+  // Lane 1 floods from FLOOD_START lane cycles after a marker. Its clock runs at flood_period_ps, two thirds
+  // of its own period, for FLOOD_EDGES cycles, which takes its fill past 500 and gains flood_gain samples (280),
+  // and it then sends nothing for flood_gain cycles at its own period, so that its stream and its next marker
+  // are where they would have been. FLOOD_EDGES is a multiple of three, so at a period divisible by three the
+  // fast cycles end on the lane's own clock grid. At other periods the first cycle after them is shortened
+  // by flood_error_ps, the rounding of the fast period, to bring the lane back onto its grid.
   localparam int FLOOD_LANE = 1;
   localparam int FLOOD_START = 100;
-  localparam int FLOOD_PERIOD_PS = 5000;
   localparam int FLOOD_EDGES = 840;
-  localparam int FLOOD_GAIN = FLOOD_EDGES * (LANE_PERIOD_PS - FLOOD_PERIOD_PS) / LANE_PERIOD_PS;
   localparam int FLOOD_END = FLOOD_START + FLOOD_EDGES + 20;
+
+  int flood_period_ps;
+  int flood_gain;
+  int flood_error_ps;
 
   task automatic flood_start(output longint marker);
     logic [31:0] data;
@@ -722,13 +731,16 @@ module rsmp_meet_tb;
         repeat (FLOOD_START)
           lane_edge(FLOOD_LANE);
         #1ns;
-        lane_period_ps[FLOOD_LANE] = FLOOD_PERIOD_PS;
+        lane_period_ps[FLOOD_LANE] = flood_period_ps;
         repeat (FLOOD_EDGES)
           lane_edge(FLOOD_LANE);
         #1ns;
-        lane_period_ps[FLOOD_LANE] = LANE_PERIOD_PS;
+        lane_period_ps[FLOOD_LANE] = lane_nominal_ps - flood_error_ps;
         lane_sending[FLOOD_LANE] = 1'b0;
-        repeat (FLOOD_GAIN)
+        lane_edge(FLOOD_LANE);
+        #1ns;
+        lane_period_ps[FLOOD_LANE] = lane_nominal_ps;
+        repeat (flood_gain - 1)
           lane_edge(FLOOD_LANE);
         #1ns;
         lane_sending[FLOOD_LANE] = 1'b1;
@@ -884,8 +896,8 @@ module rsmp_meet_tb;
     longint unused;
 
     wait_marker(0, unused);
-    marker_ps = now_ps() + 1000 * longint'(LANE_PERIOD_PS);
-    seen = (marker_ps + LANE_PERIOD_PS - CORE_FIRST_PS) / CORE_PERIOD_PS + 2;
+    marker_ps = now_ps() + 1000 * longint'(lane_nominal_ps);
+    seen = (marker_ps + lane_nominal_ps - CORE_FIRST_PS) / core_period_ps + 2;
     strobe_edge = seen - RESYNC_TO_RECORD - early;
     map_counter();
     reg_write(ADDR_EPOCH_LOAD, {20'h0, 12'((count_of(strobe_edge) + 1) % epoch_length)});
@@ -1098,6 +1110,15 @@ module rsmp_meet_tb;
       irq_after_edge.push_back(irq);
     end
 
+  // Each edge is recorded 1 ns after it, so at some phases the fourth hclk edge after a change is not yet
+  // recorded when the check begins. More edges are waited for until one is recorded at or after until_ps.
+  task automatic wait_recorded(input longint until_ps);
+    while (irq_edge_ps.size() == 0 || irq_edge_ps[$] < until_ps) begin
+      @(posedge hclk);
+      #2ns;
+    end
+  endtask
+
   task automatic record_irq();
     irq_edge_ps = {};
     irq_after_edge = {};
@@ -1107,7 +1128,8 @@ module rsmp_meet_tb;
   // The interrupt level register starts at start and toggles on each of the given core edges. irq keeps the
   // old level after the first hclk edge that follows a change and has the new one after the second. The
   // third is allowed only where the synchronizer's first stage can miss the change, that is where the first
-  // hclk edge comes less than SYNC_MISS_PS after it, so only there may the second edge show either.
+  // hclk edge comes less than SYNC_MISS_PS after it, so only there may the second edge show either. That
+  // margin belongs to the synchronizer and does not follow the clock periods.
   localparam int SYNC_MISS_PS = 1000;
 
   task automatic check_irq(input string what, input logic start, input longint changes [$]);
@@ -1142,7 +1164,7 @@ module rsmp_meet_tb;
                                irq_edge_ps[i], expected));
     end
     if (changes.size() > 0 && irq_edge_ps.size() > 0
-        && irq_edge_ps[$] < core_edge_ps(changes[$]) + 3 * HCLK_PERIOD_PS)
+        && irq_edge_ps[$] < core_edge_ps(changes[$]) + 3 * hclk_period_ps)
       report_error($sformatf("%s: irq recorded for too few hclk edges after the last change", what));
   endtask
 
@@ -1190,15 +1212,35 @@ module rsmp_meet_tb;
     endcase
   endfunction
 
-  task automatic hold_for_sample(input longint target, input int phase);
-    if (phase == SAMPLE_OWN)
+  // At some ratios of the periods, 20 and 6.667 ns among them, the free-running hclk edges after a toggle skip
+  // the cycle after the write's edge. The edge after the toggle is then held into the middle of that cycle.
+  function automatic logic free_edge_in_cycle(input longint from_ps, input longint cycle);
+    for (longint edge_ps = from_ps + hclk_period_ps; edge_ps < core_edge_ps(cycle + 1); edge_ps += hclk_period_ps)
+      if (edge_ps > core_edge_ps(cycle))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic hold_for_next(input longint target);
+    longint toggle_ps;
+    toggle_ps = core_edge_ps(target - ACCESS_EDGES) + core_period_ps / 2;
+    if (!free_edge_in_cycle(toggle_ps, target + 1))
       fork
-        hold_hclk_after(core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2,
-                        core_edge_ps(target) + CORE_PERIOD_PS / 2);
+        hold_hclk_after(toggle_ps, core_edge_ps(target + 1) + core_period_ps / 2);
+      join_none
+  endtask
+
+  task automatic hold_for_sample(input longint target, input int phase);
+    if (phase == SAMPLE_NEXT)
+      hold_for_next(target);
+    else if (phase == SAMPLE_OWN)
+      fork
+        hold_hclk_after(core_edge_ps(target - ACCESS_EDGES) + core_period_ps / 2,
+                        core_edge_ps(target) + core_period_ps / 2);
       join_none
     else if (phase == SAMPLE_TIGHT)
       fork
-        hold_hclk_after(core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2, core_edge_ps(target + 1) + TIGHT_PS);
+        hold_hclk_after(core_edge_ps(target - ACCESS_EDGES) + core_period_ps / 2, core_edge_ps(target + 1) + TIGHT_PS);
       join_none
   endtask
 
@@ -1541,6 +1583,7 @@ module rsmp_meet_tb;
       record_irq();
       wait_core_edge(flag_edge + 1);
       wait_hclk_cycles(4);
+      wait_recorded(core_edge_ps(flag_edge + 1) + 3 * hclk_period_ps);
       if (phase == SAMPLE_TIGHT)
         expect_sample(flag_edge, phase, what);
       changes = '{flag_edge + 1};
@@ -1570,8 +1613,8 @@ module rsmp_meet_tb;
   task automatic hclk_edge_at(input longint edge_ps);
     do
       @(posedge hclk);
-    while (now_ps() + 2 * HCLK_PERIOD_PS <= edge_ps);
-    if (now_ps() + HCLK_PERIOD_PS > edge_ps)
+    while (now_ps() + 2 * hclk_period_ps <= edge_ps);
+    if (now_ps() + hclk_period_ps > edge_ps)
       report_error($sformatf("hclk edge at %0d ps placed too late", edge_ps));
     hclk_hold_ps = edge_ps;
   endtask
@@ -1587,11 +1630,11 @@ module rsmp_meet_tb;
     logic [31:0] unused;
     ahb_result_t result;
 
-    toggle_ps = core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2;
-    address_ps = toggle_ps - HCLK_PERIOD_PS;
+    toggle_ps = core_edge_ps(target - ACCESS_EDGES) + core_period_ps / 2;
+    address_ps = toggle_ps - hclk_period_ps;
     @(posedge hclk);
     #1ns;
-    if (address_ps < hclk_rise_ps + HCLK_PERIOD_PS)
+    if (address_ps < hclk_rise_ps + hclk_period_ps)
       report_error($sformatf("write pair on core edge %0d placed too late", target));
     hclk_hold_ps = address_ps;
 
@@ -1608,8 +1651,8 @@ module rsmp_meet_tb;
       report_error($sformatf("first write of the pair to 0x%03h ended %s", first_address, result.name()));
 
     u_ahb.next_cycle();
-    toggle_ps = hclk_rise_ps + HCLK_PERIOD_PS;
-    second_target = (toggle_ps - CORE_FIRST_PS) / CORE_PERIOD_PS + ACCESS_EDGES;
+    toggle_ps = hclk_rise_ps + hclk_period_ps;
+    second_target = (toggle_ps - CORE_FIRST_PS) / core_period_ps + ACCESS_EDGES;
     u_ahb.idle_phase();
     u_ahb.hwdata = second_data;
     u_ahb.data_wait(unused, result);
@@ -1641,10 +1684,12 @@ module rsmp_meet_tb;
     expect_status(16'hffff, MISMATCH_FLAG, {what, ", before"});
 
     first = core_cycle + 30;
-    if (early_sample)
+    if (!early_sample)
+      hold_for_next(first);
+    else
       fork
-        hold_hclk_after(core_edge_ps(first - ACCESS_EDGES) + CORE_PERIOD_PS / 2,
-                        core_edge_ps(first) + CORE_PERIOD_PS / 2);
+        hold_hclk_after(core_edge_ps(first - ACCESS_EDGES) + core_period_ps / 2,
+                        core_edge_ps(first) + core_period_ps / 2);
       join_none
     record_irq();
     if (mask_first)
@@ -1935,7 +1980,7 @@ module rsmp_meet_tb;
 
   // address phase of a write placed to act on core edge target
   function automatic longint write_address_ps(input longint target);
-    return core_edge_ps(target - ACCESS_EDGES) + CORE_PERIOD_PS / 2 - HCLK_PERIOD_PS;
+    return core_edge_ps(target - ACCESS_EDGES) + core_period_ps / 2 - hclk_period_ps;
   endfunction
 
   // a write placed to act on core edge target, with the reset asserted 1 ns after edge target + offset
@@ -1950,7 +1995,7 @@ module rsmp_meet_tb;
     address_ps = write_address_ps(target);
     @(posedge hclk);
     #1ns;
-    if (address_ps < hclk_rise_ps + HCLK_PERIOD_PS)
+    if (address_ps < hclk_rise_ps + hclk_period_ps)
       report_error($sformatf("%s: write placed too late", what));
     hclk_hold_ps = address_ps;
     fork
@@ -2037,7 +2082,7 @@ module rsmp_meet_tb;
 
   // Each reset asserted 1 ns after every core edge from the cycle of a locked write's address phase to the
   // cycle after its data phase ends, so also while the request toggle is in the synchronizer. Core edges
-  // come every 7.5 ns, so every hclk cycle of the write holds at least two of the points. The data phase
+  // come at most 10 ns apart, so every hclk cycle of the write holds at least two of the points. The data phase
   // ends on the hclk edge found by a placed write without a reset, which every placed write shares.
   localparam int SWEEP_KINDS [4] = '{RESET_AHB, RESET_CORE, RESET_LANES, RESET_ALL};
 
@@ -2047,7 +2092,7 @@ module rsmp_meet_tb;
     longint target;
     target = core_cycle + 30;
     write_on_edge(address, data, target);
-    sweep_end_ps = write_address_ps(target) + longint'(u_ahb.wait_cycles) * HCLK_PERIOD_PS - core_edge_ps(target);
+    sweep_end_ps = write_address_ps(target) + longint'(u_ahb.wait_cycles) * hclk_period_ps - core_edge_ps(target);
     $display("a placed write's data phase ends %0d ps after its edge", sweep_end_ps);
   endtask
 
@@ -2078,8 +2123,8 @@ module rsmp_meet_tb;
     reg_write(ADDR_CTRL, CTRL_LOCK);
     measure_write_end(ADDR_EPOCH_LOAD, LOCKED_WRITTEN[1]);
     clear_lock("before the sweep");
-    first = (write_address_ps(0) - core_edge_ps(0)) / CORE_PERIOD_PS - 1;
-    last = sweep_end_ps / CORE_PERIOD_PS + 1;
+    first = (write_address_ps(0) - core_edge_ps(0)) / core_period_ps - 1;
+    last = sweep_end_ps / core_period_ps + 1;
     foreach (SWEEP_KINDS[k])
       for (longint offset = first; offset <= last; offset++) begin
         n = sets_lock ? 1 : int'((offset - first) % 3);
@@ -2142,6 +2187,12 @@ module rsmp_meet_tb;
     g_lane[2].u_source.load("tests/cases/workload/lane3.hex", int'(params[31]));
     g_lane[3].u_source.load("tests/cases/workload/lane3.hex", int'(params[31]));
     u_monitor.stop_compare();
+
+    flood_period_ps = (2 * lane_nominal_ps + 1) / 3;
+    flood_gain = (FLOOD_EDGES * (lane_nominal_ps - flood_period_ps) + lane_nominal_ps / 2) / lane_nominal_ps;
+    flood_error_ps = FLOOD_EDGES * flood_period_ps - (FLOOD_EDGES - flood_gain) * lane_nominal_ps;
+    $display("clock periods: core %0d ps, lanes %0d ps, hclk %0d ps, lane floods at %0d ps gaining %0d samples",
+             core_period_ps, lane_nominal_ps, hclk_period_ps, flood_period_ps, flood_gain);
 
     fork
       begin
