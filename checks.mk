@@ -20,10 +20,32 @@ TOP_SCAN_REPORT ?= $(TOP)/reports/scan_chains.rpt
 SOURCE_PREFIX ?=
 design_list = $(addprefix $(SOURCE_PREFIX),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SOURCE_PREFIX)designs/rsmp_top.json'))$(1)))"))
 BENCH_FILES = $(call design_list,['bench']['files'])
-# The bench reads its cases under tests/cases/ from the repository's root
-# unless +case_root names the copy's.
-CASE_ROOT_ARG = $(if $(SOURCE_PREFIX),+case_root=$(SOURCE_PREFIX)tests/cases/)
 TOP_RTL_FILES = $(call design_list,['files'])
+
+# Clock grade of every run of the benches: GRADE=133 runs the core and lane
+# clocks at 7.5 ns and GRADE=150 at 6.667 ns, both with hclk at 20 ns, and
+# the compared cases come from the grade's folder.
+GRADE ?= 133
+grade_period_ns_133 := 7.5
+grade_period_ns_150 := 6.667
+grade_cases_133 := tests/cases
+grade_cases_150 := tests/cases/grade_150
+GRADE_PERIOD_NS = $(or $(grade_period_ns_$(GRADE)),$(error GRADE=$(GRADE) is not a grade of the checks, give 133 or 150))
+GRADE_HCLK_NS := 20
+GRADE_CASES = $(grade_cases_$(GRADE))
+GRADE_ARGS = +period_ns=$(GRADE_PERIOD_NS) +hclk_period_ns=$(GRADE_HCLK_NS)
+
+# The bench reads its cases under the grade's folder from the repository's
+# root, or from a copy's with SOURCE_PREFIX.
+CASE_ROOT_ARG = +case_root=$(SOURCE_PREFIX)$(GRADE_CASES)/
+BENCH_ARGS = $(CASE_ROOT_ARG) $(GRADE_ARGS)
+
+# Runs that compare no vector (xcheck, ahb, crossing, irqmask, lock) take the
+# workload case as stimulus alone, and the bench scales its lane periods and
+# event times to the grade's core period, so they read the cases under
+# tests/cases at every grade.
+STIMULUS_ROOT_ARG = +case_root=$(SOURCE_PREFIX)tests/cases/
+STIMULUS_ARGS = $(STIMULUS_ROOT_ARG) $(GRADE_ARGS)
 
 .PHONY: checks check-faults check-scan-shift-lane check-scan-shift-top check-scan-shift-faults \
   check-xcheck check-xcheck-netlist check-xcheck-faults check-slip-latency check-slip-latency-faults \
@@ -75,7 +97,7 @@ XCHECK := $(CHECKS)/xcheck
 # $(call xcheck,NAME,DESIGN FILES)
 define xcheck
 @mkdir -p $(XCHECK)
-$(call simulate,scripts/xcheck_probe.sv $(BENCH_FILES) $(2),rsmp_xcheck_probe,$(XCHECK)/$(1).log,+test=xcheck +dump=$(XCHECK)/$(1).vcd $(CASE_ROOT_ARG))
+$(call simulate,scripts/xcheck_probe.sv $(BENCH_FILES) $(2),rsmp_xcheck_probe,$(XCHECK)/$(1).log,+test=xcheck +dump=$(XCHECK)/$(1).vcd $(STIMULUS_ARGS))
 $(PYTHON) scripts/xcheck.py $(XCHECK)/$(1).vcd
 endef
 
@@ -96,7 +118,7 @@ SLIP_CASES ?= workload rollover contention
 
 check-slip-latency:
 	@mkdir -p $(SLIP)
-	$(foreach case,$(SLIP_CASES),$(call simulate,scripts/slip_latency_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_slip_latency_probe,$(SLIP)/$(case).log,+test=$(case) $(CASE_ROOT_ARG)) && ) true
+	$(foreach case,$(SLIP_CASES),$(call simulate,scripts/slip_latency_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_slip_latency_probe,$(SLIP)/$(case).log,+test=$(case) $(BENCH_ARGS)) && ) true
 	$(PYTHON) scripts/slip_latency.py $(foreach case,$(SLIP_CASES),$(SLIP)/$(case).log)
 
 check-slip-latency-faults:
@@ -130,7 +152,7 @@ power_libs = POWER_LIBS_slow="$(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW) $(1:%=%_
 # STEM.def with the parasitics of STEM.CORNER.spef, or estimated from placement
 define idle_power
 @mkdir -p $(POWER)
-$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(4).v $(3).v,rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $(CASE_ROOT_ARG) $$($(PYTHON) scripts/idle_power.py window $(2) $(window) --span-ns $(POWER_SPAN_NS))) && ) true
+$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(4).v $(3).v,rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $(BENCH_ARGS) $$($(PYTHON) scripts/idle_power.py window $(2) $(window) --span-ns $(POWER_SPAN_NS))) && ) true
 POWER_LEVEL=lane POWER_DEF=$(3).def POWER_SDC=constraints/rsmp_lane.func.sdc POWER_LEFS="$(POWER_LEFS)" \
   POWER_CORNERS="$(5)" $(call power_libs,) $(call power_parasitics,$(3),$(5),$(6)) POWER_OUTPUT_LOAD=0 \
   POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" POWER_SCOPES="$(POWER_LANE_SCOPES)" \
@@ -149,7 +171,7 @@ power_parasitics = $(if $(filter extracted,$(3)),$(foreach corner,$(2),POWER_SPE
 
 $(POWER)/workload.log: $(BENCH_FILES) $(TOP_RTL_FILES)
 	@mkdir -p $(POWER)
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@.new,+test=workload $(CASE_ROOT_ARG))
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@.new,+test=workload $(BENCH_ARGS))
 	@mv $@.new $@
 
 check-idle-power: $(POWER)/workload.log
@@ -205,7 +227,7 @@ check-power-recovery:
 # read-port use over the whole workload in RTL and over the busy slice, against the dump's count
 power-recovery-use:
 	@mkdir -p $(RECOVERY)
-	$(call simulate,scripts/sram_use_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_sram_use_probe,$(RECOVERY)/use.log,+test=workload $(CASE_ROOT_ARG) $$($(PYTHON) scripts/idle_power.py window $(POWER)/workload.log busy --span-ns $(POWER_SPAN_NS) | sed "s/dump_/slice_/g"))
+	$(call simulate,scripts/sram_use_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_sram_use_probe,$(RECOVERY)/use.log,+test=workload $(BENCH_ARGS) $$($(PYTHON) scripts/idle_power.py window $(POWER)/workload.log busy --span-ns $(POWER_SPAN_NS) | sed "s/dump_/slice_/g"))
 	$(PYTHON) scripts/sram_power.py use $(RECOVERY)/use.log --count $(RECOVERY)/sram.json
 
 check-power-recovery-faults:
@@ -335,7 +357,7 @@ check-faults: check-reset-crossings-faults check-sync-jitter-faults
 
 $(RESETS)/seed%.log: FORCE
 	@mkdir -p $(RESETS)
-	$(call simulate_random,$(RESET_BENCH) $(TOP_RTL_FILES),rsmp_reset_tb,$@,+seed=$*,$*,rsmp_top)
+	$(call simulate_random,$(RESET_BENCH) $(TOP_RTL_FILES),rsmp_reset_tb,$@,+seed=$* $(GRADE_ARGS),$*,rsmp_top)
 
 check-reset-crossings: $(foreach seed,$(RESET_SEEDS),$(RESETS)/seed$(seed).log)
 	$(PYTHON) scripts/reset_crossings.py $^
@@ -345,7 +367,7 @@ $(RESETS)/bad/files.f: FORCE
 	$(PYTHON) $(CASES)/reset_crossings/make_bad.py $(RESETS)/bad
 
 $(RESETS)/bad_seed%.log: $(RESETS)/bad/files.f
-	$(call simulate_random,$(RESET_BENCH) -f $<,rsmp_reset_tb,$@,+seed=$*,$*,rsmp_top)
+	$(call simulate_random,$(RESET_BENCH) -f $<,rsmp_reset_tb,$@,+seed=$* $(GRADE_ARGS),$*,rsmp_top)
 
 check-reset-crossings-faults: $(RESETS)/bad_seed1.log $(RESETS)/bad_seed2.log
 	@mkdir -p $(CHECKS)/faults
@@ -385,7 +407,8 @@ check-sync-jitter:
 
 jitter-cases:
 	@mkdir -p $(JITTER)/cases
-	$(if $(JITTER_CASES),$(PYTHON) $(SOURCE_PREFIX)scripts/sync_jitter.py cases --case $(JITTER_CASES) --shift-ps $(JITTER_SHIFTS) --out $(JITTER)/cases)
+	$(if $(JITTER_CASES),$(PYTHON) $(SOURCE_PREFIX)scripts/sync_jitter.py cases --case $(JITTER_CASES) --shift-ps $(JITTER_SHIFTS) \
+	  --case-root $(SOURCE_PREFIX)$(GRADE_CASES) --out $(JITTER)/cases)
 	$(if $(JITTER_HELD_SHIFTS),$(PYTHON) $(SOURCE_PREFIX)$(CASES)/sync_jitter/make_cases.py --shift-ps $(JITTER_HELD_SHIFTS) --out $(JITTER)/cases)
 
 jitter-runs: $(JITTER_RUNS:%=$(JITTER)/runs/%.log)
@@ -394,7 +417,7 @@ jitter-runs: $(JITTER_RUNS:%=$(JITTER)/runs/%.log)
 $(JITTER)/runs/%.log:
 	@mkdir -p $(JITTER)/runs
 	$(call simulate_seeded,$(JITTER_SIM_FILES),rsmp_tb,$@,$(call jitter_seed,$*),+test=$(call jitter_test,$*) \
-	  +case=../../$(JITTER)/cases/$(call jitter_case,$*) +sync_fixed=$(JITTER_FIXED) +sync_jitter=$(JITTER_DELAY))
+	  +case=../../$(JITTER)/cases/$(call jitter_case,$*) +sync_fixed=$(JITTER_FIXED) +sync_jitter=$(JITTER_DELAY) $(GRADE_ARGS))
 
 # the delay turned off passes, then five bad inputs: the same log judged as a
 # run with delays, a wrong expected vector, the design's own synchronizer in
@@ -403,7 +426,7 @@ $(JITTER)/runs/%.log:
 # late
 JITTER_FAULTS := $(JITTER)/faults
 JITTER_FAULT_CASE := heldmarker_2046
-JITTER_FAULT_ARGS = +test=contention +sync_fixed=$(JITTER_FIXED)
+JITTER_FAULT_ARGS = +test=contention +sync_fixed=$(JITTER_FIXED) $(GRADE_ARGS)
 
 check-sync-jitter-faults:
 	@mkdir -p $(CHECKS)/faults $(JITTER_FAULTS)
@@ -425,7 +448,7 @@ check-sync-jitter-faults:
 	  $(JITTER_FAULT_ARGS) +case=../../$(JITTER_FAULTS)/$(JITTER_FAULT_CASE) +sync_jitter=0)
 	$(call expect_failure,sync_jitter_short_wait,$(PYTHON) scripts/sync_jitter.py judge --no-jitter $(JITTER_FAULTS)/short_wait.log)
 	$(call simulate_seeded,$(BENCH_FILES) $(SOURCE_PREFIX)tb/rsmp_sync_jitter.sv $(filter-out $(SOURCE_PREFIX)rtl/lane/rsmp_lane.sv,$(JITTER_RTL_FILES)) \
-	  $(JITTER_FAULTS)/rsmp_lane.sv,rsmp_tb,$(JITTER_FAULTS)/idle_late.log,1,+test=window $(CASE_ROOT_ARG) +sync_jitter=2)
+	  $(JITTER_FAULTS)/rsmp_lane.sv,rsmp_tb,$(JITTER_FAULTS)/idle_late.log,1,+test=window $(BENCH_ARGS) +sync_jitter=2)
 	$(call expect_failure,sync_jitter_idle_late,$(PYTHON) scripts/sync_jitter.py judge $(JITTER_FAULTS)/idle_late.log)
 
 # requests that meet on one register, handshake or lane, each placed on its cycle, on the RTL
@@ -438,7 +461,7 @@ check-faults: check-requests-meet-faults
 
 $(MEET)/rtl.log: FORCE
 	@mkdir -p $(MEET)
-	$(call simulate,$(MEET_BENCH) $(TOP_RTL_FILES),rsmp_meet_tb,$@,)
+	$(call simulate,$(MEET_BENCH) $(TOP_RTL_FILES),rsmp_meet_tb,$@,$(GRADE_ARGS))
 
 check-requests-meet: $(MEET)/rtl.log
 	$(PYTHON) scripts/requests_meet.py $< --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt
@@ -455,7 +478,7 @@ $(MEET)/bad_%/files.f: FORCE
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad_$* --fault $*
 
 $(MEET)/bad_%.log: $(MEET)/bad_%/files.f
-	$(call simulate,$(MEET_BENCH) -f $<,rsmp_meet_tb,$@,)
+	$(call simulate,$(MEET_BENCH) -f $<,rsmp_meet_tb,$@,$(GRADE_ARGS))
 
 define meet_fault
 $(call expect_failure,requests_meet_$(1),$(PYTHON) scripts/requests_meet.py $(MEET)/bad_$(1).log --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt)
@@ -477,7 +500,7 @@ check-faults: check-marker-record-faults
 
 $(SETTLE)/rtl.log: FORCE
 	@mkdir -p $(SETTLE)
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=settle $(CASE_ROOT_ARG))
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=settle $(BENCH_ARGS))
 
 # and the cycle of every record after a restart against the model's, in the
 # cases with a resync, a window opening, a lane reset and a core reset
@@ -485,7 +508,7 @@ RECORD_CASES := resync window resets settle workload
 
 $(SETTLE)/probe/%.log: FORCE
 	@mkdir -p $(SETTLE)/probe
-	$(call simulate,$(SOURCE_PREFIX)scripts/marker_record_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_marker_record_probe,$@,+test=$* $(CASE_ROOT_ARG))
+	$(call simulate,$(SOURCE_PREFIX)scripts/marker_record_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_marker_record_probe,$@,+test=$* $(BENCH_ARGS))
 
 check-marker-record: $(SETTLE)/rtl.log $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	$(PYTHON) scripts/bench_verdict.py $< --test settle
@@ -501,10 +524,10 @@ check-marker-record-faults: $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	$(call expect_failure,marker_record_every_restart,$(PYTHON) scripts/marker_record.py \
 	  $(RECORD_CASES:%=$(SETTLE)/probe/%.log) --model $(SETTLE)/every_restart/model --case-root $(CASES))
 	$(PYTHON) $(CASES)/settle/make_bad.py $(SETTLE)/late_toggle
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(SETTLE)/late_toggle.log,+test=settle +case=../../$(SETTLE)/late_toggle)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(SETTLE)/late_toggle.log,+test=settle +case=../../$(SETTLE)/late_toggle $(GRADE_ARGS))
 	$(call expect_failure,marker_record_late_toggle,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/late_toggle.log --test settle)
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(SETTLE)/short_wait --fault short_wait
-	$(call simulate,$(BENCH_FILES) -f $(SETTLE)/short_wait/files.f,rsmp_tb,$(SETTLE)/short_wait.log,+test=settle $(CASE_ROOT_ARG))
+	$(call simulate,$(BENCH_FILES) -f $(SETTLE)/short_wait/files.f,rsmp_tb,$(SETTLE)/short_wait.log,+test=settle $(BENCH_ARGS))
 	$(call expect_failure,marker_record_short_wait,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/short_wait.log --test settle)
 
 # EPOCH_LEN below its minimum and CTRL.LOCK in the compared vectors, on the
@@ -518,7 +541,7 @@ check-faults: check-register-writes-faults
 
 $(REGISTER_WRITES)/epoch_minimum.log $(REGISTER_WRITES)/resync.log: $(REGISTER_WRITES)/%.log: FORCE
 	@mkdir -p $(REGISTER_WRITES)
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=$* $(CASE_ROOT_ARG))
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=$* $(BENCH_ARGS))
 
 check-register-writes: $(REGISTER_WRITES)/epoch_minimum.log $(REGISTER_WRITES)/resync.log
 	$(PYTHON) scripts/bench_verdict.py $(REGISTER_WRITES)/epoch_minimum.log --test epoch_minimum
@@ -550,7 +573,7 @@ endef
 # $(call register_rtl_fault,FAULT)
 define register_rtl_fault
 $(PYTHON) $(CASES)/register_writes/make_bad.py $(or $(SOURCE_PREFIX),.) $(REGISTER_WRITES)/faults/$(1) --fault $(1)
-$(call simulate,$(BENCH_FILES) -f $(REGISTER_WRITES)/faults/$(1)/files.f,rsmp_tb,$(REGISTER_WRITES)/faults/$(1)/run.log,+test=$(register_test_$(1)) $(CASE_ROOT_ARG))
+$(call simulate,$(BENCH_FILES) -f $(REGISTER_WRITES)/faults/$(1)/files.f,rsmp_tb,$(REGISTER_WRITES)/faults/$(1)/run.log,+test=$(register_test_$(1)) $(BENCH_ARGS))
 $(call register_fault_verdict,$(1))
 
 endef
@@ -558,7 +581,7 @@ endef
 # $(call register_model_fault,FAULT)
 define register_model_fault
 $(PYTHON) $(CASES)/register_writes/make_bad.py $(or $(SOURCE_PREFIX),.) $(REGISTER_WRITES)/faults/$(1) --fault $(1)
-$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(REGISTER_WRITES)/faults/$(1)/run.log,+test=$(register_test_$(1)) +case_root=$(REGISTER_WRITES)/faults/$(1)/tests/cases/)
+$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(REGISTER_WRITES)/faults/$(1)/run.log,+test=$(register_test_$(1)) +case_root=$(REGISTER_WRITES)/faults/$(1)/tests/cases/ $(GRADE_ARGS))
 $(call register_fault_verdict,$(1))
 $(call expect_failure,register_writes_$(1)_self_test,$(PYTHON) $(REGISTER_WRITES)/faults/$(1)/tests/model/test_model.py)
 @grep -q "^FAIL $(register_self_test_$(1)) " $(CHECKS)/faults/register_writes_$(1)_self_test.log || \
@@ -683,8 +706,8 @@ lock_verdict = $(PYTHON) scripts/bench_verdict.py $(1) --test $(or $(2),lock) --
 check-lock:
 	@mkdir -p $(LOCK)
 	$(PYTHON) tests/model/test_model.py
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(LOCK)/lock.log,+test=lock $(CASE_ROOT_ARG))
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(LOCK)/crossing_lock.log,+test=crossing +then=lock $(CASE_ROOT_ARG))
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(LOCK)/lock.log,+test=lock $(STIMULUS_ARGS))
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(LOCK)/crossing_lock.log,+test=crossing +then=lock $(STIMULUS_ARGS))
 	$(call lock_verdict,$(LOCK)/lock.log)
 	$(call lock_verdict,$(LOCK)/crossing_lock.log,crossing) --line "then test lock"
 	$(MAKE) --no-print-directory check-requests-meet
@@ -738,7 +761,7 @@ LOCK_MODEL_FAULTS := model_skew_limit_unlocked model_no_readback model_zero_writ
 # $(call lock_fault,FAULT)
 define lock_fault
 $(PYTHON) $(CASES)/lock/make_bad.py $(or $(SOURCE_PREFIX),.) $(LOCK)/faults/$(1) --fault $(1)
-$(call simulate,$(BENCH_FILES) -f $(LOCK)/faults/$(1)/files.f,rsmp_tb,$(LOCK)/faults/$(1)/lock.log,+test=lock $(CASE_ROOT_ARG))
+$(call simulate,$(BENCH_FILES) -f $(LOCK)/faults/$(1)/files.f,rsmp_tb,$(LOCK)/faults/$(1)/lock.log,+test=lock $(STIMULUS_ARGS))
 $(call expect_failure,lock_$(1),$(call lock_verdict,$(LOCK)/faults/$(1)/lock.log))
 @grep -q "ERROR $(lock_error_$(1))" $(LOCK)/faults/$(1)/lock.log || { echo "lock_$(1): no error on '$(lock_error_$(1))'"; exit 1; }
 
@@ -747,7 +770,7 @@ endef
 # $(call lock_meet_fault,FAULT)
 define lock_meet_fault
 $(PYTHON) $(CASES)/lock/make_bad.py $(or $(SOURCE_PREFIX),.) $(LOCK)/faults/$(1) --fault $(1)
-$(call simulate,$(MEET_BENCH) -f $(LOCK)/faults/$(1)/files.f,rsmp_meet_tb,$(LOCK)/faults/$(1)/meet.log,)
+$(call simulate,$(MEET_BENCH) -f $(LOCK)/faults/$(1)/files.f,rsmp_meet_tb,$(LOCK)/faults/$(1)/meet.log,$(GRADE_ARGS))
 $(call expect_failure,lock_meet_$(1),$(PYTHON) scripts/requests_meet.py $(LOCK)/faults/$(1)/meet.log --cases $(SOURCE_PREFIX)tb/rsmp_meet_cases.txt)
 @for name in $(lock_case_$(1)); do grep -q "CASE $$name fail" $(LOCK)/faults/$(1)/meet.log || \
   { echo "lock_meet_$(1): case $$name did not fail"; exit 1; }; done
@@ -776,7 +799,6 @@ PHASES_RTL ?= $(TOP_RTL_FILES)
 PHASES_TIMEOUT_S ?= 120
 VERILATOR ?= verilator
 PHASES_MODELS = $(filter-out %/sg13g2_stdcell.v %/sg13g2_udp.v,$(KIT_VERILOG)) $(SOURCE_PREFIX)scripts/clock_gate_cell.sv
-PHASES_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('$(SOURCE_PREFIX)designs/rsmp_top.json'))['clocks'][0]['period_ns'])")
 
 .PHONY: check-clock-phases check-clock-phases-faults
 checks: check-clock-phases
@@ -790,7 +812,7 @@ check-clock-phases:
 	  $(PHASES_MODELS) $(PHASES_RTL) $(BENCH_FILES) > $(PHASES)/build.log 2>&1 || \
 	  { tail -20 $(PHASES)/build.log; echo "FAIL clock phases: the bench did not build, see $(PHASES)/build.log"; exit 1; }
 	$(PYTHON) scripts/clock_phases.py --bench $(PHASES)/obj/bench --runs $(SOURCE_PREFIX)$(PHASES_RUNS) --out $(PHASES)/runs \
-	  --period-ns $(PHASES_PERIOD_NS) --timeout-s $(PHASES_TIMEOUT_S) --case-root $(SOURCE_PREFIX)$(CASES)/
+	  --period-ns $(GRADE_PERIOD_NS) --timeout-s $(PHASES_TIMEOUT_S) --case-root $(SOURCE_PREFIX)$(GRADE_CASES)/
 
 # the same runs on a copy of the RTL whose STATE reads IDLE one cycle late;
 # the window runs of seeds 41, 42 and 43 must fail at their read in the

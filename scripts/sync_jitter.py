@@ -20,12 +20,12 @@ SYNC_LINE = re.compile(r"^SYNC (\S+) changes (\d+) delayed (\d+)$")
 EXIT_LINE = re.compile(r"^simulator exit (\d+)$")
 
 
-def make_cases(names, shifts, out):
+def make_cases(names, shifts, out, case_root):
     """Every lane clock of each case moved later by each shift, with the
     stimulus and the model's expectation made again for it."""
     os.makedirs(out, exist_ok=True)
     for name in names:
-        with open(os.path.join(ROOT, "tests", "cases", name, "case.json")) as handle:
+        with open(os.path.join(case_root, name, "case.json")) as handle:
             original = json.load(handle)
         for shift in shifts:
             case = copy.deepcopy(original)
@@ -111,12 +111,14 @@ def main():
     cases.add_argument("--case", nargs="+", required=True)
     cases.add_argument("--shift-ps", nargs="+", type=int, required=True)
     cases.add_argument("--out", required=True)
+    cases.add_argument("--case-root", default=os.path.join(ROOT, "tests", "cases"),
+                       help="folder of the cases to shift (default tests/cases)")
     verdict = commands.add_parser("judge", help="judge the run logs")
     verdict.add_argument("logs", nargs="+")
     verdict.add_argument("--no-jitter", action="store_true", help="the model was run with the delay off")
     arguments = parser.parse_args()
     if arguments.command == "cases":
-        make_cases(arguments.case, arguments.shift_ps, arguments.out)
+        make_cases(arguments.case, arguments.shift_ps, arguments.out, arguments.case_root)
         return 0
     return judge(arguments.logs, not arguments.no_jitter)
 
