@@ -791,6 +791,79 @@ check-lock-faults:
 	$(foreach fault,$(LOCK_MEET_FAULTS),$(call lock_meet_fault,$(fault)))
 	$(foreach fault,$(LOCK_MODEL_FAULTS),$(call lock_model_fault,$(fault)))
 
+# The benches' search for an hclk edge clear of the core edges, from every
+# start phase at both grades' periods, and the periods that a bench run drives
+# against its plusargs. The bench measures its core and hclk periods itself.
+PERIODS := $(CHECKS)/bench_periods
+EDGE_SEARCH_BENCH = $(SOURCE_PREFIX)tb/rsmp_tb_pkg.sv $(SOURCE_PREFIX)tb/rsmp_edge_search_tb.sv
+EDGE_SEARCH_PERIODS := 7.5 6.667
+
+.PHONY: check-bench-periods check-bench-periods-faults bench-periods-bad-search bench-periods-bad-bench
+checks: check-bench-periods
+check-faults: check-bench-periods-faults
+
+# $(call edge_search,NAME,ARGS): one sweep, which passes only with BENCH PASS,
+# no error and the simulator's exit status 0
+define edge_search
+@mkdir -p $(PERIODS)
+$(call simulate,$(EDGE_SEARCH_BENCH),rsmp_edge_search_tb,$(PERIODS)/$(1).log,$(2))
+@grep "^edge search\|^three tries" $(PERIODS)/$(1).log || true
+@grep -q "^BENCH PASS$$" $(PERIODS)/$(1).log && grep -q "^simulator exit 0$$" $(PERIODS)/$(1).log && \
+  ! grep -q "ERROR\|BENCH FAIL" $(PERIODS)/$(1).log || \
+  { grep "ERROR\|BENCH FAIL" $(PERIODS)/$(1).log | head -5 | sed "s/^/FAIL edge search $(1): /"; \
+    echo "FAIL edge search $(1): see $(PERIODS)/$(1).log"; exit 1; }
+
+endef
+
+# $(call period_run,NAME,BENCH FILES,PERIOD NS): the short xcheck run at the
+# given core period and the grade's hclk, judged by its verdict and by its
+# lines of the periods it drove
+define period_run
+@mkdir -p $(PERIODS)
+$(call simulate,$(2) $(TOP_RTL_FILES),rsmp_tb,$(PERIODS)/$(1).log,+test=xcheck $(STIMULUS_ROOT_ARG) +period_ns=$(3) +hclk_period_ns=$(GRADE_HCLK_NS))
+$(PYTHON) scripts/bench_verdict.py $(PERIODS)/$(1).log --test xcheck --uncompared \
+  --line "core period $(call period_ps,$(3)) ps as driven, +period_ns $(call period_ps,$(3)) ps" \
+  --line "hclk period $(call period_ps,$(GRADE_HCLK_NS)) ps as driven, +hclk_period_ns $(call period_ps,$(GRADE_HCLK_NS)) ps"
+endef
+period_ps = $(shell $(PYTHON) -c "print(round($(1) * 1000))")
+
+check-bench-periods:
+	$(foreach period,$(EDGE_SEARCH_PERIODS),$(call edge_search,search_$(period),+period_ns=$(period) +hclk_period_ns=$(GRADE_HCLK_NS)))
+	$(call period_run,xcheck_$(GRADE),$(BENCH_FILES),$(GRADE_PERIOD_NS))
+
+# No clear edge exists with hclk three core periods long and the start at a
+# core edge, or with a clearance wider than half the core period, so both
+# sweeps must fail. A copy of the bench that drops its read of +period_ns
+# must fail its own measurement of the core period at 6.667 ns, where the
+# bench itself passes.
+PERIODS_BAD_BENCH := $(PERIODS)/ignore_period/rsmp_tb.sv
+PERIODS_BAD_NS := 6.667
+
+check-bench-periods-faults:
+	@mkdir -p $(CHECKS)/faults $(dir $(PERIODS_BAD_BENCH))
+	$(call expect_failure,edge_search_multiple,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  bench-periods-bad-search BAD_NAME=multiple BAD_ARGS="+period_ns=7.5 +hclk_period_ns=22.5")
+	@grep -q "no hclk edge lies 200 ps clear of the core edges at hclk 22500 ps and core 7500 ps, from 0 ps after" \
+	  $(PERIODS)/bad_multiple.log || { echo "edge_search_multiple: no failure from a start at a core edge"; exit 1; }
+	$(call expect_failure,edge_search_wide,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  bench-periods-bad-search BAD_NAME=wide BAD_ARGS="+period_ns=7.5 +hclk_period_ns=20 +clearance_ps=4000")
+	@grep -q "no hclk edge lies 4000 ps clear" $(PERIODS)/bad_wide.log || \
+	  { echo "edge_search_wide: no failure on the clearance"; exit 1; }
+	$(call period_run,xcheck_good_period,$(BENCH_FILES),$(PERIODS_BAD_NS))
+	sed '/core_period_ps = period_plusarg("period_ns", core_period_ps);/d' $(SOURCE_PREFIX)tb/rsmp_tb.sv > $(PERIODS_BAD_BENCH)
+	@! cmp -s $(SOURCE_PREFIX)tb/rsmp_tb.sv $(PERIODS_BAD_BENCH) || \
+	  { echo "bench_ignores_period: the copy of the bench still reads +period_ns"; exit 1; }
+	$(call expect_failure,bench_ignores_period,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  bench-periods-bad-bench)
+	@grep -q "ERROR core period 7500 ps as driven, +period_ns gives 6667 ps" $(PERIODS)/xcheck_ignore_period.log || \
+	  { echo "bench_ignores_period: the run did not fail on the driven core period"; exit 1; }
+
+bench-periods-bad-search:
+	$(call edge_search,bad_$(BAD_NAME),$(BAD_ARGS))
+
+bench-periods-bad-bench:
+	$(call period_run,xcheck_ignore_period,$(filter-out $(SOURCE_PREFIX)tb/rsmp_tb.sv,$(BENCH_FILES)) $(PERIODS_BAD_BENCH),$(PERIODS_BAD_NS))
+
 # the window, ahb and workload runs at other clock phases and seeds, each
 # from a random start state, on the RTL in the two-state simulator
 PHASES := $(CHECKS)/clock_phases
