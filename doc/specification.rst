@@ -158,6 +158,37 @@ The core reset rounds 13.3 cycles up to 16, and the lane reset doubles its
 need. Core-ready stays low for three more ``core_clk`` cycles after the
 release, which the table does not count.
 
+At the 150 MHz grade, with ``core_clk`` and the lane clocks at 6.667 ns and
+``hclk`` at 20 ns, the same paths give the needs below. Every minimum keeps
+its number of cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - longest path it must clear
+     - need
+     - minimum
+   * - ``core_rst_n``
+     - Core-ready through the ready synchronizer and the slave's state
+       register, (2 + 1 + 1 + 1) x 20 ns = 100 ns. The window copy through
+       the window synchronizer and the gate latch, (2 + 1 + 1 + 1) x
+       6.667 ns = 33.3 ns.
+     - 100 ns, 15.0 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles (106.7 ns)
+   * - ``laneK_rst_n``
+     - (4 + 1 + 1 - 2) x 6.667 ns = 26.7 ns
+     - 26.7 ns, 4 ``laneK_clk`` cycles
+     - 8 ``laneK_clk`` cycles (53.3 ns)
+   * - ``hresetn``
+     - (2 + 1 + 1) x 20 ns = 80 ns
+     - 80 ns, 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles (80 ns)
+
+The core reset's need is set by ``hclk`` and does not shrink with the core
+period, so 16 cycles leave 6.7 ns over it at 150 MHz, against 20 ns at
+133 MHz. A ``core_clk`` period below 6.25 ns would need more than 16 cycles.
+
 Clock-domain crossings
 ----------------------
 
