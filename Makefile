@@ -95,6 +95,20 @@ signoff: handoff-lane handoff-top
 	-$(MAKE) --no-print-directory excerpts
 	$(call signoff_verdict,signoff/pending,$(foreach level,$(SIGNOFF_LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json),$(OWN_STATUS))
 
+# The function checks of sign-off at another speed grade, from a
+# configuration outside signoff/ with the grade's clock periods and case
+# root and the release's netlists: make signoff-grade GRADE=150
+GRADE_CONFIG := $(BUILD)/grade_$(GRADE)/signoff
+GRADE_SIGNOFF_FLAGS ?=
+.PHONY: signoff-grade
+signoff-grade:
+	@test "$(GRADE)" != 133 || { echo "signoff-grade: GRADE=133 is the sign-off's own grade, run make signoff"; exit 1; }
+	$(foreach level,$(SIGNOFF_LEVELS),$(PYTHON) scripts/grade_config.py signoff/$(level).toml --period $(GRADE_PERIOD) \
+	  --case-root $(GRADE_CASES)/ --out $(GRADE_CONFIG) && ) true
+	status=0; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run $(GRADE_CONFIG)/$$level.toml --only design,bench,gatesim,coverage,mutants \
+	    $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff_grade_$(GRADE)/$$level || status=1; done; exit $$status
+
 # $(call signoff_verdict,PENDING,NAME=REPORT ...,OWN_STATUS)
 signoff_verdict = $(PYTHON) scripts/signoff_verdict.py --pending $(1) $(foreach report,$(2),--report $(report)) --own $(3)
 

@@ -22,17 +22,12 @@ design_list = $(addprefix $(SOURCE_PREFIX),$(shell $(PYTHON) -c "import json; pr
 BENCH_FILES = $(call design_list,['bench']['files'])
 TOP_RTL_FILES = $(call design_list,['files'])
 
-# Clock grade of every run of the benches: GRADE=133 runs the core and lane
-# clocks at 7.5 ns and GRADE=150 at 6.667 ns, both with hclk at 20 ns, and
-# the compared cases come from the grade's folder.
-GRADE ?= 133
-grade_period_ns_133 := 7.5
-grade_period_ns_150 := 6.667
-grade_cases_133 := tests/cases
-grade_cases_150 := tests/cases/grade_150
-GRADE_PERIOD_NS = $(or $(grade_period_ns_$(GRADE)),$(error GRADE=$(GRADE) is not a grade of the checks, give 133 or 150))
+# Clock grade of every run of the benches, from the Makefile's GRADE: the
+# core and lane clocks take the grade's period, hclk stays at 20 ns, and the
+# compared cases come from the grade's folder.
+GRADE_PERIOD_NS = $(or $(GRADE_PERIOD),$(error GRADE=$(GRADE) is not a grade, the grades are $(GRADE_PERIODS)))
 GRADE_HCLK_NS := 20
-GRADE_CASES = $(grade_cases_$(GRADE))
+GRADE_CASES = $(CASES)$(if $(filter 133,$(GRADE)),,/grade_$(GRADE))
 GRADE_ARGS = +period_ns=$(GRADE_PERIOD_NS) +hclk_period_ns=$(GRADE_HCLK_NS)
 
 # The bench reads its cases under the grade's folder from the repository's
