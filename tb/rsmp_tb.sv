@@ -1286,6 +1286,14 @@ module rsmp_tb;
     for (int k = 0; k < 4; k++)
       expect_register(lane_address(k, LANE_LOOP), 32'h1f0f, 32'h0e04, "LOOP after reset");
 
+    // interrupt enable with no flag set, before the lanes track: the EPOCH_LEN writes below move the
+    // epochs under tracking lanes, which can set COUNT_FLAG at a shorter core period
+    reg_write(ADDR_CTRL, 32'h2);
+    expect_register(ADDR_CTRL, 32'h3, 32'h2, "CTRL.IRQ_EN");
+    wait_hclk_cycles(10);
+    if (irq !== 1'b0)
+      report_error("irq high with no STATUS flag");
+
     // unmapped words read 0 and ignore writes
     unmapped = '{12'h028, 12'h02c, 12'h04c, 12'h060, 12'h0fc, 12'h11c, 12'h1fc, 12'hffc};
     foreach (unmapped[i]) begin
@@ -1341,13 +1349,6 @@ module rsmp_tb;
     if (result != OKAY || data[12:0] !== 13'h0d03)
       report_error($sformatf("write then read of lane 2 LOOP: %s, %h", result.name(), data));
     reg_write(lane_address(2, LANE_LOOP), 32'h0000_0e04);
-
-    // interrupt enable with no flag set
-    reg_write(ADDR_CTRL, 32'h2);
-    expect_register(ADDR_CTRL, 32'h3, 32'h2, "CTRL.IRQ_EN");
-    wait_hclk_cycles(10);
-    if (irq !== 1'b0)
-      report_error("irq high with no STATUS flag");
 
     // accesses while the core is in reset end with ERROR
     reg_write(ADDR_EPOCH_LOAD, 32'h0000_0077);
@@ -1427,10 +1428,8 @@ module rsmp_tb;
     reg_write(lane_address(1, LANE_LOOP), 32'h0000_0e04);
     reg_write(lane_address(3, LANE_LOOP), 32'h0000_0e04);
 
-    // a core reset released where the case releases it, 2000 cycles later, keeps the markers' lead
-    wait_core_edge(2003);
-    #1ns;
-    pulse_core_reset(CORE_RESET_MIN);
+    // a core reset released where the first one was, modulo the epoch, keeps the markers' lead
+    lock_core_reset();
     wait_vectors(3000, "tracking after the core reset");
     for (int k = 0; k < 4; k++) begin
       lane_alone(k);
