@@ -404,7 +404,8 @@ jitter-cases:
 	@mkdir -p $(JITTER)/cases
 	$(if $(JITTER_CASES),$(PYTHON) $(SOURCE_PREFIX)scripts/sync_jitter.py cases --case $(JITTER_CASES) --shift-ps $(JITTER_SHIFTS) \
 	  --case-root $(SOURCE_PREFIX)$(GRADE_CASES) --out $(JITTER)/cases)
-	$(if $(JITTER_HELD_SHIFTS),$(PYTHON) $(SOURCE_PREFIX)$(CASES)/sync_jitter/make_cases.py --shift-ps $(JITTER_HELD_SHIFTS) --out $(JITTER)/cases)
+	$(if $(JITTER_HELD_SHIFTS),$(PYTHON) $(SOURCE_PREFIX)$(CASES)/sync_jitter/make_cases.py --shift-ps $(JITTER_HELD_SHIFTS) --grade $(GRADE) \
+	  --out $(JITTER)/cases)
 
 jitter-runs: $(JITTER_RUNS:%=$(JITTER)/runs/%.log)
 
@@ -425,7 +426,7 @@ JITTER_FAULT_ARGS = +test=contention +sync_fixed=$(JITTER_FIXED) $(GRADE_ARGS)
 
 check-sync-jitter-faults:
 	@mkdir -p $(CHECKS)/faults $(JITTER_FAULTS)
-	$(PYTHON) $(CASES)/sync_jitter/make_cases.py --shift-ps 2046 --out $(JITTER_FAULTS)
+	$(PYTHON) $(CASES)/sync_jitter/make_cases.py --shift-ps 2046 --grade $(GRADE) --out $(JITTER_FAULTS)
 	$(PYTHON) $(CASES)/sync_jitter/make_bad.py --good $(JITTER_FAULTS)/$(JITTER_FAULT_CASE) \
 	  --bad $(JITTER_FAULTS)/bad_expect --control $(JITTER_FAULTS)/lane_control.sv --lane $(JITTER_FAULTS)/rsmp_lane.sv
 	$(call simulate_seeded,$(JITTER_SIM_FILES),rsmp_tb,$(JITTER_FAULTS)/no_delay.log,1,\
@@ -508,7 +509,7 @@ $(SETTLE)/probe/%.log: FORCE
 check-marker-record: $(SETTLE)/rtl.log $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	$(PYTHON) scripts/bench_verdict.py $< --test settle
 	$(PYTHON) scripts/marker_record.py $(RECORD_CASES:%=$(SETTLE)/probe/%.log) --model $(SOURCE_PREFIX)model \
-	  --case-root $(SOURCE_PREFIX)$(CASES)
+	  --case-root $(SOURCE_PREFIX)$(GRADE_CASES)
 
 # the same run against the expectation of a model that takes the toggle one
 # cycle late, and on a copy of the RTL whose ACQUIRE records it one cycle early;
@@ -517,7 +518,7 @@ check-marker-record-faults: $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	@mkdir -p $(CHECKS)/faults $(SETTLE)
 	$(PYTHON) $(CASES)/marker_record/make_bad.py $(SETTLE)/every_restart
 	$(call expect_failure,marker_record_every_restart,$(PYTHON) scripts/marker_record.py \
-	  $(RECORD_CASES:%=$(SETTLE)/probe/%.log) --model $(SETTLE)/every_restart/model --case-root $(CASES))
+	  $(RECORD_CASES:%=$(SETTLE)/probe/%.log) --model $(SETTLE)/every_restart/model --case-root $(GRADE_CASES))
 	$(PYTHON) $(CASES)/settle/make_bad.py $(SETTLE)/late_toggle
 	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(SETTLE)/late_toggle.log,+test=settle +case=../../$(SETTLE)/late_toggle $(GRADE_ARGS))
 	$(call expect_failure,marker_record_late_toggle,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/late_toggle.log --test settle)

@@ -38,7 +38,7 @@ def marker_lines(folder, lane):
 
 
 def make(shift, out):
-    with open(os.path.join(ROOT, "tests", "cases", "window", "case.json")) as handle:
+    with open(os.path.join(cases.GRADES[cases.GRADE]["folder"], "window", "case.json")) as handle:
         case = json.load(handle)
     case = copy.deepcopy(case)
     for clock in case["clocks"]["lane_clk"]:
@@ -77,7 +77,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--shift-ps", nargs="+", type=int, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grade", default="133", choices=sorted(cases.GRADES), help="speed grade of the window case")
     arguments = parser.parse_args()
+    cases.use_grade(arguments.grade)
     for shift in arguments.shift_ps:
         make(shift, arguments.out)
 
