@@ -40,7 +40,10 @@ checks rtl and equiv at both levels, the scan shift, clock tree, clock
 phase and own checks pass, and the power recovery and slack correlation
 stand listed. The rows S-1, X-1, G-1, B-1 and W-1 to W-5 take their figures
 from the runs named in them and from release 4.1's build at commit 4d43980
-(runs/release_4_1.rst).
+(runs/release_4_1.rst). A reading of release 4.1 as landed, without a flow
+run, found five cases (Q-1 to Q-5), and a reading of the plan for a 150 MHz
+grade against the bench, the model, the cases and the sign-off's rules five
+more (BP-1 to BP-5), which take their figures from the runs named in them.
 
 .. list-table::
    :header-rows: 1
@@ -656,6 +659,107 @@ from the runs named in them and from release 4.1's build at commit 4d43980
        cells idle 8.406 mW (8.482), idle share 10.01%.
      - ``make check-power-recovery`` and ``make check-idle-power`` on
        release 4.1's layouts (runs/release_4_1.rst).
+   * - Q-1
+     - The top's worst setup path at sign-off (+0.197 ns) runs from
+       ``core_clk``'s scan lockup latch into the first ``hclk`` flop's scan
+       input, timed in mode ``func`` as synchronous with 1.25 ns between
+       ``core_clk``'s falling edge and ``hclk``'s edge. In functional use
+       ``scan_en`` is low and the clocks are asynchronous, so the path carries
+       nothing, yet ``hclk``'s root is delayed only for it.
+     - serious
+     - For the 150 MHz release: bound it in mode ``func`` as the crossings
+       are, with the argument that ``scan_en`` is held low. At 6.667 ns the
+       timer times the unbounded path from edges 3.3 ns apart, while the two
+       clocks' edges come within 1 ps, so no slack it reports bounds it.
+     - ``make speed-trial`` with the trial's bound (runs/speed_trial.rst):
+       no path between ``core_clk`` and ``hclk`` is timed as synchronous, and
+       the lockup path has +4.471 ns under its 6.667 ns bound. Open for the
+       150 MHz release.
+   * - Q-2
+     - The top's clock slew reads 147.6 ps against the sign-off's 150 ps,
+       because the clock balance slows the top's early registers with 1x
+       leaves.
+     - serious
+     - For the 150 MHz release.
+     - Open. Release 4.1's sign-off ``clocks`` check passes.
+   * - Q-3
+     - The README runs to 20,700 characters with five pictures, and the
+       verification plan to 3,127 lines, most of them release history.
+     - minor
+     - The README gives the design, the targets with their runs, the open
+       items, the releases and the build in 6,100 characters with one
+       picture. Its long form is runs/results.rst. The verification plan
+       describes the current model, bench, cases, checks, coverage and
+       mutants as a reference, and its history is the Verification history
+       (runs/verification_history.rst), linked from each release record.
+     - Both documents as committed.
+   * - Q-4
+     - The partition's global route in release 4.1 ends one track over
+       capacity on one Metal2 gcell edge, in a base layout.
+     - minor
+     - For the 150 MHz release.
+     - Open, recorded in runs/release_4_1.rst. Detailed routing is clean.
+   * - Q-5
+     - In ``search_phases`` the model's and the RTL's PEAK magnitudes differ
+       by about 1% after three of the eight lane resets, and the
+       specification does not say which is right.
+     - serious
+     - The model was wrong. It held the pilot generator at the first read
+       index after a reset, and the RTL steps it there, as at every read
+       index but an epoch index. The specification (section Pilot and
+       correlator) now states the rule for every read index after a release.
+       The model steps the generator there, which changes only
+       ``search_phases``' ``summary.hex`` and ``summary.txt`` in both case
+       roots, and the bench compares the magnitudes in every run.
+     - ``+test=offsets`` compares all 32 PEAKs of the eight searches and
+       passes. With the previous model's summary it fails with 4 errors
+       (runs/peak_analysis.rst).
+   * - BP-1
+     - A 150 MHz copy of a case with only its periods scaled loses the
+       decision it was tuned for, such as the slip that meets the sync
+       register in ``rollover`` or lane 3's pending request in
+       ``contention``.
+     - serious
+     - ``model/cases.py`` searches each tuned constant again with the model
+       at each grade's whole-picosecond periods, and fails when a case loses
+       its decision. ``make cases`` writes both case roots.
+     - ``tests/model/test_model.py`` runs the decision tests on both roots,
+       and its planted copies, each with a constant about one cycle off,
+       fail. ``make check-grade-150`` runs the 150 MHz cases in the bench.
+   * - BP-2
+     - A change of the RTL or the model for PEAK conflicts with running the
+       old RTL and keeping every case byte for byte.
+     - serious
+     - Settled in the model (Q-5), so the RTL is release 4.1's. Only the
+       two ``search_phases`` summary files change in each root, each named
+       in its commit and in the verification plan.
+     - ``git diff`` of the case roots against release 4.1 lists those four
+       files alone.
+   * - BP-3
+     - Layout digests equal to release 4.1's at 7.5 ns cannot show that a
+       bound derived from the period is right at 6.667 ns.
+     - serious
+     - The specification's section Derived constraint figures gives every
+       clock, bound, port delay and stage margin at both grades, with what
+       it follows from.
+     - ``make check-constraints-table`` reads both levels' constraints at both
+       grades and compares them with the table, and fails on a planted bound.
+       ``make check-constraints-release`` shows them equal to release 4.1's
+       as read at 7.5 ns.
+   * - BP-4
+     - The sign-off's bench, gate simulation, coverage and mutant checks
+       never judge the 150 MHz bench before it is held.
+     - serious
+     - Every bench check takes the grade from ``GRADE``, and ``make
+       signoff-grade GRADE=150`` runs the sign-off's function checks on a
+       configuration outside ``signoff/`` with the grade's clocks and cases.
+     - The grade's runs and draws in runs/grade_150.rst.
+   * - BP-5
+     - A trial that shows a port's cycle must change would have no
+       consequence once the 150 MHz cases are generated.
+     - serious
+     - The placed trial came first and its answer decided the cases.
+     - runs/speed_trial.rst: no port's cycle and no model latency changes.
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

@@ -244,6 +244,13 @@ sign-off list keeps its twelve runs.
        once an epoch, 600 to 614 cycles after a rollover in steps of two,
        so the search jumps fall at eight points against the read side's
        reset, and each search must end on the centre lag with a magnitude.
+       The last search's PEAK, lag and magnitude, is compared with the
+       model's. The magnitude takes the centre tap's chip from the read
+       index before the epoch index, so it shows how often the pilot
+       generator steps between a lane reset and that epoch index
+       (Specification, section Pilot and correlator). The bench fails with
+       4 errors on the summary of the model that held the generator at the
+       first read index after a reset (runs/peak_analysis.rst).
    * - ``resets``
      - ``rx_window`` is closed, the core reset pulsed, and the window opened
        for single core cycles. FILL must read 0 after one, two and three
@@ -336,9 +343,61 @@ throughput deficit of 0 (run record Release 4.1).
 Clock periods and grades
 ------------------------
 
-The bench runs the core and lane clocks at 7.5 ns and ``hclk`` at 20 ns. A
-case can give other periods, as ``workload`` does for its lanes (7,499 and
-7,501 ps) and ``fifo`` for an overflowing lane.
+The testbench takes its clock periods from plusargs. ``+period_ns`` sets
+``core_clk`` and the lane clocks, and ``+hclk_period_ns`` sets ``hclk`` (20 ns
+by default). A run that compares vectors runs at its case's periods, and a
+plusarg more than 1% from them fails the run. A case can give each lane its
+own period, as ``workload`` does (7,499 and 7,501 ps) and ``fifo`` for an
+overflowing lane. The ``ahb``, ``crossing``, ``xcheck``, ``irqmask`` and
+``lock`` runs take the workload case as stimulus alone and run at the
+plusargs' periods. Each lane period is scaled from the case's by the ratio of
+the core periods, and every event after the first core edge is moved by the
+same ratio, so each event stays in its core cycle. Every run measures the
+core and ``hclk`` periods between their first two rising edges and fails
+where they differ from the plusargs. The reset and requests-meet benches
+take ``+period_ns``, ``+lane_period_ns`` and ``+hclk_period_ns``, which
+default to 7.5, 7.5 and 20 ns.
+
+Two grades are defined, 133 MHz (core and lane clocks at 7.5 ns) and 150 MHz
+(6.667 ns), both with ``hclk`` at 20 ns. ``GRADE=150`` on the make command
+line runs every own check of the three benches at the grade's periods with
+the grade's cases, read with ``+case_root=tests/cases/grade_150/``. The
+sign-off's own bench runs at 133 MHz. ``make signoff-grade GRADE=150`` runs
+the sign-off's function checks (design, bench, gatesim, coverage, mutants) on
+a configuration written outside ``signoff/`` with the grade's clocks and case
+root and the release's netlists.
+
+The 150 MHz grade has a copy of every compared case under
+``tests/cases/grade_150``, with the core and lane clocks at 6,667 ps (lane
+offsets of 0, +150 and -150 ppm, +600 ppm in ``contention``) and ``hclk`` at
+20 ns. ``model/cases.py`` searches with the model, at each grade, the
+constants that place each decision: the contention close, the window's slip
+request, the rollover delay, the locked writes of ``resync`` and the core
+release of ``resets``. Where a slip would fall after the bench's count read,
+it shortens the run. ``make cases`` rewrites both roots, writes the 133 MHz
+files as released, and fails when a case loses its decision.
+``tests/model/test_model.py`` runs its decision tests on both roots, and
+copies with a constant about one cycle off must fail the decision check.
+``make check-grade-150`` runs the eleven case tests at ``+period_ns=6.667``.
+The case root's README gives each period and offset.
+
+Where a bench needs an ``hclk`` edge clear of the core edges, it counts the
+``hclk`` edges to the first one that lies at least 200 ps from every core
+edge. The offsets against the core clock step by the ``hclk`` period modulo
+the core period and repeat within one core period of steps, so the search
+ends at any ratio, and where no edge qualifies the run fails with a plain
+message. At 20 and 7.5 ns the first or second edge serves. At 20 and 6.667 ns
+the offsets step back by 1 ps and up to 399 edges are waited, where three
+tries missed at 397 of 6,667 start phases. The reset bench starts each case
+on the same edge of the clocks' common pattern where that spans at most 16
+``hclk`` cycles, and otherwise on the next clear edge. The requests-meet
+bench holds the edge after a write's toggle into the next core cycle where
+the free-running edges skip that cycle. ``make check-bench-periods`` sweeps
+the search over every start phase at both ratios and runs ``xcheck`` at the
+grade's periods, and ``make check-bench-periods-faults`` fails as it must on
+an hclk of exactly three core periods started at a core edge, a clearance
+wider than half the core period, and a copy of the bench without its
+``+period_ns`` read.
 
 Clock phases and seeds
 ----------------------
@@ -1978,18 +2037,14 @@ Misses and weaknesses
 Besides the limits above and those of each check's section, these stay
 listed:
 
-* The model and the RTL give different PEAK magnitudes in ``search_phases``
-  after the lane resets at 602, 610 and 614 cycles past a rollover, by about
-  1% in every lane with the same lag (lane 2: 285,098, 285,160 and 282,116 in
-  the RTL against 281,958, 282,018 and 285,264 in the model), and agree after
-  the other five. The two likely step the pilot generator a different number
-  of times between a lane reset and the next epoch index, and the
-  specification's sentence (section Pilot and correlator) that the generator
-  steps at every read index but an epoch index, the first after reset
-  included, does not settle which is right. Neither was changed. The
-  comparison of these magnitudes stays in the bench behind
-  ``+search_phases_magnitudes``, with which ``offsets`` fails with 4 errors,
-  and is listed as a miss. Without it only the case's PEAK lags are compared.
+* In ``resync`` the RTL's lanes see the first resync pulse and the next epoch
+  index one core cycle later than the model (cycles 205 and 905 against 204
+  and 904), so the RTL's pilot generator has stepped once more before that
+  epoch index. The first search's PEAK agrees only because the two chips are
+  equal, and vectors are compared in order, not by cycle, so no compared
+  output shows the offset (runs/peak_analysis.rst).
+* The ``ahb``, ``crossing`` and ``irqmask`` runs were not traced against the
+  model's pilot, since their events are in no case.
 * The OVERFLOW meet runs lane 1's clock at 5 ns, outside the specification.
   With both clocks at 7.5 ns the fill rises in TRACK only by retard slips,
   and a tracking lane starts at a fill of 451 or less, so about 50 slips are
