@@ -2023,6 +2023,11 @@ module rsmp_tb;
     if (noroll_time !== sync_time)
       report_error("NOROLL_TIME differs from SYNC_TIME of the same resync");
 
+    // SKEW too, which a SKEW_LIMIT of 0 would set. The flags are cleared and read before the registers
+    // below, because the lanes' streams end with the case and a lane runs dry a few hundred core cycles later.
+    reg_write(ADDR_STATUS, 32'h0000_7000);
+    expect_status_flags(16'h0, "after clearing the sync flags");
+
     expect_register(ADDR_CTRL, 32'h1, 32'h0, "CTRL.RESYNC_ARM after its strobe");
 
     // the case sets LOCK before it writes the three registers, so they keep the values from before
@@ -2031,9 +2036,6 @@ module rsmp_tb;
     expect_register(ADDR_EPOCH_LOAD, 32'hfff, 32'd300, "EPOCH_LOAD written while locked");
     expect_register(ADDR_SKEW_LIMIT, 32'h3ffff, 32'h3ffff, "SKEW_LIMIT written while locked");
 
-    // SKEW too, which a SKEW_LIMIT of 0 would set
-    reg_write(ADDR_STATUS, 32'h0000_7000);
-    expect_status_flags(16'h0, "after clearing the sync flags");
   endtask
 
   // a write of EPOCH_LEN below its minimum stores the minimum, which the compared epochs follow too
