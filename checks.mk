@@ -992,23 +992,39 @@ cases:
 	$(PYTHON) model/cases.py --all
 	$(PYTHON) model/cases.py --grade 150 --all
 
-# The 150 MHz cases in the bench at 6.667 ns. The ahb and lock tests are not
-# case tests and are left out.
+# The sign-off's bench runs of both levels at 6.667 ns, on the 150 MHz cases:
+# the case tests compare their vectors, and ahb, irqmask, crossing with the
+# lock run and xcheck take the 150 MHz workload as stimulus, as the sign-off's
+# function checks at the grade do.
 GRADE_150 := $(CHECKS)/grade_150
 GRADE_150_PERIOD := $(patsubst 150:%,%,$(filter 150:%,$(GRADE_PERIODS)))
 GRADE_150_TESTS := workload marker contention rollover settle window resync fifo epoch_minimum offsets resets
+GRADE_150_STIMULUS := ahb irqmask crossing xcheck
+GRADE_150_ARGS = +period_ns=$(GRADE_150_PERIOD) +case_root=$(SOURCE_PREFIX)$(CASES)/grade_150/
 
-check-grade-150: $(GRADE_150_TESTS:%=$(GRADE_150)/%.log)
+check-grade-150: $(GRADE_150_TESTS:%=$(GRADE_150)/%.log) $(GRADE_150_STIMULUS:%=$(GRADE_150)/%.log)
 	$(foreach test,$(GRADE_150_TESTS),$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/$(test).log --test $(test) \
 	  --line "core 6667 ps" --line "from $(SOURCE_PREFIX)$(CASES)/grade_150/$(test)" && ) true
+	$(foreach test,$(GRADE_150_STIMULUS),$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/$(test).log --test $(test) \
+	  --line "core period 6667 ps as driven" && ) true
 
 $(GRADE_150)/%.log: FORCE
 	@mkdir -p $(GRADE_150)
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=$* +period_ns=$(GRADE_150_PERIOD) +case_root=$(SOURCE_PREFIX)$(CASES)/grade_150/)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=$* $(if $(filter crossing,$*),+then=lock) $(GRADE_150_ARGS))
 
 # a run of the 133 MHz workload case must fail the verdict of the 150 MHz runs
 check-grade-150-faults:
 	@mkdir -p $(CHECKS)/faults $(GRADE_150)/bad
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(GRADE_150)/bad/workload.log,+test=workload $(CASE_ROOT_ARG))
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(GRADE_150)/bad/workload.log,+test=workload +case_root=$(SOURCE_PREFIX)$(CASES)/)
 	$(call expect_failure,grade_150_root,$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/bad/workload.log --test workload \
 	  --line "core 6667 ps" --line "from $(SOURCE_PREFIX)$(CASES)/grade_150/workload")
+
+# The own bench checks again at the 150 MHz grade, in a folder of their own
+checks: check-grade-150 check-grade-150-benches
+check-faults: check-grade-150-faults
+.PHONY: check-grade-150-benches
+GRADE_150_CHECKS := check-reset-crossings check-requests-meet check-sync-jitter check-clock-phases check-lock \
+  check-register-writes check-marker-record check-slip-latency check-bench-periods check-xcheck
+
+check-grade-150-benches:
+	$(MAKE) --no-print-directory -k GRADE=150 CHECKS=$(CHECKS)/grade_150_checks SIM_THREADS=1 $(GRADE_150_CHECKS)
