@@ -28,8 +28,8 @@ GRADES = {
             "folder": os.path.join(CASES_ROOT, "grade_150")},
 }
 
-# specification minimums: the core reset's 16 cycles are 120 ns at 7.5 ns,
-# and its need is set on hclk, so a faster core clock takes more cycles
+# The core reset's minimum is 16 cycles, 120 ns at 7.5 ns. Its need is set on
+# hclk, so the cases keep 120 ns at a faster core clock, in more cycles.
 CORE_RESET_CYCLES = 16
 CORE_RESET_MINIMUM_PS = 120000
 LANE_RESET_CYCLES = 8
