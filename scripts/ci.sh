@@ -71,16 +71,25 @@ step lock-faults make check-lock-faults SIM_THREADS=1
 step register-writes make check-register-writes SIM_THREADS=1
 step register-writes-faults make check-register-writes-faults SIM_THREADS=1
 step power-recovery-faults make check-power-recovery-faults
-# both levels' function checks side by side, each in its own folder
+step bench-periods-faults make check-bench-periods-faults SIM_THREADS=1
+step grade-150-faults make check-grade-150-faults SIM_THREADS=1
+step antenna-faults make check-antenna-strict-faults
+# the bench checks at the 150 MHz grade beside both levels' function checks,
+# each in its own folder
+background grade-150 make -k -j4 GRADE=150 CHECKS=build/checks/grade_150_checks SIM_THREADS=1 \
+  check-reset-crossings check-requests-meet check-sync-jitter check-lock check-register-writes \
+  check-marker-record check-slip-latency check-bench-periods check-xcheck check-grade-150
 background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
 collect function-lane
+collect grade-150
 step flow-lane make ci-flow
 step floorplan-lane make check-floorplan-lane
 step spare-cells-lane make check-spare-cells-lane SPARE_LANE_DEF=build/rsmp_lane/results/3_place.def
 step equivalence-lane make equivalence-lane
 signoff_step early-lane signoff/rsmp_lane.toml --early build/rsmp_lane/results/3_place.def --out "$out/early-lane"
 step synth-top make synth-top
+step constraints-table make check-constraints-table check-constraints-table-faults
 signoff_step early-top signoff/rsmp_top.toml --early build/rsmp_top/results/1_synth.v --out "$out/early-top"
 
 echo

@@ -69,7 +69,7 @@ These stand in `signoff/pending`:
 * `power_recovery`: busy power 110.6 mW against 108.5 mW.
 * `rc_correlation`: 29.3% to 57.9% of the partition's nets over 100 um within 10% per layer, against 95%.
 
-Listed weaknesses are in the verification plan (doc/verification.rst).
+Listed weaknesses are in the verification plan, section Misses and weaknesses.
 
 ## Releases
 
