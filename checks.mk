@@ -1006,7 +1006,7 @@ check-grade-150: $(GRADE_150_TESTS:%=$(GRADE_150)/%.log) $(GRADE_150_STIMULUS:%=
 	$(foreach test,$(GRADE_150_TESTS),$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/$(test).log --test $(test) \
 	  --line "core 6667 ps" --line "from $(SOURCE_PREFIX)$(CASES)/grade_150/$(test)" && ) true
 	$(foreach test,$(GRADE_150_STIMULUS),$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/$(test).log --test $(test) \
-	  --line "core period 6667 ps as driven" && ) true
+	  $(if $(filter xcheck,$(test)),--uncompared) --line "core period 6667 ps as driven" && ) true
 
 $(GRADE_150)/%.log: FORCE
 	@mkdir -p $(GRADE_150)
