@@ -477,6 +477,7 @@ class Simulation:
         self.fill_fault_cycles = set()
         self.resync_cycles = set()
         self.jump_cycles = []
+        self.jump_moves = {}
         self.delayed_grants = []
         self.status = {"count": 0, "overflow": 0, "underflow": 0, "sync_gen": 0,
                        "sync_noroll": 0, "strobe_mismatch": 0}
@@ -685,6 +686,7 @@ class Simulation:
                 side.update = None
                 side.start_dump("track")
                 self.jump_cycles.append((t, number))
+                self.jump_moves[t, number] = side.move
         elif side.phase == PHASE_TRACK:
             side.base += 1 + slip
             kp_term = 0
