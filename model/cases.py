@@ -66,6 +66,9 @@ IDLE_WINDOW = (22900, 24900)
 # end of a run, so no slip may be granted between then and the end.
 COUNT_READ_LEAD = 250
 
+# data offsets of every contention lane, tried in turn for the jump parities
+CONTENTION_DATA_OFFSETS = (0, 1, -1)
+
 # the rollover case's slip meets the sync register of this rollover
 ROLLOVER_NUMBER = 3
 ROLLOVER_RANGE = {}
@@ -224,9 +227,24 @@ def contention():
     offset = marker_offset_for(case["clocks"]["lane_clk"][0], SEND_START, rollover - MARKER_LEAD)
     for lane in range(4):
         case["lanes"][lane]["analog"]["marker_offset"] = offset
-    close = contention_close(case)
-    case["rx_window"]["changes"] = [[mid_cycle(close), 0], [mid_cycle(close + 600), 1]]
-    return case
+
+    # A search jump by an odd number of samples shows the prefetch of the
+    # second index before the move on out_data, and an even one that of the
+    # last index, so every lane needs both among its compared jumps.
+    for data_offset in CONTENTION_DATA_OFFSETS:
+        trial = copy.deepcopy(case)
+        for lane in range(4):
+            trial["lanes"][lane]["analog"]["data_offset"] = data_offset
+        if data_offset:
+            trial["description"] += (f" Every lane's data is {abs(data_offset)} sample "
+                                     f"{'late' if data_offset > 0 else 'early'} against its marker, so that "
+                                     "its searches move it by an odd and by an even number of samples.")
+        close = contention_close(trial)
+        trial["rx_window"]["changes"] = [[mid_cycle(close), 0], [mid_cycle(close + 600), 1]]
+        simulation, _ = run_model(trial)
+        if not jump_parity_problems(simulation):
+            return trial
+    raise LostDecision("contention: no data offset gives every lane an odd and an even compared search jump")
 
 
 def rollover_cycle(number):
@@ -665,6 +683,18 @@ def check_marker(case, lines, simulation, result):
     return []
 
 
+def jump_parity_problems(simulation):
+    """Lanes whose search jumps, as the bench compares them, lack an odd or an even move."""
+    compared = {(cycle, lane) for cycle, lane, _, _ in simulation.jump_samples()}
+    problems = []
+    for lane in range(4):
+        moves = [simulation.jump_moves[jump, number] for jump, number in simulation.jump_cycles
+                 if number == lane and (jump, number) in compared]
+        if {move % 2 for move in moves} != {0, 1}:
+            problems.append(f"lane {lane} jumps by {moves} where compared, an odd and an even move needed")
+    return problems
+
+
 def check_contention(case, lines, simulation, result):
     problems = []
     order = [lane for _, lane, _ in simulation.slip_cycles]
@@ -688,6 +718,7 @@ def check_contention(case, lines, simulation, result):
     after = [cycle for cycle, lane, _ in simulation.slip_cycles if lane == 3 and cycle > close + 8]
     if len(shared) < 2 or before != [0, 1, 2] or not after or after[0] < reopen:
         problems.append(f"grants {before} at the close, lane 3 must wait for the opening")
+    problems += jump_parity_problems(simulation)
     return problems
 
 
@@ -939,6 +970,7 @@ def tuned_constants():
     release = load("resets")["resets"]["core_rst_n"][1]
     return {
         "contention close": cycle(load("contention")["rx_window"]["changes"][0][0]),
+        "contention data offset": load("contention")["lanes"][3]["analog"]["data_offset"],
         "window slip request": cycle(load("window")["rx_window"]["changes"][0][0]) - 2,
         "rollover delay": load("rollover")["lanes"][2]["analog"]["delay"],
         "resync locked writes": (writes[model.AHB_EPOCH_LEN], writes[model.AHB_EPOCH_LOAD],

@@ -497,9 +497,10 @@ def test_decisions(grade):
         assert not problems, f"{name} at grade {grade}: {problems}"
 
 
-# Copies of cases with a searched constant about one cycle off, and a locked
-# EPOCH_LOAD equal to the held one. Each must lose its decision, so that the
-# generator's check is seen to fail with the case's own problem.
+# Copies of cases with a searched constant about one cycle off, a locked
+# EPOCH_LOAD equal to the held one, and contention without its data offset.
+# Each must lose its decision, so that the generator's check is seen to fail
+# with the case's own problem.
 def shift_close(case, period):
     case["rx_window"]["changes"][0][0] += period
 
@@ -518,8 +519,14 @@ def shift_load(case, period):
             write["data"] = cases.RESYNC_LOAD
 
 
+def clear_data_offset(case, period):
+    for lane in case["lanes"]:
+        lane["analog"]["data_offset"] = 0
+
+
 PLANTED = [
     ("150", "contention", shift_close, "lane 3 must wait for the opening"),
+    ("150", "contention", clear_data_offset, "an odd and an even move needed"),
     ("150", "window", shift_close, "request at"),
     ("150", "rollover", shift_delay, "does not meet the sync register"),
     ("150", "resets", shift_release, "the counter restarts at"),
@@ -532,7 +539,7 @@ def test_planted_cases_lose_their_decision():
     folder = tempfile.mkdtemp(prefix="rsmp_planted_")
     try:
         for grade, name, shift, problem in PLANTED:
-            work = os.path.join(folder, f"{name}_{grade}")
+            work = os.path.join(folder, f"{name}_{grade}_{shift.__name__}")
             os.makedirs(work)
             case = model.load_case(case_dir(name, grade))
             shift(case, case["clocks"]["core_clk"]["period_ps"])
