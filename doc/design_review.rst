@@ -726,6 +726,11 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
      - ``tests/model/test_model.py`` runs the decision tests on both roots,
        and its planted copies, each with a constant about one cycle off,
        fail. ``make check-grade-150`` runs the 150 MHz cases in the bench.
+       The first 150 MHz draws found two more properties that
+       ``contention`` had lost, an odd search move and a retard slip, shown
+       by mutants 91 and 107; the case's decision now holds the odd move
+       (Verification plan, section Mutants). Mutant 90, which the new copy
+       misses, stands open.
    * - BP-2
      - A change of the RTL or the model for PEAK conflicts with running the
        old RTL and keeping every case byte for byte.

@@ -373,7 +373,12 @@ offsets of 0, +150 and -150 ppm, +600 ppm in ``contention``) and ``hclk`` at
 20 ns. ``model/cases.py`` searches with the model, at each grade, the
 constants that place each decision: the contention close, the window's slip
 request, the rollover delay, the locked writes of ``resync`` and the core
-release of ``resets``. Where a slip would fall after the bench's count read,
+release of ``resets``, and the data offset of ``contention``, the first of
+0, +1 and -1 samples with which every lane has both an odd and an even move
+among the search jumps whose samples the bench compares (0 at 133 MHz, +1 at
+150 MHz). An even move never shows the word that the earlier of the two
+prefetches before a jump brings, so without the odd move a lost prefetch
+changes no output. Where a slip would fall after the bench's count read,
 it shortens the run. ``make cases`` rewrites both roots, writes the 133 MHz
 files as released, and fails when a case loses its decision.
 ``tests/model/test_model.py`` runs its decision tests on both roots, and
@@ -573,6 +578,88 @@ earlier draws, while the sign-off draws hold the same mutants as release
      - 19 of 20
      - 0, 1, 17, 22; 101
      - 15 min 19 s
+
+The draws were taken again at both grades on commit 759ebb8, whose RTL is
+release 4.1's, with the bench and cases prepared for the 150 MHz grade
+(runs/grade_150.rst). At 133 MHz the sign-off draws come from ``make
+signoff`` and the seeded draws from ``signoff run signoff/NAME.toml --only
+mutants --seed N -j 2``, at 150 MHz from the configuration that ``make
+signoff-grade GRADE=150`` writes, with the same options. The figures are
+caught mutants of all 30 and of the control 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - 133 MHz
+     - 150 MHz
+     - survivors at 133 MHz
+     - survivors at 150 MHz
+   * - ``rsmp_lane``, sign-off
+     - 28, 20
+     - 28, 20
+     - 2, 22
+     - 2, 22
+   * - ``rsmp_lane``, seed 1
+     - 26, 15
+     - 26, 15
+     - 1, 2, 11, 24; 90, 92, 106, 107, 109
+     - as 133 MHz
+   * - ``rsmp_lane``, seed 2
+     - 26, 15
+     - 26, 15
+     - 6, 8, 14, 18; 96, 106, 109, 111, 112
+     - as 133 MHz
+   * - ``rsmp_lane``, seed 3
+     - 28, 17
+     - 28, 17
+     - 10, 14; 107, 108, 111
+     - as 133 MHz
+   * - ``rsmp_top``, sign-off
+     - 28, 18
+     - 28, 18
+     - 1, 23, 93, 95
+     - as 133 MHz
+   * - ``rsmp_top``, seed 1
+     - 27, 15
+     - 27, 15
+     - 0, 17, 23; 95, 102, 104, 105, 108
+     - as 133 MHz
+   * - ``rsmp_top``, seed 2
+     - 27, 17
+     - 26, 16
+     - 1, 8, 16; 95, 96, 105
+     - 1, 8, 16, 29; 90, 95, 96, 105
+   * - ``rsmp_top``, seed 3
+     - 26, 19
+     - 26, 19
+     - 0, 1, 17, 22; 101
+     - as 133 MHz
+
+Every draw holds both bars. Survivors are given as those of the first 30,
+then those of the control 20. The 133 MHz survivors are release 4.1's, less
+mutant 29 of the top's seed 2 (the window's ``gate_enable`` never reset),
+which the ``ahb`` run now catches. At 150 MHz that mutant was proved
+equivalent in one draw and set aside in another, and in this draw, taken on
+a machine loaded with other runs, its proof did not finish, so it counts as
+a survivor. Mutant 90 of the top's seed 2 (``advanced[0]`` of lane 2's count
+check stuck at 0) survives at 150 MHz only: the 133 MHz ``contention`` run
+catches it, and so did the 150 MHz copy before its data offset, with which
+lanes 0 to 2 make two advance slips and one retard slip instead of four
+advance slips. Why the new copy misses it was not traced. It stands open
+without a test, and the next change of the 150 MHz ``contention`` case must
+catch it again.
+
+Mutant 91 of the top's seed 1 draw (``countdown_q == 5'd2`` stuck at 0 in
+``lane_control``, lane 3's earlier prefetch before a search jump lost) and
+mutant 107 of its seed 3 draw (lane 0's ``track`` stuck at 0 in
+``mu_negative``) first survived every run at 6.667 ns, while the 133 MHz
+``contention`` run catches both. Every jump of lane 3 in the 150 MHz cases
+moved by 0 or 2 samples, and the 150 MHz ``contention`` case made no retard
+slip. The case's data offset above now gives every lane an odd and an even
+move at both grades, and the 150 MHz copy also makes one retard slip in each
+lane. With mutant 91 its run fails with ``lane 3 sample read in cycle 1312
+near its search jump is 000000 on out_data, expected 1fe29d``.
 
 The sign-off draws' survivors are those of release 4.0, each with its test or
 argument in sections Survivors of the sign-off draws and Survivors caught by
@@ -911,8 +998,9 @@ signoff`` runs each of them after the sign-off runs, on the final netlists
 and DEFs of both levels: the groups ``make checks`` and ``make
 check-correlation`` and the hand-off checks. Each has planted cases in
 ``make check-faults``, ``make check-correlation-faults`` or ``make
-handoff-faults``, and all 118 failed as they must on release 4.1's layouts
-(run record Release 4.1). Release 4.1's figures of these checks are given in
+handoff-faults``, and all 118 of release 4.1 failed as they must on its
+layouts (run record Release 4.1). The checks added for the 150 MHz grade
+add planted cases of their own (runs/grade_150.rst). Release 4.1's figures of these checks are given in
 the record Results of release 4.1.
 
 .. list-table::
@@ -922,6 +1010,33 @@ the record Results of release 4.1.
    * - check
      - what it measures
      - planted cases
+   * - constraints table (``check-constraints-table``)
+     - Both levels' functional constraints read into the timer at each
+       grade's period, against the specification's table of derived figures
+       (section Derived constraint figures). A clock or bound that the table
+       lacks fails too.
+     - at 6.667 ns a window bound left at 7.5 ns and an ``hresetn`` bound
+       without the AHB input delay, and the two grades' readings compared
+       as equal
+   * - constraints against release 4.1 (``check-constraints-release``)
+     - The constraints as read at 7.5 ns, sorted, against release 4.1's from
+       git history: equal at both levels. Not in CI, which may lack the
+       history.
+     - the same comparison in the planted cases above
+   * - stricter antenna deck (``check-antenna-strict``)
+     - The top's GDS, partitions and SRAMs included, under a copy of the
+       kit's antenna deck that counts a diode at each metal only once the
+       layers up to it join it (runs/antenna_strict.rst).
+     - an inverter input on a 300 um Metal1 line
+   * - clock periods (``check-bench-periods``)
+     - The edge search over every start phase at 20 / 7.5 and 20 / 6.667 ns,
+       and ``xcheck`` at the grade's periods, which must drive them.
+     - no clear edge at an hclk of three core periods, a clearance over half
+       a period, a bench without its ``+period_ns`` read
+   * - 150 MHz runs (``check-grade-150``, ``check-grade-150-benches``)
+     - The sign-off's bench runs at 6.667 ns on the 150 MHz cases, and every
+       own bench check again with ``GRADE=150``.
+     - a run of the 133 MHz workload judged as a 150 MHz one
    * - scan shift (``check-scan-shift-lane``, ``check-scan-shift-top``)
      - In mode ``shift`` a pattern shifted through every chain twice its
        length, with no mismatch and no unknown bit.
