@@ -743,6 +743,33 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`stage_slack`
+   * - lane-150-1
+     - rsmp_lane
+     - final at 6.667 ns, the flow's own report; views for top-150-1
+     - 0 / 0 (worst +0.522)
+     - +0.097
+     - 1 track
+     - not run
+     - 58%
+     - :doc:`speed_trial`
+   * - top-150-1
+     - rsmp_top
+     - placed at 6.667 ns, the scan path of Q-1 bounded; flat with lane-150-1's placement
+     - 0 / 0 (worst +0.564 flat, +1.214 own)
+     - not repaired
+     - not routed
+     - not run
+     - 91%
+     - :doc:`speed_trial`
+   * - top-150-2
+     - rsmp_top
+     - as top-150-1 without the bound, on a partition placed anew
+     - 0 / 0 (worst +0.564 flat, +1.484 own)
+     - not repaired
+     - not routed
+     - not run
+     - 91%
+     - :doc:`speed_trial`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).

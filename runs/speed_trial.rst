@@ -43,7 +43,11 @@ crossings are. The grade's copy of the top's constraints gets these lines
    set_false_path -hold -from [get_clocks core_clk] -to $hclk_scan_inputs
 
 A second run without them (same commands, no ``GRADE_SDC_EXTRA``) gives the
-unbounded figure quoted under Q-1.
+unbounded figure quoted under Q-1. The runs table names the runs lane-150-1
+and top-150-1 (with the lines) and top-150-2 (without them, on a partition
+laid out anew, since the top's synthesis and so the outline inputs differ).
+The partition's final global route, which the top's views needed, left one
+gcell edge one track over capacity, as release 4.1's does.
 
 Worst paths
 -----------
