@@ -21,9 +21,20 @@ run --release` at both levels. Both levels give **SIGNOFF PASS**, also with
 the design is **not signed off**. Every row but those two is closed. The full
 table, the pictures and the status are in
 [runs/results.rst](runs/results.rst), and the build in
-[runs/release_4_1.rst](runs/release_4_1.rst). The commits after 4d43980 add
-the release's records, documents and pictures, and change no layout or
-sign-off input.
+[runs/release_4_1.rst](runs/release_4_1.rst).
+
+The commits after 4d43980 change no RTL and no layout. They prepare a
+150 MHz grade (core and lane clocks at 6.667 ns): the constraints set each
+level's periods once and read as release 4.1's, the model's pilot generator
+is corrected, and the bench and its compared cases run at both grades
+([runs/grade_150.rst](runs/grade_150.rst)). The bench, case and check
+figures of both grades come from commit 759ebb8, where `make signoff` gives
+SIGNOFF PASS at both levels on layouts equal to release 4.1's and every own
+check passes but the two open items. A placed trial at 6.667 ns closes with
++0.564 ns and asks no change of cycle timing
+([runs/speed_trial.rst](runs/speed_trial.rst)), and a stricter antenna deck
+finds no net over the ratio of 200 on the top
+([runs/antenna_strict.rst](runs/antenna_strict.rst)).
 
 | target | required | release 4.1 | source |
 |---|---|---|---|
@@ -69,7 +80,11 @@ These stand in `signoff/pending`:
 * `power_recovery`: busy power 110.6 mW against 108.5 mW.
 * `rc_correlation`: 29.3% to 57.9% of the partition's nets over 100 um within 10% per layer, against 95%.
 
-Listed weaknesses are in the verification plan, section Misses and weaknesses.
+Open for the 150 MHz release, in the design review: the scan path that sets
+the top's slack (Q-1), the top's clock slew at 147.6 of 150 ps (Q-2) and the
+partition's one-track global-route overflow (Q-4). At 150 MHz mutant 90 of
+the top's seed 2 draw survives without a test. Listed weaknesses are in
+the verification plan, section Misses and weaknesses.
 
 ## Releases
 
