@@ -209,6 +209,31 @@ same draw (the window's ``gate_enable`` never reset) was proved equivalent in
 the first 150 MHz draw and set aside at 133 MHz, and here its proof did not
 finish on a machine loaded with other runs, so it counts as a survivor.
 
+Planted cases
+-------------
+
+``make -k check-faults check-correlation-faults handoff-faults`` on commit
+ab8830c, in the build whose layouts equal release 4.1's, ended with exit 0:
+126 planted cases failed as they must, release 4.1's 118 and 8 new ones (the
+constraints table's three, the antenna deck's one, the period check's three
+and the 150 MHz runs' one). The model's planted copies of the cases, one for
+each searched constant, fail in ``tests/model/test_model.py``.
+
+CI
+--
+
+CI now adds the bench checks at ``GRADE=150`` in the background beside both
+levels' function checks, the constraints table after the top's synthesis,
+and the planted cases of the period, grade and antenna checks. On a clean
+clone with an empty HOME it passed 29 of 29 steps on commit 759ebb8 in
+31 min 30 s, on a machine busy with ``make signoff`` and mutant draws, and on
+commit ab8830c in 22 min 51 s, beside the planted-case run for its first 17
+minutes. A run on commit ab8830c between them failed one step: the
+partition's mutant check ended with "Text file busy" when the sign-off
+command started its own bench script. Every other step of that run passed.
+Release 4.1's CI took 18 min 26 s. From these runs the added steps are
+estimated to add about 3 minutes on an idle machine, which was not measured.
+
 Not run
 -------
 
