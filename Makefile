@@ -14,12 +14,13 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# Speed grades, each with its core and lane clock period in ns. The flow
-# runs at GRADE from a copy of the constraints with that grade's periods.
-GRADE ?= 133
+# Speed grades, each with its core and lane clock period in ns. The
+# constraints are the 150 MHz grade's, and another grade lays out from a copy
+# with its own periods.
+GRADE ?= 150
 GRADE_PERIODS := 133:7.5 150:6.667
 GRADE_PERIOD = $(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(GRADE_PERIODS)))
-SDC_DIR := $(if $(filter 133,$(GRADE)),constraints,$(BUILD)/grade_$(GRADE)/constraints)
+SDC_DIR := $(if $(filter 150,$(GRADE)),constraints,$(BUILD)/grade_$(GRADE)/constraints)
 ifneq ($(SDC_DIR),constraints)
 ifeq ($(GRADE_PERIOD),)
 $(error no period for speed grade $(GRADE); the grades are $(GRADE_PERIODS))
@@ -97,12 +98,12 @@ signoff: handoff-lane handoff-top
 
 # The function checks of sign-off at another speed grade, from a
 # configuration outside signoff/ with the grade's clock periods and case
-# root and the release's netlists: make signoff-grade GRADE=150
+# root and the release's netlists: make signoff-grade GRADE=133
 GRADE_CONFIG := $(BUILD)/grade_$(GRADE)/signoff
 GRADE_SIGNOFF_FLAGS ?=
 .PHONY: signoff-grade
 signoff-grade:
-	@test "$(GRADE)" != 133 || { echo "signoff-grade: GRADE=133 is the sign-off's own grade, run make signoff"; exit 1; }
+	@test "$(GRADE)" != 150 || { echo "signoff-grade: GRADE=150 is the sign-off's own grade, run make signoff"; exit 1; }
 	$(foreach level,$(SIGNOFF_LEVELS),$(PYTHON) scripts/grade_config.py signoff/$(level).toml --period $(GRADE_PERIOD) \
 	  --case-root $(GRADE_CASES)/ --out $(GRADE_CONFIG) && ) true
 	status=0; for level in $(SIGNOFF_LEVELS); do \

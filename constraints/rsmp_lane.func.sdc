@@ -3,8 +3,8 @@ source /opt/signoff/sdc.tcl
 # clocks
 # The periods are set here alone, and the bounds below follow from them. A
 # speed grade's copy of this file changes only these two lines.
-set core_period 7.5
-set lane_period 7.5
+set core_period 6.667
+set lane_period 6.667
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name lane_clk -period $lane_period [get_ports lane_clk]
 set_clock_uncertainty -setup 0.225 [all_clocks]
@@ -105,3 +105,17 @@ set window_first_stage [get_pins {*u_window_sync.stage1_q*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $window_first_stage
 # the synchronizer takes the window at any phase of lane_clk
 set_false_path -hold -from [get_clocks core_clk] -to $window_first_stage
+
+# scan data between clocks
+# A chain that passes from one clock to the other does so through a lockup
+# latch. scan_en holds every scan flop on its functional input in this mode,
+# so the scan input captures nothing there. Like the crossings above, the path
+# keeps only a bound of one period, and the shift mode times it in full. The
+# scan flops appear at placement, so the lines wait for them.
+foreach {launch capture} {lane_clk core_clk core_clk lane_clk} {
+  set scan_inputs [get_pins -quiet -of_objects [all_registers -clock $capture -edge_triggered] -filter {lib_pin_name == SCD}]
+  if {[llength $scan_inputs] > 0} {
+    set_max_delay [expr {min($core_period, $lane_period)}] -ignore_clock_latency -from [get_clocks $launch] -to $scan_inputs
+    set_false_path -hold -from [get_clocks $launch] -to $scan_inputs
+  }
+}

@@ -3,8 +3,8 @@ source /opt/signoff/sdc.tcl
 # clocks
 # The periods are set here alone, and the bounds below follow from them. A
 # speed grade's copy of this file changes only the first two lines.
-set core_period 7.5
-set lane_period 7.5
+set core_period 6.667
+set lane_period 6.667
 set hclk_period 20.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 foreach lane {0 1 2 3} {
@@ -119,3 +119,17 @@ set_false_path -hold -from $response_held -to [get_clocks hclk]
 # port's input delay, which the bound counts.
 set_max_delay [expr {$ahb_budget + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
+
+# scan data between clocks
+# A chain that passes from one clock to the other does so through a lockup
+# latch. scan_en holds every scan flop on its functional input in this mode,
+# so the scan input captures nothing there. Like the crossings above, the path
+# keeps only a bound of one core period, and the shift mode times it in full.
+# The scan flops appear at placement, so the lines wait for them.
+foreach {launch capture} {core_clk hclk hclk core_clk} {
+  set scan_inputs [get_pins -quiet -of_objects [all_registers -clock $capture -edge_triggered] -filter {lib_pin_name == SCD}]
+  if {[llength $scan_inputs] > 0} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to $scan_inputs
+    set_false_path -hold -from [get_clocks $launch] -to $scan_inputs
+  }
+}

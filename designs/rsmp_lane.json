@@ -23,13 +23,13 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 7.5,
-   "target_ns": 7.5
+   "period_ns": 6.667,
+   "target_ns": 6.667
   },
   {
    "port": "lane_clk",
-   "period_ns": 7.5,
-   "target_ns": 7.5
+   "period_ns": 6.667,
+   "target_ns": 6.667
   }
  ],
  "reset": {
@@ -73,18 +73,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +verilator+rand+reset+2 +verilator+seed+11",
-   "+test=marker +verilator+rand+reset+2 +verilator+seed+12",
-   "+test=contention +verilator+rand+reset+2 +verilator+seed+13",
-   "+test=window +verilator+rand+reset+2 +verilator+seed+14",
-   "+test=rollover +verilator+rand+reset+2 +verilator+seed+15",
-   "+test=resync +verilator+rand+reset+2 +verilator+seed+16",
-   "+test=fifo +verilator+rand+reset+2 +verilator+seed+17",
-   "+test=offsets +verilator+rand+reset+2 +verilator+seed+18",
-   "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
-   "+test=ahb +verilator+rand+reset+2 +verilator+seed+19",
-   "+test=crossing +verilator+rand+reset+2 +verilator+seed+2",
-   "+test=xcheck +verilator+rand+reset+2 +verilator+seed+3"
+   "+test=workload +verilator+rand+reset+2 +verilator+seed+11 +case_root=tests/cases/grade_150/",
+   "+test=marker +verilator+rand+reset+2 +verilator+seed+12 +case_root=tests/cases/grade_150/",
+   "+test=contention +verilator+rand+reset+2 +verilator+seed+13 +case_root=tests/cases/grade_150/",
+   "+test=window +verilator+rand+reset+2 +verilator+seed+14 +case_root=tests/cases/grade_150/",
+   "+test=rollover +verilator+rand+reset+2 +verilator+seed+15 +case_root=tests/cases/grade_150/",
+   "+test=resync +verilator+rand+reset+2 +verilator+seed+16 +case_root=tests/cases/grade_150/",
+   "+test=fifo +verilator+rand+reset+2 +verilator+seed+17 +case_root=tests/cases/grade_150/",
+   "+test=offsets +verilator+rand+reset+2 +verilator+seed+18 +case_root=tests/cases/grade_150/",
+   "+test=resets +verilator+rand+reset+2 +verilator+seed+1 +case_root=tests/cases/grade_150/",
+   "+test=ahb +verilator+rand+reset+2 +verilator+seed+19 +case_root=tests/cases/grade_150/",
+   "+test=crossing +verilator+rand+reset+2 +verilator+seed+2 +case_root=tests/cases/grade_150/",
+   "+test=xcheck +verilator+rand+reset+2 +verilator+seed+3 +case_root=tests/cases/grade_150/"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_lane0"

@@ -3,7 +3,7 @@
 
 The copy keeps the level's configuration and limits, and changes only the
 design description: the core and lane clocks take the grade's period, and
-every bench run reads the grade's case root. It serves the function checks
+every bench run reads the grade's case root in place of its own. It serves the function checks
 (design, bench, gatesim, coverage, mutants); its layout files are the
 release's."""
 
@@ -47,9 +47,10 @@ def main():
     if changed == 0 or not GRADE_CLOCKS.match(design["clocks"][0]["port"]):
         fail("the first clock must be a core or lane clock")
     runs = design["bench"]["plusargs"]
-    if any("+case_root=" in run for run in runs):
-        fail("a bench run already names a case root")
-    design["bench"]["plusargs"] = [f"{run} +case_root={args.case_root}" for run in runs]
+    case_root = re.compile(r"\s*\+case_root=\S*")
+    if any(len(case_root.findall(run)) > 1 for run in runs):
+        fail("a bench run names more than one case root")
+    design["bench"]["plusargs"] = [f"{case_root.sub('', run)} +case_root={args.case_root}" for run in runs]
 
     os.makedirs(args.out, exist_ok=True)
     name = os.path.basename(match.group(1))

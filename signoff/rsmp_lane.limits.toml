@@ -10,16 +10,17 @@ ir_drop_pct = 1.0              # 2% per rail, shared equally with rsmp_top
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# core and lane clocks at 150 MHz, from the 300 MSPS sample rate
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 7.5
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]
 name = "lane_clk"
 modes = ["func"]
-period_ns = 7.5
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]
