@@ -1028,3 +1028,40 @@ GRADE_150_CHECKS := check-reset-crossings check-requests-meet check-sync-jitter 
 
 check-grade-150-benches:
 	$(MAKE) --no-print-directory -k GRADE=150 CHECKS=$(CHECKS)/grade_150_checks SIM_THREADS=1 $(GRADE_150_CHECKS)
+
+# Every timed path between core_clk and hclk at the top, flat with the
+# partitions, at the slow corner: in mode func each is a bound without clock
+# latency with no hold check, and a scan data input among them is held by
+# scan_en at 0; in mode shift the scan path through the lockup latch is timed
+# in full. The planted case drops the func constraints' scan data bounds.
+CROSSINGS := $(CHECKS)/clock_crossings
+CROSSING_NETLISTS ?= $(CLOCK_LANE_NETLIST) $(CLOCK_TOP_NETLIST)
+CROSSING_SPEF ?= $(subst {corner},slow,$(CLOCK_TOP_SPEF)) $(subst {corner},slow,$(CLOCK_LANE_SPEF))
+
+# $(call clock_crossings,NAME,MODE,SDC)
+define clock_crossings
+@mkdir -p $(CROSSINGS)
+CROSSING_LABEL=$(1) CROSSING_DESIGN=rsmp_top CROSSING_NETLISTS="$(CROSSING_NETLISTS)" \
+  CROSSING_LIBS="$(call clock_libs,slow)" CROSSING_SPEF="$(CROSSING_SPEF)" CROSSING_SDC=$(3) \
+  CROSSING_CLOCKS="core_clk hclk" CROSSING_MODE=$(2) CROSSING_PARTITIONS="u_lane0 u_lane1 u_lane2 u_lane3" \
+  CROSSING_OUT=$(CROSSINGS)/$(1).txt $(call timing_session,scripts/clock_crossings.tcl,$(CROSSINGS)/$(1).log,$(CLOCK_THREADS))
+@grep -q "^PASS clock crossings $(1)$$" $(CROSSINGS)/$(1).log || { echo "FAIL clock crossings $(1): no verdict in $(CROSSINGS)/$(1).log"; exit 1; }
+$(PYTHON) scripts/clock_crossings.py $(CROSSINGS)/$(1).txt --mode $(2)
+endef
+
+.PHONY: check-clock-crossings check-clock-crossings-faults clock-crossings-unbounded
+checks: check-clock-crossings
+check-faults: check-clock-crossings-faults
+
+check-clock-crossings:
+	$(call clock_crossings,func,func,constraints/rsmp_top.func.sdc)
+	$(call clock_crossings,shift,shift,constraints/rsmp_top.shift.sdc)
+
+clock-crossings-unbounded:
+	@mkdir -p $(CROSSINGS)
+	sed '/^# scan data between clocks$$/,$$d' constraints/rsmp_top.func.sdc > $(CROSSINGS)/unbounded.sdc
+	$(call clock_crossings,unbounded,func,$(CROSSINGS)/unbounded.sdc)
+
+check-clock-crossings-faults:
+	@mkdir -p $(CHECKS)/faults
+	$(call expect_failure,clock_crossings_unbounded,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-crossings-unbounded)
