@@ -69,16 +69,48 @@ $(call expect_failure,release_compare_$(1),$(MAKE) --no-print-directory -f $(fir
 
 endef
 
-# Both levels' functional constraints as the timer reads them, against
-# release 4.1's, whose files git history holds. Sorted, every clock, port
-# delay, driver, load and exception must be equal.
+# Both levels' functional constraints as the timer reads them, the 133 MHz
+# grade's copy against release 4.1's, whose files git history holds. The
+# placed netlists have the scan flops, so the scan data bounds between clocks
+# (Q-1) are read too. Sorted, every clock, port delay, driver, load and
+# exception must be equal, apart from those bounds, each named here once.
 CONSTRAINTS_RELEASE := 4d43980
-.PHONY: check-constraints-release
+CONSTRAINTS_RELEASE_LANE_NETLIST ?= $(LANE)/results/3_place.v
+CONSTRAINTS_RELEASE_TOP_NETLIST ?= $(TOP)/results/3_place.v
+CONSTRAINTS_RELEASE_PERIOD := $(patsubst 133:%,%,$(filter 133:%,$(GRADE_PERIODS)))
+# each allowed statement is written with + for its spaces
+q1_allowed = set_max_delay+-ignore_clock_latency+$(CONSTRAINTS_RELEASE_PERIOD)+-from+$(1)+-to+SCD set_false_path+-hold+-from+$(1)+-to+SCD
+CONSTRAINTS_ALLOWED_lane := $(call q1_allowed,lane_clk) $(call q1_allowed,core_clk)
+CONSTRAINTS_ALLOWED_top := $(call q1_allowed,core_clk) $(call q1_allowed,hclk)
+.PHONY: check-constraints-release check-constraints-release-faults constraints-release-copies
 checks: check-constraints-release
+check-faults: check-constraints-release-faults
 
-check-constraints-release: $(CONSTRAINTS_LANE_NETLIST) $(CONSTRAINTS_TOP_NETLIST)
+# $(call constraints_release,LEVEL,SDC,NAME): read SDC on the level's placed netlist, compare with release 4.1's
+define constraints_release
+DUMP_LIBS="$(CONSTRAINTS_LIBS)" DUMP_NETLIST=$(CONSTRAINTS_RELEASE_$(call uppercase,$(1))_NETLIST) DUMP_TOP=rsmp_$(1) DUMP_SDC=$(2) \
+  DUMP_OUT=$(CONSTRAINTS)/release/$(3).read.sdc $(call place_and_route,scripts/constraints_dump.tcl,$(CONSTRAINTS)/release/$(3).log) && \
+  $(PYTHON) scripts/constraints_table.py same $(CONSTRAINTS)/release/$(1)_release.read.sdc $(CONSTRAINTS)/release/$(3).read.sdc \
+    $(foreach allowed,$(CONSTRAINTS_ALLOWED_$(1)),--allow $(allowed))
+endef
+uppercase = $(if $(filter lane,$(1)),LANE,TOP)
+
+constraints-release-copies: $(CONSTRAINTS_RELEASE_LANE_NETLIST) $(CONSTRAINTS_RELEASE_TOP_NETLIST)
 	@mkdir -p $(CONSTRAINTS)/release
-	$(foreach level,lane top,git show $(CONSTRAINTS_RELEASE):constraints/rsmp_$(level).func.sdc > $(CONSTRAINTS)/release/rsmp_$(level).func.sdc && \
-	  $(call constraints_dump,$(level),$(CONSTRAINTS)/release/rsmp_$(level).func.sdc,$(CONSTRAINTS)/release/$(level).read.sdc) && \
-	  $(call constraints_dump,$(level),constraints/rsmp_$(level).func.sdc,$(CONSTRAINTS)/release/$(level).now.sdc) && \
-	  $(PYTHON) scripts/constraints_table.py same $(CONSTRAINTS)/release/$(level).read.sdc $(CONSTRAINTS)/release/$(level).now.sdc && ) true
+	$(foreach level,lane top,git show $(CONSTRAINTS_RELEASE):constraints/rsmp_$(level).func.sdc > $(CONSTRAINTS)/release/rsmp_$(level).release.sdc && \
+	  DUMP_LIBS="$(CONSTRAINTS_LIBS)" DUMP_NETLIST=$(CONSTRAINTS_RELEASE_$(call uppercase,$(level))_NETLIST) DUMP_TOP=rsmp_$(level) \
+	    DUMP_SDC=$(CONSTRAINTS)/release/rsmp_$(level).release.sdc DUMP_OUT=$(CONSTRAINTS)/release/$(level)_release.read.sdc \
+	    $(call place_and_route,scripts/constraints_dump.tcl,$(CONSTRAINTS)/release/$(level)_release.log) && \
+	  $(PYTHON) scripts/grade_sdc.py constraints/rsmp_$(level).func.sdc $(CONSTRAINTS)/release/rsmp_$(level).133.sdc $(CONSTRAINTS_RELEASE_PERIOD) && ) true
+
+check-constraints-release: constraints-release-copies
+	$(foreach level,lane top,$(call constraints_release,$(level),$(CONSTRAINTS)/release/rsmp_$(level).133.sdc,$(level)_133) && ) true
+
+# an exception beyond the named ones must fail, at each level
+check-constraints-release-faults: constraints-release-copies
+	@mkdir -p $(CHECKS)/faults
+	$(foreach level,lane top,{ cat $(CONSTRAINTS)/release/rsmp_$(level).133.sdc; \
+	  echo "set_false_path -setup -from [get_clocks core_clk] -to [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter {lib_pin_name == SCD}]"; } \
+	  > $(CONSTRAINTS)/release/rsmp_$(level).extra.sdc && ) true
+	$(call expect_failure,constraints_release_extra_lane,$(call constraints_release,lane,$(CONSTRAINTS)/release/rsmp_lane.extra.sdc,lane_extra))
+	$(call expect_failure,constraints_release_extra_top,$(call constraints_release,top,$(CONSTRAINTS)/release/rsmp_top.extra.sdc,top_extra))

@@ -206,21 +206,67 @@ def check_table(args):
     print(f"constraints table {args.level} at {args.grade} MHz: {len(rows)} figures as the table gives")
 
 
+EXCEPTIONS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path")
+OBJECT = re.compile(r"\[get_(?:ports|pins|cells|clocks|nets) \{[^}]*\}\]")
+
+
+def expand(statement):
+    """An exception, one entry for each -to object, since the timer merges
+    exceptions of one kind and origin into one statement when it writes them."""
+    if statement.split()[0] not in EXCEPTIONS or " -to " not in statement:
+        return [statement]
+    ends = option_objects(statement, "-to")
+    match = re.search(r" -to (.*?)(?= -[a-z_]+ | [\d.]+$|$)", statement)
+    head, tail = statement[:match.start()], statement[match.end():]
+    return [f"{head} -to [get_pins {{{name}}}]{tail}" for name in ends]
+
+
+def signature(statement):
+    """An exception's command, value and options with its -from names, and
+    SCD in place of a -to pin that is a scan data input."""
+    bare = OBJECT.sub(" ", statement).replace("[list", " ").replace("]", " ")
+    words = [word for word in bare.split() if word not in ("-from", "-to", "-through")]
+    parts = [words[0]]
+    for word in words[1:]:
+        try:
+            parts.append(f"{float(word):g}")
+        except ValueError:
+            parts.append(word)
+    ends = option_objects(statement, "-to")
+    to = "SCD" if ends and all(name.endswith("/SCD") for name in ends) else " ".join(sorted(ends))
+    return " ".join(parts + ["-from", " ".join(sorted(option_objects(statement, "-from"))), "-to", to])
+
+
 def check_same(args):
-    first = sorted(statements(args.first))
-    second = sorted(statements(args.second))
-    if first != second:
-        only_first = sorted(set(first) - set(second))
-        only_second = sorted(set(second) - set(first))
+    first = sorted(entry for line in statements(args.first) for entry in expand(line))
+    second = sorted(entry for line in statements(args.second) for entry in expand(line))
+    only_first = sorted(set(first) - set(second))
+    only_second = sorted(set(second) - set(first))
+    allowed = {name.replace("+", " "): 0 for name in (args.allow or [])}
+    extra = []
+    for line in only_second:
+        name = signature(line)
+        if name in allowed:
+            allowed[name] += 1
+        else:
+            extra.append(line)
+    for name, count in allowed.items():
+        print(f"allowed only in {args.second}: {name}, {count} ends")
+    missing = [name for name, count in allowed.items() if count == 0]
+    if only_first or extra or missing:
         for line in only_first[:10]:
             print(f"only in {args.first}: {line[:200]}")
-        for line in only_second[:10]:
+        for line in extra[:10]:
             print(f"only in {args.second}: {line[:200]}")
-        raise CheckError(f"{len(only_first)} and {len(only_second)} constraints differ")
+        for name in missing:
+            print(f"allowed difference not found: {name}")
+        raise CheckError(f"{len(only_first)} and {len(extra)} constraint entries differ, "
+                         f"{len(missing)} allowed differences not found")
     kinds = {}
-    for line in first:
+    for line in statements(args.first):
         kinds[line.split()[0]] = kinds.get(line.split()[0], 0) + 1
-    print(f"constraints equal as read: {', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}")
+    print(f"constraints equal as read, apart from {len(allowed)} allowed differences: "
+          f"{', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}")
 
 
 def main():
@@ -235,6 +281,7 @@ def main():
     same = commands.add_parser("same")
     same.add_argument("first")
     same.add_argument("second")
+    same.add_argument("--allow", action="append", help="signature of a statement allowed only in the second, + for its spaces")
     args = parser.parse_args()
     try:
         (check_table if args.command == "table" else check_same)(args)
