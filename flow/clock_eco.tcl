@@ -169,7 +169,12 @@ proc balance_round {clock window} {
     }
     set master [[[[ord::get_db_block] findInst $driver] getMaster] getName]
     if {![resize $driver $step]} {
-      puts "clock $clock: $driver at $master is outside the window, no size left"
+      if {$step > 0} {
+        puts "clock $clock: $driver at $master is outside the window, no size left"
+        continue
+      }
+      delay_leaf $clock $driver $groups $window edits
+      set groups [register_groups $clock]
       continue
     }
     set trial [register_groups $clock]
@@ -222,6 +227,26 @@ proc balance_round {clock window} {
     set groups $trial
   }
   return $edits
+}
+
+# An early leaf at the smallest size gets a buffer ahead of its input. The
+# buffer is kept only where it takes the groups nearer the window in sum.
+proc delay_leaf {clock driver groups window edits_name} {
+  global clock_delay_buffer
+  upvar $edits_name edits
+  lassign [dict get $groups $driver] early late
+  set added [insert_pin_buffer $driver A $clock $clock_delay_buffer]
+  set trial [register_groups $clock]
+  lassign [dict get $trial $driver] new_early new_late
+  if {[window_miss $trial $window] > [window_miss $groups $window] - 0.001} {
+    bypass_buffer $added
+    delete_buffer $added
+    puts [format "clock %s: %s kept without a delay buffer, one gave %.3f to %.3f ns" $clock $driver $new_early $new_late]
+    return
+  }
+  dict set edits $added $clock_delay_buffer
+  puts [format "clock %s: %s delayed by %s %s, %.3f to %.3f ns now %.3f to %.3f ns" $clock $driver \
+    $clock_delay_buffer $added $early $late $new_early $new_late]
 }
 
 # the clock buffer that drives a leaf buffer's input, if it may be resized

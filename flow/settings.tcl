@@ -11,6 +11,10 @@ set setup_margin(cts) 0.05
 # keep-out around the SRAMs and the partitions, free of rows
 set macro_halo 5.0
 
+# port registers placed at their pins: the port and the register
+set pin_registers(lane) {}
+set pin_registers(top) {epoch_strobe u_epoch_generator.strobe_q*}
+
 # Pins keep the places of release 1.1's abstracts, which the chip's
 # floorplan holds. Without a list the floorplan scripts place them afresh.
 set frozen_pins(lane) pins/rsmp_lane.release_1_1.pins
@@ -62,8 +66,11 @@ set clock_eco_rounds 5
 # leaf by 30 to 60 ps, and a resized leaf can hold the register that the
 # port delays take as their reference.
 set clock_eco_tolerance 0.005
-# The leaves are built at 2x, so an early leaf takes the 1x size.
-set clock_eco_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The leaves are built at 2x and never go below it, since a 1x leaf drove
+# its registers with a clock slew of 147.6 ps in release 4.1. An early leaf
+# at 2x is delayed by a buffer put in ahead of it instead.
+set clock_eco_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_delay_buffer sg13g2_buf_2
 # Only core_clk is balanced. In mode shift every one of its registers is a
 # port register, so the spread over all its sinks is the specification's
 # figure, while the lane clocks and hclk have few port registers and their
@@ -73,12 +80,11 @@ set clock_eco_clocks {core_clk}
 # derate of the constraints.
 set clock_view_derate 1.05
 
-# At the top a scan lockup latch on core_clk feeds an hclk register. The
-# core_clk tree carries the partitions' latency of about 1.3 ns, so hclk's
-# tree is delayed at its root to end with core_clk's; every other path
-# between the two is bounded without clock latency.
+# No tree is delayed at its root to follow another. Every path between
+# core_clk and hclk is bounded without clock latency, the scan path through
+# the lockup latch included.
 set clock_followers(lane) {}
-set clock_followers(top) {hclk core_clk}
+set clock_followers(top) {}
 
 # hold slack each repair closes to; the slow-corner SRAM input hold of
 # 0.85 ns binds, and sign-off's own extraction reads a little worse
