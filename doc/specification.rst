@@ -980,7 +980,8 @@ loaded. The budgets of the top's ports and of the data path are:
      - 3.4 ns output delay after ``core_clk``, driven from registers at the
        east edge
    * - resets and ``rx_window``
-     - at most 7.5 ns to their synchronizers, no hold check
+     - at most one core period (6.667 ns) to their synchronizers, no hold
+       check
    * - SRAM read
      - 5.3 ns access at the slow corner, captured in a register within 50 um of
        the pins with no logic before it
@@ -989,22 +990,23 @@ loaded. The budgets of the top's ports and of the data path are:
        corner binds, and each SRAM input carries about 0.7 ns of
        early-derated delay
    * - any pipeline stage
-     - at most 5.8 ns of logic
+     - at most 5.0 ns of logic
    * - top to partition
      - every path registered at both ends
 
 A stage's logic budget follows from the scan flop of the slow corner, with a
-derated clock-to-output of 0.44 ns and a setup time of 0.34 ns. Of the 7.5 ns
-period, 7.5 - 0.44 - 0.34 - 0.225 = 6.495 ns remain for logic that is late
-derated by 5%, which is 6.495 / 1.05 = 6.19 ns. The clock tree stage closes
-setup with a margin of 5% of the period (0.375 ns), so a stage holds at most
-(6.495 - 0.375) / 1.05 = 5.83 ns, rounded down to 5.8 ns. The SRAM capture
-register has 7.5 - 5.3 x 1.05 - 0.34 - 0.225 = 1.37 ns left for wire and
-clock skew at the macro, so the bank mux follows in the next stage. Every
+derated clock-to-output of 0.44 ns and a setup time of 0.34 ns. Of the
+6.667 ns period, 6.667 - 0.44 - 0.34 - 0.225 = 5.662 ns remain for logic that
+is late derated by 5%. The clock tree stage closes setup with a margin of 5%
+of the period (0.333 ns), so a stage holds at most (5.662 - 0.333) / 1.05 =
+5.07 ns, rounded down to 5.0 ns. At the 133 MHz grade the same rule gave
+5.8 ns. The SRAM capture register has 6.667 - 5.3 x 1.05 - 0.34 - 0.225 =
+0.537 ns left for wire and clock skew at the macro (1.37 ns at 7.5 ns), so the
+bank mux follows in the next stage. Every
 register that would drive more than eight loads (the sample into the lags,
 each pilot chip, ``mu``) is duplicated, because the kit's fanout limit is 8.
 
-Placement closes setup with a margin of 7% of the period (0.525 ns), because
+Placement closes setup with a margin of 7% of the period (0.467 ns), because
 its wire estimates lose more on routing than those after the clock tree, and
 it times ideal clocks. At 5% the routed partition's worst endpoints, three in
 the Farrow filter, lost 0.388 ns from their placement slack, over the
@@ -1037,8 +1039,9 @@ The layout keeps what each stage promised to the next:
   within the slew limit. In release 3.0 the 4x leaves drew 1.05 of the
   partition's 1.92 mW of clock-tree internal power in the busy window.
 * The clock balance on the routed layout sizes leaves among
-  ``sg13g2_buf_1`` to ``sg13g2_buf_16``, so that an early 2x leaf can be
-  slowed by the 1x size.
+  ``sg13g2_buf_2`` to ``sg13g2_buf_16``. An early 2x leaf is slowed by an
+  ``sg13g2_buf_2`` put in ahead of it. Release 4.1 slowed such leaves with
+  the 1x size, whose slew at the registers read 147.6 ps.
 * Wires before routing are estimated with one capacitance per length for
   each layer. The values come from the kit's extraction of a pattern in
   which the measured wire has a neighbour on every third track of its own
@@ -1081,14 +1084,14 @@ The partition is timed on its own with the port budgets below
    * - east-edge inputs and outputs
      - 3.5 ns input and output delay on ``core_clk``, minimum 0
      - the top's register (about 0.5 ns clock-to-output), buffering and the
-       20 um channel, which leaves 4.0 ns inside the partition with the
-       uncertainty
+       20 um channel, which leaves 3.167 ns inside the partition with the
+       uncertainty (4.0 ns at 7.5 ns)
    * - ``lane_rst_n``, ``scan_in``, ``scan_out``
-     - at most 7.5 ns, no hold check in mode ``func``
+     - at most one period (6.667 ns), no hold check in mode ``func``
      - asynchronous, or idle in mode ``func``
    * - write pointer, marker toggle and ``rx_window`` into their first
        synchronizer stages, held marker pointer into ``core_clk``
-     - at most 7.5 ns, no hold check
+     - at most one period (6.667 ns), no hold check
      - one period bounds the skew between the Gray bits, and held data is
        stable when it is taken
 
@@ -1536,11 +1539,17 @@ clock balance stage on the routed layout added a seventh
 the partition, and their hold is repaired at the top.
 
 At the top a scan chain passes from ``core_clk`` to ``hclk`` through a lockup
-latch, and the scan flop's scan-data setup check is timed in mode ``func``
-too. The top's ``hclk`` tree is therefore delayed at its root until its
-latest latency is within 0.1 ns of ``core_clk``'s, so that the path meets
-timing. Every other path between the two clocks is bounded without
-clock latency.
+latch, and in the partition one passes from ``lane_clk`` to ``core_clk``. The
+scan flop's scan-data setup check has no condition on the scan enable, so the
+timer would time these paths in mode ``func`` as synchronous, although
+``scan_en`` holds every scan flop on its functional input there. They are
+bounded to one core period without clock latency, with no hold check, as the
+other crossings are, and mode ``shift`` times them in full. Three
+``core_clk`` periods at 6.667 ns are 20.001 ns, so ``core_clk`` and ``hclk``
+edges drift past each other by 1 ps every 20 ns, and every path between the
+two is bounded or false (``make check-clock-crossings`` lists them). Each
+tree is built for its own registers: release 4.1 delayed ``hclk``'s tree at
+its root to follow ``core_clk``'s, which the bound makes unnecessary.
 
 Clock tree bounds
 -----------------
@@ -1576,13 +1585,15 @@ other, so the smaller margin binds:
    * - setup
      - 3.5 ns on each side of the partition's east edge, 3.0 to 10 ns at the
        top's ports, 10 ns of the 40 ns tester period in mode ``shift``
-     - 0.375 ns, the smallest margin to which a stage closes setup
+     - 0.333 ns at 6.667 ns, the smallest margin to which a stage closes
+       setup (0.375 ns at 7.5 ns)
    * - hold
      - 0 ns outside, as for a register placed at the pin
      - 0.1 ns, the margin to which hold is repaired beyond the 50 ps of
        hold uncertainty
 
-Hold binds at 0.1 ns. The latest and earliest port register of one clock may
+Hold binds at 0.1 ns, since at 6.667 ns the setup margin (0.333 ns) is still
+the larger. The latest and earliest port register of one clock may
 therefore lie at most 0.1 ns apart, so that none departs from the mean by
 more. Between the levels, an offset between the partition's mean and the
 mean of the top's own registers moves every boundary check by the offset,
@@ -1618,7 +1629,9 @@ one latency per clock pin and no arrival at single registers.
 
 No constraint of the project sets a transition limit (``set_max_transition``),
 so no slew is read at the pins of the clock trees. The clock slew limit of
-150 ps at the typical corner is the sign-off command's.
+150 ps at the typical corner is the sign-off command's. The layouts keep
+every clock pin at 135 ps or less, 10% under it, so the trees are balanced
+by their structure and not by small leaves.
 
 Test
 ----
