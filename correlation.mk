@@ -31,17 +31,29 @@ FLAT_CORNERS ?= slow fast
 FLAT_LIBS = $(foreach lib,$(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW),--lib slow=$(lib)) \
   $(foreach lib,$(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST),--lib fast=$(lib))
 
-# $(call flat_timing,OUT,TOP SPEF,LANE SPEF,MODES,CORNERS)
+# $(call flat_timing,OUT,TOP SPEF,LANE SPEF,MODES,CORNERS[,SDC FOLDER])
 define flat_timing
 $(PYTHON) scripts/flat_timing.py --instances u_lane0 u_lane1 u_lane2 u_lane3 \
   --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_LANE_NETLIST) \
   --top-spef $(2) --partition-spef $(3) \
-  --sdc 'constraints/rsmp_top.{mode}.sdc' --partition-sdc 'constraints/rsmp_lane.{mode}.sdc' \
+  --sdc '$(or $(6),constraints)/rsmp_top.{mode}.sdc' --partition-sdc '$(or $(6),constraints)/rsmp_lane.{mode}.sdc' \
   $(FLAT_LIBS) --modes $(4) --corners $(5) --out $(1) --timer $(FLAT_TIMER) --jobs $(CORRELATION_THREADS)
 endef
 
 check-flat-timing:
 	$(call flat_timing,$(FLAT),'$(FLAT_TOP_SPEF)','$(FLAT_LANE_SPEF)',$(FLAT_MODES),$(FLAT_CORNERS))
+
+# the same layouts in mode func at the 133 MHz grade's period, from copies
+# of the functional constraints at 7.5 ns
+FLAT_133 := $(CORRELATION)/flat_133
+FLAT_133_PERIOD := $(patsubst 133:%,%,$(filter 133:%,$(GRADE_PERIODS)))
+.PHONY: check-flat-timing-133
+check-correlation: check-flat-timing-133
+check-flat-timing-133:
+	@mkdir -p $(FLAT_133)/constraints
+	$(foreach level,lane top,$(PYTHON) scripts/grade_sdc.py constraints/rsmp_$(level).func.sdc \
+	  $(FLAT_133)/constraints/rsmp_$(level).func.sdc $(FLAT_133_PERIOD) && ) true
+	$(call flat_timing,$(FLAT_133),'$(FLAT_TOP_SPEF)','$(FLAT_LANE_SPEF)',func,$(FLAT_CORNERS),$(FLAT_133)/constraints)
 
 # the worst functional path at the slow corner is stretched in the top's
 # parasitics, and a partition's parasitics go missing

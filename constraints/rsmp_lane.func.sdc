@@ -109,13 +109,14 @@ set_false_path -hold -from [get_clocks core_clk] -to $window_first_stage
 # scan data between clocks
 # A chain that passes from one clock to the other does so through a lockup
 # latch. scan_en holds every scan flop on its functional input in this mode,
-# so the scan input captures nothing there. Like the crossings above, the path
-# keeps only a bound of one period, and the shift mode times it in full. The
-# scan flops appear at placement, so the lines wait for them.
+# so the scan input captures nothing there, and the shift mode times the path
+# in full. The scan flops appear at placement, so the lines wait for them.
 foreach {launch capture} {lane_clk core_clk core_clk lane_clk} {
   set scan_inputs [get_pins -quiet -of_objects [all_registers -clock $capture -edge_triggered] -filter {lib_pin_name == SCD}]
   if {[llength $scan_inputs] > 0} {
+    # one period bounds the scan data into the other clock's scan inputs, as on the crossings above
     set_max_delay [expr {min($core_period, $lane_period)}] -ignore_clock_latency -from [get_clocks $launch] -to $scan_inputs
+    # the scan inputs take nothing while scan_en is low
     set_false_path -hold -from [get_clocks $launch] -to $scan_inputs
   }
 }

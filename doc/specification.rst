@@ -1547,9 +1547,14 @@ bounded to one core period without clock latency, with no hold check, as the
 other crossings are, and mode ``shift`` times them in full. Three
 ``core_clk`` periods at 6.667 ns are 20.001 ns, so ``core_clk`` and ``hclk``
 edges drift past each other by 1 ps every 20 ns, and every path between the
-two is bounded or false (``make check-clock-crossings`` lists them). Each
-tree is built for its own registers: release 4.1 delayed ``hclk``'s tree at
-its root to follow ``core_clk``'s, which the bound makes unnecessary.
+two is bounded or false (``make check-clock-crossings`` lists them). The
+top's ``hclk`` tree is still delayed at its root until its latest latency is
+within 0.1 ns of ``core_clk``'s, for mode ``shift``. There every clock comes
+from the tester in phase, ``hclk``'s registers send the request toggle and
+its held data to ``core_clk``'s registers, and the tester takes the AHB
+outputs at ``core_clk``'s mean arrival. Their hold slack in release 4.1 was
+0.23 to 0.30 ns, and an undelayed ``hclk`` tree would end about 1.6 ns
+earlier.
 
 Clock tree bounds
 -----------------

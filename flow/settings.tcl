@@ -80,11 +80,15 @@ set clock_eco_clocks {core_clk}
 # derate of the constraints.
 set clock_view_derate 1.05
 
-# No tree is delayed at its root to follow another. Every path between
-# core_clk and hclk is bounded without clock latency, the scan path through
-# the lockup latch included.
+# In mode shift every clock comes from the tester in phase, and hclk's
+# registers send the request toggle and held data to core_clk's and drive
+# the AHB outputs, which the tester takes at core_clk's mean arrival. Their
+# hold slack there was 0.23 to 0.30 ns in release 4.1 with hclk's tree
+# delayed at its root to end with core_clk's, against 1.5 to 1.8 ns that an
+# undelayed tree would lose, so the delay stays. In mode func every path
+# between the two clocks is bounded without clock latency.
 set clock_followers(lane) {}
-set clock_followers(top) {}
+set clock_followers(top) {hclk core_clk}
 
 # hold slack each repair closes to; the slow-corner SRAM input hold of
 # 0.85 ns binds, and sign-off's own extraction reads a little worse

@@ -69,7 +69,7 @@ read_parasitics
 proc partition_exceptions {sdc instance clock_map} {
   set skipped {source at_mean_arrival create_clock set_clock_uncertainty set_propagated_clock
     set_case_analysis set_timing_derate set_driving_cell set_load set_input_delay set_output_delay}
-  set wrapped [concat $skipped {get_pins get_cells get_clocks get_ports set_max_delay set_false_path}]
+  set wrapped [concat $skipped {get_pins get_cells get_clocks get_ports all_registers set_max_delay set_false_path}]
   foreach command $wrapped {
     rename ::$command ::flat_$command
   }
@@ -81,6 +81,10 @@ proc partition_exceptions {sdc instance clock_map} {
   set ::flat_applied 0
   foreach query {get_pins get_cells} {
     proc ::$query {args} [string map [list QUERY $query] {
+      # pins of objects found already, such as a clock's registers, need no scope
+      if {"-of_objects" in $args} {
+        return [::flat_QUERY {*}$args]
+      }
       set patterns [lmap pattern [lindex $args end] {string cat $::flat_scope/ $pattern}]
       set found [::flat_QUERY -quiet {*}[lrange $args 0 end-1] $patterns]
       if {[llength $found] == 0} {
@@ -94,6 +98,13 @@ proc partition_exceptions {sdc instance clock_map} {
   }
   proc ::get_ports {args} {
     return {}
+  }
+  proc ::all_registers {args} {
+    set at [lsearch -exact $args -clock]
+    if {$at >= 0} {
+      lset args $at+1 [string map $::flat_clock_map [lindex $args $at+1]]
+    }
+    return [::flat_all_registers {*}$args]
   }
   # The timer reads each caller's command as a list to find the file's
   # line, so the wrappers call it without expansion in their text.
