@@ -538,7 +538,8 @@ more cycles through the marker synchronizer at worst, so the toggle recorded
 7 cycles after the restart already holds that marker. The new marker's pointer ``M`` becomes
 the parked base. A newer marker replaces a parked one. If the fill ``ws - M``
 exceeds 448 before the epoch comes, the marker is dropped and the lane waits
-for the next one. A resync pulse marks the sample of its index as dropped and
+for the next one. A resync pulse marks the sample of its index, the read index
+at which the lane's ``epoch_sync`` input register holds it, as dropped and
 starts ACQUIRE at that index. A fill out of range at index ``n`` is acted on at
 index ``n + 2``: the samples of ``n`` and ``n + 1`` are invalid, the overflow
 or underflow is counted, and ACQUIRE starts at ``n + 2``.
@@ -694,8 +695,10 @@ Epoch generator
 ~~~~~~~~~~~~~~~
 
 The epoch counter counts core cycles from 0 to ``L - 1`` with
-``L = EPOCH_LEN + 1``. It reads 0 in the first cycle after the core reset, and
-a write of EPOCH_LEN below 511 stores 511. When the counter reads 0 in cycle ``s``, the
+``L = EPOCH_LEN + 1``. It reads 0 in the first cycle after the core reset,
+which starts at the second ``core_clk`` edge that samples ``core_rst_n`` high,
+and this first 0 sends no rollover pulse. A write of EPOCH_LEN below 511
+stores 511. When the counter reads 0 in cycle ``s``, the
 sync register holds a rollover pulse (``epoch_sync = 01``) in cycle ``s + 1``,
 the register beside each partition in ``s + 2``, and the lanes' input registers
 in ``s + 3``, which is the lanes' epoch index. This pulse plays the part of
@@ -717,7 +720,9 @@ STATUS.SYNC_NOROLL and its time stamp, as the status flags of The SNO Trigger
 System, appendix B, record. RESYNC_ARM clears itself, in the manner of the
 ASYNC mode of The SNO Trigger System, section 8.3. The sync register holds the
 resync pulse in the cycle after the counter reads EPOCH_LOAD, and the pulse
-takes the same path to the lanes as a rollover pulse. A resync pulse is not
+takes the same path to the lanes as a rollover pulse. A strobe that the
+south-edge register holds in cycle ``t`` therefore loads the counter in
+``t + 1`` and reaches the lanes' input registers in ``t + 4``. A resync pulse is not
 checked and sends every lane back to ACQUIRE. Vectors still in the lanes'
 pipelines when they leave TRACK are not valid, as at a window close. It replaces a rollover pulse due
 in the same cycle, so an EPOCH_LOAD of 0 gives no extra rollover pulse. An
