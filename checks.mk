@@ -526,6 +526,33 @@ check-marker-record-faults: $(RECORD_CASES:%=$(SETTLE)/probe/%.log)
 	$(call simulate,$(BENCH_FILES) -f $(SETTLE)/short_wait/files.f,rsmp_tb,$(SETTLE)/short_wait.log,+test=settle $(BENCH_ARGS))
 	$(call expect_failure,marker_record_short_wait,$(PYTHON) scripts/bench_verdict.py $(SETTLE)/short_wait.log --test settle)
 
+# the cycles of the resync and rollover pulses from the strobe register to the
+# lanes, against the specification and the model's resync and epoch indices
+RESYNC_CYCLE := $(CHECKS)/resync_cycle
+
+.PHONY: check-resync-cycle check-resync-cycle-faults
+checks: check-resync-cycle
+check-faults: check-resync-cycle-faults
+
+$(RESYNC_CYCLE)/resync.log: FORCE
+	@mkdir -p $(RESYNC_CYCLE)
+	$(call simulate,$(SOURCE_PREFIX)scripts/resync_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_resync_probe,$@,+test=resync $(BENCH_ARGS))
+
+check-resync-cycle: $(RESYNC_CYCLE)/resync.log
+	$(PYTHON) scripts/bench_verdict.py $< --test resync
+	$(PYTHON) scripts/resync_cycle.py check $< --case $(SOURCE_PREFIX)$(GRADE_CASES)/resync --model $(SOURCE_PREFIX)model
+
+# a copy of the RTL whose sync register takes the resync pulse one cycle late
+# must fail at the lanes' resync index
+check-resync-cycle-faults:
+	@mkdir -p $(CHECKS)/faults $(RESYNC_CYCLE)
+	$(PYTHON) $(CASES)/resync_cycle/make_bad.py $(or $(SOURCE_PREFIX),.) $(RESYNC_CYCLE)/late_resync
+	$(call simulate,$(SOURCE_PREFIX)scripts/resync_probe.sv $(BENCH_FILES) -f $(RESYNC_CYCLE)/late_resync/files.f,rsmp_resync_probe,$(RESYNC_CYCLE)/late_resync.log,+test=resync $(BENCH_ARGS))
+	$(call expect_failure,resync_cycle_late_resync,$(PYTHON) scripts/resync_cycle.py check $(RESYNC_CYCLE)/late_resync.log \
+	  --case $(SOURCE_PREFIX)$(GRADE_CASES)/resync --model $(SOURCE_PREFIX)model)
+	@grep -q "^  armed strobe in cycle 200: lanes should hold 11 in 204" $(CHECKS)/faults/resync_cycle_late_resync.log || \
+	  { echo "resync_cycle_late_resync: did not fail at the lanes' first resync index"; exit 1; }
+
 # EPOCH_LEN below its minimum and CTRL.LOCK in the compared vectors, on the
 # RTL with the model's vectors: epoch_minimum writes EPOCH_LEN 100 and runs
 # 512-cycle epochs, and resync writes the three locked registers after LOCK
@@ -1024,7 +1051,7 @@ checks: check-grade-150 check-grade-150-benches
 check-faults: check-grade-150-faults
 .PHONY: check-grade-150-benches
 GRADE_150_CHECKS := check-reset-crossings check-requests-meet check-sync-jitter check-clock-phases check-lock \
-  check-register-writes check-marker-record check-slip-latency check-bench-periods check-xcheck
+  check-register-writes check-marker-record check-resync-cycle check-slip-latency check-bench-periods check-xcheck
 
 check-grade-150-benches:
 	$(MAKE) --no-print-directory -k GRADE=150 CHECKS=$(CHECKS)/grade_150_checks SIM_THREADS=1 $(GRADE_150_CHECKS)
