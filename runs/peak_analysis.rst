@@ -188,3 +188,148 @@ search from it gives the same PEAK in both only because ``P(879)`` and
 ``P(880)`` are equal, and its level at lag 1 differs. The vectors of the
 case agree, as the bench compares them in order and not by cycle. The
 model's timing of the resync pulse was not examined further and is open.
+
+Resync pulse cycle
+==================
+
+The resync case was run at both grades with a probe bound to every register
+that carries the epoch pulse, from the south-edge strobe register through
+the generator's sync register and the register beside each partition to the
+lanes' ``epoch_sync`` input registers (``scripts/resync_probe.sv``). Cycle
+``n`` starts at core edge ``n``, as in the bench and the model. The run is
+``make check-resync-cycle`` with ``GRADE=133`` and ``GRADE=150`` on commit
+cc1bcdb, and both grades give the same lines::
+
+   PROBE 21 core_reset_n released count 0
+   PROBE 200 strobe_q 1 count 179 resync_arm 1
+   PROBE 201 sync_event 1 count 300
+   PROBE 202 sync 11
+   PROBE 203 partition_epoch_sync 11 11 11 11
+   PROBE 204 lane_epoch_sync 11 11 11 11
+   PROBE 901 rollover 1 count 0
+   PROBE 904 lane_epoch_sync 01 01 01 01
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the first resync
+     - RTL
+     - model
+   * - strobe register holds the armed strobe
+     - 200, count 179
+     - 200, count 178
+   * - counter reads EPOCH_LOAD (300)
+     - 201
+     - 201
+   * - sync register holds the resync pulse
+     - 202
+     - 202
+   * - partition register
+     - 203
+     - 203
+   * - lanes' resync index
+     - 204
+     - 204
+   * - next epoch index
+     - 904
+     - 904
+   * - second resync, lanes
+     - 3205
+     - 3205
+
+The resync pulse therefore reaches the lanes in the same cycle in the RTL and
+the model, at both grades. The cycles 205 and 905 of the previous section
+agree with the bench's 204 and 904 if the RTL's cycles are counted from the
+model's epoch flags, which fall one cycle after the RTL's until the first
+resync.
+
+The one cycle lies in the core reset. The core reset pin rises between edges
+19 and 20, and the RTL's two-stage synchronizer releases the top in cycle 21,
+where the counter reads 0. The model holds its top in reset for three edges
+and starts the counter in cycle 22, so the armed strobe finds count 178
+instead of 179. Without a resync the model's epoch indices are a cycle late
+(``workload`` at 7.5 ns in a probe run, with its first two epoch indices at
+1024 and 2024 in the RTL and at 1025 and 2025 in the model). The model also sends a rollover pulse for
+the counter's first 0, which reaches its lanes at read index 25. The RTL
+sends none, and its lanes' first read index is 25 as well, since their gated
+clock first runs at edge 26. There the model loads the generator and the RTL
+steps it, so the model stays one step behind up to the first epoch index.
+This accounts for the resync differences in the previous section's table.
+The probe, run with ``+pilot_trace`` and compared with the model by
+``scripts/resync_cycle.py pilot``, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pilot generator against the RTL's, resync case, four lanes
+     - 7.5 ns
+     - 6.667 ns
+   * - model as released
+     - 3,516 of 25,684 lane indices differ, read indices 25 to 903
+     - 3,516 of 25,936 differ, read indices 25 to 903
+   * - model with a two-edge core reset (trial)
+     - none differs
+     - none differs
+
+No compared output shows the offset. The bench compares vectors in order,
+and SYNC_TIME holds the loaded EPOCH_LOAD, not the count the strobe met.
+
+Decision
+--------
+
+The RTL is right. The specification releases every reset through a two-stage
+synchronizer and has the counter read 0 in the first cycle after the core
+reset, which is the cycle that starts at the second edge that samples
+``core_rst_n`` high. The resync path follows the specification's stages in
+both. The specification did not say whether the counter's first 0 sends a
+rollover pulse. It is now settled on the RTL's behaviour, since the lanes'
+clocks start after that pulse would reach them. The rules are in the
+specification, sections Epoch generator (the counter's start and the resync
+pulse's cycles) and Lane states (the resync index).
+
+Model trial
+-----------
+
+The model was tried with its top held in reset for two edges, as the
+synchronizer does, and the wait before the record after a core reset raised
+from 9 to 10, since its read side then starts a cycle earlier. The marker
+record check was not run on the trial. Regenerated with each case's
+own generator (``python3 model/cases.py --grade G --all NAME`` for every case
+at both grades, after ``make cases`` stopped at ``rollover``), it changes
+held files, so it was reverted and the model is kept as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - model as released
+     - trial model
+   * - held case files changed, both grades
+     - none (``make cases`` regenerates them exactly)
+     - 72 files in 24 folders, every case but ``rollover``, which was not
+       regenerated
+   * - case decisions
+     - all kept
+     - ``fifo``, ``marker`` and ``window`` lose theirs, and ``rollover``
+       finds no delay for its first request
+   * - ``resync`` summary, count at the first strobe
+     - 178
+     - 179, and the first search's levels at lags 0 and 1 change
+   * - model self-test
+     - 48 of 48
+     - 37 of 48
+
+The item stays listed in this release with this trace. The model's lane
+reset uses the same three-edge window with its own allowance in the record's
+wait, and its cycles against the RTL's were not traced here.
+
+Check
+-----
+
+``make check-resync-cycle`` now judges every pulse of the resync run against
+the specification's cycles and the lanes' resync and epoch indices from the
+first resync on against the model. It prints the model's pulses before the
+first resync and leaves them out, for the reason above. It passes at both
+grades. ``make check-resync-cycle-faults`` runs it on an RTL copy whose sync
+register takes the resync pulse one cycle late, and it fails there with 14
+problems, the lanes' resync indices 205 and 3206 among them.
