@@ -196,3 +196,18 @@ speed-trial: $(LANE)/results/3_place.odb $(TOP)/results/3_place.odb $(SDC_DIR)/r
 	  --sdc $(SDC_DIR)/rsmp_top.func.sdc --partition-sdc $(SDC_DIR)/rsmp_lane.func.sdc \
 	  $(FLAT_LIBS) --modes func --corners slow --out $(TRIAL) --timer $(FLAT_TIMER) --jobs 1
 	@grep "^trial class\|setup: worst\|hold: worst" $(TRIAL)/func_slow.log
+
+# The top's gate before its clock tree: its placement timed flat with the
+# routed partition's netlist, extraction and exceptions, ideal clocks and
+# the classes of the speed trial.
+TOP_GATE := $(BUILD)/top_gate
+.PHONY: top-placed-gate
+top-placed-gate: $(LANE)/results/6_final.v $(TOP)/results/3_place.odb
+	@mkdir -p $(TOP_GATE)
+	$(TOP_ENV) CORNERS=slow PLACED_SPEF=$(TOP_GATE)/rsmp_top.slow.spef $(call place_and_route,flow/placed_spef.tcl,$(TOP_GATE)/top_spef.log)
+	FLAT_IDEAL=1 FLAT_REPORTS=scripts/speed_trial_reports.tcl $(PYTHON) scripts/flat_timing.py --instances u_lane0 u_lane1 u_lane2 u_lane3 \
+	  --top-netlist $(TOP)/results/3_place.v --partition-netlist $(LANE)/results/6_final.v \
+	  --top-spef $(TOP_GATE)/rsmp_top.slow.spef --partition-spef $(LANE)/results/6_final.slow.spef \
+	  --sdc $(SDC_DIR)/rsmp_top.func.sdc --partition-sdc $(SDC_DIR)/rsmp_lane.func.sdc \
+	  $(FLAT_LIBS) --modes func --corners slow --out $(TOP_GATE) --timer $(FLAT_TIMER) --jobs 1 || true
+	@grep "^trial class\|setup: worst\|hold: worst" $(TOP_GATE)/func_slow.log

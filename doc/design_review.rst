@@ -765,6 +765,155 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
      - serious
      - The placed trial came first and its answer decided the cases.
      - runs/speed_trial.rst: no port's cycle and no model latency changes.
+   * - T-1
+     - Mutant 90 of the top's seed 2 draw at 150 MHz (``advanced[0]`` of lane
+       2's count check stuck at 0) survives the 150 MHz contention copy, and
+       was not traced.
+     - serious
+     - RESULT_T1
+     - COVER_T1
+   * - T-2
+     - Mutant 29 of the same draw counts as a survivor because its proof did
+       not finish on a loaded machine.
+     - minor
+     - Every mutant draw of release 5.0 runs with the machine otherwise idle
+       or lightly loaded, and an unfinished proof still counts as a survivor.
+     - COVER_T2
+   * - T-3
+     - The SRAM read has the least margin at 6.667 ns: +0.564 ns placed in
+       the trial, with no sign-off timing, while release 4.1 lost up to
+       0.394 ns from placement to sign-off.
+     - serious
+     - RESULT_T3
+     - COVER_T3
+   * - T-4
+     - ``epoch_strobe`` reaches ``u_epoch_generator.strobe_q`` about 800 um
+       from its pin through a 1x input buffer that drives 110 fF with a
+       0.69 ns slew.
+     - minor
+     - The register is placed on the free site nearest the pin before the
+       first placement and held there, so the port's buffer drives a short
+       wire (``flow/place.tcl``).
+     - COVER_T4
+   * - T-5
+     - CI's time without other load was never measured.
+     - minor
+     - Measured once on release 5.0 with nothing else running.
+     - COVER_T5
+   * - T-6
+     - In ``resync`` the RTL's lanes see the first resync pulse and the next
+       epoch index in core cycles 205 and 905, the model in 204 and 904, and
+       the specification does not say which is right.
+     - minor
+     - RESULT_T6
+     - COVER_T6
+   * - RO-1
+     - The order for release 5.0 first put the hard power bounds in a listed
+       check, so any power would have passed.
+     - serious
+     - The bounds are judged by a check of their own, which is never listed
+       (``make check-power-bounds``).
+     - COVER_RO1
+   * - RO-2
+     - A fix of T-6 in the RTL could not have passed a comparison with release
+       4.1 that allows no difference.
+     - minor
+     - The comparison lists each difference that a T-6 fix makes, by case and
+       cycle, and allows only those.
+     - COVER_RO2
+   * - RO-3
+     - A listed timing class and a passing ``--release`` cannot both hold.
+     - minor
+     - A class listed after three traced fixes leaves the verdict OPEN, and
+       ``--release`` is recorded as failing on it.
+     - COVER_RO3
+   * - RO-4
+     - The top's classes cannot be gated at placement before the partition is
+       routed, since the top's placement needs the partition's views.
+     - minor
+     - The top is gated on flat timing at its placement, with the routed
+       partition's netlist and exceptions.
+     - COVER_RO4
+   * - RO-5
+     - The constraints comparison with release 4.1 fails on constraints at
+       6.667 ns.
+     - minor
+     - ``make check-constraints-release`` compares the 133 MHz copy, and
+       allows only the scan data bounds of Q-1, named one by one.
+     - ``make check-constraints-release``: each level equal as read apart
+       from its four named statements; an extra exception into the scan data
+       inputs fails at both levels.
+   * - LP-1
+     - The plan removed ``hclk``'s root delay. In mode ``shift`` all clocks
+       are in phase, ``hclk``'s registers feed ``core_clk``'s registers and
+       the AHB outputs, which the tester takes at ``core_clk``'s mean, and
+       their hold would lose about 1.6 ns.
+     - serious
+     - The root delay stays. On release 4.1's top those hold checks read
+       +0.23 to +0.30 ns with it (``make check-clock-crossings``, mode
+       ``shift``).
+     - COVER_LP1
+   * - LP-2
+     - The scan data bounds sit inside a loop with no comment directly above
+       each exception, which the sign-off asks for.
+     - minor
+     - Each bound and false path has its comment on the line above.
+     - The constraints as committed.
+   * - LP-3
+     - ``core_rst_n`` is not registered inside the partition. It drives the
+       reset tree of the ``core_clk`` registers, timed with the 3.5 ns input
+       delay, and its recovery slack of 1.18 to 1.48 ns at 7.5 ns would fall
+       to about 0.35 to 0.65 ns. The trial never timed it.
+     - serious
+     - The recovery path is a class of its own at the partition's gates.
+     - COVER_LP3
+   * - LP-4
+     - The slack correlation leaves 16 ps: release 4.1 lost up to 0.394 ns
+       from placement and 0.317 ns from the tree, against margins of 0.467
+       and 0.333 ns.
+     - serious
+     - Named as a risk in the plan. ``make check-slack-correlation`` judges
+       the release layout.
+     - COVER_LP4
+   * - LP-5
+     - The plan's port figures counted the epoch strobe's setup twice and
+       gave the aligned vector's time after the clock-to-output only.
+     - minor
+     - 2.342 ns for the strobe's buffer, wire and setup, and 3.042 ns from
+       the aligned vector's clock edge.
+     - runs/release_5_0.rst, section Layout plan.
+   * - LP-6
+     - The plan's SRAM access of 5.3 ns without its slew and load is
+       optimistic. At 0.12 to 0.19 ns of clock slew and 10 fF the Liberty
+       gives 5.33 to 5.35 ns, which leaves 0.49 to 0.51 ns, not 0.537 ns.
+     - minor
+     - The plan quotes the access with its slew and load. The read is judged
+       at the tree stage's gate and at sign-off.
+     - COVER_LP6
+   * - LP-7
+     - A delayed leaf for the SRAM capture registers would also delay any
+       other register in its cluster, such as a read address register that
+       feeds the macro's inputs.
+     - minor
+     - Only leaves that drive capture registers alone may be delayed.
+     - COVER_LP7
+   * - LP-8
+     - With ``strobe_q`` at its pin the long wire moves to its output, into
+       the epoch generator's count and event logic, and the register becomes
+       a lone port register far from the column.
+     - minor
+     - That stage has the whole period less the register's timing. The
+       register is held to the 0.10 ns skew bound, and its input hold is
+       repaired at the pin.
+     - COVER_LP8
+   * - LP-9
+     - The power bound rests on scaling, while the 150 MHz workload case runs
+       its lanes at 6666 and 6668 ps with its own windows, and the 133 MHz
+       re-run is the only test of the 3% allowance.
+     - minor
+     - The figures are measured on each grade's own workload and windows, and
+       the bounds are judged at both grades on the release layout.
+     - COVER_LP9
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

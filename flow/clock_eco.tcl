@@ -229,24 +229,47 @@ proc balance_round {clock window} {
   return $edits
 }
 
-# An early leaf at the smallest size gets a buffer ahead of its input. The
-# buffer is kept only where it takes the groups nearer the window in sum.
+# An early leaf at the smallest size gets a buffer ahead of its input. A
+# buffer stage adds about 0.1 ns, more than the window is wide, so each
+# buffer size is tried with the leaf at its own size and larger, and the
+# pair that takes the groups nearest the window in sum is kept, if it gains.
 proc delay_leaf {clock driver groups window edits_name} {
-  global clock_delay_buffer
+  global clock_delay_buffers sizes
   upvar $edits_name edits
   lassign [dict get $groups $driver] early late
-  set added [insert_pin_buffer $driver A $clock $clock_delay_buffer]
-  set trial [register_groups $clock]
-  lassign [dict get $trial $driver] new_early new_late
-  if {[window_miss $trial $window] > [window_miss $groups $window] - 0.001} {
+  set leaf [[ord::get_db_block] findInst $driver]
+  set leaf_size [[$leaf getMaster] getName]
+  # of pairs that come as near, the one that delays least, so that an SRAM's
+  # clock pin stays as early as the window lets it
+  set best [list [window_miss $groups $window] "" $leaf_size $late]
+  foreach buffer_cell $clock_delay_buffers {
+    set added [insert_pin_buffer $driver A $clock $buffer_cell]
+    foreach size [lrange $sizes [lsearch $sizes $leaf_size] [lsearch $sizes $leaf_size]+2] {
+      replace_cell $driver $size
+      set trial [register_groups $clock]
+      set miss [window_miss $trial $window]
+      set arrival [lindex [dict get $trial $driver] 1]
+      if {$miss < [lindex $best 0] - 0.001
+          || ([lindex $best 1] ne "" && $miss < [lindex $best 0] + 0.001 && $arrival < [lindex $best 3])} {
+        set best [list $miss $buffer_cell $size $arrival]
+      }
+    }
+    replace_cell $driver $leaf_size
     bypass_buffer $added
     delete_buffer $added
-    puts [format "clock %s: %s kept without a delay buffer, one gave %.3f to %.3f ns" $clock $driver $new_early $new_late]
+  }
+  lassign $best miss buffer_cell size
+  if {$buffer_cell eq ""} {
+    puts [format "clock %s: %s kept without a delay buffer, none takes the groups nearer" $clock $driver]
     return
   }
-  dict set edits $added $clock_delay_buffer
-  puts [format "clock %s: %s delayed by %s %s, %.3f to %.3f ns now %.3f to %.3f ns" $clock $driver \
-    $clock_delay_buffer $added $early $late $new_early $new_late]
+  set added [insert_pin_buffer $driver A $clock $buffer_cell]
+  replace_cell $driver $size
+  dict set edits $added $buffer_cell
+  dict set edits $driver $size
+  lassign [dict get [register_groups $clock] $driver] new_early new_late
+  puts [format "clock %s: %s at %s delayed by %s %s, %.3f to %.3f ns now %.3f to %.3f ns" $clock $driver \
+    $size $buffer_cell $added $early $late $new_early $new_late]
 }
 
 # the clock buffer that drives a leaf buffer's input, if it may be resized
@@ -519,9 +542,19 @@ while {([dict size $left] || [dict size $off]) && [llength $rounds] < $clock_eco
   lassign [layout_snapshot] cells_before nets_before
   set edits 0
 
-  # partitions first, since the leaves' window holds them
+  # Partitions first, since the leaves' window holds them. A partition whose
+  # pin cannot come as early as the top's own mean sets the target for the
+  # others, so that the partitions' registers meet each other.
   if {[dict size $off]} {
     set target [own_mean core_clk]
+    foreach instance $partitions {
+      incr edits [trim_pin_buffers $instance core_clk core_clk [list partition_middle $instance] $target]
+    }
+    set latest [lindex [lsort -real [lmap instance $partitions {partition_middle $instance}]] end]
+    if {$latest > $target + $partition_clock_tolerance} {
+      puts [format "clock core_clk: partitions centred on the latest, %.3f ns" $latest]
+      set target $latest
+    }
     foreach instance $partitions {
       incr edits [trim_pin_buffers $instance core_clk core_clk [list partition_middle $instance] $target]
 

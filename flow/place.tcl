@@ -44,6 +44,7 @@ foreach {port pattern} $pin_registers($level) {
       }
     }
     set start [expr {[$box xMin] + (($start - [$box xMin]) / $step) * $step}]
+    set free 0
     foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
       set x [expr {$start + $shift * $step}]
       if {$x < [$box xMin] || $x + $width > [$box xMax]} {

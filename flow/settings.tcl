@@ -70,7 +70,7 @@ set clock_eco_tolerance 0.005
 # its registers with a clock slew of 147.6 ps in release 4.1. An early leaf
 # at 2x is delayed by a buffer put in ahead of it instead.
 set clock_eco_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_delay_buffer sg13g2_buf_2
+set clock_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Only core_clk is balanced. In mode shift every one of its registers is a
 # port register, so the spread over all its sinks is the specification's
 # figure, while the lane clocks and hclk have few port registers and their
