@@ -55,7 +55,53 @@ read_parasitics
 if {![info exists ::env(FLAT_IDEAL)] || $::env(FLAT_IDEAL) ne "1"} {
   set ::clock_tree_built 1
 }
-if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+# The sign-off times the top with its partitions as blocks, whose registers
+# it leaves out of the mean clock arrival that the port budgets count from. A
+# lane clock then has no register at the top, and its ports count from the
+# clock at the port. The flat session takes the same reference: the arrival
+# helpers that the constraints source see the top's own registers alone.
+proc own_pin {pin} {
+  expr {[lindex [split [sta::get_full_name $pin] /] 0] ni $::instances}
+}
+rename ::source ::flat_source_file
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source_file {*}$args]]
+  # {corner {pin latency}} where the timer lacks OpenSTA's inner commands
+  if {[info commands ::clock_arrival::sinks] ne "" && [info commands ::clock_arrival::sinks_all] eq ""} {
+    rename ::clock_arrival::sinks ::clock_arrival::sinks_all
+    proc ::clock_arrival::sinks {clock} {
+      set own {}
+      dict for {corner pins} [::clock_arrival::sinks_all $clock] {
+        dict for {pin time} $pins {
+          if {[own_pin $pin]} {
+            dict set own $corner $pin $time
+          }
+        }
+      }
+      return $own
+    }
+  }
+  # {clock {pin {corner latency}}} otherwise
+  if {[info commands ::clock_arrival::latencies] ne "" && [info commands ::clock_arrival::latencies_all] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set own {}
+      dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+        dict for {pin corners} $pins {
+          if {[own_pin $pin]} {
+            dict set own $clock $pin $corners
+          }
+        }
+      }
+      return $own
+    }
+  }
+  return $result
+}
+set failed [catch {read_sdc $::env(FLAT_SDC)} message]
+rename ::source {}
+rename ::flat_source_file ::source
+if {$failed} {
   fail "constraints: $message"
 }
 read_parasitics
