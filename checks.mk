@@ -122,18 +122,21 @@ check-slip-latency-faults:
 	$(call expect_failure,slip_latency,$(PYTHON) scripts/slip_latency.py $(SLIP)/bad.log)
 
 # idle power against full load, from the workload's activity on the final layout
-POWER := $(CHECKS)/idle_power
-# The span, corners and judged corner are those of release 3.0's figures, which
+POWER := $(CHECKS)/idle_power$(if $(filter 150,$(GRADE)),,_grade_$(GRADE))
+# The windows are release 3.0's 1,000 core cycles at the grade's period, and
+# the corners and judged corner are those of its figures, which
 # check-power-recovery compares against, so neither the command line nor the
 # environment can change them.
-override POWER_SPAN_NS := 7500
+override POWER_SPAN_CYCLES := 1000
 override POWER_CORNERS := slow typ fast
 override POWER_JUDGED_CORNER := slow
+POWER_WINDOW_ARGS = --cycles $(POWER_SPAN_CYCLES) --period-ns $(GRADE_PERIOD_NS)
 POWER_LANE_FINAL ?= $(LANE)/results/6_final
 POWER_TOP_FINAL ?= $(TOP)/results/6_final
 POWER_LANE_PLACED ?= $(LANE)/results/3_place
 POWER_TOP_PLACED ?= $(TOP)/results/3_place
 POWER_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
+POWER_SDCS = $(SDC_DIR)/rsmp_lane.func.sdc $(SDC_DIR)/rsmp_top.func.sdc
 POWER_SCOPE := rsmp_power_probe/u_bench/dut
 POWER_LANE_SCOPES := $(foreach lane,0 1 2 3,$(POWER_SCOPE)/u_lane$(lane))
 
@@ -142,20 +145,25 @@ power_libs = POWER_LIBS_slow="$(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW) $(1:%=%_
   POWER_LIBS_typ="$(KIT_CELL_LIB_TYP) $(KIT_SRAM_LIB_TYP) $(1:%=%_typ.lib)" \
   POWER_LIBS_fast="$(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIB_FAST) $(1:%=%_fast.lib)"
 
-# $(call idle_power,NAME,WORKLOAD LOG,LANE STEM,TOP STEM,CORNERS,PARASITICS):
+# $(call power_reports,NAME,WORKLOAD LOG,LANE STEM,TOP STEM,CORNERS,PARASITICS):
 # dump both windows on the netlists STEM.v and report each level from
 # STEM.def with the parasitics of STEM.CORNER.spef, or estimated from placement
-define idle_power
+define power_reports
 @mkdir -p $(POWER)
-$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(4).v $(3).v,rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $(BENCH_ARGS) $$($(PYTHON) scripts/idle_power.py window $(2) $(window) --span-ns $(POWER_SPAN_NS))) && ) true
-POWER_LEVEL=lane POWER_DEF=$(3).def POWER_SDC=constraints/rsmp_lane.func.sdc POWER_LEFS="$(POWER_LEFS)" \
+$(foreach window,busy idle,$(call simulate,scripts/power_probe.sv $(BENCH_FILES) $(4).v $(3).v,rsmp_power_probe,$(POWER)/$(1)_$(window).log,+test=workload +dump=$(POWER)/$(1)_$(window).vcd $(BENCH_ARGS) $$($(PYTHON) scripts/idle_power.py window $(2) $(window) $(POWER_WINDOW_ARGS))) && ) true
+POWER_LEVEL=lane POWER_DEF=$(3).def POWER_SDC=$(SDC_DIR)/rsmp_lane.func.sdc POWER_LEFS="$(POWER_LEFS)" \
   POWER_CORNERS="$(5)" $(call power_libs,) $(call power_parasitics,$(3),$(5),$(6)) POWER_OUTPUT_LOAD=0 \
   POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" POWER_SCOPES="$(POWER_LANE_SCOPES)" \
   POWER_OUT=$(POWER)/$(1)_lane.txt $(call power_analysis,scripts/idle_power.tcl,$(POWER)/$(1)_lane.log)
-POWER_LEVEL=top POWER_DEF=$(4).def POWER_SDC=constraints/rsmp_top.func.sdc POWER_LEFS="$(POWER_LEFS) $(LANE)/views/rsmp_lane.lef" \
+POWER_LEVEL=top POWER_DEF=$(4).def POWER_SDC=$(SDC_DIR)/rsmp_top.func.sdc POWER_LEFS="$(POWER_LEFS) $(LANE)/views/rsmp_lane.lef" \
   POWER_CORNERS="$(5)" $(call power_libs,$(LANE)/views/rsmp_lane) $(call power_parasitics,$(4),$(5),$(6)) \
   POWER_VCDS="busy=$(POWER)/$(1)_busy.vcd idle=$(POWER)/$(1)_idle.vcd" POWER_SCOPES=$(POWER_SCOPE) \
   POWER_OUT=$(POWER)/$(1)_top.txt $(call power_analysis,scripts/idle_power.tcl,$(POWER)/$(1)_top.log)
+endef
+
+# $(call idle_power,NAME,WORKLOAD LOG,LANE STEM,TOP STEM,CORNERS,PARASITICS): the reports, judged
+define idle_power
+$(call power_reports,$(1),$(2),$(3),$(4),$(5),$(6))
 $(PYTHON) scripts/idle_power.py judge $(POWER)/$(1)_lane.txt $(POWER)/$(1)_top.txt \
   $(foreach window,busy idle,--dump $(window) $(POWER)/$(1)_$(window).vcd $(POWER)/$(1)_$(window).log) \
   --corners $(5) --corner $(firstword $(filter $(POWER_JUDGED_CORNER),$(5)) $(5)) --parasitics $(6)
@@ -169,11 +177,11 @@ $(POWER)/workload.log: $(BENCH_FILES) $(TOP_RTL_FILES)
 	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@.new,+test=workload $(BENCH_ARGS))
 	@mv $@.new $@
 
-check-idle-power: $(POWER)/workload.log
+check-idle-power: $(POWER)/workload.log $(POWER_SDCS)
 	$(call idle_power,final,$(POWER)/workload.log,$(POWER_LANE_FINAL),$(POWER_TOP_FINAL),$(POWER_CORNERS),extracted)
 
 # the earlier estimate, on the placed netlists with wires from placement, typical corner only
-check-idle-power-estimate: $(POWER)/workload.log
+check-idle-power-estimate: $(POWER)/workload.log $(POWER_SDCS)
 	$(call idle_power,placed,$(POWER)/workload.log,$(POWER_LANE_PLACED),$(POWER_TOP_PLACED),typ,estimated)
 
 check-idle-power-faults: $(POWER)/workload.log
@@ -196,41 +204,52 @@ POWER_BAD_CASES := over_limit empty_dump missing_dump missing_section unparsed_l
   missing_corner partition_power unextracted_net spare_outputs
 
 .PHONY: check-idle-power-bad check-idle-power-estimate
-check-idle-power-bad:
+check-idle-power-bad: $(POWER_SDCS)
 	$(call idle_power,bad,$(POWER)/bad_workload.log,$(POWER_LANE_FINAL),$(POWER_TOP_FINAL),$(POWER_CORNERS),extracted)
 
-# busy and idle power against release 3.0, with the SRAMs counted per access
-# from the idle power check's dumps; that check runs first
-RECOVERY := $(CHECKS)/power_recovery
+# busy power against release 3.0's 85% target at the grade's clock, with the
+# SRAMs counted per access from the idle power check's dumps; that check runs first
+RECOVERY := $(CHECKS)/power_recovery$(if $(filter 150,$(GRADE)),,_grade_$(GRADE))
 RECOVERY_BASE := $(CASES)/power_recovery/base.txt
 SRAM_LIBS = --liberty slow $(KIT_SRAM_LIB_SLOW) --liberty typ $(KIT_SRAM_LIB_TYP) --liberty fast $(KIT_SRAM_LIB_FAST)
 
-# $(call power_recovery,DIR,CORNER,SRAM COUNT,BASE): judge the idle power outputs in DIR
-define power_recovery
-$(PYTHON) scripts/power_recovery.py $(1)/final_lane.txt $(1)/final_top.txt --base $(4) \
-  $(foreach window,busy idle,--dump $(window) $(1)/final_$(window).vcd $(1)/final_$(window).log) \
-  --workload $(1)/workload.log --sram $(3) --corner $(2) --span-ns $(POWER_SPAN_NS)
+# $(call sram_count,DUMP DIR,OUT DIR): the SRAMs of both final dumps, per access
+define sram_count
+@mkdir -p $(2) && rm -f $(2)/sram.json
+@$(PYTHON) scripts/sram_power.py count $(foreach window,busy idle,--dump $(window) $(1)/final_$(window).vcd $(1)/final_$(window).log) \
+  $(SRAM_LIBS) --judged $(POWER_JUDGED_CORNER) --listing $(1)/final_lane.txt --out $(2)/sram.json \
+  > $(2)/sram.txt || { grep "^FAIL" $(2)/sram.txt; exit 1; }
 endef
 
+# the figures of the idle power outputs in DIR: corner, SRAM count and period
+power_figures = $(1)/final_lane.txt $(1)/final_top.txt \
+  $(foreach window,busy idle,--dump $(window) $(1)/final_$(window).vcd $(1)/final_$(window).log) \
+  --workload $(1)/workload.log --sram $(3) --corner $(2) --period-ns $(4)
+
+# $(call power_recovery,DIR,CORNER,SRAM COUNT,BASE,PERIOD): judge the idle power outputs in DIR
+power_recovery = $(PYTHON) scripts/power_recovery.py $(call power_figures,$(1),$(2),$(3),$(5)) --base $(4)
+
 check-power-recovery:
-	@mkdir -p $(RECOVERY) && rm -f $(RECOVERY)/sram.json
-	@$(PYTHON) scripts/sram_power.py count $(foreach window,busy idle,--dump $(window) $(POWER)/final_$(window).vcd $(POWER)/final_$(window).log) \
-	  $(SRAM_LIBS) --judged $(POWER_JUDGED_CORNER) --listing $(POWER)/final_lane.txt --out $(RECOVERY)/sram.json \
-	  > $(RECOVERY)/sram.txt || { grep "^FAIL" $(RECOVERY)/sram.txt; exit 1; }
-	$(call power_recovery,$(POWER),$(POWER_JUDGED_CORNER),$(RECOVERY)/sram.json,$(RECOVERY_BASE))
+	$(call sram_count,$(POWER),$(RECOVERY))
+	$(call power_recovery,$(POWER),$(POWER_JUDGED_CORNER),$(RECOVERY)/sram.json,$(RECOVERY_BASE),$(GRADE_PERIOD_NS))
 
 # read-port use over the whole workload in RTL and over the busy slice, against the dump's count
 power-recovery-use:
 	@mkdir -p $(RECOVERY)
-	$(call simulate,scripts/sram_use_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_sram_use_probe,$(RECOVERY)/use.log,+test=workload $(BENCH_ARGS) $$($(PYTHON) scripts/idle_power.py window $(POWER)/workload.log busy --span-ns $(POWER_SPAN_NS) | sed "s/dump_/slice_/g"))
+	$(call simulate,scripts/sram_use_probe.sv $(BENCH_FILES) $(TOP_RTL_FILES),rsmp_sram_use_probe,$(RECOVERY)/use.log,+test=workload $(BENCH_ARGS) $$($(PYTHON) scripts/idle_power.py window $(POWER)/workload.log busy $(POWER_WINDOW_ARGS) | sed "s/dump_/slice_/g"))
 	$(PYTHON) scripts/sram_power.py use $(RECOVERY)/use.log --count $(RECOVERY)/sram.json
+
+# The made-up sets are release 3.0's windows at 7.5 ns, and the _150 sets the
+# same cycles at 6.667 ns.
+RECOVERY_CASE_PERIOD = $(if $(filter %_150,$(1)),6.667,7.5)
 
 check-power-recovery-faults:
 	@mkdir -p $(CHECKS)/faults $(RECOVERY)/cases
 	$(PYTHON) $(CASES)/power_recovery/make_cases.py $(RECOVERY)/cases
-	$(call power_recovery,$(RECOVERY)/cases/good,slow,$(RECOVERY)/cases/good/sram.json,$(RECOVERY)/cases/good/base.txt)
+	$(foreach case,good good_150,$(call power_recovery,$(RECOVERY)/cases/$(case),slow,$(RECOVERY)/cases/$(case)/sram.json,$(RECOVERY)/cases/$(case)/base.txt,$(call RECOVERY_CASE_PERIOD,$(case))) && ) true
 	$(foreach case,$(RECOVERY_BAD_CASES),$(call recovery_case,$(case)))
-	$(call expect_failure,power_recovery_wrong_corner,$(call power_recovery,$(RECOVERY)/cases/good,typ,$(RECOVERY)/cases/good/sram.json,$(RECOVERY)/cases/good/base.txt))
+	$(call expect_failure,power_recovery_wrong_corner,$(call power_recovery,$(RECOVERY)/cases/good,typ,$(RECOVERY)/cases/good/sram.json,$(RECOVERY)/cases/good/base.txt,7.5))
+	$(call expect_failure,power_recovery_wrong_period,$(call power_recovery,$(RECOVERY)/cases/good,slow,$(RECOVERY)/cases/good/sram.json,$(RECOVERY)/cases/good/base.txt,6.667))
 	$(call expect_failure,power_recovery_sram_missing_bank,$(PYTHON) scripts/sram_power.py count \
 	  --dump busy $(RECOVERY)/cases/sram_missing_bank/final_busy.vcd $(RECOVERY)/cases/sram_missing_bank/final_busy.log $(SRAM_LIBS))
 	$(call expect_failure,power_recovery_sram_unknown_enable,$(PYTHON) scripts/sram_power.py count \
@@ -238,12 +257,12 @@ check-power-recovery-faults:
 
 # $(call recovery_case,NAME): the judge must fail on one of the made-up cases
 define recovery_case
-$(call expect_failure,power_recovery_$(1),$(call power_recovery,$(RECOVERY)/cases/$(1),slow,$(RECOVERY)/cases/$(1)/sram.json,$(RECOVERY)/cases/$(1)/base.txt))
+$(call expect_failure,power_recovery_$(1),$(call power_recovery,$(RECOVERY)/cases/$(1),slow,$(RECOVERY)/cases/$(1)/sram.json,$(RECOVERY)/cases/$(1)/base.txt,$(call RECOVERY_CASE_PERIOD,$(1))))
 
 endef
 
-RECOVERY_BAD_CASES := over_busy over_cells_busy over_cells_idle over_share wrong_busy_window wrong_idle_window \
-  wrong_span missing_sram_count empty_sram_count missing_sram_section missing_base_line unparsed_base_line
+RECOVERY_BAD_CASES := over_busy over_busy_150 wrong_busy_window wrong_idle_window wrong_span wrong_window_150 \
+  missing_sram_count empty_sram_count missing_sram_section missing_base_line unparsed_base_line
 
 .PHONY: check-power-recovery check-power-recovery-faults power-recovery-use
 

@@ -46,8 +46,12 @@ def dump_window(log, window_name, span_ns):
     return first, min(end, first + span_ns)
 
 
+def window_span_ns(cycles, period_ns):
+    return round(cycles * period_ns)
+
+
 def window(args):
-    first, last = dump_window(args.log, args.window, args.span_ns)
+    first, last = dump_window(args.log, args.window, window_span_ns(args.cycles, args.period_ns))
     print(f"+dump_start_ns={first} +dump_end_ns={last}")
 
 
@@ -336,7 +340,8 @@ def main():
     span = commands.add_parser("window")
     span.add_argument("log", help="the log of the workload run")
     span.add_argument("window", choices=sorted(FIGURES))
-    span.add_argument("--span-ns", type=int, default=7500)
+    span.add_argument("--cycles", type=int, required=True, help="core cycles in the window")
+    span.add_argument("--period-ns", type=float, required=True, help="the grade's core clock period")
     result = commands.add_parser("judge")
     result.add_argument("listings", nargs="+", help="the listings that scripts/idle_power.tcl wrote")
     result.add_argument("--dump", nargs=3, action="append", default=[], metavar=("WINDOW", "VCD", "LOG"),
