@@ -45,12 +45,12 @@ STIMULUS_ARGS = $(STIMULUS_ROOT_ARG) $(GRADE_ARGS)
 .PHONY: checks check-faults check-scan-shift-lane check-scan-shift-top check-scan-shift-faults \
   check-xcheck check-xcheck-netlist check-xcheck-faults check-slip-latency check-slip-latency-faults \
   check-idle-power check-idle-power-faults check-power-recovery check-power-recovery-faults \
-  check-tm2-spacing check-tm2-spacing-faults check-clock-tree-lane check-clock-tree-top check-clock-tree-faults
+  check-power-bounds check-power-bounds-faults check-tm2-spacing check-tm2-spacing-faults check-clock-tree-lane check-clock-tree-top check-clock-tree-faults
 
 checks: check-scan-shift-lane check-scan-shift-top check-xcheck check-xcheck-netlist check-slip-latency \
-  check-idle-power check-power-recovery check-tm2-spacing check-clock-tree-lane check-clock-tree-top
+  check-idle-power check-power-recovery check-power-bounds check-tm2-spacing check-clock-tree-lane check-clock-tree-top
 check-faults: check-scan-shift-faults check-xcheck-faults check-slip-latency-faults check-idle-power-faults \
-  check-power-recovery-faults check-tm2-spacing-faults check-clock-tree-faults
+  check-power-recovery-faults check-power-bounds-faults check-tm2-spacing-faults check-clock-tree-faults
 
 # $(call expect_failure,NAME,COMMAND): the check must fail on its bad input
 define expect_failure
@@ -265,6 +265,51 @@ RECOVERY_BAD_CASES := over_busy over_busy_150 wrong_busy_window wrong_idle_windo
   missing_sram_count empty_sram_count missing_sram_section missing_base_line unparsed_base_line
 
 .PHONY: check-power-recovery check-power-recovery-faults power-recovery-use
+
+# Hard power bounds of release 5.0, judged at both grades on the same layout.
+# Each grade runs the power flow on its own workload and windows, in its own
+# folder, and the judge reads both.
+BOUNDS := $(CHECKS)/power_bounds
+BOUNDS_GRADES := 150 133
+bounds_judge = $(PYTHON) scripts/power_bounds.py --base $(RECOVERY_BASE) --corner $(POWER_JUDGED_CORNER) \
+  $(foreach grade,$(1),--grade $(grade) $(2)/grade_$(grade))
+
+# one grade's flow into POWER, which the caller names
+power-bounds-flow: $(POWER)/workload.log $(POWER_SDCS)
+	$(call power_reports,final,$(POWER)/workload.log,$(POWER_LANE_FINAL),$(POWER_TOP_FINAL),$(POWER_CORNERS),extracted)
+	$(call sram_count,$(POWER),$(POWER))
+
+check-power-bounds:
+	$(foreach grade,$(BOUNDS_GRADES),$(MAKE) --no-print-directory power-bounds-flow GRADE=$(grade) POWER=$(BOUNDS)/grade_$(grade) && ) true
+	$(call bounds_judge,$(BOUNDS_GRADES),$(BOUNDS))
+
+# Made-up figures for each bound, a missing or unparsed figure and activity
+# of the wrong grade, then a planted layout through the whole flow: the
+# partition's final layout with twice its extracted capacitance, which puts
+# the 150 MHz busy power over its bound.
+BOUNDS_CASES := $(BOUNDS)/cases
+BOUNDS_BAD_CASES := over_busy_150 over_share_150 over_cells_share_150 over_busy_133 over_cells_busy_133 \
+  over_cells_idle_133 wrong_grade_activity missing_grade missing_sram_count missing_section unparsed_listing unparsed_figure
+BOUNDS_PLANTED := $(BOUNDS)/planted_layout
+
+check-power-bounds-faults:
+	@mkdir -p $(CHECKS)/faults
+	$(PYTHON) $(CASES)/power_bounds/make_cases.py $(BOUNDS_CASES)
+	$(call bounds_judge,$(BOUNDS_GRADES),$(BOUNDS_CASES)/good)
+	$(foreach case,$(BOUNDS_BAD_CASES),$(call bounds_case,$(case)))
+	$(PYTHON) $(CASES)/power_bounds/make_layout.py $(POWER_LANE_FINAL) $(BOUNDS_PLANTED)/lane/6_final --scale 2
+	$(MAKE) --no-print-directory power-bounds-flow GRADE=150 POWER=$(BOUNDS_PLANTED)/grade_150 POWER_LANE_FINAL=$(BOUNDS_PLANTED)/lane/6_final
+	$(call expect_failure,power_bounds_planted_layout,$(call bounds_judge,150,$(BOUNDS_PLANTED)))
+	@grep -q "^FAIL power bounds: .*150 MHz busy power" $(CHECKS)/faults/power_bounds_planted_layout.log || \
+	  { echo "power_bounds_planted_layout: failed, but not on the 150 MHz busy bound"; exit 1; }
+
+# $(call bounds_case,NAME): the judge must fail on one of the made-up cases
+define bounds_case
+$(call expect_failure,power_bounds_$(1),$(call bounds_judge,$(BOUNDS_GRADES),$(BOUNDS_CASES)/$(1)))
+
+endef
+
+.PHONY: power-bounds-flow check-power-bounds check-power-bounds-faults
 
 # spacing of wide TopMetal2 lines; give the routed DEF or the GDS with TM2_FLAGS=--require-wiring
 TM2 := $(CHECKS)/tm2_spacing
