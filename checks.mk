@@ -45,7 +45,8 @@ STIMULUS_ARGS = $(STIMULUS_ROOT_ARG) $(GRADE_ARGS)
 .PHONY: checks check-faults check-scan-shift-lane check-scan-shift-top check-scan-shift-faults \
   check-xcheck check-xcheck-netlist check-xcheck-faults check-slip-latency check-slip-latency-faults \
   check-idle-power check-idle-power-faults check-power-recovery check-power-recovery-faults \
-  check-power-bounds check-power-bounds-faults check-tm2-spacing check-tm2-spacing-faults check-clock-tree-lane check-clock-tree-top check-clock-tree-faults
+  check-power-bounds check-power-bounds-faults check-tm2-spacing check-tm2-spacing-faults \
+  check-clock-tree-lane check-clock-tree-top check-clock-tree-faults
 
 checks: check-scan-shift-lane check-scan-shift-top check-xcheck check-xcheck-netlist check-slip-latency \
   check-idle-power check-power-recovery check-power-bounds check-tm2-spacing check-clock-tree-lane check-clock-tree-top
@@ -221,7 +222,7 @@ define sram_count
   > $(2)/sram.txt || { grep "^FAIL" $(2)/sram.txt; exit 1; }
 endef
 
-# the figures of the idle power outputs in DIR: corner, SRAM count and period
+# $(call power_figures,DIR,CORNER,SRAM COUNT,PERIOD): a judge's inputs from the idle power outputs in DIR
 power_figures = $(1)/final_lane.txt $(1)/final_top.txt \
   $(foreach window,busy idle,--dump $(window) $(1)/final_$(window).vcd $(1)/final_$(window).log) \
   --workload $(1)/workload.log --sram $(3) --corner $(2) --period-ns $(4)
