@@ -1052,10 +1052,11 @@ the record Results of release 4.1.
        after its request beyond the grants ahead of it.
      - a log with one uncontended slip applied after 7 cycles
    * - idle power (``check-idle-power``)
-     - Standard-cell power of 7,500 ns of the workload's busy and idle
-       stretches, simulated on the final netlists and analysed with each
-       level's extracted parasitics, judged at the slow corner against at
-       most 15%. The SRAMs are not counted.
+     - Standard-cell power of 1,000 core cycles of the workload's busy and
+       idle stretches at the grade's period, simulated on the final netlists
+       and analysed with each level's extracted parasitics and the grade's
+       constraints, judged at the slow corner against at most 15%. The SRAMs
+       are not counted.
      - the idle stretch moved onto the busy one (100%), and made-up reports
        with idle at 20%, a dump without activity or missing, a missing
        section or corner, an unparsed line, partition power in the top and a
@@ -1114,49 +1115,105 @@ as ``rc_correlation``.
 Power recovery
 --------------
 
-``make check-power-recovery``, one of ``make checks``, judges the power of the
-current layouts against release 3.0's at the slow corner. It runs after ``make
-check-idle-power`` and reads that check's reports and dumps. The SRAMs are
-counted per access by ``scripts/sram_power.py``: each rising clock edge of a
-port is priced with the Liberty's energy for the enables found high at that
-edge, and the leakage is added. ``tests/cases/power_recovery/base.txt`` holds
-release 3.0's corner, span, windows and figures from the build of commit
-4de7c86. The check fails on any bound missed:
+Power is counted the same way at every grade. The workload of the grade
+(``tests/cases/grade_150/workload`` at 150 MHz, ``tests/cases/workload`` at
+133 MHz) is simulated on the final netlists with the grade's core and lane
+clock period, and each window is 1,000 core cycles in the middle of the busy
+or idle stretch, the cycles of release 3.0's windows at 7.5 ns (89,784 to
+97,284 ns and 175,883 to 183,383 ns). At 6.667 ns they are 79,813 to 86,480 ns
+and 156,349 to 163,016 ns. Busy power is the standard cells at the slow corner
+plus the SRAMs counted per access by ``scripts/sram_power.py``: each rising
+clock edge of a port is priced with the Liberty's energy for the enables
+found high at that edge, and the leakage is added. Each grade's outputs go
+to a folder of their own (``build/checks/idle_power`` at 150 MHz,
+``build/checks/idle_power_grade_133`` at 133 MHz).
+
+``make check-power-recovery``, one of ``make checks``, judges busy power
+against 85% of release 3.0's 127.591 mW scaled by 7.5 ns over the grade's
+period. It runs after ``make check-idle-power`` at the same grade and reads
+that check's reports and dumps. ``tests/cases/power_recovery/base.txt``
+holds release 3.0's corner, period, span, windows and figures from the build
+of commit 4de7c86.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - grade
+     - target, busy power
+     - release 4.1's layout
+   * - 150 MHz
+     - 122.003 mW
+     - 124.404 mW, missed
+   * - 133 MHz
+     - 108.452 mW
+     - 110.604 mW, missed
+
+Release 4.1's layout was made at 7.5 ns, and its figures come from ``make
+check-power-bounds`` and ``make check-power-recovery`` at both grades (run
+record Power recovery, section Power at 150 MHz). The target stays missed and
+is listed as ``power_recovery`` in ``signoff/pending``. The check also fails
+when a dump log, the workload log or the SRAM count gives another window or
+span than release 3.0's cycles at the grade's period, when a log was simulated
+at another period, when another corner is judged, and on a missing, empty or
+incomplete SRAM count or base line. ``checks.mk`` sets the window length in
+cycles, the corners and the judged corner with ``override``, so that the
+command line and the environment cannot change the measurement.
+
+``make check-power-bounds``, one of ``make checks`` and never listed in
+``signoff/pending``, judges hard bounds at both grades on the same layout.
+It runs the power flow once with ``GRADE=150`` and once with ``GRADE=133``,
+each on its own workload and windows, into
+``build/checks/power_bounds/grade_150`` and ``grade_133``, and
+``scripts/power_bounds.py`` judges both. The bounds come from release 4.1's
+figures at 7.5 ns: standard cells 83.952 mW busy and 8.406 mW idle, SRAMs
+26.65 mW. At 6.667 ns the cells are scaled by 7.5/6.667 and given 3% for
+cells sized up for speed, and the SRAMs are scaled alone. At 7.5 ns the 3%
+is given to the standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - figure
      - bound
-   * - busy power, standard cells and SRAMs
-     - 85% of release 3.0's, 108.452 mW
-   * - standard cells, busy
-     - release 3.0's 89.231 mW
-   * - standard cells, idle
-     - release 3.0's 9.082 mW
-   * - idle share
+   * - 150 MHz
+     - busy power, standard cells and SRAMs
+     - 127.3 mW
+   * - 150 MHz
+     - idle share, with and without the SRAMs
      - 15%
+   * - 133 MHz
+     - busy power, standard cells and SRAMs
+     - 113.1 mW
+   * - 133 MHz
+     - standard cells, busy
+     - 86.47 mW
+   * - 133 MHz
+     - standard cells, idle
+     - 8.66 mW
 
-It also fails when a dump log or the workload log gives another window or
-span than the base, when another corner is judged, and on a missing, empty
-or incomplete SRAM count or base line. ``checks.mk`` sets the idle power
-span, corners and judged corner with ``override``, so that the command line
-and the environment cannot change the measurement. A change of the
-measurement is run on release 3.0 as well.
+The same input checks as in ``check-power-recovery`` apply to each grade,
+and a folder or file of either grade that is missing fails the check.
 
-On release 4.1's layouts the check gives 110.604 mW of busy power against
-108.452 mW, so it fails the busy bound, and 83.952 mW busy and 8.406 mW idle
-for the standard cells, an idle share of 10.01%, which pass (run record
-Release 4.1, section Against release 4.0). The busy bound stays missed and is
-listed as ``power_recovery`` in ``signoff/pending``.
+``make check-power-recovery-faults``, one of ``make check-faults`` and of CI,
+passes its good cases at 7.5 and 6.667 ns and must see each of fifteen
+planted cases fail: busy power over the target at both periods, a wrong busy
+window, idle window and span, 7.5 ns windows judged at 6.667 ns, a log of
+the wrong period, the typical corner judged, a missing, empty or incomplete
+SRAM count, a base file without a figure or with an unknown line, and two
+dumps for the SRAM count, one with an SRAM missing and one with an unknown
+write enable at a clock edge.
 
-``make check-power-recovery-faults``, one of ``make check-faults``, passes
-its good case and must see each of fifteen planted cases fail: busy power
-over 85%, standard cells busy and idle over the base, idle share over 15%, a
-wrong busy window, idle window and span, the typical corner judged, a
-missing, empty or incomplete SRAM count, a base file without a figure or
-with an unknown line, and two dumps for the SRAM count, one with an SRAM
-missing and one with an unknown write enable at a clock edge.
+``make check-power-bounds-faults``, one of ``make check-faults``, passes a
+made-up good pair of grades and must see twelve made-up pairs fail: each of
+the five bounds exceeded (the idle share twice, once with the SRAMs and once
+without), 133 MHz activity in the 150 MHz folder, a missing grade folder, a
+missing SRAM count, a report without its Clock section, an unknown listing
+line and a figure that is not a number. It then copies the partition's final
+layout with every extracted capacitance doubled
+(``tests/cases/power_bounds/make_layout.py``), runs the 150 MHz flow on it
+and must see the 150 MHz busy bound fail. It is not in CI, which has no
+layout.
 
 ``make power-recovery-use``, run by hand and not part of ``make checks``,
 counts each read port's enabled reads and new words over the whole RTL
@@ -1170,7 +1227,11 @@ Not checked:
   mask pins.
 * The simulation has no cell delays, so a glitch on an SRAM clock or enable
   does not show.
-* Only one workload is priced, over one busy and one idle slice.
+* Only one workload is priced per grade, over one busy and one idle slice.
+* The hard bounds are judged at the slow corner only.
+* ``make check-power-bounds`` runs the power flow at 150 MHz again although
+  ``make check-idle-power`` ran it before at the same grade, because each
+  keeps its own folder.
 
 Synchronizer latency uncertainty
 --------------------------------
@@ -2110,8 +2171,8 @@ not in CI. The checks have these limits:
 
 * Gate-level simulation has no timing, and power comes from activity without
   cell delays, so glitch power is left out.
-* The idle power covers 1,000 cycles of each stretch of one workload, in
-  mode ``func`` only.
+* The idle power covers 1,000 cycles of each stretch of one workload per
+  grade, in mode ``func`` only.
 * The sign-off DRC did not check density, and the IR drop analysis feeds the
   grid at its pin shapes with ideal supplies.
 * In the partition's equivalence with the RTL in release 2.0's build, 24

@@ -1050,6 +1050,10 @@ list. The nets into these registers were not traced in this record.
 Measurement
 -----------
 
+This section gives the check as it was run on release 4.0. Section Power at
+150 MHz gives how the windows now follow the grade and which bounds moved to
+``check-power-bounds``.
+
 The span, the windows and the judged corner are those of release 3.0's
 figures. ``checks.mk`` sets the span (7,500 ns), the corners and the judged
 corner (slow) with ``override``, so that neither the command line nor the
@@ -1133,6 +1137,222 @@ write enable at a clock edge).
    power_recovery_wrong_corner: failed as expected
    FAIL SRAM power: u_lane0/u_bank_even.u_macro A_CLK rises at 89787750 with MEN/WEN/REN at x10 in build/checks/power_recovery/cases/sram_unknown_enable/final_busy.vcd
    power_recovery_sram_unknown_enable: failed as expected
+
+Power at 150 MHz
+----------------
+
+At 150 MHz the power comes from the 150 MHz workload
+(``tests/cases/grade_150/workload``), simulated with core and lane clocks of
+6.667 ns, and is counted as at 133 MHz: slow corner, standard cells plus the
+SRAMs counted per access, on the same windows in cycles. ``checks.mk`` now
+sets the window length as 1,000 core cycles (``POWER_SPAN_CYCLES``) and
+``scripts/idle_power.py window`` takes it at the grade's period, so the span
+is 6,667 ns at 150 MHz and 7,500 ns at 133 MHz. The workload's stretches scale
+with the period (busy 13,606 to 152,686 ns, idle 153,349 to 166,016 ns at
+6.667 ns), and their middle cycles give the windows below. Both fall on the
+same core cycles as release 3.0's windows at 7.5 ns. The power analysis reads
+the grade's functional constraints, and each grade keeps its workload log
+and dumps in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - period
+     - busy window
+     - idle window
+   * - 150 MHz
+     - 6.667 ns
+     - 79,813 to 86,480 ns
+     - 156,349 to 163,016 ns
+   * - 133 MHz
+     - 7.5 ns
+     - 89,784 to 97,284 ns
+     - 175,883 to 183,383 ns
+
+``check-power-recovery`` now judges only the 85% target, with release 3.0's
+busy power scaled by 7.5 ns over the grade's period: 122.003 mW at 150 MHz
+and 108.452 mW at 133 MHz. It stays listed as ``power_recovery`` while the
+target is missed, and 110.604 mW at 133 MHz stays its best figure. The bounds
+on the standard cells and the idle share moved to ``check-power-bounds``,
+which ``make signoff`` runs among ``make checks`` and which
+``signoff/pending`` does not list.
+It runs the power flow at ``GRADE=150`` and at ``GRADE=133`` into folders of
+their own and judges release 4.1's figures with 3% on the standard cells for
+cells sized up for speed:
+
+* at 150 MHz, busy power at most 127.3 mW (83.95 mW of cells times
+  7.5/6.667 times 1.03, plus 26.65 mW of SRAMs times 7.5/6.667), and the
+  idle share at most 15% with and without the SRAMs;
+* at 133 MHz, busy power at most 113.1 mW, standard cells at most 86.47 mW
+  busy and 8.66 mW idle.
+
+Release 4.1's layout
+~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0's layout at 6.667 ns does not exist yet. The checks were run on
+release 4.1's layout, made at 7.5 ns, from a copy of its build folder, with
+the scripts of commit ea87e7c:
+
+.. code-block:: text
+
+   make check-power-bounds SIM_THREADS=4 POWER_THREADS=4
+   make check-idle-power SIM_THREADS=4 POWER_THREADS=4
+   make check-power-recovery
+   make check-idle-power GRADE=133 SIM_THREADS=4 POWER_THREADS=4
+   make check-power-recovery GRADE=133
+
+Power at the slow corner in mW, beside release 4.1's record. The 150 MHz
+column is the activity of the 150 MHz workload on a layout timed at 7.5 ns,
+so it shows the counting, not release 5.0's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 150 MHz activity
+     - bound at 150 MHz
+     - 133 MHz activity
+     - bound at 133 MHz
+     - release 4.1's record
+   * - busy power, cells and SRAMs
+     - 124.404
+     - 127.3
+     - 110.604
+     - 113.1
+     - 110.604
+   * - standard cells busy
+     - 94.419
+     -
+     - 83.952
+     - 86.47
+     - 83.952
+   * - standard cells idle
+     - 9.431
+     -
+     - 8.406
+     - 8.66
+     - 8.406
+   * - SRAMs busy, counted
+     - 29.985
+     -
+     - 26.652
+     -
+     - 26.65
+   * - idle share, cells and SRAMs
+     - 7.59%
+     - 15%
+     - 7.61%
+     -
+     -
+   * - idle share, standard cells
+     - 9.99%
+     - 15%
+     - 10.01%
+     -
+     - 10.01%
+   * - 85% target (``check-power-recovery``)
+     - 122.003, missed
+     -
+     - 108.452, missed
+     -
+     - 108.452, missed
+
+At 133 MHz the flow gives release 4.1's figures to the last digit. At
+150 MHz the standard cells draw 1.1247 times their 133 MHz power and the
+SRAMs 1.1251 times, against a clock ratio of 1.1249, because the workload
+has the same cycles and the layout is the same. Every bound of
+``check-power-bounds`` passes on this layout with 2.9 mW of margin on the
+150 MHz busy bound. ``check-power-recovery`` fails at both grades and stays
+listed. The typical and fast corners, for information, give 114.202 and
+139.716 mW of standard cells busy at 150 MHz (101.539 and 124.223 mW at
+133 MHz), and the SRAMs 35.677 and 45.179 mW (31.711 and 40.157 mW).
+
+.. code-block:: text
+
+   150 MHz, 6.667 ns, slow corner, windows 79813-86480 and 156349-163016 ns (1000 cycles), build/checks/power_bounds/grade_150
+   figure                          measured     bound  verdict
+   busy power, cells and SRAMs      124.404   127.300  pass (mW)
+   standard cells busy               94.419            (mW)
+   standard cells idle                9.431            (mW)
+   SRAMs busy, counted               29.985            (mW)
+   SRAMs idle, counted                0.008            (mW)
+   idle share, cells and SRAMs        7.587    15.000  pass (%)
+   idle share, standard cells         9.989    15.000  pass (%)
+
+   133 MHz, 7.5 ns, slow corner, windows 89784-97284 and 175883-183383 ns (1000 cycles), build/checks/power_bounds/grade_133
+   figure                          measured     bound  verdict
+   busy power, cells and SRAMs      110.604   113.100  pass (mW)
+   standard cells busy               83.952    86.470  pass (mW)
+   standard cells idle                8.406     8.660  pass (mW)
+   SRAMs busy, counted               26.652            (mW)
+   SRAMs idle, counted                0.008            (mW)
+   idle share, cells and SRAMs        7.607            (%)
+   idle share, standard cells        10.013            (%)
+
+   PASS power bounds: every bound met at 150 and 133 MHz
+
+``make check-power-recovery`` at both grades, after ``make check-idle-power``
+at the same grade (which passed at 9.99% and 10.01%):
+
+.. code-block:: text
+
+   power recovery, slow corner, 6.667 ns, windows 79813-86480 and 156349-163016 ns (1000 cycles, 6667 ns)
+   busy power, cells and SRAMs      124.404   122.003   143.533  FAIL (mW)
+   FAIL power recovery: busy power, cells and SRAMs 124.404 mW over 122.003 mW, 85% of release 3.0's 143.533 mW at 6.667 ns
+
+   power recovery, slow corner, 7.5 ns, windows 89784-97284 and 175883-183383 ns (1000 cycles, 7500 ns)
+   busy power, cells and SRAMs      110.604   108.452   127.591  FAIL (mW)
+   FAIL power recovery: busy power, cells and SRAMs 110.604 mW over 108.452 mW, 85% of release 3.0's 127.591 mW at 7.5 ns
+
+Planted cases
+~~~~~~~~~~~~~
+
+``make check-power-bounds-faults SIM_THREADS=4 POWER_THREADS=4`` passed in
+4 min 18 s. The made-up good pair passes, and each of the twelve made-up
+pairs fails as expected: busy power at 128.917 mW at 150 MHz and 113.984 mW
+at 133 MHz, the idle share at 15.804% (with SRAMs) and 16.294% (cells alone)
+at 150 MHz, cells at 87.596 mW busy and 9.198 mW idle at 133 MHz, 7.5 ns
+activity in the 150 MHz folder, a missing grade folder, a missing SRAM
+count, a report without its Clock section, an unknown listing line and a
+figure that is not a number. The planted layout doubles every extracted
+capacitance of the partition at all three corners, and the whole 150 MHz
+flow on it fails on the busy bound alone:
+
+.. code-block:: text
+
+   busy power, cells and SRAMs      138.376   127.300  FAIL (mW)
+   standard cells busy              108.391            (mW)
+   standard cells idle               10.083            (mW)
+   FAIL power bounds: 150 MHz busy power, cells and SRAMs 138.376 mW over 127.3 mW
+   power_bounds_planted_layout: failed as expected
+
+``make check-power-recovery-faults`` passes its good cases at 7.5 ns
+(120.305 mW) and 6.667 ns (140.305 mW against 152.992 mW, over the 136 mW
+it would face at 7.5 ns), and each of its fifteen planted cases fails as
+expected, among them a dump log of 7.5 ns windows at 6.667 ns and a workload
+log simulated at 7.5 ns judged at 6.667 ns:
+
+.. code-block:: text
+
+   FAIL power recovery: busy power, cells and SRAMs 155.305 mW over 152.992 mW, 85% of release 3.0's 179.991 mW at 6.667 ns
+   power_recovery_over_busy_150: failed as expected
+   FAIL power recovery: the busy window in the dump log spans 7500 ns, not 6667 ns (1000 cycles of 6.667 ns)
+   power_recovery_wrong_window_150: failed as expected
+   FAIL power recovery: build/checks/power_recovery/cases/good/workload.log was simulated at a core period of 7500 ps, not 6.667 ns
+   power_recovery_wrong_period: failed as expected
+
+The cases for the standard cells over the base and the idle share over 15%
+left ``check-power-recovery-faults`` with those bounds and are covered by
+the made-up pairs above.
+
+Not run for this section: ``make signoff`` and CI. ``scripts/ci.sh`` runs
+``check-power-recovery-faults`` but not ``check-power-bounds-faults``, whose
+made-up pairs need no layout, and the table in ``tools/README.rst`` of the
+scripts each tool runs does not name ``scripts/power_bounds.py`` yet. The
+idle share at 133 MHz is printed and not judged. The bounds were checked on
+release 4.1's layout only, and release 5.0's figures will be added from its
+own layout.
 
 Checked and not checked
 -----------------------
