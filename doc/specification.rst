@@ -3,7 +3,7 @@ Aracari-RSMP specification
 
 Aracari-RSMP aligns the sample streams of four external ADCs to one time grid
 and resamples them onto the core clock. Each ADC deserializer delivers one
-complex 12-bit sample per cycle on its own 133 MHz lane clock. The block writes
+complex 12-bit sample per cycle on its own lane clock at the core rate (150 MHz, or 133 MHz in the 133 MHz grade). The block writes
 each stream into a two-bank FIFO, interpolates it with a cubic Farrow filter at
 a fractional delay that a second-order timing loop keeps on the embedded pilot,
 and emits one aligned 96-bit vector per core cycle. Epoch markers from the ADCs
@@ -40,10 +40,10 @@ Clocks
      - frequency
      - relation
    * - ``core_clk``
-     - 133 MHz (7.5 ns)
-     - main clock, half the 266 MSPS sample rate
+     - 150 MHz (6.667 ns), or 133 MHz (7.5 ns) in the 133 MHz grade
+     - main clock, half the sample rate of 300 or 266 MSPS
    * - ``lane0_clk`` to ``lane3_clk``
-     - 133 MHz (7.5 ns)
+     - as ``core_clk``
      - asynchronous to the core and to each other
    * - ``hclk``
      - 50 MHz (20 ns)
@@ -51,6 +51,12 @@ Clocks
    * - all clocks in scan shift
      - 25 MHz (40 ns)
      - mode ``shift``
+
+The block is signed off in its 150 MHz grade from release 5.0 on. The same
+RTL, layout and cycle timing also run in the 133 MHz grade of release 4.1:
+the functional constraints set the core and lane clock period once, every
+bound between clocks follows from it, and ``hclk``, scan shift and the port
+budgets keep their times in nanoseconds (section Derived constraint figures).
 
 Each partition gates ``core_clk`` and ``lane_clk`` with one clock gate each at
 its clock input, enabled by the receive window. The partition's register block,
@@ -1845,6 +1851,13 @@ Releases
        peak-scan read kept inside its array (section RTL freeze), setup
        repairs after placement that leave every cell in place, and hclk's
        root delayed to core_clk's latency; both levels laid out afresh
+   * - 5.0
+     - RELEASE_COMMIT
+     - release 4.1's RTL, pins and outlines in the 150 MHz grade: core and
+       lane clocks at 6.667 ns, scan paths between clocks bounded in mode
+       ``func``, the epoch strobe's register at its pin, clock trees
+       balanced by delay stages with no leaf under 2x, both levels laid out
+       afresh; release 4.1 stays the 133 MHz grade
 
 
 Every release builds from its own commit with ``make signoff``. Release
