@@ -478,6 +478,9 @@ class Simulation:
         self.resync_cycles = set()
         self.jump_cycles = []
         self.jump_moves = {}
+        self.grant_nets = {}
+        self.count_checks = []
+        self.track_entries = []
         self.delayed_grants = []
         self.status = {"count": 0, "overflow": 0, "underflow": 0, "sync_gen": 0,
                        "sync_noroll": 0, "strobe_mismatch": 0}
@@ -514,6 +517,7 @@ class Simulation:
         self.round_robin = 0
         self.net = [0] * 4
         self.expected = [None] * 4
+        self.expected_cycle = [None] * 4
         self.lane_tracking = [False] * 4
         for lane in self.lanes:
             lane.kp = LOOP_KP_RESET
@@ -822,6 +826,7 @@ class Simulation:
         # a lane qualifies once per search, so after a mismatch it stays
         # out of out_valid until it has acquired again
         expected = self.expected[number]
+        self.count_checks.append((t, number, self.expected_cycle[number]))
         if expected is not None and tag == expected:
             if self.qualify_open[number]:
                 self.events.append((t, f"lane {number} tracking, tag {tag}"))
@@ -848,8 +853,10 @@ class Simulation:
                 self.net[number] = 0
             elif before != STATE_TRACK:
                 self.net[number] = self.lanes[number].move % length
+                self.track_entries.append((t, number))
             if self.sync[t] == SYNC_ROLLOVER:
                 self.expected[number] = (self.net[number] % length) % 128
+                self.expected_cycle[number] = t
 
     def _arbiter(self, t):
         if self.top_reset[t]:
@@ -881,6 +888,7 @@ class Simulation:
             self.grant[t + 1] = (chosen, direction)
             self.round_robin = (chosen + 1) % 4
             self.slips[chosen][0 if direction else 1] += 1
+            self.grant_nets[t + 1, chosen] = self.net[chosen]
             self.net[chosen] = (self.net[chosen] + (1 if direction else -1)) % length
             self.slip_cycles.append((t + 1, chosen, direction))
             self.events.append((t + 1, f"grant lane {chosen} {'advance' if direction else 'retard'}"))
