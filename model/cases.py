@@ -247,6 +247,19 @@ def contention():
     raise LostDecision("contention: no data offset gives every lane an odd and an even compared search jump")
 
 
+def advance_parity():
+    case = base_case(
+        "advance_parity",
+        f"Every lane fast by about {round(ppm(GRADES[GRADE]['contention']))} ppm, with its data on its "
+        "marker, so that each lane enters TRACK with a net base move of 0 and is granted advance slips from "
+        "an even and from an odd net, each compared by the count check at a later epoch of the same stretch.",
+        5600)
+    for lane in range(4):
+        case["clocks"]["lane_clk"][lane]["period_ps"] = GRADES[GRADE]["contention"]
+    place_markers(case, first_rollover() + EPOCH_LENGTH, [MARKER_LEAD] * 4)
+    return case
+
+
 def rollover_cycle(number):
     return first_rollover() + number * EPOCH_LENGTH
 
@@ -617,6 +630,7 @@ def reset_core_release(case):
 
 
 BUILDERS = {
+    "advance_parity": advance_parity,
     "epoch_minimum": epoch_minimum,
     "settle": settle,
     "fifo": fifo,
@@ -671,6 +685,35 @@ def check_workload(case, lines, simulation, result):
         problems.append("the idle window is not at its core cycles")
     if stretch["last_cycle"] > IDLE_WINDOW[0] + model.WINDOW_TOP_DELAY + 1:
         problems.append("the busy stretch runs into the idle window")
+    return problems
+
+
+def checked_advances(simulation, lane):
+    """Nets of base moves before the lane's advance grants that the count check compares at a later epoch,
+    with no new acquisition between."""
+    entries = [cycle for cycle, number in simulation.track_entries if number == lane]
+    checks = [(cycle, taken) for cycle, number, taken in simulation.count_checks if number == lane]
+    nets = []
+    for cycle, number, direction in simulation.slip_cycles:
+        if number != lane or not direction:
+            continue
+        following = [check for check, taken in checks if taken is not None and taken > cycle]
+        if following and not any(cycle < entry <= following[0] for entry in entries):
+            nets.append(simulation.grant_nets[cycle, lane])
+    return nets
+
+
+def check_advance_parity(case, lines, simulation, result):
+    problems = []
+    length = simulation.epoch_len + 1
+    if simulation.status["count"] or len(result["stretches"]) != 1:
+        problems.append(f"{len(result['stretches'])} stretches and COUNT_FLAG {simulation.status['count']:04b}, "
+                        "one clean stretch expected")
+    for lane in range(4):
+        nets = checked_advances(simulation, lane)
+        if not any(net % 2 == 0 and net < length - 1 for net in nets) or not any(net % 2 for net in nets):
+            problems.append(f"lane {lane} advances from nets {nets} before a compared epoch, "
+                            "an even and an odd net needed")
     return problems
 
 
@@ -889,6 +932,7 @@ def check_search_phases(case, lines, simulation, result):
 
 CHECKS = {
     "workload": check_workload,
+    "advance_parity": check_advance_parity,
     "marker": check_marker,
     "contention": check_contention,
     "window": check_window,
