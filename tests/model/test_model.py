@@ -182,6 +182,31 @@ def test_count_flag(grade):
     assert result["stretches"][-1]["last_cycle"] == simulation.count_sync[2] + 2
 
 
+# the count check with every advance from an even net lost, as with bit 0 of the advanced net stuck at 0
+class LostEvenAdvance(model.Simulation):
+    lane = 2
+
+    def _arbiter(self, t):
+        super()._arbiter(t)
+        net = self.grant_nets.get((t + 1, self.lane))
+        if net is not None and self.grant[t + 1][1] and net % 2 == 0:
+            self.net[self.lane] = net
+
+
+def test_lost_even_advance(grade):
+    folder = case_dir("advance_parity", grade)
+    case = model.load_case(folder)
+    lines = [model.read_hex_lines(os.path.join(folder, f"lane{lane}.hex")) for lane in range(4)]
+    simulation, result = model.simulate(folder)
+    assert simulation.status["count"] == 0
+    for lane in range(4):
+        LostEvenAdvance.lane = lane
+        lost = LostEvenAdvance(case, lines)
+        lost_result = lost.run()
+        assert lost.status["count"] == 1 << lane, f"lane {lane}"
+        assert lost_result["lines"] != result["lines"], f"lane {lane}"
+
+
 def test_resync_status(grade):
     simulation, _ = model.simulate(case_dir("resync", grade))
     assert simulation.status_word() == 0x7000
@@ -498,7 +523,8 @@ def test_decisions(grade):
 
 
 # Copies of cases with a searched constant about one cycle off, a locked
-# EPOCH_LOAD equal to the held one, and contention without its data offset.
+# EPOCH_LOAD equal to the held one, contention without its data offset, and
+# advance_parity with its lanes at the core rate.
 # Each must lose its decision, so that the generator's check is seen to fail
 # with the case's own problem.
 def shift_close(case, period):
@@ -524,6 +550,11 @@ def clear_data_offset(case, period):
         lane["analog"]["data_offset"] = 0
 
 
+def lanes_at_core_rate(case, period):
+    for clock in case["clocks"]["lane_clk"]:
+        clock["period_ps"] = period
+
+
 PLANTED = [
     ("150", "contention", shift_close, "lane 3 must wait for the opening"),
     ("150", "contention", clear_data_offset, "an odd and an even move needed"),
@@ -532,6 +563,8 @@ PLANTED = [
     ("150", "resets", shift_release, "the counter restarts at"),
     ("150", "resync", shift_load, "the locked writes move the rollovers"),
     ("133", "contention", shift_close, "lane 3 must wait for the opening"),
+    ("150", "advance_parity", lanes_at_core_rate, "an even and an odd net needed"),
+    ("133", "advance_parity", lanes_at_core_rate, "an even and an odd net needed"),
 ]
 
 
