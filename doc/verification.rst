@@ -644,11 +644,10 @@ equivalent in one draw and set aside in another, and in this draw, taken on
 a machine loaded with other runs, its proof did not finish, so it counts as
 a survivor. Mutant 90 of the top's seed 2 (``advanced[0]`` of lane 2's count
 check stuck at 0) survives at 150 MHz only: the 133 MHz ``contention`` run
-catches it, and so did the 150 MHz copy before its data offset, with which
-lanes 0 to 2 make two advance slips and one retard slip instead of four
-advance slips. Why the new copy misses it was not traced. It stands open
-without a test, and the next change of the 150 MHz ``contention`` case must
-catch it again.
+catches it, and so did the 150 MHz copy before its data offset. Its trace
+and the case that catches it are given in section Mutant 90 at 150 MHz. No
+run of the sign-off list carries that case, so the mutant still survives the
+draw of the sign-off configuration.
 
 Mutant 91 of the top's seed 1 draw (``countdown_q == 5'd2`` stuck at 0 in
 ``lane_control``, lane 3's earlier prefetch before a search jump lost) and
@@ -975,6 +974,118 @@ situation. Those without a note of a later test have none and stay open:
 * Partition 1, 92 and 106, partition 2, 110 (pipeline flags never reset)
   and partition 1, 1 and partition 2, 6 (bits of the Horner steps) were not
   analysed in full.
+
+Mutant 90 at 150 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+Mutant 90 of the top's seed 2 holds bit 0 of lane 2's ``advanced`` at 0 in
+``top_count_check`` (the ``$mux`` output of line 41). ``advanced`` is the net
+base move after a granted advance slip (section Count check of the
+specification). From an even net the advance is lost, because the sum is
+odd and its bit 0 is forced to 0. From an odd net it is kept. The count check
+samples the net into the expected tag at the next rollover, so a lost advance
+sets COUNT_FLAG 2 and cuts the stretch at the next compared epoch, unless
+the lane acquires again first, which reloads the net with its search move.
+
+Lane 2 of both ``contention`` copies is granted two advance slips and one
+retard slip. The grants below are from the model, in grant cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - move at TRACK
+     - advances (net before)
+     - first stretch ends
+     - next compared epoch
+   * - 133 MHz
+     - 0
+     - 2372 (0), 3511 (1)
+     - 3510
+     - 3025
+   * - 150 MHz
+     - +1
+     - 2445 (1), 3798 (2)
+     - 3797
+     - 6025, after a new entry into TRACK at 5314
+
+At 150 MHz the data offset of +1 gives the first search a move of +1, so
+the first advance starts from an odd net. The second starts from an even net
+but is granted in the cycle after the stretch ends at the window's closure,
+and the new acquisition, which enters TRACK at 5314, reloads the net before
+any epoch compares it. The
+retard slip does not use ``advanced``. A copy of the model's count check that
+drops every advance of lane 2 from an even net (``LostEvenAdvance`` in
+``tests/model/test_model.py``) gives COUNT_FLAG 0100 and other vectors on
+the 133 MHz copy, and COUNT_FLAG 0000 with the same vectors on the 150 MHz
+copy.
+
+The case ``advance_parity`` (both roots, written by ``model/cases.py``) runs
+every lane at the contention period (+600 ppm at 150 MHz, +667 ppm at
+133 MHz) with its data on its marker, so each lane enters TRACK with a net of
+0. Its decision check requires one clean stretch with no COUNT_FLAG, and for
+every lane an advance from an even net and one from an odd net that the
+count check compares at a later epoch with no new acquisition between. At
+150 MHz lane 2 is granted advances at 2370 from net 0 and at 3563 from net
+1, compared at 3025 and 4025. ``test_lost_even_advance`` checks that the
+model with one lane's even-net advances lost sets that lane's COUNT_FLAG
+alone and changes the vectors, for each lane at both grades, and a planted
+copy with the lanes at the core rate fails the decision check with ``an even
+and an odd net needed``. Lane 3 is also granted three slips in a row (3635,
+3655 and 3708 at 150 MHz), which the survivor of the slip arbiter's
+candidate needs (top 2, 7 in section Survivors with no test, and why).
+
+The testbench runs the case unchanged as ``+test=contention
++case=advance_parity``. No run of the sign-off list can carry it. The nine
+runs that compare a case each compare a held case, the testbench takes a
+second case in one run only as ``edge_lags`` and ``search_phases`` after
+``offsets``, ``+then`` continues a run only with ``lock``, and ``ahb``,
+``crossing`` and ``irqmask`` take the workload as stimulus and compare no
+vector. An extra bench in the top's sign-off configuration or an own make
+target can carry it, and neither is part of this change. An extra bench
+counts for the mutant draws but not at a release.
+
+The first run below was made on commit c4bf05f, whose RTL, testbench and
+held cases commit d2fd03c keeps, and the second on commit d2fd03c, with a copy
+of the top's sign-off configuration in the build folder to which the run was
+added as an extra bench (``[[extra_bench]]`` with ``top = "rsmp_tb"``, the
+testbench's files and ``+test=contention +case=advance_parity
++verilator+rand+reset+2 +verilator+seed+21
++case_root=tests/cases/grade_150/``):
+
+.. code-block:: text
+
+   signoff run signoff/rsmp_top.toml --only design,bench -j 4
+   signoff run build/m90_config/rsmp_top.toml --only design,bench,mutants --seed 2 -j 4
+
+Both bench checks passed. They run the twelve runs of the list, and the
+mutant check ran the extra bench on the RTL without a mutant, where it passed,
+before the draw. The testbench built by the first run also passed the case at
+6.667 ns on ``tests/cases/grade_150/`` (3,460 vectors, no mismatch) and at
+7.5 ns on ``tests/cases/`` (3,614 vectors).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw of the top, seed 2, 150 MHz
+     - all
+     - control
+     - survivors
+   * - sign-off runs (commit 759ebb8, as above)
+     - 26 of 30
+     - 16 of 20
+     - 1, 8, 16, 29; 90, 95, 96, 105
+   * - sign-off runs and ``advance_parity``
+     - 27 of 30
+     - 17 of 20
+     - 1, 16, 29; 95, 96, 105
+
+The second draw reports 86.7% of all and 80% of control by the sign-off runs
+alone, the first row's figures. ``advance_parity`` catches mutant 90 and
+mutant 8 (bit 0 of the slip arbiter's candidate stuck at 0 for the
+direction). Mutant 29 (the window's ``gate_enable`` never reset)
+survives, as in the first row. The 133 MHz copy of the runs was not rerun, because no run of the
+list changed.
 
 Equivalence
 -----------
@@ -2172,3 +2283,7 @@ listed:
 * SKEW_LIMIT's lock in no compared vector, and a lock up to 14 core edges
   late (section Configuration lock).
 * The mutant survivors without a test (section Mutants).
+* Mutant 90 of the top's seed 2 at 150 MHz has a case, ``advance_parity``,
+  that no run of the sign-off list carries (section Mutant 90 at 150 MHz).
+  Neither ``make check-grade-150`` nor the case roots' READMEs name the case
+  yet.
