@@ -1157,3 +1157,25 @@ clock-crossings-unbounded:
 check-clock-crossings-faults:
 	@mkdir -p $(CHECKS)/faults
 	$(call expect_failure,clock_crossings_unbounded,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-crossings-unbounded)
+
+# An advance slip from an even and from an odd net on every lane, compared
+# at a later epoch (tests/cases/advance_parity): the contention run of the
+# bench on that case, at the grade's period. No sign-off run can carry the
+# case, so it runs here. The planted copy holds bit 0 of lane 2's advanced
+# net at 0, which the sign-off runs at 150 MHz let pass.
+ADVANCE := $(CHECKS)/advance_parity
+.PHONY: check-advance-parity check-advance-parity-faults
+checks: check-advance-parity
+check-faults: check-advance-parity-faults
+
+check-advance-parity:
+	@mkdir -p $(ADVANCE)
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(ADVANCE)/run.log,+test=contention +case=advance_parity $(BENCH_ARGS))
+	$(PYTHON) scripts/bench_verdict.py $(ADVANCE)/run.log --test contention --line "from $(SOURCE_PREFIX)$(GRADE_CASES)/advance_parity"
+
+check-advance-parity-faults:
+	@mkdir -p $(ADVANCE)/even_lost $(CHECKS)/faults
+	sed 's/^\(    assign advanced = \)\(.*\);$$/\1(\2) \& (lane == 2 ? 12'"'"'hffe : 12'"'"'hfff);/' rtl/top/top_count_check.sv > $(ADVANCE)/even_lost/top_count_check.sv
+	! cmp -s rtl/top/top_count_check.sv $(ADVANCE)/even_lost/top_count_check.sv
+	$(call simulate,$(BENCH_FILES) $(filter-out %/top_count_check.sv,$(TOP_RTL_FILES)) $(ADVANCE)/even_lost/top_count_check.sv,rsmp_tb,$(ADVANCE)/even_lost/run.log,+test=contention +case=advance_parity $(BENCH_ARGS))
+	$(call expect_failure,advance_parity_even_lost,$(PYTHON) scripts/bench_verdict.py $(ADVANCE)/even_lost/run.log --test contention)
