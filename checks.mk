@@ -984,7 +984,9 @@ check-antenna-strict-faults: $(ANTENNA)/strict.drc
 	$(call expect_failure,antenna_long_input,$(call antenna_strict,$(ANTENNA)/bad.gds,antenna_bad,bad))
 	grep -q "^FAIL antenna: 14 antenna violations" $(CHECKS)/faults/antenna_long_input.log
 
-.PHONY: cases check-grade-150 check-grade-150-faults
+.PHONY: cases check-grade-133 check-grade-133-faults check-grade-133-benches check-signoff-133 check-signoff-133-faults grade-133-runs
+checks: check-grade-133 check-grade-133-benches check-signoff-133
+check-faults: check-grade-133-faults check-signoff-133-faults
 
 # Both case roots regenerated from the model, each case checked for its
 # decision. Run it again after a change of the model.
@@ -992,39 +994,136 @@ cases:
 	$(PYTHON) model/cases.py --all
 	$(PYTHON) model/cases.py --grade 150 --all
 
-# The sign-off's bench runs of both levels at 6.667 ns, on the 150 MHz cases:
-# the case tests compare their vectors, and ahb, irqmask, crossing with the
-# lock run and xcheck take the 150 MHz workload as stimulus, as the sign-off's
-# function checks at the grade do.
-GRADE_150 := $(CHECKS)/grade_150
+# The 133 MHz grade on the same RTL: every bench run of both levels' design
+# descriptions at 7.5 ns on the cases under tests/cases, and the two compared
+# cases that neither list runs. Each level builds the bench from its own
+# description's files. The other simulator's own plusargs (+verilator+...)
+# are left out, so these runs start from unknown values.
+GRADE_133 := $(CHECKS)/grade_133
+GRADE_133_PERIOD := $(patsubst 133:%,%,$(filter 133:%,$(GRADE_PERIODS)))
+GRADE_133_PS = $(call period_ps,$(GRADE_133_PERIOD))
+GRADE_133_LEVELS := rsmp_lane rsmp_top
+GRADE_133_MORE := settle epoch_minimum
+GRADE_133_UNCOMPARED := xcheck crossing
+
+level_json = $(SOURCE_PREFIX)designs/$(1).json
+level_files = $(addprefix $(SOURCE_PREFIX),$(shell $(PYTHON) -c "import json; design = json.load(open('$(call level_json,$(1))')); \
+  print(' '.join(design['files'] + design['bench']['files']))"))
+level_runs = $(shell $(PYTHON) -c "import json; \
+  print(' '.join(run.replace(' ', ',') for run in json.load(open('$(call level_json,$(1))'))['bench']['plusargs']))")
+
+# a run's plusargs without case root and simulator options, its name from
+# their values (crossing.lock), its test and the case that it reads
+run_args = $(filter-out +case_root=% +verilator+%,$(subst $(comma),$(space),$(1)))
+run_name = $(subst $(space),.,$(strip $(foreach arg,$(call run_args,$(1)),$(lastword $(subst =,$(space),$(arg))))))
+run_test = $(firstword $(subst ., ,$(1)))
+run_case = $(if $(wildcard $(SOURCE_PREFIX)$(CASES)/$(call run_test,$(1))/case.json),$(call run_test,$(1)),workload)
+
+grade_133_names = $(foreach run,$(call level_runs,$(1)),$(call run_name,$(run))) $(if $(filter rsmp_top,$(1)),$(GRADE_133_MORE))
+grade_133_args = $(call run_args,$(firstword $(foreach run,$(call level_runs,$(1)),$(if $(filter $(2),$(call run_name,$(run))),$(run))) \
+  $(if $(filter $(2),$(GRADE_133_MORE)),+test=$(2))))
+GRADE_133_LOGS = $(foreach level,$(GRADE_133_LEVELS),$(foreach name,$(call grade_133_names,$(level)),$(GRADE_133)/$(level)/$(name).log))
+
+# $(call grade_133_verdict,LOG,NAME)
+grade_133_verdict = $(PYTHON) scripts/bench_verdict.py $(1) --test $(call run_test,$(2)) \
+  $(if $(filter $(2),$(GRADE_133_UNCOMPARED)),--uncompared) --line "core period $(GRADE_133_PS) ps as driven" \
+  --line "from $(SOURCE_PREFIX)$(CASES)/$(call run_case,$(2))"
+
+# $(call grade_133_level,LEVEL): the level's run list must not be empty
+define grade_133_level
+@test -n "$(strip $(call level_runs,$(1)))" || { echo "FAIL grade 133: no bench run read from $(call level_json,$(1))"; exit 1; }
+
+endef
+
+# a level whose run list can not be read fails the check
+check-grade-133:
+	$(foreach level,$(GRADE_133_LEVELS),$(call grade_133_level,$(level)))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-133-runs
+	$(foreach level,$(GRADE_133_LEVELS),$(foreach name,$(call grade_133_names,$(level)),\
+	  $(call grade_133_verdict,$(GRADE_133)/$(level)/$(name).log,$(name)) && )) true
+
+grade-133-runs: $(GRADE_133_LOGS)
+
+$(GRADE_133)/%.log: FORCE
+	@mkdir -p $(@D)
+	$(call simulate,$(call level_files,$(*D)),rsmp_tb,$@,$(call grade_133_args,$(*D),$(*F)) +period_ns=$(GRADE_133_PERIOD) \
+	  +case_root=$(SOURCE_PREFIX)$(CASES)/)
+
+# a run of the 150 MHz workload at its own period, and xcheck at 6.667 ns,
+# must each fail the verdict of the 133 MHz runs
+GRADE_133_BAD := $(GRADE_133)/bad
 GRADE_150_PERIOD := $(patsubst 150:%,%,$(filter 150:%,$(GRADE_PERIODS)))
-GRADE_150_TESTS := workload marker contention rollover settle window resync fifo epoch_minimum offsets resets
-GRADE_150_STIMULUS := ahb irqmask crossing xcheck
-GRADE_150_ARGS = +period_ns=$(GRADE_150_PERIOD) +case_root=$(SOURCE_PREFIX)$(CASES)/grade_150/
 
-check-grade-150: $(GRADE_150_TESTS:%=$(GRADE_150)/%.log) $(GRADE_150_STIMULUS:%=$(GRADE_150)/%.log)
-	$(foreach test,$(GRADE_150_TESTS),$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/$(test).log --test $(test) \
-	  --line "core 6667 ps" --line "from $(SOURCE_PREFIX)$(CASES)/grade_150/$(test)" && ) true
-	$(foreach test,$(GRADE_150_STIMULUS),$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/$(test).log --test $(test) \
-	  $(if $(filter xcheck,$(test)),--uncompared) --line "core period 6667 ps as driven" && ) true
+check-grade-133-faults:
+	@mkdir -p $(CHECKS)/faults $(GRADE_133_BAD)
+	$(call simulate,$(call level_files,rsmp_top),rsmp_tb,$(GRADE_133_BAD)/workload.log,+test=workload +period_ns=$(GRADE_150_PERIOD) \
+	  +case_root=$(SOURCE_PREFIX)$(CASES)/grade_150/)
+	$(call expect_failure,grade_133_workload_150,$(call grade_133_verdict,$(GRADE_133_BAD)/workload.log,workload))
+	grep -q "no line with 'from $(SOURCE_PREFIX)$(CASES)/workload'" $(CHECKS)/faults/grade_133_workload_150.log
+	$(call simulate,$(call level_files,rsmp_lane),rsmp_tb,$(GRADE_133_BAD)/xcheck.log,+test=xcheck +period_ns=$(GRADE_150_PERIOD) \
+	  +case_root=$(SOURCE_PREFIX)$(CASES)/)
+	$(call expect_failure,grade_133_xcheck_150,$(call grade_133_verdict,$(GRADE_133_BAD)/xcheck.log,xcheck))
+	grep -q "no line with 'core period $(GRADE_133_PS) ps as driven'" $(CHECKS)/faults/grade_133_xcheck_150.log
 
-$(GRADE_150)/%.log: FORCE
-	@mkdir -p $(GRADE_150)
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$@,+test=$* $(if $(filter crossing,$*),+then=lock) $(GRADE_150_ARGS))
-
-# a run of the 133 MHz workload case must fail the verdict of the 150 MHz runs
-check-grade-150-faults:
-	@mkdir -p $(CHECKS)/faults $(GRADE_150)/bad
-	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(GRADE_150)/bad/workload.log,+test=workload +case_root=$(SOURCE_PREFIX)$(CASES)/)
-	$(call expect_failure,grade_150_root,$(PYTHON) scripts/bench_verdict.py $(GRADE_150)/bad/workload.log --test workload \
-	  --line "core 6667 ps" --line "from $(SOURCE_PREFIX)$(CASES)/grade_150/workload")
-
-# The own bench checks again at the 150 MHz grade, in a folder of their own
-checks: check-grade-150 check-grade-150-benches
-check-faults: check-grade-150-faults
-.PHONY: check-grade-150-benches
-GRADE_150_CHECKS := check-reset-crossings check-requests-meet check-sync-jitter check-clock-phases check-lock \
+# The own bench checks again at the 133 MHz grade, in a folder of their own
+GRADE_133_CHECKS := check-reset-crossings check-requests-meet check-sync-jitter check-clock-phases check-lock \
   check-register-writes check-marker-record check-slip-latency check-bench-periods check-xcheck
 
-check-grade-150-benches:
-	$(MAKE) --no-print-directory -k GRADE=150 CHECKS=$(CHECKS)/grade_150_checks SIM_THREADS=1 $(GRADE_150_CHECKS)
+check-grade-133-benches:
+	$(MAKE) --no-print-directory -k GRADE=133 CHECKS=$(CHECKS)/grade_133_checks SIM_THREADS=1 $(GRADE_133_CHECKS)
+
+# The sign-off's design and bench checks of both levels on the 7.5 ns copy
+# that make signoff-grade GRADE=133 also writes. Building the bench takes
+# most of a level's run, so the levels run side by side. The gate-level,
+# coverage and mutant checks of the copy are left to make signoff-grade.
+SIGNOFF_133 := $(CHECKS)/signoff_133
+SIGNOFF_133_JOBS ?= 2
+
+# $(call signoff_133_copy,DIR): the configuration copies of both levels
+signoff_133_copy = $(foreach level,$(SIGNOFF_LEVELS),$(PYTHON) scripts/grade_config.py signoff/$(level).toml --period $(GRADE_133_PERIOD) \
+  --case-root $(CASES)/ --out $(1) && ) true
+
+# $(call signoff_133_verdict,REPORT,CONFIG DIR,LEVEL)
+signoff_133_verdict = $(PYTHON) scripts/bench_verdict.py --report $(1) --design $(2)/$(3).json --period-ns $(GRADE_133_PERIOD)
+
+check-signoff-133:
+	@rm -rf $(SIGNOFF_133) && mkdir -p $(SIGNOFF_133)
+	$(call signoff_133_copy,$(SIGNOFF_133)/config)
+	$(foreach level,$(SIGNOFF_LEVELS),signoff run $(SIGNOFF_133)/config/$(level).toml --only design,bench -j $(SIGNOFF_133_JOBS) \
+	  --out $(SIGNOFF_133)/$(level) > $(SIGNOFF_133)/$(level).log 2>&1 &) wait
+	$(foreach level,$(SIGNOFF_LEVELS),tail -n 1 $(SIGNOFF_133)/$(level).log; \
+	  $(call signoff_133_verdict,$(SIGNOFF_133)/$(level)/report.json,$(SIGNOFF_133)/config,$(level)) && ) true
+
+# Reports of the design check alone, with a bench check added: the good one
+# must pass, and a failed run, a clock at 6.667 ns, a FAIL verdict, a missing
+# bench check and the sign-off's own configuration in place of the copy must
+# each fail.
+SIGNOFF_133_BAD := $(CHECKS)/signoff_133_bad
+
+# $(call signoff_133_plant,REPORT,OUT,RUN STATUS,PERIOD,VERDICT)
+define signoff_133_plant
+$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); report['verdict'] = sys.argv[5]; \
+  report['checks']['bench'] = {'status': sys.argv[3], 'items': [{'name': 'run/test=workload', 'status': sys.argv[3], 'text': 'BENCH PASS'}, \
+  {'name': 'clock/core_clk', 'status': 'pass', 'text': 'period_ns is %s; the runs applied %s ns' % (sys.argv[4], sys.argv[4])}]}; \
+  json.dump(report, open(sys.argv[2], 'w'), indent=1)" $(1) $(2) $(3) $(4) $(5)
+endef
+
+check-signoff-133-faults:
+	@rm -rf $(SIGNOFF_133_BAD) && mkdir -p $(CHECKS)/faults $(SIGNOFF_133_BAD)
+	$(call signoff_133_copy,$(SIGNOFF_133_BAD)/config)
+	signoff run $(SIGNOFF_133_BAD)/config/rsmp_top.toml --only design --out $(SIGNOFF_133_BAD)/copy > $(SIGNOFF_133_BAD)/copy.log 2>&1
+	signoff run signoff/rsmp_top.toml --only design --out $(SIGNOFF_133_BAD)/own > $(SIGNOFF_133_BAD)/own.log 2>&1
+	$(call signoff_133_plant,$(SIGNOFF_133_BAD)/copy/report.json,$(SIGNOFF_133_BAD)/good.json,pass,$(GRADE_133_PERIOD),PARTIAL)
+	$(call signoff_133_verdict,$(SIGNOFF_133_BAD)/good.json,$(SIGNOFF_133_BAD)/config,rsmp_top)
+	$(call signoff_133_plant,$(SIGNOFF_133_BAD)/copy/report.json,$(SIGNOFF_133_BAD)/run_failed.json,fail,$(GRADE_133_PERIOD),PARTIAL)
+	$(call signoff_133_plant,$(SIGNOFF_133_BAD)/copy/report.json,$(SIGNOFF_133_BAD)/period_150.json,pass,$(GRADE_150_PERIOD),PARTIAL)
+	$(call signoff_133_plant,$(SIGNOFF_133_BAD)/copy/report.json,$(SIGNOFF_133_BAD)/verdict_fail.json,pass,$(GRADE_133_PERIOD),FAIL)
+	cp $(SIGNOFF_133_BAD)/copy/report.json $(SIGNOFF_133_BAD)/bench_missing.json
+	$(call signoff_133_plant,$(SIGNOFF_133_BAD)/own/report.json,$(SIGNOFF_133_BAD)/own_config.json,pass,$(GRADE_133_PERIOD),PARTIAL)
+	$(foreach case,run_failed period_150 verdict_fail bench_missing own_config,$(call signoff_133_fault,$(case)))
+
+# $(call signoff_133_fault,CASE): the verdict must fail on the planted report
+define signoff_133_fault
+$(call expect_failure,signoff_133_$(1),$(call signoff_133_verdict,$(SIGNOFF_133_BAD)/$(1).json,$(SIGNOFF_133_BAD)/config,rsmp_top))
+
+endef
