@@ -72,17 +72,18 @@ step register-writes make check-register-writes SIM_THREADS=1
 step register-writes-faults make check-register-writes-faults SIM_THREADS=1
 step power-recovery-faults make check-power-recovery-faults
 step bench-periods-faults make check-bench-periods-faults SIM_THREADS=1
-step grade-150-faults make check-grade-150-faults SIM_THREADS=1
+step grade-133-faults make check-grade-133-faults SIM_THREADS=1
+step signoff-133-faults make check-signoff-133-faults
 step antenna-faults make check-antenna-strict-faults
-# the bench checks at the 150 MHz grade beside both levels' function checks,
-# each in its own folder
-background grade-150 make -k -j4 GRADE=150 CHECKS=build/checks/grade_150_checks SIM_THREADS=1 \
+# the bench checks and both levels' bench runs at the 133 MHz grade beside
+# both levels' function checks, each in its own folder
+background grade-133 make -k -j4 GRADE=133 CHECKS=build/checks/grade_133_checks SIM_THREADS=1 \
   check-reset-crossings check-requests-meet check-sync-jitter check-lock check-register-writes \
-  check-marker-record check-slip-latency check-bench-periods check-xcheck check-grade-150
+  check-marker-record check-slip-latency check-bench-periods check-xcheck check-grade-133
 background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
 collect function-lane
-collect grade-150
+collect grade-133
 step flow-lane make ci-flow
 step floorplan-lane make check-floorplan-lane
 step spare-cells-lane make check-spare-cells-lane SPARE_LANE_DEF=build/rsmp_lane/results/3_place.def
