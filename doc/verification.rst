@@ -358,13 +358,14 @@ where they differ from the plusargs. The reset and requests-meet benches
 take ``+period_ns``, ``+lane_period_ns`` and ``+hclk_period_ns``, which
 default to 7.5, 7.5 and 20 ns.
 
-Two grades are defined, 133 MHz (core and lane clocks at 7.5 ns) and 150 MHz
-(6.667 ns), both with ``hclk`` at 20 ns. ``GRADE=150`` on the make command
-line runs every own check of the three benches at the grade's periods with
-the grade's cases, read with ``+case_root=tests/cases/grade_150/``. The
-sign-off's own bench runs at 133 MHz. ``make signoff-grade GRADE=150`` runs
-the sign-off's function checks (design, bench, gatesim, coverage, mutants) on
-a configuration written outside ``signoff/`` with the grade's clocks and case
+Two grades are defined, 150 MHz (core and lane clocks at 6.667 ns) and 133 MHz
+(7.5 ns), both with ``hclk`` at 20 ns. The sign-off runs at 150 MHz, the
+default of the make variable ``GRADE``, and every bench run of the sign-off
+reads its cases with ``+case_root=tests/cases/grade_150/``. ``GRADE=133`` on
+the make command line runs every own check of the three benches at 7.5 ns
+with the cases under ``tests/cases``. ``make signoff-grade GRADE=133`` runs the
+sign-off's function checks (design, bench, gatesim, coverage, mutants) on a
+configuration written outside ``signoff/`` with the grade's clocks and case
 root and the release's netlists.
 
 The 150 MHz grade has a copy of every compared case under
@@ -383,7 +384,8 @@ it shortens the run. ``make cases`` rewrites both roots, writes the 133 MHz
 files as released, and fails when a case loses its decision.
 ``tests/model/test_model.py`` runs its decision tests on both roots, and
 copies with a constant about one cycle off must fail the decision check.
-``make check-grade-150`` runs the eleven case tests at ``+period_ns=6.667``.
+``make check-grade-133`` runs the bench runs of both levels' design
+descriptions at ``+period_ns=7.5`` on the 133 MHz cases.
 The case root's README gives each period and offset.
 
 Where a bench needs an ``hclk`` edge clear of the core edges, it counts the
@@ -1033,10 +1035,31 @@ the record Results of release 4.1.
        and ``xcheck`` at the grade's periods, which must drive them.
      - no clear edge at an hclk of three core periods, a clearance over half
        a period, a bench without its ``+period_ns`` read
-   * - 150 MHz runs (``check-grade-150``, ``check-grade-150-benches``)
-     - The sign-off's bench runs at 6.667 ns on the 150 MHz cases, and every
-       own bench check again with ``GRADE=150``.
-     - a run of the 133 MHz workload judged as a 150 MHz one
+   * - 133 MHz runs (``check-grade-133``)
+     - The twelve bench runs of each level's design description in the
+       four-state simulator at 7.5 ns on the cases under ``tests/cases``,
+       without the sign-off simulator's seed and random-start options, and
+       ``settle`` and ``epoch_minimum``, which neither list runs. Each log must
+       give the driven core period of 7,500 ps and the case read from
+       ``tests/cases``.
+     - the 150 MHz workload at 6.667 ns, and the partition's ``xcheck`` run
+       at 6.667 ns
+   * - 133 MHz bench checks (``check-grade-133-benches``)
+     - Every own bench check again with ``GRADE=133``, in
+       ``build/checks/grade_133_checks``. The plain targets run at the
+       default 150 MHz grade.
+     - those of each bench check
+   * - 133 MHz sign-off bench (``check-signoff-133``)
+     - The sign-off's design and bench checks of both levels on the 7.5 ns
+       copy of their configurations. Each report must give SIGNOFF PARTIAL
+       with no failed check or bench item, each core and lane clock at
+       7.5 ns, and the copy's design description as read. It runs in ``make
+       signoff`` and not in CI, because each level builds its bench again.
+       The gate-level, coverage and mutant checks of the copy are run only by
+       ``make signoff-grade GRADE=133``, because the mutant draws take long.
+     - reports of the design check alone with a bench check added: a failed
+       run, a clock at 6.667 ns, a FAIL verdict, no bench check, and the
+       sign-off's own configuration in place of the copy
    * - scan shift (``check-scan-shift-lane``, ``check-scan-shift-top``)
      - In mode ``shift`` a pattern shifted through every chain twice its
        length, with no mismatch and no unknown bit.
