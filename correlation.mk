@@ -211,3 +211,16 @@ top-placed-gate: $(LANE)/results/6_final.v $(TOP)/results/3_place.odb
 	  --sdc $(SDC_DIR)/rsmp_top.func.sdc --partition-sdc $(SDC_DIR)/rsmp_lane.func.sdc \
 	  $(FLAT_LIBS) --modes func --corners slow --out $(TOP_GATE) --timer $(FLAT_TIMER) --jobs 1 || true
 	@grep "^trial class\|setup: worst\|hold: worst" $(TOP_GATE)/func_slow.log
+
+# The classes of the speed trial on the final layouts, timed flat with
+# extraction and the clock trees as built, for the release record
+CLASSES := $(BUILD)/classes_final
+.PHONY: classes-final
+classes-final:
+	@mkdir -p $(CLASSES)
+	FLAT_REPORTS=scripts/speed_trial_reports.tcl $(PYTHON) scripts/flat_timing.py --instances u_lane0 u_lane1 u_lane2 u_lane3 \
+	  --top-netlist $(TOP)/results/6_final.v --partition-netlist $(LANE)/results/6_final.v \
+	  --top-spef $(TOP)/results/6_final.slow.spef --partition-spef $(LANE)/results/6_final.slow.spef \
+	  --sdc $(SDC_DIR)/rsmp_top.func.sdc --partition-sdc $(SDC_DIR)/rsmp_lane.func.sdc \
+	  $(FLAT_LIBS) --modes func --corners slow --out $(CLASSES) --timer $(FLAT_TIMER) --jobs 1
+	@grep "^trial class" $(CLASSES)/func_slow.log
