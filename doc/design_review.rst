@@ -44,6 +44,14 @@ from the runs named in them and from release 4.1's build at commit 4d43980
 run, found five cases (Q-1 to Q-5), and a reading of the plan for a 150 MHz
 grade against the bench, the model, the cases and the sign-off's rules five
 more (BP-1 to BP-5), which take their figures from the runs named in them.
+A reading of the 150 MHz preparation found six cases (T-1 to T-6), and the
+order for release 5.0 was corrected for five of its own before it was given
+(RO-1 to RO-5). The 150 MHz layout plan (runs/release_5_0.rst, section
+Layout plan) went to one reviewer who had no part in it, before the first
+layout, and nine cases came back (LP-1 to LP-9); the reviewer worked from the
+plan, the specification, the constraints, the trial's records and the kit's
+Liberty, and ran no layout. Rows T-1 to LP-9 take their figures from release
+5.0's build (runs/release_5_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -770,22 +778,40 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
        2's count check stuck at 0) survives the 150 MHz contention copy, and
        was not traced.
      - serious
-     - RESULT_T1
-     - COVER_T1
+     - Traced: the mutant loses an advance slip taken from an even net. At
+       150 MHz the contention copy's data offset gives lane 2 an odd first
+       move, and its one even-net advance comes a cycle after the stretch
+       ends, so no compared epoch sees it. The case ``advance_parity`` (both
+       roots, from the model with its decision checked) gives every lane an
+       even-net and an odd-net advance that a later epoch compares. No run
+       of the sign-off's twelve can carry it without dropping a test, so it
+       runs as ``make check-advance-parity`` at both grades, in ``make
+       signoff`` and in CI.
+     - ``make check-advance-parity`` passes, and a count check with lane 2's
+       even-net advance lost fails it. A seed 2 draw with the case added as
+       an extra bench caught mutant 90 (27 of 30, 17 of 20, against 26 and
+       16 without it). In the sign-off's own draws mutant 90 stays a
+       survivor, listed in the verification plan.
    * - T-2
      - Mutant 29 of the same draw counts as a survivor because its proof did
        not finish on a loaded machine.
      - minor
      - Every mutant draw of release 5.0 runs with the machine otherwise idle
        or lightly loaded, and an unfinished proof still counts as a survivor.
-     - COVER_T2
+     - The release's draws (runs/release_5_0.rst, section Mutants) ran with
+       nothing else on the machine but the release build's own steps.
    * - T-3
      - The SRAM read has the least margin at 6.667 ns: +0.564 ns placed in
        the trial, with no sign-off timing, while release 4.1 lost up to
        0.394 ns from placement to sign-off.
      - serious
-     - RESULT_T3
-     - COVER_T3
+     - No change to the tree was needed. The read closes at +0.577 ns placed,
+       +0.463 ns routed in the flow and +0.458 ns at sign-off, above the
+       stage margin of 0.333 ns. The clock balance delays the SRAMs' leaf
+       by the smallest buffer pair that brings it into the window, so the
+       macros' clock pins stay as early as the skew bound allows.
+     - The partition's sign-off ``slack`` item and ``make classes-final``
+       (runs/release_5_0.rst, section Classes).
    * - T-4
      - ``epoch_strobe`` reaches ``u_epoch_generator.strobe_q`` about 800 um
        from its pin through a 1x input buffer that drives 110 fF with a
@@ -794,46 +820,63 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
      - The register is placed on the free site nearest the pin before the
        first placement and held there, so the port's buffer drives a short
        wire (``flow/place.tcl``).
-     - COVER_T4
+     - ``flow/place.tcl`` places the register 11 um from the pin. The
+       class closes at +1.886 ns placed (trial +1.214 ns) and +1.165 ns
+       routed, and the generator's stage after it at +0.870 ns routed.
    * - T-5
      - CI's time without other load was never measured.
      - minor
      - Measured once on release 5.0 with nothing else running.
-     - COVER_T5
+     - runs/release_5_0.rst, section CI.
    * - T-6
      - In ``resync`` the RTL's lanes see the first resync pulse and the next
        epoch index in core cycles 205 and 905, the model in 204 and 904, and
        the specification does not say which is right.
      - minor
-     - RESULT_T6
-     - COVER_T6
+     - Traced with a probe: the RTL and the model put the resync pulse at
+       the lanes in the same cycle (204, with the next epoch index in 904).
+       The earlier 205 and 905 came from reading the RTL against the model's
+       epoch flags, which run one cycle late until the first resync because
+       the model releases the core reset one cycle after the RTL's two-stage
+       synchronizer and sends a rollover pulse on the counter's first 0. The
+       specification now gives the cycles (sections Epoch generator and Lane
+       states). The RTL is right. A model fix changes 72 held files, so the
+       model stays as released and the item stays listed with the trace.
+     - ``make check-resync-cycle`` at both grades, with a planted RTL copy
+       that delays the pulse a cycle (runs/peak_analysis.rst, section Resync
+       pulse cycle). Listed in the verification plan.
    * - RO-1
      - The order for release 5.0 first put the hard power bounds in a listed
        check, so any power would have passed.
      - serious
      - The bounds are judged by a check of their own, which is never listed
        (``make check-power-bounds``).
-     - COVER_RO1
+     - ``make check-power-bounds`` passes on release 5.0's layout (124.1 mW
+       against 127.3 mW at 150 MHz, 110.3 against 113.1 mW at 133 MHz) and
+       fails on a layout with the partition's capacitance doubled.
    * - RO-2
      - A fix of T-6 in the RTL could not have passed a comparison with release
        4.1 that allows no difference.
      - minor
      - The comparison lists each difference that a T-6 fix makes, by case and
        cycle, and allows only those.
-     - COVER_RO2
+     - No RTL change was made (T-6), so the comparison with release 3.0's RTL
+       stands as it was.
    * - RO-3
      - A listed timing class and a passing ``--release`` cannot both hold.
      - minor
      - A class listed after three traced fixes leaves the verdict OPEN, and
        ``--release`` is recorded as failing on it.
-     - COVER_RO3
+     - No timing class needed listing: every class closes at 6.667 ns
+       (runs/release_5_0.rst).
    * - RO-4
      - The top's classes cannot be gated at placement before the partition is
        routed, since the top's placement needs the partition's views.
      - minor
      - The top is gated on flat timing at its placement, with the routed
        partition's netlist and exceptions.
-     - COVER_RO4
+     - ``make top-placed-gate``: the top's own, port and boundary classes
+       held at least +0.870 ns flat at placement.
    * - RO-5
      - The constraints comparison with release 4.1 fails on constraints at
        6.667 ns.
@@ -852,7 +895,9 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
      - The root delay stays. On release 4.1's top those hold checks read
        +0.23 to +0.30 ns with it (``make check-clock-crossings``, mode
        ``shift``).
-     - COVER_LP1
+     - On release 5.0's top the shift-mode hold from ``hclk`` into
+       ``core_clk`` and the AHB outputs reads +0.214 ns and more with the
+       delay (``make check-clock-crossings``).
    * - LP-2
      - The scan data bounds sit inside a loop with no comment directly above
        each exception, which the sign-off asks for.
@@ -866,7 +911,7 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
        to about 0.35 to 0.65 ns. The trial never timed it.
      - serious
      - The recovery path is a class of its own at the partition's gates.
-     - COVER_LP3
+     - Placed +0.944 ns, sign-off recovery +0.785 ns at the slow corner.
    * - LP-4
      - The slack correlation leaves 16 ps: release 4.1 lost up to 0.394 ns
        from placement and 0.317 ns from the tree, against margins of 0.467
@@ -874,7 +919,10 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
      - serious
      - Named as a risk in the plan. ``make check-slack-correlation`` judges
        the release layout.
-     - COVER_LP4
+     - The check fails on release 5.0's partition by 0.018 ns after placement
+       and 0.057 ns after the tree, on Farrow registers with 1.0 to 1.1 ns of
+       routed slack, and stands listed as ``slack_correlation`` with its
+       trace and three settings tried.
    * - LP-5
      - The plan's port figures counted the epoch strobe's setup twice and
        gave the aligned vector's time after the clock-to-output only.
@@ -889,14 +937,15 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
      - minor
      - The plan quotes the access with its slew and load. The read is judged
        at the tree stage's gate and at sign-off.
-     - COVER_LP6
+     - +0.458 ns at sign-off, with the macros' leaf delayed 0.077 ns by the
+       clock balance.
    * - LP-7
      - A delayed leaf for the SRAM capture registers would also delay any
        other register in its cluster, such as a read address register that
        feeds the macro's inputs.
      - minor
      - Only leaves that drive capture registers alone may be delayed.
-     - COVER_LP7
+     - No capture leaf was delayed, as the read closed without it.
    * - LP-8
      - With ``strobe_q`` at its pin the long wire moves to its output, into
        the epoch generator's count and event logic, and the register becomes
@@ -905,7 +954,9 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
      - That stage has the whole period less the register's timing. The
        register is held to the 0.10 ns skew bound, and its input hold is
        repaired at the pin.
-     - COVER_LP8
+     - Routed: the generator's stage +0.870 ns, the strobe's input +1.165 ns.
+       The top's port register skew on ``core_clk`` reads 0.054 ns in mode
+       ``func`` and the top's hold closes at the slow and fast corners.
    * - LP-9
      - The power bound rests on scaling, while the 150 MHz workload case runs
        its lanes at 6666 and 6668 ps with its own windows, and the 133 MHz
@@ -913,7 +964,9 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
      - minor
      - The figures are measured on each grade's own workload and windows, and
        the bounds are judged at both grades on the release layout.
-     - COVER_LP9
+     - ``make check-power-bounds`` measures each grade on its own workload
+       case and windows (runs/power_recovery.rst, section Power at
+       150 MHz).
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput
