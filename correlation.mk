@@ -202,7 +202,7 @@ speed-trial: $(LANE)/results/3_place.odb $(TOP)/results/3_place.odb $(SDC_DIR)/r
 # the classes of the speed trial.
 TOP_GATE := $(BUILD)/top_gate
 .PHONY: top-placed-gate
-top-placed-gate: $(LANE)/results/6_final.v $(TOP)/results/3_place.odb
+top-placed-gate: $(LANE)/results/6_final.v $(TOP)/results/3_place.odb $(SDC_DIR)/rsmp_top.func.sdc $(SDC_DIR)/rsmp_lane.func.sdc
 	@mkdir -p $(TOP_GATE)
 	$(TOP_ENV) CORNERS=slow PLACED_SPEF=$(TOP_GATE)/rsmp_top.slow.spef $(call place_and_route,flow/placed_spef.tcl,$(TOP_GATE)/top_spef.log)
 	FLAT_IDEAL=1 FLAT_REPORTS=scripts/speed_trial_reports.tcl $(PYTHON) scripts/flat_timing.py --instances u_lane0 u_lane1 u_lane2 u_lane3 \
@@ -216,7 +216,7 @@ top-placed-gate: $(LANE)/results/6_final.v $(TOP)/results/3_place.odb
 # extraction and the clock trees as built, for the release record
 CLASSES := $(BUILD)/classes_final
 .PHONY: classes-final
-classes-final:
+classes-final: $(SDC_DIR)/rsmp_top.func.sdc $(SDC_DIR)/rsmp_lane.func.sdc
 	@mkdir -p $(CLASSES)
 	FLAT_REPORTS=scripts/speed_trial_reports.tcl $(PYTHON) scripts/flat_timing.py --instances u_lane0 u_lane1 u_lane2 u_lane3 \
 	  --top-netlist $(TOP)/results/6_final.v --partition-netlist $(LANE)/results/6_final.v \
