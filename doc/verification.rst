@@ -1113,7 +1113,7 @@ check-correlation`` and the hand-off checks. Each has planted cases in
 ``make check-faults``, ``make check-correlation-faults`` or ``make
 handoff-faults``, and all 118 of release 4.1 failed as they must on its
 layouts (run record Release 4.1). The checks added for the 150 MHz grade
-add planted cases of their own (runs/grade_150.rst). Release 4.1's figures of these checks are given in
+and release 5.0 add planted cases of their own (runs/grade_150.rst, runs/release_5_0.rst). Release 4.1's figures of these checks are given in
 the record Results of release 4.1.
 
 .. list-table::
@@ -1132,10 +1132,25 @@ the record Results of release 4.1.
        without the AHB input delay, and the two grades' readings compared
        as equal
    * - constraints against release 4.1 (``check-constraints-release``)
-     - The constraints as read at 7.5 ns, sorted, against release 4.1's from
-       git history: equal at both levels. Not in CI, which may lack the
-       history.
-     - the same comparison in the planted cases above
+     - The 133 MHz copy of both levels' functional constraints, read on the
+       placed netlists and compared one end at a time with release 4.1's
+       from git history. The only differences allowed are the scan data
+       bounds between clocks (Q-1), four statements a level, each named.
+       Not in CI, which may lack the history and has no placed top.
+     - an extra false path into the scan data inputs, at each level
+   * - paths between ``core_clk`` and ``hclk`` (``check-clock-crossings``)
+     - Every timed path between the two clocks at the top, flat at the slow
+       corner, listed one end a line. In mode ``func`` each must be a bound
+       without clock latency with no hold check, and a scan data input among
+       the ends must have its scan enable at 0. In mode ``shift`` the scan
+       path through the lockup latch must be timed in full, setup and hold.
+     - the top's functional constraints without the scan data bounds
+   * - ``advance_parity`` (``check-advance-parity``)
+     - The bench's contention test on the case ``advance_parity`` at the
+       grade's period, judged as the sign-off's runs are. It answers mutant
+       90 of the top's seed 2 (section Mutant 90 at 150 MHz), which no run of
+       the sign-off list can carry. Runs at both grades and in CI.
+     - a count check that holds bit 0 of lane 2's advanced net at 0
    * - stricter antenna deck (``check-antenna-strict``)
      - The top's GDS, partitions and SRAMs included, under a copy of the
        kit's antenna deck that counts a diode at each metal only once the
@@ -1208,9 +1223,13 @@ the record Results of release 4.1.
        skew), both partitions four buffers late (+0.535 ns), a clock net
        without parasitics, a renamed clock, constraints without port delays
        and a missing extraction file
-   * - flat timing (``check-flat-timing``)
+   * - flat timing (``check-flat-timing``, ``check-flat-timing-133``)
      - Both levels' final netlists and extraction timed flat, in modes
-       ``func`` and ``shift`` at the slow and fast corners.
+       ``func`` and ``shift`` at the slow and fast corners, and in mode
+       ``func`` on a 7.5 ns copy of the constraints. The top's port budgets
+       count from the mean arrival at the top's own registers, as the
+       sign-off reads the top with its partitions as blocks, so a lane
+       clock's ports count from the clock at the port.
      - the top's parasitics stretched on the worst path (-0.442 ns), and a
        partition's parasitics missing
    * - wire capacitance (``check-rc-correlation``)
