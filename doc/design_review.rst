@@ -733,7 +733,8 @@ Liberty, and ran no layout. Rows T-1 to LP-9 take their figures from release
        its decision. ``make cases`` writes both case roots.
      - ``tests/model/test_model.py`` runs the decision tests on both roots,
        and its planted copies, each with a constant about one cycle off,
-       fail. ``make check-grade-150`` runs the 150 MHz cases in the bench.
+       fail. The bench ran the 150 MHz cases in ``make check-grade-150``,
+       and from release 5.0 in the sign-off's own runs.
        The first 150 MHz draws found two more properties that
        ``contention`` had lost, an odd search move and a retard slip, shown
        by mutants 91 and 107; the case's decision now holds the odd move
@@ -764,8 +765,10 @@ Liberty, and ran no layout. Rows T-1 to LP-9 take their figures from release
        never judge the 150 MHz bench before it is held.
      - serious
      - Every bench check takes the grade from ``GRADE``, and ``make
-       signoff-grade GRADE=150`` runs the sign-off's function checks on a
-       configuration outside ``signoff/`` with the grade's clocks and cases.
+       signoff-grade`` ran the sign-off's function checks on a configuration
+       outside ``signoff/`` with the 150 MHz clocks and cases. From release
+       5.0 the sign-off's own configuration is at 150 MHz, and ``make
+       signoff-grade GRADE=133`` runs the 7.5 ns copy.
      - The grade's runs and draws in runs/grade_150.rst.
    * - BP-5
      - A trial that shows a port's cycle must change would have no
