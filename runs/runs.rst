@@ -770,6 +770,69 @@ standard-cell area over the core, partitions and SRAMs included.
      - not run
      - 91%
      - :doc:`speed_trial`
+   * - lane-500-1
+     - rsmp_lane
+     - final at 6.667 ns; clock balance without 1x leaves, one 2x delay buffer
+     - 0 / 0 (worst +0.410)
+     - +0.103
+     - 0
+     - 0
+     - 59%
+     - :doc:`release_5_0`
+   * - top-500-1
+     - rsmp_top
+     - final on lane-500-1; port register skew 0.134 ns in mode ``shift``
+     - 0 / 0 (worst +0.593)
+     - +0.097
+     - 0
+     - 0
+     - 92%
+     - :doc:`release_5_0`
+   * - lane-500-2
+     - rsmp_lane
+     - as lane-500-1, delay buffer and leaf sized together
+     - 0 / 0 (worst +0.408)
+     - +0.103
+     - 0
+     - 0
+     - 59%
+     - :doc:`release_5_0`
+   * - lane-500-3
+     - rsmp_lane
+     - as lane-500-2, the least delay of equal pairs; release 5.0's partition
+     - 0 / 0 (worst +0.463)
+     - +0.103
+     - 0
+     - 0
+     - 59%
+     - :doc:`release_5_0`
+   * - top-500-2
+     - rsmp_top
+     - on lane-500-3, partitions centred on the latest; release 5.0's top
+     - 0 / 0 (worst +0.517)
+     - +0.101
+     - 0
+     - 0
+     - 92%
+     - :doc:`release_5_0`
+   * - lane-slack-500-1
+     - rsmp_lane
+     - as lane-500-2 with placement density 0.55
+     - 0 / 0 (worst +0.245)
+     - +0.079
+     - not kept
+     - not kept
+     - 59%
+     - :doc:`release_5_0`
+   * - lane-slack-500-2
+     - rsmp_lane
+     - as lane-500-2 with scan flops sizable to 2x in repair
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 59%
+     - :doc:`release_5_0`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
