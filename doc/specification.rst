@@ -1852,7 +1852,7 @@ Releases
        repairs after placement that leave every cell in place, and hclk's
        root delayed to core_clk's latency; both levels laid out afresh
    * - 5.0
-     - RELEASE_COMMIT
+     - d3662c0
      - release 4.1's RTL, pins and outlines in the 150 MHz grade: core and
        lane clocks at 6.667 ns, scan paths between clocks bounded in mode
        ``func``, the epoch strobe's register at its pin, clock trees

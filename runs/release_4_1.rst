@@ -40,7 +40,7 @@ PASS in that build, and its layouts equal the release's.
 The verification plan's runs, figures and planted faults of this release
 are kept in :doc:`verification_history`, section Release 4.1.
 The full targets table, the pictures and the status of the release are in
-:doc:`results`.
+:doc:`results_4_1`.
 
 Verdicts
 --------

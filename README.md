@@ -1,100 +1,87 @@
 # Aracari-RSMP
 
 Aracari-RSMP is the four-lane ADC aligner and fractional resampler of a
-phased-array digitizer, implemented in IHP SG13G2 at 133 MHz. Each of four
-hardened lane partitions (`rsmp_lane`) writes one ADC's 12-bit I/Q stream into
-two 256x32 two-port SRAMs, interpolates it with a cubic Farrow filter at a
+phased-array digitizer, implemented in IHP SG13G2. Each of four hardened
+lane partitions (`rsmp_lane`) writes one ADC's 12-bit I/Q stream into two
+256x32 two-port SRAMs, interpolates it with a cubic Farrow filter at a
 fractional delay that a pilot-tracking timing loop sets, and slips whole
 samples in step with the other lanes. The top (`rsmp_top`) holds the slip
 arbiter, the epoch generator and count check, the skew monitor, the output
 aligner and an AHB-Lite register slave, and emits one aligned 96-bit vector
 per core cycle.
 
+The block comes in two speed grades with the same RTL and cycle timing. In
+the 150 MHz grade (release 5.0) the core and lane clocks run at 6.667 ns for
+a 300 MSPS digitizer; in the 133 MHz grade (release 4.1) they run at 7.5 ns.
+`hclk` stays at 20 ns and scan shift at 40 ns in both.
+
 ![Final layout of rsmp_top: four partitions stacked on the west side, the top's own column on the east](doc/images/rsmp_top.png)
 
 ## Targets and results
 
-Every figure comes from the build of release 4.1 at commit 4d43980, made from
-a fresh clone by `make signoff SIGNOFF_FLAGS=--record` and checked by `signoff
-run --release` at both levels. Both levels give **SIGNOFF PASS**, also with
-`--release`, and every own check passes except the two open items below, so
-the design is **not signed off**. Every row but those two is closed. The full
-table, the pictures and the status are in
-[runs/results.rst](runs/results.rst), and the build in
-[runs/release_4_1.rst](runs/release_4_1.rst).
+Every figure comes from the build of release 5.0 at commit d3662c0,
+made from a fresh clone by `make signoff SIGNOFF_FLAGS=--record` and checked
+by `signoff run --release` at both levels. Both levels give **SIGNOFF
+PASS**, also with `--release`, and every own check passes except the three
+open items below, so the design is **not signed off**. The full
+record is [runs/release_5_0.rst](runs/release_5_0.rst), and the long form of
+this table, with the pictures, is [runs/results.rst](runs/results.rst).
 
-The commits after 4d43980 change no RTL and no layout. They prepare a
-150 MHz grade (core and lane clocks at 6.667 ns): the constraints set each
-level's periods once and read as release 4.1's, the model's pilot generator
-is corrected, and the bench and its compared cases run at both grades
-([runs/grade_150.rst](runs/grade_150.rst)). The bench, case and check
-figures of both grades come from commit 759ebb8, where `make signoff` gives
-SIGNOFF PASS at both levels on layouts equal to release 4.1's and every own
-check passes but the two open items. A placed trial at 6.667 ns closes with
-+0.564 ns and asks no change of cycle timing
-([runs/speed_trial.rst](runs/speed_trial.rst)), and a stricter antenna deck
-finds no net over the ratio of 200 on the top
-([runs/antenna_strict.rst](runs/antenna_strict.rst)).
-
-| target | required | release 4.1 | source |
-|---|---|---|---|
-| core clock | 7.5 ns, slow corner | setup +1.161 ns (partition), +0.197 ns (top) | sign-off `slack` |
-| hold | both corners and modes | +0.087 ns (partition), +0.107 ns (top) | sign-off `slack` |
-| flat timing | no negative slack | setup +0.104 ns, hold +0.054 ns | `make check-flat-timing` |
-| throughput | one vector per cycle less slips | deficit 0 (20,855 vectors, 6 slips) | bench `+test=workload` |
-| slip grant latency | at most 6 cycles | at most 6 over 17 slips | `make check-slip-latency` |
-| busy power | 108.45 mW (85% of release 3.0) | 110.60 mW, **missed** | `make check-power-recovery` |
-| standard-cell power | busy 84.02, idle 8.48 mW (release 4.0) | 83.95, 8.41 mW | `make check-power-recovery` |
-| idle power | at most 15% | 10.01% | `make check-idle-power` |
-| static IR drop | 1% per rail | 0.047% (partition), 0.093% (top) | sign-off `ir` |
-| partition size | about 15,500 cells | 15,110 | sign-off `size` |
-| top size | about 10,000 cells | 6,729 | sign-off `size` |
-| placed cells | about 72,000 | 81,729 | sign-off `placement` |
-| die area | 858,800 and 4,039,000 um2 | 858,547 and 4,038,042 um2 | sign-off `goals` |
-| channels | at most 40 um | 20.16 um | `flow/top_floorplan.tcl` |
-| TopMetal2 spacing | 5 um beside wide lines | no wide line | `make check-tm2-spacing` |
-| clock tree bounds | skew and offsets within 0.10 ns | skew 0.099 ns, offsets up to +0.034 ns | `make check-clock-tree-lane`, `-top` |
-| clock slew | 150 ps | 80.8 ps (partition), 147.6 ps (top) | sign-off `clocks` |
-| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
-| capacitance correlation | 95% within 10% | 29.3% to 57.9%, **missed** | `make check-rc-correlation` |
-| slack correlation | within stage margins | 0.394 and 0.317 ns lost | `make check-slack-correlation` |
-| resets | every cycle of each transfer | 1,300 cases | `make check-reset-crossings` |
-| synchronizer latency | one cycle late at random | 124 of 124 runs | `make check-sync-jitter` |
-| clock phases | delayed first edges | 12 of 12 runs | `make check-clock-phases` |
-| requests that meet | as the interface gives | 34 of 34 cases | `make check-requests-meet` |
-| LOCK | held and cleared as specified | pass | `make check-lock` |
-| register writes | as the model gives | pass | `make check-register-writes` |
-| coverage | 90% of lines and branches | 99.4% / 99.1% (partition), 99.1% / 99.0% (top) | sign-off `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition), 28 of 30 and 18 of 20 (top) | sign-off `mutants` |
-| spare cells | about 2% | 2.1% (partition), 1.6% (top) | `make check-spare-cells-lane`, `-top` |
-| pins and outlines | release 1.1's | equal | `make check-pins-lane`, `-top` |
-| global routing | no overflow | one partition gcell edge one track over | runs/release_4_1.rst |
-| planted cases | each fails | 118 of 118 | `make -k check-faults check-correlation-faults handoff-faults` |
-| equivalence | proved, every x free | proved | `make equivalence-lane` |
-| RTL against release 3.0 | no difference | none in 199,848 cycles | `make check-release-compare` |
+| target | required | release 5.0 at 150 MHz | release 4.1 at 133 MHz, where it differs | source |
+|---|---|---|---|---|
+| core clock | 6.667 ns (7.5 ns), slow corner | setup +0.458 ns (partition), +0.500 ns (top) | +1.161, +0.197 ns | sign-off `slack` |
+| hold | both corners and modes | +0.082 ns (partition), +0.035 ns (top) | +0.087, +0.107 ns | sign-off `slack` |
+| flat timing | no negative slack, both grades | setup +0.463 ns, hold +0.029 ns; at 7.5 ns +1.296, +0.100 ns | +0.104, +0.054 ns | `make check-flat-timing`, `-133` |
+| timing classes | +0.467 ns placed, +0.333 ns routed | least +0.577 placed, +0.463 routed (SRAM read) | | `make classes-final` |
+| throughput | one vector per cycle less slips | deficit 0 (20,855 vectors, 6 slips) | | bench `+test=workload` |
+| slip grant latency | at most 6 cycles | at most 6 over 17 slips | | `make check-slip-latency` |
+| busy power | at most 127.3 mW (150), 113.1 mW (133) | 124.1 mW, 110.3 mW at 133 MHz | 110.6 mW | `make check-power-bounds` |
+| power target | 122.0 mW (85% of release 3.0, scaled) | 124.1 mW, **missed** | 110.6 of 108.5 mW, missed | `make check-power-recovery` |
+| idle power | at most 15% | 9.95% | 10.01% | `make check-power-bounds` |
+| static IR drop | 1% per rail | 0.059% (partition), 0.085% (top) | 0.047%, 0.093% | sign-off `ir` |
+| placed cells | about 72,000 | 82,289 | 81,729 | sign-off `placement` |
+| clock slew | 135 ps (sign-off 150 ps) | 101.9 ps (partition), 92.9 ps (top) | 80.8, 147.6 ps | sign-off `clocks` |
+| clock tree bounds | skew and offsets within 0.10 ns | skew 0.081 ns (partition), 0.085 ns (top with partitions) | 0.072, 0.099 ns | `make check-clock-tree-lane`, `-top` |
+| paths between core_clk and hclk | none synchronous in `func` | 85 bounded, 0 synchronous | | `make check-clock-crossings` |
+| DRC and LVS | clean | clean | | sign-off `drc`, `lvs` |
+| global routing | no overflow | none at either level | one partition edge over | runs/release_5_0.rst |
+| slack correlation | within 0.467 and 0.333 ns | 0.485 and 0.390 ns lost, **missed** | 0.394, 0.317 ns | `make check-slack-correlation` |
+| capacitance correlation | 95% within 10% | 30.2% to 41.7%, **missed** | 29.3% to 57.9% | `make check-rc-correlation` |
+| bench at 133 MHz | every run and own check | pass | | `make check-grade-133`, `-benches`, `check-signoff-133` |
+| coverage | 90% of lines and branches | 99.4% / 99.1% (partition), 99.1% / 99.0% (top) | | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition), 28 of 30 and 18 of 20 (top) | | sign-off `mutants` |
+| pins and outlines | release 1.1's | equal | | `make check-pins-lane`, `-top` |
+| planted cases | each fails | 150 of 150 | | `make -k check-faults check-correlation-faults handoff-faults` |
+| equivalence | proved, every x free | proved | | `make equivalence-lane` |
 
 ## Open items
 
 These stand in `signoff/pending`:
 
-* `power_recovery`: busy power 110.6 mW against 108.5 mW.
-* `rc_correlation`: 29.3% to 57.9% of the partition's nets over 100 um within 10% per layer, against 95%.
+* `power_recovery`: 124.1 mW at 150 MHz against 122.0 mW.
+* `rc_correlation`: 30.2% to 41.7% of the partition's long nets within 10%, against 95%.
+* `slack_correlation`: Farrow registers lose up to 0.485 ns after placement and 0.390 ns after the tree, against 0.467 and 0.333 ns, in detailed routing.
 
-Open for the 150 MHz release, in the design review: the scan path that sets
-the top's slack (Q-1), the top's clock slew at 147.6 of 150 ps (Q-2) and the
-partition's one-track global-route overflow (Q-4). At 150 MHz mutant 90 of
-the top's seed 2 draw survives without a test. Listed weaknesses are in
-the verification plan, section Misses and weaknesses.
+Listed in the verification plan and the design review: mutant 90 of the top's
+seed 2 draw survives the sign-off's runs at 150 MHz and is caught by the own
+check `check-advance-parity`, which no sign-off run can carry (T-1); the
+model releases the core reset a cycle after the RTL, which a model fix would
+show in 72 held files (T-6).
+Release 4.1 stays the 133 MHz release: the same RTL passes every bench run
+and own bench check at 7.5 ns in this build, and its own layouts build from
+its commit. CI's time on a machine running nothing else is in the release
+record.
 
 ## Releases
 
-* 1.0, commit a816878
-* 1.1, commit 050bea2 (IRQ_MASK)
-* 2.0, commit a816004 (spare cells)
-* 2.1, commit 8c4a749 (LOCK)
-* 3.0, commit 4de7c86
+* 5.0, commit d3662c0 (150 MHz grade)
+* 4.1, commit 4d43980 (the 133 MHz grade)
 * 4.0, commit 8f26dd4 (SRAM read enables and clock gates)
-* 4.1, commit 4d43980 (slack correlation restored)
+* 3.0, commit 4de7c86
+* 2.1, commit 8c4a749 (LOCK)
+* 2.0, commit a816004 (spare cells)
+* 1.1, commit 050bea2 (IRQ_MASK)
+* 1.0, commit a816878
 
 Each release has its record in `runs/`, and builds from its own commit with
 `make signoff`.
@@ -105,10 +92,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-`make all` builds both levels to GDS and writes the hand-off views and the
-layout pictures. `make signoff` adds the whole sign-off of both levels and
-every own check, and ends non-zero unless every level passes or is open only
-on listed items.
+`make all` builds both levels to GDS at 150 MHz and writes the hand-off
+views and the layout pictures; `make GRADE=133` lays out from 7.5 ns copies
+of the constraints. `make signoff` adds the whole sign-off of both levels and
+every own check, at both grades, and ends non-zero unless every level passes
+or is open only on listed items.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS at every level, with every own check passing, is signed
