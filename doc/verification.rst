@@ -649,7 +649,16 @@ check stuck at 0) survives at 150 MHz only: the 133 MHz ``contention`` run
 catches it, and so did the 150 MHz copy before its data offset. Its trace
 and the case that catches it are given in section Mutant 90 at 150 MHz. No
 run of the sign-off list carries that case, so the mutant still survives the
-draw of the sign-off configuration.
+draw of the sign-off configuration; ``make check-advance-parity`` runs the
+case at both grades.
+
+Release 5.0's seeded draws at 150 MHz (runs/release_5_0.rst, section
+Mutants) give the same figures as the table's 150 MHz column: 26 and 15, 26
+and 15, 28 and 17 in the partition, 27 and 15, 26 and 16, 26 and 19 at the
+top. They ran with the load average under the core count, and the top's seed
+2 once more alone at a load of 4 to 6. Mutant 29 survives in both of those
+draws. The sign-off's report does not say whether its proof ran out of time
+or found a difference, so it is listed as a survivor.
 
 Mutant 91 of the top's seed 1 draw (``countdown_q == 5'd2`` stuck at 0 in
 ``lane_control``, lane 3's earlier prefetch before a search jump lost) and

@@ -30,7 +30,7 @@ this table, with the pictures, is [runs/results.rst](runs/results.rst).
 | target | required | release 5.0 at 150 MHz | release 4.1 at 133 MHz, where it differs | source |
 |---|---|---|---|---|
 | core clock | 6.667 ns (7.5 ns), slow corner | setup +0.458 ns (partition), +0.500 ns (top) | +1.161, +0.197 ns | sign-off `slack` |
-| hold | both corners and modes | +0.082 ns (partition), +0.035 ns (top) | +0.087, +0.107 ns | sign-off `slack` |
+| hold and removal | both corners and modes | +0.082 ns (partition), +0.035 ns (top, removal in mode `shift`) | +0.087, +0.107 ns | sign-off `slack` |
 | flat timing | no negative slack, both grades | setup +0.463 ns, hold +0.029 ns; at 7.5 ns +1.296, +0.100 ns | +0.104, +0.054 ns | `make check-flat-timing`, `-133` |
 | timing classes | +0.467 ns placed, +0.333 ns routed | least +0.577 placed, +0.463 routed (SRAM read) | | `make classes-final` |
 | throughput | one vector per cycle less slips | deficit 0 (20,855 vectors, 6 slips) | | bench `+test=workload` |
@@ -66,7 +66,10 @@ Listed in the verification plan and the design review: mutant 90 of the top's
 seed 2 draw survives the sign-off's runs at 150 MHz and is caught by the own
 check `check-advance-parity`, which no sign-off run can carry (T-1); the
 model releases the core reset a cycle after the RTL, which a model fix would
-show in 72 held files (T-6).
+show in 72 held files (T-6); mutant 29 of the same draw (the window's
+`gate_enable` never reset) survives, whether or not its proof ran out of
+time (T-2).
+
 Release 4.1 stays the 133 MHz release: the same RTL passes every bench run
 and own bench check at 7.5 ns in this build, and its own layouts build from
 its commit. CI's time on a machine running nothing else is in the release
