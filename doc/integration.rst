@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-Aracari-RSMP takes four ADC lanes, each on its own 133 MHz clock, and delivers
+Aracari-RSMP takes four ADC lanes, each on its own clock at the core rate
+(150 MHz, or 133 MHz in the 133 MHz grade of release 4.1), and delivers
 them to the beamformer as one aligned 96-bit vector per core cycle, less one
 cycle for each coordinated slip. The hardened top ``rsmp_top`` holds four
 placements of the lane partition ``rsmp_lane`` and is integrated as one block
@@ -356,12 +357,12 @@ Clocks
      - source
      - relation and requirement
    * - ``core_clk``
-     - 133 MHz (7.5 ns)
+     - 150 MHz (6.667 ns); 133 MHz (7.5 ns) in release 4.1
      - clock manager
-     - half the 266 MSPS sample rate. Must run while the bus accesses the
+     - half the 300 MSPS (266 MSPS) sample rate. Must run while the bus accesses the
        block and through every reset.
    * - ``lane0_clk`` to ``lane3_clk``
-     - 133 MHz (7.5 ns)
+     - as ``core_clk``
      - each ADC deserializer
      - asynchronous to ``core_clk`` and to each other, from the same
        reference as ``core_clk``. A lane clock may stop, and its lane then
@@ -421,7 +422,8 @@ be asserted alone at any time.
 Every reset is asserted asynchronously. ``core_rst_n`` and ``laneK_rst_n``
 may also be released at any phase, because each is released through a
 two-stage reset synchronizer on every clock that it reaches. The block bounds
-their delay from the pin to the first synchronizer stage to 7.5 ns and checks
+their delay from the pin to the first synchronizer stage to one core period
+(6.667 ns) and checks
 no hold on them. ``hresetn`` must be released on an ``hclk`` edge, as
 AHB-Lite requires, because the slave's bus logic takes it without a
 synchronizer. It is timed as an AHB input.
@@ -492,7 +494,7 @@ output with a 10 fF load.
 
 ``core_rst_n``, ``laneK_rst_n`` and ``rx_window`` are asynchronous and have no
 budget. ``scan_en`` and ``test_mode`` are held at 0 in mode ``func``, and the
-scan ports are idle there, bounded to 7.5 ns inside the block. The lane
+scan ports are idle there, bounded to one core period inside the block. The lane
 inputs' hold is repaired at the top, so a minimum of 0 ns after the lane
 clock is enough.
 
@@ -1016,6 +1018,15 @@ releases 1.0 to 2.1. The design is still not signed off, because the
 capacitance correlation above misses its target after four attempts, and
 ``signoff/pending`` lists it as ``rc_correlation``. ``make signoff``
 therefore ends with the verdict OPEN, and every other own check passes.
+
+Release 5.0, the 150 MHz grade, lists three open items in
+``signoff/pending``: busy power of 124.1 mW at 150 MHz against the scaled
+target of 122.0 mW (``power_recovery``), the capacitance correlation
+(``rc_correlation``), and the partition's slack correlation
+(``slack_correlation``), whose losses in detailed routing reach 0.485 ns
+after placement and 0.390 ns after the tree against 0.467 and 0.333 ns, on
+Farrow registers with 1.0 ns or more of routed slack. Both levels give
+SIGNOFF PASS (runs/release_5_0.rst).
 
 Release 4.0 lists three open items in ``signoff/pending``:
 
