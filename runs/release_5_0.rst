@@ -53,10 +53,10 @@ Verdicts
    * - ``make signoff``
      - ``signoff: OPEN``, exit 0
 
-The clone stood in ``/tmp``, beside no ``shared`` folder, so the two runs
-inside ``make signoff`` found no lock to compare (``lock`` not applicable).
-A link to the lock was then put beside the clone, and both ``--release``
-runs compared it and passed, as does ``signoff lock`` in the clone. The own
+The clone stood where the sign-off command finds no lock to compare, so the
+two runs inside ``make signoff`` report ``lock`` as not applicable. The lock
+was then made readable beside the clone, and both ``--release`` runs
+compared it and passed, as does ``signoff lock`` in the clone. The own
 checks' result lines are in ``signoff/excerpts/own_checks.txt``.
 
 The design is not signed off. The busy power misses its scaled target of
