@@ -56,37 +56,56 @@ signoff_step() {
   step "$name" signoff run "$@"
 }
 
+# steps one after another in the background, each judged by collect:
+# chain NAME COMMAND [NAME COMMAND ...]
+chain() {
+  for ((i = 1; i <= $#; i += 2)); do
+    rm -f "$out/${!i}.status"
+  done
+  (
+    while [ $# -gt 0 ]; do
+      local name=$1 command=$2 start=$SECONDS
+      shift 2
+      bash -c "$command" > "$out/$name.log" 2>&1
+      echo "$? $((SECONDS - start))" > "$out/$name.status"
+    done
+  ) &
+}
+
+# The kit's files first, since every make below reads them. The long
+# function checks of both levels, the 133 MHz grade and two chains of bench
+# checks then run in the background, each in folders of its own, while the
+# rest and the layout steps run here.
 step model-selftest python3 tests/model/test_model.py
-step floorplan-check-faults make -C tests/cases/floorplan check
-step verdict-faults make signoff-verdict-faults
-step reset-crossings make -j4 check-reset-crossings SIM_THREADS=1
-step sync-jitter make check-sync-jitter
-step sync-jitter-faults make check-sync-jitter-faults
-step requests-meet make check-requests-meet
-step requests-meet-faults make -j4 check-requests-meet-faults SIM_THREADS=1
-step marker-record make check-marker-record
-step marker-record-faults make check-marker-record-faults
-step lock-checks make check-lock SIM_THREADS=1
-step lock-faults make check-lock-faults SIM_THREADS=1
-step register-writes make check-register-writes SIM_THREADS=1
-step register-writes-faults make check-register-writes-faults SIM_THREADS=1
-step power-recovery-faults make check-power-recovery-faults
-step bench-periods-faults make check-bench-periods-faults SIM_THREADS=1
-step grade-133-faults make check-grade-133-faults SIM_THREADS=1
-step signoff-133-faults make check-signoff-133-faults
-step antenna-faults make check-antenna-strict-faults
-step resync-cycle make check-resync-cycle check-resync-cycle-faults SIM_THREADS=1
-step advance-parity make check-advance-parity check-advance-parity-faults SIM_THREADS=1
-# the bench checks and both levels' bench runs at the 133 MHz grade beside
-# both levels' function checks, each in its own folder
+step kit make kit
+background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
+background function-top signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
 background grade-133 make -k -j4 GRADE=133 CHECKS=build/checks/grade_133_checks SIM_THREADS=1 \
   check-reset-crossings check-requests-meet check-sync-jitter check-lock check-register-writes \
   check-marker-record check-resync-cycle check-slip-latency check-bench-periods check-xcheck check-advance-parity \
   check-grade-133
-background function-lane signoff run signoff/rsmp_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
-signoff_step function-top signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants --out "$out/function-top"
-collect function-lane
-collect grade-133
+chain \
+  reset-crossings "make -j4 check-reset-crossings SIM_THREADS=1" \
+  sync-jitter "make check-sync-jitter" \
+  sync-jitter-faults "make check-sync-jitter-faults" \
+  requests-meet "make check-requests-meet" \
+  requests-meet-faults "make -j4 check-requests-meet-faults SIM_THREADS=1" \
+  marker-record "make check-marker-record" \
+  marker-record-faults "make check-marker-record-faults" \
+  resync-cycle "make check-resync-cycle check-resync-cycle-faults SIM_THREADS=1" \
+  advance-parity "make check-advance-parity check-advance-parity-faults SIM_THREADS=1"
+chain \
+  lock-checks "make check-lock SIM_THREADS=1" \
+  lock-faults "make check-lock-faults SIM_THREADS=1" \
+  register-writes "make check-register-writes SIM_THREADS=1" \
+  register-writes-faults "make check-register-writes-faults SIM_THREADS=1" \
+  bench-periods-faults "make check-bench-periods-faults SIM_THREADS=1" \
+  grade-133-faults "make check-grade-133-faults SIM_THREADS=1" \
+  signoff-133-faults "make check-signoff-133-faults"
+step floorplan-check-faults make -C tests/cases/floorplan check
+step verdict-faults make signoff-verdict-faults
+step power-recovery-faults make check-power-recovery-faults
+step antenna-faults make check-antenna-strict-faults
 step flow-lane make ci-flow
 step floorplan-lane make check-floorplan-lane
 step spare-cells-lane make check-spare-cells-lane SPARE_LANE_DEF=build/rsmp_lane/results/3_place.def
@@ -95,6 +114,11 @@ signoff_step early-lane signoff/rsmp_lane.toml --early build/rsmp_lane/results/3
 step synth-top make synth-top
 step constraints-table make check-constraints-table check-constraints-table-faults
 signoff_step early-top signoff/rsmp_top.toml --early build/rsmp_top/results/1_synth.v --out "$out/early-top"
+for name in function-lane function-top grade-133 reset-crossings sync-jitter sync-jitter-faults requests-meet \
+  requests-meet-faults marker-record marker-record-faults resync-cycle advance-parity lock-checks lock-faults \
+  register-writes register-writes-faults bench-periods-faults grade-133-faults signoff-133-faults; do
+  collect "$name"
+done
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
