@@ -701,4 +701,16 @@ Release 4.1's figures come from its release build at commit 4d43980
 CI
 --
 
-CI_SECTION
+CI's time was measured once on a machine running nothing else (T-5): a clean
+clone of commit 57ddb4b (whose tree equals that of the commit the run
+cloned) with an empty HOME, ``.ci/run``, passed 33 of 33 steps in 14 min
+47 s. The run before it, with every step one after another, had taken
+11 minutes for the first twelve steps when it was stopped. Commit 57ddb4b
+starts the sign-off function checks of both levels (11 min 33 s and 13 min
+41 s), the 133 MHz bench checks and two chains of bench checks in the
+background once the kit's files exist, and runs the rest and the layout
+steps meanwhile. The load average rose to about 40 on 15 cores for two
+minutes while every step compiled its bench, and stayed near 14 after. The
+comparison with release 3.0's RTL, the constraints comparison with release
+4.1's and the clock-crossing check are not in CI, because they need the
+repository's history or a placed top.
