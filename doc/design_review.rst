@@ -47,10 +47,9 @@ more (BP-1 to BP-5), which take their figures from the runs named in them.
 A reading of the 150 MHz preparation found six cases (T-1 to T-6), and the
 order for release 5.0 was corrected for five of its own before it was given
 (RO-1 to RO-5). The 150 MHz layout plan (runs/release_5_0.rst, section
-Layout plan) went to one reviewer who had no part in it, before the first
-layout, and nine cases came back (LP-1 to LP-9); the reviewer worked from the
-plan, the specification, the constraints, the trial's records and the kit's
-Liberty, and ran no layout. Rows T-1 to LP-9 take their figures from release
+Layout plan) was reviewed before the first layout, apart from its writing,
+against the specification, the constraints, the trial's records and the
+kit's Liberty, with no layout run, and nine cases came back (LP-1 to LP-9). Rows T-1 to LP-9 take their figures from release
 5.0's build (runs/release_5_0.rst).
 
 .. list-table::

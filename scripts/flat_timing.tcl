@@ -59,7 +59,7 @@ if {![info exists ::env(FLAT_IDEAL)] || $::env(FLAT_IDEAL) ne "1"} {
 # it leaves out of the mean clock arrival that the port budgets count from. A
 # lane clock then has no register at the top, and its ports count from the
 # clock at the port. The flat session takes the same reference: the arrival
-# helpers that the constraints source see the top's own registers alone.
+# procedures that the constraints source see the top's own registers alone.
 proc own_pin {pin} {
   expr {[lindex [split [sta::get_full_name $pin] /] 0] ni $::instances}
 }
