@@ -349,21 +349,26 @@ unless the core reset is asserted.
      - bench run
    * - ``hresetn`` asserted during an access
      - The slave returns to idle at once with ``hreadyout`` high and
-       ``hresp`` OKAY, and the transfer ends without a response. Both halves
-       of the crossing are cleared. A write is performed only if the fourth
-       edge after its request toggle came before ``hresetn`` fell. A write
-       cut earlier is discarded and is not replayed after the release. A
-       read changes nothing.
+       ``hresp`` OKAY, and the transfer ends without a response. The request
+       toggle, the held request and the core half of the crossing are not
+       reset, so a request that has left the slave completes in the core
+       half as without the reset. A write leaves on the ``hclk`` edge that
+       ends the first cycle of its data phase. It is performed, on the
+       fourth edge after its request toggle changes, if ``hresetn`` falls
+       after that ``hclk`` edge, and it is discarded and not replayed if
+       ``hresetn`` falls before it. A read changes nothing.
      - ``ahb``, ``crossing``
    * - ``core_rst_n`` asserted during an access
-     - Core-ready falls at once and both halves of the crossing are cleared,
-       so the acknowledge of the access is lost. Unless the acknowledge had
-       already ended the access, the slave ends it with a two-cycle ERROR
-       response when core-ready has passed its two ``hclk`` synchronizer
-       stages. The register file and every lane's register block return to
-       their reset values, so a write is lost even where it was performed.
-       The minimum length of ``core_rst_n`` is what makes the slave see
-       core-ready fall.
+     - Core-ready falls at once and the core half's access steps are
+       cleared, so an access whose acknowledge has not left the core half is
+       never acknowledged. The slave ends it with a two-cycle ERROR response
+       when core-ready has passed its two ``hclk`` synchronizer stages. An
+       acknowledge that left before the reset is not withdrawn, and it ends
+       the access OKAY, with the value read before the reset, unless
+       core-ready passes its stages first. The register file and every
+       lane's register block return to their reset values, so a write is
+       lost even where it was performed. The minimum length of
+       ``core_rst_n`` is what makes the slave see core-ready fall.
      - ``ahb``, ``crossing``
    * - ``laneK_rst_n`` asserted during an access to lane K's registers
      - Lane K's register block is reset by the core reset only. The access
@@ -634,14 +639,14 @@ reaches the register file never meets another write on the same edge.
      - ``lock_write_core_reset``, ``lock_set_core_reset``
    * - ``hresetn`` asserted during a write to a locked register
      - LOCK stays set, because ``hresetn`` does not reach the register file,
-       and the register keeps its value whether or not the write's fourth
-       edge came before ``hresetn`` fell. The transfer ends without a
-       response, as the ``hresetn`` row of Register access and resets gives.
+       and the register keeps its value whether or not the write left the
+       slave before ``hresetn`` fell. The transfer ends without a response,
+       as the ``hresetn`` row of Register access and resets gives.
      - ``lock_write_hresetn``
    * - ``hresetn`` asserted during the CTRL write that sets LOCK
-     - LOCK is set only if the write's fourth edge came before ``hresetn``
-       fell, and it then stays set. A write cut earlier is discarded with
-       its bits 1 and 0 and is not replayed.
+     - LOCK is set, on the write's fourth edge, only if the write left the
+       slave before ``hresetn`` fell, and it then stays set. A write cut
+       earlier is discarded with its bits 1 and 0 and is not replayed.
      - ``lock_set_hresetn``
    * - an access in the first ``hclk`` cycle after a reset is released,
        with LOCK set before the reset
@@ -714,14 +719,15 @@ exceed the ``laneK_clk`` edges since the release.
      - OKAY with the register's value.
    * - AHB read of a top register
      - ``core_rst_n``
-     - 0 to 5
+     - 0 to 3
      - Two-cycle ERROR response. The register reads its reset value after the
        release.
    * - AHB read of a top register
      - ``core_rst_n``
-     - 6, 7
-     - OKAY with the register's value, which was given before the reset. The
-       register reads its reset value after the release.
+     - 4 to 7
+     - OKAY with the register's value, which was read before the reset,
+       because the acknowledge left the core half in cycle 3. The register
+       reads its reset value after the release.
    * - AHB read of a top register
      - all
      - 0 to 6

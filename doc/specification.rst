@@ -89,8 +89,8 @@ reset straight through, so scan controls every reset.
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - The top's core domain, every partition's read side and register block,
-       both halves of the AHB crossing. Configuration registers return to their
-       reset values. The lane write sides are not reset, but each partition's
+       and the core half's access steps and core-ready bit. Configuration
+       registers return to their reset values. The lane write sides are not reset, but each partition's
        window copy reads closed, so its lane clock gate closes and the write
        side writes nothing until the window opens again.
    * - ``laneK_rst_n``
@@ -100,10 +100,17 @@ reset straight through, so scan controls every reset.
        reset state. The other lanes go on.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - The AHB interface and both halves of the AHB crossing. The register file
-       keeps its contents. ``hresetn`` is an ``hclk`` input of the bus, released
-       on an ``hclk`` edge, so the slave's bus logic takes it directly. Only the
-       crossing's halves take it through reset synchronizers.
+     - The AHB interface's transfer state and its core-ready and interrupt
+       synchronizers. The register file and the core half keep their contents.
+       ``hresetn`` is an ``hclk`` input of the bus, released on an ``hclk``
+       edge, so the slave's bus logic takes it directly.
+
+The request and acknowledge toggles of the AHB crossing, the held request and
+the core half's held access and read data are cleared only while
+``core_rst_n`` and ``hresetn`` are both asserted, through a reset synchronizer
+in each domain. Either reset alone reaches the other domain only through the
+core-ready bit and the toggles' synchronizers, so it never changes a value that
+the other domain samples.
 
 The core reset is synchronized once in the top and released to all four
 partitions through one register beside each partition, so every lane leaves
@@ -122,7 +129,9 @@ Reset lengths
 
 Every register that a reset clears has an asynchronous reset, so assertion
 acts at once in every domain that the reset reaches, also through a reset
-synchronizer. The minimum length is set by what must see the reset through a
+synchronizer. The register beside each partition that takes its register read
+data has no reset, so that a core reset cannot clear it under a lane read whose
+acknowledge still leaves. The minimum length is set by what must see the reset through a
 level synchronizer or finish a handshake before the release. Such a path is
 counted in edges of its clock, with one period added for the phase of an
 asynchronous clock and one for a first synchronizer stage that goes
@@ -455,7 +464,10 @@ index of a retard slip and 0 otherwise. The terms with ``err`` are zero outside
 an update index. ``clamp24`` clamps to the signed 24-bit range. The lines are
 evaluated in order from the values of the previous index, so at an update
 index the new ``freq`` already enters that index's ``mu``. Each update comes
-exactly 32 indices after the end of its dump.
+exactly 32 indices after the end of its dump. Both terms of an update take
+``KP`` and ``KI`` as the LOOP register holds them two cycles before the update
+index, so a LOOP write that takes effect on the edge that begins that cycle or
+earlier applies to the update, and a later one applies from the next update.
 
 Slip handshake
 ~~~~~~~~~~~~~~
@@ -780,7 +792,9 @@ difference between two tracking lanes (0 with fewer than two), saturating at
 exceeds SKEW_LIMIT, whose reset value is 0x3FFFF. The signed net of a lane is
 its net moves minus ``L`` when twice the net exceeds ``L - 1``. Slips granted
 in the last three cycles are taken off the net, so a slip in flight does not
-show as a jump of one sample.
+show as a jump of one sample. A lane's delay of a cycle is counted only if the
+lane tracks in that cycle and in the next, so a lane reset, which clears
+``delay_frac`` at once, never enters a cleared or half-cleared fraction.
 
 AHB-Lite register slave
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -795,12 +809,13 @@ write six. Addresses not in the map read 0 and ignore writes. While ``hresetn``
 is low ``hreadyout`` is high and ``hresp`` is OKAY. AHB-Lite releases
 ``hresetn`` on an ``hclk`` edge, and the slave's bus logic takes it without a
 synchronizer, so it answers a transfer in the first cycle after the reset. The
-crossing is reset by either reset through synchronizers, and the slave sees the
-core half as ready only once its core-ready bit has crossed back. Until then,
+slave sees the core half as ready only once its core-ready bit has crossed
+back. Until then,
 about three ``hclk`` cycles after ``hresetn`` rises and three to four after
 ``core_rst_n`` rises, every access ends with a two-cycle ERROR response, so no
-access is taken while the logic behind it is in reset. A write whose request
-the core half has not yet taken when ``hresetn`` is asserted is discarded.
+access is taken while the logic behind it is in reset. A write leaves the slave on the ``hclk`` edge that ends the first cycle of its
+data phase. It is discarded if ``hresetn`` is asserted before that edge and
+performed if it is asserted later.
 ``irq`` is high while CTRL.IRQ_EN is set and any STATUS flag in bits 15:0
 whose IRQ_MASK bit is set is set. A change of a flag, of IRQ_MASK or of IRQ_EN
 reaches the interrupt level register on the next ``core_clk`` edge, and

@@ -30,12 +30,23 @@ module lane_loop (
   logic signed [29:0] proportional_q;
   logic signed [29:0] integral_q;
   logic signed [30:0] freq_sum;
+  logic signed [23:0] freq_clamped;
   logic signed [23:0] freq_update_q;
   logic signed [30:0] step_update_q;
   logic signed [23:0] freq_q;
 
   assign scaled = 30'(error_q) <<< 8;
   assign freq_sum = 31'(freq_q) + 31'(integral_q);
+
+  always_comb begin
+    if (freq_sum > FREQ_HIGH) begin
+      freq_clamped = FREQ_HIGH[23:0];
+    end else if (freq_sum < FREQ_LOW) begin
+      freq_clamped = FREQ_LOW[23:0];
+    end else begin
+      freq_clamped = freq_sum[23:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,14 +59,10 @@ module lane_loop (
       error_q <= signed'({1'b0, early_magnitude}) - signed'({1'b0, late_magnitude});
       proportional_q <= scaled >>> kp;
       integral_q <= scaled >>> ki;
-      if (freq_sum > FREQ_HIGH) begin
-        freq_update_q <= FREQ_HIGH[23:0];
-      end else if (freq_sum < FREQ_LOW) begin
-        freq_update_q <= FREQ_LOW[23:0];
-      end else begin
-        freq_update_q <= freq_sum[23:0];
-      end
-      step_update_q <= 31'(freq_update_q) + 31'(proportional_q);
+      // both terms of an update from one register of the gains, so a LOOP write between them
+      // cannot give mu and freq different gains
+      freq_update_q <= freq_clamped;
+      step_update_q <= 31'(freq_clamped) + 31'(proportional_q);
     end
   end
 

@@ -584,6 +584,7 @@ module rsmp_top (
     .epoch_len     (epoch_len),
     .net           (net),
     .tracking      (tracking),
+    .tracking_now  (vector_tracking),
     .delay_frac    (delay_frac),
     .grant         (grant),
     .grant_advance (grant_advance),
@@ -632,7 +633,8 @@ module rsmp_top (
 
   top_register_access u_register_access (
     .clk                (core_clk),
-    .reset_n            (core_crossing_reset_n),
+    .reset_n            (core_reset_n),
+    .crossing_reset_n   (core_crossing_reset_n),
     .request_toggle     (request_toggle),
     .request_address    (request_address),
     .request_write      (request_write),

@@ -45,6 +45,7 @@ module top_ahb_slave (
   logic   acknowledge_seen_q;
   logic   acknowledged;
   logic   toggle;
+  logic   launch_q;
 
   // not ready until the core half says so across the crossing, so an access
   // right after either reset ends with an error instead of being lost
@@ -81,17 +82,12 @@ module top_ahb_slave (
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
-      request_address <= '0;
-      request_write <= 1'b0;
-      request_wdata <= '0;
     end else begin
       case (state_q)
         IDLE: begin
           hreadyout <= 1'b1;
           hresp <= 1'b0;
           if (accept) begin
-            request_address <= haddr[11:2];
-            request_write <= hwrite;
             hreadyout <= 1'b0;
             if (!size_ok || !ready_sync) begin
               state_q <= ERROR;
@@ -104,7 +100,6 @@ module top_ahb_slave (
           end
         end
         LAUNCH: begin
-          request_wdata <= hwdata;
           if (!ready_sync) begin
             state_q <= ERROR;
             hresp <= 1'b1;
@@ -130,14 +125,28 @@ module top_ahb_slave (
     end
   end
 
-  // request toggle and acknowledge edge, cleared by either reset
+  // request toggle, held request and acknowledge edge. neither reset alone clears them, so the
+  // core half never sees a toggle or a held value change under a reset, and a core reset reaches
+  // the transfer state only through core-ready.
   always_ff @(posedge hclk or negedge crossing_reset_n) begin
     if (!crossing_reset_n) begin
       request_toggle <= 1'b0;
+      request_address <= '0;
+      request_write <= 1'b0;
+      request_wdata <= '0;
+      launch_q <= 1'b0;
       acknowledge_seen_q <= 1'b0;
     end else begin
       if (toggle) begin
         request_toggle <= !request_toggle;
+      end
+      if (state_q == IDLE && accept && ready_sync) begin
+        request_address <= haddr[11:2];
+        request_write <= hwrite;
+      end
+      launch_q <= state_q == IDLE && accept && size_ok && ready_sync && hwrite;
+      if (launch_q) begin
+        request_wdata <= hwdata;
       end
       acknowledge_seen_q <= acknowledge_sync;
     end

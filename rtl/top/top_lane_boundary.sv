@@ -103,7 +103,6 @@ module top_lane_boundary (
       delay_move <= '0;
       delay_overflow <= 1'b0;
       delay_underflow <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       slip_req <= partition_slip_req;
       slip_dir <= partition_slip_dir;
@@ -114,8 +113,12 @@ module top_lane_boundary (
       delay_move <= partition_delay_move;
       delay_overflow <= partition_delay_overflow;
       delay_underflow <= partition_delay_underflow;
-      reg_rdata <= partition_reg_rdata;
     end
+  end
+
+  // read data without a reset, so the core reset cannot clear it under a load that completes
+  always_ff @(posedge clk) begin
+    reg_rdata <= partition_reg_rdata;
   end
 
   // inputs from the partition, gated with the aligner

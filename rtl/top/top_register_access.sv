@@ -1,6 +1,7 @@
 module top_register_access (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             crossing_reset_n,
 
   // held request from the ahb side
   input  logic             request_toggle,
@@ -31,24 +32,26 @@ module top_register_access (
   logic [4:0] step_q;
   logic       lane_window;
   logic [1:0] lane;
+  logic       lane_load_q;
+  logic [1:0] lane_load_select_q;
 
   rsmp_sync u_request_sync (
     .clk   (clk),
-    .rst_n (reset_n),
+    .rst_n (crossing_reset_n),
     .d     (request_toggle),
     .q     (request_sync)
   );
 
   assign start = request_sync != request_seen_q;
 
-  // held request taken once the toggle has passed the synchronizer
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // held request taken once the toggle has passed the synchronizer. hresetn does not clear it,
+  // because the register file beside it is not reset by hresetn.
+  always_ff @(posedge clk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
       request_seen_q <= 1'b0;
       access_address <= '0;
       write_q <= 1'b0;
       access_wdata <= '0;
-      step_q <= '0;
     end else begin
       request_seen_q <= request_sync;
       if (start) begin
@@ -56,6 +59,14 @@ module top_register_access (
         write_q <= request_write;
         access_wdata <= request_wdata;
       end
+    end
+  end
+
+  // access steps, cut by the core reset with the registers they reach
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      step_q <= '0;
+    end else begin
       step_q <= {step_q[3:0], start};
     end
   end
@@ -72,22 +83,35 @@ module top_register_access (
     lane_request[lane] = step_q[0] && lane_window;
   end
 
-  // lane read data returns four cycles after the request leaves
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // lane read data returns four cycles after the request leaves. the load of a lane's data is
+  // decided a cycle ahead, so a core reset on the edge of the acknowledge cannot cut the load
+  // apart while the acknowledge still leaves.
+  always_ff @(posedge clk or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
       read_data <= '0;
       acknowledge_toggle <= 1'b0;
-      core_ready <= 1'b0;
+      lane_load_q <= 1'b0;
+      lane_load_select_q <= '0;
     end else begin
+      lane_load_q <= step_q[3] && !write_q && lane_window;
+      lane_load_select_q <= lane;
       if (step_q[0] && !write_q) begin
         read_data <= file_read_data;
       end
-      if (step_q[4] && !write_q && lane_window) begin
-        read_data <= lane_read_data[lane];
+      if (lane_load_q) begin
+        read_data <= lane_read_data[lane_load_select_q];
       end
       if (step_q[4]) begin
         acknowledge_toggle <= !acknowledge_toggle;
       end
+    end
+  end
+
+  // core ready
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      core_ready <= 1'b0;
+    end else begin
       core_ready <= 1'b1;
     end
   end

@@ -10,10 +10,11 @@ module top_reset_control (
   output logic ahb_crossing_reset_n
 );
 
-  logic either_reset_n;
+  logic both_reset_n;
 
-  // either reset clears both halves of the crossing
-  assign either_reset_n = core_rst_n & hresetn;
+  // the crossing's toggles and held values clear only while both resets are asserted, so neither
+  // reset alone changes a value that the other domain samples
+  assign both_reset_n = core_rst_n | hresetn;
 
   // core domain
   rsmp_reset_sync u_core_reset (
@@ -25,7 +26,7 @@ module top_reset_control (
 
   rsmp_reset_sync u_core_crossing_reset (
     .clk       (core_clk),
-    .rst_n_in  (either_reset_n),
+    .rst_n_in  (both_reset_n),
     .test_mode (test_mode),
     .rst_n_out (core_crossing_reset_n)
   );
@@ -37,7 +38,7 @@ module top_reset_control (
 
   rsmp_reset_sync u_ahb_crossing_reset (
     .clk       (hclk),
-    .rst_n_in  (either_reset_n),
+    .rst_n_in  (both_reset_n),
     .test_mode (test_mode),
     .rst_n_out (ahb_crossing_reset_n)
   );

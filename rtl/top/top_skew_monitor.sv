@@ -5,6 +5,7 @@ module top_skew_monitor (
   input  logic [11:0]      epoch_len,
   input  logic [3:0][11:0] net,
   input  logic [3:0]       tracking,
+  input  logic [3:0]       tracking_now,
   input  logic [3:0][15:0] delay_frac,
   input  logic [3:0]       grant,
   input  logic             grant_advance,
@@ -14,6 +15,8 @@ module top_skew_monitor (
   // net counts a slip from the cycle after its grant, delay_frac from the fifth (apply index
   // and the partition's output register). stage 1 takes the last three grants back out of net,
   // so a slip in flight does not show as a jump of one sample.
+  // a lane reset clears delay_frac at once, and the boundary register may take it half cleared,
+  // so a value enters stage 3 only if its lane tracks in the value's cycle and in the next.
   localparam int PENDING = 3;
 
   logic [PENDING-1:0][3:0]     pending_grant_q;
@@ -93,11 +96,15 @@ module top_skew_monitor (
         delay_s2_q[lane][13:0] <= delay_frac[lane][13:0];
         delay_s2_q[lane][26:14] <= 13'(net_s1_q[lane]) + 13'(signed'(delay_frac[lane][15:14])) + 13'(signed'(correction_s1_q[lane]));
       end
-      tracking_s2_q <= tracking_s1_q;
+      tracking_s2_q <= tracking_s1_q & tracking_now;
     end
   end
 
   // stage 3: largest and smallest of lanes 0 and 1, and of lanes 2 and 3
+  logic [3:0] counted;
+
+  assign counted = tracking_s2_q & tracking_now;
+
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int pair = 0; pair < 2; pair++) begin
@@ -108,20 +115,20 @@ module top_skew_monitor (
       several_s3_q <= 1'b0;
     end else begin
       for (int pair = 0; pair < 2; pair++) begin
-        if (tracking_s2_q[2*pair] && (!tracking_s2_q[2*pair+1] || delay_s2_q[2*pair] > delay_s2_q[2*pair+1])) begin
+        if (counted[2*pair] && (!counted[2*pair+1] || delay_s2_q[2*pair] > delay_s2_q[2*pair+1])) begin
           pair_max_s3_q[pair] <= delay_s2_q[2*pair];
         end else begin
           pair_max_s3_q[pair] <= delay_s2_q[2*pair+1];
         end
-        if (tracking_s2_q[2*pair] && (!tracking_s2_q[2*pair+1] || delay_s2_q[2*pair] < delay_s2_q[2*pair+1])) begin
+        if (counted[2*pair] && (!counted[2*pair+1] || delay_s2_q[2*pair] < delay_s2_q[2*pair+1])) begin
           pair_min_s3_q[pair] <= delay_s2_q[2*pair];
         end else begin
           pair_min_s3_q[pair] <= delay_s2_q[2*pair+1];
         end
-        pair_valid_s3_q[pair] <= tracking_s2_q[2*pair] || tracking_s2_q[2*pair+1];
+        pair_valid_s3_q[pair] <= counted[2*pair] || counted[2*pair+1];
       end
-      several_s3_q <= (tracking_s2_q[0] && tracking_s2_q[1]) || (tracking_s2_q[2] && tracking_s2_q[3]) ||
-                      ((tracking_s2_q[0] || tracking_s2_q[1]) && (tracking_s2_q[2] || tracking_s2_q[3]));
+      several_s3_q <= (counted[0] && counted[1]) || (counted[2] && counted[3]) ||
+                      ((counted[0] || counted[1]) && (counted[2] || counted[3]));
     end
   end
 
