@@ -32,19 +32,27 @@ Epoch markers and EPOCH_LOAD
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each ADC marks one sample per SYSREF epoch, and the pilot restarts with it. A
-lane places its marked sample on the epoch vector only if the marker is
-written into the lane between 448 and 4 cycles before that rollover. EPOCH_LEN
-holds ``L - 1`` with ``L`` at least 512 cycles (reset 999).
+lane places its marked sample on the epoch vector only if the marker reaches
+the lane inside the acquisition window below. EPOCH_LEN holds ``L - 1`` with
+``L`` at least 512 cycles (reset 999).
 
 The epoch counter is aligned to the strobe by setting CTRL.RESYNC_ARM, after
 which the next ``epoch_strobe`` loads the counter with EPOCH_LOAD and sends
-every lane back to acquisition. The rollover then follows the strobe by about
-``L - EPOCH_LOAD`` cycles. If lane K's marker is written ``dK`` cycles after
-the strobe (ADC, deserializer and SYSREF latency), every lane must satisfy
-``4 <= L - EPOCH_LOAD - dK <= 448``. The latencies of the four ADCs may
-therefore differ by at most 444 cycles, and
-``EPOCH_LOAD = L - (dmin + dmax) / 2 - 226`` (modulo ``L``) leaves the most
-margin. Later strobes are expected at count ``EPOCH_LOAD - 1``, and one at
+every lane back to acquisition. The counter then reads 0
+``L - EPOCH_LOAD + 2`` cycles after the cycle in which the strobe is at its
+pin. Lane K's latency ``dK`` (ADC, deserializer and SYSREF) is counted in core
+cycles from the cycle in which ``epoch_strobe`` is at its pin to the one in
+which the lane cycle of the marked sample at ``laneK_marker`` begins. With
+``x = L - EPOCH_LOAD - dK`` the lane takes its marker for ``4 <= x <= 447``,
+at every lane clock phase and synchronizer latency. The lane judges the fill
+at the epoch index, three cycles after the rollover, with the synchronized
+write pointer. The fill then counts ``x + 1`` samples from the marked one, or
+``x`` when the pointer's synchronizer takes one more edge, and must lie
+between 4 and 448. The latencies of the four ADCs may therefore differ by at
+most 443 cycles. ``EPOCH_LOAD = L - (dmin + dmax + 451) / 2`` (modulo ``L``,
+rounded down) puts the window's centre, ``x = 225.5``, midway between the
+earliest and the latest lane, so a spread of 443 cycles gives ``x = 447`` and
+``x = 4``. Later strobes are expected at count ``EPOCH_LOAD - 1``, and one at
 any other count sets STATUS.STROBE_MISMATCH.
 
 After the marker is placed, the lane's search may move its data by -1 to +2

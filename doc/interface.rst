@@ -796,7 +796,8 @@ for the next one, one epoch later, and is in TRACK 700 cycles after it. The
 core reset restarts the epoch counter, so the rollovers follow its release. A
 core reset in a marker crossing is released 16 to 24 cycles after the marker,
 so the next marker comes about 20 to 30 cycles before a rollover, inside the
-4 to 448 cycles in which a lane takes it. A core reset released elsewhere in
-the epoch can move the rollovers out of that range. The lanes then acquire
+window in which a lane takes it (specification, section Lane states). A core
+reset released elsewhere in the epoch can move the rollovers out of that
+range. The lanes then acquire
 only once the rollovers are moved back, by an armed strobe with EPOCH_LOAD or
 by a core reset released shortly after a marker.

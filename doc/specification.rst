@@ -580,8 +580,14 @@ them to zero. In TRACK dumps follow each other without a gap, and the sample
 of the update index is the first of the next dump. Sums are kept at full width
 before the clamps.
 
-A lane therefore needs the marker written between 448 and 4 cycles before the
-rollover at which it is placed, and an epoch of at least 512 cycles. The ADCs
+A lane therefore takes its marker only if the marked sample is at its pins
+between 449 and 6 cycles before the cycle in which the epoch counter reads 0
+for the rollover at which it is placed, counted to the core cycle in which the
+sample's lane cycle begins. These bounds hold at every lane clock phase and
+synchronizer latency. A sample ``d`` cycles ahead gives a fill of ``d - 1`` at
+the epoch index, or ``d - 2`` when the write pointer's synchronizer takes one
+more edge, and the fill must lie between 4 and 448. The lane also needs an
+epoch of at least 512 cycles. The ADCs
 run from the same reference as the core clock, so their markers stay within a
 few samples of the pilot's epoch, and the search move stays within the lags. The
 EPOCH_LOAD register moves the rollover relative to the strobe so that this
