@@ -73,8 +73,11 @@ When the window opens again, every lane waits for a marker written after the
 opening, places it on the next rollover, searches for one dump and counts as
 tracking from the epoch vector of the following rollover. ``out_valid``
 therefore returns between about one and three epochs after the window opens,
-always with an epoch vector. A marker on the last sample that a lane takes
-before its clock stops is not used after the opening.
+always with an epoch vector. A marker written on one of the first six lane
+clock edges after the partition's window copy rises may not be used, and a
+lane whose marker comes that early waits one epoch more. A marker on the last
+sample that a lane takes before its clock stops is not used after the
+opening.
 
 Standard-cell power with the window closed is 10.09% of full load (8.482
 against 84.021 mW), against a limit of 15%. The figures come from ``make

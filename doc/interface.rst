@@ -483,18 +483,27 @@ Markers, resync and the receive window
        for the next one. A marker first seen one cycle later is used.
      - ``meet: resync_settle``; ``+test=settle`` of ``make
        check-marker-record`` against the model
-   * - a marker in the first sample written after a lane reset
-     - The read side leaves reset on the second core edge after the release
-       and records the toggle in its seventh cycle. At nominal synchronizer
-       latency the toggle of that sample is seen in the same cycle, so the
-       marker is not used and the lane waits for the next one. A
-       synchronizer one edge later than nominal can move the toggle past the
-       record, and the marker is then used, which is as good, because it was
-       written after the reset.
-     - ``ahb``
-   * - the first marker written after the window opens
-     - Its toggle changes after the read side has recorded the toggle, so
-       the marker is used.
+   * - a marker written soon after a lane reset
+     - A marker written on one of the first eight ``laneK_clk`` edges after
+       ``laneK_rst_n`` rises may not be used, and a later one is used. The
+       write side writes its first sample on the sixth edge at the earliest,
+       behind the lane reset synchronizer, the window synchronizer that it
+       clears and the clock gate. The read side leaves reset on the second
+       core edge after the release and records the toggle in its seventh
+       cycle, as the marker synchronizer took it on the seventh core edge
+       after the release, or the eighth when the reset synchronizer takes one
+       more edge. A marker that is not used leaves the lane waiting for the
+       next one.
+     - ``ahb`` for a marker in the first sample; none for the later edges
+   * - a marker written soon after the window opens
+     - A marker written on one of the first six ``laneK_clk`` edges after the
+       partition's window copy rises may not be used, and a later one is
+       used. The read side records the toggle as its synchronizer took it on
+       the sixth core edge after the copy rises. The write side's first
+       clocked edge is the third lane edge, or the fourth when the window
+       synchronizer takes one more edge, so a marker on a sample taken at one
+       of the first three clocked edges may not be used and one from the
+       fourth on is used.
      - ``window``
    * - an epoch index while the window is closed
      - The read sides are stopped and miss the pulse, and the count check
