@@ -90,8 +90,9 @@ Register access
 ~~~~~~~~~~~~~~~
 
 The slave takes 32-bit single transfers on ``hclk``. A read has five wait
-states and a write six, because every access crosses into ``core_clk`` and
-back, so ``core_clk`` must run while the bus accesses the block. An access
+states and a write six at 150 MHz, and a read five or six and a write six or
+seven at 133 MHz, because every access crosses into ``core_clk`` and back, so
+``core_clk`` must run while the bus accesses the block. An access
 ends with a two-cycle ERROR response in these cases:
 
 * ``hsize`` is not 2 (32 bits)

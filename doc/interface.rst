@@ -684,9 +684,12 @@ any cycle of the transfer.
 The cycles of each transfer are counted as follows. A reset asserted in cycle
 n falls after the clock edge that begins that cycle.
 
-* AHB read. Cycle 0 is the address phase. A read has five wait states, so
-  ``hreadyout`` is low in cycles 1 to 5 and high in cycle 6, the last cycle of
-  the data phase. Cycle 7 is the first cycle after the transfer.
+* AHB read. Cycle 0 is the address phase. The table counts a read with five
+  wait states, which every read has at 150 MHz, so ``hreadyout`` is low in
+  cycles 1 to 5 and high in cycle 6, the last cycle of the data phase. Cycle 7
+  is the first cycle after the transfer. At 133 MHz a read can have six wait
+  states (specification, section AHB-Lite register slave), and ``hreadyout``
+  is then low in cycle 6 too.
 * Marker toggle, marker pointer and write pointer of lane K. Cycle k begins
   at the k-th ``laneK_clk`` edge after the edge that takes the marked sample
   into the lane's input register. The toggle changes at edge 1 and passes two

@@ -809,9 +809,35 @@ The slave takes 32-bit transfers (``hsize = 2``) on ``hclk``. Any other size,
 and any access while the core half is in reset or when it enters reset during
 the access, ends with a two-cycle ERROR response. An access crosses into
 ``core_clk`` as a held request with a toggle and completes when the core's
-acknowledge returns, with ``hreadyout`` low meanwhile. A read has five wait
-states (``hreadyout`` rises five ``hclk`` cycles after the address phase) and a
-write six. Addresses not in the map read 0 and ignore writes. While ``hresetn``
+acknowledge returns, with ``hreadyout`` low meanwhile. The wait states count
+the ``hclk`` cycles after the address phase until ``hreadyout`` rises, with
+``hclk`` at 20 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk``
+     - read
+     - write
+   * - 150 MHz
+     - 6.667 ns
+     - 5
+     - 6
+   * - 133 MHz
+     - 7.5 ns
+     - 5 or 6
+     - 6 or 7
+
+The acknowledge toggle changes on the eighth core edge after the request
+toggle changes, or the ninth when the request synchronizer takes one more
+edge. At 7.5 ns eight core periods last exactly three ``hclk`` periods, so
+when a core edge falls close to the ``hclk`` edge that sends the request, the
+acknowledge reaches its ``hclk`` synchronizer close to an edge and can be
+taken one edge later. At 6.667 ns it changes at least one core period away
+from every ``hclk`` edge.
+
+Addresses not in the map read 0 and ignore writes. While ``hresetn``
 is low ``hreadyout`` is high and ``hresp`` is OKAY. AHB-Lite releases
 ``hresetn`` on an ``hclk`` edge, and the slave's bus logic takes it without a
 synchronizer, so it answers a transfer in the first cycle after the reset. The
@@ -932,7 +958,7 @@ register file, so ``hresetn`` leaves it set. It reads back in CTRL bit 2,
 and bits 31:3 read 0.
 
 While LOCK is set, a write to EPOCH_LEN, EPOCH_LOAD or SKEW_LIMIT ends OKAY
-with the usual six wait states and changes nothing. Reads are unchanged, and
+with a write's usual wait states and changes nothing. Reads are unchanged, and
 every other register stays writable:
 
 .. list-table::
