@@ -23,10 +23,10 @@ low for one cycle at every slip and through idle, reset and acquisition.
 ``out_valid`` high. Every stretch of ``out_valid`` starts with an epoch
 vector.
 
-The ADCs must run from the same reference as ``core_clk``. A rate offset
-between a lane and the core is followed by the lane's timing loop and paid
-with one slip for each whole sample of drift, and every slip costs one output
-vector. A lane 133 ppm off the core rate slips about once in 7,500 cycles.
+The ADCs must run from the same reference as ``core_clk``. The timing loop
+follows each ADC's phase drift with one slip for each whole sample, and every
+slip costs one output vector. A sustained rate offset is not supported,
+because the markers then move against the rollovers.
 
 Epoch markers and EPOCH_LOAD
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
