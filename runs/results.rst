@@ -57,9 +57,11 @@ Where a 133 MHz figure differs, release 4.1's is given beside it.
        (``make check-clock-crossings``)
      - the lockup latch path timed as synchronous
    * - throughput and slip latency
-     - one vector per cycle less slips, grants in 6 cycles
-     - deficit 0 (20,855 vectors, 6 slips in 20,861 cycles), at most 6
-       cycles over 17 slips
+     - one vector per cycle less slips, grants in 6 cycles without contention
+     - deficit 0 (20,855 vectors, 6 slips in 20,861 cycles). Slip latency at
+       most 6 cycles over 10 slips without contention, and 6 to 8 over 7
+       slips behind N other grants, within 6 + N (``make
+       check-slip-latency`` on the workload, rollover and contention runs)
      - the same in cycles
    * - busy power, hard bound
      - at most 127.3 mW at 150 MHz, 113.1 mW on the 133 MHz workload

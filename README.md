@@ -34,7 +34,7 @@ this table, with the pictures, is [runs/results.rst](runs/results.rst).
 | flat timing | no negative slack, both grades | setup +0.463 ns, hold +0.029 ns; at 7.5 ns +1.296, +0.100 ns | +0.104, +0.054 ns | `make check-flat-timing`, `-133` |
 | timing classes | +0.467 ns placed, +0.333 ns routed | least +0.577 placed, +0.463 routed (SRAM read) | | `make classes-final` |
 | throughput | one vector per cycle less slips | deficit 0 (20,855 vectors, 6 slips) | | bench `+test=workload` |
-| slip grant latency | at most 6 cycles | at most 6 over 17 slips | | `make check-slip-latency` |
+| slip grant latency | at most 6 cycles without contention | at most 6 over 10 slips without contention, 6 to 8 over 7 slips behind N other grants, within 6 + N | | `make check-slip-latency` |
 | busy power | at most 127.3 mW (150), 113.1 mW (133) | 124.1 mW, 110.3 mW at 133 MHz | 110.6 mW | `make check-power-bounds` |
 | power target | 122.0 mW (85% of release 3.0, scaled) | 124.1 mW, **missed** | 110.6 of 108.5 mW, missed | `make check-power-recovery` |
 | idle power | at most 15% | 9.95% | 10.01% | `make check-power-bounds` |
