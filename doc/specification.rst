@@ -330,7 +330,10 @@ first and the bank mux follows in the next stage.
 The synchronized write pointer ``ws`` gives the fill ``f = ws - m(n)`` (modulo
 1024). In SEARCH and TRACK the read side needs ``4 <= f <= 500``. Below that it
 sets its underflow flag, above it its overflow flag, and in either case it goes
-back to ACQUIRE.
+back to ACQUIRE. A sample is counted in ``ws`` from the index that begins on
+the third ``core_clk`` edge after its write, the fourth when the first
+synchronizer stage goes metastable, and the marker toggle is seen from the
+second or third edge after its write.
 
 Sample banks
 ~~~~~~~~~~~~
@@ -436,7 +439,12 @@ until an epoch index comes the newest tap holds ``P(NUM_LAGS - 1 - c + k)`` at
 the ``k``-th read index after the release (``k = 1`` at the first), and an
 epoch index that falls while the read side is in reset or its clock is gated
 loads nothing. Tap ``l`` therefore carries the current epoch's chip only from
-``NUM_LAGS - 1 - l`` indices after the epoch index.
+``NUM_LAGS - 1 - l`` indices after the epoch index. Every gated ``core_clk``
+edge ends one read index, the first after a release or an opening included.
+The index begun at the last clocked edge before a closure ends at the first
+gated edge after the opening, as the entry into ACQUIRE. The lane's input
+registers leave reset with the read side, so an ``epoch_sync`` pulse on the
+edge on which the read side leaves reset is lost.
 
 For every lag ``l`` the correlator accumulates ``CI[l] += yI(n) * chip`` and
 ``CQ[l] += yQ(n) * chip`` over one dump of 256 accumulated samples. A dropped
@@ -576,9 +584,9 @@ the base moves by ``move = c - p`` in addition to its normal step, ``mu`` and
 ``freq`` are zero, the next dump starts, and the lane enters TRACK. The move
 stays on ``delay_move`` until ACQUIRE is entered again, which clears it. In
 ACQUIRE ``mu`` and ``freq`` hold their last values until the epoch index sets
-them to zero. In TRACK dumps follow each other without a gap, and the sample
-of the update index is the first of the next dump. Sums are kept at full width
-before the clamps.
+them to zero. In TRACK each dump starts at the index after the last accumulated
+sample of the one before, and only the first starts at the search's update
+index. Sums are kept at full width before the clamps.
 
 A lane therefore takes its marker only if the marked sample is at its pins
 between 449 and 6 cycles before the cycle in which the epoch counter reads 0
@@ -612,7 +620,9 @@ epoch index, in every state and also with ``sample_valid`` low. ``sample_tag``
 is the tag of the base sample. ``delay_frac`` is ``mu >>> 10`` of read index
 ``n`` and reaches the port in cycle ``n + 1``. The read side's pipeline stops
 with its gated clock, so samples in flight when the window closes leave after
-it opens again, each with the valid flag it had.
+it opens again, each with the valid flag it had. ``delay_state`` and STATE
+show a state from the second cycle after the index that enters it, and
+``delay_move`` from the first.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -659,7 +669,8 @@ clearing write leaves the count at 1.
      - RO
      - 23:0 ``freq``
 
-Other words read 0 and ignore writes.
+Other words read 0 and ignore writes. While the window is closed, the fill
+holds the value of the last index before the closure.
 
 Clock gating
 ~~~~~~~~~~~~
