@@ -521,7 +521,10 @@ Register writes against hardware updates
 
 A read returns the value a register holds in the cycle in which the core
 half, or the lane's register block, samples it, which is before any update
-on the edge that ends that cycle.
+on the edge that ends that cycle. The lane's register block samples a read in
+the cycle after the request, and a write takes effect on the edge that ends
+that cycle. The core half samples a top register in the cycle before the
+fourth edge after the request toggle changes.
 
 .. list-table::
    :header-rows: 1
@@ -551,10 +554,12 @@ on the edge that ends that cycle.
      - The written value of RESYNC_ARM is kept, so a write of 1 arms the
        next strobe.
      - ``meet: ctrl_keeps_arm``
-   * - a CTRL write in the cycle in which the strobe register is set
-     - The strobe is judged with RESYNC_ARM as it was before the write. The
-       written value applies from the next strobe.
-     - ``meet: ctrl_arms``, ``meet: ctrl_disarms``
+   * - a CTRL write next to the edge that sets the strobe register
+     - A CTRL write that takes effect on the edge that sets the strobe
+       register applies to that strobe, and one on the next edge applies
+       from the next strobe.
+     - ``meet: ctrl_arms_early`` for the same edge; ``meet: ctrl_arms``,
+       ``meet: ctrl_disarms`` for the next
    * - a SKEW_MAX write in the cycle of a new peak
      - The write wins and SKEW_MAX reads 0 for one cycle. From the next
        cycle it follows SKEW_NOW again, so a peak that lasted only that cycle
@@ -590,9 +595,9 @@ on the edge that ends that cycle.
        synchronizer.
      - ``meet: irq_mask_status_clear``
    * - an EPOCH_LEN write while the epoch counter runs
-     - The counter uses the new length from the second cycle after the
-       write. If it then reads the new ``L - 2`` or more, it wraps to 0 two
-       cycles later.
+     - A write that takes effect on edge ``W`` sets the length compared from
+       the cycle after edge ``W + 1``. If the counter then reads the new
+       ``L - 2`` or more, it wraps to 0 two cycles later.
      - ``ahb``
 
 Configuration lock

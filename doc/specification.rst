@@ -629,7 +629,9 @@ Register block
 
 Each partition has a register block on the free-running ``core_clk``, reached
 over ``reg_*``. A request is one cycle of ``reg_valid``, and read data is valid
-on ``reg_rdata`` two cycles later. ``reg_rdata`` changes only on a read. The
+on ``reg_rdata`` two cycles later. The block samples a read in the cycle after
+the request, and a write takes effect on the edge that ends that cycle.
+``reg_rdata`` changes only on a read. The
 overflow and underflow counts wrap at 16 bits, and an event in the cycle of a
 clearing write leaves the count at 1.
 
