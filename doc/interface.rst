@@ -507,8 +507,9 @@ Markers, resync and the receive window
      - ``window``
    * - an epoch index while the window is closed
      - The read sides are stopped and miss the pulse, and the count check
-       compares no tag while the top's window copy is low. The epoch counter
-       runs on, and every lane acquires again after the opening.
+       compares no tag while the second stage of the top's ``rx_window``
+       synchronizer is low. The epoch counter runs on, and every lane
+       acquires again after the opening.
      - ``window``
    * - an armed strobe registered while the epoch counter reads ``L - 1``
      - The counter is loaded with EPOCH_LOAD in place of 0, no rollover

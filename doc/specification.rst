@@ -735,7 +735,9 @@ The epoch counter counts core cycles from 0 to ``L - 1`` with
 ``L = EPOCH_LEN + 1``. It reads 0 in the first cycle after the core reset,
 which starts at the second ``core_clk`` edge that samples ``core_rst_n`` high,
 and this first 0 sends no rollover pulse. A write of EPOCH_LEN below 511
-stores 511. When the counter reads 0 in cycle ``s``, the
+stores 511. A write of EPOCH_LEN while lanes track leaves their nets, count
+checks and skew without a valid reference until they acquire again, so
+software arms a resync after such a write. When the counter reads 0 in cycle ``s``, the
 sync register holds a rollover pulse (``epoch_sync = 01``) in cycle ``s + 1``,
 the register beside each partition in ``s + 2``, and the lanes' input registers
 in ``s + 3``, which is the lanes' epoch index. This pulse plays the part of
@@ -745,7 +747,9 @@ starts at 0 and steps whenever the counter comes to 0. A time stamp is the
 value of TIME one cycle after the register that detects the event. A strobe is
 detected by the south-edge strobe register, so a strobe registered while the
 counter reads 300 is stamped with count 301, and a resync is stamped with the
-loaded EPOCH_LOAD.
+loaded EPOCH_LOAD. A STATUS flag sets on the edge on which its time stamp is
+taken. SKEW, OVERFLOW and UNDERFLOW have no time stamp and set on the edge
+after their event reaches the register file.
 
 ``epoch_strobe`` is registered at the south edge. Unarmed, a strobe is expected
 in the cycle in which the counter reads ``EPOCH_LOAD - 1`` (modulo ``L``). A
@@ -782,7 +786,9 @@ and hardware never clears the flag. A lane counts as tracking from the first
 epoch sample after its search whose tag matches, that sample included, until a
 mismatch, until it leaves TRACK, or until the window closes. Every stretch of
 ``out_valid`` therefore starts with an epoch vector. After a mismatch it counts
-again only after a new acquisition and search. COUNT_TIME K takes the time
+again only after a new acquisition and search. A mismatch before the lane
+first counts sets COUNT_FLAG and leaves the lane free to count from a later
+matching epoch sample. COUNT_TIME K takes the time
 stamp of a mismatch only while COUNT_FLAG K is clear or being cleared, so it
 keeps the first mismatch since the flag was cleared.
 
@@ -865,7 +871,9 @@ performed if it is asserted later.
 whose IRQ_MASK bit is set is set. A change of a flag, of IRQ_MASK or of IRQ_EN
 reaches the interrupt level register on the next ``core_clk`` edge, and
 ``irq`` follows on the second or third ``hclk`` edge after that, through the
-interrupt synchronizer.
+interrupt synchronizer. ``hresetn`` also clears the interrupt synchronizer, so
+``irq`` is low while ``hresetn`` is low and follows again from the second
+``hclk`` edge after the release.
 
 .. list-table::
    :header-rows: 1
