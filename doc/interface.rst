@@ -431,7 +431,7 @@ Slips
        the first or second edge is not applied. Every lane acquires again
        after the window opens, so no slip carries across the closure, and a
        request that was not granted is dropped. SLIPS K counts every grant,
-       applied or not.
+       applied or not, except one in whose cycle lane K reads RESET.
      - ``window``, ``contention``
    * - a slip in flight and a resync pulse
      - Setting CTRL.RESYNC_ARM has no effect on slips. The resync pulse
@@ -789,6 +789,45 @@ and ``hresp`` OKAY while ``hresetn`` is low, and ``irq`` stays low. After a
 lane reset or a reopened window, every lane acquires and tracks again with its
 fill between 4 and 500 and no STATUS flag, so the write pointer crossed
 intact.
+
+A lane reset clears lane K's read-side outputs at once, and the registers
+beside the partition may take them half cleared on the ``core_clk`` edge on
+which the reset is asserted. On the next edge they take the cleared values,
+so ``delay_state`` reads RESET from the second cycle after the assertion at
+the latest. The top judges each output as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - outputs
+     - effect of a half-cleared sample
+   * - ``slip_req``, ``slip_dir``
+     - The arbiter may grant lane K once more, as for a reset one cycle
+       later. SLIPS K does not count a grant in whose cycle lane K reads
+       RESET, so a half-cleared direction is never counted.
+   * - ``delay_state``
+     - TRACK and ACQUIRE change one bit to RESET, so they read the old or the
+       new state. A lane leaving IDLE (code 3) can read ACQUIRE or TRACK for
+       one cycle. The count check then sets lane K's net move base, which is
+       set again when the lane enters TRACK, and counts no tracking without a
+       matching epoch sample.
+   * - ``delay_frac``
+     - The skew monitor counts a delay only if its lane tracks in the value's
+       cycle and the next, so the value is never counted.
+   * - ``delay_move``
+     - Read only in the cycle in which the lane enters TRACK, as for
+       ``delay_state`` above.
+   * - ``delay_overflow``, ``delay_underflow``
+     - A set bit is an event of the cycle before the reset, and STATUS takes
+       it or misses it as for a reset one cycle earlier or later.
+   * - ``sample_valid``, ``sample_epoch``, ``sample_tag``
+     - The count check drops a mismatch whose lane reads RESET in the next
+       cycle, so a half-cleared tag sets no COUNT flag and no time stamp.
+   * - ``sample_i``, ``sample_q``
+     - Lane K's sample in ``out_data`` can be partly cleared in one vector.
+       Lane K's samples are 0 in the vectors that follow until
+       ``out_valid`` falls, and carry no data either.
 
 A lane takes a marker only in ACQUIRE, so a reset that cuts a marker off
 matters most while the lane waits for it. A lane that loses its marker waits

@@ -765,7 +765,9 @@ mismatch, until it leaves TRACK, or until the window closes. Every stretch of
 ``out_valid`` therefore starts with an epoch vector. After a mismatch it counts
 again only after a new acquisition and search. COUNT_TIME K takes the time
 stamp of a mismatch only while COUNT_FLAG K is clear or being cleared, so it
-keeps the first mismatch since the flag was cleared.
+keeps the first mismatch since the flag was cleared. A mismatch is dropped when
+the lane's ``delay_state`` reads RESET in the next cycle, because a lane reset
+can leave a half-cleared tag in the register beside the partition.
 
 Output aligner
 ~~~~~~~~~~~~~~
@@ -892,7 +894,8 @@ interrupt synchronizer.
      - SLIPS K
      - RO
      - 15:0 advance slips, 31:16 retard slips granted to lane K, each
-       wrapping at 16 bits and cleared only by the core reset
+       wrapping at 16 bits and cleared only by the core reset. A grant in
+       whose cycle lane K reads RESET is not counted.
    * - 0x100 + 0x40K
      - lane K registers
      - as the lane

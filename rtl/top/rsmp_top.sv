@@ -127,6 +127,7 @@ module rsmp_top (
   logic [3:0]       tracking;
   logic [3:0]       vector_tracking;
   logic [3:0]       count_event;
+  logic [3:0]       lane_reset;
   logic [17:0]      skew_now;
 
   // register access
@@ -606,6 +607,10 @@ module rsmp_top (
   );
 
   // register file and ahb crossing
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    assign lane_reset[lane] = delay_state[lane] == 2'd0;
+  end
+
   top_register_file u_register_file (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
@@ -627,6 +632,7 @@ module rsmp_top (
     .delay_underflow (delay_underflow),
     .grant           (grant),
     .grant_advance   (grant_advance),
+    .lane_reset      (lane_reset),
     .skew_now        (skew_now),
     .irq_level       (irq_level)
   );

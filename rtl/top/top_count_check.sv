@@ -26,6 +26,8 @@ module top_count_check (
   logic [3:0]       compare;
   logic [3:0]       match;
   logic [3:0][11:0] net_next;
+  logic [3:0]       count_event_q;
+  logic [3:0]       lane_reset;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [11:0] advanced;
@@ -63,7 +65,7 @@ module top_count_check (
       expected_q <= '0;
       tracking <= '0;
       stopped_q <= '0;
-      count_event <= '0;
+      count_event_q <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         was_track_q[lane] <= delay_state[lane] == TRACK;
@@ -75,8 +77,17 @@ module top_count_check (
       tracking <= vector_tracking;
       // a mismatch after the first match keeps the lane out until it leaves TRACK
       stopped_q <= in_track & (stopped_q | (compare & ~match & tracking));
-      count_event <= compare & ~match;
+      count_event_q <= compare & ~match;
     end
   end
+
+  // a lane reset clears the partition's outputs at once, so the boundary registers can take a
+  // half-cleared tag with the epoch flag still set. an event is dropped when the lane reads RESET
+  // on the next cycle.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_reset
+    assign lane_reset[lane] = delay_state[lane] == 2'd0;
+  end
+
+  assign count_event = count_event_q & ~lane_reset;
 
 endmodule

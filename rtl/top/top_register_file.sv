@@ -25,6 +25,7 @@ module top_register_file (
   input  logic [3:0]  delay_underflow,
   input  logic [3:0]  grant,
   input  logic        grant_advance,
+  input  logic [3:0]  lane_reset,
   input  logic [17:0] skew_now,
 
   output logic        irq_level
@@ -127,10 +128,12 @@ module top_register_file (
         if (count_event[lane] && (!status_q[lane] || status_clear[lane])) begin
           count_time_q[lane] <= time_stamp;
         end
-        if (grant[lane] && grant_advance) begin
+        // a grant taken from a request in the cycle of the lane's reset may carry a half-cleared
+        // direction, and the lane in reset applies none
+        if (grant[lane] && grant_advance && !lane_reset[lane]) begin
           advance_slips_q[lane] <= advance_slips_q[lane] + 16'd1;
         end
-        if (grant[lane] && !grant_advance) begin
+        if (grant[lane] && !grant_advance && !lane_reset[lane]) begin
           retard_slips_q[lane] <= retard_slips_q[lane] + 16'd1;
         end
       end
