@@ -2169,6 +2169,213 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
+  // The boundary registers beside a partition can take its outputs half cleared on the edge after a lane
+  // reset is asserted. The bench has no delays, so the reset is asserted half a cycle before that edge and
+  // the chosen registers are forced to a half-cleared value for the one cycle after it. They are released
+  // before the next edge, on which they take the cleared outputs. The force comes 1 ps after the edge,
+  // because a force at the edge itself can reach the flops that sample the registers on that same edge.
+  localparam int TAG_LANE = 2;
+
+  logic [6:0] half_tag;
+
+  // the forced cycle must show the partition in reset and the next one the cleared values
+  task automatic check_half_cleared(input int lane, input logic [1:0] partition_state, input logic [1:0] state,
+                                    input string what);
+    if (partition_state !== 2'(STATE_RESET))
+      report_error($sformatf("%s: lane %0d's partition reads state %0d in the forced cycle, expected RESET", what,
+                             lane, partition_state));
+    if (state !== 2'(STATE_RESET))
+      report_error($sformatf("%s: lane %0d's boundary reads state %0d after the forced cycle, expected RESET", what,
+                             lane, state));
+  endtask
+
+  // After the lock cases' core resets the rollovers are where the last release put them, and the lanes no
+  // longer acquire once the window opens. A core reset released on the same edge of the epoch as the one in
+  // start_run puts the rollovers back, and every lane then acquires as at the start.
+  task automatic restart_aligned();
+    longint base;
+
+    base = (core_cycle / epoch_length + 2) * epoch_length;
+    wait_until_ps(core_edge_ps(base - 1) + 1000);
+    core_rst_n = 1'b0;
+    lane_rst_n = '0;
+    rx_window = 1'b1;
+    wait_until_ps(core_edge_ps(base + LANE_RESET_MIN - 1) + 1000);
+    lane_rst_n = '1;
+    wait_until_ps(core_edge_ps(base + CORE_RESET_MIN - 1) + 1000);
+    core_rst_n = 1'b1;
+    wait_hclk_cycles(8);
+    wait_tracking("restart on the epoch edge of the start");
+    clear_status(16'hffff);
+  endtask
+
+  // Every lane's marker lands on its epoch sample, whose tag is then 0 and has no bit to clear. Lane 2's
+  // markers move one sample later, so that its search moves the base and its epoch samples carry a tag
+  // other than 0 from the restart on.
+  task automatic delay_markers();
+    for (int m = g_lane[2].u_source.sample_count - 2; m >= 0; m--)
+      if (g_lane[2].u_source.samples[m][24]) begin
+        g_lane[2].u_source.samples[m][24] = 1'b0;
+        g_lane[2].u_source.samples[m + 1][24] = 1'b1;
+      end
+  endtask
+
+  task automatic release_lane_reset(input int lane);
+    repeat (LANE_RESET_MIN)
+      lane_edge(lane);
+    #1ns;
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // Lane 2 is reset as its epoch sample reaches the boundary, which takes the epoch flag and TRACK and a tag
+  // with its lowest set bit cleared. The count check must drop the mismatch, so COUNT_FLAG 2 and COUNT_TIME 2
+  // keep their values and the other lanes keep tracking.
+  task automatic case_lane_reset_epoch_tag();
+    logic [31:0] stamps [4];
+    logic [31:0] status;
+    logic [6:0] tag;
+    logic [1:0] partition_state;
+    longint start;
+
+    case_begin("lane_reset_epoch_tag");
+    delay_markers();
+    restart_aligned();
+    for (int k = 0; k < 4; k++)
+      reg_read(ADDR_COUNT_TIME + 12'(4 * k), stamps[k]);
+
+    // the cycle before the boundary takes the epoch sample
+    start = core_cycle;
+    do
+      @(negedge core_clk);
+    while (dut.u_boundary2.partition_sample_epoch !== 1'b1 && core_cycle < start + 2 * epoch_length);
+    tag = dut.u_boundary2.partition_sample_tag;
+    half_tag = tag & (tag - 7'd1);
+    $display("lane %0d epoch sample in cycle %0d with tag %h, taken as %h", TAG_LANE, core_cycle, tag, half_tag);
+    if (dut.u_boundary2.partition_sample_epoch !== 1'b1)
+      report_error($sformatf("no epoch sample from lane %0d in %0d cycles", TAG_LANE, 2 * epoch_length));
+    if (dut.u_boundary2.partition_delay_state !== 2'(STATE_TRACK))
+      report_error($sformatf("lane %0d in state %0d at its epoch sample", TAG_LANE,
+                             dut.u_boundary2.partition_delay_state));
+    if (tag == 7'h0)
+      report_error("the epoch tag is 0, so no bit of it can be cleared");
+
+    lane_rst_n[TAG_LANE] = 1'b0;
+    @(posedge core_clk);
+    #1ps;
+    force dut.u_boundary2.sample_valid = 1'b1;
+    force dut.u_boundary2.sample_epoch = 1'b1;
+    force dut.u_boundary2.sample_tag = half_tag;
+    force dut.u_boundary2.delay_state = 2'(STATE_TRACK);
+    @(negedge core_clk);
+    partition_state = dut.u_boundary2.partition_delay_state;
+    release dut.u_boundary2.sample_valid;
+    release dut.u_boundary2.sample_epoch;
+    release dut.u_boundary2.sample_tag;
+    release dut.u_boundary2.delay_state;
+    @(negedge core_clk);
+    check_half_cleared(TAG_LANE, partition_state, dut.u_boundary2.delay_state, "epoch tag");
+    if (dut.u_boundary2.sample_epoch !== 1'b0 || dut.u_boundary2.sample_tag !== 7'h0)
+      report_error("the boundary keeps the epoch sample after the forced cycle");
+
+    // in the reset and once lane 2 tracks again
+    wait_core_cycles(10);
+    reg_read(ADDR_STATUS, status);
+    $display("STATUS %h in lane %0d's reset", status, TAG_LANE);
+    if (status[3:0] !== 4'h0 || status[19:16] !== (4'hf & ~(4'h1 << TAG_LANE)))
+      report_error($sformatf("STATUS %h in lane %0d's reset, expected no COUNT_FLAG and the other lanes tracking",
+                             status, TAG_LANE));
+    for (int k = 0; k < 4; k++)
+      expect_register(ADDR_COUNT_TIME + 12'(4 * k), '1, stamps[k], $sformatf("COUNT_TIME %0d in the reset", k));
+    release_lane_reset(TAG_LANE);
+    wait_tracking("after the half-cleared epoch sample");
+    expect_status(16'h000f, 16'h0, "COUNT_FLAG once lane 2 tracks again");
+    for (int k = 0; k < 4; k++)
+      expect_register(ADDR_COUNT_TIME + 12'(4 * k), '1, stamps[k], $sformatf("COUNT_TIME %0d after the reset", k));
+    case_end();
+  endtask
+
+  // grants counted from the arbiter's outputs, as SLIPS K counts them, for the lanes that are not reset
+  logic grants_watching = 1'b0;
+  int   grants_seen [4][2];
+
+  always @(negedge core_clk)
+    if (grants_watching)
+      for (int k = 0; k < 4; k++)
+        if (dut.grant[k] === 1'b1 && dut.delay_state[k] !== 2'(STATE_RESET))
+          grants_seen[k][dut.grant_advance === 1'b1]++;
+
+  // Lane 1 is offered one sample twice and is reset as its advance request reaches the boundary, which takes
+  // the request and TRACK with the direction cleared. The arbiter grants a retard slip in a cycle in which
+  // lane 1 reads RESET, so SLIPS 1 must keep both halves. The other lanes count their own grants.
+  task automatic case_lane_reset_slip_direction();
+    logic [31:0] earlier [4];
+    logic [31:0] later [4];
+    logic [1:0] partition_state;
+    longint start;
+
+    case_begin("lane_reset_slip_direction");
+    clear_status(16'h000f);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(ADDR_SLIPS + 12'(4 * k), earlier[k]);
+      grants_seen[k] = '{0, 0};
+    end
+    grants_watching = 1'b1;
+
+    // one sample offered twice delays the stream by a sample, so the loop asks for an advance
+    repeat (DROP_START)
+      lane_edge(SLIP_LANE);
+    #1ns;
+    g_lane[1].u_source.index = g_lane[1].u_source.index - 1;
+
+    // the cycle before the boundary takes the request
+    start = core_cycle;
+    do
+      @(negedge core_clk);
+    while (dut.u_boundary1.partition_slip_req !== 1'b1 && core_cycle < start + SLIP_WATCH_CYCLES);
+    $display("lane %0d slip request in cycle %0d, %0d after the repeated sample, direction %b", SLIP_LANE,
+             core_cycle, core_cycle - start, dut.u_boundary1.partition_slip_dir);
+    if (dut.u_boundary1.partition_slip_req !== 1'b1 || dut.u_boundary1.partition_slip_dir !== 1'b1)
+      report_error($sformatf("no advance request from lane %0d in %0d cycles", SLIP_LANE, SLIP_WATCH_CYCLES));
+
+    lane_rst_n[SLIP_LANE] = 1'b0;
+    @(posedge core_clk);
+    #1ps;
+    force dut.u_boundary1.slip_req = 1'b1;
+    force dut.u_boundary1.slip_dir = 1'b0;
+    force dut.u_boundary1.delay_state = 2'(STATE_TRACK);
+    @(negedge core_clk);
+    partition_state = dut.u_boundary1.partition_delay_state;
+    release dut.u_boundary1.slip_req;
+    release dut.u_boundary1.slip_dir;
+    release dut.u_boundary1.delay_state;
+    @(negedge core_clk);
+    check_half_cleared(SLIP_LANE, partition_state, dut.u_boundary1.delay_state, "slip direction");
+    if (dut.grant !== (4'h1 << SLIP_LANE) || dut.grant_advance !== 1'b0)
+      report_error($sformatf("grant %b advance %b after the half-cleared request, expected a retard grant to lane %0d",
+                             dut.grant, dut.grant_advance, SLIP_LANE));
+
+    wait_core_cycles(10);
+    reg_read(ADDR_SLIPS + 12'(4 * SLIP_LANE), later[SLIP_LANE]);
+    if (later[SLIP_LANE] !== earlier[SLIP_LANE])
+      report_error($sformatf("SLIPS %0d %h in the reset, %h before it", SLIP_LANE, later[SLIP_LANE],
+                             earlier[SLIP_LANE]));
+    release_lane_reset(SLIP_LANE);
+    wait_tracking("after the half-cleared slip request");
+    grants_watching = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(ADDR_SLIPS + 12'(4 * k), later[k]);
+      $display("lane %0d: SLIPS %h to %h, %0d advance and %0d retard grants outside a reset", k, earlier[k], later[k],
+               grants_seen[k][1], grants_seen[k][0]);
+      if (k == SLIP_LANE && later[k] !== earlier[k])
+        report_error($sformatf("SLIPS %0d %h after the reset, %h before it", k, later[k], earlier[k]));
+      if (k != SLIP_LANE && (later[k][15:0] != earlier[k][15:0] + 16'(grants_seen[k][1]) ||
+                             later[k][31:16] != earlier[k][31:16] + 16'(grants_seen[k][0])))
+        report_error($sformatf("SLIPS %0d %h after %0d advance and %0d retard grants from %h", k, later[k],
+                               grants_seen[k][1], grants_seen[k][0], earlier[k]));
+    end
+    case_end();
+  endtask
+
   initial begin
     logic [11:0] loads [3];
 
@@ -2250,6 +2457,10 @@ module rsmp_meet_tb;
     // every reset at every core cycle of a locked write and of the write that sets LOCK
     case_lock_reset_sweep("lock_write_reset_sweep", 1'b0);
     case_lock_reset_sweep("lock_set_reset_sweep", 1'b1);
+
+    // partition outputs taken half cleared under a lane reset
+    case_lane_reset_epoch_tag();
+    case_lane_reset_slip_direction();
 
     run_over = 1'b1;
     $display("CASES %0d in %0d core cycles", cases, core_cycle);
