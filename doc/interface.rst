@@ -829,6 +829,11 @@ the latest. The top judges each output as follows.
        Lane K's samples are 0 in the vectors that follow until
        ``out_valid`` falls, and carry no data either.
 
+The requests-meet cases ``lane_reset_epoch_tag`` and
+``lane_reset_slip_direction`` force a half-cleared tag and a half-cleared
+slip direction into the registers beside the partition in the cycle of the
+reset.
+
 A lane takes a marker only in ACQUIRE, so a reset that cuts a marker off
 matters most while the lane waits for it. A lane that loses its marker waits
 for the next one, one epoch later, and is in TRACK 700 cycles after it. The
