@@ -790,7 +790,9 @@ again only after a new acquisition and search. A mismatch before the lane
 first counts sets COUNT_FLAG and leaves the lane free to count from a later
 matching epoch sample. COUNT_TIME K takes the time
 stamp of a mismatch only while COUNT_FLAG K is clear or being cleared, so it
-keeps the first mismatch since the flag was cleared.
+keeps the first mismatch since the flag was cleared. A mismatch is dropped when
+the lane's ``delay_state`` reads RESET in the next cycle, because a lane reset
+can leave a half-cleared tag in the register beside the partition.
 
 Output aligner
 ~~~~~~~~~~~~~~
@@ -945,7 +947,8 @@ interrupt synchronizer. ``hresetn`` also clears the interrupt synchronizer, so
      - SLIPS K
      - RO
      - 15:0 advance slips, 31:16 retard slips granted to lane K, each
-       wrapping at 16 bits and cleared only by the core reset
+       wrapping at 16 bits and cleared only by the core reset. A grant in
+       whose cycle lane K reads RESET is not counted.
    * - 0x100 + 0x40K
      - lane K registers
      - as the lane
