@@ -823,6 +823,13 @@ show as a jump of one sample. A lane's delay of a cycle is counted only if the
 lane tracks in that cycle and in the next, so a lane reset, which clears
 ``delay_frac`` at once, never enters a cleared or half-cleared fraction.
 
+SKEW_NOW shows the delays formed from the partitions' ``delay_frac`` ports and
+the nets of cycle ``c`` in cycle ``c + 5``. A lane that starts to count as
+tracking in cycle ``r`` enters SKEW_NOW in cycle ``r + 6``, with its delay of
+cycle ``r + 1``. A lane that stops in cycle ``f`` leaves it in cycle
+``f + 3``, and when fewer than two lanes then track, SKEW_NOW reads 0 from
+cycle ``f + 2``. SKEW_MAX and STATUS.SKEW follow SKEW_NOW on the next edge.
+
 AHB-Lite register slave
 ~~~~~~~~~~~~~~~~~~~~~~~
 
