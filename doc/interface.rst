@@ -470,9 +470,9 @@ Markers, resync and the receive window
    * - a marker on the last sample captured before the write side's clock
        stops
      - The sample is held in the west input registers through the closure
-       and written at the first ``laneK_clk`` edge after the opening, 15 to
-       22.5 ns after the partition's window copy rises (30 ns if the lane's
-       window synchronizer takes one more edge). The read side records the
+       and written at the first ``laneK_clk`` edge after the opening, two
+       to three ``laneK_clk`` periods after the partition's window copy
+       rises (four if the lane's window synchronizer takes one more edge). The read side records the
        toggle seven cycles after its restart, when the toggle of that write
        has crossed at every phase and synchronizer latency, so the marker is
        not used and the lane waits for the next one.
