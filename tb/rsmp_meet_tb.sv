@@ -2053,8 +2053,9 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
-  // The CTRL write that sets LOCK cut by a reset. Before its fourth edge hresetn discards it with its bits 1
-  // and 0, and after it LOCK stays set. core_rst_n leaves CTRL at 0 at both points. EPOCH_LOAD shows the lock.
+  // The CTRL write that sets LOCK cut by a reset one edge before and on its fourth edge. The write has left
+  // the slave at both points, so hresetn leaves it performed and LOCK set. core_rst_n leaves CTRL at 0 at
+  // both points. EPOCH_LOAD shows the lock.
   task automatic case_lock_set_reset(input string name, input int kinds [$]);
     logic [31:0] ctrl;
     logic [31:0] load;
@@ -2067,7 +2068,7 @@ module rsmp_meet_tb;
                          offset < 0 ? "before" : "after");
         reg_write(ADDR_EPOCH_LOAD, LOCKED_KEPT[1]);
         write_with_reset(ADDR_CTRL, CTRL_ALL, kinds[i], offset, what);
-        ctrl = kinds[i] == RESET_AHB && offset == 0 ? CTRL_ALL : 32'h0;
+        ctrl = kinds[i] == RESET_AHB ? CTRL_ALL : 32'h0;
         load = kinds[i] == RESET_AHB ? LOCKED_KEPT[1] : LOCKED_RESET[1];
         expect_register(ADDR_CTRL, '1, ctrl, {what, ", CTRL"});
         expect_register(ADDR_EPOCH_LOAD, '1, load, {what, ", EPOCH_LOAD"});
@@ -2095,6 +2096,12 @@ module rsmp_meet_tb;
     sweep_end_ps = write_address_ps(target) + longint'(u_ahb.wait_cycles) * hclk_period_ps - core_edge_ps(target);
     $display("a placed write's data phase ends %0d ps after its edge", sweep_end_ps);
   endtask
+
+  // a placed write leaves the slave on the hclk edge that ends the first cycle of its data phase, where its
+  // request toggle changes
+  function automatic logic write_left(input int offset);
+    return core_edge_ps(offset) + 1000 > write_address_ps(0) + hclk_period_ps;
+  endfunction
 
   // a reset before the data phase's last hclk edge ends the write without a response, or with ERROR for
   // core_rst_n alone, and a lane reset leaves it as it is
@@ -2139,14 +2146,14 @@ module rsmp_meet_tb;
         placed_write_with_reset(address, written, SWEEP_KINDS[k], int'(offset), what, target, result);
         wait_hclk_cycles(8);
 
-        // hresetn keeps LOCK and performs the CTRL write only from its fourth edge on; one error a point,
+        // hresetn keeps LOCK and performs the CTRL write once it has left the slave; one error a point,
         // so that a fault leaves the bench's error limit to the later points
         if (cleared)
           ctrl = 32'h0;
         else if (!sets_lock)
           ctrl = CTRL_LOCK;
         else
-          ctrl = SWEEP_KINDS[k] == RESET_LANES || offset >= 0 ? CTRL_ALL : 32'h0;
+          ctrl = SWEEP_KINDS[k] == RESET_LANES || write_left(int'(offset)) ? CTRL_ALL : 32'h0;
         value = cleared ? LOCKED_RESET[n] : LOCKED_KEPT[n];
         problems = "";
         if (result != swept_result(SWEEP_KINDS[k], int'(offset)))
