@@ -2103,10 +2103,21 @@ module rsmp_meet_tb;
     return core_edge_ps(offset) + 1000 > write_address_ps(0) + hclk_period_ps;
   endfunction
 
-  // a reset before the data phase's last hclk edge ends the write without a response, or with ERROR for
-  // core_rst_n alone, and a lane reset leaves it as it is
+  // A reset before the data phase's last hclk edge ends the write without a response, or with ERROR for
+  // core_rst_n alone, and a lane reset leaves it as it is. The acknowledge leaves the core half on the fourth
+  // edge after the write's, and core_rst_n after it still ends the write OKAY if an hclk edge comes between
+  // the two, because the acknowledge then passes the slave's synchronizer a cycle ahead of core-ready.
   function automatic ahb_result_t swept_result(input int kind, input int offset);
-    if (kind == RESET_LANES || core_edge_ps(offset) + 1000 - core_edge_ps(0) > sweep_end_ps)
+    longint reset_ps;
+    longint acknowledge_ps;
+    longint sampled_ps;
+
+    reset_ps = core_edge_ps(offset) + 1000;
+    acknowledge_ps = core_edge_ps(ACCESS_EDGES);
+    sampled_ps = write_address_ps(0) + ((acknowledge_ps - write_address_ps(0)) / hclk_period_ps + 1) * hclk_period_ps;
+    if (kind == RESET_LANES || reset_ps - core_edge_ps(0) > sweep_end_ps)
+      return OKAY;
+    if (kind == RESET_CORE && reset_ps > sampled_ps)
       return OKAY;
     return kind == RESET_CORE ? ERROR : ABORTED;
   endfunction
