@@ -357,7 +357,9 @@ unless the core reset is asserted.
        fourth edge after its request toggle changes, if ``hresetn`` falls
        after that ``hclk`` edge, and it is discarded and not replayed if
        ``hresetn`` falls before it. A read changes nothing.
-     - ``ahb``, ``crossing``
+     - ``ahb``, ``crossing``; ``meet: hresetn_write_edge`` and ``meet:
+       hresetn_take_edge`` for ``hresetn`` just before the write's fourth
+       and third edges
    * - ``core_rst_n`` asserted during an access
      - Core-ready falls at once and the core half's access steps are
        cleared, so an access whose acknowledge has not left the core half is
@@ -369,7 +371,9 @@ unless the core reset is asserted.
        lane's register block return to their reset values, so a write is
        lost even where it was performed. The minimum length of
        ``core_rst_n`` is what makes the slave see core-ready fall.
-     - ``ahb``, ``crossing``
+     - ``ahb``, ``crossing``; ``meet: core_reset_read`` and ``meet:
+       core_reset_lane_read`` for a read of a top register and of a lane's
+       LOOP
    * - ``laneK_rst_n`` asserted during an access to lane K's registers
      - Lane K's register block is reset by the core reset only. The access
        ends OKAY and a LOOP write is performed. OVERFLOWS and UNDERFLOWS keep
@@ -552,6 +556,21 @@ on the edge that ends that cycle.
        is lost.
      - ``workload`` for the peak taken again after a write; none for the
        same cycle
+   * - a lane reset while the skew monitor takes the lane's delay
+     - The reset lane leaves the monitor at once. A lane's delay of a cycle
+       is counted only if the lane tracks in that cycle and in the next, so
+       SKEW_NOW, SKEW_MAX and SKEW never see a cleared or half-cleared
+       fraction.
+     - ``meet: skew_lane_reset`` at four phases of the reset, ``meet:
+       skew_half_cleared`` for a half-cleared fraction taken by the boundary
+       register
+   * - a LOOP write in the cycles before an update index
+     - Both terms of the update take the gains that LOOP holds two cycles
+       before the update index. A write that takes effect on the edge that
+       begins that cycle or earlier applies to the update, and a later one
+       from the next update.
+     - ``meet: loop_gains_update`` for writes that take effect three, two
+       and one cycles before the update index and in it
    * - an OVERFLOWS or UNDERFLOWS write in the cycle of an event
      - The count restarts at 1.
      - ``meet: underflow_clear`` for UNDERFLOWS; none for OVERFLOWS

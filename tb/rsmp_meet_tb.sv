@@ -20,7 +20,7 @@ module rsmp_meet_tb;
   // the pilot and the markers repeat every 1000 samples at the core rate
   localparam int REWIND_SAMPLES = 20000;
 
-  localparam longint WATCHDOG_CYCLES = 200_000;
+  localparam longint WATCHDOG_CYCLES = 300_000;
 
   // clocks and stimulus
   logic       core_clk;
@@ -2187,6 +2187,609 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
+  // LOOP gains at an update of lane 0. No register shows the update index or the loop's terms, so lane 0's
+  // loop is read through hierarchical names in the partition (u_loop: update, track, gains, mu_q, freq_q,
+  // error_q and the slip of the index), sampled in the middle of every core cycle.
+  localparam int GAIN_LANE = 0;
+  localparam logic [31:0] GAINS_OLD = 32'h0000_0606;
+  localparam logic [31:0] GAINS_NEW = 32'h0000_0706;
+  localparam logic [31:0] GAINS_RESET = 32'h0000_0e04;
+  localparam int LOOP_RING = 64;
+  localparam longint MU_ONE = 64'sd16777216;
+  localparam longint MU_LOW = -64'sd4194304;
+  localparam longint MU_HIGH = 64'sd20971519;
+  localparam longint FREQ_LOW = -64'sd8388608;
+  localparam longint FREQ_HIGH = 64'sd8388607;
+
+  typedef struct {
+    logic   update;
+    logic   track;
+    logic   advance;
+    logic   retard;
+    int     kp;
+    int     ki;
+    longint mu;
+    longint freq;
+    longint error;
+  } loop_sample_t;
+
+  loop_sample_t loop_ring [LOOP_RING];
+  longint loop_updates [$];
+
+  always @(negedge core_clk)
+    if (core_cycle >= 0) begin
+      loop_sample_t sample;
+      sample.update = dut.u_lane0.u_loop.update;
+      sample.track = dut.u_lane0.u_loop.track;
+      sample.advance = dut.u_lane0.u_loop.advance;
+      sample.retard = dut.u_lane0.u_loop.retard;
+      sample.kp = int'(dut.u_lane0.u_loop.kp);
+      sample.ki = int'(dut.u_lane0.u_loop.ki);
+      sample.mu = longint'($signed(dut.u_lane0.u_loop.mu_q));
+      sample.freq = longint'($signed(dut.u_lane0.u_loop.freq_q));
+      sample.error = longint'($signed(dut.u_lane0.u_loop.error_q));
+      loop_ring[int'(core_cycle % LOOP_RING)] = sample;
+      if (sample.update === 1'b1 && sample.track === 1'b1) begin
+        loop_updates.push_back(core_cycle);
+        if (loop_updates.size() > 4)
+          void'(loop_updates.pop_front());
+      end
+    end
+
+  function automatic loop_sample_t loop_at(input longint cycle);
+    return loop_ring[int'(cycle % LOOP_RING)];
+  endfunction
+
+  function automatic longint loop_term(input longint error, input int shift);
+    return (error * 256) >>> shift;
+  endfunction
+
+  // the edge after the target of a placed LOOP write on which the loop takes the new gains
+  int gain_latency = -1;
+
+  task automatic measure_gain_latency();
+    longint target;
+    target = core_cycle + 30;
+    write_on_edge(lane_address(GAIN_LANE, LANE_LOOP), GAINS_OLD, target);
+    for (longint cycle = target - 4; cycle < target + 12 && gain_latency < 0; cycle++)
+      if (loop_at(cycle).ki == int'(GAINS_OLD[12:8]) && loop_at(cycle - 1).ki != int'(GAINS_OLD[12:8]))
+        gain_latency = int'(cycle - target);
+    $display("a LOOP write placed on edge n reaches lane %0d's loop on edge n + %0d", GAIN_LANE, gain_latency);
+    if (gain_latency < 0)
+      report_error("the loop did not take a placed LOOP write");
+  endtask
+
+  // the first update index at or after the given cycle, from the spacing of the last two
+  function automatic longint next_update(input longint after);
+    longint spacing;
+    longint index;
+    spacing = loop_updates[$] - loop_updates[$-1];
+    index = loop_updates[$];
+    while (index < after)
+      index += spacing;
+    return index;
+  endfunction
+
+  // The new gains reach the loop on edge u + shift. Both terms of update u take the gains of cycle u - 2.
+  task automatic gains_at_update(input int shift);
+    longint update_index;
+    longint target;
+    longint slip;
+    longint freq_due;
+    longint step;
+    int ki_due;
+    loop_sample_t at_update;
+    loop_sample_t following;
+    loop_sample_t gains;
+    string what;
+
+    what = $sformatf("LOOP KI 6 to 7 on edge u%s%0d", shift < 0 ? " - " : " + ", shift < 0 ? -shift : shift);
+    ki_due = shift <= -2 ? int'(GAINS_NEW[12:8]) : int'(GAINS_OLD[12:8]);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      reg_write(lane_address(GAIN_LANE, LANE_LOOP), GAINS_OLD);
+      wait_core_cycles(10);
+      if (loop_updates.size() < 2)
+        wait (loop_updates.size() >= 2);
+      update_index = next_update(core_cycle + 40 + gain_latency - shift);
+      target = update_index + shift - gain_latency;
+      write_on_edge(lane_address(GAIN_LANE, LANE_LOOP), GAINS_NEW, target);
+      wait_core_edge(update_index + 3);
+      if (loop_updates[$] == update_index || loop_updates[$-1] == update_index
+          || (loop_updates.size() > 2 && loop_updates[$-2] == update_index))
+        break;
+      $display("%s: no update in cycle %0d as the spacing gave, placed again", what, update_index);
+      update_index = -1;
+    end
+    if (update_index < 0) begin
+      report_error($sformatf("%s: no update where the spacing of updates gave it", what));
+      return;
+    end
+
+    at_update = loop_at(update_index);
+    following = loop_at(update_index + 1);
+    gains = loop_at(update_index - 2);
+    if (loop_at(update_index + shift).ki != int'(GAINS_NEW[12:8]) || loop_at(update_index + shift - 1).ki != int'(GAINS_OLD[12:8]))
+      report_error($sformatf("%s: the loop took KI %0d in cycle u + %0d and %0d in cycle u + %0d", what,
+                             loop_at(update_index + shift - 1).ki, shift - 1, loop_at(update_index + shift).ki, shift));
+    if (gains.ki != ki_due || gains.kp != int'(GAINS_OLD[3:0]))
+      report_error($sformatf("%s: the loop holds KP %0d KI %0d two cycles before u, expected KP 6 KI %0d", what,
+                             gains.kp, gains.ki, ki_due));
+
+    // freq of u from the previous freq, and mu's step from the new freq, both with the gains of cycle u - 2
+    freq_due = at_update.freq + loop_term(gains.error, ki_due);
+    freq_due = freq_due > FREQ_HIGH ? FREQ_HIGH : (freq_due < FREQ_LOW ? FREQ_LOW : freq_due);
+    slip = at_update.advance ? -MU_ONE : (at_update.retard ? MU_ONE : 0);
+    step = following.mu - at_update.mu - slip;
+    $display("%s: update in cycle %0d, error %0d, freq %0d to %0d, mu %0d to %0d", what, update_index,
+             gains.error, at_update.freq, following.freq, at_update.mu, following.mu);
+    if (following.mu <= MU_LOW || following.mu >= MU_HIGH)
+      report_error($sformatf("%s: mu %0d at its clamp, so its step cannot be judged", what, following.mu));
+    if (following.freq != freq_due)
+      report_error($sformatf("%s: freq %0d after update %0d, expected %0d with KI %0d", what, following.freq,
+                             update_index, freq_due, ki_due));
+    if (step != following.freq + loop_term(gains.error, int'(GAINS_OLD[3:0])))
+      report_error($sformatf("%s: mu steps by %0d at update %0d, expected the new freq %0d plus %0d", what, step,
+                             update_index, following.freq, loop_term(gains.error, int'(GAINS_OLD[3:0]))));
+  endtask
+
+  task automatic case_loop_gains_update();
+    case_begin("loop_gains_update");
+    wait_lane_track(GAIN_LANE);
+    measure_gain_latency();
+    if (gain_latency >= 0)
+      for (int shift = -3; shift <= 0; shift++)
+        gains_at_update(shift);
+
+    // gains of 6 leave freq far from the lane's rate, so the lane starts again from a reset
+    reg_write(lane_address(GAIN_LANE, LANE_LOOP), GAINS_RESET);
+    lane_edge(GAIN_LANE);
+    #1ns;
+    lane_rst_n[GAIN_LANE] = 1'b0;
+    repeat (LANE_RESET_MIN)
+      lane_edge(GAIN_LANE);
+    #1ns;
+    lane_rst_n[GAIN_LANE] = 1'b1;
+    wait_tracking("after the LOOP writes at updates");
+    clear_status(16'h0fff);
+    case_end();
+  endtask
+
+  // Lane 1's reset against the skew monitor while every lane tracks. SKEW_LIMIT lies SKEW_MARGIN above the
+  // peak of the last SKEW_MAX_CYCLES cycles, and a lane whose fraction entered the monitor cleared would take
+  // SKEW_MAX above it. The reset is asserted at the given phase after a core edge for the lane's minimum.
+  localparam int SKEW_LANE = 1;
+  localparam logic [31:0] SKEW_MARGIN = 32'h600;
+  localparam int SKEW_MAX_CYCLES = 600;
+  localparam int SKEW_CHECK_CYCLES = 30;
+
+  logic skew_watching = 1'b0;
+  int   skew_irq_edges = 0;
+
+  always @(posedge hclk)
+    if (skew_watching && irq !== 1'b0)
+      skew_irq_edges++;
+
+  logic [15:0] half_fraction;
+
+  task automatic skew_lane_reset(input int phase_ps, input logic half_cleared);
+    logic [31:0] peak;
+    logic [31:0] limit;
+    logic [31:0] data;
+    logic [31:0] status;
+    longint widest;
+    string what;
+
+    what = $sformatf("lane %0d reset %0d ps after a core edge%s", SKEW_LANE, phase_ps,
+                     half_cleared ? ", its boundary register half cleared" : "");
+    reg_write(ADDR_SKEW_MAX, 32'h0);
+    wait_core_cycles(SKEW_MAX_CYCLES);
+    reg_read(ADDR_SKEW_MAX, peak);
+    limit = peak + SKEW_MARGIN;
+    reg_write(ADDR_SKEW_LIMIT, limit);
+    wait_core_cycles(10);
+    clear_status(16'h8000);
+
+    // the widest difference against a fraction of 0, which the case must be able to tell from the peak
+    widest = 0;
+    for (int k = 0; k < 4; k++) begin
+      longint fraction;
+      case (k)
+        0: fraction = longint'($signed(dut.u_boundary0.delay_frac));
+        1: fraction = longint'($signed(dut.u_boundary1.delay_frac));
+        2: fraction = longint'($signed(dut.u_boundary2.delay_frac));
+        default: fraction = longint'($signed(dut.u_boundary3.delay_frac));
+      endcase
+      if (k != SKEW_LANE && (fraction > widest || -fraction > widest))
+        widest = fraction < 0 ? -fraction : fraction;
+    end
+    $display("%s: SKEW_MAX %h, SKEW_LIMIT %h, widest other fraction %h", what, peak, limit, widest);
+    if (widest <= longint'(limit))
+      report_error($sformatf("%s: no other lane's fraction lies above SKEW_LIMIT, so a cleared fraction would not show",
+                             what));
+
+    reg_write(ADDR_IRQ_MASK, 32'h1 << STATUS_SKEW);
+    reg_write(ADDR_CTRL, CTRL_IRQ_EN);
+    skew_irq_edges = 0;
+    skew_watching = 1'b1;
+
+    // The boundary register is given a half-cleared fraction, with TRACK, on the first core edge after the
+    // assertion, as a register whose inputs clear apart can take it, and then takes the partition's values.
+    @(posedge core_clk);
+    #(phase_ps * 1ps);
+    lane_rst_n[SKEW_LANE] = 1'b0;
+    if (half_cleared) begin
+      half_fraction = dut.u_boundary1.delay_frac & 16'h00ff;
+      @(posedge core_clk);
+      #1ps;
+      force dut.u_boundary1.delay_frac = half_fraction;
+      force dut.u_boundary1.delay_state = 2'(STATE_TRACK);
+      #1ps;
+      release dut.u_boundary1.delay_frac;
+      release dut.u_boundary1.delay_state;
+    end
+    repeat (LANE_RESET_MIN)
+      lane_edge(SKEW_LANE);
+    #1ns;
+    lane_rst_n[SKEW_LANE] = 1'b1;
+    wait_core_cycles(SKEW_CHECK_CYCLES);
+
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_SKEW_MAX, data);
+    skew_watching = 1'b0;
+    $display("%s: SKEW_MAX %h, STATUS %h, irq high on %0d hclk edges", what, data, status, skew_irq_edges);
+    if (status[STATUS_TRACKING + SKEW_LANE])
+      report_error($sformatf("%s: lane %0d tracks again before the check", what, SKEW_LANE));
+    if (data[17:0] > limit[17:0])
+      report_error($sformatf("%s: SKEW_MAX %h above the tracking lanes' peak %h and SKEW_LIMIT %h", what, data,
+                             peak, limit));
+    if (status[STATUS_SKEW])
+      report_error($sformatf("%s: STATUS.SKEW set", what));
+    if (skew_irq_edges != 0)
+      report_error($sformatf("%s: irq high with SKEW enabled", what));
+
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_SKEW_LIMIT, 32'h0003_ffff);
+    reg_write(ADDR_IRQ_MASK, 32'h0000_ffff);
+    wait_tracking($sformatf("after the %s", what));
+    clear_status(16'hffff);
+  endtask
+
+  localparam int SKEW_PHASES = 4;
+
+  task automatic case_skew_lane_reset();
+    case_begin("skew_lane_reset");
+    for (int phase = 0; phase < SKEW_PHASES; phase++)
+      skew_lane_reset(core_period_ps * (2 * phase + 1) / (2 * SKEW_PHASES), 1'b0);
+    case_end();
+  endtask
+
+  task automatic case_skew_half_cleared();
+    case_begin("skew_half_cleared");
+    skew_lane_reset(core_period_ps / 2, 1'b1);
+    case_end();
+  endtask
+
+  // hresetn inside a write to IRQ_MASK, SETUP_PS before a core edge of the write. A zero-delay run clears
+  // every register of one reset at once, so clears that land apart are emulated: each register of the group
+  // that the reset changed is forced back to its value from before the reset until just after the write's
+  // edge, except bit 3 of the held address, which clears first and so turns word 0x009 into CTRL.
+  localparam int SETUP_PS = 100;
+  localparam logic [31:0] MASK_KEPT = 32'h0000_5a3c;
+  localparam logic [31:0] MASK_WRITTEN = 32'h0000_ffff;
+  localparam logic [9:0] ADDRESS_FIRST_CLEAR = 10'h008;
+  localparam int CUT_CORE_HALF = 0;
+  localparam int CUT_HELD_REQUEST = 1;
+
+  logic [9:0]  kept_address;
+  logic        kept_write;
+  logic [31:0] kept_wdata;
+  logic [4:0]  kept_step;
+  logic        kept_toggle;
+  int          forced_count;
+
+  task automatic sample_group(input int group);
+    if (group == CUT_CORE_HALF) begin
+      kept_address = dut.u_register_access.access_address;
+      kept_write = dut.u_register_access.write_q;
+      kept_wdata = dut.u_register_access.access_wdata;
+      kept_step = dut.u_register_access.step_q;
+    end else begin
+      kept_address = dut.u_ahb_slave.request_address;
+      kept_write = dut.u_ahb_slave.request_write;
+      kept_wdata = dut.u_ahb_slave.request_wdata;
+      kept_toggle = dut.u_ahb_slave.request_toggle;
+    end
+  endtask
+
+  // force back what the reset changed, the address without the bit that clears first
+  task automatic force_group(input int group);
+    forced_count = 0;
+    if (group == CUT_CORE_HALF) begin
+      if (dut.u_register_access.access_address !== kept_address) begin
+        kept_address = kept_address & ~ADDRESS_FIRST_CLEAR;
+        force dut.u_register_access.access_address = kept_address;
+        forced_count++;
+      end
+      if (dut.u_register_access.write_q !== kept_write) begin
+        force dut.u_register_access.write_q = kept_write;
+        forced_count++;
+      end
+      if (dut.u_register_access.access_wdata !== kept_wdata) begin
+        force dut.u_register_access.access_wdata = kept_wdata;
+        forced_count++;
+      end
+      if (dut.u_register_access.step_q !== kept_step) begin
+        force dut.u_register_access.step_q = kept_step;
+        forced_count++;
+      end
+    end else begin
+      if (dut.u_ahb_slave.request_address !== kept_address) begin
+        kept_address = kept_address & ~ADDRESS_FIRST_CLEAR;
+        force dut.u_ahb_slave.request_address = kept_address;
+        forced_count++;
+      end
+      if (dut.u_ahb_slave.request_write !== kept_write) begin
+        force dut.u_ahb_slave.request_write = kept_write;
+        forced_count++;
+      end
+      if (dut.u_ahb_slave.request_wdata !== kept_wdata) begin
+        force dut.u_ahb_slave.request_wdata = kept_wdata;
+        forced_count++;
+      end
+      if (dut.u_ahb_slave.request_toggle !== kept_toggle) begin
+        force dut.u_ahb_slave.request_toggle = kept_toggle;
+        forced_count++;
+      end
+    end
+  endtask
+
+  task automatic release_group(input int group);
+    if (group == CUT_CORE_HALF) begin
+      release dut.u_register_access.access_address;
+      release dut.u_register_access.write_q;
+      release dut.u_register_access.access_wdata;
+      release dut.u_register_access.step_q;
+    end else begin
+      release dut.u_ahb_slave.request_address;
+      release dut.u_ahb_slave.request_write;
+      release dut.u_ahb_slave.request_wdata;
+      release dut.u_ahb_slave.request_toggle;
+    end
+  endtask
+
+  // hresetn SETUP_PS before edge target + offset of a write placed on edge target, held for its minimum
+  task automatic hresetn_before_edge(input longint edge_index, input longint release_ps, input int group);
+    wait_until_ps(core_edge_ps(edge_index) - SETUP_PS);
+    sample_group(group);
+    hresetn = 1'b0;
+    #1ps;
+    force_group(group);
+    fork
+      begin
+        wait_until_ps(release_ps);
+        release_group(group);
+      end
+      begin
+        repeat (AHB_RESET_MIN)
+          @(posedge hclk);
+        #1ns;
+        hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  localparam int WATCHED_COUNT = 9;
+
+  function automatic logic [11:0] watched_address(input int n);
+    case (n)
+      0: return ADDR_CTRL;
+      1: return ADDR_EPOCH_LEN;
+      2: return ADDR_EPOCH_LOAD;
+      3: return ADDR_SKEW_LIMIT;
+      4: return ADDR_IRQ_MASK;
+      default: return lane_address(n - 5, LANE_LOOP);
+    endcase
+  endfunction
+
+  task automatic write_cut_by_hresetn(input int group);
+    logic [31:0] earlier [WATCHED_COUNT];
+    logic [31:0] data;
+    logic [31:0] unused;
+    longint target;
+    longint address_ps;
+    longint cut_edge;
+    ahb_result_t result;
+    string what;
+
+    what = $sformatf("IRQ_MASK write of %h with hresetn %0d ps before its %s edge", MASK_WRITTEN, SETUP_PS,
+                     group == CUT_CORE_HALF ? "fourth" : "third");
+    reg_write(ADDR_IRQ_MASK, MASK_KEPT);
+    for (int n = 0; n < WATCHED_COUNT; n++)
+      reg_read(watched_address(n), earlier[n]);
+
+    target = core_cycle + 30;
+    cut_edge = group == CUT_CORE_HALF ? target : target - 1;
+    address_ps = write_address_ps(target);
+    @(posedge hclk);
+    #1ns;
+    hclk_hold_ps = address_ps;
+    fork
+      hresetn_before_edge(cut_edge, core_edge_ps(target) + SETUP_PS, group);
+      u_ahb.access(1'b1, ADDR_IRQ_MASK, 3'd2, MASK_WRITTEN, unused, result, 1'b1);
+    join
+    wait_hclk_cycles(8);
+    $display("%s: write on core edge %0d ended %s, %0d registers forced back", what, target, result.name(),
+             forced_count);
+    if (result != ABORTED)
+      report_error($sformatf("%s: ended %s, expected no response", what, result.name()));
+
+    // whole or not at all, and performed because it left the slave before the reset
+    for (int n = 0; n < WATCHED_COUNT; n++) begin
+      reg_read(watched_address(n), data);
+      if (watched_address(n) == ADDR_IRQ_MASK) begin
+        if (data !== MASK_WRITTEN && data !== earlier[n])
+          report_error($sformatf("%s: IRQ_MASK %h, neither the write's %h nor the old %h", what, data, MASK_WRITTEN,
+                                 earlier[n]));
+        else if (data !== MASK_WRITTEN)
+          report_error($sformatf("%s: discarded, though it left the slave before the reset", what));
+      end else if (data !== earlier[n])
+        report_error($sformatf("%s: 0x%03h reads %h, %h before the write", what, watched_address(n), data, earlier[n]));
+    end
+    reg_read(ADDR_CTRL, data);
+    if ((data & CTRL_LOCK) != 32'h0) begin
+      report_error($sformatf("%s: LOCK set", what));
+      clear_lock(what);
+    end
+  endtask
+
+  task automatic case_hresetn_write_edge();
+    case_begin("hresetn_write_edge");
+    write_cut_by_hresetn(CUT_CORE_HALF);
+    case_end();
+  endtask
+
+  task automatic case_hresetn_take_edge();
+    case_begin("hresetn_take_edge");
+    write_cut_by_hresetn(CUT_HELD_REQUEST);
+    case_end();
+  endtask
+
+  // core_rst_n inside a read, 3 ns into the given hclk cycle of it (0 is the address phase), after an odd
+  // number of transfers, so that both acknowledge registers of the slave hold 1. Clears that land apart are
+  // emulated: where the reset changes the slave's acknowledge register or its synchronizer, the acknowledge
+  // register is held at its old value across the next hclk edge while the synchronizer shows its cleared
+  // value. The read ends with ERROR unless its acknowledge left the core half, on the eighth core edge after
+  // the request toggle, and an hclk edge took it before the reset.
+  localparam logic [31:0] READ_KEPT = 32'h0000_00ab;
+  localparam logic [31:0] LANE_READ_KEPT = 32'h0000_0b05;
+  localparam int READ_ACKNOWLEDGE_EDGES = 8;
+  localparam int READ_REGISTER_LANE = 2;
+  localparam int CUT_AT_ACKNOWLEDGE = -1;
+
+  logic kept_seen;
+  logic kept_rdata_valid;
+  logic [31:0] kept_rdata;
+
+  function automatic longint first_core_edge_after(input longint time_ps);
+    return core_edge_ps((time_ps - CORE_FIRST_PS) / core_period_ps + 1);
+  endfunction
+
+  task automatic odd_transfers();
+    logic [31:0] unused;
+    if (dut.u_ahb_slave.acknowledge_seen_q !== 1'b1)
+      reg_read(ADDR_ID, unused);
+    if (dut.u_ahb_slave.acknowledge_seen_q !== 1'b1 || dut.u_ahb_slave.u_acknowledge_sync.stage1_q !== 1'b1
+        || dut.u_ahb_slave.u_acknowledge_sync.stage2_q !== 1'b1)
+      report_error("the slave's acknowledge registers do not hold 1 before the read");
+  endtask
+
+  task automatic core_reset_emulated(input logic lane_data);
+    logic seen;
+    logic stage1;
+    logic stage2;
+
+    seen = dut.u_ahb_slave.acknowledge_seen_q;
+    stage1 = dut.u_ahb_slave.u_acknowledge_sync.stage1_q;
+    stage2 = dut.u_ahb_slave.u_acknowledge_sync.stage2_q;
+    kept_seen = seen;
+    kept_rdata = dut.u_boundary2.reg_rdata;
+    core_rst_n = 1'b0;
+    #1ps;
+    forced_count = 0;
+    if (lane_data && dut.u_boundary2.reg_rdata !== kept_rdata) begin
+      force dut.u_boundary2.reg_rdata = kept_rdata;
+      forced_count++;
+    end
+    if (dut.u_ahb_slave.acknowledge_seen_q !== seen || dut.u_ahb_slave.u_acknowledge_sync.stage1_q !== stage1
+        || dut.u_ahb_slave.u_acknowledge_sync.stage2_q !== stage2) begin
+      force dut.u_ahb_slave.acknowledge_seen_q = kept_seen;
+      forced_count++;
+    end
+    fork
+      if (lane_data) begin
+        @(posedge core_clk);
+        #1ps;
+        release dut.u_boundary2.reg_rdata;
+      end
+      begin
+        @(posedge hclk);
+        #1ps;
+        release dut.u_ahb_slave.acknowledge_seen_q;
+      end
+      begin
+        repeat (CORE_RESET_MIN)
+          @(posedge core_clk);
+        #1ns;
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // cycle CUT_AT_ACKNOWLEDGE puts the reset SETUP_PS before the acknowledge's core edge, with the lane read
+  // data register beside the partition emulated as well
+  task automatic read_cut_by_core_reset(input logic lane_read, input int cycle);
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] kept;
+    logic [31:0] rdata;
+    longint toggle_ps;
+    longint acknowledge_ps;
+    longint taken_ps;
+    longint reset_ps;
+    ahb_result_t result;
+    ahb_result_t expected;
+    string what;
+
+    address = lane_read ? lane_address(READ_REGISTER_LANE, LANE_LOOP) : ADDR_EPOCH_LOAD;
+    mask = lane_read ? 32'h1f0f : 32'hfff;
+    kept = lane_read ? LANE_READ_KEPT : READ_KEPT;
+    what = $sformatf("read of 0x%03h with core_rst_n %s", address,
+                     cycle == CUT_AT_ACKNOWLEDGE ? $sformatf("%0d ps before its acknowledge edge", SETUP_PS) :
+                     $sformatf("in cycle %0d", cycle));
+    reg_write(address, kept);
+    odd_transfers();
+
+    @(posedge hclk);
+    #1ns;
+    toggle_ps = hclk_rise_ps + hclk_period_ps;
+    acknowledge_ps = first_core_edge_after(toggle_ps) + (READ_ACKNOWLEDGE_EDGES - 1) * core_period_ps;
+    taken_ps = toggle_ps + ((acknowledge_ps - toggle_ps) / hclk_period_ps + 1) * hclk_period_ps;
+    reset_ps = cycle == CUT_AT_ACKNOWLEDGE ? acknowledge_ps - SETUP_PS : toggle_ps + (cycle - 1) * hclk_period_ps + 3000;
+    expected = reset_ps > acknowledge_ps && reset_ps > taken_ps ? OKAY : ERROR;
+    fork
+      u_ahb.access(1'b0, address, 3'd2, 32'h0, rdata, result, 1'b1);
+      begin
+        wait_until_ps(reset_ps);
+        core_reset_emulated(cycle == CUT_AT_ACKNOWLEDGE && lane_read);
+      end
+    join
+    $display("%s: %s, hrdata %h, %0d registers held", what, result == ERROR ? "error response" :
+             $sformatf("ended %s", result.name()), rdata, forced_count);
+    if (result == OKAY && (rdata & mask) !== (kept & mask))
+      report_error($sformatf("%s: ended OKAY with %h, the register held %h", what, rdata, kept));
+    else if (result != expected)
+      report_error($sformatf("%s: ended %s, expected %s", what, result.name(), expected.name()));
+    wait_hclk_cycles(8);
+  endtask
+
+  localparam int CUT_CYCLE_FIRST = 1;
+  localparam int CUT_CYCLE_LAST = 5;
+
+  task automatic case_core_reset_read();
+    case_begin("core_reset_read");
+    for (int cycle = CUT_CYCLE_FIRST; cycle <= CUT_CYCLE_LAST; cycle++)
+      read_cut_by_core_reset(1'b0, cycle);
+    case_end();
+  endtask
+
+  task automatic case_core_reset_lane_read();
+    case_begin("core_reset_lane_read");
+    for (int cycle = CUT_CYCLE_FIRST; cycle <= CUT_CYCLE_LAST; cycle++)
+      read_cut_by_core_reset(1'b1, cycle);
+    read_cut_by_core_reset(1'b1, CUT_AT_ACKNOWLEDGE);
+    case_end();
+  endtask
+
   initial begin
     logic [11:0] loads [3];
 
@@ -2224,6 +2827,9 @@ module rsmp_meet_tb;
     case_lane_reset_reads();
     case_skew_clear();
     case_irq_mask_skew();
+    case_skew_lane_reset();
+    case_skew_half_cleared();
+    case_loop_gains_update();
     case_marker_closed();
     case_underflow_clear();
     case_irq_mask_underflow();
@@ -2268,6 +2874,12 @@ module rsmp_meet_tb;
     // every reset at every core cycle of a locked write and of the write that sets LOCK
     case_lock_reset_sweep("lock_write_reset_sweep", 1'b0);
     case_lock_reset_sweep("lock_set_reset_sweep", 1'b1);
+
+    // hresetn on the edges of a write, and core_rst_n inside a read, with clears that land apart
+    case_hresetn_write_edge();
+    case_hresetn_take_edge();
+    case_core_reset_read();
+    case_core_reset_lane_read();
 
     run_over = 1'b1;
     $display("CASES %0d in %0d core cycles", cases, core_cycle);
