@@ -12,6 +12,8 @@ import re
 import sys
 
 READ_CYCLES = 7
+# a read's acknowledge leaves the core half in cycle 3 at both grades, so core_rst_n from cycle 4 on ends it OKAY
+CORE_RESET_OKAY_FROM = 4
 MARKER_CYCLES = 8
 WINDOW_CYCLES = 10
 LANE_RESETS = [f"lane{lane}_rst_n" for lane in range(4)]
@@ -33,7 +35,7 @@ def read_outcome(reset, cycle):
     if reset in LANE_RESETS:
         return "OKAY"
     if reset == "core_rst_n":
-        return "ERROR" if cycle < READ_CYCLES - 1 else "OKAY"
+        return "ERROR" if cycle < CORE_RESET_OKAY_FROM else "OKAY"
     return "RESET" if cycle < READ_CYCLES else "OKAY"
 
 

@@ -17,6 +17,8 @@ module rsmp_reset_tb;
 
   // a read has five wait states, so it ends on the seventh edge after its address phase begins
   localparam int READ_CYCLES = 7;
+  // the acknowledge leaves the core half in cycle 3, so the slave takes it before core-ready from cycle 4 on
+  localparam int CORE_RESET_OKAY_FROM = 4;
   localparam int MARKER_CYCLES = 8;
   localparam int WINDOW_CYCLES = 10;
 
@@ -576,7 +578,7 @@ module rsmp_reset_tb;
   function automatic int read_expected(input int kind, input int cycle);
     case (kind)
       KIND_LANE: return OUTCOME_OKAY;
-      KIND_CORE: return cycle < READ_CYCLES - 1 ? OUTCOME_ERROR : OUTCOME_OKAY;
+      KIND_CORE: return cycle < CORE_RESET_OKAY_FROM ? OUTCOME_ERROR : OUTCOME_OKAY;
       default: return cycle < READ_CYCLES ? OUTCOME_ABORTED : OUTCOME_OKAY;
     endcase
   endfunction
