@@ -1825,10 +1825,12 @@ module rsmp_tb;
     if (kind != KIND_LANE && kind != KIND_AHB && (data & mask) !== 32'h0 && (data & mask) !== (value ^ 32'h5))
       report_error($sformatf("%s: register reads %h after the reset", what, data));
 
-    // the request toggle leaves at the third edge, so hresetn 3 ns later clears the core half before it
-    // can take the request, which needs at least three core edges
-    if (kind == KIND_AHB && offset <= 3 && (data & mask) === (value & mask))
-      report_error($sformatf("%s: the write cut by hresetn before the core took it was performed", what));
+    // the write leaves the slave on the hclk edge that ends cycle 1, so hresetn up to then discards it and
+    // hresetn after it leaves it performed
+    if (kind == KIND_AHB && offset <= 1 && (data & mask) === (value & mask))
+      report_error($sformatf("%s: the write cut by hresetn before it left the slave was performed", what));
+    if (kind == KIND_AHB && offset >= 2 && (data & mask) !== (value & mask))
+      report_error($sformatf("%s: the write cut by hresetn after it left the slave was discarded", what));
     reg_write(address, value ^ 32'h0000_000a);
     expect_register(address, mask, value ^ 32'h0000_000a, {what, ", next write"});
   endtask
