@@ -422,7 +422,7 @@ $(RESETS)/seed%.log: FORCE
 check-reset-crossings: $(foreach seed,$(RESET_SEEDS),$(RESETS)/seed$(seed).log)
 	$(PYTHON) scripts/reset_crossings.py $^
 
-# the same cases on a copy of the RTL whose AHB acknowledge survives the core reset
+# the same cases on a copy of the RTL whose core reset clears the read data and the acknowledge toggle
 $(RESETS)/bad/files.f: FORCE
 	$(PYTHON) $(CASES)/reset_crossings/make_bad.py $(RESETS)/bad
 

@@ -1477,9 +1477,10 @@ from the main testbench. In release 4.1's build all 1,300 cases of the four
 seeds passed (run record Release 4.1).
 
 ``make check-reset-crossings-faults`` runs seeds 1 and 2 on a copy of the RTL
-whose AHB acknowledge synchronizer is reset by ``hresetn`` alone. There a read
-cut by the core reset in cycle 0, 4 or 5 ended OKAY instead of ERROR, and the
-check failed as it must. A copy whose lane reset leaves the write pointer
+whose core reset clears the core half's read data and acknowledge toggle.
+There a read cut by the core reset in cycle 4 or 5 ended OKAY with 0 in place
+of the value read before the reset, and the check failed as it must (8
+errors in the run at commit 943e83c's RTL). A copy whose lane reset leaves the write pointer
 alone fails the check too, through FILL in the first access after a lane reset
 (seed 1, 60 errors).
 
