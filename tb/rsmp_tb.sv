@@ -1760,6 +1760,7 @@ module rsmp_tb;
   localparam int KIND_CORE = 1;
   localparam int KIND_LANE = 2;
   localparam int KIND_ALL = 3;
+  localparam int AHB_LAUNCH_EDGE = 2;
 
   task automatic crossing_case(input int kind, input int offset, input int lane);
     logic [11:0] address;
@@ -1825,10 +1826,14 @@ module rsmp_tb;
     if (kind != KIND_LANE && kind != KIND_AHB && (data & mask) !== 32'h0 && (data & mask) !== (value ^ 32'h5))
       report_error($sformatf("%s: register reads %h after the reset", what, data));
 
-    // the request toggle leaves at the third edge, so hresetn 3 ns later clears the core half before it
-    // can take the request, which needs at least three core edges
-    if (kind == KIND_AHB && offset <= 3 && (data & mask) === (value & mask))
-      report_error($sformatf("%s: the write cut by hresetn before the core took it was performed", what));
+    // the fork starts 1 ns after an hclk edge, so the slave takes the address phase on the first edge after
+    // it and the write leaves on the second, and hresetn, 3 ns after the offset-th edge, falls after that
+    // edge from offset 2 on
+    if (kind == KIND_AHB && offset >= AHB_LAUNCH_EDGE && (data & mask) !== (value & mask))
+      report_error($sformatf("%s: the write that left the slave before hresetn was not performed (%h)", what, data));
+    if (kind == KIND_AHB && offset < AHB_LAUNCH_EDGE && (data & mask) !== (previous & mask))
+      report_error($sformatf("%s: the write cut by hresetn before it left the slave changed the register (%h)",
+                             what, data));
     reg_write(address, value ^ 32'h0000_000a);
     expect_register(address, mask, value ^ 32'h0000_000a, {what, ", next write"});
   endtask
