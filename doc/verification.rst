@@ -176,7 +176,10 @@ testbench fails on:
      - Every reset released at its minimum length, then ``hresetn``, the core
        reset, a lane reset and all resets together asserted in every cycle of
        a write. No hang, a write either performed or ended with ERROR, and the
-       next write performed. With ``+then=lock`` the lock run follows in the
+       next write performed. After ``hresetn`` the write must be performed
+       where the reset falls after the ``hclk`` edge that ends the write's
+       first data cycle (cycle 2 on) and must leave the register unchanged
+       where it falls before. With ``+then=lock`` the lock run follows in the
        same simulation (section Configuration lock).
    * - ``xcheck``
      - A 600-cycle run from reset in four states. No control output unknown
