@@ -50,7 +50,10 @@ order for release 5.0 was corrected for five of its own before it was given
 Layout plan) was reviewed before the first layout, apart from its writing,
 against the specification, the constraints, the trial's records and the
 kit's Liberty, with no layout run, and nine cases came back (LP-1 to LP-9). Rows T-1 to LP-9 take their figures from release
-5.0's build (runs/release_5_0.rst).
+5.0's build (runs/release_5_0.rst). Four faults of release 5.0's RTL (RS-1
+to RS-4), the partition outputs that a lane reset clears under the top's
+registers (RS-5) and two hazards left after the change (RS-6, RS-7) take
+their figures from release 5.1's build (runs/release_5_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -969,6 +972,91 @@ kit's Liberty, with no layout run, and nine cases came back (LP-1 to LP-9). Rows
      - ``make check-power-bounds`` measures each grade on its own workload
        case and windows (runs/power_recovery.rst, section Power at
        150 MHz).
+   * - RS-1
+     - A LOOP write that takes effect on the edge that begins the cycle two
+       before an update index gives that index's ``mu`` the step of the old
+       KI and ``freq`` the new one, because the loop took the gains for the
+       two terms in different cycles.
+     - serious
+     - Both terms of an update are registered on one edge from one register
+       of each gain, so an update takes KP and KI as LOOP holds them two
+       cycles before it (specification, Timing loop).
+     - ``meet: loop_gains_update`` fails on release 5.0's RTL and passes.
+   * - RS-2
+     - A lane reset clears the partition's ``delay_frac`` at once, while the
+       skew monitor took the lanes by tracking flags one and two cycles old,
+       so the reset lane entered with its net and a fraction of 0, raised
+       SKEW_MAX and set STATUS.SKEW.
+     - serious
+     - A delay is counted only if its lane tracks in the value's cycle and in
+       the next (specification, Skew monitor).
+     - ``meet: skew_lane_reset`` at four reset phases and ``meet:
+       skew_half_cleared`` fail on release 5.0's RTL and pass.
+   * - RS-3
+     - ``hresetn`` cleared the core half's held access asynchronously, and
+       that access drives the write decode of the register file, which
+       ``hresetn`` does not reset. A reset in the setup window of the write's
+       edge could write another register (IRQ_MASK into CTRL, setting LOCK),
+       store a partly cleared value or go metastable.
+     - serious
+     - The crossing's toggles and held values clear only while both resets
+       are asserted, so ``hresetn`` alone changes nothing that the core half
+       samples, and a write that has left the slave is performed (interface,
+       Register access and resets).
+     - ``meet: hresetn_write_edge`` and ``meet: hresetn_take_edge`` clear
+       the named registers apart and fail on release 5.0's RTL. The lock
+       cases, the reset crossings and the ``crossing`` run follow the new
+       row.
+   * - RS-4
+     - ``core_rst_n`` cleared the slave's acknowledge synchronizer and
+       acknowledge flag asynchronously, while the transfer state is reset
+       by ``hresetn`` only. Clears landing apart faked an acknowledge, so a
+       read ended OKAY with read data that the same reset was clearing.
+     - serious
+     - The acknowledge toggle, the read data and the slave's acknowledge
+       flops are not reset by ``core_rst_n`` alone, and the core reset
+       reaches the transfer state only through core-ready. The lane read
+       load is decided a cycle ahead and the lane read data register beside
+       the partition has no reset. An acknowledge that left the core half
+       before the reset is not withdrawn, so a read cut in cycles 4 and 5
+       ends OKAY with the value read before the reset where it ended with
+       ERROR. Withdrawing it would need the asynchronous clear that is the
+       fault, or one more wait state.
+     - ``meet: core_reset_read`` and ``meet: core_reset_lane_read`` fail on
+       release 5.0's RTL and pass. The reset crossings judge cycles 0 to 3
+       ERROR and 4 to 7 OKAY with the value.
+   * - RS-5
+     - A lane reset clears every read-side output of the partition at once,
+       and the registers beside it can take them half cleared. A
+       half-cleared tag with the epoch flag still set raised COUNT_FLAG, and
+       a half-cleared slip direction counted a grant in the wrong half of
+       SLIPS K.
+     - serious
+     - Each output is judged in the interface (Resets in transfers between
+       clocks). The count check drops a mismatch, and SLIPS K a grant, whose
+       lane reads RESET in the next cycle.
+     - ``meet: lane_reset_epoch_tag`` and ``meet:
+       lane_reset_slip_direction`` force the half-cleared captures and fail
+       on the RTL before the change.
+   * - RS-6
+     - The crossing's clear is the OR of ``core_rst_n`` and ``hresetn``. One
+       reset released while the other is asserted in the same instant can
+       glitch it low, and the two synchronizers could then clear one side's
+       toggles only.
+     - minor
+     - Not changed. Both resets would have to move within a gate delay of
+       each other.
+     - Found by reading, not simulated.
+   * - RS-7
+     - The slave loads the held address on an accepted transfer only while
+       core-ready is seen. An ``hresetn`` assertion in the setup window of
+       the ``hclk`` edge after a write has left, with the master presenting
+       a new address phase, can still change the held address while the core
+       half takes it.
+     - minor
+     - Not changed. AHB-Lite holds the master's HTRANS at IDLE in the bus
+       reset.
+     - Found by reading, not simulated.
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

@@ -2391,6 +2391,8 @@ module rsmp_meet_tb;
         report_error($sformatf("SLIPS %0d %h after %0d advance and %0d retard grants from %h", k, later[k],
                                grants_seen[k][1], grants_seen[k][0], earlier[k]));
     end
+  endtask
+
   // LOOP gains at an update of lane 0. No register shows the update index or the loop's terms, so lane 0's
   // loop is read through hierarchical names in the partition (u_loop: update, track, gains, mu_q, freq_q,
   // error_q and the slip of the index), sampled in the middle of every core cycle.
