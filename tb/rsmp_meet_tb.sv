@@ -2391,6 +2391,7 @@ module rsmp_meet_tb;
         report_error($sformatf("SLIPS %0d %h after %0d advance and %0d retard grants from %h", k, later[k],
                                grants_seen[k][1], grants_seen[k][0], earlier[k]));
     end
+    case_end();
   endtask
 
   // LOOP gains at an update of lane 0. No register shows the update index or the loop's terms, so lane 0's
