@@ -840,8 +840,7 @@ lock_case_drops_irq_en := lock_next_transfer
 lock_case_drops_resync_arm := lock_resync_clear
 lock_case_no_readback := lock_resync_clear
 lock_case_lock_set_late := lock_set_hresetn lock_set_reset_sweep
-lock_case_request_kept := lock_write_core_reset lock_set_hresetn lock_set_core_reset lock_write_reset_sweep \
-  lock_set_reset_sweep
+lock_case_request_kept := lock_write_core_reset lock_set_core_reset lock_write_reset_sweep lock_set_reset_sweep
 
 LOCK_MODEL_FAULTS := model_skew_limit_unlocked model_no_readback model_zero_write_clears model_reset_keeps \
   model_drops_irq_en

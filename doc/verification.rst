@@ -2031,8 +2031,8 @@ requests-meet bench runs them.
      - lock run, CTRL and the three registers after ``hresetn``; ``meet:
        lock_after_reset``, ``meet: lock_write_hresetn``, ``meet:
        lock_set_hresetn``
-     - ``hresetn_clears``, LOCK cleared by the core half's crossing reset:
-       the lock run (CTRL 0x2 where 0x6 is due), ``lock_after_reset``,
+     - ``hresetn_clears``, LOCK cleared by ``hresetn`` as well as by the
+       core reset: the lock run (CTRL 0x2 where 0x6 is due), ``lock_after_reset``,
        ``lock_write_hresetn`` and ``lock_set_hresetn``
    * - LOCK kept by the core reset
      - lock run, CTRL after the core reset; ``meet: lock_after_reset``,
@@ -2044,14 +2044,14 @@ requests-meet bench runs them.
        ``model_reset_keeps``: both lock tests
    * - LOCK set after the edge of its CTRL write
      - ``meet: lock_set_hresetn``, ``hresetn`` right after the fourth edge
-     - ``lock_set_late``, LOCK set one edge late from a flop that the
-       crossing reset clears: ``lock_set_hresetn`` (CTRL 0x3 where 0x7 is
+     - ``lock_set_late``, LOCK set one edge late from a flop that
+       ``hresetn`` clears: ``lock_set_hresetn`` (CTRL 0x3 where 0x7 is
        due)
    * - a write cut by a reset and performed after the release
-     - ``meet: lock_set_hresetn``, ``meet: lock_set_core_reset``, ``meet:
-       lock_write_core_reset``, each reset one edge before the fourth edge
-     - ``request_kept``, the core half's request kept through its reset:
-       all three cases
+     - ``meet: lock_set_core_reset``, ``meet: lock_write_core_reset``, each
+       reset one edge before the fourth edge
+     - ``request_kept``, the core half's access kept through the core
+       reset: both cases
    * - a locked register that still takes a write
      - lock run, read back and the old values acting, and again after
        ``hresetn``; ``meet: lock_next_transfer``; model self-test
@@ -2097,8 +2097,8 @@ The lock tests have these limits:
   1 ns after every core edge of a locked write and of the write that sets
   LOCK. Points at other phases within an ``hclk`` cycle are not placed.
 * No planted fault lets a locked register take a write that ``hresetn``
-  cuts. The crossing reset clears the core half's write at once, so a fault
-  in the lock's own gating does not act only then.
+  cuts. ``hresetn`` does not reach the core half, so a fault in the lock's
+  own gating does not act only then.
 * ``reset_keeps`` leaves LOCK unknown from power-up in the four-state
   simulator, so on that copy the requests-meet bench fails from
   ``skew_clear`` on and stops at its error limit before the lock cases. It

@@ -4,8 +4,7 @@
 The RTL faults are written as the copy's RTL with the file list OUT/files.f:
 skew_limit_unlocked, epoch_len_unlocked, epoch_load_unlocked: a write to the
 register is taken while LOCK is set.
-hresetn_clears: LOCK is cleared by the core half's crossing reset, which
-hresetn asserts too.
+hresetn_clears: LOCK is cleared by hresetn as well as by the core reset.
 reset_keeps: the core reset leaves LOCK as it is.
 power_on_clears: LOCK is cleared only while core_rst_n and hresetn are both
 asserted, as at power-on, so the core reset alone leaves it.
@@ -22,7 +21,7 @@ a gate on the lane requests in the top.
 lane_clears_locked: LOCK also refuses the OVERFLOWS and UNDERFLOWS clears of
 lane 3.
 lock_set_late: LOCK is set one edge after its CTRL write, from a flop that
-the core half's crossing reset clears, so hresetn right after the write's
+hresetn clears as well as the core reset, so hresetn right after the write's
 edge loses it.
 request_kept: the core half keeps the request it holds through its reset
 and performs it after the release.
@@ -60,14 +59,14 @@ LOCK_OUT = {
     ],
 }
 
-# the core half's crossing reset brought into the register file
+# a reset that hresetn asserts as well as the core reset, brought into the register file
 LOCK_RESET_PORT = (
     "  input  logic        reset_n,\n",
     "  input  logic        reset_n,\n  input  logic        lock_reset_n,\n",
 )
 LOCK_RESET_TOP = (
     "    .reset_n         (core_reset_n),\n    .access_write    (access_write),\n",
-    "    .reset_n         (core_reset_n),\n    .lock_reset_n    (core_crossing_reset_n),\n"
+    "    .reset_n         (core_reset_n),\n    .lock_reset_n    (core_reset_n & hresetn),\n"
     "    .access_write    (access_write),\n",
 )
 
@@ -194,11 +193,14 @@ RTL_FAULTS = {
         ],
         TOP: [LOCK_RESET_TOP],
     },
-    "request_kept": {REGISTER_ACCESS: [(
-        "      request_seen_q <= 1'b0;\n      access_address <= '0;\n      write_q <= 1'b0;\n"
-        "      access_wdata <= '0;\n      step_q <= '0;\n",
-        "      request_seen_q <= 1'b0;\n",
-    )]},
+    "request_kept": {REGISTER_ACCESS: [
+        (
+            "      request_seen_q <= 1'b0;\n      access_address <= '0;\n      write_q <= 1'b0;\n"
+            "      access_wdata <= '0;\n",
+            "      request_seen_q <= 1'b0;\n",
+        ),
+        ("      step_q <= '0;\n", ""),
+    ]},
 }
 
 MODEL_FAULTS = {
