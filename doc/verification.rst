@@ -1687,9 +1687,47 @@ the same way, and mapped again after every resync.
        value from before the reset after ``hresetn`` and 0x0000FFFF after
        ``core_rst_n``. After the lane reset the access ends OKAY, the read
        returns the value from before and the write is performed.
+   * - ``loop_gains_update``
+     - Lane 0 in TRACK with KP and KI 6. LOOP is written to KI 7 so that it
+       takes effect three, two and one cycles before an update index and in
+       it. At each update ``mu``'s step must equal the new ``freq`` plus the
+       proportional term, read through the loop's internal names.
+   * - ``skew_lane_reset``
+     - Four lanes tracking, SKEW_LIMIT above the tracking lanes' peak and
+       below a cleared fraction's. Lane 1's reset at four phases against
+       ``core_clk`` must leave SKEW_MAX at the peak, SKEW clear and ``irq``
+       low.
+   * - ``skew_half_cleared``
+     - As ``skew_lane_reset``, with the register beside lane 1 forced to a
+       partly cleared fraction and TRACK for one edge of the reset.
+   * - ``hresetn_write_edge``
+     - A write of 0xFFFF to IRQ_MASK with ``hresetn`` just before its fourth
+       edge, the core half's held access forced back in groups where the
+       reset changes it. The write must be performed whole, with LOCK and
+       every other register unchanged.
+   * - ``hresetn_take_edge``
+     - As ``hresetn_write_edge``, with ``hresetn`` just before the third edge
+       and the slave's held request and toggle forced back.
+   * - ``core_reset_read``
+     - After an odd number of transfers, a read of a top register holding
+       0xab cut by ``core_rst_n`` in cycles 1 to 5, the slave's acknowledge
+       flag held across an ``hclk`` edge where the reset clears the
+       synchronizer. The read must end with ERROR or OKAY with 0xab.
+   * - ``core_reset_lane_read``
+     - As ``core_reset_read`` for lane 2's LOOP, also 100 ps before the
+       acknowledge edge with the lane read data register forced back.
+   * - ``lane_reset_epoch_tag``
+     - Lane 2's reset in the cycle of its epoch sample, the register beside
+       the partition forced to the epoch flag, TRACK and a half-cleared tag
+       for one cycle. COUNT_FLAG 2 and COUNT_TIME 2 must stay clear.
+   * - ``lane_reset_slip_direction``
+     - Lane 1's reset under a pending advance request, the register beside
+       the partition forced to the request, TRACK and a cleared direction,
+       so that the arbiter grants it. SLIPS 1 must not change, and every
+       other lane's SLIPS must count the grants seen outside its resets.
 
-The lock cases are listed in section Configuration lock. In release 4.1's
-build all 34 cases pass (run record Release 4.1).
+The lock cases are listed in section Configuration lock. The 43 cases run in
+about 211,000 core cycles within the bench's watchdog of 300,000.
 
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
