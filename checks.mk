@@ -532,8 +532,9 @@ check-requests-meet: $(MEET)/rtl.log
 # over an update in the same cycle, a wait of 6 on entry to ACQUIRE, an
 # interrupt level three core cycles slower, an underflow that also sets
 # COUNT_FLAG, an interrupt level that takes the OVERFLOW flags unmasked or
-# with the IRQ_MASK of the cycle before, and irq one hclk register later
-MEET_FAULTS := clears short_wait slow_irq underflow_count overflow_unmasked overflow_old_mask hclk_irq
+# with the IRQ_MASK of the cycle before, irq one hclk register later, and a
+# register file that never sees lane 3 in RESET
+MEET_FAULTS := clears short_wait slow_irq underflow_count overflow_unmasked overflow_old_mask hclk_irq lane3_slips
 
 $(MEET)/bad_%/files.f: FORCE
 	$(PYTHON) $(CASES)/requests_meet/make_bad.py $(MEET)/bad_$* --fault $*

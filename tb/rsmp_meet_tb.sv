@@ -2322,16 +2322,80 @@ module rsmp_meet_tb;
         if (dut.grant[k] === 1'b1 && dut.delay_state[k] !== 2'(STATE_RESET))
           grants_seen[k][dut.grant_advance === 1'b1]++;
 
-  // Lane 1 is offered one sample twice and is reset as its advance request reaches the boundary, which takes
+  // The hierarchy names each lane's boundary and source apart, so the slip-direction case reaches them
+  // through these.
+  task automatic boundary_slip_request(input int lane, output logic req, output logic dir);
+    case (lane)
+      1: {req, dir} = {dut.u_boundary1.partition_slip_req, dut.u_boundary1.partition_slip_dir};
+      3: {req, dir} = {dut.u_boundary3.partition_slip_req, dut.u_boundary3.partition_slip_dir};
+      default: report_error($sformatf("no slip-direction case for lane %0d", lane));
+    endcase
+  endtask
+
+  task automatic boundary_states(input int lane, output logic [1:0] partition_state, output logic [1:0] state);
+    case (lane)
+      1: {partition_state, state} = {dut.u_boundary1.partition_delay_state, dut.u_boundary1.delay_state};
+      3: {partition_state, state} = {dut.u_boundary3.partition_delay_state, dut.u_boundary3.delay_state};
+      default: {partition_state, state} = 'x;
+    endcase
+  endtask
+
+  task automatic force_half_cleared_slip(input int lane);
+    case (lane)
+      1: begin
+        force dut.u_boundary1.slip_req = 1'b1;
+        force dut.u_boundary1.slip_dir = 1'b0;
+        force dut.u_boundary1.delay_state = 2'(STATE_TRACK);
+      end
+      3: begin
+        force dut.u_boundary3.slip_req = 1'b1;
+        force dut.u_boundary3.slip_dir = 1'b0;
+        force dut.u_boundary3.delay_state = 2'(STATE_TRACK);
+      end
+    endcase
+  endtask
+
+  task automatic release_half_cleared_slip(input int lane);
+    case (lane)
+      1: begin
+        release dut.u_boundary1.slip_req;
+        release dut.u_boundary1.slip_dir;
+        release dut.u_boundary1.delay_state;
+      end
+      3: begin
+        release dut.u_boundary3.slip_req;
+        release dut.u_boundary3.slip_dir;
+        release dut.u_boundary3.delay_state;
+      end
+    endcase
+  endtask
+
+  task automatic repeat_sample(input int lane);
+    case (lane)
+      1: g_lane[1].u_source.index = g_lane[1].u_source.index - 1;
+      3: g_lane[3].u_source.index = g_lane[3].u_source.index - 1;
+    endcase
+  endtask
+
+  // The lane is offered one sample twice and is reset as its advance request reaches the boundary, which takes
   // the request and TRACK with the direction cleared. The arbiter grants a retard slip in a cycle in which
-  // lane 1 reads RESET, so SLIPS 1 must keep both halves. The other lanes count their own grants.
-  task automatic case_lane_reset_slip_direction();
+  // the lane reads RESET, so its SLIPS must keep both halves. The other lanes count their own grants. The
+  // register file takes each lane's reset on its own input, so lane 1 runs after the epoch tag case and
+  // lane 3 at the end of the list, after a restart, because the core resets before it leave the lanes
+  // out of TRACK.
+  task automatic case_lane_reset_slip_direction(input string name, input int lane, input logic restart);
     logic [31:0] earlier [4];
     logic [31:0] later [4];
     logic [1:0] partition_state;
+    logic [1:0] state;
+    logic [1:0] unused_state;
+    logic request;
+    logic direction;
     longint start;
 
-    case_begin("lane_reset_slip_direction");
+    case_begin(name);
+    if (restart)
+      restart_aligned();
     clear_status(16'h000f);
     for (int k = 0; k < 4; k++) begin
       reg_read(ADDR_SLIPS + 12'(4 * k), earlier[k]);
@@ -2341,53 +2405,50 @@ module rsmp_meet_tb;
 
     // one sample offered twice delays the stream by a sample, so the loop asks for an advance
     repeat (DROP_START)
-      lane_edge(SLIP_LANE);
+      lane_edge(lane);
     #1ns;
-    g_lane[1].u_source.index = g_lane[1].u_source.index - 1;
+    repeat_sample(lane);
 
     // the cycle before the boundary takes the request
     start = core_cycle;
-    do
+    do begin
       @(negedge core_clk);
-    while (dut.u_boundary1.partition_slip_req !== 1'b1 && core_cycle < start + SLIP_WATCH_CYCLES);
-    $display("lane %0d slip request in cycle %0d, %0d after the repeated sample, direction %b", SLIP_LANE,
-             core_cycle, core_cycle - start, dut.u_boundary1.partition_slip_dir);
-    if (dut.u_boundary1.partition_slip_req !== 1'b1 || dut.u_boundary1.partition_slip_dir !== 1'b1)
-      report_error($sformatf("no advance request from lane %0d in %0d cycles", SLIP_LANE, SLIP_WATCH_CYCLES));
+      boundary_slip_request(lane, request, direction);
+    end while (request !== 1'b1 && core_cycle < start + SLIP_WATCH_CYCLES);
+    $display("lane %0d slip request in cycle %0d, %0d after the repeated sample, direction %b", lane, core_cycle,
+             core_cycle - start, direction);
+    if (request !== 1'b1 || direction !== 1'b1)
+      report_error($sformatf("no advance request from lane %0d in %0d cycles", lane, SLIP_WATCH_CYCLES));
 
-    lane_rst_n[SLIP_LANE] = 1'b0;
+    lane_rst_n[lane] = 1'b0;
     @(posedge core_clk);
     #1ps;
-    force dut.u_boundary1.slip_req = 1'b1;
-    force dut.u_boundary1.slip_dir = 1'b0;
-    force dut.u_boundary1.delay_state = 2'(STATE_TRACK);
+    force_half_cleared_slip(lane);
     @(negedge core_clk);
-    partition_state = dut.u_boundary1.partition_delay_state;
-    release dut.u_boundary1.slip_req;
-    release dut.u_boundary1.slip_dir;
-    release dut.u_boundary1.delay_state;
+    boundary_states(lane, partition_state, unused_state);
+    release_half_cleared_slip(lane);
     @(negedge core_clk);
-    check_half_cleared(SLIP_LANE, partition_state, dut.u_boundary1.delay_state, "slip direction");
-    if (dut.grant !== (4'h1 << SLIP_LANE) || dut.grant_advance !== 1'b0)
+    boundary_states(lane, unused_state, state);
+    check_half_cleared(lane, partition_state, state, "slip direction");
+    if (dut.grant !== (4'h1 << lane) || dut.grant_advance !== 1'b0)
       report_error($sformatf("grant %b advance %b after the half-cleared request, expected a retard grant to lane %0d",
-                             dut.grant, dut.grant_advance, SLIP_LANE));
+                             dut.grant, dut.grant_advance, lane));
 
     wait_core_cycles(10);
-    reg_read(ADDR_SLIPS + 12'(4 * SLIP_LANE), later[SLIP_LANE]);
-    if (later[SLIP_LANE] !== earlier[SLIP_LANE])
-      report_error($sformatf("SLIPS %0d %h in the reset, %h before it", SLIP_LANE, later[SLIP_LANE],
-                             earlier[SLIP_LANE]));
-    release_lane_reset(SLIP_LANE);
+    reg_read(ADDR_SLIPS + 12'(4 * lane), later[lane]);
+    if (later[lane] !== earlier[lane])
+      report_error($sformatf("SLIPS %0d %h in the reset, %h before it", lane, later[lane], earlier[lane]));
+    release_lane_reset(lane);
     wait_tracking("after the half-cleared slip request");
     grants_watching = 1'b0;
     for (int k = 0; k < 4; k++) begin
       reg_read(ADDR_SLIPS + 12'(4 * k), later[k]);
       $display("lane %0d: SLIPS %h to %h, %0d advance and %0d retard grants outside a reset", k, earlier[k], later[k],
                grants_seen[k][1], grants_seen[k][0]);
-      if (k == SLIP_LANE && later[k] !== earlier[k])
+      if (k == lane && later[k] !== earlier[k])
         report_error($sformatf("SLIPS %0d %h after the reset, %h before it", k, later[k], earlier[k]));
-      if (k != SLIP_LANE && (later[k][15:0] != earlier[k][15:0] + 16'(grants_seen[k][1]) ||
-                             later[k][31:16] != earlier[k][31:16] + 16'(grants_seen[k][0])))
+      if (k != lane && (later[k][15:0] != earlier[k][15:0] + 16'(grants_seen[k][1]) ||
+                        later[k][31:16] != earlier[k][31:16] + 16'(grants_seen[k][0])))
         report_error($sformatf("SLIPS %0d %h after %0d advance and %0d retard grants from %h", k, later[k],
                                grants_seen[k][1], grants_seen[k][0], earlier[k]));
     end
@@ -3084,12 +3145,13 @@ module rsmp_meet_tb;
 
     // partition outputs taken half cleared under a lane reset
     case_lane_reset_epoch_tag();
-    case_lane_reset_slip_direction();
+    case_lane_reset_slip_direction("lane_reset_slip_direction", SLIP_LANE, 1'b0);
     // hresetn on the edges of a write, and core_rst_n inside a read, with clears that land apart
     case_hresetn_write_edge();
     case_hresetn_take_edge();
     case_core_reset_read();
     case_core_reset_lane_read();
+    case_lane_reset_slip_direction("lane_reset_slip_direction_3", 3, 1'b1);
 
     run_over = 1'b1;
     $display("CASES %0d in %0d core cycles", cases, core_cycle);

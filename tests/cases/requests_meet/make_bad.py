@@ -13,6 +13,8 @@ their IRQ_MASK bits.
 overflow_old_mask: the interrupt level takes the OVERFLOW flags with the
 IRQ_MASK bits of the cycle before.
 hclk_irq: irq passes through one more hclk register after its synchronizer.
+lane3_slips: the register file never sees lane 3 in RESET, so SLIPS 3 counts
+a grant in a cycle in which lane 3 reads RESET.
 
 Writes the copy under OUT and the file list OUT/files.f.
 """
@@ -92,6 +94,12 @@ FAULTS = {
                 "    if (!reset_n)\n      irq <= 1'b0;\n    else\n      irq <= irq_synced;",
             ),
         ],
+    },
+    "lane3_slips": {
+        "rtl/top/rsmp_top.sv": [(
+            "assign lane_reset[lane] = delay_state[lane] == 2'd0;",
+            "assign lane_reset[lane] = lane == 3 ? 1'b0 : delay_state[lane] == 2'd0;",
+        )],
     },
     "underflow_count": {
         "rtl/top/top_register_file.sv": [(
