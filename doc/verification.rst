@@ -1725,9 +1725,16 @@ the same way, and mapped again after every resync.
        the partition forced to the request, TRACK and a cleared direction,
        so that the arbiter grants it. SLIPS 1 must not change, and every
        other lane's SLIPS must count the grants seen outside its resets.
+   * - ``lane_reset_slip_direction_3``
+     - The same for lane 3 and SLIPS 3, last in the list. The lanes are
+       first restarted on the epoch edge of the start, because the core
+       resets of the cases before it leave them out of TRACK. The register
+       file takes each lane's reset on its own input, so lane 1's case does
+       not show lane 3's.
 
-The lock cases are listed in section Configuration lock. The 43 cases run in
-about 211,000 core cycles within the bench's watchdog of 300,000.
+The lock cases are listed in section Configuration lock. The 44 cases ran in
+218,270 core cycles in ``make check-requests-meet`` on the RTL of this
+release, within the bench's watchdog of 300,000.
 
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
@@ -1784,6 +1791,9 @@ it must:
        482843750 ps, expected 0``
    * - one more ``hclk`` register on ``irq`` (``hclk_irq``)
      - 8 cases with 38 errors
+   * - the register file never sees lane 3 in RESET (``lane3_slips``)
+     - ``lane_reset_slip_direction_3`` alone: ``ERROR SLIPS 3 00010000 in
+       the reset, 00000000 before it``
 
 Copies with the level register one or two core cycles later, run once by
 hand, fail the same 8 cases as ``hclk_irq``.
