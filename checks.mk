@@ -97,8 +97,14 @@ $(call simulate,scripts/xcheck_probe.sv $(BENCH_FILES) $(2),rsmp_xcheck_probe,$(
 $(PYTHON) scripts/xcheck.py $(XCHECK)/$(1).vcd
 endef
 
+# On the RTL the bench's own verdict is judged as well. A crossing whose
+# toggles are never reset hangs the bus with hreadyout at a known 0, which
+# the dump of the outputs alone lets pass.
+xcheck_verdict = $(PYTHON) scripts/bench_verdict.py $(XCHECK)/$(1).log --test xcheck --uncompared
+
 check-xcheck:
 	$(call xcheck,rtl,$(TOP_RTL_FILES))
+	$(call xcheck_verdict,rtl)
 
 check-xcheck-netlist:
 	$(call xcheck,netlist,$(TOP_NETLIST) $(LANE_NETLIST))
@@ -107,6 +113,14 @@ check-xcheck-faults:
 	@mkdir -p $(CHECKS)/faults $(XCHECK)
 	$(PYTHON) $(CASES)/xcheck/make_bad.py $(XCHECK)/bad.vcd
 	$(call expect_failure,xcheck,$(PYTHON) scripts/xcheck.py $(XCHECK)/bad.vcd)
+	$(PYTHON) $(CASES)/xcheck/make_bad_rtl.py $(XCHECK)/crossing_unreset
+	$(call expect_failure,xcheck_crossing_unreset,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xcheck-crossing-unreset)
+
+# the RTL check on the copy whose crossing clear is held high
+.PHONY: check-xcheck-crossing-unreset
+check-xcheck-crossing-unreset:
+	$(call xcheck,crossing_unreset,-f $(XCHECK)/crossing_unreset/files.f)
+	$(call xcheck_verdict,crossing_unreset)
 
 # slip grant latency in RTL simulation, on the cases with slips
 SLIP := $(CHECKS)/slip_latency

@@ -1205,8 +1205,17 @@ the record Results of release 4.1.
    * - four-state run (``check-xcheck``, ``check-xcheck-netlist``)
      - ``+test=xcheck`` in the four-state simulator on the RTL and on the
        final netlists. No control output is unknown from the core reset's
-       release to the end of the run.
-     - a dump in which ``irq`` turns unknown after reset
+       release to the end of the run. On the RTL the bench's verdict must
+       also pass, because an unknown inside the design can hold an output
+       at a known value. The netlist run is judged on the dump alone.
+     - a dump in which ``irq`` turns unknown after reset, and a copy of the
+       RTL whose crossing clear is held high
+       (``tests/cases/xcheck/make_bad_rtl.py``). The dump of that copy
+       passes, with ``hreadyout`` at 0 from the first read at 322 ns to
+       the end of the run, and its bench fails with ``ERROR AHB read of
+       0x000 ended with TIMEOUT`` and the watchdog. The unknown
+       acknowledge toggle is taken to hold the read, which the dump does
+       not show.
    * - slip latency (``check-slip-latency``)
      - The slips of ``+test=workload``, ``+test=rollover`` and
        ``+test=contention`` on the RTL. None may move more than 6 cycles
