@@ -127,7 +127,99 @@ of them described the mended design and passed.
 Layout
 ------
 
-@LAYOUT@
+Both levels were laid out from the new RTL with release 5.0's flow and
+settings, first in a working build (runs lane-510-1, top-510-1 and top-510-2)
+and then in the release build, whose final DEF files equal the working
+build's last layouts byte for byte. The partition took the loop change and
+the top all changes. The whole flow of both levels took 3 min 30 s on eight
+cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - routed setup, slow corner
+     - routed hold
+   * - lane-510-1
+     - commit 943e83c (partition unchanged after it)
+     - +0.526 ns
+     - +0.096 ns
+   * - top-510-1
+     - commit 943e83c
+     - +0.632 ns
+     - +0.124 ns (``shift`` +0.032 ns)
+   * - top-510-2
+     - commit 1ec9747 (count check and slip counters)
+     - +0.292 ns
+     - +0.111 ns (``shift`` +0.066 ns)
+
+The worst routed path of top-510-2 runs from the core half's held write flag
+through the STATUS clear decode into the 128 enables of COUNT_TIME, through a
+chain of five 1x buffers that repair left, with 0.24 ns of negative clock
+skew. The count check's new term is not on it. Sign-off's extraction gives
+the same path +0.334 ns. No class of the 150 MHz plan is on it, and every
+class keeps its routed margin (``make classes-final``): the least are the
+epoch generator (+0.385 ns) and the SRAM read (+0.526 ns), and the timing
+loop, which now adds the proportional term behind the clamp in one stage,
+reads +0.609 ns. Global routing had no overflow at either level.
+
+Mutants
+-------
+
+The sign-off's draws of both levels are drawn from the new RTL, so they
+differ from release 5.0's. The partition's catches 28 of 30 and 20 of 20
+(survivors 3 and 23, as in release 5.0). The top's catches 24 of 30 (80%,
+85% needed) and 18 of 20, so the top's ``mutants`` item fails and stands in
+``signoff/pending`` as ``rsmp_top:mutants:all``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - why the sign-off's runs do not see it
+   * - 0
+     - the slave's held write data never reset
+     - The data is loaded in the write's data phase before the core half
+       takes it, so its reset value is never read.
+   * - 2
+     - a Farrow flag register of lane 0 never reset
+     - Loaded from reset registers on the first clock of the reset.
+   * - 21
+     - SLIPS 3 counts a grant in a cycle in which lane 3 reads RESET
+     - Only a lane reset placed on the cycle of a grant shows it, and only
+       the bench's internal names can place it. The sign-off's runs also
+       read the netlists, which have no such names. The requests-meet case
+       ``lane_reset_slip_direction_3`` places it and catches the mutant (a
+       copy of the RTL with the mutant fails it with ``SLIPS 3 00010000 in
+       the reset, 00000000 before it``), and the mutant is a planted case
+       of ``check-requests-meet-faults``.
+   * - 24
+     - a window clock gate's enable stuck on
+     - The gated registers take the same values, so only power changes.
+   * - 28
+     - the window's gate enable never reset (release 5.0's T-2)
+     - Loaded from the window synchronizer on the first clock.
+   * - 29
+     - the crossing's clear stuck inactive, so its toggles and held values
+       are never reset
+     - In two states every toggle tracks its source while the clocks run
+       through the reset. In four states the unknown acknowledge toggle
+       holds the first read in its wait state, and ``check-xcheck`` now
+       judges its bench's verdict, which fails on a copy of the RTL with the
+       mutant (``ERROR AHB read of 0x000 ended with TIMEOUT``). That copy is
+       a planted case of ``check-xcheck-faults``.
+   * - 93 (control)
+     - the core half's held write data loaded on every cycle
+     - The slave holds the request's data from its launch until the
+       acknowledge, and the core half writes it only in that time.
+   * - 95 (control)
+     - lane 0's in-dump term held high (``dumping_q || start`` with start at 1)
+     - Not traced. The control draw holds its bar (90%, 70% needed).
+
+No design or draw was changed for a mutant.
 
 Against release 5.0
 -------------------

@@ -833,6 +833,34 @@ standard-cell area over the core, partitions and SRAMs included.
      - not kept
      - 59%
      - :doc:`release_5_0`
+   * - lane-510-1
+     - rsmp_lane
+     - final, release 5.1's RTL (loop gains); release 5.1's partition
+     - 0 / 0 (worst +0.526)
+     - +0.096
+     - 0
+     - 0
+     - 60%
+     - :doc:`release_5_1`
+   * - top-510-1
+     - rsmp_top
+     - final on lane-510-1, commit 943e83c (skew monitor, AHB crossing)
+     - 0 / 0 (worst +0.632)
+     - +0.124
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`release_5_1`
+   * - top-510-2
+     - rsmp_top
+     - as top-510-1 with the count check and slip counters of commit
+       1ec9747; release 5.1's top
+     - 0 / 0 (worst +0.292)
+     - +0.111
+     - 2
+     - 0
+     - 92%
+     - :doc:`release_5_1`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).

@@ -11,9 +11,12 @@ aligner and an AHB-Lite register slave, and emits one aligned 96-bit vector
 per core cycle.
 
 The block comes in two speed grades with the same RTL and cycle timing. In
-the 150 MHz grade (release 5.0) the core and lane clocks run at 6.667 ns for
-a 300 MSPS digitizer; in the 133 MHz grade (release 4.1) they run at 7.5 ns.
-`hclk` stays at 20 ns and scan shift at 40 ns in both.
+the 150 MHz grade (release 5.1) the core and lane clocks run at 6.667 ns for
+a 300 MSPS digitizer; in the 133 MHz grade they run at 7.5 ns, and release
+5.1's RTL passes every bench run and own bench check there. `hclk` stays at
+20 ns and scan shift at 40 ns in both. Release 5.1 mends four RTL faults of
+release 5.0 (loop gains split at an update, a reset lane in the skew monitor,
+and two reset crossings on the AHB path) and lays out both levels afresh.
 
 ![Final layout of rsmp_top: four partitions stacked on the west side, the top's own column on the east](doc/images/rsmp_top.png)
 
