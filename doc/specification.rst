@@ -1936,6 +1936,14 @@ Releases
        ``func``, the epoch strobe's register at its pin, clock trees
        balanced by delay stages with no leaf under 2x, both levels laid out
        afresh; release 4.1 stays the 133 MHz grade
+   * - 5.1
+     - @RELEASE@
+     - release 5.0 with the loop's gains taken once per update (section
+       Timing loop), the skew monitor counting a delay only while its lane
+       tracks (section Skew monitor), the AHB crossing's toggles and held
+       values cleared only by both resets (section Resets), events of a lane
+       in reset dropped by the count check and SLIPS K, release 5.0's pins,
+       outlines, constraints and flow, both levels laid out afresh
 
 
 Every release builds from its own commit with ``make signoff``. Release

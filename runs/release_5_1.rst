@@ -12,7 +12,34 @@ empty directory:
 
    make signoff SIGNOFF_FLAGS=--record
 
-@RUNTEXT@
+The command synthesized both levels, took them through every layout stage
+to GDS and the hand-off views, ran the whole sign-off command on the
+partition and then on the top with ``--record``, and then every own check on
+the final layouts at both grades. It took @DURATION@ on eight cores. The clone
+stood beside the lock, so both sign-off runs compared it. The final DEF files
+equal those of lane-510-1 and top-510-2 byte for byte.
+
+The top's sign-off failed only its mutant draw (24 of 30 against 85%). Its
+row ``rsmp_top:mutants:all`` was then added to ``signoff/pending`` (section
+Mutants), and the top's sign-off was run again in the same build with that
+row, with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/rsmp_top.toml --out build/signoff_open/rsmp_top
+
+The partition's release run went beside it:
+
+.. code-block:: text
+
+   signoff run signoff/rsmp_lane.toml --release -j 3 --out build/release/rsmp_lane
+
+The top has no release run, because ``--release`` allows nothing open.
+Commits after c985b6f add the lane 3 slip case to the requests-meet bench,
+make ``check-xcheck`` judge its bench's verdict, and list the open items.
+``check-requests-meet`` and ``check-xcheck`` were run again in the release
+build at commit @RERUN@, and the verdict of ``make signoff`` was taken again
+there on the two final reports with the final pending list.
 
 Verdicts
 --------
@@ -229,4 +256,23 @@ Against release 5.0
 Not done and weaknesses
 -----------------------
 
-@WEAK@
+* The top's port register skew in mode ``shift`` at the slow corner reads
+  0.103 ns against 0.100 ns (``clock_tree_top`` in ``signoff/pending``). The
+  clock ECO's rounds alternate two buffer sizes on lane 2's and lane 3's
+  lane clock pins and leave core_clk's partitions -0.017 to +0.014 ns from
+  the top's own mean. It was found at the end of the release build, and no
+  change to the clock ECO was tried.
+* The top's global route ends with 2 gcell edges over their adjusted
+  capacity, both with free tracks, and detailed routing leaves no DRC. The
+  requirement of no overflow is missed by that much.
+* The top's mutant draw misses its bar (section Mutants).
+* The busy power rose by 1.2 mW at 150 MHz against release 5.0 (125.3 mW
+  against 124.1 mW), which no RTL change explains alone. Its cause was not
+  traced.
+* The OR of the two resets that clears the crossing, and an ``hresetn``
+  assertion at the edge after a write has left under a new address phase,
+  are listed as RS-6 and RS-7 and were not simulated.
+* The new cases emulate clears that land apart by forcing registers in a
+  zero-delay bench, one pattern per case. No timing simulation with
+  asynchronous resets was run.
+* The top's sign-off was not run with ``--release``.

@@ -13,7 +13,7 @@ module rsmp_meet_tb;
   // the core half takes a request on the third core edge after its toggle changes and acts on the fourth
   localparam int ACCESS_EDGES = 4;
 
-  // a marker must lead its rollover by 4 to 448 cycles, and a lane is in TRACK this long after the marker it took
+  // a marker must reach the lane inside its acquisition window, and a lane is in TRACK this long after the marker it took
   localparam int MARKER_CHECK_CYCLES = 700;
   localparam int TRACK_LIMIT = 4000;
 

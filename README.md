@@ -22,64 +22,63 @@ and two reset crossings on the AHB path) and lays out both levels afresh.
 
 ## Targets and results
 
-Every figure comes from the build of release 5.0 at commit d3662c0,
-made from a fresh clone by `make signoff SIGNOFF_FLAGS=--record` and checked
-by `signoff run --release` at both levels. Both levels give **SIGNOFF
-PASS**, also with `--release`, and every own check passes except the three
-open items below, so the design is **not signed off**. The full
-record is [runs/release_5_0.rst](runs/release_5_0.rst), and the long form of
-this table, with the pictures, is [runs/results.rst](runs/results.rst).
+Every figure comes from the build of release 5.1 at commit c985b6f, made
+from a fresh clone by `make signoff SIGNOFF_FLAGS=--record`, unless its row
+says otherwise. The partition gives **SIGNOFF PASS**. The top failed only
+its mutant draw, which now stands in `signoff/pending`, and its sign-off
+run again with that row gives **SIGNOFF OPEN**. Every own check passes
+except the four open items below, so the design is **not signed off**. The
+full record is [runs/release_5_1.rst](runs/release_5_1.rst), and the long
+form of this table, with the pictures, is [runs/results.rst](runs/results.rst).
 
-| target | required | release 5.0 at 150 MHz | release 4.1 at 133 MHz, where it differs | source |
+| target | required | release 5.1 at 150 MHz | release 5.0, where it differs | source |
 |---|---|---|---|---|
-| core clock | 6.667 ns (7.5 ns), slow corner | setup +0.458 ns (partition), +0.500 ns (top) | +1.161, +0.197 ns | sign-off `slack` |
-| hold and removal | both corners and modes | +0.082 ns (partition), +0.035 ns (top, removal in mode `shift`) | +0.087, +0.107 ns | sign-off `slack` |
-| flat timing | no negative slack, both grades | setup +0.463 ns, hold +0.029 ns; at 7.5 ns +1.296, +0.100 ns | +0.104, +0.054 ns | `make check-flat-timing`, `-133` |
-| timing classes | +0.467 ns placed, +0.333 ns routed | least +0.577 placed, +0.463 routed (SRAM read) | | `make classes-final` |
+| core clock | 6.667 ns (7.5 ns), slow corner | setup +0.520 ns (partition), +0.334 ns (top) | +0.458, +0.500 ns | sign-off `slack` |
+| hold and removal | both corners and modes | +0.080 ns (partition), +0.097 ns (top, mode `shift`) | +0.082, +0.035 ns | sign-off `slack` |
+| flat timing | no negative slack, both grades | @FLAT@ | +0.463, +0.029 ns; +1.296, +0.100 ns | `make check-flat-timing`, `-133` |
+| timing classes | +0.467 ns placed, +0.333 ns routed | least routed +0.385 ns (epoch generator), SRAM read +0.526 ns (run top-510-2) | +0.463 ns (SRAM read) | `make classes-final` |
 | throughput | one vector per cycle less slips | deficit 0 (20,855 vectors, 6 slips) | | bench `+test=workload` |
 | slip grant latency | at most 6 cycles without contention | at most 6 over 10 slips without contention, 6 to 8 over 7 slips behind N other grants, within 6 + N | | `make check-slip-latency` |
-| busy power | at most 127.3 mW (150), 113.1 mW (133) | 124.1 mW, 110.3 mW at 133 MHz | 110.6 mW | `make check-power-bounds` |
-| power target | 122.0 mW (85% of release 3.0, scaled) | 124.1 mW, **missed** | 110.6 of 108.5 mW, missed | `make check-power-recovery` |
-| idle power | at most 15% | 9.95% | 10.01% | `make check-power-bounds` |
-| static IR drop | 1% per rail | 0.059% (partition), 0.085% (top) | 0.047%, 0.093% | sign-off `ir` |
-| placed cells | about 72,000 | 82,289 | 81,729 | sign-off `placement` |
-| clock slew | 135 ps (sign-off 150 ps) | 101.9 ps (partition), 92.9 ps (top) | 80.8, 147.6 ps | sign-off `clocks` |
-| clock tree bounds | skew and offsets within 0.10 ns | skew 0.081 ns (partition), 0.085 ns (top with partitions) | 0.072, 0.099 ns | `make check-clock-tree-lane`, `-top` |
-| paths between core_clk and hclk | none synchronous in `func` | 85 bounded, 0 synchronous | | `make check-clock-crossings` |
+| busy power | at most 127.3 mW (150), 113.1 mW (133) | 125.3 mW, 111.4 mW at 133 MHz | 124.1, 110.3 mW | `make check-power-bounds` |
+| power target | 122.0 mW (85% of release 3.0, scaled) | 125.3 mW, **missed** | 124.1 mW, missed | `make check-power-recovery` |
+| idle power | at most 15% | 9.95% | | `make check-idle-power` |
+| static IR drop | 1% per rail | 0.048% (partition), 0.164% (top) | 0.059%, 0.085% | sign-off `ir` |
+| placed cells | about 72,000 | 82,883 | 82,289 | sign-off `placement` |
+| clock slew | 135 ps (sign-off 150 ps) | 86.9 ps (partition), 101.9 ps (top) | 101.9, 92.9 ps | sign-off `clocks` |
+| clock tree bounds | skew and offsets within 0.10 ns | partition 0.072 ns; top 0.072 ns in `func`, **0.103 ns in `shift`, missed** | 0.081, 0.085 ns | `make check-clock-tree-lane`, `-top` |
+| paths between core_clk and hclk | none synchronous in `func` | @CROSS@ | | `make check-clock-crossings` |
 | DRC and LVS | clean | clean | | sign-off `drc`, `lvs` |
-| global routing | no overflow | none at either level | one partition edge over | runs/release_5_0.rst |
-| slack correlation | within 0.467 and 0.333 ns | 0.485 and 0.390 ns lost, **missed** | 0.394, 0.317 ns | `make check-slack-correlation` |
-| capacitance correlation | 95% within 10% | 30.2% to 41.7%, **missed** | 29.3% to 57.9% | `make check-rc-correlation` |
-| bench at 133 MHz | every run and own check | pass | | `make check-grade-133`, `-benches`, `check-signoff-133` |
-| coverage | 90% of lines and branches | 99.4% / 99.1% (partition), 99.1% / 99.0% (top) | | sign-off `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition), 28 of 30 and 18 of 20 (top) | | sign-off `mutants` |
+| global routing | no overflow | none in the partition; the top ends 2 gcell edges over the adjusted capacity, with free tracks and no DRC | none | runs/release_5_1.rst |
+| slack correlation | within 0.467 and 0.333 ns | @SLACKCORR@ | 0.485 and 0.390 ns lost | `make check-slack-correlation` |
+| capacitance correlation | 95% within 10% | @RC@ | 30.2% to 41.7% | `make check-rc-correlation` |
+| bench at 133 MHz | every run and own check | @G133@ | | `make check-grade-133`, `-benches`, `check-signoff-133` |
+| coverage | 90% of lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | 99.4/99.1%, 99.1/99.0% | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition), **24 of 30** and 18 of 20 (top) | top 28 of 30 | sign-off `mutants` |
 | pins and outlines | release 1.1's | equal | | `make check-pins-lane`, `-top` |
-| planted cases | each fails | 150 of 150 | | `make -k check-faults check-correlation-faults handoff-faults` |
+| planted cases | each fails | @PLANTED@ | 150 of 150 | `make -k check-faults check-correlation-faults handoff-faults` |
 | equivalence | proved, every x free | proved | | `make equivalence-lane` |
 
 ## Open items
 
 These stand in `signoff/pending`:
 
-* `power_recovery`: 124.1 mW at 150 MHz against 122.0 mW.
-* `rc_correlation`: 30.2% to 41.7% of the partition's long nets within 10%, against 95%.
-* `slack_correlation`: Farrow registers lose up to 0.485 ns after placement and 0.390 ns after the tree, against 0.467 and 0.333 ns, in detailed routing.
+@PENDING@
 
-Listed in the verification plan and the design review: mutant 90 of the top's
-seed 2 draw survives the sign-off's runs at 150 MHz and is caught by the own
-check `check-advance-parity`, which no sign-off run can carry (T-1); the
-model releases the core reset a cycle after the RTL, which a model fix would
-show in 72 held files (T-6); mutant 29 of the same draw (the window's
-`gate_enable` never reset) survives, whether or not its proof ran out of
-time (T-2).
+Listed in the verification plan and the design review: mutant 90 of release
+5.0's seed 2 draw of the top, caught only by `check-advance-parity` (T-1);
+the model's core reset release a cycle after the RTL's (T-6); the OR of the
+two resets that clears the AHB crossing, which could glitch if one reset is
+released as the other is asserted (RS-6); and an `hresetn` assertion in the
+setup window of the edge after a write has left, which could still change
+the held address under a new address phase (RS-7).
 
-Release 4.1 stays the 133 MHz release: the same RTL passes every bench run
-and own bench check at 7.5 ns in this build, and its own layouts build from
-its commit. CI passes 33 of 33 steps in 14 min 47 s on a machine running
-nothing else.
+No earlier ECO script is needed by this release's layouts. Release 1.1's
+functional ECO and release 2.1's metal-only ECO run at their own commits,
+050bea2 and 8c4a749. @CI@
 
 ## Releases
 
+* 5.1, commit @RELEASE@ (four RTL faults mended, both levels laid out afresh)
 * 5.0, commit d3662c0 (150 MHz grade)
 * 4.1, commit 4d43980 (the 133 MHz grade)
 * 4.0, commit 8f26dd4 (SRAM read enables and clock gates)
