@@ -5,7 +5,7 @@ Release 5.1 is release 5.0 with four RTL faults mended at their cause and
 the partition outputs that a lane reset clears judged one by one. The pins,
 the outlines, the constraints and the flow are release 5.0's, and both
 levels are laid out afresh from the new RTL at the 150 MHz grade. It was
-made from a fresh clone of main at commit @COMMIT@, with the build folder an
+made from a fresh clone of main at commit c985b6f, with the build folder an
 empty directory:
 
 .. code-block:: text
@@ -44,7 +44,26 @@ there on the two final reports with the final pending list.
 Verdicts
 --------
 
-@VERDICTS@
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``rsmp_lane``, whole sign-off with ``--record``
+     - SIGNOFF PASS, 29 passed, lock among them, not applicable: frozen,
+       rebuilt, levels, faults, record
+   * - ``rsmp_top``, whole sign-off with ``--record``
+     - SIGNOFF FAIL, 29 passed, failed: mutants (24 of 30, 80%), not
+       applicable: frozen, rebuilt, faults, record
+   * - ``rsmp_top``, again with the row ``rsmp_top:mutants:all``
+     - SIGNOFF OPEN, 30 passed, open: mutants
+   * - ``rsmp_lane``, ``--release``
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels,
+       faults
+   * - own checks, from ``make signoff``
+     - @OWNVERDICT@
+   * - ``make signoff``, verdict taken again at @RERUN@
+     - @FINALVERDICT@
 
 The changes
 -----------
@@ -251,7 +270,76 @@ No design or draw was changed for a mutant.
 Against release 5.0
 -------------------
 
-@AGAINST@
+Figures at 150 MHz and the slow corner unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 5.0
+     - release 5.1
+   * - setup, partition / top (sign-off)
+     - +0.458 / +0.500 ns
+     - +0.520 / +0.334 ns
+   * - hold, partition / top (sign-off)
+     - +0.082 / +0.035 ns
+     - +0.080 / +0.097 ns
+   * - flat timing setup / hold, 6.667 ns
+     - +0.463 / +0.029 ns
+     - +0.292 / +0.072 ns
+   * - flat timing setup / hold, 7.5 ns
+     - +1.296 / +0.100 ns
+     - +1.125 / +0.098 ns
+   * - busy power at 150 / 133 MHz
+     - 124.1 / 110.3 mW
+     - 125.3 / 111.4 mW
+   * - idle share
+     - 9.95%
+     - 9.95%
+   * - static IR drop, partition / top
+     - 0.059% / 0.085%
+     - 0.048% / 0.164%
+   * - placed cells (four partitions and the top)
+     - 82,289
+     - 82,883
+   * - clock slew, partition / top
+     - 101.9 / 92.9 ps
+     - 86.9 / 101.9 ps
+   * - port register skew, partition / top in ``shift``
+     - 0.081 / 0.085 ns
+     - 0.072 / 0.103 ns
+   * - coverage lines / branches, partition
+     - 99.4% / 99.1%
+     - 100% / 100%
+   * - coverage lines / branches, top
+     - 99.1% / 99.0%
+     - 99.5% / 99.5%
+   * - mutants, partition
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - mutants, top
+     - 28 of 30, 18 of 20
+     - 24 of 30, 18 of 20
+   * - slack correlation, partition
+     - setup 0.485 / 0.390 ns lost
+     - setup 0.334 / 0.231 ns, recovery 0.562 ns lost
+   * - capacitance within 10%
+     - 30.2% to 41.7%
+     - 33.7% to 46.2%
+
+The flat timing, power, correlation and planted-case figures above were
+first read on the working build, whose final DEFs equal the release
+build's; @SAMEFIG@
+
+Correlations
+------------
+
+The partition's setup now keeps within both margins. Its reset recovery does
+not: ten endpoints of the timing loop (``u_loop.error_q`` and its neighbours,
+0.88 ns of routed slack) lose up to 0.562 ns from placement, against
+0.467 ns. The cause was not traced and no setting was tried, so
+``slack_correlation`` stays listed with the new figures. The capacitance
+correlation stays listed at 33.7% to 46.2%.
 
 Not done and weaknesses
 -----------------------

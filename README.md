@@ -27,7 +27,7 @@ from a fresh clone by `make signoff SIGNOFF_FLAGS=--record`, unless its row
 says otherwise. The partition gives **SIGNOFF PASS**. The top failed only
 its mutant draw, which now stands in `signoff/pending`, and its sign-off
 run again with that row gives **SIGNOFF OPEN**. Every own check passes
-except the four open items below, so the design is **not signed off**. The
+except the four checks listed below, so the design is **not signed off**. The
 full record is [runs/release_5_1.rst](runs/release_5_1.rst), and the long
 form of this table, with the pictures, is [runs/results.rst](runs/results.rst).
 
@@ -35,7 +35,7 @@ form of this table, with the pictures, is [runs/results.rst](runs/results.rst).
 |---|---|---|---|---|
 | core clock | 6.667 ns (7.5 ns), slow corner | setup +0.520 ns (partition), +0.334 ns (top) | +0.458, +0.500 ns | sign-off `slack` |
 | hold and removal | both corners and modes | +0.080 ns (partition), +0.097 ns (top, mode `shift`) | +0.082, +0.035 ns | sign-off `slack` |
-| flat timing | no negative slack, both grades | @FLAT@ | +0.463, +0.029 ns; +1.296, +0.100 ns | `make check-flat-timing`, `-133` |
+| flat timing | no negative slack, both grades | setup +0.292 ns, hold +0.072 ns; at 7.5 ns +1.125, +0.098 ns | +0.463, +0.029 ns; +1.296, +0.100 ns | `make check-flat-timing`, `-133` |
 | timing classes | +0.467 ns placed, +0.333 ns routed | least routed +0.385 ns (epoch generator), SRAM read +0.526 ns (run top-510-2) | +0.463 ns (SRAM read) | `make classes-final` |
 | throughput | one vector per cycle less slips | deficit 0 (20,855 vectors, 6 slips) | | bench `+test=workload` |
 | slip grant latency | at most 6 cycles without contention | at most 6 over 10 slips without contention, 6 to 8 over 7 slips behind N other grants, within 6 + N | | `make check-slip-latency` |
@@ -46,23 +46,27 @@ form of this table, with the pictures, is [runs/results.rst](runs/results.rst).
 | placed cells | about 72,000 | 82,883 | 82,289 | sign-off `placement` |
 | clock slew | 135 ps (sign-off 150 ps) | 86.9 ps (partition), 101.9 ps (top) | 101.9, 92.9 ps | sign-off `clocks` |
 | clock tree bounds | skew and offsets within 0.10 ns | partition 0.072 ns; top 0.072 ns in `func`, **0.103 ns in `shift`, missed** | 0.081, 0.085 ns | `make check-clock-tree-lane`, `-top` |
-| paths between core_clk and hclk | none synchronous in `func` | @CROSS@ | | `make check-clock-crossings` |
+| paths between core_clk and hclk | none synchronous in `func` | 85 bounded, 0 synchronous | | `make check-clock-crossings` |
 | DRC and LVS | clean | clean | | sign-off `drc`, `lvs` |
 | global routing | no overflow | none in the partition; the top ends 2 gcell edges over the adjusted capacity, with free tracks and no DRC | none | runs/release_5_1.rst |
-| slack correlation | within 0.467 and 0.333 ns | @SLACKCORR@ | 0.485 and 0.390 ns lost | `make check-slack-correlation` |
-| capacitance correlation | 95% within 10% | @RC@ | 30.2% to 41.7% | `make check-rc-correlation` |
+| slack correlation | within 0.467 and 0.333 ns | setup 0.334 and 0.231 ns lost; reset recovery 0.562 ns after placement, **missed** | 0.485 and 0.390 ns lost | `make check-slack-correlation` |
+| capacitance correlation | 95% within 10% | 33.7% to 46.2%, **missed** | 30.2% to 41.7% | `make check-rc-correlation` |
 | bench at 133 MHz | every run and own check | @G133@ | | `make check-grade-133`, `-benches`, `check-signoff-133` |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | 99.4/99.1%, 99.1/99.0% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition), **24 of 30** and 18 of 20 (top) | top 28 of 30 | sign-off `mutants` |
 | pins and outlines | release 1.1's | equal | | `make check-pins-lane`, `-top` |
-| planted cases | each fails | @PLANTED@ | 150 of 150 | `make -k check-faults check-correlation-faults handoff-faults` |
+| planted cases | each fails | 152 of 152 (working build at commit b8987cb, with the release build's final DEFs) | 150 of 150 | `make -k check-faults check-correlation-faults handoff-faults` |
 | equivalence | proved, every x free | proved | | `make equivalence-lane` |
 
 ## Open items
 
 These stand in `signoff/pending`:
 
-@PENDING@
+* `rsmp_top:mutants:all`: the top's draw catches 24 of 30 mutants (80%, 85% needed). Two survivors are caught by own checks, and the others change no port while the clocks run (runs/release_5_1.rst, section Mutants).
+* `clock_tree_top`: port register skew on core_clk in mode `shift` at the slow corner, 0.103 ns against 0.100 ns.
+* `power_recovery`: 125.3 mW at 150 MHz against 122.0 mW.
+* `slack_correlation`: setup is within its margins, but ten reset recovery endpoints of the partition's timing loop lose up to 0.562 ns after placement, against 0.467 ns.
+* `rc_correlation`: 33.7% to 46.2% of the partition's long nets within 10%, against 95%.
 
 Listed in the verification plan and the design review: mutant 90 of release
 5.0's seed 2 draw of the top, caught only by `check-advance-parity` (T-1);
