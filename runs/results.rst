@@ -121,7 +121,7 @@ the reports in ``signoff/excerpts/``.
      - ``make check-rc-correlation``
    * - bench at 133 MHz
      - every run and own check
-     - @G133@
+     - pass: 26 runs, every own bench check, and the sign-off's design and 12 bench runs of each level at 7.5 ns
      -  
      - ``make check-grade-133``, ``-benches``, ``check-signoff-133``
    * - coverage

@@ -51,7 +51,7 @@ form of this table, with the pictures, is [runs/results.rst](runs/results.rst).
 | global routing | no overflow | none in the partition; the top ends 2 gcell edges over the adjusted capacity, with free tracks and no DRC | none | runs/release_5_1.rst |
 | slack correlation | within 0.467 and 0.333 ns | setup 0.334 and 0.231 ns lost; reset recovery 0.562 ns after placement, **missed** | 0.485 and 0.390 ns lost | `make check-slack-correlation` |
 | capacitance correlation | 95% within 10% | 33.7% to 46.2%, **missed** | 30.2% to 41.7% | `make check-rc-correlation` |
-| bench at 133 MHz | every run and own check | @G133@ | | `make check-grade-133`, `-benches`, `check-signoff-133` |
+| bench at 133 MHz | every run and own check | pass: 26 runs, every own bench check, and the sign-off's design and 12 bench runs of each level at 7.5 ns | | `make check-grade-133`, `-benches`, `check-signoff-133` |
 | coverage | 90% of lines and branches | 100% / 100% (partition), 99.5% / 99.5% (top) | 99.4/99.1%, 99.1/99.0% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition), **24 of 30** and 18 of 20 (top) | top 28 of 30 | sign-off `mutants` |
 | pins and outlines | release 1.1's | equal | | `make check-pins-lane`, `-top` |
@@ -78,7 +78,7 @@ the held address under a new address phase (RS-7).
 
 No earlier ECO script is needed by this release's layouts. Release 1.1's
 functional ECO and release 2.1's metal-only ECO run at their own commits,
-050bea2 and 8c4a749. @CI@
+050bea2 and 8c4a749. CI passed 33 of 33 steps in 31 min 17 s on a clean clone of commit ffbe86a with an empty HOME, beside the release build's own checks. Later commits change only records, the pending list and the verification plan.
 
 ## Releases
 
