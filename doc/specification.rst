@@ -1937,7 +1937,7 @@ Releases
        balanced by delay stages with no leaf under 2x, both levels laid out
        afresh; release 4.1 stays the 133 MHz grade
    * - 5.1
-     - @RELEASE@
+     - ece3ee6
      - release 5.0 with the loop's gains taken once per update (section
        Timing loop), the skew monitor counting a delay only while its lane
        tracks (section Skew monitor), the AHB crossing's toggles and held

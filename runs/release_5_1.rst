@@ -15,8 +15,10 @@ empty directory:
 The command synthesized both levels, took them through every layout stage
 to GDS and the hand-off views, ran the whole sign-off command on the
 partition and then on the top with ``--record``, and then every own check on
-the final layouts at both grades. It took @DURATION@ on eight cores. The clone
-stood beside the lock, so both sign-off runs compared it. The final DEF files
+the final layouts at both grades. It took 3 h 19 min on eight cores, with
+the partition's release run, the top's second run, a CI run and the
+planted-case run beside it for parts of the time. The clone stood beside the
+lock, so both sign-off runs compared it. The final DEF files
 equal those of lane-510-1 and top-510-2 byte for byte.
 
 The top's sign-off failed only its mutant draw (24 of 30 against 85%). Its
@@ -38,7 +40,7 @@ The top has no release run, because ``--release`` allows nothing open.
 Commits after c985b6f add the lane 3 slip case to the requests-meet bench,
 make ``check-xcheck`` judge its bench's verdict, and list the open items.
 ``check-requests-meet`` and ``check-xcheck`` were run again in the release
-build at commit @RERUN@, and the verdict of ``make signoff`` was taken again
+build at commit ece3ee6, and the verdict of ``make signoff`` was taken again
 there on the two final reports with the final pending list.
 
 Verdicts
@@ -61,9 +63,9 @@ Verdicts
      - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels,
        faults
    * - own checks, from ``make signoff``
-     - @OWNVERDICT@
-   * - ``make signoff``, verdict taken again at @RERUN@
-     - @FINALVERDICT@
+     - every check passes except ``check-power-recovery``, ``check-clock-tree-top``, ``check-release-compare``, ``check-rc-correlation`` and ``check-slack-correlation`` (exit 2); ``make signoff`` itself ended ``signoff: FAIL``, because the top failed and the last three of those rows were not yet listed
+   * - ``make signoff``, verdict taken again at ece3ee6
+     - ``signoff: OPEN``: the partition PASS, the top OPEN with every open item listed, the five own checks OPEN as listed, every other own check PASS (``signoff/excerpts/own_checks.txt``)
 
 The changes
 -----------
@@ -329,7 +331,7 @@ Figures at 150 MHz and the slow corner unless a row says otherwise.
 
 The flat timing, power, correlation and planted-case figures above were
 first read on the working build, whose final DEFs equal the release
-build's; @SAMEFIG@
+build's; the release build then gave the same figures, which the table quotes. The planted cases ran only on the working build at commit b8987cb, and 152 of 152 failed as they must.
 
 Correlations
 ------------
@@ -363,4 +365,10 @@ Not done and weaknesses
 * The new cases emulate clears that land apart by forcing registers in a
   zero-delay bench, one pattern per case. No timing simulation with
   asynchronous resets was run.
+* The lockstep comparison with release 3.0 (``check-release-compare``)
+  finds mismatches in 4 of its 8 random cases (seeds 2, 3, 5 and 7), on
+  ``hrdata`` and the top's ports, with the partitions and registers equal.
+  Release 5.1 changes release 3.0's outcomes on purpose, but the
+  mismatches were not traced to the changes one by one, so the check
+  stands in ``signoff/pending``.
 * The top's sign-off was not run with ``--release``.

@@ -168,7 +168,9 @@ marker bounds, the wait states of both grades and the cycle rules.
 Open (``signoff/pending``): the top's mutant draw (24 of 30), the top's port
 register skew in mode ``shift`` (0.103 ns), the scaled power target
 (125.3 mW against 122.0 mW), the partition's reset recovery correlation
-(0.562 ns) and the capacitance correlation (33.7% to 46.2%).
+(0.562 ns), the capacitance correlation (33.7% to 46.2%) and the lockstep
+comparison with release 3.0, whose mismatches in 4 of 8 cases follow
+outcomes that release 5.1 changes on purpose but were not traced one by one.
 
 Listed in the verification plan and the design review: RS-6 and RS-7, found
 by reading and not simulated, and the earlier T-1 and T-6 of release 5.0.

@@ -27,7 +27,7 @@ from a fresh clone by `make signoff SIGNOFF_FLAGS=--record`, unless its row
 says otherwise. The partition gives **SIGNOFF PASS**. The top failed only
 its mutant draw, which now stands in `signoff/pending`, and its sign-off
 run again with that row gives **SIGNOFF OPEN**. Every own check passes
-except the four checks listed below, so the design is **not signed off**. The
+except the five checks listed below, so the design is **not signed off**. The
 full record is [runs/release_5_1.rst](runs/release_5_1.rst), and the long
 form of this table, with the pictures, is [runs/results.rst](runs/results.rst).
 
@@ -67,6 +67,7 @@ These stand in `signoff/pending`:
 * `power_recovery`: 125.3 mW at 150 MHz against 122.0 mW.
 * `slack_correlation`: setup is within its margins, but ten reset recovery endpoints of the partition's timing loop lose up to 0.562 ns after placement, against 0.467 ns.
 * `rc_correlation`: 33.7% to 46.2% of the partition's long nets within 10%, against 95%.
+* `release_compare`: the lockstep comparison with release 3.0's RTL differs in 4 of 8 random cases, on register reads and the top's ports. Release 5.1 changes those outcomes on purpose, and the mismatches were not traced one by one.
 
 Listed in the verification plan and the design review: mutant 90 of release
 5.0's seed 2 draw of the top, caught only by `check-advance-parity` (T-1);
@@ -82,7 +83,7 @@ functional ECO and release 2.1's metal-only ECO run at their own commits,
 
 ## Releases
 
-* 5.1, commit @RELEASE@ (four RTL faults mended, both levels laid out afresh)
+* 5.1, commit ece3ee6 (four RTL faults mended, both levels laid out afresh)
 * 5.0, commit d3662c0 (150 MHz grade)
 * 4.1, commit 4d43980 (the 133 MHz grade)
 * 4.0, commit 8f26dd4 (SRAM read enables and clock gates)
