@@ -58,7 +58,16 @@ form of this table, with the pictures, is [runs/results.rst](runs/results.rst).
 | planted cases | each fails | 152 of 152 (working build at commit b8987cb, with the release build's final DEFs) | 150 of 150 | `make -k check-faults check-correlation-faults handoff-faults` |
 | equivalence | proved, every x free | proved | | `make equivalence-lane` |
 
-## Open items
+## Closed and open
+
+Closed in release 5.1: the four RTL faults of release 5.0 (design review
+RS-1 to RS-4) and the partition outputs that a lane reset clears under the
+top's registers (RS-5), each with requests-meet cases that fail on the RTL
+before the change, and the documents' corrections of the acquisition window,
+the marker bounds after an opening or a lane reset, the wait states of both
+grades, the rate offset, the slip latency and the cycle rules.
+
+### Open items
 
 These stand in `signoff/pending`:
 
