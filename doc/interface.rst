@@ -615,9 +615,10 @@ fourth edge after the request toggle changes.
        synchronizer.
      - ``meet: irq_mask_status_clear``
    * - an EPOCH_LEN write while the epoch counter runs
-     - A write that takes effect on edge ``W`` sets the length compared from
-       the cycle after edge ``W + 1``. If the counter then reads the new
-       ``L - 2`` or more, it wraps to 0 two cycles later.
+     - A write that takes effect on the edge that begins cycle ``w`` applies
+       from cycle ``w + 2``: from then on the counter reads 0 in the cycle
+       after one in which it reads the new ``L - 1`` or more. If the counter
+       then reads the new ``L - 2`` or more, it wraps to 0 two cycles later.
      - ``ahb``
 
 Configuration lock

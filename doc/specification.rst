@@ -588,10 +588,11 @@ them to zero. In TRACK each dump starts at the index after the last accumulated
 sample of the one before, and only the first starts at the search's update
 index. Sums are kept at full width before the clamps.
 
-A lane therefore takes its marker only if the marked sample is at its pins
-between 449 and 6 cycles before the cycle in which the epoch counter reads 0
-for the rollover at which it is placed, counted to the core cycle in which the
-sample's lane cycle begins. These bounds hold at every lane clock phase and
+A lane therefore takes its marker if the marked sample is at its pins between
+449 and 6 cycles before the cycle in which the epoch counter reads 0 for the
+rollover at which it is placed, and never if it is more than 450 or fewer than
+5, counted to the core cycle in which the sample's lane cycle begins. These
+bounds hold at every lane clock phase and
 synchronizer latency. A sample ``d`` cycles ahead gives a fill of ``d - 1`` at
 the epoch index, or ``d - 2`` when the write pointer's synchronizer takes one
 more edge, and the fill must lie between 4 and 448. The lane also needs an
