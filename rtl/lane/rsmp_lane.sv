@@ -411,12 +411,21 @@ module rsmp_lane #(
       delay_state <= 2'd0;
       sample_valid <= 1'b0;
       sample_epoch <= 1'b0;
-      delay_overflow <= 1'b0;
-      delay_underflow <= 1'b0;
     end else begin
       delay_state <= state_code;
       sample_valid <= final_flags.valid && window_open_q;
       sample_epoch <= final_flags.epoch && window_open_q;
+    end
+  end
+
+  // event flags on the core reset only. the lane reset clears their sources at once, and a single
+  // register takes an event or misses it as a whole, where the event counters would take it bit by
+  // bit.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      delay_overflow <= 1'b0;
+      delay_underflow <= 1'b0;
+    end else begin
       delay_overflow <= overflow && window_open_q;
       delay_underflow <= underflow && window_open_q;
     end

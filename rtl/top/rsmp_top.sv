@@ -107,6 +107,8 @@ module rsmp_top (
   logic [3:0]       delay_overflow;
   logic [3:0]       delay_underflow;
   logic [3:0][31:0] lane_read_data;
+  logic [3:0]       lane_read_reset;
+  logic [3:0]       lane_reset_next;
 
   // core units
   logic [1:0]       sync;
@@ -371,7 +373,9 @@ module rsmp_top (
     .delay_move                (delay_move[0]),
     .delay_overflow            (delay_overflow[0]),
     .delay_underflow           (delay_underflow[0]),
-    .reg_rdata                 (lane_read_data[0])
+    .reg_rdata                 (lane_read_data[0]),
+    .reg_rdata_reset           (lane_read_reset[0]),
+    .reset_next                (lane_reset_next[0])
   );
 
   top_lane_boundary u_boundary1 (
@@ -421,7 +425,9 @@ module rsmp_top (
     .delay_move                (delay_move[1]),
     .delay_overflow            (delay_overflow[1]),
     .delay_underflow           (delay_underflow[1]),
-    .reg_rdata                 (lane_read_data[1])
+    .reg_rdata                 (lane_read_data[1]),
+    .reg_rdata_reset           (lane_read_reset[1]),
+    .reset_next                (lane_reset_next[1])
   );
 
   top_lane_boundary u_boundary2 (
@@ -471,7 +477,9 @@ module rsmp_top (
     .delay_move                (delay_move[2]),
     .delay_overflow            (delay_overflow[2]),
     .delay_underflow           (delay_underflow[2]),
-    .reg_rdata                 (lane_read_data[2])
+    .reg_rdata                 (lane_read_data[2]),
+    .reg_rdata_reset           (lane_read_reset[2]),
+    .reset_next                (lane_reset_next[2])
   );
 
   top_lane_boundary u_boundary3 (
@@ -521,7 +529,9 @@ module rsmp_top (
     .delay_move                (delay_move[3]),
     .delay_overflow            (delay_overflow[3]),
     .delay_underflow           (delay_underflow[3]),
-    .reg_rdata                 (lane_read_data[3])
+    .reg_rdata                 (lane_read_data[3]),
+    .reg_rdata_reset           (lane_read_reset[3]),
+    .reset_next                (lane_reset_next[3])
   );
 
   // top chains are stitched after synthesis
@@ -601,6 +611,7 @@ module rsmp_top (
     .sample_valid    (sample_valid),
     .sample_epoch    (sample_epoch),
     .vector_tracking (vector_tracking),
+    .lane_reset_next (lane_reset_next),
     .out_valid       (out_valid),
     .out_epoch       (out_epoch),
     .out_data        (out_data)
@@ -655,7 +666,8 @@ module rsmp_top (
     .lane_request       (lane_request),
     .lane_write         (lane_write),
     .lane_address       (lane_address),
-    .lane_read_data     (lane_read_data)
+    .lane_read_data     (lane_read_data),
+    .lane_read_reset    (lane_read_reset)
   );
 
   // ahb side

@@ -46,6 +46,10 @@ module top_ahb_slave (
   logic   acknowledged;
   logic   toggle;
   logic   launch_q;
+  logic   core_alive;
+  logic   answered_q;
+  logic   pending;
+  logic   busy;
 
   // not ready until the core half says so across the crossing, so an access
   // right after either reset ends with an error instead of being lost
@@ -63,6 +67,14 @@ module top_ahb_slave (
     .q     (acknowledge_sync)
   );
 
+  // core-ready on the crossing reset, so that a request the core reset dropped is no longer pending
+  rsmp_sync u_alive_sync (
+    .clk   (hclk),
+    .rst_n (crossing_reset_n),
+    .d     (core_ready),
+    .q     (core_alive)
+  );
+
   rsmp_sync u_irq_sync (
     .clk   (hclk),
     .rst_n (reset_n),
@@ -73,7 +85,14 @@ module top_ahb_slave (
   assign accept = hsel && htrans[1] && hready;
   assign size_ok = hsize == 3'b010;
   assign acknowledged = acknowledge_sync != acknowledge_seen_q;
-  assign toggle = (state_q == IDLE && accept && size_ok && ready_sync && !hwrite) || (state_q == LAUNCH && ready_sync);
+
+  // a request is pending from its toggle until its acknowledge is back or the core half has been
+  // reset. these registers are on the crossing reset, so hresetn alone cannot let a waiting address
+  // phase load the held request before the core half has taken it.
+  assign pending = request_toggle != answered_q;
+  assign busy = launch_q || pending;
+  assign toggle = (state_q == IDLE && accept && size_ok && ready_sync && !hwrite && !busy)
+                  || (state_q == LAUNCH && ready_sync);
 
   // transfer state, with registered bus outputs
   always_ff @(posedge hclk or negedge reset_n) begin
@@ -89,7 +108,7 @@ module top_ahb_slave (
           hresp <= 1'b0;
           if (accept) begin
             hreadyout <= 1'b0;
-            if (!size_ok || !ready_sync) begin
+            if (!size_ok || !ready_sync || busy) begin
               state_q <= ERROR;
               hresp <= 1'b1;
             end else if (hwrite) begin
@@ -136,19 +155,23 @@ module top_ahb_slave (
       request_wdata <= '0;
       launch_q <= 1'b0;
       acknowledge_seen_q <= 1'b0;
+      answered_q <= 1'b0;
     end else begin
       if (toggle) begin
         request_toggle <= !request_toggle;
       end
-      if (state_q == IDLE && accept && ready_sync) begin
+      if (state_q == IDLE && accept && ready_sync && !busy) begin
         request_address <= haddr[11:2];
         request_write <= hwrite;
       end
-      launch_q <= state_q == IDLE && accept && size_ok && ready_sync && hwrite;
+      launch_q <= state_q == IDLE && accept && size_ok && ready_sync && hwrite && !busy;
       if (launch_q) begin
         request_wdata <= hwdata;
       end
       acknowledge_seen_q <= acknowledge_sync;
+      if (acknowledged || !core_alive) begin
+        answered_q <= request_toggle;
+      end
     end
   end
 

@@ -7,6 +7,7 @@ module top_aligner (
   input  logic [3:0]       sample_valid,
   input  logic [3:0]       sample_epoch,
   input  logic [3:0]       vector_tracking,
+  input  logic [3:0]       lane_reset_next,
   output logic             out_valid,
   output logic             out_epoch,
   output logic [95:0]      out_data
@@ -24,7 +25,9 @@ module top_aligner (
     );
   end
 
-  assign vector_valid = &(vector_tracking & sample_valid);
+  // a lane that reads RESET on the edge that takes the vector may have had its sample cleared in the
+  // boundary registers, so the vector is dropped
+  assign vector_valid = &(vector_tracking & sample_valid) && !(|lane_reset_next);
 
   // flags on the free-running clock
   always_ff @(posedge clk or negedge reset_n) begin

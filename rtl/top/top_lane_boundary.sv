@@ -51,7 +51,9 @@ module top_lane_boundary (
   output logic [5:0]  delay_move,
   output logic        delay_overflow,
   output logic        delay_underflow,
-  output logic [31:0] reg_rdata
+  output logic [31:0] reg_rdata,
+  output logic        reg_rdata_reset,
+  output logic        reset_next
 );
 
   logic reset_release_q;
@@ -116,9 +118,16 @@ module top_lane_boundary (
     end
   end
 
-  // read data without a reset, so the core reset cannot clear it under a load that completes
+  // the partition's state as this register takes it on the next edge. a lane reset clears the
+  // partition's outputs at once, so a sample or read data taken on the edge before may be half
+  // cleared, while the state reads RESET here on every edge after the assertion.
+  assign reset_next = partition_delay_state == 2'd0;
+
+  // read data without a reset, so the core reset cannot clear it under a load that completes. the
+  // flag tells read data that the lane reset may have cut apart.
   always_ff @(posedge clk) begin
     reg_rdata <= partition_reg_rdata;
+    reg_rdata_reset <= reset_next;
   end
 
   // inputs from the partition, gated with the aligner

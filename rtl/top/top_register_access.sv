@@ -22,7 +22,8 @@ module top_register_access (
   output logic [3:0]       lane_request,
   output logic             lane_write,
   output logic [3:0]       lane_address,
-  input  logic [3:0][31:0] lane_read_data
+  input  logic [3:0][31:0] lane_read_data,
+  input  logic [3:0]       lane_read_reset
 );
 
   logic       request_sync;
@@ -34,6 +35,7 @@ module top_register_access (
   logic [1:0] lane;
   logic       lane_load_q;
   logic [1:0] lane_load_select_q;
+  logic       lane_word_cleared;
 
   rsmp_sync u_request_sync (
     .clk   (clk),
@@ -83,6 +85,12 @@ module top_register_access (
     lane_request[lane] = step_q[0] && lane_window;
   end
 
+  // STATE, MU, PEAK and FREQ come from the lane's read side, which the lane reset clears at once, so
+  // their read data is taken as the lane's values in reset (all 0) when the lane reads RESET on the
+  // edge after the load
+  assign lane_word_cleared = lane_address == 4'd1 || lane_address == 4'd2 || lane_address == 4'd5
+                             || lane_address == 4'd6;
+
   // lane read data returns four cycles after the request leaves. the load of a lane's data is
   // decided a cycle ahead, so a core reset on the edge of the acknowledge cannot cut the load
   // apart while the acknowledge still leaves.
@@ -99,7 +107,8 @@ module top_register_access (
         read_data <= file_read_data;
       end
       if (lane_load_q) begin
-        read_data <= lane_read_data[lane_load_select_q];
+        read_data <= lane_read_reset[lane_load_select_q] && lane_word_cleared ? 32'd0
+                     : lane_read_data[lane_load_select_q];
       end
       if (step_q[4]) begin
         acknowledge_toggle <= !acknowledge_toggle;
