@@ -87,8 +87,8 @@ module top_ahb_slave (
   assign acknowledged = acknowledge_sync != acknowledge_seen_q;
 
   // a request is pending from its toggle until its acknowledge is back or the core half has been
-  // reset. these registers are on the crossing reset, so hresetn alone cannot let a waiting address
-  // phase load the held request before the core half has taken it.
+  // reset. the held address and write flag follow the bus until then, so their load never depends on
+  // registers that hresetn clears by itself and always agrees with the toggle.
   assign pending = request_toggle != answered_q;
   assign busy = launch_q || pending;
   assign toggle = (state_q == IDLE && accept && size_ok && ready_sync && !hwrite && !busy)
@@ -160,7 +160,7 @@ module top_ahb_slave (
       if (toggle) begin
         request_toggle <= !request_toggle;
       end
-      if (state_q == IDLE && accept && ready_sync && !busy) begin
+      if (!busy) begin
         request_address <= haddr[11:2];
         request_write <= hwrite;
       end
