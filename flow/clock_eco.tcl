@@ -351,8 +351,17 @@ proc delete_buffer {buffer} {
 # comes nearest the target, or whole buffers at the pin are taken out or put
 # in, in one direction, where that comes as near after its own resizing.
 # Returns whether anything changed.
+#
+# A pin never takes a whole buffer against the direction of one it took in an
+# earlier round. A new or resized buffer is judged where it stands, before
+# the legalizer places it, and at the lane clock pins an 8x buffer was then
+# moved 100 um along the strip. The next round's extraction read the pin
+# 0.05 ns late and took the buffer out, and the round after put one in again.
+set pin_steps [dict create]
+set round_steps [dict create]
+
 proc trim_pin_buffers {instance pin clock measure target} {
-  global partition_clock_sizes partition_clock_sized partition_clock_tolerance kit
+  global partition_clock_sizes partition_clock_sized partition_clock_tolerance kit pin_steps round_steps
   set start [uplevel #0 $measure]
   if {abs($start - $target) <= $partition_clock_tolerance} {
     return 0
@@ -361,10 +370,17 @@ proc trim_pin_buffers {instance pin clock measure target} {
   set buffers [pin_buffer_chain $instance $pin $clock]
   set original [list $buffers [buffer_sizes $buffers]]
   set late [expr {$start > $target}]
+  set direction [expr {$late ? -1 : 1}]
+  set reversed [expr {[dict exists $pin_steps $instance/$pin] && [dict get $pin_steps $instance/$pin] != $direction}]
   foreach step {1 2 3} {
     set sizes [buffer_sizes $buffers]
     set miss [tune_buffer_sizes [lrange $buffers 0 $reach] $partition_clock_sizes $measure $target]
     if {$miss <= $partition_clock_tolerance || ($late && [llength $buffers] == 0)} {
+      break
+    }
+    if {$reversed} {
+      puts [format "clock %s at %s/%s: no whole buffer %s, the pin took one the other way in an earlier round" \
+        $clock $instance $pin [expr {$late ? "out" : "in"}]]
       break
     }
     set tuned [buffer_sizes $buffers]
@@ -390,6 +406,7 @@ proc trim_pin_buffers {instance pin clock measure target} {
     if {$late} {
       delete_buffer [lindex $buffers 0]
     }
+    dict set round_steps $instance/$pin $direction
     set buffers $trial_buffers
     set late [expr {[uplevel #0 $measure] > $target}]
     if {$late != ($start > $target)} {
@@ -399,6 +416,67 @@ proc trim_pin_buffers {instance pin clock measure target} {
   puts [format "clock %s at %s/%s: %d buffers (%s), %.3f to %.3f ns, target %.3f ns" \
     $clock $instance $pin [llength $buffers] [buffer_sizes $buffers] $start [uplevel #0 $measure] $target]
   return [expr {$original ne [list $buffers [buffer_sizes $buffers]]}]
+}
+
+# In mode shift the partitions' registers share the port register bound with
+# each other and with the top's own, and each partition spreads most of the
+# bound inside, so their middles must end nearer each other than the
+# centring's tolerance on each allows. The pin buffers of the earliest and
+# latest partitions are resized, one buffer and size at a time, to whatever
+# narrows the partitions' range most without widening the registers' spread.
+# Whole buffers step 0.08 ns or more and are left to the centring. Returns
+# the number of partitions resized.
+proc partition_range {instances} {
+  set middles [lsort -real -index 1 [lmap instance $instances {list $instance [partition_middle $instance]}]]
+  return [list [lindex $middles 0 0] [lindex $middles end 0] \
+    [expr {[lindex $middles end 1] - [lindex $middles 0 1]}]]
+}
+
+proc register_skew {} {
+  lassign [group_spread [register_groups core_clk]] low high
+  return [expr {$high - $low}]
+}
+
+proc gather_partitions {instances} {
+  global partition_clock_sizes partition_clock_sized
+  set resized {}
+  lassign [partition_range $instances] earliest latest spread
+  set start $spread
+  set skew [register_skew]
+  while 1 {
+    set best ""
+    foreach instance [list $earliest $latest] {
+      set buffers [lrange [pin_buffer_chain $instance core_clk core_clk] 0 [expr {$partition_clock_sized(core_clk) - 1}]]
+      foreach buffer $buffers {
+        set kept [lindex [buffer_sizes [list $buffer]] 0]
+        foreach size $partition_clock_sizes {
+          if {$size eq $kept} {
+            continue
+          }
+          replace_cell $buffer $size
+          set trial [lindex [partition_range $instances] 2]
+          if {$trial < $spread - 0.001 && ($best eq "" || $trial < [lindex $best 3])} {
+            set trial_skew [register_skew]
+            if {$trial_skew < $skew + 0.0005} {
+              set best [list $instance $buffer $size $trial $trial_skew]
+            }
+          }
+        }
+        replace_cell $buffer $kept
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best instance buffer size spread skew
+    replace_cell $buffer $size
+    dict set resized $instance 1
+    puts [format "clock core_clk at %s/core_clk: %s to %s, partitions %.3f ns apart, registers %.3f ns" \
+      $instance $buffer $size $spread $skew]
+    lassign [partition_range $instances] earliest latest spread
+  }
+  puts [format "clock core_clk: partitions' middles %.3f ns apart, %.3f ns before gathering" $spread $start]
+  return [dict size $resized]
 }
 
 # clocks whose registers spread over the bound, each with its window
@@ -500,14 +578,20 @@ proc balance_figures {} {
 }
 
 # how far a round's figures lie beyond the window and the tolerance
-proc balance_miss {figures} {
-  global bound partition_clock_tolerance
+proc skew_miss {figures} {
+  global bound
   set miss 0.0
   if {[dict exists $figures skew]} {
     dict for {clock skew} [dict get $figures skew] {
       set miss [expr {$miss + max($skew - $bound, 0)}]
     }
   }
+  return $miss
+}
+
+proc balance_miss {figures} {
+  global partition_clock_tolerance
+  set miss [skew_miss $figures]
   foreach key {offsets lanes} {
     dict for {name offset} [dict get $figures $key] {
       set miss [expr {$miss + max(abs($offset) - $partition_clock_tolerance, 0)}]
@@ -557,9 +641,12 @@ while {([dict size $left] || [dict size $off]) && [llength $rounds] < $clock_eco
     }
     foreach instance $partitions {
       incr edits [trim_pin_buffers $instance core_clk core_clk [list partition_middle $instance] $target]
+    }
+    incr edits [gather_partitions $partitions]
 
-      # In mode shift a lane clock reaches its partition with core_clk, as
-      # the clock tree stage set it, so its pin buffers follow.
+    # In mode shift a lane clock reaches its partition with core_clk, as
+    # the clock tree stage set it, so its pin buffers follow.
+    foreach instance $partitions {
       set lane_clock lane[string range $instance end end]_clk
       incr edits [trim_pin_buffers $instance lane_clk $lane_clock [list pin_clock_arrival $instance/lane_clk $lane_clock slow] \
         [pin_clock_arrival $instance/core_clk core_clk slow]]
@@ -569,10 +656,14 @@ while {([dict size $left] || [dict size $off]) && [llength $rounds] < $clock_eco
   dict for {clock window} $left {
     incr edits [dict size [balance_round $clock $window]]
   }
-  if {$edits == 0} {
+  # A round whose trims cancel leaves the layout as it found it.
+  lassign [layout_snapshot] cells_edited nets_edited
+  if {$edits == 0 || ($cells_edited eq $cells_before && $nets_edited eq $nets_before)} {
     puts "$stage round $round: no size step brings a group nearer its window"
     break
   }
+  set pin_steps [dict merge $pin_steps $round_steps]
+  set round_steps [dict create]
   remove_fillers
   global_route -start_incremental
   lappend rounds [reroute_changes $stage $round $cells_before $nets_before]
@@ -606,13 +697,19 @@ while {([dict size $left] || [dict size $off]) && [llength $rounds] < $clock_eco
 }
 
 # A round can undo part of an earlier one, since a size step moves a
-# group's neighbours too. The stage keeps the round that ends nearest the
-# window, the earliest of equals.
+# group's neighbours too. The stage keeps the round whose registers spread
+# least beyond the bound, and of equals the one that ends nearest the window
+# and tolerances, the earliest first. The spread comes first because the
+# specification bounds it, while the partitions' and lane clocks' offsets
+# are the flow's own targets inside it.
 set best 0
 set index 0
 foreach figures $round_figures {
-  puts [format "%s round %d: %.3f ns beyond the window and tolerances" $stage $index [balance_miss $figures]]
-  if {[balance_miss $figures] < [balance_miss [lindex $round_figures $best]] - 0.001} {
+  puts [format "%s round %d: %.3f ns beyond the bound, %.3f ns beyond the window and tolerances" \
+    $stage $index [skew_miss $figures] [balance_miss $figures]]
+  set kept [lindex $round_figures $best]
+  if {[skew_miss $figures] < [skew_miss $kept] - 0.001
+      || ([skew_miss $figures] < [skew_miss $kept] + 0.001 && [balance_miss $figures] < [balance_miss $kept] - 0.001)} {
     set best $index
   }
   incr index
