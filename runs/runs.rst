@@ -861,6 +861,16 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`release_5_1`
+   * - top-510-3
+     - rsmp_top
+     - final from top-510-2's routed layout; partitions' pins gathered by
+       size in the clock balance, no whole pin buffer taken back
+     - 0 / 0 (worst +0.289)
+     - +0.111
+     - 2
+     - 0
+     - 92%
+     - :doc:`clock_eco_rounds`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -998,3 +1008,9 @@ tracks and detailed routing leaves no DRC marker. Release 4.0's partition
 had none. The edge came with the new placement of release 4.1's RTL, so
 lane-slack-0 has it too. lane-slack-1 and top-slack-2 are release 4.1's
 layout.
+
+top-510-3 reruns the top of top-510-2 from its clock balance stage with the
+rules of :doc:`clock_eco_rounds`, on lane-510-1. Its routing stage is
+top-510-2's, so its overflow is that route's. The clock tree check passed in
+all four sessions, with a port register skew of 0.098 ns in mode ``shift``
+at the slow corner against top-510-2's 0.103 ns.
