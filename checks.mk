@@ -447,6 +447,46 @@ check-reset-crossings-faults: $(RESETS)/bad_seed1.log $(RESETS)/bad_seed2.log
 	@mkdir -p $(CHECKS)/faults
 	$(call expect_failure,reset_crossings,$(PYTHON) scripts/reset_crossings.py $^)
 
+# Every register that an asynchronous reset clears in the fan-in of a
+# register or SRAM input that the same reset does not clear, from the top's
+# flattened RTL, against the judged list. The planted cases are a copy of the
+# RTL whose boundary delay_move has no reset, the list without its delay_frac
+# entry, the list with an entry that no longer occurs, and a missing yosys.
+RESET_DOMAINS := $(CHECKS)/reset_domains
+RESET_DOMAIN_LIST := $(SOURCE_PREFIX)scripts/reset_domains.txt
+YOSYS ?= yosys
+
+# $(call reset_domains,NAME,LIST,ARGS)
+reset_domains = $(PYTHON) scripts/reset_domains.py --design $(SOURCE_PREFIX)designs/rsmp_top.json --list $(2) \
+  --out $(RESET_DOMAINS)/$(1) --yosys $(YOSYS) $(3)
+
+# $(call reset_domains_fault,NAME,COMMAND,LINE): the check must fail, with LINE among its failures
+define reset_domains_fault
+$(call expect_failure,reset_domains_$(1),$(2))
+@grep "^FAIL reset domains: " $(CHECKS)/faults/reset_domains_$(1).log | grep -qF "$(3)" || \
+  { echo "reset_domains_$(1): no failure '$(3)'"; exit 1; }
+endef
+
+.PHONY: check-reset-domains check-reset-domains-faults
+checks: check-reset-domains
+check-faults: check-reset-domains-faults
+
+check-reset-domains:
+	@mkdir -p $(RESET_DOMAINS)
+	$(call reset_domains,rtl,$(RESET_DOMAIN_LIST),)
+
+check-reset-domains-faults:
+	@mkdir -p $(CHECKS)/faults $(RESET_DOMAINS)
+	$(PYTHON) $(CASES)/reset_domains/make_bad.py $(RESET_DOMAINS)/unreset
+	$(call reset_domains_fault,unreset,$(call reset_domains,unreset,$(RESET_DOMAIN_LIST),--files $(RESET_DOMAINS)/unreset/files.f),unlisted crossing u_boundary2.delay_move | u_lane2.u_control.move_q | core_rst_n)
+	grep -v '^u_boundary\*\.delay_frac ' $(RESET_DOMAIN_LIST) > $(RESET_DOMAINS)/dropped.txt
+	! cmp -s $(RESET_DOMAIN_LIST) $(RESET_DOMAINS)/dropped.txt
+	$(call reset_domains_fault,dropped,$(call reset_domains,dropped,$(RESET_DOMAINS)/dropped.txt,),unlisted crossing u_boundary1.delay_frac | u_lane1.u_loop.delay_frac | lane1_rst_n)
+	sed 's/^\(u_boundary\*\.delay_move | u_lane\*\.u_control\.move_q | \)lane\*_rst_n/\1{core_rst_n,lane*_rst_n}/' $(RESET_DOMAIN_LIST) > $(RESET_DOMAINS)/stale.txt
+	! cmp -s $(RESET_DOMAIN_LIST) $(RESET_DOMAINS)/stale.txt
+	$(call reset_domains_fault,stale,$(call reset_domains,stale,$(RESET_DOMAINS)/stale.txt,),listed crossing u_boundary3.delay_move | u_lane3.u_control.move_q | core_rst_n no longer occurs)
+	$(call reset_domains_fault,no_yosys,$(call reset_domains,no_yosys,$(RESET_DOMAIN_LIST),--yosys $(RESET_DOMAINS)/absent/yosys),yosys did not run)
+
 # synchronizer latency uncertainty: the bench with tb/rsmp_sync_jitter.sv in
 # place of the design's synchronizer, at several seeds and lane clock phases
 JITTER := $(CHECKS)/sync_jitter
