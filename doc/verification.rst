@@ -1157,6 +1157,23 @@ the record Results of release 4.1.
        the ends must have its scan enable at 0. In mode ``shift`` the scan
        path through the lockup latch must be timed in full, setup and hold.
      - the top's functional constraints without the scan data bounds
+   * - reset-domain crossings (``check-reset-domains``)
+     - The top's RTL flattened by yosys, with the clock gates and SRAM
+       wrappers as black boxes. Each register's asynchronous reset is traced
+       to the reset ports through the reset synchronizers, the release
+       registers beside the partitions and the resets' gates, with
+       ``test_mode`` at 0. Every register or SRAM input whose logic fan-in
+       holds a register that some reset clears while it is not cleared is a
+       crossing, listed by receiver, source and reset. The list must equal
+       ``scripts/reset_domains.txt``, each of whose entries gives its
+       judgement and the section that states the outcome, and an entry
+       marked UNJUDGED fails. At commit 8ee31e1 it finds 277 crossings in 31
+       entries in about 20 s and fails on two unjudged entries, the slave's
+       held address and write bit under ``hresetn``.
+     - a copy of the RTL whose boundary ``delay_move`` has no reset
+       (``tests/cases/reset_domains/make_bad.py``), the list without its
+       ``delay_frac`` entry, an entry that no longer occurs, and a missing
+       yosys
    * - ``advance_parity`` (``check-advance-parity``)
      - The bench's contention test on the case ``advance_parity`` at the
        grade's period, judged as the sign-off's runs are. It answers mutant
