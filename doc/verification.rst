@@ -1167,9 +1167,8 @@ the record Results of release 4.1.
        crossing, listed by receiver, source and reset. The list must equal
        ``scripts/reset_domains.txt``, each of whose entries gives its
        judgement and the section that states the outcome, and an entry
-       marked UNJUDGED fails. At commit 8ee31e1 it finds 277 crossings in 31
-       entries in about 20 s and fails on two unjudged entries, the slave's
-       held address and write bit under ``hresetn``.
+       marked UNJUDGED fails. It finds 273 crossings in 29 entries in about
+       20 s.
      - a copy of the RTL whose boundary ``delay_move`` has no reset
        (``tests/cases/reset_domains/make_bad.py``), the list without its
        ``delay_frac`` entry, an entry that no longer occurs, and a missing
