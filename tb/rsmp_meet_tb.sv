@@ -3058,6 +3058,499 @@ module rsmp_meet_tb;
     case_end();
   endtask
 
+  // hresetn 100 ps after the hclk edge on which a write leaves the slave, while the master's next write waits
+  // in its address phase, as AHB-Lite pipelines it. Clears that land apart are emulated: the slave's transfer
+  // state and bus outputs clear at once, and each register of its ready synchronizer that the reset changes
+  // is held at its old value across the next hclk edge, which still sees the waiting address phase, and then
+  // takes its cleared value. The first stage of the core half's request synchronizer is held at its old
+  // value across the first core edge after the toggle, as a stage that resolves late can be, so that the
+  // core half takes the request after that hclk edge at either grade.
+  localparam int LEAVE_CUT_PS = 100;
+  localparam int TAKE_LIMIT_EDGES = 10;
+
+  int cleared_count;
+
+  function automatic int speed_grade();
+    return (1_000_000 + core_period_ps / 2) / core_period_ps;
+  endfunction
+
+  task automatic hresetn_after_leave(input logic [11:0] first_address, input logic [31:0] first_data,
+                                     input logic [11:0] next_address, input logic [31:0] next_data,
+                                     output ahb_result_t result, output longint leave_ps, output longint next_ps,
+                                     output longint take_ps);
+    logic [31:0] unused;
+    logic        toggle;
+    logic        request_old;
+    logic [1:0]  state_old;
+    logic [33:0] outputs_old;
+    logic [1:0]  ready_old;
+    logic [1:0]  ready_cleared;
+
+    leave_ps = -1;
+    next_ps = -1;
+    take_ps = -1;
+    forced_count = 0;
+    cleared_count = 0;
+
+    // the first address phase, then the next one in its data phase
+    @(posedge hclk);
+    #1ns;
+    u_ahb.reset_seen = 1'b0;
+    u_ahb.address_phase(1'b1, first_address, 3'd2);
+    u_ahb.next_cycle();
+    u_ahb.data_phase = 1'b1;
+    u_ahb.address_phase(1'b1, next_address, 3'd2);
+    u_ahb.hwdata = first_data;
+    toggle = dut.u_ahb_slave.request_toggle;
+    fork
+      begin
+        u_ahb.data_wait(unused, result);
+
+        // the master's own reset lands later, so the waiting address phase is on the bus for one more edge
+        u_ahb.next_cycle();
+        u_ahb.idle_phase();
+        u_ahb.hwdata = next_data;
+        u_ahb.next_cycle();
+        u_ahb.data_phase = 1'b0;
+        u_ahb.hwdata = 32'h0;
+      end
+      begin
+        for (int n = 0; n < 4 && leave_ps < 0; n++) begin
+          @(posedge hclk);
+          #1ps;
+          if (dut.u_ahb_slave.request_toggle !== toggle)
+            leave_ps = hclk_rise_ps;
+        end
+        if (leave_ps < 0)
+          report_error($sformatf("write to 0x%03h: the request toggle did not change", first_address));
+        else begin
+          if (dut.u_ahb_slave.request_address !== first_address[11:2] || dut.u_ahb_slave.request_write !== 1'b1
+              || dut.u_ahb_slave.request_wdata !== first_data)
+            report_error($sformatf("write to 0x%03h left as address %h write %b data %h", first_address,
+                                   dut.u_ahb_slave.request_address, dut.u_ahb_slave.request_write,
+                                   dut.u_ahb_slave.request_wdata));
+          request_old = dut.u_register_access.u_request_sync.stage1_q;
+          force dut.u_register_access.u_request_sync.stage1_q = request_old;
+          fork
+            begin
+              @(posedge core_clk);
+              #1ps;
+              release dut.u_register_access.u_request_sync.stage1_q;
+            end
+            begin
+              do
+                @(posedge core_clk);
+              while (dut.u_register_access.start !== 1'b1 && now_ps() < leave_ps + TAKE_LIMIT_EDGES * core_period_ps);
+              if (dut.u_register_access.start === 1'b1)
+                take_ps = now_ps();
+            end
+            begin
+              wait_until_ps(leave_ps + LEAVE_CUT_PS);
+              state_old = dut.u_ahb_slave.state_q;
+              outputs_old = {dut.u_ahb_slave.hreadyout, dut.u_ahb_slave.hresp, dut.u_ahb_slave.hrdata};
+              ready_old = {dut.u_ahb_slave.u_ready_sync.stage2_q, dut.u_ahb_slave.u_ready_sync.stage1_q};
+              hresetn = 1'b0;
+              #1ps;
+              cleared_count += int'(dut.u_ahb_slave.state_q !== state_old);
+              cleared_count += int'(dut.u_ahb_slave.hreadyout !== outputs_old[33]);
+              cleared_count += int'(dut.u_ahb_slave.hresp !== outputs_old[32]);
+              cleared_count += int'(dut.u_ahb_slave.hrdata !== outputs_old[31:0]);
+              ready_cleared = {dut.u_ahb_slave.u_ready_sync.stage2_q, dut.u_ahb_slave.u_ready_sync.stage1_q};
+              if (ready_cleared[0] !== ready_old[0]) begin
+                force dut.u_ahb_slave.u_ready_sync.stage1_q = ready_old[0];
+                forced_count++;
+              end
+              if (ready_cleared[1] !== ready_old[1]) begin
+                force dut.u_ahb_slave.u_ready_sync.stage2_q = ready_old[1];
+                forced_count++;
+              end
+
+              // across the next hclk edge, then the cleared value
+              @(posedge hclk);
+              next_ps = now_ps();
+              #1ps;
+              if (ready_cleared[0] !== ready_old[0])
+                force dut.u_ahb_slave.u_ready_sync.stage1_q = ready_cleared[0];
+              if (ready_cleared[1] !== ready_old[1])
+                force dut.u_ahb_slave.u_ready_sync.stage2_q = ready_cleared[1];
+              #1ps;
+              release dut.u_ahb_slave.u_ready_sync.stage1_q;
+              release dut.u_ahb_slave.u_ready_sync.stage2_q;
+              repeat (AHB_RESET_MIN - 1)
+                @(posedge hclk);
+              #1ns;
+              hresetn = 1'b1;
+            end
+          join
+        end
+      end
+    join
+  endtask
+
+  // The write is performed, because it left the slave before the reset, and the waiting transfer, which the
+  // slave never took, changes nothing
+  task automatic write_meets_waiting(input logic [11:0] first_address, input logic [31:0] first_data,
+                                     input logic [31:0] first_mask, input string first_name,
+                                     input logic [11:0] next_address, input logic [31:0] next_data,
+                                     input string next_name);
+    logic [31:0] first_old;
+    logic [31:0] next_old;
+    logic [31:0] ctrl_old;
+    logic [31:0] data;
+    longint leave_ps;
+    longint next_ps;
+    longint take_ps;
+    ahb_result_t result;
+    string what;
+
+    what = $sformatf("%s write of %h with a %s write waiting, hresetn %0d ps after the write left", first_name,
+                     first_data, next_name, LEAVE_CUT_PS);
+    reg_read(first_address, first_old);
+    reg_read(next_address, next_old);
+    reg_read(ADDR_CTRL, ctrl_old);
+    if ((first_old & first_mask) === (first_data & first_mask))
+      report_error($sformatf("%s: %s already holds the written value", what, first_name));
+    if ((ctrl_old & CTRL_LOCK) != 32'h0)
+      report_error($sformatf("%s: LOCK set before the write", what));
+
+    hresetn_after_leave(first_address, first_data, next_address, next_data, result, leave_ps, next_ps, take_ps);
+    wait_hclk_cycles(8);
+    $display("%s: grade %0d (core %0d ps), %0d slave registers cleared before the next hclk edge, %0d ready synchronizer registers held across it, the request synchronizer's first stage held for one core edge, the core half took the request %0d ps after the hclk edge",
+             what, speed_grade(), core_period_ps, cleared_count, forced_count, take_ps - next_ps);
+    if (result != ABORTED)
+      report_error($sformatf("%s: ended %s, expected no response", what, result.name()));
+    if (take_ps < 0 || next_ps < 0 || take_ps <= next_ps)
+      report_error($sformatf("%s: the core half took the request at %0d ps, not after the hclk edge at %0d ps", what,
+                             take_ps, next_ps));
+
+    reg_read(first_address, data);
+    if ((data & first_mask) !== (first_data & first_mask))
+      report_error($sformatf("%s: %s reads %h, the write left the slave before the reset", what, first_name, data));
+    reg_read(next_address, data);
+    if (data !== next_old)
+      report_error($sformatf("%s: %s reads %h, %h before, though the slave never took its transfer", what,
+                             next_name, data, next_old));
+    reg_read(ADDR_CTRL, data);
+    if ((data & CTRL_LOCK) != 32'h0) begin
+      report_error($sformatf("%s: LOCK set", what));
+      clear_lock(what);
+    end else if (data !== ctrl_old) begin
+      report_error($sformatf("%s: CTRL reads %h, %h before", what, data, ctrl_old));
+      reg_write(ADDR_CTRL, ctrl_old);
+    end
+    reg_write(next_address, next_old);
+    reg_write(first_address, first_old);
+    clear_status(16'hffff);
+  endtask
+
+  task automatic case_hresetn_write_retarget();
+    case_begin("hresetn_write_retarget");
+    reg_write(ADDR_EPOCH_LOAD, 32'h0000_0155);
+    write_meets_waiting(ADDR_EPOCH_LOAD, 32'h0000_0ef0, 32'h0000_0fff, "EPOCH_LOAD", ADDR_SKEW_LIMIT, 32'h0001_2345,
+                        "SKEW_LIMIT");
+    reg_write(ADDR_IRQ_MASK, MASK_KEPT);
+    write_meets_waiting(ADDR_IRQ_MASK, 32'h0000_ffff, 32'hffff_ffff, "IRQ_MASK", ADDR_CTRL, CTRL_ALL, "CTRL");
+    reg_write(ADDR_IRQ_MASK, 32'h0000_ffff);
+    case_end();
+  endtask
+
+  // Lane 1's reset 100 ps before a core edge E, with every lane tracking and out_valid high. The partition's
+  // outputs clear at once. For clears that land apart, the register beside the partition takes the cleared
+  // sample on E, while each of its valid and state registers whose input the reset changed is forced to its
+  // value from before the reset for the cycle after E. Every vector with out_valid high until lane 1 tracks
+  // again must carry in lane 1's field a sample that the partition gave before the reset.
+  localparam int VECTOR_LANE = 1;
+  localparam int VECTOR_HISTORY = 8;
+  localparam int VECTOR_FIND_CYCLES = 200;
+
+  task automatic lane_reset_at_vector(input logic apart);
+    logic [23:0] history [$];
+    logic [23:0] sample_old;
+    logic [23:0] sample_cleared;
+    logic [23:0] field;
+    logic        valid_old;
+    logic [1:0]  state_old;
+    logic        valid_changed;
+    logic        state_changed;
+    logic        left_track;
+    logic        known;
+    longint      reset_edge;
+    longint      start;
+    int          vectors;
+    int          wrong;
+    string       what;
+
+    what = $sformatf("lane %0d reset %0d ps before a core edge with out_valid high, %s", VECTOR_LANE, SETUP_PS,
+                     apart ? "valid and state cleared after the sample" : "clears together");
+    forced_count = 0;
+
+    // the partition's last samples, up to a cycle with a tracking sample and out_valid high
+    history = {};
+    start = core_cycle;
+    do begin
+      @(negedge core_clk);
+      if (dut.u_boundary1.partition_sample_valid === 1'b1) begin
+        history.push_back({dut.u_boundary1.partition_sample_q, dut.u_boundary1.partition_sample_i});
+        if (history.size() > VECTOR_HISTORY)
+          void'(history.pop_front());
+      end
+    end while (!(history.size() == VECTOR_HISTORY && out_valid === 1'b1
+                 && dut.u_boundary1.partition_sample_valid === 1'b1
+                 && dut.u_boundary1.partition_delay_state === 2'(STATE_TRACK))
+               && core_cycle < start + VECTOR_FIND_CYCLES);
+    if (out_valid !== 1'b1 || dut.u_boundary1.partition_delay_state !== 2'(STATE_TRACK))
+      report_error($sformatf("%s: no cycle with out_valid high and lane %0d tracking in %0d cycles", what,
+                             VECTOR_LANE, VECTOR_FIND_CYCLES));
+
+    reset_edge = core_cycle + 1;
+    wait_until_ps(core_edge_ps(reset_edge) - SETUP_PS);
+    valid_old = dut.u_boundary1.partition_sample_valid;
+    state_old = dut.u_boundary1.partition_delay_state;
+    sample_old = {dut.u_boundary1.partition_sample_q, dut.u_boundary1.partition_sample_i};
+    lane_rst_n[VECTOR_LANE] = 1'b0;
+    #1ps;
+    sample_cleared = {dut.u_boundary1.partition_sample_q, dut.u_boundary1.partition_sample_i};
+    valid_changed = dut.u_boundary1.partition_sample_valid !== valid_old;
+    state_changed = dut.u_boundary1.partition_delay_state !== state_old;
+    foreach (history[n])
+      if (history[n] === sample_cleared)
+        report_error($sformatf("%s: the cleared sample %h is among the samples before the reset", what,
+                               sample_cleared));
+
+    vectors = 0;
+    wrong = 0;
+    fork
+      begin
+        if (apart) begin
+          @(posedge core_clk);
+          #1ps;
+          if (valid_changed) begin
+            force dut.u_boundary1.sample_valid = valid_old;
+            forced_count++;
+          end
+          if (state_changed) begin
+            force dut.u_boundary1.delay_state = state_old;
+            forced_count++;
+          end
+          @(negedge core_clk);
+          release dut.u_boundary1.sample_valid;
+          release dut.u_boundary1.delay_state;
+        end
+        release_lane_reset(VECTOR_LANE);
+      end
+
+      // every vector from the one of edge E until lane 1 tracks again
+      begin
+        left_track = 1'b0;
+        start = core_cycle;
+        do begin
+          @(negedge core_clk);
+          if (dut.u_boundary1.delay_state !== 2'(STATE_TRACK))
+            left_track = 1'b1;
+          if (out_valid === 1'b1 && !(left_track && dut.u_boundary1.delay_state === 2'(STATE_TRACK))) begin
+            vectors++;
+            field = out_data[24 * VECTOR_LANE +: 24];
+            known = 1'b0;
+            foreach (history[n])
+              if (history[n] === field)
+                known = 1'b1;
+            if (!known && wrong++ == 0)
+              report_error($sformatf("%s: out_valid high in cycle %0d, %0d after the reset's edge, with lane %0d's I %h Q %h, no sample of the partition before the reset",
+                                     what, core_cycle, core_cycle - reset_edge, VECTOR_LANE, field[11:0],
+                                     field[23:12]));
+          end
+        end while (!(left_track && dut.u_boundary1.delay_state === 2'(STATE_TRACK))
+                   && core_cycle < start + TRACK_LIMIT);
+        if (!left_track || dut.u_boundary1.delay_state !== 2'(STATE_TRACK))
+          report_error($sformatf("%s: lane %0d not back in TRACK %0d cycles after the reset", what, VECTOR_LANE,
+                                 TRACK_LIMIT));
+      end
+    join
+    $display("%s: the sample changed from %h to %h, %0d boundary registers forced, %0d vectors with out_valid high until lane %0d tracked again %0d cycles later, %0d of them carrying another sample",
+             what, sample_old, sample_cleared, forced_count, vectors, VECTOR_LANE, core_cycle - reset_edge, wrong);
+    wait_tracking($sformatf("after the %s", what));
+    clear_status(16'hffff);
+  endtask
+
+  task automatic case_lane_reset_vector();
+    case_begin("lane_reset_vector");
+    lane_reset_at_vector(1'b1);
+    lane_reset_at_vector(1'b0);
+    case_end();
+  endtask
+
+  // An underflow or an overflow of lane 1 in the cycle in which its reset is asserted, 100 ps before the edge on
+  // which the register block counts it. The lane reset clears the event at once, and the register block, which
+  // only the core reset clears, goes on counting. The counter is first set to EVENT_COUNT_KEPT. Where the reset
+  // changes its event input before the edge, its 16 flops take the count with the event in the bits of
+  // EVENT_COUNT_MIX and the count without it in the others.
+  localparam logic [15:0] EVENT_COUNT_KEPT = 16'h00ff;
+  localparam logic [15:0] EVENT_COUNT_MIX = 16'hff00;
+  localparam int EVENT_FIND_CYCLES = 2000;
+
+  task automatic event_meets_lane_reset(input logic overflow);
+    logic [31:0] data;
+    logic [15:0] with_event;
+    logic [15:0] without_event;
+    logic [15:0] mixed;
+    logic        event_old;
+    logic        event_new;
+    longint      marker;
+    longint      event_edge;
+    int          word;
+    string       name;
+    string       what;
+
+    name = overflow ? "OVERFLOWS" : "UNDERFLOWS";
+    word = overflow ? LANE_OVERFLOWS : LANE_UNDERFLOWS;
+    what = $sformatf("lane %0d %s with its reset %0d ps before the edge that counts it", VECTOR_LANE,
+                     overflow ? "overflow" : "underflow", SETUP_PS);
+    forced_count = 0;
+
+    // the lane restarted since the trials, so its fill at the marker is taken afresh
+    trial_fill = -1;
+    if (overflow)
+      flood_start(marker);
+    else
+      starve_start(marker);
+
+    do
+      @(negedge core_clk);
+    while ((overflow ? dut.u_lane1.u_registers.overflow : dut.u_lane1.u_registers.underflow) !== 1'b1
+           && core_cycle < marker + EVENT_FIND_CYCLES);
+    event_edge = core_cycle + 1;
+    if ((overflow ? dut.u_lane1.u_registers.overflow : dut.u_lane1.u_registers.underflow) !== 1'b1)
+      report_error($sformatf("%s: no event in %0d cycles after the marker", what, EVENT_FIND_CYCLES));
+
+    // the count before the event, put into the counter
+    if (overflow)
+      force dut.u_lane1.u_registers.overflows_q = EVENT_COUNT_KEPT;
+    else
+      force dut.u_lane1.u_registers.underflows_q = EVENT_COUNT_KEPT;
+    #1ps;
+    release dut.u_lane1.u_registers.overflows_q;
+    release dut.u_lane1.u_registers.underflows_q;
+
+    wait_until_ps(core_edge_ps(event_edge) - SETUP_PS);
+    event_old = overflow ? dut.u_lane1.u_registers.overflow : dut.u_lane1.u_registers.underflow;
+    lane_rst_n[VECTOR_LANE] = 1'b0;
+    #1ps;
+    event_new = overflow ? dut.u_lane1.u_registers.overflow : dut.u_lane1.u_registers.underflow;
+    with_event = EVENT_COUNT_KEPT + 16'(event_old);
+    without_event = EVENT_COUNT_KEPT + 16'(event_new);
+    mixed = (with_event & EVENT_COUNT_MIX) | (without_event & ~EVENT_COUNT_MIX);
+    if (event_new !== event_old) begin
+      @(posedge core_clk);
+      #1ps;
+      if (overflow)
+        force dut.u_lane1.u_registers.overflows_q = mixed;
+      else
+        force dut.u_lane1.u_registers.underflows_q = mixed;
+      forced_count++;
+      #1ps;
+      release dut.u_lane1.u_registers.overflows_q;
+      release dut.u_lane1.u_registers.underflows_q;
+      if (mixed === with_event || mixed === without_event)
+        report_error($sformatf("%s: the counts %h and %h do not differ in both parts", what, with_event,
+                               without_event));
+    end
+
+    // the count in the reset and once lane 1 tracks again
+    wait_core_cycles(4);
+    reg_read(lane_address(VECTOR_LANE, word), data);
+    $display("%s: event %b, %b after the assertion, on edge %0d, %0d after the marker, %0d counters forced, %s %h in the reset",
+             what, event_old, event_new, event_edge, event_edge - marker, forced_count, name, data);
+    if (data[15:0] !== EVENT_COUNT_KEPT && data[15:0] !== EVENT_COUNT_KEPT + 16'd1)
+      report_error($sformatf("%s: %s %h in the reset, expected %h or %h", what, name, data[15:0], EVENT_COUNT_KEPT,
+                             EVENT_COUNT_KEPT + 16'd1));
+    release_lane_reset(VECTOR_LANE);
+    if (overflow)
+      wait_core_edge(marker + FLOOD_END + flood_gain);
+    else
+      wait_core_edge(marker + STARVE_START + STARVE_CYCLES + 20);
+    wait_tracking($sformatf("after the %s", what));
+    reg_write(lane_address(VECTOR_LANE, word), 32'h0);
+    clear_status(16'hffff);
+  endtask
+
+  task automatic case_lane_reset_event_count();
+    case_begin("lane_reset_event_count");
+    event_meets_lane_reset(1'b0);
+    event_meets_lane_reset(1'b1);
+    case_end();
+  endtask
+
+  // A read of a lane 1 word whose data the register block loads on the core edge 100 ps after lane 1's reset is
+  // asserted. Where the reset changes the block's read data before the edge, the bits of the loaded word take
+  // the cleared value at the lowest bit that differs and the old value in the others. The read must return
+  // the word from before the reset or the one it reads while the lane is held in reset.
+  localparam int LOAD_FIND_CYCLES = 100;
+
+  task automatic read_meets_lane_reset(input int word);
+    logic [31:0] old_data;
+    logic [31:0] cleared;
+    logic [31:0] differing;
+    logic [31:0] mixed;
+    logic [31:0] data;
+    logic [31:0] in_reset;
+    longint      start;
+    longint      load_edge;
+    string       what;
+
+    what = $sformatf("read of lane %0d word %0d loaded %0d ps after the lane reset", VECTOR_LANE, word, SETUP_PS);
+    forced_count = 0;
+    mixed = 'x;
+    fork
+      reg_read(lane_address(VECTOR_LANE, word), data);
+      begin
+        start = core_cycle;
+        do
+          @(negedge core_clk);
+        while (!(dut.u_lane1.u_registers.valid_q === 1'b1 && dut.u_lane1.u_registers.write_q === 1'b0
+                 && dut.u_lane1.u_registers.address_q === 4'(word)) && core_cycle < start + LOAD_FIND_CYCLES);
+        load_edge = core_cycle + 1;
+        if (dut.u_lane1.u_registers.valid_q !== 1'b1)
+          report_error($sformatf("%s: the register block took no read in %0d cycles", what, LOAD_FIND_CYCLES));
+        wait_until_ps(core_edge_ps(load_edge) - SETUP_PS);
+        old_data = dut.u_lane1.u_registers.read_data;
+        lane_rst_n[VECTOR_LANE] = 1'b0;
+        #1ps;
+        cleared = dut.u_lane1.u_registers.read_data;
+        differing = old_data ^ cleared;
+        if (differing != 32'h0) begin
+          mixed = old_data ^ (differing & -differing);
+          @(posedge core_clk);
+          #1ps;
+          force dut.u_lane1.u_registers.reg_rdata = mixed;
+          forced_count++;
+          #1ps;
+          release dut.u_lane1.u_registers.reg_rdata;
+        end
+      end
+    join
+
+    wait_core_cycles(4);
+    reg_read(lane_address(VECTOR_LANE, word), in_reset);
+    release_lane_reset(VECTOR_LANE);
+    $display("%s: %h before the reset, %h in it, %0d registers forced%s, the read returned %h", what, old_data,
+             in_reset, forced_count, forced_count > 0 ? $sformatf(" to %h", mixed) : "", data);
+    if (forced_count > 0 && (mixed === old_data || mixed === in_reset))
+      report_error($sformatf("%s: the forced word %h cannot be told from the old or the cleared one", what, mixed));
+    if (data !== old_data && data !== in_reset)
+      report_error($sformatf("%s: returned %h, neither %h from before the reset nor %h from in it", what, data,
+                             old_data, in_reset));
+    wait_tracking($sformatf("after the %s", what));
+  endtask
+
+  task automatic case_lane_reset_register_read();
+    int words [4] = '{LANE_STATE, LANE_MU, LANE_PEAK, LANE_FREQ};
+    case_begin("lane_reset_register_read");
+    foreach (words[n])
+      read_meets_lane_reset(words[n]);
+    clear_status(16'hffff);
+    case_end();
+  endtask
+
   initial begin
     logic [11:0] loads [3];
 
@@ -3151,7 +3644,13 @@ module rsmp_meet_tb;
     case_hresetn_take_edge();
     case_core_reset_read();
     case_core_reset_lane_read();
+    case_hresetn_write_retarget();
     case_lane_reset_slip_direction("lane_reset_slip_direction_3", 3, 1'b1);
+
+    // lane 1's reset against a vector, an event count and a register read, with clears that land apart
+    case_lane_reset_vector();
+    case_lane_reset_event_count();
+    case_lane_reset_register_read();
 
     run_over = 1'b1;
     $display("CASES %0d in %0d core cycles", cases, core_cycle);
