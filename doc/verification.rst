@@ -1756,10 +1756,51 @@ the same way, and mapped again after every resync.
        resets of the cases before it leave them out of TRACK. The register
        file takes each lane's reset on its own input, so lane 1's case does
        not show lane 3's.
+   * - ``hresetn_write_retarget``
+     - A write of 0xEF0 to EPOCH_LOAD with a write to SKEW_LIMIT waiting in
+       its address phase, and ``hresetn`` 100 ps after the ``hclk`` edge on
+       which the first write leaves the slave. The slave's transfer state
+       and bus outputs clear at once, and its ready synchronizer is held at
+       its old value across the next ``hclk`` edge where the reset changes
+       it, while the waiting address phase is still on the bus. The core
+       half's request synchronizer takes the toggle one edge late, so the
+       request is taken after that edge at both grades. EPOCH_LOAD must read
+       0xEF0 and SKEW_LIMIT its old value. The same with IRQ_MASK written to
+       0xFFFF and a CTRL write waiting, which must leave CTRL unchanged and
+       LOCK clear.
+   * - ``lane_reset_vector``
+     - Lane 1's reset 100 ps before a core edge, with every lane tracking and
+       ``out_valid`` high. The register beside the partition takes the
+       cleared sample on that edge, and its valid and state registers are
+       forced to their values from before the reset for one cycle where the
+       reset changed their inputs. Until lane 1 tracks again, every vector
+       with ``out_valid`` high must carry in lane 1's field one of the
+       partition's last eight samples before the reset. The same with the
+       clears landing together.
+   * - ``lane_reset_event_count``
+     - Lane 1 starves until it underflows, and then floods until it
+       overflows, with its reset 100 ps before the edge on which the
+       register block counts the event and the count set to 0x00FF before
+       it. Where the reset clears the event first, the counter's high byte
+       takes the count with the event and its low byte the count without
+       it. UNDERFLOWS and OVERFLOWS must read 0x00FF or 0x0100 in the reset.
+   * - ``lane_reset_register_read``
+     - Reads of lane 1's STATE, MU, PEAK and FREQ, with the lane's reset
+       100 ps before the edge on which the register block loads the word.
+       Where the reset changes the read data, the loaded word takes the
+       cleared value in its lowest differing bit and the old value in the
+       others. The read must return the word from before the reset or the
+       one read while the lane is held in reset.
 
-The lock cases are listed in section Configuration lock. The 44 cases ran in
-218,270 core cycles in ``make check-requests-meet`` on the RTL of this
-release, within the bench's watchdog of 300,000.
+The lock cases are listed in section Configuration lock. The 48 cases ran in
+236,247 core cycles at 150 MHz and in 226,200 at 133 MHz in ``make
+check-requests-meet``, within the bench's watchdog of 300,000, in about 28 s
+with four simulator threads. The counts are the same on the RTL of release
+5.1, where ``hresetn_write_retarget``, ``lane_reset_vector``,
+``lane_reset_event_count`` and ``lane_reset_register_read`` fail, and on that
+RTL with the held request, the vector's valid, the lane event flags and the
+lane read data kept whole under a lane reset or ``hresetn``, where all 48
+pass.
 
 The outcomes themselves confirm the placement, because
 neighbouring cycles give different results: ``ctrl_arms`` and
@@ -2469,6 +2510,11 @@ listed:
   for each of the case's 16 trials, more than the whole bench takes.
 * The model's record after an overflow in ``fifo`` and its epoch index until
   the first resync (section Marker toggle and the record).
+* The four requests-meet cases for clears that land apart each emulate one
+  split: the ready synchronizer late against the slave's transfer state, the
+  valid and state registers late against the sample, one counter byte late
+  against the other, and one read data bit early against the rest. Other
+  splits and other edges of the reset are not run.
 * SKEW_LIMIT's lock in no compared vector, and a lock up to 14 core edges
   late (section Configuration lock).
 * The mutant survivors without a test (section Mutants).
