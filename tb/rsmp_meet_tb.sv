@@ -3215,8 +3215,10 @@ module rsmp_meet_tb;
 
     hresetn_after_leave(first_address, first_data, next_address, next_data, result, leave_ps, next_ps, take_ps);
     wait_hclk_cycles(8);
-    $display("%s: grade %0d (core %0d ps), %0d slave registers cleared before the next hclk edge, %0d ready synchronizer registers held across it, the request synchronizer's first stage held for one core edge, the core half took the request %0d ps after the hclk edge",
-             what, speed_grade(), core_period_ps, cleared_count, forced_count, take_ps - next_ps);
+    $display("%s: grade %0d (core %0d ps), %0d slave registers cleared before the next hclk edge, %0d %s", what,
+             speed_grade(), core_period_ps, cleared_count, forced_count, "ready synchronizer registers held across it");
+    $display("%s: the request synchronizer's first stage held for one core edge, the request taken %0d ps %s", what,
+             take_ps - next_ps, "after the hclk edge");
     if (result != ABORTED)
       report_error($sformatf("%s: ended %s, expected no response", what, result.name()));
     if (take_ps < 0 || next_ps < 0 || take_ps <= next_ps)
@@ -3355,9 +3357,10 @@ module rsmp_meet_tb;
               if (history[n] === field)
                 known = 1'b1;
             if (!known && wrong++ == 0)
-              report_error($sformatf("%s: out_valid high in cycle %0d, %0d after the reset's edge, with lane %0d's I %h Q %h, no sample of the partition before the reset",
-                                     what, core_cycle, core_cycle - reset_edge, VECTOR_LANE, field[11:0],
-                                     field[23:12]));
+              report_error($sformatf("%s: out_valid high in cycle %0d, %0d after the reset's edge, with lane %0d's %s",
+                                     what, core_cycle, core_cycle - reset_edge, VECTOR_LANE,
+                                     $sformatf("I %h Q %h, no sample of the partition before the reset", field[11:0],
+                                               field[23:12])));
           end
         end while (!(left_track && dut.u_boundary1.delay_state === 2'(STATE_TRACK))
                    && core_cycle < start + TRACK_LIMIT);
@@ -3366,8 +3369,10 @@ module rsmp_meet_tb;
                                  TRACK_LIMIT));
       end
     join
-    $display("%s: the sample changed from %h to %h, %0d boundary registers forced, %0d vectors with out_valid high until lane %0d tracked again %0d cycles later, %0d of them carrying another sample",
-             what, sample_old, sample_cleared, forced_count, vectors, VECTOR_LANE, core_cycle - reset_edge, wrong);
+    $display("%s: the sample changed from %h to %h, %0d boundary registers forced, %0d vectors with out_valid %s",
+             what, sample_old, sample_cleared, forced_count, vectors,
+             $sformatf("high until lane %0d tracked again %0d cycles later, %0d of them carrying another sample",
+                       VECTOR_LANE, core_cycle - reset_edge, wrong));
     wait_tracking($sformatf("after the %s", what));
     clear_status(16'hffff);
   endtask
@@ -3458,8 +3463,8 @@ module rsmp_meet_tb;
     // the count in the reset and once lane 1 tracks again
     wait_core_cycles(4);
     reg_read(lane_address(VECTOR_LANE, word), data);
-    $display("%s: event %b, %b after the assertion, on edge %0d, %0d after the marker, %0d counters forced, %s %h in the reset",
-             what, event_old, event_new, event_edge, event_edge - marker, forced_count, name, data);
+    $display("%s: event %b, %b after the assertion, on edge %0d, %0d after the marker, %0d counters forced, %s %h %s",
+             what, event_old, event_new, event_edge, event_edge - marker, forced_count, name, data, "in the reset");
     if (data[15:0] !== EVENT_COUNT_KEPT && data[15:0] !== EVENT_COUNT_KEPT + 16'd1)
       report_error($sformatf("%s: %s %h in the reset, expected %h or %h", what, name, data[15:0], EVENT_COUNT_KEPT,
                              EVENT_COUNT_KEPT + 16'd1));
