@@ -1794,9 +1794,9 @@ the same way, and mapped again after every resync.
 
 The lock cases are listed in section Configuration lock. The 48 cases ran in
 236,247 core cycles at 150 MHz and in 226,200 at 133 MHz in ``make
-check-requests-meet``, within the bench's watchdog of 300,000, in about half a minute
-with four simulator threads. The counts are the same on the RTL of release
-5.1, where ``hresetn_write_retarget``, ``lane_reset_vector``,
+check-requests-meet``, within the bench's watchdog of 300,000, in about half a
+minute with four simulator threads. The counts are the same on the RTL of
+release 5.1, where ``hresetn_write_retarget``, ``lane_reset_vector``,
 ``lane_reset_event_count`` and ``lane_reset_register_read`` fail, and on that
 RTL with the held request, the vector's valid, the lane event flags and the
 lane read data kept whole under a lane reset or ``hresetn``, where all 48
