@@ -53,7 +53,9 @@ kit's Liberty, with no layout run, and nine cases came back (LP-1 to LP-9). Rows
 5.0's build (runs/release_5_0.rst). Four faults of release 5.0's RTL (RS-1
 to RS-4), the partition outputs that a lane reset clears under the top's
 registers (RS-5) and two hazards left after the change (RS-6, RS-7) take
-their figures from release 5.1's build (runs/release_5_1.rst).
+their figures from release 5.1's build (runs/release_5_1.rst). RS-7 was
+mended in release 5.2, with two faults of the same cause (RS-8, RS-9), whose
+rows take their figures from release 5.2's build (runs/release_5_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1053,10 +1055,36 @@ their figures from release 5.1's build (runs/release_5_1.rst).
        the ``hclk`` edge after a write has left, with the master presenting
        a new address phase, can still change the held address while the core
        half takes it.
-     - minor
-     - Not changed. AHB-Lite holds the master's HTRANS at IDLE in the bus
-       reset.
-     - Found by reading, not simulated.
+     - serious
+     - The slave keeps a pending state on the crossing reset from the
+       request toggle until the acknowledge is back or core-ready falls, and
+       loads no address phase and launches no request while it is set. An
+       access in that time ends with ERROR (specification, AHB-Lite register
+       slave).
+     - ``meet: hresetn_write_retarget`` fails on release 5.1's RTL and
+       passes.
+   * - RS-8
+     - A lane reset clears the partition's sample at once, while the
+       aligner took the vector's valid flag from ``sample_valid`` and the
+       tracking flags. With the clear landing on the sample before the edge
+       and on ``sample_valid`` after it, a vector left with ``out_valid``
+       high and lane K's sample partly cleared.
+     - serious
+     - The aligner drops a vector when any lane reads RESET on the edge that
+       takes it (interface, Resets in transfers between clocks).
+     - ``meet: lane_reset_vector`` fails on release 5.1's RTL and passes.
+   * - RS-9
+     - Inside the partition the register block, reset by the core reset
+       only, counted OVERFLOWS and UNDERFLOWS from flags that the lane reset
+       clears, and loaded a read of STATE, MU, PEAK or FREQ from registers
+       that it clears, so a count could take part of an increment and a read
+       a mix of old and cleared bits.
+     - serious
+     - The event flags are on the core reset only. The top takes a lane
+       read of these four words as 0 when the lane reads RESET on the edge
+       after the load, from a flag beside the partition with no reset.
+     - ``meet: lane_reset_event_count`` and ``meet:
+       lane_reset_register_read`` fail on release 5.1's RTL and pass.
 
 The first review found sound the uncontended slip path within six cycles, the
 bank split for an advance slip, the SRAM capture stage, the throughput

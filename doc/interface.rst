@@ -356,10 +356,14 @@ unless the core reset is asserted.
        ends the first cycle of its data phase. It is performed, on the
        fourth edge after its request toggle changes, if ``hresetn`` falls
        after that ``hclk`` edge, and it is discarded and not replayed if
-       ``hresetn`` falls before it. A read changes nothing.
+       ``hresetn`` falls before it. A read changes nothing. The slave keeps
+       its pending state on the crossing reset, from the request toggle until
+       the acknowledge is back, so a transfer that waits on the bus cannot
+       load the held request while the core half takes it.
      - ``ahb``, ``crossing``; ``meet: hresetn_write_edge`` and ``meet:
        hresetn_take_edge`` for ``hresetn`` just before the write's fourth
-       and third edges
+       and third edges, ``meet: hresetn_write_retarget`` for a waiting
+       transfer
    * - ``core_rst_n`` asserted during an access
      - Core-ready falls at once and the core half's access steps are
        cleared, so an access whose acknowledge has not left the core half is
@@ -377,10 +381,16 @@ unless the core reset is asserted.
    * - ``laneK_rst_n`` asserted during an access to lane K's registers
      - Lane K's register block is reset by the core reset only. The access
        ends OKAY and a LOOP write is performed. OVERFLOWS and UNDERFLOWS keep
-       their counts. While the read side is in reset, STATE reads RESET with
-       move and fill 0, and MU, PEAK and FREQ read 0.
+       their counts, and an event in the cycle of the reset is counted whole
+       or not at all. While the read side is in reset, STATE reads RESET with
+       move and fill 0, and MU, PEAK and FREQ read 0. A read of these four
+       words whose data is loaded on the edge of the reset returns the value
+       from before the reset or the value in reset, because the top takes
+       the data as 0 when lane K reads RESET on the next edge.
      - ``ahb``, ``crossing`` for the write; ``meet: lane_reset_reads`` for
-       the reads and counts during the reset
+       the reads and counts during the reset, ``meet:
+       lane_reset_register_read`` and ``meet: lane_reset_event_count`` for
+       the edge of the reset
    * - every reset asserted during an access
      - The slave returns to idle as for ``hresetn``, and every register
        returns to its reset value as for ``core_rst_n``.
@@ -821,7 +831,7 @@ exceed the ``laneK_clk`` edges since the release.
        lane edges since the release. Every lane in ACQUIRE and STATUS 0.
 
 In every case ``out_valid``, ``out_epoch`` and ``out_data`` read 0 during the
-core reset, ``out_valid`` is low from the ninth ``core_clk`` cycle after a
+core reset, ``out_valid`` is low from the first ``core_clk`` edge after a
 lane reset is asserted until that lane tracks again, ``hreadyout`` is high
 and ``hresp`` OKAY while ``hresetn`` is low, and ``irq`` stays low. After a
 lane reset or a reopened window, every lane acquires and tracks again with its
@@ -857,20 +867,29 @@ the latest. The top judges each output as follows.
      - Read only in the cycle in which the lane enters TRACK, as for
        ``delay_state`` above.
    * - ``delay_overflow``, ``delay_underflow``
-     - A set bit is an event of the cycle before the reset, and STATUS takes
-       it or misses it as for a reset one cycle earlier or later.
+     - These flags are on the core reset only and take the lane's event
+       whole, so a lane reset never half clears them. STATUS and the
+       partition's OVERFLOWS and UNDERFLOWS take an event of the cycle of
+       the reset or miss it, as for a reset one cycle earlier or later.
    * - ``sample_valid``, ``sample_epoch``, ``sample_tag``
      - The count check drops a mismatch whose lane reads RESET in the next
        cycle, so a half-cleared tag sets no COUNT flag and no time stamp.
    * - ``sample_i``, ``sample_q``
-     - Lane K's sample in ``out_data`` can be partly cleared in one vector.
-       Lane K's samples are 0 in the vectors that follow until
-       ``out_valid`` falls, and carry no data either.
+     - The aligner drops a vector when any lane reads RESET on the edge that
+       takes it, so a partly cleared sample of lane K is never in a vector
+       with ``out_valid`` high.
+   * - ``reg_rdata``
+     - The partition's register block is reset by the core reset only and
+       can load a read of STATE, MU, PEAK or FREQ partly cleared. The top
+       takes such a read as 0, the value in reset, when lane K reads RESET on
+       the edge after the load.
 
-The requests-meet cases ``lane_reset_epoch_tag`` and
-``lane_reset_slip_direction`` force a half-cleared tag and a half-cleared
-slip direction into the registers beside the partition in the cycle of the
-reset.
+The requests-meet cases ``lane_reset_epoch_tag``,
+``lane_reset_slip_direction`` and ``lane_reset_vector`` force a half-cleared
+tag, slip direction and sample into the registers beside the partition in the
+cycle of the reset, and ``lane_reset_event_count`` and
+``lane_reset_register_read`` cut the partition's event count and read data
+apart.
 
 A lane takes a marker only in ACQUIRE, so a reset that cuts a marker off
 matters most while the lane waits for it. A lane that loses its marker waits

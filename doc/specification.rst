@@ -876,7 +876,10 @@ about three ``hclk`` cycles after ``hresetn`` rises and three to four after
 ``core_rst_n`` rises, every access ends with a two-cycle ERROR response, so no
 access is taken while the logic behind it is in reset. A write leaves the slave on the ``hclk`` edge that ends the first cycle of its
 data phase. It is discarded if ``hresetn`` is asserted before that edge and
-performed if it is asserted later.
+performed if it is asserted later. From the request toggle until the
+acknowledge is back, or until core-ready falls, the slave loads no new address
+phase into the held request, and an access that arrives in that time ends
+with a two-cycle ERROR response.
 ``irq`` is high while CTRL.IRQ_EN is set and any STATUS flag in bits 15:0
 whose IRQ_MASK bit is set is set. A change of a flag, of IRQ_MASK or of IRQ_EN
 reaches the interrupt level register on the next ``core_clk`` edge, and
