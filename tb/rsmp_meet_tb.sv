@@ -3463,7 +3463,7 @@ module rsmp_meet_tb;
     // the count in the reset and once lane 1 tracks again
     wait_core_cycles(4);
     reg_read(lane_address(VECTOR_LANE, word), data);
-    $display("%s: event %b, %b once the reset is asserted, on edge %0d, %0d after the marker, %0d counters forced, %s %h %s",
+    $display("%s: event %b before the reset, %b in it, edge %0d, %0d after the marker, %0d counters forced, %s %h %s",
              what, event_old, event_new, event_edge, event_edge - marker, forced_count, name, data, "in the reset");
     if (data[15:0] !== EVENT_COUNT_KEPT && data[15:0] !== EVENT_COUNT_KEPT + 16'd1)
       report_error($sformatf("%s: %s %h in the reset, expected %h or %h", what, name, data[15:0], EVENT_COUNT_KEPT,
