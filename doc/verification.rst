@@ -2514,7 +2514,13 @@ listed:
   split: the ready synchronizer late against the slave's transfer state, the
   valid and state registers late against the sample, one counter byte late
   against the other, and one read data bit early against the rest. Other
-  splits and other edges of the reset are not run.
+  splits and other edges of the reset are not run. ``hresetn_write_retarget``
+  also holds the first stage of the core half's request synchronizer for one
+  core edge, a timing choice and not an effect of the reset, because at
+  150 MHz the core half otherwise takes the request before the ``hclk`` edge
+  that the waiting address phase meets. ``lane_reset_vector`` judges lane 1's
+  field by value, against the partition's last eight samples before the
+  reset, not by the edge that took it.
 * SKEW_LIMIT's lock in no compared vector, and a lock up to 14 core edges
   late (section Configuration lock).
 * The mutant survivors without a test (section Mutants).
