@@ -226,7 +226,7 @@ table's checks, ``irqmask`` and ``ahb`` hold these:
 Phases after the compared section
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Six checks run as phases at the end of existing runs, after their compared
+Seven checks run as phases at the end of existing runs, after their compared
 section, so the compared cases and ``workload`` stay as they are and the
 sign-off list keeps its twelve runs.
 
@@ -262,6 +262,20 @@ sign-off list keeps its twelve runs.
        check's bench model an opening taken one edge late stretches or
        drops its gated edge, so there the phase is not judged and prints a
        note (in all 16 ``resets`` runs of that check).
+   * - ``resets``
+     - Then the case ``rollover`` three times from its own time 0, without
+       the vector comparison, with one lane 3 sample offered twice at cycle
+       2,100, so that lane 3 asks for a slip. The first play finds the grant
+       from the ports: ``out_valid`` drops one vector 18 cycles after the
+       grant register is set (Specification, sections Slip handshake,
+       Partition outputs and Output aligner), and SLIPS 3 must count one
+       grant with the other lanes' SLIPS unchanged. The second play asserts
+       ``lane3_rst_n`` at the falling edge of the cycle before the grant, so
+       lane 3 reads RESET in the grant's cycle and SLIPS 3 must not count it
+       (Specification, section AHB-Lite register slave, and Interface,
+       section Resets in transfers between clocks). The third asserts it one
+       cycle later, in the grant's cycle, and SLIPS 3 must count the grant,
+       which shows that the grant was placed right.
    * - ``ahb``
      - Each lane is reset away from its markers and its clock stopped after
        the 12th lane edge. FILL must read 7 in ACQUIRE.

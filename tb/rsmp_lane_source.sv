@@ -49,6 +49,12 @@ module rsmp_lane_source
       end
   endtask
 
+  // the sample just offered comes once more, as from an ADC one sample later
+  task automatic repeat_sample();
+    if (index > 0)
+      index = index - 1;
+  endtask
+
   // a dropped sample is not offered, but the stream goes on in time
   assign lane_valid = sending && !dropping && index < sample_count;
   assign {lane_marker, lane_i, lane_q} = lane_valid ? samples[index][24:0] : INVALID_WORD;

@@ -1701,6 +1701,7 @@ module rsmp_tb;
     check_model_status("resets");
 
     fill_after_core_reset();
+    slip_in_lane_reset();
     run_cycles = int'(core_cycle) + 10;
     wait_core_edge(run_cycles);
   endtask
@@ -1753,6 +1754,106 @@ module rsmp_tb;
       foreach (problems[n])
         report_error(problems[n]);
     rx_window = 1'b1;
+  endtask
+
+  // A lane reset asserted in the cycle before the grant register takes that lane's request leaves a grant
+  // in a cycle in which the lane reads RESET, and SLIPS must not count it. The ports place the grant: a
+  // sample offered twice to lane 3 makes it ask for a slip, and out_valid drops the vector of the
+  // grant 18 cycles after the grant register is set (3 to the apply index, 13 through the partition and 2
+  // through the aligner). The same stimulus is then replayed from the case's resets, with lane 3 reset in
+  // the cycle before that grant and in the grant's own cycle, where it must still be counted.
+  localparam string SLIP_RESET_CASE = "rollover";
+  localparam int SLIP_REPEAT_CYCLE = 2100;
+  localparam int SLIP_GAP_CYCLES = 1500;
+  localparam int GRANT_VECTOR_CYCLES = 18;
+
+  task automatic slip_reset_pass(input int reset_offset, input longint grant_cycle, output longint found_cycle,
+                                 output logic [31:0] slips_earlier, output logic [31:0] slips_later);
+    int total;
+    int advance_before [4];
+    int retard_before [4];
+    int advance_after [4];
+    int retard_after [4];
+    logic valid_last;
+    logic gap_open;
+    longint gap_cycle;
+
+    restart_case(SLIP_RESET_CASE);
+    start_case(core_edge_ps(run_cycles));
+    wait_core_edge(SLIP_REPEAT_CYCLE - 200);
+    read_slips(total, advance_before, retard_before);
+    slips_earlier = {16'(retard_before[3]), 16'(advance_before[3])};
+
+    wait_core_edge(SLIP_REPEAT_CYCLE);
+    u_monitor.stop_compare();
+    lane_edge(3);
+    #1ns;
+    g_lane[3].u_source.repeat_sample();
+
+    found_cycle = -1;
+    if (grant_cycle < 0) begin
+      // the first single low vector inside the stretch
+      valid_last = 1'b0;
+      gap_open = 1'b0;
+      gap_cycle = -1;
+      while (found_cycle < 0 && core_cycle < SLIP_REPEAT_CYCLE + SLIP_GAP_CYCLES) begin
+        @(negedge core_clk);
+        if (gap_open && out_valid === 1'b1)
+          found_cycle = gap_cycle;
+        gap_open = valid_last && out_valid === 1'b0;
+        gap_cycle = core_cycle;
+        valid_last = out_valid === 1'b1;
+      end
+      if (found_cycle < 0)
+        report_error($sformatf("no slip of lane 3 within %0d cycles of a sample offered twice", SLIP_GAP_CYCLES));
+      else
+        $display("[%0t] out_valid low for one vector in cycle %0d after a lane 3 sample offered twice", $realtime,
+                 found_cycle);
+      read_slips(total, advance_after, retard_after);
+      for (int k = 0; k < 3; k++)
+        if (advance_after[k] != advance_before[k] || retard_after[k] != retard_before[k])
+          report_error($sformatf("lane %0d SLIPS moved from %0d/%0d to %0d/%0d with the slip of lane 3", k,
+                                 advance_before[k], retard_before[k], advance_after[k], retard_after[k]));
+    end else begin
+      // on the falling edge, where the cycle count is settled
+      do
+        @(negedge core_clk);
+      while (core_cycle < grant_cycle + reset_offset);
+      pulse_lane_reset(3, LANE_RESET_MIN);
+      wait_core_cycles(10);
+      read_slips(total, advance_after, retard_after);
+    end
+    slips_later = {16'(retard_after[3]), 16'(advance_after[3])};
+  endtask
+
+  task automatic slip_in_lane_reset();
+    longint gap_cycle;
+    longint grant_cycle;
+    longint unused;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] granted;
+
+    slip_reset_pass(0, -1, gap_cycle, earlier, later);
+    if (gap_cycle < 0)
+      return;
+    grant_cycle = gap_cycle - GRANT_VECTOR_CYCLES;
+    granted = later - earlier;
+    if (granted != 32'h0000_0001 && granted != 32'h0001_0000)
+      report_error($sformatf("lane 3 SLIPS from %h to %h over its slip, expected one grant", earlier, later));
+    $display("lane 3 slip granted in cycle %0d, SLIPS 3 from %h to %h", grant_cycle, earlier, later);
+
+    // reset in the cycle before the grant, so that the lane reads RESET in the grant's cycle
+    slip_reset_pass(-1, grant_cycle, unused, earlier, later);
+    if (later !== earlier)
+      report_error($sformatf("SLIPS 3 from %h to %h with lane 3 reading RESET in the cycle of its grant",
+                             earlier, later));
+
+    // reset in the grant's cycle, so that the lane still reads TRACK in it
+    slip_reset_pass(0, grant_cycle, unused, earlier, later);
+    if (later !== earlier + granted)
+      report_error($sformatf("SLIPS 3 from %h to %h with lane 3 reset in the cycle of its grant, after the grant register was set, expected %h",
+                             earlier, later, earlier + granted));
   endtask
 
   // a write, and a reset of the given kind asserted in cycle offset of it (cycle 0 is the address phase)
