@@ -1,6 +1,10 @@
 include = "signoff/rsmp_top.limits.toml"
 design = "designs/rsmp_top.json"
 
+# the mutant proofs and gate-level runs take the whole top with four partitions, so every time-out
+# is doubled
+patience = 2
+
 [files]
 synth = "build/rsmp_top/results/1_synth.v"
 def = "build/rsmp_top/results/6_final.def"
