@@ -528,11 +528,14 @@ jitter-cases:
 
 jitter-runs: $(JITTER_RUNS:%=$(JITTER)/runs/%.log)
 
-# the bench prefixes the case with tests/cases/
+# the bench prefixes the case with the grade's case folder, from which the resets run also takes the case
+# that it replays
+JITTER_FROM_CASES = $(shell realpath -m -s --relative-to=$(SOURCE_PREFIX)$(GRADE_CASES) $(JITTER)/cases)
 $(JITTER)/runs/%.log:
 	@mkdir -p $(JITTER)/runs
 	$(call simulate_seeded,$(JITTER_SIM_FILES),rsmp_tb,$@,$(call jitter_seed,$*),+test=$(call jitter_test,$*) \
-	  +case=../../$(JITTER)/cases/$(call jitter_case,$*) +sync_fixed=$(JITTER_FIXED) +sync_jitter=$(JITTER_DELAY) $(GRADE_ARGS))
+	  $(CASE_ROOT_ARG) +case=$(JITTER_FROM_CASES)/$(call jitter_case,$*) +sync_fixed=$(JITTER_FIXED) \
+	  +sync_jitter=$(JITTER_DELAY) $(GRADE_ARGS))
 
 # the delay turned off passes, then five bad inputs: the same log judged as a
 # run with delays, a wrong expected vector, the design's own synchronizer in
