@@ -871,6 +871,26 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`clock_eco_rounds`
+   * - lane-520-1
+     - rsmp_lane
+     - final, release 5.2's RTL (event flags on the core reset); release
+       5.2's partition
+     - 0 / 0 (worst +0.495)
+     - +0.087
+     - 1
+     - 0
+     - 60%
+     - :doc:`release_5_2`
+   * - top-520-1
+     - rsmp_top
+     - final on lane-520-1, release 5.2's RTL and the clock balance of
+       top-510-3; release 5.2's top
+     - 0 / 0 (worst +0.822)
+     - +0.109
+     - 3
+     - 0
+     - 92%
+     - :doc:`release_5_2`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -1014,3 +1034,10 @@ rules of :doc:`clock_eco_rounds`, on lane-510-1. Its routing stage is
 top-510-2's, so its overflow is that route's. The clock tree check passed in
 all four sessions, with a port register skew of 0.098 ns in mode ``shift``
 at the slow corner against top-510-2's 0.103 ns.
+
+lane-520-1 and top-520-1 are release 5.2's layouts, made first in a working
+build and then in the release build, whose final DEF files equal the working
+build's byte for byte. Their overflow is the last global route's count over
+the adjusted capacity, 1 gcell edge in the partition and 3 in the top, each
+with free tracks in the final congestion report, and detailed routing leaves
+no DRC at either level.
