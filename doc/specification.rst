@@ -1948,6 +1948,15 @@ Releases
        values cleared only by both resets (section Resets), events of a lane
        in reset dropped by the count check and SLIPS K, release 5.0's pins,
        outlines, constraints and flow, both levels laid out afresh
+   * - 5.2
+     - ddd8cb3
+     - release 5.1 with the AHB slave's pending state on the crossing reset
+       (section AHB-Lite register slave), a vector dropped when a lane reads
+       RESET on the edge that takes it, the partition's event flags on the
+       core reset and a lane read taken as 0 when the lane reads RESET after
+       its load, the top's clock balance gathering the partitions' pins by
+       size, release 5.1's pins, outlines and constraints, both levels laid
+       out afresh
 
 
 Every release builds from its own commit with ``make signoff``. Release

@@ -760,6 +760,31 @@ RTL. The specification's ``c + 7`` adds both waits as whole cycles.
 Survivors of the sign-off draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 5.2's draws catch 28 of 30 and 20 of 20 at the partition (survivors
+3 and 23) and 27 of 30 and 18 of 20 at the top (survivors 0, 2 and 29, and
+93 and 95 of the control draw), in its release build. The top's 25 (the
+window's prefetch gate held open) and 28 (the aligner gate's enable never
+reset) are proved equivalent there. Partition 3 and 23 are partition 2 and
+22 below, top 2 is top 1 below, and top 93 and 95 are the same mutants.
+
+* Top 0 (the slave's held write data never reset). The data is loaded in
+  the write's data phase before the core half takes it, so its reset value
+  is never read.
+* Top 29 (the crossing's clear stuck inactive). In two states every toggle
+  tracks its source while the clocks run through the reset. In four states
+  the unknown acknowledge toggle holds the first read in its wait state, and
+  ``check-xcheck`` fails on it by its bench's verdict.
+* Top 2 has one more reading. In the mutated netlist only the ``last`` flag
+  loses its reset. A stale ``last`` after a core reset causes one extra
+  capture in ACQUIRE while the accumulators are still zero, so the captured
+  magnitudes and lag equal their reset values, and the search's own capture
+  overwrites them before PEAK or the loop reads them. A four-state copy
+  with the whole register unreset is caught by the ``resets`` run's PEAK
+  comparison.
+
+The draws of release 4.1 held the survivors below, with the reasons given
+then.
+
 The sign-off draws of release 4.1 hold the same mutants as release 4.0's, and
 the same survivors: 2 and 22 at the partition, 1, 23, 93 and 95 at the top.
 
