@@ -1,22 +1,23 @@
-Results of release 5.1
+Results of release 5.2
 ======================
 
-Release 5.1 is release 5.0 with four RTL faults mended at their cause: the
-timing loop takes its gains once for each update, the skew monitor counts a
-delay only while its lane tracks, and the AHB crossing's toggles and held
-values clear only while both resets are asserted, so neither reset alone
-reaches the other domain's registers except through a synchronizer. The
-count check and SLIPS K drop an event of a lane that reads RESET in the next
-cycle. The pins, outlines, constraints and flow are release 5.0's, and both
-levels are laid out afresh at the 150 MHz grade. The record of the build is
-:doc:`release_5_1`, and release 5.0's results are in :doc:`results_5_0`.
+Release 5.2 is release 5.1 with three more reset crossings mended at their
+cause: the AHB slave keeps a pending state on the crossing reset, so
+``hresetn`` can no longer retarget a write that has left, the aligner drops a
+vector when any lane reads RESET on the edge that takes it, and the
+partition's event flags are on the core reset only, with the top taking a
+lane read of STATE, MU, PEAK or FREQ as 0 when the lane reads RESET on the
+edge after the load. The top's clock balance gathers the partitions' pins
+by size, and both levels are laid out afresh at the 150 MHz grade. The
+record of the build is :doc:`release_5_2`, and release 5.1's results are in
+:doc:`results_5_1`.
 
 Targets and results
 -------------------
 
-Every figure comes from release 5.1's build, a fresh clone of commit
-c985b6f with an empty build folder, built and signed off by ``make signoff
-SIGNOFF_FLAGS=--record`` (:doc:`release_5_1`), unless its row says
+Every figure comes from release 5.2's build, a fresh clone of commit
+bc2d2b6 with an empty build folder, built and signed off by ``make signoff
+SIGNOFF_FLAGS=--record`` (:doc:`release_5_2`), unless its row says
 otherwise. The sign-off figures are in ``runs/signoff.csv``, and excerpts of
 the reports in ``signoff/excerpts/``.
 
@@ -26,28 +27,28 @@ the reports in ``signoff/excerpts/``.
 
    * - target
      - required
-     - release 5.1 at 150 MHz
-     - release 5.0, where it differs
+     - release 5.2 at 150 MHz
+     - release 5.1, where it differs
      - source
    * - core clock
      - 6.667 ns (7.5 ns), slow corner
-     - setup +0.520 ns (partition), +0.334 ns (top)
-     - +0.458, +0.500 ns
+     - setup +0.494 ns (partition), +0.897 ns (top)
+     - +0.520, +0.334 ns
      - sign-off ``slack``
    * - hold and removal
      - both corners and modes
-     - +0.080 ns (partition), +0.097 ns (top, mode ``shift``)
-     - +0.082, +0.035 ns
+     - +0.093 ns (partition), +0.028 ns (top, reset removal in mode ``shift``)
+     - +0.080, +0.097 ns
      - sign-off ``slack``
    * - flat timing
      - no negative slack, both grades
-     - setup +0.292 ns, hold +0.072 ns; at 7.5 ns +1.125, +0.098 ns
-     - +0.463, +0.029 ns; +1.296, +0.100 ns
+     - setup +0.495 ns, hold +0.025 ns; at 7.5 ns +0.921, +0.101 ns
+     - +0.292, +0.072 ns; +1.125, +0.098 ns
      - ``make check-flat-timing``, ``-133``
    * - timing classes
      - +0.467 ns placed, +0.333 ns routed
-     - least routed +0.385 ns (epoch generator), SRAM read +0.526 ns (run top-510-2)
-     - +0.463 ns (SRAM read)
+     - least routed +0.495 ns (SRAM read)
+     - least routed +0.385 ns
      - ``make classes-final``
    * - throughput
      - one vector per cycle less slips
@@ -61,44 +62,49 @@ the reports in ``signoff/excerpts/``.
      - ``make check-slip-latency``
    * - busy power
      - at most 127.3 mW (150), 113.1 mW (133)
-     - 125.3 mW, 111.4 mW at 133 MHz
-     - 124.1, 110.3 mW
+     - 124.6 mW, 110.8 mW at 133 MHz
+     - 125.3, 111.4 mW
      - ``make check-power-bounds``
    * - power target
      - 122.0 mW (85% of release 3.0, scaled)
-     - 125.3 mW, **missed**
-     - 124.1 mW, missed
+     - 124.6 mW, **missed**
+     - 125.3 mW, missed
      - ``make check-power-recovery``
    * - idle power
      - at most 15%
+     - 10.09%
      - 9.95%
-     -  
      - ``make check-idle-power``
    * - static IR drop
      - 1% per rail
-     - 0.048% (partition), 0.164% (top)
-     - 0.059%, 0.085%
+     - 0.050% (partition), 0.077% (top)
+     - 0.048%, 0.164%
      - sign-off ``ir``
    * - placed cells
      - about 72,000
+     - 82,605
      - 82,883
-     - 82,289
      - sign-off ``placement``
    * - clock slew
      - 135 ps (sign-off 150 ps)
-     - 86.9 ps (partition), 101.9 ps (top)
-     - 101.9, 92.9 ps
+     - 80.0 ps (partition), 102.8 ps (top)
+     - 86.9, 101.9 ps
      - sign-off ``clocks``
    * - clock tree bounds
      - skew and offsets within 0.10 ns
-     - partition 0.072 ns; top 0.072 ns in ``func``, **0.103 ns in ``shift``, missed**
-     - 0.081, 0.085 ns
+     - partition 0.059 ns; top 0.078 ns in ``func``, 0.091 ns in ``shift``
+     - top 0.103 ns in ``shift``, missed
      - ``make check-clock-tree-lane``, ``-top``
    * - paths between core_clk and hclk
      - none synchronous in ``func``
-     - 85 bounded, 0 synchronous
-     -  
+     - 85 bounded, **1 synchronous, missed** (the new core-alive synchronizer)
+     - 85 bounded
      - ``make check-clock-crossings``
+   * - reset-domain crossings
+     - each judged
+     - 273 in 29 entries, every one judged
+     -  
+     - ``make check-reset-domains``
    * - DRC and LVS
      - clean
      - clean
@@ -106,18 +112,18 @@ the reports in ``signoff/excerpts/``.
      - sign-off ``drc``, ``lvs``
    * - global routing
      - no overflow
-     - none in the partition; the top ends 2 gcell edges over the adjusted capacity, with free tracks and no DRC
-     - none
-     - runs/release_5_1.rst
+     - the last global route ends 1 gcell edge (partition) and 3 (top) over the adjusted capacity, with no overflow in the final congestion report and no DRC
+     - none, 2
+     - runs/runs.rst
    * - slack correlation
      - within 0.467 and 0.333 ns
-     - setup 0.334 and 0.231 ns lost; reset recovery 0.562 ns after placement, **missed**
-     - 0.485 and 0.390 ns lost
+     - setup 0.326 and 0.266 ns lost, reset recovery 0.274 and 0.129 ns
+     - recovery 0.562 ns lost
      - ``make check-slack-correlation``
    * - capacitance correlation
      - 95% within 10%
-     - 33.7% to 46.2%, **missed**
-     - 30.2% to 41.7%
+     - 27.3% to 56.5%, **missed**
+     - 33.7% to 46.2%
      - ``make check-rc-correlation``
    * - bench at 133 MHz
      - every run and own check
@@ -126,13 +132,13 @@ the reports in ``signoff/excerpts/``.
      - ``make check-grade-133``, ``-benches``, ``check-signoff-133``
    * - coverage
      - 90% of lines and branches
-     - 100% / 100% (partition), 99.5% / 99.5% (top)
-     - 99.4/99.1%, 99.1/99.0%
+     - 100% / 100% (partition), 99.5% / 99.3% (top)
+     - top 99.5/99.5%
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
-     - 28 of 30 and 20 of 20 (partition), **24 of 30** and 18 of 20 (top)
-     - top 28 of 30
+     - 28 of 30 and 20 of 20 (partition), 27 of 30 and 18 of 20 (top)
+     - top **24 of 30**
      - sign-off ``mutants``
    * - pins and outlines
      - release 1.1's
@@ -141,8 +147,8 @@ the reports in ``signoff/excerpts/``.
      - ``make check-pins-lane``, ``-top``
    * - planted cases
      - each fails
-     - 152 of 152 (working build at commit b8987cb, with the release build's final DEFs)
-     - 150 of 150
+     - 156 of 156 (working build at commit 00d0e09, with the release build's final DEFs)
+     - 152 of 152
      - ``make -k check-faults check-correlation-faults handoff-faults``
    * - equivalence
      - proved, every x free
@@ -159,21 +165,21 @@ The layout of the top:
 Status
 ------
 
-Closed: the four faults of release 5.0's RTL (Design review, RS-1 to RS-4)
-and the partition outputs that a lane reset clears under the top's
-registers (RS-5), each with requests-meet cases that fail on the RTL before
-the change, and the documents' corrections of the acquisition window, the
-marker bounds, the wait states of both grades and the cycle rules.
+Closed: the three reset crossings of release 5.1 (Design review, RS-7 to
+RS-9), each with a requests-meet case that fails on release 5.1's RTL, the
+top's mutant bar and its port register skew in mode ``shift``, and the
+documents' marker bound in Lane states and the cycle from which a new
+EPOCH_LEN counts.
 
-Open (``signoff/pending``): the top's mutant draw (24 of 30), the top's port
-register skew in mode ``shift`` (0.103 ns), the scaled power target
-(125.3 mW against 122.0 mW), the partition's reset recovery correlation
-(0.562 ns), the capacitance correlation (33.7% to 46.2%) and the lockstep
-comparison with release 3.0, whose mismatches in 4 of 8 cases follow
-outcomes that release 5.1 changes on purpose but were not traced one by one.
+Open (``signoff/pending``): one synchronous path between core_clk and hclk
+in mode ``func`` (the new core-alive synchronizer, which the constraints do
+not name), the scaled power target (124.6 mW against 122.0 mW), the
+capacitance correlation (27.3% to 56.5%) and the lockstep comparison with
+release 3.0, whose mismatches in 4 of 8 cases follow outcomes changed on
+purpose but were not traced one by one.
 
-Listed in the verification plan and the design review: RS-6 and RS-7, found
-by reading and not simulated, and the earlier T-1 and T-6 of release 5.0.
+Listed in the verification plan and the design review: RS-6, found by
+reading and not simulated, and the earlier T-1 and T-6 of release 5.0.
 
 Building and testing
 --------------------
