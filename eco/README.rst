@@ -7,7 +7,7 @@ release 2.0. Both changes have since been taken into the RTL, so every later
 layout is built from sources that contain them and needs neither ECO.
 
 The two folders keep each ECO's make include, patch series, layout scripts,
-helper scripts and sign-off configuration as they stood at the release, under
+support scripts and sign-off configuration as they stood at the release, under
 their paths in that checkout. Nothing in this tree's build or CI reads them.
 Each runs only from its own commit, where these files sit at those paths:
 
