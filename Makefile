@@ -140,14 +140,17 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# kit set-up, generated afresh and kept where its content is unchanged
+# kit set-up, generated afresh and kept where its content is unchanged. every
+# make run remakes it, so each generates into a folder named after its own
+# process, to avoid removing the files of a run beside it
+KIT_NEW := $(KIT).new.$(shell echo $$PPID)
 kit: $(KIT)/kit.mk
 $(KIT)/kit.mk: FORCE
-	@rm -rf $(KIT).new && mkdir -p $(KIT).new $(KIT)
-	@$(PYTHON) flow/kit.py $(KIT).new
-	@KIT_DIR=$(KIT).new $(call place_and_route,flow/kit_rc.tcl,$(KIT).new/kit_rc.log)
-	@for file in $(KIT).new/*; do cmp -s $$file $(KIT)/$$(basename $$file) || cp $$file $(KIT)/; done
-	@rm -rf $(KIT).new
+	@rm -rf $(KIT_NEW) && mkdir -p $(KIT_NEW) $(KIT)
+	@$(PYTHON) flow/kit.py $(KIT_NEW)
+	@KIT_DIR=$(KIT_NEW) $(call place_and_route,flow/kit_rc.tcl,$(KIT_NEW)/kit_rc.log)
+	@for file in $(KIT_NEW)/*; do cmp -s $$file $(KIT)/$$(basename $$file) || cp $$file $(KIT)/; done
+	@rm -rf $(KIT_NEW)
 $(KIT_FILES): $(KIT)/kit.mk
 
 # Per-layer values of the flow's routing rules: a long wire under every
