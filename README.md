@@ -85,9 +85,10 @@ is released as the other is asserted (RS-6).
 No earlier ECO script is needed by this release's layouts. Release 1.1's
 functional ECO and release 2.1's metal-only ECO are kept in `eco/`, outside
 the build and CI, and run at their own commits, 050bea2 and 8c4a749. CI
-passed 33 of 33 steps in 24 min 27 s with an empty HOME on a clean clone
-whose tree is that of commit 28e6aba, beside the release build's own checks.
-Later commits change only records, the pending list and the documents.
+passed 33 of 33 steps in 26 min 47 s with an empty HOME on a clean clone of
+commit 61956a1, which generates the kit in a folder per make run so that CI's
+parallel makes no longer remove each other's files. Later commits change
+only the README.
 
 ## Releases
 
