@@ -97,8 +97,9 @@ set_max_delay $core_period -ignore_clock_latency -from $request_held -to [get_cl
 # held data is stable whenever core_clk takes it
 set_false_path -hold -from $request_held -to [get_clocks core_clk]
 
-# core_clk to hclk: acknowledge, core ready, interrupt
-set ahb_first_stages [get_pins {*u_acknowledge_sync.stage1_q*/D *u_ready_sync.stage1_q*/D *u_irq_sync.stage1_q*/D}]
+# core_clk to hclk: acknowledge, core ready (on the bus reset and on the
+# crossing reset), interrupt
+set ahb_first_stages [get_pins {*u_acknowledge_sync.stage1_q*/D *u_ready_sync.stage1_q*/D *u_alive_sync.stage1_q*/D *u_irq_sync.stage1_q*/D}]
 # one core_clk period bounds the acknowledge toggle and the core-ready and
 # interrupt levels into their two-stage synchronizers
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $ahb_first_stages

@@ -1403,7 +1403,8 @@ every bound and the port delays below with this table.
      - 7.5
      - 6.667
    * - ``rsmp_top``
-     - acknowledge, ready and interrupt into their synchronizers
+     - acknowledge, core ready (two synchronizers) and interrupt into their
+       synchronizers
      - ``max_delay to=*u_acknowledge_sync.stage1_q*``
      - 1 P (``core_clk``)
      - 7.5
