@@ -1278,42 +1278,68 @@ $(call expect_failure,signoff_133_$(1),$(call signoff_133_verdict,$(SIGNOFF_133_
 
 endef
 
-# Every timed path between core_clk and hclk at the top, flat with the
-# partitions, at the slow corner: in mode func each is a bound without clock
-# latency with no hold check, and a scan data input among them is held by
-# scan_en at 0; in mode shift the scan path through the lockup latch is timed
-# in full. The planted case drops the func constraints' scan data bounds.
+# Every timed path between the clocks that a level's synchronizers join, at
+# the slow corner: core_clk and hclk at the top, flat with the partitions, and
+# lane_clk and core_clk in the partition. In mode func each is a bound without
+# clock latency with no hold check, so every synchronizer's first stage is in
+# the constraints' crossing lists, and a scan data input among them is held
+# by scan_en at 0; in mode shift the scan path through the lockup latch is
+# timed in full. The planted cases drop the top's func scan data bounds and
+# the partition's receive window bound.
 CROSSINGS := $(CHECKS)/clock_crossings
 CROSSING_NETLISTS ?= $(CLOCK_LANE_NETLIST) $(CLOCK_TOP_NETLIST)
 CROSSING_SPEF ?= $(subst {corner},slow,$(CLOCK_TOP_SPEF)) $(subst {corner},slow,$(CLOCK_LANE_SPEF))
+CROSSING_LANE_NETLISTS ?= $(CLOCK_LANE_NETLIST)
+CROSSING_LANE_SPEF ?= $(subst {corner},slow,$(CLOCK_LANE_SPEF))
 
-# $(call clock_crossings,NAME,MODE,SDC)
+# $(call clock_crossings,NAME,MODE,SDC): the top
 define clock_crossings
+$(call clock_crossings_level,$(1),$(2),$(3),rsmp_top,$(CROSSING_NETLISTS),$(CROSSING_SPEF),core_clk hclk,u_lane0 u_lane1 u_lane2 u_lane3)
+endef
+
+# $(call clock_crossings_lane,NAME,MODE,SDC): the partition
+define clock_crossings_lane
+$(call clock_crossings_level,$(1),$(2),$(3),rsmp_lane,$(CROSSING_LANE_NETLISTS),$(CROSSING_LANE_SPEF),lane_clk core_clk,)
+endef
+
+# $(call clock_crossings_level,NAME,MODE,SDC,DESIGN,NETLISTS,SPEF,CLOCKS,PARTITIONS)
+define clock_crossings_level
 @mkdir -p $(CROSSINGS)
-CROSSING_LABEL=$(1) CROSSING_DESIGN=rsmp_top CROSSING_NETLISTS="$(CROSSING_NETLISTS)" \
-  CROSSING_LIBS="$(call clock_libs,slow)" CROSSING_SPEF="$(CROSSING_SPEF)" CROSSING_SDC=$(3) \
-  CROSSING_CLOCKS="core_clk hclk" CROSSING_MODE=$(2) CROSSING_PARTITIONS="u_lane0 u_lane1 u_lane2 u_lane3" \
+CROSSING_LABEL=$(1) CROSSING_DESIGN=$(4) CROSSING_NETLISTS="$(5)" \
+  CROSSING_LIBS="$(call clock_libs,slow)" CROSSING_SPEF="$(6)" CROSSING_SDC=$(3) \
+  CROSSING_CLOCKS="$(7)" CROSSING_MODE=$(2) CROSSING_PARTITIONS="$(8)" \
   CROSSING_OUT=$(CROSSINGS)/$(1).txt $(call timing_session,scripts/clock_crossings.tcl,$(CROSSINGS)/$(1).log,$(CLOCK_THREADS))
 @grep -q "^PASS clock crossings $(1)$$" $(CROSSINGS)/$(1).log || { echo "FAIL clock crossings $(1): no verdict in $(CROSSINGS)/$(1).log"; exit 1; }
 $(PYTHON) scripts/clock_crossings.py $(CROSSINGS)/$(1).txt --mode $(2)
 endef
 
-.PHONY: check-clock-crossings check-clock-crossings-faults clock-crossings-unbounded
+.PHONY: check-clock-crossings check-clock-crossings-faults clock-crossings-unbounded clock-crossings-lane-unbounded
 checks: check-clock-crossings
 check-faults: check-clock-crossings-faults
 
 check-clock-crossings:
 	$(call clock_crossings,func,func,constraints/rsmp_top.func.sdc)
 	$(call clock_crossings,shift,shift,constraints/rsmp_top.shift.sdc)
+	$(call clock_crossings_lane,lane_func,func,constraints/rsmp_lane.func.sdc)
+	$(call clock_crossings_lane,lane_shift,shift,constraints/rsmp_lane.shift.sdc)
 
 clock-crossings-unbounded:
 	@mkdir -p $(CROSSINGS)
 	sed '/^# scan data between clocks$$/,$$d' constraints/rsmp_top.func.sdc > $(CROSSINGS)/unbounded.sdc
 	$(call clock_crossings,unbounded,func,$(CROSSINGS)/unbounded.sdc)
 
+# the partition's constraints without the receive window's first stage
+clock-crossings-lane-unbounded:
+	@mkdir -p $(CROSSINGS)
+	grep -v 'window_first_stage' constraints/rsmp_lane.func.sdc > $(CROSSINGS)/lane_unbounded.sdc
+	! cmp -s constraints/rsmp_lane.func.sdc $(CROSSINGS)/lane_unbounded.sdc
+	$(call clock_crossings_lane,lane_unbounded,func,$(CROSSINGS)/lane_unbounded.sdc)
+
 check-clock-crossings-faults:
 	@mkdir -p $(CHECKS)/faults
 	$(call expect_failure,clock_crossings_unbounded,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-crossings-unbounded)
+	$(call expect_failure,clock_crossings_lane_unbounded,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-crossings-lane-unbounded)
+	grep -q "^FAIL clock crossings func: max synchronous check core_clk to lane_clk: .*u_window_sync.stage1_q" $(CHECKS)/faults/clock_crossings_lane_unbounded.log
 
 # An advance slip from an even and from an odd net on every lane, compared
 # at a later epoch (tests/cases/advance_parity): the contention run of the
