@@ -73,7 +73,9 @@ endef
 # grade's copy against release 4.1's, whose files git history holds. The
 # placed netlists have the scan flops, so the scan data bounds between clocks
 # (Q-1) are read too. Sorted, every clock, port delay, driver, load and
-# exception must be equal, apart from those bounds, each named here once.
+# exception must be equal, apart from those bounds and the top's bound into
+# the first stage of the slave's core-alive synchronizer, which release 5.2
+# added, each named here once.
 CONSTRAINTS_RELEASE := 4d43980
 CONSTRAINTS_RELEASE_LANE_NETLIST ?= $(LANE)/results/3_place.v
 CONSTRAINTS_RELEASE_TOP_NETLIST ?= $(TOP)/results/3_place.v
@@ -81,7 +83,9 @@ CONSTRAINTS_RELEASE_PERIOD := $(patsubst 133:%,%,$(filter 133:%,$(GRADE_PERIODS)
 # each allowed statement is written with + for its spaces
 q1_allowed = set_max_delay+-ignore_clock_latency+$(CONSTRAINTS_RELEASE_PERIOD)+-from+$(1)+-to+SCD set_false_path+-hold+-from+$(1)+-to+SCD
 CONSTRAINTS_ALLOWED_lane := $(call q1_allowed,lane_clk) $(call q1_allowed,core_clk)
-CONSTRAINTS_ALLOWED_top := $(call q1_allowed,core_clk) $(call q1_allowed,hclk)
+CONSTRAINTS_ALLOWED_top := $(call q1_allowed,core_clk) $(call q1_allowed,hclk) \
+  set_max_delay+-ignore_clock_latency+$(CONSTRAINTS_RELEASE_PERIOD)+-from+core_clk+-to+u_ahb_slave.u_alive_sync.stage1_q*/D \
+  set_false_path+-hold+-from+core_clk+-to+u_ahb_slave.u_alive_sync.stage1_q*/D
 .PHONY: check-constraints-release check-constraints-release-faults constraints-release-copies
 checks: check-constraints-release
 check-faults: check-constraints-release-faults
@@ -91,7 +95,7 @@ define constraints_release
 DUMP_LIBS="$(CONSTRAINTS_LIBS)" DUMP_NETLIST=$(CONSTRAINTS_RELEASE_$(call uppercase,$(1))_NETLIST) DUMP_TOP=rsmp_$(1) DUMP_SDC=$(2) \
   DUMP_OUT=$(CONSTRAINTS)/release/$(3).read.sdc $(call place_and_route,scripts/constraints_dump.tcl,$(CONSTRAINTS)/release/$(3).log) && \
   $(PYTHON) scripts/constraints_table.py same $(CONSTRAINTS)/release/$(1)_release.read.sdc $(CONSTRAINTS)/release/$(3).read.sdc \
-    $(foreach allowed,$(CONSTRAINTS_ALLOWED_$(1)),--allow $(allowed))
+    $(foreach allowed,$(CONSTRAINTS_ALLOWED_$(1)),--allow '$(allowed)')
 endef
 uppercase = $(if $(filter lane,$(1)),LANE,TOP)
 

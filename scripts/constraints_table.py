@@ -246,8 +246,11 @@ def check_same(args):
     extra = []
     for line in only_second:
         name = signature(line)
-        if name in allowed:
-            allowed[name] += 1
+        matches = [pattern for pattern in allowed if fnmatch.fnmatchcase(name, pattern)]
+        if len(matches) > 1:
+            raise CheckError(f"{name} matches {len(matches)} allowed differences")
+        if matches:
+            allowed[matches[0]] += 1
         else:
             extra.append(line)
     for name, count in allowed.items():
@@ -281,7 +284,7 @@ def main():
     same = commands.add_parser("same")
     same.add_argument("first")
     same.add_argument("second")
-    same.add_argument("--allow", action="append", help="signature of a statement allowed only in the second, + for its spaces")
+    same.add_argument("--allow", action="append", help="signature of a statement allowed only in the second, + for its spaces, * and ? as in file names")
     args = parser.parse_args()
     try:
         (check_table if args.command == "table" else check_same)(args)
