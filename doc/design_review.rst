@@ -889,10 +889,12 @@ rows take their figures from release 5.2's build (runs/release_5_2.rst).
        6.667 ns.
      - minor
      - ``make check-constraints-release`` compares the 133 MHz copy, and
-       allows only the scan data bounds of Q-1, named one by one.
+       allows only the scan data bounds of Q-1 and, at the top, the bound
+       into the first stage of the core-alive synchronizer that release 5.2
+       added, named one by one.
      - ``make check-constraints-release``: each level equal as read apart
-       from its four named statements; an extra exception into the scan data
-       inputs fails at both levels.
+       from its named statements, four in the partition and six at the top;
+       an extra exception into the scan data inputs fails at both levels.
    * - LP-1
      - The plan removed ``hclk``'s root delay. In mode ``shift`` all clocks
        are in phase, ``hclk``'s registers feed ``core_clk``'s registers and

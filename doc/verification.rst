@@ -1186,16 +1186,22 @@ the record Results of release 4.1.
      - The 133 MHz copy of both levels' functional constraints, read on the
        placed netlists and compared one end at a time with release 4.1's
        from git history. The only differences allowed are the scan data
-       bounds between clocks (Q-1), four statements a level, each named.
-       Not in CI, which may lack the history and has no placed top.
+       bounds between clocks (Q-1), four statements a level, and at the top
+       the one-period bound and false hold into the first stage of the
+       core-alive synchronizer, which release 5.2 added, each named. Not in
+       CI, which may lack the history and has no placed top.
      - an extra false path into the scan data inputs, at each level
-   * - paths between ``core_clk`` and ``hclk`` (``check-clock-crossings``)
-     - Every timed path between the two clocks at the top, flat at the slow
-       corner, listed one end a line. In mode ``func`` each must be a bound
-       without clock latency with no hold check, and a scan data input among
-       the ends must have its scan enable at 0. In mode ``shift`` the scan
-       path through the lockup latch must be timed in full, setup and hold.
-     - the top's functional constraints without the scan data bounds
+   * - paths between clocks (``check-clock-crossings``)
+     - Every timed path between ``core_clk`` and ``hclk`` at the top, flat
+       with the partitions, and between ``lane_clk`` and ``core_clk`` in the
+       partition, at the slow corner, listed one end a line. In mode
+       ``func`` each must be a bound without clock latency with no hold
+       check, so every synchronizer's first stage must be in the
+       constraints' crossing lists, and a scan data input among the ends
+       must have its scan enable at 0. In mode ``shift`` the scan path
+       through the lockup latch must be timed in full, setup and hold.
+     - the top's functional constraints without the scan data bounds; the
+       partition's without the receive window's first stage
    * - reset-domain crossings (``check-reset-domains``)
      - The top's RTL flattened by yosys, with the clock gates and SRAM
        wrappers as black boxes. Each register's asynchronous reset is traced
