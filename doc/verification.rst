@@ -1312,8 +1312,9 @@ the record Results of release 4.1.
        count from the mean arrival at the top's own registers, as the
        sign-off reads the top with its partitions as blocks, so a lane
        clock's ports count from the clock at the port.
-     - the top's parasitics stretched on the worst path (-0.442 ns), and a
-       partition's parasitics missing
+     - the top's parasitics stretched a hundredfold on every net of the top
+       along the worst path that has any (-161.9 ns on release 5.3's top),
+       and a partition's parasitics missing
    * - wire capacitance (``check-rc-correlation``)
      - The partition's global-route estimate against the slow-corner
        extraction on the nets over 100 um. 95% of each layer's nets must lie

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Stretch one path of the top: take the worst setup path of a flat timing
-report, find the first net on it that belongs to the top itself, and write a
-copy of the top's SPEF with that net's resistance and capacitance scaled up.
-The netlists stay as they are, so the stretched path must fail on slack."""
+report that has nets of the top itself, and write a copy of the top's SPEF
+with the resistance and capacitance of every such net on it scaled up. The
+netlists stay as they are, so the stretched path must fail on slack."""
 
 import argparse
 import importlib.util
@@ -21,7 +21,7 @@ def load_scaler():
     return module.scale_spef
 
 
-def worst_top_net(report):
+def worst_top_nets(report):
     paths = open(report).read().split("Startpoint:")[1:]
     if not paths:
         sys.exit(f"{report}: no paths")
@@ -34,7 +34,7 @@ def worst_top_net(report):
     ranked.sort(key=lambda item: item[0])
     for slack, nets in ranked:
         if nets:
-            return slack, nets[0]
+            return slack, sorted(set(nets))
     sys.exit(f"{report}: no path with a net of the top; report it with -fields net")
 
 
@@ -44,11 +44,12 @@ def main():
     parser.add_argument("top_spef")
     parser.add_argument("target")
     args = parser.parse_args()
-    slack, net = worst_top_net(args.report)
+    slack, nets = worst_top_nets(args.report)
     scale = load_scaler()
-    if scale(args.top_spef, args.target, FACTOR, FACTOR, [net]) != 1:
-        sys.exit(f"net {net} not found once in {args.top_spef}")
-    print(f"{args.target}: net {net} (path slack {slack:.3f} ns) with R and C x{FACTOR:g}")
+    changed = scale(args.top_spef, args.target, FACTOR, FACTOR, nets)
+    if changed != len(nets):
+        sys.exit(f"{changed} of the nets {' '.join(nets)} found in {args.top_spef}, expected each once")
+    print(f"{args.target}: nets {' '.join(nets)} (path slack {slack:.3f} ns) with R and C x{FACTOR:g}")
 
 
 if __name__ == "__main__":
