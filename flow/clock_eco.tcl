@@ -413,9 +413,45 @@ proc trim_pin_buffers {instance pin clock measure target} {
       break
     }
   }
+  # A late pin with no buffer of its own left hangs on a leaf of the tree.
+  # Where that leaf drives the pin alone, across the wire from the top's
+  # column, its size sets the pin's arrival, so it is tuned too; otherwise
+  # the top's own leaves would all be delayed to meet the partition.
+  set leaf ""
+  if {[llength $buffers] == 0 && [uplevel #0 $measure] > $target + $partition_clock_tolerance} {
+    set leaf [pin_tree_leaf $instance $pin]
+  }
+  set leaf_size ""
+  if {$leaf ne ""} {
+    set leaf_size [buffer_sizes [list $leaf]]
+    tune_buffer_sizes [list $leaf] $partition_clock_sizes $measure $target
+    puts [format "clock %s at %s/%s: tree leaf %s %s to %s" $clock $instance $pin $leaf $leaf_size [buffer_sizes [list $leaf]]]
+  }
   puts [format "clock %s at %s/%s: %d buffers (%s), %.3f to %.3f ns, target %.3f ns" \
     $clock $instance $pin [llength $buffers] [buffer_sizes $buffers] $start [uplevel #0 $measure] $target]
-  return [expr {$original ne [list $buffers [buffer_sizes $buffers]]}]
+  return [expr {$original ne [list $buffers [buffer_sizes $buffers]]
+    || ($leaf ne "" && $leaf_size ne [buffer_sizes [list $leaf]])}]
+}
+
+# the tree's leaf buffer that drives a partition's clock pin and no other
+# input but antenna diodes, if the tree builder made it
+proc pin_tree_leaf {instance pin} {
+  global partition_clock_sizes
+  set net [[[[ord::get_db_block] findInst $instance] findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match clkbuf_* [$leaf getName]] || [[$leaf getMaster] getName] ni $partition_clock_sizes} {
+    return ""
+  }
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 ? [$leaf getName] : ""}]
 }
 
 # In mode shift the partitions' registers share the port register bound with
