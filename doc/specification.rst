@@ -1132,9 +1132,16 @@ The layout keeps what each stage promised to the next:
   within the slew limit. In release 3.0 the 4x leaves drew 1.05 of the
   partition's 1.92 mW of clock-tree internal power in the busy window.
 * The clock balance on the routed layout sizes leaves among
-  ``sg13g2_buf_2`` to ``sg13g2_buf_16``. An early 2x leaf is slowed by an
-  ``sg13g2_buf_2`` put in ahead of it. Release 4.1 slowed such leaves with
+  ``sg13g2_buf_2`` to ``sg13g2_buf_16``. An early 2x leaf is slowed by a
+  buffer put in ahead of it, ``sg13g2_buf_2`` to ``sg13g2_buf_8``, whichever
+  takes the groups nearest their window. Release 4.1 slowed such leaves with
   the 1x size, whose slew at the registers read 147.6 ps.
+* At the top, a partition's ``core_clk`` pin that arrives late with no
+  buffer of its own left hangs on a leaf of the tree across the wire from
+  the top's column. Where that leaf drives the pin alone, the balance sizes
+  it among ``sg13g2_buf_2`` to ``sg13g2_buf_8`` to bring the partition to
+  the top's own registers, so that the top's leaves are not all delayed to
+  the partition. In release 5.3 each such leaf went from 2x to 4x.
 * Wires before routing are estimated with one capacitance per length for
   each layer. The values come from the kit's extraction of a pattern in
   which the measured wire has a neighbour on every third track of its own
@@ -1958,6 +1965,13 @@ Releases
        its load, the top's clock balance gathering the partitions' pins by
        size, release 5.1's pins, outlines and constraints, both levels laid
        out afresh
+   * - 5.3
+     - a0d45ff
+     - release 5.2's RTL with the core-alive synchronizer's first stage
+       bounded in the top's constraints like the other first stages between
+       ``core_clk`` and ``hclk``, and the top's clock balance sizing the tree
+       leaf that drives a late partition pin; the top laid out afresh, the
+       partition's layout release 5.2's
 
 
 Every release builds from its own commit with ``make signoff``. Release

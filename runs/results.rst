@@ -1,23 +1,20 @@
-Results of release 5.2
+Results of release 5.3
 ======================
 
-Release 5.2 is release 5.1 with three more reset crossings mended at their
-cause: the AHB slave keeps a pending state on the crossing reset, so
-``hresetn`` can no longer retarget a write that has left, the aligner drops a
-vector when any lane reads RESET on the edge that takes it, and the
-partition's event flags are on the core reset only, with the top taking a
-lane read of STATE, MU, PEAK or FREQ as 0 when the lane reads RESET on the
-edge after the load. The top's clock balance gathers the partitions' pins
-by size, and both levels are laid out afresh at the 150 MHz grade. The
-record of the build is :doc:`release_5_2`, and release 5.1's results are in
-:doc:`results_5_1`.
+Release 5.3 is release 5.2 with the core-alive synchronizer's first stage
+bounded in the top's functional constraints, like every other first stage
+between ``core_clk`` and ``hclk``, and the top laid out again. The top's
+clock balance now also sizes the tree leaf that drives a late partition
+pin, which keeps the top's standard cells within their idle power bound at
+133 MHz. The partition's layout is release 5.2's. The record of the build
+is :doc:`release_5_3`, and release 5.2's results are in :doc:`results_5_2`.
 
 Targets and results
 -------------------
 
-Every figure comes from release 5.2's build, a fresh clone of commit
-bc2d2b6 with an empty build folder, built and signed off by ``make signoff
-SIGNOFF_FLAGS=--record`` (:doc:`release_5_2`), unless its row says
+Every figure comes from release 5.3's build, a fresh clone of commit
+1070101 with an empty build folder, built and signed off by ``make signoff
+SIGNOFF_FLAGS=--record`` (:doc:`release_5_3`), unless its row says
 otherwise. The sign-off figures are in ``runs/signoff.csv``, and excerpts of
 the reports in ``signoff/excerpts/``.
 
@@ -27,28 +24,28 @@ the reports in ``signoff/excerpts/``.
 
    * - target
      - required
-     - release 5.2 at 150 MHz
-     - release 5.1, where it differs
+     - release 5.3 at 150 MHz
+     - release 5.2, where it differs
      - source
    * - core clock
      - 6.667 ns (7.5 ns), slow corner
-     - setup +0.494 ns (partition), +0.897 ns (top)
-     - +0.520, +0.334 ns
+     - setup +0.494 ns (partition), +0.760 ns (top)
+     - top +0.897 ns
      - sign-off ``slack``
    * - hold and removal
      - both corners and modes
-     - +0.093 ns (partition), +0.028 ns (top, reset removal in mode ``shift``)
-     - +0.080, +0.097 ns
+     - +0.093 ns (partition), +0.044 ns (top)
+     - top +0.028 ns
      - sign-off ``slack``
    * - flat timing
      - no negative slack, both grades
-     - setup +0.495 ns, hold +0.025 ns; at 7.5 ns +0.921, +0.101 ns
-     - +0.292, +0.072 ns; +1.125, +0.098 ns
+     - setup +0.495 ns, hold +0.041 ns; at 7.5 ns +1.328, +0.101 ns
+     - +0.495, +0.025 ns; +0.921, +0.101 ns
      - ``make check-flat-timing``, ``-133``
    * - timing classes
      - +0.467 ns placed, +0.333 ns routed
      - least routed +0.495 ns (SRAM read)
-     - least routed +0.385 ns
+     -  
      - ``make classes-final``
    * - throughput
      - one vector per cycle less slips
@@ -62,43 +59,43 @@ the reports in ``signoff/excerpts/``.
      - ``make check-slip-latency``
    * - busy power
      - at most 127.3 mW (150), 113.1 mW (133)
-     - 124.6 mW, 110.8 mW at 133 MHz
-     - 125.3, 111.4 mW
+     - 124.4 mW, 110.6 mW at 133 MHz; standard cells idle at 133 MHz 8.270 mW against 8.66 mW
+     - 124.6, 110.8 mW; 8.506 mW
      - ``make check-power-bounds``
    * - power target
      - 122.0 mW (85% of release 3.0, scaled)
-     - 124.6 mW, **missed**
-     - 125.3 mW, missed
+     - 124.4 mW, **missed**
+     - 124.6 mW, missed
      - ``make check-power-recovery``
    * - idle power
      - at most 15%
+     - 9.83%
      - 10.09%
-     - 9.95%
      - ``make check-idle-power``
    * - static IR drop
      - 1% per rail
-     - 0.050% (partition), 0.077% (top)
-     - 0.048%, 0.164%
+     - 0.050% (partition), 0.115% (top)
+     - top 0.077%
      - sign-off ``ir``
    * - placed cells
      - about 72,000
+     - 82,388
      - 82,605
-     - 82,883
      - sign-off ``placement``
    * - clock slew
      - 135 ps (sign-off 150 ps)
-     - 80.0 ps (partition), 102.8 ps (top)
-     - 86.9, 101.9 ps
+     - 80.0 ps (partition), 94.6 ps (top)
+     - top 102.8 ps
      - sign-off ``clocks``
    * - clock tree bounds
      - skew and offsets within 0.10 ns
-     - partition 0.059 ns; top 0.078 ns in ``func``, 0.091 ns in ``shift``
-     - top 0.103 ns in ``shift``, missed
+     - partition 0.059 ns; top 0.086 ns in ``func``, 0.096 ns in ``shift``
+     - top 0.078 ns in ``func``, 0.091 ns in ``shift``
      - ``make check-clock-tree-lane``, ``-top``
-   * - paths between core_clk and hclk
-     - none synchronous in ``func``
-     - 85 bounded, **1 synchronous, missed** (the new core-alive synchronizer)
-     - 85 bounded
+   * - paths between clocks
+     - none synchronous in ``func``, at both levels
+     - top 86 bounded, partition 26 bounded, none synchronous
+     - top 85 bounded, **1 synchronous, missed**; partition not judged
      - ``make check-clock-crossings``
    * - reset-domain crossings
      - each judged
@@ -112,33 +109,33 @@ the reports in ``signoff/excerpts/``.
      - sign-off ``drc``, ``lvs``
    * - global routing
      - no overflow
-     - the last global route ends 1 gcell edge (partition) and 3 (top) over the adjusted capacity, with no overflow in the final congestion report and no DRC
-     - none, 2
+     - the last global route ends 1 gcell edge over the adjusted capacity at each level, none short of tracks, and detailed routing leaves no DRC
+     - top 3
      - runs/runs.rst
    * - slack correlation
      - within 0.467 and 0.333 ns
      - setup 0.326 and 0.266 ns lost, reset recovery 0.274 and 0.129 ns
-     - recovery 0.562 ns lost
+     -  
      - ``make check-slack-correlation``
    * - capacitance correlation
      - 95% within 10%
      - 27.3% to 56.5%, **missed**
-     - 33.7% to 46.2%
+     -  
      - ``make check-rc-correlation``
    * - bench at 133 MHz
      - every run and own check
-     - pass: 26 runs, every own bench check, and the sign-off's design and 12 bench runs of each level at 7.5 ns
+     - ``check-grade-133`` passes (both levels' bench runs at 7.5 ns on RTL); **``check-grade-133-benches`` and ``check-signoff-133`` did not finish** before the release was closed
      -  
      - ``make check-grade-133``, ``-benches``, ``check-signoff-133``
    * - coverage
      - 90% of lines and branches
      - 100% / 100% (partition), 99.5% / 99.3% (top)
-     - top 99.5/99.5%
+     -  
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% of control
      - 28 of 30 and 20 of 20 (partition), 27 of 30 and 18 of 20 (top)
-     - top **24 of 30**
+     -  
      - sign-off ``mutants``
    * - pins and outlines
      - release 1.1's
@@ -147,8 +144,8 @@ the reports in ``signoff/excerpts/``.
      - ``make check-pins-lane``, ``-top``
    * - planted cases
      - each fails
-     - 156 of 156 (working build at commit 00d0e09, with the release build's final DEFs)
-     - 152 of 152
+     - 157 of 157 (working build at commit 1070101, with the release build's final DEFs)
+     - 156 of 156
      - ``make -k check-faults check-correlation-faults handoff-faults``
    * - equivalence
      - proved, every x free
@@ -165,18 +162,22 @@ The layout of the top:
 Status
 ------
 
-Closed: the three reset crossings of release 5.1 (Design review, RS-7 to
-RS-9), each with a requests-meet case that fails on release 5.1's RTL, the
-top's mutant bar and its port register skew in mode ``shift``, and the
-documents' marker bound in Lane states and the cycle from which a new
-EPOCH_LEN counts.
+Closed: the core-alive synchronizer's first stage is bounded like the other
+first stages between ``core_clk`` and ``hclk``, and ``make
+check-clock-crossings`` finds no synchronous path between the clocks of
+either level in mode ``func``. The top's new layout first missed the
+133 MHz bound on the standard cells' idle power, which the clock balance
+change of this release mends.
 
-Open (``signoff/pending``): one synchronous path between core_clk and hclk
-in mode ``func`` (the new core-alive synchronizer, which the constraints do
-not name), the scaled power target (124.6 mW against 122.0 mW), the
-capacitance correlation (27.3% to 56.5%) and the lockstep comparison with
-release 3.0, whose mismatches in 4 of 8 cases follow outcomes changed on
-purpose but were not traced one by one.
+Open (``signoff/pending``): the scaled power target (124.4 mW against
+122.0 mW), the capacitance correlation (27.3% to 56.5%) and the lockstep comparison
+with release 3.0, whose mismatches in 4 of 8 cases follow outcomes changed
+on purpose but were not traced one by one.
+
+Not done: ``check-grade-133-benches`` and ``check-signoff-133`` did not
+finish before the release was closed, the last eleven own checks ran on a
+copy of the release build's folder, and no release run was made
+(:doc:`release_5_3`, section Verdicts).
 
 Listed in the verification plan and the design review: RS-6, found by
 reading and not simulated, and the earlier T-1 and T-6 of release 5.0.

@@ -891,6 +891,36 @@ standard-cell area over the core, partitions and SRAMs included.
      - 0
      - 92%
      - :doc:`release_5_2`
+   * - lane-530-1
+     - rsmp_lane
+     - final, release 5.3's flow and constraints, the same layout as
+       lane-520-1; release 5.3's partition
+     - 0 / 0 (worst +0.495)
+     - +0.087
+     - 1
+     - 0
+     - 60%
+     - :doc:`release_5_3`
+   * - top-530-1
+     - rsmp_top
+     - final on lane-530-1, release 5.2's RTL and flow with the core-alive
+       synchronizer's first stage bounded in the constraints
+     - 0 / 0 (worst +0.666)
+     - +0.091
+     - 1
+     - 0
+     - 92%
+     - :doc:`release_5_3`
+   * - top-530-2
+     - rsmp_top
+     - top-530-1 from its clock balance stage, with the tree leaf of a late
+       partition pin sized; release 5.3's top
+     - 0 / 0 (worst +0.680)
+     - +0.110
+     - 1
+     - 0
+     - 92%
+     - :doc:`release_5_3`
 
 The top's utilization counts the four partitions as cells over the whole core.
 Its own cells fill 66.1% of the column (``make check-floorplan-top``).
@@ -1040,4 +1070,17 @@ build and then in the release build, whose final DEF files equal the working
 build's byte for byte. Their overflow is the last global route's count over
 the adjusted capacity, 1 gcell edge in the partition and 3 in the top, each
 with free tracks in the final congestion report, and detailed routing leaves
+no DRC at either level.
+
+lane-530-1 and top-530-2 are release 5.3's layouts, made first in a working
+build and then in the release build, whose final DEF files equal the working
+build's byte for byte. The partition's final DEF also equals lane-520-1's.
+top-530-1's synthesized netlist and floorplan equal top-520-1's, and its
+layout differs from placement on. Its clock balance delayed the top's own
+leaves to the partitions with 84 8x buffers, and its standard cells drew
+8.980 mW idle at 133 MHz, over the 8.66 mW bound of ``make
+check-power-bounds``. top-530-2 reruns it from that stage with the leaf that
+drives a late partition pin sized (:doc:`release_5_3`, section Layout). Both
+share one routing stage, whose last global route ends with 1 gcell edge over
+the adjusted capacity and none short of tracks, and detailed routing leaves
 no DRC at either level.

@@ -26,17 +26,17 @@ rsmp_top,bench_idle_start_ns,153349
 rsmp_top,bench_slips,6
 rsmp_top,bench_vectors,20855
 rsmp_top,bench_window_cycles,20861
-rsmp_top,cell_area_um2,190316
+rsmp_top,cell_area_um2,188088
 rsmp_top,core_area_um2,3.9496e+06
 rsmp_top,die_area_um2,4.03804e+06
-rsmp_top,excepted_endpoints,320
+rsmp_top,excepted_endpoints,322
 rsmp_top,exceptions,22
-rsmp_top,hold_slack_ns,0.028247
+rsmp_top,hold_slack_ns,0.044484
 rsmp_top,max_delays_ns,23.334
 rsmp_top,period_ns,6.667
-rsmp_top,power_mw,143.607
-rsmp_top,setup_slack_ns,0.896815
+rsmp_top,power_mw,143.336
+rsmp_top,setup_slack_ns,0.759817
 rsmp_top,synth_cells,6840
 rsmp_top,throughput_deficit,0
 rsmp_top,timed_endpoints,11345
-rsmp_top,wire_length_um,823654
+rsmp_top,wire_length_um,839942

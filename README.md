@@ -11,70 +11,76 @@ aligner and an AHB-Lite register slave, and emits one aligned 96-bit vector
 per core cycle.
 
 The block comes in two speed grades with the same RTL and cycle timing. In
-the 150 MHz grade (release 5.2) the core and lane clocks run at 6.667 ns for
-a 300 MSPS digitizer; in the 133 MHz grade they run at 7.5 ns, and release
-5.2's RTL passes every bench run and own bench check there. `hclk` stays at
-20 ns and scan shift at 40 ns in both. Release 5.2 mends three reset
-crossings of release 5.1 (a write retargeted under `hresetn`, a cleared
-sample in a valid vector, and an event count and register read cut by a lane
-reset inside the partition) and lays out both levels afresh.
+the 150 MHz grade (release 5.3) the core and lane clocks run at 6.667 ns for
+a 300 MSPS digitizer; in the 133 MHz grade they run at 7.5 ns, where the
+RTL, which is release 5.2's, passed every bench run and own bench check in
+release 5.2's build. `hclk` stays at
+20 ns and scan shift at 40 ns in both. Release 5.3 bounds the core-alive
+synchronizer's first stage like the other first stages between `core_clk`
+and `hclk`, lays out the top again, and sizes the tree leaf that drives a
+late partition clock pin in the top's clock balance.
 
 ![Final layout of rsmp_top: four partitions stacked on the west side, the top's own column on the east](doc/images/rsmp_top.png)
 
 ## Targets and results
 
-Every figure comes from the build of release 5.2 at commit bc2d2b6, made
+Every figure comes from the build of release 5.3 at commit 1070101, made
 from a fresh clone by `make signoff SIGNOFF_FLAGS=--record`, unless its row
-says otherwise. Both levels give **SIGNOFF PASS**, and the partition's
-release run (`signoff run --release`) passes too. Every own check passes
-except the four listed below, so the design is **not signed off**. The full
-record is [runs/release_5_2.rst](runs/release_5_2.rst), and the long form of
+says otherwise. Both levels give **SIGNOFF PASS**. Every own check that finished passes except the three listed below, and two own checks at 133 MHz did not finish, so the design is **not signed off**. The full
+record is [runs/release_5_3.rst](runs/release_5_3.rst), and the long form of
 this table, with the pictures, is [runs/results.rst](runs/results.rst).
 
-| target | required | release 5.2 at 150 MHz | release 5.1, where it differs | source |
+| target | required | release 5.3 at 150 MHz | release 5.2, where it differs | source |
 |---|---|---|---|---|
-| core clock | 6.667 ns (7.5 ns), slow corner | setup +0.494 ns (partition), +0.897 ns (top) | +0.520, +0.334 ns | sign-off `slack` |
-| hold and removal | both corners and modes | +0.093 ns (partition), +0.028 ns (top, reset removal in mode `shift`) | +0.080, +0.097 ns | sign-off `slack` |
-| flat timing | no negative slack, both grades | setup +0.495 ns, hold +0.025 ns; at 7.5 ns +0.921, +0.101 ns | +0.292, +0.072 ns; +1.125, +0.098 ns | `make check-flat-timing`, `-133` |
-| timing classes | +0.467 ns placed, +0.333 ns routed | least routed +0.495 ns (SRAM read) | least routed +0.385 ns | `make classes-final` |
+| core clock | 6.667 ns (7.5 ns), slow corner | setup +0.494 ns (partition), +0.760 ns (top) | top +0.897 ns | sign-off `slack` |
+| hold and removal | both corners and modes | +0.093 ns (partition), +0.044 ns (top) | top +0.028 ns | sign-off `slack` |
+| flat timing | no negative slack, both grades | setup +0.495 ns, hold +0.041 ns; at 7.5 ns +1.328, +0.101 ns | +0.495, +0.025 ns; +0.921, +0.101 ns | `make check-flat-timing`, `-133` |
+| timing classes | +0.467 ns placed, +0.333 ns routed | least routed +0.495 ns (SRAM read) | | `make classes-final` |
 | throughput | one vector per cycle less slips | deficit 0 (20,855 vectors, 6 slips) | | bench `+test=workload` |
 | slip grant latency | at most 6 cycles without contention | at most 6 over 10 slips without contention, 6 to 8 over 7 slips behind N other grants, within 6 + N | | `make check-slip-latency` |
-| busy power | at most 127.3 mW (150), 113.1 mW (133) | 124.6 mW, 110.8 mW at 133 MHz | 125.3, 111.4 mW | `make check-power-bounds` |
-| power target | 122.0 mW (85% of release 3.0, scaled) | 124.6 mW, **missed** | 125.3 mW, missed | `make check-power-recovery` |
-| idle power | at most 15% | 10.09% | 9.95% | `make check-idle-power` |
-| static IR drop | 1% per rail | 0.050% (partition), 0.077% (top) | 0.048%, 0.164% | sign-off `ir` |
-| placed cells | about 72,000 | 82,605 | 82,883 | sign-off `placement` |
-| clock slew | 135 ps (sign-off 150 ps) | 80.0 ps (partition), 102.8 ps (top) | 86.9, 101.9 ps | sign-off `clocks` |
-| clock tree bounds | skew and offsets within 0.10 ns | partition 0.059 ns; top 0.078 ns in `func`, 0.091 ns in `shift` | top 0.103 ns in `shift`, missed | `make check-clock-tree-lane`, `-top` |
-| paths between core_clk and hclk | none synchronous in `func` | 85 bounded, **1 synchronous, missed** (the new core-alive synchronizer) | 85 bounded | `make check-clock-crossings` |
+| busy power | at most 127.3 mW (150), 113.1 mW (133) | 124.4 mW, 110.6 mW at 133 MHz; standard cells idle at 133 MHz 8.270 mW against 8.66 mW | 124.6, 110.8 mW; 8.506 mW | `make check-power-bounds` |
+| power target | 122.0 mW (85% of release 3.0, scaled) | 124.4 mW, **missed** | 124.6 mW, missed | `make check-power-recovery` |
+| idle power | at most 15% | 9.83% | 10.09% | `make check-idle-power` |
+| static IR drop | 1% per rail | 0.050% (partition), 0.115% (top) | top 0.077% | sign-off `ir` |
+| placed cells | about 72,000 | 82,388 | 82,605 | sign-off `placement` |
+| clock slew | 135 ps (sign-off 150 ps) | 80.0 ps (partition), 94.6 ps (top) | top 102.8 ps | sign-off `clocks` |
+| clock tree bounds | skew and offsets within 0.10 ns | partition 0.059 ns; top 0.086 ns in `func`, 0.096 ns in `shift` | top 0.078 ns in `func`, 0.091 ns in `shift` | `make check-clock-tree-lane`, `-top` |
+| paths between clocks | none synchronous in `func`, at both levels | top 86 bounded, partition 26 bounded, none synchronous | top 85 bounded, **1 synchronous, missed**; partition not judged | `make check-clock-crossings` |
 | reset-domain crossings | each judged | 273 in 29 entries, every one judged | | `make check-reset-domains` |
 | DRC and LVS | clean | clean | | sign-off `drc`, `lvs` |
-| global routing | no overflow | the last global route ends 1 gcell edge (partition) and 3 (top) over the adjusted capacity, with no overflow in the final congestion report and no DRC | none, 2 | runs/runs.rst |
-| slack correlation | within 0.467 and 0.333 ns | setup 0.326 and 0.266 ns lost, reset recovery 0.274 and 0.129 ns | recovery 0.562 ns lost | `make check-slack-correlation` |
-| capacitance correlation | 95% within 10% | 27.3% to 56.5%, **missed** | 33.7% to 46.2% | `make check-rc-correlation` |
-| bench at 133 MHz | every run and own check | pass: 26 runs, every own bench check, and the sign-off's design and 12 bench runs of each level at 7.5 ns | | `make check-grade-133`, `-benches`, `check-signoff-133` |
-| coverage | 90% of lines and branches | 100% / 100% (partition), 99.5% / 99.3% (top) | top 99.5/99.5% | sign-off `coverage` |
-| mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition), 27 of 30 and 18 of 20 (top) | top **24 of 30** | sign-off `mutants` |
+| global routing | no overflow | the last global route ends 1 gcell edge over the adjusted capacity at each level, none short of tracks, and detailed routing leaves no DRC | top 3 | runs/runs.rst |
+| slack correlation | within 0.467 and 0.333 ns | setup 0.326 and 0.266 ns lost, reset recovery 0.274 and 0.129 ns | | `make check-slack-correlation` |
+| capacitance correlation | 95% within 10% | 27.3% to 56.5%, **missed** | | `make check-rc-correlation` |
+| bench at 133 MHz | every run and own check | `check-grade-133` passes (both levels' bench runs at 7.5 ns on RTL); **`check-grade-133-benches` and `check-signoff-133` did not finish** before the release was closed | | `make check-grade-133`, `-benches`, `check-signoff-133` |
+| coverage | 90% of lines and branches | 100% / 100% (partition), 99.5% / 99.3% (top) | | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 28 of 30 and 20 of 20 (partition), 27 of 30 and 18 of 20 (top) | | sign-off `mutants` |
 | pins and outlines | release 1.1's | equal | | `make check-pins-lane`, `-top` |
-| planted cases | each fails | 156 of 156 (working build at commit 00d0e09, with the release build's final DEFs) | 152 of 152 | `make -k check-faults check-correlation-faults handoff-faults` |
+| planted cases | each fails | 157 of 157 (working build at commit 1070101, with the release build's final DEFs) | 156 of 156 | `make -k check-faults check-correlation-faults handoff-faults` |
 | equivalence | proved, every x free | proved | | `make equivalence-lane` |
 
 ## Closed and open
 
-Closed in release 5.2: the three reset crossings of release 5.1 (design
-review RS-7 to RS-9), each with a requests-meet case that fails on release
-5.1's RTL, the top's mutant bar and its port register skew in mode `shift`,
-which release 5.1 missed, and the documents' marker bound in Lane states and
-the cycle from which a new EPOCH_LEN counts.
+Closed in release 5.3: the core-alive synchronizer's first stage is bounded
+like the other first stages between `core_clk` and `hclk`, and
+`make check-clock-crossings` now finds no synchronous path between the
+clocks of either level in mode `func`. The top's new layout first missed
+the 133 MHz bound on the standard cells' idle power, and the clock balance
+change that mends it is part of this release.
 
 ### Open items
 
 These stand in `signoff/pending`:
 
-* `clock_crossings`: in mode `func` the path from core-ready to the first stage of the slave's new core-alive synchronizer is timed as synchronous, because the constraints do not name that stage among the `hclk` first stages. It met sign-off timing. Naming it changes the constraints and so the layouts, which this release did not redo.
-* `power_recovery`: 124.6 mW at 150 MHz against 122.0 mW.
+* `power_recovery`: 124.4 mW at 150 MHz against 122.0 mW.
 * `rc_correlation`: 27.3% to 56.5% of the partition's long nets within 10%, against 95%.
 * `release_compare`: the lockstep comparison with release 3.0's RTL differs in 4 of 8 random cases, on register reads and the top's ports. Releases 5.1 and 5.2 change those outcomes on purpose, and the mismatches were not traced one by one.
+
+Not done: `check-grade-133-benches` and `check-signoff-133` did not finish
+in the release build before the release was closed, so the new top's
+netlist has not been run at 7.5 ns; the last eleven own checks ran on a copy
+of the release build's folder rather than in its own `make signoff`; the
+release runs (`signoff run --release`) were not made; and the top's port
+register skew in mode `shift` is met with 4 ps to spare.
 
 Listed in the verification plan and the design review: mutant 90 of release
 5.0's seed 2 draw of the top, caught only by `check-advance-parity` (T-1);
@@ -85,13 +91,13 @@ is released as the other is asserted (RS-6).
 No earlier ECO script is needed by this release's layouts. Release 1.1's
 functional ECO and release 2.1's metal-only ECO are kept in `eco/`, outside
 the build and CI, and run at their own commits, 050bea2 and 8c4a749. CI
-passed 33 of 33 steps in 26 min 47 s with an empty HOME on a clean clone of
-commit 61956a1, which generates the kit in a folder per make run so that CI's
-parallel makes no longer remove each other's files. Later commits change
-only the README.
+passed 33 of 33 steps in 46 min 14 s with an empty HOME on a clean clone of
+commit 1070101, beside the release build. Later commits change only the
+pending list's reasons and the records.
 
 ## Releases
 
+* 5.3, commit a0d45ff (the core-alive synchronizer's crossing bound, the top laid out afresh)
 * 5.2, commit ddd8cb3 (three reset crossings mended, both levels laid out afresh)
 * 5.1, commit ece3ee6 (four RTL faults mended, both levels laid out afresh)
 * 5.0, commit d3662c0 (150 MHz grade)
