@@ -44,7 +44,11 @@ same checkout at commit 1070101, each its own make:
 either: the release build was still compiling the 133 MHz bench of the
 top's netlist, in one job, 40 minutes after that check began, and the copy
 likewise, when the release was closed. Both were stopped. The release build
-never reached its own runs of the eleven checks that the copy ran.
+never reached its own runs of the eleven checks that the copy ran. In the
+copy that ran them, the hand-off checks' make took both levels through the
+flow again from synthesis, since the stages' input records name the build
+folder, and the final DEF files came out equal to the release build's byte
+for byte.
 
 The verdict was then taken on the two sign-off reports and the own checks'
 exit codes of the release build and of the copy, against the pending list
