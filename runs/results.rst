@@ -15,7 +15,9 @@ Targets and results
 Every figure comes from release 5.3's build, a fresh clone of commit
 1070101 with an empty build folder, built and signed off by ``make signoff
 SIGNOFF_FLAGS=--record`` (:doc:`release_5_3`), unless its row says
-otherwise. The sign-off figures are in ``runs/signoff.csv``, and excerpts of
+otherwise. The rows of ``check-clock-crossings``, the flat timing and the
+two correlations come from a copy of that build's folder at the same commit
+(:doc:`release_5_3`, section Verdicts). The sign-off figures are in ``runs/signoff.csv``, and excerpts of
 the reports in ``signoff/excerpts/``.
 
 .. list-table::

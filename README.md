@@ -26,7 +26,7 @@ late partition clock pin in the top's clock balance.
 
 Every figure comes from the build of release 5.3 at commit 1070101, made
 from a fresh clone by `make signoff SIGNOFF_FLAGS=--record`, unless its row
-says otherwise. Both levels give **SIGNOFF PASS**. Every own check that finished passes except the three listed below, and two own checks at 133 MHz did not finish, so the design is **not signed off**. The full
+says otherwise; the rows of `check-clock-crossings`, the flat timing and the two correlations come from a copy of that build's folder at the same commit (see the record). Both levels give **SIGNOFF PASS**. Every own check that finished passes except the three listed below, and two own checks at 133 MHz did not finish, so the design is **not signed off**. The full
 record is [runs/release_5_3.rst](runs/release_5_3.rst), and the long form of
 this table, with the pictures, is [runs/results.rst](runs/results.rst).
 
