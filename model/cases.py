@@ -202,6 +202,25 @@ def workload():
     return case
 
 
+# The largest correlator that the specification allows (NUM_LAGS 4 to 12).
+# Bit 14 of the generator is 1 in its first 15 states from reset, so at
+# NUM_LAGS 4 to 10 the newest tap's chip at an epoch index, bit 14 of
+# s(NUM_LAGS - 1 - c), is also that of every s(k) up to k = NUM_LAGS - 1 + c.
+# At 12, s(17) gives 0, so only this size shows which state the lanes take
+# that chip from. The testbench runs the case with every partition at 12.
+WIDE_LAGS = 12
+
+
+def num_lags_12():
+    case = workload()
+    case["name"] = "num_lags_12"
+    case["description"] = (f"The workload case with every lane's correlator at NUM_LAGS {WIDE_LAGS} "
+                           f"(centre lag {WIDE_LAGS // 2}), the largest size the specification allows, "
+                           "so every search and update reads twelve lags.")
+    case["num_lags"] = WIDE_LAGS
+    return case
+
+
 def marker():
     case = base_case(
         "marker",
@@ -642,6 +661,7 @@ BUILDERS = {
     "window": window,
     "marker": marker,
     "workload": workload,
+    "num_lags_12": num_lags_12,
 }
 
 
@@ -685,6 +705,17 @@ def check_workload(case, lines, simulation, result):
         problems.append("the idle window is not at its core cycles")
     if stretch["last_cycle"] > IDLE_WINDOW[0] + model.WINDOW_TOP_DELAY + 1:
         problems.append("the busy stretch runs into the idle window")
+    return problems
+
+
+def check_num_lags_12(case, lines, simulation, result):
+    problems = [] if case["num_lags"] == WIDE_LAGS else [f"NUM_LAGS {case['num_lags']}, {WIDE_LAGS} expected"]
+    problems += check_workload(case, lines, simulation, result)
+    centre = case["num_lags"] // 2
+    for lane in range(4):
+        peaks = [text for _, text in simulation.events if text.startswith(f"lane {lane} peak lag")]
+        if not peaks or not all(text.startswith(f"lane {lane} peak lag {centre},") for text in peaks):
+            problems.append(f"lane {lane}: {len(peaks)} searches, not all on the centre lag {centre}")
     return problems
 
 
@@ -932,6 +963,7 @@ def check_search_phases(case, lines, simulation, result):
 
 CHECKS = {
     "workload": check_workload,
+    "num_lags_12": check_num_lags_12,
     "advance_parity": check_advance_parity,
     "marker": check_marker,
     "contention": check_contention,
