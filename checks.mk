@@ -1217,7 +1217,7 @@ check-grade-133-faults:
 # The own bench checks again at the 133 MHz grade, in a folder of their own
 GRADE_133_CHECKS := check-reset-crossings check-requests-meet check-sync-jitter check-clock-phases check-lock \
   check-register-writes check-marker-record check-resync-cycle check-slip-latency check-bench-periods check-xcheck \
-  check-advance-parity
+  check-advance-parity check-num-lags
 
 check-grade-133-benches:
 	$(MAKE) --no-print-directory -k GRADE=133 CHECKS=$(CHECKS)/grade_133_checks SIM_THREADS=1 $(GRADE_133_CHECKS)
@@ -1340,6 +1340,39 @@ check-clock-crossings-faults:
 	$(call expect_failure,clock_crossings_unbounded,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-crossings-unbounded)
 	$(call expect_failure,clock_crossings_lane_unbounded,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-crossings-lane-unbounded)
 	grep -q "^FAIL clock crossings func: max synchronous check core_clk to lane_clk: .*u_window_sync.stage1_q" $(CHECKS)/faults/clock_crossings_lane_unbounded.log
+
+# The bench's workload test on the case num_lags_12 with every partition's
+# correlator at NUM_LAGS 12 (scripts/num_lags_probe.sv), at the grade's
+# period. The top builds its partitions at NUM_LAGS 4 and the sign-off bench
+# overrides no parameter, so only this run reaches the other end of the range.
+# Two planted copies must fail: the pilot generator that takes the newest
+# tap's chip at an epoch index from s(NUM_LAGS - 1 + c) instead of
+# s(NUM_LAGS - 1 - c), and the case run on the partitions at their default.
+NUM_LAGS_RUN := $(CHECKS)/num_lags
+.PHONY: check-num-lags check-num-lags-faults
+checks: check-num-lags
+check-faults: check-num-lags-faults
+
+# $(call num_lags_run,RTL FILES,LOG)
+num_lags_run = $(call simulate,$(SOURCE_PREFIX)scripts/num_lags_probe.sv $(BENCH_FILES) $(1),rsmp_num_lags_probe,$(2),+test=workload +case=num_lags_12 $(BENCH_ARGS))
+num_lags_verdict = $(PYTHON) scripts/bench_verdict.py $(1) --test workload --line "from $(SOURCE_PREFIX)$(GRADE_CASES)/num_lags_12"
+
+check-num-lags:
+	@mkdir -p $(NUM_LAGS_RUN)
+	$(call num_lags_run,$(TOP_RTL_FILES),$(NUM_LAGS_RUN)/run.log)
+	$(call num_lags_verdict,$(NUM_LAGS_RUN)/run.log) --line "partition NUM_LAGS 12 12 12 12"
+
+check-num-lags-faults:
+	@mkdir -p $(NUM_LAGS_RUN)/newest_chip $(NUM_LAGS_RUN)/default_lags $(CHECKS)/faults
+	sed 's/pilot_state(NUM_LAGS - 1 - CENTRE)/pilot_state(NUM_LAGS - 1 + CENTRE)/' $(SOURCE_PREFIX)rtl/lane/lane_pilot.sv \
+	  > $(NUM_LAGS_RUN)/newest_chip/lane_pilot.sv
+	! cmp -s $(SOURCE_PREFIX)rtl/lane/lane_pilot.sv $(NUM_LAGS_RUN)/newest_chip/lane_pilot.sv
+	$(call num_lags_run,$(filter-out %/lane_pilot.sv,$(TOP_RTL_FILES)) $(NUM_LAGS_RUN)/newest_chip/lane_pilot.sv,$(NUM_LAGS_RUN)/newest_chip/run.log)
+	$(call expect_failure,num_lags_newest_chip,$(call num_lags_verdict,$(NUM_LAGS_RUN)/newest_chip/run.log))
+	grep -q "mismatches" $(CHECKS)/faults/num_lags_newest_chip.log
+	$(call simulate,$(BENCH_FILES) $(TOP_RTL_FILES),rsmp_tb,$(NUM_LAGS_RUN)/default_lags/run.log,+test=workload +case=num_lags_12 $(BENCH_ARGS))
+	$(call expect_failure,num_lags_default_lags,$(call num_lags_verdict,$(NUM_LAGS_RUN)/default_lags/run.log))
+	grep -q "mismatches" $(CHECKS)/faults/num_lags_default_lags.log
 
 # An advance slip from an even and from an odd net on every lane, compared
 # at a later epoch (tests/cases/advance_parity): the contention run of the

@@ -83,7 +83,7 @@ background function-top signoff run signoff/rsmp_top.toml --only lock,design,ben
 background grade-133 make -k -j4 GRADE=133 CHECKS=build/checks/grade_133_checks SIM_THREADS=1 \
   check-reset-crossings check-requests-meet check-sync-jitter check-lock check-register-writes \
   check-marker-record check-resync-cycle check-slip-latency check-bench-periods check-xcheck check-advance-parity \
-  check-grade-133
+  check-num-lags check-grade-133
 chain \
   reset-crossings "make -j4 check-reset-crossings SIM_THREADS=1" \
   sync-jitter "make check-sync-jitter" \
@@ -93,7 +93,8 @@ chain \
   marker-record "make check-marker-record" \
   marker-record-faults "make check-marker-record-faults" \
   resync-cycle "make check-resync-cycle check-resync-cycle-faults SIM_THREADS=1" \
-  advance-parity "make check-advance-parity check-advance-parity-faults SIM_THREADS=1"
+  advance-parity "make check-advance-parity check-advance-parity-faults SIM_THREADS=1" \
+  num-lags "make check-num-lags check-num-lags-faults SIM_THREADS=1"
 chain \
   lock-checks "make check-lock SIM_THREADS=1" \
   lock-faults "make check-lock-faults SIM_THREADS=1" \
@@ -115,7 +116,7 @@ step synth-top make synth-top
 step constraints-table make check-constraints-table check-constraints-table-faults
 signoff_step early-top signoff/rsmp_top.toml --early build/rsmp_top/results/1_synth.v --out "$out/early-top"
 for name in function-lane function-top grade-133 reset-crossings sync-jitter sync-jitter-faults requests-meet \
-  requests-meet-faults marker-record marker-record-faults resync-cycle advance-parity lock-checks lock-faults \
+  requests-meet-faults marker-record marker-record-faults resync-cycle advance-parity num-lags lock-checks lock-faults \
   register-writes register-writes-faults bench-periods-faults grade-133-faults signoff-133-faults; do
   collect "$name"
 done
