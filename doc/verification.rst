@@ -1140,6 +1140,63 @@ direction). Mutant 29 (the window's ``gate_enable`` never reset)
 survives, as in the first row. The 133 MHz copy of the runs was not rerun, because no run of the
 list changed.
 
+Correlator size 12
+~~~~~~~~~~~~~~~~~~
+
+The top builds its four partitions at ``NUM_LAGS = 4``, and the sign-off
+bench overrides no parameter, so the sign-off runs, coverage and mutant
+draws of both levels see the correlator at that size alone. The
+specification allows 4 to 12, even (section Pilot and correlator).
+
+Some constants of ``lane_pilot`` cannot change an output at size 4. The
+newest tap's chip at an epoch index is bit 14 of ``s(NUM_LAGS - 1 - c)``,
+and the generator's first 15 states from its reset state all have bit 14 at
+1. At sizes 4, 6, 8 and 10 that state is ``s(1)`` to ``s(4)``, and even
+``s(NUM_LAGS - 1 + c)``, ``s(5)`` to ``s(14)``, gives the same chip. A pilot
+that took the chip from ``s(NUM_LAGS - 1 + c)`` therefore changes no output
+at any of those sizes. At size 12 it takes ``s(17)``, whose bit 14 is 0, so
+the newest tap after every epoch index and after reset holds the wrong chip.
+Every lag's reference then differs in one chip an epoch, the magnitudes and
+the loop's updates change, and with them the interpolated samples that the
+partitions give to ``out_data`` and the PEAK magnitudes.
+
+``make check-num-lags`` runs the bench's workload test on the case
+``num_lags_12`` (the workload scenario with ``num_lags`` 12, written by
+``model/cases.py`` at both grades) through ``scripts/num_lags_probe.sv``,
+which sets every partition of the bench's top to ``NUM_LAGS = 12`` and
+prints the sizes it built. The run is judged as the ``advance_parity`` run
+is, and the sizes' line is required. It runs at both grades in CI and in
+``make signoff``. Its two planted copies must fail: the generator above,
+``s(NUM_LAGS - 1 + c)`` for the newest tap's chip, and the case run on the
+partitions at their default size.
+
+Runs at commit b237542, RTL as in release 5.3, four threads, one run each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 6.667 ns
+     - 7.5 ns
+   * - design, ``NUM_LAGS = 12``
+     - 20,858 vectors, no mismatch, BENCH PASS
+     - 20,858 vectors, no mismatch, BENCH PASS
+   * - planted: newest tap's chip from ``s(NUM_LAGS - 1 + c)``
+     - 4,727 mismatches, four PEAK magnitudes wrong, fails
+     - 1,717 mismatches, four PEAK magnitudes wrong, fails
+   * - planted: partitions at ``NUM_LAGS = 4``
+     - 8,565 mismatches, fails
+     - 8,127 mismatches, fails
+
+The check and its planted copies take about 15 s at each grade. Its limits:
+sizes 6, 8 and 10 are not simulated; the workload scenario is the only case
+run at size 12, so the outer lags and the resets of ``edge_lags`` and
+``search_phases`` are not run there; only RTL is simulated at size 12, with no
+netlist or layout; and the run counts toward neither the sign-off's coverage
+nor its mutant draws. The case's decision check requires every search on lag
+6 and the workload's stretch and slips, but it does not itself prove that the
+case separates the two generators; the planted copy shows that it does.
+
 Equivalence
 -----------
 
@@ -1224,6 +1281,15 @@ the record Results of release 4.1.
        90 of the top's seed 2 (section Mutant 90 at 150 MHz), which no run of
        the sign-off list can carry. Runs at both grades and in CI.
      - a count check that holds bit 0 of lane 2's advanced net at 0
+   * - correlator size 12 (``check-num-lags``)
+     - The bench's workload test on the case ``num_lags_12`` with every
+       partition at ``NUM_LAGS = 12``, at the grade's period, judged as the
+       sign-off's runs are, and the partitions' sizes as printed (section
+       Correlator size 12). The sign-off's runs see size 4 alone. Runs at
+       both grades and in CI.
+     - a pilot generator that takes the newest tap's chip at an epoch index
+       from ``s(NUM_LAGS - 1 + c)``, and the case run on the partitions at
+       size 4
    * - stricter antenna deck (``check-antenna-strict``)
      - The top's GDS, partitions and SRAMs included, under a copy of the
        kit's antenna deck that counts a diode at each metal only once the
@@ -2570,6 +2636,8 @@ listed:
 * SKEW_LIMIT's lock in no compared vector, and a lock up to 14 core edges
   late (section Configuration lock).
 * The mutant survivors without a test (section Mutants).
+* The correlator is simulated at sizes 4 and 12 only, and at 12 only in the
+  workload scenario on RTL (section Correlator size 12).
 * Mutant 90 of the top's seed 2 at 150 MHz has a case, ``advance_parity``,
   that no run of the sign-off list carries (section Mutant 90 at 150 MHz).
   Neither ``make check-grade-150`` nor the case roots' READMEs name the case

@@ -67,6 +67,18 @@ clocks of either level in mode `func`. The top's new layout first missed
 the 133 MHz bound on the standard cells' idle power, and the clock balance
 change that mends it is part of this release.
 
+Closed since release 5.3, with no change to the RTL, constraints or
+layouts: `make check-num-lags` runs the bench with every partition at
+`NUM_LAGS = 12`, the largest size the specification allows, on the case
+`num_lags_12`, at both grades, in CI and in `make signoff`. The top builds
+its partitions at 4, which is all the sign-off's runs see, and at sizes 4 to
+10 a pilot generator that takes the newest tap's chip at an epoch index
+from `s(NUM_LAGS - 1 + c)` instead of `s(NUM_LAGS - 1 - c)` changes no
+output. The design passes at 12 (20,858 vectors at each grade,
+no mismatch, commit b237542), and the check's two planted copies, that
+generator and the partitions left at 4, fail at both grades (verification
+plan, section Correlator size 12).
+
 ### Open items
 
 These stand in `signoff/pending`:
@@ -82,7 +94,9 @@ of the release build's folder rather than in its own `make signoff`; the
 release runs (`signoff run --release`) were not made; and the top's port
 register skew in mode `shift` is met with 4 ps to spare.
 
-Listed in the verification plan and the design review: mutant 90 of release
+Listed in the verification plan and the design review: the correlator is
+simulated only at sizes 4 and 12, and at 12 only in the workload scenario on
+RTL; mutant 90 of release
 5.0's seed 2 draw of the top, caught only by `check-advance-parity` (T-1);
 the model's core reset release a cycle after the RTL's (T-6); and the OR of
 the two resets that clears the AHB crossing, which could glitch if one reset
