@@ -105,9 +105,9 @@ is released as the other is asserted (RS-6).
 No earlier ECO script is needed by this release's layouts. Release 1.1's
 functional ECO and release 2.1's metal-only ECO are kept in `eco/`, outside
 the build and CI, and run at their own commits, 050bea2 and 8c4a749. CI
-passed 33 of 33 steps in 46 min 14 s with an empty HOME on a clean clone of
-commit 1070101, beside the release build. Later commits change only the
-pending list's reasons and the records.
+passed 34 of 34 steps in 31 min 29 s with an empty HOME on a clean clone of
+commit cc0aa97, `num-lags` and the 133 MHz copy of `check-num-lags` among
+them. Later commits change only documents.
 
 ## Releases
 
